@@ -1,0 +1,105 @@
+# Grasswren-SW build: synthesis through OpenROAD-flow-scripts, then the project's own
+# OpenROAD stages, the sign-off runs and the models. Every result lands under build/.
+
+PROJECT_ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+STAGE := scripts/stage.sh
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+export PROJECT_ROOT PLATFORM_DIR THREADS
+
+# Mapping keeps to cells that have a scan twin, in RVT and LVT
+ORFS_ARGS := WORK_HOME=$(PROJECT_ROOT)/build/orfs NUM_CORES=$(THREADS) \
+             ASAP7_USE_VT="RVT LVT" \
+             DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+RTL_COMMON := $(wildcard rtl/common/*.sv)
+RTL_PARTITION := $(RTL_COMMON) $(wildcard rtl/partition/*.sv rtl/partition/*/*.sv)
+RTL_TOP := $(RTL_PARTITION) $(wildcard rtl/top/*.sv rtl/top/*/*.sv)
+
+.PHONY: all synth floorplan place bench model signoff-early ci clean
+
+all: place
+
+# ---------------------------------------------------------------- synthesis
+SYNTH_PARTITION := build/orfs/results/asap7/port_partition/base/1_2_yosys.v
+SYNTH_TOP := build/orfs/results/asap7/grasswren/base/1_2_yosys.v
+
+synth: synth-port_partition synth-grasswren
+
+.PHONY: synth-port_partition synth-grasswren
+synth-port_partition:
+	$(STAGE) build/stamps/synth-port_partition $(RTL_PARTITION) flow/port_partition.mk constraints/port_partition.func.sdc -- \
+	  bash -c 'rm -rf build/orfs/*/asap7/port_partition && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/port_partition.mk $(ORFS_ARGS) synth'
+
+synth-grasswren:
+	$(STAGE) build/stamps/synth-grasswren $(RTL_TOP) flow/grasswren.mk constraints/grasswren.func.sdc -- \
+	  bash -c 'rm -rf build/orfs/*/asap7/grasswren && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/grasswren.mk $(ORFS_ARGS) synth'
+
+# ---------------------------------------------------------------- port partition
+PARTITION_SDC := constraints/port_partition.func.sdc constraints/port_partition.scan.sdc
+
+.PHONY: floorplan-port_partition place-port_partition
+floorplan-port_partition: synth-port_partition
+	$(STAGE) build/stamps/floorplan-port_partition $(SYNTH_PARTITION) $(PARTITION_SDC) flow/scripts/kit.tcl \
+	  flow/scripts/partition_floorplan.tcl flow/scripts/partition_pdn.tcl flow/scripts/scan_swap.tcl -- \
+	  bash -c 'mkdir -p build/port_partition && $(OPENROAD) -log build/port_partition/2_floorplan.log flow/scripts/partition_floorplan.tcl'
+
+place-port_partition: floorplan-port_partition
+	$(STAGE) build/stamps/place-port_partition build/port_partition/2_floorplan.odb $(PARTITION_SDC) flow/scripts/kit.tcl \
+	  flow/scripts/place.tcl -- \
+	  bash -c 'LEVEL=port_partition $(OPENROAD) -log build/port_partition/3_place.log flow/scripts/place.tcl'
+
+floorplan: floorplan-port_partition
+place: place-port_partition
+
+clean:
+	rm -rf build/*
+
+# ---------------------------------------------------------------- floorplan and scan targets
+.PHONY: check-floorplan-port_partition check-floorplan-fault
+check-floorplan-port_partition: place-port_partition
+	LEVEL=port_partition $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# The check must fail on a copy with planted faults
+check-floorplan-fault: place-port_partition
+	$(OPENROAD) flow/scripts/check_floorplan_fault.tcl
+	if LEVEL=port_partition CHECK_DB=build/port_partition/3_place_faulty.odb \
+	   $(OPENROAD) flow/scripts/check_floorplan.tcl > build/port_partition/check_fault.log 2>&1; then \
+	  echo "floorplan check passed a faulty layout"; exit 1; \
+	else \
+	  grep -E "^FAIL" build/port_partition/check_fault.log; \
+	fi
+
+# ---------------------------------------------------------------- function and sign-off
+.PHONY: design-json bench bench-port_partition bench-grasswren model-test
+design-json:
+	python3 scripts/design_json.py
+	git diff --exit-code -- design.json designs/port_partition.json
+
+bench: bench-grasswren bench-port_partition
+
+bench-grasswren:
+	signoff run signoff/grasswren.toml --only lock,design,bench
+
+bench-port_partition:
+	signoff run signoff/port_partition.toml --only lock,design,bench
+
+model-test:
+	python3 -m unittest discover -s model/tests -t model
+
+.PHONY: early-port_partition early-grasswren
+early-port_partition: place-port_partition
+	signoff run signoff/port_partition.toml --early build/port_partition/3_place.odb
+
+early-grasswren: synth-grasswren
+	signoff run signoff/grasswren.toml --early $(SYNTH_TOP)
+
+# ---------------------------------------------------------------- continuous integration
+# What every landing runs: the lock, the design files and the bench at both levels, the
+# reference model's own tests, the partition through placement with its flow and
+# floorplan checks, and the early sign-off of both levels.
+.PHONY: ci
+ci: design-json model-test bench check-floorplan-port_partition check-floorplan-fault early-port_partition early-grasswren

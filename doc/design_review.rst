@@ -1,0 +1,250 @@
+==========================
+Grasswren-SW design review
+==========================
+
+Each row is a fault found by working a concrete case through the plan, with the fix that the
+specification (Grasswren-SW specification) now carries and the test or run that must show it. A
+result stays open until that run has passed.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R1
+     - SRAMs clocked 60 ps after their input registers need about 126 ps of data delay at FF against
+       about 41 ps, so the 2,208 buffer SRAM inputs need about 450 um2 of hold buffers against a top
+       allowance near 300 um2.
+     - serious
+     - Every SRAM is clocked about 60 ps before its registers, listed in the offset table.
+     - hold at FF at both levels, hold-buffer share, offset table at SS and FF
+     - open
+   * - R2
+     - All eight port buses (2,240 wires) cross the centre line, where a 30 um strip has 1,927
+       horizontal tracks, and the strip was wider than the 12 um channel limit.
+     - serious
+     - A 12 um channel, the SRAM row and a 64 um logic band, with the buses on M4 and M6 in the band and
+       on M6 over the row, where the top has no M6 straps. Die about 912 x 296 um.
+     - top global route without overflow, congestion map, floorplan check of channel widths
+     - open
+   * - R3
+     - A 272-byte write that starts at flit byte 200 has a cell across the flit boundary. Its units reach
+       the lane on non-consecutive cycles and unit 3 overwrites unit 0.
+     - serious
+     - An assembly buffer on the core side, and a cell asks for a lane only when it is complete.
+     - bench run with TLPs across flit boundaries, assertion that every lane write lands in the SRAM
+       that its descriptor names
+     - open
+   * - R4
+     - The egress loop through the crossing FIFO is 13 to 15 cycles, so 8 entries carry one cell every
+       6.5 cycles, and an ingress pointer loop of 6 to 8 cycles overruns a 6-entry FIFO at 0.92 units a
+       cycle.
+     - serious
+     - A three-cell landing buffer on ``core_clk`` read against the top's own count, and pointer loops
+       of at most 6 cycles.
+     - workload at FIFO depth 6 and 12 with the same ``link_utilization_permille``
+     - open
+   * - R5
+     - A bad flit in the middle of a 528-byte write is Naked and the partial TLP dropped, but the partner
+       replays only from the bad flit, so the header is never sent again and the write is lost.
+     - serious
+     - The extractor and the top's write position are checkpointed at every flit boundary and rewound
+       on a bad or dropped flit.
+     - Murphi replay model, bench error run with a bad flit inside a long TLP
+     - open
+   * - R6
+     - An FEC correction of a header byte, such as the Length byte, arrives after framing and routing
+       have used the raw byte, so TLPs are misframed or misrouted.
+     - serious
+     - A correction on a header or NOP byte makes the flit bad. Fixes are carried for data bytes only.
+     - bench error runs with a corrected Length byte and a corrected address byte
+     - open
+   * - R7
+     - A cell can need more than three fixes when two corrected flits meet in it, and two partitions can
+       both take the last free byte-fix entry after they have Acked.
+     - serious
+     - Two entries owned by each partition and claimed before the Ack. More than three fixes in a cell
+       makes the flit bad.
+     - bench error runs with two corrected flits in one 4 KB write and a burst that uses up a port's
+       entries
+     - open
+   * - R8
+     - ``pclk3_rst_n`` alone resets the FIFO write pointer while the core side keeps its read pointer,
+       so stale units are read. After the link returns, all 64 cells of an allocation are advertised
+       while 40 are still in use.
+     - serious
+     - Each ``pclkN_rst_n`` clears both ends of the partition's crossings, ``core_rst_n`` holds every
+       link layer in reset, and the core advertises allocation minus the credits in use.
+     - reset runs: each reset alone in mid-traffic at its minimum length, an access in the first cycle
+       after it, all together, from a random start
+     - open
+   * - R9
+     - With port 3's link down, the host's writes to it wait in queue (3, P) and fill the upstream
+       port's allocation in about 0.11 us, and every host write stops.
+     - serious
+     - While a port is down its queues are drained and freed, the credits returned, new TLPs for it
+       dropped and counted, and Non-Posted requests answered with Unsupported Request.
+     - routing run with a port going down in mid-traffic
+     - open
+   * - R10
+     - An 11-bit order stamp wraps after 1,024 commits, about 0.7 us at full load, so a read can pass an
+       older write that waits for credits.
+     - serious
+     - Replaced by the counting scheme of case S2, which has no numbers to wrap.
+     - Murphi commit and queue model, ordering run with more than 1,024 Posted TLPs during a credit wait
+     - open
+   * - R11
+     - The descriptor does not name the ingress port, so the credits and cells of a TLP read at port 5
+       cannot go back to port 3, which stops after eight writes.
+     - serious
+     - The ingress port is kept in the first cell's descriptor.
+     - credits run that checks that every return reaches the source port
+     - open
+   * - R12
+     - A flit of 16-byte reads ends 14 TLPs under one verdict. Committing one a cycle shows the
+       fourteenth at 30 cycles, over the 24-cycle bound.
+     - serious
+     - Per-flit lists per destination queue, spliced with one tail link, and ``sb_enq_*`` per egress
+       port with a TLP count. With two announced cells per port the ingress boundary alone still takes
+       this case to 42 to 44 cycles (Latency budget in the specification).
+     - latency run with a flit that ends 14 short TLPs
+     - open
+   * - R13
+     - 20-byte TLPs take two units each, 1.48 units a cycle at the full link against one lane, so the
+       FIFO fills in about 17 cycles and drop and replay repeat.
+     - serious
+     - Per-class header allocations (case S5), the unit store (case S3) and drop with rewind as the
+       fallback. The sustained rate of every TLP length is in the specification.
+     - overload runs with 16-byte and 20-byte TLPs in which no FIFO overflow assertion fires
+     - open
+   * - R14
+     - The top's named parts alone count about 34,000 cells, the lane multiplexers about 24,000, so the
+       top is near 45,000 cells rather than 20,000.
+     - minor
+     - Planned sizes of 45,000 at the top and 30,000 in a partition, derived again at the first
+       synthesis.
+     - first synthesis cell count in the run table
+     - open
+   * - R15
+     - The last one-unit cell of a 272-byte write costs up to three idle lane cycles if it is read at the
+       wrong phase.
+     - minor
+     - A reader is given the lane that reaches the cell's first SRAM in the cycle it starts.
+     - workload figure, lane assertion
+     - open
+   * - R16
+     - The kit's SRAM simulation models OR new data into old, and the register file model has the wrong
+       ports.
+     - minor
+     - Own behavioural models behind the wrappers.
+     - bench runs that reuse freed cells
+     - open
+   * - R17
+     - ASAP7 scan flops have no reset pin, so only the synchronisers can assert a reset
+       asynchronously.
+     - minor
+     - Synchronous resets from the synchronisers, clocks running during reset, and minimum lengths in
+       cycles of each clock.
+     - reset runs, four-state simulation with no unknown control output after reset
+     - open
+   * - R18
+     - A supply mesh on M8 and M9 would rise above the top's M7.
+     - minor
+     - The top grid ends on M7, with its supply pins on the M7 straps.
+     - ``routing.top_layer`` check, IR run
+     - open
+   * - R19
+     - PIPE transmit timed at the pin with 350 ps of ``pclk`` insertion leaves about 30 ps, and the
+       receive inputs with a 0 ps minimum delay need hold delay.
+     - minor
+     - An early clock on the transmit output registers and hold repair on the receive inputs, both in
+       the offset table.
+     - ``func`` timing at SS and FF at the top, offset table
+     - open
+   * - R20
+     - The write path from a partition to its far quad is about 1.0 ns at SS in RVT.
+     - minor
+     - One more register stage in the band for ports whose far quad is more than about 400 um away.
+     - placed timing at SS at the top
+     - open
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - Eight ports each write a 4 KB TLP. Every writer takes the quad with the most free cells and keeps
+       its lane while it can allocate there, so several long writes land in one quad whose four lanes
+       then serve more than four streams, and their reads crowd the same quad again.
+     - serious
+     - Successive cells of a TLP go to successive quads, a lane is granted per cell, and a reader reads
+       in the quad of its next cell.
+     - workload with long TLPs on every port, assertion that cell n of a TLP lies in the quad after
+       that of cell n-1 unless that quad was full
+     - open
+   * - S2
+     - A Non-Posted TLP stores Posted number 5 and waits behind other Non-Posted TLPs while the partner
+       has no NP credits, and 1,030 Posted TLPs pass. At its turn the Posted head is 1,035, and
+       (5 - 1,035) mod 2048 = 1,018 lies in 1 to 1,024, so it is held though every older write has
+       gone. If Posted traffic then stops, it waits forever, because the sticky bit marks only heads.
+     - serious
+     - Order numbers are replaced by release counters per egress port and behind counts per Posted
+       TLP, which cannot wrap.
+     - Murphi commit and queue model, ordering run with a long NP credit stall while more than 1,024
+       Posted TLPs pass
+     - open
+   * - S3
+     - A flit of eleven 20-byte TLPs brings 22 units in 16 cycles. If the lanes hold the port back for a
+       few cycles, the 8-entry FIFO fills in mid-flit after the first TLPs have been pushed and routed,
+       so the flit can be neither taken whole nor dropped cleanly.
+     - serious
+     - A unit store before the FIFO decides at the first beat, taking the flit whole or dropping it
+       whole. It holds the worst case of one flit: 32 entries, with at least 30 free.
+     - overload runs with 16-byte and 20-byte TLPs and a stalled core side, assertion that the store
+       never overflows
+     - open
+   * - S4
+     - A 528-byte write has units 12 to 14 of cell 3 in flit k and unit 15 in flit k+1. When flit k+1 is
+       bad, the rewind discards the incomplete cell, and the replay brings only unit 15, so cell 3 is
+       written with three stale units.
+     - serious
+     - The complete units of the open cell are kept at every flit boundary and sent again, marked
+       resent, before the replay.
+     - Murphi replay model, bench error run with a bad flit that splits a cell
+     - open
+   * - S5
+     - The plan caps the receive header credits in flight at 12. Over a 96-cycle credit loop that lets a
+       port take one TLP every 8 cycles, and a stream of 64-byte writes reaches only 54% of the link.
+     - serious
+     - No separate cap. Each class has its own allocation, and the Posted default of 24 covers the loop
+       at one TLP every four cycles.
+     - workload runs with 16-byte and 64-byte writes
+     - open
+   * - S6
+     - A reset of port 3's PIPE clock domain arrives in the middle of a 4 KB write with 40 cells
+       allocated and no verdict to come. Nothing frees those cells, the write position or the port's
+       byte-fix entries, so each such reset leaks cells until the buffer runs dry.
+     - serious
+     - On ``sts_port_reset`` the top frees the port's uncommitted cells and entries, clears its write
+       position and drains its queues, and raises ``cfg_port_clean`` only after that and after any
+       committed cell that holds one of the port's entries has been freed.
+     - reset run with a port reset in the middle of a long TLP, checking that every cell returns to the
+       pools
+     - open

@@ -1,0 +1,761 @@
+======================
+Grasswren-SW interface
+======================
+
+This is what the switching core shows at its ports and registers: the pins of ``grasswren`` and of
+its hardened partition ``port_partition``, the protocols across the partition boundary, the APB
+register map and the sideband outputs. Formats (flits, TLPs, the verdict word) and the rules behind
+them are given once in the specification (Grasswren-SW specification), and this document refers to
+its sections by title. The last sections give the outcome wherever two requests can meet on one
+address or resource, and what an access sees in the first cycle after each reset.
+
+Top ports
+=========
+
+``grasswren`` has the ports below. N runs from 0 to 7. An asynchronous reset may assert at any time
+and is released through a synchroniser in every domain that it clears.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - 1
+     - in
+     - async
+     - core reset, active low (see Resets in the specification)
+   * - ``apb_clk``
+     - 1
+     - in
+     -
+     - APB clock, 100 MHz
+   * - ``apb_rst_n``
+     - 1
+     - in
+     - async
+     - APB reset, active low
+   * - ``apb_paddr``
+     - 12
+     - in
+     - ``apb_clk``
+     - byte address, bits [1:0] ignored
+   * - ``apb_psel``
+     - 1
+     - in
+     - ``apb_clk``
+     - select
+   * - ``apb_penable``
+     - 1
+     - in
+     - ``apb_clk``
+     - access phase
+   * - ``apb_pwrite``
+     - 1
+     - in
+     - ``apb_clk``
+     - 1 for a write
+   * - ``apb_pwdata``
+     - 32
+     - in
+     - ``apb_clk``
+     - write data
+   * - ``apb_prdata``
+     - 32
+     - out
+     - ``apb_clk``
+     - read data, valid with ``apb_pready`` in the access phase
+   * - ``apb_pready``
+     - 1
+     - out
+     - ``apb_clk``
+     - transfer completes
+   * - ``apb_pslverr``
+     - 1
+     - out
+     - ``apb_clk``
+     - transfer refused (reset only)
+   * - ``sb_irq``
+     - 1
+     - out
+     - ``core_clk``
+     - interrupt, OR of ``IRQ_STATUS & IRQ_ENABLE``
+   * - ``sb_link_up``
+     - 8
+     - out
+     - ``core_clk``
+     - bit p: link of port p is up
+   * - ``sb_enq_valid``
+     - 8
+     - out
+     - ``core_clk``
+     - bit p: a splice into a queue of egress port p
+   * - ``sb_enq_class``
+     - 16
+     - out
+     - ``core_clk``
+     - [2p+1:2p]: class of that splice
+   * - ``sb_enq_count``
+     - 32
+     - out
+     - ``core_clk``
+     - [4p+3:4p]: TLPs in that splice, 1 to 15
+   * - ``scan_en``
+     - 1
+     - in
+     - shift
+     - scan shift enable
+   * - ``scan_mode``
+     - 1
+     - in
+     - static
+     - test mode: holds reset synchronisers and clock gates
+   * - ``scan_in``
+     - 20
+     - in
+     - shift
+     - chain inputs: 0 to 7 ``pclk`` chain of partition N, 8 to 15 ``core_clk`` chain through
+       partition N and a top segment, 16 to 18 top ``core_clk``, 19 ``apb_clk``
+   * - ``scan_out``
+     - 20
+     - out
+     - shift
+     - chain outputs, same order (tied low in RTL, stitched after synthesis)
+   * - ``pclkN``
+     - 1
+     - in
+     -
+     - PIPE clock of port N, 1.0 GHz +/-300 ppm
+   * - ``pclkN_rst_n``
+     - 1
+     - in
+     - async
+     - reset of port N's link layer, active low
+   * - ``pipeN_rx_data``
+     - 128
+     - in
+     - ``pclkN``
+     - receive beat, flit bytes in the order of the flit layout
+   * - ``pipeN_rx_valid``
+     - 1
+     - in
+     - ``pclkN``
+     - the beat is valid
+   * - ``pipeN_rx_start``
+     - 1
+     - in
+     - ``pclkN``
+     - the beat is beat 0 of a flit (with valid)
+   * - ``pipeN_tx_data``
+     - 128
+     - out
+     - ``pclkN``
+     - transmit beat
+   * - ``pipeN_tx_valid``
+     - 1
+     - out
+     - ``pclkN``
+     - the beat is valid
+   * - ``pipeN_tx_start``
+     - 1
+     - out
+     - ``pclkN``
+     - the beat is beat 0 of a flit
+   * - ``pipeN_tx_ready``
+     - 1
+     - in
+     - ``pclkN``
+     - the PHY takes the beat
+
+PIPE receive. A flit is the 16 valid beats that begin with a beat with ``pipe_rx_start`` high. Cycles
+with ``pipe_rx_valid`` low may fall between beats. A start before 16 beats ends the interrupted flit
+as bad, and valid beats outside a flit are ignored.
+
+PIPE transmit. The outputs are registered. A beat is taken on each rising edge of ``pclk`` at which
+``pipe_tx_valid`` and ``pipe_tx_ready`` are both high, and the outputs hold while ``pipe_tx_ready`` is
+low. In DOWN ``pipe_tx_valid`` is low. In every other state the partition sends a continuous stream of
+flits, idle flits when it has nothing else.
+
+Port timing
+-----------
+
+All budgets are in the ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Budget
+   * - ``pipeN_rx_*``
+     - valid 350 ps after the ``pclkN`` edge at the pin, minimum 0 ps, timed at the pin
+   * - ``pipeN_tx_*``
+     - due 400 ps before the ``pclkN`` edge at the pin, minimum 0 ps, timed at the pin
+   * - ``apb_p*`` inputs
+     - 4.0 ns after ``apb_clk``
+   * - ``apb_p*`` outputs
+     - 4.5 ns before ``apb_clk``
+   * - ``sb_*``
+     - 500 ps before ``core_clk``
+
+Partition ports
+===============
+
+``port_partition`` is one module with eight identical instances (``u_port0`` to ``u_port7``) and no
+parameter overrides. Its PIPE ports are on its south edge and everything else on its north edge.
+Every boundary port is registered inside the partition, and the top registers the other side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 8 12 48
+
+   * - Name
+     - Width
+     - Dir
+     - Clock
+     - Meaning
+   * - ``pclk``, ``pclk_rst_n``
+     - 1, 1
+     - in
+     -
+     - PIPE clock and its reset
+   * - ``pipe_rx_data``, ``pipe_rx_valid``, ``pipe_rx_start``
+     - 128, 1, 1
+     - in
+     - ``pclk``
+     - as ``pipeN_rx_*``
+   * - ``pipe_tx_data``, ``pipe_tx_valid``, ``pipe_tx_start``
+     - 128, 1, 1
+     - out
+     - ``pclk``
+     - as ``pipeN_tx_*``
+   * - ``pipe_tx_ready``
+     - 1
+     - in
+     - ``pclk``
+     - as ``pipeN_tx_ready``
+   * - ``core_clk``, ``core_rst_n``
+     - 1, 1
+     - in
+     -
+     - core clock and reset
+   * - ``ing_cell_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - a cell is complete (one-cycle pulse)
+   * - ``ing_cell_units``
+     - 2
+     - out
+     - ``core_clk``
+     - units in the cell minus 1
+   * - ``ing_cell_first``
+     - 1
+     - out
+     - ``core_clk``
+     - cell 0 of a TLP
+   * - ``ing_cell_last``
+     - 1
+     - out
+     - ``core_clk``
+     - last cell of the TLP
+   * - ``ing_cell_seq``
+     - 5
+     - out
+     - ``core_clk``
+     - cell number modulo 32
+   * - ``ing_cell_ckpt``
+     - 1
+     - out
+     - ``core_clk``
+     - the cell holds the first unit with bytes of a new flit
+   * - ``ing_cell_flit``
+     - 1
+     - out
+     - ``core_clk``
+     - flit tag of its last unit
+   * - ``ing_cell_resent``
+     - 1
+     - out
+     - ``core_clk``
+     - the cell starts with units resent after a rewind
+   * - ``ing_grant``
+     - 1
+     - in
+     - ``core_clk``
+     - the top takes the oldest announced cell (one-cycle pulse)
+   * - ``ing_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - a unit is on ``ing_data``
+   * - ``ing_data``
+     - 128
+     - out
+     - ``core_clk``
+     - unit data
+   * - ``ing_verdict_valid``
+     - 1
+     - out
+     - ``core_clk``
+     - a flit verdict (one-cycle pulse)
+   * - ``ing_verdict_word``
+     - 106
+     - out
+     - ``core_clk``
+     - verdict word (Ingress FIFO entries in the specification)
+   * - ``egr_valid``
+     - 1
+     - in
+     - ``core_clk``
+     - a unit is on ``egr_data``
+   * - ``egr_data``
+     - 128
+     - in
+     - ``core_clk``
+     - unit data, without byte fixes applied
+   * - ``egr_first``
+     - 1
+     - in
+     - ``core_clk``
+     - unit 0 of a TLP
+   * - ``egr_last``
+     - 1
+     - in
+     - ``core_clk``
+     - last unit of the TLP
+   * - ``egr_dwords``
+     - 2
+     - in
+     - ``core_clk``
+     - valid DWs in the unit minus 1
+   * - ``egr_cell_start``
+     - 1
+     - in
+     - ``core_clk``
+     - unit 0 of a cell, carries the cell's fixes
+   * - ``egr_fix_valid``
+     - 3
+     - in
+     - ``core_clk``
+     - bit k: fix k is valid
+   * - ``egr_fix_offset``
+     - 18
+     - in
+     - ``core_clk``
+     - [6k+5:6k]: byte offset of fix k in the cell
+   * - ``egr_fix_value``
+     - 24
+     - in
+     - ``core_clk``
+     - [8k+7:8k]: XOR value of fix k
+   * - ``egr_unit_done``
+     - 1
+     - out
+     - ``core_clk``
+     - one landing-buffer place freed (one-cycle pulse)
+   * - ``egr_ur_valid``
+     - 1
+     - in
+     - ``core_clk``
+     - request for an Unsupported Request completion (one-cycle pulse)
+   * - ``egr_ur_requester``
+     - 16
+     - in
+     - ``core_clk``
+     - requester ID of the request, [7:0] bus, [15:8] device and function
+   * - ``egr_ur_tag``
+     - 8
+     - in
+     - ``core_clk``
+     - tag of the request
+   * - ``egr_ur_done``
+     - 1
+     - out
+     - ``core_clk``
+     - one UR completion has entered the egress FIFO (one-cycle pulse)
+   * - ``cfg_fc_hdr_limit``
+     - 24
+     - in
+     - ``core_clk``
+     - [8c+7:8c]: our header credit limit of class c
+   * - ``cfg_fc_data_limit``
+     - 36
+     - in
+     - ``core_clk``
+     - [12c+11:12c]: our data credit limit of class c
+   * - ``cfg_fc_valid``
+     - 1
+     - in
+     - ``core_clk``
+     - the limits are valid and may be advertised
+   * - ``cfg_fix_release``
+     - 2
+     - in
+     - ``core_clk``
+     - bit e: byte-fix entry e of this port is returned (one-cycle pulse)
+   * - ``cfg_port_clean``
+     - 1
+     - in
+     - ``core_clk``
+     - the top has cleaned up after a port reset (level)
+   * - ``sts_fc_hdr_limit``
+     - 24
+     - out
+     - ``core_clk``
+     - the partner's latest header limit per class
+   * - ``sts_fc_data_limit``
+     - 36
+     - out
+     - ``core_clk``
+     - the partner's latest data limit per class
+   * - ``sts_fc_valid``
+     - 3
+     - out
+     - ``core_clk``
+     - bit c: the partner's limits of class c are valid
+   * - ``sts_link_up``
+     - 1
+     - out
+     - ``core_clk``
+     - the link is in UP
+   * - ``sts_port_reset``
+     - 1
+     - out
+     - ``core_clk``
+     - the link is held in DOWN after a reset (level, reset value 1)
+   * - ``port_id``
+     - 3
+     - in
+     - static
+     - port number, tied to N for ``u_portN``
+   * - ``scan_en``, ``scan_mode``
+     - 1, 1
+     - in
+     - shift, static
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - 2, 2
+     - in, out
+     - shift
+     - chain 0 on ``pclk``, chain 1 on ``core_clk``
+
+Boundary protocols
+==================
+
+All cycle numbers in this section are ``core_clk`` cycles. Every boundary signal passes through an
+output register on one side and an input register on the other, so a value driven in cycle t is seen
+by the receiving logic in cycle t + 2.
+
+Ingress (ing_*)
+---------------
+
+The partition announces each complete cell with a one-cycle pulse on ``ing_cell_valid`` and its info,
+in the order in which the cells were started. It may have at most two cells announced and not yet
+granted, and it counts a cell as granted when ``ing_grant`` is in its input register. Each
+``ing_grant`` pulse takes the oldest announced cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Event
+   * - g
+     - the top decides the grant
+   * - g + 2
+     - ``ing_grant`` in the partition's input register
+   * - g + 3
+     - unit 0 in the partition's output register, ``ing_valid`` high
+   * - g + 4 + u
+     - unit u in the top's input register, for u = 0 to units - 1 on consecutive cycles
+
+The top grants a port again no earlier than g + units, so the units of successive cells never
+overlap. A port carries a full link only if the top can grant four-unit cells at exactly that spacing.
+
+A verdict is sent with a one-cycle pulse on ``ing_verdict_valid`` and its word on ``ing_verdict_word``.
+The partition drives it only after every unit of every cell ahead of it in receive order has been
+driven, so it reaches the top no earlier than the cycle after their last unit. The cells of every TLP
+that ended in the flit are ahead of its verdict. Units of later cells may follow the verdict, and the
+top tells them apart by the flit tag of their cell. ``ing_*`` carries no DW count per unit, and the top
+takes a TLP's length from the type and Length of its header unit.
+
+While ``sts_port_reset`` is high the partition drives no ``ing_*`` pulse, and the top ignores
+``ing_*`` from that port.
+
+Egress (egr_*)
+--------------
+
+The top sends the units of one TLP in order, the units of each cell on consecutive cycles, and never
+interleaves two TLPs on one port. ``egr_cell_start`` marks unit 0 of each cell and carries the cell's
+fixes. Fix k XORs ``egr_fix_value[8k+7:8k]`` into byte ``egr_fix_offset[6k+3:6k]`` of unit
+``egr_fix_offset[6k+5:6k+4]`` of the cell, and the partition applies it as the unit moves from the
+landing buffer into the egress FIFO. ``egr_dwords`` is 3 on every unit but the last of a TLP.
+
+The landing buffer holds 12 units. The top keeps its own count of free places, which starts at 12. It
+starts reading a cell only when the count covers the cell's units, subtracts them when it starts, and
+adds one for every ``egr_unit_done`` pulse in its input register. The partition pulses
+``egr_unit_done`` once for every unit that it moves into the egress FIFO.
+
+Unsupported Request completions are requested on ``egr_ur_*`` from the ingress port of the dropped
+request. The top keeps a count that starts at 4, sends a request only when the count is above zero,
+subtracts one per request and adds one per ``egr_ur_done``. The partition builds the 16-byte
+completion (Drops and Unsupported Request completions in the specification), puts it into the egress
+FIFO between two TLPs and then pulses ``egr_ur_done``.
+
+While ``sts_port_reset`` is high the partition ignores every ``egr_*`` input and pulses neither
+``egr_unit_done`` nor ``egr_ur_done``. The top sends nothing to the port and resets its two counts to
+12 and 4.
+
+Configuration and status (cfg_*, sts_*)
+---------------------------------------
+
+The partition carries ``cfg_fc_*`` and ``cfg_fix_release`` into ``pclk`` as one bundle through a
+request and acknowledge handshake, so the flit builder always sees a consistent set of limits. A
+change reaches the ``pclk`` side within 12 cycles (one handshake round trip of at most 8 cycles that
+may already be running, then its own delivery). Each ``cfg_fix_release`` pulse is held as a flag on
+the core side until the bundle has carried it. An entry is used again only after its release, so two
+releases of one entry never meet in the crossing.
+
+``sts_fc_*`` and ``sts_link_up`` come back from ``pclk`` in the same way. The partner's limits of a
+class are valid from the first good flit that carries them until the data link resets.
+
+``sts_port_reset`` and ``cfg_port_clean`` form the port-clean handshake. ``sts_port_reset`` rises when
+either reset reaches the partition's core side (it is the reset value) and stays high until the
+``pclk`` side has seen ``cfg_port_clean`` and left DOWN. The top raises ``cfg_port_clean`` after its
+cleanup and lowers it whenever it sees ``sts_port_reset`` low (Port reset cleanup in the
+specification).
+
+APB registers
+=============
+
+The register block is an APB3 slave on ``apb_clk`` with 32-bit registers at 12-bit byte addresses.
+Every access crosses into ``core_clk`` through a handshake, so ``apb_pready`` is low for several cycles
+of every transfer. The block keeps its own copy of the
+configuration registers. A write completes when the core side has acknowledged it, and both copies
+take the new value then. Reads of configuration registers return the block's copy. Status registers
+and counters live in the core and are read through the handshake.
+
+``apb_pslverr`` is 1 only for a transfer refused because of a reset. Unmapped addresses read 0 and
+ignore writes, with ``apb_pslverr`` = 0. Reserved bits read 0 and ignore writes. A write to a read-only
+register does nothing, except for the counters, where any write clears the count. Counters are 32
+bits and wrap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 12 16 36
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4757_5357
+     - identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [2:0] upstream port
+   * - 0x008
+     - ``LINK_STATUS``
+     - RO
+     - 0
+     - [7:0] link up per port
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [7:0] link state changed per port, [15:8] drop count changed per port
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [15:0] enables for ``IRQ_STATUS``
+   * - 0x100 + 0x40p
+     - ``MEM_BASE_LO``
+     - RW
+     - 0xFFFF_FFFF
+     - window base [31:0] of port p
+   * - 0x104 + 0x40p
+     - ``MEM_BASE_HI``
+     - RW
+     - 0xFFFF_FFFF
+     - window base [63:32]
+   * - 0x108 + 0x40p
+     - ``MEM_LIMIT_LO``
+     - RW
+     - 0
+     - window limit [31:0]
+   * - 0x10C + 0x40p
+     - ``MEM_LIMIT_HI``
+     - RW
+     - 0
+     - window limit [63:32]
+   * - 0x110 + 0x40p
+     - ``BUS_RANGE``
+     - RW
+     - 0x0000_00FF
+     - [7:0] secondary bus, [15:8] subordinate bus
+   * - 0x114 + 0x40p
+     - ``ALLOC_P``
+     - RW
+     - 0x0001_0018
+     - [7:0] header credits (24), [19:8] data credits (256)
+   * - 0x118 + 0x40p
+     - ``ALLOC_NP``
+     - RW
+     - 0x0000_0808
+     - [7:0] header credits (8), [19:8] data credits (8)
+   * - 0x11C + 0x40p
+     - ``ALLOC_C``
+     - RW
+     - 0x0000_4008
+     - [7:0] header credits (8), [19:8] data credits (64)
+   * - 0x120 + 0x40p
+     - ``DROP_COUNT``
+     - RO, write clears
+     - 0
+     - TLPs dropped from ingress port p
+   * - 0x124 + 0x40p
+     - ``BAD_FLIT_COUNT``
+     - RO, write clears
+     - 0
+     - bad verdicts of port p
+   * - 0x128 + 0x40p
+     - ``UR_COUNT``
+     - RO, write clears
+     - 0
+     - UR completions requested for port p
+
+The defaults leave every window and bus range off (base above limit, secondary above subordinate), so
+after reset every TLP from a downstream port goes upstream and every address-routed or ID-routed TLP
+from the upstream port is dropped. ``IRQ_STATUS`` bit p is set when ``sb_link_up[p]`` changes, and bit
+8+p when ``DROP_COUNT`` of port p increments. The limits on allocations are in Receive credits in the
+specification.
+
+Sideband outputs
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Output
+     - Behaviour
+   * - ``sb_enq_valid[p]``
+     - High for one cycle, from the output register, in the cycle after a splice into a queue of egress
+       port p takes effect. A port takes at most one splice a cycle, and a splice of more than 15 TLPs
+       is taken as two splices in successive cycles.
+   * - ``sb_enq_class[2p+1:2p]``
+     - class of that splice (0 P, 1 NP, 2 C), valid with ``sb_enq_valid[p]``
+   * - ``sb_enq_count[4p+3:4p]``
+     - number of TLPs in that splice, 1 to 15, valid with ``sb_enq_valid[p]``
+   * - ``sb_link_up[p]``
+     - the link of port p is up
+   * - ``sb_irq``
+     - OR of ``IRQ_STATUS & IRQ_ENABLE``
+
+The latency of a TLP runs from the ``core_clk`` edge at or after the ``pclk`` edge that samples the
+last beat of its last flit, to the ``core_clk`` edge that samples its ``sb_enq_valid`` pulse. The bound
+and its budget are in Latency budget in the specification.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Readers and writers want lanes of one quad in one cycle
+     - Readers are served first, each on the one lane that reaches its cell's SRAM in that cycle.
+       Writers take the lanes left. Among readers that want the same lane, and among writers, a round
+       robin per quad decides, starting after the port served last. At most one writer a cycle is
+       granted per quad, because its pool allocates one cell a cycle. A writer that is not granted
+       keeps its request and is served within eight of its quad's writer grants.
+   * - A writer's preferred quad has no free cell
+     - The cell goes to the quad with the most free cells, the lowest index on a tie (Quad striping in
+       the specification).
+   * - Allocation and free in one pool in one cycle
+     - Both take effect. A cell freed in cycle t can be allocated from cycle t + 1, never in t.
+   * - More than two frees for one pool in one cycle
+     - Two are taken and the others wait on ``free_ready``, the lowest requester first.
+   * - Two splices into one queue, or into two queues of one egress port, in one cycle
+     - One is taken a cycle, the lowest ingress port first. Each splice is atomic: its TLPs stay
+       together and in extraction order in the queue.
+   * - A link write and a read of the same descriptor
+     - A read issued two or more cycles after the link write sees the new value. A read in the same or
+       the next cycle sees the old value.
+   * - A buffer read of a cell and its write
+     - A read granted eight or more cycles after the cell's write grant returns the written data. The
+       queues never offer a cell earlier, because a cell is committed only after its last unit is
+       written.
+   * - A byte-fix entry released and used again
+     - Never in one cycle. The receive path reuses an entry only after the release has crossed into
+       ``pclk``, many cycles after the top freed it.
+   * - A credit deduction and a partner limit update for one class in one cycle
+     - Both take effect.
+   * - A TLP arrival and a credit return for one (port, class) in one cycle
+     - Both take effect, and the advertised limit follows Receive credits in the specification.
+   * - An APB write to a configuration register in use
+     - The core copy takes the whole register in one cycle, and every TLP is routed in one cycle from
+       one set of values. A TLP is therefore routed with either the old or the new value of each
+       register, never a mix of bits. A 64-bit window is two registers, so a TLP routed between the
+       writes of its halves sees one new and one old half, and software that moves a window must first
+       stop the traffic that it routes. A new ``CONTROL.upstream`` applies to TLPs routed after it,
+       and TLPs already queued stay where they are. A lowered allocation takes effect as cells are
+       freed.
+   * - A counter write and an increment in one cycle
+     - Both take effect in that order: the count reads 1.
+   * - An ``IRQ_STATUS`` write of 1 and a new event on the same bit in one cycle
+     - The event wins and the bit stays set.
+   * - A reset during an APB transfer
+     - The transfer completes with ``apb_pslverr`` = 1 when the block's reset reaches it. A write has
+       taken effect in the core copy exactly when the core side had acknowledged it before the reset
+       reached the core end of the crossing, and it never takes effect in part. A ``core_rst_n``
+       returns both copies to their defaults in any case, and an ``apb_rst_n`` returns the block's
+       copy to its defaults.
+   * - A ``pclkN_rst_n`` during an APB transfer
+     - The transfer is not affected. The registers of port N keep their values.
+
+First access after a reset
+==========================
+
+Each reset synchroniser releases on the second rising edge of its clock at which the reset input is
+sampled high, called edge 2 below. The domain is in reset up to and including edge 2, and edge 3 is
+its first working edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - First access
+   * - ``apb_rst_n``
+     - A transfer whose access phase is sampled on or before edge 2 of ``apb_clk`` completes at once
+       with ``apb_pslverr`` = 1, so an access in the first cycle after the reset is refused. A
+       transfer whose setup phase is sampled on edge 3 or later is served normally. The core end is
+       out of reset long before, because it runs ten times faster.
+   * - ``core_rst_n``
+     - The APB block is reset with the core, so APB transfers behave as after ``apb_rst_n`` and read
+       the defaults. Every partition shows ``sts_port_reset`` high, the top raises ``cfg_port_clean``
+       for every port, and each link goes from DOWN to INIT1. PIPE beats are ignored until then.
+   * - ``pclkN_rst_n``
+     - APB transfers are not affected. Port N's receive beats are ignored and ``pipeN_tx_valid`` is
+       low until the top has raised ``cfg_port_clean`` and the link has reached INIT1. On the
+       boundary, the first cycle after the partition's core side leaves reset still has
+       ``sts_port_reset`` high, so no ``ing_*`` or ``egr_*`` transfer happens in it.

@@ -1,0 +1,1246 @@
+==========================
+Grasswren-SW specification
+==========================
+
+Grasswren-SW is the switching core of an eight-port PCIe 6.0 fan-out switch, built in ASAP7 for a
+1.0 GHz core clock. Each port is an x2 link at 64 GT/s, so its PIPE interface carries one 128-bit beat
+per PIPE clock cycle in each direction. Eight identical hardened port partitions run the link layer on
+their own PIPE clocks. The top level holds a shared buffer of 1,024 cells of 64 bytes with its buffer
+manager, 24 egress queues and the credit scheduler, all on the core clock. Registers are reached over
+APB3 on a clock of their own.
+
+This document is the specification that the RTL, the reference model and the testbench are checked
+against. The port-level view (ports, boundary protocols, registers and the outcome of colliding
+requests) is in the interface specification (Grasswren-SW interface). Where this document and the
+architecture plan (Grasswren-SW architecture) differ, this document holds, because it carries the
+fixes of the second review (S1 to S6 below) on top of the plan.
+
+Data flow
+=========
+
+A flit arrives on the PIPE receive port of partition N, one beat a cycle. The partition checks and
+corrects it with the FEC code, checks its CRC-64, takes the sequence number, acknowledgements and flow
+control updates from the data link payload, and extracts the TLPs into units of 16 bytes as the beats
+arrive. Units pass through the unit store and the ingress crossing FIFO into the core clock, where an
+assembly buffer collects each cell of a TLP. A complete cell is announced to the top, which grants it
+a lane into one quad of the shared buffer. At the end of the flit the partition sends its verdict
+behind the units. A good verdict commits every TLP that ended in the flit into its egress queue in one
+splice. A bad verdict makes the partition Nak the flit, and both sides rewind to the last good flit
+boundary.
+
+On the egress side the scheduler of each port checks the head TLP of each class against the link
+partner's credits, picks a class and reads the TLP's cells out of the buffer into the partition's
+landing buffer. The partition applies any byte fixes, crosses the units into its PIPE clock through the
+egress FIFO, and the flit builder packs them into flits with the data link payload, the CRC-64 and the
+FEC check bytes. The last 32 payload flits are kept for replay.
+
+Levels and clocks
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 12 12 22 8
+
+   * - Level
+     - Module and instances
+     - Planned cells
+     - Macros
+     - Signal layers
+     - IR share
+   * - Partition
+     - ``port_partition``, ``u_port0`` to ``u_port7``, all R0
+     - 30,000
+     - 2 x ``fakeram_256x128`` (replay)
+     - M1 to M6
+     - 1.0%
+   * - Top
+     - ``grasswren``
+     - 45,000 own
+     - 16 x ``fakeram_256x128`` (buffer), 8 x ``fakeregfile_128x64`` (descriptors)
+     - M1 to M7
+     - 2.0%
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 22 36
+
+   * - Clock
+     - Source
+     - Frequency
+     - Domain
+   * - ``core_clk``
+     - north-west corner pin, from the PLL
+     - 1.0 GHz
+     - top, core side of every partition and of every crossing FIFO
+   * - ``pclk0`` to ``pclk7``
+     - south edge of partition N, from its PHY
+     - 1.0 GHz, +/-300 ppm
+     - link layer of partition N
+   * - ``apb_clk``
+     - north-west corner pin
+     - 100 MHz
+     - APB3 register block
+
+All clocks are asynchronous to each other. Uncertainty is 30 ps for setup and 8 ps for hold. In the
+``shift`` mode every clock pin carries the 100 MHz shift clock. Inside a partition the clocks are named
+``pclk`` and ``core_clk``.
+
+Every crossing between clocks is one of three kinds, each behind a wrapper: an asynchronous FIFO with
+Gray pointers (``gw_async_fifo``), a request and acknowledge toggle handshake that carries a held
+bundle (``gw_bundle_sync``), or a two-flop synchroniser on a level (``gw_sync``). The synchronisers
+have no reset. ASAP7 scan flops have no reset pin either, so every reset input drives a reset
+synchroniser in each domain that it clears (``gw_reset_sync``), which asserts at once and releases on
+the second rising edge after the input rises. Everything behind it is reset synchronously, and each
+clock must run while its reset is asserted.
+
+Link layer
+==========
+
+Flit layout
+-----------
+
+A flit is 256 bytes sent as 16 beats. Byte j is in beat j/16, bits [8*(j mod 16)+7 : 8*(j mod 16)].
+Multi-byte fields are little-endian unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bytes
+     - Content
+   * - 0 to 235
+     - TLP bytes: TLPs and 4-byte NOPs back to back. A TLP may continue into the next payload flit.
+   * - 236 to 241
+     - data link payload (DLP), 48 bits, bit b in byte 236 + b/8
+   * - 242 to 249
+     - CRC-64, byte 242 = CRC[63:56] through byte 249 = CRC[7:0]
+   * - 250 to 255
+     - FEC check bytes of the three codewords
+
+CRC-64
+------
+
+The CRC uses the ECMA-182 polynomial 0x42F0E1EBA9EA3693 in normal form. It is computed over bytes 0 to
+241 in order, each byte most significant bit first, with the register set to all ones, no reflection
+and no final XOR. As a check value, the nine ASCII bytes ``123456789`` give 0x9D13A61C0E5B0FF5.
+
+FEC
+---
+
+Three interleaved Reed-Solomon codewords over GF(2^8) protect all 256 bytes. The field polynomial is
+x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and alpha is 0x02. Codeword k (k = 0, 1, 2) holds the flit bytes j
+with j mod 3 = k, at position i = floor(j/3), so codeword 0 has 86 bytes and codewords 1 and 2 have
+85. The check bytes of each codeword are its two highest positions: bytes 252 and 255 for codeword 0,
+250 and 253 for codeword 1, 251 and 254 for codeword 2. The generator is (x + 1)(x + alpha), so the
+syndromes are S0 = XOR of all bytes c_i and S1 = XOR of c_i * alpha^i. The encoder picks the two check
+bytes that make both syndromes zero, after the CRC has been placed.
+
+The decoder takes each codeword alone:
+
+* S0 = 0 and S1 = 0: the codeword is clean.
+* S0 and S1 both non-zero, and S1/S0 = alpha^i for a position i that exists in the codeword: one byte
+  is wrong, at flit byte j = 3i + k, and S0 is XORed into it.
+* Anything else: the codeword is uncorrectable and the flit is bad.
+
+For example, an error of 0x5A at flit byte 100 falls in codeword 1 at position 33. Then S0 = 0x5A,
+S1 = 0x5A * alpha^33 = 0x14, and S1/S0 = 0x27 = alpha^33 points back to byte 100.
+
+A clean flit is judged by the raw CRC. For a corrected flit the CRC of the corrected data is the raw
+CRC plus the CRC of the error pattern, so no second pass over the flit is needed.
+
+Data link payload
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [9:0]
+     - sequence number of this flit (payload flits only)
+   * - [10]
+     - payload flit: 1 for a flit that carries TLP bytes, is sequenced and kept for replay, 0 for an
+       idle flit (NOPs only, not sequenced, not kept)
+   * - [11]
+     - init: a link initialisation flit, always an idle flit
+   * - [12]
+     - seen: in an init flit, the sender has received a good init flit from us
+   * - [13]
+     - ack valid
+   * - [14]
+     - nak, with ack valid
+   * - [24:15]
+     - ack sequence number: the last payload flit received good and in order
+   * - [25]
+     - FC update valid
+   * - [27:26]
+     - FC class (0 Posted, 1 Non-Posted, 2 Completion)
+   * - [35:28]
+     - FC header credit limit, cumulative, modulo 256
+   * - [47:36]
+     - FC data credit limit, cumulative, modulo 4096, one credit = 16 bytes
+
+Only the DLP of a good flit is used.
+
+Link initialisation
+-------------------
+
+The link layer has four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - State
+     - Behaviour
+   * - DOWN
+     - ``pipe_tx_valid`` is low and received beats are ignored. Left for INIT1 once the ``pclk`` reset
+       has ended and the core side has signalled ``cfg_port_clean`` (see Port reset cleanup).
+   * - INIT1
+     - Sends idle init flits with seen = 0. A good init flit from the partner moves to INIT2, or straight
+       to UP if that flit has seen = 1.
+   * - INIT2
+     - Sends idle init flits with seen = 1. A good init flit with seen = 1, or any good non-init flit,
+       moves to UP. A non-init payload flit that does so is then processed as a normal flit.
+   * - UP
+     - Normal flits. A good init flit with seen = 0 means that the partner has restarted: the data link
+       is reset and the state returns to INIT1. A good init flit with seen = 1 is ignored.
+
+Entering INIT1 resets the data link: the next transmit sequence is 0, the replay buffer is empty, the
+expected receive sequence is 0 and the partner's FC limits are invalid. ``sts_link_up`` is the state
+UP.
+
+Ack, Nak and replay
+-------------------
+
+Payload flits carry sequence numbers 0, 1, 2 and on, modulo 1024. At most 32 may be unacknowledged, and
+the transmitter sends idle flits while 32 are outstanding or it has nothing to send. Each payload flit
+is stored as sent, all 16 beats, in the replay SRAMs at slot = seq mod 32. ``u_replay0`` holds slots 0
+to 15 and ``u_replay1`` slots 16 to 31, at row (slot mod 16) * 16 + beat.
+
+The outstanding window runs from one before the oldest unacknowledged flit to the newest flit sent.
+A good partner flit with ack valid and an ack sequence a inside that window acknowledges every
+payload flit up to a. An ack sequence outside the window is ignored. With nak set the partner also
+asks for a replay: we resend, exactly as stored and in order, every unacknowledged flit after a,
+before any new payload flit and with no idle flit in between. A Nak with a equal to the newest flit
+sent names nothing and does nothing.
+
+The partner keeps nak set in every flit until it receives a good in-order flit, so several flits with
+the same Nak reach us before the replay has had an effect. A Nak therefore starts a replay only when
+its ack sequence differs from the one remembered from the Nak that started the last replay. The
+remembered sequence is forgotten when an ack advances and when the data link resets. If a replayed
+flit is lost again, the replay timer recovers it.
+
+Replay timer. While flits are unacknowledged, a counter of ``pclk`` cycles runs. It restarts when the
+acknowledged sequence advances and when a replay starts. At 4,096 cycles every unacknowledged flit is
+replayed.
+
+Every flit we send carries ack valid = 1 with the last good in-order sequence, once one has been
+received since INIT1, and ack valid = 0 before that. Nak is set from a receive error until the next
+good in-order payload flit.
+
+On the receive side a payload flit in UP with seq equal to the expected sequence is in order. A good
+payload flit with (expected - seq) mod 1024 between 1 and 512 is a duplicate and is discarded without
+a Nak. Any other sequence is ahead of the expected one and raises a Nak.
+
+Flow control updates
+--------------------
+
+Every flit we send carries an FC update. The class rotates through Posted, Non-Posted and Completion
+in successive flits, so each class is updated once every three flits (48 cycles). The fields carry our
+receive limits from ``cfg_fc_*`` once ``cfg_fc_valid`` is set, and FC update valid is 0 before that.
+The partner's limits from good flits are passed to the top on ``sts_fc_*``. The partner may send a TLP
+of class c that needs h header and d data credits when (limit - consumed - needed) modulo 2^n is below
+2^(n-1) for both counters (n = 8 for headers, 12 for data), and our scheduler applies the same rule
+to the partner's limits.
+
+Receive path
+============
+
+Verdict
+-------
+
+Each flit whose first beat is taken (see Unit store) gets exactly one verdict. ``pipe_rx_start`` marks
+beat 0 and ``pipe_rx_valid`` qualifies every beat. A start that arrives before 16 beats have been
+counted ends the interrupted flit as bad. A flit is good when all of these hold:
+
+* Every codeword is clean or corrected, and the CRC matches after correction.
+* No correction falls on a byte of a TLP header or of a NOP. A correction in bytes 236 to 255 is
+  applied inside the partition and never makes a flit bad.
+* No cell needs more than three fixes, and the partition has a free byte-fix entry for every cell
+  that needs one (at most two cells a flit).
+* There is no framing error (a type byte at a TLP start that is not in the TLP type table).
+* For a payload flit in UP, seq equals the expected sequence.
+
+The partition decides the verdict before it Acks the flit. A good idle flit is accepted, and its Ack
+and FC fields are used. A bad flit and a flit ahead of the expected sequence raise a Nak. A duplicate
+gets a bad verdict with no Nak, so that its units are discarded.
+
+Byte fixes
+----------
+
+A correction of a TLP data byte is not written back into the unit, because the unit may already have
+left. It travels instead as a byte fix: a cell offset (6 bits, unit = offset[5:4] and byte =
+offset[3:0]) and an XOR value (8 bits). The top keeps a byte-fix table of 16 entries of three fixes.
+Entries 2p and 2p+1 are owned by port p. A good verdict names up to two fixed cells, each with the
+entry it uses and its fixes, and the top writes them into the table and the entry index into the
+cell's descriptor. When the cell is read out, the fixes travel with its first unit on ``egr_*`` and
+the partition XORs them in before the egress FIFO. The entry is returned with ``cfg_fix_release`` when
+the cell is freed.
+
+The receive path marks an entry in use when a good verdict names it and frees it on the release. When
+one cell spans two flits and both carry corrections in it, the later verdict names the same entry again
+and carries all of the cell's fixes (at most three in total, or the later flit is bad).
+
+Checkpoint and rewind
+---------------------
+
+At every flit boundary the extractor checkpoints its state: the position in the open TLP, the bytes
+still to come and the cell sequence number. If the open TLP has a partial cell at the boundary, the
+complete units of that cell (at most three) are kept in the checkpoint as well.
+
+After a bad verdict the extractor returns to the checkpoint of the bad flit's start and drops every
+flit until the partner's replay of the bad flit arrives (or, after a duplicate, until the next good
+flit with the expected sequence). When it resumes, it first sends the kept units again, marked resent,
+so that the open cell is written afresh. On the core side the bad verdict discards any incomplete
+cell in the assembly buffer. The top frees the per-flit lists of both flit tags and the open TLP's
+cells allocated after the checkpoint, and returns its write position to the checkpoint. A TLP that
+began in an earlier good flit thus continues when the replay arrives.
+
+For example, a 528-byte write whose cell 3 has units 12 to 14 in flit k and unit 15 in flit k+1 keeps
+units 12 to 14 at the k to k+1 boundary. If flit k+1 is bad, the replay of k+1 is preceded by units 12
+to 14 marked resent, and cell 3 is written whole from them and the replayed unit 15.
+
+Unit store
+----------
+
+The unit store sits in front of the ingress FIFO on ``pclk``. It holds 32 entries in the ingress FIFO
+entry format, is written by the extractor at up to two entries a cycle, and is read into the crossing
+FIFO at one a cycle, in order. At the first beat of each flit the store must have at least 30 free
+entries, or the whole flit is dropped: none of its units is written, its verdict is bad and it is
+Naked. A replayed flit that finds the store nearly empty is therefore always taken.
+
+The 30 entries are the most that one accepted flit can add before the next flit is checked:
+
+* 24 units of its own bytes. The worst case is a 20-byte TLP that began at byte 232 of the previous
+  flit and completes both its units in the first 16 bytes, followed by eleven 20-byte TLPs of two units
+  each.
+* 3 kept units when the flit is a replay after a rewind (a 68-byte TLP with 52 bytes before the
+  boundary gives 3 kept units and 2 more units in the first 16 bytes, then 22 as above, 27 in all).
+* Its own verdict, the verdict of the previous flit (written about five cycles into this flit), and
+  the bad verdict of a dropped successor.
+
+A flit dropped at its first beat writes a bad verdict entry only when the flit before it was taken
+and good, so that the core side and the top rewind. The flits that follow a bad verdict until the
+replay arrives write nothing, because both have already rewound.
+
+Ingress FIFO entries
+--------------------
+
+The ingress FIFO entry is 141 bits wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Bits
+     - Unit entry (kind = 0)
+     - Verdict entry (kind = 1)
+   * - [140]
+     - kind
+     - kind
+   * - [139:12]
+     - data[127:0]
+     - verdict word in [117:12], zero above
+   * - [11]
+     - tlp_first: unit 0 of a TLP
+     - 0
+   * - [10]
+     - tlp_last: last unit of the TLP
+     - 0
+   * - [9:8]
+     - dwords: valid DWs in the unit minus 1
+     - 0
+   * - [7:3]
+     - cell_seq: cell number modulo 32
+     - 0
+   * - [2]
+     - ckpt: first unit that holds bytes of a new flit
+     - 0
+   * - [1]
+     - flit tag: parity of the flit whose bytes the unit holds last
+     - 0
+   * - [0]
+     - resent: a kept unit sent again after a rewind
+     - 0
+
+Cells are numbered by cell_seq in the order in which the receive path starts them, modulo 32, and the
+numbering restarts from the checkpoint after a rewind. A cell ends at its fourth unit or at tlp_last.
+
+Verdict word (106 bits, also carried on ``ing_verdict_word``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [0]
+     - good
+   * - [1]
+     - flit tag
+   * - [3:2]
+     - fix_cell_valid[1:0]
+   * - [8:4]
+     - cell_seq of fixed cell 0
+   * - [13:9]
+     - cell_seq of fixed cell 1
+   * - [14]
+     - byte-fix entry (0 or 1 of this port) used by fixed cell 0
+   * - [15]
+     - byte-fix entry used by fixed cell 1
+   * - [105:16]
+     - six fixes, fix n = 3 * fixed cell + k at [16 + 15n +: 15] = {value[7:0], offset[5:0], valid}
+
+Assembly buffer
+---------------
+
+The ingress FIFO (``FIFO_DEPTH`` entries, 8 by default, 6 to 12 allowed) feeds a two-cell assembly
+buffer on ``core_clk``. A cell asks for a lane only when it is complete, so its units reach the SRAMs
+on consecutive cycles even when a flit boundary falls inside it. The announce and grant protocol is in
+the interface specification.
+
+TLPs, units and cells
+=====================
+
+Every TLP has a 16-byte header followed by its data, and its length is a multiple of 4 bytes. The
+largest TLP is 16 + 4,096 bytes (65 cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Header byte
+     - Content
+   * - 0
+     - type (table below)
+   * - 1
+     - reserved, 0
+   * - 2 to 3
+     - Length in DW, 10 bits: byte 2 = Length[7:0], byte 3[1:0] = Length[9:8]. 0 means 1,024 for types
+       with data, and is 0 for types without.
+   * - 4 to 5
+     - requester ID: byte 4 = bus, byte 5 = device and function
+   * - 6
+     - tag
+   * - 7
+     - byte enables, or for a completion its status (0 success, 1 Unsupported Request)
+   * - 8 to 15
+     - address-routed: 64-bit address, byte 8 = addr[7:0]. ID-routed: byte 8 = target bus, byte 9 =
+       target device and function, bytes 10 to 11 = completer ID of a completion, the rest 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 20 44
+
+   * - Type
+     - Name
+     - Class
+     - Routing
+     - Data bytes
+   * - 0x00
+     - NOP
+     - none
+     - none
+     - a 4-byte filler with no header
+   * - 0x20
+     - MRd
+     - NP
+     - address
+     - 0
+   * - 0x60
+     - MWr
+     - P
+     - address
+     - 4 * Length
+   * - 0x04
+     - CfgRd
+     - NP
+     - ID
+     - 0
+   * - 0x44
+     - CfgWr
+     - NP
+     - ID
+     - 4
+   * - 0x0A
+     - Cpl
+     - C
+     - ID
+     - 0
+   * - 0x4A
+     - CplD
+     - C
+     - ID
+     - 4 * Length
+   * - 0x30
+     - Msg
+     - P
+     - to upstream
+     - 0
+
+Any other type byte at a TLP start is a framing error. A TLP takes one header credit and
+ceil(data bytes / 16) data credits.
+
+A TLP starts a new unit and a new cell. Unit u holds TLP bytes 16u to 16u+15, the last unit may be
+partial, and unit 0 is exactly the header. Cell n holds units 4n to 4n+3. A 16-byte TLP is one unit in
+one cell, a 20-byte TLP two units in one cell, and a 4,112-byte write 257 units in 65 cells.
+
+Shared buffer and lanes
+=======================
+
+Sixteen single-port 256 x 128 SRAMs form eight banks of two, and two banks form a quad. Quad g holds
+cells g*256 to g*256+255, one per row, with one unit in each of its four SRAMs (``u_quad<g>_sram<k>``).
+Each quad has four lanes. Lane i of quad g addresses SRAM (i + t) mod 4 of that quad in core cycle t,
+so every SRAM is served by exactly one lane in every cycle and two accesses never meet on one SRAM.
+
+A stream (one write stream per ingress port, one read stream per egress port) holds one lane for the
+units of one cell on consecutive cycles. Unit u of a cell written from cycle t0 on lane i lands in SRAM
+(i + t0 + u) mod 4, and the descriptor keeps that rotation r. A reader is given the lane that reaches
+SRAM r in the cycle it starts, so the units come back in order and a partial cell costs only its own
+units. Readers come before writers in a quad. Written data can be read by a read granted 8 or more
+cycles after the cell's write grant.
+
+Quad striping
+-------------
+
+Successive cells of one TLP go to successive quads. The first cell goes to the quad with the most free
+cells (the lowest index on a tie), and cell n+1 goes to the quad after the one that took cell n. If
+that quad has no free cell, the cell goes to the quad with the most free cells and the striping
+continues from there. A lane is granted per cell, and a reader always reads in the quad of its next
+cell. A long TLP therefore uses each quad for one cell in four, in both directions.
+
+Buffer manager and descriptors
+==============================
+
+Each quad has a free-cell pool, a 256-bit map. An allocation finds and marks the first free cell of
+256 in one cycle, one allocation per pool per cycle, and a pool takes at least two frees a cycle.
+
+Descriptors live in eight two-port 128 x 64 register files (``u_desc0`` to ``u_desc7``), cell a in
+file a mod 8 at row a / 8. Link and count writes use the write mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - [9:0]
+     - next cell
+   * - [11:10]
+     - rotation
+   * - [13:12]
+     - units in the cell minus 1
+   * - [14]
+     - last cell of the TLP
+   * - [19:15]
+     - byte-fix index: valid and a 4-bit entry
+   * - [22:20]
+     - ingress port (first cell of a TLP only)
+   * - [31:23]
+     - data credits (first cell only)
+   * - [33:32]
+     - class (first cell only)
+   * - [41:34]
+     - behind_np (first cell of a Posted TLP only, see Ordering)
+   * - [49:42]
+     - behind_c (first cell of a Posted TLP only)
+
+As TLPs are extracted, the TLPs of one flit are linked into one list per destination queue, with two
+flit tags in use at a time. A flit's good verdict splices each list into its queue with one tail link,
+so all the TLPs that one verdict releases are committed together, after their last units have been
+written.
+
+Routing
+=======
+
+Any port can be the upstream port (``CONTROL.upstream``, default 0). All other ports are downstream.
+
+* Address-routed TLPs (MRd, MWr) go to the first downstream port d, lowest index first, with
+  base_d <= address <= limit_d, inclusive on 64 bits. A window with base above limit is off.
+* ID-routed TLPs (CfgRd, CfgWr, Cpl, CplD) go to the first downstream port d with secondary_d <= target
+  bus <= subordinate_d.
+* Msg goes to the upstream port.
+* A TLP that matches nothing goes to the upstream port when it came from a downstream port, and is
+  dropped when it came from the upstream port.
+
+A TLP is also dropped when its destination is its own ingress port, or when the destination's link is
+not up or in port reset. Each TLP is routed from its header unit with one consistent set of
+configuration values (see the interface specification for a configuration write during traffic).
+
+Drops and Unsupported Request completions
+-----------------------------------------
+
+A dropped TLP is counted in ``DROP_COUNT`` of its ingress port, its cells are freed and its credits go
+straight back. A dropped Non-Posted request is answered with an Unsupported Request completion from its
+ingress port's transmitter, counted in ``UR_COUNT``. The completion is a 16-byte Cpl (type 0x0A,
+Length 0) with status 1 in byte 7, the request's tag in byte 6, the request's requester ID in bytes 4
+to 5 and again as the target ID in bytes 8 to 9, and completer ID 0x00pp (byte 10 = port p, byte 11 =
+0). It needs no partner credit and is sent between TLPs. There is no multicast.
+
+Receive credits
+===============
+
+Each (port, class) has an allocation of header and data credits (``ALLOC_P``, ``ALLOC_NP`` and
+``ALLOC_C``). The top keeps, per (port, class), the credits in use (TLPs received good and not yet
+gone) and the credits granted (advertised and not yet used). When the link comes up, the advertised
+limits start at allocation minus in use. Each TLP that leaves the switch, with its last cell read or
+on a drop, returns its credits to its ingress port and class. Whenever in use plus granted is below
+the allocation, the limit is raised by the difference, so a raised allocation is advertised at once
+and returned credits beyond the allocation are absorbed. A lowered allocation therefore takes effect
+as cells are freed, and nothing advertised is taken back.
+
+Every TLP takes at most one cell for its header plus one cell for every four data credits, so an
+allocation costs at most h + d/4 cells. The defaults (Posted 24 and 256, Non-Posted 8 and 8,
+Completion 8 and 64) cost 88 + 10 + 24 = 122 cells a port and 976 for eight ports, within the 1,024
+cells. Software must keep the sum within 1,024, each header allocation at most 127 and each data
+allocation at most 2,047 (half the counter range). It must also keep the sum over ports of the
+Non-Posted header allocations, and that of the Completion header allocations, at most 255, so that the
+ordering counts below cannot overflow.
+
+Header credits and the credit loop
+----------------------------------
+
+A short TLP is one cell, and a port carries at most one cell every four cycles when every port is
+busy. The header credits of a class must cover its credit loop at that rate. The loop, in core
+cycles, with every term at its worst:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Cycles
+   * - TLP bytes at the start of a flit until the flit ends
+     - 15
+   * - last beat to egress queue (latency bound)
+     - 24
+   * - schedule, read and departure of a one-cell TLP
+     - 12
+   * - credit return into ``cfg_fc_*`` at the partition
+     - 3
+   * - bundle handshake into ``pclk``
+     - 9
+   * - total, spent credit back at the flit builder
+     - 63
+
+Our flits update each class once every 48 cycles, and the update reaches the partner's transmitter
+about 6 cycles after it is placed in a flit (the end of the flit and the partner's own check). The
+partner spends a batch of 12 credits within 13 cycles at the line rate of 16-byte TLPs. A credit spent
+right after an update thus reaches our flit builder at most 6 + 13 + 63 = 82 cycles after that update
+was placed in its flit, in time for the second update after it (96 cycles). The loop is therefore two
+update periods,
+96 cycles, and at one TLP every four cycles a class needs 96 / 4 = 24 header credits. The Posted
+default of 24 meets this, and a cycle model of the loop gives one 16-byte TLP every 3.98 cycles.
+Non-Posted and Completion at 8 credits carry one TLP every 12 cycles each when they stream alone, so a
+port carries any mix at one TLP every four cycles as long as Non-Posted and Completion each stay below
+one TLP in 12 cycles.
+
+Data credits are not tight for short TLPs. At the line rate (14.75 bytes a cycle) a 96-cycle loop
+holds 1,416 bytes, 89 data credits, against 256 for Posted.
+
+Egress queues and ordering
+==========================
+
+There are 24 queues, one per egress port and class, each a linked list with head, tail and TLP count.
+Cells are freed as their last unit is read, and the credits and cells go back to the ingress port
+named in the first descriptor.
+
+Ordering
+--------
+
+Per egress port, a Non-Posted or Completion TLP must not pass a Posted TLP committed before it. A
+Posted TLP may pass both, and Non-Posted and Completion TLPs may pass each other. We enforce this by
+counting, with no order numbers. Each egress port keeps two release counters, rel_np and rel_c (11
+bits), and, for its newest queued Posted TLP, the counts behind_np and behind_c (8 bits).
+
+* A Non-Posted (Completion) commit increments rel_np (rel_c) when the port has no Posted TLP queued,
+  counting a granted TLP as gone, and otherwise increments behind_np (behind_c) of the newest Posted
+  TLP.
+* A Posted commit freezes the counts of the previous newest Posted TLP into its first descriptor, and
+  the new TLP starts at zero.
+* A Posted grant adds its counts to rel_np and rel_c.
+* A Non-Posted (Completion) head is eligible only while rel_np (rel_c) is above zero, and its grant
+  decrements the counter.
+
+TLPs released by one verdict commit in the order in which they were extracted. For example, with the
+commit order P1, N1, P2, N2, C1 at one port, N1 is counted behind P1 and N2 and C1 behind P2. N1 waits
+for the grant of P1, and N2 and C1 for the grant of P2, while P2 may go before N1.
+
+Scheduler
+---------
+
+For each egress port the scheduler checks the head TLP of each class against the partner's header and
+data limits from ``sts_fc_*`` (a class without a valid limit is blocked), round-robins among the
+eligible classes and deducts the credits, in one cycle. The read engine reads the TLP's cells in
+order, sends the units on ``egr_*`` against its count of free places in the landing buffer, and
+reports the departure when the last cell has been read. While a port's link is down its heads are
+taken without a credit check and their cells discarded, which frees them and returns their credits to
+their sources.
+
+Egress buffer and transmit
+--------------------------
+
+Each partition has a landing buffer of three cells (12 units) on ``core_clk`` between its boundary
+registers and the egress FIFO. The top reads a cell for a port only against its own count of free
+places, so this loop stays in ``core_clk`` and the egress FIFO only covers its pointer loop. The flit
+builder packs TLPs into the TLP bytes, adds the DLP, the CRC and the FEC bytes, and sends a beat on
+each cycle that ``pipe_tx_ready`` is high. A Nak replays from the named sequence before any new flit.
+
+Sustained rates
+===============
+
+A full link carries 236 TLP bytes every 16 cycles, 14.75 bytes a cycle. Every TLP starts a new unit,
+so the units a cycle that a port must move at the full link are ceil(B/16) * 14.75 / B for a TLP of B
+bytes (header included). Each port moves at most one unit a core cycle in each direction. The credits
+at their defaults (Posted class, no contention) set a second limit, from the loop above for short TLPs
+and from the data credits for long ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 16 18 20 20
+
+   * - TLP bytes
+     - Units
+     - Cells
+     - Units a cycle at the full link
+     - Limit of one unit a cycle
+     - Limit of the default credits
+     - Sustained share of the link
+   * - 16
+     - 1
+     - 1
+     - 0.92
+     - 100%
+     - 27%
+     - 27%
+   * - 20
+     - 2
+     - 1
+     - 1.48
+     - 68%
+     - 34%
+     - 34%
+   * - 32
+     - 2
+     - 1
+     - 0.92
+     - 100%
+     - 54%
+     - 54%
+   * - 36
+     - 3
+     - 1
+     - 1.23
+     - 81%
+     - 61%
+     - 61%
+   * - 64
+     - 4
+     - 1
+     - 0.92
+     - 100%
+     - 100%
+     - 100%
+   * - 128
+     - 8
+     - 2
+     - 0.92
+     - 100%
+     - 100%
+     - 100%
+   * - 256
+     - 16
+     - 4
+     - 0.92
+     - 100%
+     - 100%
+     - 100%
+   * - 512
+     - 32
+     - 8
+     - 0.92
+     - 100%
+     - 100%
+     - 100%
+   * - 4,096
+     - 256
+     - 64
+     - 0.92
+     - 100%
+     - 45%
+     - 45%
+
+The short TLPs run at one TLP every four cycles (27% of the link for 16 bytes). 64-byte TLPs fill the
+link when their loop stays within two update periods, which the typical terms give. With every term at
+its worst the loop needs a third update and the rate falls to 90%. A 4,096-byte TLP needs 255 data
+credits, so only one fits the Posted default of 256. Its loop is about 620 cycles (278 to arrive, 24 to
+its queue, 256 to read it out at the egress link rate behind the 320 bytes of landing buffer and egress
+FIFO, and about 60 to return the credits), and the port carries one every 620 cycles. Such traffic
+needs larger allocations on fewer ports, because two 4 KB TLPs in flight on each of eight ports would
+take the whole buffer (8 x 2 x 64 = 1,024 cells).
+
+These rates hold only if the core keeps up. The top must be able to grant a port's next cell at
+g + units (four-unit cells back to back give 1.0 unit a cycle against 0.92 needed, while a spacing of
+units + 1 would give 0.8), and each egress port must start a one-cell TLP every four cycles.
+
+Above the sustained rate two things happen. Where the credits bind, the partner simply waits, and
+nothing is lost. Where the unit rate binds (for example 20-byte TLPs under allocations larger than the
+defaults, or a burst of spent credits), the unit store fills, the next flit finds fewer than 30 free
+entries and is dropped and Naked, and the partner replays it. Each drop costs a replay round trip, so
+the link then carries less than the unit limit, but no TLP is lost and no FIFO ever overflows.
+
+Resets
+======
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - Clears
+     - Leaves
+   * - ``core_rst_n``
+     - The whole top: buffer manager, pools, queues, scheduler, credit manager, counters and the core
+       copy of the configuration. The core side of every partition. The ``pclk`` side of every
+       partition, which it holds in DOWN (it is synchronised into every ``pclk``). The APB register
+       block, whose copy returns to its defaults so that both copies agree.
+     - SRAM and register file contents, which are never read before they are written.
+   * - ``pclkN_rst_n``
+     - The ``pclk`` side of partition N (link state, replay, receive and transmit paths, unit store).
+       The core side of partition N (both FIFO ends, the assembly and landing buffers, the UR queue
+       and the bundle handshakes), which sees the reset through its own synchroniser. The top then
+       cleans up the port (see Port reset cleanup).
+     - The top, the other partitions and the APB block. Credits in use by TLPs from port N that are
+       already committed stay counted until those TLPs leave.
+   * - ``apb_rst_n``
+     - The APB register block (its copy of the registers returns to its defaults) and the core end of
+       the APB crossing handshake.
+     - The core copy of the configuration, which keeps routing and credits unchanged until the next
+       write, and every counter and status bit.
+
+Both ends of every crossing are reset by the same resets: the ends inside partition N by
+``pclkN_rst_n`` or ``core_rst_n``, and the two ends of the APB crossing by ``apb_rst_n`` or
+``core_rst_n``. No port accepts a transfer while the logic behind it is in reset. The PIPE receive
+beats are ignored in DOWN and ``pipe_tx_valid`` is low. The partition ignores ``egr_*`` and drives no
+``ing_*`` while ``sts_port_reset`` is high, and the top ignores ``ing_*`` from that port. APB transfers
+are refused with ``pslverr`` while the APB block is in reset, and the block is always the last domain
+to leave reset, because it runs at 100 MHz. The outcome of an access in the first cycle after each
+reset is in the interface specification.
+
+Minimum lengths
+---------------
+
+Synchronous resets clear every pipeline stage on one edge, and the reset synchroniser holds a domain
+in reset for at least one of its periods after the input rises, so pipelines set no length. The
+synchronisers inside the crossings do. When a reset clears both ends of a crossing from source S to
+destination D, the source register clears on its first edge, at most T_S after the reset asserts. Its
+cleared value is safe in the second synchroniser flop three D edges later, because one edge may be
+lost to metastability. The destination must still be in reset then, and it is held for at least
+L + T_D. So L + T_D >= T_S + 3 T_D, that is L >= T_S + 2 T_D, in both directions of every FIFO and
+bundle handshake.
+
+* Partition crossings (``pclkN`` and ``core_clk``, FIFO pointers and bundle toggles): with the slowest
+  ``pclk`` period of 1.0003 ns, L >= 1.0 + 2 * 1.0003 = 3.0006 ns.
+* APB crossing (``apb_clk`` and ``core_clk``): L >= max(10 + 2 * 1, 1 + 2 * 10) = 21 ns.
+
+The port-clean handshake sets no length. It is a level handshake held by ``sts_port_reset``, and the
+link stays in DOWN until the top has finished, however short the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 16 16 18
+
+   * - Reset
+     - Needed
+     - ``core_clk`` cycles
+     - ``pclkN`` cycles
+     - ``apb_clk`` cycles
+     - Set by
+   * - ``core_rst_n``
+     - 21 ns
+     - 30
+     - 30
+     - 3
+     - APB crossing
+   * - ``pclkN_rst_n``
+     - 3.0006 ns
+     - 4
+     - 4
+     - not cleared
+     - partition crossings
+   * - ``apb_rst_n``
+     - 21 ns
+     - 30
+     - not cleared
+     - 3
+     - APB crossing
+
+Each number is the smallest whole count of that clock's cycles that covers the need at the clock's
+fastest rate (4 cycles of a ``pclk`` 300 ppm fast are 3.9988 ns). For ``core_rst_n`` and ``apb_rst_n``
+the binding clock is ``apb_clk``, and 3 of its cycles (30 ns) are also 30 cycles of the 1 GHz clocks.
+A reset must meet every number in its row.
+
+Port reset cleanup
+------------------
+
+When ``pclkN_rst_n`` asserts, the partition's core side resets at once and drives ``sts_port_reset``
+high (its reset value). The ``pclk`` side holds the link in DOWN from the reset until it sees
+``cfg_port_clean``, and ``sts_port_reset`` follows that state. While the top sees ``sts_port_reset``
+high for port N, it does the following.
+
+* It grants no lane to port N and sends nothing on its ``egr_*``. It takes grants already issued as
+  lost, resets its count of free landing places to 12 and its UR count to 4, and clears its cell info
+  queue.
+* It frees every uncommitted cell of port N (the open TLP's cells and the per-flit lists of both tags)
+  and the port's uncommitted byte-fix entries, and clears its write position.
+* It drains port N's egress queues, freeing the cells and returning the credits to their sources.
+* It drops new TLPs routed to port N, counted at their ingress port, and answers Non-Posted requests
+  among them with an Unsupported Request completion.
+
+The top raises ``cfg_port_clean`` when no uncommitted cell of port N remains, both of port N's
+byte-fix entries are free (a committed cell that holds one keeps it until that cell is freed, since
+the partition forgets its marks in the reset), port N's egress queues are empty and no read for port N
+is in flight. It lowers ``cfg_port_clean`` whenever ``sts_port_reset`` is low. A stale
+``cfg_port_clean`` from an earlier reset falls about 10 cycles after the link leaves DOWN, while
+traffic can only enter after the link has exchanged init and payload flits with the partner (more
+than 32 cycles). A reset that arrives while the link is still in INIT therefore finds nothing to
+clean, even if it sees the stale value.
+
+When the link comes up again, the advertised limits are the allocation minus the credits that TLPs
+from port N still hold in other queues.
+
+Sizes and margins
+=================
+
+Partition outline
+-----------------
+
+A partition holds 30,000 cells at 0.09 to 0.15 um2 each, 2,700 to 4,500 um2, and two
+``fakeram_256x128`` of 16.72 x 84.0 um = 1,404.48 um2, 2,809 um2 together. At the upper cell size the
+contents are 7,309 um2, and at 54% utilisation they need 7,309 / 0.54 = 13,535 um2. Eight partitions
+side by side along a die of about 3 to 1 set the width: a 114 um pitch with a 10 um channel leaves
+104 um, so the height is 13,535 / 104 = 130 um. The outline is 104 x 130 um = 13,520 um2, at 54.1% with the
+upper cell size and 40.7% with the lower.
+
+The transmit half is 52 um wide and holds the two replay SRAMs facing each other across a 12 um
+channel, 16.72 + 12 + 16.72 = 45.4 um. The north edge carries 596 core-side pins (ing 250, egr 206,
+cfg 64, sts 65, clocks and resets 2, ``port_id`` 3, scan 6) on M5, which has 104 / 0.048 = 2,166
+tracks there, so 28% of them. The south edge carries 263 PIPE pins, 12% of its tracks.
+
+Die outline
+-----------
+
+Eight partitions of 104 um at a 114 um pitch span 7 * 114 + 104 = 902 um, and the die is 912 um wide
+with 5 um at each end, leaving 10 um channels between partitions. The height is the partition row
+(130 um), a 12 um channel, the SRAM row (90 um, for 84 um macros) and the 64 um logic band: 296 um. The
+die is 912 x 296 um = 269,952 um2, 3.1 to 1.
+
+The top's own area is the die less the partitions, 269,952 - 108,160 = 161,792 um2. Its 45,000 cells
+take 4,050 to 6,750 um2 and its macros 16 x 1,404.48 + 8 x 280.90 = 24,719 um2, 18% to 19% in all.
+The top is sized by its wires, not its cells. The eight bank columns are 12 x 84 um each, 8,064 um2
+together. They hold the lane multiplexers (about 24,000 cells) and the SRAM input and output
+registers (266 flops per SRAM, 4,256 in all), 2,543 to 4,238 um2, so 32% to 53%, within 54%.
+
+Tracks across the centre line
+-----------------------------
+
+Every port bus (about 280 wires, mainly 128 bits each way) must reach every quad, so all eight cross
+the centre line, 2,240 wires. They climb from the partitions on M5 and M7 and run east and west on M4
+and M6. The ASAP7 kit's technology LEF gives a track pitch of 0.048 um on M4 and 0.064 um on M6. The
+SRAMs block M1 to M4, so only M6 crosses the SRAM row, where the top keeps its straps off M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Region
+     - Tracks at 100%
+     - Tracks at 70%
+   * - logic band, M4, 64 / 0.048
+     - 1,333
+     - 933
+   * - logic band, M6, 64 / 0.064
+     - 1,000
+     - 700
+   * - SRAM row, M6, 84 / 0.064
+     - 1,312
+     - 919
+   * - total
+     - 3,645
+     - 2,552
+
+The buses take 2,240 of the 2,552 tracks at 70%, 88% of them and 61% of all the tracks. Ports whose
+far quad is more than about 400 um away get one more register stage in the band.
+
+Latency budget
+--------------
+
+The bound is 24 core cycles from the last beat of a TLP's last flit at the PIPE pins to the TLP's
+pulse on ``sb_enq_*``, with no contention. The last TLP byte of a flit is byte 235 in beat 14, one
+cycle before the last beat, and the longest path is that of a four-unit last cell ending there. Its
+verdict follows its units through the FIFO and is driven after them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Step
+     - Cycles
+     - Cycle reached
+   * - last TLP unit in beat 14, one beat ahead of the last beat
+     - -1
+     - -1
+   * - PIPE input register
+     - 1
+     - 0
+   * - extractor
+     - 1
+     - 1
+   * - unit store
+     - 1
+     - 2
+   * - ingress FIFO write
+     - 1
+     - 3
+   * - synchroniser, two flops and up to one cycle of phase
+     - 3
+     - 6
+   * - FIFO read into the assembly buffer
+     - 1
+     - 7
+   * - ``ing_cell_valid`` register in the partition
+     - 1
+     - 8
+   * - top input register, grant decided (cycle g)
+     - 1
+     - 9
+   * - grant to unit 3 in the top input register (g + 7)
+     - 7
+     - 16
+   * - verdict behind unit 3
+     - 1
+     - 17
+   * - splice (descriptor writes, tail links, queue update)
+     - 3 to 5
+     - 20 to 22
+   * - ``sb_enq_*`` output register
+     - 1
+     - 21 to 23
+
+The verdict itself is ready much earlier: CRC and FEC close three cycles after the last beat is
+registered, and the verdict reaches the core side at about cycle 9. The budget leaves 1 to 3 cycles of
+margin.
+
+A flit that ends several one-cell TLPs is slower, because the partition may have only two cells
+announced and not yet granted. One-unit cells then cross at two every four cycles, and each cell after
+the second adds two cycles. The bound holds for up to four one-cell TLPs ending in one flit. A flit
+that ends fourteen 16-byte TLPs (the design review's case R12) reaches its queue 42 to 44 cycles
+after the last beat. Meeting the bound there needs at least five announced cells per port and an
+assembly buffer that holds five one-unit cells, with grants back to back.
+
+FIFO pointer loops
+------------------
+
+A crossing FIFO carries a rate r if its depth covers r times its pointer loop. A write updates the
+Gray write pointer, which is safe in the reader's second synchroniser flop after two read edges and up
+to one more for phase. The reader pops on the next edge and updates its pointer, which returns the
+same way. The loop is therefore at most 6 cycles, provided that the full and empty flags are decoded
+from the synchronised pointers without a further register. A full link moves 0.922 units a cycle,
+0.9224 with a ``pclk`` 600 ppm faster than ``core_clk``, so 6 * 0.9224 = 5.53 entries are in flight and
+6 entries carry it. The default of 8 leaves 2.5 entries for stalls of the read side. The egress FIFO
+has the same loop and the same margin, and the landing buffer takes up the top's read latency.
+
+Lane budget
+-----------
+
+The 16 lanes move 16 units a cycle. With all eight ports busy in both directions, each of the 16
+streams needs 236/256 = 0.922 units a cycle, 14.75 units a cycle in all, so the lanes are 92.2% loaded.
+The remaining 1.25 lane-cycles a cycle cover arbitration. A partial cell costs only its own units, so
+this budget holds for every TLP length that the unit rate allows.
+
+SRAM clock offset
+-----------------
+
+Every SRAM and register file is clocked about 60 ps before its own input and output registers. At FF
+the SRAM needs 50 ps of hold, 55 ps with the 10% derate on the typical-only model, plus 8 ps of
+uncertainty, 63 ps in all. A register clocked 60 ps after the SRAM launches its data at 60 ps plus at
+least 34 ps of clock-to-output (``DFFHQNx1`` at FF), 94 ps, so the hold is met with about 31 ps to spare
+and no hold buffers. Clocked at the same time, the same pins would need about 29 ps more on each of the
+2,208 address and write inputs of the buffer SRAMs.
+
+At SS the address and write paths keep 1,000 - 60 (offset) - 55 (setup with derate) - 30
+(uncertainty) - 90 (clock-to-output) = 765 ps for the bank multiplexer and wire. The read path gains
+the 60 ps: 1,000 + 60 - 240 (218 ps access with derate) - 30 - 25 (setup) = 765 ps. These figures rest
+on the typical-only SRAM models and are estimates.
+
+IR drop
+-------
+
+The limit is 3% per rail for a cell anywhere on the die. The drops of the two levels add, because a
+cell in a partition sees the top's drop to the partition's M6 supply pins plus the partition's own. We
+give the top 2.0% and the partition 1.0% (14 mV and 7 mV of the 0.70 V nominal supply), because the
+top grid carries the current of the whole die over about 900 um, while a partition grid carries only
+its own over 130 um. The SRAMs are taken as 5 mW for each active 256 x 128 and 3 mW for each 128 x 64,
+104 mW at the top and 10 mW in each partition.
+
+Floorplan
+=========
+
+The die is 912 x 296 um. The eight partitions (104 x 130 um each, all R0) stand in a row along the
+south edge at a 114 um pitch, partition N at x = 5 + 114N, with 10 um channels between them. Each has
+its PIPE pins on its own south edge, receive bits in the west half and transmit bits in the east half,
+in ascending bit order from west to east. Inside a partition the receive path runs up the west half
+and the transmit path down the east half. The two replay SRAMs face each other across a channel of at
+most 12 um on the transmit side, and the FIFOs, the unit store and the assembly and landing buffers
+line the north edge under the core-side pins.
+
+A 12 um channel runs along the top of the partition row. Above it stands the SRAM row, 90 um tall,
+about 420 um wide and centred on the die (x = 246 to 666). It holds four quads, each of four SRAMs
+whose pin edges face two bank logic columns of at most 12 um. A bank is an SRAM mirrored in x, a
+column and an SRAM in R0, so each quad is 4 * 16.72 + 2 * 12 = 90.9 um wide. The eight descriptor
+register files stand in two rows of four (33.4 x 67.2 um) between quads 1 and 2, over the centre line.
+The quads and the descriptors take 397 um, and the remaining 23 um are halos between the groups.
+
+North of the row a 64 um logic band runs the full width. It holds the boundary registers of each port
+above its partition, the cell engine, the manager, the queues and the schedulers towards the centre,
+and the APB block in the north-west corner beside the ``core_clk``, APB, sideband and scan pins on the
+north edge. Pin placement, macro placement and blockages are scripted from these rules by query, and
+every size here is derived again from the first synthesis.
+
+Clock plan
+==========
+
+``core_clk`` enters at its north-west corner pin and runs as a trunk along the logic band to the
+centre of the die (x = 456 um). A three-level H-tree in the band branches at x = 228 and 684, then 114,
+342, 570 and 798, and its eight leaves sit at x = 57 + 114N, above the centres of the partitions. Each
+leaf drops about 134 um to its partition's ``core_clk`` pin on the north edge, so the farthest sink is
+about 456 + 399 + 134 = 989 um of wire from the pin. The trunk and the H-tree use LVT buffers on M6 and
+M7. Local trees for the bank columns and the top logic tap the H-tree in the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Budget
+     - ``core_clk``
+     - ``pclk``
+   * - pin to partition pin
+     - 450 ps
+     - none
+   * - inside a partition
+     - 120 ps
+     - 350 ps
+   * - margin
+     - 30 ps
+     - none
+   * - insertion limit to any flop or macro pin
+     - 600 ps
+     - 350 ps
+   * - skew, measured from the scheduled arrivals
+     - 100 ps across the hierarchy
+     - 80 ps inside each partition
+
+Each ``pclk`` tree stays inside its partition. Every scheduled offset lies within 150 ps of the
+balanced arrival. Hold buffers stay under 8% of the cell area in a partition and 10% at the top, and
+SLVT cells under 35%.
+
+Offset table
+------------
+
+Every deliberate clock offset is listed here with the path that it serves. The balanced arrival at SS
+is 570 ps for ``core_clk`` (450 + 120) and 300 ps for ``pclk``. The achieved arrivals are filled in
+from the routed layouts at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 12 12 12 12
+
+   * - Clock pins
+     - Path served
+     - Offset
+     - Scheduled at SS
+     - Achieved at SS
+     - Achieved at FF
+   * - buffer SRAMs ``u_quad*_sram*``
+     - hold at the SRAM inputs, read path
+     - -60 ps
+     - 510 ps
+     - not yet measured
+     - not yet measured
+   * - descriptor files ``u_desc*``
+     - hold at the register file inputs, read path
+     - -60 ps
+     - 510 ps
+     - not yet measured
+     - not yet measured
+   * - replay SRAMs ``u_replay0``, ``u_replay1`` in each partition
+     - hold at the SRAM inputs, read path
+     - -60 ps
+     - 240 ps
+     - not yet measured
+     - not yet measured
+   * - PIPE transmit output registers
+     - ``pipe_tx_*`` due 400 ps before the edge at the pin
+     - -100 ps
+     - 200 ps
+     - not yet measured
+     - not yet measured
+   * - PIPE receive input registers
+     - hold of ``pipe_rx_*`` with 0 ps minimum delay at the pin, with delay cells for the rest
+     - -120 ps
+     - 180 ps
+     - not yet measured
+     - not yet measured
+
+Second review
+=============
+
+A second reading of the plan found six more faults. Each is closed by a rule stated above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Case
+     - Topic
+     - Rule now stated
+   * - S1
+     - quad striping
+     - Successive cells of a TLP go to successive quads, a lane is granted per cell, and a reader reads
+       in the quad of its next cell (Quad striping).
+   * - S2
+     - ordering
+     - Order numbers are replaced by release counters and behind counts, which cannot wrap
+       (Ordering).
+   * - S3
+     - unit store
+     - A flit is taken whole or dropped whole at its first beat, against a store that holds the worst
+       case of one flit (Unit store).
+   * - S4
+     - partial cell at a rewind
+     - The complete units of the open cell at each flit boundary are kept and resent before the replay
+       (Checkpoint and rewind).
+   * - S5
+     - header credits
+     - There is no separate cap on header credits in flight. Each class has its own allocation, and the
+       Posted default of 24 covers the 96-cycle loop at one TLP every four cycles (Header credits and
+       the credit loop).
+   * - S6
+     - port reset cleanup
+     - The top frees the port's uncommitted cells and byte-fix entries, clears its write position and
+       drains its queues before it raises ``cfg_port_clean`` (Port reset cleanup).

@@ -1,0 +1,22 @@
+# Synthesis settings for the port partition (OpenROAD-flow-scripts, asap7)
+export DESIGN_NAME = port_partition
+export DESIGN_NICKNAME = port_partition
+export PLATFORM = asap7
+
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/gw_pkg.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/gw_[!p]*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/partition/*/*.sv)) \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/partition/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/port_partition.func.sdc
+
+# Slow corner for mapping, with the replay SRAM as a black box
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SYNTH_BLACKBOXES = fakeram_256x128
+
+# Timing-driven mapping at the core period
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ADDER_MAP_FILE =
+export SYNTH_MEMORY_MAX_BITS = 8192

@@ -1,0 +1,3 @@
+# Port partition routing settings
+set min_routing_layer M2
+set max_routing_layer M6

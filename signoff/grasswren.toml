@@ -1,0 +1,37 @@
+# Sign-off of the top level, with the eight port partitions as hardened blocks
+include = "signoff/grasswren.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/orfs/results/asap7/grasswren/base/1_2_yosys.v"
+odb = "build/grasswren/6_final.odb"
+gds = "build/grasswren/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grasswren.func.sdc", "constraints/grasswren.scan.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grasswren.shift.sdc", "constraints/grasswren.scan.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "port_partition"
+lef = "build/port_partition/port_partition.lef"
+gds = "build/port_partition/6_final.gds"
+lib = { slow = "build/port_partition/port_partition_ss.lib", typical = "build/port_partition/port_partition_tt.lib", fast = "build/port_partition/port_partition_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
