@@ -19,7 +19,7 @@ RTL_COMMON := $(wildcard rtl/common/*.sv)
 RTL_PARTITION := $(RTL_COMMON) $(wildcard rtl/partition/*.sv rtl/partition/*/*.sv)
 RTL_TOP := $(RTL_PARTITION) $(wildcard rtl/top/*.sv rtl/top/*/*.sv)
 
-.PHONY: all synth floorplan place bench model signoff-early ci clean
+.PHONY: all synth floorplan place bench signoff-early ci clean
 
 all: place
 
@@ -103,3 +103,38 @@ early-grasswren: synth-grasswren
 # floorplan checks, and the early sign-off of both levels.
 .PHONY: ci
 ci: design-json model-test bench check-floorplan-port_partition check-floorplan-fault early-port_partition early-grasswren
+
+# ---------------------------------------------------------------- pictures
+.PHONY: picture-port_partition
+picture-port_partition: place-port_partition
+	DB=build/port_partition/3_place.odb BOXES=build/port_partition/3_place.boxes $(OPENROAD) flow/scripts/dump_boxes.tcl
+	klayout -zz -r flow/scripts/layout_picture.py -rd boxes=build/port_partition/3_place.boxes \
+	  -rd png=build/port_partition/3_place.png -rd width=700
+
+# ---------------------------------------------------------------- top level
+# The top places against an abstract of the placed partition until the routed one exists
+PARTITION_ABSTRACT := build/port_partition/port_partition.lef build/port_partition/port_partition_ss.lib \
+                      build/port_partition/port_partition_chains.tcl
+TOP_SDC := constraints/grasswren.func.sdc constraints/grasswren.scan.sdc
+
+.PHONY: abstract-port_partition floorplan-grasswren place-grasswren check-floorplan-grasswren
+abstract-port_partition: place-port_partition
+	$(STAGE) build/stamps/abstract-port_partition build/port_partition/3_place.odb constraints/port_partition.func.sdc \
+	  flow/scripts/kit.tcl flow/scripts/partition_abstract.tcl -- \
+	  bash -c '$(OPENROAD) -log build/port_partition/abstract.log flow/scripts/partition_abstract.tcl'
+
+floorplan-grasswren: synth-grasswren abstract-port_partition
+	$(STAGE) build/stamps/floorplan-grasswren $(SYNTH_TOP) $(TOP_SDC) $(PARTITION_ABSTRACT) flow/scripts/kit.tcl \
+	  flow/scripts/settings_grasswren.tcl flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl -- \
+	  bash -c 'mkdir -p build/grasswren && $(OPENROAD) -log build/grasswren/2_floorplan.log flow/scripts/top_floorplan.tcl'
+
+place-grasswren: floorplan-grasswren
+	$(STAGE) build/stamps/place-grasswren build/grasswren/2_floorplan.odb $(TOP_SDC) $(PARTITION_ABSTRACT) flow/scripts/kit.tcl \
+	  flow/scripts/place.tcl flow/scripts/scan_chains_grasswren.tcl flow/scripts/scan_stitch.tcl -- \
+	  bash -c 'LEVEL=grasswren $(OPENROAD) -log build/grasswren/3_place.log flow/scripts/place.tcl'
+
+check-floorplan-grasswren: place-grasswren
+	LEVEL=grasswren $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------- Murphi models (outside CI)
+include murphi/model.mk

@@ -1,0 +1,25 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. WNS and TNS are setup figures at the
+slow corner in the ``func`` mode from the stage's own estimate (placement parasitics until
+routing), hold is the worst hold slack at the fast corner where it was measured, overflow is
+global-route overflow, and area is standard-cell area without taps. A dash means the run did
+not reach the stage that gives the figure. Each run that decided something has its own record
+in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+     - record
