@@ -41,15 +41,21 @@ synth-grasswren:
 # ---------------------------------------------------------------- port partition
 PARTITION_SDC := constraints/port_partition.func.sdc constraints/port_partition.scan.sdc
 
-.PHONY: floorplan-port_partition place-port_partition
+.PHONY: floorplan-port_partition global-place-port_partition place-port_partition
 floorplan-port_partition: synth-port_partition
 	$(STAGE) build/stamps/floorplan-port_partition $(SYNTH_PARTITION) $(PARTITION_SDC) flow/scripts/kit.tcl \
 	  flow/scripts/partition_floorplan.tcl flow/scripts/partition_pdn.tcl flow/scripts/scan_swap.tcl -- \
 	  bash -c 'mkdir -p build/port_partition && $(OPENROAD) -log build/port_partition/2_floorplan.log flow/scripts/partition_floorplan.tcl'
 
-place-port_partition: floorplan-port_partition
-	$(STAGE) build/stamps/place-port_partition build/port_partition/2_floorplan.odb $(PARTITION_SDC) flow/scripts/kit.tcl \
-	  flow/scripts/place.tcl -- \
+global-place-port_partition: floorplan-port_partition
+	$(STAGE) build/stamps/global-place-port_partition build/port_partition/2_floorplan.odb $(PARTITION_SDC) \
+	  flow/scripts/kit.tcl flow/scripts/flow_checks.tcl flow/scripts/place_global.tcl flow/scripts/scan_stitch.tcl \
+	  flow/scripts/scan_chains_port_partition.tcl -- \
+	  bash -c 'LEVEL=port_partition $(OPENROAD) -log build/port_partition/3_1_global_place.log flow/scripts/place_global.tcl'
+
+place-port_partition: global-place-port_partition
+	$(STAGE) build/stamps/place-port_partition build/port_partition/3_1_global_place.odb $(PARTITION_SDC) \
+	  flow/scripts/kit.tcl flow/scripts/flow_checks.tcl flow/scripts/place.tcl -- \
 	  bash -c 'LEVEL=port_partition $(OPENROAD) -log build/port_partition/3_place.log flow/scripts/place.tcl'
 
 floorplan: floorplan-port_partition
@@ -60,11 +66,11 @@ clean:
 
 # ---------------------------------------------------------------- floorplan and scan targets
 .PHONY: check-floorplan-port_partition check-floorplan-fault
-check-floorplan-port_partition: place-port_partition
-	LEVEL=port_partition $(OPENROAD) flow/scripts/check_floorplan.tcl
+check-floorplan-port_partition: global-place-port_partition
+	LEVEL=port_partition CHECK_DB=build/port_partition/3_1_global_place.odb $(OPENROAD) flow/scripts/check_floorplan.tcl
 
 # The check must fail on a copy with planted faults
-check-floorplan-fault: place-port_partition
+check-floorplan-fault: global-place-port_partition
 	$(OPENROAD) flow/scripts/check_floorplan_fault.tcl
 	if LEVEL=port_partition CHECK_DB=build/port_partition/3_place_faulty.odb \
 	   $(OPENROAD) flow/scripts/check_floorplan.tcl > build/port_partition/check_fault.log 2>&1; then \
@@ -91,8 +97,8 @@ model-test:
 	python3 -m unittest discover -s model/tests -t model
 
 .PHONY: early-port_partition early-grasswren
-early-port_partition: place-port_partition
-	signoff run signoff/port_partition.toml --early build/port_partition/3_place.odb
+early-port_partition: global-place-port_partition
+	signoff run signoff/port_partition.toml --early build/port_partition/3_1_global_place.odb
 
 early-grasswren: synth-grasswren
 	signoff run signoff/grasswren.toml --early $(SYNTH_TOP)
@@ -130,8 +136,10 @@ floorplan-grasswren: synth-grasswren abstract-port_partition
 
 place-grasswren: floorplan-grasswren
 	$(STAGE) build/stamps/place-grasswren build/grasswren/2_floorplan.odb $(TOP_SDC) $(PARTITION_ABSTRACT) flow/scripts/kit.tcl \
-	  flow/scripts/place.tcl flow/scripts/scan_chains_grasswren.tcl flow/scripts/scan_stitch.tcl -- \
-	  bash -c 'LEVEL=grasswren $(OPENROAD) -log build/grasswren/3_place.log flow/scripts/place.tcl'
+	  flow/scripts/flow_checks.tcl flow/scripts/place_global.tcl flow/scripts/place.tcl \
+	  flow/scripts/scan_chains_grasswren.tcl flow/scripts/scan_stitch.tcl -- \
+	  bash -c 'LEVEL=grasswren $(OPENROAD) -log build/grasswren/3_1_global_place.log flow/scripts/place_global.tcl && \
+	           LEVEL=grasswren $(OPENROAD) -log build/grasswren/3_place.log flow/scripts/place.tcl'
 
 check-floorplan-grasswren: place-grasswren
 	LEVEL=grasswren $(OPENROAD) flow/scripts/check_floorplan.tcl

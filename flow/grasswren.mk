@@ -22,4 +22,5 @@ export SYNTH_BLACKBOXES = fakeram_256x128 fakeregfile_128x64 port_partition
 
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
-export SYNTH_MEMORY_MAX_BITS = 8192
+# The receive path's CRC correction table is a 512 x 64 ROM, which maps to logic
+export SYNTH_MEMORY_MAX_BITS = 40000

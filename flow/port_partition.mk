@@ -19,4 +19,5 @@ export SYNTH_BLACKBOXES = fakeram_256x128
 # Timing-driven mapping at the core period
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
-export SYNTH_MEMORY_MAX_BITS = 8192
+# The CRC correction table of the receive path is a 512 x 64 ROM, which maps to logic
+export SYNTH_MEMORY_MAX_BITS = 40000

@@ -16,6 +16,38 @@ sdc = ["constraints/grasswren.func.sdc", "constraints/grasswren.scan.sdc"]
 name = "shift"
 sdc = ["constraints/grasswren.shift.sdc", "constraints/grasswren.scan.sdc"]
 
+# Port budgets beyond the specification's: the scan ports, and every port in the shift mode
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pipe*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.0]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sb_*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

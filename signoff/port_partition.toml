@@ -15,6 +15,49 @@ sdc = ["constraints/port_partition.func.sdc", "constraints/port_partition.scan.s
 name = "shift"
 sdc = ["constraints/port_partition.shift.sdc", "constraints/port_partition.scan.sdc"]
 
+# Port budgets of the partition. PIPE is timed at the pin; the core-side ports are
+# registered on both sides of the boundary and get half the period each.
+[[timing.port]]
+name = "pipe*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.40]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pipe*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 4.0]
+against = "pin"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]

@@ -1,6 +1,6 @@
 # Plants floorplan faults in a copy of the placed partition, for the floorplan check to catch:
 # the west replay SRAM turned to R0, and one PIPE pin moved to the north edge
-read_db build/port_partition/3_place.odb
+read_db build/port_partition/3_1_global_place.odb
 set block [ord::get_db_block]
 set sram [lindex [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}}]] 0]
 set sram_inst [$block findInst $sram]

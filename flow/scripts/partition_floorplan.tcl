@@ -12,11 +12,13 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Outline
-# The width follows the 114 um partition pitch of the top less a 10 um channel. The height
-# gives 54% utilisation of the core by cells and SRAMs after the scan swap.
-set width 104.0
+# The height gives 54% utilisation of the core by cells and SRAMs after the scan swap. The
+# width is chosen so that the die, eight partitions at a pitch of their width plus a 10 um
+# channel and a 168 um top band above them, keeps the 3:1 outline of the specification.
 set margin 1.08
 set utilisation 0.54
+set channel 10.0
+set top_band 168.0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -30,8 +32,16 @@ foreach inst [$block getInsts] {
 }
 set flop_count [llength [get_cells -filter "ref_name =~ DFFHQN*"]]
 set scan_growth [expr {$flop_count * 0.27 * 0.27}]
+set core_needed [expr {($cell_area + $scan_growth + $macro_area) / $utilisation}]
+
+# 8 P = 3 (A / (P - k) + 2 m + band), solved for the pitch P
+set k [expr {$channel + 2 * $margin}]
+set c [expr {3.0 * (2 * $margin + $top_band)}]
+set b [expr {8 * $k + $c}]
+set pitch [expr {($b + sqrt($b * $b - 32.0 * ($c * $k - 3.0 * $core_needed))) / 16.0}]
+set width [expr {ceil($pitch) - $channel}]
 set core_width [expr {$width - 2 * $margin}]
-set core_height [expr {($cell_area + $scan_growth + $macro_area) / $utilisation / $core_width}]
+set core_height [expr {$core_needed / $core_width}]
 set core_height [expr {ceil($core_height / 0.27) * 0.27}]
 set height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, SRAMs %.0f um2, outline %.2f x %.2f um" \
@@ -68,9 +78,10 @@ proc bus_bits {name width} {
 # South edge: receive lanes in the west half, transmit in the east half, clock and reset between
 set receive_pins [concat [bus_bits pipe_rx_data 128] pipe_rx_valid pipe_rx_start]
 set transmit_pins [concat pipe_tx_ready pipe_tx_valid pipe_tx_start [bus_bits pipe_tx_data 128]]
-place_pin_row $receive_pins 0 2.0 50.0
-place_pin_row {pclk pclk_rst_n} 0 50.0 54.0
-place_pin_row $transmit_pins 0 54.0 [expr {$width - 2.0}]
+set middle [expr {$width / 2.0}]
+place_pin_row $receive_pins 0 2.0 [expr {$middle - 2.0}]
+place_pin_row {pclk pclk_rst_n} 0 [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+place_pin_row $transmit_pins 0 [expr {$middle + 2.0}] [expr {$width - 2.0}]
 
 # North edge: ingress stream over the receive half, egress stream over the transmit half,
 # clock, reset, configuration, status and scan in the middle

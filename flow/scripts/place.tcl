@@ -1,29 +1,21 @@
-# Placement of one level: timing-driven global placement, scan stitching by location, port
-# buffers, electrical repair, setup repair and legalisation
+# Placement repair of one level: port buffers, electrical repair, setup repair on placement
+# parasitics and legalisation
 source flow/scripts/kit.tcl
 source flow/scripts/flow_checks.tcl
 
 set level $::env(LEVEL)
-read_db build/$level/2_floorplan.odb
+read_db build/$level/3_1_global_place.odb
 read_constraints [list constraints/$level.func.sdc constraints/$level.scan.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/scripts/dont_use.tcl
-
-# Global placement
 set_thread_count $::env(THREADS)
-global_placement -timing_driven -density 0.66 -pad_left 1 -pad_right 1
-write_db build/$level/3_1_global_place.odb
-
-# Scan chains
-source flow/scripts/scan_chains_$level.tcl
-source flow/scripts/scan_stitch.tcl
 
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -slew_margin 10 -cap_margin 10
 
-# Setup repair on placement parasitics
+# Setup repair
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -max_passes 5
 
@@ -41,6 +33,4 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
 write_db build/$level/3_place.odb
-
-# Flow checks
 check_unconstrained

@@ -1,17 +1,62 @@
 # Scan chain stitching by location. Each chain holds the scan flops of one clock, found by
 # the net on their clock pins, and runs in a serpentine over the rows. SCAN_CHAINS lists
-# {clock_net scan_in_port scan_out_port} for each chain; the flops of one clock are split
-# evenly when several chains share it.
+# {clock_net scan_in scan_out ?length_ahead?} for each chain; the flops of one clock are
+# split evenly when several chains share it. A chain may start at an instance's output pin
+# (INSTANCE/PIN), and length_ahead counts the flops already in front of that pin, such as
+# a partition's own segment. SCAN_LINKS, where given, lists {from to} connections that hold
+# no flops of this level.
 set block [ord::get_db_block]
 
 proc port_net {block name} {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
+  if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin]} {
+    set term [[$block findInst $inst_name] findITerm $pin]
+  } else {
+    set term [$block findBTerm $name]
+  }
+  set net [$term getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "${name}_net"]
-    $bterm connect $net
+    set net [odb::dbNet_create $block "[string map {/ _} $name]_net"]
+    $term connect $net
   }
   return $net
+}
+
+# A tie cell, and the buffers behind it, go once nothing reads their net any more
+proc release_net {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "" || ![regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set input [expr {[string match "BUF*" [[$driver getMaster] getName]] ? [[$driver findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# The end of a chain or link (an output port or an instance's input pin) leaves its old net
+proc connect_end {block name net} {
+  if {[regexp {^(.+)/([^/]+)$} $name -> inst_name pin]} {
+    set term [[$block findInst $inst_name] findITerm $pin]
+  } else {
+    set term [$block findBTerm $name]
+  }
+  set old_net [$term getNet]
+  if {$old_net eq $net} {
+    return
+  }
+  $term disconnect
+  $term connect $net
+  release_net $old_net
 }
 
 # scan flops by clock net
@@ -49,14 +94,19 @@ dict for {clock_net chains} $chains_by_clock {
   set ordered [lsort -integer -index 2 $ordered]
   set ordered [lsort -integer -index 1 $ordered]
 
+  # every chain of the clock ends up about as long, counting the flops ahead of it
   set count [llength $ordered]
-  set chain_count [llength $chains]
-  set per_chain [expr {int(ceil(double($count) / $chain_count))}]
+  set total $count
+  foreach chain $chains {
+    incr total [expr {[llength $chain] > 3 ? [lindex $chain 3] : 0}]
+  }
+  set per_chain [expr {int(ceil(double($total) / [llength $chains]))}]
   set first 0
   foreach chain $chains {
-    lassign $chain clock scan_in scan_out
-    set members [lrange $ordered $first [expr {$first + $per_chain - 1}]]
-    incr first $per_chain
+    lassign $chain clock scan_in scan_out ahead
+    set length [expr {max(0, $per_chain - ($ahead eq "" ? 0 : $ahead))}]
+    set members [lrange $ordered $first [expr {$first + $length - 1}]]
+    incr first $length
 
     set previous [port_net $block $scan_in]
     foreach member $members {
@@ -68,21 +118,15 @@ dict for {clock_net chains} $chains_by_clock {
     }
 
     # scan_out leaves its tie cell for the last flop's output
-    set out_term [$block findBTerm $scan_out]
-    set old_net [$out_term getNet]
-    $out_term disconnect
-    $out_term connect $previous
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-      foreach iterm [$old_net getITerms] {
-        set driver [$iterm getInst]
-        if {[string match "TIE*" [[$driver getMaster] getName]]} {
-          odb::dbInst_destroy $driver
-        }
-      }
-      if {[llength [$old_net getITerms]] == 0} {
-        odb::dbNet_destroy $old_net
-      }
-    }
+    connect_end $block $scan_out $previous
     puts "scan_stitch: chain $scan_in -> $scan_out on $clock_net, [llength $members] flops"
+  }
+}
+
+if {[info exists ::scan_links]} {
+  foreach link $::scan_links {
+    lassign $link from to
+    connect_end $block $to [port_net $block $from]
+    puts "scan_stitch: link $from -> $to"
   }
 }

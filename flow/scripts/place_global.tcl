@@ -1,0 +1,29 @@
+# Global placement of one level: timing-driven placement, scan stitching by location, and the
+# flow checks that stop a run early (constraints, unconstrained endpoints, macros, supplies)
+source flow/scripts/kit.tcl
+source flow/scripts/flow_checks.tcl
+
+set level $::env(LEVEL)
+read_db build/$level/2_floorplan.odb
+read_constraints [list constraints/$level.func.sdc constraints/$level.scan.sdc]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/scripts/dont_use.tcl
+
+# Global placement
+set_thread_count $::env(THREADS)
+global_placement -timing_driven -density 0.66 -pad_left 1 -pad_right 1
+
+# Scan chains
+source flow/scripts/scan_chains_$level.tcl
+source flow/scripts/scan_stitch.tcl
+
+# Flow checks
+global_connect
+check_supplies
+check_macros
+check_unconstrained
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+write_db build/$level/3_1_global_place.odb

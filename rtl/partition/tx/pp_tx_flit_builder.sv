@@ -1,0 +1,190 @@
+// The flit builder chooses the kind of each flit at its first beat and produces one beat a
+// cycle while the pipeline advances. A replay flit only names its replay SRAM row here,
+// and the data joins one stage later. Payload beats are written to the replay SRAM from the
+// output register of this stage. Beat 15 leaves the CRC and FEC bytes zero.
+module pp_tx_flit_builder (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         advance,
+
+  input  logic [1:0]   link_state,
+  input  logic         dl_reset,
+  input  logic         tx_ack_valid,
+  input  logic [9:0]   tx_ack_seq,
+  input  logic         tx_nak,
+  input  logic [23:0]  our_fc_hdr,
+  input  logic [35:0]  our_fc_data,
+  input  logic         our_fc_valid,
+
+  input  logic         packer_has_data,
+  input  logic         packer_tlp_open,
+  input  logic         packer_ready,
+  input  logic [127:0] packer_data,
+  output logic         packer_request,
+  output logic         packer_three,
+
+  input  logic [9:0]   next_seq,
+  input  logic         window_open,
+  input  logic         replay_pending,
+  input  logic [9:0]   replay_seq,
+  output logic         start_payload,
+  output logic         start_replay,
+
+  output logic         beat_valid,
+  output logic [3:0]   beat_index,
+  output logic [127:0] beat_data,
+  output logic         beat_store,
+  output logic         beat_replay,
+  output logic         beat_bank,
+  output logic [7:0]   beat_row
+);
+
+  localparam logic [1:0] STATE_DOWN = 2'd0;
+  localparam logic [1:0] STATE_INIT1 = 2'd1;
+  localparam logic [1:0] STATE_UP = 2'd3;
+
+  localparam logic [2:0] KIND_NONE = 3'd0;
+  localparam logic [2:0] KIND_PAYLOAD = 3'd1;
+  localparam logic [2:0] KIND_REPLAY = 3'd2;
+  localparam logic [2:0] KIND_IDLE = 3'd3;
+  localparam logic [2:0] KIND_INIT = 3'd4;
+
+  logic        in_flit;
+  logic [3:0]  beat;
+  logic [2:0]  flit_kind;
+  logic [9:0]  flit_seq;
+  logic [1:0]  fc_class;
+  logic [15:0] dlp_high;
+
+  // Kind of a flit that starts now. A payload flit also starts for a TLP that is still
+  // open with none of its bytes here yet, and then waits for them, because the receiver
+  // discards an idle flit in the middle of a TLP.
+  logic [2:0] start_kind;
+
+  always_comb begin
+    if (dl_reset || link_state == STATE_DOWN) begin
+      start_kind = KIND_NONE;
+    end else if (link_state != STATE_UP) begin
+      start_kind = KIND_INIT;
+    end else if (replay_pending) begin
+      start_kind = KIND_REPLAY;
+    end else if (window_open && (packer_has_data || packer_tlp_open)) begin
+      start_kind = KIND_PAYLOAD;
+    end else begin
+      start_kind = KIND_IDLE;
+    end
+  end
+
+  logic [2:0] kind;
+  logic [3:0] index;
+  logic [9:0] seq;
+  logic       tlp_beat;
+  logic       produce;
+
+  assign kind = in_flit ? flit_kind : start_kind;
+  assign index = in_flit ? beat : 4'd0;
+  assign seq = in_flit ? flit_seq : (start_kind == KIND_REPLAY) ? replay_seq : next_seq;
+  assign tlp_beat = kind == KIND_PAYLOAD && index != 4'd15;
+
+  assign packer_request = advance && tlp_beat;
+  assign packer_three = index == 4'd14;
+  assign produce = advance && kind != KIND_NONE && (!tlp_beat || packer_ready);
+
+  assign start_payload = produce && !in_flit && kind == KIND_PAYLOAD;
+  assign start_replay = produce && !in_flit && kind == KIND_REPLAY;
+
+  // data link payload, built at beat 14
+  logic [47:0] dlp;
+  logic [7:0]  fc_hdr;
+  logic [11:0] fc_data;
+
+  always_comb begin
+    case (fc_class)
+      2'd1: begin
+        fc_hdr = our_fc_hdr[15:8];
+        fc_data = our_fc_data[23:12];
+      end
+      2'd2: begin
+        fc_hdr = our_fc_hdr[23:16];
+        fc_data = our_fc_data[35:24];
+      end
+      default: begin
+        fc_hdr = our_fc_hdr[7:0];
+        fc_data = our_fc_data[11:0];
+      end
+    endcase
+  end
+
+  assign dlp[9:0] = (kind == KIND_PAYLOAD) ? seq : 10'd0;
+  assign dlp[10] = kind == KIND_PAYLOAD;
+  assign dlp[11] = kind == KIND_INIT;
+  assign dlp[12] = kind == KIND_INIT && link_state != STATE_INIT1;
+  assign dlp[13] = tx_ack_valid;
+  assign dlp[14] = tx_ack_valid && tx_nak;
+  assign dlp[24:15] = tx_ack_seq;
+  assign dlp[25] = our_fc_valid;
+  assign dlp[27:26] = fc_class;
+  assign dlp[35:28] = fc_hdr;
+  assign dlp[47:36] = fc_data;
+
+  // beat contents
+  logic [127:0] data;
+
+  always_comb begin
+    if (index == 4'd15) begin
+      data = {112'd0, dlp_high};
+    end else if (index == 4'd14) begin
+      data = {dlp[31:0], (kind == KIND_PAYLOAD) ? packer_data[95:0] : 96'd0};
+    end else if (kind == KIND_PAYLOAD) begin
+      data = packer_data;
+    end else begin
+      data = '0;
+    end
+  end
+
+  // flit state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flit <= 1'b0;
+      beat <= '0;
+      flit_kind <= KIND_NONE;
+      flit_seq <= '0;
+      fc_class <= '0;
+      dlp_high <= '0;
+    end else if (produce) begin
+      in_flit <= index != 4'd15;
+      beat <= index + 4'd1;
+      flit_kind <= kind;
+      flit_seq <= seq;
+      if (index == 4'd14) begin
+        dlp_high <= dlp[47:32];
+      end
+      if (index == 4'd14 && kind != KIND_REPLAY) begin
+        fc_class <= (fc_class == 2'd2) ? 2'd0 : fc_class + 2'd1;
+      end
+    end
+  end
+
+  // beat register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_store <= 1'b0;
+      beat_replay <= 1'b0;
+    end else if (advance) begin
+      beat_valid <= produce;
+      beat_store <= produce && kind == KIND_PAYLOAD;
+      beat_replay <= produce && kind == KIND_REPLAY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      beat_index <= index;
+      beat_data <= data;
+      beat_bank <= seq[4];
+      beat_row <= {seq[3:0], index};
+    end
+  end
+
+endmodule

@@ -1,0 +1,146 @@
+// Read data multiplexer and reorder buffer of one egress port. A reader may start on any lane,
+// so the units of a cell come out of the 16 SRAM output registers in rotated order, each tagged
+// with the cycles it must wait. A unit with no wait goes straight to rd_data, and any other is
+// kept in one of three entries that counts down to its turn.
+module gw_buffer_read_rotator #(
+  parameter int PORT = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [15:0]       slot_column,
+  input  logic [2:0]        slot_wait,
+  input  logic [15:0][127:0] column_data,
+  input  logic [15:0]       column_tag_valid,
+  input  logic [15:0][2:0]  column_tag_port,
+
+  output logic [127:0]      rd_data,
+  output logic              rd_data_valid
+);
+
+  localparam int ENTRIES = 3;
+
+  logic [3:0]   slot_index;
+  logic         access_valid;
+  logic [3:0]   access_index;
+  logic [2:0]   access_wait;
+  logic         data_valid;
+  logic [3:0]   data_index;
+  logic [2:0]   data_wait;
+  logic [15:0]  select;
+  logic [2:0]   select_wait;
+  logic [127:0] selected;
+
+  logic                          arrive;
+  logic                          bypass;
+  logic                          store;
+  logic [ENTRIES-1:0]            entry_valid;
+  logic [ENTRIES-1:0][2:0]       entry_timer;
+  logic [ENTRIES-1:0][127:0]     entry_data;
+  logic [ENTRIES-1:0]            entry_due;
+  logic [ENTRIES-1:0]            entry_open;
+  logic [ENTRIES-1:0]            entry_pick;
+  logic [127:0]                  due_data;
+
+  // follow the slot to the SRAM output register, two cycles after the access
+  always_comb begin
+    slot_index = '0;
+    for (int column = 0; column < 16; column++) begin
+      slot_index = slot_index | ({4{slot_column[column]}} & 4'(column));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      data_valid <= 1'b0;
+      select <= '0;
+    end else begin
+      access_valid <= |slot_column;
+      data_valid <= access_valid;
+      select <= {15'd0, data_valid} << data_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_index <= slot_index;
+    access_wait <= slot_wait;
+    data_index <= access_index;
+    data_wait <= access_wait;
+    select_wait <= data_wait;
+  end
+
+  // 16 to 1 one-hot multiplexer
+  always_comb begin
+    selected = '0;
+    for (int column = 0; column < 16; column++) begin
+      selected = selected | ({128{select[column]}} & column_data[column]);
+    end
+  end
+
+  // reorder entries
+  assign arrive = |select;
+  assign bypass = arrive & (select_wait == 3'd0);
+  assign store = arrive & (select_wait != 3'd0);
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    assign entry_due[entry] = entry_valid[entry] & (entry_timer[entry] == 3'd0);
+
+    // an entry that leaves in this cycle can take the next unit
+    assign entry_open[entry] = ~entry_valid[entry] | entry_due[entry];
+    if (entry == 0) begin : g_first
+      assign entry_pick[entry] = entry_open[entry];
+    end else begin : g_later
+      assign entry_pick[entry] = entry_open[entry] & ~|entry_open[entry-1:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_valid[entry] <= 1'b0;
+      end else if (store && entry_pick[entry]) begin
+        entry_valid[entry] <= 1'b1;
+      end else if (entry_due[entry]) begin
+        entry_valid[entry] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (store && entry_pick[entry]) begin
+        entry_timer[entry] <= select_wait - 3'd1;
+        entry_data[entry] <= selected;
+      end else begin
+        entry_timer[entry] <= entry_timer[entry] - 3'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    due_data = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      due_data = due_data | ({128{entry_due[entry]}} & entry_data[entry]);
+    end
+  end
+
+  // in-order output
+  always_ff @(posedge clk) begin
+    rd_data <= bypass ? selected : due_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_data_valid <= 1'b0;
+    end else begin
+      rd_data_valid <= bypass | (|entry_due);
+    end
+  end
+
+  // the word taken was read for this port
+  for (genvar column = 0; column < 16; column++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) !select[column] || (column_tag_valid[column] && (column_tag_port[column] == 3'(PORT))));
+  end
+
+  // one unit leaves per cycle, and a stored unit always finds an entry
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({bypass, entry_due}));
+  assert property (@(posedge clk) disable iff (!rst_n) !store || (|entry_open));
+
+endmodule

@@ -1,0 +1,479 @@
+// Queues, scheduler, credits and registers of the top
+// Splices from the cell engine are accepted one per egress port per cycle, lowest ingress port
+// first, and applied a cycle later by that port's scheduler. Departures return their credits
+// to the ingress port's receive credit limits, one per ingress port per cycle. The partition
+// configuration and status pass through registers here, and the APB registers cross into
+// core_clk by handshake.
+module gw_control
+  import gw_pkg::*;
+(
+  input  logic                  core_clk,
+  input  logic                  core_rst_n,
+  input  logic                  apb_rst_n_core,
+  input  logic                  apb_clk,
+  input  logic                  apb_rst_n,
+  input  logic                  core_rst_n_apb,
+
+  // APB3
+  input  logic [11:0]           apb_paddr,
+  input  logic                  apb_psel,
+  input  logic                  apb_pwrite,
+  input  logic [31:0]           apb_pwdata,
+  output logic [31:0]           apb_prdata,
+  output logic                  apb_pready,
+  output logic                  apb_pslverr,
+
+  // sideband
+  output logic                  sb_irq,
+  output logic [7:0]            sb_link_up,
+  output logic [7:0]            sb_enq_valid,
+  output logic [15:0]           sb_enq_class,
+  output logic [31:0]           sb_enq_count,
+
+  // partitions
+  output logic [7:0][23:0]      cfg_fc_hdr_limit,
+  output logic [7:0][35:0]      cfg_fc_data_limit,
+  output logic [7:0]            cfg_fc_valid,
+  output logic [7:0]            cfg_port_clean,
+  input  logic [7:0][23:0]      sts_fc_hdr_limit,
+  input  logic [7:0][35:0]      sts_fc_data_limit,
+  input  logic [7:0][2:0]       sts_fc_valid,
+  input  logic [7:0]            sts_link_up,
+  input  logic [7:0]            sts_port_reset,
+
+  // from the cell engine, per ingress port
+  input  logic [7:0]            splice_valid,
+  input  logic [7:0][4:0]       splice_queue,
+  input  logic [7:0][9:0]       splice_head,
+  input  logic [7:0][9:0]       splice_tail,
+  input  logic [7:0][9:0]       splice_tail_tlp,
+  input  logic [7:0][4:0]       splice_count,
+  input  logic [7:0][12:0]      splice_credits,
+  input  logic [7:0][8:0]       splice_head_credits,
+  output logic [7:0]            splice_ready,
+  input  logic [7:0]            drop_valid,
+  input  logic [7:0][1:0]       drop_class,
+  input  logic [7:0][8:0]       drop_credits,
+  input  logic [7:0]            bad_verdict,
+  input  logic [7:0]            ingress_clean,
+
+  // from the cell engine, per egress port
+  input  logic [7:0]            depart_valid,
+  input  logic [7:0][2:0]       depart_ingress,
+  input  logic [7:0][1:0]       depart_class,
+  input  logic [7:0][8:0]       depart_credits,
+  input  logic [7:0]            next_valid,
+  input  logic [7:0][9:0]       next_cell,
+  input  logic [7:0][8:0]       next_credits,
+  input  logic [7:0][7:0]       next_behind_np,
+  input  logic [7:0][7:0]       next_behind_c,
+
+  // to the cell engine
+  output logic [7:0]            link_valid,
+  output logic [7:0][9:0]       link_cell,
+  output logic [7:0][9:0]       link_next,
+  output logic [7:0]            count_valid,
+  output logic [7:0][9:0]       count_cell,
+  output logic [7:0][7:0]       count_np,
+  output logic [7:0][7:0]       count_c,
+  output logic [7:0]            rd_start,
+  output logic [7:0][9:0]       rd_cell,
+  output logic [7:0]            rd_discard,
+  output logic [7:0]            rd_want_next,
+  output logic [2:0]            cfg_upstream,
+  output logic [7:0][63:0]      cfg_mem_base,
+  output logic [7:0][63:0]      cfg_mem_limit,
+  output logic [7:0][7:0]       cfg_bus_sec,
+  output logic [7:0][7:0]       cfg_bus_sub,
+  output logic [7:0]            link_up,
+  output logic [7:0]            port_reset
+);
+
+  // partition status input registers
+  logic [7:0][23:0] fc_hdr_limit_q;
+  logic [7:0][35:0] fc_data_limit_q;
+  logic [7:0][2:0]  fc_valid_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      fc_valid_q <= '0;
+      link_up <= '0;
+      port_reset <= '0;
+    end else begin
+      fc_valid_q <= sts_fc_valid;
+      link_up <= sts_link_up;
+      port_reset <= sts_port_reset;
+    end
+  end
+
+  // the limits only count while their valid bit is set
+  always_ff @(posedge core_clk) begin
+    fc_hdr_limit_q <= sts_fc_hdr_limit;
+    fc_data_limit_q <= sts_fc_data_limit;
+  end
+
+  // drops and bad verdicts
+  logic [7:0]      drop_valid_q;
+  logic [7:0][1:0] drop_class_q;
+  logic [7:0][8:0] drop_credits_q;
+  logic [7:0]      drop_np;
+  logic [7:0]      bad_verdict_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      drop_valid_q <= '0;
+      bad_verdict_q <= '0;
+    end else begin
+      drop_valid_q <= drop_valid;
+      bad_verdict_q <= bad_verdict;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    drop_class_q <= drop_class;
+    drop_credits_q <= drop_credits;
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_drop_np
+    assign drop_np[p] = drop_class_q[p] == CLASS_NP;
+  end
+
+  // splice acceptance
+  logic [7:0][2:0] target_port;
+  logic [7:0][1:0] target_class;
+  logic [7:0]      hold_np;
+  logic [7:0]      hold_c;
+  logic [7:0][7:0] splice_request;
+  logic [7:0][7:0] splice_win;
+
+  logic [7:0]       accept_valid_q;
+  logic [7:0][1:0]  accept_class_q;
+  logic [7:0][9:0]  accept_head_q;
+  logic [7:0][9:0]  accept_tail_q;
+  logic [7:0][9:0]  accept_tail_tlp_q;
+  logic [7:0][4:0]  accept_count_q;
+  logic [7:0][8:0]  accept_head_credits_q;
+
+  for (genvar p = 0; p < 8; p++) begin : g_target
+    assign target_port[p] = 3'(splice_queue[p] / 5'd3);
+    assign target_class[p] = 2'(splice_queue[p] % 5'd3);
+  end
+
+  // A splice of 16 TLPs leaves one more cycle of sideband report, so the port takes no
+  // splice in the cycle after it.
+  for (genvar e = 0; e < 8; e++) begin : g_accept
+    logic sideband_busy;
+
+    assign sideband_busy = accept_valid_q[e] && accept_count_q[e][4];
+
+    for (genvar p = 0; p < 8; p++) begin : g_request
+      assign splice_request[e][p] = splice_valid[p]
+                                 && target_port[p] == 3'(e)
+                                 && !sideband_busy
+                                 && !(target_class[p] == CLASS_NP && hold_np[e])
+                                 && !(target_class[p] == CLASS_C && hold_c[e]);
+    end
+
+    assign splice_win[e] = splice_request[e] & ~(splice_request[e] - 8'd1);
+
+    // the winner is one-hot, so its fields are taken with an AND-OR
+    logic [1:0] class_taken;
+    logic [9:0] head_taken;
+    logic [9:0] tail_taken;
+    logic [9:0] tail_tlp_taken;
+    logic [4:0] count_taken;
+    logic [8:0] head_credits_taken;
+
+    always_comb begin
+      class_taken = '0;
+      head_taken = '0;
+      tail_taken = '0;
+      tail_tlp_taken = '0;
+      count_taken = '0;
+      head_credits_taken = '0;
+      for (int p = 0; p < 8; p++) begin
+        class_taken |= target_class[p] & {2{splice_win[e][p]}};
+        head_taken |= splice_head[p] & {10{splice_win[e][p]}};
+        tail_taken |= splice_tail[p] & {10{splice_win[e][p]}};
+        tail_tlp_taken |= splice_tail_tlp[p] & {10{splice_win[e][p]}};
+        count_taken |= splice_count[p] & {5{splice_win[e][p]}};
+        head_credits_taken |= splice_head_credits[p] & {9{splice_win[e][p]}};
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        accept_valid_q[e] <= 1'b0;
+      end else begin
+        accept_valid_q[e] <= |splice_request[e];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      accept_class_q[e] <= class_taken;
+      accept_head_q[e] <= head_taken;
+      accept_tail_q[e] <= tail_taken;
+      accept_tail_tlp_q[e] <= tail_tlp_taken;
+      accept_count_q[e] <= count_taken;
+      accept_head_credits_q[e] <= head_credits_taken;
+    end
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_ready
+    logic [7:0] won;
+
+    for (genvar e = 0; e < 8; e++) begin : g_column
+      assign won[e] = splice_win[e][p];
+    end
+
+    assign splice_ready[p] = |won;
+  end
+
+  // accepted splices as seen by the ingress port's credits
+  logic [7:0]       committed_valid_q;
+  logic [7:0][1:0]  committed_class_q;
+  logic [7:0][4:0]  committed_count_q;
+  logic [7:0][12:0] committed_credits_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      committed_valid_q <= '0;
+    end else begin
+      committed_valid_q <= splice_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    committed_class_q <= target_class;
+    committed_count_q <= splice_count;
+    committed_credits_q <= splice_credits;
+  end
+
+  // egress schedulers
+  logic [7:0]      return_valid;
+  logic [7:0][2:0] return_ingress;
+  logic [7:0][1:0] return_class;
+  logic [7:0][8:0] return_credits;
+  logic [7:0]      return_taken;
+  logic [7:0]      egress_empty;
+
+  for (genvar e = 0; e < 8; e++) begin : g_egress
+    gw_egress_scheduler u_scheduler (
+      .clk                 (core_clk),
+      .rst_n               (core_rst_n),
+      .splice_valid        (accept_valid_q[e]),
+      .splice_class        (accept_class_q[e]),
+      .splice_head         (accept_head_q[e]),
+      .splice_tail         (accept_tail_q[e]),
+      .splice_tail_tlp     (accept_tail_tlp_q[e]),
+      .splice_count        (accept_count_q[e]),
+      .splice_head_credits (accept_head_credits_q[e]),
+      .hold_np             (hold_np[e]),
+      .hold_c              (hold_c[e]),
+      .link_up             (link_up[e]),
+      .fc_valid            (fc_valid_q[e]),
+      .fc_hdr_limit        (fc_hdr_limit_q[e]),
+      .fc_data_limit       (fc_data_limit_q[e]),
+      .rd_start            (rd_start[e]),
+      .rd_cell             (rd_cell[e]),
+      .rd_discard          (rd_discard[e]),
+      .rd_want_next        (rd_want_next[e]),
+      .next_valid          (next_valid[e]),
+      .next_cell           (next_cell[e]),
+      .next_credits        (next_credits[e]),
+      .next_behind_np      (next_behind_np[e]),
+      .next_behind_c       (next_behind_c[e]),
+      .depart_valid        (depart_valid[e]),
+      .depart_ingress      (depart_ingress[e]),
+      .depart_class        (depart_class[e]),
+      .depart_credits      (depart_credits[e]),
+      .return_valid        (return_valid[e]),
+      .return_ingress      (return_ingress[e]),
+      .return_class        (return_class[e]),
+      .return_credits      (return_credits[e]),
+      .return_taken        (return_taken[e]),
+      .link_valid          (link_valid[e]),
+      .link_cell           (link_cell[e]),
+      .link_next           (link_next[e]),
+      .count_valid         (count_valid[e]),
+      .count_cell          (count_cell[e]),
+      .count_np            (count_np[e]),
+      .count_c             (count_c[e]),
+      .enq_valid           (sb_enq_valid[e]),
+      .enq_class           (sb_enq_class[2*e +: 2]),
+      .enq_count           (sb_enq_count[4*e +: 4]),
+      .empty               (egress_empty[e])
+    );
+  end
+
+  // credit returns, one departure per ingress port per cycle, lowest egress port first
+  logic [7:0][7:0] return_request;
+  logic [7:0][7:0] return_win;
+  logic [7:0]      departed_valid_q;
+  logic [7:0][1:0] departed_class_q;
+  logic [7:0][8:0] departed_credits_q;
+
+  for (genvar p = 0; p < 8; p++) begin : g_return
+    for (genvar e = 0; e < 8; e++) begin : g_request
+      assign return_request[p][e] = return_valid[e] && return_ingress[e] == 3'(p);
+    end
+
+    assign return_win[p] = return_request[p] & ~(return_request[p] - 8'd1);
+
+    logic [1:0] class_taken;
+    logic [8:0] credits_taken;
+
+    always_comb begin
+      class_taken = '0;
+      credits_taken = '0;
+      for (int e = 0; e < 8; e++) begin
+        class_taken |= return_class[e] & {2{return_win[p][e]}};
+        credits_taken |= return_credits[e] & {9{return_win[p][e]}};
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        departed_valid_q[p] <= 1'b0;
+      end else begin
+        departed_valid_q[p] <= |return_request[p];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      departed_class_q[p] <= class_taken;
+      departed_credits_q[p] <= credits_taken;
+    end
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_taken
+    logic [7:0] won;
+
+    for (genvar p = 0; p < 8; p++) begin : g_row
+      assign won[p] = return_win[p][e];
+    end
+
+    assign return_taken[e] = |won;
+  end
+
+  // receive credits
+  logic [7:0][2:0][7:0]  alloc_hdr;
+  logic [7:0][2:0][11:0] alloc_data;
+
+  for (genvar p = 0; p < 8; p++) begin : g_ingress
+    gw_receive_credits u_credits (
+      .clk            (core_clk),
+      .rst_n          (core_rst_n),
+      .link_up        (link_up[p]),
+      .alloc_hdr      (alloc_hdr[p]),
+      .alloc_data     (alloc_data[p]),
+      .splice_valid   (committed_valid_q[p]),
+      .splice_class   (committed_class_q[p]),
+      .splice_count   (committed_count_q[p]),
+      .splice_credits (committed_credits_q[p]),
+      .drop_valid     (drop_valid_q[p]),
+      .drop_class     (drop_class_q[p]),
+      .drop_credits   (drop_credits_q[p]),
+      .depart_valid   (departed_valid_q[p]),
+      .depart_class   (departed_class_q[p]),
+      .depart_credits (departed_credits_q[p]),
+      .hdr_limit      (cfg_fc_hdr_limit[p]),
+      .data_limit     (cfg_fc_data_limit[p]),
+      .limits_valid   (cfg_fc_valid[p])
+    );
+  end
+
+  // port reset handshake and sideband link state
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      cfg_port_clean <= '0;
+      sb_link_up <= '0;
+    end else begin
+      cfg_port_clean <= port_reset & ingress_clean & egress_empty;
+      sb_link_up <= link_up;
+    end
+  end
+
+  // register crossing
+  logic        request_valid;
+  logic [42:0] request_data;
+  logic        request_ready;
+  logic        core_request_valid;
+  logic [42:0] core_request_data;
+  logic        core_response_valid;
+  logic [31:0] core_response_data;
+  logic        core_response_ready;
+  logic        response_valid;
+  logic [31:0] response_data;
+  logic        core_handshake_rst_n;
+  logic        apb_handshake_rst_n;
+
+  assign core_handshake_rst_n = core_rst_n && apb_rst_n_core;
+  assign apb_handshake_rst_n = apb_rst_n && core_rst_n_apb;
+
+  gw_apb_registers u_apb_registers (
+    .clk            (apb_clk),
+    .rst_n          (apb_rst_n),
+    .core_up        (core_rst_n_apb),
+    .paddr          (apb_paddr),
+    .psel           (apb_psel),
+    .pwrite         (apb_pwrite),
+    .pwdata         (apb_pwdata),
+    .prdata         (apb_prdata),
+    .pready         (apb_pready),
+    .pslverr        (apb_pslverr),
+    .request_valid  (request_valid),
+    .request_data   (request_data),
+    .request_ready  (request_ready),
+    .response_valid (response_valid),
+    .response_data  (response_data)
+  );
+
+  gw_bundle_sync #(.WIDTH(43)) u_request_sync (
+    .src_clk   (apb_clk),
+    .src_rst_n (apb_handshake_rst_n),
+    .src_valid (request_valid),
+    .src_data  (request_data),
+    .src_ready (request_ready),
+    .dst_clk   (core_clk),
+    .dst_rst_n (core_handshake_rst_n),
+    .dst_valid (core_request_valid),
+    .dst_data  (core_request_data)
+  );
+
+  gw_bundle_sync #(.WIDTH(32)) u_response_sync (
+    .src_clk   (core_clk),
+    .src_rst_n (core_handshake_rst_n),
+    .src_valid (core_response_valid),
+    .src_data  (core_response_data),
+    .src_ready (core_response_ready),
+    .dst_clk   (apb_clk),
+    .dst_rst_n (apb_handshake_rst_n),
+    .dst_valid (response_valid),
+    .dst_data  (response_data)
+  );
+
+  gw_core_registers u_core_registers (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .handshake_rst_n (core_handshake_rst_n),
+    .request_valid   (core_request_valid),
+    .request_data    (core_request_data),
+    .response_valid  (core_response_valid),
+    .response_data   (core_response_data),
+    .response_ready  (core_response_ready),
+    .link_up         (link_up),
+    .drop_valid      (drop_valid_q),
+    .drop_np         (drop_np),
+    .bad_verdict     (bad_verdict_q),
+    .upstream        (cfg_upstream),
+    .mem_base        (cfg_mem_base),
+    .mem_limit       (cfg_mem_limit),
+    .bus_secondary   (cfg_bus_sec),
+    .bus_subordinate (cfg_bus_sub),
+    .alloc_hdr       (alloc_hdr),
+    .alloc_data      (alloc_data),
+    .irq             (sb_irq)
+  );
+
+endmodule

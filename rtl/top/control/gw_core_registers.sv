@@ -1,0 +1,232 @@
+// Core copy of the configuration registers, status counters and interrupt
+// Each access that arrives from the APB side by handshake is applied here and answered with
+// its read data. The copy keeps its values through an APB reset and takes its defaults only
+// from the core reset.
+module gw_core_registers (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  handshake_rst_n,
+
+  input  logic                  request_valid,
+  input  logic [42:0]           request_data,
+  output logic                  response_valid,
+  output logic [31:0]           response_data,
+  input  logic                  response_ready,
+
+  input  logic [7:0]            link_up,
+  input  logic [7:0]            drop_valid,
+  input  logic [7:0]            drop_np,
+  input  logic [7:0]            bad_verdict,
+
+  output logic [2:0]            upstream,
+  output logic [7:0][63:0]      mem_base,
+  output logic [7:0][63:0]      mem_limit,
+  output logic [7:0][7:0]       bus_secondary,
+  output logic [7:0][7:0]       bus_subordinate,
+  output logic [7:0][2:0][7:0]  alloc_hdr,
+  output logic [7:0][2:0][11:0] alloc_data,
+  output logic                  irq
+);
+
+  // request fields and decode
+  logic        write;
+  logic [11:2] address;
+  logic [31:0] wdata;
+  logic        global_space;
+  logic        port_space;
+  logic [5:0]  global_index;
+  logic [2:0]  port_index;
+  logic [3:0]  port_register;
+
+  assign write = request_data[42];
+  assign address = request_data[41:32];
+  assign wdata = request_data[31:0];
+  assign global_space = address[11:8] == 4'd0;
+  assign port_space = address[11:10] == 2'd0 && (address[9] ^ address[8]);
+  assign global_index = address[7:2];
+  assign port_index = {address[9], address[7:6]};
+  assign port_register = address[5:2];
+
+  // The decoded request is registered first, so each write strobe drives only its own
+  // register's bits. The answer follows a cycle later, after the write has taken effect.
+  logic              staged_q;
+  logic              staged_write_q;
+  logic [31:0]       staged_wdata_q;
+  logic [11:2]       staged_address_q;
+  logic              control_write_q;
+  logic              irq_status_write_q;
+  logic              irq_enable_write_q;
+  logic [7:0][10:0]  port_write_q;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      staged_q <= 1'b0;
+      control_write_q <= 1'b0;
+      irq_status_write_q <= 1'b0;
+      irq_enable_write_q <= 1'b0;
+      port_write_q <= '0;
+    end else begin
+      staged_q <= request_valid;
+      control_write_q <= request_valid && write && global_space && global_index == 6'd1;
+      irq_status_write_q <= request_valid && write && global_space && global_index == 6'd3;
+      irq_enable_write_q <= request_valid && write && global_space && global_index == 6'd4;
+      for (int p = 0; p < 8; p++) begin
+        for (int r = 0; r < 11; r++) begin
+          port_write_q[p][r] <= request_valid && write && port_space && port_index == 3'(p) && port_register == 4'(r);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      staged_write_q <= write;
+      staged_wdata_q <= wdata;
+      staged_address_q <= address;
+    end
+  end
+
+  // configuration copy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upstream <= '0;
+      for (int p = 0; p < 8; p++) begin
+        mem_base[p] <= '1;
+        mem_limit[p] <= '0;
+        bus_secondary[p] <= 8'hFF;
+        bus_subordinate[p] <= 8'h00;
+        alloc_hdr[p][0] <= 8'd24;
+        alloc_data[p][0] <= 12'd256;
+        alloc_hdr[p][1] <= 8'd8;
+        alloc_data[p][1] <= 12'd8;
+        alloc_hdr[p][2] <= 8'd8;
+        alloc_data[p][2] <= 12'd64;
+      end
+    end else begin
+      if (control_write_q) begin
+        upstream <= staged_wdata_q[2:0];
+      end
+      for (int p = 0; p < 8; p++) begin
+        if (port_write_q[p][0]) begin
+          mem_base[p][31:0] <= staged_wdata_q;
+        end
+        if (port_write_q[p][1]) begin
+          mem_base[p][63:32] <= staged_wdata_q;
+        end
+        if (port_write_q[p][2]) begin
+          mem_limit[p][31:0] <= staged_wdata_q;
+        end
+        if (port_write_q[p][3]) begin
+          mem_limit[p][63:32] <= staged_wdata_q;
+        end
+        if (port_write_q[p][4]) begin
+          bus_secondary[p] <= staged_wdata_q[7:0];
+          bus_subordinate[p] <= staged_wdata_q[15:8];
+        end
+        for (int c = 0; c < 3; c++) begin
+          if (port_write_q[p][5+c]) begin
+            alloc_hdr[p][c] <= staged_wdata_q[7:0];
+            alloc_data[p][c] <= staged_wdata_q[19:8];
+          end
+        end
+      end
+    end
+  end
+
+  // counters, cleared by any write
+  logic [7:0][31:0] drop_count;
+  logic [7:0][31:0] bad_flit_count;
+  logic [7:0][31:0] ur_count;
+
+  for (genvar p = 0; p < 8; p++) begin : g_counter
+    gw_event_counter u_drop_counter (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .clear       (port_write_q[p][8]),
+      .event_valid (drop_valid[p]),
+      .count       (drop_count[p])
+    );
+
+    gw_event_counter u_bad_flit_counter (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .clear       (port_write_q[p][9]),
+      .event_valid (bad_verdict[p]),
+      .count       (bad_flit_count[p])
+    );
+
+    gw_event_counter u_ur_counter (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .clear       (port_write_q[p][10]),
+      .event_valid (drop_valid[p] && drop_np[p]),
+      .count       (ur_count[p])
+    );
+  end
+
+  // interrupt status and enable
+  logic [7:0]  link_up_q;
+  logic [15:0] irq_status_q;
+  logic [15:0] irq_enable_q;
+  logic [15:0] irq_clear;
+
+  assign irq_clear = irq_status_write_q ? staged_wdata_q[15:0] : 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_up_q <= '0;
+      irq_status_q <= '0;
+      irq_enable_q <= '0;
+      irq <= 1'b0;
+    end else begin
+      link_up_q <= link_up;
+      irq_status_q <= (irq_status_q & ~irq_clear) | {drop_valid, link_up ^ link_up_q};
+      if (irq_enable_write_q) begin
+        irq_enable_q <= staged_wdata_q[15:0];
+      end
+      irq <= |(irq_status_q & irq_enable_q);
+    end
+  end
+
+  // read data and answer
+  logic        read_global;
+  logic        read_port;
+  logic [5:0]  read_index;
+  logic [2:0]  read_port_index;
+  logic [3:0]  read_register;
+  logic [31:0] read_data;
+
+  assign read_global = staged_address_q[11:8] == 4'd0;
+  assign read_port = staged_address_q[11:10] == 2'd0 && (staged_address_q[9] ^ staged_address_q[8]);
+  assign read_index = staged_address_q[7:2];
+  assign read_port_index = {staged_address_q[9], staged_address_q[7:6]};
+  assign read_register = staged_address_q[5:2];
+
+  always_comb begin
+    read_data = '0;
+    if (read_global && read_index == 6'd2) begin
+      read_data = 32'(link_up_q);
+    end else if (read_global && read_index == 6'd3) begin
+      read_data = 32'(irq_status_q);
+    end else if (read_port && read_register == 4'd8) begin
+      read_data = drop_count[read_port_index];
+    end else if (read_port && read_register == 4'd9) begin
+      read_data = bad_flit_count[read_port_index];
+    end else if (read_port && read_register == 4'd10) begin
+      read_data = ur_count[read_port_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      response_valid <= 1'b0;
+      response_data <= '0;
+    end else if (staged_q) begin
+      response_valid <= 1'b1;
+      response_data <= staged_write_q ? 32'd0 : read_data;
+    end else if (response_ready) begin
+      response_valid <= 1'b0;
+    end
+  end
+
+endmodule

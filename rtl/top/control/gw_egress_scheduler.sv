@@ -1,0 +1,481 @@
+// Egress queues and credit scheduler of one port
+// The three class queues of the port are linked lists of TLPs, kept here as head, tail and
+// TLP count, while the links themselves live in the descriptors. Every cycle the three heads
+// are checked against the partner's credits and the ordering counters, one class wins by round
+// robin, its credits are deducted and its read is started, all in that one cycle. While the
+// link is down the heads are read with discard and no credit check, so the queues drain.
+module gw_egress_scheduler
+  import gw_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // accepted splice
+  input  logic             splice_valid,
+  input  logic [1:0]       splice_class,
+  input  logic [9:0]       splice_head,
+  input  logic [9:0]       splice_tail,
+  input  logic [9:0]       splice_tail_tlp,
+  input  logic [4:0]       splice_count,
+  input  logic [8:0]       splice_head_credits,
+  output logic             hold_np,
+  output logic             hold_c,
+
+  // link and partner credits
+  input  logic             link_up,
+  input  logic [2:0]       fc_valid,
+  input  logic [23:0]      fc_hdr_limit,
+  input  logic [35:0]      fc_data_limit,
+
+  // read engine
+  output logic             rd_start,
+  output logic [9:0]       rd_cell,
+  output logic             rd_discard,
+  output logic             rd_want_next,
+  input  logic             next_valid,
+  input  logic [9:0]       next_cell,
+  input  logic [8:0]       next_credits,
+  input  logic [7:0]       next_behind_np,
+  input  logic [7:0]       next_behind_c,
+  input  logic             depart_valid,
+  input  logic [2:0]       depart_ingress,
+  input  logic [1:0]       depart_class,
+  input  logic [8:0]       depart_credits,
+
+  // departed TLP waiting for its credit return
+  output logic             return_valid,
+  output logic [2:0]       return_ingress,
+  output logic [1:0]       return_class,
+  output logic [8:0]       return_credits,
+  input  logic             return_taken,
+
+  // descriptor writes
+  output logic             link_valid,
+  output logic [9:0]       link_cell,
+  output logic [9:0]       link_next,
+  output logic             count_valid,
+  output logic [9:0]       count_cell,
+  output logic [7:0]       count_np,
+  output logic [7:0]       count_c,
+
+  // sideband
+  output logic             enq_valid,
+  output logic [1:0]       enq_class,
+  output logic [3:0]       enq_count,
+
+  output logic             empty
+);
+
+  localparam int P = 0;
+  localparam int NP = 1;
+  localparam int C = 2;
+
+  // queue state
+  logic [2:0][10:0] count_q;
+  logic [2:0]       head_valid_q;
+  logic [2:0][9:0]  head_cell_q;
+  logic [2:0][8:0]  head_credits_q;
+  logic [2:0][9:0]  tail_cell_q;
+  logic [9:0]       posted_tail_tlp_q;
+
+  // ordering counters
+  logic [10:0]      release_np_q;
+  logic [10:0]      release_c_q;
+  logic [7:0]       newest_np_q;
+  logic [7:0]       newest_c_q;
+  logic [7:0]       head_np_q;
+  logic [7:0]       head_c_q;
+  logic             head_counts_held_q;
+
+  // port state
+  logic             busy_q;
+  logic             fetch_pending_q;
+  logic [1:0]       fetch_class_q;
+  logic [1:0]       last_class_q;
+  logic             leftover_q;
+  logic [1:0]       leftover_class_q;
+
+  // partner credits
+  logic [2:0][7:0]  hdr_avail_q;
+  logic [2:0][11:0] data_avail_q;
+  logic [2:0][7:0]  hdr_seen_q;
+  logic [2:0][11:0] data_seen_q;
+
+  // eligibility
+  logic [2:0]       splice_to;
+  logic             drain;
+  logic             port_ready;
+  logic [2:0]       order_ok;
+  logic [2:0][12:0] data_left;
+  logic [2:0]       credit_ok;
+  logic [2:0]       credit_ok_q;
+  logic             release_np_ok_q;
+  logic             release_c_ok_q;
+  logic [2:0]       eligible;
+
+  assign drain = !link_up;
+
+  // The next pointer answer does not name its class, so the port waits for it before another
+  // grant. A grant is also kept out of the cycle after a link write, so the descriptor read of
+  // the granted TLP sees that link.
+  assign port_ready = !busy_q && !fetch_pending_q && !return_valid && !link_valid;
+
+  // The credit and order checks are registered from the state the next cycle will have if
+  // nothing is granted now. After a grant the port stays busy for several cycles, so the one
+  // check that this leaves stale is never used, and the grant loop keeps only the round robin.
+  assign order_ok[P] = 1'b1;
+  assign order_ok[NP] = release_np_ok_q;
+  assign order_ok[C] = release_c_ok_q;
+
+  for (genvar c = 0; c < 3; c++) begin : g_check
+    assign data_left[c] = {1'b0, data_avail_q[c]} - {4'b0, head_credits_q[c]};
+    assign credit_ok[c] = fc_valid[c] && credit_ok_q[c];
+    assign eligible[c] = port_ready && head_valid_q[c] && !splice_to[c] && order_ok[c] && (drain || credit_ok[c]);
+  end
+
+  // A class is not granted in the cycle its own splice is applied, so every splice decision
+  // below is independent of the grant of its class and stays off the grant's path.
+
+  // round robin from the class after the last one granted
+  logic [2:0] grant;
+  logic       granted;
+  logic [1:0] grant_class;
+
+  always_comb begin
+    case (last_class_q)
+      2'd0:    grant = eligible[1] ? 3'b010 : eligible[2] ? 3'b100 : eligible[0] ? 3'b001 : 3'b000;
+      2'd1:    grant = eligible[2] ? 3'b100 : eligible[0] ? 3'b001 : eligible[1] ? 3'b010 : 3'b000;
+      default: grant = eligible[0] ? 3'b001 : eligible[1] ? 3'b010 : eligible[2] ? 3'b100 : 3'b000;
+    endcase
+  end
+
+  assign granted = |grant;
+  assign grant_class = grant[2] ? 2'd2 : grant[1] ? 2'd1 : 2'd0;
+
+  // queue occupancy around the grant
+  logic [2:0] count_zero;
+  logic [2:0] count_one;
+  logic [2:0] after_empty;
+  logic       posted_after_one;
+
+  for (genvar c = 0; c < 3; c++) begin : g_occupancy
+    assign count_zero[c] = count_q[c] == 11'd0;
+    assign count_one[c] = count_q[c] == 11'd1;
+    assign after_empty[c] = count_zero[c] || (count_one[c] && grant[c]);
+  end
+
+  assign posted_after_one = count_one[P];
+
+  // splice
+  logic       splice_links;
+  logic [7:0] splice_count_wide;
+
+  for (genvar c = 0; c < 3; c++) begin : g_splice
+    assign splice_to[c] = splice_valid && splice_class == 2'(c);
+  end
+
+  assign splice_links = splice_valid && !count_zero[splice_class];
+  assign splice_count_wide = 8'(splice_count);
+
+  // counts: the grant only selects between two precomputed sums
+  logic [2:0][10:0] count_added;
+  logic [2:0][10:0] count_taken;
+
+  for (genvar c = 0; c < 3; c++) begin : g_count
+    assign count_added[c] = count_q[c] + (splice_to[c] ? 11'(splice_count) : 11'd0);
+    assign count_taken[c] = count_added[c] - 11'd1;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q[c] <= '0;
+      end else begin
+        count_q[c] <= grant[c] ? count_taken[c] : count_added[c];
+      end
+    end
+  end
+
+  // heads and tails
+  logic next_here;
+
+  assign next_here = next_valid && fetch_pending_q;
+
+  for (genvar c = 0; c < 3; c++) begin : g_head
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_valid_q[c] <= 1'b0;
+      end else if ((splice_to[c] && count_zero[c]) || (next_here && fetch_class_q == 2'(c))) begin
+        head_valid_q[c] <= 1'b1;
+      end else if (grant[c]) begin
+        head_valid_q[c] <= 1'b0;
+      end
+    end
+
+    // head and tail fields are qualified by the counts and need no reset
+    always_ff @(posedge clk) begin
+      if (splice_to[c] && count_zero[c]) begin
+        head_cell_q[c] <= splice_head;
+        head_credits_q[c] <= splice_head_credits;
+      end else if (next_here && fetch_class_q == 2'(c)) begin
+        head_cell_q[c] <= next_cell;
+        head_credits_q[c] <= next_credits;
+      end
+
+      if (splice_to[c]) begin
+        tail_cell_q[c] <= splice_tail;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (splice_to[P]) begin
+      posted_tail_tlp_q <= splice_tail_tlp;
+    end
+  end
+
+  // Posted ordering counts
+  // A Posted splice freezes the counts of the previous newest Posted. When that TLP is the
+  // first one queued, its descriptor may already be in the read engine's hands, so we keep
+  // its counts here and ignore those that next_valid brings back.
+  logic [7:0] granted_np;
+  logic [7:0] granted_c;
+  logic       freeze;
+  logic       freeze_to_head;
+  logic       freeze_to_descriptor;
+  logic       list_head;
+
+  assign granted_np = count_one[P] ? newest_np_q : head_np_q;
+  assign granted_c = count_one[P] ? newest_c_q : head_c_q;
+  assign freeze = splice_to[P] && !count_zero[P];
+  assign freeze_to_head = freeze && posted_after_one;
+  assign freeze_to_descriptor = freeze && !posted_after_one;
+  assign list_head = splice_to[P] && count_zero[P] && splice_count != 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      newest_np_q <= '0;
+      newest_c_q <= '0;
+    end else begin
+      if (splice_to[P] || after_empty[P]) begin
+        newest_np_q <= '0;
+      end else if (splice_to[NP]) begin
+        newest_np_q <= newest_np_q + splice_count_wide;
+      end
+
+      if (splice_to[P] || after_empty[P]) begin
+        newest_c_q <= '0;
+      end else if (splice_to[C]) begin
+        newest_c_q <= newest_c_q + splice_count_wide;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_np_q <= '0;
+      head_c_q <= '0;
+      head_counts_held_q <= 1'b0;
+    end else if (freeze_to_head) begin
+      head_np_q <= newest_np_q;
+      head_c_q <= newest_c_q;
+      head_counts_held_q <= 1'b1;
+    end else if (list_head) begin
+      head_np_q <= '0;
+      head_c_q <= '0;
+      head_counts_held_q <= 1'b1;
+    end else if (next_here && fetch_class_q == CLASS_P && !head_counts_held_q) begin
+      head_np_q <= next_behind_np;
+      head_c_q <= next_behind_c;
+    end else if (grant[P]) begin
+      head_counts_held_q <= 1'b0;
+    end
+  end
+
+  // NP and C behind a newest Posted count there, otherwise they are released at once
+  logic [10:0] np_direct;
+  logic [10:0] np_direct_after_p;
+  logic [10:0] release_np_idle;
+  logic [10:0] release_np_after_np;
+  logic [10:0] release_np_after_p;
+  logic [10:0] c_direct;
+  logic [10:0] c_direct_after_p;
+  logic [10:0] release_c_idle;
+  logic [10:0] release_c_after_c;
+  logic [10:0] release_c_after_p;
+
+  assign np_direct = (splice_to[NP] && count_zero[P]) ? 11'(splice_count) : 11'd0;
+  assign np_direct_after_p = (splice_to[NP] && count_one[P]) ? 11'(splice_count) : 11'd0;
+  assign release_np_idle = release_np_q + np_direct;
+  assign release_np_after_np = release_np_idle - 11'd1;
+  assign release_np_after_p = release_np_q + 11'(granted_np) + np_direct_after_p;
+
+  assign c_direct = (splice_to[C] && count_zero[P]) ? 11'(splice_count) : 11'd0;
+  assign c_direct_after_p = (splice_to[C] && count_one[P]) ? 11'(splice_count) : 11'd0;
+  assign release_c_idle = release_c_q + c_direct;
+  assign release_c_after_c = release_c_idle - 11'd1;
+  assign release_c_after_p = release_c_q + 11'(granted_c) + c_direct_after_p;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_np_q <= '0;
+      release_c_q <= '0;
+      release_np_ok_q <= 1'b0;
+      release_c_ok_q <= 1'b0;
+    end else begin
+      release_np_q <= grant[P] ? release_np_after_p : grant[NP] ? release_np_after_np : release_np_idle;
+      release_c_q <= grant[P] ? release_c_after_p : grant[C] ? release_c_after_c : release_c_idle;
+      release_np_ok_q <= release_np_idle != '0;
+      release_c_ok_q <= release_c_idle != '0;
+    end
+  end
+
+  // A splice waits while the newest Posted's count is near 255, since the descriptor field is
+  // 8 bits. Two splices can be on their way (accepted and being applied), 16 TLPs each.
+  assign hold_np = newest_np_q[7:5] == 3'b111;
+  assign hold_c = newest_c_q[7:5] == 3'b111;
+
+  // partner credits
+  // A new limit is folded in only in a cycle without a grant of that class, so the loop from
+  // the available count through the grant back to it holds one subtraction.
+  for (genvar c = 0; c < 3; c++) begin : g_credit
+    logic [7:0]  hdr_limit;
+    logic [11:0] data_limit;
+    logic [7:0]  hdr_update;
+    logic [11:0] data_update;
+
+    assign hdr_limit = fc_hdr_limit[8*c +: 8];
+    assign data_limit = fc_data_limit[12*c +: 12];
+    assign hdr_update = hdr_avail_q[c] + hdr_limit - hdr_seen_q[c];
+    assign data_update = data_avail_q[c] + data_limit - data_seen_q[c];
+
+    // check of the head that the next cycle will see
+    logic [8:0]  head_credits_next;
+    logic        data_fits_next;
+
+    assign head_credits_next = (splice_to[c] && count_zero[c]) ? splice_head_credits
+                             : (next_here && fetch_class_q == 2'(c)) ? next_credits
+                             : head_credits_q[c];
+    assign data_fits_next = data_update >= 12'(head_credits_next);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !fc_valid[c]) begin
+        credit_ok_q[c] <= 1'b0;
+      end else begin
+        credit_ok_q[c] <= hdr_update != '0 && data_fits_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !fc_valid[c]) begin
+        hdr_avail_q[c] <= '0;
+        data_avail_q[c] <= '0;
+        hdr_seen_q[c] <= '0;
+        data_seen_q[c] <= '0;
+      end else if (grant[c] && !drain) begin
+        hdr_avail_q[c] <= hdr_avail_q[c] - 8'd1;
+        data_avail_q[c] <= data_left[c][11:0];
+      end else begin
+        hdr_avail_q[c] <= hdr_update;
+        data_avail_q[c] <= data_update;
+        hdr_seen_q[c] <= hdr_limit;
+        data_seen_q[c] <= data_limit;
+      end
+    end
+  end
+
+  // read start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_start <= 1'b0;
+      rd_cell <= '0;
+      rd_discard <= 1'b0;
+      rd_want_next <= 1'b0;
+      busy_q <= 1'b0;
+      fetch_pending_q <= 1'b0;
+      fetch_class_q <= '0;
+      last_class_q <= 2'd2;
+    end else begin
+      rd_start <= granted;
+      rd_cell <= head_cell_q[grant_class];
+      rd_discard <= drain;
+      rd_want_next <= !count_one[grant_class];
+      if (granted) begin
+        fetch_pending_q <= !count_one[grant_class];
+        fetch_class_q <= grant_class;
+        last_class_q <= grant_class;
+      end else if (next_valid) begin
+        fetch_pending_q <= 1'b0;
+      end
+
+      if (granted) begin
+        busy_q <= 1'b1;
+      end else if (depart_valid) begin
+        busy_q <= 1'b0;
+      end
+    end
+  end
+
+  // departure held until the receive credits take it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+    end else if (depart_valid) begin
+      return_valid <= 1'b1;
+    end else if (return_taken) begin
+      return_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (depart_valid) begin
+      return_ingress <= depart_ingress;
+      return_class <= depart_class;
+      return_credits <= depart_credits;
+    end
+  end
+
+  // descriptor writes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid <= 1'b0;
+      link_cell <= '0;
+      link_next <= '0;
+      count_valid <= 1'b0;
+      count_cell <= '0;
+      count_np <= '0;
+      count_c <= '0;
+    end else begin
+      link_valid <= splice_links;
+      link_cell <= tail_cell_q[splice_class];
+      link_next <= splice_head;
+      count_valid <= freeze_to_descriptor;
+      count_cell <= posted_tail_tlp_q;
+      count_np <= newest_np_q;
+      count_c <= newest_c_q;
+    end
+  end
+
+  // sideband: a splice of 16 is shown as 15 and then 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enq_valid <= 1'b0;
+      enq_class <= '0;
+      enq_count <= '0;
+      leftover_q <= 1'b0;
+      leftover_class_q <= '0;
+    end else begin
+      enq_valid <= splice_valid || leftover_q;
+      leftover_q <= splice_valid && splice_count[4];
+      leftover_class_q <= splice_class;
+      if (splice_valid) begin
+        enq_class <= splice_class;
+        enq_count <= splice_count[4] ? 4'd15 : splice_count[3:0];
+      end else if (leftover_q) begin
+        enq_class <= leftover_class_q;
+        enq_count <= 4'd1;
+      end
+    end
+  end
+
+  assign empty = &count_zero && !busy_q && !return_valid;
+
+endmodule

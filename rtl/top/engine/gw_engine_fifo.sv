@@ -1,0 +1,61 @@
+// Small synchronous FIFO with an occupancy count
+module gw_engine_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 2
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       push,
+  input  logic [WIDTH-1:0]           push_data,
+  input  logic                       pop,
+  output logic [WIDTH-1:0]           head,
+  output logic [$clog2(DEPTH+1)-1:0] count
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH) > 0 ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam logic [INDEX_BITS-1:0] LAST = INDEX_BITS'(DEPTH - 1);
+
+  logic [WIDTH-1:0]      entry_q [DEPTH];
+  logic [INDEX_BITS-1:0] write_index_q;
+  logic [INDEX_BITS-1:0] read_index_q;
+  logic [COUNT_BITS-1:0] count_q;
+  logic                  do_push;
+  logic                  do_pop;
+
+  assign do_pop = pop && count_q != '0;
+  assign do_push = push && (count_q != COUNT_BITS'(DEPTH) || do_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index_q <= '0;
+      read_index_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (do_push) begin
+        write_index_q <= write_index_q == LAST ? '0 : write_index_q + 1'b1;
+      end
+      if (do_pop) begin
+        read_index_q <= read_index_q == LAST ? '0 : read_index_q + 1'b1;
+      end
+      count_q <= count_q + COUNT_BITS'(do_push) - COUNT_BITS'(do_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_push) begin
+      entry_q[write_index_q] <= push_data;
+    end
+  end
+
+  assign head = entry_q[read_index_q];
+  assign count = count_q;
+
+  // a push into a full FIFO is lost
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && !do_push));
+    end
+  end
+
+endmodule

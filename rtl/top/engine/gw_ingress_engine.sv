@@ -1,0 +1,1222 @@
+// Ingress side of one port. Announced cells are requested from the shared buffer in order, the
+// header unit of each TLP is routed, and every granted cell then passes one in-order stage that
+// links it into its TLP, writes its descriptor, keeps checkpoints at flit boundaries and builds
+// per-flit lists per destination queue, one set for each of the two flit tags. A good verdict
+// records its byte fixes and hands the tag's lists to the commit engine. A bad verdict frees
+// every cell after the oldest checkpoint and restores the open TLP from it.
+module gw_ingress_engine
+  import gw_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             port_reset,
+
+  // partition
+  input  logic             ing_cell_valid,
+  input  logic [1:0]       ing_cell_units,
+  input  logic             ing_cell_first,
+  input  logic             ing_cell_last,
+  input  logic [4:0]       ing_cell_seq,
+  input  logic             ing_cell_ckpt,
+  input  logic             ing_cell_flit,
+  input  logic             ing_cell_resent,
+  output logic             ing_grant,
+  input  logic             ing_valid,
+  input  logic [127:0]     ing_data,
+  input  logic             ing_verdict_valid,
+  input  logic [105:0]     ing_verdict_word,
+  output logic             egr_ur_valid,
+  output logic [15:0]      egr_ur_requester,
+  output logic [7:0]       egr_ur_tag,
+  input  logic             egr_ur_done,
+  output logic [1:0]       cfg_fix_release,
+
+  // shared buffer
+  output logic             wr_req,
+  output logic [1:0]       wr_req_units,
+  output logic [1:0]       wr_req_quad,
+  output logic             wr_req_any,
+  input  logic             wr_grant,
+  input  logic [9:0]       wr_grant_cell,
+  input  logic [1:0]       wr_grant_rot,
+  output logic [127:0]     wr_data,
+  output logic             wr_data_valid,
+  output logic             free_valid,
+  output logic [9:0]       free_cell,
+  input  logic             free_ready,
+
+  // descriptor store
+  output logic             desc_write_valid,
+  output logic [9:0]       desc_write_cell,
+  output logic [5:0]       desc_write_groups,
+  output logic [63:0]      desc_write_data,
+  input  logic             desc_write_ack,
+  output logic             desc_read_valid,
+  output logic [9:0]       desc_read_cell,
+  input  logic             desc_read_ack,
+  input  logic             desc_read_data_valid,
+  input  logic [9:0]       desc_read_next,
+  input  logic             desc_read_last,
+  input  logic [40:0]      desc_read_first,
+
+  // queue control
+  input  logic             splice_hold,
+  output logic             splice_valid,
+  output logic [4:0]       splice_queue,
+  output logic [9:0]       splice_head,
+  output logic [9:0]       splice_tail,
+  output logic [9:0]       splice_tail_tlp,
+  output logic [4:0]       splice_count,
+  output logic [12:0]      splice_credits,
+  output logic [8:0]       splice_head_credits,
+  input  logic             splice_ready,
+  output logic             drop_valid,
+  output logic [1:0]       drop_class,
+  output logic [8:0]       drop_credits,
+  output logic             bad_verdict,
+  output logic             ingress_clean,
+  input  logic [2:0]       cfg_upstream,
+  input  logic [7:0][63:0] cfg_mem_base,
+  input  logic [7:0][63:0] cfg_mem_limit,
+  input  logic [7:0][7:0]  cfg_bus_sec,
+  input  logic [7:0][7:0]  cfg_bus_sub,
+  input  logic [7:0]       link_up,
+
+  // byte-fix entries 2*PORT and 2*PORT+1
+  output logic [1:0][44:0] fix_entry,
+  input  logic [1:0]       fix_release
+);
+
+  localparam logic [2:0] OWN_PORT = 3'(PORT);
+  localparam int CELL_DEPTH = 4;
+
+  // descriptor field groups, one write mask bit each
+  localparam logic [5:0] GROUP_NEXT = 6'b000001;
+  localparam logic [5:0] GROUP_CELL = 6'b000010;
+  localparam logic [5:0] GROUP_FIX = 6'b000100;
+  localparam logic [5:0] GROUP_FIRST = 6'b001000;
+  localparam logic [5:0] GROUP_COUNTS = 6'b010000;
+  localparam logic [5:0] GROUP_SPARE = 6'b100000;
+
+  typedef struct packed {
+    logic [1:0] units;
+    logic       first;
+    logic       last;
+    logic [4:0] seq;
+    logic       ckpt;
+    logic       flit;
+  } cell_info_t;
+
+  typedef struct packed {
+    logic [9:0] address;
+    logic [1:0] rot;
+    cell_info_t info;
+  } cell_event_t;
+
+  typedef struct packed {
+    logic        drop;
+    logic [2:0]  egress;
+    logic [1:0]  tlp_class;
+    logic [8:0]  credits;
+    logic [15:0] requester;
+    logic [7:0]  tag;
+  } route_t;
+
+  typedef struct packed {
+    logic       good;
+    logic       tag;
+    logic [1:0] fix_valid;
+    logic [4:0] fix_seq0;
+    logic [4:0] fix_seq1;
+    logic       fix_entry0;
+    logic       fix_entry1;
+    logic [2:0] mark;
+  } verdict_event_t;
+
+  typedef struct packed {
+    logic       open;
+    logic [9:0] head;
+    logic [9:0] tail;
+    logic       drop;
+    logic [2:0] egress;
+    logic [1:0] tlp_class;
+    logic [8:0] credits;
+  } tlp_state_t;
+
+  function automatic logic [63:0] descriptor(
+    input logic [9:0]  next,
+    input logic [1:0]  rot,
+    input logic [1:0]  units,
+    input logic        last,
+    input logic [4:0]  fix,
+    input logic [8:0]  credits,
+    input logic [1:0]  tlp_class,
+    input logic [15:0] counts,
+    input logic [13:0] spare
+  );
+    return {spare, counts, tlp_class, credits, OWN_PORT, fix, last, units, rot, next};
+  endfunction
+
+  // Spare bits of a first descriptor: the TLP's last cell and egress port, or for a dropped
+  // TLP its UR flag and tag (the requester then sits in the counts field).
+  function automatic logic [13:0] spare_bits(
+    input logic       drop,
+    input logic [2:0] egress,
+    input logic [9:0] last_cell,
+    input logic       ur,
+    input logic [7:0] ur_tag
+  );
+    return drop ? {1'b1, ur, 4'd0, ur_tag} : {1'b0, egress, last_cell};
+  endfunction
+
+  // input registers
+  logic        cell_valid_q;
+  cell_info_t  cell_info_q;
+  logic        cell_resent_q;
+  logic        unit_valid_q;
+  logic [127:0] unit_data_q;
+  logic        verdict_valid_q;
+  logic [105:0] verdict_word_q;
+  logic        ur_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell_valid_q <= 1'b0;
+      unit_valid_q <= 1'b0;
+      verdict_valid_q <= 1'b0;
+      ur_done_q <= 1'b0;
+    end else begin
+      cell_valid_q <= ing_cell_valid && !port_reset;
+      unit_valid_q <= ing_valid;
+      verdict_valid_q <= ing_verdict_valid && !port_reset;
+      ur_done_q <= egr_ur_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cell_info_q.units <= ing_cell_units;
+    cell_info_q.first <= ing_cell_first;
+    cell_info_q.last <= ing_cell_last;
+    cell_info_q.seq <= ing_cell_seq;
+    cell_info_q.ckpt <= ing_cell_ckpt;
+    cell_info_q.flit <= ing_cell_flit;
+    cell_resent_q <= ing_cell_resent;
+    unit_data_q <= ing_data;
+    verdict_word_q <= ing_verdict_word;
+  end
+
+  assign wr_data = unit_data_q;
+  assign wr_data_valid = unit_valid_q;
+
+  // resent units always open the cell that carries the checkpoint
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cell_valid_q && cell_resent_q && !cell_info_q.ckpt));
+    end
+  end
+
+  // cell info queue, emptied while the port is in reset
+  logic        info_flush;
+  logic        info_empty;
+  cell_info_t  info_head;
+  logic [1:0]  info_count;
+
+  gw_engine_fifo #(
+    .WIDTH ($bits(cell_info_t)),
+    .DEPTH (2)
+  ) u_info_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (cell_valid_q),
+    .push_data (cell_info_q),
+    .pop       (wr_grant || info_flush),
+    .head      (info_head),
+    .count     (info_count)
+  );
+
+  assign info_empty = info_count == '0;
+  assign info_flush = port_reset && !wr_req;
+
+  // the partition announces at most two cells ahead of their grants
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(cell_valid_q && info_count == 2'd2 && !wr_grant));
+    end
+  end
+
+  // cleanup after a port reset
+  typedef enum logic [2:0] {
+    NORMAL,
+    DRAIN,
+    REWIND,
+    FREE_OPEN,
+    WAIT_OPEN,
+    CLEAR,
+    CLEAN
+  } cleanup_t;
+
+  cleanup_t cleanup_q;
+
+  // write requests
+  logic       wr_req_q;
+  logic [1:0] last_quad_q;
+  logic       request_hold;
+  logic       g1_valid_q;
+  cell_event_t g1_cell_q;
+  logic [2:0] cell_count;
+  logic [1:0] bad_pending_q;
+  logic [2:0] verdict_count;
+  logic       walk_busy_q;
+  logic       rewind;
+  tlp_state_t restore;
+  logic       oldest;
+  logic       any_ckpt;
+
+  assign request_hold = port_reset
+                     || cleanup_q != NORMAL
+                     || walk_busy_q
+                     || bad_pending_q != '0
+                     || verdict_count > 3'd1
+                     || 3'(cell_count) + 3'(g1_valid_q) + 3'd1 > 3'(CELL_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_req_q <= 1'b0;
+      last_quad_q <= '0;
+    end else begin
+      if (wr_req_q) begin
+        if (wr_grant) begin
+          wr_req_q <= 1'b0;
+        end
+      end else if (!info_empty && !request_hold) begin
+        wr_req_q <= 1'b1;
+        wr_req_units <= info_head.units;
+        wr_req_any <= info_head.first;
+        wr_req_quad <= last_quad_q + 2'd1;
+      end
+
+      if (wr_grant) begin
+        last_quad_q <= wr_grant_cell[9:8];
+      end else if (rewind && any_ckpt) begin
+        last_quad_q <= restore.tail[9:8];
+      end else if (cleanup_q == CLEAR) begin
+        last_quad_q <= '0;
+      end
+    end
+  end
+
+  assign wr_req = wr_req_q;
+
+  // a grant only ever answers a raised request
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(wr_grant && !wr_req_q));
+    end
+  end
+
+  // grant stage and header timing
+  logic [3:0] header_pipe_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      g1_valid_q <= 1'b0;
+      ing_grant <= 1'b0;
+      header_pipe_q <= '0;
+    end else begin
+      g1_valid_q <= wr_grant;
+      ing_grant <= wr_grant;
+      header_pipe_q <= {header_pipe_q[2:0], wr_grant && info_head.first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_grant) begin
+      g1_cell_q.info <= info_head;
+      g1_cell_q.address <= wr_grant_cell;
+      g1_cell_q.rot <= wr_grant_rot;
+    end
+  end
+
+  // routing
+  logic   route_valid;
+  route_t route_result;
+
+  gw_ingress_router #(
+    .PORT (PORT)
+  ) u_router (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .header_valid    (header_pipe_q[3]),
+    .header_type     (unit_data_q[7:0]),
+    .header_length   ({unit_data_q[25:24], unit_data_q[23:16]}),
+    .header_id       (unit_data_q[55:32]),
+    .header_address  (unit_data_q[127:64]),
+    .cfg_upstream    (cfg_upstream),
+    .cfg_mem_base    (cfg_mem_base),
+    .cfg_mem_limit   (cfg_mem_limit),
+    .cfg_bus_sec     (cfg_bus_sec),
+    .cfg_bus_sub     (cfg_bus_sub),
+    .link_up         (link_up),
+    .route_valid     (route_valid),
+    .route_drop      (route_result.drop),
+    .route_egress    (route_result.egress),
+    .route_class     (route_result.tlp_class),
+    .route_credits   (route_result.credits),
+    .route_requester (route_result.requester),
+    .route_tag       (route_result.tag)
+  );
+
+  // event queues of the in-order stage
+  logic           cell_empty;
+  cell_event_t    cell_head;
+  logic           take_cell;
+  logic           route_empty;
+  logic [2:0]     route_count;
+  route_t         route_head;
+  logic           take_route;
+  logic           verdict_empty;
+  verdict_event_t verdict_head;
+  logic           take_verdict;
+  verdict_event_t verdict_in;
+  logic [2:0]     cell_push_count_q;
+  logic [2:0]     cell_pop_count_q;
+
+  gw_engine_fifo #(
+    .WIDTH ($bits(cell_event_t)),
+    .DEPTH (CELL_DEPTH)
+  ) u_cell_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (g1_valid_q),
+    .push_data (g1_cell_q),
+    .pop       (take_cell),
+    .head      (cell_head),
+    .count     (cell_count)
+  );
+
+  assign cell_empty = cell_count == '0;
+
+  gw_engine_fifo #(
+    .WIDTH ($bits(route_t)),
+    .DEPTH (CELL_DEPTH)
+  ) u_route_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (route_valid),
+    .push_data (route_result),
+    .pop       (take_route),
+    .head      (route_head),
+    .count     (route_count)
+  );
+
+  assign route_empty = route_count == '0;
+
+  // A verdict is taken once every cell pushed before it has been taken.
+  assign verdict_in.good = verdict_word_q[0];
+  assign verdict_in.tag = verdict_word_q[1];
+  assign verdict_in.fix_valid = verdict_word_q[0] ? verdict_word_q[3:2] : 2'b00;
+  assign verdict_in.fix_seq0 = verdict_word_q[8:4];
+  assign verdict_in.fix_seq1 = verdict_word_q[13:9];
+  assign verdict_in.fix_entry0 = verdict_word_q[14];
+  assign verdict_in.fix_entry1 = verdict_word_q[15];
+  assign verdict_in.mark = cell_push_count_q + 3'(g1_valid_q);
+
+  gw_engine_fifo #(
+    .WIDTH ($bits(verdict_event_t)),
+    .DEPTH (4)
+  ) u_verdict_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (verdict_valid_q),
+    .push_data (verdict_in),
+    .pop       (take_verdict),
+    .head      (verdict_head),
+    .count     (verdict_count)
+  );
+
+  assign verdict_empty = verdict_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cell_push_count_q <= '0;
+      cell_pop_count_q <= '0;
+      bad_pending_q <= '0;
+      bad_verdict <= 1'b0;
+    end else begin
+      cell_push_count_q <= cell_push_count_q + 3'(g1_valid_q);
+      cell_pop_count_q <= cell_pop_count_q + 3'(take_cell);
+      bad_pending_q <= bad_pending_q
+                     + 2'(verdict_valid_q && !verdict_in.good)
+                     - 2'(take_verdict && !verdict_head.good);
+      bad_verdict <= verdict_valid_q && !verdict_in.good;
+    end
+  end
+
+  // byte-fix entries
+  logic [1:0][44:0] fix_value_q;
+  logic [1:0]       fix_in_use_q;
+  logic [1:0][9:0]  fix_owner_q;
+  logic [1:0][44:0] verdict_fixes;
+
+  for (genvar i = 0; i < 2; i++) begin : g_verdict_fixes
+    for (genvar k = 0; k < 3; k++) begin : g_fix
+      localparam int BASE = 16 + 15 * (3 * i + k);
+      assign verdict_fixes[i][k] = verdict_word_q[BASE];
+      assign verdict_fixes[i][3 + 6 * k +: 6] = verdict_word_q[BASE + 1 +: 6];
+      assign verdict_fixes[i][21 + 8 * k +: 8] = verdict_word_q[BASE + 7 +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_valid_q && verdict_in.good) begin
+      if (verdict_in.fix_valid[0]) begin
+        fix_value_q[verdict_in.fix_entry0] <= verdict_fixes[0];
+      end
+      if (verdict_in.fix_valid[1]) begin
+        fix_value_q[verdict_in.fix_entry1] <= verdict_fixes[1];
+      end
+    end
+  end
+
+  assign fix_entry = fix_value_q;
+
+  // in-order stage state
+  typedef enum logic [2:0] {
+    EVENT,
+    LAST_DESC,
+    HEAD_SPARE,
+    APPEND,
+    FIX_SECOND,
+    HANDOVER
+  } step_t;
+
+  step_t       step_q;
+  logic        advance;
+  logic        event_verdict;
+  logic        event_cell;
+  logic        handover_work;
+  logic        cleanup_rewind;
+  tlp_state_t  tlp_q;
+  logic        end_tag_q;
+  logic        pend_valid_q;
+  logic [1:0]  pend_rot_q;
+  logic [1:0]  pend_units_q;
+  logic        pend_last_q;
+  logic        pend_first_q;
+  logic [4:0]  pend_fix_q;
+  logic [9:0]  map_q [32];
+  logic [4:0]  last_seq_q;
+
+  // checkpoints, one per flit tag
+  logic [1:0]             ckpt_valid_q;
+  logic                   ckpt_first_q;
+  tlp_state_t             ckpt_state_q [2];
+  logic [1:0][4:0]        ckpt_seq_q;
+
+  // lists, four per flit tag, each kept with its egress port and class, and the overflow chain
+  logic [1:0][2:0]        slot_count_q;
+  logic [1:0][3:0]        slot_open_q;
+  logic [1:0][3:0][4:0]   slot_target_q;
+  logic [1:0][3:0][9:0]   slot_head_q;
+  logic [1:0][3:0][9:0]   slot_tail_q;
+  logic [1:0][3:0][9:0]   slot_tail_tlp_q;
+  logic [1:0][3:0][4:0]   slot_tlps_q;
+  logic [1:0][3:0][12:0]  slot_credits_q;
+  logic [1:0][3:0][8:0]   slot_head_credits_q;
+  logic [1:0]             overflow_q;
+  logic [1:0][4:0]        chain_count_q;
+  logic [1:0][9:0]        chain_head_q;
+  logic [1:0][9:0]        chain_last_q;
+  logic [1:0]             owned_q;
+  logic                   commit_tag_q;
+
+  // commit engine hooks
+  logic       commit_start;
+  logic       commit_busy;
+  logic       commit_done;
+  logic       commit_free_valid;
+  logic [9:0] commit_free_cell;
+  logic       commit_free_taken;
+  logic       commit_ur_valid;
+  logic [15:0] commit_ur_requester;
+  logic [7:0] commit_ur_tag;
+  logic       ur_ready;
+
+  // descriptor write queue
+  logic        write_push;
+  logic [9:0]  write_cell;
+  logic [5:0]  write_groups;
+  logic [63:0] write_data;
+  logic        write_full;
+  logic        write_empty;
+  logic [1:0]  write_count;
+  logic [79:0] write_head;
+  logic [2:0]  write_push_count_q;
+  logic [2:0]  write_pop_count_q;
+  logic [2:0]  write_target;
+
+  gw_engine_fifo #(
+    .WIDTH (80),
+    .DEPTH (2)
+  ) u_write_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (write_push),
+    .push_data ({write_cell, write_groups, write_data}),
+    .pop       (desc_write_ack),
+    .head      (write_head),
+    .count     (write_count)
+  );
+
+  assign write_empty = write_count == '0;
+  assign write_full = write_count == 2'd2;
+
+  assign desc_write_valid = !write_empty;
+  assign desc_write_cell = write_head[79:70];
+  assign desc_write_groups = write_head[69:64];
+  assign desc_write_data = write_head[63:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_push_count_q <= '0;
+      write_pop_count_q <= '0;
+    end else begin
+      write_push_count_q <= write_push_count_q + 3'(write_push);
+      write_pop_count_q <= write_pop_count_q + 3'(desc_write_ack);
+    end
+  end
+
+  // A walk or commit waits until every write queued so far has been made.
+  assign write_target = write_push_count_q + 3'(write_push);
+
+  // event decode
+  logic        verdict_ready;
+  logic        cell_ready;
+  logic        fix_second;
+  logic [9:0]  fix_cell;
+  logic        fix_bit;
+  logic        fix_merge;
+  logic [4:0]  fix_word;
+
+  assign verdict_ready = !verdict_empty && verdict_head.mark == cell_pop_count_q;
+  assign cell_ready = !cell_empty && (!cell_head.info.first || !route_empty);
+
+  // The two fixed cells are looked up a cycle ahead, and the result counts only while the verdict
+  // at the head and the map have not changed since.
+  logic [9:0] fix_cell0_q;
+  logic [9:0] fix_cell1_q;
+  logic       fix_fresh_q;
+
+  always_ff @(posedge clk) begin
+    fix_cell0_q <= map_q[verdict_head.fix_seq0];
+    fix_cell1_q <= map_q[verdict_head.fix_seq1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fix_fresh_q <= 1'b0;
+    end else begin
+      fix_fresh_q <= !verdict_empty && !take_verdict && !(event_cell && advance);
+    end
+  end
+
+  assign fix_second = step_q == FIX_SECOND;
+  assign fix_cell = fix_second ? fix_cell1_q : fix_cell0_q;
+  assign fix_bit = fix_second ? verdict_head.fix_entry1 : verdict_head.fix_entry0;
+  assign fix_merge = tlp_q.open && pend_valid_q && tlp_q.tail == fix_cell;
+  assign fix_word = {1'b1, OWN_PORT, fix_bit};
+
+  // List search for the TLP that ends. It runs a cycle ahead of the append, on the route of a
+  // single-cell TLP while its cell is taken and on the open TLP otherwise, and the append uses
+  // the registered result only when no list has changed since.
+  logic        search_tag;
+  logic        search_drop;
+  logic [2:0]  search_egress;
+  logic [1:0]  search_class;
+  logic [4:0]  search_target;
+  logic [3:0]  slot_hit;
+  logic [3:0]  slot_match;
+  logic        search_hit;
+  logic        search_new;
+  logic        lists_change;
+  logic        search_fresh_q;
+  logic        hit;
+  logic [1:0]  hit_index;
+  logic        new_slot;
+  logic        to_chain;
+  logic [3:0]  slot_close;
+  logic [1:0]  new_index;
+  logic        end_ur;
+
+  assign search_tag = step_q == EVENT ? cell_head.info.flit : end_tag_q;
+  assign search_drop = step_q == EVENT ? route_head.drop : tlp_q.drop;
+  assign search_egress = step_q == EVENT ? route_head.egress : tlp_q.egress;
+  assign search_class = step_q == EVENT ? route_head.tlp_class : tlp_q.tlp_class;
+  assign search_target = {search_egress, search_class};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_hit[i] = 3'(i) < slot_count_q[search_tag]
+                 && slot_open_q[search_tag][i]
+                 && slot_target_q[search_tag][i] == search_target;
+      slot_match[i] = search_class == CLASS_P
+                   && slot_target_q[search_tag][i][4:2] == search_egress
+                   && slot_target_q[search_tag][i][1:0] != CLASS_P;
+    end
+  end
+
+  assign search_hit = !search_drop && slot_hit != '0;
+  assign search_new = !search_drop && !search_hit && !overflow_q[search_tag] && slot_count_q[search_tag] != 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_fresh_q <= 1'b0;
+    end else begin
+      search_fresh_q <= !lists_change && !owned_q[search_tag];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit <= search_hit;
+    hit_index <= slot_hit[0] ? 2'd0 : slot_hit[1] ? 2'd1 : slot_hit[2] ? 2'd2 : 2'd3;
+    new_slot <= search_new;
+    to_chain <= !search_hit && !search_new;
+    slot_close <= slot_match;
+    new_index <= slot_count_q[search_tag][1:0];
+  end
+
+  assign end_ur = tlp_q.tlp_class == CLASS_NP;
+
+  // rewind point: the oldest valid checkpoint
+  assign oldest = ckpt_valid_q[ckpt_first_q] ? ckpt_first_q : !ckpt_first_q;
+  assign any_ckpt = ckpt_valid_q != '0;
+  assign restore = ckpt_state_q[oldest];
+
+  // step decisions
+
+  assign event_verdict = step_q == EVENT && verdict_ready;
+  assign event_cell = step_q == EVENT && !verdict_ready && cell_ready;
+  assign handover_work = slot_count_q[verdict_head.tag] != '0 || chain_count_q[verdict_head.tag] != '0;
+  assign cleanup_rewind = cleanup_q == REWIND;
+  assign lists_change = (step_q == APPEND && advance) || rewind || commit_done || cleanup_q == CLEAR;
+
+  always_comb begin
+    advance = 1'b0;
+    write_push = 1'b0;
+    write_cell = '0;
+    write_groups = '0;
+    write_data = '0;
+    take_cell = 1'b0;
+    take_route = 1'b0;
+    take_verdict = 1'b0;
+    rewind = 1'b0;
+    commit_start = 1'b0;
+
+    case (step_q)
+      EVENT: begin
+        if (event_verdict && verdict_head.good) begin
+          write_push = verdict_head.fix_valid[0] && fix_fresh_q && !fix_merge && !write_full;
+          write_cell = fix_cell;
+          write_groups = GROUP_FIX;
+          write_data = 64'(fix_word) << 15;
+          advance = !verdict_head.fix_valid[0] || (fix_fresh_q && !write_full);
+        end else if (event_verdict) begin
+          advance = !walk_busy_q;
+          rewind = advance;
+          take_verdict = advance;
+        end else if (event_cell) begin
+          if (cell_head.info.first && !cell_head.info.last) begin
+            advance = 1'b1;
+          end else if (cell_head.info.first) begin
+            write_push = !write_full;
+            write_cell = cell_head.address;
+            write_groups = GROUP_CELL | GROUP_FIX | GROUP_FIRST | GROUP_COUNTS | GROUP_SPARE;
+            write_data = descriptor('0, cell_head.rot, cell_head.info.units, 1'b1, '0,
+                                    route_head.credits, route_head.tlp_class,
+                                    route_head.drop ? route_head.requester : 16'd0,
+                                    spare_bits(route_head.drop, route_head.egress, cell_head.address,
+                                               route_head.tlp_class == CLASS_NP, route_head.tag));
+            advance = !write_full;
+          end else if (pend_valid_q) begin
+            write_push = !write_full;
+            write_cell = tlp_q.tail;
+            write_groups = GROUP_NEXT | GROUP_CELL | GROUP_FIX | (pend_first_q ? GROUP_FIRST | GROUP_COUNTS : 6'd0);
+            write_data = descriptor(cell_head.address, pend_rot_q, pend_units_q, pend_last_q, pend_fix_q,
+                                    tlp_q.credits, tlp_q.tlp_class, '0, '0);
+            advance = !write_full;
+          end else begin
+            write_push = !write_full;
+            write_cell = tlp_q.tail;
+            write_groups = GROUP_NEXT;
+            write_data = 64'(cell_head.address);
+            advance = !write_full;
+          end
+          take_cell = advance;
+          take_route = advance && cell_head.info.first;
+        end
+      end
+
+      LAST_DESC: begin
+        write_push = !write_full;
+        write_cell = tlp_q.tail;
+        write_groups = GROUP_CELL | GROUP_FIX;
+        write_data = descriptor('0, pend_rot_q, pend_units_q, 1'b1, pend_fix_q, '0, '0, '0, '0);
+        advance = !write_full;
+      end
+
+      HEAD_SPARE: begin
+        write_push = !write_full;
+        write_cell = tlp_q.head;
+        write_groups = GROUP_SPARE;
+        write_data = descriptor('0, '0, '0, 1'b0, '0, '0, '0, '0,
+                                spare_bits(tlp_q.drop, tlp_q.egress, tlp_q.tail, end_ur, '0));
+        advance = !write_full;
+      end
+
+      // The step waits for write room even when no link is needed, which keeps the list
+      // search off the enable of every stage register.
+      APPEND: begin
+        advance = search_fresh_q && !owned_q[end_tag_q] && !write_full;
+        write_push = advance && (hit || (to_chain && chain_count_q[end_tag_q] != '0));
+        write_cell = hit ? slot_tail_q[end_tag_q][hit_index] : chain_last_q[end_tag_q];
+        write_groups = GROUP_NEXT;
+        write_data = 64'(tlp_q.head);
+      end
+
+      FIX_SECOND: begin
+        write_push = !fix_merge && !write_full;
+        write_cell = fix_cell;
+        write_groups = GROUP_FIX;
+        write_data = 64'(fix_word) << 15;
+        advance = !write_full;
+      end
+
+      HANDOVER: begin
+        advance = !handover_work || (!commit_busy && !commit_done);
+        commit_start = advance && handover_work;
+        take_verdict = advance;
+      end
+
+      default: begin
+        advance = 1'b0;
+      end
+    endcase
+
+    if (cleanup_rewind) begin
+      rewind = 1'b1;
+    end
+  end
+
+  // in-order stage registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_q <= EVENT;
+      tlp_q.open <= 1'b0;
+      pend_valid_q <= 1'b0;
+      ckpt_valid_q <= '0;
+      ckpt_first_q <= 1'b0;
+      slot_count_q <= '0;
+      overflow_q <= '0;
+      chain_count_q <= '0;
+      owned_q <= '0;
+      commit_tag_q <= 1'b0;
+      last_seq_q <= '0;
+    end else begin
+      case (step_q)
+        EVENT: begin
+          if (event_verdict && verdict_head.good && advance) begin
+            step_q <= verdict_head.fix_valid[1] ? FIX_SECOND : HANDOVER;
+            if (verdict_head.fix_valid[0] && fix_merge) begin
+              pend_fix_q <= fix_word;
+            end
+          end else if (event_cell && advance) begin
+            map_q[cell_head.info.seq] <= cell_head.address;
+            last_seq_q <= cell_head.info.seq;
+            end_tag_q <= cell_head.info.flit;
+
+            if (cell_head.info.ckpt) begin
+              ckpt_valid_q[cell_head.info.flit] <= 1'b1;
+              ckpt_state_q[cell_head.info.flit] <= tlp_q;
+              ckpt_seq_q[cell_head.info.flit] <= cell_head.info.seq;
+              if (!ckpt_valid_q[!cell_head.info.flit]) begin
+                ckpt_first_q <= cell_head.info.flit;
+              end
+            end
+
+            if (cell_head.info.first) begin
+              tlp_q.open <= 1'b1;
+              tlp_q.head <= cell_head.address;
+              tlp_q.drop <= route_head.drop;
+              tlp_q.egress <= route_head.egress;
+              tlp_q.tlp_class <= route_head.tlp_class;
+              tlp_q.credits <= route_head.credits;
+            end
+            tlp_q.tail <= cell_head.address;
+
+            pend_valid_q <= !(cell_head.info.first && cell_head.info.last);
+            pend_rot_q <= cell_head.rot;
+            pend_units_q <= cell_head.info.units;
+            pend_last_q <= cell_head.info.last;
+            pend_first_q <= cell_head.info.first;
+            pend_fix_q <= '0;
+
+            if (cell_head.info.last) begin
+              step_q <= cell_head.info.first ? APPEND : LAST_DESC;
+            end
+          end
+        end
+
+        LAST_DESC: begin
+          if (advance) begin
+            pend_valid_q <= 1'b0;
+            step_q <= HEAD_SPARE;
+          end
+        end
+
+        HEAD_SPARE: begin
+          if (advance) begin
+            step_q <= APPEND;
+          end
+        end
+
+        APPEND: begin
+          if (advance) begin
+            step_q <= EVENT;
+            tlp_q.open <= 1'b0;
+            for (int i = 0; i < 4; i++) begin
+              if (slot_close[i]) begin
+                slot_open_q[end_tag_q][i] <= 1'b0;
+              end
+            end
+            if (hit) begin
+              slot_tail_q[end_tag_q][hit_index] <= tlp_q.tail;
+              slot_tail_tlp_q[end_tag_q][hit_index] <= tlp_q.head;
+              slot_tlps_q[end_tag_q][hit_index] <= slot_tlps_q[end_tag_q][hit_index] + 5'd1;
+              slot_credits_q[end_tag_q][hit_index] <= slot_credits_q[end_tag_q][hit_index] + 13'(tlp_q.credits);
+              if (slot_tlps_q[end_tag_q][hit_index] == 5'd15) begin
+                slot_open_q[end_tag_q][hit_index] <= 1'b0;
+              end
+            end else if (new_slot) begin
+              slot_count_q[end_tag_q] <= slot_count_q[end_tag_q] + 3'd1;
+              slot_open_q[end_tag_q][new_index] <= 1'b1;
+              slot_target_q[end_tag_q][new_index] <= {tlp_q.egress, tlp_q.tlp_class};
+              slot_head_q[end_tag_q][new_index] <= tlp_q.head;
+              slot_tail_q[end_tag_q][new_index] <= tlp_q.tail;
+              slot_tail_tlp_q[end_tag_q][new_index] <= tlp_q.head;
+              slot_tlps_q[end_tag_q][new_index] <= 5'd1;
+              slot_credits_q[end_tag_q][new_index] <= 13'(tlp_q.credits);
+              slot_head_credits_q[end_tag_q][new_index] <= tlp_q.credits;
+            end else begin
+              if (!tlp_q.drop) begin
+                overflow_q[end_tag_q] <= 1'b1;
+              end
+              if (chain_count_q[end_tag_q] == '0) begin
+                chain_head_q[end_tag_q] <= tlp_q.head;
+              end
+              chain_last_q[end_tag_q] <= tlp_q.tail;
+              chain_count_q[end_tag_q] <= chain_count_q[end_tag_q] + 5'd1;
+            end
+          end
+        end
+
+        FIX_SECOND: begin
+          if (advance) begin
+            step_q <= HANDOVER;
+            if (fix_merge) begin
+              pend_fix_q <= fix_word;
+            end
+          end
+        end
+
+        HANDOVER: begin
+          if (advance) begin
+            step_q <= EVENT;
+            ckpt_valid_q[verdict_head.tag] <= 1'b0;
+            ckpt_first_q <= !verdict_head.tag;
+            if (commit_start) begin
+              owned_q[verdict_head.tag] <= 1'b1;
+              commit_tag_q <= verdict_head.tag;
+            end
+          end
+        end
+
+        default: begin
+          step_q <= EVENT;
+        end
+      endcase
+
+      // The commit engine hands the tag back empty.
+      if (commit_done && owned_q[commit_tag_q] && cleanup_q != WAIT_OPEN) begin
+        owned_q[commit_tag_q] <= 1'b0;
+        slot_count_q[commit_tag_q] <= '0;
+        overflow_q[commit_tag_q] <= 1'b0;
+        chain_count_q[commit_tag_q] <= '0;
+      end
+
+      if (rewind) begin
+        ckpt_valid_q <= '0;
+        if (any_ckpt) begin
+          tlp_q <= restore;
+          pend_valid_q <= 1'b0;
+          last_seq_q <= ckpt_seq_q[oldest] - 5'd1;
+        end
+        for (int t = 0; t < 2; t++) begin
+          if (!owned_q[t]) begin
+            slot_count_q[t] <= '0;
+            overflow_q[t] <= 1'b0;
+            chain_count_q[t] <= '0;
+          end
+        end
+      end
+
+      if (cleanup_q == CLEAR) begin
+        tlp_q.open <= 1'b0;
+        pend_valid_q <= 1'b0;
+        ckpt_valid_q <= '0;
+        slot_count_q <= '0;
+        overflow_q <= '0;
+        chain_count_q <= '0;
+        owned_q <= '0;
+      end
+    end
+  end
+
+  // ordering of events as the partition sends them
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(event_cell && advance && cell_head.info.first && tlp_q.open));
+      assert (!(event_cell && advance && !cell_head.info.first && !tlp_q.open));
+      assert (!(event_cell && advance && cell_head.info.ckpt && ckpt_valid_q[cell_head.info.flit]));
+    end
+  end
+
+  // fix entries in use
+  logic       free_load;
+  logic       free_valid_q;
+  logic [9:0] free_cell_q;
+  logic [9:0] load_cell;
+  logic       load_valid;
+  logic       walk_ready;
+  logic [2:0] walk_target_q;
+  logic [4:0] walk_seq_q;
+  logic [5:0] walk_left_q;
+  logic [1:0] release_now;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      release_now[i] = fix_release[i]
+                    || (free_valid_q && free_ready && fix_in_use_q[i] && fix_owner_q[i] == free_cell_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fix_in_use_q <= '0;
+      cfg_fix_release <= '0;
+    end else begin
+      cfg_fix_release <= release_now;
+      for (int i = 0; i < 2; i++) begin
+        if (release_now[i]) begin
+          fix_in_use_q[i] <= 1'b0;
+        end
+      end
+      if ((event_verdict && verdict_head.good && advance && verdict_head.fix_valid[0])
+          || (step_q == FIX_SECOND && advance)) begin
+        fix_in_use_q[fix_bit] <= 1'b1;
+        fix_owner_q[fix_bit] <= fix_cell;
+      end
+    end
+  end
+
+  // the partition names only free entries
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(verdict_valid_q && verdict_in.fix_valid[0] && fix_in_use_q[verdict_in.fix_entry0]));
+      assert (!(verdict_valid_q && verdict_in.fix_valid[1] && fix_in_use_q[verdict_in.fix_entry1]));
+    end
+  end
+
+  // free walker over the cells after a checkpoint
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_busy_q <= 1'b0;
+    end else if (rewind && any_ckpt) begin
+      walk_busy_q <= 1'b1;
+      walk_target_q <= write_target;
+      walk_seq_q <= ckpt_seq_q[oldest];
+      walk_left_q <= 6'(5'(last_seq_q - ckpt_seq_q[oldest])) + 6'd1;
+    end else if (walk_ready && free_load && !commit_free_valid) begin
+      walk_seq_q <= walk_seq_q + 5'd1;
+      walk_left_q <= walk_left_q - 6'd1;
+      if (walk_left_q == 6'd1) begin
+        walk_busy_q <= 1'b0;
+      end
+    end
+  end
+
+  assign walk_ready = walk_busy_q && write_pop_count_q == walk_target_q;
+
+  // cell frees, commit engine first
+  assign free_load = !free_valid_q || free_ready;
+  assign load_valid = commit_free_valid || walk_ready;
+  assign load_cell = commit_free_valid ? commit_free_cell : map_q[walk_seq_q];
+  assign commit_free_taken = free_load && commit_free_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid_q <= 1'b0;
+    end else if (free_load) begin
+      free_valid_q <= load_valid;
+      free_cell_q <= load_cell;
+    end
+  end
+
+  assign free_valid = free_valid_q;
+  assign free_cell = free_cell_q;
+
+  // commit engine
+  logic [2:0] commit_target;
+  logic       walk_start_now;
+
+  assign walk_start_now = cleanup_q == FREE_OPEN && !walk_busy_q && tlp_q.open;
+  assign commit_target = write_target;
+
+  gw_ingress_commit u_commit (
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .port_reset          (port_reset),
+    .start               (commit_start),
+    .start_target        (commit_target),
+    .slot_count          (slot_count_q[commit_start ? verdict_head.tag : commit_tag_q]),
+    .slot_target         (slot_target_q[commit_tag_q]),
+    .slot_head           (slot_head_q[commit_tag_q]),
+    .slot_tail           (slot_tail_q[commit_tag_q]),
+    .slot_tail_tlp       (slot_tail_tlp_q[commit_tag_q]),
+    .slot_tlps           (slot_tlps_q[commit_tag_q]),
+    .slot_credits        (slot_credits_q[commit_tag_q]),
+    .slot_head_credits   (slot_head_credits_q[commit_tag_q]),
+    .chain_count         (chain_count_q[verdict_head.tag]),
+    .chain_head          (chain_head_q[verdict_head.tag]),
+    .walk_start          (walk_start_now),
+    .walk_head           (tlp_q.head),
+    .walk_tail           (tlp_q.tail),
+    .write_count         (write_pop_count_q),
+    .busy                (commit_busy),
+    .done                (commit_done),
+    .splice_valid        (splice_valid),
+    .splice_queue        (splice_queue),
+    .splice_head         (splice_head),
+    .splice_tail         (splice_tail),
+    .splice_tail_tlp     (splice_tail_tlp),
+    .splice_count        (splice_count),
+    .splice_credits      (splice_credits),
+    .splice_head_credits (splice_head_credits),
+    .splice_ready        (splice_ready),
+    .splice_hold         (splice_hold),
+    .drop_valid          (drop_valid),
+    .drop_class          (drop_class),
+    .drop_credits        (drop_credits),
+    .ur_valid            (commit_ur_valid),
+    .ur_requester        (commit_ur_requester),
+    .ur_tag              (commit_ur_tag),
+    .ur_ready            (ur_ready),
+    .read_valid          (desc_read_valid),
+    .read_cell           (desc_read_cell),
+    .read_ack            (desc_read_ack),
+    .read_data_valid     (desc_read_data_valid),
+    .read_next           (desc_read_next),
+    .read_last           (desc_read_last),
+    .read_credits        (desc_read_first[8:0]),
+    .read_class          (desc_read_first[10:9]),
+    .read_counts         (desc_read_first[26:11]),
+    .read_spare          (desc_read_first[40:27]),
+    .free_valid          (commit_free_valid),
+    .free_cell           (commit_free_cell),
+    .free_taken          (commit_free_taken)
+  );
+
+  // UR requests, four held by the partition
+  logic [2:0] ur_credit_q;
+
+  assign ur_ready = ur_credit_q != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || port_reset) begin
+      ur_credit_q <= 3'd4;
+      egr_ur_valid <= 1'b0;
+    end else begin
+      egr_ur_valid <= commit_ur_valid && ur_ready;
+      ur_credit_q <= ur_credit_q - 3'(commit_ur_valid && ur_ready) + 3'(ur_done_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_ur_valid && ur_ready) begin
+      egr_ur_requester <= commit_ur_requester;
+      egr_ur_tag <= commit_ur_tag;
+    end
+  end
+
+  // port reset cleanup
+  logic drained;
+
+  assign drained = !wr_req_q
+                && !g1_valid_q
+                && header_pipe_q == '0
+                && cell_empty
+                && route_empty
+                && verdict_empty
+                && !verdict_valid_q
+                && step_q == EVENT
+                && !commit_busy
+                && !commit_done
+                && !walk_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cleanup_q <= NORMAL;
+    end else begin
+      case (cleanup_q)
+        NORMAL: begin
+          if (port_reset) begin
+            cleanup_q <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (drained) begin
+            cleanup_q <= REWIND;
+          end
+        end
+        REWIND: begin
+          cleanup_q <= FREE_OPEN;
+        end
+        FREE_OPEN: begin
+          if (!walk_busy_q) begin
+            cleanup_q <= tlp_q.open ? WAIT_OPEN : CLEAR;
+          end
+        end
+        WAIT_OPEN: begin
+          if (commit_done) begin
+            cleanup_q <= CLEAR;
+          end
+        end
+        CLEAR: begin
+          cleanup_q <= CLEAN;
+        end
+        CLEAN: begin
+          if (!port_reset) begin
+            cleanup_q <= NORMAL;
+          end
+        end
+        default: begin
+          cleanup_q <= NORMAL;
+        end
+      endcase
+    end
+  end
+
+  assign ingress_clean = cleanup_q == CLEAN && fix_in_use_q == '0;
+
+endmodule

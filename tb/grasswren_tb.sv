@@ -1,0 +1,1412 @@
+// Self-checking top-level testbench of grasswren
+
+`timescale 1ns/1ps
+
+module grasswren_tb;
+  import bench_pkg::*;
+
+  // Minimum reset lengths: cycles of the 1 GHz clocks and of apb_clk
+  localparam int PCLK_RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 30;
+  localparam int APB_RESET_CYCLES = 3;
+  localparam real APB_PERIOD_NS = 10.0;
+  localparam real PCLK_PPM [PORTS] = '{-300.0, 210.0, -120.0, 300.0, 45.0, -250.0, 150.0, -60.0};
+
+  // Throughput targets: the workload figure, and the sustained share of 16-byte TLPs at default credits
+  localparam int UTILIZATION_TARGET_PERMILLE = 990;
+  localparam int MESSAGE_SHARE_PERMILLE = 260;
+
+  real period_ns;
+  real pclk_period_ns [PORTS];
+  string test_name;
+
+  // Clocks and resets
+  logic core_clk;
+  logic apb_clk;
+  logic [PORTS-1:0] pclk;
+  logic core_rst_n;
+  logic apb_rst_n;
+  logic [PORTS-1:0] pclk_rst_n;
+
+  // APB
+  logic [11:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  // Sideband and scan
+  logic sb_irq;
+  logic [7:0] sb_link_up;
+  logic [7:0] sb_enq_valid;
+  logic [15:0] sb_enq_class;
+  logic [31:0] sb_enq_count;
+  logic [19:0] scan_out;
+
+  // PIPE, as seen from the switch
+  logic [127:0] rx_data [PORTS];
+  logic [PORTS-1:0] rx_valid;
+  logic [PORTS-1:0] rx_start;
+  logic [127:0] tx_data [PORTS];
+  logic [PORTS-1:0] tx_valid;
+  logic [PORTS-1:0] tx_start;
+  logic [PORTS-1:0] tx_ready;
+
+  grasswren dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .sb_irq(sb_irq),
+    .sb_link_up(sb_link_up),
+    .sb_enq_valid(sb_enq_valid),
+    .sb_enq_class(sb_enq_class),
+    .sb_enq_count(sb_enq_count),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(20'h0),
+    .scan_out(scan_out),
+    .pclk0(pclk[0]),
+    .pclk0_rst_n(pclk_rst_n[0]),
+    .pipe0_rx_data(rx_data[0]),
+    .pipe0_rx_valid(rx_valid[0]),
+    .pipe0_rx_start(rx_start[0]),
+    .pipe0_tx_data(tx_data[0]),
+    .pipe0_tx_valid(tx_valid[0]),
+    .pipe0_tx_start(tx_start[0]),
+    .pipe0_tx_ready(tx_ready[0]),
+    .pclk1(pclk[1]),
+    .pclk1_rst_n(pclk_rst_n[1]),
+    .pipe1_rx_data(rx_data[1]),
+    .pipe1_rx_valid(rx_valid[1]),
+    .pipe1_rx_start(rx_start[1]),
+    .pipe1_tx_data(tx_data[1]),
+    .pipe1_tx_valid(tx_valid[1]),
+    .pipe1_tx_start(tx_start[1]),
+    .pipe1_tx_ready(tx_ready[1]),
+    .pclk2(pclk[2]),
+    .pclk2_rst_n(pclk_rst_n[2]),
+    .pipe2_rx_data(rx_data[2]),
+    .pipe2_rx_valid(rx_valid[2]),
+    .pipe2_rx_start(rx_start[2]),
+    .pipe2_tx_data(tx_data[2]),
+    .pipe2_tx_valid(tx_valid[2]),
+    .pipe2_tx_start(tx_start[2]),
+    .pipe2_tx_ready(tx_ready[2]),
+    .pclk3(pclk[3]),
+    .pclk3_rst_n(pclk_rst_n[3]),
+    .pipe3_rx_data(rx_data[3]),
+    .pipe3_rx_valid(rx_valid[3]),
+    .pipe3_rx_start(rx_start[3]),
+    .pipe3_tx_data(tx_data[3]),
+    .pipe3_tx_valid(tx_valid[3]),
+    .pipe3_tx_start(tx_start[3]),
+    .pipe3_tx_ready(tx_ready[3]),
+    .pclk4(pclk[4]),
+    .pclk4_rst_n(pclk_rst_n[4]),
+    .pipe4_rx_data(rx_data[4]),
+    .pipe4_rx_valid(rx_valid[4]),
+    .pipe4_rx_start(rx_start[4]),
+    .pipe4_tx_data(tx_data[4]),
+    .pipe4_tx_valid(tx_valid[4]),
+    .pipe4_tx_start(tx_start[4]),
+    .pipe4_tx_ready(tx_ready[4]),
+    .pclk5(pclk[5]),
+    .pclk5_rst_n(pclk_rst_n[5]),
+    .pipe5_rx_data(rx_data[5]),
+    .pipe5_rx_valid(rx_valid[5]),
+    .pipe5_rx_start(rx_start[5]),
+    .pipe5_tx_data(tx_data[5]),
+    .pipe5_tx_valid(tx_valid[5]),
+    .pipe5_tx_start(tx_start[5]),
+    .pipe5_tx_ready(tx_ready[5]),
+    .pclk6(pclk[6]),
+    .pclk6_rst_n(pclk_rst_n[6]),
+    .pipe6_rx_data(rx_data[6]),
+    .pipe6_rx_valid(rx_valid[6]),
+    .pipe6_rx_start(rx_start[6]),
+    .pipe6_tx_data(tx_data[6]),
+    .pipe6_tx_valid(tx_valid[6]),
+    .pipe6_tx_start(tx_start[6]),
+    .pipe6_tx_ready(tx_ready[6]),
+    .pclk7(pclk[7]),
+    .pclk7_rst_n(pclk_rst_n[7]),
+    .pipe7_rx_data(rx_data[7]),
+    .pipe7_rx_valid(rx_valid[7]),
+    .pipe7_rx_start(rx_start[7]),
+    .pipe7_tx_data(tx_data[7]),
+    .pipe7_tx_valid(tx_valid[7]),
+    .pipe7_tx_start(tx_start[7]),
+    .pipe7_tx_ready(tx_ready[7])
+  );
+
+  // Bench components
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    tb_link_partner u_partner (
+      .port_id(p),
+      .pclk(pclk[p]),
+      .rx_data(rx_data[p]),
+      .rx_valid(rx_valid[p]),
+      .rx_start(rx_start[p]),
+      .tx_data(tx_data[p]),
+      .tx_valid(tx_valid[p]),
+      .tx_start(tx_start[p]),
+      .tx_ready(tx_ready[p])
+    );
+
+    tb_tlp_generator u_generator (
+      .port_id(p),
+      .pclk(pclk[p])
+    );
+  end
+
+  tb_apb_master u_apb (
+    .clk(apb_clk),
+    .paddr(apb_paddr),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  tb_scoreboard u_scoreboard (
+    .core_clk(core_clk),
+    .sb_enq_valid(sb_enq_valid),
+    .sb_enq_class(sb_enq_class),
+    .sb_enq_count(sb_enq_count),
+    .sb_link_up(sb_link_up)
+  );
+
+  // Clock generation; the PIPE clocks keep their ppm offsets on average at 1 ps resolution
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    core_period_ns = period_ns;
+    core_clk = 0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    apb_clk = 0;
+    #3.3;
+    forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_pclk
+    initial begin
+      real next_edge;
+      pclk[p] = 0;
+      #0.001;
+      pclk_period_ns[p] = period_ns * (1.0 + PCLK_PPM[p] * 1.0e-6);
+      next_edge = 0.07 * p + 0.011;
+      forever begin
+        next_edge += pclk_period_ns[p] / 2.0;
+        #(next_edge - $realtime) pclk[p] = ~pclk[p];
+      end
+    end
+  end
+
+  // Helpers
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic logic [11:0] port_reg(int port, logic [11:0] offset);
+    return REG_PORT_BASE + REG_PORT_STRIDE * 12'(port) + offset;
+  endfunction
+
+  // Register write that also updates the bench's copy of the configuration
+  task automatic cfg_write(logic [11:0] address, logic [31:0] data);
+    int port;
+    logic [11:0] offset;
+    u_apb.write(address, data);
+    if (address == REG_CONTROL) cfg_upstream = int'(data[2:0]);
+    if (address >= REG_PORT_BASE && address < REG_PORT_BASE + REG_PORT_STRIDE * PORTS) begin
+      port = int'((address - REG_PORT_BASE) / REG_PORT_STRIDE);
+      offset = (address - REG_PORT_BASE) % REG_PORT_STRIDE;
+      case (offset)
+        OFS_MEM_BASE_LO: cfg_base[port][31:0] = data;
+        OFS_MEM_BASE_HI: cfg_base[port][63:32] = data;
+        OFS_MEM_LIMIT_LO: cfg_limit[port][31:0] = data;
+        OFS_MEM_LIMIT_HI: cfg_limit[port][63:32] = data;
+        OFS_BUS_RANGE: begin
+          cfg_secondary[port] = data[7:0];
+          cfg_subordinate[port] = data[15:8];
+        end
+        OFS_ALLOC_P, OFS_ALLOC_NP, OFS_ALLOC_C: begin
+          alloc_hdr[port][(offset - OFS_ALLOC_P) / 4] = int'(data[7:0]);
+          alloc_data[port][(offset - OFS_ALLOC_P) / 4] = int'(data[19:8]);
+        end
+        default: ;
+      endcase
+    end
+  endtask
+
+  // Windows above 4 GB: port p owns [0x10(p+1)_FFFF_FFFF, 0x10(p+1)+8_0000_0000]
+  task automatic config_windows();
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_write(port_reg(p, OFS_MEM_BASE_HI), 32'h10 * (p + 1));
+      cfg_write(port_reg(p, OFS_MEM_LIMIT_HI), 32'h10 * (p + 1) + 32'h8);
+    end
+  endtask
+
+  task automatic config_bus_ranges();
+    for (int p = 0; p < PORTS; p++) cfg_write(port_reg(p, OFS_BUS_RANGE), {16'h0, 8'(16 * p + 31), 8'(16 * p + 16)});
+  endtask
+
+  task automatic start_links(logic [7:0] mask);
+    for (int p = 0; p < PORTS; p++) if (mask[p]) lp_enable[p] = 1;
+  endtask
+
+  function automatic bit links_ready(logic [7:0] mask);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!mask[p]) continue;
+      if (!sb_link_up[p] || lp_state[p] != 3) return 0;
+      for (int c = 0; c < 3; c++) if (!lp_switch_fc_valid[p][c]) return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic wait_links(logic [7:0] mask, int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (!links_ready(mask)) begin
+      core_cycles(1);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("links %02h not up after %0d cycles (sb_link_up %02h)", mask, timeout_cycles, sb_link_up));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit traffic_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (lp_busy[p] || lp_queue[p].size() != 0) return 0;
+      if (gen_mode[p] != GEN_OFF && gen_remaining[p] != 0) return 0;
+    end
+    return sb_events.size() == 0;
+  endfunction
+
+  // All sent, acknowledged and every strict expectation met
+  task automatic wait_quiet(int timeout_cycles, string what);
+    int waited;
+    int calm;
+    waited = 0;
+    calm = 0;
+    while (calm < 40) begin
+      core_cycles(1);
+      waited++;
+      if (traffic_idle() && sb_strict_pending == 0) calm++;
+      else calm = 0;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("%s: not quiet after %0d cycles, %0d expectations open", what, timeout_cycles, sb_strict_pending));
+        void'(u_scoreboard.report_pending(8));
+        report_busy();
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_delivered(tb_tlp tlp, int timeout_cycles, string what);
+    int waited;
+    waited = 0;
+    while (!tlp.delivered && !tlp.ur_seen) begin
+      core_cycles(1);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("%s: %s not delivered after %0d cycles", what, tlp.describe(), timeout_cycles));
+        return;
+      end
+    end
+  endtask
+
+  task automatic send(int port, tb_tlp tlp);
+    if (tlp == null) begin
+      fail($sformatf("bench: no route for a TLP from port %0d", port));
+      return;
+    end
+    tlp.src = port;
+    lp_queue[port].push_back(tlp);
+  endtask
+
+  task automatic stop_generators();
+    for (int p = 0; p < PORTS; p++) gen_remaining[p] = 0;
+  endtask
+
+  task automatic run_generators(int mode, logic [7:0] mask, int count);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!mask[p]) continue;
+      gen_mode[p] = mode;
+      gen_remaining[p] = count;
+    end
+  endtask
+
+  // Error injection on the k-th new payload flit of an idle partner
+  task automatic inject(int port, int flit, int kind, int positions [$], bit must_fail, bit must_pass);
+    inject_t item;
+    item.flit = lp_new_flits[port] + flit;
+    item.kind = kind;
+    item.count = positions.size();
+    for (int k = 0; k < 3; k++) begin
+      item.position[k] = (k < positions.size()) ? positions[k] : 0;
+      item.value[k] = 8'(1 << ((k + flit) % 8)) | 8'h10;
+    end
+    item.must_fail = must_fail;
+    item.must_pass = must_pass;
+    lp_inject[port].push_back(item);
+  endtask
+
+  // Lowest share of TLP bytes against flit capacity over the window, per mille
+  function automatic int utilization(string what);
+    int lowest;
+    longint value;
+    lowest = 1000000;
+    for (int p = 0; p < PORTS; p++) begin
+      if (meas_cycles[p] == 0) return 0;
+      value = meas_in_bytes[p] * 16 * 1000 / (meas_cycles[p] * FLIT_TLP_BYTES);
+      if (value < lowest) lowest = int'(value);
+      note($sformatf("%s: port %0d carries %0d per mille into the switch", what, p, value));
+      value = meas_out_bytes[p] * 16 * 1000 / (meas_cycles[p] * FLIT_TLP_BYTES);
+      if (value < lowest) lowest = int'(value);
+      note($sformatf("%s: port %0d carries %0d per mille out of the switch", what, p, value));
+    end
+    return lowest;
+  endfunction
+
+  task automatic measure_window(int cycles);
+    for (int p = 0; p < PORTS; p++) begin
+      meas_in_bytes[p] = 0;
+      meas_out_bytes[p] = 0;
+      meas_cycles[p] = 0;
+    end
+    meas_on = 1;
+    core_cycles(cycles);
+    meas_on = 0;
+  endtask
+
+  // Resets, at the minimum lengths of the specification
+  function automatic real slowest_fast_clock();
+    real longest;
+    longest = period_ns;
+    for (int p = 0; p < PORTS; p++) if (pclk_period_ns[p] > longest) longest = pclk_period_ns[p];
+    return longest;
+  endfunction
+
+  function automatic real pclk_reset_ns();
+    return PCLK_RESET_CYCLES * slowest_fast_clock() + 0.01;
+  endfunction
+
+  function automatic real core_reset_ns();
+    real length;
+    length = CORE_RESET_CYCLES * slowest_fast_clock();
+    if (APB_RESET_CYCLES * APB_PERIOD_NS > length) length = APB_RESET_CYCLES * APB_PERIOD_NS;
+    return length + 0.01;
+  endfunction
+
+  function automatic real apb_reset_ns();
+    real length;
+    length = CORE_RESET_CYCLES * period_ns;
+    if (APB_RESET_CYCLES * APB_PERIOD_NS > length) length = APB_RESET_CYCLES * APB_PERIOD_NS;
+    return length + 0.01;
+  endfunction
+
+  task automatic power_on();
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    pclk_rst_n = '0;
+    #(core_reset_ns() + 1.0);
+    #($urandom_range(900) / 1000.0);
+    pclk_rst_n = '1;
+    core_rst_n = 1;
+    apb_rst_n = 1;
+    repeat (APB_RESET_CYCLES + 1) @(posedge apb_clk);
+    sb_armed = 1;
+  endtask
+
+  // A core reset also returns both copies of the registers to their defaults
+  task automatic reset_core();
+    for (int p = 0; p < PORTS; p++) lp_reset_expected[p] = 1;
+    u_scoreboard.relax_all();
+    core_rst_n = 0;
+    #(core_reset_ns());
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    config_defaults();
+  endtask
+
+  task automatic reset_apb();
+    apb_rst_n = 0;
+    #(apb_reset_ns());
+    @(posedge apb_clk);
+    apb_rst_n <= 1;
+  endtask
+
+  // APB transfer whose setup phase is in the first cycle after a reset; it must be refused
+  task automatic first_access_refused(string what);
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    u_apb.transfer(0, REG_ID, 32'h0, data, slverr, completed, 1);
+    if (!completed || !slverr) fail($sformatf("APB access in the first cycle after %s not refused", what));
+  endtask
+
+  task automatic finish_run();
+    u_scoreboard.process_events();
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  // Fill the partner's credits of one class so that the next TLPs of that class wait in the switch
+  task automatic exhaust_credits(int egress, int cls, int source, string what);
+    tb_tlp fillers [$];
+    tb_tlp tlp;
+    byte unsigned kind;
+    lp_hold[egress][cls] = 1;
+    kind = (cls == CLASS_P) ? TYPE_MSG : (cls == CLASS_NP) ? TYPE_CFGRD : TYPE_CPL;
+    if (cls == CLASS_NP && egress == cfg_upstream) kind = TYPE_MRD;
+    for (int i = 0; i < lp_buffer_hdr[egress][cls]; i++) begin
+      tlp = make_routed(source, egress, kind, 0);
+      fillers.push_back(tlp);
+      send(source, tlp);
+    end
+    foreach (fillers[i]) wait_delivered(fillers[i], 3000, what);
+  endtask
+
+  task automatic wait_acked(tb_tlp tlp, int timeout_cycles, string what);
+    int waited;
+    waited = 0;
+    while (!tlp.acked) begin
+      core_cycles(1);
+      waited++;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("%s: %s not acknowledged after %0d cycles", what, tlp.describe(), timeout_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // Sustained load on every port in both directions
+  task automatic test_workload();
+    int figure;
+    power_on();
+    sb_enq_order_check = 1;
+    start_links('1);
+    config_windows();
+    wait_links('1, 4000);
+    run_generators(GEN_WORKLOAD, '1, -1);
+    core_cycles(1500);
+    measure_window(2000);
+    stop_generators();
+    figure = utilization("workload");
+    $display("FIGURE link_utilization_permille %0d", figure);
+    wait_quiet(8000, "workload drain");
+    u_scoreboard.check_splice_totals();
+    check_credits('1, "workload");
+  endtask
+
+  // One uncontended transfer, from the core edge at or after the pclk edge that samples the last beat
+  // of its last flit, to the core edge that samples its sb_enq_valid pulse
+  task automatic measure_latency(int port, tb_tlp tlps [$], int egress, ref int worst, input string what);
+    int waited;
+    int total;
+    int latency;
+    realtime t_enq;
+    realtime t_start;
+    wait_quiet(3000, what);
+    enq_log.delete();
+    enq_log_on = 1;
+    foreach (tlps[i]) send(port, tlps[i]);
+    waited = 0;
+    while (tlps[tlps.size() - 1].t_last_beat == 0 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    total = 0;
+    t_enq = 0;
+    waited = 0;
+    while (total < tlps.size() && waited < 400) begin
+      core_cycles(1);
+      waited++;
+      total = 0;
+      foreach (enq_log[i]) begin
+        if (enq_log[i].port != egress || enq_log[i].cls != tlps[0].cls) continue;
+        total += enq_log[i].count;
+        if (total >= tlps.size() && t_enq == 0) t_enq = enq_log[i].t;
+      end
+    end
+    enq_log_on = 0;
+    if (total < tlps.size() || tlps[tlps.size() - 1].t_last_beat == 0) begin
+      fail($sformatf("%s: %0d of %0d TLPs shown on sb_enq of port %0d", what, total, tlps.size(), egress));
+      return;
+    end
+    t_start = ($ceil((tlps[tlps.size() - 1].t_last_beat - period_ns / 2.0) / period_ns - 0.0001) + 0.5) * period_ns;
+    latency = int'((t_enq - t_start) / period_ns);
+    note($sformatf("%s: %0d core cycles", what, latency));
+    if (latency > worst) worst = latency;
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    tb_tlp tlps [$];
+    power_on();
+    sb_enq_order_check = 1;
+    start_links('1);
+    config_bus_ranges();
+    cfg_write(port_reg(3, OFS_ALLOC_NP), {12'h0, 12'd8, 8'd16});
+    wait_links('1, 4000);
+    worst = 0;
+    for (int p = 1; p < PORTS; p++) begin
+      tlps = {make_routed(p, 0, TYPE_MWR, 4)};
+      measure_latency(p, tlps, 0, worst, $sformatf("20-byte write from port %0d", p));
+    end
+    tlps = {make_routed(4, 0, TYPE_MRD, 0)};
+    measure_latency(4, tlps, 0, worst, "read from port 4");
+    tlps = {make_routed(5, 0, TYPE_MSG, 0)};
+    measure_latency(5, tlps, 0, worst, "message from port 5");
+    tlps = {make_routed(2, 0, TYPE_MWR, 512)};
+    measure_latency(2, tlps, 0, worst, "528-byte write from port 2");
+    tlps = {make_routed(6, 0, TYPE_MWR, 4096)};
+    measure_latency(6, tlps, 0, worst, "4 KB write from port 6");
+    lp_lead_nops[7] = 40;
+    tlps = {make_routed(7, 0, TYPE_MWR, 256)};
+    measure_latency(7, tlps, 0, worst, "write across a flit boundary from port 7");
+    tlps = {make_routed(0, 1, TYPE_CPL, 0)};
+    measure_latency(0, tlps, 1, worst, "completion from port 0 to port 1");
+    tlps = {make_routed(0, 7, TYPE_CPLD, 256)};
+    measure_latency(0, tlps, 7, worst, "256-byte completion from port 0 to port 7");
+    tlps.delete();
+    for (int i = 0; i < 14; i++) tlps.push_back(make_routed(3, 0, TYPE_MRD, 0));
+    measure_latency(3, tlps, 0, worst, "flit that ends 14 reads from port 3");
+    $display("FIGURE queue_latency_cycles %0d", worst);
+    wait_quiet(3000, "latency drain");
+    u_scoreboard.check_splice_totals();
+    check_credits('1, "latency");
+  endtask
+
+  // FEC and CRC errors, replay, byte fixes and their limits
+  task automatic test_errors();
+    tb_tlp tlp;
+    tb_tlp first;
+    int expected_fail [PORTS];
+    logic [31:0] value;
+    check_codec_vectors();
+    power_on();
+    sb_enq_order_check = 1;
+    start_links('1);
+    config_bus_ranges();
+    wait_links('1, 4000);
+    for (int p = 0; p < PORTS; p++) expected_fail[p] = 0;
+
+    // CRC error in a payload flit
+    wait_quiet(3000, "errors");
+    inject(1, 0, INJECT_CRC, '{100}, 1, 0);
+    send(1, make_routed(1, 0, TYPE_MWR, 512));
+    expected_fail[1]++;
+
+    // Bad flit in the middle of a 4 KB write
+    wait_quiet(3000, "CRC error");
+    inject(2, 8, INJECT_CRC, '{50}, 1, 0);
+    send(2, make_routed(2, 0, TYPE_MWR, 4096));
+    expected_fail[2]++;
+
+    // Corrected payload bytes
+    wait_quiet(3000, "bad flit inside a long write");
+    inject(3, 0, INJECT_FIX, '{100}, 0, 1);
+    inject(3, 1, INJECT_FIX, '{7, 8}, 0, 1);
+    send(3, make_routed(3, 0, TYPE_MWR, 512));
+
+    // Corrections in the data link payload and the CRC never make a flit bad
+    wait_quiet(3000, "corrected payload");
+    inject(2, 0, INJECT_FIX, '{240, 245}, 0, 1);
+    send(2, make_routed(2, 0, TYPE_MWR, 128));
+
+    // A flit cut short by the next start
+    wait_quiet(3000, "corrected DLP and CRC bytes");
+    inject(1, 0, INJECT_TRUNCATE, '{10}, 1, 0);
+    send(1, make_routed(1, 0, TYPE_MWR, 512));
+    expected_fail[1]++;
+
+    // Corrected Length byte and address byte
+    wait_quiet(3000, "truncated flit");
+    inject(4, 0, INJECT_FIX, '{2}, 1, 0);
+    send(4, make_routed(4, 0, TYPE_MWR, 512));
+    expected_fail[4]++;
+    wait_quiet(3000, "corrected Length byte");
+    inject(5, 0, INJECT_FIX, '{8}, 1, 0);
+    send(5, make_routed(5, 0, TYPE_MWR, 512));
+    expected_fail[5]++;
+
+    // Corrected NOP byte
+    wait_quiet(3000, "corrected address byte");
+    lp_lead_nops[6] = 2;
+    inject(6, 0, INJECT_FIX, '{1}, 1, 0);
+    send(6, make_routed(6, 0, TYPE_MWR, 64));
+    expected_fail[6]++;
+
+    // Uncorrectable codeword
+    wait_quiet(3000, "corrected NOP byte");
+    inject(5, 0, INJECT_FIX, '{30, 33}, 1, 0);
+    send(5, make_routed(5, 0, TYPE_MWR, 256));
+    expected_fail[5]++;
+
+    // Two corrected flits in one cell, then more fixed cells than free entries
+    wait_quiet(3000, "uncorrectable codeword");
+    inject(6, 0, INJECT_FIX, '{198, 199, 200}, 0, 1);
+    inject(6, 1, INJECT_FIX, '{3}, 1, 0);
+    inject(6, 3, INJECT_FIX, '{50}, 0, 1);
+    inject(6, 6, INJECT_FIX, '{20}, 1, 0);
+    send(6, make_routed(6, 0, TYPE_MWR, 4096));
+    expected_fail[6] += 2;
+
+    // Three fixed cells in one flit
+    wait_quiet(3000, "two corrected flits in one cell");
+    inject(7, 0, INJECT_FIX, '{30, 100, 170}, 1, 0);
+    send(7, make_routed(7, 0, TYPE_MWR, 512));
+    expected_fail[7]++;
+
+    // Entries held by a TLP that waits for credits
+    wait_quiet(3000, "three fixed cells");
+    exhaust_credits(0, CLASS_P, 1, "byte-fix entries held");
+    inject(7, 0, INJECT_FIX, '{30, 100}, 0, 1);
+    first = make_routed(7, 0, TYPE_MWR, 512);
+    send(7, first);
+    wait_acked(first, 1000, "write holding both entries");
+    inject(7, 0, INJECT_FIX, '{40}, 1, 0);
+    tlp = make_routed(7, 0, TYPE_MWR, 64);
+    send(7, tlp);
+    wait_acked(tlp, 1000, "write finding no free entry");
+    expected_fail[7]++;
+    core_cycles(100);
+    if (first.delivered) fail("write holding both byte-fix entries left without credits");
+    lp_hold[0][CLASS_P] = 0;
+
+    // A cell resumed after a bad flit, with three units kept
+    wait_quiet(3000, "byte-fix entries held");
+    lp_lead_nops[3] = 12;
+    inject(3, 1, INJECT_CRC, '{60}, 1, 0);
+    send(3, make_routed(3, 0, TYPE_MWR, 1024));
+    expected_fail[3]++;
+
+    // Flits of the switch that we reject are replayed
+    wait_quiet(3000, "resumed cell");
+    value = lp_rx_bad[4];
+    lp_rx_corrupt[4] = 2;
+    send(0, make_routed(0, 4, TYPE_CPLD, 2048));
+    send(0, make_routed(0, 4, TYPE_CPL, 0));
+    wait_quiet(3000, "replay by the switch");
+    if (lp_rx_bad[4] - value != 2) fail($sformatf("port 4 rejected %0d flits of the switch, expected 2", lp_rx_bad[4] - value));
+    if (lp_rx_corrupt[4] != 0) fail("the switch sent too few payload flits to port 4");
+
+    // Every injected error was Naked, and counted
+    for (int p = 0; p < PORTS; p++) begin
+      if (inject_failed_ok[p] != expected_fail[p])
+        fail($sformatf("port %0d: %0d injected errors Naked, expected %0d", p, inject_failed_ok[p], expected_fail[p]));
+      u_apb.read(port_reg(p, OFS_BAD_FLIT_COUNT), value);
+      if (expected_fail[p] == 0 && value != 0) fail($sformatf("port %0d: BAD_FLIT_COUNT %0d with no errors", p, value));
+      if (value < expected_fail[p])
+        fail($sformatf("port %0d: BAD_FLIT_COUNT %0d, at least %0d expected", p, value, expected_fail[p]));
+    end
+    u_apb.write(port_reg(5, OFS_BAD_FLIT_COUNT), 32'h0);
+    u_apb.expect_value(port_reg(5, OFS_BAD_FLIT_COUNT), 32'h0);
+    u_scoreboard.check_splice_totals();
+    check_credits('1, "errors");
+  endtask
+
+  // Ordering between classes and the return of every credit to its source
+  task automatic test_ordering();
+    tb_tlp write_a;
+    tb_tlp write_b;
+    tb_tlp read_a;
+    tb_tlp read_b;
+    tb_tlp read_c;
+    tb_tlp blocked;
+    power_on();
+    sb_enq_order_check = 1;
+    start_links('1);
+    config_bus_ranges();
+    wait_links('1, 4000);
+
+    // Mixed traffic between the upstream port and every downstream port
+    for (int p = 1; p < PORTS; p++) gen_dst_mask[p] = 8'h01;
+    gen_dst_mask[0] = 8'hFE;
+    run_generators(GEN_MIXED, 8'hFE, 60);
+    run_generators(GEN_MIXED, 8'h01, 200);
+    wait_quiet(8000, "mixed traffic");
+
+    // A read behind two writes from the same source while Posted credits are held
+    exhaust_credits(0, CLASS_P, 5, "Posted credits held");
+    write_a = make_routed(1, 0, TYPE_MWR, 64);
+    write_b = make_routed(1, 0, TYPE_MWR, 64);
+    read_a = make_routed(1, 0, TYPE_MRD, 0);
+    send(1, write_a);
+    send(1, write_b);
+    send(1, read_a);
+    core_cycles(300);
+    if (read_a.delivered) fail("a read passed two older writes that wait for credits");
+    lp_hold[0][CLASS_P] = 0;
+    wait_quiet(3000, "read behind writes");
+
+    // More than 1,024 Posted TLPs pass a read that waits for credits
+    exhaust_credits(0, CLASS_NP, 2, "Non-Posted credits held");
+    read_b = make_routed(1, 0, TYPE_MRD, 0);
+    send(1, read_b);
+    for (int p = 1; p <= 4; p++) begin
+      gen_mode[p] = GEN_FIXED;
+      gen_kind[p] = TYPE_MSG;
+      gen_dst[p] = 0;
+      gen_remaining[p] = 275;
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (!(traffic_idle() && sb_strict_pending == 1) && waited < 8000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (waited >= 8000) fail($sformatf("1,100 messages not through while a read waits (%0d open)", sb_strict_pending));
+    end
+    if (read_b.delivered) fail("a read left without Non-Posted credits");
+
+    // A write blocked by credits, then a second read committed behind it in a later flit
+    exhaust_credits(0, CLASS_P, 4, "Posted credits held again");
+    blocked = make_routed(3, 0, TYPE_MWR, 4);
+    send(3, blocked);
+    wait_acked(blocked, 1000, "blocked write");
+    core_cycles(50);
+    read_c = make_routed(2, 0, TYPE_MRD, 0);
+    send(2, read_c);
+    wait_acked(read_c, 1000, "second read");
+    core_cycles(50);
+    lp_hold[0][CLASS_NP] = 0;
+    wait_delivered(read_b, 1000, "older read after its credits return");
+    core_cycles(300);
+    if (read_c.delivered) fail("a read passed an older write that waits for credits");
+    lp_hold[0][CLASS_P] = 0;
+    wait_quiet(3000, "ordering");
+    if (read_c.t_delivered < blocked.t_delivered) fail("second read left before the blocked write");
+    u_scoreboard.check_splice_totals();
+    check_credits('1, "ordering");
+  endtask
+
+  // Every TLP type from every port, with each port upstream in turn
+  task automatic send_route_matrix(int src);
+    logic [63:0] addresses [$];
+    byte unsigned buses [$];
+    byte unsigned kinds [4];
+    tb_tlp tlp;
+    int pick;
+    kinds = '{TYPE_CFGRD, TYPE_CFGWR, TYPE_CPL, TYPE_CPLD};
+    for (int t = 0; t < PORTS; t++) begin
+      addresses = {cfg_base[t], cfg_limit[t], cfg_base[t] - 64'd4, cfg_limit[t] + 64'd1};
+      buses = {cfg_secondary[t], cfg_subordinate[t], 8'(cfg_secondary[t] - 1), 8'(cfg_subordinate[t] + 1)};
+      foreach (addresses[i]) begin
+        tlp = make_tlp(((i + t + src) % 2 == 0) ? TYPE_MWR : TYPE_MRD, 4 * (1 + i), addresses[i]);
+        send(src, tlp);
+      end
+      foreach (buses[i]) begin
+        pick = (i + t + src) % 4;
+        tlp = make_tlp(kinds[pick], 8 * (1 + i), {48'h0, buses[i], 8'h00});
+        send(src, tlp);
+      end
+    end
+    send(src, make_tlp(TYPE_MSG, 0, 0));
+  endtask
+
+  task automatic check_drop_counters(string what);
+    logic [31:0] value;
+    for (int p = 0; p < PORTS; p++) begin
+      u_apb.read(port_reg(p, OFS_DROP_COUNT), value);
+      if (value < sb_drop_strict[p] || value > sb_drop_strict[p] + sb_drop_maybe[p])
+        fail($sformatf("%s: port %0d DROP_COUNT %0d, expected %0d to %0d", what, p, value, sb_drop_strict[p],
+                       sb_drop_strict[p] + sb_drop_maybe[p]));
+      u_apb.read(port_reg(p, OFS_UR_COUNT), value);
+      if (value < sb_ur_strict[p] || value > sb_ur_strict[p] + sb_ur_maybe[p])
+        fail($sformatf("%s: port %0d UR_COUNT %0d, expected %0d to %0d", what, p, value, sb_ur_strict[p],
+                       sb_ur_strict[p] + sb_ur_maybe[p]));
+    end
+  endtask
+
+  task automatic test_routing();
+    power_on();
+    start_links('1);
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_write(port_reg(p, OFS_MEM_BASE_LO), 32'h8000_0000 + 32'h100 * p);
+      cfg_write(port_reg(p, OFS_MEM_BASE_HI), 32'h10 * (p + 1));
+      cfg_write(port_reg(p, OFS_MEM_LIMIT_LO), 32'h0000_FFFF + p);
+      cfg_write(port_reg(p, OFS_MEM_LIMIT_HI), 32'h10 * (p + 1) + 1);
+      cfg_write(port_reg(p, OFS_BUS_RANGE), {16'h0, 8'(32 * p + 16), 8'(32 * p + 1)});
+    end
+    for (int p = 0; p < PORTS; p++) lp_gap_permille[p] = 30;
+    wait_links('1, 4000);
+
+    for (int upstream = 0; upstream < PORTS; upstream++) begin
+      cfg_write(REG_CONTROL, upstream);
+      for (int src = 0; src < PORTS; src++) send_route_matrix(src);
+      wait_quiet(6000, $sformatf("routing with upstream port %0d", upstream));
+    end
+
+    // Overlapping windows: the lower port wins
+    cfg_write(REG_CONTROL, 0);
+    cfg_write(port_reg(6, OFS_MEM_BASE_HI), cfg_base[5][63:32]);
+    cfg_write(port_reg(6, OFS_MEM_BASE_LO), cfg_base[5][31:0]);
+    for (int src = 0; src < PORTS; src++) send_route_matrix(src);
+    wait_quiet(6000, "overlapping windows");
+    check_drop_counters("routing");
+
+    // Port 3 goes down in mid-traffic and comes back
+    for (int p = 0; p < PORTS; p++) lp_gap_permille[p] = 0;
+    for (int p = 0; p < PORTS; p++) gen_dst_mask[p] = 8'h08 | (1 << ((p + 1) % PORTS));
+    gen_dst_mask[3] = 8'h01;
+    run_generators(GEN_MIXED, 8'hFF, -1);
+    lp_hold[3][CLASS_P] = 1;
+    core_cycles(400);
+    gen_remaining[3] = 0;
+    core_cycles(200);
+    lp_hold_init[3] = 1;
+    lp_restart[3] = 1;
+    begin
+      int waited;
+      waited = 0;
+      while (sb_link_up[3] && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (sb_link_up[3]) fail("port 3 link stays up after its partner restarted");
+    end
+    core_cycles(1200);
+    lp_hold[3][CLASS_P] = 0;
+    lp_hold_init[3] = 0;
+    wait_links(8'h08, 3000);
+    gen_remaining[3] = -1;
+    core_cycles(600);
+    stop_generators();
+    wait_quiet(8000, "port 3 down and up");
+    check_drop_counters("port down");
+    check_credits('1, "routing");
+  endtask
+
+  // Release a port reset so that the partner's next flit starts in the first cycle after it
+  task automatic reset_port_aligned(int port);
+    lp_reset_expected[port] = 1;
+    u_scoreboard.relax_port(port, 1, $realtime - 100.0);
+    pclk_rst_n[port] = 0;
+    #(pclk_reset_ns());
+    do @(negedge pclk[port]); while (lp_out_beat[port] != 0);
+    @(posedge pclk[port]);
+    pclk_rst_n[port] <= 1;
+  endtask
+
+  // After a core reset the bench drops its unsent TLPs, since they were routed by the old configuration
+  task automatic after_core_reset(logic [7:0] mask);
+    for (int p = 0; p < PORTS; p++) lp_queue[p].delete();
+    wait_links(mask, 4000);
+    for (int p = 0; p < PORTS; p++) lp_reset_expected[p] = 0;
+  endtask
+
+  // Every buffer cell must be allocatable: allocations that add up to 1,024 cells, all held in queues
+  task automatic fill_buffer();
+    longint sent_before [PORTS];
+    longint committed;
+    alloc_check = 0;
+    cfg_write(port_reg(0, OFS_ALLOC_P), 32'h0);
+    cfg_write(port_reg(0, OFS_ALLOC_NP), 32'h0);
+    cfg_write(port_reg(0, OFS_ALLOC_C), {12'h0, 12'd4, 8'd127});
+    lp_buffer_hdr[0][CLASS_P] = 0;
+    for (int p = 1; p < PORTS; p++) begin
+      cfg_write(port_reg(p, OFS_ALLOC_P), {12'h0, 12'd4, 8'd127});
+      cfg_write(port_reg(p, OFS_ALLOC_NP), 32'h0);
+      cfg_write(port_reg(p, OFS_ALLOC_C), 32'h0);
+      lp_buffer_hdr[p][CLASS_C] = 0;
+    end
+
+    // Restart every link so that the partners advertise no credit for the held classes
+    for (int p = 0; p < PORTS; p++) begin
+      lp_reset_expected[p] = 1;
+      pclk_rst_n[p] = 0;
+    end
+    #(pclk_reset_ns());
+    pclk_rst_n = '1;
+    wait_links('1, 4000);
+    alloc_check = 1;
+    u_scoreboard.clear_order_state();
+    for (int p = 0; p < PORTS; p++) begin
+      lp_reset_expected[p] = 0;
+      sent_before[p] = lp_sent_tlps[p];
+      gen_mode[p] = GEN_FIXED;
+      gen_kind[p] = (p == 0) ? TYPE_CPL : TYPE_MSG;
+      gen_dst[p] = (p == 0) ? -1 : 0;
+      gen_dst_mask[p] = 8'hFE;
+      gen_remaining[p] = 140;
+    end
+    send(0, make_routed(0, 1, TYPE_CPLD, 64));
+    for (int p = 1; p < PORTS; p++) send(p, make_routed(p, 0, TYPE_MWR, 64));
+    core_cycles(800);
+    committed = u_scoreboard.spliced(0, CLASS_P);
+    for (int p = 1; p < PORTS; p++) committed += u_scoreboard.spliced(p, CLASS_C);
+    for (int p = 0; p < PORTS; p++) begin
+      if (lp_sent_tlps[p] - sent_before[p] != 127)
+        fail($sformatf("buffer fill: port %0d sent %0d TLPs against 127 header credits", p, lp_sent_tlps[p] - sent_before[p]));
+      if (lp_unacked[p] != 0)
+        fail($sformatf("buffer fill: port %0d has %0d flits unacknowledged, so cells are missing", p, lp_unacked[p]));
+    end
+    if (committed != 8 * 127) fail($sformatf("buffer fill: %0d TLPs spliced, %0d expected", committed, 8 * 127));
+    lp_buffer_hdr[0][CLASS_P] = 64;
+    for (int p = 1; p < PORTS; p++) lp_buffer_hdr[p][CLASS_C] = 64;
+    wait_quiet(8000, "buffer fill");
+    check_credits('1, "buffer fill");
+  endtask
+
+  task automatic test_reset_each();
+    tb_tlp long_tlp;
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    power_on();
+    start_links('1);
+    config_bus_ranges();
+    wait_links('1, 4000);
+    for (int p = 0; p < PORTS; p++) gen_dst_mask[p] = 8'hFF;
+    run_generators(GEN_MIXED, '1, -1);
+    core_cycles(300);
+
+    // Each PIPE reset alone, in the middle of a 4 KB TLP from that port
+    for (int p = 0; p < PORTS; p++) begin
+      long_tlp = (p == 0) ? make_routed(0, 1, TYPE_CPLD, 4096) : make_routed(p, 0, TYPE_MWR, 4096);
+      send(p, long_tlp);
+      while (!long_tlp.sent) core_cycles(1);
+      core_cycles(60 + $urandom_range(120));
+      reset_port_aligned(p);
+      wait_links(8'(1 << p), 4000);
+      lp_reset_expected[p] = 0;
+    end
+
+    // Core reset alone
+    core_cycles(100 + $urandom_range(100));
+    stop_generators();
+    reset_core();
+    first_access_refused("the core reset");
+    after_core_reset('1);
+    u_apb.expect_value(port_reg(4, OFS_BUS_RANGE), 32'h0000_00FF);
+    config_bus_ranges();
+    run_generators(GEN_MIXED, '1, -1);
+    core_cycles(300);
+
+    // APB reset alone: the block returns to its defaults, and traffic goes on with the core's copy
+    reset_apb();
+    first_access_refused("the APB reset");
+    u_apb.expect_value(REG_CONTROL, 32'h0);
+    u_apb.expect_value(port_reg(5, OFS_BUS_RANGE), 32'h0000_00FF);
+    core_cycles(300);
+    config_bus_ranges();
+    core_cycles(200);
+    stop_generators();
+    wait_quiet(8000, "resets alone");
+    check_credits('1, "resets alone");
+    fill_buffer();
+  endtask
+
+  task automatic reset_everything();
+    for (int p = 0; p < PORTS; p++) lp_reset_expected[p] = 1;
+    u_scoreboard.relax_all();
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    pclk_rst_n = '0;
+    #(core_reset_ns());
+    @(posedge apb_clk);
+    core_rst_n <= 1;
+    apb_rst_n <= 1;
+    pclk_rst_n <= '1;
+    config_defaults();
+  endtask
+
+  task automatic test_reset_all();
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    tb_tlp tlp;
+    realtime start;
+    realtime reset_time;
+    power_on();
+    start_links('1);
+    config_bus_ranges();
+    wait_links('1, 4000);
+    for (int p = 0; p < PORTS; p++) gen_dst_mask[p] = 8'hFF;
+    run_generators(GEN_MIXED, '1, -1);
+    core_cycles(300 + $urandom_range(500));
+
+    // All resets together from a random state
+    stop_generators();
+    reset_everything();
+    first_access_refused("all resets");
+    after_core_reset('1);
+    config_bus_ranges();
+    run_generators(GEN_MIXED, '1, 100);
+    wait_quiet(8000, "after all resets");
+
+    // All resets in each cycle of a TLP's way from the pins of port 1 into its queue
+    for (int offset = 0; offset < 24; offset += 2) begin
+      tlp = make_routed(1, 0, TYPE_MWR, 64);
+      send(1, tlp);
+      while (tlp.t_last_beat == 0) core_cycles(1);
+      start = tlp.t_last_beat;
+      while ($realtime < start + offset * period_ns) @(posedge core_clk);
+      reset_everything();
+      after_core_reset('1);
+      send(2, make_routed(2, 0, TYPE_MWR, 128));
+      send(0, make_tlp(TYPE_MRD, 0, 64'h1000));
+      wait_quiet(4000, $sformatf("all resets %0d cycles after the last beat", offset));
+    end
+
+    // APB reset in each cycle of a register write
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        u_apb.transfer(1, REG_CONTROL, 32'h5, data, slverr, completed);
+        begin
+          repeat (offset) @(posedge apb_clk);
+          #1.0;
+          reset_time = $realtime;
+          reset_apb();
+        end
+      join
+      if (!completed) fail($sformatf("APB write cut by a reset %0d cycles in did not complete", offset));
+      else if (u_apb.last_complete > reset_time && !slverr)
+        fail($sformatf("APB write completed during its reset (%0d cycles in) without pslverr", offset));
+      else if (u_apb.last_complete < reset_time && slverr)
+        fail($sformatf("APB write completed before its reset (%0d cycles in) with pslverr", offset));
+      core_cycles(40);
+      u_apb.expect_value(REG_CONTROL, 32'h0);
+      cfg_write(REG_CONTROL, 32'h0);
+      send(3, make_routed(3, 0, TYPE_MWR, 32));
+      send(0, make_tlp(TYPE_MRD, 0, 64'h2000));
+      wait_quiet(3000, $sformatf("APB reset %0d cycles into a write", offset));
+    end
+    check_credits('1, "reset_all");
+  endtask
+
+  // 16-byte and 20-byte TLPs at line rate, with allocations above the defaults
+  task automatic test_overload();
+    power_on();
+    for (int p = 1; p <= 3; p++) begin
+      cfg_write(port_reg(p, OFS_MEM_BASE_HI), 32'h10 * (p + 1));
+      cfg_write(port_reg(p, OFS_MEM_LIMIT_HI), 32'h10 * (p + 1) + 32'h8);
+    end
+    for (int p = 4; p <= 6; p++) begin
+      cfg_write(port_reg(p, OFS_ALLOC_P), 32'h0);
+      cfg_write(port_reg(p, OFS_ALLOC_NP), 32'h0);
+      cfg_write(port_reg(p, OFS_ALLOC_C), 32'h0);
+    end
+    for (int p = 0; p <= 3; p++) cfg_write(port_reg(p, OFS_ALLOC_P), {12'h0, 12'd256, 8'd127});
+    sb_enq_order_check = 1;
+    start_links(8'h0F);
+    wait_links(8'h0F, 4000);
+    for (int p = 0; p < 4; p++) begin
+      gen_mode[p] = GEN_FIXED;
+      gen_depth[p] = 32;
+      gen_remaining[p] = 600;
+      gen_kind[p] = TYPE_MWR;
+      gen_data_bytes[p] = 4;
+    end
+    gen_dst[1] = 2;
+    gen_dst[2] = 1;
+    gen_dst[0] = 3;
+    gen_kind[3] = TYPE_MSG;
+    gen_dst[3] = 0;
+    wait_quiet(12000, "overload");
+    for (int p = 0; p < 4; p++) begin
+      note($sformatf("overload: port %0d Naked %0d times, %0d flits replayed", p, lp_naks[p], lp_replayed_flits[p]));
+      if (lp_repeat_naks[p] != 0) fail($sformatf("port %0d: a replayed flit was rejected again %0d times", p, lp_repeat_naks[p]));
+    end
+    u_scoreboard.check_splice_totals();
+    check_credits(8'h0F, "overload");
+  endtask
+
+  // 64-byte writes on every port at full rate, then 16-byte messages, with the default credits
+  task automatic test_credits_full_rate();
+    int lowest;
+    longint share;
+    power_on();
+    sb_enq_order_check = 1;
+    start_links('1);
+    config_windows();
+    wait_links('1, 4000);
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_FIXED;
+      gen_kind[p] = TYPE_MWR;
+      gen_data_bytes[p] = 48;
+      gen_dst[p] = (p + 1) % PORTS;
+      gen_depth[p] = 8;
+      gen_remaining[p] = -1;
+    end
+    core_cycles(800);
+    measure_window(1500);
+    stop_generators();
+    lowest = utilization("64-byte writes");
+    note($sformatf("64-byte writes: lowest utilization %0d per mille", lowest));
+    if (lowest < UTILIZATION_TARGET_PERMILLE)
+      fail($sformatf("64-byte writes at full rate carry %0d per mille, below %0d", lowest, UTILIZATION_TARGET_PERMILLE));
+    wait_quiet(6000, "64-byte writes");
+
+    gen_mode[3] = GEN_FIXED;
+    gen_kind[3] = TYPE_MSG;
+    gen_dst[3] = 0;
+    gen_depth[3] = 32;
+    gen_remaining[3] = -1;
+    core_cycles(400);
+    measure_window(800);
+    stop_generators();
+    share = meas_in_bytes[3] * 16 * 1000 / (meas_cycles[3] * FLIT_TLP_BYTES);
+    note($sformatf("16-byte messages: %0d per mille of the link", share));
+    if (share < MESSAGE_SHARE_PERMILLE)
+      fail($sformatf("16-byte messages carry %0d per mille, below %0d", share, MESSAGE_SHARE_PERMILLE));
+    wait_quiet(6000, "16-byte messages");
+    u_scoreboard.check_splice_totals();
+    check_credits('1, "credits_full_rate");
+  endtask
+
+  task automatic write_expect(logic [11:0] address, logic [31:0] data, logic [31:0] expected);
+    u_apb.write(address, data);
+    u_apb.expect_value(address, expected);
+  endtask
+
+  // Register reset values, every writable bit, counters, interrupts and refusal in reset
+  task automatic test_apb();
+    logic [31:0] data;
+    bit slverr;
+    bit completed;
+    logic [11:0] unmapped [6];
+    power_on();
+    core_cycles(40);
+
+    // Reset values
+    u_apb.expect_value(REG_ID, ID_VALUE);
+    u_apb.expect_value(REG_CONTROL, 32'h0);
+    u_apb.expect_value(REG_LINK_STATUS, 32'h0);
+    u_apb.expect_value(REG_IRQ_STATUS, 32'h0);
+    u_apb.expect_value(REG_IRQ_ENABLE, 32'h0);
+    for (int p = 0; p < PORTS; p++) begin
+      u_apb.expect_value(port_reg(p, OFS_MEM_BASE_LO), 32'hFFFF_FFFF);
+      u_apb.expect_value(port_reg(p, OFS_MEM_BASE_HI), 32'hFFFF_FFFF);
+      u_apb.expect_value(port_reg(p, OFS_MEM_LIMIT_LO), 32'h0);
+      u_apb.expect_value(port_reg(p, OFS_MEM_LIMIT_HI), 32'h0);
+      u_apb.expect_value(port_reg(p, OFS_BUS_RANGE), 32'h0000_00FF);
+      for (int c = 0; c < 3; c++) u_apb.expect_value(port_reg(p, OFS_ALLOC_P + 12'(4 * c)), DEFAULT_ALLOC_REG[c]);
+      u_apb.expect_value(port_reg(p, OFS_DROP_COUNT), 32'h0);
+      u_apb.expect_value(port_reg(p, OFS_BAD_FLIT_COUNT), 32'h0);
+      u_apb.expect_value(port_reg(p, OFS_UR_COUNT), 32'h0);
+    end
+    unmapped = '{12'h014, 12'h0FC, 12'h12C, 12'h2BC, 12'h300, 12'hFFC};
+    foreach (unmapped[i]) write_expect(unmapped[i], 32'hFFFF_FFFF, 32'h0);
+    write_expect(REG_ID, 32'h0, ID_VALUE);
+    write_expect(REG_LINK_STATUS, 32'hFF, 32'h0);
+    u_apb.expect_value(REG_ID | 12'h3, ID_VALUE);
+    if (sb_irq !== 1'b0) fail("sb_irq set after reset");
+
+    // Links, drops, counters and interrupts
+    start_links('1);
+    config_bus_ranges();
+    wait_links('1, 4000);
+    u_apb.expect_value(REG_LINK_STATUS, 32'h0000_00FF);
+    u_apb.expect_value(REG_IRQ_STATUS, 32'h0000_00FF);
+    if (sb_irq !== 1'b0) fail("sb_irq set with IRQ_ENABLE clear");
+    u_apb.write(REG_IRQ_ENABLE, 32'h0000_FFFF);
+    core_cycles(20);
+    if (sb_irq !== 1'b1) fail("sb_irq clear with status and enable set");
+    u_apb.write(REG_IRQ_STATUS, 32'h0000_00FF);
+    u_apb.expect_value(REG_IRQ_STATUS, 32'h0);
+    core_cycles(20);
+    if (sb_irq !== 1'b0) fail("sb_irq stays set after IRQ_STATUS was cleared");
+    for (int p = 0; p < PORTS; p++) send(p, make_tlp(TYPE_CPL, 0, {48'h0, cfg_secondary[p], 8'h00}));
+    send(0, make_tlp(TYPE_MRD, 0, 64'h4000));
+    wait_quiet(3000, "drops");
+    for (int p = 0; p < PORTS; p++) begin
+      u_apb.expect_value(port_reg(p, OFS_DROP_COUNT), (p == 0) ? 32'd2 : 32'd1);
+      u_apb.expect_value(port_reg(p, OFS_UR_COUNT), (p == 0) ? 32'd1 : 32'd0);
+    end
+    u_apb.expect_value(REG_IRQ_STATUS, 32'h0000_FF00);
+    core_cycles(20);
+    if (sb_irq !== 1'b1) fail("sb_irq clear after drops");
+    for (int p = 0; p < PORTS; p++) write_expect(port_reg(p, OFS_DROP_COUNT), 32'h1, 32'h0);
+    write_expect(port_reg(0, OFS_UR_COUNT), 32'h1, 32'h0);
+    write_expect(REG_IRQ_STATUS, 32'h0000_FF00, 32'h0);
+    inject(2, 0, INJECT_CRC, '{40}, 1, 0);
+    send(2, make_routed(2, 0, TYPE_MSG, 0));
+    wait_quiet(3000, "bad flit");
+    u_apb.expect_value(port_reg(2, OFS_BAD_FLIT_COUNT), 32'h1);
+    write_expect(port_reg(2, OFS_BAD_FLIT_COUNT), 32'h0, 32'h0);
+    lp_restart[5] = 1;
+    core_cycles(100);
+    wait_links('1, 4000);
+    u_apb.expect_value(REG_IRQ_STATUS, 32'h0000_0020);
+    u_apb.write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    u_apb.write(REG_IRQ_ENABLE, 32'h0);
+
+    // Refused during a core reset, and in the first cycle after it
+    for (int p = 0; p < PORTS; p++) lp_reset_expected[p] = 1;
+    u_apb.write(REG_CONTROL, 32'h6);
+    core_rst_n = 0;
+    core_cycles(CORE_RESET_CYCLES);
+    u_apb.transfer(0, REG_ID, 32'h0, data, slverr, completed);
+    if (!completed || !slverr) fail("read during the core reset not refused with pslverr");
+    u_apb.transfer(1, REG_CONTROL, 32'h3, data, slverr, completed);
+    if (!completed || !slverr) fail("write during the core reset not refused with pslverr");
+    @(posedge core_clk);
+    core_rst_n <= 1;
+    first_access_refused("the core reset");
+    u_apb.expect_value(REG_CONTROL, 32'h0);
+    u_apb.expect_value(REG_ID, ID_VALUE);
+
+    // APB reset returns the block to its defaults
+    u_apb.write(REG_CONTROL, 32'h5);
+    u_apb.write(port_reg(3, OFS_BUS_RANGE), 32'h0000_4321);
+    reset_apb();
+    first_access_refused("the APB reset");
+    u_apb.expect_value(REG_CONTROL, 32'h0);
+    u_apb.expect_value(port_reg(3, OFS_BUS_RANGE), 32'h0000_00FF);
+
+    // Every writable bit takes the complement of its reset value, reserved bits stay 0
+    write_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0007);
+    write_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_FFFF);
+    for (int p = 0; p < PORTS; p++) begin
+      write_expect(port_reg(p, OFS_MEM_BASE_LO), 32'h0, 32'h0);
+      write_expect(port_reg(p, OFS_MEM_BASE_HI), 32'h0, 32'h0);
+      write_expect(port_reg(p, OFS_MEM_LIMIT_LO), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      write_expect(port_reg(p, OFS_MEM_LIMIT_HI), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      write_expect(port_reg(p, OFS_BUS_RANGE), 32'hFFFF_FF00, 32'h0000_FF00);
+      for (int c = 0; c < 3; c++)
+        write_expect(port_reg(p, OFS_ALLOC_P + 12'(4 * c)), ~DEFAULT_ALLOC_REG[c], ~DEFAULT_ALLOC_REG[c] & 32'h000F_FFFF);
+    end
+  endtask
+
+  // Run selection and watchdog
+  initial begin
+    int seed;
+    int trace_port;
+    int watchdog_ns;
+    reset_state();
+    core_rst_n = 0;
+    apb_rst_n = 0;
+    pclk_rst_n = '0;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if ($value$plusargs("trace=%d", trace_port) && trace_port >= 0 && trace_port < PORTS) lp_trace[trace_port] = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!(test_name inside {"workload", "latency", "errors", "ordering", "routing", "reset_each", "reset_all", "overload",
+                            "credits_full_rate", "apb"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    case (test_name)
+      "routing", "reset_each", "apb": watchdog_ns = 60000;
+      "reset_all": watchdog_ns = 80000;
+      default: watchdog_ns = 40000;
+    endcase
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog: run %s did not finish within %0d ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+  end
+
+  // One process per run, so that each compiles on its own
+  task automatic conclude();
+    void'(u_scoreboard.report_pending(10));
+    finish_run();
+  endtask
+
+  initial begin
+    #0.002;
+    if (test_name == "workload") begin
+      test_workload();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "latency") begin
+      test_latency();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "errors") begin
+      test_errors();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "ordering") begin
+      test_ordering();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "routing") begin
+      test_routing();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "reset_each") begin
+      test_reset_each();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "reset_all") begin
+      test_reset_all();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "overload") begin
+      test_overload();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "credits_full_rate") begin
+      test_credits_full_rate();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "apb") begin
+      test_apb();
+      conclude();
+    end
+  end
+
+endmodule

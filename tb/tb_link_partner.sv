@@ -1,0 +1,628 @@
+// Far end of one PIPE link: flit builder, replay, Ack/Nak, credits and error injection
+
+`timescale 1ns/1ps
+
+module tb_link_partner (
+  input  int           port_id,
+  input  logic         pclk,
+  output logic [127:0] rx_data,
+  output logic         rx_valid,
+  output logic         rx_start,
+  input  logic [127:0] tx_data,
+  input  logic         tx_valid,
+  input  logic         tx_start,
+  output logic         tx_ready
+);
+  /* verilator no_inline_module */
+  import bench_pkg::*;
+
+  localparam int ST_OFF = 0;
+  localparam int ST_INIT1 = 1;
+  localparam int ST_INIT2 = 2;
+  localparam int ST_UP = 3;
+
+  int state;
+  longint cycle;
+
+  // Transmit side
+  flit_t out_flit;
+  int out_beat;
+  int out_truncate;
+  bit ready_q;
+  int out_beat_bytes [BEATS];
+  tb_tlp ending [$];
+  tb_tlp ending_sampled [$];
+  tb_flit replay_q [$];
+  int replay_next;
+  longint tx_count;
+  longint acked_count;
+  longint last_progress;
+  int last_nak_ack;
+  longint nak_guard;
+  bit nak_replayed;
+  tb_tlp cur_tlp;
+  int cur_offset;
+
+  // Credits that the switch advertises to us
+  bit sw_fc_valid [3];
+  int sw_limit_hdr [3];
+  int sw_limit_data [3];
+  int used_hdr [3];
+  int used_data [3];
+
+  // Receive side
+  flit_t in_flit;
+  int in_beat;
+  bit in_synced;
+  bit in_meas [BEATS];
+  longint rx_expected;
+  bit rx_ack_valid;
+  bit rx_nak;
+  byte unsigned rx_tlp [$];
+  int rx_need;
+
+  // Credits that we advertise to the switch
+  int returned_hdr [3];
+  int returned_data [3];
+  int received_hdr [3];
+  int received_data [3];
+  int held_hdr [3];
+  int held_data [3];
+  int sent_limit_hdr [3];
+  int sent_limit_data [3];
+  int fc_turn;
+
+  function automatic void publish_credits();
+    for (int c = 0; c < 3; c++) begin
+      lp_switch_fc_valid[port_id][c] = sw_fc_valid[c];
+      lp_switch_avail_hdr[port_id][c] = (sw_limit_hdr[c] - used_hdr[c]) & 255;
+      lp_switch_avail_data[port_id][c] = (sw_limit_data[c] - used_data[c]) & 4095;
+    end
+  endfunction
+
+  function automatic void publish_status();
+    lp_state[port_id] = state;
+    lp_out_beat[port_id] = out_beat;
+    lp_unacked[port_id] = int'(tx_count - acked_count);
+    lp_busy[port_id] = (lp_queue[port_id].size() != 0) || (cur_tlp != null) || (tx_count != acked_count);
+    for (int c = 0; c < 3; c++) lp_held_tlps[port_id][c] = held_hdr[c];
+  endfunction
+
+  // Data link reset: sequence numbers, replay buffer and credits start again
+  function automatic void link_reset();
+    foreach (replay_q[i]) begin
+      foreach (replay_q[i].tlps[k]) begin
+        if (!replay_q[i].tlps[k].acked && !replay_q[i].tlps[k].lost) begin
+          replay_q[i].tlps[k].lost = 1;
+          post(EV_LOST, port_id, replay_q[i].tlps[k]);
+        end
+      end
+    end
+    if (cur_tlp != null && !cur_tlp.lost) begin
+      cur_tlp.lost = 1;
+      post(EV_LOST, port_id, cur_tlp);
+    end
+    cur_tlp = null;
+    cur_offset = 0;
+    replay_q.delete();
+    replay_next = -1;
+    tx_count = 0;
+    acked_count = 0;
+    last_progress = cycle;
+    last_nak_ack = -1;
+    nak_replayed = 0;
+    rx_expected = 0;
+    rx_ack_valid = 0;
+    rx_nak = 0;
+    rx_tlp.delete();
+    rx_need = 0;
+    fc_turn = 0;
+    for (int c = 0; c < 3; c++) begin
+      sw_fc_valid[c] = 0;
+      sw_limit_hdr[c] = 0;
+      sw_limit_data[c] = 0;
+      used_hdr[c] = 0;
+      used_data[c] = 0;
+      returned_hdr[c] = 0;
+      returned_data[c] = 0;
+      received_hdr[c] = 0;
+      received_data[c] = 0;
+      held_hdr[c] = 0;
+      held_data[c] = 0;
+      sent_limit_hdr[c] = 0;
+      sent_limit_data[c] = 0;
+    end
+    state = ST_INIT1;
+    lp_link_resets[port_id]++;
+    post(EV_LINK_RESET, port_id, null);
+    publish_credits();
+  endfunction
+
+  function automatic bit has_credit(tb_tlp tlp);
+    int c;
+    int need;
+    c = tlp.cls;
+    if (!sw_fc_valid[c]) return 0;
+    need = data_credits_of(tlp.data_bytes);
+    if (((sw_limit_hdr[c] - (used_hdr[c] + 1)) & 255) >= 128) return 0;
+    if (((sw_limit_data[c] - (used_data[c] + need)) & 4095) >= 2048) return 0;
+    return 1;
+  endfunction
+
+  // Fill the TLP area of a new payload flit; returns 0 when there is nothing to send
+  function automatic bit pack_flit(ref flit_t flit, input tb_flit entry);
+    int pos;
+    int count;
+    int tlp_bytes;
+    tb_tlp head;
+    pos = 0;
+    tlp_bytes = 0;
+    for (int j = 0; j < FLIT_TLP_BYTES; j++) flit[j] = 0;
+    for (int b = 0; b < BEATS; b++) out_beat_bytes[b] = 0;
+    while (pos < FLIT_TLP_BYTES) begin
+      if (cur_tlp == null) begin
+        if (lp_queue[port_id].size() == 0) break;
+        head = lp_queue[port_id][0];
+        if (!has_credit(head)) break;
+        if (lp_lead_nops[port_id] > 0) begin
+          pos += 4;
+          lp_lead_nops[port_id]--;
+          continue;
+        end
+        void'(lp_queue[port_id].pop_front());
+        used_hdr[head.cls] += 1;
+        used_data[head.cls] += data_credits_of(head.data_bytes);
+        publish_credits();
+        head.src = port_id;
+        head.sent = 1;
+        head.first_flit = entry.index;
+        head.t_sent = $realtime;
+        cur_tlp = head;
+        cur_offset = 0;
+        lp_sent_tlps[port_id]++;
+        post(EV_SENT, port_id, head);
+      end
+      count = FLIT_TLP_BYTES - pos;
+      if (cur_tlp.length() - cur_offset < count) count = cur_tlp.length() - cur_offset;
+      for (int j = 0; j < count; j++) begin
+        flit[pos + j] = cur_tlp.bytes[cur_offset + j];
+        out_beat_bytes[(pos + j) / 16]++;
+      end
+      if (entry.tlps.size() == 0 || entry.tlps[$] != cur_tlp) entry.tlps.push_back(cur_tlp);
+      pos += count;
+      tlp_bytes += count;
+      cur_offset += count;
+      if (cur_offset == cur_tlp.length()) begin
+        cur_tlp.last_flit = entry.index;
+        ending.push_back(cur_tlp);
+        cur_tlp = null;
+      end
+    end
+    return tlp_bytes != 0;
+  endfunction
+
+  function automatic void advertise(ref dlp_t dlp);
+    int c;
+    int limit_hdr;
+    int limit_data;
+    c = fc_turn;
+    fc_turn = (fc_turn + 1) % 3;
+    limit_hdr = (returned_hdr[c] + lp_buffer_hdr[port_id][c]) & 255;
+    limit_data = (returned_data[c] + lp_buffer_data[port_id][c]) & 4095;
+    if (((limit_hdr - sent_limit_hdr[c]) & 255) < 128) sent_limit_hdr[c] = limit_hdr;
+    if (((limit_data - sent_limit_data[c]) & 4095) < 2048) sent_limit_data[c] = limit_data;
+    dlp.fc_valid = 1;
+    dlp.fc_class = 2'(c);
+    dlp.fc_hdr = 8'(sent_limit_hdr[c]);
+    dlp.fc_data = 12'(sent_limit_data[c]);
+  endfunction
+
+  function automatic void apply_injections(ref flit_t flit, input tb_flit entry);
+    inject_t item;
+    for (int i = 0; i < lp_inject[port_id].size(); i++) begin
+      if (lp_inject[port_id][i].flit != lp_new_flits[port_id]) continue;
+      item = lp_inject[port_id][i];
+      lp_inject[port_id].delete(i);
+      i--;
+      if (item.kind == INJECT_TRUNCATE) out_truncate = item.position[0];
+      else for (int k = 0; k < item.count; k++) flit[item.position[k]] ^= item.value[k];
+      if (item.kind == INJECT_CRC) fec_encode(flit);
+      entry.must_fail |= item.must_fail;
+      entry.must_pass |= item.must_pass;
+    end
+  endfunction
+
+  // Choose and seal the next flit to transmit
+  function automatic void build_flit();
+    dlp_t dlp;
+    tb_flit entry;
+    bit is_new;
+    dlp = '0;
+    is_new = 0;
+    entry = null;
+    out_truncate = BEATS;
+    for (int b = 0; b < BEATS; b++) out_beat_bytes[b] = 0;
+    if (state == ST_INIT1 || state == ST_INIT2) begin
+      for (int j = 0; j < FLIT_TLP_BYTES; j++) out_flit[j] = 0;
+      dlp.init = 1;
+      dlp.seen = (state == ST_INIT2);
+    end else if (replay_next >= 0) begin
+      entry = replay_q[replay_next];
+      for (int j = 0; j < FLIT_TLP_BYTES; j++) out_flit[j] = entry.bytes[j];
+      entry.clean_sent = 1;
+      dlp.payload = 1;
+      dlp.seq = 10'(entry.index);
+      replay_next++;
+      if (replay_next >= replay_q.size()) replay_next = -1;
+      lp_replayed_flits[port_id]++;
+    end else begin
+      entry = new();
+      entry.index = tx_count;
+      if (tx_count - acked_count < REPLAY_SLOTS && pack_flit(out_flit, entry)) begin
+        if (lp_trace[port_id]) note($sformatf("port %0d partner: sends payload flit %0d", port_id, entry.index));
+        for (int j = 0; j < FLIT_TLP_BYTES; j++) entry.bytes[j] = out_flit[j];
+        dlp.payload = 1;
+        dlp.seq = 10'(entry.index);
+        tx_count++;
+        replay_q.push_back(entry);
+        is_new = 1;
+      end else begin
+        for (int j = 0; j < FLIT_TLP_BYTES; j++) out_flit[j] = 0;
+        for (int b = 0; b < BEATS; b++) out_beat_bytes[b] = 0;
+      end
+    end
+    dlp.ack_valid = rx_ack_valid;
+    dlp.ack_seq = 10'(rx_expected - 1);
+    dlp.nak = rx_nak;
+    if (state == ST_UP) advertise(dlp);
+    put_dlp(out_flit, dlp);
+    seal_flit(out_flit);
+    if (is_new) begin
+      apply_injections(out_flit, entry);
+      entry.clean_sent = !(entry.must_fail || entry.must_pass);
+      lp_new_flits[port_id]++;
+    end else begin
+      for (int b = 0; b < BEATS; b++) out_beat_bytes[b] = 0;
+    end
+  endfunction
+
+  // Acknowledge and Nak processing from a good flit of the switch
+  function automatic void take_ack(dlp_t dlp);
+    int outstanding;
+    int count;
+    int behind;
+    tb_flit entry;
+    if (!dlp.ack_valid) return;
+    outstanding = int'(tx_count - acked_count);
+    count = ((int'(dlp.ack_seq) - int'(acked_count)) & 1023) + 1;
+    if (count <= outstanding) begin
+      for (int i = 0; i < count; i++) begin
+        entry = replay_q.pop_front();
+        if (entry.must_fail && !entry.clean_sent)
+          fail($sformatf("port %0d: flit %0d with an injected error was acknowledged", port_id, entry.index));
+        if (entry.must_pass && !entry.clean_sent) inject_passed_ok[port_id]++;
+        foreach (entry.tlps[k]) begin
+          if (entry.tlps[k].last_flit == entry.index) begin
+            entry.tlps[k].acked = 1;
+            entry.tlps[k].t_acked = $realtime;
+          end
+        end
+      end
+      acked_count += count;
+      last_progress = cycle;
+      last_nak_ack = -1;
+      if (replay_next >= 0) begin
+        replay_next -= count;
+        if (replay_next < 0) replay_next = 0;
+        if (replay_next >= replay_q.size()) replay_next = -1;
+      end
+    end else begin
+      behind = (int'(acked_count) - 1 - int'(dlp.ack_seq)) & 1023;
+      if (behind >= 512)
+        fail($sformatf("port %0d: switch acknowledged sequence %0d, which was never sent", port_id, dlp.ack_seq));
+    end
+    if (!dlp.nak) return;
+    if (int'(dlp.ack_seq) != (int'(acked_count - 1) & 1023) || tx_count == acked_count) return;
+    if (int'(dlp.ack_seq) == last_nak_ack && cycle < nak_guard) return;
+    if (int'(dlp.ack_seq) == last_nak_ack && nak_replayed) lp_repeat_naks[port_id]++;
+    entry = replay_q[0];
+    if (!entry.clean_sent) begin
+      if (entry.must_fail) inject_failed_ok[port_id]++;
+      if (entry.must_pass)
+        fail($sformatf("port %0d: flit %0d with a correctable payload error was rejected", port_id, entry.index));
+    end
+    lp_naks[port_id]++;
+    replay_next = 0;
+    last_nak_ack = int'(dlp.ack_seq);
+    nak_replayed = 1;
+    nak_guard = cycle + 16 * (tx_count - acked_count) + 128;
+  endfunction
+
+  function automatic void take_fc(dlp_t dlp);
+    int c;
+    c = int'(dlp.fc_class);
+    if (c == 3) begin
+      fail($sformatf("port %0d: flow-control update for class 3", port_id));
+      return;
+    end
+    if (sw_fc_valid[c]) begin
+      if (((int'(dlp.fc_hdr) - sw_limit_hdr[c]) & 255) >= 128 || ((int'(dlp.fc_data) - sw_limit_data[c]) & 4095) >= 2048)
+        fail($sformatf("port %0d: class %0d credit limit went back (%0d/%0d to %0d/%0d)", port_id, c,
+                       sw_limit_hdr[c], sw_limit_data[c], dlp.fc_hdr, dlp.fc_data));
+    end
+    sw_fc_valid[c] = 1;
+    sw_limit_hdr[c] = int'(dlp.fc_hdr);
+    sw_limit_data[c] = int'(dlp.fc_data);
+    publish_credits();
+    if (alloc_check && !sb_loopback &&
+        (lp_switch_avail_hdr[port_id][c] > alloc_hdr[port_id][c] || lp_switch_avail_data[port_id][c] > alloc_data[port_id][c]))
+      fail($sformatf("port %0d: class %0d advertises %0d/%0d credits against an allocation of %0d/%0d", port_id, c,
+                     lp_switch_avail_hdr[port_id][c], lp_switch_avail_data[port_id][c], alloc_hdr[port_id][c], alloc_data[port_id][c]));
+  endfunction
+
+  function automatic void deliver();
+    sb_event item;
+    int c;
+    int need;
+    item = new();
+    item.kind = EV_RECEIVED;
+    item.port = port_id;
+    item.t = $realtime;
+    item.bytes = new[rx_tlp.size()];
+    foreach (rx_tlp[i]) item.bytes[i] = rx_tlp[i];
+    sb_events.push_back(item);
+    lp_rx_tlps[port_id]++;
+
+    // UR completions from the switch take no credit
+    if (rx_tlp[0] == TYPE_CPL && rx_tlp[7] == 8'h01) return;
+    c = class_of(rx_tlp[0]);
+    need = data_credits_of(rx_tlp.size() - 16);
+    received_hdr[c] += 1;
+    received_data[c] += need;
+    if (((sent_limit_hdr[c] - received_hdr[c]) & 255) >= 128 || ((sent_limit_data[c] - received_data[c]) & 4095) >= 2048)
+      fail($sformatf("port %0d: switch sent class %0d beyond our credits", port_id, c));
+    if (lp_hold[port_id][c]) begin
+      held_hdr[c] += 1;
+      held_data[c] += need;
+    end else begin
+      returned_hdr[c] += 1;
+      returned_data[c] += need;
+    end
+  endfunction
+
+  // Header and NOP bytes of a flit, from the current extraction state (loopback checks only)
+  function automatic bit fix_on_header(const ref flit_t flit, const ref int fix_pos [$]);
+    bit header [FLIT_TLP_BYTES];
+    int need;
+    int done;
+    int total;
+    need = rx_need;
+    done = rx_tlp.size();
+    for (int pos = 0; pos < FLIT_TLP_BYTES; pos += 4) begin
+      if (need == 0) begin
+        if (flit[pos] == TYPE_NOP) begin
+          for (int j = 0; j < 4; j++) header[pos + j] = 1;
+          continue;
+        end
+        total = 16 + data_bytes_of(flit[pos], int'({flit[pos + 3][1:0], flit[pos + 2]}));
+        need = total;
+        done = 0;
+      end
+      for (int j = 0; j < 4; j++) header[pos + j] = (done + j < 16);
+      need -= 4;
+      done += 4;
+    end
+    foreach (fix_pos[i]) if (fix_pos[i] < FLIT_TLP_BYTES && header[fix_pos[i]]) return 1;
+    return 0;
+  endfunction
+
+  function automatic void extract(const ref flit_t flit);
+    int total;
+    for (int pos = 0; pos < FLIT_TLP_BYTES; pos += 4) begin
+      if (rx_need == 0) begin
+        if (flit[pos] == TYPE_NOP) continue;
+        if (!known_type(flit[pos])) begin
+          fail($sformatf("port %0d: framing error, type %02h at flit byte %0d", port_id, flit[pos], pos));
+          return;
+        end
+        total = 16 + data_bytes_of(flit[pos], int'({flit[pos + 3][1:0], flit[pos + 2]}));
+        rx_need = total;
+        rx_tlp.delete();
+      end
+      for (int j = 0; j < 4; j++) rx_tlp.push_back(flit[pos + j]);
+      if (meas_on && in_meas[pos / 16]) meas_out_bytes[port_id] += 4;
+      rx_need -= 4;
+      if (rx_need == 0) deliver();
+    end
+  endfunction
+
+  function automatic void receive_flit();
+    flit_t flit;
+    int fix_pos [$];
+    byte unsigned fix_value [$];
+    int status;
+    bit bad;
+    dlp_t dlp;
+    int expected;
+    flit = in_flit;
+    status = fec_decode(flit, fix_pos, fix_value);
+    bad = (status == 2) || (flit_crc(flit) != stored_crc(flit));
+    dlp = get_dlp(flit);
+    if (sb_loopback) begin
+      if (!bad && status == 1 && dlp.payload && int'(dlp.seq) == (int'(rx_expected) & 1023) && fix_on_header(flit, fix_pos))
+        bad = 1;
+    end else if (bad) begin
+      fail($sformatf("port %0d: switch sent a flit that fails FEC or CRC", port_id));
+    end else if (status == 1) begin
+      fail($sformatf("port %0d: switch sent a flit that needed FEC correction", port_id));
+    end
+    if (!bad && state == ST_UP && !dlp.init && dlp.payload && lp_rx_corrupt[port_id] > 0 &&
+        int'(dlp.seq) == (int'(rx_expected) & 1023)) begin
+      lp_rx_corrupt[port_id]--;
+      bad = 1;
+    end
+    if (lp_trace[port_id])
+      note($sformatf("port %0d partner: %s flit seq %0d payload %0d init %0d ack %0d/%0d nak %0d fc %0d:%0d/%0d/%0d",
+                     port_id, bad ? "bad" : "good", dlp.seq, dlp.payload, dlp.init, dlp.ack_valid, dlp.ack_seq, dlp.nak,
+                     dlp.fc_valid, dlp.fc_class, dlp.fc_hdr, dlp.fc_data));
+    if (bad) begin
+      lp_rx_bad[port_id]++;
+      if (state == ST_UP) rx_nak = 1;
+      return;
+    end
+
+    // Link initialisation
+    if (dlp.init) begin
+      case (state)
+        ST_INIT1: if (!lp_hold_init[port_id]) state = dlp.seen ? ST_UP : ST_INIT2;
+        ST_INIT2: if (dlp.seen) state = ST_UP;
+        ST_UP: if (!dlp.seen) link_reset();
+        default: ;
+      endcase
+      return;
+    end
+    if (state == ST_INIT1 || state == ST_OFF) return;
+    if (state == ST_INIT2) state = ST_UP;
+
+    take_ack(dlp);
+    if (dlp.fc_valid) take_fc(dlp);
+    if (!dlp.payload) return;
+    expected = int'(rx_expected) & 1023;
+    if (int'(dlp.seq) == expected) begin
+      extract(flit);
+      rx_expected++;
+      rx_ack_valid = 1;
+      rx_nak = 0;
+    end else if (((expected - int'(dlp.seq)) & 1023) > 512) begin
+      rx_nak = 1;
+    end
+  endfunction
+
+  initial begin
+    state = ST_OFF;
+    cycle = 0;
+    out_beat = 0;
+    in_beat = 0;
+    in_synced = 0;
+    replay_next = -1;
+    last_nak_ack = -1;
+    nak_guard = 0;
+    nak_replayed = 0;
+    tx_count = 0;
+    acked_count = 0;
+    last_progress = 0;
+    cur_tlp = null;
+    cur_offset = 0;
+    rx_expected = 0;
+    rx_ack_valid = 0;
+    rx_nak = 0;
+    rx_need = 0;
+    fc_turn = 0;
+    for (int c = 0; c < 3; c++) begin
+      sw_fc_valid[c] = 0;
+      sw_limit_hdr[c] = 0;
+      sw_limit_data[c] = 0;
+      used_hdr[c] = 0;
+      used_data[c] = 0;
+      returned_hdr[c] = 0;
+      returned_data[c] = 0;
+      received_hdr[c] = 0;
+      received_data[c] = 0;
+      held_hdr[c] = 0;
+      held_data[c] = 0;
+      sent_limit_hdr[c] = 0;
+      sent_limit_data[c] = 0;
+    end
+    rx_valid = 0;
+    rx_start = 0;
+    rx_data = '0;
+    tx_ready = 1;
+    ready_q = 1;
+    out_truncate = BEATS;
+  end
+
+  always @(posedge pclk) begin
+    cycle++;
+
+    // Last beat of the previous flit was sampled at this edge
+    foreach (ending_sampled[i]) ending_sampled[i].t_last_beat = $realtime;
+    ending_sampled.delete();
+
+    // Controls
+    if (!lp_enable[port_id]) begin
+      if (state != ST_OFF) begin
+        state = ST_OFF;
+        out_beat = 0;
+      end
+    end else if (state == ST_OFF) begin
+      link_reset();
+    end
+    if (lp_restart[port_id]) begin
+      lp_restart[port_id] = 0;
+      if (state != ST_OFF) link_reset();
+    end
+    for (int c = 0; c < 3; c++) begin
+      if (!lp_hold[port_id][c] && held_hdr[c] != 0) begin
+        returned_hdr[c] += held_hdr[c];
+        returned_data[c] += held_data[c];
+        held_hdr[c] = 0;
+        held_data[c] = 0;
+      end
+    end
+
+    // Receive from the switch: a beat is taken when valid and ready are both high
+    if (state == ST_OFF) in_synced = 0;
+    if (state != ST_OFF && tx_valid && ready_q) begin
+      if (tx_start) begin
+        if (in_beat != 0 && in_synced && !lp_reset_expected[port_id])
+          fail($sformatf("port %0d: flit start after %0d beats", port_id, in_beat));
+        in_beat = 0;
+        in_synced = 1;
+      end
+      if (in_beat == 0 && !tx_start) begin
+        if (in_synced && !lp_reset_expected[port_id]) fail($sformatf("port %0d: beat without a flit start", port_id));
+      end else begin
+        for (int b = 0; b < 16; b++) in_flit[16 * in_beat + b] = tx_data[8 * b +: 8];
+        in_meas[in_beat] = meas_on;
+        in_beat++;
+        if (in_beat == BEATS) begin
+          in_beat = 0;
+          receive_flit();
+        end
+      end
+    end
+
+    // Replay timer
+    if (tx_count != acked_count && cycle - last_progress >= REPLAY_TIMER_CYCLES) begin
+      replay_next = 0;
+      last_progress = cycle;
+    end
+
+    // Transmit to the switch
+    if (meas_on) meas_cycles[port_id]++;
+    if (state == ST_OFF) begin
+      rx_valid <= 0;
+      rx_start <= 0;
+    end else if (lp_gap_permille[port_id] != 0 && $urandom_range(999) < lp_gap_permille[port_id]) begin
+      rx_valid <= 0;
+      rx_start <= 0;
+    end else begin
+      if (out_beat == 0) build_flit();
+      rx_data <= flit_beat(out_flit, out_beat);
+      rx_valid <= 1;
+      rx_start <= (out_beat == 0);
+      if (meas_on) meas_in_bytes[port_id] += out_beat_bytes[out_beat];
+      out_beat++;
+      if (out_beat == out_truncate) out_beat = BEATS;
+      if (out_beat == BEATS) begin
+        out_beat = 0;
+        foreach (ending[i]) ending_sampled.push_back(ending[i]);
+        ending.delete();
+      end
+    end
+    ready_q = !(lp_ready_gap_permille[port_id] != 0 && $urandom_range(999) < lp_ready_gap_permille[port_id]);
+    tx_ready <= ready_q;
+    publish_status();
+  end
+
+endmodule

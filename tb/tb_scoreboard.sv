@@ -1,0 +1,326 @@
+// Predicts where every TLP leaves the switch and checks data, order, loss and UR completions
+
+`timescale 1ns/1ps
+
+module tb_scoreboard (
+  input logic        core_clk,
+  input logic [7:0]  sb_enq_valid,
+  input logic [15:0] sb_enq_class,
+  input logic [31:0] sb_enq_count,
+  input logic [7:0]  sb_link_up
+);
+  /* verilator no_inline_module */
+  import bench_pkg::*;
+
+  class scoreboard_model;
+    // A link must be stable this long before a prediction that depends on it is strict
+    localparam real LINK_MARGIN_NS = 150.0;
+
+    tb_tlp by_id [int];
+    tb_tlp pending [int];
+    int src_seq [PORTS];
+
+    // Order checks
+    int last_seq [PORTS][PORTS][3];
+    int last_npc_seq [PORTS][PORTS];
+    longint posted_enq [PORTS];
+    longint posted_out [PORTS];
+    longint need_posted [PORTS][3][$];
+    longint enq_total [PORTS][3];
+    longint out_total [PORTS][3];
+
+    // Link state as seen on sb_link_up
+    bit link_up [PORTS];
+    realtime link_changed [PORTS];
+
+    function new();
+      for (int s = 0; s < PORTS; s++) begin
+        src_seq[s] = 0;
+        link_up[s] = 0;
+        for (int d = 0; d < PORTS; d++) begin
+          last_npc_seq[s][d] = -1;
+          for (int c = 0; c < 3; c++) last_seq[s][d][c] = -1;
+        end
+      end
+      clear_order_state();
+      for (int p = 0; p < PORTS; p++) link_changed[p] = 0;
+    endfunction
+
+    function void count_pending();
+      sb_strict_pending = 0;
+      foreach (pending[id]) if (pending[id].strict) sb_strict_pending++;
+    endfunction
+
+    function void finish_tlp(tb_tlp tlp);
+      tlp.finished = 1;
+      if (pending.exists(tlp.id)) pending.delete(tlp.id);
+    endfunction
+
+    function void relax(tb_tlp tlp);
+      tlp.strict = 0;
+      if (tlp.cls == CLASS_NP) tlp.ur_allowed = 1;
+    endfunction
+
+    function bit link_settled(int port, realtime now);
+      return now - link_changed[port] >= LINK_MARGIN_NS;
+    endfunction
+
+    // Prediction when the partner puts the TLP on the wire
+    function void on_sent(tb_tlp tlp, realtime now);
+      int dst;
+      tlp.src_seq = src_seq[tlp.src]++;
+      if (by_id.exists(tlp.id)) fail($sformatf("bench reused tag %06h", tlp.id));
+      by_id[tlp.id] = tlp;
+      if (sb_loopback) begin
+        tlp.route_dst = tlp.src ^ 1;
+        pending[tlp.id] = tlp;
+        return;
+      end
+      dst = route_tlp(tlp);
+      tlp.route_dst = dst;
+      tlp.strict = 1;
+      if (dst < 0 || dst == tlp.src) begin
+        tlp.dropped = 1;
+      end else if (!link_up[dst]) begin
+        tlp.dropped = 1;
+        if (!link_settled(dst, now)) tlp.strict = 0;
+      end else if (!link_settled(dst, now)) begin
+        tlp.strict = 0;
+      end
+      if (tlp.dropped) begin
+        if (tlp.strict) sb_drop_strict[tlp.src]++;
+        else sb_drop_maybe[tlp.src]++;
+      end
+      if (tlp.cls == CLASS_NP) begin
+        if (tlp.dropped) tlp.ur_expected = tlp.strict;
+        tlp.ur_allowed = tlp.dropped || !tlp.strict;
+        if (tlp.dropped) begin
+          if (tlp.strict) sb_ur_strict[tlp.src]++;
+          else sb_ur_maybe[tlp.src]++;
+        end
+      end
+      if (!tlp.strict && !tlp.dropped) tlp.ur_allowed = (tlp.cls == CLASS_NP);
+      if (!tlp.dropped || tlp.ur_expected || !tlp.strict) pending[tlp.id] = tlp;
+    endfunction
+
+    function string first_difference(tb_tlp tlp, byte unsigned bytes []);
+      if (bytes.size() != tlp.bytes.size()) return $sformatf("length %0d, expected %0d", bytes.size(), tlp.bytes.size());
+      foreach (bytes[i])
+        if (bytes[i] != tlp.bytes[i]) return $sformatf("byte %0d is %02h, expected %02h", i, bytes[i], tlp.bytes[i]);
+      return "";
+    endfunction
+
+    function void on_ur(int port, byte unsigned bytes []);
+      int id;
+      tb_tlp tlp;
+      byte unsigned expected [16];
+      id = {bytes[8], bytes[9], bytes[6]};
+      if (!by_id.exists(id)) begin
+        fail($sformatf("port %0d: UR completion for unknown request %06h", port, id));
+        return;
+      end
+      tlp = by_id[id];
+      ur_header(tlp.bytes, tlp.src, expected);
+      if (bytes.size() != 16) fail($sformatf("port %0d: UR completion of %0d bytes for %s", port, bytes.size(), tlp.describe()));
+      else
+        for (int b = 0; b < 16; b++)
+          if (bytes[b] != expected[b]) begin
+            fail($sformatf("port %0d: UR completion for %s has byte %0d = %02h, expected %02h", port, tlp.describe(), b,
+                           bytes[b], expected[b]));
+            break;
+          end
+      if (tlp.src != port) fail($sformatf("UR completion for %s came out of port %0d", tlp.describe(), port));
+      if (!tlp.ur_allowed) fail($sformatf("port %0d: unexpected UR completion for %s", port, tlp.describe()));
+      if (tlp.ur_seen) fail($sformatf("port %0d: second UR completion for %s", port, tlp.describe()));
+      if (tlp.delivered) fail($sformatf("port %0d: UR completion for %s, which was also delivered", port, tlp.describe()));
+      tlp.ur_seen = 1;
+      finish_tlp(tlp);
+    endfunction
+
+    function void on_received(int port, byte unsigned bytes [], realtime now);
+      int id;
+      tb_tlp tlp;
+      string difference;
+      longint required;
+      if (bytes[0] == TYPE_CPL && bytes[7] == 8'h01) begin
+        on_ur(port, bytes);
+        return;
+      end
+      id = {bytes[4], bytes[5], bytes[6]};
+      if (!by_id.exists(id)) begin
+        fail($sformatf("port %0d: TLP with unknown tag %06h (type %02h, %0d bytes)", port, id, bytes[0], bytes.size()));
+        return;
+      end
+      tlp = by_id[id];
+      if (tlp.delivered) begin
+        fail($sformatf("port %0d: %s delivered twice", port, tlp.describe()));
+        return;
+      end
+      if (tlp.ur_seen) fail($sformatf("port %0d: %s delivered after its UR completion", port, tlp.describe()));
+      if (tlp.route_dst != port) begin
+        fail($sformatf("port %0d: %s expected at port %0d", port, tlp.describe(), tlp.route_dst));
+        return;
+      end
+      if (tlp.dropped && tlp.strict) fail($sformatf("port %0d: %s should have been dropped", port, tlp.describe()));
+      difference = first_difference(tlp, bytes);
+      if (difference != "") fail($sformatf("port %0d: %s corrupted, %s", port, tlp.describe(), difference));
+      tlp.delivered = 1;
+      tlp.t_delivered = now;
+      sb_delivered++;
+
+      // Same class in order, and NP/C never ahead of an older Posted from the same source
+      if (tlp.src_seq <= last_seq[tlp.src][port][tlp.cls])
+        fail($sformatf("port %0d: %s overtook a younger TLP of its class", port, tlp.describe()));
+      last_seq[tlp.src][port][tlp.cls] = tlp.src_seq;
+      if (tlp.cls == CLASS_P) begin
+        if (tlp.src_seq < last_npc_seq[tlp.src][port])
+          fail($sformatf("port %0d: %s left after a younger NP or C TLP", port, tlp.describe()));
+      end else if (tlp.src_seq > last_npc_seq[tlp.src][port]) begin
+        last_npc_seq[tlp.src][port] = tlp.src_seq;
+      end
+
+      // Against the splice order on the sideband
+      out_total[port][tlp.cls]++;
+      if (sb_enq_order_check) begin
+        if (tlp.cls == CLASS_P) begin
+          posted_out[port]++;
+        end else if (need_posted[port][tlp.cls].size() == 0) begin
+          fail($sformatf("port %0d: %s left before any splice of its class", port, tlp.describe()));
+        end else begin
+          required = need_posted[port][tlp.cls].pop_front();
+          if (posted_out[port] < required)
+            fail($sformatf("port %0d: %s passed a Posted TLP (%0d of %0d older Posted sent)", port, tlp.describe(),
+                           posted_out[port], required));
+        end
+      end
+      finish_tlp(tlp);
+    endfunction
+
+    // Everything that was still on its way to or from a port may be lost
+    function void relax_port(int port, bit from_port_too, realtime acked_before);
+      foreach (pending[id]) begin
+        if (pending[id].route_dst == port) relax(pending[id]);
+        else if (from_port_too && pending[id].src == port && !(pending[id].acked && pending[id].t_acked < acked_before))
+          relax(pending[id]);
+      end
+    endfunction
+
+    function void relax_all();
+      foreach (pending[id]) relax(pending[id]);
+    endfunction
+
+    function void process_events();
+      sb_event item;
+      while (sb_events.size() != 0) begin
+        item = sb_events.pop_front();
+        case (item.kind)
+          EV_SENT: on_sent(item.tlp, item.t);
+          EV_RECEIVED: on_received(item.port, item.bytes, item.t);
+          EV_LOST: if (pending.exists(item.tlp.id)) relax(item.tlp);
+          EV_LINK_RESET: if (!sb_loopback) relax_port(item.port, 0, 0);
+          default: ;
+        endcase
+      end
+      count_pending();
+    endfunction
+
+    // Final and phase checks, called from the test
+    function int report_pending(int limit);
+      int shown;
+      shown = 0;
+      foreach (pending[id]) begin
+        if (!pending[id].strict) continue;
+        if (shown < limit)
+          fail($sformatf("%s never %s (to port %0d)", pending[id].describe(),
+                         pending[id].ur_expected ? "answered with UR" : "delivered", pending[id].route_dst));
+        shown++;
+      end
+      return shown;
+    endfunction
+
+    function void check_splice_totals();
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 0; c < 3; c++)
+          if (enq_total[p][c] != out_total[p][c])
+            fail($sformatf("port %0d class %0d: %0d TLPs spliced on the sideband, %0d delivered", p, c,
+                           enq_total[p][c], out_total[p][c]));
+    endfunction
+
+    function void forget_relaxed();
+      foreach (pending[id]) if (!pending[id].strict) pending.delete(id);
+    endfunction
+
+    function void clear_order_state();
+      for (int p = 0; p < PORTS; p++) begin
+        posted_enq[p] = 0;
+        posted_out[p] = 0;
+        for (int c = 0; c < 3; c++) begin
+          need_posted[p][c].delete();
+          enq_total[p][c] = 0;
+          out_total[p][c] = 0;
+        end
+      end
+    endfunction
+
+    function void sample(logic [7:0] enq_valid, logic [15:0] enq_class, logic [31:0] enq_count, logic [7:0] up);
+      int cls;
+      int count;
+      if (!sb_armed) return;
+      for (int p = 0; p < PORTS; p++) begin
+        if (up[p] != link_up[p]) begin
+          link_up[p] = up[p];
+          link_changed[p] = $realtime;
+          if (!link_up[p]) relax_port(p, 0, 0);
+        end
+        if (enq_valid[p]) begin
+          cls = int'(enq_class[2 * p +: 2]);
+          count = int'(enq_count[4 * p +: 4]);
+          if (cls == 3 || count == 0) begin
+            fail($sformatf("sideband: port %0d splice of class %0d with count %0d", p, cls, count));
+          end else begin
+            enq_total[p][cls] += count;
+            if (cls == CLASS_P) posted_enq[p] += count;
+            else repeat (count) need_posted[p][cls].push_back(posted_enq[p]);
+            if (enq_log_on) enq_log.push_back('{$realtime, p, cls, count});
+          end
+        end
+      end
+      process_events();
+    endfunction
+  endclass
+
+  scoreboard_model model = new();
+
+
+  always @(posedge core_clk) model.sample(sb_enq_valid, sb_enq_class, sb_enq_count, sb_link_up);
+
+  // Calls from the test
+  function automatic void process_events();
+    model.process_events();
+  endfunction
+
+  function automatic void relax_port(int port, bit from_port_too, realtime acked_before);
+    model.relax_port(port, from_port_too, acked_before);
+  endfunction
+
+  function automatic void relax_all();
+    model.relax_all();
+  endfunction
+
+  function automatic int report_pending(int limit);
+    return model.report_pending(limit);
+  endfunction
+
+  function automatic void check_splice_totals();
+    model.check_splice_totals();
+  endfunction
+
+  function automatic void clear_order_state();
+    model.clear_order_state();
+  endfunction
+
+  function automatic longint spliced(int port, int cls);
+    return model.enq_total[port][cls];
+  endfunction
+
+endmodule
