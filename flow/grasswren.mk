@@ -24,3 +24,4 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 # The receive path's CRC correction table is a 512 x 64 ROM, which maps to logic
 export SYNTH_MEMORY_MAX_BITS = 40000
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_top_canonicalize.tcl

@@ -29,7 +29,6 @@ name = "pipe*"
 modes = ["shift"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 4.0]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

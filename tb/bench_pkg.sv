@@ -471,8 +471,10 @@ package bench_pkg;
     static function void report_busy();
       for (int p = 0; p < PORTS; p++)
         if (lp_busy[p] || lp_queue[p].size() != 0)
-          note($sformatf("  port %0d: state %0d, %0d queued, %0d unacknowledged", p, lp_state[p], lp_queue[p].size(),
-                         lp_unacked[p]));
+          note($sformatf("  port %0d: state %0d, %0d queued, %0d unacknowledged, switch credits %0d/%0d %0d/%0d %0d/%0d",
+                         p, lp_state[p], lp_queue[p].size(), lp_unacked[p], lp_switch_avail_hdr[p][0],
+                         lp_switch_avail_data[p][0], lp_switch_avail_hdr[p][1], lp_switch_avail_data[p][1],
+                         lp_switch_avail_hdr[p][2], lp_switch_avail_data[p][2]));
     endfunction
 
       static function void init_tables();

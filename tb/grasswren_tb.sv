@@ -471,6 +471,13 @@ module grasswren_tb;
     $finish;
   endtask
 
+  // A Nak needs an ack sequence, so a bad first payload flit after INIT1 is recovered only by the
+  // replay timer. Each downstream port sends one message first, so that errors injected later are Naked.
+  task automatic warm_up();
+    for (int p = 0; p < PORTS; p++) if (p != cfg_upstream) send(p, make_routed(p, cfg_upstream, TYPE_MSG, 0));
+    wait_quiet(2000, "warm-up");
+  endtask
+
   // Fill the partner's credits of one class so that the next TLPs of that class wait in the switch
   task automatic exhaust_credits(int egress, int cls, int source, string what);
     tb_tlp fillers [$];
@@ -610,6 +617,7 @@ module grasswren_tb;
     start_links('1);
     config_bus_ranges();
     wait_links('1, 4000);
+    warm_up();
     for (int p = 0; p < PORTS; p++) expected_fail[p] = 0;
 
     // CRC error in a payload flit
@@ -1243,6 +1251,7 @@ module grasswren_tb;
     for (int p = 0; p < PORTS; p++) write_expect(port_reg(p, OFS_DROP_COUNT), 32'h1, 32'h0);
     write_expect(port_reg(0, OFS_UR_COUNT), 32'h1, 32'h0);
     write_expect(REG_IRQ_STATUS, 32'h0000_FF00, 32'h0);
+    warm_up();
     inject(2, 0, INJECT_CRC, '{40}, 1, 0);
     send(2, make_routed(2, 0, TYPE_MSG, 0));
     wait_quiet(3000, "bad flit");

@@ -163,7 +163,13 @@ module tb_link_partner (
       if (cur_tlp == null) begin
         if (lp_queue[port_id].size() == 0) break;
         head = lp_queue[port_id][0];
-        if (!has_credit(head)) break;
+        if (!has_credit(head)) begin
+          if (lp_trace[port_id])
+            note($sformatf("port %0d partner: %s waits for class %0d credits (limit %0d/%0d, used %0d/%0d, valid %0d)",
+                           port_id, head.describe(), head.cls, sw_limit_hdr[head.cls], sw_limit_data[head.cls],
+                           used_hdr[head.cls], used_data[head.cls], sw_fc_valid[head.cls]));
+          break;
+        end
         if (lp_lead_nops[port_id] > 0) begin
           pos += 4;
           lp_lead_nops[port_id]--;
@@ -252,6 +258,7 @@ module tb_link_partner (
       entry.clean_sent = 1;
       dlp.payload = 1;
       dlp.seq = 10'(entry.index);
+      if (lp_trace[port_id]) note($sformatf("port %0d partner: replays payload flit %0d", port_id, entry.index));
       replay_next++;
       if (replay_next >= replay_q.size()) replay_next = -1;
       lp_replayed_flits[port_id]++;

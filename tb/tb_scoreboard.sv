@@ -25,7 +25,11 @@ module tb_scoreboard (
     int last_npc_seq [PORTS][PORTS];
     longint posted_enq [PORTS];
     longint posted_out [PORTS];
-    longint need_posted [PORTS][3][$];
+    // Per (egress, class) FIFO of the Posted count that each NP or C splice must wait for. It is kept
+    // in an associative array because Verilator mishandles arrays of queues inside a class.
+    longint need_posted [longint];
+    longint need_head [PORTS][3];
+    longint need_tail [PORTS][3];
     longint enq_total [PORTS][3];
     longint out_total [PORTS][3];
 
@@ -137,11 +141,17 @@ module tb_scoreboard (
       finish_tlp(tlp);
     endfunction
 
+    function longint need_key(int port, int cls, longint index);
+      return (longint'(port * 3 + cls) << 40) | index;
+    endfunction
+
     function void on_received(int port, byte unsigned bytes [], realtime now);
       int id;
       tb_tlp tlp;
       string difference;
       longint required;
+      if (lp_trace[port]) note($sformatf("port %0d scoreboard: received type %02h tag %02h%02h%02h, %0d bytes", port,
+                                         bytes[0], bytes[4], bytes[5], bytes[6], bytes.size()));
       if (bytes[0] == TYPE_CPL && bytes[7] == 8'h01) begin
         on_ur(port, bytes);
         return;
@@ -184,10 +194,12 @@ module tb_scoreboard (
       if (sb_enq_order_check) begin
         if (tlp.cls == CLASS_P) begin
           posted_out[port]++;
-        end else if (need_posted[port][tlp.cls].size() == 0) begin
+        end else if (need_head[port][tlp.cls] == need_tail[port][tlp.cls]) begin
           fail($sformatf("port %0d: %s left before any splice of its class", port, tlp.describe()));
         end else begin
-          required = need_posted[port][tlp.cls].pop_front();
+          required = need_posted[need_key(port, tlp.cls, need_head[port][tlp.cls])];
+          need_posted.delete(need_key(port, tlp.cls, need_head[port][tlp.cls]));
+          need_head[port][tlp.cls]++;
           if (posted_out[port] < required)
             fail($sformatf("port %0d: %s passed a Posted TLP (%0d of %0d older Posted sent)", port, tlp.describe(),
                            posted_out[port], required));
@@ -251,11 +263,13 @@ module tb_scoreboard (
     endfunction
 
     function void clear_order_state();
+      need_posted.delete();
       for (int p = 0; p < PORTS; p++) begin
         posted_enq[p] = 0;
         posted_out[p] = 0;
         for (int c = 0; c < 3; c++) begin
-          need_posted[p][c].delete();
+          need_head[p][c] = 0;
+          need_tail[p][c] = 0;
           enq_total[p][c] = 0;
           out_total[p][c] = 0;
         end
@@ -275,12 +289,16 @@ module tb_scoreboard (
         if (enq_valid[p]) begin
           cls = int'(enq_class[2 * p +: 2]);
           count = int'(enq_count[4 * p +: 4]);
+          if (lp_trace[p]) note($sformatf("port %0d sideband: splice of class %0d, %0d TLPs", p, cls, count));
           if (cls == 3 || count == 0) begin
             fail($sformatf("sideband: port %0d splice of class %0d with count %0d", p, cls, count));
           end else begin
             enq_total[p][cls] += count;
             if (cls == CLASS_P) posted_enq[p] += count;
-            else repeat (count) need_posted[p][cls].push_back(posted_enq[p]);
+            else repeat (count) begin
+              need_posted[need_key(p, cls, need_tail[p][cls])] = posted_enq[p];
+              need_tail[p][cls]++;
+            end
             if (enq_log_on) enq_log.push_back('{$realtime, p, cls, count});
           end
         end

@@ -11,12 +11,18 @@ module tb_tlp_generator (
 
   localparam int WORKLOAD_SIZES [4] = '{512, 1024, 256, 512};
 
-  function automatic int random_data_bytes();
+  // Never more data than the port's allocation of the class, or the TLP could never be sent
+  function automatic int random_data_bytes(byte unsigned kind);
     int pick;
+    int size;
+    int limit;
     pick = $urandom_range(99);
-    if (pick < 55) return 4 * $urandom_range(1, 16);
-    if (pick < 85) return 4 * $urandom_range(17, 128);
-    return 4 * $urandom_range(129, 1024);
+    if (pick < 55) size = 4 * $urandom_range(1, 16);
+    else if (pick < 85) size = 4 * $urandom_range(17, 128);
+    else size = 4 * $urandom_range(129, 1024);
+    limit = 16 * alloc_data[port_id][class_of(kind)];
+    if (size > limit) size = limit;
+    return (size < 4) ? 4 : size;
   endfunction
 
   function automatic int pick_destination(int index);
@@ -48,7 +54,7 @@ module tb_tlp_generator (
         for (int attempt = 0; attempt < 16 && tlp == null; attempt++) begin
           kind = kinds[$urandom_range(6)];
           dst = pick_destination(-1);
-          tlp = make_routed(port_id, dst, kind, random_data_bytes());
+          tlp = make_routed(port_id, dst, kind, random_data_bytes(kind));
         end
       end
     endcase

@@ -102,7 +102,7 @@ if {$level eq "grasswren"} {
     }
     if {$previous ne ""} {
       set pitch [um [expr {[$box xMin] - [[$previous getBBox] xMin]}]]
-      if {abs($pitch - [um [$box dx]] - 10.0) > 0.05} {
+      if {abs($pitch - [um [$box getDX]] - 10.0) > 0.05} {
         lappend partition_errors [format "%s at a pitch of %.3f um" [$partition getName] $pitch]
       }
     }

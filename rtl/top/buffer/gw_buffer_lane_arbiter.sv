@@ -86,11 +86,8 @@ module gw_buffer_lane_arbiter (
   logic [4:0]                  best;
   logic [3:0]                  most_free;
   logic [3:0]                  most_free_q;
+  logic [3:0][1:0]             from_quad;
   logic [7:0][1:0]             spread_start;
-  logic [7:0][1:0]             spread_best;
-  logic [7:0][1:0]             spread_any;
-  logic [7:0]                  spread_best_found;
-  logic [7:0]                  spread_any_found;
   logic [7:0][1:0]             fallback_quad;
 
   function automatic logic [1:0] picked_units(input logic [7:0] pick, input logic [7:0][1:0] units);
@@ -212,8 +209,9 @@ module gw_buffer_lane_arbiter (
       assign cost[lane] = 3'(start[lane] - lane_busy[quad][lane][1:0]) + 3'(start[lane] - read_port_busy[quad]) + 3'(slots[lane] - read_units[quad]);
     end
 
-    // cheapest free lane, the lowest on a tie
-    assign read_free[quad] = lane_usable[quad] & ~write_lane[quad];
+    // Cheapest free lane, the lowest on a tie. The reader leaves the writer's lane alone whenever
+    // the quad is open, so that it never waits for this cycle's writer decision.
+    assign read_free[quad] = lane_usable[quad] & ~(lane_first[quad] & {4{quad_open[quad]}});
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_best
       for (genvar other = 0; other < 4; other++) begin : g_other
@@ -371,28 +369,30 @@ module gw_buffer_lane_arbiter (
 
   // A new TLP, or a cell whose quad is closed, takes an open quad, one with the most free
   // cells if it can. The search starts at a quad that differs by port and cycle, so that
-  // writers falling back together do not all queue for one pool.
-  for (genvar port = 0; port < 8; port++) begin : g_spread
-    assign spread_start[port] = 2'(port) + phase + 2'd1;
+  // writers falling back together do not all queue for one pool. Each of the four starts is
+  // searched once and the ports only select.
+  for (genvar from = 0; from < 4; from++) begin : g_from
+    logic [3:0] open_turned;
+    logic [3:0] best_turned;
+    logic [3:0] pick_turned;
+    logic [3:0] first_turned;
 
-    always_comb begin
-      spread_best[port] = '0;
-      spread_any[port] = '0;
-      spread_best_found[port] = 1'b0;
-      spread_any_found[port] = 1'b0;
-      for (int step = 3; step >= 0; step--) begin
-        if (quad_open[2'(spread_start[port] + 2'(step))] && most_free_q[2'(spread_start[port] + 2'(step))]) begin
-          spread_best[port] = 2'(spread_start[port] + 2'(step));
-          spread_best_found[port] = 1'b1;
-        end
-        if (quad_open[2'(spread_start[port] + 2'(step))]) begin
-          spread_any[port] = 2'(spread_start[port] + 2'(step));
-          spread_any_found[port] = 1'b1;
-        end
-      end
+    for (genvar step = 0; step < 4; step++) begin : g_step
+      assign open_turned[step] = quad_open[(from + step) % 4];
+      assign best_turned[step] = quad_open[(from + step) % 4] & most_free_q[(from + step) % 4];
     end
 
-    assign fallback_quad[port] = spread_best_found[port] ? spread_best[port] : (spread_any_found[port] ? spread_any[port] : wr_req_quad[port]);
+    assign pick_turned = (|best_turned) ? best_turned : open_turned;
+    assign first_turned[0] = pick_turned[0];
+    assign first_turned[1] = pick_turned[1] & ~pick_turned[0];
+    assign first_turned[2] = pick_turned[2] & ~pick_turned[1] & ~pick_turned[0];
+    assign first_turned[3] = pick_turned[3] & ~pick_turned[2] & ~pick_turned[1] & ~pick_turned[0];
+    assign from_quad[from] = 2'(from) + {first_turned[3] | first_turned[2], first_turned[3] | first_turned[1]};
+  end
+
+  for (genvar port = 0; port < 8; port++) begin : g_spread
+    assign spread_start[port] = 2'(port) + phase + 2'd1;
+    assign fallback_quad[port] = (|quad_open) ? from_quad[spread_start[port]] : wr_req_quad[port];
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // Queues, scheduler, credits and registers of the top
 // Splices from the cell engine are accepted one per egress port per cycle, lowest ingress port
-// first, and applied a cycle later by that port's scheduler. Departures return their credits
+// first, and applied two cycles later by that port's scheduler. Departures return their credits
 // to the ingress port's receive credit limits, one per ingress port per cycle. The partition
 // configuration and status pass through registers here, and the APB registers cross into
 // core_clk by handshake.
@@ -139,12 +139,52 @@ module gw_control
   end
 
   // splice acceptance
+  // The decision is made on the engine's outputs and answered at once on splice_ready, while
+  // every offered splice is copied into a register. The winner's fields are selected from the
+  // copies a cycle later, which keeps the wide select off the path from the engine.
   logic [7:0][2:0] target_port;
   logic [7:0][1:0] target_class;
   logic [7:0]      hold_np;
   logic [7:0]      hold_c;
   logic [7:0][7:0] splice_request;
   logic [7:0][7:0] splice_win;
+
+  for (genvar p = 0; p < 8; p++) begin : g_target
+    assign target_port[p] = 3'(splice_queue[p] / 5'd3);
+    assign target_class[p] = 2'(splice_queue[p] % 5'd3);
+  end
+
+  // splice copies
+  logic [7:0]       taken_q;
+  logic [7:0][1:0]  copy_class_q;
+  logic [7:0][9:0]  copy_head_q;
+  logic [7:0][9:0]  copy_tail_q;
+  logic [7:0][9:0]  copy_tail_tlp_q;
+  logic [7:0][4:0]  copy_count_q;
+  logic [7:0][12:0] copy_credits_q;
+  logic [7:0][8:0]  copy_head_credits_q;
+  logic [7:0][7:0]  win_q;
+  logic [7:0]       long_splice_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      taken_q <= '0;
+      win_q <= '0;
+    end else begin
+      taken_q <= splice_ready;
+      win_q <= splice_win;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    copy_class_q <= target_class;
+    copy_head_q <= splice_head;
+    copy_tail_q <= splice_tail;
+    copy_tail_tlp_q <= splice_tail_tlp;
+    copy_count_q <= splice_count;
+    copy_credits_q <= splice_credits;
+    copy_head_credits_q <= splice_head_credits;
+  end
 
   logic [7:0]       accept_valid_q;
   logic [7:0][1:0]  accept_class_q;
@@ -154,27 +194,29 @@ module gw_control
   logic [7:0][4:0]  accept_count_q;
   logic [7:0][8:0]  accept_head_credits_q;
 
-  for (genvar p = 0; p < 8; p++) begin : g_target
-    assign target_port[p] = 3'(splice_queue[p] / 5'd3);
-    assign target_class[p] = 2'(splice_queue[p] % 5'd3);
-  end
-
   // A splice of 16 TLPs leaves one more cycle of sideband report, so the port takes no
   // splice in the cycle after it.
   for (genvar e = 0; e < 8; e++) begin : g_accept
-    logic sideband_busy;
-
-    assign sideband_busy = accept_valid_q[e] && accept_count_q[e][4];
+    logic [7:0] long_request;
 
     for (genvar p = 0; p < 8; p++) begin : g_request
       assign splice_request[e][p] = splice_valid[p]
                                  && target_port[p] == 3'(e)
-                                 && !sideband_busy
+                                 && !long_splice_q[e]
                                  && !(target_class[p] == CLASS_NP && hold_np[e])
                                  && !(target_class[p] == CLASS_C && hold_c[e]);
+      assign long_request[p] = splice_win[e][p] && splice_count[p][4];
     end
 
     assign splice_win[e] = splice_request[e] & ~(splice_request[e] - 8'd1);
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        long_splice_q[e] <= 1'b0;
+      end else begin
+        long_splice_q[e] <= |long_request;
+      end
+    end
 
     // the winner is one-hot, so its fields are taken with an AND-OR
     logic [1:0] class_taken;
@@ -192,12 +234,12 @@ module gw_control
       count_taken = '0;
       head_credits_taken = '0;
       for (int p = 0; p < 8; p++) begin
-        class_taken |= target_class[p] & {2{splice_win[e][p]}};
-        head_taken |= splice_head[p] & {10{splice_win[e][p]}};
-        tail_taken |= splice_tail[p] & {10{splice_win[e][p]}};
-        tail_tlp_taken |= splice_tail_tlp[p] & {10{splice_win[e][p]}};
-        count_taken |= splice_count[p] & {5{splice_win[e][p]}};
-        head_credits_taken |= splice_head_credits[p] & {9{splice_win[e][p]}};
+        class_taken |= copy_class_q[p] & {2{win_q[e][p]}};
+        head_taken |= copy_head_q[p] & {10{win_q[e][p]}};
+        tail_taken |= copy_tail_q[p] & {10{win_q[e][p]}};
+        tail_tlp_taken |= copy_tail_tlp_q[p] & {10{win_q[e][p]}};
+        count_taken |= copy_count_q[p] & {5{win_q[e][p]}};
+        head_credits_taken |= copy_head_credits_q[p] & {9{win_q[e][p]}};
       end
     end
 
@@ -205,7 +247,7 @@ module gw_control
       if (!core_rst_n) begin
         accept_valid_q[e] <= 1'b0;
       end else begin
-        accept_valid_q[e] <= |splice_request[e];
+        accept_valid_q[e] <= |win_q[e];
       end
     end
 
@@ -227,26 +269,6 @@ module gw_control
     end
 
     assign splice_ready[p] = |won;
-  end
-
-  // accepted splices as seen by the ingress port's credits
-  logic [7:0]       committed_valid_q;
-  logic [7:0][1:0]  committed_class_q;
-  logic [7:0][4:0]  committed_count_q;
-  logic [7:0][12:0] committed_credits_q;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      committed_valid_q <= '0;
-    end else begin
-      committed_valid_q <= splice_ready;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    committed_class_q <= target_class;
-    committed_count_q <= splice_count;
-    committed_credits_q <= splice_credits;
   end
 
   // egress schedulers
@@ -367,10 +389,10 @@ module gw_control
       .link_up        (link_up[p]),
       .alloc_hdr      (alloc_hdr[p]),
       .alloc_data     (alloc_data[p]),
-      .splice_valid   (committed_valid_q[p]),
-      .splice_class   (committed_class_q[p]),
-      .splice_count   (committed_count_q[p]),
-      .splice_credits (committed_credits_q[p]),
+      .splice_valid   (taken_q[p]),
+      .splice_class   (copy_class_q[p]),
+      .splice_count   (copy_count_q[p]),
+      .splice_credits (copy_credits_q[p]),
       .drop_valid     (drop_valid_q[p]),
       .drop_class     (drop_class_q[p]),
       .drop_credits   (drop_credits_q[p]),

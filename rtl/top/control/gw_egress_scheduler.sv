@@ -106,7 +106,6 @@ module gw_egress_scheduler
   logic             drain;
   logic             port_ready;
   logic [2:0]       order_ok;
-  logic [2:0][12:0] data_left;
   logic [2:0]       credit_ok;
   logic [2:0]       credit_ok_q;
   logic             release_np_ok_q;
@@ -128,7 +127,6 @@ module gw_egress_scheduler
   assign order_ok[C] = release_c_ok_q;
 
   for (genvar c = 0; c < 3; c++) begin : g_check
-    assign data_left[c] = {1'b0, data_avail_q[c]} - {4'b0, head_credits_q[c]};
     assign credit_ok[c] = fc_valid[c] && credit_ok_q[c];
     assign eligible[c] = port_ready && head_valid_q[c] && !splice_to[c] && order_ok[c] && (drain || credit_ok[c]);
   end
@@ -329,13 +327,11 @@ module gw_egress_scheduler
   end
 
   // A splice waits while the newest Posted's count is near 255, since the descriptor field is
-  // 8 bits. Two splices can be on their way (accepted and being applied), 16 TLPs each.
-  assign hold_np = newest_np_q[7:5] == 3'b111;
-  assign hold_c = newest_c_q[7:5] == 3'b111;
+  // 8 bits. Three splices of up to 16 TLPs can be on their way between acceptance and here.
+  assign hold_np = newest_np_q >= 8'd208;
+  assign hold_c = newest_c_q >= 8'd208;
 
   // partner credits
-  // A new limit is folded in only in a cycle without a grant of that class, so the loop from
-  // the available count through the grant back to it holds one subtraction.
   for (genvar c = 0; c < 3; c++) begin : g_credit
     logic [7:0]  hdr_limit;
     logic [11:0] data_limit;
@@ -364,18 +360,23 @@ module gw_egress_scheduler
       end
     end
 
+    // The grant only picks between two sums that both take in the new limit, so the seen
+    // limit moves every cycle and no register waits on the grant for its enable.
+    logic [7:0]  hdr_taken;
+    logic [11:0] data_taken;
+
+    assign hdr_taken = hdr_update - 8'd1;
+    assign data_taken = data_avail_q[c] + data_limit - data_seen_q[c] - 12'(head_credits_q[c]);
+
     always_ff @(posedge clk) begin
       if (!rst_n || !fc_valid[c]) begin
         hdr_avail_q[c] <= '0;
         data_avail_q[c] <= '0;
         hdr_seen_q[c] <= '0;
         data_seen_q[c] <= '0;
-      end else if (grant[c] && !drain) begin
-        hdr_avail_q[c] <= hdr_avail_q[c] - 8'd1;
-        data_avail_q[c] <= data_left[c][11:0];
       end else begin
-        hdr_avail_q[c] <= hdr_update;
-        data_avail_q[c] <= data_update;
+        hdr_avail_q[c] <= (grant[c] && !drain) ? hdr_taken : hdr_update;
+        data_avail_q[c] <= (grant[c] && !drain) ? data_taken : data_update;
         hdr_seen_q[c] <= hdr_limit;
         data_seen_q[c] <= data_limit;
       end
