@@ -23,3 +23,27 @@ in this folder.
      - cells
      - area (um2)
      - record
+   * - 001
+     - before 1c4f74b
+     - port_partition
+     - placement
+     - +17
+     - 0.00
+     - \-
+     - \-
+     - \-
+     - 87,945 (synthesis)
+     - 15,352 (design area with SRAMs)
+     - ``001_partition_first_synthesis.rst``
+   * - 002
+     - 1c4f74b
+     - grasswren
+     - synthesis (netlist unreadable)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 321,891 (synthesis)
+     - 65,585 (with SRAMs)
+     - ``002_top_first_synthesis.rst``

@@ -5,8 +5,8 @@ Each hierarchy group gets its own colour; macros and hardened blocks are drawn o
 """
 import pya
 
-PALETTE = ["#1f77b4", "#2ca02c", "#d62728", "#9467bd", "#8c564b", "#e377c2", "#17becf",
-           "#bcbd22", "#ff7f0e", "#7f7f7f"]
+PALETTE = ["#1f77b4", "#2ca02c", "#d62728", "#9467bd", "#ff7f0e", "#e377c2", "#17becf",
+           "#bcbd22", "#8c564b", "#393b79", "#637939", "#843c39", "#7b4173", "#3182bd"]
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -44,6 +44,11 @@ for group in groups:
         info.fill_color = 0x606060 if group == "macro" else 0xc0c0c0
         info.frame_color = 0x000000
         info.dither_pattern = 0
+    elif group == "other":
+        # logic cells lose their hierarchy in flat synthesis; only flops keep it
+        info.fill_color = 0xd8d8d8
+        info.frame_color = 0xd8d8d8
+        info.dither_pattern = 0
     elif group == "tap":
         info.fill_color = 0xe0e0e0
         info.frame_color = 0xe0e0e0
@@ -66,3 +71,8 @@ pixels = int(width) if "width" in globals() else 1200
 box = view.box()
 view.save_image(png, pixels, max(int(pixels * box.height() / max(box.width(), 1e-9)), 200))
 print("groups:", " ".join(groups))
+colour = 0
+for group in groups:
+    if group not in ("die", "macro", "block", "tap", "pin", "other"):
+        print(f"  {group}: {PALETTE[colour % len(PALETTE)]}")
+        colour += 1

@@ -8,15 +8,52 @@ holds the shared buffer of 1,024 cells in 16 SRAMs, the buffer manager with 8 de
 SRAMs, 24 egress queues and the credit scheduler. The specification is `doc/plan.rst`, the
 ports and registers are in `doc/interface.rst`.
 
-STATUS_PICTURE
+![Port partition after placement, flops coloured by unit (run 001)](runs/pictures/port_partition_place_run1.png)
+
+The port partition after placement in run 001: receive path up the west half, transmit path
+around the two replay SRAMs in the east half, crossing FIFOs and core-side buffers along the north
+edge.
 
 ## Targets and results
 
-STATUS_TABLE
+The design is not signed off. Figures come from the runs named, on the RTL of commit
+`1c4f74b` or just before it (run 001); `runs/README.rst` has the table of runs.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition placed at +17 ps setup, placement parasitics, ideal clocks | 001 |
+| apb_clk | 100 MHz | not timed yet | |
+| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 87,945 | 001 |
+| top cells | about 20,000 (limit 40,000, size bar 60,000) | 321,891 | 002 |
+| partition starting utilisation | 54% | 54.0% | 001 |
+| outline | about 3:1 | partition 134 x 212.8 um, so 1,152 x 381 um (3.0:1) planned; top not placed | CI |
+| link utilisation | at least 990 per mille | not measured (workload run fails) | |
+| queue latency | at most 24 core cycles | not measured (latency run fails) | |
+| core_clk insertion and skew | 600 ps, 100 ps | no clock tree yet | |
+| pclk insertion and skew | 350 ps, 80 ps | no clock tree yet | |
+| hold buffers, SLVT share | under 8% / 10%, at most 35% | no clock tree yet; no SLVT cell is used | |
+| static IR drop | 1.0% partition, 2.0% top | not run | |
+| routing layers | partition M6, top M7 | set in the flow, checked by the floorplan check | CI |
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
+(`doc/design_review.rst`); the Python reference model with its known-answer vectors; the Murphi
+models of the replay protocol and the commit pipeline (`make model`); the full RTL of both
+levels at full size with all 40 macros; the constraints of both levels in the `func` and
+`shift` modes; the partition's flow through placement with scan swap and stitching, whose early
+sign-off passes; the floorplan and scan check, which also runs on a copy with planted faults.
+
+Open, with their figures in `signoff/pending` and `runs/`:
+- Every testbench run fails on the integrated design (traffic stalls, an assertion in the
+  ingress engine's verdict queue, the APB address of the ID register). So mutants, coverage and
+  the throughput and latency figures are not reached yet.
+- The cell counts are three times the plan in the partition and over five times in the top. The
+  top fails the size bar of its locked limit.
+- The lane model shows that reads fixed to one lane miss full rate; the change to reads on any
+  lane with a reorder buffer is not integrated.
+- The top level has no placement yet; clock trees, routing, GDS and the full sign-off run are the
+  next stage.
 
 ## Building
 
