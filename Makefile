@@ -10,7 +10,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 export PROJECT_ROOT PLATFORM_DIR THREADS
 
-# Mapping keeps to cells that have a scan twin, in RVT and LVT
+# Mapping keeps to cells that have a scan twin, in RVT and LVT. ORFS stops at the netlist,
+# since its own database step cannot read the top without the partition's abstract.
 ORFS_ARGS := WORK_HOME=$(PROJECT_ROOT)/build/orfs NUM_CORES=$(THREADS) \
              ASAP7_USE_VT="RVT LVT" \
              DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
@@ -32,11 +33,11 @@ synth: synth-port_partition synth-grasswren
 .PHONY: synth-port_partition synth-grasswren
 synth-port_partition:
 	$(STAGE) build/stamps/synth-port_partition $(RTL_PARTITION) flow/port_partition.mk constraints/port_partition.func.sdc -- \
-	  bash -c 'rm -rf build/orfs/*/asap7/port_partition && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/port_partition.mk $(ORFS_ARGS) synth'
+	  bash -c 'rm -rf build/orfs/*/asap7/port_partition && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/port_partition.mk $(ORFS_ARGS) $(PROJECT_ROOT)/$(SYNTH_PARTITION)'
 
 synth-grasswren:
 	$(STAGE) build/stamps/synth-grasswren $(RTL_TOP) flow/grasswren.mk constraints/grasswren.func.sdc -- \
-	  bash -c 'rm -rf build/orfs/*/asap7/grasswren && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/grasswren.mk $(ORFS_ARGS) synth'
+	  bash -c 'rm -rf build/orfs/*/asap7/grasswren && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/grasswren.mk $(ORFS_ARGS) $(PROJECT_ROOT)/$(SYNTH_TOP)'
 
 # ---------------------------------------------------------------- port partition
 PARTITION_SDC := constraints/port_partition.func.sdc constraints/port_partition.scan.sdc

@@ -1,5 +1,5 @@
-# Global placement of one level: timing-driven placement, scan stitching by location, and the
-# flow checks that stop a run early (constraints, unconstrained endpoints, macros, supplies)
+# Global placement of one level: timing-driven placement, scan stitching by location, a first
+# legalisation, and the flow checks that stop a run early (constraints, unconstrained endpoints, macros, supplies)
 source flow/scripts/kit.tcl
 source flow/scripts/flow_checks.tcl
 
@@ -16,6 +16,10 @@ global_placement -timing_driven -density 0.66 -pad_left 1 -pad_right 1
 # Scan chains
 source flow/scripts/scan_chains_$level.tcl
 source flow/scripts/scan_stitch.tcl
+
+# Legal positions, so that keep-outs and rows can be checked at this stage
+detailed_placement
+check_placement
 
 # Flow checks
 global_connect
