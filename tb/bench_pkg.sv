@@ -237,7 +237,8 @@ package bench_pkg;
     endfunction
 
     function string describe();
-      return $sformatf("TLP %06h type %02h %0d bytes from port %0d (seq %0d)", id, kind, bytes.size(), src, src_seq);
+      return $sformatf("TLP %06h type %02h %0d bytes from port %0d (seq %0d, route %0d, bus %02h)", id, kind, bytes.size(),
+                       src, src_seq, route_dst, bytes[8]);
     endfunction
   endclass
 

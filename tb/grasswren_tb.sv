@@ -18,6 +18,7 @@ module grasswren_tb;
 
   real period_ns;
   real pclk_period_ns [PORTS];
+  longint restarts_at_reset [PORTS];
   string test_name;
 
   // Clocks and resets
@@ -232,6 +233,18 @@ module grasswren_tb;
   task automatic cfg_write(logic [11:0] address, logic [31:0] data);
     int port;
     logic [11:0] offset;
+    int cls;
+
+    // A raised allocation may be advertised before the write completes
+    if (address >= REG_PORT_BASE && address < REG_PORT_BASE + REG_PORT_STRIDE * PORTS) begin
+      port = int'((address - REG_PORT_BASE) / REG_PORT_STRIDE);
+      offset = (address - REG_PORT_BASE) % REG_PORT_STRIDE;
+      if (offset inside {OFS_ALLOC_P, OFS_ALLOC_NP, OFS_ALLOC_C}) begin
+        cls = int'((offset - OFS_ALLOC_P) / 4);
+        if (int'(data[7:0]) > alloc_hdr[port][cls]) alloc_hdr[port][cls] = int'(data[7:0]);
+        if (int'(data[19:8]) > alloc_data[port][cls]) alloc_data[port][cls] = int'(data[19:8]);
+      end
+    end
     u_apb.write(address, data);
     if (address == REG_CONTROL) cfg_upstream = int'(data[2:0]);
     if (address >= REG_PORT_BASE && address < REG_PORT_BASE + REG_PORT_STRIDE * PORTS) begin
@@ -293,6 +306,26 @@ module grasswren_tb;
     end
   endtask
 
+  // After a reset the old link state may still show for a few cycles, so wait until every partner in
+  // the mask has seen its link restart, then until the links are up again
+  task automatic wait_relinked(logic [7:0] mask, longint restarts [PORTS]);
+    int waited;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!mask[p]) continue;
+      waited = 0;
+      while (lp_link_resets[p] == restarts[p]) begin
+        core_cycles(1);
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("port %0d: link not restarted after a reset", p));
+          finish_run();
+        end
+      end
+    end
+    wait_links(mask, 4000);
+    for (int p = 0; p < PORTS; p++) if (mask[p]) lp_reset_expected[p] = 0;
+  endtask
+
   function automatic bit traffic_idle();
     for (int p = 0; p < PORTS; p++) begin
       if (lp_busy[p] || lp_queue[p].size() != 0) return 0;
@@ -330,6 +363,20 @@ module grasswren_tb;
       if (waited > timeout_cycles) begin
         fail($sformatf("%s: %s not delivered after %0d cycles", what, tlp.describe(), timeout_cycles));
         return;
+      end
+    end
+  endtask
+
+  // Until the TLP's first flit is on the wire, or its last beat when whole is set
+  task automatic wait_sent(tb_tlp tlp, bit whole, string what);
+    int waited;
+    waited = 0;
+    while (whole ? tlp.t_last_beat == 0 : !tlp.sent) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%s: %s not sent after 3000 cycles", what, tlp.describe()));
+        finish_run();
       end
     end
   endtask
@@ -439,6 +486,7 @@ module grasswren_tb;
 
   // A core reset also returns both copies of the registers to their defaults
   task automatic reset_core();
+    restarts_at_reset = lp_link_resets;
     for (int p = 0; p < PORTS; p++) lp_reset_expected[p] = 1;
     u_scoreboard.relax_all();
     core_rst_n = 0;
@@ -922,8 +970,7 @@ module grasswren_tb;
   // After a core reset the bench drops its unsent TLPs, since they were routed by the old configuration
   task automatic after_core_reset(logic [7:0] mask);
     for (int p = 0; p < PORTS; p++) lp_queue[p].delete();
-    wait_links(mask, 4000);
-    for (int p = 0; p < PORTS; p++) lp_reset_expected[p] = 0;
+    wait_relinked(mask, restarts_at_reset);
   endtask
 
   // Every buffer cell must be allocatable: allocations that add up to 1,024 cells, all held in queues
@@ -943,13 +990,14 @@ module grasswren_tb;
     end
 
     // Restart every link so that the partners advertise no credit for the held classes
+    restarts_at_reset = lp_link_resets;
     for (int p = 0; p < PORTS; p++) begin
       lp_reset_expected[p] = 1;
       pclk_rst_n[p] = 0;
     end
     #(pclk_reset_ns());
     pclk_rst_n = '1;
-    wait_links('1, 4000);
+    wait_relinked('1, restarts_at_reset);
     alloc_check = 1;
     u_scoreboard.clear_order_state();
     for (int p = 0; p < PORTS; p++) begin
@@ -981,6 +1029,7 @@ module grasswren_tb;
 
   task automatic test_reset_each();
     tb_tlp long_tlp;
+    longint restarts [PORTS];
     logic [31:0] data;
     bit slverr;
     bit completed;
@@ -992,15 +1041,16 @@ module grasswren_tb;
     run_generators(GEN_MIXED, '1, -1);
     core_cycles(300);
 
-    // Each PIPE reset alone, in the middle of a 4 KB TLP from that port
+    // Each PIPE reset alone, in the middle of a long TLP from that port: a 4 KB write, or from the
+    // upstream port a 1 KB completion, which is what its Completion allocation allows
     for (int p = 0; p < PORTS; p++) begin
-      long_tlp = (p == 0) ? make_routed(0, 1, TYPE_CPLD, 4096) : make_routed(p, 0, TYPE_MWR, 4096);
+      long_tlp = (p == 0) ? make_routed(0, 1, TYPE_CPLD, 1024) : make_routed(p, 0, TYPE_MWR, 4096);
       send(p, long_tlp);
-      while (!long_tlp.sent) core_cycles(1);
-      core_cycles(60 + $urandom_range(120));
+      wait_sent(long_tlp, 0, "long TLP before a port reset");
+      core_cycles((p == 0) ? 20 + $urandom_range(30) : 60 + $urandom_range(120));
+      restarts = lp_link_resets;
       reset_port_aligned(p);
-      wait_links(8'(1 << p), 4000);
-      lp_reset_expected[p] = 0;
+      wait_relinked(8'(1 << p), restarts);
     end
 
     // Core reset alone
@@ -1029,6 +1079,7 @@ module grasswren_tb;
   endtask
 
   task automatic reset_everything();
+    restarts_at_reset = lp_link_resets;
     for (int p = 0; p < PORTS; p++) lp_reset_expected[p] = 1;
     u_scoreboard.relax_all();
     core_rst_n = 0;
@@ -1070,7 +1121,7 @@ module grasswren_tb;
     for (int offset = 0; offset < 24; offset += 2) begin
       tlp = make_routed(1, 0, TYPE_MWR, 64);
       send(1, tlp);
-      while (tlp.t_last_beat == 0) core_cycles(1);
+      wait_sent(tlp, 1, "TLP before all resets");
       start = tlp.t_last_beat;
       while ($realtime < start + offset * period_ns) @(posedge core_clk);
       reset_everything();
@@ -1287,7 +1338,14 @@ module grasswren_tb;
     u_apb.expect_value(REG_CONTROL, 32'h0);
     u_apb.expect_value(port_reg(3, OFS_BUS_RANGE), 32'h0000_00FF);
 
-    // Every writable bit takes the complement of its reset value, reserved bits stay 0
+    // Every writable bit takes the complement of its reset value, reserved bits stay 0. The links are
+    // held in reset first, since these allocations are beyond what software may set.
+    for (int p = 0; p < PORTS; p++) begin
+      lp_enable[p] = 0;
+      lp_reset_expected[p] = 1;
+    end
+    pclk_rst_n = '0;
+    core_cycles(10);
     write_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0000_0007);
     write_expect(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0000_FFFF);
     for (int p = 0; p < PORTS; p++) begin

@@ -33,6 +33,9 @@ module tb_scoreboard (
     longint enq_total [PORTS][3];
     longint out_total [PORTS][3];
 
+    // Drops predicted because the destination link was down
+    tb_tlp recent_drops [$];
+
     // Link state as seen on sb_link_up
     bit link_up [PORTS];
     realtime link_changed [PORTS];
@@ -61,8 +64,28 @@ module tb_scoreboard (
     endfunction
 
     function void relax(tb_tlp tlp);
+      if (tlp.dropped && tlp.strict) begin
+        sb_drop_strict[tlp.src]--;
+        sb_drop_maybe[tlp.src]++;
+        if (tlp.ur_expected) begin
+          sb_ur_strict[tlp.src]--;
+          sb_ur_maybe[tlp.src]++;
+        end
+      end
       tlp.strict = 0;
+      tlp.ur_expected = 0;
       if (tlp.cls == CLASS_NP) tlp.ur_allowed = 1;
+    endfunction
+
+    // A drop predicted for a link that comes up soon after may not happen
+    function void relax_recent_drops(int port, realtime now);
+      tb_tlp kept [$];
+      foreach (recent_drops[i]) begin
+        if (now - recent_drops[i].t_sent > LINK_MARGIN_NS) continue;
+        if (recent_drops[i].route_dst == port) relax(recent_drops[i]);
+        kept.push_back(recent_drops[i]);
+      end
+      recent_drops = kept;
     endfunction
 
     function bit link_settled(int port, realtime now);
@@ -88,6 +111,8 @@ module tb_scoreboard (
       end else if (!link_up[dst]) begin
         tlp.dropped = 1;
         if (!link_settled(dst, now)) tlp.strict = 0;
+        recent_drops.push_back(tlp);
+        if (recent_drops.size() > 4096) void'(recent_drops.pop_front());
       end else if (!link_settled(dst, now)) begin
         tlp.strict = 0;
       end
@@ -119,8 +144,9 @@ module tb_scoreboard (
       tb_tlp tlp;
       byte unsigned expected [16];
       id = {bytes[8], bytes[9], bytes[6]};
+      if (!by_id.exists(id) && by_id.exists({bytes[9], bytes[8], bytes[6]})) id = {bytes[9], bytes[8], bytes[6]};
       if (!by_id.exists(id)) begin
-        fail($sformatf("port %0d: UR completion for unknown request %06h", port, id));
+        fail($sformatf("port %0d: UR completion for unknown request %06h, header %s", port, id, header_text(bytes)));
         return;
       end
       tlp = by_id[id];
@@ -129,8 +155,8 @@ module tb_scoreboard (
       else
         for (int b = 0; b < 16; b++)
           if (bytes[b] != expected[b]) begin
-            fail($sformatf("port %0d: UR completion for %s has byte %0d = %02h, expected %02h", port, tlp.describe(), b,
-                           bytes[b], expected[b]));
+            fail($sformatf("port %0d: UR completion for %s is %s, byte %0d expected %02h", port, tlp.describe(),
+                           header_text(bytes), b, expected[b]));
             break;
           end
       if (tlp.src != port) fail($sformatf("UR completion for %s came out of port %0d", tlp.describe(), port));
@@ -139,6 +165,13 @@ module tb_scoreboard (
       if (tlp.delivered) fail($sformatf("port %0d: UR completion for %s, which was also delivered", port, tlp.describe()));
       tlp.ur_seen = 1;
       finish_tlp(tlp);
+    endfunction
+
+    function string header_text(byte unsigned bytes []);
+      string text;
+      text = "";
+      for (int b = 0; b < 16 && b < bytes.size(); b++) text = {text, $sformatf("%02h", bytes[b])};
+      return text;
     endfunction
 
     function longint need_key(int port, int cls, longint index);
@@ -285,6 +318,7 @@ module tb_scoreboard (
           link_up[p] = up[p];
           link_changed[p] = $realtime;
           if (!link_up[p]) relax_port(p, 0, 0);
+          else relax_recent_drops(p, $realtime);
         end
         if (enq_valid[p]) begin
           cls = int'(enq_class[2 * p +: 2]);
