@@ -8,11 +8,11 @@ $sram_inst setPlacementStatus PLACED
 $sram_inst setOrient R0
 set die [$block getDieArea]
 foreach pin [[$block findBTerm {pipe_rx_data[5]}] getBPins] {
-  foreach box [$pin getBoxes] {
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    odb::dbBox_destroy $box
-    odb::dbBox_create $pin [$box getTechLayer] 1000 [expr {[$die yMax] - $height}] [expr {1000 + $width}] [$die yMax]
-  }
+  set box [lindex [$pin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  odb::dbBox_destroy $box
+  odb::dbBox_create $pin $layer 1000 [expr {[$die yMax] - $height}] [expr {1000 + $width}] [$die yMax]
 }
 write_db build/port_partition/3_place_faulty.odb
