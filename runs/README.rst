@@ -47,3 +47,15 @@ in this folder.
      - 321,891 (synthesis)
      - 65,585 (with SRAMs)
      - ``002_top_first_synthesis.rst``
+   * - 003
+     - 1c4f74b
+     - grasswren
+     - floorplan (placement stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 328,687 (synthesis)
+     - \-
+     - ``003_top_floorplan.rst``
