@@ -26,7 +26,7 @@ The design is not signed off. Figures come from the runs named, on the RTL of co
 | partition cells | about 27,000 (limit 54,000, size bar 81,000) | 87,945 | 001 |
 | top cells | about 20,000 (limit 40,000, size bar 60,000) | 321,891 | 002 |
 | partition starting utilisation | 54% | 54.0% | 001 |
-| outline | about 3:1 | partition 134 x 212.8 um, so 1,152 x 381 um (3.0:1) planned; top not placed | CI |
+| outline | about 3:1 | top floorplan 1,152 x 378 um (3.05:1) with partitions of 134 x 212 um; top not placed | 003 |
 | link utilisation | at least 990 per mille | not measured (workload run fails) | |
 | queue latency | at most 24 core cycles | not measured (latency run fails) | |
 | core_clk insertion and skew | 600 ps, 100 ps | no clock tree yet | |
@@ -52,8 +52,11 @@ Open, with their figures in `signoff/pending` and `runs/`:
   top fails the size bar of its locked limit.
 - The lane model shows that reads fixed to one lane miss full rate; the change to reads on any
   lane with a reorder buffer is not integrated.
-- The top level has no placement yet; clock trees, routing, GDS and the full sign-off run are the
-  next stage.
+- The top floorplans but has no placement yet (run 003: global placement of the 328,687-cell
+  netlist was stopped after 50 minutes). Clock trees, routing, GDS and the full sign-off run are
+  the next stage.
+- CI takes about 50 minutes with three targets side by side, most of it the top's synthesis
+  (23 minutes) and the partition's global placement, against an aim of 20.
 
 ## Building
 
