@@ -50,8 +50,10 @@ Open, with their figures in `signoff/pending` and `runs/`:
   the throughput and latency figures are not reached yet.
 - The cell counts are three times the plan in the partition and over five times in the top. The
   top fails the size bar of its locked limit.
-- The lane model shows that reads fixed to one lane miss full rate; the change to reads on any
-  lane with a reorder buffer is not integrated.
+- The lane model shows that reads fixed to one lane miss full rate. The committed shared buffer
+  holds an unfinished state of the change to reads on any lane with a reorder buffer. Its
+  finished form reached 0.876 (write) and 0.848 (read) units a cycle per stream at full load in
+  the buffer's own unit test, against 0.93, and is not committed, since it has not been through CI.
 - The top floorplans but has no placement yet (run 003: global placement of the 328,687-cell
   netlist was stopped after 50 minutes). Clock trees, routing, GDS and the full sign-off run are
   the next stage.
