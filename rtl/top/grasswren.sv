@@ -1,6 +1,6 @@
 // Grasswren-SW switching core: eight port partitions around the shared buffer, the cell
 // engine and the queue and register control. Every partition boundary signal is registered on
-// both sides. Scan outputs are tied low here and the chains are stitched after synthesis.
+// both sides. The scan chains are stitched after synthesis, so their outputs are low in RTL.
 module grasswren (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -2,8 +2,8 @@
 // (i + t) mod 4 in slot t, and every lane counts its slots booked from slot a+4 on, where a is
 // the cycle of the decision. A writer books an open lane from slot a+6 on, in its own quad or,
 // when that has none, in another. One reader a quad takes any lane whose booking ends by slot
-// a+5 and starts right behind it, and each read grant is held back until three cycles
-// before its first slot, so the read latency seen from rd_grant stays fixed.
+// a+5 and starts right behind it, and each read grant is held back until three cycles before
+// its first slot, so the read latency seen from rd_grant stays fixed.
 module gw_buffer_lane_arbiter (
   input  logic            clk,
   input  logic            rst_n,
@@ -37,18 +37,19 @@ module gw_buffer_lane_arbiter (
   logic [1:0]                  phase;
   logic [3:0][3:0][2:0]        lane_busy;
   logic [3:0][3:0]             lane_usable;
+  logic [3:0][3:0]             lane_join;
+  logic [3:0][3:0]             lane_near;
   logic [3:0]                  read_pending;
 
   logic [7:0][1:0]             write_hold;
   logic [7:0]                  write_want;
-  logic [7:0][1:0]             write_target;
+  logic [7:0][3:0]             write_target;
+  logic [7:0][1:0]             write_quad;
   logic [3:0][7:0]             write_claim;
   logic [3:0][7:0]             write_pick;
   logic [3:0][7:0]             write_mask;
   logic [3:0][7:0]             write_next_mask;
-  logic [3:0][3:0]             lane_join;
-  logic [3:0][3:0]             lane_near;
-  logic [3:0][3:0]             lane_choice;
+  logic [3:0][2:0][3:0]        lane_choice;
   logic [3:0][3:0]             lane_first;
   logic [3:0][1:0]             lane_index;
   logic [3:0]                  quad_open;
@@ -61,41 +62,36 @@ module gw_buffer_lane_arbiter (
   logic [7:0][2:0]             grant_line;
   logic [7:0]                  read_want;
   logic [7:0][1:0]             read_quad;
-  logic [3:0][7:0]             read_claim;
-  logic [3:0][7:0]             read_mask;
-  logic [3:0][7:0]             read_pick;
-  logic [3:0][7:0]             read_next_mask;
-  logic [3:0][1:0]             read_rot;
-  logic [3:0][1:0]             read_units;
-  logic [3:0][1:0]             read_port_busy;
   logic [3:0][3:0]             read_free;
-  logic [3:0][3:0]             read_lane;
+  logic [7:0][3:0]             read_best;
+  logic [7:0][1:0]             read_start;
+  logic [7:0][1:0]             read_sram;
+  logic [7:0][1:0]             read_slots;
+  logic [7:0][2:0]             read_booked;
+  logic [3:0][7:0][2:0]        read_lane_booked_port;
+  logic [3:0][7:0][2:0]        read_lane_ends_port;
+  logic [3:0][7:0]             read_claim;
+  logic [3:0][7:0]             read_pick;
+  logic [3:0][7:0]             read_mask;
+  logic [3:0][7:0]             read_next_mask;
   logic [3:0]                  read_open;
-  logic [3:0][1:0]             read_start;
-  logic [3:0][1:0]             read_sram;
-  logic [3:0][1:0]             read_slots;
+  logic [3:0][3:0]             read_lane;
+  logic [3:0][3:0][2:0]        read_lane_booked;
+  logic [3:0][3:0][2:0]        read_lane_ends;
   logic [7:0]                  read_win;
   logic [7:0]                  read_wait;
-  logic [7:0][1:0]             read_port_start;
-  logic [7:0][1:0]             read_port_sram;
-  logic [7:0][1:0]             read_port_slots;
 
   logic [3:0][4:0]             coarse_count;
   logic [4:0]                  best01;
   logic [4:0]                  best23;
   logic [4:0]                  best;
   logic [3:0]                  most_free;
-  logic [3:0]                  most_free_q;
-  logic [3:0][1:0]             from_quad;
   logic [7:0][1:0]             spread_start;
-  logic [7:0][1:0]             fallback_quad;
-
-  function automatic logic [1:0] picked_units(input logic [7:0] pick, input logic [7:0][1:0] units);
-    picked_units = '0;
-    for (int port = 0; port < 8; port++) begin
-      picked_units = picked_units | ({2{pick[port]}} & units[port]);
-    end
-  endfunction
+  logic [7:0][1:0]             spread_quad;
+  logic [7:0][3:0]             any_quad;
+  logic [3:0][3:0]             from_quad;
+  logic [3:0]                  fallback_turn;
+  logic [3:0]                  fallback_quad;
 
   // slot phase: lane i reaches SRAM (i + phase) mod 4 in slot a+4
   always_ff @(posedge clk) begin
@@ -106,50 +102,29 @@ module gw_buffer_lane_arbiter (
     end
   end
 
-  // writer target quad
-  for (genvar port = 0; port < 8; port++) begin : g_write_port
-    assign write_want[port] = wr_req[port] & (write_hold[port] == 2'd0);
-    assign write_target[port] = (!wr_req_any[port] && quad_open[wr_req_quad[port]]) ? wr_req_quad[port] : fallback_quad[port];
-  end
+  // Writers. A lane whose booking ends by slot a+5 is open to a writer, which starts at a+6,
+  // so it joins right behind a booking when it can and leaves idle lanes to readers. After a
+  // reader of a quad has waited, writers go to other quads.
+  for (genvar quad = 0; quad < 4; quad++) begin : g_write_quad
+    assign quad_open[quad] = pool_nonempty[quad] & (|lane_usable[quad]) & ~read_pending[quad];
 
-  // A reader never decides while its last grant is still on the way, because rd_req only drops
-  // after that grant. By then its stream has at most two slots left from a+4.
-  for (genvar port = 0; port < 8; port++) begin : g_read_port
-    assign read_want[port] = rd_req[port] & (grant_line[port] == 3'd0);
-    assign read_quad[port] = rd_req_cell[port][9:8];
+    // writer lane: the first of the lanes ending at a+5, else at a+4, else any open lane
+    for (genvar tier = 0; tier < 3; tier++) begin : g_tier
+      logic [3:0] lanes;
 
-    assert property (@(posedge clk) disable iff (!rst_n) (grant_line[port] != 3'd0) || (port_busy[port] <= 3'd2));
-  end
-
-  for (genvar quad = 0; quad < 4; quad++) begin : g_quad
-    logic [3:0][1:0] start;
-    logic [3:0][1:0] sram;
-    logic [3:0][1:0] offset;
-    logic [3:0][1:0] slots;
-    logic [3:0][2:0] cost;
-    logic [3:0][3:0] beats;
-    logic [3:0]      best_lane;
-
-    // Lanes whose booking ends by slot a+5 are usable in both directions. A writer joins right
-    // behind a booking when it can, since it starts at a+6 and leaves an idle lane unused for
-    // two slots. After a reader of this quad has waited, writers go to other quads.
-    for (genvar lane = 0; lane < 4; lane++) begin : g_usable
-      assign lane_usable[quad][lane] = lane_busy[quad][lane] <= 3'd2;
-      assign lane_join[quad][lane] = lane_busy[quad][lane] == 3'd2;
-      assign lane_near[quad][lane] = lane_busy[quad][lane] == 3'd1;
+      assign lanes = (tier == 0) ? lane_join[quad] : ((tier == 1) ? lane_near[quad] : lane_usable[quad]);
+      assign lane_choice[quad][tier][0] = lanes[0];
+      assign lane_choice[quad][tier][1] = lanes[1] & ~lanes[0];
+      assign lane_choice[quad][tier][2] = lanes[2] & ~lanes[1] & ~lanes[0];
+      assign lane_choice[quad][tier][3] = lanes[3] & ~lanes[2] & ~lanes[1] & ~lanes[0];
     end
 
-    assign quad_open[quad] = pool_nonempty[quad] & (|lane_usable[quad]) & ~read_pending[quad];
-    assign lane_choice[quad] = (|lane_join[quad]) ? lane_join[quad] : ((|lane_near[quad]) ? lane_near[quad] : lane_usable[quad]);
-    assign lane_first[quad][0] = lane_choice[quad][0];
-    assign lane_first[quad][1] = lane_choice[quad][1] & ~lane_choice[quad][0];
-    assign lane_first[quad][2] = lane_choice[quad][2] & ~lane_choice[quad][1] & ~lane_choice[quad][0];
-    assign lane_first[quad][3] = lane_choice[quad][3] & ~lane_choice[quad][2] & ~lane_choice[quad][1] & ~lane_choice[quad][0];
+    assign lane_first[quad] = (|lane_join[quad]) ? lane_choice[quad][0] : ((|lane_near[quad]) ? lane_choice[quad][1] : lane_choice[quad][2]);
     assign lane_index[quad] = {lane_first[quad][3] | lane_first[quad][2], lane_first[quad][3] | lane_first[quad][1]};
 
     // one writer per quad, round robin
     for (genvar port = 0; port < 8; port++) begin : g_write_claim
-      assign write_claim[quad][port] = write_want[port] & (write_target[port] == 2'(quad));
+      assign write_claim[quad][port] = write_want[port] & write_target[port][quad];
     end
 
     gw_buffer_round_robin #(
@@ -164,7 +139,13 @@ module gw_buffer_lane_arbiter (
     assign pool_alloc[quad] = quad_open[quad] & (|write_claim[quad]);
     assign write_lane[quad] = lane_first[quad] & {4{pool_alloc[quad]}};
     assign write_grant_part[quad] = write_pick[quad] & {8{quad_open[quad]}};
-    assign write_units[quad] = picked_units(write_pick[quad], wr_req_units);
+
+    always_comb begin
+      write_units[quad] = '0;
+      for (int port = 0; port < 8; port++) begin
+        write_units[quad] = write_units[quad] | ({2{write_pick[quad][port]}} & wr_req_units[port]);
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -173,8 +154,150 @@ module gw_buffer_lane_arbiter (
         write_mask[quad] <= write_next_mask[quad];
       end
     end
+  end
 
-    // one reader per quad, round robin
+  // target quad, one-hot
+  for (genvar port = 0; port < 8; port++) begin : g_write_port
+    logic [3:0] preferred;
+
+    assign write_want[port] = wr_req[port] & (write_hold[port] == 2'd0);
+    assign preferred = wr_req_any[port] ? any_quad[port] : 4'(4'd1 << wr_req_quad[port]);
+    assign write_target[port] = (|(preferred & quad_open)) ? preferred : fallback_quad;
+    assign write_quad[port] = {write_target[port][3] | write_target[port][2], write_target[port][3] | write_target[port][1]};
+  end
+
+  always_comb begin
+    write_win = '0;
+    for (int quad = 0; quad < 4; quad++) begin
+      write_win = write_win | write_grant_part[quad];
+    end
+  end
+
+  // Write spacing: the next decision comes max(units, 2) cycles later. A one-unit cell waits
+  // the extra cycle because its request is refreshed only in the cycle after the grant.
+  for (genvar port = 0; port < 8; port++) begin : g_write_hold
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_hold[port] <= '0;
+      end else if (write_win[port]) begin
+        write_hold[port] <= (wr_req_units[port] == 2'd0) ? 2'd1 : wr_req_units[port];
+      end else if (write_hold[port] != 2'd0) begin
+        write_hold[port] <= write_hold[port] - 2'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      wr_grant_cell[port] <= {write_quad[port], pool_first_row[write_quad[port]]};
+      wr_grant_rot[port] <= lane_index[write_quad[port]] + phase + 2'd2;
+      wr_grant_units[port] <= wr_req_units[port];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_grant <= '0;
+    end else begin
+      wr_grant <= write_win;
+    end
+  end
+
+  // Readers leave the writer's lane alone whenever a writer could take it, so that they never
+  // wait for this cycle's writer decision.
+  for (genvar quad = 0; quad < 4; quad++) begin : g_read_free
+    assign read_free[quad] = lane_usable[quad] & ~(lane_first[quad] & {4{pool_nonempty[quad] & ~read_pending[quad]}});
+  end
+
+  // Readers. Each port chooses its lane before the round robin picks one port a quad: a lane
+  // whose booking ends with the port's stream, else the lowest free one. A reader never decides
+  // while its last grant is still on the way, because rd_req only drops after it. To keep the
+  // request off the long paths, the choice is made for all four quads and the booking for all
+  // three starts, and the request only selects.
+  for (genvar port = 0; port < 8; port++) begin : g_read_port
+    logic [3:0][3:0]      quad_best;
+    logic [3:0][2:0]      start_pick;
+    logic [3:0][2:0][1:0] cand_sram;
+    logic [3:0][2:0][1:0] cand_offset;
+    logic [3:0][2:0][1:0] cand_slots;
+    logic [3:0][2:0][2:0] cand_booked;
+    logic [3:0][1:0]      start;
+    logic [3:0][1:0]      sram;
+    logic [3:0][1:0]      slots;
+    logic [3:0][2:0]      booked;
+    logic [3:0][2:0]      quad_busy;
+
+    assign read_want[port] = rd_req[port] & (grant_line[port] == 3'd0);
+    assign read_quad[port] = rd_req_cell[port][9:8];
+
+    for (genvar quad = 0; quad < 4; quad++) begin : g_quad
+      logic [3:0] fit;
+      logic [3:0] choice;
+
+      for (genvar lane = 0; lane < 4; lane++) begin : g_fit
+        assign fit[lane] = read_free[quad][lane] & (lane_busy[quad][lane][1:0] == port_busy[port][1:0]);
+      end
+
+      assign choice = (|fit) ? fit : read_free[quad];
+      assign quad_best[quad][0] = choice[0];
+      assign quad_best[quad][1] = choice[1] & ~choice[0];
+      assign quad_best[quad][2] = choice[2] & ~choice[1] & ~choice[0];
+      assign quad_best[quad][3] = choice[3] & ~choice[2] & ~choice[1] & ~choice[0];
+    end
+
+    assign read_best[port] = quad_best[read_quad[port]];
+    assign quad_busy = lane_busy[read_quad[port]];
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+
+      // A lane that reaches the cell past unit 0 holds on until it has passed every SRAM of
+      // the cell, at most four slots. The stream and the lane are then both booked through
+      // slot a+4+start+slots.
+      for (genvar delay = 0; delay < 3; delay++) begin : g_start
+        assign cand_sram[lane][delay] = 2'(lane) + phase + 2'(delay);
+        assign cand_offset[lane][delay] = cand_sram[lane][delay] - rd_req_rot[port];
+        assign cand_slots[lane][delay] = ((cand_offset[lane][delay] == 2'd0) || (cand_offset[lane][delay] > rd_req_units[port])) ? rd_req_units[port] - cand_offset[lane][delay] : 2'd3;
+        assign cand_booked[lane][delay] = 3'(delay) + 3'(cand_slots[lane][delay]);
+      end
+
+      // start behind the lane's booking or the stream, whichever ends later
+      assign start_pick[lane][0] = (quad_busy[lane][1:0] == 2'd0) & (port_busy[port][1:0] == 2'd0);
+      assign start_pick[lane][2] = (quad_busy[lane][1:0] == 2'd2) | (port_busy[port][1:0] == 2'd2);
+      assign start_pick[lane][1] = ~start_pick[lane][0] & ~start_pick[lane][2];
+
+      always_comb begin
+        start[lane] = '0;
+        sram[lane] = '0;
+        slots[lane] = '0;
+        booked[lane] = '0;
+        for (int delay = 0; delay < 3; delay++) begin
+          start[lane] = start[lane] | ({2{start_pick[lane][delay]}} & 2'(delay));
+          sram[lane] = sram[lane] | ({2{start_pick[lane][delay]}} & cand_sram[lane][delay]);
+          slots[lane] = slots[lane] | ({2{start_pick[lane][delay]}} & cand_slots[lane][delay]);
+          booked[lane] = booked[lane] | ({3{start_pick[lane][delay]}} & cand_booked[lane][delay]);
+        end
+      end
+
+      assign read_lane_booked_port[lane][port] = booked[lane];
+      assign read_lane_ends_port[lane][port] = {booked[lane] == 3'd1, booked[lane] == 3'd2, booked[lane] <= 3'd2};
+    end
+
+    always_comb begin
+      read_start[port] = '0;
+      read_sram[port] = '0;
+      read_slots[port] = '0;
+      read_booked[port] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        read_start[port] = read_start[port] | ({2{read_best[port][lane]}} & start[lane]);
+        read_sram[port] = read_sram[port] | ({2{read_best[port][lane]}} & sram[lane]);
+        read_slots[port] = read_slots[port] | ({2{read_best[port][lane]}} & slots[lane]);
+        read_booked[port] = read_booked[port] | ({3{read_best[port][lane]}} & booked[lane]);
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n) (grant_line[port] != 3'd0) || (port_busy[port] <= 3'd2));
+  end
+
+  // one reader per quad, round robin
+  for (genvar quad = 0; quad < 4; quad++) begin : g_read_quad
     for (genvar port = 0; port < 8; port++) begin : g_read_claim
       assign read_claim[quad][port] = read_want[port] & (read_quad[port] == 2'(quad));
     end
@@ -188,53 +311,25 @@ module gw_buffer_lane_arbiter (
       .next_mask     (read_next_mask[quad])
     );
 
-    assign read_rot[quad] = picked_units(read_pick[quad], rd_req_rot);
-    assign read_units[quad] = picked_units(read_pick[quad], rd_req_units);
-
-    always_comb begin
-      read_port_busy[quad] = '0;
-      for (int port = 0; port < 8; port++) begin
-        read_port_busy[quad] = read_port_busy[quad] | ({2{read_pick[quad][port]}} & port_busy[port][1:0]);
-      end
-    end
-
-    // Each lane starts the reader right behind both its own booking and the reader's stream.
-    // The cost counts the slots that the lane or the stream then leaves idle, plus the slots
-    // a partial cell holds beyond its units when the lane reaches it past unit 0.
-    for (genvar lane = 0; lane < 4; lane++) begin : g_cost
-      assign start[lane] = (lane_busy[quad][lane][1:0] > read_port_busy[quad]) ? lane_busy[quad][lane][1:0] : read_port_busy[quad];
-      assign sram[lane] = 2'(lane) + phase + start[lane];
-      assign offset[lane] = sram[lane] - read_rot[quad];
-      assign slots[lane] = ((offset[lane] == 2'd0) || (offset[lane] > read_units[quad])) ? read_units[quad] - offset[lane] : 2'd3;
-      assign cost[lane] = 3'(start[lane] - lane_busy[quad][lane][1:0]) + 3'(start[lane] - read_port_busy[quad]) + 3'(slots[lane] - read_units[quad]);
-    end
-
-    // Cheapest free lane, the lowest on a tie. The reader leaves the writer's lane alone whenever
-    // the quad is open, so that it never waits for this cycle's writer decision.
-    assign read_free[quad] = lane_usable[quad] & ~(lane_first[quad] & {4{quad_open[quad]}});
-
-    for (genvar lane = 0; lane < 4; lane++) begin : g_best
-      for (genvar other = 0; other < 4; other++) begin : g_other
-        if (other < lane) begin : g_below
-          assign beats[lane][other] = cost[lane] < cost[other];
-        end else begin : g_above
-          assign beats[lane][other] = cost[lane] <= cost[other];
-        end
-      end
-      assign best_lane[lane] = read_free[quad][lane] & (&(beats[lane] | ~read_free[quad]));
-    end
-
     assign read_open[quad] = (|read_claim[quad]) & (|read_free[quad]);
-    assign read_lane[quad] = best_lane & {4{read_open[quad]}};
 
+    // The new booking of every lane only waits for the round robin, and the lane choice only
+    // enables it.
     always_comb begin
-      read_start[quad] = '0;
-      read_sram[quad] = '0;
-      read_slots[quad] = '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        read_start[quad] = read_start[quad] | ({2{best_lane[lane]}} & start[lane]);
-        read_sram[quad] = read_sram[quad] | ({2{best_lane[lane]}} & sram[lane]);
-        read_slots[quad] = read_slots[quad] | ({2{best_lane[lane]}} & slots[lane]);
+      read_lane[quad] = '0;
+      for (int port = 0; port < 8; port++) begin
+        read_lane[quad] = read_lane[quad] | ({4{read_pick[quad][port] & read_open[quad]}} & read_best[port]);
+      end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      always_comb begin
+        read_lane_booked[quad][lane] = '0;
+        read_lane_ends[quad][lane] = '0;
+        for (int port = 0; port < 8; port++) begin
+          read_lane_booked[quad][lane] = read_lane_booked[quad][lane] | ({3{read_pick[quad][port]}} & read_lane_booked_port[lane][port]);
+          read_lane_ends[quad][lane] = read_lane_ends[quad][lane] | ({3{read_pick[quad][port]}} & read_lane_ends_port[lane][port]);
+        end
       end
     end
 
@@ -253,64 +348,49 @@ module gw_buffer_lane_arbiter (
         read_pending[quad] <= |(read_wait & read_claim[quad]);
       end
     end
-
-    // booking, counted from the next cycle's slot a+4
-    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          lane_busy[quad][lane] <= '0;
-        end else if (read_lane[quad][lane]) begin
-          lane_busy[quad][lane] <= 3'(read_start[quad]) + 3'(read_slots[quad]);
-        end else if (write_lane[quad][lane]) begin
-          lane_busy[quad][lane] <= {1'b0, write_units[quad]} + 3'd2;
-        end else if (lane_busy[quad][lane] != 3'd0) begin
-          lane_busy[quad][lane] <= lane_busy[quad][lane] - 3'd1;
-        end
-      end
-    end
-
-    // a lane is never booked twice in one cycle, and never before its booking ends
-    assert property (@(posedge clk) disable iff (!rst_n) (read_lane[quad] & write_lane[quad]) == '0);
-    assert property (@(posedge clk) disable iff (!rst_n) (read_lane[quad] & ~lane_usable[quad]) == '0);
   end
 
   always_comb begin
-    write_win = '0;
     read_win = '0;
-    read_port_start = '0;
-    read_port_sram = '0;
-    read_port_slots = '0;
     for (int quad = 0; quad < 4; quad++) begin
-      write_win = write_win | write_grant_part[quad];
-      for (int port = 0; port < 8; port++) begin
-        read_win[port] = read_win[port] | (read_pick[quad][port] & read_open[quad]);
-        read_port_start[port] = read_port_start[port] | ({2{read_pick[quad][port]}} & read_start[quad]);
-        read_port_sram[port] = read_port_sram[port] | ({2{read_pick[quad][port]}} & read_sram[quad]);
-        read_port_slots[port] = read_port_slots[port] | ({2{read_pick[quad][port]}} & read_slots[quad]);
-      end
+      read_win = read_win | (read_pick[quad] & {8{read_open[quad]}});
     end
   end
 
   assign read_wait = read_want & ~read_win;
 
-  // Write spacing: the next decision comes max(units, 2) cycles later. A one-unit cell waits
-  // the extra cycle because its request is refreshed only in the cycle after the grant.
-  for (genvar port = 0; port < 8; port++) begin : g_write_hold
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_hold[port] <= '0;
-      end else if (write_win[port]) begin
-        write_hold[port] <= (wr_req_units[port] == 2'd0) ? 2'd1 : wr_req_units[port];
-      end else if (write_hold[port] != 2'd0) begin
-        write_hold[port] <= write_hold[port] - 2'd1;
+  // Booking, counted from the next cycle's slot a+4. The flags for a booking that ends by a+5,
+  // at a+5 or at a+4 are kept in their own flops, so that both decisions start from registers.
+  for (genvar quad = 0; quad < 4; quad++) begin : g_booking
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          lane_busy[quad][lane] <= '0;
+          lane_usable[quad][lane] <= 1'b1;
+          lane_join[quad][lane] <= 1'b0;
+          lane_near[quad][lane] <= 1'b0;
+        end else if (read_lane[quad][lane]) begin
+          lane_busy[quad][lane] <= read_lane_booked[quad][lane];
+          {lane_near[quad][lane], lane_join[quad][lane], lane_usable[quad][lane]} <= read_lane_ends[quad][lane];
+        end else if (write_lane[quad][lane]) begin
+          lane_busy[quad][lane] <= {1'b0, write_units[quad]} + 3'd2;
+          lane_usable[quad][lane] <= write_units[quad] == 2'd0;
+          lane_join[quad][lane] <= write_units[quad] == 2'd0;
+          lane_near[quad][lane] <= 1'b0;
+        end else if (lane_busy[quad][lane] != 3'd0) begin
+          lane_busy[quad][lane] <= lane_busy[quad][lane] - 3'd1;
+          lane_usable[quad][lane] <= lane_busy[quad][lane] <= 3'd3;
+          lane_join[quad][lane] <= lane_busy[quad][lane] == 3'd3;
+          lane_near[quad][lane] <= lane_busy[quad][lane] == 3'd2;
+        end
       end
+
+      assert property (@(posedge clk) disable iff (!rst_n) {lane_near[quad][lane], lane_join[quad][lane], lane_usable[quad][lane]} == {lane_busy[quad][lane] == 3'd1, lane_busy[quad][lane] == 3'd2, lane_busy[quad][lane] <= 3'd2});
     end
 
-    always_ff @(posedge clk) begin
-      wr_grant_cell[port] <= {write_target[port], pool_first_row[write_target[port]]};
-      wr_grant_rot[port] <= lane_index[write_target[port]] + phase + 2'd2;
-      wr_grant_units[port] <= wr_req_units[port];
-    end
+    // a lane is never booked twice in one cycle, and never before its booking ends
+    assert property (@(posedge clk) disable iff (!rst_n) (read_lane[quad] & write_lane[quad]) == '0);
+    assert property (@(posedge clk) disable iff (!rst_n) (read_lane[quad] & ~lane_usable[quad]) == '0);
   end
 
   // Read grants wait start cycles in a short delay line, and the stream of each port keeps
@@ -321,9 +401,9 @@ module gw_buffer_lane_arbiter (
         grant_line[port] <= '0;
         port_busy[port] <= '0;
       end else begin
-        grant_line[port] <= (grant_line[port] >> 1) | ({2'd0, read_win[port]} << read_port_start[port]);
+        grant_line[port] <= (grant_line[port] >> 1) | ({2'd0, read_win[port]} << read_start[port]);
         if (read_win[port]) begin
-          port_busy[port] <= 3'(read_port_start[port]) + 3'(read_port_slots[port]);
+          port_busy[port] <= read_booked[port];
         end else if (port_busy[port] != 3'd0) begin
           port_busy[port] <= port_busy[port] - 3'd1;
         end
@@ -335,25 +415,16 @@ module gw_buffer_lane_arbiter (
         rd_grant_cell[port] <= rd_req_cell[port];
         rd_grant_rot[port] <= rd_req_rot[port];
         rd_grant_units[port] <= rd_req_units[port];
-        rd_grant_sram[port] <= read_port_sram[port];
-        rd_grant_slots[port] <= read_port_slots[port];
+        rd_grant_sram[port] <= read_sram[port];
+        rd_grant_slots[port] <= read_slots[port];
       end
     end
 
     assign rd_grant[port] = grant_line[port][0];
   end
 
-  // write grants
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      wr_grant <= '0;
-    end else begin
-      wr_grant <= write_win;
-    end
-  end
-
   // quads with the most free cells, compared in steps of 16 cells so that near ties count as
-  // ties, one cycle behind the counts
+  // ties
   for (genvar quad = 0; quad < 4; quad++) begin : g_count
     assign coarse_count[quad] = pool_count[quad][8:4];
     assign most_free[quad] = (coarse_count[quad] == best) & (pool_count[quad] != 9'd0);
@@ -363,36 +434,60 @@ module gw_buffer_lane_arbiter (
   assign best23 = (coarse_count[3] > coarse_count[2]) ? coarse_count[3] : coarse_count[2];
   assign best = (best23 > best01) ? best23 : best01;
 
-  always_ff @(posedge clk) begin
-    most_free_q <= most_free;
+  // A new TLP takes one of those quads, searched from a start that differs by port and cycle,
+  // so that TLPs starting together do not all queue for one pool. Prepared a cycle ahead.
+  for (genvar port = 0; port < 8; port++) begin : g_spread
+    assign spread_start[port] = 2'(port) + phase + 2'd1;
+
+    always_comb begin
+      spread_quad[port] = spread_start[port];
+      for (int step = 3; step >= 0; step--) begin
+        if (most_free[2'(spread_start[port] + 2'(step))]) begin
+          spread_quad[port] = 2'(spread_start[port] + 2'(step));
+        end
+      end
+    end
   end
 
-  // A new TLP, or a cell whose quad is closed, takes an open quad, one with the most free
-  // cells if it can. The search starts at a quad that differs by port and cycle, so that
-  // writers falling back together do not all queue for one pool. Each of the four starts is
-  // searched once and the ports only select.
+  for (genvar port = 0; port < 8; port++) begin : g_any
+    always_ff @(posedge clk) begin
+      any_quad[port] <= 4'(4'd1 << spread_quad[port]);
+    end
+  end
+
+  // A cell whose quad is closed takes the first open quad from a start that moves on every
+  // cycle. Each of the four starts is searched once and a one-hot copy of the phase selects,
+  // which keeps the phase fanout off the allocate path.
   for (genvar from = 0; from < 4; from++) begin : g_from
     logic [3:0] open_turned;
-    logic [3:0] best_turned;
-    logic [3:0] pick_turned;
     logic [3:0] first_turned;
 
     for (genvar step = 0; step < 4; step++) begin : g_step
       assign open_turned[step] = quad_open[(from + step) % 4];
-      assign best_turned[step] = quad_open[(from + step) % 4] & most_free_q[(from + step) % 4];
+      assign from_quad[from][(from + step) % 4] = first_turned[step];
     end
 
-    assign pick_turned = (|best_turned) ? best_turned : open_turned;
-    assign first_turned[0] = pick_turned[0];
-    assign first_turned[1] = pick_turned[1] & ~pick_turned[0];
-    assign first_turned[2] = pick_turned[2] & ~pick_turned[1] & ~pick_turned[0];
-    assign first_turned[3] = pick_turned[3] & ~pick_turned[2] & ~pick_turned[1] & ~pick_turned[0];
-    assign from_quad[from] = 2'(from) + {first_turned[3] | first_turned[2], first_turned[3] | first_turned[1]};
+    assign first_turned[0] = open_turned[0];
+    assign first_turned[1] = open_turned[1] & ~open_turned[0];
+    assign first_turned[2] = open_turned[2] & ~open_turned[1] & ~open_turned[0];
+    assign first_turned[3] = open_turned[3] & ~open_turned[2] & ~open_turned[1] & ~open_turned[0];
   end
 
-  for (genvar port = 0; port < 8; port++) begin : g_spread
-    assign spread_start[port] = 2'(port) + phase + 2'd1;
-    assign fallback_quad[port] = (|quad_open) ? from_quad[spread_start[port]] : wr_req_quad[port];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fallback_turn <= 4'd1;
+    end else begin
+      fallback_turn <= {fallback_turn[2:0], fallback_turn[3]};
+    end
   end
+
+  always_comb begin
+    fallback_quad = '0;
+    for (int from = 0; from < 4; from++) begin
+      fallback_quad = fallback_quad | ({4{fallback_turn[from]}} & from_quad[from]);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) fallback_turn == 4'(4'd1 << phase));
 
 endmodule

@@ -107,9 +107,16 @@ module gw_buffer_read_rotator #(
     always_ff @(posedge clk) begin
       if (store && entry_pick[entry]) begin
         entry_timer[entry] <= select_wait - 3'd1;
-        entry_data[entry] <= selected;
       end else begin
         entry_timer[entry] <= entry_timer[entry] - 3'd1;
+      end
+    end
+
+    // Every entry that is free takes the word on the bus, whether it is stored or not. The
+    // 128-bit enable then comes straight from the entry state and not from the select.
+    always_ff @(posedge clk) begin
+      if (entry_open[entry]) begin
+        entry_data[entry] <= selected;
       end
     end
   end

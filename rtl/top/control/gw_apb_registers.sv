@@ -40,10 +40,12 @@ module gw_apb_registers (
   // configuration copy
   logic [2:0]             upstream_q;
   logic [15:0]            irq_enable_q;
-  logic [7:0][63:0]       mem_base_q;
-  logic [7:0][63:0]       mem_limit_q;
-  logic [7:0][15:0]       bus_range_q;
-  logic [7:0][2:0][19:0]  alloc_q;
+  logic [31:0]            base_low_q [8];
+  logic [31:0]            base_high_q [8];
+  logic [31:0]            limit_low_q [8];
+  logic [31:0]            limit_high_q [8];
+  logic [15:0]            bus_range_q [8];
+  logic [19:0]            alloc_q [8][3];
 
   // address decode
   logic       global_space;
@@ -82,10 +84,10 @@ module gw_apb_registers (
       endcase
     end else if (port_space) begin
       case (port_register)
-        4'd0:           local_rdata = mem_base_q[port_index][31:0];
-        4'd1:           local_rdata = mem_base_q[port_index][63:32];
-        4'd2:           local_rdata = mem_limit_q[port_index][31:0];
-        4'd3:           local_rdata = mem_limit_q[port_index][63:32];
+        4'd0:           local_rdata = base_low_q[port_index];
+        4'd1:           local_rdata = base_high_q[port_index];
+        4'd2:           local_rdata = limit_low_q[port_index];
+        4'd3:           local_rdata = limit_high_q[port_index];
         4'd4:           local_rdata = 32'(bus_range_q[port_index]);
         4'd5, 4'd6, 4'd7: local_rdata = 32'(alloc_q[port_index][alloc_class]);
         default:        local_rdata = '0;
@@ -158,8 +160,10 @@ module gw_apb_registers (
       upstream_q <= '0;
       irq_enable_q <= '0;
       for (int p = 0; p < 8; p++) begin
-        mem_base_q[p] <= '1;
-        mem_limit_q[p] <= '0;
+        base_low_q[p] <= '1;
+        base_high_q[p] <= '1;
+        limit_low_q[p] <= '0;
+        limit_high_q[p] <= '0;
         bus_range_q[p] <= 16'h00FF;
         alloc_q[p][0] <= 20'h1_0018;
         alloc_q[p][1] <= 20'h0_0808;
@@ -174,10 +178,10 @@ module gw_apb_registers (
       end
       if (port_space) begin
         case (port_register)
-          4'd0:             mem_base_q[port_index][31:0] <= wdata_q;
-          4'd1:             mem_base_q[port_index][63:32] <= wdata_q;
-          4'd2:             mem_limit_q[port_index][31:0] <= wdata_q;
-          4'd3:             mem_limit_q[port_index][63:32] <= wdata_q;
+          4'd0:             base_low_q[port_index] <= wdata_q;
+          4'd1:             base_high_q[port_index] <= wdata_q;
+          4'd2:             limit_low_q[port_index] <= wdata_q;
+          4'd3:             limit_high_q[port_index] <= wdata_q;
           4'd4:             bus_range_q[port_index] <= wdata_q[15:0];
           4'd5, 4'd6, 4'd7: alloc_q[port_index][alloc_class] <= wdata_q[19:0];
           default: begin

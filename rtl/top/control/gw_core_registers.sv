@@ -49,14 +49,13 @@ module gw_core_registers (
 
   // The decoded request is registered first, so each write strobe drives only its own
   // register's bits. The answer follows a cycle later, after the write has taken effect.
-  logic              staged_q;
-  logic              staged_write_q;
-  logic [31:0]       staged_wdata_q;
-  logic [11:2]       staged_address_q;
-  logic              control_write_q;
-  logic              irq_status_write_q;
-  logic              irq_enable_write_q;
-  logic [7:0][10:0]  port_write_q;
+  logic        staged_q;
+  logic [31:0] staged_wdata_q;
+  logic        control_write_q;
+  logic        irq_status_write_q;
+  logic        irq_enable_write_q;
+  logic        read_link_q;
+  logic        read_irq_q;
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
@@ -64,104 +63,128 @@ module gw_core_registers (
       control_write_q <= 1'b0;
       irq_status_write_q <= 1'b0;
       irq_enable_write_q <= 1'b0;
-      port_write_q <= '0;
+      read_link_q <= 1'b0;
+      read_irq_q <= 1'b0;
     end else begin
       staged_q <= request_valid;
       control_write_q <= request_valid && write && global_space && global_index == 6'd1;
       irq_status_write_q <= request_valid && write && global_space && global_index == 6'd3;
       irq_enable_write_q <= request_valid && write && global_space && global_index == 6'd4;
-      for (int p = 0; p < 8; p++) begin
-        for (int r = 0; r < 11; r++) begin
-          port_write_q[p][r] <= request_valid && write && port_space && port_index == 3'(p) && port_register == 4'(r);
-        end
-      end
+      read_link_q <= request_valid && !write && global_space && global_index == 6'd2;
+      read_irq_q <= request_valid && !write && global_space && global_index == 6'd3;
     end
   end
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
-      staged_write_q <= write;
       staged_wdata_q <= wdata;
-      staged_address_q <= address;
     end
   end
 
-  // configuration copy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       upstream <= '0;
-      for (int p = 0; p < 8; p++) begin
+    end else if (control_write_q) begin
+      upstream <= staged_wdata_q[2:0];
+    end
+  end
+
+  // per port: configuration copy, counters and their read data
+  logic [7:0][31:0] port_read_data;
+
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    logic        port_request;
+    logic [10:0] write_q;
+    logic [2:0]  read_q;
+    logic [31:0] drop_count;
+    logic [31:0] bad_flit_count;
+    logic [31:0] ur_count;
+
+    assign port_request = request_valid && port_space && port_index == 3'(p);
+
+    always_ff @(posedge clk) begin
+      if (!handshake_rst_n) begin
+        write_q <= '0;
+        read_q <= '0;
+      end else begin
+        for (int r = 0; r < 11; r++) begin
+          write_q[r] <= port_request && write && port_register == 4'(r);
+        end
+        for (int k = 0; k < 3; k++) begin
+          read_q[k] <= port_request && !write && port_register == 4'(8 + k);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         mem_base[p] <= '1;
         mem_limit[p] <= '0;
         bus_secondary[p] <= 8'hFF;
         bus_subordinate[p] <= 8'h00;
-        alloc_hdr[p][0] <= 8'd24;
-        alloc_data[p][0] <= 12'd256;
-        alloc_hdr[p][1] <= 8'd8;
-        alloc_data[p][1] <= 12'd8;
-        alloc_hdr[p][2] <= 8'd8;
-        alloc_data[p][2] <= 12'd64;
-      end
-    end else begin
-      if (control_write_q) begin
-        upstream <= staged_wdata_q[2:0];
-      end
-      for (int p = 0; p < 8; p++) begin
-        if (port_write_q[p][0]) begin
+      end else begin
+        if (write_q[0]) begin
           mem_base[p][31:0] <= staged_wdata_q;
         end
-        if (port_write_q[p][1]) begin
+        if (write_q[1]) begin
           mem_base[p][63:32] <= staged_wdata_q;
         end
-        if (port_write_q[p][2]) begin
+        if (write_q[2]) begin
           mem_limit[p][31:0] <= staged_wdata_q;
         end
-        if (port_write_q[p][3]) begin
+        if (write_q[3]) begin
           mem_limit[p][63:32] <= staged_wdata_q;
         end
-        if (port_write_q[p][4]) begin
+        if (write_q[4]) begin
           bus_secondary[p] <= staged_wdata_q[7:0];
           bus_subordinate[p] <= staged_wdata_q[15:8];
         end
-        for (int c = 0; c < 3; c++) begin
-          if (port_write_q[p][5+c]) begin
-            alloc_hdr[p][c] <= staged_wdata_q[7:0];
-            alloc_data[p][c] <= staged_wdata_q[19:8];
-          end
+      end
+    end
+
+    for (genvar c = 0; c < 3; c++) begin : g_alloc
+      localparam logic [7:0] HDR_DEFAULT = (c == 0) ? 8'd24 : 8'd8;
+      localparam logic [11:0] DATA_DEFAULT = (c == 0) ? 12'd256 : (c == 1) ? 12'd8 : 12'd64;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          alloc_hdr[p][c] <= HDR_DEFAULT;
+          alloc_data[p][c] <= DATA_DEFAULT;
+        end else if (write_q[5+c]) begin
+          alloc_hdr[p][c] <= staged_wdata_q[7:0];
+          alloc_data[p][c] <= staged_wdata_q[19:8];
         end
       end
     end
-  end
 
-  // counters, cleared by any write
-  logic [7:0][31:0] drop_count;
-  logic [7:0][31:0] bad_flit_count;
-  logic [7:0][31:0] ur_count;
-
-  for (genvar p = 0; p < 8; p++) begin : g_counter
+    // counters, cleared by any write
     gw_event_counter u_drop_counter (
       .clk         (clk),
       .rst_n       (rst_n),
-      .clear       (port_write_q[p][8]),
+      .clear       (write_q[8]),
       .event_valid (drop_valid[p]),
-      .count       (drop_count[p])
+      .count       (drop_count)
     );
 
     gw_event_counter u_bad_flit_counter (
       .clk         (clk),
       .rst_n       (rst_n),
-      .clear       (port_write_q[p][9]),
+      .clear       (write_q[9]),
       .event_valid (bad_verdict[p]),
-      .count       (bad_flit_count[p])
+      .count       (bad_flit_count)
     );
 
     gw_event_counter u_ur_counter (
       .clk         (clk),
       .rst_n       (rst_n),
-      .clear       (port_write_q[p][10]),
+      .clear       (write_q[10]),
       .event_valid (drop_valid[p] && drop_np[p]),
-      .count       (ur_count[p])
+      .count       (ur_count)
     );
+
+    assign port_read_data[p] = (drop_count & {32{read_q[0]}})
+                             | (bad_flit_count & {32{read_q[1]}})
+                             | (ur_count & {32{read_q[2]}});
   end
 
   // interrupt status and enable
@@ -188,32 +211,13 @@ module gw_core_registers (
     end
   end
 
-  // read data and answer
-  logic        read_global;
-  logic        read_port;
-  logic [5:0]  read_index;
-  logic [2:0]  read_port_index;
-  logic [3:0]  read_register;
+  // read data and answer, selected by the one-hot strobes
   logic [31:0] read_data;
 
-  assign read_global = staged_address_q[11:8] == 4'd0;
-  assign read_port = staged_address_q[11:10] == 2'd0 && (staged_address_q[9] ^ staged_address_q[8]);
-  assign read_index = staged_address_q[7:2];
-  assign read_port_index = {staged_address_q[9], staged_address_q[7:6]};
-  assign read_register = staged_address_q[5:2];
-
   always_comb begin
-    read_data = '0;
-    if (read_global && read_index == 6'd2) begin
-      read_data = 32'(link_up_q);
-    end else if (read_global && read_index == 6'd3) begin
-      read_data = 32'(irq_status_q);
-    end else if (read_port && read_register == 4'd8) begin
-      read_data = drop_count[read_port_index];
-    end else if (read_port && read_register == 4'd9) begin
-      read_data = bad_flit_count[read_port_index];
-    end else if (read_port && read_register == 4'd10) begin
-      read_data = ur_count[read_port_index];
+    read_data = (32'(link_up_q) & {32{read_link_q}}) | (32'(irq_status_q) & {32{read_irq_q}});
+    for (int p = 0; p < 8; p++) begin
+      read_data |= port_read_data[p];
     end
   end
 
@@ -223,7 +227,7 @@ module gw_core_registers (
       response_data <= '0;
     end else if (staged_q) begin
       response_valid <= 1'b1;
-      response_data <= staged_write_q ? 32'd0 : read_data;
+      response_data <= read_data;
     end else if (response_ready) begin
       response_valid <= 1'b0;
     end

@@ -291,26 +291,24 @@ module gw_egress_scheduler
   // NP and C behind a newest Posted count there, otherwise they are released at once
   logic [10:0] np_direct;
   logic [10:0] np_direct_after_p;
-  logic [10:0] release_np_idle;
-  logic [10:0] release_np_after_np;
-  logic [10:0] release_np_after_p;
   logic [10:0] c_direct;
   logic [10:0] c_direct_after_p;
+  logic [10:0] release_np_idle;
   logic [10:0] release_c_idle;
-  logic [10:0] release_c_after_c;
-  logic [10:0] release_c_after_p;
+  logic [10:0] np_added_q;
+  logic [10:0] c_added_q;
+  logic        np_taken_q;
+  logic        c_taken_q;
 
   assign np_direct = (splice_to[NP] && count_zero[P]) ? 11'(splice_count) : 11'd0;
   assign np_direct_after_p = (splice_to[NP] && count_one[P]) ? 11'(splice_count) : 11'd0;
-  assign release_np_idle = release_np_q + np_direct;
-  assign release_np_after_np = release_np_idle - 11'd1;
-  assign release_np_after_p = release_np_q + 11'(granted_np) + np_direct_after_p;
-
   assign c_direct = (splice_to[C] && count_zero[P]) ? 11'(splice_count) : 11'd0;
   assign c_direct_after_p = (splice_to[C] && count_one[P]) ? 11'(splice_count) : 11'd0;
-  assign release_c_idle = release_c_q + c_direct;
-  assign release_c_after_c = release_c_idle - 11'd1;
-  assign release_c_after_p = release_c_q + 11'(granted_c) + c_direct_after_p;
+
+  // The counters take the effect of a grant one cycle late, from registers. The port is busy
+  // in that cycle, so no order check can see the difference.
+  assign release_np_idle = release_np_q + np_direct + np_added_q - 11'(np_taken_q);
+  assign release_c_idle = release_c_q + c_direct + c_added_q - 11'(c_taken_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -318,11 +316,19 @@ module gw_egress_scheduler
       release_c_q <= '0;
       release_np_ok_q <= 1'b0;
       release_c_ok_q <= 1'b0;
+      np_added_q <= '0;
+      c_added_q <= '0;
+      np_taken_q <= 1'b0;
+      c_taken_q <= 1'b0;
     end else begin
-      release_np_q <= grant[P] ? release_np_after_p : grant[NP] ? release_np_after_np : release_np_idle;
-      release_c_q <= grant[P] ? release_c_after_p : grant[C] ? release_c_after_c : release_c_idle;
+      release_np_q <= release_np_idle;
+      release_c_q <= release_c_idle;
       release_np_ok_q <= release_np_idle != '0;
       release_c_ok_q <= release_c_idle != '0;
+      np_added_q <= grant[P] ? 11'(granted_np) + np_direct_after_p : 11'd0;
+      c_added_q <= grant[P] ? 11'(granted_c) + c_direct_after_p : 11'd0;
+      np_taken_q <= grant[NP];
+      c_taken_q <= grant[C];
     end
   end
 

@@ -1,9 +1,10 @@
 // Receive credit limits of one ingress port
 // For each class we count the credits of TLPs committed and not yet gone (in use) and the
 // credits outstanding, which adds what the partner may still send. At link up the limit is
-// the allocation minus what is in use. A TLP that leaves returns its credits to the limit as
-// far as the outstanding count stays within the allocation, and the rest is absorbed, so a
-// lowered allocation takes effect as TLPs leave. A raised one takes effect at the next link up.
+// the allocation minus what is in use. After that the limit is raised whenever the outstanding
+// count is below the allocation, by TLPs leaving or by a raised allocation, while a TLP that
+// leaves when the count is above it is absorbed, so a lowered allocation takes effect as TLPs
+// leave.
 module gw_receive_credits (
   input  logic             clk,
   input  logic             rst_n,
@@ -63,8 +64,6 @@ module gw_receive_credits (
     logic [13:0] spare_data;
     logic        hdr_over;
     logic        data_over;
-    logic        hdr_absorb;
-    logic        data_absorb;
     logic [7:0]  hdr_refill;
     logic [11:0] data_refill;
     logic [1:0]  returned_hdr_q;
@@ -89,8 +88,10 @@ module gw_receive_credits (
     assign returned_hdr = 2'(drop_here) + 2'(depart_here);
     assign returned_data = (drop_here ? 10'(drop_credits) : 10'd0) + (depart_here ? 10'(depart_credits) : 10'd0);
 
-    // Returns are applied a cycle after they arrive, from a register, so that the limit
-    // update below stays one multi-operand sum.
+    // Returns are applied a cycle after they arrive, from a register. Within the allocation
+    // the limit takes the return together with any room left under the allocation, in one
+    // multi-operand sum. Above it the return only lowers the outstanding count, and the room
+    // it leaves under the allocation is given out in the next cycle.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         returned_hdr_q <= '0;
@@ -105,8 +106,6 @@ module gw_receive_credits (
     assign spare_data = {1'b0, alloc_data_wide} - {1'b0, outstanding_data_q};
     assign hdr_over = spare_hdr[11:8] != 4'd0;
     assign data_over = spare_data[13:12] != 2'd0;
-    assign hdr_absorb = outstanding_hdr_q > alloc_hdr_wide + 11'(returned_hdr_q);
-    assign data_absorb = outstanding_data_q > alloc_data_wide + 13'(returned_data_q);
     assign hdr_refill = hdr_limit_q + 8'(returned_hdr_q) + 8'(alloc_hdr_wide) - 8'(outstanding_hdr_q);
     assign data_refill = data_limit_q + 12'(returned_data_q) + 12'(alloc_data_wide) - 12'(outstanding_data_q);
 
@@ -131,12 +130,10 @@ module gw_receive_credits (
             hdr_limit_q <= '0;
           end
         end else if (!hdr_over) begin
-          hdr_limit_q <= hdr_limit_q + 8'(returned_hdr_q);
-        end else if (hdr_absorb) begin
-          outstanding_hdr_q <= outstanding_hdr_q - 11'(returned_hdr_q);
-        end else begin
           hdr_limit_q <= hdr_refill;
           outstanding_hdr_q <= alloc_hdr_wide;
+        end else begin
+          outstanding_hdr_q <= outstanding_hdr_q - 11'(returned_hdr_q);
         end
       end
     end
@@ -158,12 +155,10 @@ module gw_receive_credits (
             data_limit_q <= '0;
           end
         end else if (!data_over) begin
-          data_limit_q <= data_limit_q + 12'(returned_data_q);
-        end else if (data_absorb) begin
-          outstanding_data_q <= outstanding_data_q - 13'(returned_data_q);
-        end else begin
           data_limit_q <= data_refill;
           outstanding_data_q <= alloc_data_wide;
+        end else begin
+          outstanding_data_q <= outstanding_data_q - 13'(returned_data_q);
         end
       end
     end
