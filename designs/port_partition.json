@@ -118,6 +118,7 @@
       "+test=reset_all",
       "+test=overload",
       "+test=credits_full_rate",
+      "+test=egress_burst",
       "+test=apb"
     ],
     "timescale": "1ns/1ps"

@@ -37,6 +37,7 @@ RUNS = [
     "+test=reset_all",
     "+test=overload",
     "+test=credits_full_rate",
+    "+test=egress_burst",
     "+test=apb",
 ]
 

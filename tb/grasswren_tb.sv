@@ -443,6 +443,9 @@ module grasswren_tb;
     meas_on = 1;
     core_cycles(cycles);
     meas_on = 0;
+
+    // Received bytes count when their flit has passed its checks, so let the last flits finish
+    core_cycles(2 * BEATS);
   endtask
 
   // Resets, at the minimum lengths of the specification
@@ -534,8 +537,9 @@ module grasswren_tb;
     lp_hold[egress][cls] = 1;
     kind = (cls == CLASS_P) ? TYPE_MSG : (cls == CLASS_NP) ? TYPE_CFGRD : TYPE_CPL;
     if (cls == CLASS_NP && egress == cfg_upstream) kind = TYPE_MRD;
+    if (cls == CLASS_P && egress != cfg_upstream) kind = TYPE_MWR;
     for (int i = 0; i < lp_buffer_hdr[egress][cls]; i++) begin
-      tlp = make_routed(source, egress, kind, 0);
+      tlp = make_routed(source, egress, kind, 4);
       fillers.push_back(tlp);
       send(source, tlp);
     end
@@ -657,6 +661,7 @@ module grasswren_tb;
   task automatic test_errors();
     tb_tlp tlp;
     tb_tlp first;
+    tb_tlp resumed [$];
     int expected_fail [PORTS];
     logic [31:0] value;
     check_codec_vectors();
@@ -758,8 +763,32 @@ module grasswren_tb;
     send(3, make_routed(3, 0, TYPE_MWR, 1024));
     expected_fail[3]++;
 
-    // Flits of the switch that we reject are replayed
+    // A cell resumed with two kept units while the other ports load the core. A 76-byte write puts
+    // units 8 and 9 of the 1 KB write in the good flit and units 10 and 11 in the bad one, and more
+    // writes from port 5 follow it through the same assembly buffer.
     wait_quiet(3000, "resumed cell");
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 5) continue;
+      gen_mode[p] = GEN_FIXED;
+      gen_kind[p] = (p == 0) ? TYPE_CPLD : TYPE_MWR;
+      gen_data_bytes[p] = 128;
+      gen_dst[p] = (p == 0) ? -1 : 0;
+      gen_dst_mask[p] = 8'hDE;
+      gen_remaining[p] = 24;
+    end
+    core_cycles(100);
+    inject(5, 1, INJECT_CRC, '{60}, 1, 0);
+    resumed = {make_routed(5, 0, TYPE_MWR, 60), make_routed(5, 0, TYPE_MWR, 1024)};
+    for (int i = 0; i < 4; i++) resumed.push_back(make_routed(5, 0, TYPE_MWR, 48));
+    foreach (resumed[i]) send(5, resumed[i]);
+    expected_fail[5]++;
+    foreach (resumed[i]) wait_delivered(resumed[i], 3000, "cell resumed with two kept units");
+    if (resumed[1].first_flit != resumed[0].first_flit)
+      fail($sformatf("bench: the 1 KB write starts in flit %0d, not at byte 76 of flit %0d", resumed[1].first_flit,
+                     resumed[0].first_flit));
+
+    // Flits of the switch that we reject are replayed
+    wait_quiet(3000, "cell resumed with two kept units");
     value = lp_rx_bad[4];
     lp_rx_corrupt[4] = 2;
     send(0, make_routed(0, 4, TYPE_CPLD, 2048));
@@ -791,6 +820,9 @@ module grasswren_tb;
     tb_tlp read_b;
     tb_tlp read_c;
     tb_tlp blocked;
+    tb_tlp tlp;
+    tb_tlp older_writes [$];
+    tb_tlp held [$];
     power_on();
     sb_enq_order_check = 1;
     start_links('1);
@@ -821,22 +853,68 @@ module grasswren_tb;
     exhaust_credits(0, CLASS_NP, 2, "Non-Posted credits held");
     read_b = make_routed(1, 0, TYPE_MRD, 0);
     send(1, read_b);
-    for (int p = 1; p <= 4; p++) begin
+
+    // Meanwhile at port 3, with no Non-Posted or Completion credits: reads A and B from port 0 and
+    // completions A and B from port 1, each in its own flit, every one behind an older write
+    cfg_write(port_reg(3, OFS_MEM_BASE_HI), 32'h40);
+    cfg_write(port_reg(3, OFS_MEM_LIMIT_HI), 32'h48);
+    exhaust_credits(3, CLASS_P, 5, "port 3 Posted credits held");
+    exhaust_credits(3, CLASS_NP, 6, "port 3 Non-Posted credits held");
+    exhaust_credits(3, CLASS_C, 7, "port 3 Completion credits held");
+    for (int i = 0; i < 2; i++) begin
+      tlp = make_routed(0, 3, TYPE_MWR, 64);
+      older_writes.push_back(tlp);
+      send(0, tlp);
+      wait_acked(tlp, 1000, "older write to port 3");
+      tlp = make_routed(0, 3, TYPE_CFGRD, 0);
+      held.push_back(tlp);
+      send(0, tlp);
+      wait_acked(tlp, 1000, "read to port 3");
+      tlp = make_routed(1, 3, TYPE_CPL, 0);
+      held.push_back(tlp);
+      send(1, tlp);
+      wait_acked(tlp, 1000, "completion to port 3");
+    end
+    lp_hold[3][CLASS_P] = 0;
+    foreach (older_writes[i]) wait_delivered(older_writes[i], 1000, "older write to port 3");
+
+    // 1,100 messages to port 0 and 1,100 writes to port 3 pass the held requests
+    for (int p = 1; p <= 6; p++) begin
       gen_mode[p] = GEN_FIXED;
-      gen_kind[p] = TYPE_MSG;
-      gen_dst[p] = 0;
-      gen_remaining[p] = 275;
+      gen_kind[p] = (p <= 4) ? TYPE_MSG : TYPE_MWR;
+      gen_data_bytes[p] = 4;
+      gen_dst[p] = (p <= 4) ? 0 : 3;
+      gen_remaining[p] = (p <= 4) ? 275 : 550;
     end
     begin
       int waited;
       waited = 0;
-      while (!(traffic_idle() && sb_strict_pending == 1) && waited < 8000) begin
+      while (!(traffic_idle() && sb_strict_pending == 1 + held.size()) && waited < 8000) begin
         core_cycles(1);
         waited++;
       end
-      if (waited >= 8000) fail($sformatf("1,100 messages not through while a read waits (%0d open)", sb_strict_pending));
+      if (waited >= 8000)
+        fail($sformatf("1,100 messages and 1,100 writes not through while reads and completions wait (%0d open)",
+                       sb_strict_pending));
     end
     if (read_b.delivered) fail("a read left without Non-Posted credits");
+
+    // Port 3 credits return after the Posted traffic has stopped: no hang, each class in order and
+    // behind both older writes
+    foreach (held[i]) if (held[i].delivered) fail($sformatf("port 3: %s left without credits", held[i].describe()));
+    lp_hold[3][CLASS_NP] = 0;
+    lp_hold[3][CLASS_C] = 0;
+    foreach (held[i]) wait_delivered(held[i], 1000, "request held at port 3 after its credits returned");
+    for (int i = 0; i < 2; i++) begin
+      if (held[i].delivered && held[i + 2].delivered && held[i + 2].delivered_index < held[i].delivered_index)
+        fail($sformatf("port 3: %s left before the older %s", held[i + 2].describe(), held[i].describe()));
+    end
+    foreach (held[i]) begin
+      if (!held[i].delivered) continue;
+      for (int w = 0; w <= i / 2; w++)
+        if (held[i].delivered_index < older_writes[w].delivered_index)
+          fail($sformatf("port 3: %s passed the older %s", held[i].describe(), older_writes[w].describe()));
+    end
 
     // A write blocked by credits, then a second read committed behind it in a later flit
     exhaust_credits(0, CLASS_P, 4, "Posted credits held again");
@@ -967,6 +1045,77 @@ module grasswren_tb;
     pclk_rst_n[port] <= 1;
   endtask
 
+  // Port reset of exactly the minimum length, at whatever phase the partner is in
+  task automatic reset_port_minimum(int port);
+    lp_reset_expected[port] = 1;
+    u_scoreboard.relax_port(port, 1, $realtime - 100.0);
+    pclk_rst_n[port] = 0;
+    #(pclk_reset_ns());
+    pclk_rst_n[port] = 1;
+  endtask
+
+  // Five port 2 resets, each in the middle of a 512-byte write from its partner, with a Posted
+  // allocation of 40 cells (8 headers and 128 data credits). Two of the writes hold a byte-fix entry
+  // when they are cut.
+  task automatic resets_in_mid_write();
+    tb_tlp tlp;
+    tb_tlp after [$];
+    longint restarts;
+    int waited;
+    int delivered;
+    alloc_check = 0;
+    cfg_write(port_reg(2, OFS_ALLOC_P), {12'h0, 12'd128, 8'd8});
+    for (int round = 0; round < 5; round++) begin
+      if (round == 2 || round == 4) inject(2, 0, INJECT_FIX, '{100}, 0, 1);
+      tlp = make_routed(2, 0, TYPE_MWR, 512);
+      send(2, tlp);
+      wait_sent(tlp, 0, "write before a port 2 reset");
+      core_cycles(8 + 8 * round);
+      restarts = lp_link_resets[2];
+      reset_port_minimum(2);
+      waited = 0;
+      while (lp_link_resets[2] == restarts && waited < 4000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (lp_link_resets[2] == restarts) begin
+        fail($sformatf("port 2: link not back within 4000 cycles after reset %0d in the middle of a write", round + 1));
+        finish_run();
+      end
+      wait_links(8'h04, 4000);
+      lp_reset_expected[2] = 0;
+      alloc_check = 1;
+
+      // The first update of each class may still be on its way
+      core_cycles(150);
+      check_credits(8'h04, $sformatf("port 2 after reset %0d in the middle of a write", round + 1));
+    end
+
+    // Traffic through port 2 in both directions, using its Posted credits twice over. A stall is
+    // reported and the run goes on, since the port resets that follow restart the link.
+    for (int i = 0; i < 12; i++) begin
+      tlp = (i < 8) ? make_routed(2, 0, TYPE_MWR, 512) : make_routed(0, 2, TYPE_CPLD, 256);
+      after.push_back(tlp);
+      send(tlp.src, tlp);
+    end
+    waited = 0;
+    delivered = 0;
+    while (delivered < after.size() && waited < 4000) begin
+      core_cycles(1);
+      waited++;
+      delivered = 0;
+      foreach (after[i]) if (after[i].delivered) delivered++;
+    end
+    if (delivered < after.size()) begin
+      fail($sformatf("port 2: %0d of %0d TLPs through in 4000 cycles after five resets in the middle of a write", delivered,
+                     after.size()));
+    end else begin
+      wait_quiet(3000, "traffic after five port 2 resets");
+      check_credits('1, "traffic after five port 2 resets");
+    end
+    cfg_write(port_reg(2, OFS_ALLOC_P), DEFAULT_ALLOC_REG[CLASS_P]);
+  endtask
+
   // After a core reset the bench drops its unsent TLPs, since they were routed by the old configuration
   task automatic after_core_reset(logic [7:0] mask);
     for (int p = 0; p < PORTS; p++) lp_queue[p].delete();
@@ -1037,6 +1186,7 @@ module grasswren_tb;
     start_links('1);
     config_bus_ranges();
     wait_links('1, 4000);
+    resets_in_mid_write();
     for (int p = 0; p < PORTS; p++) gen_dst_mask[p] = 8'hFF;
     run_generators(GEN_MIXED, '1, -1);
     core_cycles(300);
@@ -1159,6 +1309,10 @@ module grasswren_tb;
 
   // 16-byte and 20-byte TLPs at line rate, with allocations above the defaults
   task automatic test_overload();
+    tb_tlp burst [$];
+    tb_tlp tlp;
+    longint naks;
+    longint first;
     power_on();
     for (int p = 1; p <= 3; p++) begin
       cfg_write(port_reg(p, OFS_MEM_BASE_HI), 32'h10 * (p + 1));
@@ -1173,6 +1327,27 @@ module grasswren_tb;
     sb_enq_order_check = 1;
     start_links(8'h0F);
     wait_links(8'h0F, 4000);
+
+    // Eleven 20-byte writes and the header of a twelfth fill one flit with 23 units. The unit store
+    // is empty, so it has more than the 30 free entries that a flit needs, and the flit must be taken.
+    // One write goes first, since the switch can Nak only after a good payload flit.
+    send(1, make_routed(1, 2, TYPE_MWR, 4));
+    wait_quiet(2000, "write before the flit of eleven 20-byte writes");
+    naks = lp_naks[1];
+    for (int i = 0; i < 12; i++) begin
+      tlp = make_routed(1, 2, TYPE_MWR, 4);
+      burst.push_back(tlp);
+      send(1, tlp);
+    end
+    foreach (burst[i]) wait_delivered(burst[i], 2000, "flit of eleven 20-byte writes");
+    first = burst[0].first_flit;
+    foreach (burst[i])
+      if (burst[i].first_flit != first || burst[i].last_flit != first + ((i == 11) ? 1 : 0))
+        fail($sformatf("bench: %s in flits %0d to %0d, not in the flit of eleven 20-byte writes (%0d)", burst[i].describe(),
+                       burst[i].first_flit, burst[i].last_flit, first));
+    if (lp_naks[1] != naks)
+      fail($sformatf("port 1: a flit of eleven 20-byte writes into an empty unit store was Naked %0d times", lp_naks[1] - naks));
+
     for (int p = 0; p < 4; p++) begin
       gen_mode[p] = GEN_FIXED;
       gen_depth[p] = 32;
@@ -1235,6 +1410,91 @@ module grasswren_tb;
     wait_quiet(6000, "16-byte messages");
     u_scoreboard.check_splice_totals();
     check_credits('1, "credits_full_rate");
+  endtask
+
+  // Every egress port held without Posted credits while one write for each of ports 1 to 7 and then
+  // a burst from every port queue up, then all credits return at once
+  task automatic test_egress_burst();
+    tb_tlp heads [$];
+    tb_tlp tlp;
+    longint flits_before [PORTS];
+    longint share;
+    int waited;
+    bit started;
+    power_on();
+    sb_enq_order_check = 1;
+    config_windows();
+
+    // Twelve 512-byte writes held from every port, 960 cells in all, so that each egress queue holds
+    // about 450 cycles of its link when the credits return. The links start after these writes,
+    // since a lowered allocation never takes back what was advertised.
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_write(port_reg(p, OFS_ALLOC_P), {12'h0, 12'd384, 8'd24});
+      cfg_write(port_reg(p, OFS_ALLOC_NP), 32'h0);
+      cfg_write(port_reg(p, OFS_ALLOC_C), 32'h0);
+      lp_buffer_hdr[p][CLASS_P] = 0;
+    end
+    start_links('1);
+    wait_links('1, 4000);
+
+    // Heads from port 0 into an empty buffer. A 512-byte TLP is eight cells, two in every quad, so
+    // the quads stay equally free and every head starts in quad 0.
+    for (int d = 1; d < PORTS; d++) begin
+      tlp = make_routed(0, d, TYPE_MWR, 496);
+      heads.push_back(tlp);
+      send(0, tlp);
+    end
+    foreach (heads[i]) wait_acked(heads[i], 2000, "egress burst");
+    core_cycles(50);
+
+    // Burst from every port to rotating destinations, until every Posted allocation is in use
+    for (int p = 0; p < PORTS; p++) begin
+      gen_mode[p] = GEN_FIXED;
+      gen_kind[p] = TYPE_MWR;
+      gen_data_bytes[p] = 496;
+      gen_dst[p] = -1;
+      gen_dst_mask[p] = 8'hFF;
+      gen_remaining[p] = 48;
+    end
+    core_cycles(800);
+    foreach (heads[i])
+      if (heads[i].delivered) fail($sformatf("egress burst: %s left before its port had credits", heads[i].describe()));
+
+    // Every partner returns its Posted credits in its next flit
+    for (int p = 0; p < PORTS; p++) begin
+      flits_before[p] = lp_rx_flits[p];
+      lp_buffer_hdr[p][CLASS_P] = 64;
+      lp_fc_next[p] = CLASS_P;
+    end
+
+    // Measure once every egress port has sent its first payload flit
+    waited = 0;
+    started = 0;
+    while (!started && waited < 400) begin
+      core_cycles(1);
+      waited++;
+      started = 1;
+      for (int p = 0; p < PORTS; p++) if (lp_rx_flits[p] == flits_before[p]) started = 0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (lp_rx_flits[p] == flits_before[p])
+        fail($sformatf("egress burst: port %0d sent nothing in %0d cycles after its credits returned", p, waited));
+    note($sformatf("egress burst: every port transmitting %0d cycles after the credits returned", waited));
+    measure_window(500);
+    for (int p = 0; p < PORTS; p++) begin
+      share = meas_out_bytes[p] * 16 * 1000 / (meas_cycles[p] * FLIT_TLP_BYTES);
+      note($sformatf("egress burst: port %0d carries %0d per mille out of the switch", p, share));
+      if (share < UTILIZATION_TARGET_PERMILLE)
+        fail($sformatf("egress burst: port %0d transmits %0d per mille while draining its queues, below %0d", p, share,
+                       UTILIZATION_TARGET_PERMILLE));
+      if (gen_remaining[p] == 0 && lp_queue[p].size() == 0)
+        fail($sformatf("egress burst: the burst from port %0d ended inside the window, so the drain was not measured", p));
+    end
+    foreach (heads[i]) wait_delivered(heads[i], 1000, "egress burst");
+    stop_generators();
+    wait_quiet(8000, "egress burst drain");
+    u_scoreboard.check_splice_totals();
+    check_credits('1, "egress_burst");
   endtask
 
   task automatic write_expect(logic [11:0] address, logic [31:0] data, logic [31:0] expected);
@@ -1372,7 +1632,7 @@ module grasswren_tb;
     if ($value$plusargs("trace=%d", trace_port) && trace_port >= 0 && trace_port < PORTS) lp_trace[trace_port] = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!(test_name inside {"workload", "latency", "errors", "ordering", "routing", "reset_each", "reset_all", "overload",
-                            "credits_full_rate", "apb"})) begin
+                            "credits_full_rate", "egress_burst", "apb"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1464,6 +1724,14 @@ module grasswren_tb;
     #0.002;
     if (test_name == "credits_full_rate") begin
       test_credits_full_rate();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "egress_burst") begin
+      test_egress_burst();
       conclude();
     end
   end

@@ -211,8 +211,15 @@ module tb_link_partner (
     int c;
     int limit_hdr;
     int limit_data;
-    c = fc_turn;
-    fc_turn = (fc_turn + 1) % 3;
+    // A class asked for by the test goes out of turn, so that every partner can return credits in
+    // the same flit time
+    if (lp_fc_next[port_id] >= 0) begin
+      c = lp_fc_next[port_id];
+      lp_fc_next[port_id] = -1;
+    end else begin
+      c = fc_turn;
+      fc_turn = (fc_turn + 1) % 3;
+    end
     limit_hdr = (returned_hdr[c] + lp_buffer_hdr[port_id][c]) & 255;
     limit_data = (returned_data[c] + lp_buffer_data[port_id][c]) & 4095;
     if (((limit_hdr - sent_limit_hdr[c]) & 255) < 128) sent_limit_hdr[c] = limit_hdr;
@@ -437,7 +444,7 @@ module tb_link_partner (
         rx_tlp.delete();
       end
       for (int j = 0; j < 4; j++) rx_tlp.push_back(flit[pos + j]);
-      if (meas_on && in_meas[pos / 16]) meas_out_bytes[port_id] += 4;
+      if (in_meas[pos / 16]) meas_out_bytes[port_id] += 4;
       rx_need -= 4;
       if (rx_need == 0) deliver();
     end
@@ -497,6 +504,7 @@ module tb_link_partner (
     expected = int'(rx_expected) & 1023;
     if (int'(dlp.seq) == expected) begin
       extract(flit);
+      lp_rx_flits[port_id]++;
       rx_expected++;
       rx_ack_valid = 1;
       rx_nak = 0;

@@ -210,6 +210,7 @@ module tb_scoreboard (
       tlp.delivered = 1;
       tlp.t_delivered = now;
       sb_delivered++;
+      tlp.delivered_index = sb_delivered;
 
       // Same class in order, and NP/C never ahead of an older Posted from the same source
       if (tlp.src_seq <= last_seq[tlp.src][port][tlp.cls])
