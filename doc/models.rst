@@ -204,5 +204,5 @@ Registers:
 - A returned credit raises the advertised limit only as far as the credits the partner still holds
   plus the credits in use stay within the allocation. The rest is absorbed.
 - A UR completion has Length 0, status 1 in byte 7, the request's requester ID in bytes 4 and 5
-  and again as the target in bytes 8 and 9, and the completer ID with bus 0 in byte 10 and the
-  port number in byte 11.
+  and again as the target in bytes 8 and 9, and the completer ID with the port number as its bus
+  in byte 10 and device and function 0 in byte 11.

@@ -247,13 +247,18 @@ a Nak. Any other sequence is ahead of the expected one and raises a Nak.
 Flow control updates
 --------------------
 
-Every flit we send carries an FC update. The class rotates through Posted, Non-Posted and Completion
-in successive flits, so each class is updated once every three flits (48 cycles). The fields carry our
-receive limits from ``cfg_fc_*`` once ``cfg_fc_valid`` is set, and FC update valid is 0 before that.
-The partner's limits from good flits are passed to the top on ``sts_fc_*``. The partner may send a TLP
-of class c that needs h header and d data credits when (limit - consumed - needed) modulo 2^n is below
-2^(n-1) for both counters (n = 8 for headers, 12 for data), and our scheduler applies the same rule
-to the partner's limits.
+Every flit we send carries an FC update for one class, chosen when the flit is built. Every third
+flit takes the next class in the rotation Posted, Non-Posted, Completion. The two flits between take,
+in round robin from the class sent last, a class whose header limit differs from the value last sent
+for it, or the rotation class if none does. A class that is the only one returning credits is
+therefore updated in at least two flits of three (at least every 32 cycles), and every class is sent
+at least once every nine flits (144 cycles), which also repeats an update that the partner lost with a
+bad flit. A replayed flit carries the update it was first sent with and takes no turn. The fields
+carry our receive limits from ``cfg_fc_*`` once ``cfg_fc_valid`` is set, and FC update valid is 0
+before that. The partner's limits from good flits are passed to the top on ``sts_fc_*``. The partner
+may send a TLP of class c that needs h header and d data credits when (limit - consumed - needed)
+modulo 2^n is below 2^(n-1) for both counters (n = 8 for headers, 12 for data), and our scheduler
+applies the same rule to the partner's limits.
 
 Receive path
 ============
@@ -438,7 +443,8 @@ largest TLP is 16 + 4,096 bytes (65 cells).
      - byte enables, or for a completion its status (0 success, 1 Unsupported Request)
    * - 8 to 15
      - address-routed: 64-bit address, byte 8 = addr[7:0]. ID-routed: byte 8 = target bus, byte 9 =
-       target device and function, bytes 10 to 11 = completer ID of a completion, the rest 0.
+       target device and function, and for a completion byte 10 = completer bus, byte 11 =
+       completer device and function, the rest 0.
 
 .. list-table::
    :header-rows: 1
@@ -585,9 +591,13 @@ Drops and Unsupported Request completions
 A dropped TLP is counted in ``DROP_COUNT`` of its ingress port, its cells are freed and its credits go
 straight back. A dropped Non-Posted request is answered with an Unsupported Request completion from its
 ingress port's transmitter, counted in ``UR_COUNT``. The completion is a 16-byte Cpl (type 0x0A,
-Length 0) with status 1 in byte 7, the request's tag in byte 6, the request's requester ID in bytes 4
-to 5 and again as the target ID in bytes 8 to 9, and completer ID 0x00pp (byte 10 = port p, byte 11 =
-0). It needs no partner credit and is sent between TLPs. There is no multicast.
+Length 0) with status 1 in byte 7 and the request's tag in byte 6. The request's requester ID is
+copied byte for byte into bytes 4 to 5 and again, as the target ID, into bytes 8 to 9, so its bus
+stays in bytes 4 and 8. Every ID field puts the bus first, as in a PCIe header, and the completer ID
+names bus p, device and function 0: byte 10 = p and byte 11 = 0. For example, a CfgRd from port 6
+with requester bus 0x12, device and function 0x34 and tag 0x56 is answered on port 6 with the header
+bytes 0A 00 00 00 12 34 56 01 12 34 06 00 00 00 00 00. The completion needs no partner credit and is
+sent between TLPs. There is no multicast.
 
 Receive credits
 ===============
@@ -613,8 +623,9 @@ Header credits and the credit loop
 ----------------------------------
 
 A short TLP is one cell, and a port carries at most one cell every four cycles when every port is
-busy. The header credits of a class must cover its credit loop at that rate. The loop, in core
-cycles, with every term at its worst:
+busy. The header credits of a class must cover its credit loop at that rate, from the partner spending
+a credit to the partner seeing it again. The loop of the first TLP of a flit, in core cycles, with
+every term at its worst:
 
 .. list-table::
    :header-rows: 1
@@ -626,29 +637,41 @@ cycles, with every term at its worst:
      - 15
    * - last beat to egress queue (latency bound)
      - 24
-   * - schedule, read and departure of a one-cell TLP
-     - 12
+   * - grant, read and departure of a one-cell TLP (lookahead missed)
+     - 8
    * - credit return into ``cfg_fc_*`` at the partition
-     - 3
+     - 4
    * - bundle handshake into ``pclk``
      - 9
    * - total, spent credit back at the flit builder
-     - 63
+     - 60
+   * - wait for the next flit that updates the class
+     - 32
+   * - update placed in a flit until the partner's transmitter has it
+     - 6
+   * - partner's next flit
+     - 16
+   * - total loop
+     - 114
 
-Our flits update each class once every 48 cycles, and the update reaches the partner's transmitter
-about 6 cycles after it is placed in a flit (the end of the flit and the partner's own check). The
-partner spends a batch of 12 credits within 13 cycles at the line rate of 16-byte TLPs. A credit spent
-right after an update thus reaches our flit builder at most 6 + 13 + 63 = 82 cycles after that update
-was placed in its flit, in time for the second update after it (96 cycles). The loop is therefore two
-update periods,
-96 cycles, and at one TLP every four cycles a class needs 96 / 4 = 24 header credits. The Posted
-default of 24 meets this, and a cycle model of the loop gives one 16-byte TLP every 3.98 cycles.
-Non-Posted and Completion at 8 credits carry one TLP every 12 cycles each when they stream alone, so a
-port carries any mix at one TLP every four cycles as long as Non-Posted and Completion each stay below
-one TLP in 12 cycles.
+The TLPs of one flit reach their queue together, because one verdict splices them, and leave it one
+every three cycles, so the n-th TLP of a flit comes back 3(n - 1) cycles after the first. At one TLP
+every four cycles a flit carries four short TLPs, and with the typical terms (the credit in the middle
+of its flit, 20 cycles to the queue, half an update wait and half a partner flit) the loop is about 85
+cycles. At one TLP every four cycles a class needs 85 / 4, about 21 header credits, and the Posted
+default of 24 covers it with about 11 cycles to spare. With every term at its worst the loop is 114
+cycles and the class carries one TLP every 4.75 cycles. Non-Posted and Completion at 8 credits carry
+one TLP every 11 to 14 cycles each when they stream alone, so a port carries any mix at one TLP every
+four cycles as long as Non-Posted and Completion each stay below one TLP in 14 cycles.
 
-Data credits are not tight for short TLPs. At the line rate (14.75 bytes a cycle) a 96-cycle loop
-holds 1,416 bytes, 89 data credits, against 256 for Posted.
+Credits set only how much the partner may have in flight, not how fast it sends. A class that gets
+many credits back at once is spent in a burst at the line rate, and the unit store takes that burst
+(Unit store). A flit that ends more than four short TLPs reaches its queue later than the latency
+bound (Latency budget), which lengthens the loop by two cycles for every TLP after the fourth, so the
+rate above holds only while the receive path meets that bound for the flits that the partner sends.
+
+Data credits are not tight for short TLPs. At the line rate (14.75 bytes a cycle) a 114-cycle loop
+holds 1,682 bytes, 106 data credits, against 256 for Posted.
 
 Egress queues and ordering
 ==========================
@@ -685,9 +708,20 @@ For each egress port the scheduler checks the head TLP of each class against the
 data limits from ``sts_fc_*`` (a class without a valid limit is blocked), round-robins among the
 eligible classes and deducts the credits, in one cycle. The read engine reads the TLP's cells in
 order, sends the units on ``egr_*`` against its count of free places in the landing buffer, and
-reports the departure when the last cell has been read. While a port's link is down its heads are
-taken without a credit check and their cells discarded, which frees them and returns their credits to
-their sources.
+reports the departure when the read of the last cell is granted. While a port's link is down its heads
+are taken without a credit check and their cells discarded, which frees them and returns their credits
+to their sources.
+
+A grant needs the next head of its class, whose cell and credits come from that TLP's first
+descriptor, so a queue is a chain of descriptor reads. The read engine therefore keeps one lookahead:
+the first descriptor of the TLP behind the head of the class granted last. It hands that TLP back as
+the new head in the cycle after the grant and at once reads the descriptor of the TLP behind it. A
+port can thus grant a one-cell TLP every three cycles from one class. Up to four TLPs may be granted
+and not yet departed, and their departures queue for the credit return, one per ingress port a cycle.
+The lookahead may read a descriptor before the link or count write that the queue control sends for
+it, so the engine snoops those writes of its own port: a link write to the head's last cell replaces
+the TLP behind it, and a count write to that TLP replaces its counts. A grant of another class reads
+its chain afresh, and its next head comes back about six cycles after the grant.
 
 Egress buffer and transmit
 --------------------------
@@ -783,17 +817,18 @@ and from the data credits for long ones.
      - 45%
 
 The short TLPs run at one TLP every four cycles (27% of the link for 16 bytes). 64-byte TLPs fill the
-link when their loop stays within two update periods, which the typical terms give. With every term at
-its worst the loop needs a third update and the rate falls to 90%. A 4,096-byte TLP needs 255 data
-credits, so only one fits the Posted default of 256. Its loop is about 620 cycles (278 to arrive, 24 to
-its queue, 256 to read it out at the egress link rate behind the 320 bytes of landing buffer and egress
-FIFO, and about 60 to return the credits), and the port carries one every 620 cycles. Such traffic
-needs larger allocations on fewer ports, because two 4 KB TLPs in flight on each of eight ports would
-take the whole buffer (8 x 2 x 64 = 1,024 cells).
+link when their loop stays within 104 cycles (24 credits at one TLP every 4.34 cycles), which the
+typical terms give. With every term at its worst the loop is 114 cycles and the rate falls to 91%. A
+4,096-byte TLP needs 255 data credits, so only one fits the Posted default of 256. Its loop is about
+620 cycles (278 to arrive, 24 to its queue, 256 to read it out at the egress link rate behind the 320
+bytes of landing buffer and egress FIFO, and about 60 to return the credits), and the port carries one
+every 620 cycles. Such traffic needs larger allocations on fewer ports, because two 4 KB TLPs in flight
+on each of eight ports would take the whole buffer (8 x 2 x 64 = 1,024 cells).
 
 These rates hold only if the core keeps up. The top must be able to grant a port's next cell at
 g + units (four-unit cells back to back give 1.0 unit a cycle against 0.92 needed, while a spacing of
-units + 1 would give 0.8), and each egress port must start a one-cell TLP every four cycles.
+units + 1 would give 0.8), and each egress port must start a one-cell TLP every four cycles, which the
+lookahead of its read engine allows (Scheduler).
 
 Above the sustained rate two things happen. Where the credits bind, the partner simply waits, and
 nothing is lost. Where the unit rate binds (for example 20-byte TLPs under allocations larger than the
@@ -914,8 +949,8 @@ high for port N, it does the following.
 
 The top raises ``cfg_port_clean`` when no uncommitted cell of port N remains, both of port N's
 byte-fix entries are free (a committed cell that holds one keeps it until that cell is freed, since
-the partition forgets its marks in the reset), port N's egress queues are empty and no read for port N
-is in flight. It lowers ``cfg_port_clean`` whenever ``sts_port_reset`` is low. A stale
+the partition forgets its marks in the reset), port N's egress queues are empty and every TLP granted
+for port N has departed and returned its credits. It lowers ``cfg_port_clean`` whenever ``sts_port_reset`` is low. A stale
 ``cfg_port_clean`` from an earlier reset falls about 10 cycles after the link leaves DOWN, while
 traffic can only enter after the link has exchanged init and payload flits with the partner (more
 than 32 cycles). A reset that arrives while the link is still in INIT therefore finds nothing to
@@ -1238,8 +1273,8 @@ A second reading of the plan found six more faults. Each is closed by a rule sta
    * - S5
      - header credits
      - There is no separate cap on header credits in flight. Each class has its own allocation, and the
-       Posted default of 24 covers the 96-cycle loop at one TLP every four cycles (Header credits and
-       the credit loop).
+       Posted default of 24 covers the loop of about 85 cycles at one TLP every four cycles (Header
+       credits and the credit loop).
    * - S6
      - port reset cleanup
      - The top frees the port's uncommitted cells and byte-fix entries, clears its write position and

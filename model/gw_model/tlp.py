@@ -154,12 +154,16 @@ def nop():
 
 
 def ur_completion(request, port):
-    """The 16-byte Cpl with status UR that answers a dropped NP request on its ingress port."""
+    """The 16-byte Cpl with status UR that answers a dropped NP request on its ingress port.
+
+    IDs are bus << 8 | device and function, bus first on the wire, so the completer ID of
+    bus p, device and function 0 puts the port number in byte 10.
+    """
     return Header(
         type=CPL,
         requester=request.requester,
         tag=request.tag,
         byte7=1,
         target=request.requester,
-        completer=port & 0xFF,
+        completer=(port & 0xFF) << 8,
     )

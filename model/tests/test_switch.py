@@ -50,7 +50,7 @@ class RouteTest(unittest.TestCase):
     def test_ur_completion(self):
         request = tlp.Header(type=tlp.CFGRD, requester=0x1234, tag=0x56, target=0x0500)
         header = tlp.ur_completion(request, 6).encode()
-        self.assertEqual(list(header), [0x0A, 0, 0, 0, 0x12, 0x34, 0x56, 1, 0x12, 0x34, 0x00, 0x06,
+        self.assertEqual(list(header), [0x0A, 0, 0, 0, 0x12, 0x34, 0x56, 1, 0x12, 0x34, 0x06, 0x00,
                                         0, 0, 0, 0])
 
 

@@ -153,8 +153,8 @@ module pp_core_egress (
     end
   end
 
-  // Cpl with status UR, with requester and target ID from the request and completer ID
-  // 0x00pp (byte 10 = port_id, byte 11 = 0)
+  // Cpl with status UR. Requester and target ID are the request's, bus first (byte 4 and
+  // byte 8), and the completer ID is bus port_id, device and function 0 (byte 10, byte 11).
   logic [23:0]  ur_head;
   logic [15:0]  ur_requester;
   logic [7:0]   ur_tag;
@@ -165,9 +165,9 @@ module pp_core_egress (
   assign ur_tag = ur_head[7:0];
   assign ur_completion = {32'd0,
                           8'd0, {5'd0, port_id_q},
-                          ur_requester[7:0], ur_requester[15:8],
+                          ur_requester[15:8], ur_requester[7:0],
                           8'h01, ur_tag,
-                          ur_requester[7:0], ur_requester[15:8],
+                          ur_requester[15:8], ur_requester[7:0],
                           8'd0, 8'd0, 8'd0, gw_pkg::TYPE_CPL};
 
   // output selection

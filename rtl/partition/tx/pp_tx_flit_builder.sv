@@ -1,7 +1,9 @@
 // The flit builder chooses the kind of each flit at its first beat and produces one beat a
 // cycle while the pipeline advances. A replay flit only names its replay SRAM row here,
 // and the data joins one stage later. Payload beats are written to the replay SRAM from the
-// output register of this stage. Beat 15 leaves the CRC and FEC bytes zero.
+// output register of this stage. Beat 15 leaves the CRC and FEC bytes zero. The FC update
+// class is chosen at beat 13: every third flit takes the next class in rotation, and the two
+// flits between take a class whose header limit has moved since it was last sent.
 module pp_tx_flit_builder (
   input  logic         clk,
   input  logic         rst_n,
@@ -54,6 +56,8 @@ module pp_tx_flit_builder (
   logic [2:0]  flit_kind;
   logic [9:0]  flit_seq;
   logic [1:0]  fc_class;
+  logic [1:0]  fc_rotation;
+  logic [1:0]  fc_turn;
   logic [15:0] dlp_high;
 
   // Kind of a flit that starts now. A payload flit also starts for a TLP that is still
@@ -127,6 +131,37 @@ module pp_tx_flit_builder (
   assign dlp[35:28] = fc_hdr;
   assign dlp[47:36] = fc_data;
 
+  // FC update class of the next flit
+  logic [2:0][7:0] fc_sent;
+  logic [2:0]      fc_moved;
+  logic [1:0]      fc_after;
+  logic [1:0]      fc_first;
+  logic [1:0]      fc_second;
+  logic [1:0]      fc_pick;
+
+  for (genvar c = 0; c < 3; c++) begin : g_moved
+    assign fc_moved[c] = our_fc_hdr[8*c +: 8] != fc_sent[c];
+  end
+
+  assign fc_after = (fc_rotation == 2'd2) ? 2'd0 : fc_rotation + 2'd1;
+  assign fc_first = (fc_class == 2'd2) ? 2'd0 : fc_class + 2'd1;
+  assign fc_second = (fc_first == 2'd2) ? 2'd0 : fc_first + 2'd1;
+
+  // moved classes in round robin from the one sent last
+  always_comb begin
+    if (fc_turn == 2'd0) begin
+      fc_pick = fc_rotation;
+    end else if (fc_moved[fc_first]) begin
+      fc_pick = fc_first;
+    end else if (fc_moved[fc_second]) begin
+      fc_pick = fc_second;
+    end else if (fc_moved[fc_class]) begin
+      fc_pick = fc_class;
+    end else begin
+      fc_pick = fc_rotation;
+    end
+  end
+
   // beat contents
   logic [127:0] data;
 
@@ -150,6 +185,9 @@ module pp_tx_flit_builder (
       flit_kind <= KIND_NONE;
       flit_seq <= '0;
       fc_class <= '0;
+      fc_rotation <= '0;
+      fc_turn <= '0;
+      fc_sent <= '0;
       dlp_high <= '0;
     end else if (produce) begin
       in_flit <= index != 4'd15;
@@ -159,8 +197,15 @@ module pp_tx_flit_builder (
       if (index == 4'd14) begin
         dlp_high <= dlp[47:32];
       end
+      if (index == 4'd13 && kind != KIND_REPLAY) begin
+        fc_class <= fc_pick;
+        fc_turn <= (fc_turn == 2'd2) ? 2'd0 : fc_turn + 2'd1;
+        if (fc_turn == 2'd0) begin
+          fc_rotation <= fc_after;
+        end
+      end
       if (index == 4'd14 && kind != KIND_REPLAY) begin
-        fc_class <= (fc_class == 2'd2) ? 2'd0 : fc_class + 2'd1;
+        fc_sent[fc_class] <= fc_hdr;
       end
     end
   end

@@ -1,8 +1,9 @@
 // APB3 slave with the apb_clk copy of the configuration registers
 // Reads of configuration registers are answered here. Writes, and reads of status and counters,
 // are passed to the core_clk side by handshake, and pready follows its answer. A write updates
-// the local copy only once the core has taken it. Every access is refused with pslverr while
-// either side is in reset.
+// the local copy only once the core has taken it. The block is reset by either reset, so every
+// access is refused with pslverr while either side is in reset and the copy returns to its
+// defaults with the core copy.
 module gw_apb_registers (
   input  logic        clk,
   input  logic        rst_n,
@@ -33,7 +34,7 @@ module gw_apb_registers (
   } state_t;
 
   state_t      state_q;
-  logic [11:0] address_q;
+  logic [11:2] address_q;
   logic        write_q;
   logic [31:0] wdata_q;
 
@@ -56,8 +57,13 @@ module gw_apb_registers (
   logic       core_read;
   logic       core_write;
 
-  assign global_space = address_q[11:8] == 4'd0 && address_q[1:0] == 2'd0;
-  assign port_space = address_q[11:10] == 2'd0 && (address_q[9] ^ address_q[8]) && address_q[1:0] == 2'd0;
+  // The byte address bits [1:0] are ignored.
+  logic unused_byte_address;
+
+  assign unused_byte_address = ^paddr[1:0];
+
+  assign global_space = address_q[11:8] == 4'd0;
+  assign port_space = address_q[11:10] == 2'd0 && (address_q[9] ^ address_q[8]);
   assign global_index = address_q[7:2];
   assign port_index = {address_q[9], address_q[7:6]};
   assign port_register = address_q[5:2];
@@ -105,8 +111,12 @@ module gw_apb_registers (
   assign request_data = {write_q, address_q[11:2], wdata_q};
 
   // The reset value of pready and pslverr is 1, so an access during reset ends with an error.
+  logic block_rst_n;
+
+  assign block_rst_n = rst_n && core_up;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!block_rst_n) begin
       state_q <= IDLE;
       address_q <= '0;
       write_q <= 1'b0;
@@ -120,7 +130,7 @@ module gw_apb_registers (
       case (state_q)
         IDLE: begin
           if (psel && !pready) begin
-            address_q <= paddr;
+            address_q <= paddr[11:2];
             write_q <= pwrite;
             wdata_q <= pwdata;
             state_q <= CHECK;
@@ -135,12 +145,7 @@ module gw_apb_registers (
         end
       endcase
 
-      if (state_q != IDLE && !core_up) begin
-        pready <= 1'b1;
-        pslverr <= 1'b1;
-        prdata <= '0;
-        state_q <= IDLE;
-      end else if (respond) begin
+      if (respond) begin
         pready <= 1'b1;
         prdata <= write_q ? 32'd0 : needs_core ? response_data : local_rdata;
         state_q <= IDLE;
@@ -153,10 +158,10 @@ module gw_apb_registers (
   // copy update once the core has the write
   logic write_done;
 
-  assign write_done = state_q == WAIT && response_valid && write_q && core_up;
+  assign write_done = state_q == WAIT && response_valid && write_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!block_rst_n) begin
       upstream_q <= '0;
       irq_enable_q <= '0;
       for (int p = 0; p < 8; p++) begin

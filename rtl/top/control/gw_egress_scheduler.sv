@@ -2,8 +2,10 @@
 // The three class queues of the port are linked lists of TLPs, kept here as head, tail and
 // TLP count, while the links themselves live in the descriptors. Every cycle the three heads
 // are checked against the partner's credits and the ordering counters, one class wins by round
-// robin, its credits are deducted and its read is started, all in that one cycle. While the
-// link is down the heads are read with discard and no credit check, so the queues drain.
+// robin, its credits are deducted and its read is started, all in that one cycle. Up to four
+// TLPs may be granted and not yet gone, and their departures wait in a short queue for the
+// credit return. While the link is down the heads are read with discard and no credit check, so
+// the queues drain.
 module gw_egress_scheduler
   import gw_pkg::*;
 (
@@ -88,7 +90,10 @@ module gw_egress_scheduler
   logic             head_counts_held_q;
 
   // port state
-  logic             busy_q;
+  localparam int IN_FLIGHT = 4;
+
+  logic [2:0]       in_flight_q;
+  logic [2:0]       return_count;
   logic             fetch_pending_q;
   logic [1:0]       fetch_class_q;
   logic [1:0]       last_class_q;
@@ -116,12 +121,16 @@ module gw_egress_scheduler
 
   // The next pointer answer does not name its class, so the port waits for it before another
   // grant. A grant is also kept out of the cycle after a link write, so the descriptor read of
-  // the granted TLP sees that link.
-  assign port_ready = !busy_q && !fetch_pending_q && !return_valid && !link_valid;
+  // the granted TLP sees that link. Every TLP granted and not yet gone has a place kept in the
+  // return queue.
+  assign port_ready = !rd_start
+                   && !fetch_pending_q
+                   && !link_valid
+                   && 4'(in_flight_q) + 4'(return_count) < 4'(IN_FLIGHT);
 
   // The credit and order checks are registered from the state the next cycle will have if
-  // nothing is granted now. After a grant the port stays busy for several cycles, so the one
-  // check that this leaves stale is never used, and the grant loop keeps only the round robin.
+  // nothing is granted now. No grant follows in the cycle after a grant, so the one check that
+  // this leaves stale is never used, and the grant loop keeps only the round robin.
   assign order_ok[P] = 1'b1;
   assign order_ok[NP] = release_np_ok_q;
   assign order_ok[C] = release_c_ok_q;
@@ -396,7 +405,7 @@ module gw_egress_scheduler
       rd_cell <= '0;
       rd_discard <= 1'b0;
       rd_want_next <= 1'b0;
-      busy_q <= 1'b0;
+      in_flight_q <= '0;
       fetch_pending_q <= 1'b0;
       fetch_class_q <= '0;
       last_class_q <= 2'd2;
@@ -413,32 +422,30 @@ module gw_egress_scheduler
         fetch_pending_q <= 1'b0;
       end
 
-      if (granted) begin
-        busy_q <= 1'b1;
-      end else if (depart_valid) begin
-        busy_q <= 1'b0;
-      end
+      in_flight_q <= in_flight_q + 3'(granted) - 3'(depart_valid);
     end
   end
 
-  // departure held until the receive credits take it
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_valid <= 1'b0;
-    end else if (depart_valid) begin
-      return_valid <= 1'b1;
-    end else if (return_taken) begin
-      return_valid <= 1'b0;
-    end
-  end
+  // departures held until the receive credits take them
+  logic [13:0] return_head;
 
-  always_ff @(posedge clk) begin
-    if (depart_valid) begin
-      return_ingress <= depart_ingress;
-      return_class <= depart_class;
-      return_credits <= depart_credits;
-    end
-  end
+  gw_engine_fifo #(
+    .WIDTH (14),
+    .DEPTH (IN_FLIGHT)
+  ) u_return_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (depart_valid),
+    .push_data ({depart_ingress, depart_class, depart_credits}),
+    .pop       (return_taken),
+    .head      (return_head),
+    .count     (return_count)
+  );
+
+  assign return_valid = return_count != '0;
+  assign return_ingress = return_head[13:11];
+  assign return_class = return_head[10:9];
+  assign return_credits = return_head[8:0];
 
   // descriptor writes
   always_ff @(posedge clk) begin
@@ -483,6 +490,6 @@ module gw_egress_scheduler
     end
   end
 
-  assign empty = &count_zero && !busy_q && !return_valid;
+  assign empty = &count_zero && in_flight_q == '0 && !return_valid;
 
 endmodule

@@ -1,8 +1,10 @@
-// Read engine of one egress port. On rd_start it follows the TLP's cells through their
-// descriptors, one descriptor ahead of the buffer reads, and reads each cell once the landing
-// buffer has room for it. Discarded TLPs are freed without reading. Each cell goes out with its
-// byte fixes on its first unit and is freed after its last unit, and when the queue holds more,
-// the next TLP's first descriptor is fetched so that its answer goes out before the departure.
+// Read engine of one egress port. Granted TLPs queue here, their cells are fetched through the
+// descriptors in grant order and read once the landing buffer has room, so a TLP can be granted
+// while earlier ones are still being read, and each departs when the read of its last cell is
+// granted or that cell is discarded. A lookahead slot holds the first descriptor of the TLP behind
+// the head of the class granted last, which goes back as the next head in the cycle after the
+// grant. The slot snoops this port's link and count writes, since it may read a descriptor before
+// they reach it.
 module gw_egress_engine (
   input  logic             clk,
   input  logic             rst_n,
@@ -22,6 +24,15 @@ module gw_egress_engine (
   output logic [8:0]       next_credits,
   output logic [7:0]       next_behind_np,
   output logic [7:0]       next_behind_c,
+
+  // descriptor writes of the queue control, snooped
+  input  logic             link_valid,
+  input  logic [9:0]       link_cell,
+  input  logic [9:0]       link_next,
+  input  logic             count_valid,
+  input  logic [9:0]       count_cell,
+  input  logic [7:0]       count_np,
+  input  logic [7:0]       count_c,
 
   // shared buffer
   output logic             rd_req,
@@ -64,12 +75,21 @@ module gw_egress_engine (
 
   localparam int LANDING_UNITS = 12;
   localparam int FREE_DEPTH = 4;
+  localparam int TLP_DEPTH = 4;
 
   typedef enum logic [1:0] {
     KIND_FETCH,
-    KIND_LAST,
-    KIND_HEAD
+    KIND_LINK,
+    KIND_WORD
   } read_kind_t;
+
+  typedef enum logic [2:0] {
+    AHEAD_IDLE,
+    AHEAD_FIRST,
+    AHEAD_LINK,
+    AHEAD_WORD,
+    AHEAD_FULL
+  } ahead_state_t;
 
   typedef struct packed {
     logic [9:0] address;
@@ -78,6 +98,7 @@ module gw_egress_engine (
     logic       first;
     logic       last;
     logic [4:0] fix;
+    logic       discard;
   } cell_desc_t;
 
   typedef struct packed {
@@ -87,6 +108,17 @@ module gw_egress_engine (
     logic       last;
     logic [4:0] fix;
   } flight_t;
+
+  typedef struct packed {
+    logic [9:0] address;
+    logic       discard;
+  } granted_t;
+
+  typedef struct packed {
+    logic [2:0] ingress;
+    logic [1:0] tlp_class;
+    logic [8:0] credits;
+  } departure_t;
 
   // input register
   logic unit_done_q;
@@ -124,26 +156,19 @@ module gw_egress_engine (
   assign word_behind_c = desc_read_data[49:42];
   assign word_last_cell = desc_read_data[59:50];
 
-  // TLP in hand
-  logic        active_q;
-  logic        discard_q;
-  logic        want_next_q;
-  logic        read_done_q;
-  logic        discard;
-
-  assign discard = discard_q || port_reset;
-
-  // descriptor reads, one request register shared by the fetch of cells and the next TLP
+  // descriptor reads, one request register shared by the cell fetch and the lookahead
   logic        read_valid_q;
   logic [9:0]  read_cell_q;
   read_kind_t  read_kind_q;
-  logic        return_valid;
+  logic        read_free;
   read_kind_t  return_kind_q;
   logic [9:0]  return_cell_q;
-  logic        read_free;
+  logic        fetch_return;
+  logic        ahead_return;
 
   assign read_free = !read_valid_q || desc_read_ack;
-  assign return_valid = desc_read_data_valid;
+  assign fetch_return = desc_read_data_valid && return_kind_q == KIND_FETCH;
+  assign ahead_return = desc_read_data_valid && return_kind_q != KIND_FETCH;
 
   always_ff @(posedge clk) begin
     if (desc_read_ack) begin
@@ -152,79 +177,68 @@ module gw_egress_engine (
     end
   end
 
+  // granted TLPs, in grant order
+  granted_t   granted_in;
+  granted_t   granted_head;
+  logic [2:0] granted_count;
+  logic       start_direct;
+  logic       granted_pop;
+
   // cell fetch
-  logic        fetch_pending_q;
+  logic        fetch_active_q;
   logic        fetch_first_q;
+  logic        fetch_discard_q;
   logic [9:0]  fetch_cell_q;
   logic        fetch_busy_q;
   logic        fetch_now;
-  logic        fetch_return;
-  logic        first_return;
+  logic        take_fetch;
   logic [1:0]  desc_count;
-  cell_desc_t  desc_head;
-  cell_desc_t  desc_in;
-  logic        desc_pop;
-  logic        desc_empty;
 
-  assign fetch_return = return_valid && return_kind_q == KIND_FETCH;
-  assign first_return = fetch_return && fetch_first_q;
+  assign granted_in.address = rd_cell;
+  assign granted_in.discard = rd_discard;
+  assign start_direct = rd_start && granted_count == '0 && !fetch_active_q;
+  assign granted_pop = !fetch_active_q && granted_count != '0;
 
-  // next TLP
-  typedef enum logic [2:0] {
-    NEXT_IDLE,
-    NEXT_WAIT_FIRST,
-    NEXT_READ_LAST,
-    NEXT_WAIT_LAST,
-    NEXT_READ_HEAD,
-    NEXT_WAIT_HEAD,
-    NEXT_DONE
-  } next_state_t;
+  gw_engine_fifo #(
+    .WIDTH ($bits(granted_t)),
+    .DEPTH (TLP_DEPTH)
+  ) u_granted_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (rd_start && !start_direct),
+    .push_data (granted_in),
+    .pop       (granted_pop),
+    .head      (granted_head),
+    .count     (granted_count)
+  );
 
-  next_state_t next_state_q;
-  logic [9:0]  next_target_q;
-  logic        next_read;
-  logic        depart_now;
-
-  assign next_read = next_state_q == NEXT_READ_LAST || next_state_q == NEXT_READ_HEAD;
-  assign fetch_now = fetch_pending_q && !fetch_busy_q && desc_count != 2'd2 && !next_read;
+  assign fetch_now = fetch_active_q && !fetch_busy_q && desc_count != 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid_q <= 1'b0;
-    end else if (read_free) begin
-      read_valid_q <= next_read || fetch_now;
-      if (next_read) begin
-        read_cell_q <= next_target_q;
-        read_kind_q <= next_state_q == NEXT_READ_LAST ? KIND_LAST : KIND_HEAD;
-      end else begin
-        read_cell_q <= fetch_cell_q;
-        read_kind_q <= KIND_FETCH;
-      end
-    end
-  end
-
-  assign desc_read_valid = read_valid_q;
-  assign desc_read_cell = read_cell_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fetch_pending_q <= 1'b0;
+      fetch_active_q <= 1'b0;
       fetch_busy_q <= 1'b0;
       fetch_first_q <= 1'b0;
+      fetch_discard_q <= 1'b0;
+      fetch_cell_q <= '0;
     end else begin
-      if (rd_start) begin
-        fetch_pending_q <= 1'b1;
+      if (start_direct) begin
+        fetch_active_q <= 1'b1;
         fetch_first_q <= 1'b1;
+        fetch_discard_q <= rd_discard;
         fetch_cell_q <= rd_cell;
+      end else if (granted_pop) begin
+        fetch_active_q <= 1'b1;
+        fetch_first_q <= 1'b1;
+        fetch_discard_q <= granted_head.discard;
+        fetch_cell_q <= granted_head.address;
       end else if (fetch_return) begin
         fetch_first_q <= 1'b0;
-        fetch_pending_q <= !word_last;
+        fetch_active_q <= !word_last;
         fetch_cell_q <= word_next;
-      end else if (read_free && fetch_now) begin
-        fetch_pending_q <= 1'b0;
       end
 
-      if (read_free && fetch_now) begin
+      if (read_free && take_fetch) begin
         fetch_busy_q <= 1'b1;
       end else if (fetch_return) begin
         fetch_busy_q <= 1'b0;
@@ -232,12 +246,19 @@ module gw_egress_engine (
     end
   end
 
+  // cells ready to read
+  cell_desc_t desc_in;
+  cell_desc_t desc_head;
+  logic       desc_pop;
+  logic       desc_empty;
+
   assign desc_in.address = return_cell_q;
   assign desc_in.rot = word_rot;
   assign desc_in.units = word_units;
   assign desc_in.first = fetch_first_q;
   assign desc_in.last = word_last;
   assign desc_in.fix = word_fix;
+  assign desc_in.discard = fetch_discard_q;
 
   gw_engine_fifo #(
     .WIDTH ($bits(cell_desc_t)),
@@ -254,73 +275,276 @@ module gw_egress_engine (
 
   assign desc_empty = desc_count == '0;
 
-  // TLP record from its first descriptor
-  logic [2:0] tlp_ingress_q;
-  logic [1:0] tlp_class_q;
-  logic [8:0] tlp_credits_q;
+  // TLP records from the first descriptors, until departure
+  departure_t departure_in;
+  departure_t departure_head;
+  logic [2:0] departure_count;
+  logic       depart_now;
 
-  always_ff @(posedge clk) begin
-    if (first_return) begin
-      tlp_ingress_q <= word_ingress;
-      tlp_class_q <= word_class;
-      tlp_credits_q <= word_credits;
+  assign departure_in.ingress = word_ingress;
+  assign departure_in.tlp_class = word_class;
+  assign departure_in.credits = word_credits;
+
+  gw_engine_fifo #(
+    .WIDTH ($bits(departure_t)),
+    .DEPTH (TLP_DEPTH)
+  ) u_departure_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (fetch_return && fetch_first_q),
+    .push_data (departure_in),
+    .pop       (depart_now),
+    .head      (departure_head),
+    .count     (departure_count)
+  );
+
+  // Lookahead of the TLP behind the head of one class. "after" is that head, its link cell is
+  // its last cell, and "target" is the TLP behind it. The target is taken from the link as
+  // read, which is stale while the head is the tail of its queue, so a link write to the
+  // head's link cell retargets the slot. A count write to the target updates its counts. After
+  // a grant that misses the slot, the head's own first descriptor comes from the cell fetch.
+  ahead_state_t ahead_state_q;
+  logic [9:0]   after_q;
+  logic [9:0]   after_link_q;
+  logic         after_link_known_q;
+  logic [9:0]   first_link_q;
+  logic         first_link_seen_q;
+  logic [9:0]   target_q;
+  logic [8:0]   ahead_credits_q;
+  logic [7:0]   ahead_np_q;
+  logic [7:0]   ahead_c_q;
+  logic         ahead_one_cell_q;
+  logic [9:0]   ahead_next_q;
+  logic [9:0]   ahead_last_cell_q;
+  logic         ahead_busy_q;
+  logic         ahead_stale_q;
+  logic         next_owed_q;
+
+  logic         grant_hit;
+  logic         owed;
+  logic         retarget;
+  logic         drop_chain;
+  logic         after_link_hit;
+  logic         first_link_hit;
+  logic         target_link_hit;
+  logic         target_count_hit;
+  logic         ahead_changed;
+  logic         ahead_use;
+  logic         first_seen;
+  logic [9:0]   first_target;
+  logic [9:0]   target_next;
+
+  assign grant_hit = rd_start && ahead_state_q != AHEAD_IDLE && after_q == rd_cell;
+  assign owed = next_owed_q || (rd_start && rd_want_next);
+  assign retarget = rd_start && rd_want_next && !grant_hit;
+  assign drop_chain = rd_start && !rd_want_next && grant_hit;
+
+  assign after_link_hit = link_valid && after_link_known_q && link_cell == after_link_q
+                       && (ahead_state_q == AHEAD_LINK || ahead_state_q == AHEAD_WORD || ahead_state_q == AHEAD_FULL);
+  assign first_link_hit = link_valid && link_cell == after_q && ahead_state_q == AHEAD_FIRST;
+  assign target_link_hit = link_valid && link_cell == target_q;
+  assign target_count_hit = count_valid && count_cell == target_q;
+  assign target_next = target_link_hit ? link_next : ahead_next_q;
+
+  // a read of the slot that is in flight, or issued now, no longer matches the slot
+  assign ahead_changed = retarget
+                      || drop_chain
+                      || after_link_hit
+                      || (ahead_state_q == AHEAD_WORD && (target_link_hit || target_count_hit));
+
+  assign ahead_use = ahead_return && !ahead_stale_q && !ahead_changed;
+  assign first_seen = ahead_state_q == AHEAD_FIRST
+                   && fetch_return
+                   && fetch_first_q
+                   && return_cell_q == after_q
+                   && !retarget;
+  assign first_target = first_link_hit ? link_next : first_link_seen_q ? first_link_q : word_next;
+
+  // Delivery of the target as the next head, from the slot or straight from its descriptor
+  // when that arrives while the answer is owed. The new head's fields select the next read.
+  logic       deliver_full;
+  logic       deliver_word;
+  logic       deliver;
+  logic       new_one_cell;
+  logic [9:0] new_next;
+  logic [9:0] new_last_cell;
+
+  assign deliver_full = (next_owed_q || (grant_hit && rd_want_next))
+                     && ahead_state_q == AHEAD_FULL
+                     && !after_link_hit;
+  assign deliver_word = next_owed_q && ahead_state_q == AHEAD_WORD && ahead_use;
+  assign deliver = deliver_full || deliver_word;
+  assign new_one_cell = deliver_word ? word_last : ahead_one_cell_q;
+  assign new_next = deliver_word ? word_next : target_next;
+  assign new_last_cell = deliver_word ? word_last_cell : ahead_last_cell_q;
+
+  // Reads of the slot. A delivery or a resolved head issues its read in the same cycle, since
+  // the cell to read is known then.
+  logic       ahead_now;
+  logic       ahead_request;
+  logic [9:0] ahead_read_cell;
+  read_kind_t ahead_read_kind;
+
+  assign ahead_now = deliver || first_seen;
+
+  always_comb begin
+    ahead_read_cell = target_q;
+    ahead_read_kind = KIND_WORD;
+    if (deliver) begin
+      ahead_read_cell = new_one_cell ? new_next : new_last_cell;
+      ahead_read_kind = new_one_cell ? KIND_WORD : KIND_LINK;
+    end else if (first_seen) begin
+      ahead_read_cell = word_last ? first_target : word_last_cell;
+      ahead_read_kind = word_last ? KIND_WORD : KIND_LINK;
+    end else if (ahead_state_q == AHEAD_LINK) begin
+      ahead_read_cell = after_link_q;
+      ahead_read_kind = KIND_LINK;
     end
   end
 
-  // next TLP: the last cell's link, then that TLP's first descriptor
+  assign ahead_request = ahead_now
+                      || (!ahead_busy_q && (ahead_state_q == AHEAD_LINK || ahead_state_q == AHEAD_WORD));
+
+  // Order of the shared read register: a read the slot issues at once, a fetch that starts with
+  // its grant, the slot while its answer is owed, then the cell fetch.
+  logic direct_fetch;
+  logic take_ahead;
+
+  assign direct_fetch = start_direct && !ahead_now && desc_count != 2'd2;
+  assign take_ahead = ahead_now || (ahead_request && !direct_fetch && (next_owed_q || !fetch_now));
+  assign take_fetch = !take_ahead && (direct_fetch || fetch_now);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_state_q <= NEXT_IDLE;
+      read_valid_q <= 1'b0;
+      read_cell_q <= '0;
+      read_kind_q <= KIND_FETCH;
+    end else if (read_free) begin
+      read_valid_q <= take_ahead || take_fetch;
+      read_cell_q <= take_ahead ? ahead_read_cell : direct_fetch ? rd_cell : fetch_cell_q;
+      read_kind_q <= take_ahead ? ahead_read_kind : KIND_FETCH;
+    end
+  end
+
+  assign desc_read_valid = read_valid_q;
+  assign desc_read_cell = read_cell_q;
+
+  // lookahead reads in flight
+  logic ahead_issue;
+
+  assign ahead_issue = read_free && take_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_busy_q <= 1'b0;
+      ahead_stale_q <= 1'b0;
+    end else begin
+      if (ahead_issue) begin
+        ahead_busy_q <= 1'b1;
+      end else if (ahead_return) begin
+        ahead_busy_q <= 1'b0;
+      end
+
+      if (ahead_return) begin
+        ahead_stale_q <= 1'b0;
+      end else if (ahead_changed && (ahead_busy_q || ahead_issue)) begin
+        ahead_stale_q <= 1'b1;
+      end
+    end
+  end
+
+  // lookahead state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_state_q <= AHEAD_IDLE;
+      after_link_known_q <= 1'b0;
+      first_link_seen_q <= 1'b0;
+      next_owed_q <= 1'b0;
+    end else begin
+      next_owed_q <= owed && !deliver;
+
+      if (first_link_hit) begin
+        first_link_q <= link_next;
+        first_link_seen_q <= 1'b1;
+      end
+
+      if (retarget) begin
+        ahead_state_q <= AHEAD_FIRST;
+        after_q <= rd_cell;
+        after_link_known_q <= 1'b0;
+        first_link_seen_q <= 1'b0;
+      end else if (drop_chain) begin
+        ahead_state_q <= AHEAD_IDLE;
+        after_link_known_q <= 1'b0;
+      end else if (deliver) begin
+        after_q <= target_q;
+        after_link_known_q <= 1'b1;
+        if (new_one_cell) begin
+          after_link_q <= target_q;
+          target_q <= new_next;
+          ahead_state_q <= AHEAD_WORD;
+        end else begin
+          after_link_q <= new_last_cell;
+          ahead_state_q <= AHEAD_LINK;
+        end
+      end else if (after_link_hit) begin
+        target_q <= link_next;
+        ahead_state_q <= AHEAD_WORD;
+      end else if (first_seen) begin
+        if (word_last) begin
+          after_link_q <= after_q;
+          target_q <= first_target;
+          ahead_state_q <= AHEAD_WORD;
+        end else begin
+          after_link_q <= word_last_cell;
+          ahead_state_q <= AHEAD_LINK;
+        end
+        after_link_known_q <= 1'b1;
+      end else if (ahead_use && ahead_state_q == AHEAD_LINK) begin
+        target_q <= word_next;
+        ahead_state_q <= AHEAD_WORD;
+      end else if (ahead_use && ahead_state_q == AHEAD_WORD) begin
+        ahead_state_q <= AHEAD_FULL;
+      end
+    end
+  end
+
+  // The target's fields are taken from its first descriptor and kept current by the snoops.
+  // A snoop that lands while that descriptor is being read makes the read stale instead.
+  always_ff @(posedge clk) begin
+    if (ahead_use && ahead_state_q == AHEAD_WORD) begin
+      ahead_credits_q <= word_credits;
+      ahead_np_q <= word_behind_np;
+      ahead_c_q <= word_behind_c;
+      ahead_one_cell_q <= word_last;
+      ahead_next_q <= word_next;
+      ahead_last_cell_q <= word_last_cell;
+    end else if (ahead_state_q == AHEAD_FULL) begin
+      if (target_link_hit) begin
+        ahead_next_q <= link_next;
+      end
+      if (target_count_hit) begin
+        ahead_np_q <= count_np;
+        ahead_c_q <= count_c;
+      end
+    end
+  end
+
+  // next head for the queue control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       next_valid <= 1'b0;
     end else begin
-      next_valid <= 1'b0;
-      case (next_state_q)
-        NEXT_IDLE: begin
-          if (rd_start && rd_want_next) begin
-            next_state_q <= NEXT_WAIT_FIRST;
-          end
-        end
-        NEXT_WAIT_FIRST: begin
-          if (first_return) begin
-            next_state_q <= word_last ? NEXT_READ_HEAD : NEXT_READ_LAST;
-            next_target_q <= word_last ? word_next : word_last_cell;
-          end
-        end
-        NEXT_READ_LAST: begin
-          if (read_free) begin
-            next_state_q <= NEXT_WAIT_LAST;
-          end
-        end
-        NEXT_WAIT_LAST: begin
-          if (return_valid && return_kind_q == KIND_LAST) begin
-            next_state_q <= NEXT_READ_HEAD;
-            next_target_q <= word_next;
-          end
-        end
-        NEXT_READ_HEAD: begin
-          if (read_free) begin
-            next_state_q <= NEXT_WAIT_HEAD;
-          end
-        end
-        NEXT_WAIT_HEAD: begin
-          if (return_valid && return_kind_q == KIND_HEAD) begin
-            next_state_q <= NEXT_DONE;
-            next_valid <= 1'b1;
-            next_cell <= next_target_q;
-            next_credits <= word_credits;
-            next_behind_np <= word_behind_np;
-            next_behind_c <= word_behind_c;
-          end
-        end
-        NEXT_DONE: begin
-          if (depart_now) begin
-            next_state_q <= NEXT_IDLE;
-          end
-        end
-        default: begin
-          next_state_q <= NEXT_IDLE;
-        end
-      endcase
+      next_valid <= deliver;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (deliver) begin
+      next_cell <= target_q;
+      next_credits <= deliver_word ? word_credits : ahead_credits_q;
+      next_behind_np <= deliver_word ? word_behind_np : target_count_hit ? count_np : ahead_np_q;
+      next_behind_c <= deliver_word ? word_behind_c : target_count_hit ? count_c : ahead_c_q;
     end
   end
 
@@ -330,8 +554,10 @@ module gw_egress_engine (
   logic        fix_for_head_q;
   logic        fix_needed;
   logic        fix_used;
+  logic        head_discard;
 
-  assign fix_needed = !desc_empty && !discard && desc_head.fix[4] && !fix_for_head_q;
+  assign head_discard = desc_head.discard || port_reset;
+  assign fix_needed = !desc_empty && !head_discard && desc_head.fix[4] && !fix_for_head_q;
   assign fix_lookup_valid = fix_needed && !fix_held_q;
   assign fix_lookup_entry = desc_head.fix[3:0];
 
@@ -353,17 +579,17 @@ module gw_egress_engine (
   logic       flight_pop;
   logic [1:0] unit_q;
   logic       unit_last;
-  logic rd_req_q;
-  logic raise;
-  logic discard_free;
+  logic       rd_req_q;
+  logic       raise;
+  logic       discard_free;
 
   assign raise = !rd_req_q
               && !desc_empty
-              && !discard
+              && !head_discard
               && room
               && (!desc_head.fix[4] || fix_for_head_q)
               && 5'(landing_free_q) + 5'(unit_done_q) >= 5'(units);
-  assign discard_free = !desc_empty && discard && room && !rd_req_q && !flight_pop;
+  assign discard_free = !desc_empty && head_discard && room && !rd_req_q && !flight_pop;
   assign desc_pop = rd_grant || discard_free;
 
   always_ff @(posedge clk) begin
@@ -407,7 +633,6 @@ module gw_egress_engine (
   end
 
   // reads in flight
-
   assign flight_in.address = desc_head.address;
   assign flight_in.units = desc_head.units;
   assign flight_in.first = desc_head.first;
@@ -534,42 +759,30 @@ module gw_egress_engine (
     end
   end
 
-  // TLP progress and departure
-  assign depart_now = active_q && !rd_start && read_done_q && (!want_next_q || next_state_q == NEXT_DONE);
+  // departure with the last cell
+  assign depart_now = desc_pop && desc_head.last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active_q <= 1'b0;
-      discard_q <= 1'b0;
-      want_next_q <= 1'b0;
-      read_done_q <= 1'b0;
       depart_valid <= 1'b0;
     end else begin
-      depart_valid <= 1'b0;
-      if (rd_start) begin
-        active_q <= 1'b1;
-        discard_q <= rd_discard;
-        want_next_q <= rd_want_next;
-        read_done_q <= 1'b0;
-      end else if (active_q) begin
-        if ((rd_grant && flight_in.last) || (discard_free && desc_head.last)) begin
-          read_done_q <= 1'b1;
-        end
-        if (depart_now) begin
-          active_q <= 1'b0;
-          depart_valid <= 1'b1;
-          depart_ingress <= tlp_ingress_q;
-          depart_class <= tlp_class_q;
-          depart_credits <= tlp_credits_q;
-        end
-      end
+      depart_valid <= depart_now;
     end
   end
 
-  // the queue control starts a read only after the previous departure
+  always_ff @(posedge clk) begin
+    if (depart_now) begin
+      depart_ingress <= departure_head.ingress;
+      depart_class <= departure_head.tlp_class;
+      depart_credits <= departure_head.credits;
+    end
+  end
+
+  // every departing TLP has its record, and the grant queue never overflows
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(rd_start && active_q));
+      assert (!(depart_now && departure_count == '0));
+      assert (!(rd_start && granted_count == 3'(TLP_DEPTH)));
     end
   end
 
