@@ -211,6 +211,11 @@ Entering INIT1 resets the data link: the next transmit sequence is 0, the replay
 expected receive sequence is 0 and the partner's FC limits are invalid. ``sts_link_up`` is the state
 UP.
 
+A restart from UP also ends a TLP that was open, because the partner counts it as lost. The extractor
+starts from an empty state, the core side drops its partial cell when the first unit of the next TLP
+arrives, and the top frees the open TLP's cells when the first cell of the next TLP arrives. A TLP
+never starts while another is open in any other case.
+
 Ack, Nak and replay
 -------------------
 
@@ -317,6 +322,26 @@ For example, a 528-byte write whose cell 3 has units 12 to 14 in flit k and unit
 units 12 to 14 at the k to k+1 boundary. If flit k+1 is bad, the replay of k+1 is preceded by units 12
 to 14 marked resent, and cell 3 is written whole from them and the replayed unit 15.
 
+The unit store rewinds as well. It keeps the place of each flit's first unit, and a flit that closes
+bad whatever its CRC says (dropped, misframed, tainted, or a clean flit out of sequence) loses the units
+that are still in the store. Its verdict entry takes their place. After a late bad verdict the units
+that the next flit wrote from the snapshot are removed in the same way, before the head reaches them.
+The flits that arrive between a Nak and the replay thus leave the store no fuller than they found it,
+and the replay finds the room that the bad flit had.
+
+The top orders cells and verdicts by flit tag. The cells of the next flit may be granted before the
+verdict of this flit arrives, so the top counts the cells granted since the last verdict for each tag.
+A verdict is taken after the cells of its own tag, and cells of the other tag wait until it has
+arrived. The partition holds one verdict at a time, so at most two flits are mixed. A verdict whose
+flit has no cells and no fixes changes nothing on the top. It is counted in ``BAD_FLIT_COUNT`` when bad
+but not queued, which bounds the verdict queue: every queued verdict but the oldest waits for cells
+that the top granted, and the top grants no cell while two verdicts wait.
+
+A verdict can name a fixed cell that was still open at the end of its flit and has not been granted.
+The top holds that fix and writes it with the descriptor of the cell of that number when it is taken.
+The entry belongs to the cell only once a good verdict covers the cell. A bad one frees the cell, and
+the rebuilt cell takes the same fix.
+
 Unit store
 ----------
 
@@ -415,6 +440,17 @@ The ingress FIFO (``FIFO_DEPTH`` entries, 8 by default, 6 to 12 allowed) feeds a
 buffer on ``core_clk``. A cell asks for a lane only when it is complete, so its units reach the SRAMs
 on consecutive cycles even when a flit boundary falls inside it. The announce and grant protocol is in
 the interface specification.
+
+With two cells of room the loop from a cell's announcement to the drive of the cell two places
+behind it must close in eight cycles for four-unit cells to run at one unit a cycle. Three rules
+keep it there:
+
+* A unit enters a full buffer in the cycle that drives a unit out, into the place being read.
+* A cell behind a held verdict is announced at once. Only the verdict waits for the cells ahead of it.
+* The top asks for a lane from its input register when no request is raised and no cell is queued.
+
+The loop is then five cycles from the announcement to the partition's grant register and three more
+for the units of the cell two places ahead to enter.
 
 TLPs, units and cells
 =====================
@@ -566,7 +602,8 @@ file a mod 8 at row a / 8. Link and count writes use the write mask.
 As TLPs are extracted, the TLPs of one flit are linked into one list per destination queue, with two
 flit tags in use at a time. A flit's good verdict splices each list into its queue with one tail link,
 so all the TLPs that one verdict releases are committed together, after their last units have been
-written.
+written. When the commit engine is still busy with the other tag, the verdict parks its lists, which
+stay frozen until the engine takes them, and the top goes on taking cells.
 
 Routing
 =======
@@ -589,7 +626,9 @@ Drops and Unsupported Request completions
 -----------------------------------------
 
 A dropped TLP is counted in ``DROP_COUNT`` of its ingress port, its cells are freed and its credits go
-straight back. A dropped Non-Posted request is answered with an Unsupported Request completion from its
+straight back. The top frees every cell after the first as it takes it. The first cell is written as
+the TLP's only cell and carries the drop report to the commit, so a dropped TLP costs the commit engine
+one descriptor read whatever its length. A dropped Non-Posted request is answered with an Unsupported Request completion from its
 ingress port's transmitter, counted in ``UR_COUNT``. The completion is a 16-byte Cpl (type 0x0A,
 Length 0) with status 1 in byte 7 and the request's tag in byte 6. The request's requester ID is
 copied byte for byte into bytes 4 to 5 and again, as the target ID, into bytes 8 to 9, so its bus

@@ -2,11 +2,10 @@
 // and a cell is announced on ing_cell_* only once its last unit is in, so a granted cell
 // always leaves on consecutive cycles. Each registered ing_grant sends the oldest announced
 // cell, unit 0 in the same cycle into the output register. A verdict is held until every
-// complete cell ahead of it has been driven. Units behind it keep flowing into the ring,
-// but a cell they complete is announced only after the verdict has gone out, so the top
-// sees every unit of a flit before that flit's verdict and none of the next. A bad verdict
-// drops the cell still being assembled, because the receive path sends its kept units again.
-// No pulse goes out while the port is held in reset.
+// complete cell ahead of it has been driven. Units behind it keep flowing into the ring and
+// their cells are announced at once; the top tells them from the cells of the verdict's flit
+// by their flit tag. A bad verdict drops the cell still being assembled, because the receive
+// path sends its kept units again. No pulse goes out while the port is held in reset.
 module pp_core_ingress (
   input  logic         clk,
   input  logic         rst_n,
@@ -83,11 +82,9 @@ module pp_core_ingress (
   logic [1:0] verdict_ahead;
 
   // Complete cells not yet granted, oldest in slot 0. The info holds units - 1, first,
-  // last, seq, ckpt, flit and resent. A cell completed behind a held verdict waits
-  // unannounced.
+  // last, seq, ckpt, flit and resent.
   logic [1:0]       slot_valid;
   logic [1:0]       slot_announced;
-  logic [1:0]       slot_behind;
   logic [1:0][11:0] slot_info;
 
   // drive
@@ -105,15 +102,25 @@ module pp_core_ingress (
   logic       take_unit;
   logic       take_verdict;
   logic       verdict_bad;
+  logic       stale_fill;
+  logic       drop_fill;
   logic       complete;
   logic       verdict_release;
 
+  // A full ring still takes a unit in a cycle that drives one out, into the entry being read,
+  // and a cell may complete into slot 1 while slot 0 starts its drive. Without this the
+  // announce and grant loop of four-unit cells runs one cycle short of a unit a cycle.
   assign occupancy = write_pointer - read_pointer;
   assign unit_ends_cell = entry_last || fill_count == 2'd3;
-  assign take_unit = !fifo_empty && !entry_verdict && occupancy != 4'd8
-                     && !(unit_ends_cell && slot_valid[1]);
+  assign take_unit = !fifo_empty && !entry_verdict && (occupancy != 4'd8 || drive_unit)
+                     && !(unit_ends_cell && slot_valid[1] && !start_drive) && !stale_fill;
   assign take_verdict = !fifo_empty && entry_verdict && !verdict_held;
   assign verdict_bad = !entry_data[0];
+
+  // A TLP that starts while a cell is being assembled means that the data link restarted in
+  // the middle of a TLP. The partial cell is dropped first and the unit taken a cycle later.
+  assign stale_fill = !fifo_empty && !entry_verdict && entry_first && fill_count != 2'd0;
+  assign drop_fill = take_verdict && verdict_bad || stale_fill;
   assign fifo_pop = take_unit || take_verdict;
   assign complete = take_unit && unit_ends_cell;
   assign verdict_release = verdict_held && verdict_ahead == 2'd0;
@@ -134,10 +141,9 @@ module pp_core_ingress (
   logic        announce;
   logic [11:0] announce_info;
 
-  assign announce_slot0 = slot_valid[0] && !slot_announced[0] && !slot_behind[0];
-  assign announce_slot1 = slot_valid[1] && !slot_announced[1] && !slot_behind[1]
-                          && slot_announced[0];
-  assign announce_direct = complete && !verdict_held
+  assign announce_slot0 = slot_valid[0] && !slot_announced[0];
+  assign announce_slot1 = slot_valid[1] && !slot_announced[1] && slot_announced[0];
+  assign announce_direct = complete
                            && !(slot_valid[0] && !slot_announced[0])
                            && !(slot_valid[1] && !slot_announced[1]);
   assign announce = announce_slot0 || announce_slot1 || announce_direct;
@@ -155,7 +161,6 @@ module pp_core_ingress (
   // Slot 0 leaves when its drive starts, then the new cell is appended.
   logic [1:0]       kept_valid;
   logic [1:0]       kept_announced;
-  logic [1:0]       kept_behind;
   logic [1:0][11:0] kept_info;
   logic             append_at0;
   logic             append_at1;
@@ -164,16 +169,11 @@ module pp_core_ingress (
     if (start_drive) begin
       kept_valid = {1'b0, slot_valid[1]};
       kept_announced = {1'b0, slot_announced[1] || announce_slot1};
-      kept_behind = {1'b0, slot_behind[1]};
       kept_info = {12'd0, slot_info[1]};
     end else begin
       kept_valid = slot_valid;
       kept_announced = slot_announced | {announce_slot1, announce_slot0};
-      kept_behind = slot_behind;
       kept_info = slot_info;
-    end
-    if (verdict_release) begin
-      kept_behind = 2'b00;
     end
   end
 
@@ -184,13 +184,10 @@ module pp_core_ingress (
     if (!rst_n) begin
       slot_valid <= '0;
       slot_announced <= '0;
-      slot_behind <= '0;
       slot_info <= '0;
     end else begin
       slot_valid <= kept_valid | {append_at1, append_at0};
       slot_announced <= kept_announced | {append_at1 && announce_direct, append_at0 && announce_direct};
-      slot_behind <= kept_behind | {append_at1 && verdict_held && !verdict_release,
-                                    append_at0 && verdict_held && !verdict_release};
       if (append_at0) begin
         slot_info[0] <= complete_info;
       end else begin
@@ -219,7 +216,7 @@ module pp_core_ingress (
       read_pointer <= '0;
       read_select <= 8'd1;
     end else begin
-      if (take_verdict && verdict_bad) begin
+      if (drop_fill) begin
         write_pointer <= write_pointer - {2'd0, fill_count};
       end else if (take_unit) begin
         write_pointer <= write_pointer + 4'd1;
@@ -239,7 +236,7 @@ module pp_core_ingress (
       fill_seq <= '0;
       fill_ckpt <= 1'b0;
       fill_resent <= 1'b0;
-    end else if (take_verdict && verdict_bad) begin
+    end else if (drop_fill) begin
       fill_count <= '0;
     end else if (take_unit) begin
       fill_count <= unit_ends_cell ? 2'd0 : fill_count + 2'd1;

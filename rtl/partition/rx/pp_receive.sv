@@ -371,6 +371,8 @@ module pp_receive
   logic late_valid;
   logic [VERDICT_BITS-1:0] late_word;
   logic late_taken;
+  logic discard_direct;
+  logic discard_late;
   logic link_event;
   logic link_intact;
   logic link_accepted;
@@ -422,6 +424,8 @@ module pp_receive
     .late_word          (late_word),
     .late_taken         (late_taken),
     .resend_request     (resend_request),
+    .discard_direct     (discard_direct),
+    .discard_late       (discard_late),
     .link_valid         (link_event),
     .link_intact        (link_intact),
     .link_accepted      (link_accepted),
@@ -429,22 +433,28 @@ module pp_receive
     .link_dlp           (link_dlp)
   );
 
-  // unit store; the third port carries a verdict or the third resent unit, never both
+  // unit store; the third port carries a verdict or the third resent unit, never both. The last
+  // units of a flit that is cut as it closes are not written.
   logic write_c;
   logic [ENTRY_BITS-1:0] entry_c;
+  logic store_a;
+  logic store_b;
 
   assign write_c = resend_c || write_verdict;
   assign entry_c = resend_c ? resend_entry : verdict_entry;
+  assign store_a = write_a && !discard_direct;
+  assign store_b = write_b && !discard_direct;
 
   pp_rx_unit_store u_store (
     .clk        (pclk),
     .rst_n      (rst_n),
-    .write_a    (write_a),
+    .write_a    (store_a),
     .entry_a    (entry_a),
-    .write_b    (write_b),
+    .write_b    (store_b),
     .entry_b    (entry_b),
     .write_c    (write_c),
     .entry_c    (entry_c),
+    .discard    (discard_direct || discard_late),
     .late_valid (late_valid),
     .late_word  (late_word),
     .late_taken (late_taken),

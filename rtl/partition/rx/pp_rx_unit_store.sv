@@ -3,6 +3,8 @@
 // always fall in different banks and each entry has a single write source. A verdict placeholder
 // (a verdict entry with bit 0 set) is replaced by the held late verdict word as it leaves, and
 // the head waits while that word is not there yet. The FIFO is written from an output register.
+// The position of each flit's first unit is kept, and a flit that turns out bad is cut back to
+// it, so that its units still waiting here take no room from the flits behind it.
 module pp_rx_unit_store
   import pp_rx_pkg::*;
 #(
@@ -17,6 +19,7 @@ module pp_rx_unit_store
   input  logic [ENTRY_BITS-1:0] entry_b,
   input  logic         write_c,
   input  logic [ENTRY_BITS-1:0] entry_c,
+  input  logic         discard,
 
   input  logic         late_valid,
   input  logic [VERDICT_BITS-1:0] late_word,
@@ -44,6 +47,42 @@ module pp_rx_unit_store
     return (row == ROW_BITS'(ROWS - 1)) ? '0 : row + 1'b1;
   endfunction
 
+  // Cut point: the first unit of the newest flit and the number of entries ahead of it. It
+  // lapses when a verdict or placeholder is written after it, since the flit is then judged.
+  // A cut drops the flit's entries not yet read, and the verdict that comes with it lands in
+  // their place. Once the head has reached the point, the head entry itself is kept, so that
+  // the cut does not depend on this cycle's read.
+  logic                point_valid_q;
+  logic [1:0]          point_bank_q;
+  logic [ROW_BITS-1:0] point_row_q;
+  logic [4:0]          point_ahead_q;
+  logic [1:0]          head_bank_q;
+  logic [ROW_BITS-1:0] head_row_q;
+  logic                cut_at_point;
+  logic                cut_after_head;
+  logic                load;
+  logic [1:0]          base_bank;
+  logic [ROW_BITS-1:0] base_row;
+  logic [4:0]          base_count;
+
+  assign cut_at_point = discard && point_valid_q && point_ahead_q != 5'd0;
+  assign cut_after_head = discard && point_valid_q && point_ahead_q == 5'd0 && count_q != 5'd0;
+
+  always_comb begin
+    base_bank = write_bank_q;
+    base_row = write_row_q;
+    base_count = count_q - 5'(load);
+    if (cut_at_point) begin
+      base_bank = point_bank_q;
+      base_row = point_row_q;
+      base_count = point_ahead_q - 5'(load);
+    end else if (cut_after_head) begin
+      base_bank = (head_bank_q == 2'd2) ? 2'd0 : head_bank_q + 2'd1;
+      base_row = (head_bank_q == 2'd2) ? next_row(head_row_q) : head_row_q;
+      base_count = 5'd1 - 5'(load);
+    end
+  end
+
   // write
   logic [1:0] rank_b;
   logic [1:0] rank_c;
@@ -53,7 +92,7 @@ module pp_rx_unit_store
   assign rank_b = 2'(write_a);
   assign rank_c = 2'(write_a) + 2'(write_b);
   assign written = rank_c + 2'(write_c);
-  assign bank_sum = 3'(write_bank_q) + 3'(written);
+  assign bank_sum = 3'(base_bank) + 3'(written);
 
   for (genvar b = 0; b < 3; b++) begin : g_bank
     logic [1:0] rank;
@@ -64,14 +103,14 @@ module pp_rx_unit_store
     logic [ROW_BITS-1:0] row;
 
     // rank of the write that lands in bank b
-    assign rank = (b >= write_bank_q) ? 2'(b - write_bank_q) : 2'(b + 3 - write_bank_q);
+    assign rank = (b >= base_bank) ? 2'(b - base_bank) : 2'(b + 3 - base_bank);
     assign take_a = write_a && rank == 2'd0;
     assign take_b = write_b && rank == rank_b;
     assign take_c = write_c && rank == rank_c;
     assign data = ({ENTRY_BITS{take_a}} & entry_a)
                 | ({ENTRY_BITS{take_b}} & entry_b)
                 | ({ENTRY_BITS{take_c}} & entry_c);
-    assign row = (b >= write_bank_q) ? write_row_q : next_row(write_row_q);
+    assign row = (b >= base_bank) ? base_row : next_row(base_row);
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row
       always_ff @(posedge clk) begin
@@ -85,7 +124,6 @@ module pp_rx_unit_store
   // read, with a one-hot select over entry 3*row + bank
   logic [ENTRY_BITS-1:0] head;
   logic out_valid_q;
-  logic load;
   logic placeholder_valid_q;
   logic [4:0] placeholder_ahead_q;
   logic placeholder_at_head_q;
@@ -113,7 +151,7 @@ module pp_rx_unit_store
     placeholder_ahead_next = placeholder_ahead_q - 5'(load && !placeholder_at_head_q);
     if (placeholder_write) begin
       placeholder_valid_next = 1'b1;
-      placeholder_ahead_next = count_q + 5'(rank_c) - 5'(load);
+      placeholder_ahead_next = base_count + 5'(rank_c);
     end
   end
 
@@ -154,22 +192,50 @@ module pp_rx_unit_store
       write_bank_q <= 2'd0;
       write_row_q <= '0;
       read_select_q <= DEPTH'(1);
+      head_bank_q <= 2'd0;
+      head_row_q <= '0;
       count_q <= 5'd0;
     end else begin
       if (bank_sum >= 3'd3) begin
         write_bank_q <= 2'(bank_sum - 3'd3);
-        write_row_q <= next_row(write_row_q);
+        write_row_q <= next_row(base_row);
       end else begin
         write_bank_q <= 2'(bank_sum);
+        write_row_q <= base_row;
       end
       if (load) begin
         read_select_q <= {read_select_q[DEPTH-2:0], read_select_q[DEPTH-1]};
+        head_bank_q <= (head_bank_q == 2'd2) ? 2'd0 : head_bank_q + 2'd1;
+        head_row_q <= (head_bank_q == 2'd2) ? next_row(head_row_q) : head_row_q;
       end
       count_q <= count_next;
     end
   end
 
-  assign count_next = count_q + 5'(written) - 5'(load);
+  assign count_next = base_count + 5'(written);
+
+  // cut point
+  logic first_write;
+  logic judged_write;
+
+  assign first_write = write_a && !entry_a[ENTRY_BITS-1] && entry_a[2] && !entry_a[0];
+  assign judged_write = write_c && entry_c[ENTRY_BITS-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      point_valid_q <= 1'b0;
+      point_ahead_q <= 5'd0;
+    end else if (first_write) begin
+      point_valid_q <= 1'b1;
+      point_bank_q <= base_bank;
+      point_row_q <= base_row;
+      point_ahead_q <= base_count;
+    end else if (discard || judged_write) begin
+      point_valid_q <= 1'b0;
+    end else if (load && point_ahead_q != 5'd0) begin
+      point_ahead_q <= point_ahead_q - 5'd1;
+    end
+  end
 
   // Room flags for the next cycle: room[n] means that n more entries still leave three free,
   // which the unit writers keep for verdicts. They assume the largest write of this cycle

@@ -62,6 +62,8 @@ module pp_rx_verdict
   output logic [VERDICT_BITS-1:0] late_word,
   input  logic         late_taken,
   output logic         resend_request,
+  output logic         discard_direct,
+  output logic         discard_late,
 
   output logic         link_valid,
   output logic         link_intact,
@@ -372,6 +374,24 @@ module pp_rx_verdict
           end
         end
       end
+    end
+  end
+
+  // A flit that is bad whatever its CRC says (dropped, misframed, tainted, or a clean flit out of
+  // sequence) loses its units still in the store as it closes, and so do the units of the next
+  // flit extracted before a late bad verdict. Otherwise the units of flits that only wait for
+  // the replay would fill the store ahead of it. The direct flag is decoded from registers alone
+  // and leaves the CRC out, because it steers the store's write position.
+  assign discard_direct = close_valid
+                          && (flit_dropped[close_tag] || drop_now && x_tag == close_tag
+                              || flit_framing[close_tag] || flit_tainted[close_tag]
+                              || fec_clean && dlp[10] && !raw_relation_q[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard_late <= 1'b0;
+    end else begin
+      discard_late <= judge_late && !judge_good;
     end
   end
 

@@ -132,7 +132,7 @@ module gw_ingress_engine
     logic [4:0] fix_seq1;
     logic       fix_entry0;
     logic       fix_entry1;
-    logic [2:0] mark;
+    logic [3:0] mark;
   } verdict_event_t;
 
   typedef struct packed {
@@ -261,13 +261,23 @@ module gw_ingress_engine
 
   // write requests
   logic       wr_req_q;
-  logic [1:0] last_quad_q;
+  logic [1:0] request_units_q;
+  logic       request_any_q;
+  logic [1:0] next_quad_q;
   logic       request_hold;
+  logic       request_open_q;
+  logic       request_direct;
+  logic       request_raise;
+  logic       request_next;
+  logic       hold_ahead;
+  logic [1:0] info_count_next;
   logic       g1_valid_q;
   cell_event_t g1_cell_q;
   logic [2:0] cell_count;
   logic [1:0] bad_pending_q;
   logic [2:0] verdict_count;
+  logic       verdict_push;
+  logic       verdict_push_bad;
   logic       walk_busy_q;
   logic       rewind;
   tlp_state_t restore;
@@ -281,33 +291,62 @@ module gw_ingress_engine
                      || verdict_count > 3'd1
                      || 3'(cell_count) + 3'(g1_valid_q) + 3'd1 > 3'(CELL_DEPTH);
 
+  // A cell that arrives with no request raised and no cell queued asks for its lane from the
+  // input register, a cycle before the queue could raise it. Without this the partition's two
+  // announced cells do not cover the grant loop of four-unit cells. request_open_q says ahead
+  // of time that the request register will be free, the info queue empty and no hold raised;
+  // it counts every event of this cycle that could raise a hold in the next.
+  assign request_direct = cell_valid_q && request_open_q && !port_reset;
+  assign request_raise = !info_empty && !request_hold;
+  assign request_next = wr_req_q ? !wr_grant : (request_raise || request_direct);
+
+  assign hold_ahead = port_reset
+                   || cleanup_q != NORMAL
+                   || walk_busy_q
+                   || rewind
+                   || bad_pending_q != '0
+                   || verdict_push_bad
+                   || 3'(verdict_count) + 3'(verdict_push) > 3'd1
+                   || 3'(cell_count) + 3'(g1_valid_q) + 3'(wr_grant) + 3'd1 > 3'(CELL_DEPTH);
+
+  always_comb begin
+    info_count_next = info_count + 2'(cell_valid_q);
+    if ((wr_grant || info_flush) && info_count != 2'd0) begin
+      info_count_next = info_count_next - 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_req_q <= 1'b0;
-      last_quad_q <= '0;
+      request_open_q <= 1'b0;
+      next_quad_q <= 2'd1;
     end else begin
-      if (wr_req_q) begin
-        if (wr_grant) begin
-          wr_req_q <= 1'b0;
-        end
-      end else if (!info_empty && !request_hold) begin
-        wr_req_q <= 1'b1;
-        wr_req_units <= info_head.units;
-        wr_req_any <= info_head.first;
-        wr_req_quad <= last_quad_q + 2'd1;
+      wr_req_q <= request_next;
+      request_open_q <= !request_next && info_count_next == 2'd0 && !hold_ahead;
+      if (!wr_req_q && request_direct) begin
+        request_units_q <= cell_info_q.units;
+        request_any_q <= cell_info_q.first;
+      end else if (!wr_req_q && request_raise) begin
+        request_units_q <= info_head.units;
+        request_any_q <= info_head.first;
       end
 
+      // successive cells of a TLP go to successive quads
       if (wr_grant) begin
-        last_quad_q <= wr_grant_cell[9:8];
+        next_quad_q <= wr_grant_cell[9:8] + 2'd1;
       end else if (rewind && any_ckpt) begin
-        last_quad_q <= restore.tail[9:8];
+        next_quad_q <= restore.tail[9:8] + 2'd1;
       end else if (cleanup_q == CLEAR) begin
-        last_quad_q <= '0;
+        next_quad_q <= 2'd1;
       end
     end
   end
 
-  assign wr_req = wr_req_q;
+  assign wr_req = wr_req_q || request_direct;
+  assign wr_req_units = wr_req_q ? request_units_q : cell_info_q.units;
+  assign wr_req_any = wr_req_q ? request_any_q : cell_info_q.first;
+  assign wr_req_quad = next_quad_q;
 
   // a grant only ever answers a raised request
   always_ff @(posedge clk) begin
@@ -380,8 +419,7 @@ module gw_ingress_engine
   verdict_event_t verdict_head;
   logic           take_verdict;
   verdict_event_t verdict_in;
-  logic [2:0]     cell_push_count_q;
-  logic [2:0]     cell_pop_count_q;
+  logic [3:0]     cell_pop_count_q;
 
   gw_engine_fifo #(
     .WIDTH ($bits(cell_event_t)),
@@ -413,7 +451,24 @@ module gw_ingress_engine
 
   assign route_empty = route_count == '0;
 
-  // A verdict is taken once every cell pushed before it has been taken.
+  // Verdict marks. The cells of the next flit may be granted before this flit's verdict comes
+  // in. The cells pushed since the last verdict are therefore counted per flit tag: those of
+  // the lead tag belong to the flit whose verdict comes next and are ahead of it, those of the
+  // other tag follow it and wait for it. The partition holds one verdict at a time, so no
+  // third flit is ever mixed in.
+  logic [1:0]      push_tag;
+  logic [3:0]      mark_base_q;
+  logic [1:0][3:0] tag_cells_q;
+  logic [1:0]      tag_waiting_q;
+  logic            lead_tag_q;
+  logic            lead_next;
+  logic            verdict_cells;
+  logic [3:0]      head_ahead;
+  logic            head_in_order;
+
+  assign push_tag[0] = g1_valid_q && !g1_cell_q.info.flit;
+  assign push_tag[1] = g1_valid_q && g1_cell_q.info.flit;
+
   assign verdict_in.good = verdict_word_q[0];
   assign verdict_in.tag = verdict_word_q[1];
   assign verdict_in.fix_valid = verdict_word_q[0] ? verdict_word_q[3:2] : 2'b00;
@@ -421,7 +476,50 @@ module gw_ingress_engine
   assign verdict_in.fix_seq1 = verdict_word_q[13:9];
   assign verdict_in.fix_entry0 = verdict_word_q[14];
   assign verdict_in.fix_entry1 = verdict_word_q[15];
-  assign verdict_in.mark = cell_push_count_q + 3'(g1_valid_q);
+  assign verdict_in.mark = mark_base_q + tag_cells_q[verdict_in.tag] + 4'(push_tag[verdict_in.tag]);
+
+  always_comb begin
+    lead_next = lead_tag_q;
+    if (verdict_valid_q) begin
+      lead_next = !verdict_in.tag;
+    end else if (tag_waiting_q == 2'b00 && g1_valid_q) begin
+      lead_next = g1_cell_q.info.flit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || cleanup_q == CLEAR) begin
+      mark_base_q <= cell_pop_count_q;
+      tag_cells_q <= '0;
+      tag_waiting_q <= '0;
+      lead_tag_q <= 1'b0;
+    end else if (verdict_valid_q) begin
+      mark_base_q <= verdict_in.mark;
+      tag_cells_q[verdict_in.tag] <= '0;
+      tag_cells_q[!verdict_in.tag] <= tag_cells_q[!verdict_in.tag] + 4'(push_tag[!verdict_in.tag]);
+      tag_waiting_q[verdict_in.tag] <= 1'b0;
+      tag_waiting_q[!verdict_in.tag] <= tag_waiting_q[!verdict_in.tag] || push_tag[!verdict_in.tag];
+      lead_tag_q <= lead_next;
+    end else begin
+      tag_cells_q[0] <= tag_cells_q[0] + 4'(push_tag[0]);
+      tag_cells_q[1] <= tag_cells_q[1] + 4'(push_tag[1]);
+      tag_waiting_q <= tag_waiting_q | push_tag;
+      lead_tag_q <= lead_next;
+    end
+  end
+
+  // The head cell is ahead of the base when its verdict is in, else it must carry the lead tag.
+  // In a port reset no verdict comes any more, and every cell is taken so that the port drains.
+  assign head_ahead = mark_base_q - cell_pop_count_q;
+  assign head_in_order = (head_ahead != 4'd0 && !head_ahead[3]) || cell_head.info.flit == lead_tag_q
+                      || cleanup_q != NORMAL;
+
+  // A verdict of a flit without cells or fixes changes nothing here: a good one has no lists
+  // and no checkpoint, and a bad one has nothing after its checkpoint. Such verdicts are not
+  // queued, which bounds the queue. Idle flits would otherwise fill it whenever a commit waits.
+  assign verdict_cells = verdict_in.mark != mark_base_q;
+  assign verdict_push = verdict_valid_q && (verdict_cells || verdict_in.fix_valid != 2'b00);
+  assign verdict_push_bad = verdict_push && !verdict_in.good;
 
   gw_engine_fifo #(
     .WIDTH ($bits(verdict_event_t)),
@@ -429,7 +527,7 @@ module gw_ingress_engine
   ) u_verdict_queue (
     .clk       (clk),
     .rst_n     (rst_n),
-    .push      (verdict_valid_q),
+    .push      (verdict_push),
     .push_data (verdict_in),
     .pop       (take_verdict),
     .head      (verdict_head),
@@ -440,15 +538,13 @@ module gw_ingress_engine
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cell_push_count_q <= '0;
       cell_pop_count_q <= '0;
       bad_pending_q <= '0;
       bad_verdict <= 1'b0;
     end else begin
-      cell_push_count_q <= cell_push_count_q + 3'(g1_valid_q);
-      cell_pop_count_q <= cell_pop_count_q + 3'(take_cell);
+      cell_pop_count_q <= cell_pop_count_q + 4'(take_cell);
       bad_pending_q <= bad_pending_q
-                     + 2'(verdict_valid_q && !verdict_in.good)
+                     + 2'(verdict_push_bad)
                      - 2'(take_verdict && !verdict_head.good);
       bad_verdict <= verdict_valid_q && !verdict_in.good;
     end
@@ -489,7 +585,9 @@ module gw_ingress_engine
     HEAD_SPARE,
     APPEND,
     FIX_SECOND,
-    HANDOVER
+    HANDOVER,
+    STALE_FREE,
+    STALE_WAIT
   } step_t;
 
   step_t       step_q;
@@ -498,6 +596,8 @@ module gw_ingress_engine
   logic        event_cell;
   logic        handover_work;
   logic        cleanup_rewind;
+  logic        event_stale;
+  logic        stale_start;
   tlp_state_t  tlp_q;
   logic        end_tag_q;
   logic        pend_valid_q;
@@ -507,6 +607,8 @@ module gw_ingress_engine
   logic        pend_first_q;
   logic [4:0]  pend_fix_q;
   logic [9:0]  map_q [32];
+  logic [31:0] map_freed_q;
+  logic        early_free;
   logic [4:0]  last_seq_q;
 
   // checkpoints, one per flit tag
@@ -531,9 +633,14 @@ module gw_ingress_engine
   logic [1:0][9:0]        chain_last_q;
   logic [1:0]             owned_q;
   logic                   commit_tag_q;
+  logic                   parked_q;
+  logic                   parked_tag_q;
 
   // commit engine hooks
   logic       commit_start;
+  logic       commit_free;
+  logic       commit_tag;
+  logic       park;
   logic       commit_busy;
   logic       commit_done;
   logic       commit_free_valid;
@@ -600,8 +707,14 @@ module gw_ingress_engine
   logic        fix_merge;
   logic [4:0]  fix_word;
 
-  assign verdict_ready = !verdict_empty && verdict_head.mark == cell_pop_count_q;
-  assign cell_ready = !cell_empty && (!cell_head.info.first || !route_empty);
+  // A verdict of a flit without cells may find the next flit's cells already taken.
+  logic [3:0] verdict_behind;
+
+  assign verdict_behind = cell_pop_count_q - verdict_head.mark;
+  assign verdict_ready = !verdict_empty && verdict_behind < 4'd8;
+  // Cells behind a bad verdict reuse the numbers that the free walker reads, so they wait for it.
+  assign cell_ready = !cell_empty && (!cell_head.info.first || !route_empty) && !walk_busy_q
+                   && head_in_order;
 
   // The two fixed cells are looked up a cycle ahead, and the result counts only while the verdict
   // at the head and the map have not changed since.
@@ -627,6 +740,26 @@ module gw_ingress_engine
   assign fix_bit = fix_second ? verdict_head.fix_entry1 : verdict_head.fix_entry0;
   assign fix_merge = tlp_q.open && pend_valid_q && tlp_q.tail == fix_cell;
   assign fix_word = {1'b1, OWN_PORT, fix_bit};
+
+  // A fixed cell that was still open at the end of the flit has not been taken yet. Its fix is
+  // held for the cell of that number and given to its descriptor when the cell is taken. The
+  // entry's owner is set only once a good verdict covers the cell, because a bad one frees the
+  // cell and the rebuilt cell takes the same fix.
+  logic       fix_next;
+  logic       hold_valid_q;
+  logic       hold_placed_q;
+  logic [4:0] hold_seq_q;
+  logic       hold_bit_q;
+  logic [9:0] hold_cell_q;
+  logic       hold_match;
+  logic [4:0] hold_word;
+
+  logic       fix_dead;
+
+  assign fix_next = (fix_second ? verdict_head.fix_seq1 : verdict_head.fix_seq0) == last_seq_q + 5'd1;
+  assign fix_dead = !fix_next && map_freed_q[fix_second ? verdict_head.fix_seq1 : verdict_head.fix_seq0];
+  assign hold_match = hold_valid_q && !hold_placed_q && cell_head.info.seq == hold_seq_q;
+  assign hold_word = hold_match ? {1'b1, OWN_PORT, hold_bit_q} : 5'd0;
 
   // List search for the TLP that ends. It runs a cycle ahead of the append, on the route of a
   // single-cell TLP while its cell is taken and on the open TLP otherwise, and the append uses
@@ -698,6 +831,25 @@ module gw_ingress_engine
 
   assign event_verdict = step_q == EVENT && verdict_ready;
   assign event_cell = step_q == EVENT && !verdict_ready && cell_ready;
+
+  // A TLP that starts while one is open means that the data link restarted in the middle of
+  // the open TLP, whose rest will never come. Its cells are freed before the new one is taken.
+  assign event_stale = event_cell && cell_head.info.first && tlp_q.open;
+
+  // The cells after the first of a dropped TLP are freed as they are taken, and its first cell,
+  // written as the TLP's only cell, carries the drop report to the commit. A dropped 4 KB write
+  // would otherwise hold the commit engine for one descriptor read per cell. Their numbers are
+  // marked, so that a rewind does not free them again. A cell is taken two or more cycles after
+  // its grant and its last unit lands at most eight cycles after the grant, while a new owner's
+  // first unit lands eight or more cycles after the cell is taken, so the two never meet.
+  assign early_free = event_cell && !cell_head.info.first && tlp_q.drop;
+  assign stale_start = step_q == STALE_FREE && commit_free && !parked_q && !walk_busy_q;
+
+  // A verdict whose lists find the commit engine busy parks them, owned and frozen, and the
+  // engine takes them as soon as it is free. The in-order stage thus keeps taking cells while
+  // the engine walks a long chain of dropped TLPs, and waits only for a second parked verdict.
+  assign commit_free = !commit_busy && !commit_done;
+  assign commit_tag = parked_q ? parked_tag_q : verdict_head.tag;
   assign handover_work = slot_count_q[verdict_head.tag] != '0 || chain_count_q[verdict_head.tag] != '0;
   assign cleanup_rewind = cleanup_q == REWIND;
   assign lists_change = (step_q == APPEND && advance) || rewind || commit_done || cleanup_q == CLEAR;
@@ -712,33 +864,38 @@ module gw_ingress_engine
     take_route = 1'b0;
     take_verdict = 1'b0;
     rewind = 1'b0;
-    commit_start = 1'b0;
+    park = 1'b0;
 
     case (step_q)
       EVENT: begin
         if (event_verdict && verdict_head.good) begin
-          write_push = verdict_head.fix_valid[0] && fix_fresh_q && !fix_merge && !write_full;
+          write_push = verdict_head.fix_valid[0] && !fix_next && !fix_dead && fix_fresh_q && !fix_merge
+                       && !write_full;
           write_cell = fix_cell;
           write_groups = GROUP_FIX;
           write_data = 64'(fix_word) << 15;
-          advance = !verdict_head.fix_valid[0] || (fix_fresh_q && !write_full);
+          advance = !verdict_head.fix_valid[0] || fix_next || (fix_fresh_q && !write_full);
         end else if (event_verdict) begin
           advance = !walk_busy_q;
           rewind = advance;
           take_verdict = advance;
+        end else if (event_stale) begin
+          advance = 1'b0;
         end else if (event_cell) begin
-          if (cell_head.info.first && !cell_head.info.last) begin
+          if (cell_head.info.first && !cell_head.info.last && !route_head.drop) begin
             advance = 1'b1;
           end else if (cell_head.info.first) begin
             write_push = !write_full;
             write_cell = cell_head.address;
             write_groups = GROUP_CELL | GROUP_FIX | GROUP_FIRST | GROUP_COUNTS | GROUP_SPARE;
-            write_data = descriptor('0, cell_head.rot, cell_head.info.units, 1'b1, '0,
+            write_data = descriptor('0, cell_head.rot, cell_head.info.units, 1'b1, hold_word,
                                     route_head.credits, route_head.tlp_class,
                                     route_head.drop ? route_head.requester : 16'd0,
                                     spare_bits(route_head.drop, route_head.egress, cell_head.address,
                                                route_head.tlp_class == CLASS_NP, route_head.tag));
             advance = !write_full;
+          end else if (tlp_q.drop) begin
+            advance = early_free && free_load && !commit_free_valid;
           end else if (pend_valid_q) begin
             write_push = !write_full;
             write_cell = tlp_q.tail;
@@ -786,7 +943,7 @@ module gw_ingress_engine
       end
 
       FIX_SECOND: begin
-        write_push = !fix_merge && !write_full;
+        write_push = !fix_next && !fix_dead && !fix_merge && !write_full;
         write_cell = fix_cell;
         write_groups = GROUP_FIX;
         write_data = 64'(fix_word) << 15;
@@ -794,9 +951,17 @@ module gw_ingress_engine
       end
 
       HANDOVER: begin
-        advance = !handover_work || (!commit_busy && !commit_done);
-        commit_start = advance && handover_work;
+        advance = !handover_work || !owned_q[verdict_head.tag] && !parked_q;
+        park = advance && handover_work && !commit_free;
         take_verdict = advance;
+      end
+
+      STALE_FREE: begin
+        advance = stale_start;
+      end
+
+      STALE_WAIT: begin
+        advance = commit_done;
       end
 
       default: begin
@@ -808,6 +973,8 @@ module gw_ingress_engine
       rewind = 1'b1;
     end
   end
+
+  assign commit_start = commit_free && (parked_q || step_q == HANDOVER && advance && handover_work);
 
   // in-order stage registers
   always_ff @(posedge clk) begin
@@ -822,17 +989,22 @@ module gw_ingress_engine
       chain_count_q <= '0;
       owned_q <= '0;
       commit_tag_q <= 1'b0;
+      parked_q <= 1'b0;
+      map_freed_q <= '0;
       last_seq_q <= '0;
     end else begin
       case (step_q)
         EVENT: begin
           if (event_verdict && verdict_head.good && advance) begin
             step_q <= verdict_head.fix_valid[1] ? FIX_SECOND : HANDOVER;
-            if (verdict_head.fix_valid[0] && fix_merge) begin
+            if (verdict_head.fix_valid[0] && !fix_next && fix_merge) begin
               pend_fix_q <= fix_word;
             end
+          end else if (event_stale) begin
+            step_q <= STALE_FREE;
           end else if (event_cell && advance) begin
             map_q[cell_head.info.seq] <= cell_head.address;
+            map_freed_q[cell_head.info.seq] <= early_free;
             last_seq_q <= cell_head.info.seq;
             end_tag_q <= cell_head.info.flit;
 
@@ -853,17 +1025,24 @@ module gw_ingress_engine
               tlp_q.tlp_class <= route_head.tlp_class;
               tlp_q.credits <= route_head.credits;
             end
-            tlp_q.tail <= cell_head.address;
-
-            pend_valid_q <= !(cell_head.info.first && cell_head.info.last);
+            if (!early_free) begin
+              tlp_q.tail <= cell_head.address;
+              pend_valid_q <= !(cell_head.info.first && (cell_head.info.last || route_head.drop));
+            end
             pend_rot_q <= cell_head.rot;
             pend_units_q <= cell_head.info.units;
             pend_last_q <= cell_head.info.last;
             pend_first_q <= cell_head.info.first;
-            pend_fix_q <= '0;
+            pend_fix_q <= hold_word;
 
+            // The end of a dropped TLP has no tail descriptor to write, but it still passes
+            // HEAD_SPARE, so that the list search runs on the TLP and not on the next route.
             if (cell_head.info.last) begin
-              step_q <= cell_head.info.first ? APPEND : LAST_DESC;
+              if (cell_head.info.first) begin
+                step_q <= APPEND;
+              end else begin
+                step_q <= early_free ? HEAD_SPARE : LAST_DESC;
+              end
             end
           end
         end
@@ -924,9 +1103,23 @@ module gw_ingress_engine
         FIX_SECOND: begin
           if (advance) begin
             step_q <= HANDOVER;
-            if (fix_merge) begin
+            if (!fix_next && fix_merge) begin
               pend_fix_q <= fix_word;
             end
+          end
+        end
+
+        STALE_FREE: begin
+          if (advance) begin
+            step_q <= STALE_WAIT;
+          end
+        end
+
+        STALE_WAIT: begin
+          if (advance) begin
+            step_q <= EVENT;
+            tlp_q.open <= 1'b0;
+            pend_valid_q <= 1'b0;
           end
         end
 
@@ -935,9 +1128,12 @@ module gw_ingress_engine
             step_q <= EVENT;
             ckpt_valid_q[verdict_head.tag] <= 1'b0;
             ckpt_first_q <= !verdict_head.tag;
-            if (commit_start) begin
+            if (handover_work) begin
               owned_q[verdict_head.tag] <= 1'b1;
-              commit_tag_q <= verdict_head.tag;
+            end
+            if (park) begin
+              parked_q <= 1'b1;
+              parked_tag_q <= verdict_head.tag;
             end
           end
         end
@@ -946,6 +1142,11 @@ module gw_ingress_engine
           step_q <= EVENT;
         end
       endcase
+
+      if (commit_start) begin
+        commit_tag_q <= commit_tag;
+        parked_q <= 1'b0;
+      end
 
       // The commit engine hands the tag back empty.
       if (commit_done && owned_q[commit_tag_q] && cleanup_q != WAIT_OPEN) begin
@@ -1004,28 +1205,77 @@ module gw_ingress_engine
   logic [5:0] walk_left_q;
   logic [1:0] release_now;
 
+  logic [1:0] fix_owned_q;
+  logic       fix_record;
+  logic       fix_gone;
+  logic       hold_gone;
+  logic       hold_commit;
+
+  // A fix for a cell of a dropped TLP that is already freed gives its entry straight back.
+  assign fix_gone = fix_record && fix_dead;
+  assign hold_gone = event_cell && advance && hold_match && early_free;
+
+  // A port reset returns the entry of a held fix whose cell no good verdict has covered.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       release_now[i] = fix_release[i]
-                    || (free_valid_q && free_ready && fix_in_use_q[i] && fix_owner_q[i] == free_cell_q);
+                    || (free_valid_q && free_ready && fix_in_use_q[i] && fix_owned_q[i]
+                        && fix_owner_q[i] == free_cell_q)
+                    || ((cleanup_q == CLEAR || stale_start) && fix_in_use_q[i] && !fix_owned_q[i])
+                    || (fix_gone && fix_bit == 1'(i))
+                    || (hold_gone && hold_bit_q == 1'(i));
     end
   end
+
+  assign fix_record = (event_verdict && verdict_head.good && advance && verdict_head.fix_valid[0])
+                   || (step_q == FIX_SECOND && advance);
+  assign hold_commit = event_verdict && verdict_head.good && advance && hold_placed_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fix_in_use_q <= '0;
+      fix_owned_q <= '0;
       cfg_fix_release <= '0;
     end else begin
       cfg_fix_release <= release_now;
       for (int i = 0; i < 2; i++) begin
         if (release_now[i]) begin
           fix_in_use_q[i] <= 1'b0;
+          fix_owned_q[i] <= 1'b0;
         end
       end
-      if ((event_verdict && verdict_head.good && advance && verdict_head.fix_valid[0])
-          || (step_q == FIX_SECOND && advance)) begin
+      if (hold_commit) begin
+        fix_owned_q[hold_bit_q] <= 1'b1;
+        fix_owner_q[hold_bit_q] <= hold_cell_q;
+      end
+      if (fix_record && !fix_gone) begin
         fix_in_use_q[fix_bit] <= 1'b1;
+        fix_owned_q[fix_bit] <= !fix_next;
         fix_owner_q[fix_bit] <= fix_cell;
+      end
+    end
+  end
+
+  // held fix
+  always_ff @(posedge clk) begin
+    if (!rst_n || cleanup_q == CLEAR || stale_start) begin
+      hold_valid_q <= 1'b0;
+      hold_placed_q <= 1'b0;
+    end else begin
+      if (hold_commit || hold_gone) begin
+        hold_valid_q <= 1'b0;
+        hold_placed_q <= 1'b0;
+      end else if (rewind) begin
+        hold_placed_q <= 1'b0;
+      end else if (event_cell && advance && hold_match) begin
+        hold_placed_q <= 1'b1;
+        hold_cell_q <= cell_head.address;
+      end
+      if (fix_record && fix_next) begin
+        hold_valid_q <= 1'b1;
+        hold_placed_q <= 1'b0;
+        hold_seq_q <= fix_second ? verdict_head.fix_seq1 : verdict_head.fix_seq0;
+        hold_bit_q <= fix_bit;
       end
     end
   end
@@ -1047,7 +1297,7 @@ module gw_ingress_engine
       walk_target_q <= write_target;
       walk_seq_q <= ckpt_seq_q[oldest];
       walk_left_q <= 6'(5'(last_seq_q - ckpt_seq_q[oldest])) + 6'd1;
-    end else if (walk_ready && free_load && !commit_free_valid) begin
+    end else if (walk_ready && (walk_skip || free_load && !commit_free_valid)) begin
       walk_seq_q <= walk_seq_q + 5'd1;
       walk_left_q <= walk_left_q - 6'd1;
       if (walk_left_q == 6'd1) begin
@@ -1059,9 +1309,20 @@ module gw_ingress_engine
   assign walk_ready = walk_busy_q && write_pop_count_q == walk_target_q;
 
   // cell frees, commit engine first
+  logic walk_skip;
+
+  assign walk_skip = map_freed_q[walk_seq_q];
   assign free_load = !free_valid_q || free_ready;
-  assign load_valid = commit_free_valid || walk_ready;
-  assign load_cell = commit_free_valid ? commit_free_cell : map_q[walk_seq_q];
+  assign load_valid = commit_free_valid || early_free || walk_ready && !walk_skip;
+  always_comb begin
+    if (commit_free_valid) begin
+      load_cell = commit_free_cell;
+    end else if (early_free) begin
+      load_cell = cell_head.address;
+    end else begin
+      load_cell = map_q[walk_seq_q];
+    end
+  end
   assign commit_free_taken = free_load && commit_free_valid;
 
   always_ff @(posedge clk) begin
@@ -1080,7 +1341,7 @@ module gw_ingress_engine
   logic [2:0] commit_target;
   logic       walk_start_now;
 
-  assign walk_start_now = cleanup_q == FREE_OPEN && !walk_busy_q && tlp_q.open;
+  assign walk_start_now = cleanup_q == FREE_OPEN && !walk_busy_q && tlp_q.open || stale_start;
   assign commit_target = write_target;
 
   gw_ingress_commit u_commit (
@@ -1089,7 +1350,7 @@ module gw_ingress_engine
     .port_reset          (port_reset),
     .start               (commit_start),
     .start_target        (commit_target),
-    .slot_count          (slot_count_q[commit_start ? verdict_head.tag : commit_tag_q]),
+    .slot_count          (slot_count_q[commit_start ? commit_tag : commit_tag_q]),
     .slot_target         (slot_target_q[commit_tag_q]),
     .slot_head           (slot_head_q[commit_tag_q]),
     .slot_tail           (slot_tail_q[commit_tag_q]),
@@ -1097,8 +1358,8 @@ module gw_ingress_engine
     .slot_tlps           (slot_tlps_q[commit_tag_q]),
     .slot_credits        (slot_credits_q[commit_tag_q]),
     .slot_head_credits   (slot_head_credits_q[commit_tag_q]),
-    .chain_count         (chain_count_q[verdict_head.tag]),
-    .chain_head          (chain_head_q[verdict_head.tag]),
+    .chain_count         (chain_count_q[commit_tag]),
+    .chain_head          (chain_head_q[commit_tag]),
     .walk_start          (walk_start_now),
     .walk_head           (tlp_q.head),
     .walk_tail           (tlp_q.tail),
@@ -1170,6 +1431,7 @@ module gw_ingress_engine
                 && verdict_empty
                 && !verdict_valid_q
                 && step_q == EVENT
+                && !parked_q
                 && !commit_busy
                 && !commit_done
                 && !walk_busy_q;
