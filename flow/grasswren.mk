@@ -25,3 +25,6 @@ export ADDER_MAP_FILE =
 # The receive path's CRC correction table is a 512 x 64 ROM, which maps to logic
 export SYNTH_MEMORY_MAX_BITS = 40000
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_top_canonicalize.tcl
+
+# Clock gates on enabled register groups, inferred ahead of flop mapping
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth_clock_gates.tcl

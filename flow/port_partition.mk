@@ -21,3 +21,6 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDER_MAP_FILE =
 # The CRC correction table of the receive path is a 512 x 64 ROM, which maps to logic
 export SYNTH_MEMORY_MAX_BITS = 40000
+
+# Clock gates on enabled register groups, inferred ahead of flop mapping
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth_clock_gates.tcl

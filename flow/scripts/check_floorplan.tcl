@@ -356,7 +356,7 @@ foreach chain $scan_chains {
       break
     }
     incr length
-    dict set clocks [[[$driver findITerm CLK] getNet] getName] 1
+    dict set clocks [[clock_source_net [[$driver findITerm CLK] getNet]] getName] 1
     set net [[$driver findITerm SI] getNet]
   }
   incr chained $length

@@ -1,5 +1,5 @@
 # Scan chain stitching by location. Each chain holds the scan flops of one clock, found by
-# the net on their clock pins, and runs in a serpentine over the rows. SCAN_CHAINS lists
+# the net on their clock pins traced back through clock gates, and runs in a serpentine over the rows. SCAN_CHAINS lists
 # {clock_net scan_in scan_out ?length_ahead?} for each chain; the flops of one clock are
 # split evenly when several chains share it. A chain may start at an instance's output pin
 # (INSTANCE/PIN), and length_ahead counts the flops already in front of that pin, such as
@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
   if {![string match "SDFH*" [[$inst getMaster] getName]]} {
     continue
   }
-  set clock_net [[[$inst findITerm CLK] getNet] getName]
+  set clock_net [[clock_source_net [[$inst findITerm CLK] getNet]] getName]
   lassign [$inst getLocation] x y
   dict lappend flops_by_clock $clock_net [list $inst $x $y]
 }

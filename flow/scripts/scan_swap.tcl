@@ -35,4 +35,24 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-puts "scan_swap: $swapped flops swapped, $kept synchroniser first stages kept"
+# Clock gates are held open by scan_mode while the chains shift. Synthesis tied SE low; the
+# tie cell goes once nothing else uses its net.
+set scan_mode [[$block findBTerm scan_mode] getNet]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable_pin [$inst findITerm SE]
+  set tie_net [$enable_pin getNet]
+  $enable_pin disconnect
+  $enable_pin connect $scan_mode
+  incr gates
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    set tie_inst [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie_inst
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+puts "scan_swap: $swapped flops swapped, $kept synchroniser first stages kept, $gates clock gates on scan_mode"
