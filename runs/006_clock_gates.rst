@@ -72,7 +72,7 @@ Flow of commit ``8066557`` on the RTL of commit ``5123194``, 4 threads.
      - +17
      - +28
    * - run time, synthesis to placement
-     - about 40 min
+     - not recorded
      - 5 min synthesis, 12 min floorplan to placement
 
 The cell count falls by 36%, while the area hardly moves, because the multiplexers were small
