@@ -147,3 +147,4 @@ check-floorplan-grasswren: place-grasswren
 
 # ---------------------------------------------------------------- Murphi models (outside CI)
 include murphi/model.mk
+include flow/dft.mk
