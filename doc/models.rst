@@ -5,7 +5,7 @@ We keep four models next to the RTL. The Python reference model is the executabl
 flit, TLP, routing, ordering and credit rules, and it writes the known-answer vectors that the
 testbench checks the RTL against. A cycle model of the shared buffer's lanes checks that the lane
 scheme carries full link rate. Two Murphi models check the flit replay protocol and the commit
-pipeline, at the smallest sizes at which their requests collide.
+pipeline with the egress engine, at the smallest sizes at which their requests collide.
 
 Reference model
 ---------------
@@ -118,29 +118,111 @@ happens within a flit.
 Commit model
 ------------
 
-``murphi/commit.m`` runs the top's commit pipeline for one egress port, cycle by cycle. Two
-ingress ports extract one-cell Posted and Non-Posted TLPs into per-flit lists (at most two of a
-class in a flit) from a pool of four cells, four TLPs a run. A good verdict offers the lists as
-splices, one splice a cycle into the egress port with the lower ingress port first, each joined by
-one tail link. A bad verdict frees the lists. The scheduler grants any eligible head in any cycle,
-which stands for every pattern of partner credits. The read engine reads the granted TLP's next
-field one cycle after the grant, the next TLP's ordering counts two cycles later, reports
-``next_valid`` at four cycles and departs at six. Every descriptor write is seen by reads issued two
-or more cycles later. The ordering counts follow the counting scheme of S2, with count fields that
-hold 0 to 4.
+``murphi/commit.m`` runs the top's commit pipeline and the egress side of one egress port, cycle by
+cycle, with the registers and queues of the egress scheduler and the egress engine. Two ingress
+ports extract one-cell Posted and Non-Posted TLPs into per-flit lists (at most two of a class in a
+flit) from a pool of four cells, five TLPs a run, so one cell is used twice. A good verdict offers
+the lists as splices, one splice a cycle into the egress port with the lower ingress port first,
+and a bad verdict frees them.
 
-The model checks that an NP TLP never passes an older Posted TLP, that every cell goes through
-extraction, commit, grant and free exactly once, that the queue counts match, that the model never
-deadlocks, and that every extracted TLP eventually leaves or is dropped. It explores 220,145
-states in about 60 seconds. It leaves out Completions (they follow the NP rules with their own
-counter), multi-cell TLPs, byte fixes, routing drops and the drain of a port whose link is down.
+The scheduler keeps the heads, tails and counts of the queues, the ordering counters (whose grant
+effect arrives a cycle late, as in the RTL), the in-flight count of four with its return queue, and
+the link and count writes in its output registers. Any eligible head may be granted in any cycle,
+which stands for every pattern of partner credits. The engine keeps the queue of granted TLPs, the
+cell fetch, the two fetched cells waiting for their buffer read, the departure records, the
+descriptor read register that the fetch and the lookahead share, and the lookahead slot with its
+snoops of this port's link and count writes. A descriptor read is answered in the cycle it is
+presented or held for up to three cycles, and it returns every write presented in an earlier cycle.
+The buffer read grant and the credit return may come in any cycle. A TLP departs with its read
+grant, and its cell is freed in the next cycle and may be extracted again at once. The RTL frees the
+cell about eight cycles later, so the model is the worst case for reuse.
+
+The model checks the following:
+
+- every cell goes through extraction, commit, grant and free in that order, no cell is linked twice,
+  and no register names a free cell except the lookahead's head;
+- each next head that the engine hands back is the TLP behind the granted one, and its counts have
+  been written;
+- TLPs leave their queues and depart in order, and an NP TLP never passes an older Posted TLP;
+- the lookahead is never stale, that is a full slot holds exactly what a descriptor read would give
+  now;
+- the model never deadlocks.
+
+Cells are a scalarset, so rumur merges states that differ only in the names of cells. That is sound
+only while free cells are interchangeable, which the check on register names covers, and the one
+free cell that may still be named (the lookahead's head) is the first to be extracted again. For
+deadlock we rely on rumur's own check. A TLP that can never leave ends in a state where no rule
+changes anything, because extraction, grants and the environment each run out, and rumur reports
+that state. The liveness property of the earlier model is no longer used, because rumur's final
+liveness pass would run for hours at this size.
+
+Nine cover points must each be reached, or the run fails. They are a link write that retargets the
+slot, a count write to a full slot, a snoop that makes a lookahead read stale, a next head from the
+full slot and one from a fresh read, a grant of another class, a lookahead read that waits for the
+shared read register, a grant held back by the in-flight limit, and the reuse of the cell that the
+slot still names. Five TLPs a run is the
+smallest size at which a count write that matters meets the slot: the slot must hold a Posted TLP
+with an NP TLP behind it when a later Posted commit freezes its count. With four TLPs the frozen
+count is always 0, the value written at extraction, and the model passes with the count snoop
+removed.
+
+We made sure that each check can fail. Removing the count snoop, the snoop of the head's link or the
+stale flag fails the stale check. Taking the engine's counts over the frozen ones
+(``FREEZE_BYPASS`` false) ends in a deadlock, and letting a grant follow a link write at once gives a
+link write to a cell that is no longer queued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 12 30
+
+   * - Run (two threads)
+     - States
+     - Time
+     - Result
+   * - as the RTL (``OWED_HEAD_SNOOP`` true)
+     - 150,000 to 230,000
+     - 25 to 50 s
+     - next head is not the TLP behind the granted one
+   * - head link ignored while a next head is owed (``OWED_HEAD_SNOOP`` false)
+     - 447,529
+     - 110 s
+     - no error
+
+The first run stops at its first counterexample, so its count depends on the order in which the
+two threads explore. The failure is open. With A granted at cycle 0, the steps are these:
+
+1. One ingress port has spliced two Posted TLPs A and B as one list. A is granted with B behind
+   it, so the lookahead takes A as its head, reads A's first descriptor through the fetch and
+   starts to read B's. The store holds that read for two cycles.
+2. A's buffer read is granted at cycle 5 and A departs. Its cell is freed at cycle 6 and a new
+   TLP D is extracted into it at once.
+3. At cycle 7 C is spliced behind B. The link write to B makes the lookahead's read of B stale, and
+   it reads B again.
+4. D is spliced behind C at cycle 9, and at cycle 10 E is spliced behind D. That link write names
+   D's cell, which is A's old cell and still the lookahead's head, so the slot takes E as the TLP
+   behind its head and drops the read of B.
+5. At cycle 14 the engine hands back E as the next Posted head, and B, C and D would be skipped.
+
+In the RTL the freed cell must also be committed with a new TLP and get a TLP spliced behind it, which
+takes tens of cycles, so the run needs the lookahead's reads to be held or made stale for that long.
+Nothing in the plan bounds this. The lookahead can ignore link writes to its head while a next head
+is owed, since a head granted with a TLP behind it already has its link written (a grant never
+follows a link write by one cycle), and the second run shows the model then passes.
+
+The model leaves out Completions (they follow the NP rules with their own counter), multi-cell TLPs
+(so the slot's read of a last cell, and its snoop of the head's link during the first fetch, which a
+probe run showed never fires with one-cell TLPs), byte fixes, routing drops, the discard drain of a
+port whose link is down, the landing buffer places (folded into the buffer read grant), and the round
+robin. A next field that nothing has written reads as undefined, so any use of it is an error, but
+the model does not try the stale cell numbers that such a field holds in the RTL against the snoops.
 
 Running the Murphi models
 -------------------------
 
 ``make model`` builds both verifiers with rumur (``apt-get install rumur``) and gcc ``-O2
 -mcx16`` into ``build/murphi`` and runs each with a limit of five minutes. It fails on any model
-error or time-out. It is not part of CI.
+error, cover point not reached or time-out, and it fails now on the open commit model finding. It
+is not part of CI.
 
 Rules the models fixed
 ----------------------
@@ -184,16 +266,21 @@ Link layer:
 
 Commit pipeline and ordering:
 
-- Within a core cycle, gw_control decides its grants before it accepts a splice. A splice behind a
-  tail that is granted in the same cycle would otherwise be read through a next field that is not
-  yet visible. With the two-cycle visibility there is no margin: at three cycles the same race
-  appears.
+- Within a core cycle, the egress scheduler decides its grant before it applies a splice, never
+  grants the class that it splices into, and never grants in the cycle that presents a link write.
+  Without the last rule the old tail can be granted while its link write is still on its way, and
+  the model reports a link write to a cell that is no longer queued.
 - A verdict's Posted list is spliced before its NP and C lists, which then count behind the newest
   Posted TLP. They may wait for Posted TLPs extracted after them, which is allowed.
 - When a Posted TLP is granted and the next Posted TLP is the newest, gw_control keeps that TLP's
   counts in a register if a later Posted commit freezes them before ``next_valid``, and uses the
   register in place of ``next_behind_np`` and ``next_behind_c``. Without it the engine can read the
   counts before they are written, and the NP TLPs behind that Posted TLP wait forever.
+- The lookahead must take this port's link writes to its head and to the TLP behind it, and count
+  writes to the TLP behind it. A snoop that lands while a read of the slot is on its way, or in the
+  cycle it returns, must make that read stale.
+- Open: a link write to the lookahead's head must be ignored while a next head is owed, because
+  the head may by then be a freed and reused cell (Commit model above). The RTL still takes it.
 - The count fields and release counters must hold the largest number of NP (or C) TLPs that can
   wait for one egress port. With 8-bit fields the NP and C header allocations, summed over the
   ports, must stay at or below 255. A count field one smaller than the model's cell pool wraps.
