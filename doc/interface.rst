@@ -724,11 +724,13 @@ Requests that meet
    * - An ``IRQ_STATUS`` write of 1 and a new event on the same bit in one cycle
      - The event wins and the bit stays set.
    * - A reset during an APB transfer
-     - The transfer completes with ``apb_pslverr`` = 1 when the block's reset reaches it. A write has
-       taken effect in the core copy exactly when the core side had acknowledged it before the reset
-       reached the core end of the crossing, and it never takes effect in part. A ``core_rst_n``
-       returns both copies to their defaults in any case, and an ``apb_rst_n`` returns the block's
-       copy to its defaults.
+     - The transfer completes with ``apb_pslverr`` = 1 when the block's reset reaches it.
+       ``apb_pready`` and ``apb_pslverr`` are both 1 from the moment that either reset asserts in
+       ``apb_clk``, so an answer that was already driven but is sampled after that also ends with
+       ``apb_pslverr`` = 1. A write has taken effect in the core copy exactly when the core side had
+       acknowledged it before the reset reached the core end of the crossing, and it never takes
+       effect in part. A ``core_rst_n`` returns both copies to their defaults in any case, and an
+       ``apb_rst_n`` returns the block's copy to its defaults.
    * - A ``pclkN_rst_n`` during an APB transfer
      - The transfer is not affected. The registers of port N keep their values.
 

@@ -221,21 +221,30 @@ Ack, Nak and replay
 
 Payload flits carry sequence numbers 0, 1, 2 and on, modulo 1024. At most 32 may be unacknowledged, and
 the transmitter sends idle flits while 32 are outstanding or it has nothing to send. Each payload flit
-is stored as sent, all 16 beats, in the replay SRAMs at slot = seq mod 32. ``u_replay0`` holds slots 0
-to 15 and ``u_replay1`` slots 16 to 31, at row (slot mod 16) * 16 + beat.
+is stored, all 16 beats with the CRC and FEC bytes left zero, in the replay SRAMs at slot = seq mod 32.
+``u_replay0`` holds slots 0 to 15 and ``u_replay1`` slots 16 to 31, at row (slot mod 16) * 16 + beat.
 
 The outstanding window runs from one before the oldest unacknowledged flit to the newest flit sent.
 A good partner flit with ack valid and an ack sequence a inside that window acknowledges every
 payload flit up to a. An ack sequence outside the window is ignored. With nak set the partner also
-asks for a replay: we resend, exactly as stored and in order, every unacknowledged flit after a,
-before any new payload flit and with no idle flit in between. A Nak with a equal to the newest flit
-sent names nothing and does nothing.
+asks for a replay: we resend in order every unacknowledged flit after a, before any new payload flit
+and with no idle flit in between. A Nak with a equal to the newest flit sent names nothing and does
+nothing.
 
-The partner keeps nak set in every flit until it receives a good in-order flit, so several flits with
-the same Nak reach us before the replay has had an effect. A Nak therefore starts a replay only when
-its ack sequence differs from the one remembered from the Nak that started the last replay. The
-remembered sequence is forgotten when an ack advances and when the data link resets. If a replayed
-flit is lost again, the replay timer recovers it.
+A replayed flit keeps its TLP bytes, its sequence number and its payload bit. Its Ack, Nak and FC
+fields are those of the moment it is sent, like those of a new flit, and its CRC and FEC are computed
+again. The stored fields must not be sent again, because an old Ack can fall inside the partner's
+window once the sequence numbers have wrapped and acknowledge a flit that the partner never received,
+and an old FC limit would move the partner's credit limit backwards. The Murphi replay model found
+the first case (Replay model in Models).
+
+The partner keeps nak set in every flit until it receives a good in-order flit. Every good partner flit
+with nak set whose ack sequence names outstanding flits starts the replay again from the oldest
+unacknowledged flit, also while a replay is under way. The Naks that the partner sent before it saw
+the replay therefore make us send the oldest flit a few more times (about four, one for each partner
+flit in the round trip), and the partner discards the copies as duplicates. In return, a
+replayed flit that is lost again is sent once more at the partner's next Nak, without waiting for
+the replay timer. The replay model shows that this converges.
 
 Replay timer. While flits are unacknowledged, a counter of ``pclk`` cycles runs. It restarts when the
 acknowledged sequence advances and when a replay starts. At 4,096 cycles every unacknowledged flit is
@@ -258,7 +267,7 @@ in round robin from the class sent last, a class whose header limit differs from
 for it, or the rotation class if none does. A class that is the only one returning credits is
 therefore updated in at least two flits of three (at least every 32 cycles), and every class is sent
 at least once every nine flits (144 cycles), which also repeats an update that the partner lost with a
-bad flit. A replayed flit carries the update it was first sent with and takes no turn. The fields
+bad flit. A replayed flit takes its turn like a new one. The fields
 carry our receive limits from ``cfg_fc_*`` once ``cfg_fc_valid`` is set, and FC update valid is 0
 before that. The partner's limits from good flits are passed to the top on ``sts_fc_*``. The partner
 may send a TLP of class c that needs h header and d data credits when (limit - consumed - needed)

@@ -1,7 +1,8 @@
 // Transmit path on pclk. The flit builder makes one beat a cycle, new or replayed, and
-// every beat then passes the same CRC and FEC stages, so a replayed flit leaves exactly
-// as it did the first time. The replay SRAMs hold beats 0 to 15 of each payload flit
-// with the CRC and FEC bytes still zero, and both codes are made again on the way out.
+// every beat then passes the same CRC and FEC stages. The replay SRAMs hold beats 0 to 15
+// of each payload flit with the CRC and FEC bytes still zero. A replayed flit takes its TLP
+// bytes, sequence number and payload bit from the SRAM and the rest of its data link payload
+// from the builder, so its Ack, Nak and FC fields are current, and both codes are made again.
 // The pipeline advances on the registered pipe_tx_ready. The PHY takes a beat at each edge
 // with pipe_tx_valid and pipe_tx_ready high, and the outputs hold while ready is low, so
 // the output register has a one-beat skid register behind it for the beat that is already
@@ -162,8 +163,10 @@ module pp_transmit (
   logic         source_valid;
   logic [3:0]   source_index;
   logic [127:0] source_data;
-  logic         source_replay;
+  logic         source_stored_low;
+  logic         source_stored_high;
   logic         source_bank;
+  logic [127:0] stored_data;
   logic [127:0] beat_data;
 
   always_ff @(posedge clk) begin
@@ -178,20 +181,18 @@ module pp_transmit (
     if (advance) begin
       source_index <= build_index;
       source_data <= build_data;
-      source_replay <= build_replay;
+      source_stored_low <= build_replay && build_index != 4'd15;
+      source_stored_high <= build_replay && build_index < 4'd14;
       source_bank <= build_bank;
     end
   end
 
-  always_comb begin
-    if (!source_replay) begin
-      beat_data = source_data;
-    end else if (source_bank) begin
-      beat_data = replay_rdata1;
-    end else begin
-      beat_data = replay_rdata0;
-    end
-  end
+  // Replayed beat 14 keeps TLP bytes 224 to 235 and payload bits [10:0] (sequence number and
+  // payload bit) from the SRAM and takes payload bits [31:11] from the builder. Replayed beat
+  // 15 holds only payload bits [47:32] and comes from the builder whole.
+  assign stored_data = source_bank ? replay_rdata1 : replay_rdata0;
+  assign beat_data[106:0] = source_stored_low ? stored_data[106:0] : source_data[106:0];
+  assign beat_data[127:107] = source_stored_high ? stored_data[127:107] : source_data[127:107];
 
   // CRC and FEC
   logic         crc_valid;

@@ -197,14 +197,14 @@ module pp_tx_flit_builder (
       if (index == 4'd14) begin
         dlp_high <= dlp[47:32];
       end
-      if (index == 4'd13 && kind != KIND_REPLAY) begin
+      if (index == 4'd13) begin
         fc_class <= fc_pick;
         fc_turn <= (fc_turn == 2'd2) ? 2'd0 : fc_turn + 2'd1;
         if (fc_turn == 2'd0) begin
           fc_rotation <= fc_after;
         end
       end
-      if (index == 4'd14 && kind != KIND_REPLAY) begin
+      if (index == 4'd14) begin
         fc_sent[fc_class] <= fc_hdr;
       end
     end

@@ -1,9 +1,8 @@
 // Sequence numbers, acknowledge window and replay requests of the transmitter.
 // A partner Ack names the last flit it took in order, and the flits up to it leave the window.
-// The partner repeats its Nak in every flit until our replay reaches it, so a Nak starts a
-// replay only when its sequence differs from the one remembered from the Nak that started
-// the last replay. An advance of the acknowledged sequence forgets it. A replayed flit
-// that is lost again, and a lost Nak, are left to the replay timer.
+// Every Nak that names outstanding flits starts the replay again from the oldest of them. The
+// partner repeats its Nak until our replay reaches it, so a replayed flit that is lost again is
+// sent once more at the next Nak. A lost Nak is left to the replay timer.
 module pp_tx_replay_control (
   input  logic       clk,
   input  logic       rst_n,
@@ -28,8 +27,6 @@ module pp_tx_replay_control (
   logic [9:0]  ack_next;
   logic [5:0]  outstanding;
   logic        replay_active;
-  logic        nak_remembered;
-  logic [9:0]  nak_seq;
   logic [11:0] timer;
 
   // input registers
@@ -84,8 +81,7 @@ module pp_tx_replay_control (
 
   assign advanced = apply_valid && apply_distance != 6'd0;
   assign remaining = outstanding - (advanced ? apply_distance : 6'd0);
-  assign nak_replay = apply_valid && apply_nak && remaining != 6'd0
-                      && (advanced || !nak_remembered || nak_seq != apply_next);
+  assign nak_replay = apply_valid && apply_nak && remaining != 6'd0;
   assign timer_replay = timer == TIMER_LAST && outstanding != 6'd0;
 
   always_ff @(posedge clk) begin
@@ -129,21 +125,6 @@ module pp_tx_replay_control (
       if (replay_active && replay_seq == next_seq) begin
         replay_active <= 1'b0;
       end
-    end
-  end
-
-  // sequence of the Nak that started the last replay
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      nak_remembered <= 1'b0;
-      nak_seq <= '0;
-    end else if (dl_reset) begin
-      nak_remembered <= 1'b0;
-    end else if (nak_replay) begin
-      nak_remembered <= 1'b1;
-      nak_seq <= apply_next;
-    end else if (advanced) begin
-      nak_remembered <= 1'b0;
     end
   end
 

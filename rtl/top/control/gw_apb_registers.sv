@@ -111,9 +111,16 @@ module gw_apb_registers (
   assign request_data = {write_q, address_q[11:2], wdata_q};
 
   // The reset value of pready and pslverr is 1, so an access during reset ends with an error.
+  // Both outputs are also forced high from the moment the synchroniser asserts, because an
+  // answer registered in the edge before the reset would otherwise complete without an error
+  // at the next edge, when the block is already in reset.
   logic block_rst_n;
+  logic pready_q;
+  logic pslverr_q;
 
   assign block_rst_n = rst_n && core_up;
+  assign pready = pready_q || !block_rst_n;
+  assign pslverr = pslverr_q || !block_rst_n;
 
   always_ff @(posedge clk) begin
     if (!block_rst_n) begin
@@ -121,15 +128,15 @@ module gw_apb_registers (
       address_q <= '0;
       write_q <= 1'b0;
       wdata_q <= '0;
-      pready <= 1'b1;
-      pslverr <= 1'b1;
+      pready_q <= 1'b1;
+      pslverr_q <= 1'b1;
       prdata <= '0;
     end else begin
-      pready <= 1'b0;
-      pslverr <= 1'b0;
+      pready_q <= 1'b0;
+      pslverr_q <= 1'b0;
       case (state_q)
         IDLE: begin
-          if (psel && !pready) begin
+          if (psel && !pready_q) begin
             address_q <= paddr[11:2];
             write_q <= pwrite;
             wdata_q <= pwdata;
@@ -146,7 +153,7 @@ module gw_apb_registers (
       endcase
 
       if (respond) begin
-        pready <= 1'b1;
+        pready_q <= 1'b1;
         prdata <= write_q ? 32'd0 : needs_core ? response_data : local_rdata;
         state_q <= IDLE;
       end else if (state_q == CHECK) begin
