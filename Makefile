@@ -50,7 +50,7 @@ floorplan-port_partition: synth-port_partition
 
 global-place-port_partition: floorplan-port_partition
 	$(STAGE) build/stamps/global-place-port_partition build/port_partition/2_floorplan.odb $(PARTITION_SDC) \
-	  flow/scripts/kit.tcl flow/scripts/flow_checks.tcl flow/scripts/place_global.tcl flow/scripts/scan_stitch.tcl \
+	  flow/scripts/kit.tcl flow/scripts/clock_source.tcl flow/scripts/flow_checks.tcl flow/scripts/place_global.tcl flow/scripts/scan_stitch.tcl \
 	  flow/scripts/scan_chains_port_partition.tcl -- \
 	  bash -c 'LEVEL=port_partition $(OPENROAD) -log build/port_partition/3_1_global_place.log flow/scripts/place_global.tcl'
 
@@ -101,7 +101,7 @@ model-test:
 early-port_partition: global-place-port_partition
 	signoff run signoff/port_partition.toml --early build/port_partition/3_1_global_place.odb
 
-early-grasswren: synth-grasswren
+early-grasswren: synth-grasswren abstract-port_partition
 	signoff run signoff/grasswren.toml --early $(SYNTH_TOP)
 
 # ---------------------------------------------------------------- continuous integration
@@ -121,6 +121,7 @@ picture-port_partition: place-port_partition
 # ---------------------------------------------------------------- top level
 # The top places against an abstract of the placed partition until the routed one exists
 PARTITION_ABSTRACT := build/port_partition/port_partition.lef build/port_partition/port_partition_ss.lib \
+                      build/port_partition/port_partition_tt.lib build/port_partition/port_partition_ff.lib \
                       build/port_partition/port_partition_chains.tcl
 TOP_SDC := constraints/grasswren.func.sdc constraints/grasswren.scan.sdc
 
@@ -128,7 +129,9 @@ TOP_SDC := constraints/grasswren.func.sdc constraints/grasswren.scan.sdc
 abstract-port_partition: place-port_partition
 	$(STAGE) build/stamps/abstract-port_partition build/port_partition/3_place.odb constraints/port_partition.func.sdc \
 	  flow/scripts/kit.tcl flow/scripts/partition_abstract.tcl -- \
-	  bash -c '$(OPENROAD) -log build/port_partition/abstract.log flow/scripts/partition_abstract.tcl'
+	  bash -c 'for corner in SS TT FF; do \
+	             KIT_CORNER=$$corner $(OPENROAD) -log build/port_partition/abstract_$$corner.log flow/scripts/partition_abstract.tcl || exit 1; \
+	           done'
 
 floorplan-grasswren: synth-grasswren abstract-port_partition
 	$(STAGE) build/stamps/floorplan-grasswren $(SYNTH_TOP) $(TOP_SDC) $(PARTITION_ABSTRACT) flow/scripts/kit.tcl \

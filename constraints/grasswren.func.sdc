@@ -60,16 +60,10 @@ set_max_delay 1000 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Crossings
-# APB requests and answers cross by handshake, and each partition's FIFOs cross between
-# its pclk and core_clk. The bound keeps pointer bits and held bundles within one period
-# of the receiving clock.
+# APB requests and answers cross by handshake. The bound keeps held bundles within one
+# period of the receiving clock. The pclk crossings lie inside the partitions, whose own
+# constraints bound them, so no top path joins a pclk to core_clk.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-foreach port {0 1 2 3 4 5 6 7} {
-  set_max_delay 900 -ignore_clock_latency -from [get_clocks pclk$port] -to [get_clocks core_clk]
-  set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk$port]
-  set_false_path -hold -from [get_clocks pclk$port] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk$port]
-}

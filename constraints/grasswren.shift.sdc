@@ -52,14 +52,9 @@ set_max_delay 1000 -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Crossings
-# Chains never cross clocks, so only capture paths from the functional logic remain.
+# Chains never cross clocks, so only capture paths from the functional logic remain. The
+# pclk crossings lie inside the partitions.
 set_max_delay 900 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-foreach port {0 1 2 3 4 5 6 7} {
-  set_max_delay 900 -ignore_clock_latency -from [get_clocks pclk$port] -to [get_clocks core_clk]
-  set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk$port]
-  set_false_path -hold -from [get_clocks pclk$port] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk$port]
-}

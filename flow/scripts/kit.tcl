@@ -21,26 +21,4 @@ foreach vt {RVT LVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 
-# The net a clock pin is fed from, traced back through clock gates and clock buffers
-proc clock_source_net {net} {
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return $net
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match "ICG*" $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|HB)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return $net
-    }
-  }
-  return $net
-}
+source flow/scripts/clock_source.tcl

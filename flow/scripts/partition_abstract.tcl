@@ -20,7 +20,7 @@ close $copy
 read_sdc build/port_partition/port_partition_abstract.sdc
 estimate_parasitics -placement
 
-# Timing model at the kit corner
+# Timing model at the kit corner, one corner a session
 # kit.tcl loads exactly one corner, so every arc comes from that corner alone.
 set liberty build/port_partition/port_partition_[string tolower $kit_corner].lib
 write_timing_model -library_name port_partition_[string tolower $kit_corner] -cell_name port_partition $liberty

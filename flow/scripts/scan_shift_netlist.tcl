@@ -3,13 +3,14 @@ set level $::env(LEVEL)
 read_db build/$level/3_place.odb
 set block [ord::get_db_block]
 source flow/scripts/scan_chains_$level.tcl
+source flow/scripts/clock_source.tcl
 file mkdir build/scan_shift
 
-# Scan flops by clock net
+# Scan flops by clock net, traced back through clock gates
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
   if {[string match "SDFH*" [[$inst getMaster] getName]]} {
-    dict lappend flops_by_clock [[[$inst findITerm CLK] getNet] getName] $inst
+    dict lappend flops_by_clock [[clock_source_net [[$inst findITerm CLK] getNet]] getName] $inst
   }
 }
 

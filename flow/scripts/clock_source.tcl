@@ -1,0 +1,23 @@
+# The net a clock pin is fed from, traced back through clock gates and clock buffers
+proc clock_source_net {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return $net
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return $net
+    }
+  }
+  return $net
+}
