@@ -546,6 +546,20 @@ module grasswren_tb;
     foreach (fillers[i]) wait_delivered(fillers[i], 3000, what);
   endtask
 
+  // Until the partner has taken a Nak for one more of its injected errors
+  task automatic wait_naked(int port, longint count, string what);
+    int waited;
+    waited = 0;
+    while (inject_failed_ok[port] == count) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%s: no Nak on port %0d after 3000 cycles", what, port));
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic wait_acked(tb_tlp tlp, int timeout_cycles, string what);
     int waited;
     waited = 0;
@@ -664,6 +678,8 @@ module grasswren_tb;
     tb_tlp resumed [$];
     int expected_fail [PORTS];
     logic [31:0] value;
+    longint naked;
+    longint naks;
     check_codec_vectors();
     power_on();
     sb_enq_order_check = 1;
@@ -725,17 +741,37 @@ module grasswren_tb;
     send(5, make_routed(5, 0, TYPE_MWR, 256));
     expected_fail[5]++;
 
-    // Two corrected flits in one cell, then more fixed cells than free entries
+    // Two corrected flits in one cell, the second with a fourth fix for cell 3
     wait_quiet(3000, "uncorrectable codeword");
+    naked = inject_failed_ok[6];
     inject(6, 0, INJECT_FIX, '{198, 199, 200}, 0, 1);
     inject(6, 1, INJECT_FIX, '{3}, 1, 0);
-    inject(6, 3, INJECT_FIX, '{50}, 0, 1);
-    inject(6, 6, INJECT_FIX, '{20}, 1, 0);
     send(6, make_routed(6, 0, TYPE_MWR, 4096));
-    expected_fail[6] += 2;
+    expected_fail[6]++;
+
+    // More fixed cells than free entries. Cell 3 keeps one entry until the write leaves, the next
+    // fixed cell takes the other and a third is Naked. Flits that went out before the replay are
+    // discarded unjudged, so these errors go into new flits after it.
+    wait_naked(6, naked, "fourth fix in one cell");
+    inject(6, 1, INJECT_FIX, '{50}, 0, 1);
+    inject(6, 4, INJECT_FIX, '{20}, 1, 0);
+    expected_fail[6]++;
+
+    // A corrected flit ahead of the expected sequence, between a bad flit and its replay, is
+    // discarded, and the replay is taken at once
+    wait_quiet(3000, "two corrected flits in one cell");
+    naks = lp_naks[2];
+    inject(2, 0, INJECT_CRC, '{60}, 1, 0);
+    inject(2, 1, INJECT_FIX, '{50}, 0, 0);
+    send(2, make_routed(2, 0, TYPE_MWR, 1024));
+    expected_fail[2]++;
+    wait_quiet(3000, "corrected flit ahead of the expected sequence");
+    if (lp_naks[2] - naks != 1)
+      fail($sformatf("port 2: %0d Naks for one bad flit, so its replay behind a corrected flit was rejected",
+                     lp_naks[2] - naks));
 
     // Three fixed cells in one flit
-    wait_quiet(3000, "two corrected flits in one cell");
+    wait_quiet(3000, "corrected flit ahead of the expected sequence");
     inject(7, 0, INJECT_FIX, '{30, 100, 170}, 1, 0);
     send(7, make_routed(7, 0, TYPE_MWR, 512));
     expected_fail[7]++;
@@ -787,11 +823,12 @@ module grasswren_tb;
       fail($sformatf("bench: the 1 KB write starts in flit %0d, not at byte 76 of flit %0d", resumed[1].first_flit,
                      resumed[0].first_flit));
 
-    // Flits of the switch that we reject are replayed
+    // Flits of the switch that we reject are replayed. The completion is 1 KB, which is what the
+    // default Completion allocation of port 0 allows.
     wait_quiet(3000, "cell resumed with two kept units");
     value = lp_rx_bad[4];
     lp_rx_corrupt[4] = 2;
-    send(0, make_routed(0, 4, TYPE_CPLD, 2048));
+    send(0, make_routed(0, 4, TYPE_CPLD, 1024));
     send(0, make_routed(0, 4, TYPE_CPL, 0));
     wait_quiet(3000, "replay by the switch");
     if (lp_rx_bad[4] - value != 2) fail($sformatf("port 4 rejected %0d flits of the switch, expected 2", lp_rx_bad[4] - value));

@@ -331,9 +331,12 @@ module tb_link_partner (
         if (replay_next >= replay_q.size()) replay_next = -1;
       end
     end else begin
+      // Replayed flits carry the Ack of the moment they are sent, so the sequence never goes back
       behind = (int'(acked_count) - 1 - int'(dlp.ack_seq)) & 1023;
       if (behind >= 512)
         fail($sformatf("port %0d: switch acknowledged sequence %0d, which was never sent", port_id, dlp.ack_seq));
+      else if (behind != 0)
+        fail($sformatf("port %0d: switch Ack went back from %0d to %0d", port_id, (acked_count - 1) & 1023, dlp.ack_seq));
     end
     if (!dlp.nak) return;
     if (int'(dlp.ack_seq) != (int'(acked_count - 1) & 1023) || tx_count == acked_count) return;
@@ -345,8 +348,15 @@ module tb_link_partner (
       if (entry.must_pass)
         fail($sformatf("port %0d: flit %0d with a correctable payload error was rejected", port_id, entry.index));
     end
+    // The switch discards every flit that went out behind the rejected one, so an error injected
+    // there is never judged
+    for (int i = 1; i < replay_q.size(); i++)
+      if (!replay_q[i].clean_sent)
+        fail($sformatf("port %0d: flit %0d with an injected error went out behind rejected flit %0d and was never judged",
+                       port_id, replay_q[i].index, entry.index));
     lp_naks[port_id]++;
     replay_next = 0;
+    last_progress = cycle;
     last_nak_ack = int'(dlp.ack_seq);
     nak_replayed = 1;
     nak_guard = cycle + 16 * (tx_count - acked_count) + 128;
@@ -607,8 +617,10 @@ module tb_link_partner (
       end
     end
 
-    // Replay timer
-    if (tx_count != acked_count && cycle - last_progress >= REPLAY_TIMER_CYCLES) begin
+    // Replay timer, held at zero while nothing is outstanding
+    if (tx_count == acked_count) begin
+      last_progress = cycle;
+    end else if (cycle - last_progress >= REPLAY_TIMER_CYCLES) begin
       replay_next = 0;
       last_progress = cycle;
     end
