@@ -59,3 +59,15 @@ in this folder.
      - 328,687 (synthesis)
      - \-
      - ``003_top_floorplan.rst``
+   * - 006
+     - 8066557 (RTL of 5123194)
+     - port_partition
+     - placement
+     - +28
+     - 0.00
+     - \-
+     - \-
+     - \-
+     - 55,869 (synthesis, 131 clock gates)
+     - 12,581 (design area with SRAMs)
+     - ``006_clock_gates.rst``
