@@ -62,8 +62,11 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   schedulers) cannot reach 60,000 without a change of architecture.
 - The ingress FIFO depth is still 8; the workload at depths 6 and 12 (finding R4) has not been run.
 - The clock trees, routing, GDS and the full sign-off run of either level are not done.
-- CI takes about 35 minutes with three targets side by side, against an aim of 20; most of it is
-  the top's synthesis (about 20 minutes).
+- CI takes about 30 minutes with three targets side by side (a fresh clone of `6834edd`),
+  against an aim of 20; most of it is the top's synthesis (about 20 minutes).
+
+The scan shift simulation of the placed, clock-gated partition at `c620ab9` passes both chains
+(10,023 flops on pclk and 4,626 on core_clk, 20 minutes with the synthesis and placement).
 
 ## Building
 
