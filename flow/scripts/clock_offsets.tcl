@@ -71,9 +71,10 @@ proc clock_tree_taps {clock} {
   return $taps
 }
 
-# Groups of at most size pins, by halving the longer side of their bounding box
-proc split_pins {iterms size} {
-  if {[llength $iterms] <= $size} {
+# Groups of at most size pins, and at most span um of bounding box width plus height where a span
+# is given, by halving the longer side of the box
+proc split_pins {iterms size {span 0}} {
+  if {[llength $iterms] <= 1} {
     return [list $iterms]
   }
   set xs {}
@@ -85,10 +86,15 @@ proc split_pins {iterms size} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDefUnits]
+  if {[llength $iterms] <= $size && ($span == 0 || $width + $height <= $span * $dbu)} {
+    return [list $iterms]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -command [list compare_location $axis] $iterms]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size] [split_pins [lrange $sorted $half end] $size]]
+  return [concat [split_pins [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+            [split_pins [lrange $sorted $half end] $size $span]]
 }
 
 proc compare_location {axis a b} {

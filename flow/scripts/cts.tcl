@@ -40,7 +40,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   $inst swapMaster $gate_master
   set output [[$inst findITerm GCLK] getNet]
   set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set parts [split_pins $loads $clock_gate_max_sinks]
+  set parts [split_pins $loads $clock_gate_max_sinks $clock_gate_max_span]
   set dbu [$block getDefUnits]
   set index 0
   foreach part [lrange $parts 1 end] {
@@ -63,7 +63,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   incr gates [llength $parts]
 }
-puts "clock gates: $gates, each driving at most $clock_gate_max_sinks registers"
+puts "clock gates: $gates, each driving at most $clock_gate_max_sinks registers within $clock_gate_max_span um"
 detailed_placement
 
 # Balanced trees

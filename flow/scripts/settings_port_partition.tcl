@@ -20,12 +20,15 @@ set clock_offset_stage 40
 # Clock gates
 # The builder gave each gate a tree of two levels of its own and put the gate that much earlier,
 # which took about 130 ps from every enable path into a gate. Instead each gate is split by
-# location into copies that drive at most 32 registers directly, in a stronger LVT cell, and the
-# builder makes trees for the clock pins' nets only. It feeds the gates from a tree of their own,
-# by default clustered four to a leaf over up to 168 um; clustered like registers they sit nearer
-# the pin.
+# location into copies in a stronger LVT cell that drive their registers directly, and the builder
+# makes trees for the clock pins' nets only. Copies of up to 32 registers spread over up to 98 um
+# gave 118 ps of clock slew at TT on the routed partition (run 019); of those with at most 16
+# registers within 30 um (width plus height of their box) none was above 43 ps. The builder feeds
+# the gates from a tree of their own, by default clustered four to a leaf over up to 168 um;
+# clustered like registers they sit nearer the pin.
 set clock_gate_cell ICGx4_ASAP7_75t_L
-set clock_gate_max_sinks 32
+set clock_gate_max_sinks 16
+set clock_gate_max_span 30
 set clock_gate_cluster_size 20
 set clock_gate_cluster_diameter 60
 
@@ -41,7 +44,9 @@ set slvt_limit 35
 set utilisation_limit 70
 
 # Hold repair after the tree
-set hold_margin 10
+# Hold at SS fell 13 ps from the global route's estimate to the extracted layout on a scan input
+# (run 019), so the repair keeps 15 ps in hand.
+set hold_margin 15
 set hold_buffer_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Global routing
