@@ -102,7 +102,7 @@ early-port_partition: global-place-port_partition
 	signoff run signoff/port_partition.toml --early build/port_partition/3_1_global_place.odb
 
 early-grasswren: synth-grasswren abstract-port_partition
-	signoff run signoff/grasswren.toml --early $(SYNTH_TOP)
+	signoff run signoff/grasswren.toml -D partition_views=build/port_partition --early $(SYNTH_TOP)
 
 # ---------------------------------------------------------------- continuous integration
 # What every landing runs: the lock, the design files and the bench at both levels, the
@@ -119,10 +119,13 @@ picture-port_partition: place-port_partition
 	  -rd png=build/port_partition/3_place.png -rd width=700
 
 # ---------------------------------------------------------------- top level
-# The top places against an abstract of the placed partition until the routed one exists
-PARTITION_ABSTRACT := build/port_partition/port_partition.lef build/port_partition/port_partition_ss.lib \
-                      build/port_partition/port_partition_tt.lib build/port_partition/port_partition_ff.lib \
-                      build/port_partition/port_partition_chains.tcl
+# The top is built on the routed partition's views. Its scan chains come from the placed
+# partition's abstract stage, since routing keeps the chains as stitched. The early sign-off of the
+# top reads the placed partition's abstract instead, so that it runs without a routed partition.
+export PARTITION_VIEWS := build/port_partition/views
+PARTITION_FOR_TOP := $(PARTITION_VIEWS)/port_partition.lef $(PARTITION_VIEWS)/port_partition_ss.lib \
+                     $(PARTITION_VIEWS)/port_partition_tt.lib $(PARTITION_VIEWS)/port_partition_ff.lib \
+                     build/port_partition/port_partition_chains.tcl
 TOP_SDC := constraints/grasswren.func.sdc constraints/grasswren.scan.sdc
 
 .PHONY: abstract-port_partition floorplan-grasswren place-grasswren check-floorplan-grasswren
@@ -133,13 +136,13 @@ abstract-port_partition: place-port_partition
 	             KIT_CORNER=$$corner $(OPENROAD) -log build/port_partition/abstract_$$corner.log flow/scripts/partition_abstract.tcl || exit 1; \
 	           done'
 
-floorplan-grasswren: synth-grasswren abstract-port_partition
-	$(STAGE) build/stamps/floorplan-grasswren $(SYNTH_TOP) $(TOP_SDC) $(PARTITION_ABSTRACT) flow/scripts/kit.tcl \
+floorplan-grasswren: synth-grasswren abstract-port_partition views-port_partition
+	$(STAGE) build/stamps/floorplan-grasswren $(SYNTH_TOP) $(TOP_SDC) $(PARTITION_FOR_TOP) flow/scripts/kit.tcl \
 	  flow/scripts/settings_grasswren.tcl flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl -- \
 	  bash -c 'mkdir -p build/grasswren && $(OPENROAD) -log build/grasswren/2_floorplan.log flow/scripts/top_floorplan.tcl'
 
 place-grasswren: floorplan-grasswren
-	$(STAGE) build/stamps/place-grasswren build/grasswren/2_floorplan.odb $(TOP_SDC) $(PARTITION_ABSTRACT) flow/scripts/kit.tcl \
+	$(STAGE) build/stamps/place-grasswren build/grasswren/2_floorplan.odb $(TOP_SDC) $(PARTITION_FOR_TOP) flow/scripts/kit.tcl \
 	  flow/scripts/settings_grasswren.tcl flow/scripts/flow_checks.tcl flow/scripts/place_global.tcl flow/scripts/place.tcl \
 	  flow/scripts/scan_chains_grasswren.tcl flow/scripts/scan_stitch.tcl flow/scripts/scan_enable_tree.tcl \
 	  flow/scripts/clock_source.tcl flow/scripts/top_path_groups.tcl -- \

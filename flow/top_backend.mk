@@ -7,12 +7,12 @@ TOP_BACKEND := flow/scripts/kit_corners.tcl flow/scripts/settings_grasswren.tcl 
 .PHONY: cts-grasswren groute-grasswren measure-grasswren picture-place-grasswren picture-grasswren \
         picture-congestion-grasswren
 cts-grasswren: place-grasswren
-	$(STAGE) build/stamps/cts-grasswren build/grasswren/3_place.odb $(TOP_SDC) $(PARTITION_ABSTRACT) $(TOP_BACKEND) \
+	$(STAGE) build/stamps/cts-grasswren build/grasswren/3_place.odb $(TOP_SDC) $(PARTITION_FOR_TOP) $(TOP_BACKEND) \
 	  flow/scripts/clock_offsets.tcl flow/scripts/top_cts.tcl -- \
 	  bash -c '$(OPENROAD) -log build/grasswren/4_cts.log flow/scripts/top_cts.tcl'
 
 groute-grasswren: cts-grasswren
-	$(STAGE) build/stamps/groute-grasswren build/grasswren/4_cts.odb $(TOP_SDC) $(PARTITION_ABSTRACT) $(TOP_BACKEND) \
+	$(STAGE) build/stamps/groute-grasswren build/grasswren/4_cts.odb $(TOP_SDC) $(PARTITION_FOR_TOP) $(TOP_BACKEND) \
 	  flow/scripts/top_global_route.tcl -- \
 	  bash -c '$(OPENROAD) -log build/grasswren/5_1_grt.log flow/scripts/top_global_route.tcl'
 

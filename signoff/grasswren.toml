@@ -3,6 +3,10 @@ include = "signoff/grasswren.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+# The routed partition's views; the early run of CI passes the placed partition's abstract
+partition_views = "build/port_partition/views"
+
 [files]
 synth = "build/orfs/results/asap7/grasswren/base/1_2_yosys.v"
 odb = "build/grasswren/6_final.odb"
@@ -63,9 +67,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "port_partition"
-lef = "build/port_partition/port_partition.lef"
+lef = "$partition_views/port_partition.lef"
 gds = "build/port_partition/6_final.gds"
-lib = { slow = "build/port_partition/port_partition_ss.lib", typical = "build/port_partition/port_partition_tt.lib", fast = "build/port_partition/port_partition_ff.lib" }
+lib = { slow = "$partition_views/port_partition_ss.lib", typical = "$partition_views/port_partition_tt.lib", fast = "$partition_views/port_partition_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

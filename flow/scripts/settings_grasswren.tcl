@@ -6,16 +6,16 @@ set max_routing_layer M7
 set min_clock_routing_layer M4
 
 # Partition timing
-# Every stage after the floorplan times the partitions by the Liberty of their abstract, one
-# view for each timing corner that the stage loads.
+# Every stage after the floorplan times the partitions by the Liberty of their views, one for
+# each timing corner that the stage loads.
+set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "build/port_partition/views"}]
 if {[info exists kit_corner]} {
-  set block_liberty [list build/port_partition/port_partition_[string tolower $kit_corner].lib]
+  set block_liberty [list $partition_views/port_partition_[string tolower $kit_corner].lib]
 }
-set block_corner_liberty {
-  slow build/port_partition/port_partition_ss.lib
-  typical build/port_partition/port_partition_tt.lib
-  fast build/port_partition/port_partition_ff.lib
-}
+set block_corner_liberty [list \
+  slow $partition_views/port_partition_ss.lib \
+  typical $partition_views/port_partition_tt.lib \
+  fast $partition_views/port_partition_ff.lib]
 
 # Global placement
 # Wirelength-driven only. The timing-driven mode runs a full repair_design over all 300,000

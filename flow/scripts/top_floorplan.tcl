@@ -1,7 +1,8 @@
 # Top floorplan: partition row on the south edge, SRAM row and logic band above it
 source flow/scripts/kit.tcl
-read_lef build/port_partition/port_partition.lef
-read_liberty build/port_partition/port_partition_[string tolower $kit_corner].lib
+source flow/scripts/settings_grasswren.tcl
+read_lef $partition_views/port_partition.lef
+read_liberty $partition_views/port_partition_[string tolower $kit_corner].lib
 
 read_verilog build/orfs/results/asap7/grasswren/base/1_2_yosys.v
 link_design grasswren
@@ -50,7 +51,6 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin 0 [expr {$width - $margin}] [expr {$height - $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-source flow/scripts/settings_grasswren.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um at a %.3f um pitch" \
   $width $height $partition_width $partition_height $partition_pitch]
