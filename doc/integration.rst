@@ -2,16 +2,16 @@ Integration notes
 =================
 
 These notes are for the chip team that places ``grasswren`` in the switch die. They describe the
-block as the flow builds it today. The routed views are not built yet, so the abstract and timing
-figures below are to be confirmed by the first full sign-off run.
+block as the flow builds it today. The port partition is routed and its views come from the routed
+layout. The top is placed but not yet routed, so its outline and pin figures below may still change.
 
 Outline and pins
 ----------------
 
-The die is a rectangle of about 3:1. Its height and width follow from the partition's area after
-synthesis: eight port partitions sit in a row along the south edge at a pitch of their width plus a
-10 um channel, under a 168 um top band. With the partition of run 001 (134 x 212.8 um) the die is
-about 1,152 x 381 um.
+The die is a rectangle of about 3:1. Its height and width follow from the partition's outline:
+eight port partitions sit in a row along the south edge at a pitch of their width plus a 10 um
+channel, under a top band of 166 um. With the partition of runs 016 and 019 (127 x 196 um) the die
+is 1,096 x 362 um.
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +29,8 @@ about 1,152 x 381 um.
      - M7 straps over the whole die, fed from above
      - M7
 
-The pin sides and the supply straps are set by the floorplan and grid scripts. The top has not
-yet been placed from its real netlist, so only the partition's pins have been checked on a layout.
+The pin sides and the supply straps are set by the floorplan and grid scripts, and the floorplan
+check holds the placed layouts of both levels to them.
 
 Clocks and resets
 -----------------
@@ -52,6 +52,10 @@ per flop. ``scan_mode`` must be high and ``scan_en`` high while shifting at up t
 Hand-off views
 --------------
 
-``make`` writes each level's database under ``build/``. The partition abstract
-(``port_partition.lef`` and its Liberty views) is written from the placed partition for the top's
-trial placement, and is marked as an estimate until it is written from the routed partition.
+``make`` writes each level's database under ``build/``. ``make views-port_partition`` writes the
+partition's views from its routed layout into ``build/port_partition/views``: the LEF outline with
+its pins, and a Liberty timing model for each of SS, TT and FF, each written in an OpenROAD session
+that loads that corner alone, from the extracted parasitics of that corner and from constraints
+without a driving cell on the clock ports. The top's floorplan and every later top stage read these
+views. The replay SRAMs have a typical timing view only, so the models' arcs through them are
+estimates. The GDS, the final netlist and the SPEF of each corner are in ``build/port_partition``.

@@ -111,7 +111,7 @@ its SIGNOFF PASS counts as signed off. `make model` also needs the Debian packag
 |---|---|
 | `make ci` | the test command: design files, reference model tests, the testbench at both levels through `signoff`, the partition through placement with the flow and floorplan checks, and the early sign-off of both levels |
 | `make place` | synthesis (ORFS), floorplan, power grid, scan swap and stitch, placement of the partition |
-| `make place-grasswren` | the partition's abstract, then floorplan, grid, scan swap, stitching, scan enable trees and placement of the top |
+| `make place-grasswren` | the routed partition's views, then floorplan, grid, scan swap, stitching, scan enable trees and placement of the top |
 | `make route-port_partition`, `final-port_partition`, `views-port_partition` | clock trees, global and detailed route, fill, GDS, netlist and SPEF, then the LEF and a Liberty per corner of the partition |
 | `make cts-grasswren`, `groute-grasswren`, `picture-congestion-grasswren` | the top's clock trees and global route; the route stops where the nets across the SRAM row exceed its tracks and leaves the congestion map and the unrepaired database |
 | `make eco-port_partition` | timing ECO on the routed partition by threshold swaps, on parasitics extracted in a session of their own |
