@@ -22,5 +22,9 @@ export ADDER_MAP_FILE =
 # The CRC correction table of the receive path is a 512 x 64 ROM, which maps to logic
 export SYNTH_MEMORY_MAX_BITS = 40000
 
-# Clock gates on enabled register groups, inferred ahead of flop mapping
-export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth_clock_gates.tcl
+# Clock gates on enabled register groups, inferred ahead of flop mapping. Every RTL register
+# keeps its own flop and name, so that the netlist's registers match the RTL's one to one.
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/scripts/synth_keep_registers.tcl
+# State registers keep their RTL encoding, and the registers behind the receive path's log
+# tables stay flops instead of becoming ROM read ports
+export SYNTH_ARGS = -nofsm -nordff
