@@ -1,5 +1,4 @@
-# Partition synthesis in which every RTL register stays one flop under its RTL name, so that
-# the netlist's registers pair one to one with the RTL's. Clock gates as in synth_clock_gates.tcl.
+# Partition synthesis that keeps every RTL register as one flop under its RTL name
 yosys -import
 
 # The stock script calls hierarchy once, on the design it has just read, so the hook runs there.
