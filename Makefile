@@ -32,11 +32,13 @@ synth: synth-port_partition synth-grasswren
 
 .PHONY: synth-port_partition synth-grasswren
 synth-port_partition:
-	$(STAGE) build/stamps/synth-port_partition $(RTL_PARTITION) flow/port_partition.mk constraints/port_partition.func.sdc -- \
+	$(STAGE) build/stamps/synth-port_partition $(RTL_PARTITION) flow/port_partition.mk constraints/port_partition.func.sdc \
+	  flow/scripts/synth_keep_registers.tcl flow/scripts/synth_clock_gates.tcl -- \
 	  bash -c 'rm -rf build/orfs/*/asap7/port_partition && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/port_partition.mk $(ORFS_ARGS) $(PROJECT_ROOT)/$(SYNTH_PARTITION)'
 
 synth-grasswren:
-	$(STAGE) build/stamps/synth-grasswren $(RTL_TOP) flow/grasswren.mk constraints/grasswren.func.sdc -- \
+	$(STAGE) build/stamps/synth-grasswren $(RTL_TOP) flow/grasswren.mk constraints/grasswren.func.sdc \
+	  flow/scripts/synth_clock_gates.tcl flow/synth_top_canonicalize.tcl -- \
 	  bash -c 'rm -rf build/orfs/*/asap7/grasswren && $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/grasswren.mk $(ORFS_ARGS) $(PROJECT_ROOT)/$(SYNTH_TOP)'
 
 # ---------------------------------------------------------------- port partition
