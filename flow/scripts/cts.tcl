@@ -176,10 +176,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_timing tree
 
-# Electrical and hold repair
-# Setup is repaired once, after global routing, on its parasitics. Hold may take the kit's delay
-# cells, which the platform bars with its *xp* pattern.
+# Electrical, setup and hold repair
+# Setup gets a short pass here and its main repair after global routing, on that route's
+# parasitics. Hold may take the kit's delay cells, which the platform bars with its *xp* pattern.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations $cts_setup_iterations -skip_last_gasp
 unset_dont_use [get_lib_cells $hold_buffer_cells]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set_dont_use [get_lib_cells $hold_buffer_cells]

@@ -22,12 +22,13 @@ set clock_offset_stage 40
 # which took about 130 ps from every enable path into a gate. Instead each gate is split by
 # location into copies in a stronger LVT cell that drive their registers directly, and the builder
 # makes trees for the clock pins' nets only. Copies of up to 32 registers spread over up to 98 um
-# gave 118 ps of clock slew at TT on the routed partition (run 019); of those with at most 16
-# registers within 30 um (width plus height of their box) none was above 43 ps. The builder feeds
-# the gates from a tree of their own, by default clustered four to a leaf over up to 168 um;
-# clustered like registers they sit nearer the pin.
+# gave 118 ps of clock slew at TT on the routed partition (run 019); of those with at most 24
+# registers within 30 um (width plus height of their box) none was above 52 ps. A trial split to
+# 16 registers (1,474 copies against 661) left the enable paths into the copies at -44 ps after
+# the global route's repair, against -27 ps in run 019. The builder feeds the gates from a tree of their own, by default clustered four to a leaf
+# over up to 168 um; clustered like registers they sit nearer the pin.
 set clock_gate_cell ICGx4_ASAP7_75t_L
-set clock_gate_max_sinks 16
+set clock_gate_max_sinks 24
 set clock_gate_max_span 30
 set clock_gate_cluster_size 20
 set clock_gate_cluster_diameter 60
@@ -42,6 +43,12 @@ set offset_limit 150
 set hold_buffer_limit 8
 set slvt_limit 35
 set utilisation_limit 70
+
+# Setup repair after the tree
+# The enable paths into the clock-gate copies are the worst after the tree (-203 ps), since a
+# gate is clocked one gate delay ahead of its registers. One pass on the placement estimate gives
+# the repair after global routing a better start.
+set cts_setup_iterations 30
 
 # Hold repair after the tree
 # Hold at SS fell 13 ps from the global route's estimate to the extracted layout on a scan input
