@@ -191,6 +191,22 @@ module grasswren (
 
   assign partition_rst_n = partition_rst_n_q | {8{scan_mode}};
 
+  // Assertion guard, read only by assertions. A unit's checks run while this and the unit's own
+  // reset copy are both high. In a simulation from a random state the synchroniser and the copies
+  // hold random values until the clock has carried the reset through them, so the pin is the only
+  // reset signal known from time zero. The flag keeps the checks off in a four-state simulation
+  // whose pin starts high, until a first reset has arrived.
+  logic core_reset_seen = 1'b0;
+  logic checks_enable;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_sync) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_enable = core_rst_n && core_reset_seen;
+
   // partition boundary
   logic [7:0]           ing_cell_valid;
   logic [7:0][1:0]      ing_cell_units;
@@ -704,6 +720,7 @@ module grasswren (
   gw_shared_buffer u_buffer (
     .clk           (core_clk),
     .rst_n         (core_rst_n_unit[0]),
+    .checks_enable (checks_enable),
     .wr_req        (wr_req),
     .wr_req_units  (wr_req_units),
     .wr_req_quad   (wr_req_quad),
@@ -778,6 +795,7 @@ module grasswren (
   gw_cell_engine u_engine (
     .clk                 (core_clk),
     .rst_n               (core_rst_n_unit[1]),
+    .checks_enable       (checks_enable),
     .ing_cell_valid      (ing_cell_valid),
     .ing_cell_units      (ing_cell_units),
     .ing_cell_first      (ing_cell_first),
@@ -875,6 +893,7 @@ module grasswren (
   gw_control u_control (
     .core_clk            (core_clk),
     .core_rst_n          (core_rst_n_unit[2]),
+    .checks_enable       (checks_enable),
     .apb_rst_n_core      (apb_rst_n_unit),
     .apb_clk             (apb_clk),
     .apb_rst_n           (apb_rst_n_sync),

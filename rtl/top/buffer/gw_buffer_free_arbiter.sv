@@ -6,6 +6,7 @@
 module gw_buffer_free_arbiter (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 checks_enable,
 
   input  logic [15:0]          free_valid,
   input  logic [15:0][9:0]     free_cell,
@@ -14,15 +15,6 @@ module gw_buffer_free_arbiter (
   output logic [3:0][1:0]      apply_valid,
   output logic [3:0][1:0][7:0] apply_row
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   logic [15:0]           held;
   logic [15:0][9:0]      held_cell;
@@ -110,7 +102,7 @@ module gw_buffer_free_arbiter (
 
   // the spare never stands alone
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert ((spare & ~held) == '0);
     end
   end

@@ -9,6 +9,7 @@
 module gw_buffer_lane_arbiter (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            checks_enable,
 
   input  logic [7:0]      wr_req,
   input  logic [7:0][1:0] wr_req_units,
@@ -37,15 +38,6 @@ module gw_buffer_lane_arbiter (
   input  logic [3:0][7:0] pool_first_row,
   output logic [3:0]      pool_alloc
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   logic [1:0]                  phase;
   logic [3:0][3:0][2:0]        lane_busy;
@@ -329,7 +321,7 @@ module gw_buffer_lane_arbiter (
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (grant_line[port] != 3'd0) || (port_busy[port] <= 3'd2));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (grant_line[port] != 3'd0) || (port_busy[port] <= 3'd2));
   end
 
   // one reader per quad, round robin
@@ -435,7 +427,7 @@ module gw_buffer_lane_arbiter (
 
   // a quad that yields to a reader takes no writer
   for (genvar quad = 0; quad < 4; quad++) begin : g_yield_check
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(write_yield[quad] && pool_alloc[quad]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !(write_yield[quad] && pool_alloc[quad]));
   end
 
   // Booking, counted from the next cycle's slot a+4. The flags for a booking that ends by a+5,
@@ -464,12 +456,12 @@ module gw_buffer_lane_arbiter (
         end
       end
 
-      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) {lane_near[quad][lane], lane_join[quad][lane], lane_usable[quad][lane]} == {lane_busy[quad][lane] == 3'd1, lane_busy[quad][lane] == 3'd2, lane_busy[quad][lane] <= 3'd2});
+      assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) {lane_near[quad][lane], lane_join[quad][lane], lane_usable[quad][lane]} == {lane_busy[quad][lane] == 3'd1, lane_busy[quad][lane] == 3'd2, lane_busy[quad][lane] <= 3'd2});
     end
 
     // a lane is never booked twice in one cycle, and never before its booking ends
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (read_lane[quad] & write_lane[quad]) == '0);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (read_lane[quad] & ~lane_usable[quad]) == '0);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (read_lane[quad] & write_lane[quad]) == '0);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (read_lane[quad] & ~lane_usable[quad]) == '0);
   end
 
   // Read grants wait start cycles in a short delay line, and the stream of each port keeps
@@ -685,7 +677,7 @@ module gw_buffer_lane_arbiter (
 
   // every writer has exactly one quad to aim at and one fallback start
   for (genvar port = 0; port < 8; port++) begin : g_steer_check
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot(quad_after[port]) && $onehot(fallback_start_q[port]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) $onehot(quad_after[port]) && $onehot(fallback_start_q[port]));
   end
 
 endmodule

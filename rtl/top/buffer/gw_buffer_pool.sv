@@ -7,6 +7,7 @@
 module gw_buffer_pool (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            checks_enable,
 
   input  logic            alloc,
   output logic [7:0]      first_row,
@@ -17,15 +18,6 @@ module gw_buffer_pool (
   output logic            nonempty,
   output logic [8:0]      free_count
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   logic [255:0] free_map;
   logic [255:0] taken_row;
@@ -115,14 +107,14 @@ module gw_buffer_pool (
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !alloc || (nonempty && free_now[first_row]));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !nonempty || ((free_now & free_below) == (free_now & ~(256'd1 << first_row))));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !free_valid[0] || !free_now[free_row[0]]);
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !free_valid[1] || !free_now[free_row[1]]);
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(&free_valid) || (free_row[0] != free_row[1]));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) nonempty == (|free_now));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (freed & taken_row) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !taken_q || free_map[taken_row_q]);
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !taken_q || (taken_row == (256'd1 << taken_row_q)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !alloc || (nonempty && free_now[first_row]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !nonempty || ((free_now & free_below) == (free_now & ~(256'd1 << first_row))));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !free_valid[0] || !free_now[free_row[0]]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !free_valid[1] || !free_now[free_row[1]]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !(&free_valid) || (free_row[0] != free_row[1]));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) nonempty == (|free_now));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (freed & taken_row) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !taken_q || free_map[taken_row_q]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !taken_q || (taken_row == (256'd1 << taken_row_q)));
 
 endmodule

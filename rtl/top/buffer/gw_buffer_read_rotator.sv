@@ -8,6 +8,7 @@ module gw_buffer_read_rotator #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              checks_enable,
 
   input  logic [15:0]       slot_column,
   input  logic [2:0]        slot_wait,
@@ -18,15 +19,6 @@ module gw_buffer_read_rotator #(
   output logic [127:0]      rd_data,
   output logic              rd_data_valid
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   localparam int ENTRIES = 3;
 
@@ -161,7 +153,7 @@ module gw_buffer_read_rotator #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) entry_due[entry] == (entry_valid[entry] && (entry_timer[entry] == 3'd0)));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) entry_due[entry] == (entry_valid[entry] && (entry_timer[entry] == 3'd0)));
   end
 
   // In-order output. A unit with no wait leaves from the arrival register, any other from its
@@ -187,12 +179,12 @@ module gw_buffer_read_rotator #(
 
   // the word taken was read for this port
   for (genvar column = 0; column < 16; column++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !select[column] || (column_tag_valid[column] && (column_tag_port[column] == 3'(PORT))));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !select[column] || (column_tag_valid[column] && (column_tag_port[column] == 3'(PORT))));
   end
 
   // one unit leaves per cycle, and a stored unit always finds an entry
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) rd_data_valid == (arrive_now | (|entry_due)));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) $onehot0({arrive_now, entry_due}));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !store || (|entry_open));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) rd_data_valid == (arrive_now | (|entry_due)));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) $onehot0({arrive_now, entry_due}));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !store || (|entry_open));
 
 endmodule

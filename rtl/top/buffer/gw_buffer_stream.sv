@@ -8,6 +8,7 @@ module gw_buffer_stream #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        checks_enable,
 
   input  logic        start,
   input  logic [9:0]  start_cell,
@@ -20,15 +21,6 @@ module gw_buffer_stream #(
   output logic [7:0]  slot_row,
   output logic [2:0]  slot_wait
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   logic [DELAY-1:0]       stage_valid;
   logic [DELAY-1:0][9:0]  stage_cell;
@@ -122,7 +114,7 @@ module gw_buffer_stream #(
   end
 
   // checks: cells never overlap, and unit u goes to SRAM (rot + u) mod 4
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !load || !active || (slots_left == 2'd0));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (slot_column == '0) || (slot_column == (16'(1) << {slot_quad, 2'(slot_rot + slot_unit)})));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !load || !active || (slots_left == 2'd0));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (slot_column == '0) || (slot_column == (16'(1) << {slot_quad, 2'(slot_rot + slot_unit)})));
 
 endmodule

@@ -5,6 +5,7 @@ module gw_buffer_write_rotator #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             checks_enable,
 
   input  logic [7:0][15:0] write_column,
   input  logic [7:0][7:0]  write_row,
@@ -20,15 +21,6 @@ module gw_buffer_write_rotator #(
   output logic             next_read,
   output logic [2:0]       next_read_port
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   logic [7:0]  write_hit;
   logic [7:0]  read_hit;
@@ -58,6 +50,6 @@ module gw_buffer_write_rotator #(
   end
 
   // two lanes never address one SRAM in one slot
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (hit & (hit - 16'd1)) == 16'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (hit & (hit - 16'd1)) == 16'd0);
 
 endmodule

@@ -7,6 +7,7 @@
 module gw_shared_buffer (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              checks_enable,
 
   input  logic [7:0]        wr_req,
   input  logic [7:0][1:0]   wr_req_units,
@@ -35,15 +36,6 @@ module gw_shared_buffer (
   output logic [3:0][8:0]   free_count,
   output logic [3:0]        pool_empty
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   logic [7:0][1:0]       write_units;
   logic [7:0][9:0]       read_cell;
@@ -101,6 +93,7 @@ module gw_shared_buffer (
   gw_buffer_lane_arbiter u_lane_arbiter (
     .clk            (clk),
     .rst_n          (arbiter_rst_n),
+    .checks_enable  (checks_enable),
     .wr_req         (wr_req),
     .wr_req_units   (wr_req_units),
     .wr_req_quad    (wr_req_quad),
@@ -131,6 +124,7 @@ module gw_shared_buffer (
   gw_buffer_free_arbiter u_free_arbiter (
     .clk         (clk),
     .rst_n       (arbiter_rst_n),
+    .checks_enable (checks_enable),
     .free_valid  (free_valid),
     .free_cell   (free_cell),
     .free_ready  (free_ready),
@@ -142,6 +136,7 @@ module gw_shared_buffer (
     gw_buffer_pool u_pool (
       .clk        (clk),
       .rst_n      (pool_rst_n[quad]),
+      .checks_enable (checks_enable),
       .alloc      (pool_alloc[quad]),
       .first_row  (pool_first_row[quad]),
       .free_valid (apply_valid[quad]),
@@ -160,6 +155,7 @@ module gw_shared_buffer (
     ) u_write_stream (
       .clk         (clk),
       .rst_n       (port_rst_n[port]),
+      .checks_enable (checks_enable),
       .start       (wr_grant[port]),
       .start_cell  (wr_grant_cell[port]),
       .start_rot   (wr_grant_rot[port]),
@@ -176,6 +172,7 @@ module gw_shared_buffer (
     ) u_read_stream (
       .clk         (clk),
       .rst_n       (port_rst_n[port]),
+      .checks_enable (checks_enable),
       .start       (rd_grant[port]),
       .start_cell  (read_cell[port]),
       .start_rot   (read_rot[port]),
@@ -188,8 +185,8 @@ module gw_shared_buffer (
     );
 
     // write data only ever arrives in a granted slot, and a write stream never skips a unit
-    assert property (@(posedge clk) disable iff (!port_rst_n[port] || !checks_armed) !wr_data_valid[port] || (write_column[port] != 16'd0));
-    assert property (@(posedge clk) disable iff (!port_rst_n[port] || !checks_armed) (write_column[port] == 16'd0) || (write_unit_wait[port] == 3'd3));
+    assert property (@(posedge clk) disable iff (!port_rst_n[port] || !checks_enable) !wr_data_valid[port] || (write_column[port] != 16'd0));
+    assert property (@(posedge clk) disable iff (!port_rst_n[port] || !checks_enable) (write_column[port] == 16'd0) || (write_unit_wait[port] == 3'd3));
   end
 
   // write rotator and bank column registers
@@ -199,6 +196,7 @@ module gw_shared_buffer (
     ) u_write_rotator (
       .clk              (clk),
       .rst_n            (quad_rst_n[column / 4]),
+      .checks_enable    (checks_enable),
       .write_column     (write_column),
       .write_row        (write_row),
       .write_data_valid (wr_data_valid),
@@ -240,6 +238,7 @@ module gw_shared_buffer (
     ) u_read_rotator (
       .clk              (clk),
       .rst_n            (port_rst_n[port]),
+      .checks_enable    (checks_enable),
       .slot_column      (read_column[port]),
       .slot_wait        (read_unit_wait[port]),
       .column_data      (column_data),

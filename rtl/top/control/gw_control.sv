@@ -9,6 +9,7 @@ module gw_control
 (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
+  input  logic                  checks_enable,
   input  logic                  apb_rst_n_core,
   input  logic                  apb_clk,
   input  logic                  apb_rst_n,
@@ -91,15 +92,6 @@ module gw_control
   output logic [7:0]            link_up,
   output logic [7:0]            port_reset
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   // reset copies: one for each port's scheduler, credits and status registers, three for each
   // port's registers (address windows, allocations and counters), one for the rest of the
@@ -285,7 +277,7 @@ module gw_control
     assign splice_ready[p] = ready_q[p];
 
     always_ff @(posedge core_clk) begin
-      if (port_rst_n[p] && checks_armed) begin
+      if (port_rst_n[p] && checks_enable) begin
         assert (queued_q[p] != 2'b10);
         assert (!(offer_taken[p] && left[1]));
         assert (!(won[p] && won_q[p]));
@@ -432,6 +424,7 @@ module gw_control
     gw_egress_scheduler u_scheduler (
       .clk                 (core_clk),
       .rst_n               (port_rst_n[e]),
+      .checks_enable       (checks_enable),
       .splice_valid        (accept_valid_q[e]),
       .splice_class        (accept_class_q[e]),
       .splice_head         (accept_head_q[e]),

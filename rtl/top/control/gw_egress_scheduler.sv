@@ -11,6 +11,7 @@ module gw_egress_scheduler
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             checks_enable,
 
   // accepted splice
   input  logic             splice_valid,
@@ -67,15 +68,6 @@ module gw_egress_scheduler
 
   output logic             empty
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   localparam int P = 0;
   localparam int NP = 1;
@@ -357,7 +349,7 @@ module gw_egress_scheduler
 
   // the counts of the newest Posted never wrap
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!(splice_to[NP] && !splice_to[P] && !after_empty[P] && 9'(newest_np_q) + 9'(splice_count) > 9'd255));
       assert (!(splice_to[C] && !splice_to[P] && !after_empty[P] && 9'(newest_c_q) + 9'(splice_count) > 9'd255));
     end
@@ -436,7 +428,7 @@ module gw_egress_scheduler
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && checks_armed && fc_valid[c]) begin
+      if (rst_n && checks_enable && fc_valid[c]) begin
         assert (hdr_gap_q == hdr_seen_q - hdr_avail_q);
         assert (data_gap_q == data_seen_q - data_avail_q);
         assert (data_fits_next == (data_update >= 12'(head_credits_next)));
@@ -485,7 +477,7 @@ module gw_egress_scheduler
   assign link_valid = link_out_q;
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (4'(outstanding_q) == 4'(in_flight_q) + 4'(return_count));
       assert (started_q || room_q == (4'(in_flight_q) + 4'(return_count) < 4'(IN_FLIGHT)));
     end
@@ -526,6 +518,7 @@ module gw_egress_scheduler
   ) u_return_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      (depart_valid),
     .push_data ({depart_ingress, depart_class, depart_credits}),
     .pop       (return_taken),

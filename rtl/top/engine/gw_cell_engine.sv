@@ -6,6 +6,7 @@ module gw_cell_engine
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 checks_enable,
 
   // partitions, ingress
   input  logic [7:0]           ing_cell_valid,
@@ -145,6 +146,7 @@ module gw_cell_engine
   gw_desc_store u_desc_store (
     .clk                  (clk),
     .rst_n                (shared_rst_n),
+    .checks_enable        (checks_enable),
     .ingress_write_valid  (write_valid),
     .ingress_write_cell   (write_cell),
     .ingress_write_groups (write_groups),
@@ -189,6 +191,7 @@ module gw_cell_engine
   gw_fix_lookup u_fix_lookup (
     .clk           (clk),
     .rst_n         (shared_rst_n),
+    .checks_enable (checks_enable),
     .request       (lookup_valid),
     .request_entry (lookup_entry),
     .fix_table     (fix_table),
@@ -203,6 +206,7 @@ module gw_cell_engine
     ) u_ingress (
       .clk                 (clk),
       .rst_n               (ingress_rst_n[p]),
+      .checks_enable       (checks_enable),
       .port_reset          (port_reset[p]),
       .ing_cell_valid      (ing_cell_valid[p]),
       .ing_cell_units      (ing_cell_units[p]),
@@ -278,6 +282,7 @@ module gw_cell_engine
     gw_egress_engine u_egress (
       .clk                  (clk),
       .rst_n                (egress_rst_n[e]),
+      .checks_enable        (checks_enable),
       .port_reset           (port_reset[e]),
       .rd_start             (rd_start[e]),
       .rd_cell              (rd_cell[e]),

@@ -9,6 +9,7 @@
 module gw_desc_store (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             checks_enable,
 
   // ingress engine writes
   input  logic [7:0]       ingress_write_valid,
@@ -35,15 +36,6 @@ module gw_desc_store (
   output logic [15:0][63:0] read_data
 );
 
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-
   // control write queues
   localparam int CONTROL_DEPTH = 4;
 
@@ -67,6 +59,7 @@ module gw_desc_store (
     ) u_link_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .checks_enable (checks_enable),
       .push      (link_valid[e]),
       .push_data ({link_cell[e], link_next[e]}),
       .pop       (control_ack[e]),
@@ -80,6 +73,7 @@ module gw_desc_store (
     ) u_count_queue (
       .clk       (clk),
       .rst_n     (rst_n),
+      .checks_enable (checks_enable),
       .push      (count_valid[e]),
       .push_data ({count_cell[e], count_c[e], count_np[e]}),
       .pop       (control_ack[8+e]),
@@ -294,7 +288,7 @@ module gw_desc_store (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       for (int r = 8; r < 16; r++) begin
         assert (!read_granted_q[r] || (read_valid[r] && read_cell[r] == granted_cell_q[r]));
       end

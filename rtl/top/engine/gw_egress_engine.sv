@@ -8,6 +8,7 @@
 module gw_egress_engine (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             checks_enable,
   input  logic             port_reset,
 
   // queue control
@@ -73,15 +74,6 @@ module gw_egress_engine (
   output logic [23:0]      egr_fix_value,
   input  logic             egr_unit_done
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   localparam int LANDING_UNITS = 20;
   localparam int FREE_DEPTH = 6;
@@ -245,6 +237,7 @@ module gw_egress_engine (
   ) u_granted_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      (rd_start && !start_direct && !known_hit),
     .push_data (granted_in),
     .pop       (granted_pop),
@@ -323,6 +316,7 @@ module gw_egress_engine (
   ) u_desc_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      (fetch_return || known_hit),
     .push_data (desc_in),
     .pop       (desc_pop),
@@ -348,6 +342,7 @@ module gw_egress_engine (
   ) u_departure_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      ((fetch_return && fetch_first_q) || known_hit),
     .push_data (departure_in),
     .pop       (depart_now),
@@ -787,7 +782,7 @@ module gw_egress_engine (
 
   // an answer only comes for the lookup that is out
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!fix_lookup_ack || fix_asked_q);
     end
   end
@@ -805,6 +800,7 @@ module gw_egress_engine (
   ) u_flight_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      (rd_grant),
     .push_data (flight_in),
     .pop       (flight_pop),
@@ -826,7 +822,7 @@ module gw_egress_engine (
 
   // data never comes without a read in flight
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!(rd_data_valid && flight_count == '0));
     end
   end
@@ -878,6 +874,7 @@ module gw_egress_engine (
   ) u_free_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      (free_push),
     .push_data (free_push_cell),
     .pop       (free_ready),
@@ -903,7 +900,7 @@ module gw_egress_engine (
 
   // a cell leaves by reading or by discard in one cycle, never both
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!(flight_pop && discard_free));
     end
   end
@@ -940,7 +937,7 @@ module gw_egress_engine (
   // retargets the lookahead never names the kept descriptor, because a delivery follows every
   // such grant before the next one, so the slot always learns its head's link from a fetch.
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!(depart_now && departure_count == '0));
       assert (!(rd_start && granted_count == 3'(TLP_DEPTH)));
       assert (!(retarget && known_valid_q && known_cell_q == rd_cell));

@@ -5,21 +5,13 @@ module gw_engine_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       checks_enable,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
   output logic [WIDTH-1:0]           head,
   output logic [$clog2(DEPTH+1)-1:0] count
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   localparam int INDEX_BITS = $clog2(DEPTH) > 0 ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -62,7 +54,7 @@ module gw_engine_fifo #(
 
   // a push into a full FIFO is lost
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!(push && !do_push));
     end
   end

@@ -6,6 +6,7 @@
 module gw_fix_lookup (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              checks_enable,
 
   input  logic [7:0]        request,
   input  logic [7:0][3:0]   request_entry,
@@ -15,15 +16,6 @@ module gw_fix_lookup (
   output logic [7:0]        answer,
   output logic [44:0]       answer_value
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   logic [7:0]       pending_q;
   logic [7:0][3:0]  entry_q;
@@ -112,7 +104,7 @@ module gw_fix_lookup (
 
   // a requester waits for its answer before it asks again
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert ((request & (pending_q | grant_q | indexed_q | picked_q | answer)) == '0);
     end
   end

@@ -8,6 +8,7 @@ module gw_ingress_commit
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             checks_enable,
   input  logic             port_reset,
 
   // commit of one flit tag
@@ -72,15 +73,6 @@ module gw_ingress_commit
   output logic [9:0]       free_cell,
   input  logic             free_taken
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   typedef enum logic [3:0] {
     IDLE,
@@ -359,7 +351,7 @@ module gw_ingress_commit
   assign ur_event = ur_event_q;
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (drop_event == drop_valid);
       assert (ur_event == (drop_valid && drop_class == CLASS_NP));
     end
@@ -382,7 +374,7 @@ module gw_ingress_commit
 
   // read data comes back only with the acknowledge of a read still asked for
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!read_data_valid || (read_ack && read_valid));
     end
   end

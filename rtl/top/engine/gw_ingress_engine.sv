@@ -11,6 +11,7 @@ module gw_ingress_engine
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             checks_enable,
   input  logic             port_reset,
 
   // partition
@@ -89,15 +90,6 @@ module gw_ingress_engine
   output logic [1:0][44:0] fix_entry,
   input  logic [1:0]       fix_release
 );
-
-  // Simulation may start from any state, so the checks wait for the first reset
-  logic checks_armed = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
 
   localparam logic [2:0] OWN_PORT = 3'(PORT);
   localparam int CELL_DEPTH = 4;
@@ -222,7 +214,7 @@ module gw_ingress_engine
 
   // resent units always open the cell that carries the checkpoint
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!(cell_valid_q && cell_resent_q && !cell_info_q.ckpt));
     end
   end
@@ -239,6 +231,7 @@ module gw_ingress_engine
   ) u_info_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      (cell_valid_q),
     .push_data (cell_info_q),
     .pop       (wr_grant || info_flush),
@@ -260,7 +253,7 @@ module gw_ingress_engine
 
   // the partition announces at most two cells ahead of their grants
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!(cell_valid_q && info_count == 2'd2 && !wr_grant));
     end
   end
@@ -381,7 +374,7 @@ module gw_ingress_engine
 
   // a grant only ever answers a raised request
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!(wr_grant && !wr_req_q));
     end
   end
@@ -458,6 +451,7 @@ module gw_ingress_engine
   ) u_cell_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      (g1_valid_q),
     .push_data (g1_cell_q),
     .pop       (take_cell),
@@ -473,6 +467,7 @@ module gw_ingress_engine
   ) u_route_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      (route_valid),
     .push_data (route_result),
     .pop       (take_route),
@@ -558,6 +553,7 @@ module gw_ingress_engine
   ) u_verdict_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      (verdict_push),
     .push_data (verdict_in),
     .pop       (take_verdict),
@@ -702,6 +698,7 @@ module gw_ingress_engine
   ) u_write_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .checks_enable (checks_enable),
     .push      (write_push),
     .push_data ({write_cell, write_groups, write_data}),
     .pop       (desc_write_ack),
@@ -1218,7 +1215,7 @@ module gw_ingress_engine
 
   // ordering of events as the partition sends them
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!(event_cell && advance && cell_head.info.first && tlp_q.open));
       assert (!(event_cell && advance && !cell_head.info.first && !tlp_q.open));
       assert (!(event_cell && advance && cell_head.info.ckpt && ckpt_valid_q[cell_head.info.flit]));
@@ -1315,7 +1312,7 @@ module gw_ingress_engine
   // The partition names a free entry, or again the entry held for the cell that its last good
   // verdict left open, when that cell's fixes from both flits are three or fewer.
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed) begin
+    if (rst_n && checks_enable) begin
       assert (!(verdict_valid_q && verdict_in.fix_valid[0] && fix_in_use_q[verdict_in.fix_entry0]
                 && !(hold_valid_q && hold_bit_q == verdict_in.fix_entry0 && hold_seq_q == verdict_in.fix_seq0)));
       assert (!(verdict_valid_q && verdict_in.fix_valid[1] && fix_in_use_q[verdict_in.fix_entry1]
@@ -1380,6 +1377,7 @@ module gw_ingress_engine
   gw_ingress_commit u_commit (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .checks_enable       (checks_enable),
     .port_reset          (port_reset),
     .start               (commit_start),
     .start_target        (commit_target),
