@@ -239,3 +239,15 @@ in this folder.
      - 62,151 (final)
      - 13,940 (design area with SRAMs, 58%)
      - ``019_partition_rebuild.rst``
+   * - 021
+     - f69320d (top), partition of run 019
+     - port_partition
+     - gate-level simulation only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``021_gate_simulation.rst``
