@@ -91,7 +91,10 @@ It is the traffic of seed 2, not the start. The same build fails at the same tim
 and from all ones with that seed, and so do the RTL testbench with ``+verilator+seed+2`` and the
 gate-level build of ``0656e2a`` from all zeros. On ``0656e2a`` it was hidden behind the assertion at
 2 ns. After port 3 has gone down and come back, port 2's partner still holds four TLPs 8,000 cycles
-later, with 24 Posted header credits and no Posted data credits. We have not looked further.
+later, with 24 Posted header credits and no Posted data credits. Traced with ``+trace=2`` on the RTL,
+the Posted data limit that the switch sends to port 2 stays at 400 from 19.6 us on, while the
+header limit goes on to 178 after port 3's link restarts at 22.2 us. So every header credit of
+port 2 comes back and none of its outstanding data credits do. We have not looked further.
 
 To see that the checks still run, two copies of the RTL were built with this run's gate-level build
 command and the synthesised netlist, and run with ``+test=latency`` from seeds 1 to 3 and all ones.
