@@ -683,9 +683,8 @@ Requests that meet
        ahead, else four, else any free lane) is kept from the readers, except that a quad takes no
        writer in the cycle after one of its readers whose stream ends within five slots waited,
        nor in a cycle in which a reader whose request was just taken, with no more than 14 of its
-       landing places taken, needs the quad's only lane that ends five slots ahead. Readers whose
-       stream ends within five slots go first. Among the rest of the readers, and among writers, a
-       round robin per quad decides, starting after the port served last.
+       landing places taken, needs the quad's only lane that ends five slots ahead. Among readers,
+       and among writers, a round robin per quad decides, starting after the port served last.
    * - Two or more writers claim one quad in one cycle
      - The round robin grants one of them. Each other one is granted in the same cycle in the first
        quad that no writer claims, searched from quad (port + cycle) mod 4 upwards, the lowest port

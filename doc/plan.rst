@@ -602,19 +602,18 @@ decision waits for the other. A writer starts six slots after its grant, so it t
 whose booking ends five slots ahead (else four, else any free lane), and that lane is kept from the
 readers of the quad. Readers look further ahead than writers. A reader decides as soon as its stream
 ends within seven slots, and it may start up to eight slots after its decision. It takes the lane
-whose booking ends with its stream, else one that ends a slot earlier, and a partial cell takes a lane
-that reaches its first unit as the stream goes on. A reader that goes on to its next cell therefore
-books its lane while that lane still ends six or seven slots ahead, where no writer looks. A reader
-whose stream ends within five slots, because its request came late or it lost, takes the lowest free
-lane that is not the writer's, else one that ends six or seven slots ahead, and these late readers go
-first in the round robin of their quad.
+whose booking ends with its stream, else one that ends a slot earlier. A reader that goes on to its
+next cell therefore books its lane while that lane still ends six or seven slots ahead, where no
+writer looks. A reader whose stream ends within five slots, because its request came late or it
+lost, takes the lowest free lane that is not the writer's, else one that ends six or seven slots
+ahead.
 
 The egress engine learns in the next cycle that its request was taken, takes the landing places then,
 and shows its next request a cycle later, while the cell still waits in the arbiter for its first
 slot. A writer that loses the round robin of its quad is granted in the same cycle in the first quad
 that no writer claims, searched from a start that differs by port and cycle, the lowest port first
-when two meet there. This second chance keeps writers that collide from losing a cycle each, which is
-what held short TLPs and long writes below the link rate. A quad takes no writer in the cycle after
+when two meet there. Without it a writer that collides loses a cycle, because its start is fixed six
+slots after its grant, and at full load about one write try in four collided. A quad takes no writer in the cycle after
 one of its late readers has waited. It also takes none in a cycle in which a reader whose request was
 just taken needs the quad's only lane that ends five slots ahead, as named a cycle ahead by its egress
 engine, unless more than 14 of its 20 landing places are taken.
@@ -636,8 +635,9 @@ Quad striping
 
 Successive cells of one TLP go to successive quads. The first cell goes to the quad with the most free
 cells (the lowest index on a tie), and cell n+1 goes to the quad after the one that took cell n. If
-that quad has no free cell, the cell goes to the quad with the most free cells and the striping
-continues from there. A lane is granted per cell, and a reader always reads in the quad of its next
+that quad has no free cell, the cell goes to the quad with the most free cells, and if another writer
+wins that quad's round robin, the cell goes to a quad that no writer claims (Shared buffer and lanes).
+Either way the striping continues from the quad that took the cell. A lane is granted per cell, and a reader always reads in the quad of its next
 cell. A long TLP therefore uses each quad for one cell in four, in both directions.
 
 Buffer manager and descriptors

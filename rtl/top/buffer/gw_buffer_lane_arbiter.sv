@@ -328,7 +328,7 @@ module gw_buffer_lane_arbiter (
     assign read_quad[port] = rd_req_cell[port][9:8];
 
     for (genvar quad = 0; quad < 4; quad++) begin : g_quad
-      logic [3:0] open;
+      logic [3:0] allowed;
       logic [3:0] fit;
       logic [3:0] behind;
       logic [3:0] ends3;
@@ -337,9 +337,9 @@ module gw_buffer_lane_arbiter (
       logic [3:0] choice;
 
       for (genvar lane = 0; lane < 4; lane++) begin : g_fit
-        assign open[lane] = read_free[quad][lane] | (lane_busy[quad][lane] >= 3'd3);
-        assign fit[lane] = open[lane] & (lane_busy[quad][lane] == port_busy[port]);
-        assign behind[lane] = open[lane] & (4'(lane_busy[quad][lane]) + 4'd1 == 4'(port_busy[port]));
+        assign allowed[lane] = read_free[quad][lane] | (lane_busy[quad][lane] >= 3'd3);
+        assign fit[lane] = allowed[lane] & (lane_busy[quad][lane] == port_busy[port]);
+        assign behind[lane] = allowed[lane] & (4'(lane_busy[quad][lane]) + 4'd1 == 4'(port_busy[port]));
         assign ends3[lane] = lane_busy[quad][lane] == 3'd3;
         assign ends4[lane] = lane_busy[quad][lane] == 3'd4;
       end
