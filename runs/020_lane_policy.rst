@@ -78,7 +78,7 @@ Before (``0656e2a``)::
     fail run/test=credits_full_rate: BENCH FAIL (1 errors), after: [3840000] ERROR: 64-byte writes at full rate carry 892 per mille, below 990
     figures: bench_link_utilization_permille=789 bench_queue_latency_cycles=42
 
-After (``709e219``)::
+After (``d6bfa8b``)::
 
     OPEN  bench        22 of 23 items passed, 218 s
             fail run/test=credits_full_rate: BENCH FAIL (1 errors), after: [3840000] ERROR: 64-byte writes at full rate carry 929 per mille, below 990
@@ -89,7 +89,7 @@ After (``709e219``)::
 
    * - run
      - ``0656e2a``
-     - ``709e219``
+     - ``d6bfa8b``
    * - ``workload``
      - pass, 789
      - pass, 894
@@ -207,4 +207,4 @@ Not run
 No synthesis, placement or timing run was made of the changed arbiter. The delay line adds about 720
 flip-flops, and the allocate enable of each pool now follows the write round robin and the search
 for an unclaimed quad, which run 016's placement never saw. Gate-level simulation, coverage and
-mutants were not run. ``make four-state`` was run on ``709e219`` (result below).
+mutants were not run. ``make four-state`` was run on ``d6bfa8b`` (result below).

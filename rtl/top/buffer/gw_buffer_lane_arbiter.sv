@@ -77,6 +77,13 @@ module gw_buffer_lane_arbiter (
   logic [3:0][1:0]             write_units;
   logic [3:0][7:0]             write_grant_part;
   logic [7:0]                  write_win;
+  logic [3:0]                  unclaimed;
+  logic [7:0]                  first_win;
+  logic [7:0]                  first_lost;
+  logic [7:0][3:0]             second_quad;
+  logic [7:0][3:0]             second_target;
+  logic [3:0][7:0]             second_claim;
+  logic [3:0][7:0]             second_pick;
 
   logic [7:0][2:0]             port_busy;
   logic [7:0][4:0]             grant_line;
@@ -211,14 +218,6 @@ module gw_buffer_lane_arbiter (
   // the first quad that no writer claims, searched from a start that differs by port and
   // cycle. Where several such writers meet on one quad, the lowest port wins it. The search
   // runs beside the round robin, and only its last AND waits for the round robin's result.
-  logic [3:0]      unclaimed;
-  logic [7:0]      first_win;
-  logic [7:0]      first_lost;
-  logic [7:0][3:0] second_quad;
-  logic [7:0][3:0] second_target;
-  logic [3:0][7:0] second_claim;
-  logic [3:0][7:0] second_pick;
-
   for (genvar quad = 0; quad < 4; quad++) begin : g_unclaimed
     assign unclaimed[quad] = quad_open[quad] & ~(|write_claim[quad]);
   end
