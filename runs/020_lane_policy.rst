@@ -46,7 +46,7 @@ the same lane in the same cycle and the writer kept it. The hint of run 017 only
 quad had a single such lane. And about one write try in four was lost to another writer of the same
 quad, although another quad was open and unclaimed in about half of those cycles. Each such loss
 costs the writer a cycle, because its start is fixed six slots after the grant. In ``workload`` the
-ingress side fell behind, and the ports were Naked 120 times in the window.
+ingress side fell behind, and the ports were Naked 120 times in the run.
 
 What changed
 ------------
@@ -144,7 +144,7 @@ The probe counts after the change, as in the first table:
    * - slots of the write stream in use
      - 1,341
      - 1,717
-   * - Naks in the window, all ports
+   * - Naks in the run, all ports
      - 0 (3 before)
      - 38 (120 before)
 
@@ -207,4 +207,9 @@ Not run
 No synthesis, placement or timing run was made of the changed arbiter. The delay line adds about 720
 flip-flops, and the allocate enable of each pool now follows the write round robin and the search
 for an unclaimed quad, which run 016's placement never saw. Gate-level simulation, coverage and
-mutants were not run. ``make four-state`` was run on ``d6bfa8b`` (result below).
+mutants were not run. ``make four-state`` failed to compile ``d6bfa8b``, because Icarus needs a
+signal declared before its first use, and the second-chance signals were declared below it. With
+them declared among the others (``511ca36``, bench unchanged) it passes::
+
+    50.209 ns: last reset released
+    FOUR-STATE PASS: no control output unknown for 200 ns after reset
