@@ -239,6 +239,18 @@ in this folder.
      - 62,151 (final)
      - 13,940 (design area with SRAMs, 58%)
      - ``019_partition_rebuild.rst``
+   * - 020
+     - 54e2aba
+     - grasswren
+     - testbench only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``020_lane_policy.rst``
    * - 021
      - f69320d (top), partition of run 019
      - port_partition
@@ -251,3 +263,27 @@ in this folder.
      - \-
      - \-
      - ``021_gate_simulation.rst``
+   * - 022
+     - 2ad36f8 flow, partition RTL of 3d8677b
+     - port_partition
+     - synthesis only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 58,385 (synthesis)
+     - 9,164 (cells without SRAMs)
+     - ``022_rtl_comparison.rst``
+   * - 023
+     - d4a90e6 to 05c31c9 (not merged)
+     - grasswren
+     - placement
+     - -2,226
+     - -4,817
+     - \-
+     - \-
+     - \-
+     - 388,369 (placed)
+     - \-
+     - ``023_top_crossing.rst``
