@@ -1087,7 +1087,30 @@ module grasswren_tb;
     check_drop_counters("port down");
     restarts_in_stream();
     check_drop_counters("restarts in a stream");
+    longest_tlps();
     check_credits('1, "routing");
+  endtask
+
+  // Writes and completions of 1,021 to 1,024 DW, each of which needs every data credit of its
+  // class, so a credit that does not come back stops the next one. Port 4's Completion allocation
+  // is raised to 256 data credits for them, which brings the allocations to all 1,024 cells.
+  task automatic longest_tlps();
+    tb_tlp write;
+    tb_tlp completion;
+    int errors_before;
+    errors_before = error_count;
+    cfg_write(port_reg(4, OFS_ALLOC_C), {12'h0, 12'd256, 8'd8});
+    for (int length = 1021; length <= 1024; length++) begin
+      write = make_routed(2, 5, TYPE_MWR, 4 * length);
+      completion = make_routed(4, 6, TYPE_CPLD, 4 * length);
+      send(2, write);
+      send(4, completion);
+      wait_delivered(write, 2000, "longest writes");
+      wait_delivered(completion, 2000, "longest completions");
+      wait_quiet(2000, $sformatf("write and completion of %0d DW", length));
+      check_credits(8'h14, $sformatf("write and completion of %0d DW", length));
+      if (error_count != errors_before) finish_run();
+    end
   endtask
 
   // Port 3's partner restarts while the switch streams 80-byte writes to it. The switch's flit grid

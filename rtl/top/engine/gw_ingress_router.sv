@@ -66,7 +66,7 @@ module gw_ingress_router
       end
       TYPE_MWR: begin
         address_routed = 1'b1;
-        credits = length == '0 ? 9'd256 : 9'((length + 10'd3) >> 2);
+        credits = length == '0 ? 9'd256 : 9'(length[9:2]) + 9'(length[1:0] != 2'd0);
       end
       TYPE_CFGRD: begin
         id_routed = 1'b1;
@@ -84,7 +84,7 @@ module gw_ingress_router
       TYPE_CPLD: begin
         id_routed = 1'b1;
         tlp_class = CLASS_C;
-        credits = length == '0 ? 9'd256 : 9'((length + 10'd3) >> 2);
+        credits = length == '0 ? 9'd256 : 9'(length[9:2]) + 9'(length[1:0] != 2'd0);
       end
       TYPE_MSG: begin
         to_upstream = 1'b1;
