@@ -287,3 +287,15 @@ in this folder.
      - 388,369 (placed)
      - \-
      - ``023_top_crossing.rst``
+   * - 025
+     - 14fceb1
+     - grasswren
+     - testbench only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``025_credit_return.rst``
