@@ -678,18 +678,13 @@ Requests that meet
      - Outcome
    * - Readers and writers want lanes of one quad in one cycle
      - At most one reader and one writer a cycle are granted per quad, the writer because its pool
-       allocates one cell a cycle. A reader whose stream goes on books a lane that ends six or seven
-       slots ahead, which no writer can take. The writer's lane (the first that ends five slots
-       ahead, else four, else any free lane) is kept from the readers, except that a quad takes no
-       writer in the cycle after one of its readers whose stream ends within five slots waited,
-       nor in a cycle in which a reader whose request was just taken, with no more than 14 of its
-       landing places taken, needs the quad's only lane that ends five slots ahead. Among readers,
-       and among writers, a round robin per quad decides, starting after the port served last.
-   * - Two or more writers claim one quad in one cycle
-     - The round robin grants one of them. Each other one is granted in the same cycle in the first
-       quad that no writer claims, searched from quad (port + cycle) mod 4 upwards, the lowest port
-       first where two meet. A writer that is still not granted keeps its request and is served
-       within eight of its quad's writer grants.
+       allocates one cell a cycle. The writer's lane is kept from the readers, except that a quad
+       takes no writer in the cycle after one of its readers waited, nor in a cycle in which a
+       reader that goes on to its next cell, with no more than 14 of its landing places taken,
+       needs the quad's only lane that ends with its stream. Readers take the other lanes. Among
+       readers, and among writers, a round robin per quad decides, starting after the port served
+       last. A writer that is not granted keeps its request and is served within eight of its
+       quad's writer grants.
    * - A writer's preferred quad has no free cell
      - The cell goes to the quad with the most free cells, the lowest index on a tie (Quad striping in
        the specification).

@@ -591,38 +591,24 @@ so every SRAM is served by exactly one lane in every cycle and two accesses neve
 
 A stream (one write stream per ingress port, one read stream per egress port) holds one lane for the
 units of one cell on consecutive cycles. Unit u of a cell written from cycle t0 on lane i lands in SRAM
-(i + t0 + u) mod 4, and the descriptor keeps that rotation r. A lane that reaches SRAM r in the cycle
-a reader starts returns the units in order, and a partial cell then costs only its own units. Any
-other lane holds on until it has passed every SRAM of the cell, at most four slots, and the reorder
-entries put the units back in order. Written data can be read by a read granted 8 or more cycles
-after the cell's write grant.
+(i + t0 + u) mod 4, and the descriptor keeps that rotation r. A reader is given the lane that reaches
+SRAM r in the cycle it starts, so the units come back in order and a partial cell costs only its own
+units. Readers come before writers in a quad. Written data can be read by a read granted 8 or more
+cycles after the cell's write grant.
 
-Each quad grants at most one reader and one writer a cycle from its round robins, and neither
-decision waits for the other. A writer starts six slots after its grant, so it takes the first lane
-whose booking ends five slots ahead (else four, else any free lane), and that lane is kept from the
-readers of the quad. Readers look further ahead than writers. A reader decides as soon as its stream
-ends within seven slots, and it may start up to eight slots after its decision. It takes the lane
-whose booking ends with its stream, else one that ends a slot earlier. A reader that goes on to its
-next cell therefore books its lane while that lane still ends six or seven slots ahead, where no
-writer looks. A reader whose stream ends within five slots, because its request came late or it
-lost, takes the lowest free lane that is not the writer's, else one that ends six or seven slots
-ahead.
-
-The egress engine learns in the next cycle that its request was taken, takes the landing places then,
-and shows its next request a cycle later, while the cell still waits in the arbiter for its first
-slot. A writer that loses the round robin of its quad is granted in the same cycle in the first quad
-that no writer claims, searched from a start that differs by port and cycle, the lowest port first
-when two meet there. Without it a writer that collides loses a cycle, because its start is fixed six
-slots after its grant, and at full load about one write try in four collided. A quad takes no writer in the cycle after
-one of its late readers has waited. It also takes none in a cycle in which a reader whose request was
-just taken needs the quad's only lane that ends five slots ahead, as named a cycle ahead by its egress
-engine, unless more than 14 of its 20 landing places are taken.
-
-For example, reader 6 streams a four-unit cell whose last slot is seven slots ahead and goes on to a
-cell in quad 2, whose lanes end five, eight, seven and six slots ahead. Lane 2 ends with the stream,
-so reader 6 books it at once from slot eight. The writers of quad 2 only look at lanes that end by
-slot five, so they keep lane 0. Had reader 6 waited until its stream ended five slots ahead, lane 2
-would have been the writer's lane, and reader 6 would have started a slot or two late.
+Each quad grants at most one reader and one writer a cycle. A writer starts six slots after its
+grant, so it takes the first lane whose booking ends five slots ahead (else four, else any free
+lane), and that lane is kept from the readers of the quad, so that neither decision waits for the
+other. A reader that goes on to its next cell asks for it one cycle after its grant, and its stream
+then also ends five slots ahead, so it needs the same kind of lane. When the quad of that next cell
+has only one such lane, the quad takes no writer in that cycle and the lane goes to the reader. The
+egress engine names its next cell's quad a cycle ahead for this, from a register, unless more than 14
+of its 20 landing places are taken, since its link then has over 15 cycles of units on the way and
+the writers need the lanes more. A quad also takes no writer in the cycle after one of its readers
+has waited. For example, with the bookings of the
+lanes of quad 2 ending seven, eight, five and six slots ahead and reader 6 going on to a cell in quad
+2, lane 2 is the only one that ends with its stream. Without the rule the writer keeps it, and reader
+6 starts a slot or two late or waits, which its egress link sees as a gap.
 
 On the way back, each egress port selects its word from the 16 bank output registers into an arrival
 register, which the placer can put between the bank columns and the port. A unit whose turn has come
@@ -635,9 +621,8 @@ Quad striping
 
 Successive cells of one TLP go to successive quads. The first cell goes to the quad with the most free
 cells (the lowest index on a tie), and cell n+1 goes to the quad after the one that took cell n. If
-that quad has no free cell, the cell goes to the quad with the most free cells, and if another writer
-wins that quad's round robin, the cell goes to a quad that no writer claims (Shared buffer and lanes).
-Either way the striping continues from the quad that took the cell. A lane is granted per cell, and a reader always reads in the quad of its next
+that quad has no free cell, the cell goes to the quad with the most free cells and the striping
+continues from there. A lane is granted per cell, and a reader always reads in the quad of its next
 cell. A long TLP therefore uses each quad for one cell in four, in both directions.
 
 Buffer manager and descriptors
@@ -889,21 +874,20 @@ registers and the egress FIFO. The top reads a cell for a port only against its 
 places, so this loop stays in ``core_clk`` and the egress FIFO only covers its pointer loop. A unit
 that finds the landing buffer empty goes straight on into the egress FIFO. The read engine shows a
 read request to the lane arbiter only while the count covers the cell, and takes the places when the
-arbiter has taken the request, up to four cycles before the cell's stream starts. The flit builder packs TLPs into the TLP bytes, adds the DLP, the CRC and the FEC
+read is granted. The flit builder packs TLPs into the TLP bytes, adds the DLP, the CRC and the FEC
 bytes, and sends a beat on each cycle that ``pipe_tx_ready`` is high. A Nak replays from the named
 sequence before any new flit.
 
 The landing buffer must hold every unit that is on its way while the egress FIFO is full, so its size
-is the rate times the loop of a place. A place is taken when the request is taken, and the cell's
-stream starts in cycle g, at once for a reader that waited for places and up to four cycles later for
-a reader that books ahead. Unit u leaves the read rotator at g + 9 + u, passes the top's output register
+is the rate times the loop of a place. A place is taken in the cycle g in which the read is granted
+and its stream starts. Unit u leaves the read rotator at g + 9 + u, passes the top's output register
 and the partition's input register, and goes straight on into the egress FIFO when the buffer is
 empty, or into the buffer otherwise. Its ``egr_unit_done`` pulse passes two more registers, so the
 top sees the place free at g + 13 + u at the earliest, and the next request can be decided from a
 registered flag one cycle later. A four-unit cell therefore has all its places back for a decision
 at g + 17 at the earliest, and at g + 18 to g + 20 when its units wait behind others in the buffer.
-A reader that waited for places finds its stream idle and mostly starts at once, so with the wait
-for a lane a place is held about 19 cycles. At that loop 12 places carry about 0.63 unit a cycle, 16 places 0.84 and 20
+The new stream starts up to two cycles after its decision, so with the wait for a lane a place is
+held about 19 cycles. At that loop 12 places carry about 0.63 unit a cycle, 16 places 0.84 and 20
 places 1.05, against the 0.92 that a full link needs. Twelve places would be enough only for a loop
 of about 12 cycles, without the read pipeline of the shared buffer and the registers on both sides
 of the boundary.

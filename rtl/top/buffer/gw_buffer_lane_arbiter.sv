@@ -1,11 +1,11 @@
 // Lane arbiter for the 16 buffer lanes (4 per quad). Lane i of a quad addresses SRAM
 // (i + t) mod 4 in slot t, and every lane counts its slots booked from slot a+4 on, where a is
 // the cycle of the decision. A writer books an open lane from slot a+6 on, in its own quad or,
-// when that has none or another writer wins it, in a quad that no writer claims. A reader may
-// book up to slot a+8 ahead, so a reader that goes on to its next cell takes the lane that
-// ends with its stream before any writer can see that lane. rd_grant tells the engine that
-// its request was taken, and rd_start follows when the stream is three cycles from its first
-// slot.
+// when that has none, in another, and writers that would meet in one quad are steered apart a
+// cycle ahead. One reader a quad takes any lane whose booking ends by slot
+// a+5 and starts right behind it, and each read grant is held back until three cycles before
+// its first slot, so the read latency seen from rd_grant stays fixed. A reader that goes on to
+// its next cell keeps the one lane of that quad that ends with its stream from the writers.
 module gw_buffer_lane_arbiter (
   input  logic            clk,
   input  logic            rst_n,
@@ -27,7 +27,6 @@ module gw_buffer_lane_arbiter (
   input  logic [7:0]      rd_next_valid,
   input  logic [7:0][1:0] rd_next_quad,
   output logic [7:0]      rd_grant,
-  output logic [7:0]      rd_start,
   output logic [7:0][9:0] rd_grant_cell,
   output logic [7:0][1:0] rd_grant_rot,
   output logic [7:0][1:0] rd_grant_units,
@@ -69,22 +68,14 @@ module gw_buffer_lane_arbiter (
   logic [3:0][1:0]             write_units;
   logic [3:0][7:0]             write_grant_part;
   logic [7:0]                  write_win;
-  logic [3:0]                  unclaimed;
-  logic [7:0]                  first_win;
-  logic [7:0]                  first_lost;
-  logic [7:0][3:0]             second_quad;
-  logic [7:0][3:0]             second_target;
-  logic [3:0][7:0]             second_claim;
-  logic [3:0][7:0]             second_pick;
 
   logic [7:0][2:0]             port_busy;
-  logic [7:0][4:0]             grant_line;
-  logic [7:0]                  accept;
+  logic [7:0][2:0]             grant_line;
   logic [7:0]                  read_want;
   logic [7:0][1:0]             read_quad;
   logic [3:0][3:0]             read_free;
   logic [7:0][3:0]             read_best;
-  logic [7:0][2:0]             read_start;
+  logic [7:0][1:0]             read_start;
   logic [7:0][1:0]             read_sram;
   logic [7:0][1:0]             read_slots;
   logic [7:0][2:0]             read_booked;
@@ -100,7 +91,6 @@ module gw_buffer_lane_arbiter (
   logic [3:0][3:0][2:0]        read_lane_ends;
   logic [7:0]                  read_win;
   logic [7:0]                  read_wait;
-  logic [7:0]                  read_able;
 
   logic [3:0][4:0]             coarse_count;
   logic [4:0]                  best01;
@@ -173,21 +163,21 @@ module gw_buffer_lane_arbiter (
       .next_mask     (write_next_mask[quad])
     );
 
-    assign pool_alloc[quad] = quad_open[quad] & ((|write_claim[quad]) | (|second_claim[quad]));
+    assign pool_alloc[quad] = quad_open[quad] & (|write_claim[quad]);
     assign write_lane[quad] = lane_first[quad] & {4{pool_alloc[quad]}};
-    assign write_grant_part[quad] = (write_pick[quad] & {8{quad_open[quad]}}) | second_pick[quad];
+    assign write_grant_part[quad] = write_pick[quad] & {8{quad_open[quad]}};
 
     always_comb begin
       write_units[quad] = '0;
       for (int port = 0; port < 8; port++) begin
-        write_units[quad] = write_units[quad] | ({2{write_pick[quad][port] | second_pick[quad][port]}} & wr_req_units[port]);
+        write_units[quad] = write_units[quad] | ({2{write_pick[quad][port]}} & wr_req_units[port]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_mask[quad] <= '1;
-      end else if (quad_open[quad] & (|write_claim[quad])) begin
+      end else if (pool_alloc[quad]) begin
         write_mask[quad] <= write_next_mask[quad];
       end
     end
@@ -200,56 +190,7 @@ module gw_buffer_lane_arbiter (
     assign write_want[port] = wr_req[port] & (write_hold[port] == 2'd0);
     assign preferred = wr_req_any[port] ? any_quad[port] : quad_after[port];
     assign write_target[port] = (|(preferred & quad_open)) ? preferred : fallback_quad[port];
-    logic [3:0] granted_target;
-
-    assign granted_target = first_win[port] ? write_target[port] : second_target[port];
-    assign write_quad[port] = {granted_target[3] | granted_target[2], granted_target[3] | granted_target[1]};
-  end
-
-  // Second chance. A writer that loses the round robin of its quad takes, in the same cycle,
-  // the first quad that no writer claims, searched from a start that differs by port and
-  // cycle. Where several such writers meet on one quad, the lowest port wins it. The search
-  // runs beside the round robin, and only its last AND waits for the round robin's result.
-  for (genvar quad = 0; quad < 4; quad++) begin : g_unclaimed
-    assign unclaimed[quad] = quad_open[quad] & ~(|write_claim[quad]);
-  end
-
-  always_comb begin
-    first_win = '0;
-    for (int quad = 0; quad < 4; quad++) begin
-      first_win = first_win | (write_pick[quad] & {8{quad_open[quad]}});
-    end
-  end
-
-  assign first_lost = write_want & ~first_win;
-
-  for (genvar port = 0; port < 8; port++) begin : g_second
-    always_comb begin
-      second_quad[port] = '0;
-      for (int step = 3; step >= 0; step--) begin
-        if (unclaimed[2'(port + step + phase)]) begin
-          second_quad[port] = 4'(4'd1 << 2'(port + step + phase));
-        end
-      end
-    end
-
-    assign second_target[port] = second_quad[port] & {4{first_lost[port]}};
-  end
-
-  for (genvar quad = 0; quad < 4; quad++) begin : g_second_pick
-    for (genvar port = 0; port < 8; port++) begin : g_port
-      assign second_claim[quad][port] = second_target[port][quad];
-      assign second_pick[quad][port] = second_claim[quad][port] & ~|(second_claim[quad] & 8'((1 << port) - 1));
-    end
-  end
-
-  // a writer is granted at most once, and a second chance only goes to an unclaimed quad
-  for (genvar port = 0; port < 8; port++) begin : g_second_check
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !(first_win[port] && (|{second_pick[3][port], second_pick[2][port], second_pick[1][port], second_pick[0][port]})));
-  end
-
-  for (genvar quad = 0; quad < 4; quad++) begin : g_second_quad_check
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (second_claim[quad] == '0) || ((write_claim[quad] == '0) && quad_open[quad]));
+    assign write_quad[port] = {write_target[port][3] | write_target[port][2], write_target[port][3] | write_target[port][1]};
   end
 
   always_comb begin
@@ -294,50 +235,36 @@ module gw_buffer_lane_arbiter (
     assign read_free[quad] = lane_usable[quad] & ~(lane_first[quad] & {4{pool_nonempty[quad] & ~read_pending[quad] & ~write_yield[quad]}});
   end
 
-  // Readers. Each port chooses its lane before the round robin picks one port a quad. A reader
-  // decides as soon as its stream ends within slot a+7. It takes a lane whose booking ends with
-  // its stream, else one that ends a slot before it. Only a reader whose stream ends by slot a+5
-  // takes any other lane: the lowest free one, else one that ends at a+6, else at a+7. Lanes
-  // that end after a+5 are not yet open to writers, so the early choice never meets a writer.
-  // To keep the request off the long paths, the choice is made for all four quads and the
-  // booking for all five starts, and the request only selects.
+  // Readers. Each port chooses its lane before the round robin picks one port a quad: a lane
+  // whose booking ends with the port's stream, else the lowest free one. A reader never decides
+  // while its last grant is still on the way, because rd_req only drops after it. To keep the
+  // request off the long paths, the choice is made for all four quads and the booking for all
+  // three starts, and the request only selects.
   for (genvar port = 0; port < 8; port++) begin : g_read_port
     logic [3:0][3:0]      quad_best;
-    logic [3:0]           quad_any;
-    logic [3:0][4:0]      start_pick;
-    logic [3:0][4:0][1:0] cand_sram;
-    logic [3:0][4:0][1:0] cand_offset;
-    logic [3:0][4:0][1:0] cand_slots;
-    logic [3:0][4:0][2:0] cand_booked;
-    logic [3:0][2:0]      start;
+    logic [3:0][2:0]      start_pick;
+    logic [3:0][2:0][1:0] cand_sram;
+    logic [3:0][2:0][1:0] cand_offset;
+    logic [3:0][2:0][1:0] cand_slots;
+    logic [3:0][2:0][2:0] cand_booked;
+    logic [3:0][1:0]      start;
     logic [3:0][1:0]      sram;
     logic [3:0][1:0]      slots;
     logic [3:0][2:0]      booked;
     logic [3:0][2:0]      quad_busy;
 
-    assign read_want[port] = rd_req[port] & ~accept[port] & (port_busy[port] <= 3'd4);
+    assign read_want[port] = rd_req[port] & (grant_line[port] == 3'd0);
     assign read_quad[port] = rd_req_cell[port][9:8];
 
     for (genvar quad = 0; quad < 4; quad++) begin : g_quad
-      logic [3:0] allowed;
       logic [3:0] fit;
-      logic [3:0] behind;
-      logic [3:0] ends3;
-      logic [3:0] ends4;
-      logic [3:0] late;
       logic [3:0] choice;
 
       for (genvar lane = 0; lane < 4; lane++) begin : g_fit
-        assign allowed[lane] = read_free[quad][lane] | (lane_busy[quad][lane] >= 3'd3);
-        assign fit[lane] = allowed[lane] & (lane_busy[quad][lane] == port_busy[port]);
-        assign behind[lane] = allowed[lane] & (4'(lane_busy[quad][lane]) + 4'd1 == 4'(port_busy[port]));
-        assign ends3[lane] = lane_busy[quad][lane] == 3'd3;
-        assign ends4[lane] = lane_busy[quad][lane] == 3'd4;
+        assign fit[lane] = read_free[quad][lane] & (lane_busy[quad][lane][1:0] == port_busy[port][1:0]);
       end
 
-      assign late = (|read_free[quad]) ? read_free[quad] : ((|ends3) ? ends3 : ends4);
-      assign choice = (|fit) ? fit : ((|behind) ? behind : (late & {4{port_busy[port] <= 3'd2}}));
-      assign quad_any[quad] = |choice;
+      assign choice = (|fit) ? fit : read_free[quad];
       assign quad_best[quad][0] = choice[0];
       assign quad_best[quad][1] = choice[1] & ~choice[0];
       assign quad_best[quad][2] = choice[2] & ~choice[1] & ~choice[0];
@@ -345,7 +272,6 @@ module gw_buffer_lane_arbiter (
     end
 
     assign read_best[port] = quad_best[read_quad[port]];
-    assign read_able[port] = quad_any[read_quad[port]];
     assign quad_busy = lane_busy[read_quad[port]];
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -353,25 +279,25 @@ module gw_buffer_lane_arbiter (
       // A lane that reaches the cell past unit 0 holds on until it has passed every SRAM of
       // the cell, at most four slots. The stream and the lane are then both booked through
       // slot a+4+start+slots.
-      for (genvar delay = 0; delay < 5; delay++) begin : g_start
+      for (genvar delay = 0; delay < 3; delay++) begin : g_start
         assign cand_sram[lane][delay] = 2'(lane) + phase + 2'(delay);
         assign cand_offset[lane][delay] = cand_sram[lane][delay] - rd_req_rot[port];
         assign cand_slots[lane][delay] = ((cand_offset[lane][delay] == 2'd0) || (cand_offset[lane][delay] > rd_req_units[port])) ? rd_req_units[port] - cand_offset[lane][delay] : 2'd3;
         assign cand_booked[lane][delay] = 3'(delay) + 3'(cand_slots[lane][delay]);
       end
 
-      // start behind the lane's booking or the stream, whichever ends later, at most at a+8
-      for (genvar delay = 0; delay < 5; delay++) begin : g_pick
-        assign start_pick[lane][delay] = (quad_busy[lane] > port_busy[port]) ? (quad_busy[lane] == 3'(delay)) : (port_busy[port] == 3'(delay));
-      end
+      // start behind the lane's booking or the stream, whichever ends later
+      assign start_pick[lane][0] = (quad_busy[lane][1:0] == 2'd0) & (port_busy[port][1:0] == 2'd0);
+      assign start_pick[lane][2] = (quad_busy[lane][1:0] == 2'd2) | (port_busy[port][1:0] == 2'd2);
+      assign start_pick[lane][1] = ~start_pick[lane][0] & ~start_pick[lane][2];
 
       always_comb begin
         start[lane] = '0;
         sram[lane] = '0;
         slots[lane] = '0;
         booked[lane] = '0;
-        for (int delay = 0; delay < 5; delay++) begin
-          start[lane] = start[lane] | ({3{start_pick[lane][delay]}} & 3'(delay));
+        for (int delay = 0; delay < 3; delay++) begin
+          start[lane] = start[lane] | ({2{start_pick[lane][delay]}} & 2'(delay));
           sram[lane] = sram[lane] | ({2{start_pick[lane][delay]}} & cand_sram[lane][delay]);
           slots[lane] = slots[lane] | ({2{start_pick[lane][delay]}} & cand_slots[lane][delay]);
           booked[lane] = booked[lane] | ({3{start_pick[lane][delay]}} & cand_booked[lane][delay]);
@@ -388,20 +314,20 @@ module gw_buffer_lane_arbiter (
       read_slots[port] = '0;
       read_booked[port] = '0;
       for (int lane = 0; lane < 4; lane++) begin
-        read_start[port] = read_start[port] | ({3{read_best[port][lane]}} & start[lane]);
+        read_start[port] = read_start[port] | ({2{read_best[port][lane]}} & start[lane]);
         read_sram[port] = read_sram[port] | ({2{read_best[port][lane]}} & sram[lane]);
         read_slots[port] = read_slots[port] | ({2{read_best[port][lane]}} & slots[lane]);
         read_booked[port] = read_booked[port] | ({3{read_best[port][lane]}} & booked[lane]);
       end
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (grant_line[port] != 5'd0) || (port_busy[port] <= 3'd2));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (grant_line[port] != 3'd0) || (port_busy[port] <= 3'd2));
   end
 
   // one reader per quad, round robin
   for (genvar quad = 0; quad < 4; quad++) begin : g_read_quad
     for (genvar port = 0; port < 8; port++) begin : g_read_claim
-      assign read_claim[quad][port] = read_want[port] & read_able[port] & (read_quad[port] == 2'(quad));
+      assign read_claim[quad][port] = read_want[port] & (read_quad[port] == 2'(quad));
     end
 
     gw_buffer_round_robin #(
@@ -413,7 +339,7 @@ module gw_buffer_lane_arbiter (
       .next_mask     (read_next_mask[quad])
     );
 
-    assign read_open[quad] = |read_claim[quad];
+    assign read_open[quad] = (|read_claim[quad]) & (|read_free[quad]);
 
     // The new booking of every lane only waits for the round robin, and the lane choice only
     // enables it.
@@ -459,17 +385,15 @@ module gw_buffer_lane_arbiter (
     end
   end
 
-  // only a reader whose stream ends by a+5 holds the writers back
-  for (genvar port = 0; port < 8; port++) begin : g_wait
-    assign read_wait[port] = read_want[port] & ~read_win[port] & (port_busy[port] <= 3'd2);
-  end
+  assign read_wait = read_want & ~read_win;
 
-  // Readers that go on late. A reader whose request was taken now asks for its next cell in
-  // the next cycle. When its stream then ends at a+5 it needs a lane that ends there too, and
-  // where that quad has only one such lane the writers yield it for that cycle, because it is
-  // also the writer's lane. Both flags are registered, so neither decision gains logic.
+  // Readers that go on. A reader whose grant goes out now asks for its next cell in the next
+  // cycle, with its stream ending at a+5, so it needs a lane that ends there too. Where that
+  // quad has only one such lane, the writers yield it for that cycle, because it is also the
+  // writer's lane and the reader would otherwise start late. Both flags are registered, so
+  // neither decision gains logic.
   for (genvar port = 0; port < 8; port++) begin : g_coming
-    assign read_coming_port[port] = {4{accept[port] & rd_next_valid[port]}} & 4'(4'd1 << rd_next_quad[port]);
+    assign read_coming_port[port] = {4{grant_line[port][0] & rd_next_valid[port]}} & 4'(4'd1 << rd_next_quad[port]);
   end
 
   always_comb begin
@@ -537,24 +461,18 @@ module gw_buffer_lane_arbiter (
 
     // a lane is never booked twice in one cycle, and never before its booking ends
     assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (read_lane[quad] & write_lane[quad]) == '0);
-    for (genvar lane = 0; lane < 4; lane++) begin : g_read_check
-      assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !(read_lane[quad][lane] && lane_busy[quad][lane] > 3'd4));
-    end
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (read_lane[quad] & ~lane_usable[quad]) == '0);
   end
 
-  // The engine learns at once that its request was taken, so that the next one can follow a
-  // cycle later while this cell still waits for its first slot. The cell itself waits start
-  // cycles in a delay line that carries its fields, and the stream of each port keeps its
-  // booked slots so that its next cell starts no earlier than this one ends.
+  // Read grants wait start cycles in a short delay line, and the stream of each port keeps
+  // its booked slots so that its next cell starts no earlier than this one ends.
   for (genvar port = 0; port < 8; port++) begin : g_read_grant
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         grant_line[port] <= '0;
         port_busy[port] <= '0;
-        accept[port] <= 1'b0;
       end else begin
-        accept[port] <= read_win[port];
-        grant_line[port] <= (grant_line[port] >> 1) | ({5{read_win[port]}} & (5'd1 << read_start[port]));
+        grant_line[port] <= (grant_line[port] >> 1) | ({3{read_win[port]}} & (3'd1 << read_start[port]));
         if (read_win[port]) begin
           port_busy[port] <= read_booked[port];
         end else if (port_busy[port] != 3'd0) begin
@@ -563,41 +481,17 @@ module gw_buffer_lane_arbiter (
       end
     end
 
-    // fields of the cells on their way to the stream, by cycles to go
-    logic [4:0][9:0] line_cell;
-    logic [4:0][1:0] line_rot;
-    logic [4:0][1:0] line_units;
-    logic [4:0][1:0] line_sram;
-    logic [4:0][1:0] line_slots;
-
     always_ff @(posedge clk) begin
-      for (int stage = 0; stage < 5; stage++) begin
-        if (read_win[port] && read_start[port] == 3'(stage)) begin
-          line_cell[stage] <= rd_req_cell[port];
-          line_rot[stage] <= rd_req_rot[port];
-          line_units[stage] <= rd_req_units[port];
-          line_sram[stage] <= read_sram[port];
-          line_slots[stage] <= read_slots[port];
-        end else if (stage < 4) begin
-          line_cell[stage] <= line_cell[stage + 1];
-          line_rot[stage] <= line_rot[stage + 1];
-          line_units[stage] <= line_units[stage + 1];
-          line_sram[stage] <= line_sram[stage + 1];
-          line_slots[stage] <= line_slots[stage + 1];
-        end
+      if (read_win[port]) begin
+        rd_grant_cell[port] <= rd_req_cell[port];
+        rd_grant_rot[port] <= rd_req_rot[port];
+        rd_grant_units[port] <= rd_req_units[port];
+        rd_grant_sram[port] <= read_sram[port];
+        rd_grant_slots[port] <= read_slots[port];
       end
     end
 
-    assign rd_grant_cell[port] = line_cell[0];
-    assign rd_grant_rot[port] = line_rot[0];
-    assign rd_grant_units[port] = line_units[0];
-    assign rd_grant_sram[port] = line_sram[0];
-    assign rd_grant_slots[port] = line_slots[0];
-    assign rd_grant[port] = accept[port];
-    assign rd_start[port] = grant_line[port][0];
-
-    // two starts never meet in the line
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !read_win[port] || (((grant_line[port] >> 1) & (5'd1 << read_start[port])) == '0));
+    assign rd_grant[port] = grant_line[port][0];
   end
 
   // quads with the most free cells, compared in steps of 16 cells so that near ties count as

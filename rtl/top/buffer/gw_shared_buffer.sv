@@ -2,9 +2,8 @@
 // the write and read rotators and the four free-cell pools. Cell c sits in quad c[9:8], row
 // c[7:0], and unit u of a cell written with rotation r sits in SRAM (r + u) mod 4 of the quad.
 // A write granted in cycle g takes unit u from wr_data in cycle g+4+u and writes it in slot
-// g+5+u. A read request is taken with rd_grant, and the cell's stream starts 0 to 4 cycles
-// later. A read stream that starts in cycle s may begin on any SRAM of the cell, and each
-// port's reorder buffer returns unit u in cycle s+9+u.
+// g+5+u. A read granted in cycle g may start on any SRAM of the cell, and each port's reorder
+// buffer returns unit u in cycle g+9+u.
 module gw_shared_buffer (
   input  logic              clk,
   input  logic              rst_n,
@@ -44,7 +43,6 @@ module gw_shared_buffer (
   logic [7:0][1:0]       read_units;
   logic [7:0][1:0]       read_sram;
   logic [7:0][1:0]       read_slots;
-  logic [7:0]            read_start;
 
   logic [3:0]            pool_nonempty;
   logic [3:0][7:0]       pool_first_row;
@@ -111,7 +109,6 @@ module gw_shared_buffer (
     .rd_next_valid  (rd_next_valid),
     .rd_next_quad   (rd_next_quad),
     .rd_grant       (rd_grant),
-    .rd_start       (read_start),
     .rd_grant_cell  (read_cell),
     .rd_grant_rot   (read_rot),
     .rd_grant_units (read_units),
@@ -176,7 +173,7 @@ module gw_shared_buffer (
       .clk         (clk),
       .rst_n       (port_rst_n[port]),
       .checks_enable (checks_enable),
-      .start       (read_start[port]),
+      .start       (rd_grant[port]),
       .start_cell  (read_cell[port]),
       .start_rot   (read_rot[port]),
       .start_sram  (read_sram[port]),
