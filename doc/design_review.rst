@@ -264,3 +264,67 @@ Second review
      - reset run with a port reset in the middle of a long TLP, checking that every cell returns to the
        pools
      - passes (reset_each)
+
+Review of the lane booking policy
+=================================
+
+The lane booking of run 020 let a reader book the lane that ends with its stream up to eight slots
+ahead, and gave a writer that lost its quad's round robin the first unclaimed quad in the same
+cycle. Its review worked the cases below through the RTL and the specification. The change was
+reverted because of R21 and R22, so those rows hold for any later form of it. R23 holds for the
+design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R21
+     - With the second chance, each pool's allocate enable follows the write round robin, a search
+       for an unclaimed quad and an 8-way pick: 16 gates and 1,928 ps at SS with ideal wires,
+       against 10 gates and 1,127 ps before, in a loop that must close in one 1.0 ns cycle.
+     - serious
+     - No arbitration result may feed a pool's enable. A contested quad and its overflow quad can be
+       found from the claims alone, beside the round robin, which then only picks the port.
+     - placed timing at SS at the top, allocate loop group
+     - change reverted (run 020)
+   * - R22
+     - Booking ahead takes a landing place up to four cycles before the stream starts (3.4 on
+       average at full load), so a place is held about 22.4 cycles and 20 places carry about 0.89
+       units a cycle against the 0.92 of a full link.
+     - serious
+     - Derive the place loop with the start delay: about 22 places, or book ahead only while the
+       port has its units plus four places free.
+     - ``egress_burst`` and workload runs
+     - change reverted (run 020)
+   * - R23
+     - A read request that is pending when port N goes down is still taken, since the request
+       ignores the port's reset. The top raises ``cfg_port_clean`` two cycles after the departure,
+       the partition takes ``egr_*`` again about ten cycles later, and the cell's last units arrive
+       11 to 14 cycles after the grant (15 to 18 with a start delay of four), so up to four stale
+       units of a TLP can reach the new link, and their returns lift the landing count above 20.
+     - serious
+     - Mask the request with the port's reset, and count a TLP in flight until its last unit has
+       been read.
+     - ``reset_each`` with ``pclkN_rst_n`` asserted while a port's last cell is on its way
+     - open, worked from the RTL and not simulated
+   * - R24
+     - A writer yields its lane to a reader whose request was just taken even when that reader's
+       stream does not end five slots ahead, so the writer loses a cycle that the rule in Requests
+       that meet does not call for.
+     - minor
+     - Qualify the yield with the reader's registered busy count.
+     - lane arbiter assertions
+     - change reverted (run 020)
+   * - R25
+     - The second-chance rule did not say that the unclaimed quad must also be open, nor from which
+       cycle its ``(port + cycle) mod 4`` counts.
+     - minor
+     - State both in Requests that meet.
+     - review of the interface specification
+     - change reverted (run 020)
