@@ -287,6 +287,18 @@ in this folder.
      - 388,369 (placed)
      - \-
      - ``023_top_crossing.rst``
+   * - 024
+     - 3d8677b RTL, a5a3909 flow
+     - port_partition
+     - GDS, full sign-off run
+     - +1.1 (sign-off)
+     - 0.000
+     - +3.5
+     - 0
+     - 0 (router)
+     - 65,802 (final)
+     - 14,485 (design area with SRAMs, 60%)
+     - ``024_partition_rebuild.rst``
    * - 025
      - 14fceb1
      - grasswren
