@@ -27,8 +27,8 @@ First review
      - serious
      - Every SRAM is clocked about 60 ps before its registers, listed in the offset table.
      - hold at FF at both levels, hold-buffer share, offset table at SS and FF
-     - partition: replay SRAMs at -37 ps (SS) and -3 ps (FF), hold-buffer share 4.16%, hold at FF
-       met, -3.3 ps at SS on one scan input elsewhere (run 019); top SRAMs at -109 to -44 ps on the
+     - partition: replay SRAMs at -87 ps (SS) and -45 ps (FF), hold-buffer share 5.96%, hold met
+       at SS and FF (run 024); top SRAMs at -109 to -44 ps on the
        tree estimate (run 014), top hold not measured; open
    * - R2
      - All eight port buses (2,240 wires) cross the centre line, where a 30 um strip has 1,927
@@ -175,9 +175,9 @@ First review
      - An early clock on the transmit output registers and hold repair on the receive inputs, both in
        the offset table.
      - ``func`` timing at SS and FF at the top, offset table
-     - partition: transmit registers at -53 ps (scheduled -40 ps since run 019) and receive
-       registers at -140 ps at SS, the PIPE port budgets met in the full sign-off runs of runs 015
-       and 019; the top's ``func`` timing waits for its route; open
+     - partition: transmit registers at -38 ps (scheduled -40 ps since run 019) and receive
+       registers at -137 ps at SS, the PIPE port budgets met in the full sign-off runs of runs 015,
+       019 and 024; the top's ``func`` timing waits for its route; open
    * - R20
      - The write path from a partition to its far quad is about 1.0 ns at SS in RVT.
      - minor
@@ -190,7 +190,7 @@ First review
        booked slot unused. The stage waits for a lane booking in which readers can use the slots in
        front of a writer.
 
-Rows R1 and R19 have their partition results from run 019. R2 fails on the top's global route (run 018), and R18 and R20 wait for a route of the top.
+Rows R1 and R19 have their partition results from run 024. R2 fails on the top's global route (run 018), and R18 and R20 wait for a route of the top.
 
 Second review
 =============
