@@ -10,7 +10,7 @@ ports and registers are in `doc/interface.rst`.
 
 ![Port partition after routing, cells coloured by unit (run 024)](runs/pictures/port_partition_route_run24.png)
 
-The routed port partition of run 024 (127 x 196 um): the receive path in the west half, the
+The routed port partition of run 024 (127 x 197 um): the receive path in the west half, the
 transmit path and the two replay SRAMs in the east half, the crossing FIFOs and landing buffer along
 the north edge; grey cells are hold buffers and fill. The top after placement is in
 `runs/pictures/grasswren_place_run11.png`, and its congestion map in
@@ -18,9 +18,9 @@ the north edge; grey cells are hold buffers and fill. The top after placement is
 
 ## Targets and results
 
-The design is not signed off. Testbench figures come from commit `COMMIT_BENCH`, which holds the lane
-booking of run 020 and the router fix of run 025. The partition's figures come from run 024, its
-third full sign-off run, on the partition RTL of `3d8677b` (unchanged since run 019) and the flow of
+The design is not signed off. Testbench figures come from commit `af69c79`, which holds the
+router fix of run 025 and not the lane booking of run 020, reverted after its review. The
+partition's figures come from run 024, its third full sign-off run, on the partition RTL of `3d8677b` (unchanged since run 019) and the flow of
 `a5a3909`, judged with the top RTL of `f719ec9`. The top was placed in run 016 and its clock tree
 tried in run 014 on the placement of run 011; its global route (run 018) shows that the floorplan
 cannot carry its nets, and the split of the shared buffer into halves (run 023) did not change that.
@@ -28,24 +28,79 @@ cannot carry its nets, and the split of the shared buffer into halves (run 023) 
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: SLACK_FIGURES; top placed: -1,766 ps | 024, 016 |
+| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +1.1 ps, hold +3.5 ps at FF and +33.7 ps at SS, every mode and corner met at sign-off; top placed: -1,766 ps | 024, 016 |
 | apb_clk | 100 MHz | top placed, no miss in the apb_clk group | 011 |
-| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 58,387 at synthesis, 65,802 final | 024 |
+| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 58,385 at synthesis, 65,802 final | 024 |
 | top cells | about 20,000 (limit 40,000, size bar 60,000) | 315,207 | 016 |
 | partition utilisation | 54% to start | 54% placed, 59.6% final | 024 |
-| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 127 x 196 um | 016, 024 |
-| link utilisation | at least 990 per mille | 894 (workload run); 929 in `credits_full_rate` | bench at `COMMIT_BENCH` |
-| queue latency | at most 24 core cycles | 42 (latency run, flit ending 14 short reads) | bench at `COMMIT_BENCH` |
+| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 127 x 197 um | 016, 024 |
+| link utilisation | at least 990 per mille | 789 (workload run); 892 in `credits_full_rate` | bench at `af69c79` |
+| queue latency | at most 24 core cycles | 42 (latency run, flit ending 14 short reads) | bench at `af69c79` |
 | core_clk insertion and skew | 600 ps, 100 ps | partition: 244.6 ps inside against its 120 ps share, skew 56.4 ps; top tree estimate: 1,055 to 1,068 ps to the partitions' registers, skew 306 ps | 024, 014 |
 | pclk insertion and skew | 350 ps, 80 ps | 301.2 ps, skew 83.3 ps at SS (71.9 ps at FF) | 024 |
 | clock offsets | within 150 ps of balanced arrival | replay SRAMs -87, PIPE transmit -38, PIPE receive -137 ps at SS (`doc/clock_offsets.rst`) | 024 |
 | hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 5.96% of cell area, no SLVT cell | 024 |
-| static IR drop | 1.0% partition, 2.0% top | IR_FIGURES | 024 |
+| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.79%, VSS 0.83% | 024 |
 | routing layers | partition M6, top M7 | partition routed on M2 to M6 without router markers; top has no route (2.4 million overflow) | 024, 018 |
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
+(`doc/design_review.rst`); the Python reference model with its known-answer vectors; the Murphi
+models of the replay protocol and the commit pipeline, both passing (`make model`); the full RTL of
+both levels at full size with all 40 macros; the constraints of both levels in the `func` and `shift`
+modes; the floorplan and scan check, which also runs on a copy with planted faults; the four-state
+reset check of the top (`make four-state`, passing at `af69c79`); the crossing FIFO depth, kept at
+8 (run 009). The port partition goes to GDS with its views (`make final-port_partition`,
+`views-port_partition`, each corner's Liberty written in a session of its own), and the top's
+floorplan and later stages now read those routed views. Its third full sign-off run (run 024)
+passes lock, design, size, structure, placement, grid, macros, equivalence, the comparison of the
+netlist with the RTL (every register paired since synthesis keeps the RTL's registers, run 022),
+LVS, DRC, routing, electrical, parasitics, corners, power, IR drop, constrained, sdc and exceptions,
+with setup and hold met in every mode and corner, and its row is in `runs/signoff.csv`. Its two
+failures are pending rows under which nothing fails any more, since removed. The gate-level runs
+no longer fail on assertions from random starts (run 021). The scan shift of every chain of the top
+(`make scan-shift-grasswren`) and the flat timing script (`make flat-timing`) exist, each with a
+target that shows it failing on a bad input.
+
+Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
+- Ten of the eleven testbench runs pass. `credits_full_rate` carries 892 per mille against 990 with
+  64-byte writes, the workload gives 789 per mille and the latency run 42 cycles against 24 (R12).
+  A lane booking in which readers book ahead and losing writers take an unclaimed quad (run 020)
+  reached 929 and 894, but its review found the free-cell allocate loop six gates deeper (R21) and
+  the landing places held too long (R22), so it was reverted. Coverage, mutants and the gate-level
+  runs wait for a passing bench, so RTL freeze is not declared. The bench's runs take 45 s against
+  40 s.
+- The review of that change also found a fault in the design as it stands (R23, serious, worked
+  from the RTL and not simulated): a read request pending when a port goes down is still taken, and
+  up to four units of it can reach the partition after its link is up again.
+- Run 025 found and fixed a router fault that gave writes and completions of 1,021 to 1,023 DW no
+  data credits; the `routing` run now sends them. The same work saw two weaknesses that are not
+  fixed: the bench judges a write sent while its port is down as dropped within 150 ns of its first
+  send, which a replay can exceed, and while a port's link is down its read engine made no
+  departures in one trace, so the credits of its drained TLPs came back only after the link returned.
+- The partition (run 024) still misses clock-pin slew at TT on 17 pins of one `pclk` leaf (89.5 ps
+  against 60 ps), its `pclk` skew from the scheduled arrivals at SS (83.3 ps against 80 ps, the
+  replay SRAMs landing 27 ps early), and the plan's 120 ps share of `core_clk` insertion (244.6 ps).
+  Its scan shift simulation was not run on this build.
+- The top cannot be routed on its floorplan (run 018, R2): up to 8,025 nets cross a cut through the
+  SRAM row against 4,550 tracks. Splitting the shared buffer into a west and an east half (run 023,
+  kept off the main line) brought the fullest cut to 159% only with placement regions, which did not
+  legalise, and to 197% without them. The top therefore has no route, GDS, full sign-off run or flat
+  timing on final netlists.
+- The top is 315,207 cells, five times its size bar; the plan's own structures cannot reach 60,000
+  without a change of architecture. The partition's 58,385 cells at synthesis are inside its size
+  bar but 8% over the planned 54,000.
+- Top timing at placement (run 016): -1,766 ps and -3,594 ns, with the loops single-cycle but
+  missing by 359 ps (allocate) and 535 ps (credit). The top's clock tree estimate (run 014) gives
+  849 to 862 ps from the pin to the partition pins against the plan's 450 ps.
+- The receive unit store has 24 entries and admits a flit unit by unit, while the specification
+  (Unit store) has 32 entries and a whole-flit decision at the first beat (run 010).
+- The commit model's lookahead counterexample has no bench test (`doc/models.rst`).
+- The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`,
+  which shorts them in the Verilog; the scan shift script renames them, the flow does not yet.
+- CI takes 31 to 33 minutes against an aim of 20, most of it the top's synthesis (about 21
+  minutes) and its early sign-off run (about 15).
 
 ## Building
 
