@@ -99,8 +99,8 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
 - The commit model's lookahead counterexample has no bench test (`doc/models.rst`).
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`,
   which shorts them in the Verilog; the scan shift script renames them, the flow does not yet.
-- CI takes 31 to 33 minutes against an aim of 20, most of it the top's synthesis (about 21
-  minutes) and its early sign-off run (about 15).
+- CI takes 31 to 33 minutes against an aim of 20 (1,969 s on a fresh clone of `71c5b86`), most of
+  it the top's synthesis (about 21 minutes) and its early sign-off run.
 
 ## Building
 
