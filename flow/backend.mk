@@ -75,7 +75,7 @@ measure-port_partition: final-port_partition
 # Both measurements must fail on a copy of the final database with planted faults
 measure-fault-port_partition: final-port_partition
 	$(OPENROAD) flow/scripts/measure_fault.tcl
-	if KIT_CORNERS=slow LEVEL=port_partition MEASURE_DB=$(PARTITION_BUILD)/6_final_faulty.odb \
+	if KIT_CORNERS=slow LEVEL=port_partition MEASURE_DB=$(PARTITION_BUILD)/6_final_faulty_clocks.odb \
 	   $(OPENROAD) flow/scripts/measure_clocks.tcl > $(PARTITION_BUILD)/measure_fault_clocks.log 2>&1; then \
 	  echo "clock measurement passed a faulty layout"; exit 1; \
 	fi
@@ -83,6 +83,11 @@ measure-fault-port_partition: final-port_partition
 	   $(OPENROAD) flow/scripts/measure_cells.tcl > $(PARTITION_BUILD)/measure_fault_cells.log 2>&1; then \
 	  echo "cell measurement passed a faulty layout"; exit 1; \
 	fi
+	# A crash also exits non-zero, so each measurement must have reported its own failure
+	grep -q "^MEASURE CLOCKS FAIL" $(PARTITION_BUILD)/measure_fault_clocks.log || \
+	  { echo "clock measurement gave no verdict on the faulty layout"; exit 1; }
+	grep -q "^MEASURE CELLS FAIL" $(PARTITION_BUILD)/measure_fault_cells.log || \
+	  { echo "cell measurement gave no verdict on the faulty layout"; exit 1; }
 	grep -h "^FAIL" $(PARTITION_BUILD)/measure_fault_clocks.log $(PARTITION_BUILD)/measure_fault_cells.log
 
 # Picture of the final layout, drawn from its instance boxes like the placed one

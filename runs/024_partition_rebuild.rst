@@ -218,6 +218,22 @@ What failed or was not run
 * Seventeen clock pins on one leaf of the ``pclk`` tree are over the slew limit at TT. A smaller
   register cluster (size or diameter) should clear them; it was not tried.
 * The scan shift through the partition's chains (``make scan-shift-port_partition``, about an hour)
-  and the measurements on the faulty copy were not run on this build, and neither were the top's
-  stages, flat timing or the top's sign-off.
+  was started on this build, and the top's stages, flat timing and the top's sign-off were not run.
+* On the faulty copy (``make measure-fault-port_partition``) the clock measurement crashed, as in
+  run 015, instead of failing on its planted fault, and the target passed because a crash also
+  exits non-zero::
+
+      measure clocks: build/port_partition/6_final_faulty.odb, placement estimate parasitics
+      Signal 11 received
+       2# sta::Properties::getProperty(sta::Pin const*, std::basic_string_view<char, ...>)
+
+  The copy also had every other cell swapped to SLVT for the cell measurement, and the clock
+  measurement loads only RVT and LVT timing. It now gets a copy with the late register alone, and
+  the target requires each script's own verdict line. It then fails as it should::
+
+      FAIL pclk slow insertion: 591.9 ps, limit 350 ps
+      FAIL pclk slow skew from the scheduled arrivals: 358.4 ps, limit 80 ps
+      FAIL hold buffers: 18198 cells, 5690.8 um2, 34.33% of the cell area, limit 8%
+      FAIL SLVT cells: 32907, 42.60% of the cells, limit 35%
+      FAIL utilisation: 80.2% of the core by cells, taps and SRAMs, limit 70%
 * The first attempt's figures above were read from its logs before the rebuild overwrote them.

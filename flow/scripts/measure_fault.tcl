@@ -1,6 +1,7 @@
-# Faulty copy of the port partition's final database, on which both measurement scripts must fail:
-# one register clocked through a chain of buffers, cells named as hold buffers beyond the hold
-# share and the utilisation ceiling, and every other cell swapped to SLVT
+# Faulty copies of the port partition's final database, on which both measurement scripts must
+# fail: one register clocked through a chain of buffers for the clock measurement, and in a second
+# copy also cells named as hold buffers beyond the hold share and the utilisation ceiling, and
+# every other cell swapped to SLVT, for the cell measurement
 read_db build/port_partition/6_final.odb
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set block [ord::get_db_block]
@@ -31,6 +32,10 @@ for {set index 0} {$index < 12} {incr index} {
 }
 $clock_pin connect $net
 puts "measure fault: [$register getName] clocked through 12 buffers"
+
+# The clock measurement reads RVT and LVT timing only, and stopped on a pin of an SLVT cell, so
+# it gets a copy of its own without the cell faults.
+write_db build/port_partition/6_final_faulty_clocks.odb
 
 # Cell area under the hold-buffer name
 set dbu [$block getDefUnits]
