@@ -39,7 +39,11 @@ First review
      - top global route without overflow, congestion map, floorplan check of channel widths
      - fails (run 018): the placed top has 7,742 nets across the centre line, not 2,240, and up to
        176% of the horizontal tracks at a cut through the SRAM row, so no route without overflow
-       exists on this floorplan; the plan's floorplan or the nets that cross the row must change
+       exists on this floorplan; the plan's floorplan or the nets that cross the row must change.
+       Splitting the bank logic into a west and an east half, each with its own copy of the write
+       data and its own read merges (run 023, not merged), gave 197% at the fullest cut without
+       placement regions and 159% with them before legalisation, which failed; inside a half the
+       copies and merges alone take 3,000 to 3,600 of the 4,095 nets that 90% of an SRAM cut allows
    * - R3
      - A 272-byte write that starts at flit byte 200 has a cell across the flit boundary. Its units reach
        the lane on non-consecutive cycles and unit 3 overwrites unit 0.

@@ -59,7 +59,9 @@ netlist with the RTL (every register paired since synthesis keeps the RTL's regi
 LVS, DRC, routing, electrical, parasitics, corners, power, IR drop, constrained, sdc and exceptions,
 with setup and hold met in every mode and corner, and its row is in `runs/signoff.csv`. Its two
 failures are pending rows under which nothing fails any more, since removed. The gate-level runs
-no longer fail on assertions from random starts (run 021). The scan shift of every chain of the top
+no longer fail on assertions from random starts (run 021). The partition's clock and cell measurements
+(`make measure-port_partition`) fail with their own verdicts on a faulty copy since run 024, where
+the clock measurement had crashed before. The scan shift of every chain of the top
 (`make scan-shift-grasswren`) and the flat timing script (`make flat-timing`) exist, each with a
 target that shows it failing on a bad input.
 
