@@ -217,8 +217,10 @@ What failed or was not run
   are the project's own measurements and stay pending.
 * Seventeen clock pins on one leaf of the ``pclk`` tree are over the slew limit at TT. A smaller
   register cluster (size or diameter) should clear them; it was not tried.
-* The scan shift through the partition's chains (``make scan-shift-port_partition``, about an hour)
-  was started on this build, and the top's stages, flat timing and the top's sign-off were not run.
+* The scan shift through the partition's chains (``make scan-shift-port_partition``) passed the
+  ``core_clk`` chain (``chain 1 scan_in[1] -> scan_out[1] on core_clk: 5693 flops, 5757 bits,
+  PASS``); the ``pclk`` chain of 10,065 flops had not finished 50 minutes in, when this record was
+  written, so it has no result. The top's stages, flat timing and the top's sign-off were not run.
 * On the faulty copy (``make measure-fault-port_partition``) the clock measurement crashed, as in
   run 015, instead of failing on its planted fault, and the target passed because a crash also
   exits non-zero::
