@@ -84,6 +84,53 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Early clock-gate copies
+# A copy with few registers drives them sooner than a full one, and the builder balances the
+# gates' own tree without their loads, so gated groups arrived up to 52 ps ahead of the balanced
+# mean on the routed partition of run 024 and set its skew. A copy whose registers lie further
+# ahead than clock_gate_early gets a buffer in front of its clock pin, in up to four rounds.
+set gate_clocks {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set gate_clocks [get_full_name $pin] [get_property $clock name]
+  }
+}
+set dbu [$block getDefUnits]
+for {set round 0} {$round < 4} {incr round} {
+  set balanced_now {}
+  foreach clock [all_clocks] {
+    dict set balanced_now [get_property $clock name] [mean_arrival [all_registers -clock $clock -clock_pins]]
+  }
+  set early {}
+  foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+    set inst [sta::sta_to_db_inst $gate]
+    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set pins [lmap iterm $loads {iterm_pin $iterm}]
+    set name [get_full_name [lindex $pins 0]]
+    if {![dict exists $gate_clocks $name]} {
+      continue
+    }
+    set ahead [expr {[dict get $balanced_now [dict get $gate_clocks $name]] - [mean_arrival $pins]}]
+    if {$ahead > $clock_gate_early} {
+      lappend early $inst
+    }
+  }
+  puts [format "clock gates: round %d, %d copies more than %.0f ps ahead of the balanced arrival" \
+    $round [llength $early] $clock_gate_early]
+  if {![llength $early]} {
+    break
+  }
+  foreach inst $early {
+    set clock_pin [$inst findITerm CLK]
+    lassign [iterm_location $clock_pin] x y
+    insert_buffer -buffer_cell $clock_gate_delay_buffer -net [[$clock_pin getNet] getName] \
+      -load_pins [iterm_pin $clock_pin] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clkdelay_[$inst getName]_$round -net_name clknet_delay_[$inst getName]_$round
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Offset groups back on the trees
 # A group hangs first from the tap that suits an estimate of its own buffers' delay. That delay is
 # then measured, and the tap chosen again until the group lies within 5 ps of its target.

@@ -10,8 +10,10 @@ set min_clock_routing_layer M4
 # hang from the built tree through buffers of their own.
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_cluster_size 50
-set clock_cluster_diameter 60
+# A leaf of 50 registers over up to 60 um reached 89.5 ps of clock slew at TT against the 60 ps
+# limit (run 024), so leaves take 30 registers within 40 um.
+set clock_cluster_size 30
+set clock_cluster_diameter 40
 set clock_buffer_distance 200
 set clock_offset_buffer BUFx12f_ASAP7_75t_L
 set clock_offset_cluster 30
@@ -32,6 +34,11 @@ set clock_gate_max_sinks 24
 set clock_gate_max_span 30
 set clock_gate_cluster_size 20
 set clock_gate_cluster_diameter 60
+
+# Gated groups that arrive more than this many ps ahead of the balanced mean get a buffer in front
+# of their gate copy.
+set clock_gate_early 20
+set clock_gate_delay_buffer BUFx2_ASAP7_75t_L
 
 # Clock targets: insertion and skew in ps for each clock, and the furthest a scheduled offset may
 # lie from the balanced arrival. core_clk has 120 ps of its insertion inside the partition.
