@@ -311,3 +311,15 @@ in this folder.
      - \-
      - \-
      - ``025_credit_return.rst``
+   * - 030
+     - 023e0d3
+     - grasswren
+     - hierarchical synthesis (measurement)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 318,854 (synthesis, hierarchy kept)
+     - \-
+     - ``030_top_size.rst``
