@@ -313,10 +313,12 @@ design as it stands.
        11 to 14 cycles after the grant (15 to 18 with a start delay of four), so up to four stale
        units of a TLP can reach the new link, and their returns lift the landing count above 20.
      - serious
-     - Mask the request with the port's reset, and count a TLP in flight until its last unit has
-       been read.
+     - Mask the request with the port's reset, and withdraw a request that has no grant three
+       cycles later. Reads granted until then are lost: their cells are read and freed, and no unit
+       of them is sent on ``egr_*``. This replaces counting a TLP in flight until its last unit,
+       which would have delayed every credit return by the read latency.
      - ``reset_each`` with ``pclkN_rst_n`` asserted while a port's last cell is on its way
-     - open, worked from the RTL and not simulated
+     - fixed in RTL (run 027), shown with a private probe. The ``reset_each`` test is pending.
    * - R24
      - A writer yields its lane to a reader whose request was just taken even when that reader's
        stream does not end five slots ahead, so the writer loses a cycle that the rule in Requests

@@ -509,7 +509,17 @@ FIFO between two TLPs and then pulses ``egr_ur_done``.
 
 While ``sts_port_reset`` is high the partition ignores every ``egr_*`` input and pulses neither
 ``egr_unit_done`` nor ``egr_ur_done``. The top sends nothing to the port and resets its two counts to
-20 and 4.
+20 and 4. Let r be the first cycle in which ``sts_port_reset`` is high in the top's input register.
+From r on the top requests no lane for the port, and after r its output register holds no unit of a
+read granted before r + 3, also when the unit comes back after ``sts_port_reset`` has fallen. A read
+request that has no grant by r + 3 is withdrawn once the reads in flight have come back. The cells
+of both are freed.
+
+When ``sts_link_up`` falls without a reset, let l be the first cycle in which it is low in the top's
+input register. A TLP whose first cell the top has not requested before cycle l + 1 is discarded,
+and none of its units is sent. A TLP whose first cell was requested earlier is sent to its last
+unit. The rule holds for every TLP whose first cell comes up from l + 1 until the cycle after
+``sts_link_up`` is seen high again.
 
 Configuration and status (cfg_*, sts_*)
 ---------------------------------------
@@ -528,7 +538,9 @@ class are valid from the first good flit that carries them until the data link r
 either reset reaches the partition's core side (it is the reset value) and stays high until the
 ``pclk`` side has seen ``cfg_port_clean`` and left DOWN. The top raises ``cfg_port_clean`` after its
 cleanup and lowers it whenever it sees ``sts_port_reset`` low (Port reset cleanup in the
-specification).
+specification). The cleanup ends when every TLP granted for the port has departed, that is when the
+read of its last cell has been granted, discarded or withdrawn, and lost reads may still be on their
+way then.
 
 APB registers
 =============
@@ -731,6 +743,10 @@ Requests that meet
        ``apb_rst_n`` returns the block's copy to its defaults.
    * - A ``pclkN_rst_n`` during an APB transfer
      - The transfer is not affected. The registers of port N keep their values.
+   * - A read request of port N and ``sts_port_reset`` of port N in one cycle
+     - The request is refused from the first cycle in which ``sts_port_reset`` is high in the top's
+       input register. A grant decided before then still comes within three cycles and its read is
+       lost. A request without a grant by then is withdrawn, and its cell is freed.
 
 First access after a reset
 ==========================

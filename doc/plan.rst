@@ -852,6 +852,14 @@ reports the departure when the read of the last cell is granted by the lane arbi
 link is down its heads are taken without a credit check and their cells discarded, which frees them
 and returns their credits to their sources.
 
+A TLP that was granted before the link went down is discarded in the same way when its first cell
+reaches the read engine while the link is down. The partition keeps the units that it holds for the
+next link and takes no more, so reading such a TLP could fill the landing buffer and hold up the
+drain behind it until the link returns. A TLP whose first cell was already requested is read to its
+end, because the partition drops the rest of the TLP that was open at the restart only when it sees
+its last unit. The engine takes the link state for this from ``rd_discard``, which the scheduler
+drives in every cycle.
+
 A grant needs the next head of its class, whose cell and credits come from that TLP's first
 descriptor, so a queue is a chain of descriptor reads. The read engine therefore keeps one lookahead:
 the first descriptor of the TLP behind the head of the class granted last. It hands that TLP back as
@@ -1136,9 +1144,13 @@ high (its reset value). The ``pclk`` side holds the link in DOWN from the reset 
 ``cfg_port_clean``, and ``sts_port_reset`` follows that state. While the top sees ``sts_port_reset``
 high for port N, it does the following.
 
-* It grants no lane to port N and sends nothing on its ``egr_*``. It takes grants already issued as
-  lost, resets its count of free landing places to 20 and its UR count to 4, and clears its cell info
-  queue.
+* It grants no lane to port N and sends nothing on its ``egr_*``. The read engine hides its read
+  request from the lane arbiter from the first cycle in which it sees ``sts_port_reset`` high. A grant
+  that the arbiter decided before that still arrives within three cycles, so a request that is still
+  waiting three cycles later is withdrawn and its cell freed as if discarded. Reads granted up to
+  then are lost: their units are read and their cells freed as usual, but none is sent on ``egr_*``,
+  even when they come back after the port has left reset. The top also resets its count of free
+  landing places to 20 and its UR count to 4, and clears its cell info queue.
 * It frees every uncommitted cell of port N (the open TLP's cells and the per-flit lists of both tags)
   and the port's uncommitted byte-fix entries, and clears its write position.
 * It drains port N's egress queues, freeing the cells and returning the credits to their sources.
@@ -1148,7 +1160,14 @@ high for port N, it does the following.
 The top raises ``cfg_port_clean`` when no uncommitted cell of port N remains, both of port N's
 byte-fix entries are free (a committed cell that holds one keeps it until that cell is freed, since
 the partition forgets its marks in the reset), port N's egress queues are empty and every TLP granted
-for port N has departed and returned its credits. It lowers ``cfg_port_clean`` whenever ``sts_port_reset`` is low. A stale
+for port N has departed and returned its credits. A TLP departs when the read of its last cell is
+granted, discarded or withdrawn, so lost reads can still be on their way when ``cfg_port_clean``
+rises. For example, when ``pclkN_rst_n`` asserts as the request for a TLP's last cell is raised,
+``cfg_port_clean`` can rise 9 cycles later and the partition can take ``egr_*`` again 15 cycles after
+the reset, while the cell's last unit comes back 13 or 14 cycles after it. Such units are dropped
+at the top, so the new link never sees them and the count of free landing places never goes above
+20. The top lowers
+``cfg_port_clean`` whenever ``sts_port_reset`` is low. A stale
 ``cfg_port_clean`` from an earlier reset falls about 10 cycles after the link leaves DOWN, while
 traffic can only enter after the link has exchanged init and payload flits with the partner (more
 than 32 cycles). A reset that arrives while the link is still in INIT therefore finds nothing to

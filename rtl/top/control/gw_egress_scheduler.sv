@@ -483,7 +483,8 @@ module gw_egress_scheduler
     end
   end
 
-  // read start
+  // Read start. rd_discard follows the link in every cycle, not only with a grant, because the
+  // read engine also takes it as the link state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_cell <= '0;

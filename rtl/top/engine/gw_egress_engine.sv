@@ -650,7 +650,25 @@ module gw_egress_engine (
   logic        fix_used;
   logic        head_discard;
 
-  assign head_discard = desc_head.discard || port_reset;
+  // A TLP whose first cell reaches the head while the link is down is discarded whole, like a
+  // drained head. The partition keeps units for the next link while its link is down, so
+  // reading such a TLP could fill the landing buffer and stop the drain behind it. A TLP that
+  // has started is read to its end, because the partition needs its last unit. The scheduler
+  // drives rd_discard from its link state in every cycle, so it is read here as that state.
+  logic skip_tlp_q;
+  logic head_skip;
+
+  assign head_skip = desc_head.first ? rd_discard : skip_tlp_q;
+  assign head_discard = desc_head.discard || port_reset || head_skip;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_tlp_q <= 1'b0;
+    end else if (desc_pop) begin
+      skip_tlp_q <= head_skip && !desc_head.last;
+    end
+  end
+
   assign fix_needed = !desc_empty && !head_discard && desc_head.fix[4] && !fix_for_head_q;
   assign fix_lookup_valid = fix_needed && !fix_held_q && !fix_asked_q;
   assign fix_lookup_entry = desc_head.fix[3:0];
@@ -695,12 +713,29 @@ module gw_egress_engine (
   assign discard_free = !desc_empty && head_discard && room && !rd_req_q && !flight_pop && !fix_asked_q;
   assign desc_pop = raise || discard_free;
 
+  // Port reset. The request is hidden from the lane arbiter in the first cycle of port_reset,
+  // and a grant that the arbiter decided before that arrives within three cycles. A request
+  // still waiting after that is withdrawn once the reads in flight are back, and its cell is
+  // freed like a discarded one.
+  logic [1:0] reset_age_q;
+  logic       withdraw;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_reset) begin
+      reset_age_q <= '0;
+    end else if (reset_age_q != 2'd3) begin
+      reset_age_q <= reset_age_q + 2'd1;
+    end
+  end
+
+  assign withdraw = rd_req_q && port_reset && reset_age_q == 2'd3 && flight_count == '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_req_q <= 1'b0;
     end else if (raise) begin
       rd_req_q <= 1'b1;
-    end else if (rd_grant) begin
+    end else if (rd_grant || withdraw) begin
       rd_req_q <= 1'b0;
     end
   end
@@ -732,7 +767,7 @@ module gw_egress_engine (
     end
   end
 
-  assign rd_req = rd_req_q && places_q;
+  assign rd_req = rd_req_q && places_q && !port_reset;
 
   // Quad of the cell that the request register takes at the next grant, a hint for the lane
   // arbiter. It is registered here and read in the cycle of the grant, when it still names the
@@ -765,7 +800,7 @@ module gw_egress_engine (
       if (fix_lookup_ack) begin
         fix_held_q <= 1'b1;
         fix_for_head_q <= 1'b1;
-      end else if (fix_used || (discard_free && fix_for_head_q)) begin
+      end else if (fix_used || (discard_free && fix_for_head_q) || (withdraw && req_fix_q[4])) begin
         fix_held_q <= 1'b0;
       end
       if (raise || discard_free) begin
@@ -827,11 +862,31 @@ module gw_egress_engine (
     end
   end
 
+  // Reads granted before the port reset reached us, or in its first cycles, are lost. Their units
+  // are still read and their cells freed, but nothing goes out on egr_*, also when the data comes
+  // back after the port has left reset. They are always the oldest reads in flight.
+  logic [2:0] lost_q;
+  logic       head_lost;
+
+  assign head_lost = port_reset || lost_q != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_q <= '0;
+    end else if (port_reset) begin
+      lost_q <= flight_count + 3'(rd_grant) - 3'(flight_pop);
+    end else if (flight_pop && lost_q != '0) begin
+      lost_q <= lost_q - 3'd1;
+    end
+  end
+
   // output registers
   logic [1:0] last_dwords_q;
+  logic       send;
   logic [1:0] header_dwords;
 
   assign header_dwords = rd_data[6] ? rd_data[17:16] - 2'd1 : 2'd3;
+  assign send = rd_data_valid && !head_lost;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -840,10 +895,10 @@ module gw_egress_engine (
       egr_cell_start <= 1'b0;
       egr_fix_valid <= '0;
     end else begin
-      egr_valid <= rd_data_valid;
-      egr_last <= rd_data_valid && flight_head.last && unit_last;
-      egr_cell_start <= rd_data_valid && unit_q == '0;
-      egr_fix_valid <= fix_used ? fix_value_q[2:0] : 3'd0;
+      egr_valid <= send;
+      egr_last <= send && flight_head.last && unit_last;
+      egr_cell_start <= send && unit_q == '0;
+      egr_fix_valid <= (fix_used && !head_lost) ? fix_value_q[2:0] : 3'd0;
     end
   end
 
@@ -865,8 +920,10 @@ module gw_egress_engine (
   // frees and fix releases
   logic [9:0] free_head;
 
-  assign free_push = flight_pop || discard_free;
-  assign free_push_cell = flight_pop ? flight_head.address : desc_head.address;
+  assign free_push = flight_pop || discard_free || withdraw;
+  assign free_push_cell = flight_pop ? flight_head.address
+                        : withdraw ? rd_req_cell
+                        : desc_head.address;
 
   gw_engine_fifo #(
     .WIDTH (10),
@@ -894,14 +951,21 @@ module gw_egress_engine (
         fix_release[flight_head.fix[3:0]] <= 1'b1;
       end else if (discard_free && desc_head.fix[4]) begin
         fix_release[desc_head.fix[3:0]] <= 1'b1;
+      end else if (withdraw && req_fix_q[4]) begin
+        fix_release[req_fix_q[3:0]] <= 1'b1;
       end
     end
   end
 
-  // a cell leaves by reading or by discard in one cycle, never both
+  // A cell leaves by reading, by discard or by withdrawal, one at a time. No grant comes for a
+  // withdrawn request, lost reads are never more than the reads in flight, and the landing
+  // count never passes the size of the buffer.
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
       assert (!(flight_pop && discard_free));
+      assert (!(withdraw && (rd_grant || discard_free)));
+      assert (lost_q <= flight_count);
+      assert (landing_free_q <= 5'(LANDING_UNITS));
     end
   end
 
@@ -915,7 +979,7 @@ module gw_egress_engine (
   end
 
   // departure with the last cell
-  assign depart_now = (rd_grant && req_last_q) || (discard_free && desc_head.last);
+  assign depart_now = (rd_grant && req_last_q) || (discard_free && desc_head.last) || (withdraw && req_last_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
