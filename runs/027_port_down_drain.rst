@@ -36,8 +36,8 @@ that it holds for the next link and takes no more, so the landing buffer filled,
 for places, and the discarded TLPs behind it waited too. At the restart of port 3 at 31.19 us in the
 ``routing`` run::
 
-    TRACE [3] t=31208500 start=1 disc=1 req=1 places=0 grant=0 ... landing=0 desc=2 flight=4 granted=1
-    TRACE [3] t=31220500 start=0 disc=1 req=1 places=0 grant=0 ... landing=0 desc=3 flight=0 granted=3
+    TRACE [3] t=31208500 start=1 disc=1 req=1 places=0 grant=0 rdv=1 egr=1 done=0 landing=0 desc=2 flight=4 granted=1 dfree=0 depart=1 reset=0
+    TRACE [3] t=31220500 start=0 disc=1 req=1 places=0 grant=0 rdv=0 egr=0 done=0 landing=0 desc=3 flight=0 granted=3 dfree=0 depart=0 reset=0
     PROBE [3] t=31256500 link up after 65 cycles: 5 grants, 3 departures (first at 4), 3 returns while down; left P=14 NP=0 C=0 in_flight=6
 
 No TLP departed from 31.208 us until the link was back, and the scheduler had reached its six TLPs
@@ -47,7 +47,7 @@ in flight. In the long down period at 22.17 us the drain did run, 72 grants and 
 Change
 ------
 
-Only ``gw_egress_engine`` changes.
+The change is in ``gw_egress_engine``. The scheduler only gains a comment on ``rd_discard``.
 
 * The read request is hidden from the lane arbiter from the first cycle of ``port_reset``. A grant
   decided before that arrives within three cycles, so a request still waiting three cycles later is
@@ -76,16 +76,27 @@ it would delay every credit return and the scheduler's six-TLP window by the rea
 Results
 -------
 
+With the change, the same two cases trace as follows. The read of port 6 is still granted one cycle
+after ``port_reset`` rose, from a decision made before, but its unit never leaves the top. At the
+restart of port 3 the landing buffer keeps 10 places free and a TLP departs every few cycles::
+
+    PROBE [6] t=33791500 reset rises: rd_req_q=1 places=1 flight=3 desc=0 granted=0 landing=4
+    PROBE [6] t=33792500 read granted in port reset, last=1 units=1
+    R23STIM t=33803500 partition leaves reset 15 cycles after the reset; last unit at its input 4 cycles after the reset (11 cycles before it leaves)
+    TRACE [3] t=31214500 start=1 disc=1 req=0 places=1 grant=0 rdv=0 egr=0 done=0 landing=10 desc=0 flight=0 granted=0 dfree=0 depart=1 reset=0
+    TRACE [3] t=31218500 start=0 disc=1 req=0 places=1 grant=0 rdv=0 egr=0 done=0 landing=10 desc=0 flight=0 granted=0 dfree=0 depart=1 reset=0
+    PROBE [3] t=31256500 link up after 65 cycles: 12 grants, 14 departures (first at 4), 14 returns while down; left P=7 NP=0 C=0 in_flight=2
+
 .. list-table:: Probe runs, ``023e0d3`` against the change
    :header-rows: 1
 
    * - run and probe figure
      - ``023e0d3``
      - with the change
-   * - ``routing`` with resets at the raise of port 6's last cells: stale units taken, landing count
-       above 20, framing errors at the partner
-     - 1, 21, 1
-     - 0, never, 0
+   * - ``routing`` with six resets at the raise of port 6's last cells: highest count of free
+       landing places, framing errors at the partner
+     - 21, 1
+     - 20, 0
    * - ``routing`` with 22 resets at the grant or raise of last cells on ports 4 to 6: last unit at
        the partition's input, cycles after the reset
      - 12 to 14
@@ -101,7 +112,7 @@ Results
      - 266
    * - ``routing``: restart of port 3 at 31.19 us
      - 3 departures, 6 TLPs in flight at link up
-     - 14 departures, 2 in flight, one every 4 to 6 cycles
+     - 14 departures, 2 in flight, one every 4 to 10 cycles
 
 The one unit per port that remains in ``reset_each`` is the output register in the first cycle of
 ``port_reset``, loaded in the cycle before the reset was seen. The resets injected by the probe are
@@ -123,7 +134,7 @@ apart from the framing error, which only ``023e0d3`` shows.
      - 14 of 14 items passed
    * - ``bench``
      - 22 of 23 items passed, runs 48 s in all
-     - 22 of 23 items passed, runs 49 s in all
+     - 22 of 23 items passed, runs 45 and 49 s in all in two runs
    * - ``credits_full_rate``
      - 892 per mille
      - 892 per mille
@@ -134,7 +145,8 @@ apart from the framing error, which only ``023e0d3`` shows.
      - 42
      - 42
 
-``credits_full_rate`` still misses its bar of 990 per mille, as in run 017.
+``credits_full_rate`` still misses its bar of 990 per mille, as in run 017. ``make four-state``
+passes on the change, with no assertion failure after the last reset.
 
 What was not checked
 --------------------
