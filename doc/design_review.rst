@@ -275,8 +275,8 @@ Review of the lane booking policy
 The lane booking of run 020 let a reader book the lane that ends with its stream up to eight slots
 ahead, and gave a writer that lost its quad's round robin the first unclaimed quad in the same
 cycle. Its review worked the cases below through the RTL and the specification. The change was
-reverted because of R21 and R22, so those rows hold for any later form of it. R23 holds for the
-design as it stands.
+reverted because of R21 and R22, so those rows hold for any later form of it. R23 was a fault of
+the design without the booking, fixed in run 027.
 
 .. list-table::
    :header-rows: 1

@@ -323,3 +323,15 @@ in this folder.
      - 318,854 (synthesis, hierarchy kept)
      - \-
      - ``030_top_size.rst``
+   * - 027
+     - 8a7e411
+     - grasswren
+     - testbench only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``027_port_down_drain.rst``

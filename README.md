@@ -73,14 +73,17 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   the landing places held too long (R22), so it was reverted. Coverage, mutants and the gate-level
   runs wait for a passing bench, so RTL freeze is not declared. The bench's runs take 45 s against
   40 s.
-- The review of that change also found a fault in the design as it stands (R23, serious, worked
-  from the RTL and not simulated): a read request pending when a port goes down is still taken, and
-  up to four units of it can reach the partition after its link is up again.
+- The review of that change also found a fault in the design as it stands (R23, serious): a read
+  request pending when a port went down was still taken, and its units could reach the new link.
+  Run 027 reproduced it in a trace and fixed it in the read engine: the request is hidden in port
+  reset, reads granted before it are read and freed without going out, and while the link is down
+  a TLP that has not started is discarded whole, which also keeps the drain going (14 departures
+  at one restart where there were 3). The bench has no test for R23 yet. A TLP that has started
+  when the link drops is still read to its end and could hold the drain if its cells do not fit in
+  the free landing places; no trace showed it.
 - Run 025 found and fixed a router fault that gave writes and completions of 1,021 to 1,023 DW no
-  data credits; the `routing` run now sends them. The same work saw two weaknesses that are not
-  fixed: the bench judges a write sent while its port is down as dropped within 150 ns of its first
-  send, which a replay can exceed, and while a port's link is down its read engine made no
-  departures in one trace, so the credits of its drained TLPs came back only after the link returned.
+  data credits; the `routing` run now sends them. The bench still judges a write sent while its
+  port is down as dropped within 150 ns of its first send, which a replay can exceed.
 - The partition (run 024) still misses clock-pin slew at TT on 17 pins of one `pclk` leaf (89.5 ps
   against 60 ps), its `pclk` skew from the scheduled arrivals at SS (83.3 ps against 80 ps, the
   replay SRAMs landing 27 ps early), and the plan's 120 ps share of `core_clk` insertion (244.6 ps).
