@@ -212,15 +212,18 @@ Results
 What failed or was not run
 --------------------------
 
-* ``pclk`` skew from the scheduled arrivals is 83.3 ps at SS against 80 ps, set by the replay SRAMs'
-  early arrival, and ``core_clk`` takes 244.6 ps inside the partition against its 120 ps share. Both
+* ``pclk`` skew from the scheduled arrivals is 83.3 ps at SS against 80 ps. This record first put
+  it down to the replay SRAMs' early arrival; a listing of every pin's deviation on this layout
+  (run 031) shows the earliest pins are registers behind lightly loaded clock-gate copies, 52 ps
+  ahead of the balanced mean, against 27 ps for the SRAMs. ``core_clk`` ``core_clk`` takes 244.6 ps inside the partition against its 120 ps share. Both
   are the project's own measurements and stay pending.
 * Seventeen clock pins on one leaf of the ``pclk`` tree are over the slew limit at TT. A smaller
   register cluster (size or diameter) should clear them; it was not tried.
 * The scan shift through the partition's chains (``make scan-shift-port_partition``) passed the
   ``core_clk`` chain (``chain 1 scan_in[1] -> scan_out[1] on core_clk: 5693 flops, 5757 bits,
-  PASS``); the ``pclk`` chain of 10,065 flops had not finished 50 minutes in, when this record was
-  written, so it has no result. The top's stages, flat timing and the top's sign-off were not run.
+  PASS``). The ``pclk`` chain of 10,065 flops had not finished 50 minutes in, when this record was
+  written; run on the same placed netlist later, it passed (``chain 0 scan_in[0] -> scan_out[0] on
+  pclk: 10065 flops, 10129 bits, PASS``). The top's stages, flat timing and the top's sign-off were not run.
 * On the faulty copy (``make measure-fault-port_partition``) the clock measurement crashed, as in
   run 015, instead of failing on its planted fault, and the target passed because a crash also
   exits non-zero::

@@ -86,8 +86,9 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   port is down as dropped within 150 ns of its first send, which a replay can exceed.
 - The partition (run 024) still misses clock-pin slew at TT on 17 pins of one `pclk` leaf (89.5 ps
   against 60 ps), its `pclk` skew from the scheduled arrivals at SS (83.3 ps against 80 ps, the
-  replay SRAMs landing 27 ps early), and the plan's 120 ps share of `core_clk` insertion (244.6 ps).
-  Its scan shift passed the `core_clk` chain; the `pclk` chain had no result yet (run 024).
+  earliest registers behind lightly loaded clock-gate copies 52 ps ahead), and the plan's 120 ps
+  share of `core_clk` insertion (244.6 ps). Both of its scan chains pass the scan shift (`pclk`
+  10,065 flops, `core_clk` 5,693).
 - The top cannot be routed on its floorplan (run 018, R2): up to 8,025 nets cross a cut through the
   SRAM row against 4,550 tracks. Splitting the shared buffer into a west and an east half (run 023,
   kept off the main line) brought the fullest cut to 159% only with placement regions, which did not
