@@ -92,7 +92,8 @@ module gw_ingress_engine
 );
 
   localparam logic [2:0] OWN_PORT = 3'(PORT);
-  localparam int CELL_DEPTH = 4;
+  localparam int CELL_DEPTH = 6;
+  localparam int ANNOUNCED = 5;
 
   // descriptor field groups, one write mask bit each
   localparam logic [5:0] GROUP_NEXT = 6'b000001;
@@ -223,11 +224,12 @@ module gw_ingress_engine
   logic        info_flush;
   logic        info_empty;
   cell_info_t  info_head;
-  logic [1:0]  info_count;
+  cell_info_t  info_second;
+  logic [2:0]  info_count;
 
   gw_engine_fifo #(
     .WIDTH ($bits(cell_info_t)),
-    .DEPTH (2)
+    .DEPTH (ANNOUNCED)
   ) u_info_queue (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -236,25 +238,17 @@ module gw_ingress_engine
     .push_data (cell_info_q),
     .pop       (wr_grant || info_flush),
     .head      (info_head),
+    .second    (info_second),
     .count     (info_count)
   );
 
   assign info_empty = info_count == '0;
   assign info_flush = port_reset && !wr_req;
 
-  // the cell behind the head, which is always the last one pushed
-  cell_info_t info_tail_q;
-
-  always_ff @(posedge clk) begin
-    if (cell_valid_q) begin
-      info_tail_q <= cell_info_q;
-    end
-  end
-
-  // the partition announces at most two cells ahead of their grants
+  // the partition announces at most five cells ahead of their grants
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
-      assert (!(cell_valid_q && info_count == 2'd2 && !wr_grant));
+      assert (!(cell_valid_q && info_count == 3'(ANNOUNCED) && !wr_grant));
     end
   end
 
@@ -284,7 +278,7 @@ module gw_ingress_engine
   logic       request_keep;
   cell_info_t request_behind;
   logic       hold_ahead;
-  logic [1:0] info_count_next;
+  logic [2:0] info_count_next;
   logic       g1_valid_q;
   cell_event_t g1_cell_q;
   logic [2:0] cell_count;
@@ -303,11 +297,11 @@ module gw_ingress_engine
                      || walk_busy_q
                      || bad_pending_q != '0
                      || verdict_count > 3'd1
-                     || 3'(cell_count) + 3'(g1_valid_q) + 3'd1 > 3'(CELL_DEPTH);
+                     || 4'(cell_count) + 4'(g1_valid_q) + 4'd1 > 4'(CELL_DEPTH);
 
   // A cell that arrives with no request raised and no cell queued asks for its lane from the
-  // input register, a cycle before the queue could raise it. Without this the partition's two
-  // announced cells do not cover the grant loop of four-unit cells. request_open_q says ahead
+  // input register, a cycle before the queue could raise it. Without this the two four-unit
+  // cells that the partition's ring holds do not cover their grant loop. request_open_q says ahead
   // of time that the request register will be free, the info queue empty and no hold raised;
   // it counts every event of this cycle that could raise a hold in the next.
   assign request_direct = cell_valid_q && request_open_q && !port_reset;
@@ -321,19 +315,19 @@ module gw_ingress_engine
                    || bad_pending_q != '0
                    || verdict_push_bad
                    || 3'(verdict_count) + 3'(verdict_push) > 3'd1
-                   || 3'(cell_count) + 3'(g1_valid_q) + 3'(wr_grant) + 3'd1 > 3'(CELL_DEPTH);
+                   || 4'(cell_count) + 4'(g1_valid_q) + 4'(wr_grant) + 4'd1 > 4'(CELL_DEPTH);
 
   // A granted request stays up for the cell behind it, so a short cell costs two cycles
   // rather than three.
-  assign request_behind = (info_count == 2'd2) ? info_tail_q : cell_info_q;
+  assign request_behind = (info_count >= 3'd2) ? info_second : cell_info_q;
   assign request_keep = wr_grant
-                     && (info_count == 2'd2 || (info_count == 2'd1 && cell_valid_q))
+                     && (info_count >= 3'd2 || (info_count == 3'd1 && cell_valid_q))
                      && !hold_ahead;
 
   always_comb begin
-    info_count_next = info_count + 2'(cell_valid_q);
-    if ((wr_grant || info_flush) && info_count != 2'd0) begin
-      info_count_next = info_count_next - 2'd1;
+    info_count_next = info_count + 3'(cell_valid_q);
+    if ((wr_grant || info_flush) && info_count != 3'd0) begin
+      info_count_next = info_count_next - 3'd1;
     end
   end
 
@@ -344,7 +338,7 @@ module gw_ingress_engine
       next_quad_q <= 2'd1;
     end else begin
       wr_req_q <= request_next;
-      request_open_q <= !request_next && info_count_next == 2'd0 && !hold_ahead;
+      request_open_q <= !request_next && info_count_next == 3'd0 && !hold_ahead;
       if (request_keep) begin
         request_units_q <= request_behind.units;
         request_any_q <= request_behind.first;
