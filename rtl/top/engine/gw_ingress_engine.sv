@@ -614,6 +614,7 @@ module gw_ingress_engine
   step_t       step_q;
   logic        advance;
   logic        event_verdict;
+  logic        event_handover;
   logic        event_cell;
   logic        handover_work;
   logic        cleanup_rewind;
@@ -853,6 +854,10 @@ module gw_ingress_engine
   // step decisions
 
   assign event_verdict = step_q == EVENT && verdict_ready;
+
+  // A good verdict without fixes is handed over at once, which saves the HANDOVER cycle on
+  // the path to the splice.
+  assign event_handover = event_verdict && verdict_head.good && verdict_head.fix_valid == 2'b00;
   assign event_cell = step_q == EVENT && !verdict_ready && cell_ready;
 
   // A TLP that starts while one is open means that the data link restarted in the middle of
@@ -891,7 +896,11 @@ module gw_ingress_engine
 
     case (step_q)
       EVENT: begin
-        if (event_verdict && verdict_head.good) begin
+        if (event_handover) begin
+          advance = !handover_work || !owned_q[verdict_head.tag] && !parked_q;
+          park = advance && handover_work && !commit_free;
+          take_verdict = advance;
+        end else if (event_verdict && verdict_head.good) begin
           write_push = verdict_head.fix_valid[0] && !fix_next && !fix_dead && fix_fresh_q && !fix_merge
                        && !write_full;
           write_cell = fix_cell;
@@ -997,7 +1006,7 @@ module gw_ingress_engine
     end
   end
 
-  assign commit_start = commit_free && (parked_q || step_q == HANDOVER && advance && handover_work);
+  assign commit_start = commit_free && (parked_q || (step_q == HANDOVER || event_handover) && advance && handover_work);
 
   // in-order stage registers
   always_ff @(posedge clk) begin
@@ -1018,7 +1027,19 @@ module gw_ingress_engine
     end else begin
       case (step_q)
         EVENT: begin
-          if (event_verdict && verdict_head.good && advance) begin
+          if (event_handover) begin
+            if (advance) begin
+              ckpt_valid_q[verdict_head.tag] <= 1'b0;
+              ckpt_first_q <= !verdict_head.tag;
+              if (handover_work) begin
+                owned_q[verdict_head.tag] <= 1'b1;
+              end
+              if (park) begin
+                parked_q <= 1'b1;
+                parked_tag_q <= verdict_head.tag;
+              end
+            end
+          end else if (event_verdict && verdict_head.good && advance) begin
             step_q <= verdict_head.fix_valid[1] ? FIX_SECOND : HANDOVER;
             if (verdict_head.fix_valid[0] && !fix_next && fix_merge) begin
               pend_fix_q <= fix_word;
@@ -1364,9 +1385,11 @@ module gw_ingress_engine
   // commit engine
   logic [2:0] commit_target;
   logic       walk_start_now;
+  logic       slot_tag;
 
   assign walk_start_now = cleanup_q == FREE_OPEN && !walk_busy_q && tlp_q.open || stale_start;
   assign commit_target = write_target;
+  assign slot_tag = commit_start ? commit_tag : commit_tag_q;
 
   gw_ingress_commit u_commit (
     .clk                 (clk),
@@ -1375,14 +1398,14 @@ module gw_ingress_engine
     .port_reset          (port_reset),
     .start               (commit_start),
     .start_target        (commit_target),
-    .slot_count          (slot_count_q[commit_start ? commit_tag : commit_tag_q]),
-    .slot_target         (slot_target_q[commit_tag_q]),
-    .slot_head           (slot_head_q[commit_tag_q]),
-    .slot_tail           (slot_tail_q[commit_tag_q]),
-    .slot_tail_tlp       (slot_tail_tlp_q[commit_tag_q]),
-    .slot_tlps           (slot_tlps_q[commit_tag_q]),
-    .slot_credits        (slot_credits_q[commit_tag_q]),
-    .slot_head_credits   (slot_head_credits_q[commit_tag_q]),
+    .slot_count          (slot_count_q[slot_tag]),
+    .slot_target         (slot_target_q[slot_tag]),
+    .slot_head           (slot_head_q[slot_tag]),
+    .slot_tail           (slot_tail_q[slot_tag]),
+    .slot_tail_tlp       (slot_tail_tlp_q[slot_tag]),
+    .slot_tlps           (slot_tlps_q[slot_tag]),
+    .slot_credits        (slot_credits_q[slot_tag]),
+    .slot_head_credits   (slot_head_credits_q[slot_tag]),
     .chain_count         (chain_count_q[commit_tag]),
     .chain_head          (chain_head_q[commit_tag]),
     .walk_start          (walk_start_now),
