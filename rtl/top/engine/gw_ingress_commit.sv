@@ -14,6 +14,7 @@ module gw_ingress_commit
   // commit of one flit tag
   input  logic             start,
   input  logic [2:0]       start_target,
+  input  logic             start_written,
   input  logic [2:0]       slot_count,
   input  logic [3:0][4:0]  slot_target,
   input  logic [3:0][9:0]  slot_head,
@@ -160,7 +161,7 @@ module gw_ingress_commit
             slot_total_q <= slot_count;
             remaining_q <= chain_count;
             cell_q <= chain_head;
-            if (start_target == write_count && slot_count != '0) begin
+            if (start_written && slot_count != '0) begin
               state_q <= SLOT;
               splice_valid_q <= 1'b1;
               splice_queue <= queue_of(slot_target[0]);

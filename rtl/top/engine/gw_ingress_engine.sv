@@ -1384,12 +1384,26 @@ module gw_ingress_engine
 
   // commit engine
   logic [2:0] commit_target;
+  logic       commit_written;
   logic       walk_start_now;
   logic       slot_tag;
 
   assign walk_start_now = cleanup_q == FREE_OPEN && !walk_busy_q && tlp_q.open || stale_start;
   assign commit_target = write_target;
-  assign slot_tag = commit_start ? commit_tag : commit_tag_q;
+
+  // A handover pushes no write in its own cycle, so the registered counts alone say that every
+  // write is made, and the pushes of this cycle stay off the commit engine's enables.
+  assign commit_written = write_push_count_q == write_pop_count_q && !parked_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_enable) begin
+      assert (!(commit_start && !parked_q && write_push));
+    end
+  end
+
+  // An idle commit engine sees the lists of the tag it would start on, so that its first offer
+  // does not wait on the start decision.
+  assign slot_tag = commit_busy ? commit_tag_q : commit_tag;
 
   gw_ingress_commit u_commit (
     .clk                 (clk),
@@ -1398,6 +1412,7 @@ module gw_ingress_engine
     .port_reset          (port_reset),
     .start               (commit_start),
     .start_target        (commit_target),
+    .start_written       (commit_written),
     .slot_count          (slot_count_q[slot_tag]),
     .slot_target         (slot_target_q[slot_tag]),
     .slot_head           (slot_head_q[slot_tag]),
