@@ -162,7 +162,10 @@ lone TLP.
 
 We also tried sending a verdict from the partition in the cycle that takes it from the FIFO when no
 cell is ahead of it, which saves a cycle on every lone TLP. It lowered ``credits_full_rate`` from 906
-to 891 per mille at seed 1 (egress port 1), below the 892 of ``023e0d3``, so it was dropped.
+to 891 per mille at seed 1 (egress port 1), below the 892 of ``023e0d3``, so it was dropped. Taking
+the route of a first cell from the router's output register when the route queue is empty, a cycle
+before the queue shows it, brought the 14-read flit to 34 cycles but ``credits_full_rate`` again to
+891 at seed 1 (900 at seeds 2 and 3), and it was dropped as well.
 
 Gate depth
 ----------
@@ -267,4 +270,6 @@ What was not checked
 * The partition was not rebuilt, and neither level was synthesized or timed with these changes.
 * Gate-level runs, coverage and mutants were not run, and the Murphi commit model was not run again.
   The model offers a good verdict's lists with no fixed delay, so the shorter handover is within it.
-* Only seed 1 of the ``latency`` run was measured with the probe.
+* Only seed 1 of the ``latency`` run was measured with the probe. All eleven runs were also run from
+  seeds 2 and 3 in the private build. They pass and fail as on ``023e0d3`` (``credits_full_rate`` at
+  888 per mille on both), and the latency figure is 35 at both seeds.
