@@ -153,6 +153,11 @@ What changed
 
 The write across a flit boundary went from 22 to 20 cycles and the 4 KB write from 16 to 14.
 
+In the 14-read flit the top's queue never holds more than three announced cells, since up to two
+grants are on their way to the partition. Five cover a top that stops granting while the partition
+fills its slots. A private copy with room for three announced cells and two cells ahead of the
+in-order stage stops at 3,414 ns in that flit on the queue's overflow assertion.
+
 With six cells ahead of the in-order stage the top grants port 3's one-unit cells every two cycles.
 Four cells were too few: the first cell of a TLP is taken seven cycles after its grant, once its
 header unit has passed the router, and with four the grants paused for four cycles after every four.
