@@ -76,13 +76,15 @@ module gw_buffer_lane_arbiter (
   logic [7:0][1:0]             read_quad;
   logic [3:0][3:0]             read_free;
   logic [7:0][3:0]             read_best;
-  logic [7:0][3:0]             read_best_high;
+  logic [3:0][3:0]             top_free;
+  logic [3:0][2:0]             top_busy;
+  logic [3:0]                  free_two;
+  logic [7:0]                  top_fits;
   logic [7:0]                  read_second_port;
   logic [3:0][7:0]             read_last;
   logic [3:0]                  read_two;
   logic [3:0]                  read_second;
   logic [3:0][3:0]             read_lane_first;
-  logic [3:0][3:0]             read_lane_second;
   logic [7:0][1:0]             read_start;
   logic [7:0][1:0]             read_sram;
   logic [7:0][1:0]             read_slots;
@@ -250,6 +252,19 @@ module gw_buffer_lane_arbiter (
   // wait for this cycle's writer decision.
   for (genvar quad = 0; quad < 4; quad++) begin : g_read_free
     assign read_free[quad] = lane_usable[quad] & ~(lane_first[quad] & {4{pool_nonempty[quad] & ~writer_closed[quad]}});
+
+    assign top_free[quad][3] = read_free[quad][3];
+    assign top_free[quad][2] = read_free[quad][2] & ~read_free[quad][3];
+    assign top_free[quad][1] = read_free[quad][1] & ~read_free[quad][2] & ~read_free[quad][3];
+    assign top_free[quad][0] = read_free[quad][0] & ~read_free[quad][1] & ~read_free[quad][2] & ~read_free[quad][3];
+    assign free_two[quad] = (read_free[quad] & (read_free[quad] - 4'd1)) != '0;
+
+    always_comb begin
+      top_busy[quad] = '0;
+      for (int lane = 0; lane < 4; lane++) begin
+        top_busy[quad] = top_busy[quad] | ({3{top_free[quad][lane]}} & lane_busy[quad][lane]);
+      end
+    end
   end
 
   // Readers. Each port chooses its lane before the round robin picks the ports of a quad: a lane
@@ -259,7 +274,7 @@ module gw_buffer_lane_arbiter (
   // three starts, and the request only selects.
   for (genvar port = 0; port < 8; port++) begin : g_read_port
     logic [3:0][3:0]      quad_best;
-    logic [3:0][3:0]      quad_high;
+    logic [3:0][3:0]      quad_low;
     logic [3:0]           port_lane;
     logic [3:0][2:0]      start_pick;
     logic [3:0][2:0][1:0] cand_sram;
@@ -293,15 +308,24 @@ module gw_buffer_lane_arbiter (
       assign quad_best[quad][1] = choice[1] & ~choice[0];
       assign quad_best[quad][2] = choice[2] & ~choice[1] & ~choice[0];
       assign quad_best[quad][3] = choice[3] & ~choice[2] & ~choice[1] & ~choice[0];
-      assign quad_high[quad][3] = choice[3];
-      assign quad_high[quad][2] = choice[2] & ~choice[3];
-      assign quad_high[quad][1] = choice[1] & ~choice[2] & ~choice[3];
-      assign quad_high[quad][0] = choice[0] & ~choice[1] & ~choice[2] & ~choice[3];
+
+      // the same choice without the quad's top free lane, kept for a second reader
+      logic [3:0] below_top;
+      logic [3:0] choice_low;
+
+      assign below_top = choice & ~top_free[quad];
+      assign choice_low = (|below_top) ? below_top : (read_free[quad] & ~top_free[quad]);
+      assign quad_low[quad][0] = choice_low[0];
+      assign quad_low[quad][1] = choice_low[1] & ~choice_low[0];
+      assign quad_low[quad][2] = choice_low[2] & ~choice_low[1] & ~choice_low[0];
+      assign quad_low[quad][3] = choice_low[3] & ~choice_low[2] & ~choice_low[1] & ~choice_low[0];
     end
 
-    assign read_best[port] = quad_best[read_quad[port]];
-    assign read_best_high[port] = quad_high[read_quad[port]];
-    assign port_lane = read_second_port[port] ? read_best_high[port] : read_best[port];
+    // Both lane choices come from registers, and the second-reader flag of the quad, which
+    // only needs the claims, selects between them beside the round robin.
+    assign read_best[port] = read_second[read_quad[port]] ? quad_low[read_quad[port]] : quad_best[read_quad[port]];
+    assign port_lane = read_second_port[port] ? top_free[read_quad[port]] : read_best[port];
+    assign top_fits[port] = top_busy[read_quad[port]] <= port_busy[port];
     assign quad_busy = lane_busy[read_quad[port]];
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -371,9 +395,10 @@ module gw_buffer_lane_arbiter (
 
     assign read_open[quad] = (|read_claim[quad]) & (|read_free[quad]);
 
-    // Second reader: the last claimant in round-robin order, found beside the round robin, on
-    // the highest lane of its choice. It is granted when that lane is not the first reader's.
-    // Only the read booking waits for this, never a writer or a pool.
+    // Second reader: the last claimant in round-robin order, found beside the round robin. It
+    // takes the quad's top free lane when that lane ends no later than its stream, and the first
+    // reader then chooses among the other lanes, so the two never meet and nothing waits for the
+    // round robin. Only read bookings depend on this, never a writer or a pool.
     logic [7:0] read_below;
     logic [7:0] read_above;
 
@@ -387,20 +412,18 @@ module gw_buffer_lane_arbiter (
     end
 
     assign read_two[quad] = at_least_two(read_claim[quad]);
+    assign read_second[quad] = read_two[quad] & free_two[quad] & (|(read_last[quad] & top_fits));
 
     // The new booking of every lane only waits for the round robin, and the lane choice only
     // enables it.
     always_comb begin
       read_lane_first[quad] = '0;
-      read_lane_second[quad] = '0;
       for (int port = 0; port < 8; port++) begin
         read_lane_first[quad] = read_lane_first[quad] | ({4{read_pick[quad][port] & read_open[quad]}} & read_best[port]);
-        read_lane_second[quad] = read_lane_second[quad] | ({4{read_last[quad][port]}} & read_best_high[port]);
       end
     end
 
-    assign read_second[quad] = read_two[quad] & (|read_free[quad]) & ~|(read_lane_first[quad] & read_lane_second[quad]);
-    assign read_lane[quad] = read_lane_first[quad] | (read_lane_second[quad] & {4{read_second[quad]}});
+    assign read_lane[quad] = read_lane_first[quad] | (top_free[quad] & {4{read_second[quad]}});
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       logic [2:0] first_booked;
@@ -426,7 +449,7 @@ module gw_buffer_lane_arbiter (
     end
 
     // the two readers of a quad never share a lane
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (read_lane_first[quad] & read_lane_second[quad] & {4{read_second[quad]}}) == '0);
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (read_lane_first[quad] & top_free[quad] & {4{read_second[quad]}}) == '0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
