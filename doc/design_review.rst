@@ -332,3 +332,41 @@ design as it stands.
      - State both in Requests that meet.
      - review of the interface specification
      - change reverted (run 020)
+
+Lane arbitration at full load
+=============================
+
+These rows come from the search for a lane policy within R21 and R22 (run 026). Both hold for the
+design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R26
+     - Every port writes 64-byte TLPs to the next port at the full link rate, with 48 Posted header
+       credits so that no partner waits for credits. Each stream has 7.8% of its slots to spare at
+       92% lane load, but readers lose about 10% of theirs to other readers of the quad and to lanes
+       that end after their stream, so the lowest port carries 888 per mille against the 990 of
+       ``credits_full_rate``.
+     - serious
+     - None yet. A second reader a quad lifts the lowest port to 930, but in every form tried it
+       deepens the read booking loop (R27), and booking ahead runs into R22.
+     - ``credits_full_rate``, and the same run with 48 Posted credits as a measurement
+     - open, 892 per mille at 24 credits
+   * - R27
+     - The read booking loop (lane bookings, a reader's lane choice, the quad's round robin, the new
+       booking) is single-cycle like the allocate loop and deeper: 13 cells and 1,282 ps against 10
+       cells and 1,020 ps for a pool's allocate enable, in a synthesis of the lane arbiter alone at SS
+       with an ideal clock and no wires.
+     - serious
+     - None yet. The loop must be timed with the allocate loop, and any change to the readers must be
+       measured against it.
+     - placed timing at SS at the top, with a group for the read booking loop
+     - open, from synthesis only

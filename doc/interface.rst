@@ -677,16 +677,14 @@ Requests that meet
    * - Case
      - Outcome
    * - Readers and writers want lanes of one quad in one cycle
-     - At most two readers and one writer a cycle are granted per quad, the writer because its
-       pool allocates one cell a cycle. The writer's lane is kept from the readers, except that a
-       quad takes no writer in the cycle after one of its readers waited, nor in a cycle in which a
+     - At most one reader and one writer a cycle are granted per quad, the writer because its pool
+       allocates one cell a cycle. The writer's lane is kept from the readers, except that a quad
+       takes no writer in the cycle after one of its readers waited, nor in a cycle in which a
        reader that goes on to its next cell, with no more than 14 of its landing places taken,
        needs the quad's only lane that ends with its stream. Readers take the other lanes. Among
-       writers a round robin per quad decides, starting after the port served last. Among readers
-       the same kind of round robin grants the first, and the last claimant in its order is granted
-       too when the lane it chooses is not the first reader's. Two readers never share a lane. A
-       writer that is not granted keeps its request and is served within eight of its quad's
-       writer grants.
+       readers, and among writers, a round robin per quad decides, starting after the port served
+       last. A writer that is not granted keeps its request and is served within eight of its
+       quad's writer grants.
    * - A writer's preferred quad has no free cell
      - The cell goes to the quad with the most free cells, the lowest index on a tie (Quad striping in
        the specification).

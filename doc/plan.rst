@@ -596,20 +596,10 @@ SRAM r in the cycle it starts, so the units come back in order and a partial cel
 units. Readers come before writers in a quad. Written data can be read by a read granted 8 or more
 cycles after the cell's write grant.
 
-Each quad grants at most two readers and one writer a cycle. A writer starts six slots after its
+Each quad grants at most one reader and one writer a cycle. A writer starts six slots after its
 grant, so it takes the first lane whose booking ends five slots ahead (else four, else any free
 lane), and that lane is kept from the readers of the quad, so that neither decision waits for the
-other. The quad's round robin picks the first reader, which takes the lowest lane of its choice.
-The last claimant in round-robin order is granted as well, on the highest lane of its own choice,
-when that lane is not the first reader's. Only read bookings wait for this second grant, never a
-writer or a pool.
-
-A reader takes a lane whose booking ends with its own stream, so that it starts right behind
-both. When no such lane is free, a stream that is still running four slots ahead takes a lane that
-ends one slot before it, which leaves one lane slot idle, and a stream that has ended takes a lane
-that ends four slots ahead, so that it loses only one of its own slots. Any other free lane comes
-last. For example, a reader whose stream has ended (its next slot is free) and whose quad
-offers lanes ending four and five slots ahead takes the first and starts one slot late, not two. A reader that goes on to its next cell asks for it one cycle after its grant, and its stream
+other. A reader that goes on to its next cell asks for it one cycle after its grant, and its stream
 then also ends five slots ahead, so it needs the same kind of lane. When the quad of that next cell
 has only one such lane, the quad takes no writer in that cycle and the lane goes to the reader. The
 egress engine names its next cell's quad a cycle ahead for this, from a register, unless more than 14

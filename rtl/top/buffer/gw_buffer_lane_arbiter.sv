@@ -2,8 +2,8 @@
 // (i + t) mod 4 in slot t, and every lane counts its slots booked from slot a+4 on, where a is
 // the cycle of the decision. A writer books an open lane from slot a+6 on, in its own quad or,
 // when that has none, in another, and writers that would meet in one quad are steered apart a
-// cycle ahead. Up to two readers a quad take lanes whose booking ends by slot
-// a+5 and start right behind them, and each read grant is held back until three cycles before
+// cycle ahead. One reader a quad takes any lane whose booking ends by slot
+// a+5 and starts right behind it, and each read grant is held back until three cycles before
 // its first slot, so the read latency seen from rd_grant stays fixed. A reader that goes on to
 // its next cell keeps the one lane of that quad that ends with its stream from the writers.
 module gw_buffer_lane_arbiter (
@@ -44,12 +44,9 @@ module gw_buffer_lane_arbiter (
   logic [3:0][3:0]             lane_usable;
   logic [3:0][3:0]             lane_join;
   logic [3:0][3:0]             lane_near;
-  logic [3:0]                  read_coming;
   logic [3:0]                  read_coming_next;
   logic [7:0][3:0]             read_coming_port;
-  logic [3:0]                  single_join;
   logic [3:0]                  single_join_next;
-  logic [3:0]                  write_yield;
   logic [3:0]                  writer_closed;
   logic [3:0]                  writer_closed_next;
 
@@ -76,15 +73,6 @@ module gw_buffer_lane_arbiter (
   logic [7:0][1:0]             read_quad;
   logic [3:0][3:0]             read_free;
   logic [7:0][3:0]             read_best;
-  logic [3:0][3:0]             top_free;
-  logic [3:0][2:0]             top_busy;
-  logic [3:0]                  free_two;
-  logic [7:0]                  top_fits;
-  logic [7:0]                  read_second_port;
-  logic [3:0][7:0]             read_last;
-  logic [3:0]                  read_two;
-  logic [3:0]                  read_second;
-  logic [3:0][3:0]             read_lane_first;
   logic [7:0][1:0]             read_start;
   logic [7:0][1:0]             read_sram;
   logic [7:0][1:0]             read_slots;
@@ -128,15 +116,6 @@ module gw_buffer_lane_arbiter (
   logic [3:0][3:0]             steer_choice;
   logic [7:0]                  steer_next;
   logic [7:0][3:0]             steer_quad_next;
-
-  function automatic logic at_least_two(input logic [7:0] bits);
-    at_least_two = 1'b0;
-    for (int first = 0; first < 8; first++) begin
-      for (int second = first + 1; second < 8; second++) begin
-        at_least_two = at_least_two | (bits[first] & bits[second]);
-      end
-    end
-  endfunction
 
   // slot phase: lane i reaches SRAM (i + phase) mod 4 in slot a+4
   always_ff @(posedge clk) begin
@@ -252,30 +231,15 @@ module gw_buffer_lane_arbiter (
   // wait for this cycle's writer decision.
   for (genvar quad = 0; quad < 4; quad++) begin : g_read_free
     assign read_free[quad] = lane_usable[quad] & ~(lane_first[quad] & {4{pool_nonempty[quad] & ~writer_closed[quad]}});
-
-    assign top_free[quad][3] = read_free[quad][3];
-    assign top_free[quad][2] = read_free[quad][2] & ~read_free[quad][3];
-    assign top_free[quad][1] = read_free[quad][1] & ~read_free[quad][2] & ~read_free[quad][3];
-    assign top_free[quad][0] = read_free[quad][0] & ~read_free[quad][1] & ~read_free[quad][2] & ~read_free[quad][3];
-    assign free_two[quad] = (read_free[quad] & (read_free[quad] - 4'd1)) != '0;
-
-    always_comb begin
-      top_busy[quad] = '0;
-      for (int lane = 0; lane < 4; lane++) begin
-        top_busy[quad] = top_busy[quad] | ({3{top_free[quad][lane]}} & lane_busy[quad][lane]);
-      end
-    end
   end
 
-  // Readers. Each port chooses its lane before the round robin picks the ports of a quad: a lane
+  // Readers. Each port chooses its lane before the round robin picks one port a quad: a lane
   // whose booking ends with the port's stream, else the lowest free one. A reader never decides
   // while its last grant is still on the way, because rd_req only drops after it. To keep the
   // request off the long paths, the choice is made for all four quads and the booking for all
   // three starts, and the request only selects.
   for (genvar port = 0; port < 8; port++) begin : g_read_port
     logic [3:0][3:0]      quad_best;
-    logic [3:0][3:0]      quad_low;
-    logic [3:0]           port_lane;
     logic [3:0][2:0]      start_pick;
     logic [3:0][2:0][1:0] cand_sram;
     logic [3:0][2:0][1:0] cand_offset;
@@ -290,42 +254,22 @@ module gw_buffer_lane_arbiter (
     assign read_want[port] = rd_req[port] & (grant_line[port] == 3'd0);
     assign read_quad[port] = rd_req_cell[port][9:8];
 
-    // A lane that ends with the stream comes first. Otherwise a stream that still runs in slot
-    // a+4 takes the lane that ends one slot before it, which wastes the fewest lane slots, and
-    // a stream that has ended takes the lane that ends at a+4, which loses the fewest of its own.
     for (genvar quad = 0; quad < 4; quad++) begin : g_quad
       logic [3:0] fit;
-      logic [3:0] near;
       logic [3:0] choice;
 
       for (genvar lane = 0; lane < 4; lane++) begin : g_fit
         assign fit[lane] = read_free[quad][lane] & (lane_busy[quad][lane][1:0] == port_busy[port][1:0]);
-        assign near[lane] = read_free[quad][lane] & (lane_busy[quad][lane][1:0] == ((port_busy[port][1:0] == 2'd0) ? 2'd1 : port_busy[port][1:0] - 2'd1));
       end
 
-      assign choice = (|fit) ? fit : ((|near) ? near : read_free[quad]);
+      assign choice = (|fit) ? fit : read_free[quad];
       assign quad_best[quad][0] = choice[0];
       assign quad_best[quad][1] = choice[1] & ~choice[0];
       assign quad_best[quad][2] = choice[2] & ~choice[1] & ~choice[0];
       assign quad_best[quad][3] = choice[3] & ~choice[2] & ~choice[1] & ~choice[0];
-
-      // the same choice without the quad's top free lane, kept for a second reader
-      logic [3:0] below_top;
-      logic [3:0] choice_low;
-
-      assign below_top = choice & ~top_free[quad];
-      assign choice_low = (|below_top) ? below_top : (read_free[quad] & ~top_free[quad]);
-      assign quad_low[quad][0] = choice_low[0];
-      assign quad_low[quad][1] = choice_low[1] & ~choice_low[0];
-      assign quad_low[quad][2] = choice_low[2] & ~choice_low[1] & ~choice_low[0];
-      assign quad_low[quad][3] = choice_low[3] & ~choice_low[2] & ~choice_low[1] & ~choice_low[0];
     end
 
-    // Both lane choices come from registers, and the second-reader flag of the quad, which
-    // only needs the claims, selects between them beside the round robin.
-    assign read_best[port] = read_second[read_quad[port]] ? quad_low[read_quad[port]] : quad_best[read_quad[port]];
-    assign port_lane = read_second_port[port] ? top_free[read_quad[port]] : read_best[port];
-    assign top_fits[port] = top_busy[read_quad[port]] <= port_busy[port];
+    assign read_best[port] = quad_best[read_quad[port]];
     assign quad_busy = lane_busy[read_quad[port]];
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -368,10 +312,10 @@ module gw_buffer_lane_arbiter (
       read_slots[port] = '0;
       read_booked[port] = '0;
       for (int lane = 0; lane < 4; lane++) begin
-        read_start[port] = read_start[port] | ({2{port_lane[lane]}} & start[lane]);
-        read_sram[port] = read_sram[port] | ({2{port_lane[lane]}} & sram[lane]);
-        read_slots[port] = read_slots[port] | ({2{port_lane[lane]}} & slots[lane]);
-        read_booked[port] = read_booked[port] | ({3{port_lane[lane]}} & booked[lane]);
+        read_start[port] = read_start[port] | ({2{read_best[port][lane]}} & start[lane]);
+        read_sram[port] = read_sram[port] | ({2{read_best[port][lane]}} & sram[lane]);
+        read_slots[port] = read_slots[port] | ({2{read_best[port][lane]}} & slots[lane]);
+        read_booked[port] = read_booked[port] | ({3{read_best[port][lane]}} & booked[lane]);
       end
     end
 
@@ -395,61 +339,25 @@ module gw_buffer_lane_arbiter (
 
     assign read_open[quad] = (|read_claim[quad]) & (|read_free[quad]);
 
-    // Second reader: the last claimant in round-robin order, found beside the round robin. It
-    // takes the quad's top free lane when that lane ends no later than its stream, and the first
-    // reader then chooses among the other lanes, so the two never meet and nothing waits for the
-    // round robin. Only read bookings depend on this, never a writer or a pool.
-    logic [7:0] read_below;
-    logic [7:0] read_above;
-
-    assign read_below = read_claim[quad] & ~read_mask[quad];
-    assign read_above = read_claim[quad] & read_mask[quad];
-
-    always_comb begin
-      for (int port = 0; port < 8; port++) begin
-        read_last[quad][port] = (|read_below) ? (read_below[port] & ~|(read_below >> (port + 1))) : (read_above[port] & ~|(read_above >> (port + 1)));
-      end
-    end
-
-    assign read_two[quad] = at_least_two(read_claim[quad]);
-    assign read_second[quad] = read_two[quad] & free_two[quad] & (|(read_last[quad] & top_fits));
-
     // The new booking of every lane only waits for the round robin, and the lane choice only
     // enables it.
     always_comb begin
-      read_lane_first[quad] = '0;
+      read_lane[quad] = '0;
       for (int port = 0; port < 8; port++) begin
-        read_lane_first[quad] = read_lane_first[quad] | ({4{read_pick[quad][port] & read_open[quad]}} & read_best[port]);
+        read_lane[quad] = read_lane[quad] | ({4{read_pick[quad][port] & read_open[quad]}} & read_best[port]);
       end
     end
-
-    assign read_lane[quad] = read_lane_first[quad] | (top_free[quad] & {4{read_second[quad]}});
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      logic [2:0] first_booked;
-      logic [2:0] first_ends;
-      logic [2:0] second_booked;
-      logic [2:0] second_ends;
-
       always_comb begin
-        first_booked = '0;
-        first_ends = '0;
-        second_booked = '0;
-        second_ends = '0;
+        read_lane_booked[quad][lane] = '0;
+        read_lane_ends[quad][lane] = '0;
         for (int port = 0; port < 8; port++) begin
-          first_booked = first_booked | ({3{read_pick[quad][port]}} & read_lane_booked_port[lane][port]);
-          first_ends = first_ends | ({3{read_pick[quad][port]}} & read_lane_ends_port[lane][port]);
-          second_booked = second_booked | ({3{read_last[quad][port]}} & read_lane_booked_port[lane][port]);
-          second_ends = second_ends | ({3{read_last[quad][port]}} & read_lane_ends_port[lane][port]);
+          read_lane_booked[quad][lane] = read_lane_booked[quad][lane] | ({3{read_pick[quad][port]}} & read_lane_booked_port[lane][port]);
+          read_lane_ends[quad][lane] = read_lane_ends[quad][lane] | ({3{read_pick[quad][port]}} & read_lane_ends_port[lane][port]);
         end
       end
-
-      assign read_lane_booked[quad][lane] = read_lane_first[quad][lane] ? first_booked : second_booked;
-      assign read_lane_ends[quad][lane] = read_lane_first[quad][lane] ? first_ends : second_ends;
     end
-
-    // the two readers of a quad never share a lane
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (read_lane_first[quad] & top_free[quad] & {4{read_second[quad]}}) == '0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -462,10 +370,8 @@ module gw_buffer_lane_arbiter (
 
   always_comb begin
     read_win = '0;
-    read_second_port = '0;
     for (int quad = 0; quad < 4; quad++) begin
-      read_win = read_win | (read_pick[quad] & {8{read_open[quad]}}) | (read_last[quad] & {8{read_second[quad]}});
-      read_second_port = read_second_port | (read_last[quad] & {8{read_second[quad]}});
+      read_win = read_win | (read_pick[quad] & {8{read_open[quad]}});
     end
   end
 
@@ -474,8 +380,7 @@ module gw_buffer_lane_arbiter (
   // Readers that go on. A reader whose grant goes out now asks for its next cell in the next
   // cycle, with its stream ending at a+5, so it needs a lane that ends there too. Where that
   // quad has only one such lane, the writers yield it for that cycle, because it is also the
-  // writer's lane and the reader would otherwise start late. Both flags are registered, so
-  // neither decision gains logic.
+  // writer's lane and the reader would otherwise start late.
   for (genvar port = 0; port < 8; port++) begin : g_coming
     assign read_coming_port[port] = {4{grant_line[port][0] & rd_next_valid[port]}} & 4'(4'd1 << rd_next_quad[port]);
   end
@@ -497,19 +402,9 @@ module gw_buffer_lane_arbiter (
     assign single_join_next[quad] = (joins_next != '0) && ((joins_next & (joins_next - 4'd1)) == '0);
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_coming <= '0;
-      single_join <= '0;
-    end else begin
-      read_coming <= read_coming_next;
-      single_join <= single_join_next;
-    end
-  end
-
-  assign write_yield = read_coming & single_join;
-
-  // One register closes a quad to writers, so the quad-open AND has a single term for it.
+  // A quad is closed to writers for a cycle when it yields to such a reader, or after one of
+  // its readers has waited. The flag is registered, so neither decision gains logic, and the
+  // quad-open AND has a single term for it.
   for (genvar quad = 0; quad < 4; quad++) begin : g_closed
     assign writer_closed_next[quad] = (read_coming_next[quad] & single_join_next[quad])
                                     | (|(read_wait & read_claim[quad]));
@@ -523,9 +418,9 @@ module gw_buffer_lane_arbiter (
     end
   end
 
-  // a quad that yields to a reader takes no writer
+  // a quad closed to writers allocates no cell
   for (genvar quad = 0; quad < 4; quad++) begin : g_yield_check
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !(write_yield[quad] && pool_alloc[quad]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !(writer_closed[quad] && pool_alloc[quad]));
   end
 
   // Booking, counted from the next cycle's slot a+4. The flags for a booking that ends by a+5,
@@ -674,6 +569,15 @@ module gw_buffer_lane_arbiter (
   // order is steered to an open quad that no one aims at. The choice reaches the allocate path
   // only through the registered quad copies, so that path gains no logic. A steered cell
   // starts the striping again from the quad it gets.
+  function automatic logic at_least_two(input logic [7:0] bits);
+    at_least_two = 1'b0;
+    for (int first = 0; first < 8; first++) begin
+      for (int second = first + 1; second < 8; second++) begin
+        at_least_two = at_least_two | (bits[first] & bits[second]);
+      end
+    end
+  endfunction
+
   for (genvar port = 0; port < 8; port++) begin : g_ahead
     assign ahead_want[port] = write_hold[port] == 2'd1;
     assign ahead_quad[port] = wr_req_any[port] ? spread_ahead[port] : (wr_grant[port] ? 2'(wr_grant_cell[port][9:8] + 2'd1) : wr_req_quad[port]);
