@@ -44,13 +44,11 @@ module gw_buffer_lane_arbiter (
   logic [3:0][3:0]             lane_usable;
   logic [3:0][3:0]             lane_join;
   logic [3:0][3:0]             lane_near;
-  logic [3:0]                  read_pending;
-  logic [3:0]                  read_coming;
   logic [3:0]                  read_coming_next;
   logic [7:0][3:0]             read_coming_port;
-  logic [3:0]                  single_join;
   logic [3:0]                  single_join_next;
-  logic [3:0]                  write_yield;
+  logic [3:0]                  writer_closed;
+  logic [3:0]                  writer_closed_next;
 
   logic [7:0][1:0]             write_hold;
   logic [7:0]                  write_want;
@@ -133,7 +131,7 @@ module gw_buffer_lane_arbiter (
   // reader of a quad has waited, or while one comes for the only lane that ends at a+5, writers
   // go to other quads.
   for (genvar quad = 0; quad < 4; quad++) begin : g_write_quad
-    assign quad_open[quad] = pool_nonempty[quad] & (|lane_usable[quad]) & ~read_pending[quad] & ~write_yield[quad];
+    assign quad_open[quad] = pool_nonempty[quad] & (|lane_usable[quad]) & ~writer_closed[quad];
 
     // writer lane: the first of the lanes ending at a+5, else at a+4, else any open lane
     for (genvar tier = 0; tier < 3; tier++) begin : g_tier
@@ -232,7 +230,7 @@ module gw_buffer_lane_arbiter (
   // Readers leave the writer's lane alone whenever a writer could take it, so that they never
   // wait for this cycle's writer decision.
   for (genvar quad = 0; quad < 4; quad++) begin : g_read_free
-    assign read_free[quad] = lane_usable[quad] & ~(lane_first[quad] & {4{pool_nonempty[quad] & ~read_pending[quad] & ~write_yield[quad]}});
+    assign read_free[quad] = lane_usable[quad] & ~(lane_first[quad] & {4{pool_nonempty[quad] & ~writer_closed[quad]}});
   end
 
   // Readers. Each port chooses its lane before the round robin picks one port a quad: a lane
@@ -368,14 +366,6 @@ module gw_buffer_lane_arbiter (
         read_mask[quad] <= read_next_mask[quad];
       end
     end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_pending[quad] <= 1'b0;
-      end else begin
-        read_pending[quad] <= |(read_wait & read_claim[quad]);
-      end
-    end
   end
 
   always_comb begin
@@ -390,8 +380,7 @@ module gw_buffer_lane_arbiter (
   // Readers that go on. A reader whose grant goes out now asks for its next cell in the next
   // cycle, with its stream ending at a+5, so it needs a lane that ends there too. Where that
   // quad has only one such lane, the writers yield it for that cycle, because it is also the
-  // writer's lane and the reader would otherwise start late. Both flags are registered, so
-  // neither decision gains logic.
+  // writer's lane and the reader would otherwise start late.
   for (genvar port = 0; port < 8; port++) begin : g_coming
     assign read_coming_port[port] = {4{grant_line[port][0] & rd_next_valid[port]}} & 4'(4'd1 << rd_next_quad[port]);
   end
@@ -413,21 +402,25 @@ module gw_buffer_lane_arbiter (
     assign single_join_next[quad] = (joins_next != '0) && ((joins_next & (joins_next - 4'd1)) == '0);
   end
 
+  // A quad is closed to writers for a cycle when it yields to such a reader, or after one of
+  // its readers has waited. The flag is registered, so neither decision gains logic, and the
+  // quad-open AND has a single term for it.
+  for (genvar quad = 0; quad < 4; quad++) begin : g_closed
+    assign writer_closed_next[quad] = (read_coming_next[quad] & single_join_next[quad])
+                                    | (|(read_wait & read_claim[quad]));
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_coming <= '0;
-      single_join <= '0;
+      writer_closed <= '0;
     end else begin
-      read_coming <= read_coming_next;
-      single_join <= single_join_next;
+      writer_closed <= writer_closed_next;
     end
   end
 
-  assign write_yield = read_coming & single_join;
-
-  // a quad that yields to a reader takes no writer
+  // a quad closed to writers allocates no cell
   for (genvar quad = 0; quad < 4; quad++) begin : g_yield_check
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !(write_yield[quad] && pool_alloc[quad]));
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) !(writer_closed[quad] && pool_alloc[quad]));
   end
 
   // Booking, counted from the next cycle's slot a+4. The flags for a booking that ends by a+5,
