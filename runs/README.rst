@@ -311,18 +311,18 @@ in this folder.
      - \-
      - \-
      - ``025_credit_return.rst``
-   * - 030
-     - 023e0d3
+   * - 026
+     - 458442d
      - grasswren
-     - hierarchical synthesis (measurement)
+     - testbench only
      - \-
      - \-
      - \-
      - \-
      - \-
-     - 318,854 (synthesis, hierarchy kept)
      - \-
-     - ``030_top_size.rst``
+     - \-
+     - ``026_lane_policy.rst``
    * - 027
      - 8a7e411
      - grasswren
@@ -335,3 +335,27 @@ in this folder.
      - \-
      - \-
      - ``027_port_down_drain.rst``
+   * - 029
+     - f616db6
+     - grasswren and port_partition RTL
+     - testbench only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``029_latency.rst``
+   * - 030
+     - 023e0d3
+     - grasswren
+     - hierarchical synthesis (measurement)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 318,854 (synthesis, hierarchy kept)
+     - \-
+     - ``030_top_size.rst``
