@@ -103,14 +103,17 @@ First review
      - serious
      - While a port is down its queues are drained and freed, the credits returned, new TLPs for it
        dropped and counted, and Non-Posted requests answered with Unsupported Request.
-     - routing run with a port going down in mid-traffic
+     - routing run with a port going down in mid-traffic, in which every source must have the
+       credits of the TLPs drained for that port back before its link returns
      - passes (routing)
    * - R10
      - An 11-bit order stamp wraps after 1,024 commits, about 0.7 us at full load, so a read can pass an
        older write that waits for credits.
      - serious
      - Replaced by the counting scheme of case S2, which has no numbers to wrap.
-     - Murphi commit and queue model, ordering run with more than 1,024 Posted TLPs during a credit wait
+     - Murphi commit and queue model, ordering run with more than 1,024 Posted TLPs during a credit
+       wait, and the ordering run's form of the model's lookahead case (a freed head cell taken
+       again while the TLP behind it waits)
      - passes (ordering); the commit model still finds a stale lookahead head
    * - R11
      - The descriptor does not name the ingress port, so the credits and cells of a TLP read at port 5
@@ -315,7 +318,9 @@ design as it stands.
      - serious
      - Mask the request with the port's reset, and count a TLP in flight until its last unit has
        been read.
-     - ``reset_each`` with ``pclkN_rst_n`` asserted while a port's last cell is on its way
+     - ``reset_each``: ``pclk6_rst_n`` at its minimum length while the read of the last write
+       queued for port 6 waits for landing places or has just been granted, with the link brought
+       up again
      - open, worked from the RTL and not simulated
    * - R24
      - A writer yields its lane to a reader whose request was just taken even when that reader's

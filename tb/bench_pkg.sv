@@ -219,6 +219,8 @@ package bench_pkg;
     realtime t_last_beat;
     realtime t_delivered;
     longint delivered_index;
+    // Reset of the destination port while the TLP was queued for it, or 0
+    realtime t_port_reset;
 
     function new();
       route_dst = -1;

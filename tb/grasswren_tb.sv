@@ -326,8 +326,9 @@ module grasswren_tb;
     for (int p = 0; p < PORTS; p++) if (mask[p]) lp_reset_expected[p] = 0;
   endtask
 
-  function automatic bit traffic_idle();
+  function automatic bit traffic_idle(logic [7:0] mask = '1);
     for (int p = 0; p < PORTS; p++) begin
+      if (!mask[p]) continue;
       if (lp_busy[p] || lp_queue[p].size() != 0) return 0;
       if (gen_mode[p] != GEN_OFF && gen_remaining[p] != 0) return 0;
     end
@@ -529,19 +530,26 @@ module grasswren_tb;
     wait_quiet(2000, "warm-up");
   endtask
 
-  // Fill the partner's credits of one class so that the next TLPs of that class wait in the switch
-  task automatic exhaust_credits(int egress, int cls, int source, string what);
+  // Fill the partner's credits of one class, all but leave of them, so that the next TLPs of that
+  // class wait in the switch. The fillers come from every port that can reach the egress port,
+  // starting with source, so that no single port's credit loop paces them.
+  task automatic exhaust_credits(int egress, int cls, int source, string what, int leave = 0);
     tb_tlp fillers [$];
     tb_tlp tlp;
     byte unsigned kind;
+    int from;
     lp_hold[egress][cls] = 1;
     kind = (cls == CLASS_P) ? TYPE_MSG : (cls == CLASS_NP) ? TYPE_CFGRD : TYPE_CPL;
     if (cls == CLASS_NP && egress == cfg_upstream) kind = TYPE_MRD;
     if (cls == CLASS_P && egress != cfg_upstream) kind = TYPE_MWR;
-    for (int i = 0; i < lp_buffer_hdr[egress][cls]; i++) begin
-      tlp = make_routed(source, egress, kind, 4);
-      fillers.push_back(tlp);
-      send(source, tlp);
+    from = source;
+    while (fillers.size() < lp_buffer_hdr[egress][cls] - leave) begin
+      tlp = make_routed(from, egress, kind, 4);
+      if (tlp != null) begin
+        fillers.push_back(tlp);
+        send(from, tlp);
+      end
+      from = (from + 1) % PORTS;
     end
     foreach (fillers[i]) wait_delivered(fillers[i], 3000, what);
   endtask
@@ -987,8 +995,52 @@ module grasswren_tb;
     lp_hold[0][CLASS_P] = 0;
     wait_quiet(3000, "ordering");
     if (read_c.t_delivered < blocked.t_delivered) fail("second read left before the blocked write");
+    reused_head_cell();
     u_scoreboard.check_splice_totals();
     check_credits('1, "ordering");
+  endtask
+
+  // The commit model's lookahead case (Commit model in Models), as far as the ports can lead it.
+  // Writes A and B from port 2 are spliced together to port 6, whose partner has one Posted credit
+  // left, so A is granted with B behind it and B waits. A's cell is freed, and C, D and E from
+  // ports 3, 4 and 5 are spliced behind B one at a time, so in an otherwise empty buffer C takes A's
+  // old cell and D's splice writes a link into it. B to E must leave in order when credits return.
+  task automatic reused_head_cell();
+    tb_tlp first;
+    tb_tlp later [$];
+    longint spliced;
+    int waited;
+    cfg_write(port_reg(6, OFS_MEM_BASE_HI), 32'h70);
+    cfg_write(port_reg(6, OFS_MEM_LIMIT_HI), 32'h78);
+    wait_quiet(3000, "before the reused head cell");
+    exhaust_credits(6, CLASS_P, 7, "port 6 Posted credits held but one", 1);
+    first = make_routed(2, 6, TYPE_MWR, 4);
+    later = {make_routed(2, 6, TYPE_MWR, 4)};
+    send(2, first);
+    send(2, later[0]);
+    wait_delivered(first, 1000, "write granted with the last credit");
+    if (first.first_flit != later[0].last_flit)
+      fail($sformatf("bench: writes A and B end in flits %0d and %0d, so they are not spliced together", first.last_flit,
+                     later[0].last_flit));
+    for (int p = 3; p <= 5; p++) begin
+      spliced = u_scoreboard.spliced(6, CLASS_P);
+      later.push_back(make_routed(p, 6, TYPE_MWR, 4));
+      send(p, later[$]);
+      waited = 0;
+      while (u_scoreboard.spliced(6, CLASS_P) == spliced && waited < 1000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (waited >= 1000) fail($sformatf("port 6: write from port %0d not spliced behind a held write", p));
+    end
+    core_cycles(50);
+    foreach (later[i]) if (later[i].delivered) fail($sformatf("port 6: %s left without credits", later[i].describe()));
+    lp_hold[6][CLASS_P] = 0;
+    foreach (later[i]) wait_delivered(later[i], 1000, "writes behind the reused head cell");
+    for (int i = 1; i < later.size(); i++)
+      if (later[i].delivered && later[i - 1].delivered && later[i].delivered_index < later[i - 1].delivered_index)
+        fail($sformatf("port 6: %s left before %s, which was spliced ahead of it", later[i].describe(),
+                       later[i - 1].describe()));
   endtask
 
   // Every TLP type from every port, with each port upstream in turn
@@ -1031,6 +1083,13 @@ module grasswren_tb;
 
   task automatic test_routing();
     power_on();
+
+    // Half the TLPs of the route matrix are Non-Posted, so every port trades 8 Posted header credits
+    // for 8 Non-Posted ones before its link comes up, which keeps the allocations at 976 cells
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_write(port_reg(p, OFS_ALLOC_P), {12'h0, 12'd256, 8'd16});
+      cfg_write(port_reg(p, OFS_ALLOC_NP), {12'h0, 12'd8, 8'd16});
+    end
     start_links('1);
     for (int p = 0; p < PORTS; p++) begin
       cfg_write(port_reg(p, OFS_MEM_BASE_LO), 32'h8000_0000 + 32'h100 * p);
@@ -1056,7 +1115,8 @@ module grasswren_tb;
     wait_quiet(6000, "overlapping windows");
     check_drop_counters("routing");
 
-    // Port 3 goes down in mid-traffic and comes back
+    // Port 3 goes down in mid-traffic and comes back. While it is down its queues are drained without
+    // a credit check, so every source has all its credits back before the link returns.
     for (int p = 0; p < PORTS; p++) lp_gap_permille[p] = 0;
     for (int p = 0; p < PORTS; p++) gen_dst_mask[p] = 8'h08 | (1 << ((p + 1) % PORTS));
     gen_dst_mask[3] = 8'h01;
@@ -1069,18 +1129,57 @@ module grasswren_tb;
     lp_restart[3] = 1;
     begin
       int waited;
+      int queued;
       waited = 0;
       while (sb_link_up[3] && waited < 2000) begin
         core_cycles(1);
         waited++;
       end
       if (sb_link_up[3]) fail("port 3 link stays up after its partner restarted");
+      queued = u_scoreboard.queued_for(3);
+      core_cycles(300);
+      stop_generators();
+      waited = 0;
+      while (!(traffic_idle(8'hF7) && sb_strict_pending == 0) && waited < 1500) begin
+        core_cycles(1);
+        waited++;
+      end
+      core_cycles(200);
+      note($sformatf("port 3 down: %0d TLPs queued for it, %0d cycles until the other ports were idle", queued, waited));
+      if (queued == 0) fail("bench: no TLP was queued for port 3 when its link went down, so no drain was seen");
+      if (sb_link_up[3] || lp_state[3] == 3) fail("bench: port 3 link came back before its credits were checked");
+      check_credits(8'hF7, "port 3 down, before its link returns");
     end
-    core_cycles(1200);
-    lp_hold[3][CLASS_P] = 0;
-    lp_hold_init[3] = 0;
-    wait_links(8'h08, 3000);
-    gen_remaining[3] = -1;
+
+    // A write sent to port 3 while it is down is routed from the copy that the switch accepts. Port
+    // 1's partner holds pipe1_tx_ready low, so the Nak of its first copy waits until port 3 is up
+    // again, 200 cycles after the send and more, and the replay must then be delivered. It needs
+    // port 1 idle with a Posted credit.
+    if (lp_queue[1].size() != 0 || lp_switch_avail_hdr[1][CLASS_P] == 0 || lp_switch_avail_data[1][CLASS_P] < 2) begin
+      note("port 3 down: port 1 has no Posted credit or is busy, so the write replayed after the link returns is left out");
+      lp_hold[3][CLASS_P] = 0;
+      lp_hold_init[3] = 0;
+      wait_links(8'h08, 3000);
+    end else begin
+      tb_tlp late;
+      realtime t_up;
+      lp_ready_gap_permille[1] = 1000;
+      inject(1, 0, INJECT_CRC, '{100}, 1, 0);
+      late = make_routed(1, 3, TYPE_MWR, 32);
+      send(1, late);
+      wait_sent(late, 1, "write to port 3 while it is down");
+      core_cycles(200);
+      lp_hold[3][CLASS_P] = 0;
+      lp_hold_init[3] = 0;
+      wait_links(8'h08, 3000);
+      t_up = $realtime;
+      core_cycles(20);
+      lp_ready_gap_permille[1] = 0;
+      wait_delivered(late, 2000, "write replayed after port 3 came back");
+      note($sformatf("write to port 3 sent %0d ns before its link came back, delivered %0d ns after",
+                     int'(t_up - late.t_sent), int'(late.t_delivered - t_up)));
+    end
+    run_generators(GEN_MIXED, 8'hFF, -1);
     core_cycles(600);
     stop_generators();
     wait_quiet(8000, "port 3 down and up");
@@ -1119,6 +1218,7 @@ module grasswren_tb;
   // next write already waiting. The first flit after each restart must start with a TLP.
   task automatic restarts_in_stream();
     tb_tlp tlp;
+    tb_tlp after;
     int sources [4];
     sources = '{1, 2, 4, 5};
     for (int round = 0; round < 16; round++) begin
@@ -1127,14 +1227,15 @@ module grasswren_tb;
         send(sources[i % 4], tlp);
       end
       wait_sent(tlp, 1, "write streamed to port 3");
+      if (after != null) wait_delivered(after, 2000, "write after a restart of port 3");
       lp_idle_cycles[3] = round;
       lp_restart[3] = 1;
       core_cycles(100);
       wait_links(8'h08, 3000);
-      tlp = make_routed(0, 3, TYPE_MWR, 256);
-      send(0, tlp);
-      wait_delivered(tlp, 2000, "write after a restart of port 3");
+      after = make_routed(0, 3, TYPE_MWR, 256);
+      send(0, after);
     end
+    wait_delivered(after, 2000, "write after a restart of port 3");
     wait_quiet(6000, "restarts in a stream");
   endtask
 
@@ -1231,18 +1332,17 @@ module grasswren_tb;
     longint sent_before [PORTS];
     longint committed;
     alloc_check = 0;
-    cfg_write(port_reg(0, OFS_ALLOC_P), 32'h0);
-    cfg_write(port_reg(0, OFS_ALLOC_NP), 32'h0);
-    cfg_write(port_reg(0, OFS_ALLOC_C), {12'h0, 12'd4, 8'd127});
-    lp_buffer_hdr[0][CLASS_P] = 0;
-    for (int p = 1; p < PORTS; p++) begin
-      cfg_write(port_reg(p, OFS_ALLOC_P), {12'h0, 12'd4, 8'd127});
+
+    // Completions only, to rotating downstream ports, so that the drain runs on seven egress ports at
+    // once. Bus ranges always reach a downstream port, while a random bus for the upstream port may not.
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_write(port_reg(p, OFS_ALLOC_P), 32'h0);
       cfg_write(port_reg(p, OFS_ALLOC_NP), 32'h0);
-      cfg_write(port_reg(p, OFS_ALLOC_C), 32'h0);
+      cfg_write(port_reg(p, OFS_ALLOC_C), {12'h0, 12'd4, 8'd127});
       lp_buffer_hdr[p][CLASS_C] = 0;
     end
 
-    // Restart every link so that the partners advertise no credit for the held classes
+    // Restart every link so that the partners advertise no credit for the held class
     restarts_at_reset = lp_link_resets;
     for (int p = 0; p < PORTS; p++) begin
       lp_reset_expected[p] = 1;
@@ -1257,16 +1357,15 @@ module grasswren_tb;
       lp_reset_expected[p] = 0;
       sent_before[p] = lp_sent_tlps[p];
       gen_mode[p] = GEN_FIXED;
-      gen_kind[p] = (p == 0) ? TYPE_CPL : TYPE_MSG;
-      gen_dst[p] = (p == 0) ? -1 : 0;
+      gen_kind[p] = TYPE_CPL;
+      gen_dst[p] = -1;
       gen_dst_mask[p] = 8'hFE;
       gen_remaining[p] = 140;
     end
-    send(0, make_routed(0, 1, TYPE_CPLD, 64));
-    for (int p = 1; p < PORTS; p++) send(p, make_routed(p, 0, TYPE_MWR, 64));
+    for (int p = 0; p < PORTS; p++) send(p, make_routed(p, p % 7 + 1, TYPE_CPLD, 64));
     core_cycles(800);
-    committed = u_scoreboard.spliced(0, CLASS_P);
-    for (int p = 1; p < PORTS; p++) committed += u_scoreboard.spliced(p, CLASS_C);
+    committed = 0;
+    for (int p = 0; p < PORTS; p++) committed += u_scoreboard.spliced(p, CLASS_C);
     for (int p = 0; p < PORTS; p++) begin
       if (lp_sent_tlps[p] - sent_before[p] != 127)
         fail($sformatf("buffer fill: port %0d sent %0d TLPs against 127 header credits", p, lp_sent_tlps[p] - sent_before[p]));
@@ -1274,10 +1373,108 @@ module grasswren_tb;
         fail($sformatf("buffer fill: port %0d has %0d flits unacknowledged, so cells are missing", p, lp_unacked[p]));
     end
     if (committed != 8 * 127) fail($sformatf("buffer fill: %0d TLPs spliced, %0d expected", committed, 8 * 127));
-    lp_buffer_hdr[0][CLASS_P] = 64;
-    for (int p = 1; p < PORTS; p++) lp_buffer_hdr[p][CLASS_C] = 64;
+    for (int p = 0; p < PORTS; p++) lp_buffer_hdr[p][CLASS_C] = 64;
     wait_quiet(8000, "buffer fill");
     check_credits('1, "buffer fill");
+  endtask
+
+  // One-cell writes to a port whose partner holds pipe_tx_ready low, so that the egress FIFO and the
+  // landing buffer fill and the rest wait in the queue. The writes that were read are counted from
+  // the Posted credits that come back to the source.
+  task automatic stalled_reads(int port, int source, int count, ref tb_tlp writes [$], output int taken);
+    int start;
+    int last;
+    int stable;
+    int waited;
+
+    // Credits of earlier writes first, so that every return counts
+    waited = 0;
+    while (lp_switch_avail_hdr[source][CLASS_P] != alloc_hdr[source][CLASS_P] && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("port %0d: %0d of %0d Posted credits back before writes to stalled port %0d", source,
+                     lp_switch_avail_hdr[source][CLASS_P], alloc_hdr[source][CLASS_P], port));
+
+    lp_ready_gap_permille[port] = 1000;
+    core_cycles(4);
+    start = lp_switch_avail_hdr[source][CLASS_P];
+    writes.delete();
+    for (int i = 0; i < count; i++) begin
+      writes.push_back(make_routed(source, port, TYPE_MWR, 48));
+      send(source, writes[i]);
+    end
+    foreach (writes[i]) wait_acked(writes[i], 2000, "write to a stalled port");
+
+    // Every class is updated at least once in nine flits, so 150 cycles without a change is final
+    last = lp_switch_avail_hdr[source][CLASS_P];
+    stable = 0;
+    waited = 0;
+    while (stable < 150 && waited < 3000) begin
+      core_cycles(1);
+      waited++;
+      stable++;
+      if (lp_switch_avail_hdr[source][CLASS_P] != last) stable = 0;
+      last = lp_switch_avail_hdr[source][CLASS_P];
+    end
+    taken = (last - start + count) & 255;
+  endtask
+
+  // Port 6 resets while the read of the last write queued for it waits for landing places, or just
+  // after that read was granted (design review R23). Its partner holds pipe6_tx_ready low, so the
+  // writes ahead fill the egress FIFO and the landing buffer. No write queued before the reset may
+  // reach the link that comes up after it, and once stalled again the port must take no more reads
+  // than before, or the top counts more landing places than the partition has.
+  task automatic reset_with_read_waiting();
+    tb_tlp writes [$];
+    longint restarts [PORTS];
+    int baseline;
+    int taken;
+    string moment;
+    cfg_write(port_reg(6, OFS_MEM_BASE_HI), 32'h70);
+    cfg_write(port_reg(6, OFS_MEM_LIMIT_HI), 32'h78);
+    wait_quiet(3000, "before the stalled port 6");
+    stalled_reads(6, 4, 16, writes, baseline);
+    note($sformatf("port 6 stalled: %0d of 16 one-cell writes read", baseline));
+    if (baseline == 0 || baseline >= 16) begin
+      fail($sformatf("bench: %0d of 16 writes to the stalled port 6 read, so none waits for landing places", baseline));
+      lp_ready_gap_permille[6] = 0;
+      return;
+    end
+    lp_ready_gap_permille[6] = 0;
+    wait_quiet(3000, "writes to the stalled port 6");
+
+    // One write more than the stalled port takes, so the last one queued is the one that waits
+    stalled_reads(6, 4, baseline + 1, writes, taken);
+    if (taken != baseline)
+      fail($sformatf("port 6: %0d writes read while stalled, %0d the first time", taken, baseline));
+
+    // The reset meets the waiting read, or the read granted 6, 12 or 18 cycles after the partner
+    // takes beats again
+    for (int round = 0; round < 4; round++) begin
+      moment = (round == 0) ? "with the read waiting" : $sformatf("%0d cycles after the partner took beats again",
+                                                                  6 * round);
+      if (round != 0) begin
+        lp_ready_gap_permille[6] = 0;
+        core_cycles(6 * round);
+      end
+      foreach (writes[i]) if (!writes[i].delivered) writes[i].t_port_reset = $realtime;
+      restarts = lp_link_resets;
+      lp_ready_gap_permille[6] = 0;
+      note($sformatf("port 6 reset %s", moment));
+      reset_port_minimum(6);
+      wait_relinked(8'h40, restarts);
+      stalled_reads(6, 4, baseline + 1, writes, taken);
+      if (taken > baseline)
+        fail({$sformatf("port 6: %0d writes read while stalled after the reset %s, %0d before, ", taken, moment, baseline),
+              "so the top counts more landing places than the partition has"});
+    end
+    lp_ready_gap_permille[6] = 0;
+    wait_quiet(3000, "port 6 after resets with a read on its way");
+    check_credits('1, "port 6 after resets with a read on its way");
+    cfg_write(port_reg(6, OFS_MEM_BASE_HI), 32'hFFFF_FFFF);
+    cfg_write(port_reg(6, OFS_MEM_LIMIT_HI), 32'h0);
   endtask
 
   task automatic test_reset_each();
@@ -1291,6 +1488,7 @@ module grasswren_tb;
     config_bus_ranges();
     wait_links('1, 4000);
     resets_in_mid_write();
+    reset_with_read_waiting();
     for (int p = 0; p < PORTS; p++) gen_dst_mask[p] = 8'hFF;
     run_generators(GEN_MIXED, '1, -1);
     core_cycles(300);
@@ -1612,6 +1810,7 @@ module grasswren_tb;
     bit slverr;
     bit completed;
     logic [11:0] unmapped [6];
+    u_apb.back_to_back = 1;
     power_on();
     core_cycles(40);
 

@@ -34,6 +34,8 @@ module tb_apb_master (
 
   apb_request requests [$];
   event kick;
+  event finished;
+  bit back_to_back;
   int longest_wait;
   realtime last_complete;
 
@@ -51,6 +53,7 @@ module tb_apb_master (
     int waits;
     longest_wait = 0;
     last_complete = 0;
+    back_to_back = 0;
     paddr = '0;
     psel = 0;
     penable = 0;
@@ -59,7 +62,11 @@ module tb_apb_master (
     forever begin
       while (requests.size() == 0) @(kick);
       request = requests[0];
-      if (!request.immediate) @(posedge clk);
+
+      // With back_to_back set, a transfer queued as the previous one completes follows it at once, as
+      // APB allows. Only the register run sets it, since the idle cycle sets the phase of the traffic
+      // in the other runs.
+      if (!request.immediate && !(back_to_back && $realtime == last_complete)) @(posedge clk);
       paddr <= request.address;
       pwrite <= request.write;
       pwdata <= request.write ? request.wdata : 32'h0;
@@ -89,13 +96,15 @@ module tb_apb_master (
       judge(request);
       request.done = 1;
       void'(requests.pop_front());
+      ->finished;
     end
   end
 
   task automatic run(apb_request request);
     requests.push_back(request);
     ->kick;
-    while (!request.done) @(posedge clk);
+    if (back_to_back) while (!request.done) @(finished);
+    else while (!request.done) @(posedge clk);
   endtask
 
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,

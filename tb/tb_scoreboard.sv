@@ -13,8 +13,9 @@ module tb_scoreboard (
   import bench_pkg::*;
 
   class scoreboard_model;
-    // A link must be stable this long before a prediction that depends on it is strict
-    localparam real LINK_MARGIN_NS = 150.0;
+    // A TLP sent this soon after its destination's link changed may meet either state at the router,
+    // which sees the port's reset and link status a handshake before or after sb_link_up does
+    localparam real LINK_SETTLE_NS = 150.0;
 
     tb_tlp by_id [int];
     tb_tlp pending [int];
@@ -33,16 +34,23 @@ module tb_scoreboard (
     longint enq_total [PORTS][3];
     longint out_total [PORTS][3];
 
-    // Drops predicted because the destination link was down
-    tb_tlp recent_drops [$];
+    // Highest sequence number of each source known to be past the router. One ingress port's TLPs are
+    // routed in order, so a delivery or a UR completion covers every earlier TLP of its source.
+    int routed_through [PORTS];
+
+    // Drops predicted because the destination link was down, until the router is known to be past them
+    tb_tlp link_drops [$];
+    bit recount;
 
     // Link state as seen on sb_link_up
     bit link_up [PORTS];
     realtime link_changed [PORTS];
 
     function new();
+      recount = 1;
       for (int s = 0; s < PORTS; s++) begin
         src_seq[s] = 0;
+        routed_through[s] = -1;
         link_up[s] = 0;
         for (int d = 0; d < PORTS; d++) begin
           last_npc_seq[s][d] = -1;
@@ -61,6 +69,15 @@ module tb_scoreboard (
     function void finish_tlp(tb_tlp tlp);
       tlp.finished = 1;
       if (pending.exists(tlp.id)) pending.delete(tlp.id);
+      recount = 1;
+    endfunction
+
+    function bit routed(tb_tlp tlp);
+      return tlp.src_seq <= routed_through[tlp.src];
+    endfunction
+
+    function void passed_router(tb_tlp tlp);
+      if (tlp.src_seq > routed_through[tlp.src]) routed_through[tlp.src] = tlp.src_seq;
     endfunction
 
     function void relax(tb_tlp tlp);
@@ -75,25 +92,27 @@ module tb_scoreboard (
       tlp.strict = 0;
       tlp.ur_expected = 0;
       if (tlp.cls == CLASS_NP) tlp.ur_allowed = 1;
+      recount = 1;
     endfunction
 
-    // A drop predicted for a link that comes up soon after may not happen
-    function void relax_recent_drops(int port, realtime now);
+    // A drop predicted while the link was down stands only if the router was past the TLP before the
+    // link came up. A replay can hold a TLP back for as long as the replay timer, so no fixed window
+    // bounds this.
+    function void relax_link_drops(int port);
       tb_tlp kept [$];
-      foreach (recent_drops[i]) begin
-        if (now - recent_drops[i].t_sent > LINK_MARGIN_NS) continue;
-        if (recent_drops[i].route_dst == port) relax(recent_drops[i]);
-        kept.push_back(recent_drops[i]);
+      foreach (link_drops[i]) begin
+        if (!link_drops[i].strict || routed(link_drops[i])) continue;
+        if (link_drops[i].route_dst == port) relax(link_drops[i]);
+        else kept.push_back(link_drops[i]);
       end
-      recent_drops = kept;
+      link_drops = kept;
     endfunction
 
-    // A TLP sent shortly before its destination's link went down can reach the router after the
-    // switch has seen the link down. It is then dropped and counted like one sent afterwards.
-    function void allow_late_drops(int port, realtime now);
+    // A TLP that the router may not have reached when its destination's link went down can still be
+    // dropped and counted, like one sent afterwards
+    function void allow_late_drops(int port);
       foreach (pending[id]) begin
-        if (pending[id].route_dst != port || pending[id].dropped) continue;
-        if (now - pending[id].t_sent > LINK_MARGIN_NS) continue;
+        if (pending[id].route_dst != port || pending[id].dropped || routed(pending[id])) continue;
         pending[id].dropped = 1;
         pending[id].strict = 0;
         sb_drop_maybe[pending[id].src]++;
@@ -105,7 +124,7 @@ module tb_scoreboard (
     endfunction
 
     function bit link_settled(int port, realtime now);
-      return now - link_changed[port] >= LINK_MARGIN_NS;
+      return now - link_changed[port] >= LINK_SETTLE_NS;
     endfunction
 
     // Prediction when the partner puts the TLP on the wire
@@ -127,8 +146,7 @@ module tb_scoreboard (
       end else if (!link_up[dst]) begin
         tlp.dropped = 1;
         if (!link_settled(dst, now)) tlp.strict = 0;
-        recent_drops.push_back(tlp);
-        if (recent_drops.size() > 4096) void'(recent_drops.pop_front());
+        else link_drops.push_back(tlp);
       end else if (!link_settled(dst, now)) begin
         tlp.strict = 0;
       end
@@ -146,6 +164,7 @@ module tb_scoreboard (
       end
       if (!tlp.strict && !tlp.dropped) tlp.ur_allowed = (tlp.cls == CLASS_NP);
       if (!tlp.dropped || tlp.ur_expected || !tlp.strict) pending[tlp.id] = tlp;
+      recount = 1;
     endfunction
 
     function string first_difference(tb_tlp tlp, byte unsigned bytes []);
@@ -180,6 +199,7 @@ module tb_scoreboard (
       if (tlp.ur_seen) fail($sformatf("port %0d: second UR completion for %s", port, tlp.describe()));
       if (tlp.delivered) fail($sformatf("port %0d: UR completion for %s, which was also delivered", port, tlp.describe()));
       tlp.ur_seen = 1;
+      passed_router(tlp);
       finish_tlp(tlp);
     endfunction
 
@@ -221,6 +241,10 @@ module tb_scoreboard (
         return;
       end
       if (tlp.dropped && tlp.strict) fail($sformatf("port %0d: %s should have been dropped", port, tlp.describe()));
+      if (tlp.t_port_reset != 0 && now > tlp.t_port_reset)
+        fail($sformatf("port %0d: %s reached the link after the port reset, though it was queued before it", port,
+                       tlp.describe()));
+      passed_router(tlp);
       difference = first_difference(tlp, bytes);
       if (difference != "") fail($sformatf("port %0d: %s corrupted, %s", port, tlp.describe(), difference));
       tlp.delivered = 1;
@@ -258,6 +282,20 @@ module tb_scoreboard (
       finish_tlp(tlp);
     endfunction
 
+    // A TLP queued for a port when the port resets is drained or lost with the link, so it must never
+    // reach the link that comes up after the reset
+    function void mark_queued(int port, realtime now);
+      foreach (pending[id])
+        if (pending[id].route_dst == port && !pending[id].dropped && routed(pending[id])) pending[id].t_port_reset = now;
+    endfunction
+
+    function int queued_for(int port);
+      int count;
+      count = 0;
+      foreach (pending[id]) if (pending[id].route_dst == port && !pending[id].delivered && routed(pending[id])) count++;
+      return count;
+    endfunction
+
     // Everything that was still on its way to or from a port may be lost
     function void relax_port(int port, bit from_port_too, realtime acked_before);
       foreach (pending[id]) begin
@@ -274,6 +312,7 @@ module tb_scoreboard (
     function void process_events();
       sb_event item;
       while (sb_events.size() != 0) begin
+        recount = 1;
         item = sb_events.pop_front();
         case (item.kind)
           EV_SENT: on_sent(item.tlp, item.t);
@@ -283,7 +322,10 @@ module tb_scoreboard (
           default: ;
         endcase
       end
-      count_pending();
+
+      // Counting walks every pending TLP, so it runs only after a change
+      if (recount) count_pending();
+      recount = 0;
     endfunction
 
     // Final and phase checks, called from the test
@@ -335,10 +377,10 @@ module tb_scoreboard (
           link_up[p] = up[p];
           link_changed[p] = $realtime;
           if (!link_up[p]) begin
-            allow_late_drops(p, $realtime);
+            allow_late_drops(p);
             relax_port(p, 0, 0);
           end else begin
-            relax_recent_drops(p, $realtime);
+            relax_link_drops(p);
           end
         end
         if (enq_valid[p]) begin
@@ -373,6 +415,7 @@ module tb_scoreboard (
   endfunction
 
   function automatic void relax_port(int port, bit from_port_too, realtime acked_before);
+    model.mark_queued(port, $realtime);
     model.relax_port(port, from_port_too, acked_before);
   endfunction
 
@@ -390,6 +433,10 @@ module tb_scoreboard (
 
   function automatic void clear_order_state();
     model.clear_order_state();
+  endfunction
+
+  function automatic int queued_for(int port);
+    return model.queued_for(port);
   endfunction
 
   function automatic longint spliced(int port, int cls);
