@@ -848,6 +848,15 @@ module grasswren_tb;
       fail($sformatf("bench: the 1 KB write starts in flit %0d, not at byte 76 of flit %0d", resumed[1].first_flit,
                      resumed[0].first_flit));
 
+    // A fixed cell through every egress port, since each applies the fixes of the cells it reads
+    for (int d = 1; d < PORTS; d++) begin
+      wait_quiet(3000, "fixed cells through the egress ports");
+      inject(0, 0, INJECT_FIX, '{40 + 8 * d}, 0, 1);
+      tlp = make_routed(0, d, TYPE_CPLD, 128);
+      send(0, tlp);
+      wait_delivered(tlp, 1000, "fixed cell through an egress port");
+    end
+
     // Flits of the switch that we reject are replayed. The completion is 1 KB, which is what the
     // default Completion allocation of port 0 allows.
     wait_quiet(3000, "cell resumed with two kept units");
