@@ -1149,7 +1149,7 @@ module grasswren_tb;
       core_cycles(300);
       stop_generators();
       waited = 0;
-      while (!(traffic_idle(8'hF7) && sb_strict_pending == 0) && waited < 1500) begin
+      while (!(traffic_idle(8'hF7) && sb_strict_pending == 0) && waited < 1000) begin
         core_cycles(1);
         waited++;
       end
@@ -1301,7 +1301,11 @@ module grasswren_tb;
       alloc_check = 1;
 
       // The first update of each class may still be on its way
-      core_cycles(150);
+      waited = 0;
+      while (waited < 150 && !credits_back(2)) begin
+        core_cycles(1);
+        waited++;
+      end
       check_credits(8'h04, $sformatf("port 2 after reset %0d in the middle of a write", round + 1));
     end
 
@@ -1329,6 +1333,14 @@ module grasswren_tb;
     end
     cfg_write(port_reg(2, OFS_ALLOC_P), DEFAULT_ALLOC_REG[CLASS_P]);
   endtask
+
+  function automatic bit credits_back(int port);
+    for (int c = 0; c < 3; c++)
+      if (!lp_switch_fc_valid[port][c] || lp_switch_avail_hdr[port][c] != alloc_hdr[port][c] ||
+          lp_switch_avail_data[port][c] != alloc_data[port][c])
+        return 0;
+    return 1;
+  endfunction
 
   // After a core reset the bench drops its unsent TLPs, since they were routed by the old configuration
   task automatic after_core_reset(logic [7:0] mask);
@@ -1416,11 +1428,12 @@ module grasswren_tb;
     end
     foreach (writes[i]) wait_acked(writes[i], 2000, "write to a stalled port");
 
-    // Every class is updated at least once in nine flits, so 150 cycles without a change is final
+    // A class that alone returns credits is updated at least every 32 cycles, so 100 cycles
+    // without a change is final
     last = lp_switch_avail_hdr[source][CLASS_P];
     stable = 0;
     waited = 0;
-    while (stable < 150 && waited < 3000) begin
+    while (stable < 100 && waited < 3000) begin
       core_cycles(1);
       waited++;
       stable++;

@@ -42,9 +42,10 @@ module tb_scoreboard (
     tb_tlp link_drops [$];
     bit recount;
 
-    // Link state as seen on sb_link_up
+    // Link state as seen on sb_link_up, and the last data link reset of each partner
     bit link_up [PORTS];
     realtime link_changed [PORTS];
+    realtime link_restarted [PORTS];
 
     function new();
       recount = 1;
@@ -58,7 +59,10 @@ module tb_scoreboard (
         end
       end
       clear_order_state();
-      for (int p = 0; p < PORTS; p++) link_changed[p] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        link_changed[p] = 0;
+        link_restarted[p] = 0;
+      end
     endfunction
 
     function void count_pending();
@@ -241,9 +245,9 @@ module tb_scoreboard (
         return;
       end
       if (tlp.dropped && tlp.strict) fail($sformatf("port %0d: %s should have been dropped", port, tlp.describe()));
-      if (tlp.t_port_reset != 0 && now > tlp.t_port_reset)
-        fail($sformatf("port %0d: %s reached the link after the port reset, though it was queued before it", port,
-                       tlp.describe()));
+      if (tlp.t_port_reset != 0 && link_restarted[port] > tlp.t_port_reset)
+        fail($sformatf("port %0d: %s reached the link that came up after the port reset, though it was queued before it",
+                       port, tlp.describe()));
       passed_router(tlp);
       difference = first_difference(tlp, bytes);
       if (difference != "") fail($sformatf("port %0d: %s corrupted, %s", port, tlp.describe(), difference));
@@ -283,7 +287,8 @@ module tb_scoreboard (
     endfunction
 
     // A TLP queued for a port when the port resets is drained or lost with the link, so it must never
-    // reach the link that comes up after the reset
+    // reach the link that comes up after the reset. The last flit of the old link can still end a
+    // cycle after the reset asserts, so the partner's data link reset marks the new link.
     function void mark_queued(int port, realtime now);
       foreach (pending[id])
         if (pending[id].route_dst == port && !pending[id].dropped && routed(pending[id])) pending[id].t_port_reset = now;
@@ -318,7 +323,10 @@ module tb_scoreboard (
           EV_SENT: on_sent(item.tlp, item.t);
           EV_RECEIVED: on_received(item.port, item.bytes, item.t);
           EV_LOST: if (pending.exists(item.tlp.id)) relax(item.tlp);
-          EV_LINK_RESET: if (!sb_loopback) relax_port(item.port, 0, 0);
+          EV_LINK_RESET: begin
+            link_restarted[item.port] = item.t;
+            if (!sb_loopback) relax_port(item.port, 0, 0);
+          end
           default: ;
         endcase
       end
