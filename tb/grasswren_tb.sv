@@ -857,9 +857,19 @@ module grasswren_tb;
       wait_delivered(tlp, 1000, "fixed cell through an egress port");
     end
 
+    // A corrected DLP byte and then an uncorrectable codeword on every port, since each partition
+    // decodes its own flits
+    wait_quiet(3000, "fixed cells through the egress ports");
+    for (int p = 0; p < PORTS; p++) begin
+      inject(p, 0, INJECT_FIX, '{240}, 0, 1);
+      inject(p, 1, INJECT_FIX, '{30, 33}, 1, 0);
+      send(p, (p == 0) ? make_routed(0, 1, TYPE_CPLD, 512) : make_routed(p, 0, TYPE_MWR, 512));
+      expected_fail[p]++;
+    end
+
     // Flits of the switch that we reject are replayed. The completion is 1 KB, which is what the
     // default Completion allocation of port 0 allows.
-    wait_quiet(3000, "cell resumed with two kept units");
+    wait_quiet(3000, "corrected DLP and uncorrectable codeword on every port");
     value = lp_rx_bad[4];
     lp_rx_corrupt[4] = 2;
     send(0, make_routed(0, 4, TYPE_CPLD, 1024));
@@ -1093,8 +1103,9 @@ module grasswren_tb;
   task automatic test_routing();
     power_on();
 
-    // Half the TLPs of the route matrix are Non-Posted, so every port trades 8 Posted header credits
-    // for 8 Non-Posted ones before its link comes up, which keeps the allocations at 976 cells
+    // Every port trades 8 Posted header credits for 8 Non-Posted ones before its link comes up, which
+    // keeps the allocations at 976 cells. With this mix the drain check at port 3 fails on a read
+    // engine that stops while the link is down, and with the defaults it does not.
     for (int p = 0; p < PORTS; p++) begin
       cfg_write(port_reg(p, OFS_ALLOC_P), {12'h0, 12'd256, 8'd16});
       cfg_write(port_reg(p, OFS_ALLOC_NP), {12'h0, 12'd8, 8'd16});
