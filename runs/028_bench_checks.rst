@@ -1,7 +1,7 @@
 Run 028: testbench checks for R23, drops, drains and the lookahead case
 ======================================================================
 
-We added five checks to the top's testbench and took idle time out of its runs. Everything was run
+We added six checks to the top's testbench and took idle time out of its runs. Everything was run
 on the RTL of ``023e0d3``, which this work does not change. Two of the new checks fail on that RTL,
 as the faults that they were written for predict, so ``reset_each`` and ``routing`` now fail beside
 ``credits_full_rate``.
@@ -112,13 +112,15 @@ buffer C takes A's old cell, so D's splice writes a link into the cell that the 
 named as its head. When the credits return, B to E must leave in that order. The case passes on
 ``023e0d3``.
 
-A fixed cell through every egress port
---------------------------------------
+Errors on every port
+--------------------
 
 Every byte fix of the ``errors`` run went to egress port 0, so the fix logic of the other egress
-ports was never used (see the mutants below). ``errors`` now sends a 128-byte completion with one
-corrected payload byte from port 0 to each of ports 1 to 7, and each must arrive intact. It passes
-on ``023e0d3``.
+ports was never used, and each receive error was injected on one or two ports only (see the mutants
+below). ``errors`` now sends a 128-byte completion with one corrected payload byte from port 0 to
+each of ports 1 to 7, each of which must arrive intact, and then a corrected DLP byte (accepted)
+and an uncorrectable codeword (Naked) in consecutive flits on every port. Both pass on
+``023e0d3``.
 
 Run time
 --------
@@ -286,10 +288,11 @@ stale and open-TLP states) and the credits of a 1,024-DW TLP, which ``reset_each
 reach. Of the 16 survivors, four sit where ``routing`` works: a window compare of port 6's router,
 the drop flag of port 7's ingress, the discard chain of port 3's read engine and ``egr_ur_done`` of
 port 4. One is the fix use of egress port 5, which the fixed cells through every egress port now
-reach (not run against the mutant). Seven are error features in a partition other than the one
-that the ``errors`` run uses for them: the byte-fix release of port 0, the FEC failure flag of
-port 7, a DLP correction of port 3, the replay bank of port 7, the unit stores of ports 1 and 5,
-the syndrome of port 5 and the extractor's rewind of port 1. The pool's free, a splice count of the
+reach. Seven are error features in a partition other than the one that the ``errors`` run used for
+them: the byte-fix release of port 0, the FEC failure flag of port 7, a DLP correction of port 3,
+the replay bank of port 7, the unit stores of ports 1 and 5, the syndrome of port 5 and the
+extractor's rewind of port 1. The errors on every port now reach the FEC failure flag and the DLP
+correction. The pool's free, a splice count of the
 scheduler and a commit's credit read were not examined.
 
 What was not run

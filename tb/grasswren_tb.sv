@@ -1173,7 +1173,7 @@ module grasswren_tb;
 
     // A write sent to port 3 while it is down is routed from the copy that the switch accepts. Port
     // 1's partner holds pipe1_tx_ready low, so the Nak of its first copy waits until port 3 is up
-    // again, 200 cycles after the send and more, and the replay must then be delivered. It needs
+    // again, at least 200 cycles after the send, and the replay must then be delivered. It needs
     // port 1 idle with a Posted credit.
     if (lp_queue[1].size() != 0 || lp_switch_avail_hdr[1][CLASS_P] == 0 || lp_switch_avail_data[1][CLASS_P] < 2) begin
       note("port 3 down: port 1 has no Posted credit or is busy, so the write replayed after the link returns is left out");
