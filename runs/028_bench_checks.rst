@@ -1,5 +1,5 @@
 Run 028: testbench checks for R23, drops, drains and the lookahead case
-======================================================================
+=======================================================================
 
 We added six checks to the top's testbench and took idle time out of its runs. Everything was run
 on the RTL of ``023e0d3``, which this work does not change. Two of the new checks fail on that RTL,
@@ -116,8 +116,7 @@ Errors on every port
 --------------------
 
 Every byte fix of the ``errors`` run went to egress port 0, so the fix logic of the other egress
-ports was never used, and each receive error was injected on one or two ports only (see the mutants
-below). ``errors`` now sends a 128-byte completion with one corrected payload byte from port 0 to
+ports was never used, and each receive error was injected on one or two ports only. ``errors`` now sends a 128-byte completion with one corrected payload byte from port 0 to
 each of ports 1 to 7, each of which must arrive intact, and then a corrected DLP byte (accepted)
 and an uncorrectable codeword (Naked) in consecutive flits on every port. Both pass on
 ``023e0d3``.
@@ -125,7 +124,8 @@ and an uncorrectable codeword (Naked) in consecutive flits on every port. Both p
 Run time
 --------
 
-The runs took 45 s in all on ``023e0d3`` against the 40 s that sign-off notes. The changes:
+The runs took 45 s in all on ``023e0d3`` against the 40 s that sign-off notes, and the new checks
+add about 9 us of simulated time. The changes that take it out again:
 
 * The scoreboard counted its open expectations by walking every pending TLP in every core cycle,
   about a tenth of the simulation time of ``reset_each``. It now counts after a change only.
@@ -146,108 +146,86 @@ The runs took 45 s in all on ``023e0d3`` against the 40 s that sign-off notes. T
 up. This adds 16 APB writes, about 1.3 us, and did not make the route matrix faster, but it is the
 traffic in which the drain check finds the fault above, so we kept it.
 
-.. list-table:: Simulated time and wall time per run, simulator seed 1
+.. list-table:: Simulated time per run, and wall time of both bench builds run side by side, simulator seed 1
    :header-rows: 1
 
    * - run
      - simulated, ``023e0d3``
      - simulated, now
-     - sign-off run, ``023e0d3``
-     - sign-off run, now
-     - side by side, ``023e0d3``
-     - side by side, now
+     - wall time, ``023e0d3``
+     - wall time, now
    * - ``workload``
      - 6 us
      - 6 us
-     - 1.49 s
-     - 1.44 s
-     - 1.72 s
-     - 1.65 s
+     - 2.23 s
+     - 2.67 s
    * - ``latency``
      - 4 us
      - 4 us
-     - 1.33 s
-     - 1.19 s
-     - 0.95 s
-     - 0.91 s
+     - 1.28 s
+     - 1.24 s
    * - ``errors``
      - 10 us
      - 11 us
-     - 2.62 s
-     - 2.62 s
-     - 2.37 s
-     - 2.60 s
+     - 2.77 s
+     - 2.89 s
    * - ``ordering``
      - 15 us
      - 15 us
-     - 5.53 s
-     - 3.97 s
-     - 4.61 s
-     - 3.89 s
+     - 3.53 s
+     - 5.00 s
    * - ``routing``
      - 36 us
      - 38 us
-     - 12.31 s
-     - 10.27 s
-     - 10.26 s
-     - 10.08 s
+     - 10.19 s
+     - 10.12 s
    * - ``reset_each``
      - 17 us
      - 16 us
-     - 6.84 s
-     - 4.13 s
-     - 5.48 s
-     - 3.67 s
+     - 5.36 s
+     - 4.38 s
    * - ``reset_all``
      - 12 us
      - 12 us
-     - 4.55 s
-     - 3.70 s
-     - 3.21 s
-     - 3.15 s
+     - 2.98 s
+     - 3.31 s
    * - ``overload``
      - 6 us
      - 6 us
-     - 1.75 s
-     - 1.46 s
-     - 1.67 s
-     - 1.40 s
+     - 1.76 s
+     - 1.35 s
    * - ``credits_full_rate``
      - 6 us
      - 6 us
-     - 2.30 s
-     - 1.59 s
      - 1.77 s
-     - 1.49 s
+     - 1.48 s
    * - ``egress_burst``
      - 6 us
      - 6 us
-     - 1.49 s
-     - 1.68 s
-     - 1.64 s
-     - 1.43 s
+     - 1.54 s
+     - 1.98 s
    * - ``apb``
      - 21 us
      - 18 us
-     - 5.25 s
-     - 4.10 s
-     - 4.76 s
-     - 4.02 s
+     - 5.08 s
+     - 4.27 s
    * - all
      - 139 us
      - 138 us
-     - 45 s
-     - 36 s
-     - 38.4 s
-     - 34.3 s
+     - 38.5 s
+     - 38.7 s
 
-The sign-off runs (``signoff run signoff/grasswren.toml --only lock,design,bench -j 2``) of the two
-commits were made about two hours apart on a shared machine, whose load moved the wall times of one
-build by up to a quarter between runs. For the side-by-side columns we ran both bench builds of those sign-off runs
-at the same time, one run of each at once, so that both saw the same load. The new bench carries
-the checks above in about the old simulated time and takes about a tenth less wall time.
-``routing`` is about 3 us longer on ``023e0d3`` than it will be once the drain is fixed, because
-its stuck traffic waits 1,000 cycles for idle ports and then for port 3.
+For the wall times both bench builds, from the sign-off runs of ``023e0d3`` and of this work,
+ran at the same time, one run of each at once, so that both saw the same load. The machine is
+shared, and its load moves the wall times of one build by up to a quarter between runs: the same
+pair of builds one commit earlier gave 38.4 s against 34.3 s, and single runs swing both ways by a
+second. The new bench therefore carries the checks above in the old simulated time and about the
+old wall time. In the sign-off runs (``signoff run signoff/grasswren.toml --only lock,design,bench
+-j 2``) the runs took 45 s in all on ``023e0d3``, and 46 s with this work at a load average of 12.6,
+while the bench one commit earlier (without the errors on every port, 0.3 us less) took 36 s at a
+load average of 5. The 40 s of sign-off is therefore met only on a lightly loaded machine.
+``routing`` is about 3 us longer on ``023e0d3`` than it will be once the drain is fixed, because its
+stuck traffic waits 1,000 cycles for idle ports and then for port 3.
 
 With back-to-back APB transfers in every run, ``overload`` failed from simulator seeds 1, 5 and 7
 (``ERROR: port 3: a replayed flit was rejected again 1 times``), while the old transfer timing
@@ -260,26 +238,31 @@ Scratch coverage and mutants
 
 Coverage and mutants need every run to pass. To see early what they will find, we ran them from a
 copy of the design file and the sign-off configuration outside the repository, whose bench list
-leaves out the three failing runs (``credits_full_rate``, ``reset_each`` and ``routing``), on the
-bench of ``e12b759`` (before the fixed cells through every egress port). These are not sign-off
-results, and the three runs are missing from them.
+leaves out the three failing runs (``credits_full_rate``, ``reset_each`` and ``routing``), first on
+the bench of ``e12b759`` and again on the final bench, with the errors on every port. These are not
+sign-off results, and the three runs are missing from them.
 
-.. list-table:: Scratch run without ``credits_full_rate``, ``reset_each`` and ``routing``
+.. list-table:: Scratch runs without ``credits_full_rate``, ``reset_each`` and ``routing``
    :header-rows: 1
 
    * - check
-     - figure
+     - ``e12b759``
+     - final bench
      - bar
    * - lines
      - 96.7% (3,500 of 3,619)
+     - 96.8% (3,502 of 3,619)
      - 90%
    * - branches
      - 94.8% (1,617 of 1,705)
+     - 94.9% (1,618 of 1,705)
      - 90%
    * - mutants, all modules
      - 21 of 30 caught
+     - 21 of 30 caught
      - 26 of 30
    * - mutants, control logic
+     - 13 of 20 caught
      - 13 of 20 caught
      - 14 of 20
 
@@ -287,23 +270,18 @@ Most uncovered lines are the port reset cleanup of the ingress engine and the co
 stale and open-TLP states) and the credits of a 1,024-DW TLP, which ``reset_each`` and ``routing``
 reach. Of the 16 survivors, four sit where ``routing`` works: a window compare of port 6's router,
 the drop flag of port 7's ingress, the discard chain of port 3's read engine and ``egr_ur_done`` of
-port 4. One is the fix use of egress port 5, which the fixed cells through every egress port now
-reach. Seven are error features in a partition other than the one that the ``errors`` run used for
-them: the byte-fix release of port 0, the FEC failure flag of port 7, a DLP correction of port 3,
-the replay bank of port 7, the unit stores of ports 1 and 5, the syndrome of port 5 and the
-extractor's rewind of port 1. The errors on every port now reach the FEC failure flag and the DLP
-correction. The pool's free, a splice count of the
+port 4. Eight are error features in a partition other than the one that the ``errors`` run uses
+for them: the byte-fix release of port 0, the FEC failure flag of port 7, a DLP correction of
+port 3, the replay bank of port 7, the unit stores of ports 1 and 5, the syndrome of port 5 and the
+extractor's rewind of port 1. The fix use of egress port 5 is the ninth. The errors on every port
+and the fixed cells through every egress port were written for the FEC failure flag, the DLP
+correction and the fix use, and caught none of the three. We did not find out under which
+inputs these three show, so they still need better tests. The pool's free, a splice count of the
 scheduler and a commit's credit read were not examined.
 
 What was not run
 ----------------
 
 * The sign-off coverage and mutant checks and the gate-level runs, which need every run to pass.
-* The scratch coverage and mutants with the fixed cells through every egress port.
 * The new checks from seeds other than 1 to 3, and ``routing`` from seed 3 on.
 * The commit model's lookahead case with a held descriptor read, which the ports cannot arrange.
-What was not run
-----------------
-
-* The gate-level runs and the sign-off coverage and mutant checks, which need every run to pass.
-* Seeds other than 1 for the new checks.
