@@ -18,8 +18,8 @@ the north edge; grey cells are hold buffers and fill. The top after placement is
 
 ## Targets and results
 
-The design is not signed off. Testbench figures come from commit `af69c79`, which holds the
-router fix of run 025 and not the lane booking of run 020, reverted after its review. The
+The design is not signed off. Testbench figures come from commit `36e4f56`, which holds the
+read engine fix of run 027 and the testbench of run 028, and not the latency changes of run 029. The
 partition's figures come from run 024, its third full sign-off run, on the partition RTL of `3d8677b` (unchanged since run 019) and the flow of
 `a5a3909`, judged with the top RTL of `f719ec9`. The top was placed in run 016 and its clock tree
 tried in run 014 on the placement of run 011; its global route (run 018) shows that the floorplan
@@ -34,8 +34,8 @@ cannot carry its nets, and the split of the shared buffer into halves (run 023) 
 | top cells | about 20,000 (limit 40,000, size bar 60,000) | 315,207 | 016 |
 | partition utilisation | 54% to start | 54% placed, 59.6% final | 024 |
 | outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 127 x 197 um | 016, 024 |
-| link utilisation | at least 990 per mille | 789 (workload run); 892 in `credits_full_rate` | bench at `af69c79` |
-| queue latency | at most 24 core cycles | 42 (latency run, flit ending 14 short reads) | bench at `af69c79` |
+| link utilisation | at least 990 per mille | 789 (workload run); 892 in `credits_full_rate` | bench at `36e4f56` |
+| queue latency | at most 24 core cycles | 42 (latency run, flit ending 14 short reads); 35 in run 029, reverted | bench at `36e4f56`, 029 |
 | core_clk insertion and skew | 600 ps, 100 ps | partition: 244.6 ps inside against its 120 ps share, skew 56.4 ps; top tree estimate: 1,055 to 1,068 ps to the partitions' registers, skew 306 ps | 024, 014 |
 | pclk insertion and skew | 350 ps, 80 ps | 301.2 ps, skew 83.3 ps at SS (71.9 ps at FF) | 024 |
 | clock offsets | within 150 ps of balanced arrival | replay SRAMs -87, PIPE transmit -38, PIPE receive -137 ps at SS (`doc/clock_offsets.rst`) | 024 |
@@ -66,43 +66,46 @@ the clock measurement had crashed before. The scan shift of every chain of the t
 target that shows it failing on a bad input.
 
 Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
-- Ten of the eleven testbench runs pass. `credits_full_rate` carries 892 per mille against 990 with
-  64-byte writes, the workload gives 789 per mille and the latency run 42 cycles against 24 (R12).
-  A lane booking in which readers book ahead and losing writers take an unclaimed quad (run 020)
-  reached 929 and 894, but its review found the free-cell allocate loop six gates deeper (R21) and
-  the landing places held too long (R22), so it was reverted. Coverage, mutants and the gate-level
-  runs wait for a passing bench, so RTL freeze is not declared. The bench's runs take 45 s against
-  40 s.
-- The review of that change also found a fault in the design as it stands (R23, serious): a read
-  request pending when a port went down was still taken, and its units could reach the new link.
-  Run 027 reproduced it in a trace and fixed it in the read engine: the request is hidden in port
-  reset, reads granted before it are read and freed without going out, and while the link is down
-  a TLP that has not started is discarded whole, which also keeps the drain going (14 departures
-  at one restart where there were 3). The bench has no test for R23 yet. A TLP that has started
-  when the link drops is still read to its end and could hold the drain if its cells do not fit in
-  the free landing places; no trace showed it.
-- Run 025 found and fixed a router fault that gave writes and completions of 1,021 to 1,023 DW no
-  data credits; the `routing` run now sends them. The bench still judges a write sent while its
-  port is down as dropped within 150 ns of its first send, which a replay can exceed.
-- The partition (run 024) still misses clock-pin slew at TT on 17 pins of one `pclk` leaf (89.5 ps
-  against 60 ps), its `pclk` skew from the scheduled arrivals at SS (83.3 ps against 80 ps, the
-  earliest registers behind lightly loaded clock-gate copies 52 ps ahead), and the plan's 120 ps
-  share of `core_clk` insertion (244.6 ps). Both of its scan chains pass the scan shift (`pclk`
-  10,065 flops, `core_clk` 5,693).
+- Nine of the eleven testbench runs pass at `36e4f56`. `credits_full_rate` carries 892 per mille
+  against 990 with 64-byte writes, the workload gives 789 per mille and the latency run 42 cycles
+  against 24 (R12). The lane arbitration study of run 026 found that the lanes alone carry 888 per
+  mille at full load even when no port waits for credits (R26, serious): readers lose about 10% of
+  their slots to other readers of their quad. A second reader a quad lifted the lowest port to 930,
+  but every form of it deepened the read booking loop, which is single-cycle and already deeper
+  than the allocate loop (R27, serious), so none was kept. The lane booking of run 020 was
+  reverted earlier for R21 and R22. The bench's runs take 45 s against 40 s on a loaded machine
+  (about 39 s alone).
+- `routing` fails on a check added in run 028: while port 3 is down, every source stays short of
+  credits, because a TLP whose read started before the link fell is read to its end and waits for
+  landing places that the partition does not free while its link is down.
+- Run 029 cut the latency to 35 cycles (five announced cells in the partition, an earlier handover
+  and splice at the top) but loses one Posted credit in the `ordering` run of run 028, so it was
+  taken off the main line again. Its record lists the two steps that still hold the latency
+  above 24: lane grants and the in-order stage, each one one-cell TLP every two cycles.
+- Coverage, mutants and the gate-level runs wait for a passing bench, so RTL freeze is not declared.
+  A scratch run of both checks without the three failing runs (run 028, not a sign-off result)
+  gave 96.8% of lines, 94.9% of branches, and 21 of 30 and 13 of 20 mutants caught against 26 and
+  14; its survivors are listed in that record.
+- R23 (serious), a read request pending when a port went down and still taken, was fixed in run
+  027: the request is hidden in port reset and reads granted before it are read and freed without
+  going out. The `reset_each` check of run 028 failed in two of its four rounds before the fix and
+  passes after it.
 - The top cannot be routed on its floorplan (run 018, R2): up to 8,025 nets cross a cut through the
   SRAM row against 4,550 tracks. Splitting the shared buffer into a west and an east half (run 023,
   kept off the main line) brought the fullest cut to 159% only with placement regions, which did not
   legalise, and to 197% without them. The top therefore has no route, GDS, full sign-off run or flat
   timing on final netlists.
-- The top is 315,207 cells, five times its size bar; the plan's own structures cannot reach 60,000
-  without a change of architecture. The partition's 58,385 cells at synthesis are inside its size
-  bar but 8% over the planned 54,000.
+- The top is 315,207 cells, five times its size bar. A hierarchical synthesis (run 030) puts 59% of
+  them in the per-port blocks (ingress engines and routers, receive credits, read engines and
+  schedulers) and 24% in the shared buffer with its pools and rotators. Its eleven proposals
+  together would save about 95,000 cells (estimates, none built) and leave the top near 224,000,
+  so the size bar cannot be met without a change to what the specification asks of the top. The
+  partition's 58,385 cells at synthesis are inside its size bar but 8% over the planned 54,000.
 - Top timing at placement (run 016): -1,766 ps and -3,594 ns, with the loops single-cycle but
   missing by 359 ps (allocate) and 535 ps (credit). The top's clock tree estimate (run 014) gives
   849 to 862 ps from the pin to the partition pins against the plan's 450 ps.
 - The receive unit store has 24 entries and admits a flit unit by unit, while the specification
   (Unit store) has 32 entries and a whole-flit decision at the first beat (run 010).
-- The commit model's lookahead counterexample has no bench test (`doc/models.rst`).
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`,
   which shorts them in the Verilog; the scan shift script renames them, the flow does not yet.
 - CI takes 31 to 33 minutes against an aim of 20 (1,969 s on a fresh clone of `71c5b86`), most of
