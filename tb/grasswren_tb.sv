@@ -1015,6 +1015,7 @@ module grasswren_tb;
     wait_quiet(3000, "ordering");
     if (read_c.t_delivered < blocked.t_delivered) fail("second read left before the blocked write");
     reused_head_cell();
+    wait_quiet(3000, "after the reused head cell");
     u_scoreboard.check_splice_totals();
     check_credits('1, "ordering");
   endtask
