@@ -127,10 +127,12 @@ First review
        fourteenth at 30 cycles, over the 24-cycle bound.
      - serious
      - Per-flit lists per destination queue, spliced with one tail link, and ``sb_enq_*`` per egress
-       port with a TLP count. With two announced cells per port the ingress boundary alone still takes
-       this case to 42 to 44 cycles (Latency budget in the specification).
+       port with a TLP count. Five announced cells per port let one-unit cells cross the boundary at
+       one a cycle. The top still grants a port's one-unit cells two cycles apart and takes a one-cell
+       TLP into its list in two cycles, which holds this case at 35 cycles (Latency budget in the
+       specification).
      - latency run with a flit that ends 14 short TLPs
-     - fails: 42 cycles in the latency run against 24
+     - fails: 35 cycles in the latency run against 24 (42 before run 029)
    * - R13
      - 20-byte TLPs take two units each, 1.48 units a cycle at the full link against one lane, so the
        FIFO fills in about 17 cycles and drop and replay repeat.

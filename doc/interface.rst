@@ -455,7 +455,7 @@ Ingress (ing_*)
 ---------------
 
 The partition announces each complete cell with a one-cycle pulse on ``ing_cell_valid`` and its info,
-in the order in which the cells were started. It may have at most two cells announced and not yet
+in the order in which the cells were started. It may have at most five cells announced and not yet
 granted, and it counts a cell as granted when ``ing_grant`` is in its input register. Each
 ``ing_grant`` pulse takes the oldest announced cell.
 

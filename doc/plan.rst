@@ -478,14 +478,14 @@ Verdict word (106 bits, also carried on ``ing_verdict_word``):
 Assembly buffer
 ---------------
 
-The ingress FIFO (``FIFO_DEPTH`` entries, 8 by default, 6 to 12 allowed) feeds a two-cell assembly
-buffer on ``core_clk``. A cell asks for a lane only when it is complete, so its units reach the SRAMs
-on consecutive cycles even when a flit boundary falls inside it. The announce and grant protocol is in
-the interface specification.
+The ingress FIFO (``FIFO_DEPTH`` entries, 8 by default, 6 to 12 allowed) feeds an assembly buffer on
+``core_clk``, a ring of eight units with five cell slots. A cell asks for a lane only when it is
+complete, so its units reach the SRAMs on consecutive cycles even when a flit boundary falls inside
+it. The announce and grant protocol is in the interface specification.
 
-With two cells of room the loop from a cell's announcement to the drive of the cell two places
-behind it must close in eight cycles for four-unit cells to run at one unit a cycle. Three rules
-keep it there:
+The ring holds two four-unit cells, so for four-unit cells to run at one unit a cycle the loop from a
+cell's announcement to the drive of the cell two places behind it must close in eight cycles. Three
+rules keep it there:
 
 * A unit enters a full buffer in the cycle that drives a unit out, into the place being read.
 * A cell behind a held verdict is announced at once. Only the verdict waits for the cells ahead of it.
@@ -493,6 +493,11 @@ keep it there:
 
 The loop is then five cycles from the announcement to the partition's grant register and three more
 for the units of the cell two places ahead to enter.
+
+Short cells need the slots instead of the ring. A flit can end fourteen one-unit TLPs, which arrive
+at one a cycle, and a slot is busy for the five cycles from its announcement to the drive. Five
+slots therefore let one-unit cells cross at one a cycle, where two slots let them cross at two every
+five cycles. The top takes up to five announced cells in its own queue.
 
 TLPs, units and cells
 =====================
@@ -806,9 +811,9 @@ TLP in 14 cycles.
 
 Credits set only how much the partner may have in flight, not how fast it sends. A class that gets
 many credits back at once is spent in a burst at the line rate, and the unit store takes that burst
-(Unit store). A flit that ends more than four short TLPs reaches its queue later than the latency
-bound (Latency budget), which lengthens the loop by two cycles for every TLP after the fourth, so the
-rate above holds only while the receive path meets that bound for the flits that the partner sends.
+(Unit store). A flit that ends many short TLPs reaches its queue later than the latency bound
+(Latency budget), because the top takes them at one every two cycles, so the rate above holds only
+while the receive path meets that bound for the flits that the partner sends.
 
 Data credits are not tight for short TLPs. At the line rate (14.75 bytes a cycle) a 129-cycle loop
 holds 1,903 bytes, 119 data credits, against 256 for Posted.
@@ -1249,66 +1254,116 @@ Latency budget
 
 The bound is 24 core cycles from the last beat of a TLP's last flit at the PIPE pins to the TLP's
 pulse on ``sb_enq_*``, with no contention. The last TLP byte of a flit is byte 235 in beat 14, one
-cycle before the last beat, and the longest path is that of a four-unit last cell ending there. Its
-verdict follows its units through the FIFO and is driven after them.
+cycle before the last beat, and the longest path of a lone TLP is that of a four-unit last cell ending
+there. Its verdict follows its units through the FIFO and is driven after them.
+
+The table gives the planned cycle of each step for that cell and what the ``latency`` run of the
+top's testbench measures (run 029). Cycle 0 is the ``core_clk`` edge that follows the
+``pclk`` edge sampling the last beat, so ``pclk`` events are rounded up to the next core edge. The
+20-byte write (port 3) is a lone two-unit TLP whose cell is granted before the last beat, so only its
+verdict counts. The fourteenth read is the last TLP of the flit that ends fourteen 16-byte reads, the
+worst case of the run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 15 15
+   :widths: 46 9 11 17 17
 
    * - Step
      - Cycles
      - Cycle reached
+     - 20-byte write
+     - fourteenth read
    * - last TLP unit in beat 14, one beat ahead of the last beat
      - -1
      - -1
+     - \-
+     - beat 13
    * - PIPE input register
      - 1
+     - 0
+     - 0
      - 0
    * - extractor
      - 1
      - 1
+     - \-
+     - \-
    * - unit store
      - 1
      - 2
+     - verdict 2
+     - \-
    * - ingress FIFO write
      - 1
      - 3
+     - verdict 4
+     - unit 3
    * - synchroniser, two flops and up to one cycle of phase
      - 3
      - 6
+     - \-
+     - \-
    * - FIFO read into the assembly buffer
      - 1
      - 7
+     - verdict 6
+     - unit 13
    * - ``ing_cell_valid`` register in the partition
      - 1
      - 8
+     - before the last beat
+     - 14
    * - top input register, grant decided (cycle g)
      - 1
      - 9
-   * - grant to unit 3 in the top input register (g + 7)
+     - before the last beat
+     - 21
+   * - grant to the last unit in the top input register (g + 4 + units - 1)
      - 7
      - 16
-   * - verdict behind unit 3
+     - 1
+     - 25
+   * - verdict behind the last unit, in the top input register
      - 1
      - 17
+     - 9
+     - 26
    * - splice (descriptor writes, tail links, queue update)
      - 3 to 5
      - 20 to 22
+     - 13
+     - 34
    * - ``sb_enq_*`` output register
      - 1
      - 21 to 23
+     - 14
+     - 35
 
-The verdict itself is ready much earlier: CRC and FEC close three cycles after the last beat is
-registered, and the verdict reaches the core side at about cycle 9. The budget leaves 1 to 3 cycles of
-margin.
+A lone TLP meets the bound with ten cycles to spare. Its verdict is in the unit store two cycles
+after the last beat, reaches the top's input register at cycle 9, is handed to the commit engine at
+10, and the splice is offered at 11 and takes effect at 13.
 
-A flit that ends several one-cell TLPs is slower, because the partition may have only two cells
-announced and not yet granted. One-unit cells then cross at two every four cycles, and each cell after
-the second adds two cycles. The bound holds for up to four one-cell TLPs ending in one flit. A flit
-that ends fourteen 16-byte TLPs (the design review's case R12) reaches its queue 42 to 44 cycles
-after the last beat. Meeting the bound there needs at least five announced cells per port and an
-assembly buffer that holds five one-unit cells, with grants back to back.
+A flit that ends many short TLPs is slower, because the top takes its one-cell TLPs at one every two
+cycles while they arrive at one a cycle. The partition announces every one of the fourteen reads by
+cycle 14, with five cells announced and not yet granted (Assembly buffer). Two steps of the top then
+set the pace:
+
+* The lane arbiter grants a port's one-unit cells two cycles apart, because the request for the cell
+  behind a granted one is refreshed only in the cycle after the grant. The fourteen grants take 26
+  cycles, the last at cycle 21.
+* The in-order stage of the ingress engine takes a one-cell TLP in two cycles, one for the cell and
+  its descriptor and one for the link into its per-flit list, since each is a descriptor write.
+
+A first cell is taken seven cycles after its grant, once its header unit has reached the top and
+passed the router's two stages, so the last read is taken at 28. The list append, the handover, the
+wait for the last link write and the splice bring it into its queue at 34, shown at 35.
+
+Meeting the bound for this flit needs both steps at one TLP a cycle. The engine must show the arbiter
+the cell behind the one that it requests, so that one-unit cells can be granted back to back. The
+in-order stage must make one descriptor write per one-cell TLP, by holding the tail descriptor of each
+per-flit list and writing it together with the link when the next TLP of that list arrives, and
+writing the held tails at the handover. The fourteenth read would then be granted as if it were alone,
+at about cycle 9, and we estimate that it would be shown at about cycle 23.
 
 FIFO pointer loops
 ------------------

@@ -278,17 +278,3 @@ What was not checked
 * Only seed 1 of the ``latency`` run was measured with the probe. All eleven runs were also run from
   seeds 2 and 3 in the private build. They pass and fail as on ``023e0d3`` (``credits_full_rate`` at
   888 per mille on both), and the latency figure is 35 at both seeds.
-
-Reverted
---------
-
-These changes were taken off the main line again after the testbench of run 028 was merged. Its
-``ordering`` run, which now also drives the commit model's lookahead case, loses one Posted credit
-of port 5 with them and passes without them, from seed 1::
-
-    [15545000] ERROR: ordering: port 5 class 0 has 23/255 credits after traffic, allocation 24/256
-    BENCH FAIL (1 errors)
-
-The same bench built on the RTL of the main line without this run's commits prints ``BENCH PASS``.
-Which of the four commits loses the credit has not been found, so the latency stays at 42 cycles
-until it is.

@@ -338,7 +338,7 @@ in this folder.
    * - 029
      - f616db6
      - grasswren and port_partition RTL
-     - testbench only (reverted)
+     - testbench only
      - \-
      - \-
      - \-

@@ -66,6 +66,8 @@ module pp_core_ingress (
   end
 
   // state
+  localparam int SLOTS = 5;
+
   logic [7:0][127:0] ring;
   logic [3:0] write_pointer;
   logic [3:0] read_pointer;
@@ -77,15 +79,15 @@ module pp_core_ingress (
   logic       fill_resent;
   logic [1:0] drive_left;
   logic       driving;
-  logic [1:0] owed_cells;
+  logic [2:0] owed_cells;
   logic       verdict_held;
-  logic [1:0] verdict_ahead;
+  logic [2:0] verdict_ahead;
 
   // Complete cells not yet granted, oldest in slot 0. The info holds units - 1, first,
-  // last, seq, ckpt, flit and resent.
-  logic [1:0]       slot_valid;
-  logic [1:0]       slot_announced;
-  logic [1:0][11:0] slot_info;
+  // last, seq, ckpt, flit and resent. Valid and announced slots each form a run from slot 0.
+  logic [SLOTS-1:0]       slot_valid;
+  logic [SLOTS-1:0]       slot_announced;
+  logic [SLOTS-1:0][11:0] slot_info;
 
   // drive
   logic start_drive;
@@ -108,12 +110,12 @@ module pp_core_ingress (
   logic       verdict_release;
 
   // A full ring still takes a unit in a cycle that drives one out, into the entry being read,
-  // and a cell may complete into slot 1 while slot 0 starts its drive. Without this the
+  // and a cell may complete into the last slot while slot 0 starts its drive. Without this the
   // announce and grant loop of four-unit cells runs one cycle short of a unit a cycle.
   assign occupancy = write_pointer - read_pointer;
   assign unit_ends_cell = entry_last || fill_count == 2'd3;
   assign take_unit = !fifo_empty && !entry_verdict && (occupancy != 4'd8 || drive_unit)
-                     && !(unit_ends_cell && slot_valid[1] && !start_drive) && !stale_fill;
+                     && !(unit_ends_cell && slot_valid[SLOTS-1] && !start_drive) && !stale_fill;
   assign take_verdict = !fifo_empty && entry_verdict && !verdict_held;
   assign verdict_bad = !entry_data[0];
 
@@ -123,7 +125,7 @@ module pp_core_ingress (
   assign drop_fill = take_verdict && verdict_bad || stale_fill;
   assign fifo_pop = take_unit || take_verdict;
   assign complete = take_unit && unit_ends_cell;
-  assign verdict_release = verdict_held && verdict_ahead == 2'd0;
+  assign verdict_release = verdict_held && verdict_ahead == 3'd0;
 
   // info of the cell completing now
   logic [11:0] complete_info;
@@ -135,50 +137,45 @@ module pp_core_ingress (
                             entry_flit, fill_resent};
 
   // announcement, at most one a cycle and in order
-  logic        announce_slot0;
-  logic        announce_slot1;
-  logic        announce_direct;
-  logic        announce;
-  logic [11:0] announce_info;
+  logic [SLOTS-1:0] waiting;
+  logic [SLOTS-1:0] announce_slot;
+  logic             announce_direct;
+  logic             announce;
+  logic [11:0]      announce_info;
 
-  assign announce_slot0 = slot_valid[0] && !slot_announced[0];
-  assign announce_slot1 = slot_valid[1] && !slot_announced[1] && slot_announced[0];
-  assign announce_direct = complete
-                           && !(slot_valid[0] && !slot_announced[0])
-                           && !(slot_valid[1] && !slot_announced[1]);
-  assign announce = announce_slot0 || announce_slot1 || announce_direct;
+  assign waiting = slot_valid & ~slot_announced;
+  assign announce_slot = waiting & ~(waiting - SLOTS'(1));
+  assign announce_direct = complete && waiting == '0;
+  assign announce = waiting != '0 || announce_direct;
 
   always_comb begin
-    if (announce_slot0) begin
-      announce_info = slot_info[0];
-    end else if (announce_slot1) begin
-      announce_info = slot_info[1];
-    end else begin
-      announce_info = complete_info;
+    announce_info = complete_info;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (announce_slot[slot]) begin
+        announce_info = slot_info[slot];
+      end
     end
   end
 
   // Slot 0 leaves when its drive starts, then the new cell is appended.
-  logic [1:0]       kept_valid;
-  logic [1:0]       kept_announced;
-  logic [1:0][11:0] kept_info;
-  logic             append_at0;
-  logic             append_at1;
+  logic [SLOTS-1:0]       kept_valid;
+  logic [SLOTS-1:0]       kept_announced;
+  logic [SLOTS-1:0][11:0] kept_info;
+  logic [SLOTS-1:0]       append;
 
   always_comb begin
     if (start_drive) begin
-      kept_valid = {1'b0, slot_valid[1]};
-      kept_announced = {1'b0, slot_announced[1] || announce_slot1};
-      kept_info = {12'd0, slot_info[1]};
+      kept_valid = slot_valid >> 1;
+      kept_announced = (slot_announced | announce_slot) >> 1;
+      kept_info = slot_info >> 12;
     end else begin
       kept_valid = slot_valid;
-      kept_announced = slot_announced | {announce_slot1, announce_slot0};
+      kept_announced = slot_announced | announce_slot;
       kept_info = slot_info;
     end
   end
 
-  assign append_at0 = complete && !kept_valid[0];
-  assign append_at1 = complete && kept_valid[0];
+  assign append = {SLOTS{complete}} & ~kept_valid & {kept_valid[SLOTS-2:0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,17 +183,14 @@ module pp_core_ingress (
       slot_announced <= '0;
       slot_info <= '0;
     end else begin
-      slot_valid <= kept_valid | {append_at1, append_at0};
-      slot_announced <= kept_announced | {append_at1 && announce_direct, append_at0 && announce_direct};
-      if (append_at0) begin
-        slot_info[0] <= complete_info;
-      end else begin
-        slot_info[0] <= kept_info[0];
-      end
-      if (append_at1) begin
-        slot_info[1] <= complete_info;
-      end else begin
-        slot_info[1] <= kept_info[1];
+      slot_valid <= kept_valid | append;
+      slot_announced <= kept_announced | (append & {SLOTS{announce_direct}});
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (append[slot]) begin
+          slot_info[slot] <= complete_info;
+        end else begin
+          slot_info[slot] <= kept_info[slot];
+        end
       end
     end
   end
@@ -270,7 +264,7 @@ module pp_core_ingress (
     if (!rst_n) begin
       owed_cells <= '0;
     end else begin
-      owed_cells <= owed_cells + {1'b0, complete} - {1'b0, drive_done};
+      owed_cells <= owed_cells + 3'(complete) - 3'(drive_done);
     end
   end
 
@@ -281,13 +275,13 @@ module pp_core_ingress (
       verdict_ahead <= '0;
     end else if (take_verdict) begin
       verdict_held <= 1'b1;
-      verdict_ahead <= owed_cells - {1'b0, drive_done};
+      verdict_ahead <= owed_cells - 3'(drive_done);
     end else begin
       if (verdict_release) begin
         verdict_held <= 1'b0;
       end
-      if (drive_done && verdict_ahead != 2'd0) begin
-        verdict_ahead <= verdict_ahead - 2'd1;
+      if (drive_done && verdict_ahead != 3'd0) begin
+        verdict_ahead <= verdict_ahead - 3'd1;
       end
     end
   end

@@ -10,6 +10,7 @@ module gw_engine_fifo #(
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
   output logic [WIDTH-1:0]           head,
+  output logic [WIDTH-1:0]           second,
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
@@ -50,6 +51,7 @@ module gw_engine_fifo #(
   end
 
   assign head = entry_q[read_index_q];
+  assign second = entry_q[read_index_q == LAST ? '0 : read_index_q + 1'b1];
   assign count = count_q;
 
   // a push into a full FIFO is lost

@@ -14,6 +14,7 @@ module gw_ingress_commit
   // commit of one flit tag
   input  logic             start,
   input  logic [2:0]       start_target,
+  input  logic             start_written,
   input  logic [2:0]       slot_count,
   input  logic [3:0][4:0]  slot_target,
   input  logic [3:0][9:0]  slot_head,
@@ -150,6 +151,7 @@ module gw_ingress_commit
     end else begin
       done <= 1'b0;
       case (state_q)
+        // With every descriptor write already made, the first list is offered at once.
         IDLE: begin
           if (start) begin
             state_q <= WAIT;
@@ -159,6 +161,17 @@ module gw_ingress_commit
             slot_total_q <= slot_count;
             remaining_q <= chain_count;
             cell_q <= chain_head;
+            if (start_written && slot_count != '0) begin
+              state_q <= SLOT;
+              splice_valid_q <= 1'b1;
+              splice_queue <= queue_of(slot_target[0]);
+              splice_head <= slot_head[0];
+              splice_tail <= slot_tail[0];
+              splice_tail_tlp <= slot_tail_tlp[0];
+              splice_count <= slot_tlps[0];
+              splice_credits <= slot_credits[0];
+              splice_head_credits <= slot_head_credits[0];
+            end
           end else if (walk_start) begin
             state_q <= WAIT;
             walking_q <= 1'b1;

@@ -92,7 +92,8 @@ module gw_ingress_engine
 );
 
   localparam logic [2:0] OWN_PORT = 3'(PORT);
-  localparam int CELL_DEPTH = 4;
+  localparam int CELL_DEPTH = 6;
+  localparam int ANNOUNCED = 5;
 
   // descriptor field groups, one write mask bit each
   localparam logic [5:0] GROUP_NEXT = 6'b000001;
@@ -223,11 +224,12 @@ module gw_ingress_engine
   logic        info_flush;
   logic        info_empty;
   cell_info_t  info_head;
-  logic [1:0]  info_count;
+  cell_info_t  info_second;
+  logic [2:0]  info_count;
 
   gw_engine_fifo #(
     .WIDTH ($bits(cell_info_t)),
-    .DEPTH (2)
+    .DEPTH (ANNOUNCED)
   ) u_info_queue (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -236,25 +238,17 @@ module gw_ingress_engine
     .push_data (cell_info_q),
     .pop       (wr_grant || info_flush),
     .head      (info_head),
+    .second    (info_second),
     .count     (info_count)
   );
 
   assign info_empty = info_count == '0;
   assign info_flush = port_reset && !wr_req;
 
-  // the cell behind the head, which is always the last one pushed
-  cell_info_t info_tail_q;
-
-  always_ff @(posedge clk) begin
-    if (cell_valid_q) begin
-      info_tail_q <= cell_info_q;
-    end
-  end
-
-  // the partition announces at most two cells ahead of their grants
+  // the partition announces at most five cells ahead of their grants
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
-      assert (!(cell_valid_q && info_count == 2'd2 && !wr_grant));
+      assert (!(cell_valid_q && info_count == 3'(ANNOUNCED) && !wr_grant));
     end
   end
 
@@ -284,7 +278,7 @@ module gw_ingress_engine
   logic       request_keep;
   cell_info_t request_behind;
   logic       hold_ahead;
-  logic [1:0] info_count_next;
+  logic [2:0] info_count_next;
   logic       g1_valid_q;
   cell_event_t g1_cell_q;
   logic [2:0] cell_count;
@@ -303,11 +297,11 @@ module gw_ingress_engine
                      || walk_busy_q
                      || bad_pending_q != '0
                      || verdict_count > 3'd1
-                     || 3'(cell_count) + 3'(g1_valid_q) + 3'd1 > 3'(CELL_DEPTH);
+                     || 4'(cell_count) + 4'(g1_valid_q) + 4'd1 > 4'(CELL_DEPTH);
 
   // A cell that arrives with no request raised and no cell queued asks for its lane from the
-  // input register, a cycle before the queue could raise it. Without this the partition's two
-  // announced cells do not cover the grant loop of four-unit cells. request_open_q says ahead
+  // input register, a cycle before the queue could raise it. Without this the two four-unit
+  // cells that the partition's ring holds do not cover their grant loop. request_open_q says ahead
   // of time that the request register will be free, the info queue empty and no hold raised;
   // it counts every event of this cycle that could raise a hold in the next.
   assign request_direct = cell_valid_q && request_open_q && !port_reset;
@@ -321,19 +315,19 @@ module gw_ingress_engine
                    || bad_pending_q != '0
                    || verdict_push_bad
                    || 3'(verdict_count) + 3'(verdict_push) > 3'd1
-                   || 3'(cell_count) + 3'(g1_valid_q) + 3'(wr_grant) + 3'd1 > 3'(CELL_DEPTH);
+                   || 4'(cell_count) + 4'(g1_valid_q) + 4'(wr_grant) + 4'd1 > 4'(CELL_DEPTH);
 
   // A granted request stays up for the cell behind it, so a short cell costs two cycles
   // rather than three.
-  assign request_behind = (info_count == 2'd2) ? info_tail_q : cell_info_q;
+  assign request_behind = (info_count >= 3'd2) ? info_second : cell_info_q;
   assign request_keep = wr_grant
-                     && (info_count == 2'd2 || (info_count == 2'd1 && cell_valid_q))
+                     && (info_count >= 3'd2 || (info_count == 3'd1 && cell_valid_q))
                      && !hold_ahead;
 
   always_comb begin
-    info_count_next = info_count + 2'(cell_valid_q);
-    if ((wr_grant || info_flush) && info_count != 2'd0) begin
-      info_count_next = info_count_next - 2'd1;
+    info_count_next = info_count + 3'(cell_valid_q);
+    if ((wr_grant || info_flush) && info_count != 3'd0) begin
+      info_count_next = info_count_next - 3'd1;
     end
   end
 
@@ -344,7 +338,7 @@ module gw_ingress_engine
       next_quad_q <= 2'd1;
     end else begin
       wr_req_q <= request_next;
-      request_open_q <= !request_next && info_count_next == 2'd0 && !hold_ahead;
+      request_open_q <= !request_next && info_count_next == 3'd0 && !hold_ahead;
       if (request_keep) begin
         request_units_q <= request_behind.units;
         request_any_q <= request_behind.first;
@@ -620,6 +614,7 @@ module gw_ingress_engine
   step_t       step_q;
   logic        advance;
   logic        event_verdict;
+  logic        event_handover;
   logic        event_cell;
   logic        handover_work;
   logic        cleanup_rewind;
@@ -859,6 +854,10 @@ module gw_ingress_engine
   // step decisions
 
   assign event_verdict = step_q == EVENT && verdict_ready;
+
+  // A good verdict without fixes is handed over at once, which saves the HANDOVER cycle on
+  // the path to the splice.
+  assign event_handover = event_verdict && verdict_head.good && verdict_head.fix_valid == 2'b00;
   assign event_cell = step_q == EVENT && !verdict_ready && cell_ready;
 
   // A TLP that starts while one is open means that the data link restarted in the middle of
@@ -897,7 +896,11 @@ module gw_ingress_engine
 
     case (step_q)
       EVENT: begin
-        if (event_verdict && verdict_head.good) begin
+        if (event_handover) begin
+          advance = !handover_work || !owned_q[verdict_head.tag] && !parked_q;
+          park = advance && handover_work && !commit_free;
+          take_verdict = advance;
+        end else if (event_verdict && verdict_head.good) begin
           write_push = verdict_head.fix_valid[0] && !fix_next && !fix_dead && fix_fresh_q && !fix_merge
                        && !write_full;
           write_cell = fix_cell;
@@ -1003,7 +1006,7 @@ module gw_ingress_engine
     end
   end
 
-  assign commit_start = commit_free && (parked_q || step_q == HANDOVER && advance && handover_work);
+  assign commit_start = commit_free && (parked_q || (step_q == HANDOVER || event_handover) && advance && handover_work);
 
   // in-order stage registers
   always_ff @(posedge clk) begin
@@ -1024,7 +1027,19 @@ module gw_ingress_engine
     end else begin
       case (step_q)
         EVENT: begin
-          if (event_verdict && verdict_head.good && advance) begin
+          if (event_handover) begin
+            if (advance) begin
+              ckpt_valid_q[verdict_head.tag] <= 1'b0;
+              ckpt_first_q <= !verdict_head.tag;
+              if (handover_work) begin
+                owned_q[verdict_head.tag] <= 1'b1;
+              end
+              if (park) begin
+                parked_q <= 1'b1;
+                parked_tag_q <= verdict_head.tag;
+              end
+            end
+          end else if (event_verdict && verdict_head.good && advance) begin
             step_q <= verdict_head.fix_valid[1] ? FIX_SECOND : HANDOVER;
             if (verdict_head.fix_valid[0] && !fix_next && fix_merge) begin
               pend_fix_q <= fix_word;
@@ -1369,10 +1384,26 @@ module gw_ingress_engine
 
   // commit engine
   logic [2:0] commit_target;
+  logic       commit_written;
   logic       walk_start_now;
+  logic       slot_tag;
 
   assign walk_start_now = cleanup_q == FREE_OPEN && !walk_busy_q && tlp_q.open || stale_start;
   assign commit_target = write_target;
+
+  // A handover pushes no write in its own cycle, so the registered counts alone say that every
+  // write is made, and the pushes of this cycle stay off the commit engine's enables.
+  assign commit_written = write_push_count_q == write_pop_count_q && !parked_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_enable) begin
+      assert (!(commit_start && !parked_q && write_push));
+    end
+  end
+
+  // An idle commit engine sees the lists of the tag it would start on, so that its first offer
+  // does not wait on the start decision.
+  assign slot_tag = commit_busy ? commit_tag_q : commit_tag;
 
   gw_ingress_commit u_commit (
     .clk                 (clk),
@@ -1381,14 +1412,15 @@ module gw_ingress_engine
     .port_reset          (port_reset),
     .start               (commit_start),
     .start_target        (commit_target),
-    .slot_count          (slot_count_q[commit_start ? commit_tag : commit_tag_q]),
-    .slot_target         (slot_target_q[commit_tag_q]),
-    .slot_head           (slot_head_q[commit_tag_q]),
-    .slot_tail           (slot_tail_q[commit_tag_q]),
-    .slot_tail_tlp       (slot_tail_tlp_q[commit_tag_q]),
-    .slot_tlps           (slot_tlps_q[commit_tag_q]),
-    .slot_credits        (slot_credits_q[commit_tag_q]),
-    .slot_head_credits   (slot_head_credits_q[commit_tag_q]),
+    .start_written       (commit_written),
+    .slot_count          (slot_count_q[slot_tag]),
+    .slot_target         (slot_target_q[slot_tag]),
+    .slot_head           (slot_head_q[slot_tag]),
+    .slot_tail           (slot_tail_q[slot_tag]),
+    .slot_tail_tlp       (slot_tail_tlp_q[slot_tag]),
+    .slot_tlps           (slot_tlps_q[slot_tag]),
+    .slot_credits        (slot_credits_q[slot_tag]),
+    .slot_head_credits   (slot_head_credits_q[slot_tag]),
     .chain_count         (chain_count_q[commit_tag]),
     .chain_head          (chain_head_q[commit_tag]),
     .walk_start          (walk_start_now),
