@@ -262,6 +262,70 @@ runs during this work.
 
     FOUR-STATE PASS: no control output unknown for 200 ns after reset
 
+The ordering run of run 028
+---------------------------
+
+The testbench of run 028 ends the ``ordering`` run with the commit model's lookahead case, and with
+these changes that run fails from simulator seed 1::
+
+    [15545000] ERROR: ordering: port 5 class 0 has 23/255 credits after traffic, allocation 24/256
+    BENCH FAIL (1 errors)
+
+No credit is lost. In a private build with a probe in the control block we added up every splice,
+drop and departure of port 5 over the run. Port 5 spliced 605 Posted TLPs with 1,281 data credits,
+and the same 605 TLPs and 1,281 credits came back as departures. The other two classes balance as
+well. The last of them is write E of the lookahead case, which left queue (6, P) at 15,510 ns, and
+its credit reached the receive credits of port 5 at 15,512 ns. E reached port 6's partner and the
+bench read the partners' credits at 15,545 ns, while port 5's partner saw 24/256 only at 15,554 ns.
+A copy of the bench that keeps watching after the check shows the change::
+
+    PROBE             15545000 TBCHECK avail5=23/255
+    PROBE             15554000 TBAVAIL5 24/256
+
+The lookahead case ends on ``wait_delivered`` of E and ``check_credits`` follows at once, whereas
+every earlier check of the run comes after ``wait_quiet`` and its 40 quiet cycles. E needs about 35
+cycles from its queue to its partner, and the credit about 44 to port 5's partner, because it waits
+for the FC update of a later flit (at least every 32 cycles with only Posted credits moving, under
+Flow control updates in the specification). The check therefore passes or fails by the phase of
+port 5's flits, and the main line without these changes fails the same way at another seed.
+
+.. list-table:: ``ordering`` run by simulator seed (``+verilator+seed+N``), credits of port 5 class 0 at the check
+   :header-rows: 1
+
+   * - seed
+     - ``9256e41`` (without the changes)
+     - ``7c60199`` (with them)
+   * - 1
+     - 24/256, pass
+     - 23/255, fails
+   * - 2, 3, 4, 6, 7
+     - 24/256, pass
+     - 24/256, pass
+   * - 5
+     - 23/255, fails
+     - 24/256, pass
+   * - 8
+     - 24/256, pass
+     - 23/255, fails
+
+The table comes from the copy with the probe, which prints the credits at the moment of the check.
+Seeds 1, 5 and 8 of ``9256e41`` and seed 1 of ``7c60199`` were also run on the bench as committed,
+with the same results. In every failing case the partner sees 24/256 nine cycles later.
+
+The RTL was not changed. The check needs ``wait_quiet`` after the lookahead case, before
+``check_splice_totals`` and ``check_credits``. A private build of ``7c60199`` with that one line added
+to the bench passes ``ordering`` at seeds 1 to 8. Its other ten runs at seed 1 pass and fail as in
+the sign-off run of ``f616db6`` above (``credits_full_rate`` at 909 per mille, ``workload`` at 778,
+latency 35 cycles). The committed bench is unchanged, so the sign-off run of ``7c60199`` still fails
+``ordering``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 34 s
+    FAIL  bench        21 of 23 items passed, 244 s
+            fail run/test=ordering: BENCH FAIL (1 errors), after: [15545000] ERROR: ordering: port 5 class 0 has 23/255 credits after traffic, allocation 24/256; ...
+            fail run/test=credits_full_rate: BENCH FAIL (1 errors), after: [3840000] ERROR: 64-byte writes at full rate carry 909 per mille, below 990; ...
+    figures: bench_link_utilization_permille=778 bench_queue_latency_cycles=35
+
 What was not checked
 --------------------
 
@@ -278,3 +342,5 @@ What was not checked
 * Only seed 1 of the ``latency`` run was measured with the probe. All eleven runs were also run from
   seeds 2 and 3 in the private build. They pass and fail as on ``023e0d3`` (``credits_full_rate`` at
   888 per mille on both), and the latency figure is 35 at both seeds.
+* The ``ordering`` run was compared over simulator seeds 1 to 8 only, and the change of the bench
+  was tried only in a private build.
