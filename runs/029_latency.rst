@@ -316,7 +316,7 @@ The RTL was not changed. The check needs ``wait_quiet`` after the lookahead case
 ``check_splice_totals`` and ``check_credits``. A private build of ``7c60199`` with that one line added
 to the bench passes ``ordering`` at seeds 1 to 8. Its other ten runs at seed 1 pass and fail as in
 the sign-off run of ``f616db6`` above (``credits_full_rate`` at 909 per mille, ``workload`` at 778,
-latency 35 cycles). The committed bench is unchanged, so the sign-off run of ``7c60199`` still fails
+latency 35 cycles). The sign-off run of ``7c60199``, with the bench as it then stood, failed
 ``ordering``::
 
     PASS  lock         2 of 2 items passed, 0 s
@@ -325,6 +325,9 @@ latency 35 cycles). The committed bench is unchanged, so the sign-off run of ``7
             fail run/test=ordering: BENCH FAIL (1 errors), after: [15545000] ERROR: ordering: port 5 class 0 has 23/255 credits after traffic, allocation 24/256; ...
             fail run/test=credits_full_rate: BENCH FAIL (1 errors), after: [3840000] ERROR: 64-byte writes at full rate carry 909 per mille, below 990; ...
     figures: bench_link_utilization_permille=778 bench_queue_latency_cycles=35
+
+The changes were taken off the main line for this failure (``9256e41``) and merged again once the
+bench waited for quiet links before the check (``6742945``).
 
 What was not checked
 --------------------
