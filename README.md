@@ -18,8 +18,8 @@ the north edge; grey cells are hold buffers and fill. The top after placement is
 
 ## Targets and results
 
-The design is not signed off. Testbench figures come from commit `36e4f56`, which holds the
-read engine fix of run 027 and the testbench of run 028, and not the latency changes of run 029. The
+The design is not signed off. Testbench figures come from commit `8586962`, which holds the
+read engine fix of run 027, the testbench of run 028 and the latency changes of run 029. The
 partition's figures come from run 024, its third full sign-off run, on the partition RTL of `3d8677b` (unchanged since run 019) and the flow of
 `a5a3909`, judged with the top RTL of `f719ec9`. The top was placed in run 016 and its clock tree
 tried in run 014 on the placement of run 011; its global route (run 018) shows that the floorplan
@@ -34,8 +34,8 @@ cannot carry its nets, and the split of the shared buffer into halves (run 023) 
 | top cells | about 20,000 (limit 40,000, size bar 60,000) | 315,207 | 016 |
 | partition utilisation | 54% to start | 54% placed, 59.6% final | 024 |
 | outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 127 x 197 um | 016, 024 |
-| link utilisation | at least 990 per mille | 789 (workload run); 892 in `credits_full_rate` | bench at `36e4f56` |
-| queue latency | at most 24 core cycles | 42 (latency run, flit ending 14 short reads); 35 in run 029, reverted | bench at `36e4f56`, 029 |
+| link utilisation | at least 990 per mille | 778 (workload run); 909 in `credits_full_rate` | bench at `8586962` |
+| queue latency | at most 24 core cycles | 35 (latency run, flit ending 14 short reads) | bench at `8586962` |
 | core_clk insertion and skew | 600 ps, 100 ps | partition: 244.6 ps inside against its 120 ps share, skew 56.4 ps; top tree estimate: 1,055 to 1,068 ps to the partitions' registers, skew 306 ps | 024, 014 |
 | pclk insertion and skew | 350 ps, 80 ps | 301.2 ps, skew 83.3 ps at SS (71.9 ps at FF) | 024 |
 | clock offsets | within 150 ps of balanced arrival | replay SRAMs -87, PIPE transmit -38, PIPE receive -137 ps at SS (`doc/clock_offsets.rst`) | 024 |
@@ -66,22 +66,25 @@ the clock measurement had crashed before. The scan shift of every chain of the t
 target that shows it failing on a bad input.
 
 Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
-- Nine of the eleven testbench runs pass at `36e4f56`. `credits_full_rate` carries 892 per mille
-  against 990 with 64-byte writes, the workload gives 789 per mille and the latency run 42 cycles
+- Ten of the eleven testbench runs pass at `8586962`. `credits_full_rate` carries 909 per mille
+  against 990 with 64-byte writes, the workload gives 778 per mille and the latency run 35 cycles
   against 24 (R12). The lane arbitration study of run 026 found that the lanes alone carry 888 per
   mille at full load even when no port waits for credits (R26, serious): readers lose about 10% of
   their slots to other readers of their quad. A second reader a quad lifted the lowest port to 930,
   but every form of it deepened the read booking loop, which is single-cycle and already deeper
   than the allocate loop (R27, serious), so none was kept. The lane booking of run 020 was
-  reverted earlier for R21 and R22. The bench's runs take 45 s against 40 s on a loaded machine
+  reverted earlier for R21 and R22. The bench's runs take 42 s against 40 s on a loaded machine
   (about 39 s alone).
-- `routing` fails on a check added in run 028: while port 3 is down, every source stays short of
-  credits, because a TLP whose read started before the link fell is read to its end and waits for
-  landing places that the partition does not free while its link is down.
-- Run 029 cut the latency to 35 cycles (five announced cells in the partition, an earlier handover
-  and splice at the top) but loses one Posted credit in the `ordering` run of run 028, so it was
-  taken off the main line again. Its record lists the two steps that still hold the latency
-  above 24: lane grants and the in-order stage, each one one-cell TLP every two cycles.
+- Run 029 cut the latency from 42 to 35 cycles with five announced cells in the partition and an
+  earlier handover and splice at the top, and lowered the workload figure from 789 to 778, which
+  was not looked into. Its record names the two steps that still hold the latency above 24: lane
+  grants and the in-order stage, each taking a one-cell TLP only every two cycles. The partition
+  change is not yet in a physical build (run 031 used the partition RTL of `3d8677b`).
+- The drain check of run 028 failed in `routing` without run 029's changes: while port 3 was down,
+  every source stayed short of credits, because a TLP whose read started before the link fell is
+  read to its end and waits for landing places that the partition does not free while its link is
+  down. With run 029 the run passes from seed 1, but that cause was not changed, so it can return
+  with other timing.
 - Coverage, mutants and the gate-level runs wait for a passing bench, so RTL freeze is not declared.
   A scratch run of both checks without the three failing runs (run 028, not a sign-off result)
   gave 96.8% of lines, 94.9% of branches, and 21 of 30 and 13 of 20 mutants caught against 26 and
