@@ -21,29 +21,29 @@ scale with the balanced arrival at FF.
    * - replay SRAMs ``u_transmit.u_replay0.u_sram``, ``u_transmit.u_replay1.u_sram``
      - hold at the SRAM inputs, read path
      - -60 ps
-     - 210 ps
-     - 183 ps (-87)
-     - 136 ps (-45, scheduled -40)
+     - 211 ps
+     - 186 ps (-85)
+     - 138 ps (-42, scheduled -40)
    * - PIPE transmit output registers (130, the fan-in of ``pipe_tx_*``)
      - ``pipe_tx_*`` due 400 ps before the edge at the pin
      - -40 ps
-     - 230 ps
-     - 232 ps (-38)
-     - 157 ps (-23, scheduled -27)
+     - 231 ps
+     - 226 ps (-45)
+     - 151 ps (-29, scheduled -27)
    * - PIPE receive input registers (130, the fan-out of ``pipe_rx_*``)
      - hold of ``pipe_rx_*`` with 0 ps minimum delay at the pin
      - -120 ps
-     - 150 ps
-     - 133 ps (-137)
-     - 80 ps (-101, scheduled -80)
+     - 151 ps
+     - 133 ps (-138)
+     - 80 ps (-100, scheduled -80)
 
 Each arrival is the mean over the group, with its offset from the balanced arrival in parentheses.
-The balanced arrival of ``pclk`` is 270 ps at SS and 181 ps at FF.
+The balanced arrival of ``pclk`` is 271 ps at SS and 180 ps at FF.
 
 The scheduled arrivals are the balanced arrival plus the offset, which scales with the balanced
 arrival at FF. The achieved arrivals come from ``make measure-port_partition``
-(``flow/scripts/measure_clocks.tcl``) on the final layout of run 024 with extracted parasitics,
-from the flow of commit ``a5a3909`` (partition RTL unchanged since ``3d8677b``). The SRAM models
+(``flow/scripts/measure_clocks.tcl``) on the final layout of run 031 with extracted parasitics,
+from the flow of commit ``82e6f26`` (partition RTL unchanged since ``3d8677b``). The SRAM models
 have a typical view only, so the SRAM rows are estimates.
 
 The transmit registers were scheduled at -100 ps until run 015. They met their budget there with
@@ -52,6 +52,8 @@ few taps between the pin and the leaves, so a group can land 20 to 30 ps from it
 tree step hangs each group on placement parasitics, and routing then moves it: in run 019 the
 replay SRAMs landed at -37 ps against -60 ps, and in run 024, though the tree step had them within
 1 ps of their target, at -87 ps. The difference from the schedule counts against the 80 ps of
-``pclk`` skew, which is measured from the scheduled arrivals: 83.3 ps at SS and 71.9 ps at FF in
-run 024, against 74.7 ps and 66.3 ps in run 019 and 90.9 ps at SS in run 015, so run 024 misses
-the skew limit at SS. Every achieved offset is within the 150 ps of the specification.
+``pclk`` skew, which is measured from the scheduled arrivals. That skew was 83.3 ps at SS in run
+024, but it was set by registers behind lightly loaded clock-gate copies 52 ps ahead of the
+balanced arrival, not by the SRAMs. Since run 031 the tree step puts a buffer ahead of every gate
+copy whose registers arrive more than 20 ps early, and the skew is 57.1 ps at SS and 55.7 ps at FF
+with the SRAMs still at -85 ps. Every achieved offset is within the 150 ps of the specification.
