@@ -150,3 +150,36 @@ the main line would first resynthesise the partition RTL that changed after this
 The skew after routing came out 2.4 ps under the trial's estimate, where run 024 had risen 9 ps.
 The replay SRAMs still land 25 ps ahead of their schedule, which now costs nothing. ``core_clk``
 insertion stays at about twice the plan's share; this run did not address it.
+
+Sign-off
+--------
+
+``signoff run signoff/port_partition.toml -j 10 --record`` from a checkout of ``c0fdd63`` with this
+build, 58 minutes::
+
+    PASS  slack        42 of 42 items passed, 917 s
+    PASS  drc          3 of 3 items passed, 2687 s
+    FAIL  clocks       16 of 18 items passed, 3174 s
+            fail pending/slew/func/TT: nothing fails under the pending row port_partition:clocks:slew/func/TT: remove the row
+            fail pending/slew/shift/TT: nothing fails under the pending row port_partition:clocks:slew/shift/TT: remove the row
+    PASS  ir           2 of 2 items passed, 3267 s
+    OPEN  gatesim      20 of 22 items passed, 3402 s
+    PASS  rtl          7 of 7 items passed, 3456 s
+    SIGNOFF FAIL port_partition (not signed off): 22 passed; failed: clocks; open: bench, coverage, mutants, gatesim
+
+The clock-pin slew is 51.7 ps at TT against 60 ps, so both slew rows are removed from the pending
+list and ``clocks`` has nothing left to fail. Setup is +8.9 ps at SS and hold +6.5 ps at FF and
++18.9 ps at SS, in both modes; IR drop is 0.78%; power 41.8 mW in the workload. Every other check
+that does not rest on the testbench passes. The testbench items are open on ``credits_full_rate``
+alone, which fails on the RTL and on both netlists (880 per mille on the netlists); the other ten
+runs pass on both netlists from every start.
+
+Not checked
+-----------
+
+* The checkout that was signed off carries the testbench and top RTL of ``c0fdd63``. The partition
+  RTL changed afterwards (five announced cells, run 029), so this layout is not that of the main
+  line's partition, and the next physical build of the partition starts from synthesis.
+* Hold at FF is 6.5 ps. Flat timing of the top with its partitions, which the top does not yet
+  reach, may read it a few ps worse.
+* The scan shift was not run again, since placement and the chains did not change from run 024.

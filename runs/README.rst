@@ -359,3 +359,15 @@ in this folder.
      - 318,854 (synthesis, hierarchy kept)
      - \-
      - ``030_top_size.rst``
+   * - 031
+     - 82e6f26 flow, 3d8677b partition RTL
+     - port_partition
+     - GDS, full sign-off run
+     - +8.9 (sign-off)
+     - 0.000
+     - +6.5
+     - 0
+     - 0 (router)
+     - 66,132 (final)
+     - 14,421 (design area with SRAMs, 60%)
+     - ``031_partition_clock_tree.rst``
