@@ -8,9 +8,9 @@ holds the shared buffer of 1,024 cells in 16 SRAMs, the buffer manager with 8 de
 SRAMs, 24 egress queues and the credit scheduler. The specification is `doc/plan.rst`, the
 ports and registers are in `doc/interface.rst`.
 
-![Port partition after routing, cells coloured by unit (run 024)](runs/pictures/port_partition_route_run24.png)
+![Port partition after routing, cells coloured by unit (run 031)](runs/pictures/port_partition_route_run31.png)
 
-The routed port partition of run 024 (127 x 197 um): the receive path in the west half, the
+The routed port partition of run 031 (127 x 197 um): the receive path in the west half, the
 transmit path and the two replay SRAMs in the east half, the crossing FIFOs and landing buffer along
 the north edge; grey cells are hold buffers and fill. The top after placement is in
 `runs/pictures/grasswren_place_run11.png`, and its congestion map in
@@ -20,28 +20,29 @@ the north edge; grey cells are hold buffers and fill. The top after placement is
 
 The design is not signed off. Testbench figures come from commit `8586962`, which holds the
 read engine fix of run 027, the testbench of run 028 and the latency changes of run 029. The
-partition's figures come from run 024, its third full sign-off run, on the partition RTL of `3d8677b` (unchanged since run 019) and the flow of
-`a5a3909`, judged with the top RTL of `f719ec9`. The top was placed in run 016 and its clock tree
+partition's figures come from run 031, its fourth full sign-off run, on the partition RTL of
+`3d8677b` and the flow of `82e6f26`, judged from a checkout of `c0fdd63`. The partition RTL on
+the main line has changed since (run 029), so its layout must be rebuilt from synthesis. The top was placed in run 016 and its clock tree
 tried in run 014 on the placement of run 011; its global route (run 018) shows that the floorplan
 cannot carry its nets, and the split of the shared buffer into halves (run 023) did not change that.
 `runs/README.rst` has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +1.1 ps, hold +3.5 ps at FF and +33.7 ps at SS, every mode and corner met at sign-off; top placed: -1,766 ps | 024, 016 |
+| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +8.9 ps, hold +6.5 ps at FF and +18.9 ps at SS, every mode and corner met at sign-off; top placed: -1,766 ps | 031, 016 |
 | apb_clk | 100 MHz | top placed, no miss in the apb_clk group | 011 |
-| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 58,385 at synthesis, 65,802 final | 024 |
+| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 58,385 at synthesis, 66,132 final | 031 |
 | top cells | about 20,000 (limit 40,000, size bar 60,000) | 315,207 | 016 |
-| partition utilisation | 54% to start | 54% placed, 59.6% final | 024 |
-| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 127 x 197 um | 016, 024 |
+| partition utilisation | 54% to start | 54% placed, 59.8% final | 031 |
+| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 127 x 197 um | 016, 031 |
 | link utilisation | at least 990 per mille | 778 (workload run); 909 in `credits_full_rate` | bench at `8586962` |
 | queue latency | at most 24 core cycles | 35 (latency run, flit ending 14 short reads) | bench at `8586962` |
-| core_clk insertion and skew | 600 ps, 100 ps | partition: 244.6 ps inside against its 120 ps share, skew 56.4 ps; top tree estimate: 1,055 to 1,068 ps to the partitions' registers, skew 306 ps | 024, 014 |
-| pclk insertion and skew | 350 ps, 80 ps | 301.2 ps, skew 83.3 ps at SS (71.9 ps at FF) | 024 |
-| clock offsets | within 150 ps of balanced arrival | replay SRAMs -87, PIPE transmit -38, PIPE receive -137 ps at SS (`doc/clock_offsets.rst`) | 024 |
-| hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 5.96% of cell area, no SLVT cell | 024 |
-| static IR drop | 1.0% partition, 2.0% top | partition VDD 0.79%, VSS 0.83% | 024 |
-| routing layers | partition M6, top M7 | partition routed on M2 to M6 without router markers; top has no route (2.4 million overflow) | 024, 018 |
+| core_clk insertion and skew | 600 ps, 100 ps | partition: 243.2 ps inside against its 120 ps share, skew 50.0 ps; top tree estimate: 1,055 to 1,068 ps to the partitions' registers, skew 306 ps | 031, 014 |
+| pclk insertion and skew | 350 ps, 80 ps | 297.3 ps, skew 57.1 ps at SS (55.7 ps at FF) | 031 |
+| clock offsets | within 150 ps of balanced arrival | replay SRAMs -85, PIPE transmit -45, PIPE receive -138 ps at SS (`doc/clock_offsets.rst`) | 031 |
+| hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 5.98% of cell area, no SLVT cell | 031 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.78% | 031 |
+| routing layers | partition M6, top M7 | partition routed on M2 to M6 without router markers; top has no route (2.4 million overflow) | 031, 018 |
 
 ## Status
 
@@ -50,18 +51,21 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and the review t
 models of the replay protocol and the commit pipeline, both passing (`make model`); the full RTL of
 both levels at full size with all 40 macros; the constraints of both levels in the `func` and `shift`
 modes; the floorplan and scan check, which also runs on a copy with planted faults; the four-state
-reset check of the top (`make four-state`, passing at `af69c79`); the crossing FIFO depth, kept at
+reset check of the top (`make four-state`, passing at `dc2f660`); the crossing FIFO depth, kept at
 8 (run 009). The port partition goes to GDS with its views (`make final-port_partition`,
 `views-port_partition`, each corner's Liberty written in a session of its own), and the top's
-floorplan and later stages now read those routed views. Its third full sign-off run (run 024)
+floorplan and later stages now read those routed views. Its fourth full sign-off run (run 031)
 passes lock, design, size, structure, placement, grid, macros, equivalence, the comparison of the
 netlist with the RTL (every register paired since synthesis keeps the RTL's registers, run 022),
-LVS, DRC, routing, electrical, parasitics, corners, power, IR drop, constrained, sdc and exceptions,
-with setup and hold met in every mode and corner, and its row is in `runs/signoff.csv`. Its two
-failures are pending rows under which nothing fails any more, since removed. The gate-level runs
-no longer fail on assertions from random starts (run 021). The partition's clock and cell measurements
-(`make measure-port_partition`) fail with their own verdicts on a faulty copy since run 024, where
-the clock measurement had crashed before. The scan shift of every chain of the top
+crossings, LVS, DRC, routing, electrical, parasitics, corners, power, IR drop, slack, constrained,
+sdc and exceptions, with setup and hold met in every mode and corner, and its row is in
+`runs/signoff.csv`. Its clocks check failed only on two pending rows for the clock-pin slew,
+which now passes (51.7 ps at TT against 60 ps), since removed; its pclk skew from the scheduled
+arrivals is 57.1 ps against 80 ps. What stays open there rests on the testbench: bench, coverage,
+mutants and the gate-level runs, where `credits_full_rate` alone fails. Both of its scan chains
+pass the scan shift. The partition's clock and cell measurements (`make measure-port_partition`)
+fail with their own verdicts on a faulty copy since run 024, where the clock measurement had
+crashed before. The scan shift of every chain of the top
 (`make scan-shift-grasswren`) and the flat timing script (`make flat-timing`) exist, each with a
 target that shows it failing on a bad input.
 
@@ -93,6 +97,8 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   027: the request is hidden in port reset and reads granted before it are read and freed without
   going out. The `reset_each` check of run 028 failed in two of its four rounds before the fix and
   passes after it.
+- The partition's `core_clk` takes 243.2 ps inside it against the plan's 120 ps share of the 600 ps
+  limit (run 031), and its layout holds the partition RTL of `3d8677b`, not the main line's.
 - The top cannot be routed on its floorplan (run 018, R2): up to 8,025 nets cross a cut through the
   SRAM row against 4,550 tracks. Splitting the shared buffer into a west and an east half (run 023,
   kept off the main line) brought the fullest cut to 159% only with placement regions, which did not
