@@ -117,8 +117,8 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   (Unit store) has 32 entries and a whole-flit decision at the first beat (run 010).
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`,
   which shorts them in the Verilog; the scan shift script renames them, the flow does not yet.
-- CI takes 31 to 33 minutes against an aim of 20 (1,969 s on a fresh clone of `71c5b86`), most of
-  it the top's synthesis (about 21 minutes) and its early sign-off run.
+- CI takes about 31 minutes against an aim of 20 (1,885 s on a fresh clone of `27140ab`, with other
+  runs on the machine), most of it the top's synthesis (about 21 minutes) and its early sign-off run.
 
 ## Building
 
