@@ -369,7 +369,9 @@ design as it stands.
      - None yet. A second reader a quad lifts the lowest port to 930, but in every form tried it
        deepens the read booking loop (R27), and booking ahead runs into R22.
      - ``credits_full_rate``, and the same run with 48 Posted credits as a measurement
-     - open, 892 per mille at 24 credits
+     - open, 909 per mille at 24 credits and 881 at 32 or 48, where the writers fall behind and
+       flits are replayed (run 032). A common four-slot frame for four-unit streams loses on the
+       workload in a cycle model and was not built (run 032).
    * - R27
      - The read booking loop (lane bookings, a reader's lane choice, the quad's round robin, the new
        booking) is single-cycle like the allocate loop and deeper: 13 cells and 1,282 ps against 10
@@ -379,4 +381,5 @@ design as it stands.
      - None yet. The loop must be timed with the allocate loop, and any change to the readers must be
        measured against it.
      - placed timing at SS at the top, with a group for the read booking loop
-     - open, from synthesis only
+     - open, from synthesis only: 15 cells and 1,270 ps against 9 cells and 1,003 ps at
+       ``b63af59`` (run 032)
