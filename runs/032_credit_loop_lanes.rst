@@ -118,31 +118,25 @@ writers lose about one try in four to another writer of their quad, the unit sto
 flit is dropped and replayed. So the credit default is a limit, and removing it exposes the lanes
 (R26), which give less than the credit wait did.
 
-What changed
-------------
+Defaults from the loop, built and not kept
+------------------------------------------
 
-The defaults now follow the plan's rule: Posted 32 header credits, Non-Posted 6, Completion 8, data
-credits unchanged (256, 8 and 64). An allocation costs h + d/4 cells, so the sum is
-96 + 8 + 24 = 128 cells a port and exactly 1,024. Posted data must stay at 256, because a 4,096-byte
-TLP needs 255, so the two cells went from the Non-Posted headers, which still carry one read every
-18 cycles or so over the loop. ``gw_core_registers.sv`` and ``gw_apb_registers.sv`` change their
-reset values, and the specification (Receive credits, Header credits and the credit loop, Sustained
-rates, the S5 row of Second review) and the interface specification (register table) say so.
+By the plan's rule the Posted header default should be 32: Posted 32 header credits, Non-Posted 6,
+Completion 8, data credits unchanged (256, 8 and 64). An allocation costs h + d/4 cells, so the sum
+is 96 + 8 + 24 = 128 cells a port and exactly 1,024. Posted data must stay at 256, because a
+4,096-byte TLP needs 255, so the two cells would come from the Non-Posted headers, which still carry
+one read every 18 cycles or so over the loop. We built this change in the register blocks' reset
+values, the specification and the interface specification, with the testbench's and the reference
+model's copies of the defaults following in a private copy.
 
-This lowers the 64-byte figure from 909 to 881 and raises the 16-byte messages from 287 to 334.
-We keep it apart from the record in its own commit, because the testbench and the reference model
-hold copies of the defaults that must follow in the same landing:
+It lowers the 64-byte figure from 909 to 881 and raises the 16-byte messages from 287 to 334, so it
+was not merged, and the main line keeps the Posted default of 24. The credit default is therefore
+a known shortfall against the plan's own rule (Header credits and the credit loop), which only
+matters once the lanes carry the full link. A landing of the change would also have to move the
+copies of the defaults in ``tb/bench_pkg.sv``, ``model/gw_model/credits.py``,
+``model/tests/test_switch.py`` and ``doc/models.rst``.
 
-* ``tb/bench_pkg.sv``: ``DEFAULT_ALLOC_HDR`` to ``'{32, 6, 8}`` and ``DEFAULT_ALLOC_REG`` to
-  ``'{32'h0001_0020, 32'h0000_0806, 32'h0000_4008}``.
-* ``tb/grasswren_tb.sv``: ``MESSAGE_SHARE_PERMILLE`` (260, from the old 27% of Sustained rates, now
-  33%) may be raised, and the comment of ``test_routing`` that gives 976 cells.
-* ``model/gw_model/credits.py``: ``DEFAULT_ALLOC``, and ``model/tests/test_switch.py``, which
-  expects 976 cells and the register value ``0x0001_0018``.
-* ``doc/models.rst`` (the ``ALLOC_P`` reset value) and the S5 row of the design review, which
-  still names the Posted default of 24.
-
-Without the testbench constants nine runs fail on the credit and register checks::
+With the change and without the testbench constants nine runs fail on the credit and register checks::
 
     FAIL  bench        14 of 23 items passed, 258 s
             fail run/test=workload: BENCH FAIL (1082 errors), after: [165000] ERROR: port 1: class 0 advertises 32/256 credits against an allocation of 24/256
