@@ -521,6 +521,28 @@ and none of its units is sent. A TLP whose first cell was requested earlier is s
 unit. The rule holds for every TLP whose first cell comes up from l + 1 until the cycle after
 ``sts_link_up`` is seen high again.
 
+From the data link reset of a restart the partition drops every unit that leaves its egress FIFO,
+until its link is UP and the TLP that it is dropping has ended. It still takes every unit on
+``egr_*`` and pulses ``egr_unit_done`` as each moves into the FIFO, so the top's count of free places
+keeps moving while the link is down, and a TLP sent to its last unit never waits for the link. No
+unit of a TLP that the partition held at the restart, or took while its link was down, reaches the
+link that comes up, and no TLP reaches it in part.
+
+.. list-table:: A read in progress when the port goes down
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Event
+     - Started TLP (first cell requested)
+     - TLP granted, first cell not yet requested
+   * - ``pclkN_rst_n``
+     - Every later cell discarded from r on. Reads granted before r + 3 are lost. The TLP departs with
+       its last cell, before ``cfg_port_clean`` rises.
+     - Discarded whole from r on, departs with its last cell.
+   * - Restart, ``sts_link_up`` falls
+     - Read and sent to its last unit. The partition drops it.
+     - Discarded whole from l + 1 on, departs with its last cell.
+
 Configuration and status (cfg_*, sts_*)
 ---------------------------------------
 

@@ -233,9 +233,12 @@ arrives, and the top frees the open TLP's cells when the first cell of the next 
 never starts while another is open in any other case.
 
 On the transmit side the restart ends the TLP being sent in the same way. The flit under way is
-finished with NOPs and takes no more units, and the rest of its open TLP is dropped from the egress
-FIFO as it arrives, so the first payload flit after the restart begins with a TLP start. A TLP
-behind it either goes out whole once the link is up again or is dropped with the restart.
+finished with NOPs and takes no more units. From the restart on, the packer drops every unit that it
+takes from the egress FIFO until the link is UP again and the TLP that it is dropping has ended. So
+every TLP that the partition holds at the restart, or receives while its link is down, is dropped
+whole, and the first payload flit after the restart begins with a TLP start. The landing buffer and
+the FIFO keep moving while the link is down, and each unit still returns its landing place, so the
+top can finish a TLP that it had started (Scheduler).
 
 Ack, Nak and replay
 -------------------
@@ -858,12 +861,29 @@ link is down its heads are taken without a credit check and their cells discarde
 and returns their credits to their sources.
 
 A TLP that was granted before the link went down is discarded in the same way when its first cell
-reaches the read engine while the link is down. The partition keeps the units that it holds for the
-next link and takes no more, so reading such a TLP could fill the landing buffer and hold up the
-drain behind it until the link returns. A TLP whose first cell was already requested is read to its
-end, because the partition drops the rest of the TLP that was open at the restart only when it sees
-its last unit. The engine takes the link state for this from ``rd_discard``, which the scheduler
-drives in every cycle.
+reaches the read engine while the link is down. The engine takes the link state for this from
+``rd_discard``, which the scheduler drives in every cycle.
+
+A TLP whose read has started when the port goes down is finished in one of two ways.
+
+* After a port reset the partition has lost every unit that it held. While the engine sees
+  ``sts_port_reset`` high it discards every cell at its head, the rest of a started TLP included, and
+  that TLP departs with its last cell before ``cfg_port_clean`` rises (Port reset cleanup). None of
+  its units reaches the new link.
+* After a restart without a reset the top sees ``sts_link_up`` fall six to ten cycles after the
+  partition, and it may have started another TLP in that time. A TLP whose first cell was already
+  requested is read to its end and its units are sent, because the partition may hold its first
+  units and drops the TLP only as a whole (Link initialisation). The partition drops those units and
+  returns their landing places, so the read goes on at the rate of the lanes and never waits for the
+  link. The TLPs behind it are discarded as their first cells come up.
+
+For example, port 3 restarts while the top is reading a 2,048-byte write (129 units) to it at half
+the link rate, with short writes and reads from three other ports queued behind it. Every source has
+all its credits back 47 to 192 cycles after ``sb_link_up`` falls, however far the read had got. If
+the partition kept the TLPs behind its open one for the next link instead, a restart while the top
+reads a 256-byte write behind the long one would leave that write's first units behind a full
+landing buffer and FIFO, so its read, and every TLP behind it, would wait until the link came back
+(run 034).
 
 A grant needs the next head of its class, whose cell and credits come from that TLP's first
 descriptor, so a queue is a chain of descriptor reads. The read engine therefore keeps one lookahead:

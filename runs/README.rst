@@ -371,3 +371,15 @@ in this folder.
      - 66,132 (final)
      - 14,421 (design area with SRAMs, 60%)
      - ``031_partition_clock_tree.rst``
+   * - 034
+     - b63af59, packer change in a private build
+     - grasswren and port_partition RTL
+     - testbench only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``034_drain_started_read.rst``
