@@ -57,6 +57,7 @@ module pp_transmit (
     .clk          (clk),
     .rst_n        (rst_n),
     .flush        (dl_reset),
+    .link_up      (link_state == 2'd3),
     .fifo_empty   (fifo_empty),
     .fifo_rdata   (fifo_rdata),
     .fifo_pop     (fifo_pop),

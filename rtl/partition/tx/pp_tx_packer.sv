@@ -2,12 +2,15 @@
 // wait in the held buffer, and the unit register in front of it is merged in the cycle it
 // is taken, so a beat can use a unit that has just arrived. A beat that runs out of data
 // at a TLP end is padded with NOP dwords. Inside a TLP it is not ready, and the flit
-// builder waits for the rest of the TLP. A data link reset empties the packer and drops
-// the rest of an open TLP, since the restarted partner expects a TLP start.
+// builder waits for the rest of the TLP. A data link reset empties the packer, and every
+// unit is then dropped until the link is up and the TLP being dropped has ended. The partner
+// expects a TLP start after the restart, and the egress FIFO keeps moving while the link is
+// down, so the top can finish a TLP that it had started.
 module pp_tx_packer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         flush,
+  input  logic         link_up,
 
   input  logic         fifo_empty,
   input  logic [130:0] fifo_rdata,
@@ -41,6 +44,7 @@ module pp_tx_packer (
   logic [2:0]   unit_dwords;
   logic         unit_last;
   logic         dropping;
+  logic         drop_inside;
 
   // merge of held dwords and the unit
   logic [2:0]  need;
@@ -98,12 +102,16 @@ module pp_tx_packer (
     if (!rst_n) begin
       unit_valid <= 1'b0;
       dropping <= 1'b0;
+      drop_inside <= 1'b0;
     end else if (flush) begin
       unit_valid <= 1'b0;
-      dropping <= unit_valid ? !unit_last : tail_open;
-    end else if (fifo_pop && dropping) begin
-      unit_valid <= 1'b0;
-      dropping <= !fifo_last;
+      dropping <= 1'b1;
+      drop_inside <= unit_valid ? !unit_last : tail_open;
+    end else if (dropping) begin
+      if (fifo_pop) begin
+        drop_inside <= !fifo_last;
+      end
+      dropping <= !(link_up && (fifo_pop ? fifo_last : !drop_inside));
     end else if (fifo_pop) begin
       unit_valid <= 1'b1;
     end else if (take_unit) begin

@@ -651,10 +651,10 @@ module gw_egress_engine (
   logic        head_discard;
 
   // A TLP whose first cell reaches the head while the link is down is discarded whole, like a
-  // drained head. The partition keeps units for the next link while its link is down, so
-  // reading such a TLP could fill the landing buffer and stop the drain behind it. A TLP that
-  // has started is read to its end, because the partition needs its last unit. The scheduler
-  // drives rd_discard from its link state in every cycle, so it is read here as that state.
+  // drained head, since none of it can go out. A TLP that has started is read to its end,
+  // because the partition drops units after a link restart until the TLP it is dropping has
+  // ended. The scheduler drives rd_discard from its link state in every cycle, so it is read
+  // here as that state.
   logic skip_tlp_q;
   logic head_skip;
 
