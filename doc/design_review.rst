@@ -105,7 +105,8 @@ First review
        dropped and counted, and Non-Posted requests answered with Unsupported Request.
      - routing run with a port going down in mid-traffic, in which every source must have the
        credits of the TLPs drained for that port back before its link returns
-     - passes (routing)
+     - passes (routing, seeds 1 to 8 with the packer rule of run 034; seeds 2 to 4 failed
+       before it)
    * - R10
      - An 11-bit order stamp wraps after 1,024 commits, about 0.7 us at full load, so a read can pass an
        older write that waits for credits.

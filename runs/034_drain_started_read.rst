@@ -98,11 +98,14 @@ The change adds one register (``drop_inside``) and a two-input condition on the 
     +      end
     +      dropping <= !(link_up && (fifo_pop ? fifo_last : !drop_inside));
 
-``pp_transmit`` passes ``link_state == 2'd3`` as ``link_up``. The partition RTL on the main line is the
-one whose layout is being rebuilt, so this commit carries the specification and this record, and the
-RTL change waits for the partition's next rebuild. Until then the partition does not meet the
-restart rule of Link initialisation, and the drain check can fail with other timing as it does from
-seeds 2 to 4.
+``pp_transmit`` passes ``link_state == 2'd3`` as ``link_up``. The change is on the main line in a
+commit of its own after this record. The partition layout of run 036 was built from the RTL before
+it, so that layout does not yet hold the packer rule, and the next partition rebuild takes it in.
+The sign-off bench of the main line with the change gives the same lines as ``b63af59``::
+
+    OPEN  bench        22 of 23 items passed, 203 s
+            fail run/test=credits_full_rate: BENCH FAIL (1 errors), after: [3840000] ERROR: 64-byte writes at full rate carry 909 per mille, below 990
+    figures: bench_link_utilization_permille=778 bench_queue_latency_cycles=35
 
 Results
 -------
@@ -192,8 +195,7 @@ of run 028: every source has all its credits back while the port is held in INIT
 What was not checked
 --------------------
 
-* The packer change is not in the repository, and nothing of it has been synthesised or laid out.
-  Its timing rests on its size only.
+* Nothing of the packer change has been synthesised or laid out. Its timing rests on its size only.
 * No gate-level run, coverage or mutant run was made with it.
 * The directed case ran from seed 1 only, and ``routing`` from seeds 1 to 8.
 * A restart whose down time is shorter than the rest of a started read, where the packer drops past
