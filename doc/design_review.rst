@@ -128,11 +128,11 @@ First review
      - serious
      - Per-flit lists per destination queue, spliced with one tail link, and ``sb_enq_*`` per egress
        port with a TLP count. Five announced cells per port let one-unit cells cross the boundary at
-       one a cycle. The top still grants a port's one-unit cells two cycles apart and takes a one-cell
-       TLP into its list in two cycles, which holds this case at 35 cycles (Latency budget in the
-       specification).
+       nearly one a cycle. The lane arbiter grants a port's one-unit cells on successive cycles from
+       the cell behind the request (``wr_next``), and the in-order stage takes a one-cell TLP into its
+       list in one cycle with one descriptor write (Latency budget in the specification).
      - latency run with a flit that ends 14 short TLPs
-     - fails: 35 cycles in the latency run against 24 (42 before run 029)
+     - passes: 23 cycles in the latency run (35 before run 033, 42 before run 029)
    * - R13
      - 20-byte TLPs take two units each, 1.48 units a cycle at the full link against one lane, so the
        FIFO fills in about 17 cycles and drop and replay repeat.

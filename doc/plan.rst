@@ -495,9 +495,10 @@ The loop is then five cycles from the announcement to the partition's grant regi
 for the units of the cell two places ahead to enter.
 
 Short cells need the slots instead of the ring. A flit can end fourteen one-unit TLPs, which arrive
-at one a cycle, and a slot is busy for the five cycles from its announcement to the drive. Five
-slots therefore let one-unit cells cross at one a cycle, where two slots let them cross at two every
-five cycles. The top takes up to five announced cells in its own queue.
+at one a cycle. When the top grants them on successive cycles, a slot is busy for six cycles, from the
+completion of its cell to the drive, so five slots let one-unit cells cross at five in every six
+cycles, where two slots let them cross at two every five cycles. The top takes up to five announced
+cells in its own queue.
 
 TLPs, units and cells
 =====================
@@ -641,7 +642,9 @@ ORs of the same four-way tree that finds the row, and the late allocate enters o
 frees.
 
 Descriptors live in eight two-port 128 x 64 register files (``u_desc0`` to ``u_desc7``), cell a in
-file a mod 8 at row a / 8. Link and count writes use the write mask.
+file a mod 8 at row a / 8. Link and count writes use the write mask. The next field of a list's tail
+is read only after another TLP has been linked behind it, so a one-cell TLP may be written with the
+cell behind it in the cell queue as its next cell before its list is known (Latency budget).
 
 .. list-table::
    :header-rows: 1
@@ -811,9 +814,9 @@ TLP in 14 cycles.
 
 Credits set only how much the partner may have in flight, not how fast it sends. A class that gets
 many credits back at once is spent in a burst at the line rate, and the unit store takes that burst
-(Unit store). A flit that ends many short TLPs reaches its queue later than the latency bound
-(Latency budget), because the top takes them at one every two cycles, so the rate above holds only
-while the receive path meets that bound for the flits that the partner sends.
+(Unit store). A flit that ends many short TLPs reaches its queue within the latency bound (Latency
+budget) only because the top takes its TLPs at one a cycle, and the rate above holds only while the
+receive path meets that bound for the flits that the partner sends.
 
 Data credits are not tight for short TLPs. At the line rate (14.75 bytes a cycle) a 129-cycle loop
 holds 1,903 bytes, 119 data credits, against 256 for Posted.
@@ -1258,7 +1261,7 @@ cycle before the last beat, and the longest path of a lone TLP is that of a four
 there. Its verdict follows its units through the FIFO and is driven after them.
 
 The table gives the planned cycle of each step for that cell and what the ``latency`` run of the
-top's testbench measures (run 029). Cycle 0 is the ``core_clk`` edge that follows the
+top's testbench measures (run 033). Cycle 0 is the ``core_clk`` edge that follows the
 ``pclk`` edge sampling the last beat, so ``pclk`` events are rounded up to the next core edge. The
 20-byte write (port 3) is a lone two-unit TLP whose cell is granted before the last beat, so only its
 verdict counts. The fourteenth read is the last TLP of the flit that ends fourteen 16-byte reads, the
@@ -1307,63 +1310,69 @@ worst case of the run.
      - 1
      - 7
      - verdict 6
-     - unit 13
+     - unit 7
    * - ``ing_cell_valid`` register in the partition
      - 1
      - 8
      - before the last beat
-     - 14
+     - 8
    * - top input register, grant decided (cycle g)
      - 1
      - 9
      - before the last beat
-     - 21
+     - 11
    * - grant to the last unit in the top input register (g + 4 + units - 1)
      - 7
      - 16
      - 1
-     - 25
+     - 15
    * - verdict behind the last unit, in the top input register
      - 1
      - 17
      - 9
-     - 26
+     - 16
    * - splice (descriptor writes, tail links, queue update)
      - 3 to 5
      - 20 to 22
      - 13
-     - 34
+     - 22
    * - ``sb_enq_*`` output register
      - 1
      - 21 to 23
      - 14
-     - 35
+     - 23
 
 A lone TLP meets the bound with ten cycles to spare. Its verdict is in the unit store two cycles
 after the last beat, reaches the top's input register at cycle 9, is handed to the commit engine at
 10, and the splice is offered at 11 and takes effect at 13.
 
-A flit that ends many short TLPs is slower, because the top takes its one-cell TLPs at one every two
-cycles while they arrive at one a cycle. The partition announces every one of the fourteen reads by
-cycle 14, with five cells announced and not yet granted (Assembly buffer). Two steps of the top then
-set the pace:
+A flit that ends many short TLPs is the hard case, because its fourteen one-cell reads arrive at one
+a cycle and all wait for one verdict. The top takes them at that rate:
 
-* The lane arbiter grants a port's one-unit cells two cycles apart, because the request for the cell
-  behind a granted one is refreshed only in the cycle after the grant. The fourteen grants take 26
-  cycles, the last at cycle 21.
-* The in-order stage of the ingress engine takes a one-cell TLP in two cycles, one for the cell and
-  its descriptor and one for the link into its per-flit list, since each is a descriptor write.
+* The ingress engine shows the lane arbiter the cell behind its request as well (``wr_next``). In the
+  cycle after a one-unit cell is granted, the request still names that cell, so the arbiter takes the
+  next cell from ``wr_next`` and a port's one-unit cells are granted on successive cycles. The engine
+  offers ``wr_next`` only for the first cell of a TLP, which every cell behind a one-unit cell is. It
+  keeps that request raised even when a hold comes up in the meantime, because the arbiter may already
+  have granted it.
+* The in-order stage appends a one-cell TLP to its per-flit list in the cycle that takes the cell,
+  when the TLP opens a list or joins the list whose tail is the one-cell TLP taken just before it.
+  Its descriptor is then the only write, since each such descriptor is written with its next field
+  already pointing at the cell behind it in the cell queue. Other TLPs still take a second cycle for
+  their link write.
+* When no route is queued, the router's output register serves a first cell directly, so the cell is
+  taken six cycles after its grant instead of seven.
+* The cell queue holds ten cells. At one cell a cycle five or six of them wait for their routes, and
+  ``wr_next`` is offered only while the queue also has room for the cell in the grant stage, the one
+  just granted, the request and the cell behind it.
 
-A first cell is taken seven cycles after its grant, once its header unit has reached the top and
-passed the router's two stages, so the last read is taken at 28. The list append, the handover, the
-wait for the last link write and the splice bring it into its queue at 34, shown at 35.
-
-Meeting the bound for this flit needs both steps at one TLP a cycle. The engine must show the arbiter
-the cell behind the one that it requests, so that one-unit cells can be granted back to back. The
-in-order stage must make one descriptor write per one-cell TLP, by holding the tail descriptor of each
-per-flit list and writing it together with the link when the next TLP of that list arrives, and
-writing the held tails at the handover. The fourteenth read would then be granted as if it were alone,
-at about cycle 9, and we estimate that it would be shown at about cycle 23.
+The partition pauses twice in the fourteen reads, because a cell slot is busy for six cycles, from
+the completion of its cell to the drive that the top's grant starts, and there are five slots
+(Assembly buffer). The last read is announced at 8, granted at 11 and taken at 17, and its verdict is
+handed over at 18. The commit engine waits a cycle for the last descriptor write, offers the splice at
+20, and the queue control applies it at 22, which ``sb_enq_*`` shows at 23. A sixth slot would remove
+both pauses, and a private build with six slots and six announced cells in the top shows the read at
+21 (run 033).
 
 FIFO pointer loops
 ------------------

@@ -698,6 +698,8 @@ module grasswren (
   logic [7:0][1:0]      wr_req_units;
   logic [7:0][1:0]      wr_req_quad;
   logic [7:0]           wr_req_any;
+  logic [7:0]           wr_next;
+  logic [7:0][1:0]      wr_next_units;
   logic [7:0]           wr_grant;
   logic [7:0][9:0]      wr_grant_cell;
   logic [7:0][1:0]      wr_grant_rot;
@@ -725,6 +727,8 @@ module grasswren (
     .wr_req_units  (wr_req_units),
     .wr_req_quad   (wr_req_quad),
     .wr_req_any    (wr_req_any),
+    .wr_next       (wr_next),
+    .wr_next_units (wr_next_units),
     .wr_grant      (wr_grant),
     .wr_grant_cell (wr_grant_cell),
     .wr_grant_rot  (wr_grant_rot),
@@ -827,6 +831,8 @@ module grasswren (
     .wr_req_units        (wr_req_units),
     .wr_req_quad         (wr_req_quad),
     .wr_req_any          (wr_req_any),
+    .wr_next             (wr_next),
+    .wr_next_units       (wr_next_units),
     .wr_grant            (wr_grant),
     .wr_grant_cell       (wr_grant_cell),
     .wr_grant_rot        (wr_grant_rot),

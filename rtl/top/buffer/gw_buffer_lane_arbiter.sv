@@ -15,6 +15,8 @@ module gw_buffer_lane_arbiter (
   input  logic [7:0][1:0] wr_req_units,
   input  logic [7:0][1:0] wr_req_quad,
   input  logic [7:0]      wr_req_any,
+  input  logic [7:0]      wr_next,
+  input  logic [7:0][1:0] wr_next_units,
   output logic [7:0]      wr_grant,
   output logic [7:0][9:0] wr_grant_cell,
   output logic [7:0][1:0] wr_grant_rot,
@@ -51,6 +53,8 @@ module gw_buffer_lane_arbiter (
   logic [3:0]                  writer_closed_next;
 
   logic [7:0][1:0]             write_hold;
+  logic [7:0][1:0]             request_units;
+  logic [7:0]                  request_any;
   logic [7:0]                  write_want;
   logic [7:0][3:0]             write_target;
   logic [7:0][1:0]             write_quad;
@@ -168,7 +172,7 @@ module gw_buffer_lane_arbiter (
     always_comb begin
       write_units[quad] = '0;
       for (int port = 0; port < 8; port++) begin
-        write_units[quad] = write_units[quad] | ({2{write_pick[quad][port]}} & wr_req_units[port]);
+        write_units[quad] = write_units[quad] | ({2{write_pick[quad][port]}} & request_units[port]);
       end
     end
 
@@ -181,12 +185,18 @@ module gw_buffer_lane_arbiter (
     end
   end
 
-  // target quad, one-hot
+  // In the cycle after a one-unit cell is granted, wr_req still shows that cell, and the
+  // writer's next cell comes from wr_next instead. The engine shows wr_next only for the first
+  // cell of a TLP, so it always takes the new-TLP quad.
   for (genvar port = 0; port < 8; port++) begin : g_write_port
     logic [3:0] preferred;
 
-    assign write_want[port] = wr_req[port] & (write_hold[port] == 2'd0);
-    assign preferred = wr_req_any[port] ? any_quad[port] : quad_after[port];
+    assign write_want[port] = (wr_grant[port] ? wr_next[port] : wr_req[port]) & (write_hold[port] == 2'd0);
+    assign request_units[port] = wr_grant[port] ? wr_next_units[port] : wr_req_units[port];
+    assign request_any[port] = wr_grant[port] | wr_req_any[port];
+
+    // target quad, one-hot
+    assign preferred = request_any[port] ? any_quad[port] : quad_after[port];
     assign write_target[port] = (|(preferred & quad_open)) ? preferred : fallback_quad[port];
     assign write_quad[port] = {write_target[port][3] | write_target[port][2], write_target[port][3] | write_target[port][1]};
   end
@@ -198,15 +208,13 @@ module gw_buffer_lane_arbiter (
     end
   end
 
-  // Write spacing: the next decision comes max(units, 2) cycles later. A one-unit cell waits
-  // the extra cycle because the request for the cell behind it is refreshed only in the cycle
-  // after the grant.
+  // write spacing: the next decision comes as many cycles later as the cell has units
   for (genvar port = 0; port < 8; port++) begin : g_write_hold
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_hold[port] <= '0;
       end else if (write_win[port]) begin
-        write_hold[port] <= (wr_req_units[port] == 2'd0) ? 2'd1 : wr_req_units[port];
+        write_hold[port] <= request_units[port];
       end else if (write_hold[port] != 2'd0) begin
         write_hold[port] <= write_hold[port] - 2'd1;
       end
@@ -215,7 +223,7 @@ module gw_buffer_lane_arbiter (
     always_ff @(posedge clk) begin
       wr_grant_cell[port] <= {write_quad[port], pool_first_row[write_quad[port]]};
       wr_grant_rot[port] <= lane_index[write_quad[port]] + phase + 2'd2;
-      wr_grant_units[port] <= wr_req_units[port];
+      wr_grant_units[port] <= request_units[port];
     end
   end
 

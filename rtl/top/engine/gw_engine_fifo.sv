@@ -1,7 +1,8 @@
 // Small synchronous FIFO with an occupancy count
 module gw_engine_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -11,6 +12,7 @@ module gw_engine_fifo #(
   input  logic                       pop,
   output logic [WIDTH-1:0]           head,
   output logic [WIDTH-1:0]           second,
+  output logic [WIDTH-1:0]           third,
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
@@ -50,8 +52,24 @@ module gw_engine_fifo #(
     end
   end
 
-  assign head = entry_q[read_index_q];
+  // A registered head keeps the entry select off the paths that start at the head.
+  if (HEAD_REGISTER) begin : g_head_register
+    logic [WIDTH-1:0] head_q;
+
+    always_ff @(posedge clk) begin
+      if (do_pop) begin
+        head_q <= (count_q >= COUNT_BITS'(2)) ? entry_q[read_index_q == LAST ? '0 : read_index_q + 1'b1] : push_data;
+      end else if (count_q == '0) begin
+        head_q <= push_data;
+      end
+    end
+
+    assign head = head_q;
+  end else begin : g_head_select
+    assign head = entry_q[read_index_q];
+  end
   assign second = entry_q[read_index_q == LAST ? '0 : read_index_q + 1'b1];
+  assign third = entry_q[INDEX_BITS'((32'(read_index_q) + 2) % DEPTH)];
   assign count = count_q;
 
   // a push into a full FIFO is lost

@@ -39,6 +39,8 @@ module gw_ingress_engine
   output logic [1:0]       wr_req_units,
   output logic [1:0]       wr_req_quad,
   output logic             wr_req_any,
+  output logic             wr_next,
+  output logic [1:0]       wr_next_units,
   input  logic             wr_grant,
   input  logic [9:0]       wr_grant_cell,
   input  logic [1:0]       wr_grant_rot,
@@ -92,7 +94,7 @@ module gw_ingress_engine
 );
 
   localparam logic [2:0] OWN_PORT = 3'(PORT);
-  localparam int CELL_DEPTH = 6;
+  localparam int CELL_DEPTH = 10;
   localparam int ANNOUNCED = 5;
 
   // descriptor field groups, one write mask bit each
@@ -135,7 +137,7 @@ module gw_ingress_engine
     logic [4:0] fix_seq1;
     logic       fix_entry0;
     logic       fix_entry1;
-    logic [3:0] mark;
+    logic [4:0] mark;
   } verdict_event_t;
 
   typedef struct packed {
@@ -225,6 +227,7 @@ module gw_ingress_engine
   logic        info_empty;
   cell_info_t  info_head;
   cell_info_t  info_second;
+  cell_info_t  info_third;
   logic [2:0]  info_count;
 
   gw_engine_fifo #(
@@ -239,6 +242,7 @@ module gw_ingress_engine
     .pop       (wr_grant || info_flush),
     .head      (info_head),
     .second    (info_second),
+    .third     (info_third),
     .count     (info_count)
   );
 
@@ -277,11 +281,17 @@ module gw_ingress_engine
   logic       request_next;
   logic       request_keep;
   cell_info_t request_behind;
+  logic       hold_events;
   logic       hold_ahead;
+  logic       hold_next;
+  logic       next_q;
+  logic [1:0] next_units_q;
+  logic       behind_valid;
+  cell_info_t behind_info;
   logic [2:0] info_count_next;
   logic       g1_valid_q;
   cell_event_t g1_cell_q;
-  logic [2:0] cell_count;
+  logic [3:0] cell_count;
   logic [1:0] bad_pending_q;
   logic [2:0] verdict_count;
   logic       verdict_push;
@@ -308,21 +318,45 @@ module gw_ingress_engine
   assign request_raise = !info_empty && !request_hold;
   assign request_next = wr_req_q ? (!wr_grant || request_keep) : (request_raise || request_direct);
 
-  assign hold_ahead = port_reset
-                   || cleanup_q != NORMAL
-                   || walk_busy_q
-                   || rewind
-                   || bad_pending_q != '0
-                   || verdict_push_bad
-                   || 3'(verdict_count) + 3'(verdict_push) > 3'd1
-                   || 4'(cell_count) + 4'(g1_valid_q) + 4'(wr_grant) + 4'd1 > 4'(CELL_DEPTH);
+  assign hold_events = port_reset
+                    || cleanup_q != NORMAL
+                    || walk_busy_q
+                    || rewind
+                    || bad_pending_q != '0
+                    || verdict_push_bad
+                    || 3'(verdict_count) + 3'(verdict_push) > 3'd1;
+  assign hold_ahead = hold_events || 4'(cell_count) + 4'(g1_valid_q) + 4'(wr_grant) + 4'd1 > 4'(CELL_DEPTH);
+  assign hold_next = hold_events || 4'(cell_count) + 4'(g1_valid_q) + 4'(wr_grant) + 4'd2 > 4'(CELL_DEPTH);
 
-  // A granted request stays up for the cell behind it, so a short cell costs two cycles
-  // rather than three.
+  // A granted request stays up for the cell behind it. When wr_next offered that cell behind a
+  // one-unit cell, the lane arbiter may already have granted it, so the request is kept whatever
+  // holds came up since.
   assign request_behind = (info_count >= 3'd2) ? info_second : cell_info_q;
   assign request_keep = wr_grant
                      && (info_count >= 3'd2 || (info_count == 3'd1 && cell_valid_q))
-                     && !hold_ahead;
+                     && (!hold_ahead || (next_q && request_units_q == 2'd0));
+
+  // The cell behind next cycle's request, offered on wr_next for the cycle after a one-unit
+  // grant. It must have room in the cell queue together with the request ahead of it.
+  always_comb begin
+    behind_valid = 1'b0;
+    behind_info = cell_info_q;
+    if (wr_grant) begin
+      if (info_count >= 3'd3) begin
+        behind_valid = 1'b1;
+        behind_info = info_third;
+      end else begin
+        behind_valid = info_count == 3'd2 && cell_valid_q;
+      end
+    end else begin
+      if (info_count >= 3'd2) begin
+        behind_valid = 1'b1;
+        behind_info = info_second;
+      end else begin
+        behind_valid = info_count == 3'd1 && cell_valid_q;
+      end
+    end
+  end
 
   always_comb begin
     info_count_next = info_count + 3'(cell_valid_q);
@@ -336,8 +370,11 @@ module gw_ingress_engine
       wr_req_q <= 1'b0;
       request_open_q <= 1'b0;
       next_quad_q <= 2'd1;
+      next_q <= 1'b0;
     end else begin
       wr_req_q <= request_next;
+      next_q <= request_next && behind_valid && behind_info.first && !hold_next;
+      next_units_q <= behind_info.units;
       request_open_q <= !request_next && info_count_next == 3'd0 && !hold_ahead;
       if (request_keep) begin
         request_units_q <= request_behind.units;
@@ -365,6 +402,8 @@ module gw_ingress_engine
   assign wr_req_units = wr_req_q ? request_units_q : cell_info_q.units;
   assign wr_req_any = wr_req_q ? request_any_q : cell_info_q.first;
   assign wr_req_quad = next_quad_q;
+  assign wr_next = next_q;
+  assign wr_next_units = next_units_q;
 
   // a grant only ever answers a raised request
   always_ff @(posedge clk) begin
@@ -428,20 +467,24 @@ module gw_ingress_engine
   // event queues of the in-order stage
   logic           cell_empty;
   cell_event_t    cell_head;
+  cell_event_t    cell_second;
   logic           take_cell;
   logic           route_empty;
-  logic [2:0]     route_count;
+  logic           route_ready;
+  route_t         route_queued;
+  logic [3:0]     route_count;
   route_t         route_head;
   logic           take_route;
   logic           verdict_empty;
   verdict_event_t verdict_head;
   logic           take_verdict;
   verdict_event_t verdict_in;
-  logic [3:0]     cell_pop_count_q;
+  logic [4:0]     cell_pop_count_q;
 
   gw_engine_fifo #(
     .WIDTH ($bits(cell_event_t)),
-    .DEPTH (CELL_DEPTH)
+    .DEPTH (CELL_DEPTH),
+    .HEAD_REGISTER (1'b1)
   ) u_cell_queue (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -450,6 +493,7 @@ module gw_ingress_engine
     .push_data (g1_cell_q),
     .pop       (take_cell),
     .head      (cell_head),
+    .second    (cell_second),
     .count     (cell_count)
   );
 
@@ -457,33 +501,40 @@ module gw_ingress_engine
 
   gw_engine_fifo #(
     .WIDTH ($bits(route_t)),
-    .DEPTH (CELL_DEPTH)
+    .DEPTH (CELL_DEPTH),
+    .HEAD_REGISTER (1'b1)
   ) u_route_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .checks_enable (checks_enable),
-    .push      (route_valid),
+    .push      (route_valid && !(route_empty && take_route)),
     .push_data (route_result),
     .pop       (take_route),
-    .head      (route_head),
+    .head      (route_queued),
     .count     (route_count)
   );
 
   assign route_empty = route_count == '0;
 
+  // With no route queued, the router's output register serves the first cell in the cycle it is
+  // loaded, a cycle before the queue would show it.
+  assign route_ready = !route_empty || route_valid;
+  assign route_head = route_empty ? route_result : route_queued;
+
   // Verdict marks. The cells of the next flit may be granted before this flit's verdict comes
   // in. The cells pushed since the last verdict are therefore counted per flit tag: those of
   // the lead tag belong to the flit whose verdict comes next and are ahead of it, those of the
   // other tag follow it and wait for it. The partition holds one verdict at a time, so no
-  // third flit is ever mixed in.
+  // third flit is ever mixed in. Marks and the pop count have five bits, so a mark is judged
+  // ahead or behind within 16 cells, which covers the ten cells the cell queue holds.
   logic [1:0]      push_tag;
-  logic [3:0]      mark_base_q;
-  logic [1:0][3:0] tag_cells_q;
+  logic [4:0]      mark_base_q;
+  logic [1:0][4:0] tag_cells_q;
   logic [1:0]      tag_waiting_q;
   logic            lead_tag_q;
   logic            lead_next;
   logic            verdict_cells;
-  logic [3:0]      head_ahead;
+  logic [4:0]      head_ahead;
   logic            head_in_order;
 
   assign push_tag[0] = g1_valid_q && !g1_cell_q.info.flit;
@@ -496,7 +547,7 @@ module gw_ingress_engine
   assign verdict_in.fix_seq1 = verdict_word_q[13:9];
   assign verdict_in.fix_entry0 = verdict_word_q[14];
   assign verdict_in.fix_entry1 = verdict_word_q[15];
-  assign verdict_in.mark = mark_base_q + tag_cells_q[verdict_in.tag] + 4'(push_tag[verdict_in.tag]);
+  assign verdict_in.mark = mark_base_q + tag_cells_q[verdict_in.tag] + 5'(push_tag[verdict_in.tag]);
 
   always_comb begin
     lead_next = lead_tag_q;
@@ -516,13 +567,13 @@ module gw_ingress_engine
     end else if (verdict_valid_q) begin
       mark_base_q <= verdict_in.mark;
       tag_cells_q[verdict_in.tag] <= '0;
-      tag_cells_q[!verdict_in.tag] <= tag_cells_q[!verdict_in.tag] + 4'(push_tag[!verdict_in.tag]);
+      tag_cells_q[!verdict_in.tag] <= tag_cells_q[!verdict_in.tag] + 5'(push_tag[!verdict_in.tag]);
       tag_waiting_q[verdict_in.tag] <= 1'b0;
       tag_waiting_q[!verdict_in.tag] <= tag_waiting_q[!verdict_in.tag] || push_tag[!verdict_in.tag];
       lead_tag_q <= lead_next;
     end else begin
-      tag_cells_q[0] <= tag_cells_q[0] + 4'(push_tag[0]);
-      tag_cells_q[1] <= tag_cells_q[1] + 4'(push_tag[1]);
+      tag_cells_q[0] <= tag_cells_q[0] + 5'(push_tag[0]);
+      tag_cells_q[1] <= tag_cells_q[1] + 5'(push_tag[1]);
       tag_waiting_q <= tag_waiting_q | push_tag;
       lead_tag_q <= lead_next;
     end
@@ -531,7 +582,7 @@ module gw_ingress_engine
   // The head cell is ahead of the base when its verdict is in, else it must carry the lead tag.
   // In a port reset no verdict comes any more, and every cell is taken so that the port drains.
   assign head_ahead = mark_base_q - cell_pop_count_q;
-  assign head_in_order = (head_ahead != 4'd0 && !head_ahead[3]) || cell_head.info.flit == lead_tag_q
+  assign head_in_order = (head_ahead != 5'd0 && !head_ahead[4]) || cell_head.info.flit == lead_tag_q
                       || cleanup_q != NORMAL;
 
   // A verdict of a flit without cells or fixes changes nothing here: a good one has no lists
@@ -563,7 +614,7 @@ module gw_ingress_engine
       bad_pending_q <= '0;
       bad_verdict <= 1'b0;
     end else begin
-      cell_pop_count_q <= cell_pop_count_q + 4'(take_cell);
+      cell_pop_count_q <= cell_pop_count_q + 5'(take_cell);
       bad_pending_q <= bad_pending_q
                      + 2'(verdict_push_bad)
                      - 2'(take_verdict && !verdict_head.good);
@@ -732,12 +783,12 @@ module gw_ingress_engine
   logic [4:0]  fix_word;
 
   // A verdict of a flit without cells may find the next flit's cells already taken.
-  logic [3:0] verdict_behind;
+  logic [4:0] verdict_behind;
 
   assign verdict_behind = cell_pop_count_q - verdict_head.mark;
-  assign verdict_ready = !verdict_empty && verdict_behind < 4'd8;
+  assign verdict_ready = !verdict_empty && !verdict_behind[4];
   // Cells behind a bad verdict reuse the numbers that the free walker reads, so they wait for it.
-  assign cell_ready = !cell_empty && (!cell_head.info.first || !route_empty) && !walk_busy_q
+  assign cell_ready = !cell_empty && (!cell_head.info.first || route_ready) && !walk_busy_q
                    && head_in_order;
 
   // The two fixed cells are looked up a cycle ahead, and the result counts only while the verdict
@@ -806,6 +857,27 @@ module gw_ingress_engine
   logic [3:0]  slot_close;
   logic [1:0]  new_index;
   logic        end_ur;
+  logic [1:0]  search_index;
+  logic        single_append;
+  logic        behind_known;
+  logic [9:0]  behind_cell;
+  logic        linked_q;
+  logic        linked_tag_q;
+  logic [3:0]  linked_slot_q;
+  logic [9:0]  linked_next_q;
+  logic [3:0]  search_new_slot;
+  logic        append_now;
+  logic        append_tag;
+  logic [3:0]  append_hits;
+  logic [3:0]  append_news;
+  logic        append_chain;
+  logic [3:0]  append_close;
+  logic [9:0]  append_head;
+  logic [9:0]  append_tail;
+  logic        append_drop;
+  logic [2:0]  append_egress;
+  logic [1:0]  append_class;
+  logic [8:0]  append_credits;
 
   assign search_tag = step_q == EVENT ? cell_head.info.flit : end_tag_q;
   assign search_drop = step_q == EVENT ? route_head.drop : tlp_q.drop;
@@ -835,9 +907,11 @@ module gw_ingress_engine
     end
   end
 
+  assign search_index = slot_hit[0] ? 2'd0 : slot_hit[1] ? 2'd1 : slot_hit[2] ? 2'd2 : 2'd3;
+
   always_ff @(posedge clk) begin
     hit <= search_hit;
-    hit_index <= slot_hit[0] ? 2'd0 : slot_hit[1] ? 2'd1 : slot_hit[2] ? 2'd2 : 2'd3;
+    hit_index <= search_index;
     new_slot <= search_new;
     to_chain <= !search_hit && !search_new;
     slot_close <= slot_match;
@@ -845,6 +919,42 @@ module gw_ingress_engine
   end
 
   assign end_ur = tlp_q.tlp_class == CLASS_NP;
+
+  // One-cell TLPs at one a cycle. A one-cell TLP that opens a list, or that joins the list whose
+  // tail is the one-cell TLP taken just before it, is appended in the cycle it is taken, with
+  // its descriptor as the only write. That works because every such descriptor is written with
+  // its next field already pointing at the cell behind it in the cell queue. The field is only
+  // read once a later TLP of the same list has been linked in, so a guess that turns out wrong
+  // (the cell behind goes to another list) is never followed. Every other TLP still takes the
+  // append step with its link write.
+  assign behind_known = cell_count >= 4'd2 || g1_valid_q;
+  assign behind_cell = (cell_count >= 4'd2) ? cell_second.address : g1_cell_q.address;
+  assign single_append = event_cell
+                      && !event_stale
+                      && cell_head.info.first
+                      && cell_head.info.last
+                      && !route_head.drop
+                      && !owned_q[cell_head.info.flit]
+                      && (search_new
+                          || (search_hit && linked_q && linked_tag_q == cell_head.info.flit
+                              && (linked_slot_q & slot_hit) != '0));
+
+  assign search_new_slot = 4'(4'd1 << slot_count_q[search_tag][1:0]);
+
+  // A queue never has two open lists in one tag, so the hits are one-hot and select the slot
+  // without an encoder.
+  assign append_now = step_q == APPEND ? advance : single_append && advance;
+  assign append_tag = step_q == APPEND ? end_tag_q : cell_head.info.flit;
+  assign append_hits = step_q == APPEND ? {4{hit}} & 4'(4'd1 << hit_index) : {4{search_hit}} & slot_hit;
+  assign append_news = step_q == APPEND ? {4{new_slot}} & 4'(4'd1 << new_index) : {4{search_new}} & search_new_slot;
+  assign append_chain = step_q == APPEND && to_chain;
+  assign append_close = step_q == APPEND ? slot_close : slot_match;
+  assign append_head = step_q == APPEND ? tlp_q.head : cell_head.address;
+  assign append_tail = step_q == APPEND ? tlp_q.tail : cell_head.address;
+  assign append_drop = step_q == APPEND ? tlp_q.drop : 1'b0;
+  assign append_egress = step_q == APPEND ? tlp_q.egress : route_head.egress;
+  assign append_class = step_q == APPEND ? tlp_q.tlp_class : route_head.tlp_class;
+  assign append_credits = step_q == APPEND ? tlp_q.credits : route_head.credits;
 
   // rewind point: the oldest valid checkpoint
   assign oldest = ckpt_valid_q[ckpt_first_q] ? ckpt_first_q : !ckpt_first_q;
@@ -880,7 +990,7 @@ module gw_ingress_engine
   assign commit_tag = parked_q ? parked_tag_q : verdict_head.tag;
   assign handover_work = slot_count_q[verdict_head.tag] != '0 || chain_count_q[verdict_head.tag] != '0;
   assign cleanup_rewind = cleanup_q == REWIND;
-  assign lists_change = (step_q == APPEND && advance) || rewind || commit_done || cleanup_q == CLEAR;
+  assign lists_change = append_now || rewind || commit_done || cleanup_q == CLEAR;
 
   always_comb begin
     advance = 1'b0;
@@ -919,8 +1029,9 @@ module gw_ingress_engine
           end else if (cell_head.info.first) begin
             write_push = !write_full;
             write_cell = cell_head.address;
-            write_groups = GROUP_CELL | GROUP_FIX | GROUP_FIRST | GROUP_COUNTS | GROUP_SPARE;
-            write_data = descriptor('0, cell_head.rot, cell_head.info.units, 1'b1, hold_word,
+            write_groups = GROUP_CELL | GROUP_FIX | GROUP_FIRST | GROUP_COUNTS | GROUP_SPARE
+                         | (single_append && behind_known ? GROUP_NEXT : 6'd0);
+            write_data = descriptor(behind_cell, cell_head.rot, cell_head.info.units, 1'b1, hold_word,
                                     route_head.credits, route_head.tlp_class,
                                     route_head.drop ? route_head.requester : 16'd0,
                                     spare_bits(route_head.drop, route_head.egress, cell_head.address,
@@ -1024,6 +1135,7 @@ module gw_ingress_engine
       parked_q <= 1'b0;
       map_freed_q <= '0;
       last_seq_q <= '0;
+      linked_q <= 1'b0;
     end else begin
       case (step_q)
         EVENT: begin
@@ -1062,7 +1174,7 @@ module gw_ingress_engine
             end
 
             if (cell_head.info.first) begin
-              tlp_q.open <= 1'b1;
+              tlp_q.open <= !single_append;
               tlp_q.head <= cell_head.address;
               tlp_q.drop <= route_head.drop;
               tlp_q.egress <= route_head.egress;
@@ -1083,7 +1195,7 @@ module gw_ingress_engine
             // HEAD_SPARE, so that the list search runs on the TLP and not on the next route.
             if (cell_head.info.last) begin
               if (cell_head.info.first) begin
-                step_q <= APPEND;
+                step_q <= single_append ? EVENT : APPEND;
               end else begin
                 step_q <= early_free ? HEAD_SPARE : LAST_DESC;
               end
@@ -1108,39 +1220,6 @@ module gw_ingress_engine
           if (advance) begin
             step_q <= EVENT;
             tlp_q.open <= 1'b0;
-            for (int i = 0; i < 4; i++) begin
-              if (slot_close[i]) begin
-                slot_open_q[end_tag_q][i] <= 1'b0;
-              end
-            end
-            if (hit) begin
-              slot_tail_q[end_tag_q][hit_index] <= tlp_q.tail;
-              slot_tail_tlp_q[end_tag_q][hit_index] <= tlp_q.head;
-              slot_tlps_q[end_tag_q][hit_index] <= slot_tlps_q[end_tag_q][hit_index] + 5'd1;
-              slot_credits_q[end_tag_q][hit_index] <= slot_credits_q[end_tag_q][hit_index] + 13'(tlp_q.credits);
-              if (slot_tlps_q[end_tag_q][hit_index] == 5'd15) begin
-                slot_open_q[end_tag_q][hit_index] <= 1'b0;
-              end
-            end else if (new_slot) begin
-              slot_count_q[end_tag_q] <= slot_count_q[end_tag_q] + 3'd1;
-              slot_open_q[end_tag_q][new_index] <= 1'b1;
-              slot_target_q[end_tag_q][new_index] <= {tlp_q.egress, tlp_q.tlp_class};
-              slot_head_q[end_tag_q][new_index] <= tlp_q.head;
-              slot_tail_q[end_tag_q][new_index] <= tlp_q.tail;
-              slot_tail_tlp_q[end_tag_q][new_index] <= tlp_q.head;
-              slot_tlps_q[end_tag_q][new_index] <= 5'd1;
-              slot_credits_q[end_tag_q][new_index] <= 13'(tlp_q.credits);
-              slot_head_credits_q[end_tag_q][new_index] <= tlp_q.credits;
-            end else begin
-              if (!tlp_q.drop) begin
-                overflow_q[end_tag_q] <= 1'b1;
-              end
-              if (chain_count_q[end_tag_q] == '0) begin
-                chain_head_q[end_tag_q] <= tlp_q.head;
-              end
-              chain_last_q[end_tag_q] <= tlp_q.tail;
-              chain_count_q[end_tag_q] <= chain_count_q[end_tag_q] + 5'd1;
-            end
           end
         end
 
@@ -1187,6 +1266,57 @@ module gw_ingress_engine
         end
       endcase
 
+      // list append, from the append step or from a one-cell TLP as it is taken
+      for (int t = 0; t < 2; t++) begin
+        if (append_now && append_tag == 1'(t)) begin
+          for (int i = 0; i < 4; i++) begin
+            if (append_close[i]) begin
+              slot_open_q[t][i] <= 1'b0;
+            end
+            if (append_hits[i]) begin
+              slot_tail_q[t][i] <= append_tail;
+              slot_tail_tlp_q[t][i] <= append_head;
+              slot_tlps_q[t][i] <= slot_tlps_q[t][i] + 5'd1;
+              slot_credits_q[t][i] <= slot_credits_q[t][i] + 13'(append_credits);
+              if (slot_tlps_q[t][i] == 5'd15) begin
+                slot_open_q[t][i] <= 1'b0;
+              end
+            end
+            if (append_news[i]) begin
+              slot_open_q[t][i] <= 1'b1;
+              slot_target_q[t][i] <= {append_egress, append_class};
+              slot_head_q[t][i] <= append_head;
+              slot_tail_q[t][i] <= append_tail;
+              slot_tail_tlp_q[t][i] <= append_head;
+              slot_tlps_q[t][i] <= 5'd1;
+              slot_credits_q[t][i] <= 13'(append_credits);
+              slot_head_credits_q[t][i] <= append_credits;
+            end
+          end
+          if (append_news != '0) begin
+            slot_count_q[t] <= slot_count_q[t] + 3'd1;
+          end
+          if (append_chain) begin
+            if (!append_drop) begin
+              overflow_q[t] <= 1'b1;
+            end
+            if (chain_count_q[t] == '0) begin
+              chain_head_q[t] <= append_head;
+            end
+            chain_last_q[t] <= append_tail;
+            chain_count_q[t] <= chain_count_q[t] + 5'd1;
+          end
+        end
+      end
+
+      // the one-cell TLP taken last points at the cell now at the head of the cell queue
+      if (take_cell) begin
+        linked_q <= single_append && behind_known;
+        linked_tag_q <= cell_head.info.flit;
+        linked_slot_q <= search_hit ? slot_hit : search_new_slot;
+        linked_next_q <= behind_cell;
+      end
+
       if (commit_start) begin
         commit_tag_q <= commit_tag;
         parked_q <= 1'b0;
@@ -1198,6 +1328,10 @@ module gw_ingress_engine
         slot_count_q[commit_tag_q] <= '0;
         overflow_q[commit_tag_q] <= 1'b0;
         chain_count_q[commit_tag_q] <= '0;
+      end
+
+      if (rewind || commit_done || cleanup_q == CLEAR) begin
+        linked_q <= 1'b0;
       end
 
       if (rewind) begin
@@ -1231,6 +1365,8 @@ module gw_ingress_engine
   // ordering of events as the partition sends them
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
+      assert (!(step_q == EVENT && (slot_hit & (slot_hit - 4'd1)) != '0));
+      assert (!(single_append && search_hit && linked_next_q != cell_head.address));
       assert (!(event_cell && advance && cell_head.info.first && tlp_q.open));
       assert (!(event_cell && advance && !cell_head.info.first && !tlp_q.open));
       assert (!(event_cell && advance && cell_head.info.ckpt && ckpt_valid_q[cell_head.info.flit]));
