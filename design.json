@@ -188,6 +188,7 @@
       "+test=errors",
       "+test=ordering",
       "+test=routing",
+      "+test=drain",
       "+test=reset_each",
       "+test=reset_all",
       "+test=overload",

@@ -85,7 +85,7 @@ First review
      - Two entries owned by each partition and claimed before the Ack. More than three fixes in a cell
        makes the flit bad.
      - bench error runs with two corrected flits in one 4 KB write and a burst that uses up a port's
-       entries
+       entries, and ``errors`` with both entries of every port held by cells that wait for credits
      - passes (errors run phases)
    * - R8
      - ``pclk3_rst_n`` alone resets the FIFO write pointer while the core side keeps its read pointer,
@@ -95,7 +95,8 @@ First review
      - Each ``pclkN_rst_n`` clears both ends of the partition's crossings, ``core_rst_n`` holds every
        link layer in reset, and the core advertises allocation minus the credits in use.
      - reset runs: each reset alone in mid-traffic at its minimum length, an access in the first cycle
-       after it, all together, from a random start
+       after it, all together, from a random start; ``reset_each`` with TLPs queued for every port at
+       its reset, and ``latency`` with every link restarted after flits that end many short TLPs
      - passes (reset_each, reset_all)
    * - R9
      - With port 3's link down, the host's writes to it wait in queue (3, P) and fill the upstream
@@ -104,7 +105,8 @@ First review
      - While a port is down its queues are drained and freed, the credits returned, new TLPs for it
        dropped and counted, and Non-Posted requests answered with Unsupported Request.
      - routing run with a port going down in mid-traffic, in which every source must have the
-       credits of the TLPs drained for that port back before its link returns
+       credits of the TLPs drained for that port back before its link returns, and the ``drain`` run,
+       which takes port 3 down at six points of a 2 KB write read to it
      - passes (routing)
    * - R10
      - An 11-bit order stamp wraps after 1,024 commits, about 0.7 us at full load, so a read can pass an
@@ -131,7 +133,8 @@ First review
        one a cycle. The top still grants a port's one-unit cells two cycles apart and takes a one-cell
        TLP into its list in two cycles, which holds this case at 35 cycles (Latency budget in the
        specification).
-     - latency run with a flit that ends 14 short TLPs
+     - latency run with a flit that ends 14 short TLPs, and flits of every port that end TLPs for
+       14 queues, followed at once by a flit with a fixed cell
      - fails: 35 cycles in the latency run against 24 (42 before run 029)
    * - R13
      - 20-byte TLPs take two units each, 1.48 units a cycle at the full link against one lane, so the
@@ -161,7 +164,7 @@ First review
        ports.
      - minor
      - Own behavioural models behind the wrappers.
-     - bench runs that reuse freed cells
+     - bench runs that reuse freed cells, and two fills of all 1,024 cells in ``reset_each``
      - passes (workload, reset_all buffer fill)
    * - R17
      - ASAP7 scan flops have no reset pin, so only the synchronisers can assert a reset

@@ -33,6 +33,7 @@ RUNS = [
     "+test=errors",
     "+test=ordering",
     "+test=routing",
+    "+test=drain",
     "+test=reset_each",
     "+test=reset_all",
     "+test=overload",

@@ -13,6 +13,11 @@ package bench_pkg;
   localparam int SEQ_MODULUS = 1024;
   localparam int REPLAY_TIMER_CYCLES = 4096;
 
+  // The unit store holds 32 entries and the top takes a port's one-unit cells at one every two
+  // cycles, so a store that takes nothing more is empty about 80 cycles after a flit was dropped.
+  // A flit replayed this long after its previous copy finds it empty and must be taken.
+  localparam int STORE_EMPTY_CYCLES = 256;
+
   // Flow-control classes
   localparam int CLASS_P = 0;
   localparam int CLASS_NP = 1;
@@ -249,6 +254,9 @@ package bench_pkg;
   class tb_flit;
     byte unsigned bytes [FLIT_TLP_BYTES];
     longint index;
+    // Cycle of the latest copy on the wire, and its distance from the copy before
+    longint sent_cycle;
+    longint gap_cycles;
     tb_tlp tlps [$];
     bit must_fail;
     bit must_pass;
@@ -316,6 +324,8 @@ package bench_pkg;
   int lp_buffer_data [PORTS][3];
   bit lp_hold [PORTS][3];
   int lp_rx_corrupt [PORTS];
+  // Reject the next in-order payload flit of the switch whose sequence number has bit 4 equal to this
+  int lp_rx_corrupt_bank [PORTS];
   bit lp_reset_expected [PORTS];
   int lp_fc_next [PORTS];
 
@@ -867,6 +877,7 @@ package bench_pkg;
         lp_lead_nops[p] = 0;
         lp_idle_cycles[p] = 0;
         lp_rx_corrupt[p] = 0;
+        lp_rx_corrupt_bank[p] = -1;
         lp_reset_expected[p] = 0;
         lp_fc_next[p] = -1;
         lp_state[p] = 0;

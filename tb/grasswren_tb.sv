@@ -418,6 +418,20 @@ module grasswren_tb;
     lp_inject[port].push_back(item);
   endtask
 
+  task automatic inject_values(int port, int flit, int positions [$], byte unsigned values [$], bit must_fail, bit must_pass);
+    inject_t item;
+    item.flit = lp_new_flits[port] + flit;
+    item.kind = INJECT_FIX;
+    item.count = positions.size();
+    for (int k = 0; k < 3; k++) begin
+      item.position[k] = (k < positions.size()) ? positions[k] : 0;
+      item.value[k] = (k < values.size()) ? values[k] : 8'h00;
+    end
+    item.must_fail = must_fail;
+    item.must_pass = must_pass;
+    lp_inject[port].push_back(item);
+  endtask
+
   // Lowest share of TLP bytes against flit capacity over the window, per mille
   function automatic int utilization(string what);
     int lowest;
@@ -641,6 +655,71 @@ module grasswren_tb;
     if (latency > worst) worst = latency;
   endtask
 
+  // Every port ends a flit with seven reads and seven completions for fourteen different queues,
+  // and at once a flit with seven more for seven queues, one of them a completion with a corrected
+  // data byte, so that a verdict with a fix meets the commit of the flit before while it is still
+  // splicing. The Non-Posted allocations rise to 13 headers for this (16 at port 3), 1,019 cells
+  // in all.
+  task automatic many_queues();
+    tb_tlp tlps [$];
+    longint restarts [PORTS];
+    int waited;
+    bit ready;
+    wait_quiet(3000, "before flits for many queues");
+    for (int p = 0; p < PORTS; p++) if (p != 3) cfg_write(port_reg(p, OFS_ALLOC_NP), {12'h0, 12'd8, 8'd13});
+    waited = 0;
+    ready = 0;
+    while (!ready && waited < 1000) begin
+      core_cycles(1);
+      waited++;
+      ready = 1;
+      for (int p = 0; p < PORTS; p++) if (lp_switch_avail_hdr[p][CLASS_NP] < 13) ready = 0;
+    end
+    if (!ready) fail("raised Non-Posted allocations not advertised within 1000 cycles");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 1; k < PORTS; k++) tlps.push_back(make_routed(p, (p + k) % PORTS, TYPE_CFGRD, 0));
+      for (int k = 1; k < PORTS; k++) tlps.push_back(make_routed(p, (p + k) % PORTS, TYPE_CPL, 0));
+      for (int k = 1; k < PORTS - 1; k++) tlps.push_back(make_routed(p, (p + k) % PORTS, TYPE_CFGRD, 0));
+      tlps.push_back(make_routed(p, (p + 7) % PORTS, TYPE_CPLD, 64));
+      inject(p, 1, INJECT_FIX, '{120}, 0, 1);
+    end
+    foreach (tlps[i]) send(i / 21, tlps[i]);
+    foreach (tlps[i]) wait_delivered(tlps[i], 2000, "flits for many queues");
+
+    // With everything gone no credit is in use, so every link that restarts advertises its whole
+    // allocation again
+    wait_quiet(3000, "flits for many queues");
+    restarts = lp_link_resets;
+    for (int p = 0; p < PORTS; p++) lp_restart[p] = 1;
+    wait_relinked('1, restarts);
+    waited = 0;
+    ready = 0;
+    while (!ready && waited < 300) begin
+      core_cycles(1);
+      waited++;
+      ready = sources_credits_back('1);
+    end
+    check_credits('1, "links restarted after flits for many queues");
+  endtask
+
+  // Every partner takes no beats while six completions come to its port and its own request to
+  // itself is dropped, so that the Unsupported Request completion waits behind units in the landing
+  // buffer. Once the partner takes beats again, the completion must go out between two TLPs.
+  task automatic ur_behind_stall();
+    tb_tlp requests [$];
+    wait_quiet(3000, "before requests dropped behind a stalled link");
+    for (int p = 0; p < PORTS; p++) lp_ready_gap_permille[p] = 1000;
+    for (int p = 0; p < PORTS; p++) for (int i = 0; i < 6; i++) send((p + 1) % PORTS, make_routed((p + 1) % PORTS, p, TYPE_CPLD, 48));
+    core_cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      requests.push_back(make_tlp(TYPE_CFGRD, 0, {48'h0, cfg_secondary[p], 8'h00}));
+      send(p, requests[$]);
+    end
+    core_cycles(200);
+    for (int p = 0; p < PORTS; p++) lp_ready_gap_permille[p] = 0;
+    foreach (requests[i]) wait_delivered(requests[i], 1000, "request dropped behind a stalled link");
+  endtask
+
   task automatic test_latency();
     int worst;
     tb_tlp tlps [$];
@@ -674,9 +753,81 @@ module grasswren_tb;
     for (int i = 0; i < 14; i++) tlps.push_back(make_routed(3, 0, TYPE_MRD, 0));
     measure_latency(3, tlps, 0, worst, "flit that ends 14 reads from port 3");
     $display("FIGURE queue_latency_cycles %0d", worst);
+    many_queues();
+    ur_behind_stall();
     wait_quiet(3000, "latency drain");
     u_scoreboard.check_splice_totals();
     check_credits('1, "latency");
+  endtask
+
+  // Error features of every partition, all ports at once. Each partition decodes its own flits,
+  // owns its own byte-fix entries and numbers its own cells, and each egress port applies the fixes
+  // of the cells that it reads.
+  task automatic errors_on_every_port(ref int expected_fail [PORTS]);
+    tb_tlp held [$];
+    tb_tlp refused [$];
+    tb_tlp tlps [$];
+    longint naked [PORTS];
+    int egress;
+    wait_quiet(3000, "before the errors on every port");
+
+    // Both byte-fix entries of every port held by completions that wait for credits at port 3
+    // (port 4 for port 3's own), so that a fixed cell in the next flit of the port finds no entry
+    exhaust_credits(3, CLASS_C, 0, "Completion credits of port 3 held");
+    exhaust_credits(4, CLASS_C, 3, "Completion credits of port 4 held");
+    for (int p = 0; p < PORTS; p++) begin
+      inject(p, 0, INJECT_FIX, '{100, 150}, 0, 1);
+      held.push_back(make_routed(p, (p == 3) ? 4 : 3, TYPE_CPLD, 240));
+      send(p, held[$]);
+    end
+    foreach (held[i]) wait_acked(held[i], 2000, "fixed cells that hold both entries");
+    for (int p = 0; p < PORTS; p++) begin
+      naked[p] = inject_failed_ok[p];
+      inject(p, 0, INJECT_FIX, '{40}, 1, 0);
+      refused.push_back(make_routed(p, (p == 3) ? 4 : 3, TYPE_CPLD, 64));
+      send(p, refused[$]);
+      expected_fail[p]++;
+    end
+    for (int p = 0; p < PORTS; p++) wait_naked(p, naked[p], "fixed cell with both entries of its port held");
+    core_cycles(50);
+    foreach (held[i]) if (held[i].delivered) fail($sformatf("%s left without Completion credits", held[i].describe()));
+    lp_hold[3][CLASS_C] = 0;
+    lp_hold[4][CLASS_C] = 0;
+    foreach (held[i]) wait_delivered(held[i], 2000, "fixed cells held for credits");
+
+    // Once their cells have left, both entries are free again. Cells 1 and 2 are fixed, and every
+    // egress port sends two fixed cells back to back.
+    wait_quiet(3000, "held fixed cells");
+    tlps.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      egress = (p + 3) % PORTS;
+      inject(p, 0, INJECT_FIX, '{100, 150}, 0, 1);
+      tlps.push_back(make_routed(p, egress, TYPE_CPLD, 240));
+      send(p, tlps[$]);
+    end
+    foreach (tlps[i]) wait_delivered(tlps[i], 2000, "two fixed cells from every port");
+
+    // A corrected byte 237, then a corrected byte 236, each of which leaves the raw sequence
+    // number out of order while the corrected one is in order
+    wait_quiet(3000, "two fixed cells from every port");
+    for (int p = 0; p < PORTS; p++) begin
+      inject(p, 0, INJECT_FIX, '{237}, 0, 1);
+      inject(p, 1, INJECT_FIX, '{236}, 0, 1);
+      send(p, make_routed(p, (p + 5) % PORTS, TYPE_CPLD, 480));
+    end
+
+    // Two bad bytes in the FEC check bytes of one codeword, on every port and in each codeword.
+    // The CRC still matches, but the syndromes point past the end of the codeword, so the flit is
+    // uncorrectable and must be rejected.
+    for (int k = 0; k < 3; k++) begin
+      wait_quiet(3000, "before uncorrectable check bytes on every port");
+      for (int p = 0; p < PORTS; p++) begin
+        inject_values(p, 0, '{250 + k, 253 + k}, '{8'h01, 8'h02}, 1, 0);
+        send(p, make_routed(p, (p + 6) % PORTS, TYPE_CPLD, 64));
+        expected_fail[p]++;
+      end
+    end
+    wait_quiet(3000, "uncorrectable check bytes on every port");
   endtask
 
   // FEC and CRC errors, replay, byte fixes and their limits
@@ -691,6 +842,9 @@ module grasswren_tb;
     check_codec_vectors();
     power_on();
     sb_enq_order_check = 1;
+
+    // A smaller Completion buffer at every partner, so that its credits are used up with fewer fillers
+    for (int p = 0; p < PORTS; p++) lp_buffer_hdr[p][CLASS_C] = 16;
     start_links('1);
     config_bus_ranges();
     wait_links('1, 4000);
@@ -867,6 +1021,8 @@ module grasswren_tb;
       expected_fail[p]++;
     end
 
+    errors_on_every_port(expected_fail);
+
     // Flits of the switch that we reject are replayed. The completion is 1 KB, which is what the
     // default Completion allocation of port 0 allows.
     wait_quiet(3000, "corrected DLP and uncorrectable codeword on every port");
@@ -877,6 +1033,21 @@ module grasswren_tb;
     wait_quiet(3000, "replay by the switch");
     if (lp_rx_bad[4] - value != 2) fail($sformatf("port 4 rejected %0d flits of the switch, expected 2", lp_rx_bad[4] - value));
     if (lp_rx_corrupt[4] != 0) fail("the switch sent too few payload flits to port 4");
+
+    // A rejected flit from each replay SRAM, slots 0 to 15 and then 16 to 31
+    for (int bank = 0; bank < 2; bank++) begin
+      value = lp_rx_bad[4];
+      lp_rx_corrupt_bank[4] = bank;
+      for (int i = 0; i < 6 && lp_rx_corrupt_bank[4] >= 0; i++) begin
+        tlp = make_routed(0, 4, TYPE_CPLD, 1024);
+        send(0, tlp);
+        wait_delivered(tlp, 3000, "completions until a flit of a replay SRAM is rejected");
+      end
+      wait_quiet(3000, "replay from either SRAM");
+      if (lp_rx_corrupt_bank[4] >= 0 || lp_rx_bad[4] - value != 1)
+        fail($sformatf("port 4 rejected %0d flits of the switch with sequence bit 4 at %0d, expected 1", lp_rx_bad[4] - value,
+                       bank));
+    end
 
     // Every injected error was Naked, and counted
     for (int p = 0; p < PORTS; p++) begin
@@ -906,6 +1077,13 @@ module grasswren_tb;
     tb_tlp held [$];
     power_on();
     sb_enq_order_check = 1;
+
+    // Smaller Non-Posted and Completion buffers at every partner, so that their credits are used
+    // up with fewer fillers
+    for (int p = 0; p < PORTS; p++) begin
+      lp_buffer_hdr[p][CLASS_NP] = 16;
+      lp_buffer_hdr[p][CLASS_C] = 16;
+    end
     start_links('1);
     config_bus_ranges();
     wait_links('1, 4000);
@@ -1211,6 +1389,117 @@ module grasswren_tb;
     check_credits('1, "routing");
   endtask
 
+  task automatic wait_spliced(int port, int cls, longint count, string what);
+    int waited;
+    waited = 0;
+    while (u_scoreboard.spliced(port, cls) < count) begin
+      core_cycles(1);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("%s: no splice into queue (%0d, %0d) after 3000 cycles", what, port, cls));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic bit sources_credits_back(logic [7:0] mask);
+    for (int p = 0; p < PORTS; p++) if (mask[p] && !credits_back(p)) return 0;
+    return 1;
+  endfunction
+
+  // Port 3 goes down while a 2 KB write from port 1 is read to it, and a request, a completion and a
+  // write from other ports wait behind it. While the link is down the queued TLPs are drained and
+  // the write is either read to its end or discarded, so every source must have all its credits back
+  // before the link returns, whatever part of the write had been read. The partner restarts delay
+  // cycles after the write is spliced or, with ahead_flits set, once it has taken that many payload
+  // flits of a 2 KB write from port 2 that went first on a link that takes beats half the time.
+  task automatic drain_at_phase(string phase, int delay, int ahead_flits);
+    tb_tlp write;
+    tb_tlp ahead;
+    tb_tlp behind [$];
+    longint spliced;
+    longint flits;
+    realtime t_spliced;
+    int waited;
+    bit drained;
+    wait_quiet(3000, $sformatf("port 3 down %s", phase));
+    spliced = u_scoreboard.spliced(3, CLASS_P);
+
+    // The write ahead, on a slow link
+    if (ahead_flits != 0) begin
+      lp_ready_gap_permille[3] = 500;
+      ahead = make_routed(2, 3, TYPE_MWR, 2048);
+      send(2, ahead);
+      wait_spliced(3, CLASS_P, spliced + 1, phase);
+      spliced++;
+    end
+    flits = lp_rx_flits[3];
+
+    write = make_routed(1, 3, TYPE_MWR, 2048);
+    send(1, write);
+    wait_spliced(3, CLASS_P, spliced + 1, phase);
+    t_spliced = $realtime;
+    behind = {make_routed(0, 3, TYPE_CFGRD, 0), make_routed(4, 3, TYPE_CPLD, 64), make_routed(5, 3, TYPE_MWR, 128),
+              make_routed(6, 3, TYPE_CPL, 0)};
+    foreach (behind[i]) send(behind[i].src, behind[i]);
+
+    // Restart of the partner, which then stays in INIT1
+    if (ahead_flits == 0) begin
+      core_cycles(delay);
+    end else begin
+      waited = 0;
+      while (lp_rx_flits[3] - flits < ahead_flits && waited < 3000) begin
+        core_cycles(1);
+        waited++;
+      end
+    end
+    lp_hold_init[3] = 1;
+    lp_restart[3] = 1;
+    waited = 0;
+    while (sb_link_up[3] && waited < 500) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (sb_link_up[3]) begin
+      fail($sformatf("port 3 down %s: link stays up after its partner restarted", phase));
+      finish_run();
+    end
+    note($sformatf("port 3 down %s: link down %0d ns after the splice of the 2 KB write, %0d payload flits taken",
+                   phase, int'($realtime - t_spliced), lp_rx_flits[3] - flits));
+
+    // Credits of every source back while the link is down
+    waited = 0;
+    drained = 0;
+    while (!drained && waited < 1000) begin
+      core_cycles(1);
+      waited++;
+      drained = traffic_idle(8'hF7) && sources_credits_back(8'hF7);
+    end
+    if (sb_link_up[3] || lp_state[3] == 3) fail($sformatf("bench: port 3 link came back %s before its credits were checked", phase));
+    if (drained) note($sformatf("port 3 down %s: every source has its credits back %0d cycles after the link fell", phase, waited));
+    else check_credits(8'hF7, $sformatf("port 3 down %s, 1000 cycles later", phase));
+
+    lp_ready_gap_permille[3] = 0;
+    lp_hold_init[3] = 0;
+    wait_links(8'h08, 3000);
+  endtask
+
+  task automatic test_drain();
+    power_on();
+    start_links('1);
+    config_windows();
+    config_bus_ranges();
+    wait_links('1, 4000);
+    drain_at_phase("at the splice", 0, 0);
+    drain_at_phase("40 cycles after the splice", 40, 0);
+    drain_at_phase("100 cycles after the splice", 100, 0);
+    drain_at_phase("behind a write 6 flits in", 0, 6);
+    drain_at_phase("behind a write 7 flits in", 0, 7);
+    drain_at_phase("behind a write 8 flits in", 0, 8);
+    wait_quiet(3000, "drain");
+    check_credits('1, "drain");
+  endtask
+
   // Writes and completions of 1,021 to 1,024 DW, each of which needs every data credit of its
   // class, so a credit that does not come back stops the next one. Port 4's Completion allocation
   // is raised to 256 data credits for them, which brings the allocations to all 1,024 cells.
@@ -1362,8 +1651,6 @@ module grasswren_tb;
 
   // Every buffer cell must be allocatable: allocations that add up to 1,024 cells, all held in queues
   task automatic fill_buffer();
-    longint sent_before [PORTS];
-    longint committed;
     alloc_check = 0;
 
     // Completions only, to rotating downstream ports, so that the drain runs on seven egress ports at
@@ -1372,8 +1659,20 @@ module grasswren_tb;
       cfg_write(port_reg(p, OFS_ALLOC_P), 32'h0);
       cfg_write(port_reg(p, OFS_ALLOC_NP), 32'h0);
       cfg_write(port_reg(p, OFS_ALLOC_C), {12'h0, 12'd4, 8'd127});
-      lp_buffer_hdr[p][CLASS_C] = 0;
     end
+
+    // Twice, so that every cell that the first fill used and freed must be allocatable again
+    for (int round = 0; round < 2; round++) begin
+      fill_round(round);
+      if (error_count != 0) break;
+    end
+  endtask
+
+  task automatic fill_round(int round);
+    longint sent_before [PORTS];
+    longint committed;
+    alloc_check = 0;
+    for (int p = 0; p < PORTS; p++) lp_buffer_hdr[p][CLASS_C] = 0;
 
     // Restart every link so that the partners advertise no credit for the held class
     restarts_at_reset = lp_link_resets;
@@ -1401,11 +1700,13 @@ module grasswren_tb;
     for (int p = 0; p < PORTS; p++) committed += u_scoreboard.spliced(p, CLASS_C);
     for (int p = 0; p < PORTS; p++) begin
       if (lp_sent_tlps[p] - sent_before[p] != 127)
-        fail($sformatf("buffer fill: port %0d sent %0d TLPs against 127 header credits", p, lp_sent_tlps[p] - sent_before[p]));
+        fail($sformatf("buffer fill %0d: port %0d sent %0d TLPs against 127 header credits", round + 1, p,
+                       lp_sent_tlps[p] - sent_before[p]));
       if (lp_unacked[p] != 0)
-        fail($sformatf("buffer fill: port %0d has %0d flits unacknowledged, so cells are missing", p, lp_unacked[p]));
+        fail($sformatf("buffer fill %0d: port %0d has %0d flits unacknowledged, so cells are missing", round + 1, p,
+                       lp_unacked[p]));
     end
-    if (committed != 8 * 127) fail($sformatf("buffer fill: %0d TLPs spliced, %0d expected", committed, 8 * 127));
+    if (committed != 8 * 127) fail($sformatf("buffer fill %0d: %0d TLPs spliced, %0d expected", round + 1, committed, 8 * 127));
     for (int p = 0; p < PORTS; p++) lp_buffer_hdr[p][CLASS_C] = 64;
     wait_quiet(8000, "buffer fill");
     check_credits('1, "buffer fill");
@@ -1528,14 +1829,19 @@ module grasswren_tb;
     core_cycles(300);
 
     // Each PIPE reset alone, in the middle of a long TLP from that port: a 4 KB write, or from the
-    // upstream port a 1 KB completion, which is what its Completion allocation allows
+    // upstream port a 1 KB completion, which is what its Completion allocation allows. The partner
+    // takes no beats meanwhile, so that TLPs for the port pile up in its queues and the cleanup has
+    // to drain them before the link may come back.
     for (int p = 0; p < PORTS; p++) begin
       long_tlp = (p == 0) ? make_routed(0, 1, TYPE_CPLD, 1024) : make_routed(p, 0, TYPE_MWR, 4096);
       send(p, long_tlp);
       wait_sent(long_tlp, 0, "long TLP before a port reset");
+      lp_ready_gap_permille[p] = 1000;
       core_cycles((p == 0) ? 20 + $urandom_range(30) : 60 + $urandom_range(120));
       restarts = lp_link_resets;
+      note($sformatf("port %0d reset with %0d TLPs queued for it", p, u_scoreboard.queued_for(p)));
       reset_port_aligned(p);
+      lp_ready_gap_permille[p] = 0;
       wait_relinked(8'(1 << p), restarts);
     end
 
@@ -1697,10 +2003,11 @@ module grasswren_tb;
     gen_kind[3] = TYPE_MSG;
     gen_dst[3] = 0;
     wait_quiet(12000, "overload");
-    for (int p = 0; p < 4; p++) begin
-      note($sformatf("overload: port %0d Naked %0d times, %0d flits replayed", p, lp_naks[p], lp_replayed_flits[p]));
-      if (lp_repeat_naks[p] != 0) fail($sformatf("port %0d: a replayed flit was rejected again %0d times", p, lp_repeat_naks[p]));
-    end
+    // A replay that comes soon after a drop can find the store still filling and be dropped again.
+    // The partners fail only one that came long enough after its previous copy.
+    for (int p = 0; p < 4; p++)
+      note($sformatf("overload: port %0d Naked %0d times, %0d flits replayed, %0d replays rejected again", p, lp_naks[p],
+                     lp_replayed_flits[p], lp_repeat_naks[p]));
     u_scoreboard.check_splice_totals();
     check_credits(8'h0F, "overload");
   endtask
@@ -1844,7 +2151,6 @@ module grasswren_tb;
     bit slverr;
     bit completed;
     logic [11:0] unmapped [6];
-    u_apb.back_to_back = 1;
     power_on();
     core_cycles(40);
 
@@ -1969,7 +2275,7 @@ module grasswren_tb;
     if ($value$plusargs("trace=%d", trace_port) && trace_port >= 0 && trace_port < PORTS) lp_trace[trace_port] = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!(test_name inside {"workload", "latency", "errors", "ordering", "routing", "reset_each", "reset_all", "overload",
-                            "credits_full_rate", "egress_burst", "apb"})) begin
+                            "credits_full_rate", "egress_burst", "apb", "drain"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -2077,6 +2383,14 @@ module grasswren_tb;
     #0.002;
     if (test_name == "apb") begin
       test_apb();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "drain") begin
+      test_drain();
       conclude();
     end
   end

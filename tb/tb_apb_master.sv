@@ -53,7 +53,7 @@ module tb_apb_master (
     int waits;
     longest_wait = 0;
     last_complete = 0;
-    back_to_back = 0;
+    back_to_back = 1;
     paddr = '0;
     psel = 0;
     penable = 0;
@@ -64,8 +64,7 @@ module tb_apb_master (
       request = requests[0];
 
       // With back_to_back set, a transfer queued as the previous one completes follows it at once, as
-      // APB allows. Only the register run sets it, since the idle cycle sets the phase of the traffic
-      // in the other runs.
+      // APB allows
       if (!request.immediate && !(back_to_back && $realtime == last_complete)) @(posedge clk);
       paddr <= request.address;
       pwrite <= request.write;

@@ -72,6 +72,9 @@ module tb_link_partner (
   int sent_limit_data [3];
   int fc_turn;
 
+  // Flits of the switch since each class last had its update; every class comes within nine
+  int fc_age [3];
+
   function automatic void publish_credits();
     for (int c = 0; c < 3; c++) begin
       lp_switch_fc_valid[port_id][c] = sw_fc_valid[c];
@@ -131,6 +134,7 @@ module tb_link_partner (
       held_data[c] = 0;
       sent_limit_hdr[c] = 0;
       sent_limit_data[c] = 0;
+      fc_age[c] = 0;
     end
     state = ST_INIT1;
     lp_link_resets[port_id]++;
@@ -263,6 +267,8 @@ module tb_link_partner (
       entry = replay_q[replay_next];
       for (int j = 0; j < FLIT_TLP_BYTES; j++) out_flit[j] = entry.bytes[j];
       entry.clean_sent = 1;
+      entry.gap_cycles = cycle - entry.sent_cycle;
+      entry.sent_cycle = cycle;
       dlp.payload = 1;
       dlp.seq = 10'(entry.index);
       if (lp_trace[port_id]) note($sformatf("port %0d partner: replays payload flit %0d", port_id, entry.index));
@@ -272,6 +278,8 @@ module tb_link_partner (
     end else begin
       entry = new();
       entry.index = tx_count;
+      entry.sent_cycle = cycle;
+      entry.gap_cycles = 0;
       if (tx_count - acked_count < REPLAY_SLOTS && pack_flit(out_flit, entry)) begin
         if (lp_trace[port_id]) note($sformatf("port %0d partner: sends payload flit %0d", port_id, entry.index));
         for (int j = 0; j < FLIT_TLP_BYTES; j++) entry.bytes[j] = out_flit[j];
@@ -341,8 +349,13 @@ module tb_link_partner (
     if (!dlp.nak) return;
     if (int'(dlp.ack_seq) != (int'(acked_count - 1) & 1023) || tx_count == acked_count) return;
     if (int'(dlp.ack_seq) == last_nak_ack && cycle < nak_guard) return;
-    if (int'(dlp.ack_seq) == last_nak_ack && nak_replayed) lp_repeat_naks[port_id]++;
     entry = replay_q[0];
+    if (int'(dlp.ack_seq) == last_nak_ack && nak_replayed) begin
+      lp_repeat_naks[port_id]++;
+      if (entry.gap_cycles >= STORE_EMPTY_CYCLES)
+        fail($sformatf("port %0d: flit %0d rejected again, though its replay came %0d cycles after the copy before",
+                       port_id, entry.index, entry.gap_cycles));
+    end
     if (!entry.clean_sent) begin
       if (entry.must_fail) inject_failed_ok[port_id]++;
       if (entry.must_pass)
@@ -382,6 +395,17 @@ module tb_link_partner (
         (lp_switch_avail_hdr[port_id][c] > alloc_hdr[port_id][c] || lp_switch_avail_data[port_id][c] > alloc_data[port_id][c]))
       fail($sformatf("port %0d: class %0d advertises %0d/%0d credits against an allocation of %0d/%0d", port_id, c,
                      lp_switch_avail_hdr[port_id][c], lp_switch_avail_data[port_id][c], alloc_hdr[port_id][c], alloc_data[port_id][c]));
+  endfunction
+
+  function automatic void check_fc_turn(dlp_t dlp);
+    if (!dlp.fc_valid || dlp.fc_class == 2'd3) begin
+      for (int c = 0; c < 3; c++) fc_age[c] = 0;
+      return;
+    end
+    for (int c = 0; c < 3; c++) fc_age[c]++;
+    fc_age[dlp.fc_class] = 0;
+    for (int c = 0; c < 3; c++)
+      if (fc_age[c] >= 9) fail($sformatf("port %0d: switch sent no update of class %0d in nine flits", port_id, c));
   endfunction
 
   function automatic void deliver();
@@ -480,10 +504,14 @@ module tb_link_partner (
     end else if (status == 1) begin
       fail($sformatf("port %0d: switch sent a flit that needed FEC correction", port_id));
     end
-    if (!bad && state == ST_UP && !dlp.init && dlp.payload && lp_rx_corrupt[port_id] > 0 &&
-        int'(dlp.seq) == (int'(rx_expected) & 1023)) begin
-      lp_rx_corrupt[port_id]--;
-      bad = 1;
+    if (!bad && state == ST_UP && !dlp.init && dlp.payload && int'(dlp.seq) == (int'(rx_expected) & 1023)) begin
+      if (lp_rx_corrupt[port_id] > 0) begin
+        lp_rx_corrupt[port_id]--;
+        bad = 1;
+      end else if (lp_rx_corrupt_bank[port_id] == int'(dlp.seq[4])) begin
+        lp_rx_corrupt_bank[port_id] = -1;
+        bad = 1;
+      end
     end
     if (lp_trace[port_id])
       note($sformatf("port %0d partner: %s flit seq %0d payload %0d init %0d ack %0d/%0d nak %0d fc %0d:%0d/%0d/%0d",
@@ -492,6 +520,7 @@ module tb_link_partner (
     if (bad) begin
       lp_rx_bad[port_id]++;
       if (state == ST_UP) rx_nak = 1;
+      for (int c = 0; c < 3; c++) fc_age[c] = 0;
       return;
     end
 
@@ -510,6 +539,7 @@ module tb_link_partner (
 
     take_ack(dlp);
     if (dlp.fc_valid) take_fc(dlp);
+    check_fc_turn(dlp);
     if (!dlp.payload) return;
     expected = int'(rx_expected) & 1023;
     if (int'(dlp.seq) == expected) begin
@@ -544,6 +574,7 @@ module tb_link_partner (
     rx_need = 0;
     fc_turn = 0;
     for (int c = 0; c < 3; c++) begin
+      fc_age[c] = 0;
       sw_fc_valid[c] = 0;
       sw_limit_hdr[c] = 0;
       sw_limit_data[c] = 0;

@@ -40,7 +40,9 @@ module tb_scoreboard (
 
     // Drops predicted because the destination link was down, until the router is known to be past them
     tb_tlp link_drops [$];
-    bit recount;
+
+    // Pending TLPs that must still be delivered or answered
+    int strict_open;
 
     // Link state as seen on sb_link_up, and the last data link reset of each partner
     bit link_up [PORTS];
@@ -48,7 +50,7 @@ module tb_scoreboard (
     realtime link_restarted [PORTS];
 
     function new();
-      recount = 1;
+      strict_open = 0;
       for (int s = 0; s < PORTS; s++) begin
         src_seq[s] = 0;
         routed_through[s] = -1;
@@ -65,15 +67,12 @@ module tb_scoreboard (
       end
     endfunction
 
-    function void count_pending();
-      sb_strict_pending = 0;
-      foreach (pending[id]) if (pending[id].strict) sb_strict_pending++;
-    endfunction
-
     function void finish_tlp(tb_tlp tlp);
       tlp.finished = 1;
-      if (pending.exists(tlp.id)) pending.delete(tlp.id);
-      recount = 1;
+      if (pending.exists(tlp.id)) begin
+        if (pending[tlp.id].strict) strict_open--;
+        pending.delete(tlp.id);
+      end
     endfunction
 
     function bit routed(tb_tlp tlp);
@@ -93,10 +92,10 @@ module tb_scoreboard (
           sb_ur_maybe[tlp.src]++;
         end
       end
+      if (tlp.strict && pending.exists(tlp.id)) strict_open--;
       tlp.strict = 0;
       tlp.ur_expected = 0;
       if (tlp.cls == CLASS_NP) tlp.ur_allowed = 1;
-      recount = 1;
     endfunction
 
     // A drop predicted while the link was down stands only if the router was past the TLP before the
@@ -118,6 +117,7 @@ module tb_scoreboard (
       foreach (pending[id]) begin
         if (pending[id].route_dst != port || pending[id].dropped || routed(pending[id])) continue;
         pending[id].dropped = 1;
+        if (pending[id].strict) strict_open--;
         pending[id].strict = 0;
         sb_drop_maybe[pending[id].src]++;
         if (pending[id].cls == CLASS_NP) begin
@@ -140,6 +140,7 @@ module tb_scoreboard (
       if (sb_loopback) begin
         tlp.route_dst = tlp.src ^ 1;
         pending[tlp.id] = tlp;
+        if (tlp.strict) strict_open++;
         return;
       end
       dst = route_tlp(tlp);
@@ -167,8 +168,10 @@ module tb_scoreboard (
         end
       end
       if (!tlp.strict && !tlp.dropped) tlp.ur_allowed = (tlp.cls == CLASS_NP);
-      if (!tlp.dropped || tlp.ur_expected || !tlp.strict) pending[tlp.id] = tlp;
-      recount = 1;
+      if (!tlp.dropped || tlp.ur_expected || !tlp.strict) begin
+        pending[tlp.id] = tlp;
+        if (tlp.strict) strict_open++;
+      end
     endfunction
 
     function string first_difference(tb_tlp tlp, byte unsigned bytes []);
@@ -317,7 +320,6 @@ module tb_scoreboard (
     function void process_events();
       sb_event item;
       while (sb_events.size() != 0) begin
-        recount = 1;
         item = sb_events.pop_front();
         case (item.kind)
           EV_SENT: on_sent(item.tlp, item.t);
@@ -330,10 +332,7 @@ module tb_scoreboard (
           default: ;
         endcase
       end
-
-      // Counting walks every pending TLP, so it runs only after a change
-      if (recount) count_pending();
-      recount = 0;
+      sb_strict_pending = strict_open;
     endfunction
 
     // Final and phase checks, called from the test
