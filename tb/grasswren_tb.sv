@@ -1034,14 +1034,16 @@ module grasswren_tb;
     if (lp_rx_bad[4] - value != 2) fail($sformatf("port 4 rejected %0d flits of the switch, expected 2", lp_rx_bad[4] - value));
     if (lp_rx_corrupt[4] != 0) fail("the switch sent too few payload flits to port 4");
 
-    // A rejected flit from each replay SRAM, slots 0 to 15 and then 16 to 31
+    // A rejected flit from each replay SRAM, slots 0 to 15 and then 16 to 31. Completions from six
+    // ports at once bring the switch's sequence to the next SRAM within a few rounds.
     for (int bank = 0; bank < 2; bank++) begin
       value = lp_rx_bad[4];
       lp_rx_corrupt_bank[4] = bank;
       for (int i = 0; i < 6 && lp_rx_corrupt_bank[4] >= 0; i++) begin
-        tlp = make_routed(0, 4, TYPE_CPLD, 1024);
-        send(0, tlp);
-        wait_delivered(tlp, 3000, "completions until a flit of a replay SRAM is rejected");
+        resumed.delete();
+        for (int p = 0; p < PORTS; p++) if (p != 0 && p != 4) resumed.push_back(make_routed(p, 4, TYPE_CPLD, 256));
+        foreach (resumed[k]) send(resumed[k].src, resumed[k]);
+        foreach (resumed[k]) wait_delivered(resumed[k], 3000, "completions until a flit of a replay SRAM is rejected");
       end
       wait_quiet(3000, "replay from either SRAM");
       if (lp_rx_corrupt_bank[4] >= 0 || lp_rx_bad[4] - value != 1)
@@ -1470,14 +1472,14 @@ module grasswren_tb;
     // Credits of every source back while the link is down
     waited = 0;
     drained = 0;
-    while (!drained && waited < 1000) begin
+    while (!drained && waited < 500) begin
       core_cycles(1);
       waited++;
       drained = traffic_idle(8'hF7) && sources_credits_back(8'hF7);
     end
     if (sb_link_up[3] || lp_state[3] == 3) fail($sformatf("bench: port 3 link came back %s before its credits were checked", phase));
     if (drained) note($sformatf("port 3 down %s: every source has its credits back %0d cycles after the link fell", phase, waited));
-    else check_credits(8'hF7, $sformatf("port 3 down %s, 1000 cycles later", phase));
+    else check_credits(8'hF7, $sformatf("port 3 down %s, 500 cycles later", phase));
 
     lp_ready_gap_permille[3] = 0;
     lp_hold_init[3] = 0;
