@@ -405,7 +405,8 @@ What was not checked
   their callers).
 * Scratch coverage before this work, at both levels, and scratch coverage after at the partition
   level.
-* The new checks from simulator seeds other than 1, except ``overload`` (seeds 1 to 20).
+* The new checks from simulator seeds other than 1, except ``overload`` (seeds 1 to 20) and
+  ``drain``, which fails in the same two rounds from seeds 2 and 3 (``+verilator+seed+N +seed=N``).
 * Whether ``drain`` passes on a read engine that discards or drains the TLP kept behind the open
   one. No such RTL was at hand, so the run has only been seen to fail.
 * The top survivors 2, 102 and 107, and the partition survivors listed above.
