@@ -77,6 +77,34 @@ clock_tree_synthesis -clk_nets [lmap clock [all_clocks] {get_full_name [lindex [
 foreach clock [all_clocks] {
   root_to_pin [get_property $clock name]
 }
+
+# One buffer on the pin
+# The builder puts the register tree's delay buffer on the pin beside the gates' root, and the pin's
+# modelled BUFx2 driver then takes two buffer inputs and the wire to the register tree. For the
+# clocks in clock_single_root the delay buffer goes and its loads hang from the root, whose own
+# delay takes its place, so the gated registers arrive sooner and the register tree stays balanced.
+foreach clock $clock_single_root {
+  set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+  set pin_net [[$block findBTerm $port] getNet]
+  set root [$block findInst clkbuf_0_$clock]
+  set root_net [[$root findITerm Y] getNet]
+  foreach iterm [$pin_net getITerms] {
+    set delay [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match delaybuf* [$delay getName]]} {
+      continue
+    }
+    set delay_net [[$delay findITerm Y] getNet]
+    foreach load [$delay_net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $root_net
+      }
+    }
+    puts "clock tree: $clock delay buffer [$delay getName] removed, its loads on [$root_net getName]"
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  }
+}
 repair_clock_nets
 detailed_placement
 

@@ -15,6 +15,9 @@ set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cluster_size 30
 set clock_cluster_diameter 40
 set clock_buffer_distance 200
+# core_clk keeps one buffer on its pin (run 037). pclk keeps the builder's delay buffer there,
+# since its receive offset group hangs from that buffer's net.
+set clock_single_root {core_clk}
 set clock_offset_buffer BUFx12f_ASAP7_75t_L
 set clock_offset_cluster 30
 set clock_offset_stage 40
