@@ -286,8 +286,9 @@ Flow control updates
 --------------------
 
 Every flit we send carries an FC update for one class, chosen when the flit is built. The first and
-the fifth flit of every nine take the class that was sent longest ago (Posted first on a tie). The
-other flits take, in round robin from the class sent last, a class whose header limit differs from the
+the fifth flit of every nine take the class that was sent longest ago (Posted first on a tie), and so
+does any flit before which that class has been left out of eight flits in a row. Without that rule two
+classes that tie as oldest at a fixed turn leave one of them out for nine flits. The other flits take, in round robin from the class sent last, a class whose header limit differs from the
 value last sent for it, or the class sent longest ago if none does. A class that is the only one
 returning credits is therefore updated in seven flits of nine (at least every 32 cycles), and every
 class is sent at least once every nine flits (144 cycles), which also repeats an update that the

@@ -149,7 +149,9 @@ module pp_tx_flit_builder (
     assign fc_moved[c] = our_fc_hdr[8*c +: 8] != fc_sent[c];
   end
 
-  assign fc_refresh = fc_turn == 4'd0 || fc_turn == 4'd4;
+  // A class that has waited eight flits goes next. The two fixed turns alone can leave a class
+  // out for nine flits when two classes tie as oldest at a fixed turn.
+  assign fc_refresh = fc_turn == 4'd0 || fc_turn == 4'd4 || fc_age[fc_oldest] >= 4'd8;
 
   // class sent longest ago, Posted first on a tie
   always_comb begin
