@@ -410,3 +410,27 @@ What was not checked
 * Whether ``drain`` passes on a read engine that discards or drains the TLP kept behind the open
   one. No such RTL was at hand, so the run has only been seen to fail.
 * The top survivors 2, 102 and 107, and the partition survivors listed above.
+
+On the main line
+----------------
+
+With the latency changes of run 033 and the packer rule of run 034 merged, the partner's new
+flow-control check failed in ``ordering``::
+
+    [13017000] ERROR: port 3: switch sent no update of class 1 in nine flits
+
+The same bench on the main line without the packer rule failed in the same way, and without run
+033's RTL it passed, so the new timing exposed it. The cause is in the flit builder's choice of
+class, as the specification then stated it: the first and fifth flit of every nine take the class
+sent longest ago, Posted first on a tie. When Non-Posted and Completion tie as oldest at the fifth
+flit, Non-Posted goes, and with the other flits taken by moving classes the Completion update
+waits until the next first flit, nine flits later. A small model of the rule over random patterns
+of moving classes gives nine flits as the longest gap, and eight once a class left out of eight
+flits takes the next one. The flit builder now does that, and the specification (Flow control
+updates) says so. The sign-off bench of the main line with the change::
+
+    OPEN  bench        23 of 24 items passed, 186 s
+            fail run/test=credits_full_rate: BENCH FAIL (1 errors), after: [3680000] ERROR: 64-byte writes at full rate carry 900 per mille, below 990
+    figures: bench_link_utilization_permille=776 bench_queue_latency_cycles=23
+
+The change is in the partition, whose layout of run 036 was built before it.
