@@ -21,30 +21,30 @@ scale with the balanced arrival at FF.
    * - replay SRAMs ``u_transmit.u_replay0.u_sram``, ``u_transmit.u_replay1.u_sram``
      - hold at the SRAM inputs, read path
      - -60 ps
-     - 211 ps
-     - 186 ps (-85)
-     - 138 ps (-42, scheduled -40)
+     - 208 ps
+     - 206 ps (-63)
+     - 146 ps (-32, scheduled -40)
    * - PIPE transmit output registers (130, the fan-in of ``pipe_tx_*``)
      - ``pipe_tx_*`` due 400 ps before the edge at the pin
      - -40 ps
-     - 231 ps
-     - 226 ps (-45)
-     - 151 ps (-29, scheduled -27)
+     - 228 ps
+     - 208 ps (-60)
+     - 139 ps (-40, scheduled -27)
    * - PIPE receive input registers (130, the fan-out of ``pipe_rx_*``)
      - hold of ``pipe_rx_*`` with 0 ps minimum delay at the pin
      - -120 ps
-     - 151 ps
-     - 133 ps (-138)
-     - 80 ps (-100, scheduled -80)
+     - 148 ps
+     - 127 ps (-142)
+     - 75 ps (-104, scheduled -80)
 
 Each arrival is the mean over the group, with its offset from the balanced arrival in parentheses.
-The balanced arrival of ``pclk`` is 271 ps at SS and 180 ps at FF.
+The balanced arrival of ``pclk`` is 268 ps at SS and 179 ps at FF.
 
 The scheduled arrivals are the balanced arrival plus the offset, which scales with the balanced
 arrival at FF. The achieved arrivals come from ``make measure-port_partition``
-(``flow/scripts/measure_clocks.tcl``) on the final layout of run 031 with extracted parasitics,
-from the flow of commit ``82e6f26`` (partition RTL unchanged since ``3d8677b``). The SRAM models
-have a typical view only, so the SRAM rows are estimates.
+(``flow/scripts/measure_clocks.tcl``) on the final layout of run 036 with extracted parasitics,
+built from the RTL and flow of commit ``b63af59``. The SRAM models have a typical view only, so the
+SRAM rows are estimates.
 
 The transmit registers were scheduled at -100 ps until run 015. They met their budget there with
 133 ps to spare at -66 ps, so the schedule is now -40 ps, which leaves about 100 ps. The tree has
@@ -56,4 +56,6 @@ replay SRAMs landed at -37 ps against -60 ps, and in run 024, though the tree st
 024, but it was set by registers behind lightly loaded clock-gate copies 52 ps ahead of the
 balanced arrival, not by the SRAMs. Since run 031 the tree step puts a buffer ahead of every gate
 copy whose registers arrive more than 20 ps early, and the skew is 57.1 ps at SS and 55.7 ps at FF
-with the SRAMs still at -85 ps. Every achieved offset is within the 150 ps of the specification.
+with the SRAMs still at -85 ps. In run 036 the skew is 63.1 ps at SS and 51.8 ps at FF, and the
+receive registers land 22 ps ahead of their schedule at -142 ps, 8 ps inside the 150 ps of the
+specification. Every achieved offset is within that limit, the receive group with the least room.

@@ -371,6 +371,30 @@ in this folder.
      - 66,132 (final)
      - 14,421 (design area with SRAMs, 60%)
      - ``031_partition_clock_tree.rst``
+   * - 032
+     - b63af59
+     - grasswren
+     - testbench only (credit and lane measurements)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``032_credit_loop_lanes.rst``
+   * - 033
+     - 6f0fa2f
+     - grasswren
+     - testbench only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``033_latency.rst``
    * - 034
      - b63af59, packer change in a private build
      - grasswren and port_partition RTL
