@@ -407,3 +407,39 @@ in this folder.
      - \-
      - \-
      - ``034_drain_started_read.rst``
+   * - 035
+     - 3436f79
+     - grasswren and port_partition RTL
+     - testbench only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``035_bench_mutants.rst``
+   * - 036
+     - b63af59
+     - port_partition
+     - GDS, full sign-off run
+     - +10.5 (sign-off)
+     - 0.000
+     - +5.9
+     - 0
+     - 0 (router)
+     - 66,199 (final)
+     - 14,531 (design area with SRAMs, 60%)
+     - ``036_partition_rebuild.rst``
+   * - 037
+     - e346240
+     - port_partition
+     - clock trees (placement estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``037_partition_core_clock.rst``
