@@ -434,3 +434,58 @@ updates) says so. The sign-off bench of the main line with the change::
     figures: bench_link_utilization_permille=776 bench_queue_latency_cycles=23
 
 The change is in the partition, whose layout of run 036 was built before it.
+
+Scratch repeat on the main line
+-------------------------------
+
+The same scratch runs (coverage and mutants without ``credits_full_rate``, simulator seed 1, not
+sign-off results) were repeated on the main line at ``9240e2e``, whose RTL holds runs 033 and 034
+and the flow-control rule, so both draws differ from the ones above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all modules (bar 26)
+     - mutants, control logic (bar 14)
+   * - top
+     - 98.4%
+     - 97.5%
+     - 27 of 30
+     - 13 of 20
+   * - partition
+     - 99.0%
+     - 98.9%
+     - 25 of 30 (1 more proved equivalent)
+     - 13 of 20
+
+The survivors, as the command names them::
+
+    top       2 (all)   gw_ingress_engine.sv:1414  fix_in_use_q[0] of port 4 inverted
+    top      12 (all)   pp_tx_flit_builder.sv:260  seq[4] of port 7 inverted in the beat bank
+    top      23 (all)   pp_rx_unit_store.sv:47     row + 1 of port 5's bank 2
+    top      90 (ctrl)  pp_rx_unit_store.sv:117    take_a || take_b || take_c stuck at 1, port 1
+    top      94 (ctrl)  gw_sync.sv:13              port 2's clean synchroniser stage 2 stuck at 1
+    top      96 (ctrl)  gw_ingress_engine.sv:1123  slot_tlps_q[12] of port 5 stuck at 0
+    top      98 (ctrl)  gw_egress_engine.sv:397    rd_start && !rd_want_next stuck at 0, port 3
+    top     103 (ctrl)  gw_egress_scheduler.sv:259 splice_count != 1, port 4
+    top     106 (ctrl)  gw_egress_engine.sv:848    unit_q == 0 stuck at 1, port 5
+    top     108 (ctrl)  pp_rx_fec_decode.sv:203    DLP byte correction condition stuck at 1
+    part      7 (all)   pp_rx_crc.sv:43            beat_last stuck at 1 in the CRC difference
+    part     16 (all)   pp_tx_flit_builder.sv:177  fc_class[0] inverted in fc_moved[fc_class]
+    part     20 (all)   gw_async_fifo.sv:95        ingress FIFO read reset stuck at 1
+    part     22 (all)   gw_reset_sync.sv:24        core reset synchroniser stage 2 stuck at 1
+    part     27 (all)   pp_rx_extract_control.sv:474  position == 3 constant bit inverted
+    part     90 (ctrl)  pp_rx_verdict.sv:455       judge_late stuck at 1
+    part     91 (ctrl)  pp_rx_verdict.sv:336       !judge_abort stuck at 1
+    part     97 (ctrl)  pp_rx_unit_store.sv:108    rank_b[0] stuck at 1
+    part    101 (ctrl)  pp_core_egress.sv:139      unit_accept && !pass_unit stuck at 1
+    part    104 (ctrl)  pp_rx_extract_control.sv:281  cell_plus2[4] inverted
+    part    106 (ctrl)  pp_rx_verdict.sv:340       link_state == INIT2 stuck at 1
+    part    109 (ctrl)  pp_link_control.sv:141     good_flit inverted for partner_ack_seq
+
+The top's draw of all modules now meets its bar in the scratch run. Control logic misses by one
+mutant at both levels and the partition's draw of all modules by one, so these survivors need
+better tests before the sign-off mutant check can pass, once ``credits_full_rate`` does.

@@ -91,10 +91,9 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   now sends a class that has been left out of eight flits in a row (run 035).
 - Coverage, mutants and the gate-level runs wait for a passing bench, so RTL freeze is not declared.
   Scratch runs without `credits_full_rate` (run 035 and a repeat at `9240e2e`, not sign-off results)
-  give for the top 98.4% of lines and 97.5% of branches, 27 of 30 mutants caught against 26 and
-  13 of 20 in control logic against 14 (at `9240e2e`, whose draw differs from run 035's since the
-  RTL changed), and for the partition 99.2% of lines, 98.7% of branches and 23 of 30 and 12 of 20
-  mutants against 26 and 14 (run 035, on the RTL of `b63af59`). Their survivors are listed in
+  give for the top 98.4% of lines and 97.5% of branches and 27 of 30 mutants caught against 26,
+  13 of 20 in control logic against 14, and for the partition 99.0% of lines, 98.9% of branches and
+  25 of 30 and 13 of 20 mutants against 26 and 14 (at `9240e2e`). Their survivors are listed in
   run 035.
 - The partition's `core_clk` takes 246.3 ps inside it against the plan's 120 ps share of the 600 ps
   limit (run 036). Run 037 found four cells behind every gate copy (root, branch and leaf buffers
