@@ -86,6 +86,14 @@ in the workload 41.7 mW. The testbench items are open on ``credits_full_rate`` a
 the RTL (909 per mille) and on both netlists (895); the other runs pass on both netlists from every
 start.
 
+Both scan chains were flushed through the placed netlist of this run in Icarus
+(``flow/scripts/scan_shift_netlist.tcl`` and ``scripts/scan_shift.sh``, the commands of
+``make scan-shift-port_partition`` run by hand on this build)::
+
+    chain 0 scan_in[0] -> scan_out[0] on pclk: 10072 flops, 10136 bits, PASS
+    chain 1 scan_in[1] -> scan_out[1] on core_clk: 5737 flops, 5801 bits, PASS
+    SCAN SHIFT PASS: port_partition, 2 chains
+
 Not checked
 -----------
 

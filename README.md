@@ -61,8 +61,7 @@ exceptions, constrained, clocks, sdc, power, DRC, IR drop and the comparison of 
 RTL), with setup and hold met in every mode and corner. Bench, coverage, mutants and the gate-level
 runs stay open on `credits_full_rate` alone (895 per mille on both netlists). Its figures are in
 `runs/signoff.csv`.
-Both scan chains passed the scan shift on the placement of run 031; the shift on run 036's
-placement is recorded in run 036. The partition's clock and cell measurements (`make measure-port_partition`)
+Both of its scan chains pass the scan shift on run 036's placement (10,072 and 5,737 flops). The partition's clock and cell measurements (`make measure-port_partition`)
 fail with their own verdicts on a faulty copy. The scan shift of every chain of the top
 (`make scan-shift-grasswren`) and the flat timing script (`make flat-timing`) exist, each with a
 target that shows it failing on a bad input.
