@@ -32,7 +32,7 @@ into halves (run 023) did not change that. `runs/README.rst` has the table of ru
 | core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +10.5 ps, hold +5.9 ps at FF and +27.6 ps at SS, every mode and corner met at sign-off; top placed: -1,766 ps | 036, 016 |
 | apb_clk | 100 MHz | top placed, no miss in the apb_clk group | 011 |
 | partition cells | about 27,000 (limit 54,000, size bar 81,000) | 58,843 at synthesis, 66,199 final | 036 |
-| top cells | about 20,000 (limit 40,000, size bar 60,000) | 315,207 (run 033 adds about 17,800 by its own estimate) | 016, 033 |
+| top cells | about 20,000 (limit 40,000, size bar 60,000) | 331,130 at synthesis (315,207 in run 016, before run 033) | CI at `49b9ef4`, 016 |
 | partition utilisation | 54% to start | 54% placed, 59.6% final | 036 |
 | outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 127 x 197 um | 016, 036 |
 | link utilisation | at least 990 per mille | 776 (workload run); 900 in `credits_full_rate` | bench at `9240e2e` |
@@ -78,7 +78,8 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   (run 032). The bench's runs take 42 to 45 s against 40 s.
 - Run 033 brought the latency run from 35 to 23 cycles: one-cell TLPs are granted and taken into
   their lists at one a cycle, and a first cell takes its route from the router register when none
-  is queued. It adds about 17,800 cells to the top by a synthesis of the ingress engine alone. Six
+  is queued. It adds about 17,800 cells to the top by a synthesis of the ingress engine alone, and the
+  top's flat synthesis grew from 315,207 to 331,130 cells. Six
   cell slots in the partition instead of five would give 21 cycles (a private build), which waits
   for the next partition build.
 - A read that started before a link restart held the drain of a down port until the link returned
@@ -106,7 +107,7 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   kept off the main line) brought the fullest cut to 159% only with placement regions, which did not
   legalise, and to 197% without them. The top therefore has no route, GDS, full sign-off run or flat
   timing on final netlists.
-- The top is 315,207 cells in run 016, five times its size bar, before run 033's additions. A
+- The top is 331,130 cells at synthesis, five times its size bar. A
   hierarchical synthesis (run 030) puts 59% of them in the per-port blocks and 24% in the shared
   buffer with its pools and rotators. Its eleven proposals together would save about 95,000 cells
   (estimates, none built), so the size bar cannot be met without a change to what the specification
@@ -119,8 +120,8 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   seen again in a trace of run 035).
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`,
   which shorts them in the Verilog; the scan shift script renames them, the flow does not yet.
-- CI takes about 31 minutes against an aim of 20 (1,885 s on a fresh clone of `27140ab`), most of it
-  the top's synthesis (about 21 minutes) and its early sign-off run.
+- CI takes about 33 minutes against an aim of 20 (1,982 s on a fresh clone of `49b9ef4`, exit
+  status 0), most of it the top's synthesis (about 23 minutes) and its early sign-off run.
 
 ## Building
 
