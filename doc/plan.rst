@@ -391,13 +391,23 @@ the rebuilt cell takes the same fix.
 Unit store
 ----------
 
-The unit store sits in front of the ingress FIFO on ``pclk``. It holds 32 entries in the ingress FIFO
-entry format, is written by the extractor at up to two entries a cycle, and is read into the crossing
-FIFO at one a cycle, in order. At the first beat of each flit the store must have at least 30 free
-entries, or the whole flit is dropped: none of its units is written, its verdict is bad and it is
-Naked. A replayed flit that finds the store nearly empty is therefore always taken.
+The unit store sits in front of the ingress FIFO on ``pclk``. It holds 24 entries in the ingress FIFO
+entry format, in three banks of eight chosen by entry address modulo 3, so that the up to three
+entries written in one cycle (two units and a verdict, or the kept units of a rewind) always land in
+different banks. It is read into the crossing FIFO at one entry a cycle, in order, through an output
+register.
 
-The 30 entries are the most that one accepted flit can add before the next flit is checked:
+Units are admitted as they come, and the store keeps three entries free for verdicts. A write of one
+or two units is taken only when it leaves three entries free, judged from a flag that assumes the
+largest write of the cycle before and no read, so that the decision comes straight from a flop. The
+first unit that the store refuses drops its flit: the flit's later units are refused too, its verdict
+is bad and it is Naked. The store then cuts back to the flit's first unit, so the units of the flit
+that are still in the store go and its verdict entry takes their place. Units of the flit that have
+already left are undone by the top's rewind at the bad verdict, because nothing of a flit is
+committed before its good verdict. The kept units of a rewind (at most three) are resent between
+flits only when all of them fit, and until then each flit that starts is dropped at its first beat.
+
+One accepted flit can add up to 30 entries before the next flit is checked:
 
 * 24 units of its own bytes. The worst case is a 20-byte TLP that began at byte 232 of the previous
   flit and completes both its units in the first 16 bytes, followed by eleven 20-byte TLPs of two units
@@ -407,9 +417,16 @@ The 30 entries are the most that one accepted flit can add before the next flit 
 * Its own verdict, the verdict of the previous flit (written about five cycles into this flit), and
   the bad verdict of a dropped successor.
 
-A flit dropped at its first beat writes a bad verdict entry only when the flit before it was taken
-and good, so that the core side and the top rewind. The flits that follow a bad verdict until the
-replay arrives write nothing, because both have already rewound.
+The store holds fewer than that because the crossing FIFO drains it while the flit arrives. A flit
+that finds the store and the FIFO empty fills the FIFO's eight entries first, so with the core side
+taking a unit at least every other cycle it never meets a full store. When the core side is slower
+than that for a whole flit (for example one-unit cells of a port whose quad is busy with the writes of
+three other ports), a flit is refused part way through, and so can a replay that arrives soon after.
+The partner replays it again at the next Nak, and no TLP is lost.
+
+A dropped flit writes a bad verdict entry only when the flit before it was taken and good, so that
+the core side and the top rewind. The flits that follow a bad verdict until the replay arrives write
+nothing, because both have already rewound.
 
 Ingress FIFO entries
 --------------------
@@ -1060,8 +1077,8 @@ back by the lookahead is requested without a second descriptor read.
 
 Above the sustained rate two things happen. Where the credits bind, the partner simply waits, and
 nothing is lost. Where the unit rate binds (for example 20-byte TLPs under allocations larger than the
-defaults, or a burst of spent credits), the unit store fills, the next flit finds fewer than 30 free
-entries and is dropped and Naked, and the partner replays it. Each drop costs a replay round trip, so
+defaults, or a burst of spent credits), the unit store fills, the flit whose unit it refuses is dropped
+and Naked, and the partner replays it. Each drop costs a replay round trip, so
 the link then carries less than the unit limit, but no TLP is lost and no FIFO ever overflows.
 
 Resets
@@ -1582,8 +1599,8 @@ A second reading of the plan found six more faults. Each is closed by a rule sta
        (Ordering).
    * - S3
      - unit store
-     - A flit is taken whole or dropped whole at its first beat, against a store that holds the worst
-       case of one flit (Unit store).
+     - A flit whose unit the store refuses is dropped whole: its units still in the store are cut
+       and the top rewinds those that have left (Unit store).
    * - S4
      - partial cell at a rewind
      - The complete units of the open cell at each flit boundary are kept and resent before the replay

@@ -115,9 +115,6 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
 - Top timing at placement (run 016): -1,766 ps and -3,594 ns, with the loops single-cycle but
   missing by 359 ps (allocate) and 535 ps (credit). The top's clock tree estimate (run 014) gives
   849 to 862 ps from the pin to the partition pins against the plan's 450 ps.
-- The receive unit store has 24 entries and refuses units partway through a flit, while the
-  specification (Unit store) has 32 entries and a whole-flit decision at the first beat (run 010,
-  seen again in a trace of run 035).
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`,
   which shorts them in the Verilog; the scan shift script renames them, the flow does not yet.
 - CI takes about 33 minutes against an aim of 20 (1,982 s on a fresh clone of `49b9ef4`, exit
