@@ -616,8 +616,8 @@ bits and wrap.
    * - 0x100 + 0x40p
      - ``MEM_BASE_LO``
      - RW
-     - 0xFFFF_FFFF
-     - window base [31:0] of port p
+     - 0xFFF0_0000
+     - [31:20] window base [31:20] of port p
    * - 0x104 + 0x40p
      - ``MEM_BASE_HI``
      - RW
@@ -627,7 +627,7 @@ bits and wrap.
      - ``MEM_LIMIT_LO``
      - RW
      - 0
-     - window limit [31:0]
+     - [31:20] window limit [31:20]
    * - 0x10C + 0x40p
      - ``MEM_LIMIT_HI``
      - RW
@@ -668,6 +668,12 @@ bits and wrap.
      - RO, write clears
      - 0
      - UR completions requested for port p
+
+Windows are set in 1 MB granules. Bits [19:0] of ``MEM_BASE_LO`` and ``MEM_LIMIT_LO`` are reserved,
+and the window of port p holds every address whose bits [63:20] lie between those of its base and its
+limit, both included (Routing in the specification). For example, a base of 0x0000_0010_8000_0000 and
+a limit of 0x0000_0010_80F0_0000 give a window of 16 MB from 0x0000_0010_8000_0000 to
+0x0000_0010_80FF_FFFF.
 
 The defaults leave every window and bus range off (base above limit, secondary above subordinate), so
 after reset every TLP from a downstream port goes upstream and every address-routed or ID-routed TLP

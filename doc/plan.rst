@@ -688,8 +688,12 @@ Routing
 
 Any port can be the upstream port (``CONTROL.upstream``, default 0). All other ports are downstream.
 
-* Address-routed TLPs (MRd, MWr) go to the first downstream port d, lowest index first, with
-  base_d <= address <= limit_d, inclusive on 64 bits. A window with base above limit is off.
+* Address-routed TLPs (MRd, MWr) go to the first downstream port d, lowest index first, whose
+  window holds the address. Windows are set in 1 MB granules, as the memory base and limit
+  registers of a PCI-to-PCI bridge are, so only address bits 63 to 20 are compared:
+  base_d[63:20] <= address[63:20] <= limit_d[63:20]. A window therefore runs from base_d with
+  bits 19 to 0 cleared up to limit_d with bits 19 to 0 set. A window with base_d[63:20] above
+  limit_d[63:20] is off.
 * ID-routed TLPs (CfgRd, CfgWr, Cpl, CplD) go to the first downstream port d with secondary_d <= target
   bus <= subordinate_d.
 * Msg goes to the upstream port.

@@ -1293,9 +1293,9 @@ module grasswren_tb;
     end
     start_links('1);
     for (int p = 0; p < PORTS; p++) begin
-      cfg_write(port_reg(p, OFS_MEM_BASE_LO), 32'h8000_0000 + 32'h100 * p);
+      cfg_write(port_reg(p, OFS_MEM_BASE_LO), 32'h8000_0000 + 32'h10_0000 * p);
       cfg_write(port_reg(p, OFS_MEM_BASE_HI), 32'h10 * (p + 1));
-      cfg_write(port_reg(p, OFS_MEM_LIMIT_LO), 32'h0000_FFFF + p);
+      cfg_write(port_reg(p, OFS_MEM_LIMIT_LO), 32'h000F_FFFF + 32'h10_0000 * p);
       cfg_write(port_reg(p, OFS_MEM_LIMIT_HI), 32'h10 * (p + 1) + 1);
       cfg_write(port_reg(p, OFS_BUS_RANGE), {16'h0, 8'(32 * p + 16), 8'(32 * p + 1)});
     end
@@ -2163,7 +2163,7 @@ module grasswren_tb;
     u_apb.expect_value(REG_IRQ_STATUS, 32'h0);
     u_apb.expect_value(REG_IRQ_ENABLE, 32'h0);
     for (int p = 0; p < PORTS; p++) begin
-      u_apb.expect_value(port_reg(p, OFS_MEM_BASE_LO), 32'hFFFF_FFFF);
+      u_apb.expect_value(port_reg(p, OFS_MEM_BASE_LO), 32'hFFF0_0000);
       u_apb.expect_value(port_reg(p, OFS_MEM_BASE_HI), 32'hFFFF_FFFF);
       u_apb.expect_value(port_reg(p, OFS_MEM_LIMIT_LO), 32'h0);
       u_apb.expect_value(port_reg(p, OFS_MEM_LIMIT_HI), 32'h0);
@@ -2256,7 +2256,7 @@ module grasswren_tb;
     for (int p = 0; p < PORTS; p++) begin
       write_expect(port_reg(p, OFS_MEM_BASE_LO), 32'h0, 32'h0);
       write_expect(port_reg(p, OFS_MEM_BASE_HI), 32'h0, 32'h0);
-      write_expect(port_reg(p, OFS_MEM_LIMIT_LO), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+      write_expect(port_reg(p, OFS_MEM_LIMIT_LO), 32'hFFFF_FFFF, 32'hFFF0_0000);
       write_expect(port_reg(p, OFS_MEM_LIMIT_HI), 32'hFFFF_FFFF, 32'hFFFF_FFFF);
       write_expect(port_reg(p, OFS_BUS_RANGE), 32'hFFFF_FF00, 32'h0000_FF00);
       for (int c = 0; c < 3; c++)

@@ -6,6 +6,8 @@ from . import tlp as tlplib
 
 PORTS = 8
 WINDOW_OFF_BASE = (1 << 64) - 1
+# Windows are compared on 1 MB granules, as a PCI-to-PCI bridge compares its memory window.
+GRANULE_BITS = 20
 
 
 @dataclass
@@ -33,7 +35,10 @@ def destination(config, header, ingress):
     """Egress port before the drop checks, or None when nothing matches from the upstream port."""
     if header.routing == tlplib.ADDRESS:
         for port in config.downstream():
-            if config.mem_base[port] <= header.address <= config.mem_limit[port]:
+            granule = header.address >> GRANULE_BITS
+            base = config.mem_base[port] >> GRANULE_BITS
+            limit = config.mem_limit[port] >> GRANULE_BITS
+            if base <= granule <= limit:
                 return port
     elif header.routing == tlplib.ID:
         bus = header.target >> 8

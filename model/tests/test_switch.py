@@ -22,6 +22,8 @@ class RouteTest(unittest.TestCase):
             (tlp.Header(type=tlp.MRD, length=1, address=0x2000_0000), 0, None, True, True),
             (tlp.Header(type=tlp.MRD, length=1, address=0x2000_0000), 4, 0, False, False),
             (tlp.Header(type=tlp.MWR, length=1, address=0x1_0000_0010), 2, 5, False, False),
+            (tlp.Header(type=tlp.MWR, length=1, address=0x1_000F_FFFC), 2, 5, False, False),
+            (tlp.Header(type=tlp.MWR, length=1, address=0x1_0010_0000), 2, 0, False, False),
             (tlp.Header(type=tlp.MWR, length=1, address=0x1000), 2, 0, False, False),
             (tlp.Header(type=tlp.CFGRD, target=0x0500), 0, 3, False, False),
             (tlp.Header(type=tlp.CPL, target=0x0800), 0, None, True, False),

@@ -789,8 +789,8 @@ module grasswren (
   logic [7:0]           rd_discard;
   logic [7:0]           rd_want_next;
   logic [2:0]           cfg_upstream;
-  logic [7:0][63:0]     cfg_mem_base;
-  logic [7:0][63:0]     cfg_mem_limit;
+  logic [7:0][63:20]    cfg_mem_base;
+  logic [7:0][63:20]    cfg_mem_limit;
   logic [7:0][7:0]      cfg_bus_sec;
   logic [7:0][7:0]      cfg_bus_sub;
   logic [7:0]           link_up;

@@ -41,9 +41,9 @@ module gw_apb_registers (
   // configuration copy
   logic [2:0]             upstream_q;
   logic [15:0]            irq_enable_q;
-  logic [31:0]            base_low_q [8];
+  logic [31:20]           base_low_q [8];
   logic [31:0]            base_high_q [8];
-  logic [31:0]            limit_low_q [8];
+  logic [31:20]           limit_low_q [8];
   logic [31:0]            limit_high_q [8];
   logic [15:0]            bus_range_q [8];
   logic [19:0]            alloc_q [8][3];
@@ -90,9 +90,9 @@ module gw_apb_registers (
       endcase
     end else if (port_space) begin
       case (port_register)
-        4'd0:           local_rdata = base_low_q[port_index];
+        4'd0:           local_rdata = {base_low_q[port_index], 20'd0};
         4'd1:           local_rdata = base_high_q[port_index];
-        4'd2:           local_rdata = limit_low_q[port_index];
+        4'd2:           local_rdata = {limit_low_q[port_index], 20'd0};
         4'd3:           local_rdata = limit_high_q[port_index];
         4'd4:           local_rdata = 32'(bus_range_q[port_index]);
         4'd5, 4'd6, 4'd7: local_rdata = 32'(alloc_q[port_index][alloc_class]);
@@ -190,9 +190,9 @@ module gw_apb_registers (
       end
       if (port_space) begin
         case (port_register)
-          4'd0:             base_low_q[port_index] <= wdata_q;
+          4'd0:             base_low_q[port_index] <= wdata_q[31:20];
           4'd1:             base_high_q[port_index] <= wdata_q;
-          4'd2:             limit_low_q[port_index] <= wdata_q;
+          4'd2:             limit_low_q[port_index] <= wdata_q[31:20];
           4'd3:             limit_high_q[port_index] <= wdata_q;
           4'd4:             bus_range_q[port_index] <= wdata_q[15:0];
           4'd5, 4'd6, 4'd7: alloc_q[port_index][alloc_class] <= wdata_q[19:0];

@@ -23,8 +23,8 @@ module gw_core_registers (
   input  logic [7:0]            bad_event,
 
   output logic [2:0]            upstream,
-  output logic [7:0][63:0]      mem_base,
-  output logic [7:0][63:0]      mem_limit,
+  output logic [7:0][63:20]     mem_base,
+  output logic [7:0][63:20]     mem_limit,
   output logic [7:0][7:0]       bus_secondary,
   output logic [7:0][7:0]       bus_subordinate,
   output logic [7:0][2:0][7:0]  alloc_hdr,
@@ -147,13 +147,13 @@ module gw_core_registers (
         bus_subordinate[p] <= 8'h00;
       end else begin
         if (config_write_q[0]) begin
-          mem_base[p][31:0] <= config_wdata_q;
+          mem_base[p][31:20] <= config_wdata_q[31:20];
         end
         if (config_write_q[1]) begin
           mem_base[p][63:32] <= config_wdata_q;
         end
         if (config_write_q[2]) begin
-          mem_limit[p][31:0] <= config_wdata_q;
+          mem_limit[p][31:20] <= config_wdata_q[31:20];
         end
         if (config_write_q[3]) begin
           mem_limit[p][63:32] <= config_wdata_q;

@@ -111,8 +111,8 @@ module gw_cell_engine
 
   // configuration
   input  logic [2:0]           cfg_upstream,
-  input  logic [7:0][63:0]     cfg_mem_base,
-  input  logic [7:0][63:0]     cfg_mem_limit,
+  input  logic [7:0][63:20]    cfg_mem_base,
+  input  logic [7:0][63:20]    cfg_mem_limit,
   input  logic [7:0][7:0]      cfg_bus_sec,
   input  logic [7:0][7:0]      cfg_bus_sub,
   input  logic [7:0]           link_up,

@@ -14,8 +14,8 @@ module gw_ingress_router
   input  logic [63:0]      header_address,
 
   input  logic [2:0]       cfg_upstream,
-  input  logic [7:0][63:0] cfg_mem_base,
-  input  logic [7:0][63:0] cfg_mem_limit,
+  input  logic [7:0][63:20] cfg_mem_base,
+  input  logic [7:0][63:20] cfg_mem_limit,
   input  logic [7:0][7:0]  cfg_bus_sec,
   input  logic [7:0][7:0]  cfg_bus_sub,
   input  logic [7:0]       link_up,
@@ -35,12 +35,12 @@ module gw_ingress_router
   logic [7:0]  type_byte;
   logic [9:0]  length;
   logic [31:0] address_high;
-  logic [31:0] address_low;
+  logic [31:20] address_low;
   logic [7:0]  target_bus;
 
   assign type_byte = header_type;
   assign length = header_length;
-  assign address_low = header_address[31:0];
+  assign address_low = header_address[31:20];
   assign address_high = header_address[63:32];
   assign target_bus = header_address[7:0];
 
@@ -95,7 +95,7 @@ module gw_ingress_router
     endcase
   end
 
-  // first stage: half-width window compares and bus range compares
+  // first stage: window compares in two parts, on 1 MB granules, and bus range compares
   logic [7:0] base_high_above_q;
   logic [7:0] base_high_equal_q;
   logic [7:0] base_low_at_or_above_q;
@@ -126,10 +126,10 @@ module gw_ingress_router
       for (int d = 0; d < 8; d++) begin
         base_high_above_q[d] <= address_high > cfg_mem_base[d][63:32];
         base_high_equal_q[d] <= address_high == cfg_mem_base[d][63:32];
-        base_low_at_or_above_q[d] <= address_low >= cfg_mem_base[d][31:0];
+        base_low_at_or_above_q[d] <= address_low >= cfg_mem_base[d][31:20];
         limit_high_below_q[d] <= address_high < cfg_mem_limit[d][63:32];
         limit_high_equal_q[d] <= address_high == cfg_mem_limit[d][63:32];
-        limit_low_at_or_below_q[d] <= address_low <= cfg_mem_limit[d][31:0];
+        limit_low_at_or_below_q[d] <= address_low <= cfg_mem_limit[d][31:20];
         bus_match_q[d] <= target_bus >= cfg_bus_sec[d] && target_bus <= cfg_bus_sub[d];
       end
       address_routed_q <= address_routed;
