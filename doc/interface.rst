@@ -569,10 +569,19 @@ APB registers
 
 The register block is an APB3 slave on ``apb_clk`` with 32-bit registers at 12-bit byte addresses.
 Every access crosses into ``core_clk`` through a handshake, so ``apb_pready`` is low for several cycles
-of every transfer. The block keeps its own copy of the
-configuration registers. A write completes when the core side has acknowledged it, and both copies
-take the new value then. Reads of configuration registers return the block's copy. Status registers
-and counters live in the core and are read through the handshake.
+of every transfer. A write completes when the core side has acknowledged it, and takes effect in the
+core then. The windows, bus ranges and allocations (``MEM_*``, ``BUS_RANGE`` and ``ALLOC_*``) are held
+only in the core, and the block keeps a written flag for each of them, which it sets when a write to
+the register completes. A read of one of them returns the core's value through the handshake when
+its flag is set, and the reset value of the register when it is clear. The block keeps its own copy
+of ``CONTROL`` and ``IRQ_ENABLE`` beside the core's and answers their reads, and ``ID``, from it.
+Status registers and counters live in the core and are read through the handshake.
+
+Both resets clear the flags and the block's copy. After an ``apb_rst_n`` alone the core keeps
+routing and advertising credits with its values, while software reads the reset values of these
+registers until it writes them again, as it would after a reset of the whole switch. For example,
+after a ``BUS_RANGE`` write of 0x0000_4321 to port 3 and an ``apb_rst_n``, the register reads
+0x0000_00FF, and port 3 still takes the buses 0x21 to 0x43.
 
 ``apb_pslverr`` is 1 only for a transfer refused because of a reset. Unmapped addresses read 0 and
 ignore writes, with ``apb_pslverr`` = 0. Reserved bits read 0 and ignore writes. A write to a read-only
@@ -753,7 +762,7 @@ Requests that meet
    * - A TLP arrival and a credit return for one (port, class) in one cycle
      - Both take effect, and the advertised limit follows Receive credits in the specification.
    * - An APB write to a configuration register in use
-     - The core copy takes the whole register in one cycle, and every TLP is routed in one cycle from
+     - The core takes the whole register in one cycle, and every TLP is routed in one cycle from
        one set of values. A TLP is therefore routed with either the old or the new value of each
        register, never a mix of bits. A 64-bit window is two registers, so a TLP routed between the
        writes of its halves sees one new and one old half, and software that moves a window must first
@@ -768,10 +777,11 @@ Requests that meet
      - The transfer completes with ``apb_pslverr`` = 1 when the block's reset reaches it.
        ``apb_pready`` and ``apb_pslverr`` are both 1 from the moment that either reset asserts in
        ``apb_clk``, so an answer that was already driven but is sampled after that also ends with
-       ``apb_pslverr`` = 1. A write has taken effect in the core copy exactly when the core side had
+       ``apb_pslverr`` = 1. A write has taken effect in the core exactly when the core side had
        acknowledged it before the reset reached the core end of the crossing, and it never takes
-       effect in part. A ``core_rst_n`` returns both copies to their defaults in any case, and an
-       ``apb_rst_n`` returns the block's copy to its defaults.
+       effect in part. A ``core_rst_n`` returns every register to its default in any case, and an
+       ``apb_rst_n`` clears the block's written flags and its copy of ``CONTROL`` and
+       ``IRQ_ENABLE``.
    * - A ``pclkN_rst_n`` during an APB transfer
      - The transfer is not affected. The registers of port N keep their values.
    * - A read request of port N and ``sts_port_reset`` of port N in one cycle

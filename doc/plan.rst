@@ -1096,7 +1096,8 @@ What each reset does
      - The whole top: buffer manager, pools, queues, scheduler, credit manager, counters and the core
        copy of the configuration. The core side of every partition. The ``pclk`` side of every
        partition, which it holds in DOWN (it is synchronised into every ``pclk``). The APB register
-       block, whose copy returns to its defaults so that both copies agree.
+       block, whose written flags and copy of ``CONTROL`` and ``IRQ_ENABLE`` clear with the core's
+       registers, so that software reads the defaults that are in use.
      - SRAM and register file contents, which are never read before they are written.
    * - ``pclkN_rst_n``
      - The ``pclk`` side of partition N (link state, replay, receive and transmit paths, unit store).
@@ -1106,10 +1107,12 @@ What each reset does
      - The top, the other partitions and the APB block. Credits in use by TLPs from port N that are
        already committed stay counted until those TLPs leave.
    * - ``apb_rst_n``
-     - The APB register block (its copy of the registers returns to its defaults) and the core end of
-       the APB crossing handshake.
-     - The core copy of the configuration, which keeps routing and credits unchanged until the next
-       write, and every counter and status bit.
+     - The APB register block and the core end of the APB crossing handshake. The block's written
+       flags clear, so the windows, bus ranges and allocations read their reset values until
+       software writes them again, and its copy of ``CONTROL`` and ``IRQ_ENABLE`` returns to its
+       defaults (APB registers in the interface specification).
+     - The configuration registers in the core, which keep routing and credits unchanged until the
+       next write, and every counter and status bit.
 
 Both ends of every crossing are reset by the same resets: the ends inside partition N by
 ``pclkN_rst_n`` or ``core_rst_n``, and the two ends of the APB crossing by ``apb_rst_n`` or

@@ -1,9 +1,10 @@
-// APB3 slave with the apb_clk copy of the configuration registers
-// Reads of configuration registers are answered here. Writes, and reads of status and counters,
-// are passed to the core_clk side by handshake, and pready follows its answer. A write updates
-// the local copy only once the core has taken it. The block is reset by either reset, so every
-// access is refused with pslverr while either side is in reset and the copy returns to its
-// defaults with the core copy.
+// APB3 slave of the register block
+// Writes, and reads of everything but ID, CONTROL and IRQ_ENABLE, are passed to the core_clk side
+// by handshake, and pready follows its answer. The windows, bus ranges and allocations live only
+// in the core. Each has a written flag here instead, set once the core has taken a write, and a
+// register whose flag is clear reads its default, so after an APB reset software sees the
+// defaults while the core keeps routing with its values. The block is reset by either reset, so
+// every access is refused with pslverr while either side is in reset.
 module gw_apb_registers (
   input  logic        clk,
   input  logic        rst_n,
@@ -38,15 +39,10 @@ module gw_apb_registers (
   logic        write_q;
   logic [31:0] wdata_q;
 
-  // configuration copy
-  logic [2:0]             upstream_q;
-  logic [15:0]            irq_enable_q;
-  logic [31:20]           base_low_q [8];
-  logic [31:0]            base_high_q [8];
-  logic [31:20]           limit_low_q [8];
-  logic [31:0]            limit_high_q [8];
-  logic [15:0]            bus_range_q [8];
-  logic [19:0]            alloc_q [8][3];
+  // local registers and written flags
+  logic [2:0]       upstream_q;
+  logic [15:0]      irq_enable_q;
+  logic [7:0][7:0]  written_q;
 
   // address decode
   logic       global_space;
@@ -69,15 +65,14 @@ module gw_apb_registers (
   assign port_register = address_q[5:2];
 
   assign core_read = (global_space && (global_index == 6'd2 || global_index == 6'd3))
-                  || (port_space && port_register >= 4'd8 && port_register <= 4'd10);
+                  || (port_space && port_register <= 4'd10);
   assign core_write = (global_space && global_index >= 6'd1 && global_index <= 6'd4 && global_index != 6'd2)
                    || (port_space && port_register <= 4'd10);
 
-  // local read data
+  // local read data, and the defaults of the registers that live in the core
   logic [31:0] local_rdata;
-  logic [1:0]  alloc_class;
-
-  assign alloc_class = 2'(port_register - 4'd5);
+  logic [31:0] port_default;
+  logic        port_written;
 
   always_comb begin
     local_rdata = '0;
@@ -88,18 +83,22 @@ module gw_apb_registers (
         6'd4:    local_rdata = 32'(irq_enable_q);
         default: local_rdata = '0;
       endcase
-    end else if (port_space) begin
-      case (port_register)
-        4'd0:           local_rdata = {base_low_q[port_index], 20'd0};
-        4'd1:           local_rdata = base_high_q[port_index];
-        4'd2:           local_rdata = {limit_low_q[port_index], 20'd0};
-        4'd3:           local_rdata = limit_high_q[port_index];
-        4'd4:           local_rdata = 32'(bus_range_q[port_index]);
-        4'd5, 4'd6, 4'd7: local_rdata = 32'(alloc_q[port_index][alloc_class]);
-        default:        local_rdata = '0;
-      endcase
     end
   end
+
+  always_comb begin
+    case (port_register)
+      4'd0:    port_default = 32'hFFF0_0000;
+      4'd1:    port_default = 32'hFFFF_FFFF;
+      4'd4:    port_default = 32'h0000_00FF;
+      4'd5:    port_default = 32'h0001_0018;
+      4'd6:    port_default = 32'h0000_0808;
+      4'd7:    port_default = 32'h0000_4008;
+      default: port_default = '0;
+    endcase
+  end
+
+  assign port_written = port_space && port_register <= 4'd7 && written_q[port_index][port_register[2:0]];
 
   // access sequence
   logic needs_core;
@@ -154,7 +153,13 @@ module gw_apb_registers (
 
       if (respond) begin
         pready_q <= 1'b1;
-        prdata <= write_q ? 32'd0 : needs_core ? response_data : local_rdata;
+        if (write_q) begin
+          prdata <= '0;
+        end else if (port_space && port_register <= 4'd7 && !port_written) begin
+          prdata <= port_default;
+        end else begin
+          prdata <= needs_core ? response_data : local_rdata;
+        end
         state_q <= IDLE;
       end else if (state_q == CHECK) begin
         state_q <= REQUEST;
@@ -162,7 +167,7 @@ module gw_apb_registers (
     end
   end
 
-  // copy update once the core has the write
+  // local registers and flags, once the core has the write
   logic write_done;
 
   assign write_done = state_q == WAIT && response_valid && write_q;
@@ -171,16 +176,7 @@ module gw_apb_registers (
     if (!block_rst_n) begin
       upstream_q <= '0;
       irq_enable_q <= '0;
-      for (int p = 0; p < 8; p++) begin
-        base_low_q[p] <= '1;
-        base_high_q[p] <= '1;
-        limit_low_q[p] <= '0;
-        limit_high_q[p] <= '0;
-        bus_range_q[p] <= 16'h00FF;
-        alloc_q[p][0] <= 20'h1_0018;
-        alloc_q[p][1] <= 20'h0_0808;
-        alloc_q[p][2] <= 20'h0_4008;
-      end
+      written_q <= '0;
     end else if (write_done) begin
       if (global_space && global_index == 6'd1) begin
         upstream_q <= wdata_q[2:0];
@@ -188,17 +184,8 @@ module gw_apb_registers (
       if (global_space && global_index == 6'd4) begin
         irq_enable_q <= wdata_q[15:0];
       end
-      if (port_space) begin
-        case (port_register)
-          4'd0:             base_low_q[port_index] <= wdata_q[31:20];
-          4'd1:             base_high_q[port_index] <= wdata_q;
-          4'd2:             limit_low_q[port_index] <= wdata_q[31:20];
-          4'd3:             limit_high_q[port_index] <= wdata_q;
-          4'd4:             bus_range_q[port_index] <= wdata_q[15:0];
-          4'd5, 4'd6, 4'd7: alloc_q[port_index][alloc_class] <= wdata_q[19:0];
-          default: begin
-          end
-        endcase
+      if (port_space && port_register <= 4'd7) begin
+        written_q[port_index][port_register[2:0]] <= 1'b1;
       end
     end
   end

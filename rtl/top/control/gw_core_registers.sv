@@ -1,7 +1,7 @@
-// Core copy of the configuration registers, status counters and interrupt
+// Configuration registers, status counters and interrupt of the core
 // Each access that arrives from the APB side by handshake is applied here and answered with
-// its read data. The copy keeps its values through an APB reset and takes its defaults only
-// from the core reset.
+// its read data. The windows, bus ranges and allocations are held only here. They keep their
+// values through an APB reset and take their defaults only from the core reset.
 module gw_core_registers (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -99,7 +99,7 @@ module gw_core_registers (
   for (genvar p = 0; p < 8; p++) begin : g_port
     logic        port_request;
     logic [10:0] write_q;
-    logic [2:0]  read_q;
+    logic [10:0] read_q;
     logic [31:0] drop_count;
     logic [31:0] bad_flit_count;
     logic [31:0] ur_count;
@@ -114,8 +114,8 @@ module gw_core_registers (
         for (int r = 0; r < 11; r++) begin
           write_q[r] <= port_request && write && port_register == 4'(r);
         end
-        for (int k = 0; k < 3; k++) begin
-          read_q[k] <= port_request && !write && port_register == 4'(8 + k);
+        for (int r = 0; r < 11; r++) begin
+          read_q[r] <= port_request && !write && port_register == 4'(r);
         end
       end
     end
@@ -217,9 +217,17 @@ module gw_core_registers (
       .count       (ur_count)
     );
 
-    assign port_read_data[p] = (drop_count & {32{read_q[0]}})
-                             | (bad_flit_count & {32{read_q[1]}})
-                             | (ur_count & {32{read_q[2]}});
+    assign port_read_data[p] = ({mem_base[p][31:20], 20'd0} & {32{read_q[0]}})
+                             | (mem_base[p][63:32] & {32{read_q[1]}})
+                             | ({mem_limit[p][31:20], 20'd0} & {32{read_q[2]}})
+                             | (mem_limit[p][63:32] & {32{read_q[3]}})
+                             | (32'({bus_subordinate[p], bus_secondary[p]}) & {32{read_q[4]}})
+                             | (32'({alloc_data[p][0], alloc_hdr[p][0]}) & {32{read_q[5]}})
+                             | (32'({alloc_data[p][1], alloc_hdr[p][1]}) & {32{read_q[6]}})
+                             | (32'({alloc_data[p][2], alloc_hdr[p][2]}) & {32{read_q[7]}})
+                             | (drop_count & {32{read_q[8]}})
+                             | (bad_flit_count & {32{read_q[9]}})
+                             | (ur_count & {32{read_q[10]}});
   end
 
   // interrupt status and enable
