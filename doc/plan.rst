@@ -911,8 +911,11 @@ the new head in the cycle after the grant and at once reads the descriptor of th
 port can thus grant a one-cell TLP every three cycles from one class. The engine keeps the first
 descriptor of the head it handed back, and when that TLP is granted with no other TLP waiting for its
 cells, its first cell is taken from there without a second read. A one-cell TLP from the lookahead
-therefore costs one descriptor read, not two. Up to six TLPs may be granted and not yet departed, and
-their departures queue for the credit return, one per ingress port a cycle. The lookahead may read a
+therefore costs one descriptor read, not two. Up to six TLPs may be granted and not yet have their
+credits back. The engine passes the ingress port, class and credits of each granted TLP from its
+first descriptor to the scheduler, which keeps them in one queue of six until the credits are
+returned. A departure marks the oldest entry as gone, since TLPs depart in grant order, and gone
+entries return their credits, one per ingress port a cycle. The lookahead may read a
 descriptor before the link or count write that the queue control sends for it, so the engine snoops
 those writes of its own port: a link write to the head's last cell replaces the TLP behind it, and a
 count write to that TLP replaces its counts. A grant of another class reads its chain afresh, and its

@@ -768,10 +768,11 @@ module grasswren (
   logic [7:0]           bad_verdict;
   logic [7:0]           ingress_clean;
   logic                 control_backlog;
+  logic [7:0]           record_valid;
+  logic [7:0][2:0]      record_ingress;
+  logic [7:0][1:0]      record_class;
+  logic [7:0][8:0]      record_credits;
   logic [7:0]           depart_valid;
-  logic [7:0][2:0]      depart_ingress;
-  logic [7:0][1:0]      depart_class;
-  logic [7:0][8:0]      depart_credits;
   logic [7:0]           next_valid;
   logic [7:0][9:0]      next_cell;
   logic [7:0][8:0]      next_credits;
@@ -867,10 +868,11 @@ module grasswren (
     .bad_verdict         (bad_verdict),
     .ingress_clean       (ingress_clean),
     .control_backlog     (control_backlog),
+    .record_valid        (record_valid),
+    .record_ingress      (record_ingress),
+    .record_class        (record_class),
+    .record_credits      (record_credits),
     .depart_valid        (depart_valid),
-    .depart_ingress      (depart_ingress),
-    .depart_class        (depart_class),
-    .depart_credits      (depart_credits),
     .next_valid          (next_valid),
     .next_cell           (next_cell),
     .next_credits        (next_credits),
@@ -942,10 +944,11 @@ module grasswren (
     .bad_verdict         (bad_verdict),
     .ingress_clean       (ingress_clean),
     .control_backlog     (control_backlog),
+    .record_valid        (record_valid),
+    .record_ingress      (record_ingress),
+    .record_class        (record_class),
+    .record_credits      (record_credits),
     .depart_valid        (depart_valid),
-    .depart_ingress      (depart_ingress),
-    .depart_class        (depart_class),
-    .depart_credits      (depart_credits),
     .next_valid          (next_valid),
     .next_cell           (next_cell),
     .next_credits        (next_credits),

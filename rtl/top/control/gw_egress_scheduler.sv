@@ -3,8 +3,9 @@
 // TLP count, while the links themselves live in the descriptors. Every cycle the three heads
 // are checked against the partner's credits and the ordering counters, one class wins by round
 // robin, its credits are deducted and its read is started, all in that one cycle. Up to six
-// TLPs may be granted and not yet gone, and their departures wait in a short queue for the
-// credit return. While the link is down the heads are read with discard and no credit check, so
+// TLPs may be granted and not yet gone. The read engine sends each one's record (ingress port,
+// class and credits) from its first descriptor and later its departure, and the records wait in
+// one queue from then until the credit return. While the link is down the heads are read with discard and no credit check, so
 // the queues drain.
 module gw_egress_scheduler
   import gw_pkg::*;
@@ -40,10 +41,11 @@ module gw_egress_scheduler
   input  logic [8:0]       next_credits,
   input  logic [7:0]       next_behind_np,
   input  logic [7:0]       next_behind_c,
+  input  logic             record_valid,
+  input  logic [2:0]       record_ingress,
+  input  logic [1:0]       record_class,
+  input  logic [8:0]       record_credits,
   input  logic             depart_valid,
-  input  logic [2:0]       depart_ingress,
-  input  logic [1:0]       depart_class,
-  input  logic [8:0]       depart_credits,
 
   // departed TLP waiting for its credit return
   output logic             return_valid,
@@ -510,27 +512,44 @@ module gw_egress_scheduler
     end
   end
 
-  // departures held until the receive credits take them
+  // Records of granted TLPs, oldest first. The oldest return_count of them have departed and
+  // are offered to the receive credits, since departures come in grant order.
   logic [13:0] return_head;
+  logic [2:0]  record_count;
 
   gw_engine_fifo #(
     .WIDTH (14),
     .DEPTH (IN_FLIGHT)
-  ) u_return_queue (
+  ) u_record_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .checks_enable (checks_enable),
-    .push      (depart_valid),
-    .push_data ({depart_ingress, depart_class, depart_credits}),
+    .push      (record_valid),
+    .push_data ({record_ingress, record_class, record_credits}),
     .pop       (return_taken),
     .head      (return_head),
-    .count     (return_count)
+    .count     (record_count)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_count <= '0;
+    end else begin
+      return_count <= return_count + 3'(depart_valid) - 3'(return_taken);
+    end
+  end
 
   assign return_valid = return_count != '0;
   assign return_ingress = return_head[13:11];
   assign return_class = return_head[10:9];
   assign return_credits = return_head[8:0];
+
+  // every departure has its record
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_enable) begin
+      assert (!(depart_valid && return_count >= record_count));
+    end
+  end
 
   // descriptor writes
   always_ff @(posedge clk) begin

@@ -16,10 +16,11 @@ module gw_egress_engine (
   input  logic [9:0]       rd_cell,
   input  logic             rd_discard,
   input  logic             rd_want_next,
+  output logic             record_valid,
+  output logic [2:0]       record_ingress,
+  output logic [1:0]       record_class,
+  output logic [8:0]       record_credits,
   output logic             depart_valid,
-  output logic [2:0]       depart_ingress,
-  output logic [1:0]       depart_class,
-  output logic [8:0]       depart_credits,
   output logic             next_valid,
   output logic [9:0]       next_cell,
   output logic [8:0]       next_credits,
@@ -326,29 +327,31 @@ module gw_egress_engine (
 
   assign desc_empty = desc_count == '0;
 
-  // TLP records from the first descriptors, until departure
+  // TLP records from the first descriptors, queued by the scheduler until the credit return
   departure_t departure_in;
-  departure_t departure_head;
-  logic [2:0] departure_count;
+  logic       record_push;
   logic       depart_now;
 
   assign departure_in.ingress = known_hit ? known_ingress_q : word_ingress;
   assign departure_in.tlp_class = known_hit ? known_class_q : word_class;
   assign departure_in.credits = known_hit ? known_credits_q : word_credits;
+  assign record_push = (fetch_return && fetch_first_q) || known_hit;
 
-  gw_engine_fifo #(
-    .WIDTH ($bits(departure_t)),
-    .DEPTH (TLP_DEPTH)
-  ) u_departure_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .checks_enable (checks_enable),
-    .push      ((fetch_return && fetch_first_q) || known_hit),
-    .push_data (departure_in),
-    .pop       (depart_now),
-    .head      (departure_head),
-    .count     (departure_count)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= record_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_push) begin
+      record_ingress <= departure_in.ingress;
+      record_class <= departure_in.tlp_class;
+      record_credits <= departure_in.credits;
+    end
+  end
 
   // Lookahead of the TLP behind the head of one class. "after" is that head, its link cell is
   // its last cell, and "target" is the TLP behind it. The target is taken from the link as
@@ -989,20 +992,11 @@ module gw_egress_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (depart_now) begin
-      depart_ingress <= departure_head.ingress;
-      depart_class <= departure_head.tlp_class;
-      depart_credits <= departure_head.credits;
-    end
-  end
-
-  // Every departing TLP has its record, and the grant queue never overflows. A grant that
+  // The grant queue never overflows. A grant that
   // retargets the lookahead never names the kept descriptor, because a delivery follows every
   // such grant before the next one, so the slot always learns its head's link from a fetch.
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
-      assert (!(depart_now && departure_count == '0));
       assert (!(rd_start && granted_count == 3'(TLP_DEPTH)));
       assert (!(retarget && known_valid_q && known_cell_q == rd_cell));
     end
