@@ -744,9 +744,6 @@ Requests that meet
    * - Two splices into one queue, or into two queues of one egress port, in one cycle
      - One is taken a cycle, the lowest ingress port first. Each splice is atomic: its TLPs stay
        together and in extraction order in the queue.
-   * - Header units of ports 2k and 2k+1 reach their shared router in one cycle
-     - One is routed in that cycle and the other waits a cycle. The port that waited the last time
-       goes first. Each port's TLPs are routed and queued in the order in which they arrived.
    * - A link write and a read of the same descriptor
      - A read issued two or more cycles after the link write sees the new value. A read in the same or
        the next cycle sees the old value.

@@ -704,17 +704,6 @@ A TLP is also dropped when its destination is its own ingress port, or when the 
 not up or in port reset. Each TLP is routed from its header unit with one consistent set of
 configuration values (see the interface specification for a configuration write during traffic).
 
-Two neighbouring ports (0 and 1, 2 and 3, 4 and 5, 6 and 7) share one router, which takes one header
-a cycle and gives its answer two cycles later. A header is taken in the cycle in which it reaches the
-ingress engine, unless the other port of the pair presents one in the same cycle. Then the port that
-lost the last such cycle goes first, and the other keeps its header and presents it again in the
-next cycle. A port that has two headers waiting raises no new write request, so at most five of
-its headers wait (the four granted before, a raised request and a kept one can still arrive while
-the router serves the port at least every other cycle). A port's headers are routed in the order in
-which they arrive. A lone port's headers, even at one a cycle, never wait, so the latency of a TLP without
-contention does not change (Latency budget). A header that waits delays its TLP by one cycle, or by
-a few when both ports send short TLPs back to back.
-
 Drops and Unsupported Request completions
 -----------------------------------------
 

@@ -1,5 +1,5 @@
-// Per-cell control of the top: the eight ingress engines with a router for each two of them, the
-// eight egress read engines, the descriptor store they share and the byte-fix table. The top-side registers of the
+// Per-cell control of the top: the eight ingress engines, the eight egress read engines, the
+// descriptor store they share and the byte-fix table. The top-side registers of the
 // partitions' ing_* and egr_* ports live in the engines, and cfg_fix_release is driven from here.
 module gw_cell_engine
   import gw_pkg::*;
@@ -202,45 +202,6 @@ module gw_cell_engine
     .answer_value  (lookup_value)
   );
 
-  // routers, one for each two neighbouring ingress ports
-  logic [7:0]         route_request;
-  logic [7:0][63:20]  route_granule;
-  logic [7:0][7:0]    route_bus;
-  logic [7:0]         route_address_routed;
-  logic [7:0]         route_id_routed;
-  logic [7:0]         route_to_upstream;
-  logic [7:0]         route_known;
-  logic [7:0]         route_taken;
-  logic [7:0]         route_valid;
-  logic [3:0]         route_drop;
-  logic [3:0][2:0]    route_egress;
-
-  for (genvar k = 0; k < 4; k++) begin : g_router
-    gw_ingress_router #(
-      .PAIR (k)
-    ) u_router (
-      .clk                    (clk),
-      .rst_n                  (ingress_rst_n[2*k]),
-      .request                (route_request[2*k +: 2]),
-      .request_granule        (route_granule[2*k +: 2]),
-      .request_bus            (route_bus[2*k +: 2]),
-      .request_address_routed (route_address_routed[2*k +: 2]),
-      .request_id_routed      (route_id_routed[2*k +: 2]),
-      .request_to_upstream    (route_to_upstream[2*k +: 2]),
-      .request_known          (route_known[2*k +: 2]),
-      .taken                  (route_taken[2*k +: 2]),
-      .cfg_upstream           (cfg_upstream),
-      .cfg_mem_base           (cfg_mem_base),
-      .cfg_mem_limit          (cfg_mem_limit),
-      .cfg_bus_sec            (cfg_bus_sec),
-      .cfg_bus_sub            (cfg_bus_sub),
-      .link_up                (link_up),
-      .route_valid            (route_valid[2*k +: 2]),
-      .route_drop             (route_drop[k]),
-      .route_egress           (route_egress[k])
-    );
-  end
-
   // ingress engines
   for (genvar p = 0; p < 8; p++) begin : g_ingress
     gw_ingress_engine #(
@@ -310,17 +271,12 @@ module gw_cell_engine
       .ur_event            (ur_event[p]),
       .bad_verdict         (bad_verdict[p]),
       .ingress_clean       (ingress_clean[p]),
-      .route_request       (route_request[p]),
-      .route_granule       (route_granule[p]),
-      .route_bus           (route_bus[p]),
-      .route_address_routed (route_address_routed[p]),
-      .route_id_routed     (route_id_routed[p]),
-      .route_to_upstream   (route_to_upstream[p]),
-      .route_known         (route_known[p]),
-      .route_taken         (route_taken[p]),
-      .route_valid         (route_valid[p]),
-      .route_drop          (route_drop[p / 2]),
-      .route_egress        (route_egress[p / 2]),
+      .cfg_upstream        (cfg_upstream),
+      .cfg_mem_base        (cfg_mem_base),
+      .cfg_mem_limit       (cfg_mem_limit),
+      .cfg_bus_sec         (cfg_bus_sec),
+      .cfg_bus_sub         (cfg_bus_sub),
+      .link_up             (link_up),
       .fix_entry           (fix_entry[p]),
       .fix_release         (fix_release[2*p +: 2])
     );

@@ -81,19 +81,12 @@ module gw_ingress_engine
   output logic             ur_event,
   output logic             bad_verdict,
   output logic             ingress_clean,
-
-  // router shared with the neighbouring port
-  output logic             route_request,
-  output logic [63:20]     route_granule,
-  output logic [7:0]       route_bus,
-  output logic             route_address_routed,
-  output logic             route_id_routed,
-  output logic             route_to_upstream,
-  output logic             route_known,
-  input  logic             route_taken,
-  input  logic             route_valid,
-  input  logic             route_drop,
-  input  logic [2:0]       route_egress,
+  input  logic [2:0]       cfg_upstream,
+  input  logic [7:0][63:20] cfg_mem_base,
+  input  logic [7:0][63:20] cfg_mem_limit,
+  input  logic [7:0][7:0]  cfg_bus_sec,
+  input  logic [7:0][7:0]  cfg_bus_sub,
+  input  logic [7:0]       link_up,
 
   // byte-fix entries 2*PORT and 2*PORT+1
   output logic [1:0][44:0] fix_entry,
@@ -282,11 +275,6 @@ module gw_ingress_engine
   logic       request_any_q;
   logic [1:0] next_quad_q;
   logic       request_hold;
-  logic       wait_empty;
-  logic [2:0] wait_count;
-  logic       wait_push;
-  logic       wait_pop;
-  logic       wait_hold;
   logic       request_open_q;
   logic       request_direct;
   logic       request_raise;
@@ -319,7 +307,6 @@ module gw_ingress_engine
                      || walk_busy_q
                      || bad_pending_q != '0
                      || verdict_count > 3'd1
-                     || wait_count >= 3'd2
                      || 4'(cell_count) + 4'(g1_valid_q) + 4'd1 > 4'(CELL_DEPTH);
 
   // A cell that arrives with no request raised and no cell queued asks for its lane from the
@@ -337,7 +324,6 @@ module gw_ingress_engine
                     || rewind
                     || bad_pending_q != '0
                     || verdict_push_bad
-                    || wait_hold
                     || 3'(verdict_count) + 3'(verdict_push) > 3'd1;
   assign hold_ahead = hold_events || 4'(cell_count) + 4'(g1_valid_q) + 4'(wr_grant) + 4'd1 > 4'(CELL_DEPTH);
   assign hold_next = hold_events || 4'(cell_count) + 4'(g1_valid_q) + 4'(wr_grant) + 4'd2 > 4'(CELL_DEPTH);
@@ -449,117 +435,34 @@ module gw_ingress_engine
     end
   end
 
-  // header decode
-  typedef struct packed {
-    logic [63:20] granule;
-    logic [7:0]   bus;
-    logic         address_routed;
-    logic         id_routed;
-    logic         to_upstream;
-    logic         known;
-  } route_request_t;
+  // routing
+  logic   route_valid;
+  route_t route_result;
 
-  typedef struct packed {
-    logic [1:0]  tlp_class;
-    logic [8:0]  credits;
-    logic [15:0] requester;
-    logic [7:0]  tag;
-  } header_info_t;
-
-  logic           header_arrive;
-  logic [7:0]     header_type;
-  logic [9:0]     header_length;
-  logic [8:0]     length_credits;
-  route_request_t header_request;
-  header_info_t   header_info;
-
-  assign header_arrive = header_pipe_q[3];
-  assign header_type = unit_data_q[7:0];
-  assign header_length = {unit_data_q[25:24], unit_data_q[23:16]};
-  assign length_credits = header_length == '0 ? 9'd256 : 9'(header_length[9:2]) + 9'(header_length[1:0] != 2'd0);
-  assign header_request.granule = unit_data_q[127:84];
-  assign header_request.bus = unit_data_q[71:64];
-  assign header_info.requester = unit_data_q[47:32];
-  assign header_info.tag = unit_data_q[55:48];
-
-  always_comb begin
-    header_request.address_routed = 1'b0;
-    header_request.id_routed = 1'b0;
-    header_request.to_upstream = 1'b0;
-    header_request.known = 1'b1;
-    header_info.tlp_class = CLASS_P;
-    header_info.credits = '0;
-    case (header_type)
-      TYPE_MRD: begin
-        header_request.address_routed = 1'b1;
-        header_info.tlp_class = CLASS_NP;
-      end
-      TYPE_MWR: begin
-        header_request.address_routed = 1'b1;
-        header_info.credits = length_credits;
-      end
-      TYPE_CFGRD: begin
-        header_request.id_routed = 1'b1;
-        header_info.tlp_class = CLASS_NP;
-      end
-      TYPE_CFGWR: begin
-        header_request.id_routed = 1'b1;
-        header_info.tlp_class = CLASS_NP;
-        header_info.credits = 9'd1;
-      end
-      TYPE_CPL: begin
-        header_request.id_routed = 1'b1;
-        header_info.tlp_class = CLASS_C;
-      end
-      TYPE_CPLD: begin
-        header_request.id_routed = 1'b1;
-        header_info.tlp_class = CLASS_C;
-        header_info.credits = length_credits;
-      end
-      TYPE_MSG: begin
-        header_request.to_upstream = 1'b1;
-      end
-      default: begin
-        header_request.known = 1'b0;
-      end
-    endcase
-  end
-
-  // Headers wait here while the shared router serves the other port. The port raises no new
-  // write request while two wait, which bounds the wait queue: up to four headers granted
-  // earlier, a raised request and a kept one still arrive, while the router serves this port
-  // at least every other cycle.
-  localparam int WAITING = 5;
-
-  route_request_t wait_head;
-  route_request_t presented;
-
-  gw_engine_fifo #(
-    .WIDTH ($bits(route_request_t)),
-    .DEPTH (WAITING)
-  ) u_wait_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .checks_enable (checks_enable),
-    .push      (wait_push),
-    .push_data (header_request),
-    .pop       (wait_pop),
-    .head      (wait_head),
-    .count     (wait_count)
+  gw_ingress_router #(
+    .PORT (PORT)
+  ) u_router (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .header_valid    (header_pipe_q[3]),
+    .header_type     (unit_data_q[7:0]),
+    .header_length   ({unit_data_q[25:24], unit_data_q[23:16]}),
+    .header_id       (unit_data_q[55:32]),
+    .header_address  (unit_data_q[127:64]),
+    .cfg_upstream    (cfg_upstream),
+    .cfg_mem_base    (cfg_mem_base),
+    .cfg_mem_limit   (cfg_mem_limit),
+    .cfg_bus_sec     (cfg_bus_sec),
+    .cfg_bus_sub     (cfg_bus_sub),
+    .link_up         (link_up),
+    .route_valid     (route_valid),
+    .route_drop      (route_result.drop),
+    .route_egress    (route_result.egress),
+    .route_class     (route_result.tlp_class),
+    .route_credits   (route_result.credits),
+    .route_requester (route_result.requester),
+    .route_tag       (route_result.tag)
   );
-
-  assign wait_empty = wait_count == '0;
-  assign wait_push = header_arrive && !(wait_empty && route_taken);
-  assign wait_pop = route_taken && !wait_empty;
-  assign wait_hold = wait_count >= 3'd2 || 3'(wait_count) + 3'(wait_push) - 3'(wait_pop) >= 3'd2;
-  assign presented = wait_empty ? header_request : wait_head;
-  assign route_request = header_arrive || !wait_empty;
-  assign route_granule = presented.granule;
-  assign route_bus = presented.bus;
-  assign route_address_routed = presented.address_routed;
-  assign route_id_routed = presented.id_routed;
-  assign route_to_upstream = presented.to_upstream;
-  assign route_known = presented.known;
 
   // event queues of the in-order stage
   logic           cell_empty;
@@ -568,7 +471,7 @@ module gw_ingress_engine
   logic           take_cell;
   logic           route_empty;
   logic           route_ready;
-  logic [3:0]     route_queued;
+  route_t         route_queued;
   logic [3:0]     route_count;
   route_t         route_head;
   logic           take_route;
@@ -596,30 +499,8 @@ module gw_ingress_engine
 
   assign cell_empty = cell_count == '0;
 
-  // header fields that need no routing, from arrival until the first cell is taken
-  logic         header_info_empty;
-  logic [3:0]   header_info_count;
-  header_info_t header_info_head;
-
   gw_engine_fifo #(
-    .WIDTH ($bits(header_info_t)),
-    .DEPTH (CELL_DEPTH),
-    .HEAD_REGISTER (1'b1)
-  ) u_header_info_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .checks_enable (checks_enable),
-    .push      (header_arrive),
-    .push_data (header_info),
-    .pop       (take_route),
-    .head      (header_info_head),
-    .count     (header_info_count)
-  );
-
-  assign header_info_empty = header_info_count == '0;
-
-  gw_engine_fifo #(
-    .WIDTH (4),
+    .WIDTH ($bits(route_t)),
     .DEPTH (CELL_DEPTH),
     .HEAD_REGISTER (1'b1)
   ) u_route_queue (
@@ -627,7 +508,7 @@ module gw_ingress_engine
     .rst_n     (rst_n),
     .checks_enable (checks_enable),
     .push      (route_valid && !(route_empty && take_route)),
-    .push_data ({route_drop, route_egress}),
+    .push_data (route_result),
     .pop       (take_route),
     .head      (route_queued),
     .count     (route_count)
@@ -636,14 +517,9 @@ module gw_ingress_engine
   assign route_empty = route_count == '0;
 
   // With no route queued, the router's output register serves the first cell in the cycle it is
-  // loaded, a cycle before the queue would show it. The other fields were queued on arrival.
+  // loaded, a cycle before the queue would show it.
   assign route_ready = !route_empty || route_valid;
-  assign route_head.drop = route_empty ? route_drop : route_queued[3];
-  assign route_head.egress = route_empty ? route_egress : route_queued[2:0];
-  assign route_head.tlp_class = header_info_head.tlp_class;
-  assign route_head.credits = header_info_head.credits;
-  assign route_head.requester = header_info_head.requester;
-  assign route_head.tag = header_info_head.tag;
+  assign route_head = route_empty ? route_result : route_queued;
 
   // Verdict marks. The cells of the next flit may be granted before this flit's verdict comes
   // in. The cells pushed since the last verdict are therefore counted per flit tag: those of
@@ -1752,7 +1628,6 @@ module gw_ingress_engine
                 && header_pipe_q == '0
                 && cell_empty
                 && route_empty
-                && header_info_empty
                 && verdict_empty
                 && !verdict_valid_q
                 && step_q == EVENT

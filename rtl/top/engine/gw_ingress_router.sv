@@ -1,61 +1,99 @@
-// Routing for two neighbouring ingress ports, one header a cycle, in two register stages.
-// Each port presents the oldest header that it holds. When both present in one cycle, the port
-// that lost the last such cycle goes first and the other keeps its header for the next cycle.
-// The answer comes two cycles after a header is taken, as from a router of the port's own.
-module gw_ingress_router #(
-  parameter int PAIR = 0
+// Routing of one TLP from its header unit, in two register stages
+module gw_ingress_router
+  import gw_pkg::*;
+#(
+  parameter int PORT = 0
 ) (
-  input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic             clk,
+  input  logic             rst_n,
 
-  // headers, port 2*PAIR + i on index i
-  input  logic [1:0]           request,
-  input  logic [1:0][63:20]    request_granule,
-  input  logic [1:0][7:0]      request_bus,
-  input  logic [1:0]           request_address_routed,
-  input  logic [1:0]           request_id_routed,
-  input  logic [1:0]           request_to_upstream,
-  input  logic [1:0]           request_known,
-  output logic [1:0]           taken,
+  input  logic             header_valid,
+  input  logic [7:0]       header_type,
+  input  logic [9:0]       header_length,
+  input  logic [23:0]      header_id,
+  input  logic [63:0]      header_address,
 
-  input  logic [2:0]           cfg_upstream,
-  input  logic [7:0][63:20]    cfg_mem_base,
-  input  logic [7:0][63:20]    cfg_mem_limit,
-  input  logic [7:0][7:0]      cfg_bus_sec,
-  input  logic [7:0][7:0]      cfg_bus_sub,
-  input  logic [7:0]           link_up,
+  input  logic [2:0]       cfg_upstream,
+  input  logic [7:0][63:20] cfg_mem_base,
+  input  logic [7:0][63:20] cfg_mem_limit,
+  input  logic [7:0][7:0]  cfg_bus_sec,
+  input  logic [7:0][7:0]  cfg_bus_sub,
+  input  logic [7:0]       link_up,
 
-  output logic [1:0]           route_valid,
-  output logic                 route_drop,
-  output logic [2:0]           route_egress
+  output logic             route_valid,
+  output logic             route_drop,
+  output logic [2:0]       route_egress,
+  output logic [1:0]       route_class,
+  output logic [8:0]       route_credits,
+  output logic [15:0]      route_requester,
+  output logic [7:0]       route_tag
 );
 
-  // arbitration
-  logic select;
-  logic contended;
-  logic priority_q;
+  localparam logic [2:0] OWN_PORT = 3'(PORT);
 
-  assign contended = request[0] && request[1];
-  assign select = contended ? priority_q : request[1];
-  assign taken[0] = request[0] && !select;
-  assign taken[1] = request[1] && select;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      priority_q <= 1'b0;
-    end else if (contended) begin
-      priority_q <= !select;
-    end
-  end
-
-  // selected header
-  logic [31:0]  address_high;
+  // header fields
+  logic [7:0]  type_byte;
+  logic [9:0]  length;
+  logic [31:0] address_high;
   logic [31:20] address_low;
-  logic [7:0]   target_bus;
+  logic [7:0]  target_bus;
 
-  assign address_high = request_granule[select][63:32];
-  assign address_low = request_granule[select][31:20];
-  assign target_bus = request_bus[select];
+  assign type_byte = header_type;
+  assign length = header_length;
+  assign address_low = header_address[31:20];
+  assign address_high = header_address[63:32];
+  assign target_bus = header_address[7:0];
+
+  // type decode
+  logic       address_routed;
+  logic       id_routed;
+  logic       to_upstream;
+  logic       known_type;
+  logic [1:0] tlp_class;
+  logic [8:0] credits;
+
+  always_comb begin
+    address_routed = 1'b0;
+    id_routed = 1'b0;
+    to_upstream = 1'b0;
+    known_type = 1'b1;
+    tlp_class = CLASS_P;
+    credits = '0;
+    case (type_byte)
+      TYPE_MRD: begin
+        address_routed = 1'b1;
+        tlp_class = CLASS_NP;
+      end
+      TYPE_MWR: begin
+        address_routed = 1'b1;
+        credits = length == '0 ? 9'd256 : 9'(length[9:2]) + 9'(length[1:0] != 2'd0);
+      end
+      TYPE_CFGRD: begin
+        id_routed = 1'b1;
+        tlp_class = CLASS_NP;
+      end
+      TYPE_CFGWR: begin
+        id_routed = 1'b1;
+        tlp_class = CLASS_NP;
+        credits = 9'd1;
+      end
+      TYPE_CPL: begin
+        id_routed = 1'b1;
+        tlp_class = CLASS_C;
+      end
+      TYPE_CPLD: begin
+        id_routed = 1'b1;
+        tlp_class = CLASS_C;
+        credits = length == '0 ? 9'd256 : 9'(length[9:2]) + 9'(length[1:0] != 2'd0);
+      end
+      TYPE_MSG: begin
+        to_upstream = 1'b1;
+      end
+      default: begin
+        known_type = 1'b0;
+      end
+    endcase
+  end
 
   // first stage: window compares in two parts, on 1 MB granules, and bus range compares
   logic [7:0] base_high_above_q;
@@ -66,22 +104,25 @@ module gw_ingress_router #(
   logic [7:0] limit_low_at_or_below_q;
   logic [7:0] bus_match_q;
   logic       stage_valid_q;
-  logic       stage_port_q;
   logic       address_routed_q;
   logic       id_routed_q;
   logic       to_upstream_q;
-  logic       known_q;
+  logic       known_type_q;
+  logic [1:0] class_q;
+  logic [8:0] credits_q;
+  logic [15:0] requester_q;
+  logic [7:0] tag_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid_q <= 1'b0;
     end else begin
-      stage_valid_q <= request != 2'b00;
+      stage_valid_q <= header_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request != 2'b00) begin
+    if (header_valid) begin
       for (int d = 0; d < 8; d++) begin
         base_high_above_q[d] <= address_high > cfg_mem_base[d][63:32];
         base_high_equal_q[d] <= address_high == cfg_mem_base[d][63:32];
@@ -91,16 +132,18 @@ module gw_ingress_router #(
         limit_low_at_or_below_q[d] <= address_low <= cfg_mem_limit[d][31:20];
         bus_match_q[d] <= target_bus >= cfg_bus_sec[d] && target_bus <= cfg_bus_sub[d];
       end
-      stage_port_q <= select;
-      address_routed_q <= request_address_routed[select];
-      id_routed_q <= request_id_routed[select];
-      to_upstream_q <= request_to_upstream[select];
-      known_q <= request_known[select];
+      address_routed_q <= address_routed;
+      id_routed_q <= id_routed;
+      to_upstream_q <= to_upstream;
+      known_type_q <= known_type;
+      class_q <= tlp_class;
+      credits_q <= credits;
+      requester_q <= header_id[15:0];
+      tag_q <= header_id[23:16];
     end
   end
 
   // second stage: window match, first downstream port, drop rules
-  logic [2:0] own_port;
   logic [7:0] downstream;
   logic [7:0] window_match;
   logic [7:0] match;
@@ -110,8 +153,6 @@ module gw_ingress_router #(
   logic [2:0] destination;
   logic       unroutable;
   logic       drop;
-
-  assign own_port = {2'(PAIR), stage_port_q};
 
   always_comb begin
     for (int d = 0; d < 8; d++) begin
@@ -135,15 +176,14 @@ module gw_ingress_router #(
   end
 
   assign destination = matched ? match_port : cfg_upstream;
-  assign unroutable = !known_q || (!matched && !to_upstream_q && cfg_upstream == own_port);
-  assign drop = unroutable || destination == own_port || !link_up[destination];
+  assign unroutable = !known_type_q || (!matched && !to_upstream_q && cfg_upstream == OWN_PORT);
+  assign drop = unroutable || destination == OWN_PORT || !link_up[destination];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      route_valid <= 2'b00;
+      route_valid <= 1'b0;
     end else begin
-      route_valid[0] <= stage_valid_q && !stage_port_q;
-      route_valid[1] <= stage_valid_q && stage_port_q;
+      route_valid <= stage_valid_q;
     end
   end
 
@@ -151,6 +191,10 @@ module gw_ingress_router #(
     if (stage_valid_q) begin
       route_drop <= drop;
       route_egress <= destination;
+      route_class <= class_q;
+      route_credits <= credits_q;
+      route_requester <= requester_q;
+      route_tag <= tag_q;
     end
   end
 
