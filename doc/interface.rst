@@ -573,9 +573,9 @@ of every transfer. A write completes when the core side has acknowledged it, and
 core then. The windows, bus ranges and allocations (``MEM_*``, ``BUS_RANGE`` and ``ALLOC_*``) are held
 only in the core, and the block keeps a written flag for each of them, which it sets when a write to
 the register completes. A read of one of them returns the core's value through the handshake when
-its flag is set, and the reset value of the register when it is clear. The block keeps its own copy
-of ``CONTROL`` and ``IRQ_ENABLE`` beside the core's and answers their reads, and ``ID``, from it.
-Status registers and counters live in the core and are read through the handshake.
+its flag is set, and the reset value of the register when it is clear. The block answers reads of
+``ID`` itself, and of ``CONTROL`` and ``IRQ_ENABLE`` from a copy of its own beside the core's. Status
+registers and counters live in the core and are read through the handshake.
 
 Both resets clear the flags and the block's copy. After an ``apb_rst_n`` alone the core keeps
 routing and advertising credits with its values, while software reads the reset values of these

@@ -1085,8 +1085,8 @@ What each reset does
      - Clears
      - Leaves
    * - ``core_rst_n``
-     - The whole top: buffer manager, pools, queues, scheduler, credit manager, counters and the core
-       copy of the configuration. The core side of every partition. The ``pclk`` side of every
+     - The whole top: buffer manager, pools, queues, scheduler, credit manager, counters and the
+       configuration registers. The core side of every partition. The ``pclk`` side of every
        partition, which it holds in DOWN (it is synchronised into every ``pclk``). The APB register
        block, whose written flags and copy of ``CONTROL`` and ``IRQ_ENABLE`` clear with the core's
        registers, so that software reads the defaults that are in use.
