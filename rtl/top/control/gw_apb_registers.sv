@@ -98,7 +98,8 @@ module gw_apb_registers (
     endcase
   end
 
-  assign port_written = port_space && port_register <= 4'd7 && written_q[port_index][port_register[2:0]];
+  assign port_written = port_space && port_register <= 4'd7
+                     && written_q[port_index][port_register[2:0]];
 
   // access sequence
   logic needs_core;

@@ -5,8 +5,8 @@
 // robin, its credits are deducted and its read is started, all in that one cycle. Up to six
 // TLPs may be granted and not yet gone. The read engine sends each one's record (ingress port,
 // class and credits) from its first descriptor and later its departure, and the records wait in
-// one queue from then until the credit return. While the link is down the heads are read with discard and no credit check, so
-// the queues drain.
+// one queue from then until the credit return. While the link is down the heads are read with
+// discard and no credit check, so the queues drain.
 module gw_egress_scheduler
   import gw_pkg::*;
 (
