@@ -443,3 +443,15 @@ in this folder.
      - \-
      - \-
      - ``037_partition_core_clock.rst``
+   * - 040
+     - db7202a
+     - grasswren
+     - synthesis, flat and hierarchy kept (measurement), and testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 313,907 (synthesis)
+     - \-
+     - ``040_top_size.rst``

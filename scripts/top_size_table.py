@@ -70,9 +70,9 @@ show("Inside the engines, ports together", rollup(5, r"\[\d+\]"))
 
 # Blocks as the run record lists them, first matching pattern wins
 blocks = [
-    ("ingress routers", r"u_ingress\.u_router"),
+    ("ingress routers", r"u_ingress\.u_router|g_router\[\d\]\.u_router"),
     ("ingress commit engines", r"u_ingress\.u_commit"),
-    ("ingress event queues", r"u_ingress\.u_(cell|route|write|verdict|info)_queue"),
+    ("ingress event queues", r"u_ingress\.u_(cell|route|write|verdict|info|wait|header_info)_queue"),
     ("ingress in-order stages", r"g_ingress\[\d\]\.u_ingress"),
     ("egress read engines", r"g_egress\[\d\]\.u_egress"),
     ("receive credits", r"u_credits"),
