@@ -705,8 +705,12 @@ Routing
 
 Any port can be the upstream port (``CONTROL.upstream``, default 0). All other ports are downstream.
 
-* Address-routed TLPs (MRd, MWr) go to the first downstream port d, lowest index first, with
-  base_d <= address <= limit_d, inclusive on 64 bits. A window with base above limit is off.
+* Address-routed TLPs (MRd, MWr) go to the first downstream port d, lowest index first, whose
+  window holds the address. Windows are set in 1 MB granules, as the memory base and limit
+  registers of a PCI-to-PCI bridge are, so only address bits 63 to 20 are compared:
+  base_d[63:20] <= address[63:20] <= limit_d[63:20]. A window therefore runs from base_d with
+  bits 19 to 0 cleared up to limit_d with bits 19 to 0 set. A window with base_d[63:20] above
+  limit_d[63:20] is off.
 * ID-routed TLPs (CfgRd, CfgWr, Cpl, CplD) go to the first downstream port d with secondary_d <= target
   bus <= subordinate_d.
 * Msg goes to the upstream port.
@@ -913,8 +917,11 @@ the new head in the cycle after the grant and at once reads the descriptor of th
 port can thus grant a one-cell TLP every three cycles from one class. The engine keeps the first
 descriptor of the head it handed back, and when that TLP is granted with no other TLP waiting for its
 cells, its first cell is taken from there without a second read. A one-cell TLP from the lookahead
-therefore costs one descriptor read, not two. Up to six TLPs may be granted and not yet departed, and
-their departures queue for the credit return, one per ingress port a cycle. The lookahead may read a
+therefore costs one descriptor read, not two. Up to six TLPs may be granted and not yet have their
+credits back. The engine passes the ingress port, class and credits of each granted TLP from its
+first descriptor to the scheduler, which keeps them in one queue of six until the credits are
+returned. A departure marks the oldest entry as gone, since TLPs depart in grant order, and gone
+entries return their credits, one per ingress port a cycle. The lookahead may read a
 descriptor before the link or count write that the queue control sends for it, so the engine snoops
 those writes of its own port: a link write to the head's last cell replaces the TLP behind it, and a
 count write to that TLP replaces its counts. A grant of another class reads its chain afresh, and its
@@ -1095,10 +1102,11 @@ What each reset does
      - Clears
      - Leaves
    * - ``core_rst_n``
-     - The whole top: buffer manager, pools, queues, scheduler, credit manager, counters and the core
-       copy of the configuration. The core side of every partition. The ``pclk`` side of every
+     - The whole top: buffer manager, pools, queues, scheduler, credit manager, counters and the
+       configuration registers. The core side of every partition. The ``pclk`` side of every
        partition, which it holds in DOWN (it is synchronised into every ``pclk``). The APB register
-       block, whose copy returns to its defaults so that both copies agree.
+       block, whose written flags and copy of ``CONTROL`` and ``IRQ_ENABLE`` clear with the core's
+       registers, so that software reads the defaults that are in use.
      - SRAM and register file contents, which are never read before they are written.
    * - ``pclkN_rst_n``
      - The ``pclk`` side of partition N (link state, replay, receive and transmit paths, unit store).
@@ -1108,10 +1116,12 @@ What each reset does
      - The top, the other partitions and the APB block. Credits in use by TLPs from port N that are
        already committed stay counted until those TLPs leave.
    * - ``apb_rst_n``
-     - The APB register block (its copy of the registers returns to its defaults) and the core end of
-       the APB crossing handshake.
-     - The core copy of the configuration, which keeps routing and credits unchanged until the next
-       write, and every counter and status bit.
+     - The APB register block and the core end of the APB crossing handshake. The block's written
+       flags clear, so the windows, bus ranges and allocations read their reset values until
+       software writes them again, and its copy of ``CONTROL`` and ``IRQ_ENABLE`` returns to its
+       defaults (APB registers in the interface specification).
+     - The configuration registers in the core, which keep routing and credits unchanged until the
+       next write, and every counter and status bit.
 
 Both ends of every crossing are reset by the same resets: the ends inside partition N by
 ``pclkN_rst_n`` or ``core_rst_n``, and the two ends of the APB crossing by ``apb_rst_n`` or
