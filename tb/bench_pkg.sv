@@ -328,6 +328,12 @@ package bench_pkg;
   int lp_rx_corrupt_bank [PORTS];
   bit lp_reset_expected [PORTS];
   int lp_fc_next [PORTS];
+  // Correct the next flit with Nak set after a single-byte error in byte 238 that puts its raw
+  // ack sequence two ahead of the true one
+  bit lp_nak_ack_fix [PORTS];
+  // Stay up when the switch restarts its link, and count the init flits that would have reset it
+  bit lp_ignore_restart [PORTS];
+  longint lp_restarts_ignored [PORTS];
 
   // Link partner status
   int lp_state [PORTS];
@@ -880,6 +886,9 @@ package bench_pkg;
         lp_rx_corrupt_bank[p] = -1;
         lp_reset_expected[p] = 0;
         lp_fc_next[p] = -1;
+        lp_nak_ack_fix[p] = 0;
+        lp_ignore_restart[p] = 0;
+        lp_restarts_ignored[p] = 0;
         lp_state[p] = 0;
         lp_out_beat[p] = 0;
         lp_sent_tlps[p] = 0;

@@ -355,6 +355,25 @@ module grasswren_tb;
     end
   endtask
 
+  // As wait_quiet, for the ports of the mask alone, while other ports carry traffic
+  task automatic wait_ports_idle(logic [7:0] mask, int timeout_cycles, string what);
+    int waited;
+    int calm;
+    waited = 0;
+    calm = 0;
+    while (calm < 40) begin
+      core_cycles(1);
+      waited++;
+      if (traffic_idle(mask)) calm++;
+      else calm = 0;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("%s: ports %02h not idle after %0d cycles", what, mask, timeout_cycles));
+        report_busy();
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic wait_delivered(tb_tlp tlp, int timeout_cycles, string what);
     int waited;
     waited = 0;
@@ -720,6 +739,23 @@ module grasswren_tb;
     foreach (requests[i]) wait_delivered(requests[i], 1000, "request dropped behind a stalled link");
   endtask
 
+  // Every port but the upstream one ends two flits in a row with a list of one TLP, another of
+  // one and a third of five messages, so that the third list of a flit holds five TLPs under
+  // either flit tag. The second flit begins with the end of a completion that the first started.
+  task automatic lists_of_five();
+    tb_tlp tlps [$];
+    wait_quiet(3000, "before lists of five");
+    for (int p = 1; p < PORTS; p++) begin
+      tlps = {make_routed(p, (p + 1) % PORTS, TYPE_CFGRD, 0), make_routed(p, (p + 2) % PORTS, TYPE_CPL, 0)};
+      repeat (5) tlps.push_back(make_routed(p, 0, TYPE_MSG, 0));
+      tlps.push_back(make_routed(p, (p + 3) % PORTS, TYPE_CPLD, 192));
+      tlps.push_back(make_routed(p, (p + 4) % PORTS, TYPE_CFGRD, 0));
+      repeat (5) tlps.push_back(make_routed(p, 0, TYPE_MSG, 0));
+      foreach (tlps[i]) send(p, tlps[i]);
+    end
+    wait_quiet(3000, "lists of five");
+  endtask
+
   task automatic test_latency();
     int worst;
     tb_tlp tlps [$];
@@ -753,6 +789,7 @@ module grasswren_tb;
     for (int i = 0; i < 14; i++) tlps.push_back(make_routed(3, 0, TYPE_MRD, 0));
     measure_latency(3, tlps, 0, worst, "flit that ends 14 reads from port 3");
     $display("FIGURE queue_latency_cycles %0d", worst);
+    lists_of_five();
     many_queues();
     ur_behind_stall();
     wait_quiet(3000, "latency drain");
@@ -828,6 +865,45 @@ module grasswren_tb;
       end
     end
     wait_quiet(3000, "uncorrectable check bytes on every port");
+
+    // A 68-byte completion behind one NOP ends with two units in one beat, the fourth unit of
+    // cell 0 and the only unit of cell 1. The byte fixed in the second one belongs to cell 1.
+    for (int p = 0; p < PORTS; p++) begin
+      lp_lead_nops[p] = 1;
+      inject(p, 0, INJECT_FIX, '{68}, 0, 1);
+      send(p, make_routed(p, (p + 2) % PORTS, TYPE_CPLD, 52));
+    end
+    wait_quiet(3000, "fixed byte in a cell that starts in the last beat of a TLP");
+
+    // A flit cut short and followed by an idle flit. The idle flit's first beats have zero
+    // syndromes, and the cut flit must still be Naked at once, not left to the replay timer.
+    for (int p = 0; p < PORTS; p++) begin
+      naked[p] = inject_failed_ok[p];
+      inject(p, 0, INJECT_TRUNCATE, '{10}, 1, 0);
+      send(p, make_routed(p, (p + 1) % PORTS, TYPE_CPLD, 48));
+      expected_fail[p]++;
+    end
+    for (int p = 0; p < PORTS; p++) wait_naked(p, naked[p], "flit cut short before an idle flit");
+    wait_quiet(3000, "flit cut short before an idle flit");
+  endtask
+
+  // Port 5's partner rejects a flit of a 1 KB completion and its Nak comes with a correctable
+  // error in byte 238, which leaves the raw ack sequence two ahead. Only the corrected DLP is
+  // used, so the switch must replay from the rejected flit.
+  task automatic corrected_nak_sequence();
+    longint rejected;
+    tb_tlp tlp;
+    wait_quiet(3000, "before a Nak with a corrected ack sequence");
+    rejected = lp_rx_bad[5];
+    lp_rx_corrupt[5] = 1;
+    lp_nak_ack_fix[5] = 1;
+    tlp = make_routed(1, 5, TYPE_CPLD, 1024);
+    send(1, tlp);
+    wait_delivered(tlp, 3000, "completion replayed after a Nak with a corrected ack sequence");
+    if (lp_rx_bad[5] - rejected != 1)
+      fail($sformatf("port 5 rejected %0d flits of the switch, expected 1", lp_rx_bad[5] - rejected));
+    if (lp_nak_ack_fix[5]) fail("bench: port 5 sent no Nak with a corrected ack sequence");
+    wait_quiet(3000, "Nak with a corrected ack sequence");
   endtask
 
   // FEC and CRC errors, replay, byte fixes and their limits
@@ -851,60 +927,55 @@ module grasswren_tb;
     warm_up();
     for (int p = 0; p < PORTS; p++) expected_fail[p] = 0;
 
-    // CRC error in a payload flit
+    // The single-port cases run in groups with one case per port, since each partition decodes,
+    // judges and rewinds its own flits. Their TLPs all go to port 0.
     wait_quiet(3000, "errors");
+
+    // CRC error in a payload flit
     inject(1, 0, INJECT_CRC, '{100}, 1, 0);
     send(1, make_routed(1, 0, TYPE_MWR, 512));
     expected_fail[1]++;
 
     // Bad flit in the middle of a 4 KB write
-    wait_quiet(3000, "CRC error");
     inject(2, 8, INJECT_CRC, '{50}, 1, 0);
     send(2, make_routed(2, 0, TYPE_MWR, 4096));
     expected_fail[2]++;
 
     // Corrected payload bytes
-    wait_quiet(3000, "bad flit inside a long write");
     inject(3, 0, INJECT_FIX, '{100}, 0, 1);
     inject(3, 1, INJECT_FIX, '{7, 8}, 0, 1);
     send(3, make_routed(3, 0, TYPE_MWR, 512));
 
-    // Corrections in the data link payload and the CRC never make a flit bad
-    wait_quiet(3000, "corrected payload");
-    inject(2, 0, INJECT_FIX, '{240, 245}, 0, 1);
-    send(2, make_routed(2, 0, TYPE_MWR, 128));
-
-    // Corrected bytes 236 and 237 leave the raw sequence number out of order, and the corrected
-    // one is in order
-    wait_quiet(3000, "corrected DLP and CRC bytes");
-    inject(2, 0, INJECT_FIX, '{236, 237}, 0, 1);
-    send(2, make_routed(2, 0, TYPE_MWR, 128));
-
-    // A flit cut short by the next start
-    wait_quiet(3000, "corrected sequence number");
-    inject(1, 0, INJECT_TRUNCATE, '{10}, 1, 0);
-    send(1, make_routed(1, 0, TYPE_MWR, 512));
-    expected_fail[1]++;
-
     // Corrected Length byte and address byte
-    wait_quiet(3000, "truncated flit");
     inject(4, 0, INJECT_FIX, '{2}, 1, 0);
     send(4, make_routed(4, 0, TYPE_MWR, 512));
     expected_fail[4]++;
-    wait_quiet(3000, "corrected Length byte");
     inject(5, 0, INJECT_FIX, '{8}, 1, 0);
     send(5, make_routed(5, 0, TYPE_MWR, 512));
     expected_fail[5]++;
 
     // Corrected NOP byte
-    wait_quiet(3000, "corrected address byte");
     lp_lead_nops[6] = 2;
     inject(6, 0, INJECT_FIX, '{1}, 1, 0);
     send(6, make_routed(6, 0, TYPE_MWR, 64));
     expected_fail[6]++;
 
+    // Three fixed cells in one flit
+    inject(7, 0, INJECT_FIX, '{30, 100, 170}, 1, 0);
+    send(7, make_routed(7, 0, TYPE_MWR, 512));
+    expected_fail[7]++;
+    wait_quiet(3000, "first group of single-port errors");
+
+    // Corrections in the data link payload and the CRC never make a flit bad
+    inject(2, 0, INJECT_FIX, '{240, 245}, 0, 1);
+    send(2, make_routed(2, 0, TYPE_MWR, 128));
+
+    // A flit cut short by the next start
+    inject(1, 0, INJECT_TRUNCATE, '{10}, 1, 0);
+    send(1, make_routed(1, 0, TYPE_MWR, 512));
+    expected_fail[1]++;
+
     // Uncorrectable codeword
-    wait_quiet(3000, "corrected NOP byte");
     inject(5, 0, INJECT_FIX, '{30, 33}, 1, 0);
     send(5, make_routed(5, 0, TYPE_MWR, 256));
     expected_fail[5]++;
@@ -912,7 +983,6 @@ module grasswren_tb;
     // Two corrected flits in one cell of a 4 KB write with three fixes in all are taken, and the
     // second names the entry of cell 3 again. A fixed cell in the third flit takes the port's
     // other entry, so a fixed cell in the fourth finds none and is Naked.
-    wait_quiet(3000, "uncorrectable codeword");
     inject(3, 0, INJECT_FIX, '{198, 199}, 0, 1);
     inject(3, 1, INJECT_FIX, '{3}, 0, 1);
     inject(3, 2, INJECT_FIX, '{100}, 0, 1);
@@ -921,7 +991,6 @@ module grasswren_tb;
     expected_fail[3]++;
 
     // Two corrected flits in one cell, the second with a fourth fix for cell 3
-    wait_quiet(3000, "three fixes from two flits in one cell");
     naked = inject_failed_ok[6];
     inject(6, 0, INJECT_FIX, '{198, 199, 200}, 0, 1);
     inject(6, 1, INJECT_FIX, '{3}, 1, 0);
@@ -935,10 +1004,22 @@ module grasswren_tb;
     inject(6, 1, INJECT_FIX, '{50}, 0, 1);
     inject(6, 4, INJECT_FIX, '{20}, 1, 0);
     expected_fail[6]++;
+    wait_quiet(3000, "second group of single-port errors");
+
+    // Corrected bytes 236 and 237 leave the raw sequence number out of order, and the corrected
+    // one is in order
+    inject(2, 0, INJECT_FIX, '{236, 237}, 0, 1);
+    send(2, make_routed(2, 0, TYPE_MWR, 128));
+
+    // A cell resumed after a bad flit, with three units kept
+    lp_lead_nops[3] = 12;
+    inject(3, 1, INJECT_CRC, '{60}, 1, 0);
+    send(3, make_routed(3, 0, TYPE_MWR, 1024));
+    expected_fail[3]++;
+    wait_quiet(3000, "third group of single-port errors");
 
     // A corrected flit ahead of the expected sequence, between a bad flit and its replay, is
     // discarded, and the replay is taken at once
-    wait_quiet(3000, "two corrected flits in one cell");
     naks = lp_naks[2];
     inject(2, 0, INJECT_CRC, '{60}, 1, 0);
     inject(2, 1, INJECT_FIX, '{50}, 0, 0);
@@ -949,14 +1030,7 @@ module grasswren_tb;
       fail($sformatf("port 2: %0d Naks for one bad flit, so its replay behind a corrected flit was rejected",
                      lp_naks[2] - naks));
 
-    // Three fixed cells in one flit
-    wait_quiet(3000, "corrected flit ahead of the expected sequence");
-    inject(7, 0, INJECT_FIX, '{30, 100, 170}, 1, 0);
-    send(7, make_routed(7, 0, TYPE_MWR, 512));
-    expected_fail[7]++;
-
     // Entries held by a TLP that waits for credits
-    wait_quiet(3000, "three fixed cells");
     exhaust_credits(0, CLASS_P, 1, "byte-fix entries held");
     inject(7, 0, INJECT_FIX, '{30, 100}, 0, 1);
     first = make_routed(7, 0, TYPE_MWR, 512);
@@ -971,17 +1045,10 @@ module grasswren_tb;
     if (first.delivered) fail("write holding both byte-fix entries left without credits");
     lp_hold[0][CLASS_P] = 0;
 
-    // A cell resumed after a bad flit, with three units kept
-    wait_quiet(3000, "byte-fix entries held");
-    lp_lead_nops[3] = 12;
-    inject(3, 1, INJECT_CRC, '{60}, 1, 0);
-    send(3, make_routed(3, 0, TYPE_MWR, 1024));
-    expected_fail[3]++;
-
     // A cell resumed with two kept units while the other ports load the core. A 76-byte write puts
     // units 8 and 9 of the 1 KB write in the good flit and units 10 and 11 in the bad one, and more
     // writes from port 5 follow it through the same assembly buffer.
-    wait_quiet(3000, "resumed cell");
+    wait_quiet(3000, "byte-fix entries held");
     for (int p = 0; p < PORTS; p++) begin
       if (p == 5) continue;
       gen_mode[p] = GEN_FIXED;
@@ -1002,14 +1069,16 @@ module grasswren_tb;
       fail($sformatf("bench: the 1 KB write starts in flit %0d, not at byte 76 of flit %0d", resumed[1].first_flit,
                      resumed[0].first_flit));
 
-    // A fixed cell through every egress port, since each applies the fixes of the cells it reads
-    for (int d = 1; d < PORTS; d++) begin
-      wait_quiet(3000, "fixed cells through the egress ports");
-      inject(0, 0, INJECT_FIX, '{40 + 8 * d}, 0, 1);
-      tlp = make_routed(0, d, TYPE_CPLD, 128);
-      send(0, tlp);
-      wait_delivered(tlp, 1000, "fixed cell through an egress port");
+    // A fixed cell through every egress port at once, since each applies the fixes of the cells
+    // that it reads
+    wait_quiet(3000, "cell resumed with two kept units");
+    resumed.delete();
+    for (int d = 0; d < PORTS; d++) begin
+      inject((d + 1) % PORTS, 0, INJECT_FIX, '{40 + 8 * d}, 0, 1);
+      resumed.push_back(make_routed((d + 1) % PORTS, d, TYPE_CPLD, 128));
+      send((d + 1) % PORTS, resumed[$]);
     end
+    foreach (resumed[i]) wait_delivered(resumed[i], 1000, "fixed cell through an egress port");
 
     // A corrected DLP byte and then an uncorrectable codeword on every port, since each partition
     // decodes its own flits
@@ -1022,6 +1091,7 @@ module grasswren_tb;
     end
 
     errors_on_every_port(expected_fail);
+    corrected_nak_sequence();
 
     // Flits of the switch that we reject are replayed. The completion is 1 KB, which is what the
     // default Completion allocation of port 0 allows.
@@ -1385,9 +1455,15 @@ module grasswren_tb;
     stop_generators();
     wait_quiet(8000, "port 3 down and up");
     check_drop_counters("port down");
-    restarts_in_stream();
-    check_drop_counters("restarts in a stream");
-    longest_tlps();
+
+    // The longest TLPs use ports that the restarts leave alone, so the two run side by side
+    fork
+      begin
+        restarts_in_stream();
+        check_drop_counters("restarts in a stream");
+      end
+      longest_tlps();
+    join
     check_credits('1, "routing");
   endtask
 
@@ -1489,8 +1565,11 @@ module grasswren_tb;
   task automatic test_drain();
     power_on();
     start_links('1);
-    config_windows();
-    config_bus_ranges();
+
+    // Every TLP of this run goes to port 3
+    cfg_write(port_reg(3, OFS_MEM_BASE_HI), 32'h40);
+    cfg_write(port_reg(3, OFS_MEM_LIMIT_HI), 32'h48);
+    cfg_write(port_reg(3, OFS_BUS_RANGE), 32'h0000_4F40);
     wait_links('1, 4000);
     drain_at_phase("at the splice", 0, 0);
     drain_at_phase("40 cycles after the splice", 40, 0);
@@ -1518,7 +1597,7 @@ module grasswren_tb;
       send(4, completion);
       wait_delivered(write, 2000, "longest writes");
       wait_delivered(completion, 2000, "longest completions");
-      wait_quiet(2000, $sformatf("write and completion of %0d DW", length));
+      wait_ports_idle(8'h74, 2000, $sformatf("write and completion of %0d DW", length));
       check_credits(8'h14, $sformatf("write and completion of %0d DW", length));
       if (error_count != errors_before) finish_run();
     end
@@ -1532,7 +1611,7 @@ module grasswren_tb;
     tb_tlp tlp;
     tb_tlp after;
     int sources [4];
-    sources = '{1, 2, 4, 5};
+    sources = '{1, 5, 6, 7};
     for (int round = 0; round < 16; round++) begin
       for (int i = 0; i < 32; i++) begin
         tlp = make_routed(sources[i % 4], 3, TYPE_MWR, 64);
@@ -1814,6 +1893,80 @@ module grasswren_tb;
     cfg_write(port_reg(6, OFS_MEM_LIMIT_HI), 32'h0);
   endtask
 
+  // Port 2 resets with 112 short requests and completions queued for it, eight of each class
+  // from every other port. The top cannot drain them in the time that a link takes to come back,
+  // and the link must stay in DOWN until the queues are empty (Port reset cleanup), so none of
+  // them may reach the new link.
+  task automatic reset_with_long_queue();
+    tb_tlp queued [$];
+    longint restarts [PORTS];
+    longint spliced;
+    int waited;
+    wait_quiet(3000, "before a port 2 reset with a long queue");
+    lp_ready_gap_permille[2] = 1000;
+    spliced = u_scoreboard.spliced(2, CLASS_NP) + u_scoreboard.spliced(2, CLASS_C);
+    for (int s = 0; s < PORTS; s++) begin
+      if (s == 2) continue;
+      repeat (8) queued.push_back(make_routed(s, 2, TYPE_CFGRD, 0));
+      repeat (8) queued.push_back(make_routed(s, 2, TYPE_CPL, 0));
+    end
+    foreach (queued[i]) send(queued[i].src, queued[i]);
+    spliced += queued.size();
+    waited = 0;
+    while (u_scoreboard.spliced(2, CLASS_NP) + u_scoreboard.spliced(2, CLASS_C) < spliced && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail("port 2: requests and completions from every other port not queued within 2000 cycles");
+    foreach (queued[i]) queued[i].t_port_reset = $realtime;
+    restarts = lp_link_resets;
+    reset_port_minimum(2);
+    lp_ready_gap_permille[2] = 0;
+    wait_relinked(8'h04, restarts);
+    wait_quiet(3000, "port 2 reset with a long queue");
+    waited = 0;
+    while (waited < 300 && !sources_credits_back('1)) begin
+      core_cycles(1);
+      waited++;
+    end
+    check_credits('1, "port 2 reset with a long queue");
+  endtask
+
+  // The switch restarts port 5's link with a port reset while the partner stays up and sends a
+  // payload flit with sequence 0, the one that the switch expects after the restart. The flit
+  // reaches the switch in INIT1, where only an init flit is acted on, so its TLP must never arrive.
+  task automatic payload_in_init1();
+    tb_tlp tlp;
+    longint restarts [PORTS];
+    longint ignored;
+    int waited;
+    wait_quiet(3000, "before a payload flit in INIT1");
+    restarts = lp_link_resets;
+    lp_restart[5] = 1;
+    wait_relinked(8'h20, restarts);
+    ignored = lp_restarts_ignored[5];
+    lp_ignore_restart[5] = 1;
+    restarts = lp_link_resets;
+    reset_port_minimum(5);
+    waited = 0;
+    while (lp_restarts_ignored[5] == ignored && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (lp_restarts_ignored[5] == ignored)
+      fail("port 5: no init flit from the switch within 2000 cycles of a port reset");
+    tlp = make_routed(5, 1, TYPE_CPLD, 32);
+    send(5, tlp);
+    wait_sent(tlp, 1, "completion sent while the switch is in INIT1");
+    core_cycles(40);
+    lp_ignore_restart[5] = 0;
+    wait_relinked(8'h20, restarts);
+    wait_quiet(3000, "after a payload flit in INIT1");
+    if (tlp.delivered)
+      fail($sformatf("port 5: %s was taken from a payload flit while the link was in INIT1", tlp.describe()));
+  endtask
+
   task automatic test_reset_each();
     tb_tlp long_tlp;
     longint restarts [PORTS];
@@ -1826,6 +1979,8 @@ module grasswren_tb;
     wait_links('1, 4000);
     resets_in_mid_write();
     reset_with_read_waiting();
+    reset_with_long_queue();
+    payload_in_init1();
     for (int p = 0; p < PORTS; p++) gen_dst_mask[p] = 8'hFF;
     run_generators(GEN_MIXED, '1, -1);
     core_cycles(300);

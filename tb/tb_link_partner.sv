@@ -299,6 +299,12 @@ module tb_link_partner (
     if (state == ST_UP) advertise(dlp);
     put_dlp(out_flit, dlp);
     seal_flit(out_flit);
+
+    // Byte 238 holds ack sequence bits 8 to 1, so adding two to the sequence changes that byte only
+    if (lp_nak_ack_fix[port_id] && state == ST_UP && dlp.ack_valid && dlp.nak) begin
+      lp_nak_ack_fix[port_id] = 0;
+      out_flit[238] ^= 8'((((int'(dlp.ack_seq) + 2) & 1023) ^ int'(dlp.ack_seq)) >> 1);
+    end
     if (is_new) begin
       apply_injections(out_flit, entry);
       entry.clean_sent = !(entry.must_fail || entry.must_pass);
@@ -529,7 +535,10 @@ module tb_link_partner (
       case (state)
         ST_INIT1: if (!lp_hold_init[port_id]) state = dlp.seen ? ST_UP : ST_INIT2;
         ST_INIT2: if (dlp.seen) state = ST_UP;
-        ST_UP: if (!dlp.seen) link_reset();
+        ST_UP: begin
+          if (!dlp.seen && lp_ignore_restart[port_id]) lp_restarts_ignored[port_id]++;
+          else if (!dlp.seen) link_reset();
+        end
         default: ;
       endcase
       return;
