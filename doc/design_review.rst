@@ -69,14 +69,16 @@ First review
      - serious
      - The extractor and the top's write position are checkpointed at every flit boundary and rewound
        on a bad or dropped flit.
-     - Murphi replay model, bench error run with a bad flit inside a long TLP
+     - Murphi replay model, bench error run with a bad flit inside a long TLP, and a flit cut short
+       before an idle flit on every port, which must be Naked at once
      - passes (errors run phase, replay model)
    * - R6
      - An FEC correction of a header byte, such as the Length byte, arrives after framing and routing
        have used the raw byte, so TLPs are misframed or misrouted.
      - serious
      - A correction on a header or NOP byte makes the flit bad. Fixes are carried for data bytes only.
-     - bench error runs with a corrected Length byte and a corrected address byte
+     - bench error runs with a corrected Length byte and a corrected address byte, and a Nak whose
+       ack sequence byte is corrected, which must replay from the true sequence
      - passes (errors run phases)
    * - R7
      - A cell can need more than three fixes when two corrected flits meet in it, and two partitions can
@@ -85,7 +87,8 @@ First review
      - Two entries owned by each partition and claimed before the Ack. More than three fixes in a cell
        makes the flit bad.
      - bench error runs with two corrected flits in one 4 KB write and a burst that uses up a port's
-       entries, and ``errors`` with both entries of every port held by cells that wait for credits
+       entries, ``errors`` with both entries of every port held by cells that wait for credits, and
+       a fixed byte in the one-unit cell that a TLP ends with in the same beat as a full cell
      - passes (errors run phases)
    * - R8
      - ``pclk3_rst_n`` alone resets the FIFO write pointer while the core side keeps its read pointer,
@@ -96,7 +99,9 @@ First review
        link layer in reset, and the core advertises allocation minus the credits in use.
      - reset runs: each reset alone in mid-traffic at its minimum length, an access in the first cycle
        after it, all together, from a random start; ``reset_each`` with TLPs queued for every port at
-       its reset, and ``latency`` with every link restarted after flits that end many short TLPs
+       its reset, and ``latency`` with every link restarted after flits that end many short TLPs;
+       ``reset_each`` with 112 TLPs queued for port 2 at its reset, more than the top drains while a
+       link could come back, and a payload flit that reaches port 5 in INIT1 after its reset
      - passes (reset_each, reset_all)
    * - R9
      - With port 3's link down, the host's writes to it wait in queue (3, P) and fill the upstream
@@ -134,8 +139,9 @@ First review
        nearly one a cycle. The lane arbiter grants a port's one-unit cells on successive cycles from
        the cell behind the request (``wr_next``), and the in-order stage takes a one-cell TLP into its
        list in one cycle with one descriptor write (Latency budget in the specification).
-     - latency run with a flit that ends 14 short TLPs, and flits of every port that end TLPs for
-       14 queues, followed at once by a flit with a fixed cell
+     - latency run with a flit that ends 14 short TLPs, flits of every port that end TLPs for
+       14 queues, followed at once by a flit with a fixed cell, and two flits in a row from every
+       downstream port whose third list holds five TLPs, so under either flit tag
      - passes: 23 cycles in the latency run (35 before run 033, 42 before run 029)
    * - R13
      - 20-byte TLPs take two units each, 1.48 units a cycle at the full link against one lane, so the
