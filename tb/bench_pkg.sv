@@ -676,7 +676,8 @@ package bench_pkg;
       static function int route_of(int src, byte unsigned kind, logic [63:0] address, byte unsigned bus);
       if (address_routed(kind)) begin
         for (int d = 0; d < PORTS; d++)
-          if (d != cfg_upstream && cfg_base[d] <= address && address <= cfg_limit[d]) return d;
+          // windows are compared in 1 MB granules, on address bits 63 to 20
+          if (d != cfg_upstream && cfg_base[d][63:20] <= address[63:20] && address[63:20] <= cfg_limit[d][63:20]) return d;
       end else if (id_routed(kind)) begin
         for (int d = 0; d < PORTS; d++)
           if (d != cfg_upstream && cfg_secondary[d] <= bus && bus <= cfg_subordinate[d]) return d;
@@ -694,7 +695,7 @@ package bench_pkg;
         if (dst == cfg_upstream) begin
           address = {8'hE0 | 8'($urandom_range(15)), 24'($urandom), 32'($urandom)} & ~64'h3;
         end else begin
-          if (cfg_base[dst] > cfg_limit[dst]) return 0;
+          if (cfg_base[dst][63:20] > cfg_limit[dst][63:20]) return 0;
           span = cfg_limit[dst] - cfg_base[dst];
           case (attempt % 4)
             0: address = cfg_base[dst] + ((span > 64'hFFFF) ? 64'($urandom_range(16'hFFFF)) : 64'd0);
