@@ -443,6 +443,30 @@ in this folder.
      - \-
      - \-
      - ``037_partition_core_clock.rst``
+   * - 039 A
+     - f02ebd5 to 57da476 (RTL of 9f1a034)
+     - grasswren
+     - global route, first pass (stopped on overflow)
+     - -1,280 (placement)
+     - -2,545 (placement)
+     - \-
+     - 1,659,416
+     - \-
+     - 331,130 (synthesis)
+     - 282,220 (design area with partitions and SRAMs, 47%)
+     - ``039_top_band.rst``
+   * - 039 B
+     - f0c84b4 (RTL of 9f1a034)
+     - grasswren
+     - global route of the placed top, first pass (no clock trees)
+     - -1,504 (placement)
+     - -5,239 (placement)
+     - \-
+     - 957,330
+     - \-
+     - 331,130 (synthesis)
+     - 286,148 (design area with partitions and SRAMs, 37%)
+     - ``039_top_band.rst``
    * - 040
      - db7202a
      - grasswren
