@@ -230,6 +230,7 @@ module gw_control
   logic [7:0]               hold_c;
   logic [7:0]               hold_np_q;
   logic [7:0]               hold_c_q;
+  logic [7:0]               backlog_q;
 
   for (genvar p = 0; p < 8; p++) begin : g_queue
     logic [1:0] left;
@@ -322,6 +323,9 @@ module gw_control
   // the port takes no splice in the cycle after it. The schedulers sit by their ports, so
   // their hold flags are registered here first. A flag then leaves three splices on their way
   // to its scheduler, as many as its threshold allows for.
+  // The store's backlog flag is registered here as well, one copy per egress port, because it
+  // comes from beside the register files. One more cycle of splices then passes after a write
+  // first waits, and the store's write queues are sized for it.
   for (genvar e = 0; e < 8; e++) begin : g_accept
     logic [7:0] long_request;
     logic [7:0] queued_here;
@@ -330,9 +334,11 @@ module gw_control
       if (!port_rst_n[e]) begin
         hold_np_q[e] <= 1'b0;
         hold_c_q[e] <= 1'b0;
+        backlog_q[e] <= 1'b0;
       end else begin
         hold_np_q[e] <= hold_np[e];
         hold_c_q[e] <= hold_c[e];
+        backlog_q[e] <= control_backlog;
       end
     end
 
@@ -340,7 +346,7 @@ module gw_control
       assign splice_request[e][p] = queued_q[p][0]
                                  && !won_q[p]
                                  && entry_q[p][0].port[e]
-                                 && !control_backlog
+                                 && !backlog_q[e]
                                  && !long_splice_q[e]
                                  && !(entry_q[p][0].tlp_class == CLASS_NP && hold_np_q[e])
                                  && !(entry_q[p][0].tlp_class == CLASS_C && hold_c_q[e]);

@@ -36,8 +36,11 @@ module gw_desc_store (
   output logic [15:0][63:0] read_data
 );
 
-  // control write queues
-  localparam int CONTROL_DEPTH = 4;
+  // Control write queues. A queue holds at most one entry while every queued write is made in
+  // its cycle. The queue control sees the backlog flag two cycles after a write first waits,
+  // and each splice it takes still arrives two cycles later, so up to four more writes follow a
+  // waiting one.
+  localparam int CONTROL_DEPTH = 5;
 
   logic [15:0]       control_valid;
   logic [15:0][9:0]  control_cell;
@@ -94,8 +97,7 @@ module gw_desc_store (
     assign control_deep[8+e] = count_count > 3'd1;
   end
 
-  // The queue control holds its splices while any control write has to wait, which bounds
-  // the queues: it turns a splice into its writes two cycles after taking it.
+  // The queue control holds its splices while any control write has to wait
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       control_backlog <= 1'b0;
