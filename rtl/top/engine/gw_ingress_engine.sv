@@ -247,7 +247,7 @@ module gw_ingress_engine
   );
 
   assign info_empty = info_count == '0;
-  assign info_flush = port_reset && !wr_req;
+  assign info_flush = port_reset && !(wr_req_q || request_direct);
 
   // the partition announces at most five cells ahead of their grants
   always_ff @(posedge clk) begin
@@ -398,9 +398,43 @@ module gw_ingress_engine
     end
   end
 
-  assign wr_req = wr_req_q || request_direct;
-  assign wr_req_units = wr_req_q ? request_units_q : cell_info_q.units;
-  assign wr_req_any = wr_req_q ? request_any_q : cell_info_q.first;
+  // The direct request reaches the lane arbiter from copies of the input register and of
+  // request_open_q, which have no other load and so can be placed beside the arbiter. The
+  // originals stay with the cell queue. The copies are kept, or synthesis merges them back.
+  (* keep *) logic       direct_valid_q;
+  (* keep *) logic       direct_open_q;
+  (* keep *) logic [1:0] direct_units_q;
+  (* keep *) logic       direct_first_q;
+  logic                  direct_request;
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      direct_valid_q <= 1'b0;
+      direct_open_q <= 1'b0;
+    end else begin
+      direct_valid_q <= ing_cell_valid && !port_reset;
+      direct_open_q <= !request_next && info_count_next == 3'd0 && !hold_ahead;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    direct_units_q <= ing_cell_units;
+    direct_first_q <= ing_cell_first;
+  end
+
+  assign direct_request = direct_valid_q && direct_open_q && !port_reset;
+
+  assign wr_req = wr_req_q || direct_request;
+  assign wr_req_units = wr_req_q ? request_units_q : direct_units_q;
+  assign wr_req_any = wr_req_q ? request_any_q : direct_first_q;
+
+  // the copies match their originals
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_enable) begin
+      assert (direct_request == request_direct);
+      assert (!direct_valid_q || (direct_units_q == cell_info_q.units && direct_first_q == cell_info_q.first));
+    end
+  end
   assign wr_req_quad = next_quad_q;
   assign wr_next = next_q;
   assign wr_next_units = next_units_q;
