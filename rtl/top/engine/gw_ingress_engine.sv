@@ -186,7 +186,7 @@ module gw_ingress_engine
   logic [105:0] verdict_word_q;
   logic        ur_done_q;
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       cell_valid_q <= 1'b0;
       unit_valid_q <= 1'b0;
@@ -200,7 +200,7 @@ module gw_ingress_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     cell_info_q.units <= ing_cell_units;
     cell_info_q.first <= ing_cell_first;
     cell_info_q.last <= ing_cell_last;
@@ -247,7 +247,6 @@ module gw_ingress_engine
   );
 
   assign info_empty = info_count == '0;
-  assign info_flush = port_reset && !(wr_req_q || request_direct);
 
   // the partition announces at most five cells ahead of their grants
   always_ff @(posedge clk) begin
@@ -315,6 +314,7 @@ module gw_ingress_engine
   // of time that the request register will be free, the info queue empty and no hold raised;
   // it counts every event of this cycle that could raise a hold in the next.
   assign request_direct = cell_valid_q && request_open_q && !port_reset;
+  assign info_flush = port_reset && !(wr_req_q || request_direct);
   assign request_raise = !info_empty && !request_hold;
   assign request_next = wr_req_q ? (!wr_grant || request_keep) : (request_raise || request_direct);
 
@@ -365,7 +365,7 @@ module gw_ingress_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_req_q <= 1'b0;
       request_open_q <= 1'b0;
@@ -400,7 +400,8 @@ module gw_ingress_engine
 
   // The direct request reaches the lane arbiter from copies of the input register and of
   // request_open_q, which have no other load and so can be placed beside the arbiter. The
-  // originals stay with the cell queue. The copies are kept, or synthesis merges them back.
+  // originals stay with the cell queue. Both the copies and the originals are kept, or
+  // synthesis merges each pair into one flop.
   (* keep *) logic       direct_valid_q;
   (* keep *) logic       direct_open_q;
   (* keep *) logic [1:0] direct_units_q;
