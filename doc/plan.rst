@@ -667,6 +667,15 @@ file a mod 8 at row a / 8. Link and count writes use the write mask. The next fi
 is read only after another TLP has been linked behind it, so a one-cell TLP may be written with the
 cell behind it in the cell queue as its next cell before its list is known (Latency budget).
 
+The link and count writes of each egress port wait in two queues in the descriptor store and go ahead
+of the ingress writes to their file. While any of them waits for its file, the store raises a
+backlog flag and the queue control takes no splice. The store lies far from the splice decisions, so
+each egress port registers the flag again beside its own decision, and a decision sees a waiting
+write two cycles late. A splice taken in cycle t sends its writes in cycle t + 2. While every write
+is made in its cycle, a queue holds at most one. A write that first waits in cycle s can then be
+followed by the writes of the splices taken in cycles s - 2 to s + 1, which arrive in cycles s to
+s + 3, so each queue holds five writes. A push into a full queue fires an assertion.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 84
