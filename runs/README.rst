@@ -455,3 +455,15 @@ in this folder.
      - 313,907 (synthesis)
      - \-
      - ``040_top_size.rst``
+   * - 041
+     - bad00ea (0bbfa17 and ca179d6 also placed)
+     - grasswren
+     - placement
+     - -1,586
+     - -3,421
+     - \-
+     - \-
+     - \-
+     - 315,020 (synthesis)
+     - 280,662 (design area with partitions and SRAMs, 71%)
+     - ``041_top_timing.rst``
