@@ -142,21 +142,21 @@ found, so we kept the timing and moved the registers instead. The engine now kee
 input register's valid, units and first flags and of ``request_open_q``, loaded from the same
 inputs, which only the arbiter reads. The originals still serve the cell queue and the flush. Two
 assertions check that the copies match their originals. Both were seen to fail on a mutant of their
-own: the first flag loaded from ``ing_cell_last`` failed nine runs, and ``direct_open_q`` without its
+own: the copy of the first flag loaded from ``ing_cell_last`` failed nine runs, and ``direct_open_q`` without its
 hold term failed five. In B, synthesis merged each original into its copy, since only the copies
 were marked ``keep``, and the path read -901.8 ps. Commit ``bad00ea`` keeps both, which a plain Yosys
 synthesis of the ingress engine alone confirmed before C was built.
 
-In C the copies sit 10 repeaters from the arbiter instead of 20, and the worst path from the
-input registers is a copy's first flag into the arbiter's write mask::
+In C the path has 10 repeaters instead of 20, and the worst path from the input registers is the
+copy of the first flag into the arbiter's write mask::
 
     ingress input regs to arbiter worst  -790.4 ps  gates 16  871.7 ps  launch  96.7 ps  repeaters 10  540.2 ps  wires  211.0 ps  span  642.4 um  u_engine.g_ingress[1].u_ingress.direct_first_q$_DFF_P_/QN -> u_buffer.u_lane_arbiter.write_mask[7]$_SDFFE_PN1P_/D
 
 The write request group went from -975.8 ps over 344 endpoints (-244.7 ns) in A to -790.4 ps over
 302 (-157.7 ns) in C. The worst path from the ingress engines into the arbiter now starts at the
 registered request ``wr_req_q`` (-851.3 ps), so the copies have taken the direct request off the
-top of the list but not the request as a whole. About 870 ps of it is the arbiter's own write
-decision, which no placement can shorten.
+top of the list but not the request as a whole. About 870 ps of either path is logic, mostly the
+arbiter's own write decision, which a placement cannot shorten.
 
 **Not changed.** The register stage of design review case R20 for ports whose far quad is more
 than about 400 um away is not in the RTL. The specification (Tracks across the centre line) defers
@@ -311,6 +311,8 @@ What was not run or checked
   has had any.
 * The clock tree, global route and hold were not run, nor the early sign-off and the floorplan
   check on these databases.
+* The paths from the partitions' ``ing_cell_*`` pins into the new copies were not read on their own.
+  They lie in the rest of ``core_clk``, whose worst path in C is elsewhere.
 * We did not measure how deep the control write queues get in the bench, so the bound of five is
   shown by the argument above, not by a run that reaches it.
 * The allocation registers into the receive credits, the free arbiter's held cells, the lane
