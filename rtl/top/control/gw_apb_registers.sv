@@ -42,7 +42,9 @@ module gw_apb_registers (
   // local registers and written flags
   logic [2:0]       upstream_q;
   logic [15:0]      irq_enable_q;
-  logic [7:0][7:0]  written_q;
+  // Flat, indexed by {port, register}: Icarus cannot take two variable indices into a packed
+  // array, and the four-state check runs this module there.
+  logic [63:0]      written_q;
 
   // address decode
   logic       global_space;
@@ -99,7 +101,7 @@ module gw_apb_registers (
   end
 
   assign port_written = port_space && port_register <= 4'd7
-                     && written_q[port_index][port_register[2:0]];
+                     && written_q[{port_index, port_register[2:0]}];
 
   // access sequence
   logic needs_core;
@@ -186,7 +188,7 @@ module gw_apb_registers (
         irq_enable_q <= wdata_q[15:0];
       end
       if (port_space && port_register <= 4'd7) begin
-        written_q[port_index][port_register[2:0]] <= 1'b1;
+        written_q[{port_index, port_register[2:0]}] <= 1'b1;
       end
     end
   end
