@@ -21,29 +21,29 @@ scale with the balanced arrival at FF.
    * - replay SRAMs ``u_transmit.u_replay0.u_sram``, ``u_transmit.u_replay1.u_sram``
      - hold at the SRAM inputs, read path
      - -60 ps
-     - 208 ps
-     - 206 ps (-63)
-     - 146 ps (-32, scheduled -40)
+     - 218 ps
+     - 212 ps (-66)
+     - 157 ps (-30, scheduled -40)
    * - PIPE transmit output registers (130, the fan-in of ``pipe_tx_*``)
      - ``pipe_tx_*`` due 400 ps before the edge at the pin
      - -40 ps
-     - 228 ps
-     - 208 ps (-60)
-     - 139 ps (-40, scheduled -27)
+     - 238 ps
+     - 238 ps (-40)
+     - 163 ps (-25, scheduled -27)
    * - PIPE receive input registers (130, the fan-out of ``pipe_rx_*``)
      - hold of ``pipe_rx_*`` with 0 ps minimum delay at the pin
      - -120 ps
-     - 148 ps
-     - 127 ps (-142)
-     - 75 ps (-104, scheduled -80)
+     - 158 ps
+     - 124 ps (-154)
+     - 73 ps (-114, scheduled -81)
 
 Each arrival is the mean over the group, with its offset from the balanced arrival in parentheses.
-The balanced arrival of ``pclk`` is 268 ps at SS and 179 ps at FF.
+The balanced arrival of ``pclk`` is 278.5 ps at SS and 187.1 ps at FF.
 
 The scheduled arrivals are the balanced arrival plus the offset, which scales with the balanced
 arrival at FF. The achieved arrivals come from ``make measure-port_partition``
-(``flow/scripts/measure_clocks.tcl``) on the final layout of run 036 with extracted parasitics,
-built from the RTL and flow of commit ``b63af59``. The SRAM models have a typical view only, so the
+(``flow/scripts/measure_clocks.tcl``) on the final layout of run 042 with extracted parasitics,
+built from the RTL and flow of commit ``9f1a034``. The SRAM models have a typical view only, so the
 SRAM rows are estimates.
 
 The transmit registers were scheduled at -100 ps until run 015. They met their budget there with
@@ -58,4 +58,8 @@ balanced arrival, not by the SRAMs. Since run 031 the tree step puts a buffer ah
 copy whose registers arrive more than 20 ps early, and the skew is 57.1 ps at SS and 55.7 ps at FF
 with the SRAMs still at -85 ps. In run 036 the skew is 63.1 ps at SS and 51.8 ps at FF, and the
 receive registers land 22 ps ahead of their schedule at -142 ps, 8 ps inside the 150 ps of the
-specification. Every achieved offset is within that limit, the receive group with the least room.
+specification. In run 042 the balanced arrival rose to 278.5 ps while the receive branch stayed at
+124.5 ps, so the receive group lands at -154 ps, 4 ps over the limit, with a skew of 73.7 ps at SS
+and 63.4 ps at FF. Its branch needs about 30 ps more delay, which an ECO on the routed layout has
+to add (pending row ``clock_offset_pipe_receive_port_partition``). The other two groups are within
+7 ps of their schedule at SS.

@@ -443,6 +443,18 @@ in this folder.
      - \-
      - \-
      - ``037_partition_core_clock.rst``
+   * - 038
+     - bc61c5a
+     - grasswren and port_partition RTL
+     - testbench only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``038_bench_mutants.rst``
    * - 039 A
      - f02ebd5 to 57da476 (RTL of 9f1a034)
      - grasswren
