@@ -503,3 +503,15 @@ in this folder.
      - 315,020 (synthesis)
      - 280,662 (design area with partitions and SRAMs, 71%)
      - ``041_top_timing.rst``
+   * - 042
+     - 9f1a034 (judged at 5375a41)
+     - port_partition
+     - sign-off (routing and LVS fail on one short)
+     - +1.8
+     - 0
+     - +9.6
+     - 0
+     - 1 short (sign-off)
+     - 66,084 (final)
+     - 11,617 (cell area), 60% of the core with SRAMs
+     - ``042_partition_rebuild.rst``

@@ -8,41 +8,41 @@ holds the shared buffer of 1,024 cells in 16 SRAMs, the buffer manager with 8 de
 SRAMs, 24 egress queues and the credit scheduler. The specification is `doc/plan.rst`, the
 ports and registers are in `doc/interface.rst`.
 
-![Port partition after routing, cells coloured by unit (run 036)](runs/pictures/port_partition_route_run36.png)
+![Port partition after routing, cells coloured by unit (run 042)](runs/pictures/port_partition_route_run42.png)
 
-The routed port partition of run 036 (127 x 197 um): the receive path in the west half, the
+The routed port partition of run 042 (127 x 197 um): the receive path in the west half, the
 transmit path and the two replay SRAMs in the east half, the crossing FIFOs and landing buffer along
 the north edge; grey cells are hold buffers and fill. The top after placement is in
-`runs/pictures/grasswren_place_run11.png`, and its congestion map in
-`runs/pictures/grasswren_congestion_run18.png`.
+`runs/pictures/grasswren_place_run11.png`, and its congestion maps in
+`runs/pictures/grasswren_congestion_run18.png` and `grasswren_congestion_run39b.png`.
 
 ## Targets and results
 
-The design is not signed off. Testbench figures come from commit `9240e2e` (runs 033 to 035 and
-the flow-control fix). The partition's figures come from run 036, its fifth full sign-off run,
-built and judged from a checkout of `b63af59`. The main line has changed the partition since
-(the packer rule of run 034, the flow-control rule of run 035) and its clock-tree step (run 037),
-so the partition layout must be rebuilt from synthesis before it matches the main line. The top
-was placed in run 016 and its clock tree tried in run 014 on the placement of run 011; its global
-route (run 018) shows that the floorplan cannot carry its nets, and the split of the shared buffer
-into halves (run 023) did not change that. `runs/README.rst` has the table of runs.
+The design is not signed off. Testbench figures come from commit `606742f` (its bench run, with
+the same figures in the sign-off run of run 042 at `5375a41`). The partition's figures come from
+run 042, its sixth full sign-off run, built from a checkout of `9f1a034` and judged from a checkout
+of `5375a41`, whose partition RTL, constraints and flow are those of the main line, so the
+partition layout matches the main line. The top
+was last placed in run 041 on the placed partition's abstract and its clock tree tried in run 014;
+three attempts at its global route (runs 018, 023 and 039) overflow. `runs/README.rst` has the
+table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +10.5 ps, hold +5.9 ps at FF and +27.6 ps at SS, every mode and corner met at sign-off; top placed: -1,766 ps | 036, 016 |
+| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +1.8 ps, hold +9.6 ps at FF and +31.9 ps at SS, every mode and corner met at sign-off; top placed: -1,586 ps | 042, 041 |
 | apb_clk | 100 MHz | top placed, no miss in the apb_clk group | 011 |
-| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 58,843 at synthesis, 66,199 final | 036 |
-| top cells | about 20,000 (limit 40,000, size bar 60,000) | 331,130 at synthesis (315,207 in run 016, before run 033) | CI at `49b9ef4`, 016 |
-| partition utilisation | 54% to start | 54% placed, 59.6% final | 036 |
-| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 127 x 197 um | 016, 036 |
-| link utilisation | at least 990 per mille | 776 (workload run); 900 in `credits_full_rate` | bench at `9240e2e` |
-| queue latency | at most 24 core cycles | 23 (latency run, flit ending 14 short reads) | bench at `9240e2e` |
-| core_clk insertion and skew | 600 ps, 100 ps | partition: 246.3 ps inside against its 120 ps share, skew 55.0 ps; top tree estimate: 1,055 to 1,068 ps to the partitions' registers, skew 306 ps | 036, 014 |
-| pclk insertion and skew | 350 ps, 80 ps | 299.1 ps, skew 63.1 ps at SS (51.8 ps at FF) | 036 |
-| clock offsets | within 150 ps of balanced arrival | replay SRAMs -63, PIPE transmit -60, PIPE receive -142 ps at SS (`doc/clock_offsets.rst`) | 036 |
-| hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 5.88% of cell area, no SLVT cell | 036 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.92% (VSS), 0.78% (VDD) | 036 |
-| routing layers | partition M6, top M7 | partition routed on M2 to M6 without router markers; top has no route (2.4 million overflow) | 036, 018 |
+| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 58,582 at synthesis, 66,084 final | 042 |
+| top cells | about 20,000 (limit 40,000, size bar 60,000) | 315,020 at synthesis (331,130 before run 040) | CI on a fresh clone of `5375a41`, 040, 041 |
+| partition utilisation | 54% to start | 54% placed, 59.6% final | 042 |
+| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 127 x 197 um | 016, 042 |
+| link utilisation | at least 990 per mille | 776 (workload run); 904 in `credits_full_rate` | bench at `606742f` |
+| queue latency | at most 24 core cycles | 23 (latency run, flit ending 14 short reads) | bench at `606742f` |
+| core_clk insertion and skew | 600 ps, 100 ps | partition: 240.6 ps inside against its 120 ps share, skew 52.1 ps; top tree estimate: 1,055 to 1,068 ps to the partitions' registers, skew 306 ps | 042, 014 |
+| pclk insertion and skew | 350 ps, 80 ps | 312.0 ps, skew 73.7 ps at SS (63.4 ps at FF) | 042 |
+| clock offsets | within 150 ps of balanced arrival | replay SRAMs -66, PIPE transmit -40 ps; PIPE receive -154 ps at SS, 4 ps over (`doc/clock_offsets.rst`) | 042 |
+| hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 5.94% of cell area, no SLVT cell | 042 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.72% (VSS), 0.74% (VDD) | 042 |
+| routing layers | partition M6, top M7 | partition routed on M2 to M6, one short to VSS on M4 found at sign-off; top has no route (957,330 overflow at its first pass on a taller band, 2.4 million on the plan's) | 042, 039, 018 |
 
 ## Status
 
@@ -51,23 +51,23 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and the review t
 models of the replay protocol and the commit pipeline, both passing (`make model`); the full RTL of
 both levels at full size with all 40 macros; the constraints of both levels in the `func` and `shift`
 modes; the floorplan and scan check, which also runs on a copy with planted faults; the four-state
-reset check of the top (`make four-state`, passing at `9240e2e`); the crossing FIFO depth, kept at
+reset check of the top (`make four-state`, passing at `606742f`); the crossing FIFO depth, kept at
 8 (run 009); the queue latency bound, 23 cycles against 24 since run 033. The port partition goes to
 GDS with its views (`make final-port_partition`, `views-port_partition`, each corner's Liberty
 written in a session of its own), and the top's floorplan and later stages read those routed views.
-Its fifth full sign-off run (run 036) passes 23 checks (lock, size, structure, placement, grid,
-design, crossings, equivalence, macros, LVS, parasitics, electrical, slack, corners, routing,
-exceptions, constrained, clocks, sdc, power, DRC, IR drop and the comparison of the netlist with the
-RTL), with setup and hold met in every mode and corner. Bench, coverage, mutants and the gate-level
-runs stay open on `credits_full_rate` alone (895 per mille on both netlists). Its figures are in
-`runs/signoff.csv`.
-Both of its scan chains pass the scan shift on run 036's placement (10,072 and 5,737 flops). The partition's clock and cell measurements (`make measure-port_partition`)
-fail with their own verdicts on a faulty copy. The scan shift of every chain of the top
-(`make scan-shift-grasswren`) and the flat timing script (`make flat-timing`) exist, each with a
-target that shows it failing on a bad input.
+Its sixth full sign-off run (run 042) passes 21 checks (lock, size, structure, placement, grid,
+design, crossings, equivalence, macros, parasitics, electrical, slack, corners, exceptions,
+constrained, clocks, sdc, power, DRC, IR drop and the comparison of the netlist with the RTL), with
+setup and hold met in every mode and corner. Routing and LVS fail on one short between VSS and a
+signal net on M4, and bench, coverage, mutants and the gate-level runs stay open on
+`credits_full_rate` alone (912 per mille on both netlists). Its figures are in `runs/signoff.csv`.
+Both of its scan chains pass the scan shift on run 042's placement (10,066 and 5,737 flops). The partition's
+clock and cell measurements (`make measure-port_partition`) fail with their own verdicts on a faulty
+copy. The scan shift of every chain of the top (`make scan-shift-grasswren`) and the flat timing
+script (`make flat-timing`) exist, each with a target that shows it failing on a bad input.
 
 Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
-- Eleven of the twelve testbench runs pass at `9240e2e`. `credits_full_rate` carries 900 per mille
+- Eleven of the twelve testbench runs pass at `606742f`. `credits_full_rate` carries 904 per mille
   against 990 with 64-byte writes, and the workload gives 776 per mille. Four attempts have missed
   that bar (runs 017, 020, 026 and 032). The lanes alone carry 888 per mille at full load when no
   port waits for credits (R26): readers lose about 10% of their slots to other readers of their
@@ -75,50 +75,58 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   four-slot frame for four-unit streams lost on the workload in a cycle model (run 032). The Posted
   header default of 24 is below what the measured credit loop asks for by the specification's own
   rule (32), but with 32 the writers fall behind and the figure drops to 881, so the default was kept
-  (run 032). The bench's runs take 42 to 45 s against 40 s.
-- Run 033 brought the latency run from 35 to 23 cycles: one-cell TLPs are granted and taken into
-  their lists at one a cycle, and a first cell takes its route from the router register when none
-  is queued. It adds about 17,800 cells to the top by a synthesis of the ingress engine alone, and the
-  top's flat synthesis grew from 315,207 to 331,130 cells. Six
-  cell slots in the partition instead of five would give 21 cycles (a private build), which waits
-  for the next partition build.
-- A read that started before a link restart held the drain of a down port until the link returned
-  (run 034). The partition's packer now drops every unit after a data link reset until the link is
-  up and the TLP it drops has ended, and the new `drain` run, which takes a port down at six points
-  of a long read, passes with it and failed without it.
-- The partner's new flow-control check found that a class could go nine flits in a row without an
-  update, where the specification sends every class at least once in nine flits. The flit builder
-  now sends a class that has been left out of eight flits in a row (run 035).
+  (run 032). The bench's runs take 47 to 53 s on a loaded machine against 40 s (run 038 cut the
+  simulated time from 144 to 139 us).
 - Coverage, mutants and the gate-level runs wait for a passing bench, so RTL freeze is not declared.
-  Scratch runs without `credits_full_rate` (run 035 and a repeat at `9240e2e`, not sign-off results)
-  give for the top 98.4% of lines and 97.5% of branches and 27 of 30 mutants caught against 26,
-  13 of 20 in control logic against 14, and for the partition 99.0% of lines, 98.9% of branches and
-  25 of 30 and 13 of 20 mutants against 26 and 14 (at `9240e2e`). Their survivors are listed in
-  run 035.
-- The partition's `core_clk` takes 246.3 ps inside it against the plan's 120 ps share of the 600 ps
-  limit (run 036). Run 037 found four cells behind every gate copy (root, branch and leaf buffers
+  Scratch runs without `credits_full_rate` (run 038, not sign-off results) now meet every mutant
+  bar: the top catches 27 of 30 (bar 26) and 15 of 20 in control logic (bar 14), the partition 26
+  of 30 and 16 of 20, with coverage of 98.4% of lines and 97.5% of branches at the top and 99.0% and
+  98.9% in the partition. Five survivors are argued equivalent in run 038, and the rest are listed
+  there with their reasons.
+- The PIPE receive registers are clocked 154 ps ahead of the balanced `pclk` arrival at SS, 4 ps
+  over the 150 ps limit (run 042; -142 ps in run 036). The tree builds their branch to its own
+  target while the balanced arrival moves with the placement. A scripted ECO that delays their
+  branch is the next step and has not been written.
+- The partition's `core_clk` takes 240.6 ps inside it against the plan's 120 ps share of the 600 ps
+  limit (run 042). Run 037 found four cells behind every gate copy (root, branch and leaf buffers
   and the gate) and no tree setting that reaches 120 ps at SS, so the split of the 600 ps between
-  top and partition must change. Its single root buffer (250.0 to 240.8 ps on the placement
-  estimate) is in the flow for the next build.
-- The PIPE receive registers land at -142 ps from the balanced arrival, 8 ps inside the 150 ps
-  limit (run 036).
-- The top cannot be routed on its floorplan (run 018, R2): up to 8,025 nets cross a cut through the
-  SRAM row against 4,550 tracks. Splitting the shared buffer into a west and an east half (run 023,
-  kept off the main line) brought the fullest cut to 159% only with placement regions, which did not
-  legalise, and to 197% without them. The top therefore has no route, GDS, full sign-off run or flat
-  timing on final netlists.
-- The top is 331,130 cells at synthesis, five times its size bar. A
-  hierarchical synthesis (run 030) puts 59% of them in the per-port blocks and 24% in the shared
-  buffer with its pools and rotators. Its eleven proposals together would save about 95,000 cells
-  (estimates, none built), so the size bar cannot be met without a change to what the specification
-  asks of the top.
-- Top timing at placement (run 016): -1,766 ps and -3,594 ns, with the loops single-cycle but
-  missing by 359 ps (allocate) and 535 ps (credit). The top's clock tree estimate (run 014) gives
+  top and partition must change.
+- Six cell slots in the partition instead of five would give 21 cycles of queue latency instead of
+  23 (a private build in run 033). It was not put into run 042's build.
+- The top cannot be routed. On the plan's floorplan up to 8,025 nets cross a cut through the SRAM
+  row against 4,550 tracks (run 018, R2); splitting the shared buffer into halves did not change that
+  (run 023); a taller band from wider, shorter partitions (run 039, dies of 1,352 x 449 and
+  1,536 x 509 um) brought every cut within its tracks and the first-pass overflow from 2.4 million
+  to 957,330, but the overflow stays local to the SRAM row, its channel and the 40 to 80 um above it,
+  in the bank columns' write and read data and the read rotators' selections. These are three
+  attempts, so the top route stays open with that figure and cause. The top therefore has no route,
+  GDS, full sign-off run or flat timing on final netlists, and the flow changes of run 039 stand on
+  the branch `top-taller-band`.
+- The top is 315,020 cells at synthesis, five times its size bar. Run 040 took out 17,223 with
+  windows on 1 MB granules, one copy of the configuration and one departure queue (run 041's
+  register copies then added 1,113), and run 030's
+  shared routers were tried and reverted because their header queues cost more than they saved.
+  Run 030 puts 59% of the top in the per-port blocks, so the size bar cannot be met without a
+  change to what the specification asks of the top.
+- Top timing at placement (run 041, on the placed partition abstract): -1,586 ps and -3,421 ns at SS
+  after a registered backlog flag and arbiter-only request copies (-2,327 ps before them on the same
+  RTL otherwise, with a placement-to-placement spread of several hundred ps on untouched paths). The
+  worst paths are the free arbiter's held cell, the allocation registers into the receive credits,
+  the lane arbiter's grants and the partition-to-quad writes (R20). The allocate and credit loops
+  stay single-cycle and miss by 417 ps and 487 ps. The top's clock tree estimate (run 014) gives
   849 to 862 ps from the pin to the partition pins against the plan's 450 ps.
+- The core ends of the partition's flow-control and status handshakes and of the byte-fix release
+  synchronisers are reset by `core_rst_n` only, while the specification (What each reset does) has
+  `pclkN_rst_n` clear partition N's handshakes. No run fails on it (found in run 038).
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`,
   which shorts them in the Verilog; the scan shift script renames them, the flow does not yet.
-- CI takes about 33 minutes against an aim of 20 (1,982 s on a fresh clone of `49b9ef4`, exit
-  status 0), most of it the top's synthesis (about 23 minutes) and its early sign-off run.
+- The routed partition of run 042 has one short between VSS and `net3957` on M4 at (5.696, 44.832)
+  um, where a wire of the net touches a VSS via stack. The router ended without markers, and sign-off's
+  routing and LVS checks find it. A scripted ECO that reroutes the net has not been written, so the
+  partition's routing and LVS fail in run 042 (run 036's layout had no short).
+- CI takes about 40 minutes on a loaded machine against an aim of 20 (2,541 s on a fresh clone of
+  `3396601`, exit status 0), most of it the top's synthesis (about 27 minutes) and its early
+  sign-off run.
 
 ## Building
 
