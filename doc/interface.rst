@@ -505,7 +505,9 @@ Unsupported Request completions are requested on ``egr_ur_*`` from the ingress p
 request. The top keeps a count that starts at 4, sends a request only when the count is above zero,
 subtracts one per request and adds one per ``egr_ur_done``. The partition builds the 16-byte
 completion (Drops and Unsupported Request completions in the specification), puts it into the egress
-FIFO between two TLPs and then pulses ``egr_ur_done``.
+FIFO between two TLPs and then pulses ``egr_ur_done``. While the count is zero, a dropped Non-Posted
+request waits in its ingress port's commit, and that port's later verdicts wait behind it. UR
+completions leave a port in the order of their requests.
 
 While ``sts_port_reset`` is high the partition ignores every ``egr_*`` input and pulses neither
 ``egr_unit_done`` nor ``egr_ur_done``. The top sends nothing to the port and resets its two counts to

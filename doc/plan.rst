@@ -215,13 +215,15 @@ The link layer has four states.
        has ended and the core side has signalled ``cfg_port_clean`` (see Port reset cleanup).
    * - INIT1
      - Sends idle init flits with seen = 0. A good init flit from the partner moves to INIT2, or straight
-       to UP if that flit has seen = 1.
+       to UP if that flit has seen = 1. A payload flit gets a bad verdict without a Nak and is counted in
+       ``BAD_FLIT_COUNT``.
    * - INIT2
      - Sends idle init flits with seen = 1. A good init flit with seen = 1, or any good non-init flit,
        moves to UP. A non-init payload flit that does so is then processed as a normal flit.
    * - UP
-     - Normal flits. A good init flit with seen = 0 means that the partner has restarted: the data link
-       is reset and the state returns to INIT1. A good init flit with seen = 1 is ignored.
+     - Normal flits. A good init flit with seen = 0 means that the partner has restarted. The data link
+       is reset and the state returns to INIT1, where the partner's next good init flit moves it on.
+       A good init flit with seen = 1 is ignored.
 
 Entering INIT1 resets the data link: the next transmit sequence is 0, the replay buffer is empty, the
 expected receive sequence is 0 and the partner's FC limits are invalid. ``sts_link_up`` is the state
@@ -270,7 +272,8 @@ flit in the round trip), and the partner discards the copies as duplicates. In r
 replayed flit that is lost again is sent once more at the partner's next Nak, without waiting for
 the replay timer. The replay model shows that this converges.
 
-Replay timer. While flits are unacknowledged, a counter of ``pclk`` cycles runs. It restarts when the
+Replay timer. While flits are unacknowledged, a counter of ``pclk`` cycles runs. A payload flit counts
+as unacknowledged from the start of its build, also while ``pipe_tx_ready`` holds it back. It restarts when the
 acknowledged sequence advances and when a replay starts. At 4,096 cycles every unacknowledged flit is
 replayed.
 
@@ -294,7 +297,8 @@ returning credits is therefore updated in seven flits of nine (at least every 32
 class is sent at least once every nine flits (144 cycles), which also repeats an update that the
 partner lost with a bad flit. For example, with only Posted credits moving, every nine flits carry
 NP, P, P, P, C, P, P, P, P. A replayed flit takes its turn like a new one. The fields carry our
-receive limits from ``cfg_fc_*`` once ``cfg_fc_valid`` is set, and FC update valid is 0 before that.
+receive limits from ``cfg_fc_*``. FC update valid is 0 in every flit built while ``cfg_fc_valid`` is
+low, also after it has been high.
 The partner's limits from good flits are passed to the top on ``sts_fc_*``. The partner
 may send a TLP of class c that needs h header and d data credits when (limit - consumed - needed)
 modulo 2^n is below 2^(n-1) for both counters (n = 8 for headers, 12 for data), and our scheduler
@@ -892,7 +896,7 @@ eligible classes and deducts the credits, in one cycle. The read engine reads th
 order, sends the units on ``egr_*`` against its count of free places in the landing buffer, and
 reports the departure when the read of the last cell is granted by the lane arbiter. While a port's
 link is down its heads are taken without a credit check and their cells discarded, which frees them
-and returns their credits to their sources.
+and returns their credits to their sources. These discards are not counted in ``DROP_COUNT``.
 
 A TLP that was granted before the link went down is discarded in the same way when its first cell
 reaches the read engine while the link is down. The engine takes the link state for this from
