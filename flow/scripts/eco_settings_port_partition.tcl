@@ -7,7 +7,6 @@
 set eco_slower_branches {clkoffset_pipe_receive_*}
 
 # Nets routed again
-# Each with the layer and point in um where sign-off's routing and LVS checks found it touching a
-# supply shape on run 042's layout. There the router's minimum-area patch on the net's M4 via
-# ended against the M4 landing of a VSS via stack under an M5 strap.
-set eco_reroute_nets {{net3957 M4 5.696 44.832}}
+# Each entry is {net layer x y}, with the point in um where sign-off's routing and LVS checks found the
+# net touching a supply shape. The list is made from the sign-off run of the layout that it mends.
+set eco_reroute_nets {}
