@@ -130,7 +130,7 @@ module port_partition #(
 
   gw_bundle_sync #(.WIDTH(61)) u_our_fc_sync (
     .src_clk   (core_clk),
-    .src_rst_n (core_rst_n_sync),
+    .src_rst_n (port_rst_n_sync),
     .src_valid (1'b1),
     .src_data  (fc_bundle),
     .src_ready (our_fc_ready),
@@ -147,7 +147,7 @@ module port_partition #(
     .src_data  ({link_up, partner_fc_valid, partner_fc_data, partner_fc_hdr}),
     .src_ready (status_ready),
     .dst_clk   (core_clk),
-    .dst_rst_n (core_rst_n_sync),
+    .dst_rst_n (port_rst_n_sync),
     .dst_valid (status_update),
     .dst_data  (status_bundle)
   );
@@ -155,7 +155,7 @@ module port_partition #(
   for (genvar entry = 0; entry < 2; entry++) begin : g_fix_release
     pp_toggle_sync u_fix_release_sync (
       .src_clk   (core_clk),
-      .src_rst_n (core_rst_n_sync),
+      .src_rst_n (port_rst_n_sync),
       .src_pulse (fix_release_core[entry]),
       .dst_clk   (pclk),
       .dst_rst_n (pclk_rst_n_sync),

@@ -1,8 +1,9 @@
 // Reset synchronisers of the partition and the port-reset handshake with the top.
 // The pclk side is reset by pclk_rst_n or core_rst_n. The same pair, synchronised into
-// core_clk, clears the core sides of both crossing FIFOs and the assembly buffer, so
-// both ends of every pointer start from zero. sts_port_reset stays high from the reset
-// until the link layer has seen cfg_port_clean and left DOWN.
+// core_clk, clears the core ends of every crossing (both FIFOs, the two bundle handshakes
+// and the byte-fix release toggles) and the assembly buffer, so both ends of every pointer
+// and toggle start from zero. sts_port_reset stays high from the reset until the link layer
+// has seen cfg_port_clean and left DOWN.
 module pp_reset_control (
   input  logic pclk,
   input  logic core_clk,

@@ -119,9 +119,6 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   stay single-cycle and miss by 417 ps and 487 ps. After the tree of run 044, setup at SS reads
   -2,230 ps before any repair against -1,695 ps after the tree of run 014, because the enable and
   `scan_mode` nets of its 3,428 gate copies are not yet buffered (2,323 slew misses).
-- The core ends of the partition's flow-control and status handshakes and of the byte-fix release
-  synchronisers are reset by `core_rst_n` only, while the specification (What each reset does) has
-  `pclkN_rst_n` clear partition N's handshakes. No run fails on it (found in run 038).
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`,
   which shorts them in the Verilog; the scan shift script renames them, the flow does not yet.
 - The routing ECO names one net at one point of run 042's layout, where a minimum-area patch of the
