@@ -75,6 +75,7 @@ module port_partition #(
   logic port_rst_n_sync;
   logic rx_held;
   logic core_clean;
+  logic port_held_next;
 
   pp_reset_control u_reset_control (
     .pclk            (pclk),
@@ -88,6 +89,7 @@ module port_partition #(
     .rx_held         (rx_held),
     .cfg_port_clean  (cfg_port_clean),
     .core_clean      (core_clean),
+    .port_held_next  (port_held_next),
     .sts_port_reset  (sts_port_reset)
   );
 
@@ -257,6 +259,7 @@ module port_partition #(
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
     .port_held        (sts_port_reset),
+    .port_held_next   (port_held_next),
     .egr_valid        (egr_valid),
     .egr_data         (egr_data),
     .egr_last         (egr_last),

@@ -18,6 +18,7 @@ module pp_reset_control (
   input  logic rx_held,
   input  logic cfg_port_clean,
   output logic core_clean,
+  output logic port_held_next,
   output logic sts_port_reset
 );
 
@@ -50,13 +51,15 @@ module pp_reset_control (
   logic clean_q;
   logic held_synced;
 
+  assign port_held_next = !port_rst_n_sync || held_synced;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       clean_q <= 1'b0;
       sts_port_reset <= 1'b1;
     end else begin
       clean_q <= cfg_port_clean;
-      sts_port_reset <= !port_rst_n_sync || held_synced;
+      sts_port_reset <= port_held_next;
     end
   end
 

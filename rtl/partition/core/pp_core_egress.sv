@@ -9,6 +9,7 @@ module pp_core_egress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_held,
+  input  logic         port_held_next,
 
   input  logic         egr_valid,
   input  logic [127:0] egr_data,
@@ -241,14 +242,15 @@ module pp_core_egress (
     end
   end
 
-  // done pulses
+  // A move in the cycle before port_held rises would pulse in the first held cycle, after
+  // the top has reset its counts, so the pulses are masked with the held flag's next value.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       egr_unit_done <= 1'b0;
       egr_ur_done <= 1'b0;
     end else begin
-      egr_unit_done <= send_unit || pass_unit;
-      egr_ur_done <= send_ur;
+      egr_unit_done <= (send_unit || pass_unit) && !port_held_next;
+      egr_ur_done <= send_ur && !port_held_next;
     end
   end
 
