@@ -392,7 +392,7 @@ Every boundary port is registered inside the partition, and the top registers th
      - 1
      - in
      - ``core_clk``
-     - the limits are valid and may be advertised
+     - the limits are valid and may be advertised, must be low while ``sts_link_up`` is low
    * - ``cfg_fix_release``
      - 2
      - in
@@ -549,7 +549,9 @@ Configuration and status (cfg_*, sts_*)
 The partition carries ``cfg_fc_*`` and ``cfg_fix_release`` into ``pclk`` as one bundle through a
 request and acknowledge handshake, so the flit builder always sees a consistent set of limits. A
 change reaches the ``pclk`` side within 12 cycles (one handshake round trip of at most 8 cycles that
-may already be running, then its own delivery). Each ``cfg_fix_release`` pulse is held as a flag on
+may already be running, then its own delivery). After a data link reset the partition advertises no
+limit until ``cfg_fc_valid`` has reached the ``pclk`` side low, so the first limits sent on the new
+link are those that the top raises it with. Each ``cfg_fix_release`` pulse is held as a flag on
 the core side until the bundle has carried it. An entry is used again only after its release, so two
 releases of one entry never meet in the crossing.
 

@@ -295,6 +295,10 @@ class is sent at least once every nine flits (144 cycles), which also repeats an
 partner lost with a bad flit. For example, with only Posted credits moving, every nine flits carry
 NP, P, P, P, C, P, P, P, P. A replayed flit takes its turn like a new one. The fields carry our
 receive limits from ``cfg_fc_*`` once ``cfg_fc_valid`` is set, and FC update valid is 0 before that.
+After a data link reset FC update valid is also 0 until the ``pclk`` side has seen ``cfg_fc_valid``
+low, because the limits that it holds until then belong to the old link, whose consumed counts the
+partner has just cleared. The top lowers ``cfg_fc_valid`` while ``sts_link_up`` is low and raises it
+with the new link's limits (Receive credits).
 The partner's limits from good flits are passed to the top on ``sts_fc_*``. The partner
 may send a TLP of class c that needs h header and d data credits when (limit - consumed - needed)
 modulo 2^n is below 2^(n-1) for both counters (n = 8 for headers, 12 for data), and our scheduler

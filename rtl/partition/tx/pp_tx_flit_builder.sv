@@ -102,6 +102,18 @@ module pp_tx_flit_builder (
   assign start_payload = produce && !in_flit && kind == KIND_PAYLOAD;
   assign start_replay = produce && !in_flit && kind == KIND_REPLAY;
 
+  // The bundle still holds the old link's limits for a while after a data link reset, so FC
+  // valid stays 0 from the reset until the top has withdrawn them with cfg_fc_valid low.
+  logic fc_stale;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || dl_reset) begin
+      fc_stale <= 1'b1;
+    end else if (!our_fc_valid) begin
+      fc_stale <= 1'b0;
+    end
+  end
+
   // data link payload, built at beat 14
   logic [47:0] dlp;
   logic [7:0]  fc_hdr;
@@ -131,7 +143,7 @@ module pp_tx_flit_builder (
   assign dlp[13] = tx_ack_valid;
   assign dlp[14] = tx_ack_valid && tx_nak;
   assign dlp[24:15] = tx_ack_seq;
-  assign dlp[25] = our_fc_valid;
+  assign dlp[25] = our_fc_valid && !fc_stale && !dl_reset;
   assign dlp[27:26] = fc_class;
   assign dlp[35:28] = fc_hdr;
   assign dlp[47:36] = fc_data;
