@@ -75,6 +75,7 @@ module port_partition #(
   logic port_rst_n_sync;
   logic rx_held;
   logic core_clean;
+  logic port_held_next;
 
   pp_reset_control u_reset_control (
     .pclk            (pclk),
@@ -88,6 +89,7 @@ module port_partition #(
     .rx_held         (rx_held),
     .cfg_port_clean  (cfg_port_clean),
     .core_clean      (core_clean),
+    .port_held_next  (port_held_next),
     .sts_port_reset  (sts_port_reset)
   );
 
@@ -130,7 +132,7 @@ module port_partition #(
 
   gw_bundle_sync #(.WIDTH(61)) u_our_fc_sync (
     .src_clk   (core_clk),
-    .src_rst_n (core_rst_n_sync),
+    .src_rst_n (port_rst_n_sync),
     .src_valid (1'b1),
     .src_data  (fc_bundle),
     .src_ready (our_fc_ready),
@@ -147,7 +149,7 @@ module port_partition #(
     .src_data  ({link_up, partner_fc_valid, partner_fc_data, partner_fc_hdr}),
     .src_ready (status_ready),
     .dst_clk   (core_clk),
-    .dst_rst_n (core_rst_n_sync),
+    .dst_rst_n (port_rst_n_sync),
     .dst_valid (status_update),
     .dst_data  (status_bundle)
   );
@@ -155,7 +157,7 @@ module port_partition #(
   for (genvar entry = 0; entry < 2; entry++) begin : g_fix_release
     pp_toggle_sync u_fix_release_sync (
       .src_clk   (core_clk),
-      .src_rst_n (core_rst_n_sync),
+      .src_rst_n (port_rst_n_sync),
       .src_pulse (fix_release_core[entry]),
       .dst_clk   (pclk),
       .dst_rst_n (pclk_rst_n_sync),
@@ -257,6 +259,7 @@ module port_partition #(
     .clk              (core_clk),
     .rst_n            (core_rst_n_sync),
     .port_held        (sts_port_reset),
+    .port_held_next   (port_held_next),
     .egr_valid        (egr_valid),
     .egr_data         (egr_data),
     .egr_last         (egr_last),

@@ -1,8 +1,9 @@
 // Reset synchronisers of the partition and the port-reset handshake with the top.
 // The pclk side is reset by pclk_rst_n or core_rst_n. The same pair, synchronised into
-// core_clk, clears the core sides of both crossing FIFOs and the assembly buffer, so
-// both ends of every pointer start from zero. sts_port_reset stays high from the reset
-// until the link layer has seen cfg_port_clean and left DOWN.
+// core_clk, clears the core ends of every crossing (both FIFOs, the two bundle handshakes
+// and the byte-fix release toggles) and the assembly buffer, so both ends of every pointer
+// and toggle start from zero. sts_port_reset stays high from the reset until the link layer
+// has seen cfg_port_clean and left DOWN.
 module pp_reset_control (
   input  logic pclk,
   input  logic core_clk,
@@ -17,6 +18,7 @@ module pp_reset_control (
   input  logic rx_held,
   input  logic cfg_port_clean,
   output logic core_clean,
+  output logic port_held_next,
   output logic sts_port_reset
 );
 
@@ -49,13 +51,15 @@ module pp_reset_control (
   logic clean_q;
   logic held_synced;
 
+  assign port_held_next = !port_rst_n_sync || held_synced;
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       clean_q <= 1'b0;
       sts_port_reset <= 1'b1;
     end else begin
       clean_q <= cfg_port_clean;
-      sts_port_reset <= !port_rst_n_sync || held_synced;
+      sts_port_reset <= port_held_next;
     end
   end
 
