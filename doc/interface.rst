@@ -548,14 +548,15 @@ link that comes up, and no TLP reaches it in part.
 Configuration and status (cfg_*, sts_*)
 ---------------------------------------
 
-The partition carries ``cfg_fc_*`` and ``cfg_fix_release`` into ``pclk`` as one bundle through a
-request and acknowledge handshake, so the flit builder always sees a consistent set of limits. A
+The partition carries ``cfg_fc_*`` into ``pclk`` as one bundle through a request and acknowledge
+handshake, so the flit builder always sees a consistent set of limits. A
 change reaches the ``pclk`` side within 12 cycles (one handshake round trip of at most 8 cycles that
 may already be running, then its own delivery). After a data link reset the partition advertises no
 limit until ``cfg_fc_valid`` has reached the ``pclk`` side low, so the first limits sent on the new
-link are those that the top raises it with. Each ``cfg_fix_release`` pulse is held as a flag on
-the core side until the bundle has carried it. An entry is used again only after its release, so two
-releases of one entry never meet in the crossing.
+link are those that the top raises it with. Each bit of ``cfg_fix_release`` crosses on a
+toggle synchroniser of its own, which turns the pulse into a change of level and back into one pulse
+on ``pclk``. An entry is used again only after its release, so two releases of one entry never meet in
+the crossing.
 
 ``sts_fc_*`` and ``sts_link_up`` come back from ``pclk`` in the same way. The partner's limits of a
 class are valid from the first good flit that carries them until the data link resets.
