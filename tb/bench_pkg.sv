@@ -334,6 +334,9 @@ package bench_pkg;
   // Stay up when the switch restarts its link, and count the init flits that would have reset it
   bit lp_ignore_restart [PORTS];
   longint lp_restarts_ignored [PORTS];
+  // XOR applied to one byte of every flit after sealing, as a stuck lane bit would (-1: none)
+  int lp_stuck_byte [PORTS];
+  byte unsigned lp_stuck_mask [PORTS];
 
   // Link partner status
   int lp_state [PORTS];
@@ -353,6 +356,7 @@ package bench_pkg;
   int lp_switch_avail_data [PORTS][3];
   bit lp_switch_fc_valid [PORTS][3];
   longint lp_held_tlps [PORTS][3];
+  longint lp_tx_gaps [PORTS];
 
 
   // Error injection on the first transmission of a new payload flit
@@ -890,6 +894,9 @@ package bench_pkg;
         lp_nak_ack_fix[p] = 0;
         lp_ignore_restart[p] = 0;
         lp_restarts_ignored[p] = 0;
+        lp_stuck_byte[p] = -1;
+        lp_stuck_mask[p] = 0;
+        lp_tx_gaps[p] = 0;
         lp_state[p] = 0;
         lp_out_beat[p] = 0;
         lp_sent_tlps[p] = 0;

@@ -74,6 +74,7 @@ module tb_link_partner (
 
   // Flits of the switch since each class last had its update; every class comes within nine
   int fc_age [3];
+  bit tx_gap;
 
   function automatic void publish_credits();
     for (int c = 0; c < 3; c++) begin
@@ -312,6 +313,7 @@ module tb_link_partner (
     end else begin
       for (int b = 0; b < BEATS; b++) out_beat_bytes[b] = 0;
     end
+    if (lp_stuck_byte[port_id] >= 0) out_flit[lp_stuck_byte[port_id]] ^= lp_stuck_mask[port_id];
   endfunction
 
   // Acknowledge and Nak processing from a good flit of the switch
@@ -530,17 +532,23 @@ module tb_link_partner (
       return;
     end
 
-    // Link initialisation
+    // Link initialisation. An init flit is an idle flit, so its FC field counts once the switch has
+    // reset its data link, and any limit in it belongs to the new link.
     if (dlp.init) begin
       case (state)
         ST_INIT1: if (!lp_hold_init[port_id]) state = dlp.seen ? ST_UP : ST_INIT2;
         ST_INIT2: if (dlp.seen) state = ST_UP;
         ST_UP: begin
-          if (!dlp.seen && lp_ignore_restart[port_id]) lp_restarts_ignored[port_id]++;
-          else if (!dlp.seen) link_reset();
+          if (!dlp.seen && lp_ignore_restart[port_id]) begin
+            lp_restarts_ignored[port_id]++;
+            return;
+          end
+          if (!dlp.seen) link_reset();
+          else return;
         end
-        default: ;
+        default: return;
       endcase
+      if (dlp.fc_valid) take_fc(dlp);
       return;
     end
     if (state == ST_INIT1 || state == ST_OFF) return;
@@ -598,6 +606,7 @@ module tb_link_partner (
       sent_limit_hdr[c] = 0;
       sent_limit_data[c] = 0;
     end
+    tx_gap = 0;
     rx_valid = 0;
     rx_start = 0;
     rx_data = '0;
@@ -637,6 +646,19 @@ module tb_link_partner (
 
     // Receive from the switch: a beat is taken when valid and ready are both high
     if (state == ST_OFF) in_synced = 0;
+
+    // Out of DOWN the switch sends a beat in every cycle, since a PHY has nothing to fill a gap with
+    if (state != ST_OFF && in_synced && !lp_reset_expected[port_id] && !tx_valid) begin
+      // The first gap fails the run, and later ones are only counted so that other errors still show
+      if (!tx_gap) begin
+        lp_tx_gaps[port_id]++;
+        if (lp_tx_gaps[port_id] == 1)
+          fail($sformatf("port %0d: pipe_tx_valid low at beat %0d of a flit while the link is out of DOWN", port_id, in_beat));
+      end
+      tx_gap = 1;
+    end else begin
+      tx_gap = 0;
+    end
     if (state != ST_OFF && tx_valid && ready_q) begin
       if (tx_start) begin
         if (in_beat != 0 && in_synced && !lp_reset_expected[port_id])
