@@ -15,6 +15,7 @@ module grasswren_tb;
   // Throughput targets: the workload figure, and the sustained share of 16-byte TLPs at default credits
   localparam int UTILIZATION_TARGET_PERMILLE = 990;
   localparam int MESSAGE_SHARE_PERMILLE = 260;
+  localparam int SHORT_WRITE_SHARE_PERMILLE = 610;
 
   real period_ns;
   real pclk_period_ns [PORTS];
@@ -551,6 +552,8 @@ module grasswren_tb;
 
   task automatic finish_run();
     u_scoreboard.process_events();
+    for (int p = 0; p < PORTS; p++)
+      if (lp_tx_gaps[p] != 0) note($sformatf("port %0d: pipe_tx_valid fell %0d times out of DOWN", p, lp_tx_gaps[p]));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", error_count);
     $finish;
@@ -1121,6 +1124,13 @@ module grasswren_tb;
                        bank));
     end
 
+    // A stuck lane bit that the FEC corrects in every flit, in a CRC byte and in both bytes that hold
+    // the sequence number
+    wait_quiet(3000, "before a stuck lane bit");
+    stuck_bit_replay(242, 20, 1, expected_fail);
+    stuck_bit_replay(236, 40, 0, expected_fail);
+    stuck_bit_replay(237, 40, 0, expected_fail);
+
     // Every injected error was Naked, and counted
     for (int p = 0; p < PORTS; p++) begin
       if (inject_failed_ok[p] != expected_fail[p])
@@ -1134,6 +1144,55 @@ module grasswren_tb;
     u_apb.expect_value(port_reg(5, OFS_BAD_FLIT_COUNT), 32'h0);
     u_scoreboard.check_splice_totals();
     check_credits('1, "errors");
+  endtask
+
+  // Port 1's partner flips bit 0 of one byte in every flit it sends, which the FEC corrects each
+  // time. One payload flit of a burst of writes is uncorrectable: the last one when last is set,
+  // so that only idle flits follow it, else the third, so that payload flits follow it before
+  // the Nak comes back. The first replay is corrected like every other flit and must be taken,
+  // so the writes arrive after one Nak and the few repeats of the round trip.
+  task automatic stuck_bit_replay(int position, int writes, bit last, ref int expected_fail [PORTS]);
+    tb_tlp burst [$];
+    tb_tlp tlp;
+    longint naks;
+    longint replays;
+    int bytes;
+    int waited;
+    int missing;
+    string what;
+    what = $sformatf("stuck bit in byte %0d", position);
+    lp_stuck_byte[1] = position;
+    lp_stuck_mask[1] = 8'h01;
+    core_cycles(64);
+    naks = lp_naks[1];
+    replays = lp_replayed_flits[1];
+
+    // 80-byte writes pack back to back, so the burst fills ceil(80 * writes / 236) flits
+    bytes = 80 * writes;
+    inject(1, last ? (bytes + 235) / 236 - 1 : 2, INJECT_FIX, '{30, 33}, 1, 0);
+    expected_fail[1]++;
+    for (int i = 0; i < writes; i++) begin
+      tlp = make_routed(1, 0, TYPE_MWR, 64);
+      burst.push_back(tlp);
+      send(1, tlp);
+    end
+
+    waited = 0;
+    do begin
+      core_cycles(1);
+      waited++;
+      missing = 0;
+      foreach (burst[i]) if (!burst[i].delivered) missing++;
+    end while (missing != 0 && waited < 3000);
+    if (missing != 0)
+      fail($sformatf("%s: %0d of %0d writes not delivered after 3000 cycles, %0d Naks and %0d replayed flits", what,
+                     missing, writes, lp_naks[1] - naks, lp_replayed_flits[1] - replays));
+    else if (lp_naks[1] - naks > 6)
+      fail($sformatf("%s: %0d Naks for one bad flit", what, lp_naks[1] - naks));
+    note($sformatf("%s: %0d Naks, %0d replayed flits", what, lp_naks[1] - naks, lp_replayed_flits[1] - replays));
+
+    lp_stuck_byte[1] = -1;
+    wait_quiet(4000, what);
   endtask
 
   // Ordering between classes and the return of every credit to its source
@@ -1578,7 +1637,29 @@ module grasswren_tb;
     drain_at_phase("behind a write 7 flits in", 0, 7);
     drain_at_phase("behind a write 8 flits in", 0, 8);
     wait_quiet(3000, "drain");
+    restarts_after_moved_limits();
     check_credits('1, "drain");
+  endtask
+
+  // Port 3's writes move the switch's cumulative Posted limits past the allocation, and then its
+  // partner restarts the link, one beat later in the switch's flit each round. The new link's limits
+  // start again from the allocation, which the partner checks in every init and idle flit.
+  task automatic restarts_after_moved_limits();
+    tb_tlp tlp;
+    for (int round = 0; round < 16; round++) begin
+      for (int i = 0; i < 30; i++) begin
+        tlp = make_routed(3, 0, TYPE_MWR, 16);
+        send(3, tlp);
+      end
+      wait_delivered(tlp, 2000, "writes from port 3 before its restart");
+      wait_quiet(3000, "writes from port 3 before its restart");
+      lp_idle_cycles[3] = 1;
+      core_cycles(2);
+      lp_restart[3] = 1;
+      core_cycles(100);
+      wait_links(8'h08, 3000);
+    end
+    wait_quiet(3000, "restarts after moved limits");
   endtask
 
   // Writes and completions of 1,021 to 1,024 DW, each of which needs every data credit of its
@@ -1967,6 +2048,53 @@ module grasswren_tb;
       fail($sformatf("port 5: %s was taken from a payload flit while the link was in INIT1", tlp.describe()));
   endtask
 
+  // Port 2's partner sends mixed traffic, so the top changes port 2's receive limits of every class
+  // every few cycles, and pclk2_rst_n of the minimum length falls at random among those changes.
+  // After each reset every class must have its limit on the link soon after the link is up again.
+  task automatic resets_in_fc_crossing(int rounds);
+    longint restarts;
+    int waited;
+    int missing;
+    gen_mode[2] = GEN_MIXED;
+    gen_dst_mask[2] = 8'hFB;
+    gen_depth[2] = 8;
+    gen_remaining[2] = -1;
+    for (int round = 0; round < rounds; round++) begin
+      core_cycles(60 + $urandom_range(60));
+      #($urandom_range(999) / 1000.0);
+      restarts = lp_link_resets[2];
+      reset_port_minimum(2);
+      waited = 0;
+      while ((lp_link_resets[2] == restarts || !sb_link_up[2] || lp_state[2] != 3) && waited < 4000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (waited >= 4000) begin
+        fail($sformatf("port 2: link not up 4000 cycles after reset %0d of %0d", round + 1, rounds));
+        break;
+      end
+
+      // 12 cycles across, and then a class waits at most nine flits for its turn
+      waited = 0;
+      do begin
+        missing = 0;
+        for (int c = 0; c < 3; c++) if (!lp_switch_fc_valid[2][c]) missing++;
+        if (missing == 0) break;
+        core_cycles(1);
+        waited++;
+      end while (waited < 200);
+      if (missing != 0) begin
+        fail($sformatf("port 2: %0d classes without a limit 200 cycles after the link came up from reset %0d of %0d",
+                       missing, round + 1, rounds));
+        break;
+      end
+      lp_reset_expected[2] = 0;
+    end
+    gen_remaining[2] = 0;
+    gen_dst_mask[2] = 8'hFF;
+    wait_quiet(4000, "resets in a flow-control crossing");
+  endtask
+
   task automatic test_reset_each();
     tb_tlp long_tlp;
     longint restarts [PORTS];
@@ -1981,6 +2109,7 @@ module grasswren_tb;
     reset_with_read_waiting();
     reset_with_long_queue();
     payload_in_init1();
+    resets_in_fc_crossing(96);
     for (int p = 0; p < PORTS; p++) gen_dst_mask[p] = 8'hFF;
     run_generators(GEN_MIXED, '1, -1);
     core_cycles(300);
@@ -2173,6 +2302,7 @@ module grasswren_tb;
   task automatic test_credits_full_rate();
     int lowest;
     longint share;
+    longint naks [PORTS];
     power_on();
     sb_enq_order_check = 1;
     start_links('1);
@@ -2208,6 +2338,33 @@ module grasswren_tb;
     if (share < MESSAGE_SHARE_PERMILLE)
       fail($sformatf("16-byte messages carry %0d per mille, below %0d", share, MESSAGE_SHARE_PERMILLE));
     wait_quiet(6000, "16-byte messages");
+
+    // 36-byte writes, three units each, from every port to the next one, the odd sources and then
+    // the even ones, so that no port sends and receives at once. The partner spends its credits at
+    // the line rate, faster than the unit rate, so the unit store takes the bursts.
+    lowest = 1000;
+    for (int first = 1; first >= 0; first--) begin
+      for (int p = first; p < PORTS; p += 2) begin
+        gen_mode[p] = GEN_FIXED;
+        gen_kind[p] = TYPE_MWR;
+        gen_data_bytes[p] = 20;
+        gen_dst[p] = (p + 1) % PORTS;
+        gen_depth[p] = 32;
+        gen_remaining[p] = -1;
+        naks[p] = lp_naks[p];
+      end
+      core_cycles(2000);
+      measure_window(8000);
+      stop_generators();
+      for (int p = first; p < PORTS; p += 2) begin
+        share = meas_in_bytes[p] * 16 * 1000 / (meas_cycles[p] * FLIT_TLP_BYTES);
+        note($sformatf("36-byte writes: port %0d carries %0d per mille, %0d Naks", p, share, lp_naks[p] - naks[p]));
+        if (share < lowest) lowest = int'(share);
+      end
+      wait_quiet(6000, "36-byte writes");
+    end
+    if (lowest < SHORT_WRITE_SHARE_PERMILLE)
+      fail($sformatf("36-byte writes carry %0d per mille, below %0d", lowest, SHORT_WRITE_SHARE_PERMILLE));
     u_scoreboard.check_splice_totals();
     check_credits('1, "credits_full_rate");
   endtask
@@ -2295,6 +2452,39 @@ module grasswren_tb;
     wait_quiet(8000, "egress burst drain");
     u_scoreboard.check_splice_totals();
     check_credits('1, "egress_burst");
+    heads_released(6);
+  endtask
+
+  // The heads alone, again and again: every partner restarts its link with no Posted credit, port 0
+  // sends one 512-byte write to each other port, and every partner returns its credits in the same
+  // flit time, a few cycles later each round. The egress heads then share quads while they start.
+  task automatic heads_released(int rounds);
+    tb_tlp heads [$];
+    tb_tlp tlp;
+    longint restarts [PORTS];
+    for (int round = 0; round < rounds; round++) begin
+      restarts = lp_link_resets;
+      for (int p = 0; p < PORTS; p++) begin
+        lp_buffer_hdr[p][CLASS_P] = 0;
+        lp_restart[p] = 1;
+      end
+      wait_relinked('1, restarts);
+
+      heads.delete();
+      for (int d = 1; d < PORTS; d++) begin
+        tlp = make_routed(0, d, TYPE_MWR, 496);
+        heads.push_back(tlp);
+        send(0, tlp);
+      end
+      foreach (heads[i]) wait_acked(heads[i], 2000, "egress heads");
+      core_cycles(50 + 5 * round);
+      for (int p = 0; p < PORTS; p++) begin
+        lp_buffer_hdr[p][CLASS_P] = 64;
+        lp_fc_next[p] = CLASS_P;
+      end
+      foreach (heads[i]) wait_delivered(heads[i], 2000, "egress heads");
+      wait_quiet(4000, "egress heads");
+    end
   endtask
 
   task automatic write_expect(logic [11:0] address, logic [31:0] data, logic [31:0] expected);
@@ -2437,7 +2627,8 @@ module grasswren_tb;
       finish_run();
     end
     case (test_name)
-      "routing", "reset_each", "apb": watchdog_ns = 60000;
+      "routing", "apb": watchdog_ns = 60000;
+      "reset_each": watchdog_ns = 200000;
       "reset_all": watchdog_ns = 80000;
       default: watchdog_ns = 40000;
     endcase
