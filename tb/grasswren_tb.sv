@@ -16,6 +16,9 @@ module grasswren_tb;
   localparam int UTILIZATION_TARGET_PERMILLE = 990;
   localparam int MESSAGE_SHARE_PERMILLE = 260;
 
+  // Queue latency bound, checked per TLP for a flit whose TLPs go to several ports
+  localparam int LATENCY_BOUND_CYCLES = 24;
+
   real period_ns;
   real pclk_period_ns [PORTS];
   longint restarts_at_reset [PORTS];
@@ -756,6 +759,81 @@ module grasswren_tb;
     wait_quiet(3000, "lists of five");
   endtask
 
+  // Port 3 ends one flit with fourteen reads, two to each other port, so that the flit's TLPs go to
+  // seven queues. Every read must reach its queue within the latency bound.
+  task automatic reads_to_seven_ports(ref int worst);
+    tb_tlp tlps [$];
+    int egress [$];
+    int seen [PORTS];
+    int latency [PORTS];
+    int waited;
+    int done;
+    realtime t_start;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 3 || p == cfg_upstream) continue;
+      cfg_write(port_reg(p, OFS_MEM_BASE_HI), 32'h10 * (p + 1));
+      cfg_write(port_reg(p, OFS_MEM_LIMIT_HI), 32'h10 * (p + 1) + 32'h8);
+    end
+    wait_quiet(3000, "before reads to seven ports");
+    for (int k = 1; k < PORTS; k++) begin
+      repeat (2) tlps.push_back(make_routed(3, (3 + k) % PORTS, TYPE_MRD, 0));
+      egress.push_back((3 + k) % PORTS);
+    end
+    enq_log.delete();
+    enq_log_on = 1;
+    foreach (tlps[i]) send(3, tlps[i]);
+    waited = 0;
+    while (tlps[$].t_last_beat == 0 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    done = 0;
+    waited = 0;
+    while (done < egress.size() && waited < 400) begin
+      core_cycles(1);
+      waited++;
+      done = 0;
+      foreach (egress[i]) begin
+        seen[egress[i]] = 0;
+        foreach (enq_log[j]) begin
+          if (enq_log[j].port != egress[i] || enq_log[j].cls != CLASS_NP) continue;
+          seen[egress[i]] += enq_log[j].count;
+          if (seen[egress[i]] >= 2) begin
+            done++;
+            break;
+          end
+        end
+      end
+    end
+    enq_log_on = 0;
+    if (tlps[$].t_last_beat == 0) begin
+      fail("reads to seven ports: flit not sent");
+      return;
+    end
+    t_start = ($ceil((tlps[$].t_last_beat - period_ns / 2.0) / period_ns - 0.0001) + 0.5) * period_ns;
+    foreach (egress[i]) begin
+      seen[egress[i]] = 0;
+      latency[egress[i]] = -1;
+      foreach (enq_log[j]) begin
+        if (enq_log[j].port != egress[i] || enq_log[j].cls != CLASS_NP) continue;
+        seen[egress[i]] += enq_log[j].count;
+        if (seen[egress[i]] >= 2) begin
+          latency[egress[i]] = int'((enq_log[j].t - t_start) / period_ns);
+          break;
+        end
+      end
+      if (latency[egress[i]] < 0) begin
+        fail($sformatf("reads to seven ports: %0d of 2 reads shown on sb_enq of port %0d", seen[egress[i]], egress[i]));
+        continue;
+      end
+      note($sformatf("reads to seven ports: port %0d after %0d core cycles", egress[i], latency[egress[i]]));
+      if (latency[egress[i]] > worst) worst = latency[egress[i]];
+      if (latency[egress[i]] > LATENCY_BOUND_CYCLES)
+        fail($sformatf("reads to seven ports: reads for port %0d queued after %0d core cycles, bound %0d", egress[i],
+                       latency[egress[i]], LATENCY_BOUND_CYCLES));
+    end
+  endtask
+
   task automatic test_latency();
     int worst;
     tb_tlp tlps [$];
@@ -788,6 +866,7 @@ module grasswren_tb;
     tlps.delete();
     for (int i = 0; i < 14; i++) tlps.push_back(make_routed(3, 0, TYPE_MRD, 0));
     measure_latency(3, tlps, 0, worst, "flit that ends 14 reads from port 3");
+    reads_to_seven_ports(worst);
     $display("FIGURE queue_latency_cycles %0d", worst);
     lists_of_five();
     many_queues();
