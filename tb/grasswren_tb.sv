@@ -2381,6 +2381,51 @@ module grasswren_tb;
     u_apb.expect_value(address, expected);
   endtask
 
+  // APB outputs may change only on an apb_clk edge while the check is on
+  bit apb_edge_check;
+  realtime apb_edge_time;
+
+  always @(posedge apb_clk) apb_edge_time = $realtime;
+
+  always @(apb_pready or apb_pslverr) begin
+    if (apb_edge_check && $realtime != apb_edge_time)
+      fail($sformatf("apb_pready %b and apb_pslverr %b changed %.3f ns after an apb_clk edge", apb_pready, apb_pslverr,
+                     $realtime - apb_edge_time));
+  end
+
+  // core_rst_n alone, asserted between apb_clk edges in the access phase of a read that waits for
+  // the core handshake. The read must end with apb_pslverr, and both outputs must move on edges.
+  bit probe_done;
+  bit probe_slverr;
+  bit probe_completed;
+
+  task automatic core_reset_in_access_phase();
+    real offsets [3] = '{2.5, 5.0, 7.5};
+    foreach (offsets[k]) begin
+      apb_edge_check = 1;
+      probe_done = 0;
+      fork
+        begin
+          logic [31:0] data;
+          u_apb.transfer(0, REG_LINK_STATUS, 32'h0, data, probe_slverr, probe_completed);
+          probe_done = 1;
+        end
+      join_none
+      @(posedge apb_clk iff (apb_psel && apb_penable && !apb_pready));
+      #(offsets[k]);
+      core_rst_n = 0;
+      #(core_reset_ns());
+      @(posedge core_clk);
+      core_rst_n <= 1;
+      wait (probe_done);
+      if (!probe_completed || !probe_slverr)
+        fail($sformatf("read cut by core_rst_n %.1f ns after an apb_clk edge not refused with apb_pslverr", offsets[k]));
+      repeat (APB_RESET_CYCLES + 2) @(posedge apb_clk);
+      apb_edge_check = 0;
+      config_defaults();
+    end
+  endtask
+
   // Register reset values, every writable bit, counters, interrupts and refusal in reset
   task automatic test_apb();
     logic [31:0] data;
@@ -2496,6 +2541,7 @@ module grasswren_tb;
       for (int c = 0; c < 3; c++)
         write_expect(port_reg(p, OFS_ALLOC_P + 12'(4 * c)), ~DEFAULT_ALLOC_REG[c], ~DEFAULT_ALLOC_REG[c] & 32'h000F_FFFF);
     end
+    core_reset_in_access_phase();
   endtask
 
   // Run selection and watchdog
