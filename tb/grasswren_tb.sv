@@ -1215,6 +1215,106 @@ module grasswren_tb;
     check_credits('1, "errors");
   endtask
 
+  // Lowered allocations are not taken back from a running link, so every link restarts after the
+  // writes and then advertises exactly the new allocations
+  task automatic set_allocations_relinked(logic [31:0] allocations [PORTS][3]);
+    longint restarts [PORTS];
+    int waited;
+    alloc_check = 0;
+    for (int p = 0; p < PORTS; p++) for (int c = 0; c < 3; c++) cfg_write(port_reg(p, OFS_ALLOC_P + 12'(4 * c)), allocations[p][c]);
+    restarts = lp_link_resets;
+    for (int p = 0; p < PORTS; p++) lp_restart[p] = 1;
+    wait_relinked('1, restarts);
+    waited = 0;
+    while (!sources_credits_back('1) && waited < 300) begin
+      core_cycles(1);
+      waited++;
+    end
+    check_credits('1, "links restarted with new allocations");
+    alloc_check = 1;
+  endtask
+
+  // Non-Posted allocations that add up to 255 headers (36 on seven ports, 3 on port 3), all sources
+  // send their reads to port 3, where one write waits for a Posted credit. Every read must be
+  // committed behind that write, and a later write from each source to another port must not wait.
+  task automatic reads_behind_one_write();
+    tb_tlp waiting;
+    tb_tlp reads [$];
+    tb_tlp writes [$];
+    tb_tlp tlp;
+    int sources [$];
+    int committed;
+    int pending;
+    int waited;
+    logic [31:0] allocations [PORTS][3];
+    wait_quiet(3000, "before reads behind one write");
+    cfg_write(port_reg(3, OFS_MEM_BASE_HI), 32'h40);
+    cfg_write(port_reg(3, OFS_MEM_LIMIT_HI), 32'h48);
+    cfg_write(port_reg(5, OFS_MEM_BASE_HI), 32'h60);
+    cfg_write(port_reg(5, OFS_MEM_LIMIT_HI), 32'h68);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 3) sources.push_back(p);
+      allocations[p][CLASS_P] = {12'h0, 12'd32, 8'd8};
+      allocations[p][CLASS_NP] = {12'h0, 12'd8, (p == 3) ? 8'd3 : 8'd36};
+      allocations[p][CLASS_C] = DEFAULT_ALLOC_REG[CLASS_C];
+    end
+    set_allocations_relinked(allocations);
+
+    exhaust_credits(3, CLASS_P, 1, "port 3 Posted credits held for reads behind one write");
+    waiting = make_routed(1, 3, TYPE_MWR, 4);
+    send(1, waiting);
+    wait_acked(waiting, 1000, "write that waits at port 3");
+    core_cycles(50);
+
+    enq_log.delete();
+    enq_log_on = 1;
+    foreach (sources[i]) begin
+      repeat (30) begin
+        tlp = make_routed(sources[i], 3, TYPE_MRD, 0);
+        reads.push_back(tlp);
+        send(sources[i], tlp);
+      end
+    end
+    waited = 0;
+    do begin
+      core_cycles(1);
+      waited++;
+      pending = 0;
+      foreach (reads[i]) if (!reads[i].acked) pending++;
+    end while (pending != 0 && waited < 3000);
+    if (pending != 0) fail($sformatf("reads behind one write: %0d of %0d reads to port 3 not acknowledged", pending, reads.size()));
+
+    // Each source then writes to a port other than 3, which must not wait for the reads
+    foreach (sources[i]) begin
+      tlp = make_routed(sources[i], (sources[i] == 0) ? 5 : 0, TYPE_MWR, 4);
+      writes.push_back(tlp);
+      send(sources[i], tlp);
+    end
+    waited = 0;
+    do begin
+      core_cycles(1);
+      waited++;
+      pending = 0;
+      foreach (writes[i]) if (!writes[i].delivered) pending++;
+    end while (pending != 0 && waited < 1500);
+    foreach (writes[i])
+      if (!writes[i].delivered) fail($sformatf("reads behind one write: %s not delivered within 1500 cycles", writes[i].describe()));
+
+    committed = 0;
+    foreach (enq_log[i]) if (enq_log[i].port == 3 && enq_log[i].cls == CLASS_NP) committed += enq_log[i].count;
+    enq_log_on = 0;
+    if (committed != reads.size())
+      fail($sformatf("reads behind one write: %0d of %0d reads to port 3 committed", committed, reads.size()));
+    if (waiting.delivered) fail("write to port 3 left without a Posted credit");
+    foreach (reads[i]) if (reads[i].delivered) fail($sformatf("%s passed an older write", reads[i].describe()));
+
+    lp_hold[3][CLASS_P] = 0;
+    wait_delivered(waiting, 1000, "write to port 3 after its credit returned");
+    wait_quiet(8000, "reads behind one write");
+    for (int p = 0; p < PORTS; p++) allocations[p] = DEFAULT_ALLOC_REG;
+    set_allocations_relinked(allocations);
+  endtask
+
   // Ordering between classes and the return of every credit to its source
   task automatic test_ordering();
     tb_tlp write_a;
@@ -1347,6 +1447,8 @@ module grasswren_tb;
     wait_quiet(3000, "after the reused head cell");
     u_scoreboard.check_splice_totals();
     check_credits('1, "ordering");
+    reads_behind_one_write();
+    check_credits('1, "reads behind one write");
   endtask
 
   // The commit model's lookahead case (Commit model in Models), as far as the ports can lead it.
