@@ -454,6 +454,21 @@ module grasswren_tb;
     lp_inject[port].push_back(item);
   endtask
 
+  // Fixable bytes in the first replay of the k-th new payload flit, whose first copy must be rejected
+  task automatic inject_replay(int port, int flit, int positions [$], bit must_fail, bit must_pass);
+    inject_t item;
+    item.flit = lp_new_flits[port] + flit;
+    item.kind = INJECT_REPLAY;
+    item.count = positions.size();
+    for (int k = 0; k < 3; k++) begin
+      item.position[k] = (k < positions.size()) ? positions[k] : 0;
+      item.value[k] = 8'(1 << ((k + flit) % 8)) | 8'h20;
+    end
+    item.must_fail = must_fail;
+    item.must_pass = must_pass;
+    lp_inject[port].push_back(item);
+  endtask
+
   // Lowest share of TLP bytes against flit capacity over the window, per mille
   function automatic int utilization(string what);
     int lowest;
@@ -1200,6 +1215,8 @@ module grasswren_tb;
                        bank));
     end
 
+    fix_of_dropped_write(expected_fail);
+
     // Every injected error was Naked, and counted
     for (int p = 0; p < PORTS; p++) begin
       if (inject_failed_ok[p] != expected_fail[p])
@@ -1313,6 +1330,36 @@ module grasswren_tb;
     wait_quiet(8000, "reads behind one write");
     for (int p = 0; p < PORTS; p++) allocations[p] = DEFAULT_ALLOC_REG;
     set_allocations_relinked(allocations);
+  endtask
+
+  // Port 2 sends write X to its own window, so X is dropped, and then write Y to port 0. X starts
+  // behind 35 NOPs, so its cell 1 is open at the end of flit A with a fixed byte in it. The first
+  // copy of flit B is uncorrectable. Its replay has a fixed byte in the rest of X's cell 1 and one in
+  // Y's cell 0. Flit C went out behind B, so it comes again after B's replay, first uncorrectable
+  // and then with fixed bytes in Y's cells 1 and 3, by when every release of B's verdict has reached
+  // the partition. The entry of X's cell 1 may be used again only after a good verdict has covered
+  // that cell, so Y must arrive intact.
+  task automatic fix_of_dropped_write(ref int expected_fail [PORTS]);
+    tb_tlp dropped;
+    tb_tlp kept;
+    wait_quiet(3000, "before a fixed cell of a dropped write");
+    cfg_write(port_reg(2, OFS_MEM_BASE_LO), 32'h0);
+    cfg_write(port_reg(2, OFS_MEM_BASE_HI), 32'h20);
+    cfg_write(port_reg(2, OFS_MEM_LIMIT_LO), 32'h00F0_0000);
+    cfg_write(port_reg(2, OFS_MEM_LIMIT_HI), 32'h20);
+    dropped = make_tlp(TYPE_MWR, 256, 64'h20_0000_1000);
+    kept = make_routed(2, 0, TYPE_MWR, 400);
+    lp_lead_nops[2] = 35;
+    inject(2, 0, INJECT_FIX, '{210}, 0, 1);
+    inject(2, 1, INJECT_FIX, '{30, 33}, 1, 0);
+    inject_replay(2, 1, '{5, 192}, 0, 1);
+    inject_replay(2, 2, '{30, 33}, 1, 0);
+    inject_replay(2, 2, '{20, 150}, 0, 0);
+    send(2, dropped);
+    send(2, kept);
+    expected_fail[2] += 2;
+    wait_delivered(kept, 3000, "write behind a fixed cell of a dropped write");
+    wait_quiet(3000, "fixed cell of a dropped write");
   endtask
 
   // Ordering between classes and the return of every credit to its source

@@ -42,6 +42,7 @@ module tb_link_partner (
   bit nak_replayed;
   tb_tlp cur_tlp;
   int cur_offset;
+  inject_t on_replay [$];
 
   // Credits that the switch advertises to us
   bit sw_fc_valid [3];
@@ -108,6 +109,7 @@ module tb_link_partner (
     cur_tlp = null;
     cur_offset = 0;
     replay_q.delete();
+    on_replay.delete();
     replay_next = -1;
     tx_count = 0;
     acked_count = 0;
@@ -241,6 +243,11 @@ module tb_link_partner (
       item = lp_inject[port_id][i];
       lp_inject[port_id].delete(i);
       i--;
+      if (item.kind == INJECT_REPLAY) begin
+        item.flit = entry.index;
+        on_replay.push_back(item);
+        continue;
+      end
       if (item.kind == INJECT_TRUNCATE) out_truncate = item.position[0];
       else for (int k = 0; k < item.count; k++) flit[item.position[k]] ^= item.value[k];
       if (item.kind == INJECT_CRC) fec_encode(flit);
@@ -249,13 +256,29 @@ module tb_link_partner (
     end
   endfunction
 
+  // Bytes queued for the replays of a flit, one set for each replay in turn, which then takes its
+  // expectations
+  function automatic void apply_replay_injections(ref flit_t flit, input tb_flit entry);
+    foreach (on_replay[i]) begin
+      if (on_replay[i].flit != entry.index) continue;
+      for (int k = 0; k < on_replay[i].count; k++) flit[on_replay[i].position[k]] ^= on_replay[i].value[k];
+      entry.must_fail = on_replay[i].must_fail;
+      entry.must_pass = on_replay[i].must_pass;
+      entry.clean_sent = 0;
+      on_replay.delete(i);
+      return;
+    end
+  endfunction
+
   // Choose and seal the next flit to transmit
   function automatic void build_flit();
     dlp_t dlp;
     tb_flit entry;
     bit is_new;
+    bit is_replay;
     dlp = '0;
     is_new = 0;
+    is_replay = 0;
     entry = null;
     out_truncate = BEATS;
     for (int b = 0; b < BEATS; b++) out_beat_bytes[b] = 0;
@@ -265,6 +288,7 @@ module tb_link_partner (
       dlp.seen = (state == ST_INIT2);
     end else if (replay_next >= 0) begin
       entry = replay_q[replay_next];
+      is_replay = 1;
       for (int j = 0; j < FLIT_TLP_BYTES; j++) out_flit[j] = entry.bytes[j];
       entry.clean_sent = 1;
       entry.gap_cycles = cycle - entry.sent_cycle;
@@ -311,6 +335,7 @@ module tb_link_partner (
       lp_new_flits[port_id]++;
     end else begin
       for (int b = 0; b < BEATS; b++) out_beat_bytes[b] = 0;
+      if (is_replay) apply_replay_injections(out_flit, entry);
     end
   endfunction
 
