@@ -2161,6 +2161,41 @@ module grasswren_tb;
     check_credits('1, "port 2 reset with a long queue");
   endtask
 
+  // Port 4 sends a 272-byte write behind 35 NOPs, so its cell 1 is open at the end of the flit with
+  // a fixed byte in it, and the next flit is uncorrectable. pclk4_rst_n asserts 9 to 14 ns after the
+  // partner starts the replay, in steps of 0.5 ns, so that it meets the units of cell 1 that the
+  // partition sends again after its rewind. The port must clean up and come back each time.
+  task automatic reset_after_rewind();
+    tb_tlp tlp;
+    longint restarts [PORTS];
+    longint replays;
+    real start;
+    for (int k = 0; k <= 10; k++) begin
+      wait_quiet(3000, "before a port reset after a rewind");
+      tlp = make_routed(4, 0, TYPE_MWR, 256);
+      lp_lead_nops[4] = 35;
+      inject(4, 0, INJECT_FIX, '{210}, 0, 0);
+      inject(4, 1, INJECT_FIX, '{30, 33}, 1, 0);
+      replays = lp_replayed_flits[4];
+      send(4, tlp);
+      wait_sent(tlp, 1, "write before a port reset after a rewind");
+      start = $realtime;
+      while (lp_replayed_flits[4] == replays && $realtime - start < 500.0) #0.1;
+      if (lp_replayed_flits[4] == replays) begin
+        fail("port 4: uncorrectable flit not replayed within 500 ns");
+        return;
+      end
+      #(9.0 + 0.5 * k);
+      restarts = lp_link_resets;
+      reset_port_minimum(4);
+      wait_relinked(8'h10, restarts);
+      tlp = make_routed(4, 0, TYPE_MWR, 256);
+      send(4, tlp);
+      wait_delivered(tlp, 2000, $sformatf("write after a port reset %.1f ns into a replay", 9.0 + 0.5 * k));
+    end
+    wait_quiet(3000, "port resets after a rewind");
+  endtask
+
   // The switch restarts port 5's link with a port reset while the partner stays up and sends a
   // payload flit with sequence 0, the one that the switch expects after the restart. The flit
   // reaches the switch in INIT1, where only an init flit is acted on, so its TLP must never arrive.
@@ -2209,6 +2244,7 @@ module grasswren_tb;
     reset_with_read_waiting();
     reset_with_long_queue();
     payload_in_init1();
+    reset_after_rewind();
     for (int p = 0; p < PORTS; p++) gen_dst_mask[p] = 8'hFF;
     run_generators(GEN_MIXED, '1, -1);
     core_cycles(300);
