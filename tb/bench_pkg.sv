@@ -359,7 +359,7 @@ package bench_pkg;
   localparam int INJECT_CRC = 0;
   localparam int INJECT_FIX = 1;
   localparam int INJECT_TRUNCATE = 2;
-  // Fixable bytes in the first replay of the flit instead of its first copy
+  // Damaged bytes for a replay of the flit instead of its first copy
   localparam int INJECT_REPLAY = 3;
 
   typedef struct {

@@ -454,7 +454,7 @@ module grasswren_tb;
     lp_inject[port].push_back(item);
   endtask
 
-  // Fixable bytes in the first replay of the k-th new payload flit, whose first copy must be rejected
+  // Damaged bytes for a replay of the k-th new payload flit, whose replays take the sets in turn
   task automatic inject_replay(int port, int flit, int positions [$], bit must_fail, bit must_pass);
     inject_t item;
     item.flit = lp_new_flits[port] + flit;
