@@ -17,6 +17,9 @@ module grasswren_tb;
   localparam int MESSAGE_SHARE_PERMILLE = 260;
   localparam int SHORT_WRITE_SHARE_PERMILLE = 610;
 
+  // Queue latency bound, checked per TLP for a flit whose TLPs go to several ports
+  localparam int LATENCY_BOUND_CYCLES = 24;
+
   real period_ns;
   real pclk_period_ns [PORTS];
   longint restarts_at_reset [PORTS];
@@ -452,6 +455,21 @@ module grasswren_tb;
     lp_inject[port].push_back(item);
   endtask
 
+  // Damaged bytes for a replay of the k-th new payload flit, whose replays take the sets in turn
+  task automatic inject_replay(int port, int flit, int positions [$], bit must_fail, bit must_pass);
+    inject_t item;
+    item.flit = lp_new_flits[port] + flit;
+    item.kind = INJECT_REPLAY;
+    item.count = positions.size();
+    for (int k = 0; k < 3; k++) begin
+      item.position[k] = (k < positions.size()) ? positions[k] : 0;
+      item.value[k] = 8'(1 << ((k + flit) % 8)) | 8'h20;
+    end
+    item.must_fail = must_fail;
+    item.must_pass = must_pass;
+    lp_inject[port].push_back(item);
+  endtask
+
   // Lowest share of TLP bytes against flit capacity over the window, per mille
   function automatic int utilization(string what);
     int lowest;
@@ -759,6 +777,81 @@ module grasswren_tb;
     wait_quiet(3000, "lists of five");
   endtask
 
+  // Port 3 ends one flit with fourteen reads, two to each other port, so that the flit's TLPs go to
+  // seven queues. Every read must reach its queue within the latency bound.
+  task automatic reads_to_seven_ports(ref int worst);
+    tb_tlp tlps [$];
+    int egress [$];
+    int seen [PORTS];
+    int latency [PORTS];
+    int waited;
+    int done;
+    realtime t_start;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 3 || p == cfg_upstream) continue;
+      cfg_write(port_reg(p, OFS_MEM_BASE_HI), 32'h10 * (p + 1));
+      cfg_write(port_reg(p, OFS_MEM_LIMIT_HI), 32'h10 * (p + 1) + 32'h8);
+    end
+    wait_quiet(3000, "before reads to seven ports");
+    for (int k = 1; k < PORTS; k++) begin
+      repeat (2) tlps.push_back(make_routed(3, (3 + k) % PORTS, TYPE_MRD, 0));
+      egress.push_back((3 + k) % PORTS);
+    end
+    enq_log.delete();
+    enq_log_on = 1;
+    foreach (tlps[i]) send(3, tlps[i]);
+    waited = 0;
+    while (tlps[$].t_last_beat == 0 && waited < 2000) begin
+      core_cycles(1);
+      waited++;
+    end
+    done = 0;
+    waited = 0;
+    while (done < egress.size() && waited < 400) begin
+      core_cycles(1);
+      waited++;
+      done = 0;
+      foreach (egress[i]) begin
+        seen[egress[i]] = 0;
+        foreach (enq_log[j]) begin
+          if (enq_log[j].port != egress[i] || enq_log[j].cls != CLASS_NP) continue;
+          seen[egress[i]] += enq_log[j].count;
+          if (seen[egress[i]] >= 2) begin
+            done++;
+            break;
+          end
+        end
+      end
+    end
+    enq_log_on = 0;
+    if (tlps[$].t_last_beat == 0) begin
+      fail("reads to seven ports: flit not sent");
+      return;
+    end
+    t_start = ($ceil((tlps[$].t_last_beat - period_ns / 2.0) / period_ns - 0.0001) + 0.5) * period_ns;
+    foreach (egress[i]) begin
+      seen[egress[i]] = 0;
+      latency[egress[i]] = -1;
+      foreach (enq_log[j]) begin
+        if (enq_log[j].port != egress[i] || enq_log[j].cls != CLASS_NP) continue;
+        seen[egress[i]] += enq_log[j].count;
+        if (seen[egress[i]] >= 2) begin
+          latency[egress[i]] = int'((enq_log[j].t - t_start) / period_ns);
+          break;
+        end
+      end
+      if (latency[egress[i]] < 0) begin
+        fail($sformatf("reads to seven ports: %0d of 2 reads shown on sb_enq of port %0d", seen[egress[i]], egress[i]));
+        continue;
+      end
+      note($sformatf("reads to seven ports: port %0d after %0d core cycles", egress[i], latency[egress[i]]));
+      if (latency[egress[i]] > worst) worst = latency[egress[i]];
+      if (latency[egress[i]] > LATENCY_BOUND_CYCLES)
+        fail($sformatf("reads to seven ports: reads for port %0d queued after %0d core cycles, bound %0d", egress[i],
+                       latency[egress[i]], LATENCY_BOUND_CYCLES));
+    end
+  endtask
+
   task automatic test_latency();
     int worst;
     tb_tlp tlps [$];
@@ -791,6 +884,7 @@ module grasswren_tb;
     tlps.delete();
     for (int i = 0; i < 14; i++) tlps.push_back(make_routed(3, 0, TYPE_MRD, 0));
     measure_latency(3, tlps, 0, worst, "flit that ends 14 reads from port 3");
+    reads_to_seven_ports(worst);
     $display("FIGURE queue_latency_cycles %0d", worst);
     lists_of_five();
     many_queues();
@@ -1130,6 +1224,7 @@ module grasswren_tb;
     stuck_bit_replay(242, 20, 1, expected_fail);
     stuck_bit_replay(236, 40, 0, expected_fail);
     stuck_bit_replay(237, 40, 0, expected_fail);
+    fix_of_dropped_write(expected_fail);
 
     // Every injected error was Naked, and counted
     for (int p = 0; p < PORTS; p++) begin
@@ -1193,6 +1288,136 @@ module grasswren_tb;
 
     lp_stuck_byte[1] = -1;
     wait_quiet(4000, what);
+  endtask
+
+  // Lowered allocations are not taken back from a running link, so every link restarts after the
+  // writes and then advertises exactly the new allocations
+  task automatic set_allocations_relinked(logic [31:0] allocations [PORTS][3]);
+    longint restarts [PORTS];
+    int waited;
+    alloc_check = 0;
+    for (int p = 0; p < PORTS; p++) for (int c = 0; c < 3; c++) cfg_write(port_reg(p, OFS_ALLOC_P + 12'(4 * c)), allocations[p][c]);
+    restarts = lp_link_resets;
+    for (int p = 0; p < PORTS; p++) lp_restart[p] = 1;
+    wait_relinked('1, restarts);
+    waited = 0;
+    while (!sources_credits_back('1) && waited < 300) begin
+      core_cycles(1);
+      waited++;
+    end
+    check_credits('1, "links restarted with new allocations");
+    alloc_check = 1;
+  endtask
+
+  // Non-Posted allocations that add up to 255 headers (36 on seven ports, 3 on port 3), all sources
+  // send their reads to port 3, where one write waits for a Posted credit. Every read must be
+  // committed behind that write, and a later write from each source to another port must not wait.
+  task automatic reads_behind_one_write();
+    tb_tlp waiting;
+    tb_tlp reads [$];
+    tb_tlp writes [$];
+    tb_tlp tlp;
+    int sources [$];
+    int committed;
+    int pending;
+    int waited;
+    logic [31:0] allocations [PORTS][3];
+    wait_quiet(3000, "before reads behind one write");
+    cfg_write(port_reg(3, OFS_MEM_BASE_HI), 32'h40);
+    cfg_write(port_reg(3, OFS_MEM_LIMIT_HI), 32'h48);
+    cfg_write(port_reg(5, OFS_MEM_BASE_HI), 32'h60);
+    cfg_write(port_reg(5, OFS_MEM_LIMIT_HI), 32'h68);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 3) sources.push_back(p);
+      allocations[p][CLASS_P] = {12'h0, 12'd32, 8'd8};
+      allocations[p][CLASS_NP] = {12'h0, 12'd8, (p == 3) ? 8'd3 : 8'd36};
+      allocations[p][CLASS_C] = DEFAULT_ALLOC_REG[CLASS_C];
+    end
+    set_allocations_relinked(allocations);
+
+    exhaust_credits(3, CLASS_P, 1, "port 3 Posted credits held for reads behind one write");
+    waiting = make_routed(1, 3, TYPE_MWR, 4);
+    send(1, waiting);
+    wait_acked(waiting, 1000, "write that waits at port 3");
+    core_cycles(50);
+
+    enq_log.delete();
+    enq_log_on = 1;
+    foreach (sources[i]) begin
+      repeat (30) begin
+        tlp = make_routed(sources[i], 3, TYPE_MRD, 0);
+        reads.push_back(tlp);
+        send(sources[i], tlp);
+      end
+    end
+    waited = 0;
+    do begin
+      core_cycles(1);
+      waited++;
+      pending = 0;
+      foreach (reads[i]) if (!reads[i].acked) pending++;
+    end while (pending != 0 && waited < 3000);
+    if (pending != 0) fail($sformatf("reads behind one write: %0d of %0d reads to port 3 not acknowledged", pending, reads.size()));
+
+    // Each source then writes to a port other than 3, which must not wait for the reads
+    foreach (sources[i]) begin
+      tlp = make_routed(sources[i], (sources[i] == 0) ? 5 : 0, TYPE_MWR, 4);
+      writes.push_back(tlp);
+      send(sources[i], tlp);
+    end
+    waited = 0;
+    do begin
+      core_cycles(1);
+      waited++;
+      pending = 0;
+      foreach (writes[i]) if (!writes[i].delivered) pending++;
+    end while (pending != 0 && waited < 1500);
+    foreach (writes[i])
+      if (!writes[i].delivered) fail($sformatf("reads behind one write: %s not delivered within 1500 cycles", writes[i].describe()));
+
+    committed = 0;
+    foreach (enq_log[i]) if (enq_log[i].port == 3 && enq_log[i].cls == CLASS_NP) committed += enq_log[i].count;
+    enq_log_on = 0;
+    if (committed != reads.size())
+      fail($sformatf("reads behind one write: %0d of %0d reads to port 3 committed", committed, reads.size()));
+    if (waiting.delivered) fail("write to port 3 left without a Posted credit");
+    foreach (reads[i]) if (reads[i].delivered) fail($sformatf("%s passed an older write", reads[i].describe()));
+
+    lp_hold[3][CLASS_P] = 0;
+    wait_delivered(waiting, 1000, "write to port 3 after its credit returned");
+    wait_quiet(8000, "reads behind one write");
+    for (int p = 0; p < PORTS; p++) allocations[p] = DEFAULT_ALLOC_REG;
+    set_allocations_relinked(allocations);
+  endtask
+
+  // Port 2 sends write X to its own window, so X is dropped, and then write Y to port 0. X starts
+  // behind 35 NOPs, so its cell 1 is open at the end of flit A with a fixed byte in it. The first
+  // copy of flit B is uncorrectable. Its replay has a fixed byte in the rest of X's cell 1 and one in
+  // Y's cell 0. Flit C went out behind B, so it comes again after B's replay, first uncorrectable
+  // and then with fixed bytes in Y's cells 1 and 3, by when every release of B's verdict has reached
+  // the partition. The entry of X's cell 1 may be used again only after a good verdict has covered
+  // that cell, so Y must arrive intact.
+  task automatic fix_of_dropped_write(ref int expected_fail [PORTS]);
+    tb_tlp dropped;
+    tb_tlp kept;
+    wait_quiet(3000, "before a fixed cell of a dropped write");
+    cfg_write(port_reg(2, OFS_MEM_BASE_LO), 32'h0);
+    cfg_write(port_reg(2, OFS_MEM_BASE_HI), 32'h20);
+    cfg_write(port_reg(2, OFS_MEM_LIMIT_LO), 32'h00F0_0000);
+    cfg_write(port_reg(2, OFS_MEM_LIMIT_HI), 32'h20);
+    dropped = make_tlp(TYPE_MWR, 256, 64'h20_0000_1000);
+    kept = make_routed(2, 0, TYPE_MWR, 400);
+    lp_lead_nops[2] = 35;
+    inject(2, 0, INJECT_FIX, '{210}, 0, 1);
+    inject(2, 1, INJECT_FIX, '{30, 33}, 1, 0);
+    inject_replay(2, 1, '{5, 192}, 0, 1);
+    inject_replay(2, 2, '{30, 33}, 1, 0);
+    inject_replay(2, 2, '{20, 150}, 0, 0);
+    send(2, dropped);
+    send(2, kept);
+    expected_fail[2] += 2;
+    wait_delivered(kept, 3000, "write behind a fixed cell of a dropped write");
+    wait_quiet(3000, "fixed cell of a dropped write");
   endtask
 
   // Ordering between classes and the return of every credit to its source
@@ -1327,6 +1552,8 @@ module grasswren_tb;
     wait_quiet(3000, "after the reused head cell");
     u_scoreboard.check_splice_totals();
     check_credits('1, "ordering");
+    reads_behind_one_write();
+    check_credits('1, "reads behind one write");
   endtask
 
   // The commit model's lookahead case (Commit model in Models), as far as the ports can lead it.
@@ -2014,6 +2241,41 @@ module grasswren_tb;
     check_credits('1, "port 2 reset with a long queue");
   endtask
 
+  // Port 4 sends a 272-byte write behind 35 NOPs, so its cell 1 is open at the end of the flit with
+  // a fixed byte in it, and the next flit is uncorrectable. pclk4_rst_n asserts 9 to 14 ns after the
+  // partner starts the replay, in steps of 0.5 ns, so that it meets the units of cell 1 that the
+  // partition sends again after its rewind. The port must clean up and come back each time.
+  task automatic reset_after_rewind();
+    tb_tlp tlp;
+    longint restarts [PORTS];
+    longint replays;
+    real start;
+    for (int k = 0; k <= 10; k++) begin
+      wait_quiet(3000, "before a port reset after a rewind");
+      tlp = make_routed(4, 0, TYPE_MWR, 256);
+      lp_lead_nops[4] = 35;
+      inject(4, 0, INJECT_FIX, '{210}, 0, 0);
+      inject(4, 1, INJECT_FIX, '{30, 33}, 1, 0);
+      replays = lp_replayed_flits[4];
+      send(4, tlp);
+      wait_sent(tlp, 1, "write before a port reset after a rewind");
+      start = $realtime;
+      while (lp_replayed_flits[4] == replays && $realtime - start < 500.0) #0.1;
+      if (lp_replayed_flits[4] == replays) begin
+        fail("port 4: uncorrectable flit not replayed within 500 ns");
+        return;
+      end
+      #(9.0 + 0.5 * k);
+      restarts = lp_link_resets;
+      reset_port_minimum(4);
+      wait_relinked(8'h10, restarts);
+      tlp = make_routed(4, 0, TYPE_MWR, 256);
+      send(4, tlp);
+      wait_delivered(tlp, 2000, $sformatf("write after a port reset %.1f ns into a replay", 9.0 + 0.5 * k));
+    end
+    wait_quiet(3000, "port resets after a rewind");
+  endtask
+
   // The switch restarts port 5's link with a port reset while the partner stays up and sends a
   // payload flit with sequence 0, the one that the switch expects after the restart. The flit
   // reaches the switch in INIT1, where only an init flit is acted on, so its TLP must never arrive.
@@ -2110,6 +2372,7 @@ module grasswren_tb;
     reset_with_long_queue();
     payload_in_init1();
     resets_in_fc_crossing(96);
+    reset_after_rewind();
     for (int p = 0; p < PORTS; p++) gen_dst_mask[p] = 8'hFF;
     run_generators(GEN_MIXED, '1, -1);
     core_cycles(300);
@@ -2492,6 +2755,51 @@ module grasswren_tb;
     u_apb.expect_value(address, expected);
   endtask
 
+  // APB outputs may change only on an apb_clk edge while the check is on
+  bit apb_edge_check;
+  realtime apb_edge_time;
+
+  always @(posedge apb_clk) apb_edge_time = $realtime;
+
+  always @(apb_pready or apb_pslverr) begin
+    if (apb_edge_check && $realtime != apb_edge_time)
+      fail($sformatf("apb_pready %b and apb_pslverr %b changed %.3f ns after an apb_clk edge", apb_pready, apb_pslverr,
+                     $realtime - apb_edge_time));
+  end
+
+  // core_rst_n alone, asserted between apb_clk edges in the access phase of a read that waits for
+  // the core handshake. The read must end with apb_pslverr, and both outputs must move on edges.
+  bit probe_done;
+  bit probe_slverr;
+  bit probe_completed;
+
+  task automatic core_reset_in_access_phase();
+    real offsets [3] = '{2.5, 5.0, 7.5};
+    foreach (offsets[k]) begin
+      apb_edge_check = 1;
+      probe_done = 0;
+      fork
+        begin
+          logic [31:0] data;
+          u_apb.transfer(0, REG_LINK_STATUS, 32'h0, data, probe_slverr, probe_completed);
+          probe_done = 1;
+        end
+      join_none
+      @(posedge apb_clk iff (apb_psel && apb_penable && !apb_pready));
+      #(offsets[k]);
+      core_rst_n = 0;
+      #(core_reset_ns());
+      @(posedge core_clk);
+      core_rst_n <= 1;
+      wait (probe_done);
+      if (!probe_completed || !probe_slverr)
+        fail($sformatf("read cut by core_rst_n %.1f ns after an apb_clk edge not refused with apb_pslverr", offsets[k]));
+      repeat (APB_RESET_CYCLES + 2) @(posedge apb_clk);
+      apb_edge_check = 0;
+      config_defaults();
+    end
+  endtask
+
   // Register reset values, every writable bit, counters, interrupts and refusal in reset
   task automatic test_apb();
     logic [31:0] data;
@@ -2607,6 +2915,7 @@ module grasswren_tb;
       for (int c = 0; c < 3; c++)
         write_expect(port_reg(p, OFS_ALLOC_P + 12'(4 * c)), ~DEFAULT_ALLOC_REG[c], ~DEFAULT_ALLOC_REG[c] & 32'h000F_FFFF);
     end
+    core_reset_in_access_phase();
   endtask
 
   // Run selection and watchdog
