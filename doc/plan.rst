@@ -764,7 +764,8 @@ Completion 8 and 64) cost 88 + 10 + 24 = 122 cells a port and 976 for eight port
 cells. Software must keep the sum within 1,024, each header allocation at most 127 and each data
 allocation at most 2,047 (half the counter range). It must also keep the sum over ports of the
 Non-Posted header allocations, and that of the Completion header allocations, at most 255, so that the
-ordering counts below cannot overflow.
+ordering counts below cannot overflow. A lowered allocation counts at its old value in these two sums
+until the port's credits of that class in use and granted have fallen to the new value.
 
 Header credits and the credit loop
 ----------------------------------

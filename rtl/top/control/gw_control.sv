@@ -226,10 +226,6 @@ module gw_control
   logic [7:0][7:0]          splice_request;
   logic [7:0][7:0]          splice_win;
   logic [7:0]               long_splice_q;
-  logic [7:0]               hold_np;
-  logic [7:0]               hold_c;
-  logic [7:0]               hold_np_q;
-  logic [7:0]               hold_c_q;
   logic [7:0]               backlog_q;
 
   for (genvar p = 0; p < 8; p++) begin : g_queue
@@ -320,24 +316,18 @@ module gw_control
 
   // Splices wait while any descriptor write of the queue control has to wait, which bounds
   // the store's write queues. A splice of 16 TLPs leaves one more cycle of sideband report, so
-  // the port takes no splice in the cycle after it. The schedulers sit by their ports, so
-  // their hold flags are registered here first. A flag then leaves three splices on their way
-  // to its scheduler, as many as its threshold allows for.
-  // The store's backlog flag is registered here as well, one copy per egress port, because it
-  // comes from beside the register files. One more cycle of splices then passes after a write
-  // first waits, and the store's write queues are sized for it.
+  // the port takes no splice in the cycle after it.
+  // The store's backlog flag is registered here, one copy per egress port, because it comes
+  // from beside the register files. One more cycle of splices then passes after a write first
+  // waits, and the store's write queues are sized for it.
   for (genvar e = 0; e < 8; e++) begin : g_accept
     logic [7:0] long_request;
     logic [7:0] queued_here;
 
     always_ff @(posedge core_clk) begin
       if (!port_rst_n[e]) begin
-        hold_np_q[e] <= 1'b0;
-        hold_c_q[e] <= 1'b0;
         backlog_q[e] <= 1'b0;
       end else begin
-        hold_np_q[e] <= hold_np[e];
-        hold_c_q[e] <= hold_c[e];
         backlog_q[e] <= control_backlog;
       end
     end
@@ -347,9 +337,7 @@ module gw_control
                                  && !won_q[p]
                                  && entry_q[p][0].port[e]
                                  && !backlog_q[e]
-                                 && !long_splice_q[e]
-                                 && !(entry_q[p][0].tlp_class == CLASS_NP && hold_np_q[e])
-                                 && !(entry_q[p][0].tlp_class == CLASS_C && hold_c_q[e]);
+                                 && !long_splice_q[e];
       assign long_request[p] = splice_win[e][p] && entry_q[p][0].count[4];
       assign queued_here[p] = (queued_q[p][0] && entry_q[p][0].port[e])
                            || (queued_q[p][1] && entry_q[p][1].port[e]);
@@ -439,8 +427,6 @@ module gw_control
       .splice_tail_tlp     (accept_tail_tlp_q[e]),
       .splice_count        (accept_count_q[e]),
       .splice_head_credits (accept_head_credits_q[e]),
-      .hold_np             (hold_np[e]),
-      .hold_c              (hold_c[e]),
       .link_up             (scheduler_link_up[e]),
       .fc_valid            (fc_valid_q[e]),
       .fc_hdr_limit        (fc_hdr_limit_q[e]),

@@ -22,8 +22,6 @@ module gw_egress_scheduler
   input  logic [9:0]       splice_tail_tlp,
   input  logic [4:0]       splice_count,
   input  logic [8:0]       splice_head_credits,
-  output logic             hold_np,
-  output logic             hold_c,
 
   // link and partner credits
   input  logic             link_up,
@@ -344,12 +342,9 @@ module gw_egress_scheduler
     end
   end
 
-  // A splice waits while the newest Posted's count is near 255, since the descriptor field is
-  // 8 bits. Three splices of up to 16 TLPs can be on their way between acceptance and here.
-  assign hold_np = newest_np_q >= 8'd208;
-  assign hold_c = newest_c_q >= 8'd208;
-
-  // the counts of the newest Posted never wrap
+  // The counts of the newest Posted never wrap. Every TLP that they count waits in its queue
+  // with a header credit of its source, and the Non-Posted and the Completion header
+  // allocations each add up to 255 at most.
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
       assert (!(splice_to[NP] && !splice_to[P] && !after_empty[P] && 9'(newest_np_q) + 9'(splice_count) > 9'd255));
