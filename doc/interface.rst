@@ -772,9 +772,10 @@ Requests that meet
      - The event wins and the bit stays set.
    * - A reset during an APB transfer
      - The transfer completes with ``apb_pslverr`` = 1 when the block's reset reaches it.
-       ``apb_pready`` and ``apb_pslverr`` are both 1 from the moment that either reset asserts in
-       ``apb_clk``, so an answer that was already driven but is sampled after that also ends with
-       ``apb_pslverr`` = 1. A write has taken effect in the core exactly when the core side had
+       ``apb_pready`` and ``apb_pslverr`` change only on ``apb_clk`` edges. Both are 1 from the
+       first ``apb_clk`` edge after either reset asserts in ``apb_clk``, or from the second when
+       the assertion falls close to the first. An answer driven before that edge is sampled as it
+       was driven. A write has taken effect in the core exactly when the core side had
        acknowledged it before the reset reached the core end of the crossing, and it never takes
        effect in part. A ``core_rst_n`` returns every register to its default in any case, and an
        ``apb_rst_n`` clears the block's written flags and its copy of ``CONTROL`` and

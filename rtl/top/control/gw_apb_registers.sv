@@ -112,30 +112,32 @@ module gw_apb_registers (
   assign request_valid = state_q == REQUEST;
   assign request_data = {write_q, address_q[11:2], wdata_q};
 
-  // The reset value of pready and pslverr is 1, so an access during reset ends with an error.
-  // Both outputs are also forced high from the moment the synchroniser asserts, because an
-  // answer registered in the edge before the reset would otherwise complete without an error
-  // at the next edge, when the block is already in reset.
+  // The synchronisers assert asynchronously, so one flop samples them, and both outputs and
+  // every register here take that one value. An answer then changes only on clk edges and never
+  // shows pready without pslverr when a reset lands near an edge.
   logic block_rst_n;
+  logic in_reset_q;
   logic pready_q;
-  logic pslverr_q;
 
   assign block_rst_n = rst_n && core_up;
-  assign pready = pready_q || !block_rst_n;
-  assign pslverr = pslverr_q || !block_rst_n;
 
   always_ff @(posedge clk) begin
-    if (!block_rst_n) begin
+    in_reset_q <= !block_rst_n;
+  end
+
+  assign pready = pready_q || in_reset_q;
+  assign pslverr = in_reset_q;
+
+  always_ff @(posedge clk) begin
+    if (in_reset_q) begin
       state_q <= IDLE;
       address_q <= '0;
       write_q <= 1'b0;
       wdata_q <= '0;
-      pready_q <= 1'b1;
-      pslverr_q <= 1'b1;
+      pready_q <= 1'b0;
       prdata <= '0;
     end else begin
       pready_q <= 1'b0;
-      pslverr_q <= 1'b0;
       case (state_q)
         IDLE: begin
           if (psel && !pready_q) begin
@@ -176,7 +178,7 @@ module gw_apb_registers (
   assign write_done = state_q == WAIT && response_valid && write_q;
 
   always_ff @(posedge clk) begin
-    if (!block_rst_n) begin
+    if (in_reset_q) begin
       upstream_q <= '0;
       irq_enable_q <= '0;
       written_q <= '0;
