@@ -501,6 +501,14 @@ starts reading a cell only when the count covers the cell's units, subtracts the
 adds one for every ``egr_unit_done`` pulse in its input register. The partition pulses
 ``egr_unit_done`` once for every unit that it moves into the egress FIFO.
 
+The partition starts a TLP on its link only when the rest of the TLP, or the two units after its
+header, wait in its egress FIFO, and it fills the flit with NOPs until then. A unit on ``egr_*``
+reaches its beat about six cycles later, and the link takes up to one unit a cycle. So that
+``pipe_tx_valid`` never falls inside a TLP, the top must send unit u of every TLP no later than
+cycle f + u + 1, where f is the cycle of the TLP's first unit on ``egr_valid``. The cycles in which
+its count of free places does not cover the next cell are not counted, since the landing buffer
+then holds more than the link needs for them.
+
 Unsupported Request completions are requested on ``egr_ur_*`` from the ingress port of the dropped
 request. The top keeps a count that starts at 4, sends a request only when the count is above zero,
 subtracts one per request and adds one per ``egr_ur_done``. The partition builds the 16-byte

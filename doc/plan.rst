@@ -948,6 +948,13 @@ read is granted. The flit builder packs TLPs into the TLP bytes, adds the DLP, t
 bytes, and sends a beat on each cycle that ``pipe_tx_ready`` is high. A Nak replays from the named
 sequence before any new flit.
 
+A flit cannot pause inside a TLP, so the packer starts a TLP only when the rest of it, or the two
+units after its header, wait in the egress FIFO, and pads the flit with NOPs until then. The units in
+hand cover a short pause of the top at the start of the TLP, and the top must keep every later unit
+ahead of the link (Egress in the interface specification). A larger threshold would cover longer
+pauses, but the link would then wait at TLP starts, and the landing loop has no spare places to make
+that time up.
+
 The landing buffer must hold every unit that is on its way while the egress FIFO is full, so its size
 is the rate times the loop of a place. A place is taken in the cycle g in which the read is granted
 and its stream starts. Unit u leaves the read rotator at g + 9 + u, passes the top's output register

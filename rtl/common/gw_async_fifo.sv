@@ -15,7 +15,8 @@ module gw_async_fifo #(
   input  logic             rrst_n,
   input  logic             pop,
   output logic [WIDTH-1:0] rdata,
-  output logic             empty
+  output logic             empty,
+  output logic [$clog2(2*DEPTH)-1:0] level
 );
 
   localparam int PTR_BITS = $clog2(2 * DEPTH);
@@ -87,6 +88,7 @@ module gw_async_fifo #(
 
   assign write_count_seen = from_gray(write_gray_synced);
   assign empty = write_count_seen == read_count;
+  assign level = distance(write_count_seen, read_count);
   assign read_index = (read_count >= DEPTH_COUNT) ? INDEX_BITS'(read_count - DEPTH_COUNT)
                                                   : INDEX_BITS'(read_count);
   assign rdata = storage[read_index];

@@ -220,7 +220,8 @@ module port_partition #(
     .rrst_n (port_rst_n_sync),
     .pop    (ingress_pop),
     .rdata  (ingress_rdata),
-    .empty  (ingress_empty)
+    .empty  (ingress_empty),
+    .level  ()
   );
 
   pp_core_ingress u_core_ingress (
@@ -252,6 +253,7 @@ module port_partition #(
   logic         egress_pop;
   logic [130:0] egress_rdata;
   logic         egress_empty;
+  logic [$clog2(2*FIFO_DEPTH)-1:0] egress_level;
 
   pp_core_egress u_core_egress (
     .clk              (core_clk),
@@ -289,7 +291,8 @@ module port_partition #(
     .rrst_n (pclk_rst_n_sync),
     .pop    (egress_pop),
     .rdata  (egress_rdata),
-    .empty  (egress_empty)
+    .empty  (egress_empty),
+    .level  (egress_level)
   );
 
   // transmit path
@@ -310,6 +313,7 @@ module port_partition #(
     .fifo_empty        (egress_empty),
     .fifo_rdata        (egress_rdata),
     .fifo_pop          (egress_pop),
+    .fifo_level        (5'(egress_level)),
     .pipe_tx_ready     (pipe_tx_ready),
     .pipe_tx_data      (pipe_tx_data),
     .pipe_tx_valid     (pipe_tx_valid),

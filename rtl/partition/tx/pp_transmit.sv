@@ -27,6 +27,7 @@ module pp_transmit (
   input  logic         fifo_empty,
   input  logic [130:0] fifo_rdata,
   output logic         fifo_pop,
+  input  logic [4:0]   fifo_level,
 
   input  logic         pipe_tx_ready,
   output logic [127:0] pipe_tx_data,
@@ -61,6 +62,7 @@ module pp_transmit (
     .fifo_empty   (fifo_empty),
     .fifo_rdata   (fifo_rdata),
     .fifo_pop     (fifo_pop),
+    .fifo_level   (fifo_level),
     .request      (packer_request),
     .three_dwords (packer_three),
     .has_data     (packer_has_data),

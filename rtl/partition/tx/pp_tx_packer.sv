@@ -1,11 +1,12 @@
 // The packer realigns egress FIFO units into the dwords of flit beats. Up to seven dwords
 // wait in the held buffer, and the unit register in front of it is merged in the cycle it
-// is taken, so a beat can use a unit that has just arrived. A beat that runs out of data
-// at a TLP end is padded with NOP dwords. Inside a TLP it is not ready, and the flit
-// builder waits for the rest of the TLP. A data link reset empties the packer, and every
-// unit is then dropped until the link is up and the TLP being dropped has ended. The partner
-// expects a TLP start after the restart, and the egress FIFO keeps moving while the link is
-// down, so the top can finish a TLP that it had started.
+// is taken, so a beat can use a unit that has just arrived. A TLP starts only when the rest
+// of it, or the next two of its units, wait in the egress FIFO, and beats are padded with
+// NOP dwords until then, as at a TLP end. Inside a TLP a beat that lacks data is not ready,
+// and the flit builder waits for the rest of the TLP. A data link reset empties the packer,
+// and every unit is then dropped until the link is up and the TLP being dropped has ended.
+// The partner expects a TLP start after the restart, and the egress FIFO keeps moving while
+// the link is down, so the top can finish a TLP that it had started.
 module pp_tx_packer (
   input  logic         clk,
   input  logic         rst_n,
@@ -15,6 +16,7 @@ module pp_tx_packer (
   input  logic         fifo_empty,
   input  logic [130:0] fifo_rdata,
   output logic         fifo_pop,
+  input  logic [4:0]   fifo_level,
 
   input  logic         request,
   input  logic         three_dwords,
@@ -45,6 +47,9 @@ module pp_tx_packer (
   logic         unit_last;
   logic         dropping;
   logic         drop_inside;
+  logic         after_end;
+  logic         unit_first;
+  logic         start_ready;
 
   // merge of held dwords and the unit
   logic [2:0]  need;
@@ -56,7 +61,7 @@ module pp_tx_packer (
   logic [10:0][31:0] merged;
 
   assign need = !request ? 3'd0 : three_dwords ? 3'd3 : 3'd4;
-  assign take_unit = unit_valid && ({1'b0, held_count} <= 4'd3 + {1'b0, need});
+  assign take_unit = unit_valid && start_ready && ({1'b0, held_count} <= 4'd3 + {1'b0, need});
   assign merged_count = {1'b0, held_count} + (take_unit ? {1'b0, unit_dwords} : 4'd0);
   assign ends_open = take_unit ? !unit_last : tail_open;
   assign beat_ready = (merged_count >= {1'b0, need}) || !ends_open;
@@ -124,6 +129,30 @@ module pp_tx_packer (
       unit_data <= fifo_data;
       unit_dwords <= fifo_dwords;
       unit_last <= fifo_last;
+      unit_first <= after_end;
+    end
+  end
+
+  // TLP start gate. The units in hand let the link ride out a short pause of the top between
+  // cells. The level seen at a pop still counts the popped unit, and the FIFO head is the
+  // unit after the waiting header, so a two-unit TLP is whole when that head is its last.
+  // The gate is registered to keep it off the merge, which is safe because nothing leaves
+  // the FIFO while a start waits.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      after_end <= 1'b1;
+    end else if (fifo_pop && !dropping) begin
+      after_end <= fifo_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_ready <= 1'b0;
+    end else if (fifo_pop && !dropping) begin
+      start_ready <= !after_end || fifo_last || fifo_level > 5'd2;
+    end else begin
+      start_ready <= !unit_first || unit_last || fifo_level >= 5'd2 || (!fifo_empty && fifo_last);
     end
   end
 
