@@ -2483,8 +2483,9 @@ module grasswren_tb;
           reset_apb();
         end
       join
+      // The answer driven before the reset is still sampled at the first apb_clk edge after it
       if (!completed) fail($sformatf("APB write cut by a reset %0d cycles in did not complete", offset));
-      else if (u_apb.last_complete > reset_time && !slverr)
+      else if (u_apb.last_complete > reset_time + APB_PERIOD_NS && !slverr)
         fail($sformatf("APB write completed during its reset (%0d cycles in) without pslverr", offset));
       else if (u_apb.last_complete < reset_time && slverr)
         fail($sformatf("APB write completed before its reset (%0d cycles in) with pslverr", offset));
