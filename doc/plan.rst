@@ -359,21 +359,26 @@ to 14 marked resent, and cell 3 is written whole from them and the replayed unit
 
 A corrected flit is judged when the decoder is done, a few cycles into the next flit, which runs
 meanwhile from a snapshot of the state at the corrected flit's end. If the verdict is bad, the next
-flit is discarded as well. Between a Nak and the replay every payload flit is out of sequence, so a
-corrected one there would spoil the replay behind it. A corrected payload flit in UP whose raw
-sequence is not the expected one is bad whatever the decoder finds, unless a correction falls on
-byte 236 or 237, which carry the sequence number and the payload and init bits. Such a flit is
-judged when it ends, like a clean one, with a Nak when it is ahead and none when it is a duplicate,
-and its Ack and FC fields are not used. For example, after a bad flit 20 the partner sends flit 21
-with one corrected data byte and then the replay of 20. Flit 21 is judged bad when it ends, the
-replay of 20 starts from the checkpoint and is accepted, and flit 20 costs one Nak.
+flit is discarded as well. Between a Nak and the replay every payload flit is out of sequence, and
+the flit right after a bad one is tainted. A corrected one of these, judged late, would spoil the
+flit behind it, and on a link where every flit carries a correctable error the replay would never be
+taken. A corrected flit that is bad whatever the decoder finds is therefore judged when it ends,
+like a clean one. That is a payload flit in UP whose sequence is not the expected one, and any flit
+that is dropped, misframed or tainted. Bytes 236 and 237 carry the sequence number and the payload
+and init bits, and a correction of either (S0 of its codeword, when the syndromes place the error
+there) is applied to them for this decision. Such a flit gets a Nak when it is ahead and none when
+it is a duplicate, and its Ack and FC fields are not used. For example, after a bad flit 20 the
+partner sends flit 21 with one corrected byte and then the replay of 20. Flit 21 is judged bad when
+it ends, the replay of 20 starts from the checkpoint and is accepted, and flit 20 costs one Nak. If
+instead the bad flit 20 was itself corrected, the flit after it is tainted and judged bad when it
+ends, so the flit after that starts clean.
 
 The unit store rewinds as well. It keeps the place of each flit's first unit, and a flit that closes
-bad whatever its CRC says (dropped, misframed, tainted, or out of sequence with bytes 236 and 237
-uncorrected) loses the units that are still in the store. Its verdict entry takes their place. After
-a late bad verdict the units that the next flit wrote from the snapshot are removed in the same way,
-before the head reaches them. The flits that arrive between a Nak and the replay thus leave the
-store no fuller than they found it, and the replay finds the room that the bad flit had.
+bad whatever its CRC says (dropped, misframed, tainted, or out of sequence) loses the units that are
+still in the store. Its verdict entry takes their place. After a late bad verdict the units that the
+next flit wrote from the snapshot are removed in the same way, before the head reaches them. The
+flits that arrive between a Nak and the replay thus leave the store no fuller than they found it,
+and the replay finds the room that the bad flit had.
 
 The top orders cells and verdicts by flit tag. The cells of the next flit may be granted before the
 verdict of this flit arrives, so the top counts the cells granted since the last verdict for each tag.

@@ -3,10 +3,10 @@
 // other flit leaves a placeholder entry there, to keep its place after its units, and is judged
 // when the decoder is done; its word is held here until it replaces the placeholder on the way
 // out. Only one such word can be outstanding, so a second corrected flit that closes before the
-// first has left is judged bad at once. So is a corrected payload flit out of sequence whose
-// sequence bytes need no correction, because the flit behind it would otherwise run from the
-// snapshot of a flit that is bad anyway. A flit cut short by an early start is judged bad once
-// any decode ahead of it is finished. Corrected payload bytes become byte fixes, grouped by cell
+// first has left is judged bad at once. So is a corrected flit that is bad whatever the decoder
+// finds (a payload flit out of sequence, or a dropped, misframed or tainted flit), because the
+// flit behind it would otherwise run from its snapshot and be discarded with it. A flit cut
+// short by an early start is judged bad once any decode ahead of it is finished. Corrected payload bytes become byte fixes, grouped by cell
 // in byte order one cycle ahead of the judgement, in the two byte-fix entries of this port.
 module pp_rx_verdict
   import pp_rx_pkg::*;
@@ -94,15 +94,38 @@ module pp_rx_verdict
   end
 
   // The decoder changes the sequence number, payload and init bits only through a correction of
-  // byte 236 (codeword 2) or byte 237 (codeword 0). Without one, a payload flit whose raw
-  // sequence is not the expected one is bad whatever its CRC says.
-  logic sequence_fixed;
+  // byte 236 (codeword 2) or byte 237 (codeword 0), and a single-byte correction XORs the
+  // codeword's S0 into its byte. We apply those two corrections here already, so that a payload
+  // flit out of sequence is known as it closes, whatever else the decoder finds.
+  logic fix236;
+  logic fix237;
+  logic [9:0] sequence_fix;
+  logic [9:0] offset_q;
+  logic [9:0] close_seq;
+  logic [9:0] close_distance;
+  logic close_payload;
+  logic close_init;
+  logic close_as_up;
+  logic in_sequence;
   logic out_of_order;
+  logic unusable;
   logic order_bad;
 
-  assign sequence_fixed = s0[7:0] != 8'h00 && sequence_syndrome[7:0] == 8'h00
-                       || s0[23:16] != 8'h00 && sequence_syndrome[15:8] == 8'h00;
-  assign out_of_order = !sequence_fixed && dlp[10] && !raw_relation_q[0];
+  assign fix236 = s0[23:16] != 8'h00 && sequence_syndrome[15:8] == 8'h00;
+  assign fix237 = s0[7:0] != 8'h00 && sequence_syndrome[7:0] == 8'h00;
+  assign sequence_fix = {fix237 ? s0[1:0] : 2'b00, fix236 ? s0[23:16] : 8'h00};
+
+  always_ff @(posedge clk) begin
+    offset_q <= dlp[9:0] ^ expected_seq;
+  end
+
+  assign close_seq = dlp[9:0] ^ sequence_fix;
+  assign close_distance = close_seq - expected_seq;
+  assign close_payload = dlp[10] ^ (fix237 && s0[2]);
+  assign close_init = dlp[11] ^ (fix237 && s0[3]);
+  assign close_as_up = link_state == UP || link_state == INIT2 && !close_init;
+  assign in_sequence = offset_q == sequence_fix;
+  assign out_of_order = close_payload && !in_sequence;
 
   // which flit is judged now
   logic late_busy_q;
@@ -118,7 +141,10 @@ module pp_rx_verdict
   logic judge_tag;
 
   assign fec_clean = s0 == 24'h0 && s1_scaled == 24'h0;
-  assign order_bad = close_valid && !fec_clean && out_of_order && !dlp[11] && link_state == UP;
+  assign unusable = flit_dropped[close_tag] || drop_now && x_tag == close_tag
+                    || flit_framing[close_tag] || flit_tainted[close_tag];
+  assign order_bad = close_valid && !fec_clean
+                     && (out_of_order && !close_init && link_state == UP || unusable);
   assign late_start = close_valid && !fec_clean && !order_bad && !late_busy_q && !late_valid;
   assign judge_clean = close_valid && !late_start;
   assign judge_late = decode_done && late_busy_q;
@@ -349,7 +375,11 @@ module pp_rx_verdict
     accepted = 1'b0;
     nak_cause = 1'b0;
     if (order_bad) begin
-      nak_cause = !relation[1];
+      if (close_payload && !close_init) begin
+        nak_cause = close_as_up && !close_distance[9];
+      end else begin
+        nak_cause = !touched && !tainted && dropped;
+      end
     end else if (!intact) begin
       nak_cause = 1'b1;
     end else if (payload_flit && !init_flit) begin
@@ -394,8 +424,8 @@ module pp_rx_verdict
     end
   end
 
-  // A flit that is bad whatever its CRC says (dropped, misframed, tainted, or out of sequence
-  // with its sequence bytes uncorrected) loses its units still in the store as it closes, and so
+  // A flit that is bad whatever its CRC says (dropped, misframed, tainted, or out of sequence)
+  // loses its units still in the store as it closes, and so
   // do the units of the next flit extracted before a late bad verdict. Otherwise the units of
   // flits that only wait for the replay would fill the store ahead of it. The direct flag is
   // decoded from registers alone and leaves the CRC out, because it steers the store's write
