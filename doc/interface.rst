@@ -684,7 +684,7 @@ bits and wrap.
      - ``BAD_FLIT_COUNT``
      - RO, write clears
      - 0
-     - bad verdicts of port p
+     - flits of port p judged bad, each of the flits between a bad flit and its replay included
    * - 0x128 + 0x40p
      - ``UR_COUNT``
      - RO, write clears

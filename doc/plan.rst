@@ -436,9 +436,8 @@ than that for a whole flit (for example one-unit cells of a port whose quad is b
 three other ports), a flit is refused part way through, and so can a replay that arrives soon after.
 The partner replays it again at the next Nak, and no TLP is lost.
 
-A dropped flit writes a bad verdict entry only when the flit before it was taken and good, so that
-the core side and the top rewind. The flits that follow a bad verdict until the replay arrives write
-nothing, because both have already rewound.
+Every flit that closes writes its verdict entry, a dropped flit and the flits that follow a bad
+verdict until the replay arrives included.
 
 Ingress FIFO entries
 --------------------
