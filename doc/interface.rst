@@ -581,8 +581,10 @@ APB registers
 =============
 
 The register block is an APB3 slave on ``apb_clk`` with 32-bit registers at 12-bit byte addresses.
-Every access crosses into ``core_clk`` through a handshake, so ``apb_pready`` is low for several cycles
-of every transfer. A write completes when the core side has acknowledged it, and takes effect in the
+Reads of ``ID``, ``CONTROL`` and ``IRQ_ENABLE``, writes to ``ID`` and ``LINK_STATUS``, and every
+access to an unmapped address complete in the second access cycle, without the handshake. Every other
+transfer crosses into ``core_clk`` through a handshake, and ``apb_pready`` is low for several cycles
+of it. A write completes when the core side has acknowledged it, and takes effect in the
 core then. The windows, bus ranges and allocations (``MEM_*``, ``BUS_RANGE`` and ``ALLOC_*``) are held
 only in the core, and the block keeps a written flag for each of them, which it sets when a write to
 the register completes. A read of one of them returns the core's value through the handshake when
@@ -818,7 +820,9 @@ work from edge 5, while the partitions' core sides work from edge 3.
    * - ``apb_rst_n``
      - A transfer whose access phase is sampled on or before edge 2 of ``apb_clk`` completes at once
        with ``apb_pslverr`` = 1, so an access in the first cycle after the reset is refused. A
-       transfer whose setup phase is sampled on edge 3 or later is served normally. The core end is
+       transfer whose setup phase is sampled on edge 2 ends in its first access cycle with
+       ``apb_pslverr`` = 1. A transfer whose setup phase is sampled on edge 3 or later is served
+       normally. The core end is
        out of reset long before, because it runs ten times faster.
    * - ``core_rst_n``
      - The APB block is reset with the core, so APB transfers behave as after ``apb_rst_n`` and read
