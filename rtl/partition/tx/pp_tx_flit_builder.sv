@@ -66,10 +66,12 @@ module pp_tx_flit_builder (
   // discards an idle flit in the middle of a TLP.
   logic [2:0] start_kind;
 
+  // A data link reset between flits starts an init flit at once, since the link leaves UP for
+  // INIT1 and a cycle without a beat would break the stream.
   always_comb begin
-    if (dl_reset || link_state == STATE_DOWN) begin
+    if (link_state == STATE_DOWN) begin
       start_kind = KIND_NONE;
-    end else if (link_state != STATE_UP) begin
+    end else if (dl_reset || link_state != STATE_UP) begin
       start_kind = KIND_INIT;
     end else if (replay_pending) begin
       start_kind = KIND_REPLAY;
