@@ -106,12 +106,41 @@ early-port_partition: global-place-port_partition
 early-grasswren: synth-grasswren abstract-port_partition
 	signoff run signoff/grasswren.toml -D partition_views=build/port_partition --early $(SYNTH_TOP)
 
+# ---------------------------------------------------------------- partition bench
+# port_partition alone, with the link partner on its PIPE ports and a model of the top on its
+# core side. PARTITION_BENCH_RTL can point at another checkout's rtl folder.
+PARTITION_BENCH_RTL ?= rtl
+PARTITION_BENCH_DIR ?= build/bench/partition
+PARTITION_BENCH_PACKAGES := $(PARTITION_BENCH_RTL)/common/gw_pkg.sv $(PARTITION_BENCH_RTL)/partition/rx/pp_rx_pkg.sv
+PARTITION_BENCH_FILES := tb/bench_pkg.sv $(PARTITION_BENCH_PACKAGES) \
+  $(filter-out $(PARTITION_BENCH_PACKAGES), $(wildcard $(PARTITION_BENCH_RTL)/common/*.sv \
+    $(PARTITION_BENCH_RTL)/partition/*.sv $(PARTITION_BENCH_RTL)/partition/*/*.sv)) \
+  tb/models/fakeram_256x128.sv tb/tb_link_partner.sv tb/partition/tb_core_side.sv \
+  tb/partition/tb_flit_monitor.sv tb/partition/partition_tb.sv
+PARTITION_BENCH_TESTS ?= fc_reset egress_reset
+
+.PHONY: bench-partition
+bench-partition:
+	mkdir -p $(PARTITION_BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 --build-jobs 3 \
+	  --top-module partition_tb --Mdir $(PARTITION_BENCH_DIR) -o partition_tb $(PARTITION_BENCH_FILES) \
+	  > $(PARTITION_BENCH_DIR)/build.log 2>&1 || { tail -20 $(PARTITION_BENCH_DIR)/build.log; exit 1; }
+	status=0; \
+	for test in $(PARTITION_BENCH_TESTS); do \
+	  $(PARTITION_BENCH_DIR)/partition_tb +test=$$test > $(PARTITION_BENCH_DIR)/$$test.log 2>&1; \
+	  grep -E "ERROR|^CHECK" $(PARTITION_BENCH_DIR)/$$test.log | head -12; \
+	  if grep -qx "BENCH PASS" $(PARTITION_BENCH_DIR)/$$test.log; then echo "PASS $$test"; \
+	  else echo "FAIL $$test"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "PARTITION BENCH PASS"; else echo "PARTITION BENCH FAIL"; fi; \
+	exit $$status
+
 # ---------------------------------------------------------------- continuous integration
 # What every landing runs: the lock, the design files and the bench at both levels, the
 # reference model's own tests, the partition through placement with its flow and
 # floorplan checks, and the early sign-off of both levels.
 .PHONY: ci
-ci: design-json model-test bench check-floorplan-port_partition check-floorplan-fault early-port_partition early-grasswren
+ci: design-json model-test bench bench-partition check-floorplan-port_partition check-floorplan-fault early-port_partition early-grasswren
 
 # ---------------------------------------------------------------- pictures
 .PHONY: picture-port_partition

@@ -1,0 +1,425 @@
+// Bench of port_partition alone: pclk resets against the cfg_fc crossing and the egress done pulses
+
+`timescale 1ns/1ps
+
+module partition_tb;
+  import bench_pkg::*;
+
+  localparam int OFFSETS = 20;
+  localparam int EGRESS_RESETS = 100;
+  localparam realtime PCLK_RESET_NS = 4.0;
+  localparam realtime CORE_RESET_NS = 30.0;
+
+  // A change is due at the pclk side 12 cycles after the partition's input register takes it. We
+  // allow one more flit for the flit that was already built, then give the class nine flits for its
+  // turn, the longest gap between two updates of one class.
+  localparam realtime FC_CROSSING_NS = 12.0;
+  localparam realtime FC_FLIT_UNDER_WAY_NS = 16.0;
+  localparam int FC_TURN_FLITS = 9;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic pclk;
+  logic pclk_rst_n;
+  realtime pclk_stretch;
+
+  logic [127:0] pipe_rx_data;
+  logic pipe_rx_valid;
+  logic pipe_rx_start;
+  logic [127:0] pipe_tx_data;
+  logic pipe_tx_valid;
+  logic pipe_tx_start;
+  logic pipe_tx_ready;
+
+  logic ing_cell_valid;
+  logic [1:0] ing_cell_units;
+  logic ing_cell_first;
+  logic ing_cell_last;
+  logic [4:0] ing_cell_seq;
+  logic ing_cell_ckpt;
+  logic ing_cell_flit;
+  logic ing_cell_resent;
+  logic ing_grant;
+  logic ing_valid;
+  logic [127:0] ing_data;
+  logic ing_verdict_valid;
+  logic [105:0] ing_verdict_word;
+
+  logic egr_valid;
+  logic [127:0] egr_data;
+  logic egr_last;
+  logic [1:0] egr_dwords;
+  logic egr_cell_start;
+  logic [2:0] egr_fix_valid;
+  logic [17:0] egr_fix_offset;
+  logic [23:0] egr_fix_value;
+  logic egr_unit_done;
+  logic egr_ur_valid;
+  logic [15:0] egr_ur_requester;
+  logic [7:0] egr_ur_tag;
+  logic egr_ur_done;
+
+  logic [23:0] cfg_fc_hdr_limit;
+  logic [35:0] cfg_fc_data_limit;
+  logic cfg_fc_valid;
+  logic [1:0] cfg_fix_release;
+  logic cfg_port_clean;
+  logic [23:0] sts_fc_hdr_limit;
+  logic [35:0] sts_fc_data_limit;
+  logic [2:0] sts_fc_valid;
+  logic sts_link_up;
+  logic sts_port_reset;
+  logic [1:0] scan_out;
+
+  port_partition dut (
+    .pclk              (pclk),
+    .pclk_rst_n        (pclk_rst_n),
+    .pipe_rx_data      (pipe_rx_data),
+    .pipe_rx_valid     (pipe_rx_valid),
+    .pipe_rx_start     (pipe_rx_start),
+    .pipe_tx_data      (pipe_tx_data),
+    .pipe_tx_valid     (pipe_tx_valid),
+    .pipe_tx_start     (pipe_tx_start),
+    .pipe_tx_ready     (pipe_tx_ready),
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .ing_cell_valid    (ing_cell_valid),
+    .ing_cell_units    (ing_cell_units),
+    .ing_cell_first    (ing_cell_first),
+    .ing_cell_last     (ing_cell_last),
+    .ing_cell_seq      (ing_cell_seq),
+    .ing_cell_ckpt     (ing_cell_ckpt),
+    .ing_cell_flit     (ing_cell_flit),
+    .ing_cell_resent   (ing_cell_resent),
+    .ing_grant         (ing_grant),
+    .ing_valid         (ing_valid),
+    .ing_data          (ing_data),
+    .ing_verdict_valid (ing_verdict_valid),
+    .ing_verdict_word  (ing_verdict_word),
+    .egr_valid         (egr_valid),
+    .egr_data          (egr_data),
+    .egr_last          (egr_last),
+    .egr_dwords        (egr_dwords),
+    .egr_cell_start    (egr_cell_start),
+    .egr_fix_valid     (egr_fix_valid),
+    .egr_fix_offset    (egr_fix_offset),
+    .egr_fix_value     (egr_fix_value),
+    .egr_unit_done     (egr_unit_done),
+    .egr_ur_valid      (egr_ur_valid),
+    .egr_ur_requester  (egr_ur_requester),
+    .egr_ur_tag        (egr_ur_tag),
+    .egr_ur_done       (egr_ur_done),
+    .cfg_fc_hdr_limit  (cfg_fc_hdr_limit),
+    .cfg_fc_data_limit (cfg_fc_data_limit),
+    .cfg_fc_valid      (cfg_fc_valid),
+    .cfg_fix_release   (cfg_fix_release),
+    .cfg_port_clean    (cfg_port_clean),
+    .sts_fc_hdr_limit  (sts_fc_hdr_limit),
+    .sts_fc_data_limit (sts_fc_data_limit),
+    .sts_fc_valid      (sts_fc_valid),
+    .sts_link_up       (sts_link_up),
+    .sts_port_reset    (sts_port_reset),
+    .port_id           (3'd0),
+    .scan_en           (1'b0),
+    .scan_mode         (1'b0),
+    .scan_in           (2'b00),
+    .scan_out          (scan_out)
+  );
+
+  tb_link_partner u_partner (
+    .port_id  (0),
+    .pclk     (pclk),
+    .rx_data  (pipe_rx_data),
+    .rx_valid (pipe_rx_valid),
+    .rx_start (pipe_rx_start),
+    .tx_data  (pipe_tx_data),
+    .tx_valid (pipe_tx_valid),
+    .tx_start (pipe_tx_start),
+    .tx_ready (pipe_tx_ready)
+  );
+
+  tb_core_side u_core (
+    .core_clk          (core_clk),
+    .ing_cell_valid    (ing_cell_valid),
+    .ing_cell_units    (ing_cell_units),
+    .ing_grant         (ing_grant),
+    .egr_valid         (egr_valid),
+    .egr_data          (egr_data),
+    .egr_last          (egr_last),
+    .egr_dwords        (egr_dwords),
+    .egr_cell_start    (egr_cell_start),
+    .egr_fix_valid     (egr_fix_valid),
+    .egr_fix_offset    (egr_fix_offset),
+    .egr_fix_value     (egr_fix_value),
+    .egr_unit_done     (egr_unit_done),
+    .egr_ur_valid      (egr_ur_valid),
+    .egr_ur_requester  (egr_ur_requester),
+    .egr_ur_tag        (egr_ur_tag),
+    .egr_ur_done       (egr_ur_done),
+    .cfg_fc_hdr_limit  (cfg_fc_hdr_limit),
+    .cfg_fc_data_limit (cfg_fc_data_limit),
+    .cfg_fc_valid      (cfg_fc_valid),
+    .cfg_fix_release   (cfg_fix_release),
+    .cfg_port_clean    (cfg_port_clean),
+    .sts_fc_hdr_limit  (sts_fc_hdr_limit),
+    .sts_fc_data_limit (sts_fc_data_limit),
+    .sts_fc_valid      (sts_fc_valid),
+    .sts_link_up       (sts_link_up),
+    .sts_port_reset    (sts_port_reset)
+  );
+
+  tb_flit_monitor u_monitor (
+    .pclk     (pclk),
+    .tx_data  (pipe_tx_data),
+    .tx_valid (pipe_tx_valid),
+    .tx_start (pipe_tx_start),
+    .tx_ready (pipe_tx_ready)
+  );
+
+  // Clocks. A pclk phase step stretches one high phase.
+  initial begin
+    core_clk = 0;
+    forever #0.5 core_clk = ~core_clk;
+  end
+
+  initial begin
+    pclk = 0;
+    pclk_stretch = 0;
+    forever begin
+      #0.5 pclk = 1;
+      #(0.5 + pclk_stretch) pclk = 0;
+      pclk_stretch = 0;
+    end
+  end
+
+  string test;
+  int phases;
+  int fc_resets;
+  int fc_misses;
+  int fc_stale;
+  int fc_absent;
+  int fc_early;
+  realtime fc_worst_ns;
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // Waits for the top's input register to show the link up, or fails after a limit
+  task automatic wait_link_up(string what);
+    int waited;
+    waited = 0;
+    while (!u_core.in_sts_link_up && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!u_core.in_sts_link_up) fail($sformatf("%s: link not up after %0d core cycles", what, waited));
+  endtask
+
+  task automatic pulse_pclk_reset(realtime delay_ns);
+    #(delay_ns);
+    pclk_rst_n = 0;
+    #(PCLK_RESET_NS);
+    pclk_rst_n = 1;
+  endtask
+
+  task automatic bring_up();
+    reset_state();
+    alloc_check = 0;
+    lp_enable[0] = 1;
+    lp_reset_expected[0] = 1;
+    core_rst_n = 0;
+    pclk_rst_n = 0;
+    #(CORE_RESET_NS);
+    core_rst_n = 1;
+    pclk_rst_n = 1;
+    wait_link_up("bring-up");
+  endtask
+
+  // Limits that differ from the last ones in every class
+  task automatic move_limits();
+    @(negedge core_clk);
+    for (int c = 0; c < 3; c++) begin
+      u_core.hdr_limit[8 * c +: 8] += 8'($urandom_range(1, 40));
+      u_core.data_limit[12 * c +: 12] += 12'($urandom_range(1, 400));
+    end
+  endtask
+
+  // One FC reset case: limits change, pclk_rst_n `offset` core cycles later, then new limits
+  // once the link is up. Every class must carry the new limits in its first update that starts
+  // after the crossing and the flit under way, and that update must come within its turn.
+  task automatic fc_case(int phase, int offset);
+    realtime seen;
+    realtime bound;
+    realtime latency;
+    realtime withdrawn;
+    logic [23:0] old_hdr;
+    logic [35:0] old_data;
+    int turn;
+    int c;
+    bit found;
+    bit missed;
+
+    u_monitor.flits.delete();
+    move_limits();
+    old_hdr = u_core.hdr_limit;
+    old_data = u_core.data_limit;
+    u_core.limits_moved = 1;
+    @(posedge core_clk);
+    wait_core(offset);
+    pulse_pclk_reset(0.1);
+    while (!u_core.in_sts_port_reset) @(posedge core_clk);
+    wait_link_up($sformatf("phase %0d offset %0d", phase, offset));
+
+    move_limits();
+    u_core.limits_armed = 1;
+    @(posedge core_clk);
+    while (!u_core.limits_valid) @(posedge core_clk);
+    seen = u_core.limits_time + 2.0;
+    bound = seen + FC_CROSSING_NS + FC_FLIT_UNDER_WAY_NS;
+    #(FC_CROSSING_NS + FC_FLIT_UNDER_WAY_NS + (FC_TURN_FLITS + 2) * 16.0 + 4.0);
+
+    // Once the withdrawal has crossed, a flit may advertise only the new limits, and only if its
+    // data link payload leaves after they reach the input register
+    withdrawn = u_core.withdrawn_time + 2.0 + FC_CROSSING_NS + FC_FLIT_UNDER_WAY_NS;
+    missed = 0;
+    fc_resets++;
+    foreach (u_monitor.flits[i]) begin
+      if (u_monitor.flits[i].t_start < withdrawn || !u_monitor.flits[i].fc_valid) continue;
+      c = u_monitor.flits[i].fc_class;
+      if (u_monitor.flits[i].t_end < seen) begin
+        fc_early++;
+        missed = 1;
+        fail($sformatf("phase %0d offset %0d: flit at %0t advertises class %0d as %0d/%0d while cfg_fc_valid is low (limits before the reset %0d/%0d)",
+                       phase, offset, u_monitor.flits[i].t_start, c, u_monitor.flits[i].fc_hdr, u_monitor.flits[i].fc_data,
+                       old_hdr[8 * c +: 8], old_data[12 * c +: 12]));
+        break;
+      end
+      if (u_monitor.flits[i].fc_hdr != int'(u_core.hdr_limit[8 * c +: 8]) ||
+          u_monitor.flits[i].fc_data != int'(u_core.data_limit[12 * c +: 12])) begin
+        fc_stale++;
+        missed = 1;
+        fail($sformatf("phase %0d offset %0d: flit at %0t advertises class %0d as %0d/%0d, not the new limits %0d/%0d (limits before the reset %0d/%0d)",
+                       phase, offset, u_monitor.flits[i].t_start, c, u_monitor.flits[i].fc_hdr, u_monitor.flits[i].fc_data,
+                       u_core.hdr_limit[8 * c +: 8], u_core.data_limit[12 * c +: 12], old_hdr[8 * c +: 8], old_data[12 * c +: 12]));
+        break;
+      end
+    end
+
+    for (c = 0; c < 3; c++) begin
+      found = 0;
+      turn = 0;
+      foreach (u_monitor.flits[i]) begin
+        if (u_monitor.flits[i].init || u_monitor.flits[i].t_end < seen) continue;
+        if (u_monitor.flits[i].fc_valid && u_monitor.flits[i].fc_class == c &&
+            u_monitor.flits[i].fc_hdr == int'(u_core.hdr_limit[8 * c +: 8]) &&
+            u_monitor.flits[i].fc_data == int'(u_core.data_limit[12 * c +: 12])) begin
+          found = 1;
+          latency = u_monitor.flits[i].t_end - seen;
+          if (latency > fc_worst_ns) fc_worst_ns = latency;
+          break;
+        end
+        if (u_monitor.flits[i].t_start < bound) continue;
+        if (u_monitor.flits[i].fc_valid && u_monitor.flits[i].fc_class == c) begin
+          fc_stale++;
+          fail($sformatf("phase %0d offset %0d: class %0d update at %0t carries %0d/%0d, not the new limits %0d/%0d (valid %0d)",
+                         phase, offset, c, u_monitor.flits[i].t_start, u_monitor.flits[i].fc_hdr, u_monitor.flits[i].fc_data,
+                         u_core.hdr_limit[8 * c +: 8], u_core.data_limit[12 * c +: 12], u_monitor.flits[i].fc_valid));
+          break;
+        end
+        turn++;
+        if (turn == FC_TURN_FLITS) break;
+      end
+      if (!found) begin
+        missed = 1;
+        if (turn == FC_TURN_FLITS) begin
+          fc_absent++;
+          fail($sformatf("phase %0d offset %0d: no update of class %0d in %0d flits after the new limits were due",
+                         phase, offset, c, FC_TURN_FLITS));
+        end
+      end
+    end
+    if (missed) fc_misses++;
+  endtask
+
+  task automatic run_fc_reset();
+    u_core.fc_restore = 0;
+    fc_resets = 0;
+    fc_misses = 0;
+    fc_stale = 0;
+    fc_absent = 0;
+    fc_early = 0;
+    fc_worst_ns = 0;
+    for (int phase = 0; phase < phases; phase++) begin
+      @(negedge pclk);
+      pclk_stretch = 1.0 / phases;
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        fc_case(phase, offset);
+        sb_events.delete();
+        if (!u_core.in_sts_link_up) begin
+          fail($sformatf("phase %0d offset %0d: the link went down and stayed down", phase, offset));
+          return;
+        end
+      end
+    end
+    $display("CHECK fc_reset: %0d of %0d resets missed (%0d with a limit advertised while cfg_fc_valid was low, %0d stale updates, %0d classes absent for %0d flits), latest first update ends %0.1f ns after the input register",
+             fc_misses, fc_resets, fc_early, fc_stale, fc_absent, FC_TURN_FLITS, fc_worst_ns);
+  endtask
+
+  // About a hundred pclk resets at random times while the egress stream runs
+  task automatic run_egress_reset(bit mixed);
+    longint units_before;
+    longint starved;
+    starved = 0;
+    u_core.egress_on = 1;
+    u_core.mixed_classes = mixed;
+    u_core.ur_permille = 30;
+    for (int i = 0; i < EGRESS_RESETS; i++) begin
+      wait_link_up($sformatf("egress reset %0d", i));
+      units_before = u_core.units_done;
+      wait_core($urandom_range(60, 400));
+      if (u_core.units_done == units_before) starved++;
+      if (i % 10 == 0) begin
+        @(negedge pclk);
+        pclk_stretch = 0.001 * $urandom_range(1, 999);
+      end
+      @(posedge core_clk);
+      pulse_pclk_reset(0.001 * $urandom_range(1, 999));
+      sb_events.delete();
+      while (!u_core.in_sts_port_reset) @(posedge core_clk);
+    end
+    wait_link_up("after the last egress reset");
+    wait_core(200);
+    if (starved != 0) fail($sformatf("egress stream stalled before %0d of %0d resets", starved, EGRESS_RESETS));
+    $display("CHECK %s: %0d resets, %0d done pulses and %0d UR done pulses while sts_port_reset is high, free places above 20 in %0d cycles (highest %0d), UR slots above 4 in %0d cycles",
+             test, EGRESS_RESETS, u_core.done_in_reset, u_core.ur_done_in_reset, u_core.places_over, u_core.worst_places,
+             u_core.ur_over);
+    $display("egress traffic: %0d TLPs started, %0d units sent, %0d units done, %0d UR requests, %0d TLPs at the partner",
+             u_core.tlps_started, u_core.units_sent, u_core.units_done, u_core.urs_sent, lp_rx_tlps[0]);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "fc_reset";
+    if (!$value$plusargs("phases=%d", phases)) phases = 5;
+    bring_up();
+    case (test)
+      "fc_reset": run_fc_reset();
+      "egress_reset": run_egress_reset(0);
+      "egress_mixed_reset": run_egress_reset(1);
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+  // Watchdog, longer for more phases
+  initial begin
+    #1;
+    #(100us + phases * 20us);
+    fail($sformatf("watchdog: run still going at %0t", $realtime));
+    $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+endmodule
