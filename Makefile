@@ -125,10 +125,11 @@ bench-partition:
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 --build-jobs 3 \
 	  --top-module partition_tb --Mdir $(PARTITION_BENCH_DIR) -o partition_tb $(PARTITION_BENCH_FILES) \
 	  > $(PARTITION_BENCH_DIR)/build.log 2>&1 || { tail -20 $(PARTITION_BENCH_DIR)/build.log; exit 1; }
-	status=0; \
+	@status=0; \
 	for test in $(PARTITION_BENCH_TESTS); do \
 	  $(PARTITION_BENCH_DIR)/partition_tb +test=$$test > $(PARTITION_BENCH_DIR)/$$test.log 2>&1; \
-	  grep -E "ERROR|^CHECK" $(PARTITION_BENCH_DIR)/$$test.log | head -12; \
+	  grep "^CHECK" $(PARTITION_BENCH_DIR)/$$test.log; \
+	  grep "ERROR" $(PARTITION_BENCH_DIR)/$$test.log | head -6; \
 	  if grep -qx "BENCH PASS" $(PARTITION_BENCH_DIR)/$$test.log; then echo "PASS $$test"; \
 	  else echo "FAIL $$test"; status=1; fi; \
 	done; \
