@@ -567,7 +567,8 @@ on ``pclk``. An entry is used again only after its release, so two releases of o
 the crossing.
 
 ``sts_fc_*`` and ``sts_link_up`` come back from ``pclk`` in the same way. The partner's limits of a
-class are valid from the first good flit that carries them until the data link resets.
+class are valid from the first good flit that carries them until the data link resets. In INIT1 only
+init flits count, since a partner that has not yet seen the restart still sends the old link's limits.
 
 ``sts_port_reset`` and ``cfg_port_clean`` form the port-clean handshake. ``sts_port_reset`` rises when
 either reset reaches the partition's core side (it is the reset value) and stays high until the

@@ -143,17 +143,23 @@ module pp_link_control (
   end
 
   // partner flow-control limits, one class per flit
+  // In INIT1 only init flits carry the new link's limits. A partner that has not yet seen our
+  // restart still sends idle flits with the old link's limits, which it clears when it restarts.
+  logic fc_take;
+
+  assign fc_take = good_flit && fc_update && (state_q != INIT1 || init_flit);
+
   for (genvar c = 0; c < 3; c++) begin : g_class
     always_ff @(posedge clk) begin
       if (!rst_n || state_q == DOWN || restart) begin
         partner_fc_valid[c] <= 1'b0;
-      end else if (good_flit && fc_update && fc_class == 2'(c)) begin
+      end else if (fc_take && fc_class == 2'(c)) begin
         partner_fc_valid[c] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (good_flit && fc_update && fc_class == 2'(c)) begin
+      if (fc_take && fc_class == 2'(c)) begin
         partner_fc_hdr[8*c +: 8] <= fc_hdr;
         partner_fc_data[12*c +: 12] <= fc_data;
       end
