@@ -106,6 +106,8 @@ module pp_rx_verdict
   logic close_payload;
   logic close_init;
   logic close_as_up;
+  logic low_match;
+  logic high_match;
   logic in_sequence;
   logic out_of_order;
   logic unusable;
@@ -124,7 +126,11 @@ module pp_rx_verdict
   assign close_payload = dlp[10] ^ (fix237 && s0[2]);
   assign close_init = dlp[11] ^ (fix237 && s0[3]);
   assign close_as_up = link_state == UP || link_state == INIT2 && !close_init;
-  assign in_sequence = offset_q == sequence_fix;
+
+  // compared both ways in parallel, to keep the flags off the compare
+  assign low_match = fix236 ? offset_q[7:0] == s0[23:16] : offset_q[7:0] == 8'h00;
+  assign high_match = fix237 ? offset_q[9:8] == s0[1:0] : offset_q[9:8] == 2'b00;
+  assign in_sequence = low_match && high_match;
   assign out_of_order = close_payload && !in_sequence;
 
   // which flit is judged now
