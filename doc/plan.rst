@@ -1056,7 +1056,7 @@ and from the data credits for long ones.
      - 1.23
      - 81%
      - 61%
-     - 61%
+     - 55% to 63% measured (below)
    * - 64
      - 4
      - 1
@@ -1092,6 +1092,12 @@ and from the data credits for long ones.
      - 100%
      - 45%
      - 45%
+
+The design does not hold the 61% of the credit limit for 36-byte TLPs at every clock phase. One
+source writing to one destination carries 553 to 630 per mille of its link over eight ``pclk`` phases
+(mean about 601), and the bench's ``credits_full_rate`` run reads 553 at its seed. Their credits come
+back in bursts and the partner spends them at 1.23 units a cycle, more than the one unit a cycle that
+the core side takes, but the low phase shows no refused flit, and its cause is not yet found.
 
 The short TLPs run at one TLP every four cycles (27% of the link for 16 bytes). 64-byte TLPs fill the
 link when their loop stays within 87 cycles (Header credits and the credit loop), which the typical
