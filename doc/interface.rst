@@ -744,6 +744,10 @@ Requests that meet
    * - Two splices into one queue, or into two queues of one egress port, in one cycle
      - One is taken a cycle, the lowest ingress port first. Each splice is atomic: its TLPs stay
        together and in extraction order in the queue.
+   * - The TLPs that one verdict releases
+     - Each queue takes them as one splice. The splices for different egress ports are taken in the
+       same cycle, and those for one egress port in successive cycles, Posted first, then
+       Non-Posted, then Completion.
    * - A link write and a read of the same descriptor
      - A read issued two or more cycles after the link write sees the new value. A read in the same or
        the next cycle sees the old value.

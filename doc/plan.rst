@@ -704,10 +704,18 @@ s + 3, so each queue holds five writes. A push into a full queue fires an assert
      - behind_c (first cell of a Posted TLP only)
 
 As TLPs are extracted, the TLPs of one flit are linked into one list per destination queue, with two
-flit tags in use at a time. A flit's good verdict splices each list into its queue with one tail link,
-so all the TLPs that one verdict releases are committed together, after their last units have been
-written. When the commit engine is still busy with the other tag, the verdict parks its lists, which
-stay frozen until the engine takes them, and the top goes on taking cells.
+flit tags in use at a time. A flit therefore has at most one list for each queue of the other seven
+ports, and a list holds up to 20 TLPs (a flit ends at most 20 TLPs of 12 bytes). The ingress engine
+keeps the tail of each list for its link writes, and the queue control keeps a copy of each list (head,
+tail, TLP count and the head's credits) beside the egress port that it goes to. A flit's good verdict
+releases the tag's lists once their descriptor writes have been made, and every egress port then
+splices its own lists with one tail link each, one a cycle, the Posted list first, then the
+Non-Posted list, then the Completion list. The lists for different egress ports are spliced in the
+same cycle, so with no contention every list of a verdict is in its queue at most three cycles after
+the release, whatever mix of queues the flit's TLPs go to. When the commit engine is still busy with
+the other tag, the verdict parks its lists, which stay frozen until the engine takes them, and the top
+goes on taking cells. Dropped TLPs are linked into a chain of their own, which the commit engine
+walks once the lists are spliced.
 
 Routing
 =======
@@ -879,9 +887,12 @@ bits), and, for its newest queued Posted TLP, the counts behind_np and behind_c 
 * A Non-Posted (Completion) head is eligible only while rel_np (rel_c) is above zero, and its grant
   decrements the counter.
 
-TLPs released by one verdict commit in the order in which they were extracted. For example, with the
-commit order P1, N1, P2, N2, C1 at one port, N1 is counted behind P1 and N2 and C1 behind P2. N1 waits
-for the grant of P1, and N2 and C1 for the grant of P2, while P2 may go before N1.
+The lists that one verdict releases for one egress port are spliced Posted first, so every Non-Posted
+and Completion TLP of the flit is counted behind the flit's last Posted TLP for that port, even one
+extracted after it. For example, with the extraction order P1, N1, P2, N2, C1 for one port, the
+splices are P1 P2, then N1 N2, then C1, and N1, N2 and C1 all wait for the grant of P2. N1 waits
+longer than the rules ask, but no TLP passes an older Posted TLP, and a Posted TLP never waits for a
+Non-Posted or Completion TLP.
 
 Scheduler
 ---------

@@ -751,15 +751,16 @@ module grasswren (
   );
 
   // queue control
-  logic [7:0]           splice_valid;
-  logic [7:0][4:0]      splice_queue;
-  logic [7:0][9:0]      splice_head;
-  logic [7:0][9:0]      splice_tail;
-  logic [7:0][9:0]      splice_tail_tlp;
-  logic [7:0][4:0]      splice_count;
-  logic [7:0][12:0]     splice_credits;
-  logic [7:0][8:0]      splice_head_credits;
-  logic [7:0]           splice_ready;
+  logic [7:0]           list_append_valid;
+  logic [7:0]           list_append_tag;
+  logic [7:0][4:0]      list_append_target;
+  logic [7:0][9:0]      list_append_head;
+  logic [7:0][9:0]      list_append_tail;
+  logic [7:0][8:0]      list_append_credits;
+  logic [7:0][1:0]      list_clear;
+  logic [7:0]           list_commit;
+  logic [7:0]           list_commit_tag;
+  logic [7:0]           list_pending;
   logic [7:0]           drop_valid;
   logic [7:0][1:0]      drop_class;
   logic [7:0][8:0]      drop_credits;
@@ -851,15 +852,16 @@ module grasswren (
     .free_valid          (free_valid),
     .free_cell           (free_cell),
     .free_ready          (free_ready),
-    .splice_valid        (splice_valid),
-    .splice_queue        (splice_queue),
-    .splice_head         (splice_head),
-    .splice_tail         (splice_tail),
-    .splice_tail_tlp     (splice_tail_tlp),
-    .splice_count        (splice_count),
-    .splice_credits      (splice_credits),
-    .splice_head_credits (splice_head_credits),
-    .splice_ready        (splice_ready),
+    .list_append_valid   (list_append_valid),
+    .list_append_tag     (list_append_tag),
+    .list_append_target  (list_append_target),
+    .list_append_head    (list_append_head),
+    .list_append_tail    (list_append_tail),
+    .list_append_credits (list_append_credits),
+    .list_clear          (list_clear),
+    .list_commit         (list_commit),
+    .list_commit_tag     (list_commit_tag),
+    .list_pending        (list_pending),
     .drop_valid          (drop_valid),
     .drop_class          (drop_class),
     .drop_credits        (drop_credits),
@@ -927,15 +929,16 @@ module grasswren (
     .sts_fc_valid        (sts_fc_valid),
     .sts_link_up         (sts_link_up),
     .sts_port_reset      (sts_port_reset),
-    .splice_valid        (splice_valid),
-    .splice_queue        (splice_queue),
-    .splice_head         (splice_head),
-    .splice_tail         (splice_tail),
-    .splice_tail_tlp     (splice_tail_tlp),
-    .splice_count        (splice_count),
-    .splice_credits      (splice_credits),
-    .splice_head_credits (splice_head_credits),
-    .splice_ready        (splice_ready),
+    .list_append_valid   (list_append_valid),
+    .list_append_tag     (list_append_tag),
+    .list_append_target  (list_append_target),
+    .list_append_head    (list_append_head),
+    .list_append_tail    (list_append_tail),
+    .list_append_credits (list_append_credits),
+    .list_clear          (list_clear),
+    .list_commit         (list_commit),
+    .list_commit_tag     (list_commit_tag),
+    .list_pending        (list_pending),
     .drop_valid          (drop_valid),
     .drop_class          (drop_class),
     .drop_credits        (drop_credits),

@@ -43,15 +43,16 @@ module gw_control
   input  logic [7:0]            sts_port_reset,
 
   // from the cell engine, per ingress port
-  input  logic [7:0]            splice_valid,
-  input  logic [7:0][4:0]       splice_queue,
-  input  logic [7:0][9:0]       splice_head,
-  input  logic [7:0][9:0]       splice_tail,
-  input  logic [7:0][9:0]       splice_tail_tlp,
-  input  logic [7:0][4:0]       splice_count,
-  input  logic [7:0][12:0]      splice_credits,
-  input  logic [7:0][8:0]       splice_head_credits,
-  output logic [7:0]            splice_ready,
+  input  logic [7:0]            list_append_valid,
+  input  logic [7:0]            list_append_tag,
+  input  logic [7:0][4:0]       list_append_target,
+  input  logic [7:0][9:0]       list_append_head,
+  input  logic [7:0][9:0]       list_append_tail,
+  input  logic [7:0][8:0]       list_append_credits,
+  input  logic [7:0][1:0]       list_clear,
+  input  logic [7:0]            list_commit,
+  input  logic [7:0]            list_commit_tag,
+  output logic [7:0]            list_pending,
   input  logic [7:0]            drop_valid,
   input  logic [7:0][1:0]       drop_class,
   input  logic [7:0][8:0]       drop_credits,
@@ -200,135 +201,55 @@ module gw_control
     credit_drop_credits_q <= drop_credits;
   end
 
-  // splice acceptance
-  // Each ingress port hands its splices into a queue of two entries here against a registered
-  // ready, so the engine never waits on the decision below. Each egress port takes, in every
-  // cycle, the oldest entry of the lowest ingress port that is for it, and registers that
-  // entry's fields for its scheduler. A splice handed over in cycle T reaches the scheduler in
-  // T + 2, as when the decision was made on the engine's outputs.
-  typedef struct packed {
-    logic [7:0] port;
-    logic [1:0] tlp_class;
-    logic [9:0] head;
-    logic [9:0] tail;
-    logic [9:0] tail_tlp;
-    logic [4:0] count;
-    logic [8:0] head_credits;
-  } splice_entry_t;
-
-  splice_entry_t [7:0]      offer;
-  logic [7:0]               offer_taken;
-  logic [7:0][1:0]          queued_q;
-  splice_entry_t [7:0][1:0] entry_q;
-  logic [7:0]               ready_q;
-  logic [7:0]               won;
-  logic [7:0]               won_q;
-  logic [7:0][7:0]          splice_request;
-  logic [7:0][7:0]          splice_win;
+  // Per-flit lists
+  // Each ingress port keeps one list per egress queue for each of its two flit tags. The lists
+  // are held here, beside the egress port they go to, and each TLP is added as the ingress port
+  // appends it. A good verdict raises list_commit for its tag, and every egress port then splices
+  // the lists of that tag that are for it, one a cycle, so the lists of one verdict for
+  // different egress ports are spliced in the same cycle. Within one egress port the Posted list
+  // goes first, so a Non-Posted or Completion TLP of the flit is counted behind every Posted TLP
+  // of the flit. Among ingress ports the lowest is served first.
   logic [7:0]               long_splice_q;
   logic [7:0]               hold_np;
   logic [7:0]               hold_c;
   logic [7:0]               hold_np_q;
   logic [7:0]               hold_c_q;
   logic [7:0]               backlog_q;
+  logic [7:0][7:0]          pending_q;
 
-  for (genvar p = 0; p < 8; p++) begin : g_queue
-    logic [1:0] left;
-    logic [1:0] queued_next;
-
-    assign offer[p].port = 8'(1) << (splice_queue[p] / 5'd3);
-    assign offer[p].tlp_class = 2'(splice_queue[p] % 5'd3);
-    assign offer[p].head = splice_head[p];
-    assign offer[p].tail = splice_tail[p];
-    assign offer[p].tail_tlp = splice_tail_tlp[p];
-    assign offer[p].count = splice_count[p];
-    assign offer[p].head_credits = splice_head_credits[p];
-    assign offer_taken[p] = splice_valid[p] && ready_q[p];
-
-    // Entry 0 is the oldest. A win shifts entry 1 down a cycle later, from a register, so that
-    // no queue waits on the decisions of all eight egress ports. The winner is passed over in
-    // that cycle. An offer fills the first free entry.
-    assign left = won_q[p] ? {1'b0, queued_q[p][1]} : queued_q[p];
-    assign queued_next = offer_taken[p] ? {left[0], 1'b1} : left;
-
-    always_ff @(posedge core_clk) begin
-      if (!port_rst_n[p]) begin
-        queued_q[p] <= '0;
-        ready_q[p] <= 1'b0;
-        won_q[p] <= 1'b0;
-      end else begin
-        won_q[p] <= won[p];
-        queued_q[p] <= queued_next;
-        ready_q[p] <= !queued_next[1];
-      end
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (won_q[p]) begin
-        entry_q[p][0] <= entry_q[p][1];
-      end
-      if (offer_taken[p]) begin
-        if (left[0]) begin
-          entry_q[p][1] <= offer[p];
-        end else begin
-          entry_q[p][0] <= offer[p];
-        end
-      end
-    end
-
-    assign splice_ready[p] = ready_q[p];
-
-    always_ff @(posedge core_clk) begin
-      if (port_rst_n[p] && checks_enable) begin
-        assert (queued_q[p] != 2'b10);
-        assert (!(offer_taken[p] && left[1]));
-        assert (!(won[p] && won_q[p]));
-      end
-    end
-  end
-
-  // copies of every splice handed over, for the receive credits
-  logic [7:0]       taken_q;
-  logic [7:0][1:0]  copy_class_q;
-  logic [7:0][4:0]  copy_count_q;
-  logic [7:0][12:0] copy_credits_q;
-
-  always_ff @(posedge core_clk) begin
-    if (!shared_rst_n) begin
-      taken_q <= '0;
-    end else begin
-      taken_q <= offer_taken;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int p = 0; p < 8; p++) begin
-      copy_class_q[p] <= offer[p].tlp_class;
-    end
-    copy_count_q <= splice_count;
-    copy_credits_q <= splice_credits;
-  end
-
-  logic [7:0]       accept_valid_q;
-  logic [7:0][1:0]  accept_class_q;
-  logic [7:0][9:0]  accept_head_q;
-  logic [7:0][9:0]  accept_tail_q;
-  logic [7:0][9:0]  accept_tail_tlp_q;
-  logic [7:0][4:0]  accept_count_q;
-  logic [7:0][8:0]  accept_head_credits_q;
-  logic [7:0]       splice_pending;
+  logic [7:0]               accept_valid_q;
+  logic [7:0][1:0]          accept_class_q;
+  logic [7:0][9:0]          accept_head_q;
+  logic [7:0][9:0]          accept_tail_q;
+  logic [7:0][9:0]          accept_tail_tlp_q;
+  logic [7:0][4:0]          accept_count_q;
+  logic [7:0][8:0]          accept_head_credits_q;
+  logic [7:0]               splice_pending;
 
   // Splices wait while any descriptor write of the queue control has to wait, which bounds
-  // the store's write queues. A splice of 16 TLPs leaves one more cycle of sideband report, so
-  // the port takes no splice in the cycle after it. The schedulers sit by their ports, so
-  // their hold flags are registered here first. A flag then leaves three splices on their way
-  // to its scheduler, as many as its threshold allows for.
+  // the store's write queues. A splice of more than 15 TLPs leaves one more cycle of sideband
+  // report, so the port takes no splice in the cycle after it. The schedulers sit by their
+  // ports, so their hold flags are registered here first. A flag then leaves three splices on
+  // their way to its scheduler, as many as its threshold allows for.
   // The store's backlog flag is registered here as well, one copy per egress port, because it
   // comes from beside the register files. One more cycle of splices then passes after a write
   // first waits, and the store's write queues are sized for it.
   for (genvar e = 0; e < 8; e++) begin : g_accept
-    logic [7:0] long_request;
-    logic [7:0] queued_here;
+    logic [7:0][1:0][2:0][9:0] list_head;
+    logic [7:0][1:0][2:0][9:0] list_tail;
+    logic [7:0][1:0][9:0]      list_tail_tlp;
+    logic [7:0][1:0][2:0][4:0] list_count;
+    logic [7:0][1:0][2:0][8:0] list_head_credits;
+    logic [7:0][2:0]           pick;
+    logic [7:0]                request;
+    logic [7:0]                win;
+    logic [7:0]                released;
+    logic [1:0]                class_taken;
+    logic [9:0]                head_taken;
+    logic [9:0]                tail_taken;
+    logic [9:0]                tail_tlp_taken;
+    logic [4:0]                count_taken;
+    logic [8:0]                head_credits_taken;
 
     always_ff @(posedge core_clk) begin
       if (!port_rst_n[e]) begin
@@ -342,38 +263,109 @@ module gw_control
       end
     end
 
-    for (genvar p = 0; p < 8; p++) begin : g_request
-      assign splice_request[e][p] = queued_q[p][0]
-                                 && !won_q[p]
-                                 && entry_q[p][0].port[e]
-                                 && !backlog_q[e]
-                                 && !long_splice_q[e]
-                                 && !(entry_q[p][0].tlp_class == CLASS_NP && hold_np_q[e])
-                                 && !(entry_q[p][0].tlp_class == CLASS_C && hold_c_q[e]);
-      assign long_request[p] = splice_win[e][p] && entry_q[p][0].count[4];
-      assign queued_here[p] = (queued_q[p][0] && entry_q[p][0].port[e])
-                           || (queued_q[p][1] && entry_q[p][1].port[e]);
-    end
+    for (genvar p = 0; p < 8; p++) begin : g_ingress
+      if (p == e) begin : g_own
+        // a TLP is never routed back to its own port
+        assign list_head[p] = '0;
+        assign list_tail[p] = '0;
+        assign list_tail_tlp[p] = '0;
+        assign list_count[p] = '0;
+        assign list_head_credits[p] = '0;
+        assign pick[p] = '0;
+        assign request[p] = 1'b0;
+        assign released[p] = 1'b0;
+        assign pending_q[e][p] = 1'b0;
+      end else begin : g_lists
+        logic [1:0][2:0]      valid_q;
+        logic [1:0][2:0][9:0] head_q;
+        logic [1:0][2:0][9:0] tail_q;
+        logic [1:0][9:0]      tail_tlp_q;
+        logic [1:0][2:0][4:0] count_q;
+        logic [1:0][2:0][8:0] head_credits_q;
+        logic                 tag;
+        logic [2:0]           ready;
+        logic                 pending;
 
-    assign splice_win[e] = splice_request[e] & ~(splice_request[e] - 8'd1);
-    assign splice_pending[e] = |queued_here || accept_valid_q[e];
+        assign list_head[p] = head_q;
+        assign list_tail[p] = tail_q;
+        assign list_tail_tlp[p] = tail_tlp_q;
+        assign list_count[p] = count_q;
+        assign list_head_credits[p] = head_credits_q;
 
-    always_ff @(posedge core_clk) begin
-      if (!port_rst_n[e]) begin
-        long_splice_q[e] <= 1'b0;
-      end else begin
-        long_splice_q[e] <= |long_request;
+        // lists of the released tag, Posted first
+        assign tag = list_commit_tag[p];
+        assign ready = list_commit[p] ? valid_q[tag] : 3'b000;
+        assign pick[p][CLASS_P] = ready[CLASS_P];
+        assign pick[p][CLASS_NP] = !ready[CLASS_P] && ready[CLASS_NP] && !hold_np_q[e];
+        assign pick[p][CLASS_C] = !ready[CLASS_P] && !(ready[CLASS_NP] && !hold_np_q[e]) && ready[CLASS_C]
+                               && !hold_c_q[e];
+        assign request[p] = pick[p] != '0 && !backlog_q[e] && !long_splice_q[e];
+        assign released[p] = ready != '0;
+
+        always_ff @(posedge core_clk) begin
+          if (!port_rst_n[e]) begin
+            pending <= 1'b0;
+          end else begin
+            pending <= released[p];
+          end
+        end
+
+        assign pending_q[e][p] = pending;
+
+        for (genvar t = 0; t < 2; t++) begin : g_tag
+          logic [2:0] append_here;
+
+          for (genvar c = 0; c < 3; c++) begin : g_class
+            assign append_here[c] = list_append_valid[p] && list_append_tag[p] == 1'(t)
+                                 && list_append_target[p] == {3'(e), 2'(c)};
+
+            always_ff @(posedge core_clk) begin
+              if (!port_rst_n[e]) begin
+                valid_q[t][c] <= 1'b0;
+              end else if (list_clear[p][t]) begin
+                valid_q[t][c] <= 1'b0;
+              end else if (append_here[c]) begin
+                valid_q[t][c] <= 1'b1;
+              end else if (win[p] && pick[p][c] && tag == 1'(t)) begin
+                valid_q[t][c] <= 1'b0;
+              end
+            end
+
+            always_ff @(posedge core_clk) begin
+              if (append_here[c]) begin
+                tail_q[t][c] <= list_append_tail[p];
+                if (!valid_q[t][c]) begin
+                  head_q[t][c] <= list_append_head[p];
+                  head_credits_q[t][c] <= list_append_credits[p];
+                  count_q[t][c] <= 5'd1;
+                end else begin
+                  count_q[t][c] <= count_q[t][c] + 5'd1;
+                end
+              end
+            end
+
+            // a tag's lists grow only while no verdict has released them
+            always_ff @(posedge core_clk) begin
+              if (port_rst_n[e] && checks_enable) begin
+                assert (!(append_here[c] && list_commit[p] && tag == 1'(t)));
+              end
+            end
+          end
+
+          // the first cell of the list's last Posted TLP, which a later Posted splice gives counts
+          always_ff @(posedge core_clk) begin
+            if (append_here[CLASS_P]) begin
+              tail_tlp_q[t] <= list_append_head[p];
+            end
+          end
+        end
       end
     end
 
-    // the winner is one-hot, so its fields are taken with an AND-OR
-    logic [1:0] class_taken;
-    logic [9:0] head_taken;
-    logic [9:0] tail_taken;
-    logic [9:0] tail_tlp_taken;
-    logic [4:0] count_taken;
-    logic [8:0] head_credits_taken;
+    assign win = request & ~(request - 8'd1);
+    assign splice_pending[e] = released != '0 || accept_valid_q[e];
 
+    // the winner and its class are one-hot, so their fields are taken with an AND-OR
     always_comb begin
       class_taken = '0;
       head_taken = '0;
@@ -382,20 +374,28 @@ module gw_control
       count_taken = '0;
       head_credits_taken = '0;
       for (int p = 0; p < 8; p++) begin
-        class_taken |= entry_q[p][0].tlp_class & {2{splice_win[e][p]}};
-        head_taken |= entry_q[p][0].head & {10{splice_win[e][p]}};
-        tail_taken |= entry_q[p][0].tail & {10{splice_win[e][p]}};
-        tail_tlp_taken |= entry_q[p][0].tail_tlp & {10{splice_win[e][p]}};
-        count_taken |= entry_q[p][0].count & {5{splice_win[e][p]}};
-        head_credits_taken |= entry_q[p][0].head_credits & {9{splice_win[e][p]}};
+        for (int c = 0; c < 3; c++) begin
+          if (win[p] && pick[p][c]) begin
+            class_taken |= 2'(c);
+            head_taken |= list_head[p][list_commit_tag[p]][c];
+            tail_taken |= list_tail[p][list_commit_tag[p]][c];
+            count_taken |= list_count[p][list_commit_tag[p]][c];
+            head_credits_taken |= list_head_credits[p][list_commit_tag[p]][c];
+          end
+        end
+        if (win[p]) begin
+          tail_tlp_taken |= list_tail_tlp[p][list_commit_tag[p]];
+        end
       end
     end
 
     always_ff @(posedge core_clk) begin
       if (!port_rst_n[e]) begin
+        long_splice_q[e] <= 1'b0;
         accept_valid_q[e] <= 1'b0;
       end else begin
-        accept_valid_q[e] <= |splice_win[e];
+        long_splice_q[e] <= win != '0 && count_taken[4];
+        accept_valid_q[e] <= win != '0;
       end
     end
 
@@ -409,14 +409,62 @@ module gw_control
     end
   end
 
-  for (genvar p = 0; p < 8; p++) begin : g_won
+  // An ingress port's commit ends once no egress port holds a list of its released tag. The
+  // flags lag the lists by a cycle, so the engine reads them from the second cycle of a commit.
+  for (genvar p = 0; p < 8; p++) begin : g_pending
     logic [7:0] column;
 
     for (genvar e = 0; e < 8; e++) begin : g_column
-      assign column[e] = splice_win[e][p];
+      assign column[e] = pending_q[e][p];
     end
 
-    assign won[p] = |column;
+    assign list_pending[p] = |column;
+  end
+
+  // Receive credits take the TLPs of a verdict's lists, per class, when the verdict releases
+  // them. The sums are kept per ingress port and flit tag as the TLPs are appended.
+  logic [7:0][2:0]       taken_q;
+  logic [7:0][2:0][4:0]  copy_count_q;
+  logic [7:0][2:0][12:0] copy_credits_q;
+
+  for (genvar p = 0; p < 8; p++) begin : g_sums
+    logic                  commit_seen_q;
+    logic                  commit_rise;
+    logic [1:0][2:0][4:0]  sum_count_q;
+    logic [1:0][2:0][12:0] sum_credits_q;
+
+    assign commit_rise = list_commit[p] && !commit_seen_q;
+
+    always_ff @(posedge core_clk) begin
+      if (!port_rst_n[p]) begin
+        commit_seen_q <= 1'b0;
+        taken_q[p] <= '0;
+      end else begin
+        commit_seen_q <= list_commit[p];
+        for (int c = 0; c < 3; c++) begin
+          taken_q[p][c] <= commit_rise && sum_count_q[list_commit_tag[p]][c] != '0;
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      copy_count_q[p] <= sum_count_q[list_commit_tag[p]];
+      copy_credits_q[p] <= sum_credits_q[list_commit_tag[p]];
+    end
+
+    for (genvar t = 0; t < 2; t++) begin : g_tag
+      for (genvar c = 0; c < 3; c++) begin : g_class
+        always_ff @(posedge core_clk) begin
+          if (!port_rst_n[p] || list_clear[p][t] || (commit_rise && list_commit_tag[p] == 1'(t))) begin
+            sum_count_q[t][c] <= '0;
+            sum_credits_q[t][c] <= '0;
+          end else if (list_append_valid[p] && list_append_tag[p] == 1'(t) && list_append_target[p][1:0] == 2'(c)) begin
+            sum_count_q[t][c] <= sum_count_q[t][c] + 5'd1;
+            sum_credits_q[t][c] <= sum_credits_q[t][c] + 13'(list_append_credits[p]);
+          end
+        end
+      end
+    end
   end
 
   // egress schedulers
@@ -552,7 +600,6 @@ module gw_control
       .alloc_hdr      (alloc_hdr[p]),
       .alloc_data     (alloc_data[p]),
       .splice_valid   (taken_q[p]),
-      .splice_class   (copy_class_q[p]),
       .splice_count   (copy_count_q[p]),
       .splice_credits (copy_credits_q[p]),
       .drop_valid     (credit_drop_valid_q[p]),

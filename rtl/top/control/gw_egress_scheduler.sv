@@ -102,6 +102,7 @@ module gw_egress_scheduler
   logic [1:0]       last_class_q;
   logic             leftover_q;
   logic [1:0]       leftover_class_q;
+  logic [3:0]       leftover_count_q;
 
 
   // eligibility
@@ -345,9 +346,9 @@ module gw_egress_scheduler
   end
 
   // A splice waits while the newest Posted's count is near 255, since the descriptor field is
-  // 8 bits. Three splices of up to 16 TLPs can be on their way between acceptance and here.
-  assign hold_np = newest_np_q >= 8'd208;
-  assign hold_c = newest_c_q >= 8'd208;
+  // 8 bits. Three splices of up to 20 TLPs can be on their way between acceptance and here.
+  assign hold_np = newest_np_q >= 8'd196;
+  assign hold_c = newest_c_q >= 8'd196;
 
   // the counts of the newest Posted never wrap
   always_ff @(posedge clk) begin
@@ -570,7 +571,7 @@ module gw_egress_scheduler
     end
   end
 
-  // sideband: a splice of 16 is shown as 15 and then 1
+  // sideband: a splice of 16 to 20 is shown as 15 and then the rest
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enq_valid <= 1'b0;
@@ -582,12 +583,13 @@ module gw_egress_scheduler
       enq_valid <= splice_valid || leftover_q;
       leftover_q <= splice_valid && splice_count[4];
       leftover_class_q <= splice_class;
+      leftover_count_q <= 4'(splice_count - 5'd15);
       if (splice_valid) begin
         enq_class <= splice_class;
         enq_count <= splice_count[4] ? 4'd15 : splice_count[3:0];
       end else if (leftover_q) begin
         enq_class <= leftover_class_q;
-        enq_count <= 4'd1;
+        enq_count <= leftover_count_q;
       end
     end
   end

@@ -12,10 +12,9 @@ module gw_receive_credits (
   input  logic [2:0][7:0]  alloc_hdr,
   input  logic [2:0][11:0] alloc_data,
 
-  input  logic             splice_valid,
-  input  logic [1:0]       splice_class,
-  input  logic [4:0]       splice_count,
-  input  logic [12:0]      splice_credits,
+  input  logic [2:0]       splice_valid,
+  input  logic [2:0][4:0]  splice_count,
+  input  logic [2:0][12:0] splice_credits,
   input  logic             drop_valid,
   input  logic [1:0]       drop_class,
   input  logic [8:0]       drop_credits,
@@ -30,7 +29,7 @@ module gw_receive_credits (
 
   logic start;
 
-  assign start = link_up && !splice_valid && !depart_valid && !drop_valid;
+  assign start = link_up && splice_valid == '0 && !depart_valid && !drop_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,11 +68,11 @@ module gw_receive_credits (
     logic [7:0]  hdr_limit_q;
     logic [11:0] data_limit_q;
 
-    assign splice_here = splice_valid && splice_class == 2'(c);
+    assign splice_here = splice_valid[c];
     assign drop_here = drop_valid && drop_class == 2'(c);
     assign depart_here = depart_valid && depart_class == 2'(c);
-    assign spliced_hdr = splice_here ? 11'(splice_count) : 11'd0;
-    assign spliced_data = splice_here ? splice_credits : 13'd0;
+    assign spliced_hdr = splice_here ? 11'(splice_count[c]) : 11'd0;
+    assign spliced_data = splice_here ? splice_credits[c] : 13'd0;
     assign departed_hdr = 11'(depart_here);
     assign departed_data = depart_here ? 13'(depart_credits) : 13'd0;
     assign alloc_hdr_wide = 11'(alloc_hdr[c]);

@@ -1,8 +1,9 @@
-// Commit engine of one ingress port. After a good verdict it offers the lists of the verdict's
-// flit tag as splices, one per cycle, and then walks the overflow chain: each TLP there is read
-// from its first descriptor and either spliced alone or, when it was dropped, freed cell by cell
-// with its drop report and UR request. The same walker frees the open TLP of a port in reset.
-// It starts only when the port's descriptor writes queued before it have been made.
+// Commit engine of one ingress port. After a good verdict it releases the lists of the verdict's
+// flit tag, which the queue control splices at every egress port at once, and waits until all
+// are spliced. It then walks the chain of dropped TLPs, each read from its first descriptor and
+// freed cell by cell with its drop report and UR request. The same walker frees the open TLP of
+// a port in reset. It starts only when the port's descriptor writes queued before it have been
+// made.
 module gw_ingress_commit
   import gw_pkg::*;
 (
@@ -15,14 +16,7 @@ module gw_ingress_commit
   input  logic             start,
   input  logic [2:0]       start_target,
   input  logic             start_written,
-  input  logic [2:0]       slot_count,
-  input  logic [3:0][4:0]  slot_target,
-  input  logic [3:0][9:0]  slot_head,
-  input  logic [3:0][9:0]  slot_tail,
-  input  logic [3:0][9:0]  slot_tail_tlp,
-  input  logic [3:0][4:0]  slot_tlps,
-  input  logic [3:0][12:0] slot_credits,
-  input  logic [3:0][8:0]  slot_head_credits,
+  input  logic             start_lists,
   input  logic [4:0]       chain_count,
   input  logic [9:0]       chain_head,
 
@@ -36,15 +30,8 @@ module gw_ingress_commit
   output logic             done,
 
   // queue control
-  output logic             splice_valid,
-  output logic [4:0]       splice_queue,
-  output logic [9:0]       splice_head,
-  output logic [9:0]       splice_tail,
-  output logic [9:0]       splice_tail_tlp,
-  output logic [4:0]       splice_count,
-  output logic [12:0]      splice_credits,
-  output logic [8:0]       splice_head_credits,
-  input  logic             splice_ready,
+  output logic             list_commit,
+  input  logic             list_pending,
   output logic             drop_valid,
   output logic [1:0]       drop_class,
   output logic [8:0]       drop_credits,
@@ -78,10 +65,9 @@ module gw_ingress_commit
   typedef enum logic [3:0] {
     IDLE,
     WAIT,
-    SLOT,
+    RELEASE,
+    LISTS,
     FIRST_READ,
-    LAST_READ,
-    OFFER,
     UR,
     DROP_FREE,
     DROP_READ,
@@ -93,14 +79,12 @@ module gw_ingress_commit
   state_t      state_q;
   logic        walking_q;
   logic [2:0]  target_q;
-  logic [1:0]  slot_index_q;
-  logic [2:0]  slot_total_q;
+  logic        lists_q;
   logic [4:0]  remaining_q;
   logic [9:0]  cell_q;
   logic [9:0]  next_q;
   logic        last_q;
   logic [9:0]  walk_tail_q;
-  logic        splice_valid_q;
 
   // descriptor fields of the word being read
   logic [9:0]  data_next;
@@ -109,8 +93,6 @@ module gw_ingress_commit
   logic [1:0]  data_class;
   logic        data_drop;
   logic        data_ur;
-  logic [2:0]  data_egress;
-  logic [9:0]  data_last_cell;
   logic [7:0]  data_ur_tag;
   logic [15:0] data_requester;
 
@@ -120,57 +102,38 @@ module gw_ingress_commit
   assign data_class = read_class;
   assign data_drop = read_spare[13];
   assign data_ur = read_spare[12];
-  assign data_egress = read_spare[12:10];
-  assign data_last_cell = read_spare[9:0];
   assign data_ur_tag = read_spare[7:0];
   assign data_requester = read_counts;
 
-  // queue number of an egress port and class
-  function automatic logic [4:0] queue_of(input logic [4:0] target);
-    return 5'(target[4:2] * 3'd3) + 5'(target[1:0]);
-  endfunction
-
-  logic accepted;
   logic waited;
 
-  assign accepted = splice_valid_q && splice_ready;
   assign waited = write_count == target_q;
-  assign splice_valid = splice_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= IDLE;
       walking_q <= 1'b0;
       target_q <= '0;
-      slot_index_q <= '0;
-      slot_total_q <= '0;
+      lists_q <= 1'b0;
       remaining_q <= '0;
-      splice_valid_q <= 1'b0;
+      list_commit <= 1'b0;
       ur_valid <= 1'b0;
       done <= 1'b0;
     end else begin
       done <= 1'b0;
       case (state_q)
-        // With every descriptor write already made, the first list is offered at once.
+        // With every descriptor write already made, the lists are released at once.
         IDLE: begin
           if (start) begin
             state_q <= WAIT;
             walking_q <= 1'b0;
             target_q <= start_target;
-            slot_index_q <= '0;
-            slot_total_q <= slot_count;
+            lists_q <= start_lists;
             remaining_q <= chain_count;
             cell_q <= chain_head;
-            if (start_written && slot_count != '0) begin
-              state_q <= SLOT;
-              splice_valid_q <= 1'b1;
-              splice_queue <= queue_of(slot_target[0]);
-              splice_head <= slot_head[0];
-              splice_tail <= slot_tail[0];
-              splice_tail_tlp <= slot_tail_tlp[0];
-              splice_count <= slot_tlps[0];
-              splice_credits <= slot_credits[0];
-              splice_head_credits <= slot_head_credits[0];
+            if (start_written && start_lists) begin
+              state_q <= RELEASE;
+              list_commit <= 1'b1;
             end
           end else if (walk_start) begin
             state_q <= WAIT;
@@ -185,16 +148,9 @@ module gw_ingress_commit
           if (waited) begin
             if (walking_q) begin
               state_q <= WALK_CHECK;
-            end else if (slot_total_q != '0) begin
-              state_q <= SLOT;
-              splice_valid_q <= 1'b1;
-              splice_queue <= queue_of(slot_target[0]);
-              splice_head <= slot_head[0];
-              splice_tail <= slot_tail[0];
-              splice_tail_tlp <= slot_tail_tlp[0];
-              splice_count <= slot_tlps[0];
-              splice_credits <= slot_credits[0];
-              splice_head_credits <= slot_head_credits[0];
+            end else if (lists_q) begin
+              state_q <= RELEASE;
+              list_commit <= 1'b1;
             end else if (remaining_q != '0) begin
               state_q <= FIRST_READ;
             end else begin
@@ -203,74 +159,34 @@ module gw_ingress_commit
           end
         end
 
-        SLOT: begin
-          if (accepted) begin
-            slot_index_q <= slot_index_q + 2'd1;
-            if (3'(slot_index_q) + 3'd1 < slot_total_q) begin
-              splice_queue <= queue_of(slot_target[slot_index_q + 2'd1]);
-              splice_head <= slot_head[slot_index_q + 2'd1];
-              splice_tail <= slot_tail[slot_index_q + 2'd1];
-              splice_tail_tlp <= slot_tail_tlp[slot_index_q + 2'd1];
-              splice_count <= slot_tlps[slot_index_q + 2'd1];
-              splice_credits <= slot_credits[slot_index_q + 2'd1];
-              splice_head_credits <= slot_head_credits[slot_index_q + 2'd1];
-            end else begin
-              splice_valid_q <= 1'b0;
-              state_q <= remaining_q != '0 ? FIRST_READ : FINISH;
-            end
+        // list_pending follows the release a cycle late
+        RELEASE: begin
+          state_q <= LISTS;
+        end
+
+        LISTS: begin
+          if (!list_pending) begin
+            list_commit <= 1'b0;
+            state_q <= remaining_q != '0 ? FIRST_READ : FINISH;
           end
         end
 
         // Each read's data comes back with its acknowledge, in the state that asked for it.
+        // The chain holds dropped TLPs only.
         FIRST_READ: begin
           if (read_data_valid) begin
             next_q <= data_next;
             last_q <= data_last;
-            if (data_drop) begin
-              drop_class <= data_class;
-              drop_credits <= data_credits;
-              if (data_ur && !port_reset) begin
-                state_q <= UR;
-                ur_valid <= 1'b1;
-                ur_requester <= data_requester;
-                ur_tag <= data_ur_tag;
-              end else begin
-                state_q <= DROP_FREE;
-              end
+            drop_class <= data_class;
+            drop_credits <= data_credits;
+            if (data_ur && !port_reset) begin
+              state_q <= UR;
+              ur_valid <= 1'b1;
+              ur_requester <= data_requester;
+              ur_tag <= data_ur_tag;
             end else begin
-              splice_queue <= 5'(data_egress * 3'd3) + 5'(data_class);
-              splice_head <= cell_q;
-              splice_tail <= data_last ? cell_q : data_last_cell;
-              splice_tail_tlp <= cell_q;
-              splice_count <= 5'd1;
-              splice_credits <= 13'(data_credits);
-              splice_head_credits <= data_credits;
-              if (remaining_q == 5'd1 || data_last) begin
-                state_q <= OFFER;
-                splice_valid_q <= 1'b1;
-              end else begin
-                state_q <= LAST_READ;
-              end
+              state_q <= DROP_FREE;
             end
-          end
-        end
-
-        // The chain link out of a TLP is read before its splice, because the queue control
-        // may link the spliced tail to a later list at once.
-        LAST_READ: begin
-          if (read_data_valid) begin
-            next_q <= data_next;
-            state_q <= OFFER;
-            splice_valid_q <= 1'b1;
-          end
-        end
-
-        OFFER: begin
-          if (accepted) begin
-            splice_valid_q <= 1'b0;
-            remaining_q <= remaining_q - 5'd1;
-            cell_q <= next_q;
-            state_q <= remaining_q == 5'd1 ? FINISH : FIRST_READ;
           end
         end
 
@@ -341,7 +257,7 @@ module gw_ingress_commit
   // kept, or synthesis merges them into one flop.
   logic drop_now;
 
-  assign drop_now = state_q == FIRST_READ && read_data_valid && data_drop;
+  assign drop_now = state_q == FIRST_READ && read_data_valid;
 
   (* keep *) logic drop_q;
   (* keep *) logic drop_event_q;
@@ -366,6 +282,7 @@ module gw_ingress_commit
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
       assert (drop_event == drop_valid);
+      assert (!(state_q == FIRST_READ && read_data_valid && !data_drop));
       assert (ur_event == (drop_valid && drop_class == CLASS_NP));
     end
   end
@@ -377,10 +294,6 @@ module gw_ingress_commit
       FIRST_READ: read_valid = 1'b1;
       DROP_READ: read_valid = 1'b1;
       WALK_READ: read_valid = 1'b1;
-      LAST_READ: begin
-        read_valid = 1'b1;
-        read_cell = splice_tail;
-      end
       default: read_valid = 1'b0;
     endcase
   end

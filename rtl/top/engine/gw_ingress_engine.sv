@@ -1,9 +1,10 @@
 // Ingress side of one port. Announced cells are requested from the shared buffer in order, the
 // header unit of each TLP is routed, and every granted cell then passes one in-order stage that
 // links it into its TLP, writes its descriptor, keeps checkpoints at flit boundaries and builds
-// per-flit lists per destination queue, one set for each of the two flit tags. A good verdict
-// records its byte fixes and hands the tag's lists to the commit engine. A bad verdict frees
-// every cell after the oldest checkpoint and restores the open TLP from it.
+// one list per destination queue for each of the two flit tags. The queue control keeps a copy
+// of every list. A good verdict records its byte fixes and hands the tag to the commit engine,
+// which releases the tag's lists to the queue control. A bad verdict frees every cell after the
+// oldest checkpoint and restores the open TLP from it.
 module gw_ingress_engine
   import gw_pkg::*;
 #(
@@ -65,15 +66,16 @@ module gw_ingress_engine
   input  logic [40:0]      desc_read_first,
 
   // queue control
-  output logic             splice_valid,
-  output logic [4:0]       splice_queue,
-  output logic [9:0]       splice_head,
-  output logic [9:0]       splice_tail,
-  output logic [9:0]       splice_tail_tlp,
-  output logic [4:0]       splice_count,
-  output logic [12:0]      splice_credits,
-  output logic [8:0]       splice_head_credits,
-  input  logic             splice_ready,
+  output logic             list_append_valid,
+  output logic             list_append_tag,
+  output logic [4:0]       list_append_target,
+  output logic [9:0]       list_append_head,
+  output logic [9:0]       list_append_tail,
+  output logic [8:0]       list_append_credits,
+  output logic [1:0]       list_clear,
+  output logic             list_commit,
+  output logic             list_commit_tag,
+  input  logic             list_pending,
   output logic             drop_valid,
   output logic [1:0]       drop_class,
   output logic [8:0]       drop_credits,
@@ -726,17 +728,10 @@ module gw_ingress_engine
   tlp_state_t             ckpt_state_q [2];
   logic [1:0][4:0]        ckpt_seq_q;
 
-  // lists, four per flit tag, each kept with its egress port and class, and the overflow chain
-  logic [1:0][2:0]        slot_count_q;
-  logic [1:0][3:0]        slot_open_q;
-  logic [1:0][3:0][4:0]   slot_target_q;
-  logic [1:0][3:0][9:0]   slot_head_q;
-  logic [1:0][3:0][9:0]   slot_tail_q;
-  logic [1:0][3:0][9:0]   slot_tail_tlp_q;
-  logic [1:0][3:0][4:0]   slot_tlps_q;
-  logic [1:0][3:0][12:0]  slot_credits_q;
-  logic [1:0][3:0][8:0]   slot_head_credits_q;
-  logic [1:0]             overflow_q;
+  // list tails, one list per egress port and class for each flit tag, and the chain of
+  // dropped TLPs
+  logic [1:0][7:0][2:0]      list_open_q;
+  logic [1:0][7:0][2:0][9:0] list_tail_q;
   logic [1:0][4:0]        chain_count_q;
   logic [1:0][9:0]        chain_head_q;
   logic [1:0][9:0]        chain_last_q;
@@ -879,37 +874,25 @@ module gw_ingress_engine
   logic [2:0]  search_egress;
   logic [1:0]  search_class;
   logic [4:0]  search_target;
-  logic [3:0]  slot_hit;
-  logic [3:0]  slot_match;
   logic        search_hit;
-  logic        search_new;
   logic        lists_change;
   logic        search_fresh_q;
   logic        hit;
-  logic [1:0]  hit_index;
-  logic        new_slot;
+  logic [9:0]  hit_tail;
   logic        to_chain;
-  logic [3:0]  slot_close;
-  logic [1:0]  new_index;
   logic        end_ur;
-  logic [1:0]  search_index;
   logic        single_append;
   logic        behind_known;
   logic [9:0]  behind_cell;
   logic        linked_q;
   logic        linked_tag_q;
-  logic [3:0]  linked_slot_q;
+  logic [4:0]  linked_target_q;
   logic [9:0]  linked_next_q;
-  logic [3:0]  search_new_slot;
   logic        append_now;
   logic        append_tag;
-  logic [3:0]  append_hits;
-  logic [3:0]  append_news;
   logic        append_chain;
-  logic [3:0]  append_close;
   logic [9:0]  append_head;
   logic [9:0]  append_tail;
-  logic        append_drop;
   logic [2:0]  append_egress;
   logic [1:0]  append_class;
   logic [8:0]  append_credits;
@@ -920,19 +903,7 @@ module gw_ingress_engine
   assign search_class = step_q == EVENT ? route_head.tlp_class : tlp_q.tlp_class;
   assign search_target = {search_egress, search_class};
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      slot_hit[i] = 3'(i) < slot_count_q[search_tag]
-                 && slot_open_q[search_tag][i]
-                 && slot_target_q[search_tag][i] == search_target;
-      slot_match[i] = search_class == CLASS_P
-                   && slot_target_q[search_tag][i][4:2] == search_egress
-                   && slot_target_q[search_tag][i][1:0] != CLASS_P;
-    end
-  end
-
-  assign search_hit = !search_drop && slot_hit != '0;
-  assign search_new = !search_drop && !search_hit && !overflow_q[search_tag] && slot_count_q[search_tag] != 3'd4;
+  assign search_hit = !search_drop && list_open_q[search_tag][search_egress][search_class];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -942,15 +913,10 @@ module gw_ingress_engine
     end
   end
 
-  assign search_index = slot_hit[0] ? 2'd0 : slot_hit[1] ? 2'd1 : slot_hit[2] ? 2'd2 : 2'd3;
-
   always_ff @(posedge clk) begin
     hit <= search_hit;
-    hit_index <= search_index;
-    new_slot <= search_new;
-    to_chain <= !search_hit && !search_new;
-    slot_close <= slot_match;
-    new_index <= slot_count_q[search_tag][1:0];
+    hit_tail <= list_tail_q[search_tag][search_egress][search_class];
+    to_chain <= search_drop;
   end
 
   assign end_ur = tlp_q.tlp_class == CLASS_NP;
@@ -970,23 +936,14 @@ module gw_ingress_engine
                       && cell_head.info.last
                       && !route_head.drop
                       && !owned_q[cell_head.info.flit]
-                      && (search_new
-                          || (search_hit && linked_q && linked_tag_q == cell_head.info.flit
-                              && (linked_slot_q & slot_hit) != '0));
+                      && (!search_hit
+                          || (linked_q && linked_tag_q == cell_head.info.flit && linked_target_q == search_target));
 
-  assign search_new_slot = 4'(4'd1 << slot_count_q[search_tag][1:0]);
-
-  // A queue never has two open lists in one tag, so the hits are one-hot and select the slot
-  // without an encoder.
   assign append_now = step_q == APPEND ? advance : single_append && advance;
   assign append_tag = step_q == APPEND ? end_tag_q : cell_head.info.flit;
-  assign append_hits = step_q == APPEND ? {4{hit}} & 4'(4'd1 << hit_index) : {4{search_hit}} & slot_hit;
-  assign append_news = step_q == APPEND ? {4{new_slot}} & 4'(4'd1 << new_index) : {4{search_new}} & search_new_slot;
   assign append_chain = step_q == APPEND && to_chain;
-  assign append_close = step_q == APPEND ? slot_close : slot_match;
   assign append_head = step_q == APPEND ? tlp_q.head : cell_head.address;
   assign append_tail = step_q == APPEND ? tlp_q.tail : cell_head.address;
-  assign append_drop = step_q == APPEND ? tlp_q.drop : 1'b0;
   assign append_egress = step_q == APPEND ? tlp_q.egress : route_head.egress;
   assign append_class = step_q == APPEND ? tlp_q.tlp_class : route_head.tlp_class;
   assign append_credits = step_q == APPEND ? tlp_q.credits : route_head.credits;
@@ -1023,7 +980,7 @@ module gw_ingress_engine
   // the engine walks a long chain of dropped TLPs, and waits only for a second parked verdict.
   assign commit_free = !commit_busy && !commit_done;
   assign commit_tag = parked_q ? parked_tag_q : verdict_head.tag;
-  assign handover_work = slot_count_q[verdict_head.tag] != '0 || chain_count_q[verdict_head.tag] != '0;
+  assign handover_work = list_open_q[verdict_head.tag] != '0 || chain_count_q[verdict_head.tag] != '0;
   assign cleanup_rewind = cleanup_q == REWIND;
   assign lists_change = append_now || rewind || commit_done || cleanup_q == CLEAR;
 
@@ -1115,7 +1072,7 @@ module gw_ingress_engine
       APPEND: begin
         advance = search_fresh_q && !owned_q[end_tag_q] && !write_full;
         write_push = advance && (hit || (to_chain && chain_count_q[end_tag_q] != '0));
-        write_cell = hit ? slot_tail_q[end_tag_q][hit_index] : chain_last_q[end_tag_q];
+        write_cell = hit ? hit_tail : chain_last_q[end_tag_q];
         write_groups = GROUP_NEXT;
         write_data = 64'(tlp_q.head);
       end
@@ -1162,8 +1119,7 @@ module gw_ingress_engine
       pend_valid_q <= 1'b0;
       ckpt_valid_q <= '0;
       ckpt_first_q <= 1'b0;
-      slot_count_q <= '0;
-      overflow_q <= '0;
+      list_open_q <= '0;
       chain_count_q <= '0;
       owned_q <= '0;
       commit_tag_q <= 1'b0;
@@ -1304,37 +1260,10 @@ module gw_ingress_engine
       // list append, from the append step or from a one-cell TLP as it is taken
       for (int t = 0; t < 2; t++) begin
         if (append_now && append_tag == 1'(t)) begin
-          for (int i = 0; i < 4; i++) begin
-            if (append_close[i]) begin
-              slot_open_q[t][i] <= 1'b0;
-            end
-            if (append_hits[i]) begin
-              slot_tail_q[t][i] <= append_tail;
-              slot_tail_tlp_q[t][i] <= append_head;
-              slot_tlps_q[t][i] <= slot_tlps_q[t][i] + 5'd1;
-              slot_credits_q[t][i] <= slot_credits_q[t][i] + 13'(append_credits);
-              if (slot_tlps_q[t][i] == 5'd15) begin
-                slot_open_q[t][i] <= 1'b0;
-              end
-            end
-            if (append_news[i]) begin
-              slot_open_q[t][i] <= 1'b1;
-              slot_target_q[t][i] <= {append_egress, append_class};
-              slot_head_q[t][i] <= append_head;
-              slot_tail_q[t][i] <= append_tail;
-              slot_tail_tlp_q[t][i] <= append_head;
-              slot_tlps_q[t][i] <= 5'd1;
-              slot_credits_q[t][i] <= 13'(append_credits);
-              slot_head_credits_q[t][i] <= append_credits;
-            end
-          end
-          if (append_news != '0) begin
-            slot_count_q[t] <= slot_count_q[t] + 3'd1;
-          end
-          if (append_chain) begin
-            if (!append_drop) begin
-              overflow_q[t] <= 1'b1;
-            end
+          if (!append_chain && append_egress != OWN_PORT) begin
+            list_open_q[t][append_egress][append_class] <= 1'b1;
+            list_tail_q[t][append_egress][append_class] <= append_tail;
+          end else if (append_chain) begin
             if (chain_count_q[t] == '0) begin
               chain_head_q[t] <= append_head;
             end
@@ -1348,7 +1277,7 @@ module gw_ingress_engine
       if (take_cell) begin
         linked_q <= single_append && behind_known;
         linked_tag_q <= cell_head.info.flit;
-        linked_slot_q <= search_hit ? slot_hit : search_new_slot;
+        linked_target_q <= search_target;
         linked_next_q <= behind_cell;
       end
 
@@ -1360,8 +1289,7 @@ module gw_ingress_engine
       // The commit engine hands the tag back empty.
       if (commit_done && owned_q[commit_tag_q] && cleanup_q != WAIT_OPEN) begin
         owned_q[commit_tag_q] <= 1'b0;
-        slot_count_q[commit_tag_q] <= '0;
-        overflow_q[commit_tag_q] <= 1'b0;
+        list_open_q[commit_tag_q] <= '0;
         chain_count_q[commit_tag_q] <= '0;
       end
 
@@ -1378,8 +1306,7 @@ module gw_ingress_engine
         end
         for (int t = 0; t < 2; t++) begin
           if (!owned_q[t]) begin
-            slot_count_q[t] <= '0;
-            overflow_q[t] <= 1'b0;
+            list_open_q[t] <= '0;
             chain_count_q[t] <= '0;
           end
         end
@@ -1389,18 +1316,39 @@ module gw_ingress_engine
         tlp_q.open <= 1'b0;
         pend_valid_q <= 1'b0;
         ckpt_valid_q <= '0;
-        slot_count_q <= '0;
-        overflow_q <= '0;
+        list_open_q <= '0;
         chain_count_q <= '0;
         owned_q <= '0;
       end
     end
   end
 
+  // List events for the queue control. A rewind drops the lists of every tag that no verdict
+  // has taken yet, and a port reset those of both tags.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_append_valid <= 1'b0;
+      list_clear <= '0;
+    end else begin
+      list_append_valid <= append_now && !append_chain;
+      list_clear <= (rewind ? ~owned_q : 2'b00) | (cleanup_q == CLEAR ? 2'b11 : 2'b00);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    list_append_tag <= append_tag;
+    list_append_target <= {append_egress, append_class};
+    list_append_head <= append_head;
+    list_append_tail <= append_tail;
+    list_append_credits <= append_credits;
+  end
+
+  assign list_commit_tag = commit_tag_q;
+
   // ordering of events as the partition sends them
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
-      assert (!(step_q == EVENT && (slot_hit & (slot_hit - 4'd1)) != '0));
+      assert (!(append_now && !append_chain && append_egress == OWN_PORT));
       assert (!(single_append && search_hit && linked_next_q != cell_head.address));
       assert (!(event_cell && advance && cell_head.info.first && tlp_q.open));
       assert (!(event_cell && advance && !cell_head.info.first && !tlp_q.open));
@@ -1557,7 +1505,6 @@ module gw_ingress_engine
   logic [2:0] commit_target;
   logic       commit_written;
   logic       walk_start_now;
-  logic       slot_tag;
 
   assign walk_start_now = cleanup_q == FREE_OPEN && !walk_busy_q && tlp_q.open || stale_start;
   assign commit_target = write_target;
@@ -1572,10 +1519,6 @@ module gw_ingress_engine
     end
   end
 
-  // An idle commit engine sees the lists of the tag it would start on, so that its first offer
-  // does not wait on the start decision.
-  assign slot_tag = commit_busy ? commit_tag_q : commit_tag;
-
   gw_ingress_commit u_commit (
     .clk                 (clk),
     .rst_n               (rst_n),
@@ -1584,14 +1527,7 @@ module gw_ingress_engine
     .start               (commit_start),
     .start_target        (commit_target),
     .start_written       (commit_written),
-    .slot_count          (slot_count_q[slot_tag]),
-    .slot_target         (slot_target_q[slot_tag]),
-    .slot_head           (slot_head_q[slot_tag]),
-    .slot_tail           (slot_tail_q[slot_tag]),
-    .slot_tail_tlp       (slot_tail_tlp_q[slot_tag]),
-    .slot_tlps           (slot_tlps_q[slot_tag]),
-    .slot_credits        (slot_credits_q[slot_tag]),
-    .slot_head_credits   (slot_head_credits_q[slot_tag]),
+    .start_lists         (list_open_q[commit_tag] != '0),
     .chain_count         (chain_count_q[commit_tag]),
     .chain_head          (chain_head_q[commit_tag]),
     .walk_start          (walk_start_now),
@@ -1600,15 +1536,8 @@ module gw_ingress_engine
     .write_count         (write_pop_count_q),
     .busy                (commit_busy),
     .done                (commit_done),
-    .splice_valid        (splice_valid),
-    .splice_queue        (splice_queue),
-    .splice_head         (splice_head),
-    .splice_tail         (splice_tail),
-    .splice_tail_tlp     (splice_tail_tlp),
-    .splice_count        (splice_count),
-    .splice_credits      (splice_credits),
-    .splice_head_credits (splice_head_credits),
-    .splice_ready        (splice_ready),
+    .list_commit         (list_commit),
+    .list_pending        (list_pending),
     .drop_valid          (drop_valid),
     .drop_class          (drop_class),
     .drop_credits        (drop_credits),
