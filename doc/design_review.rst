@@ -138,11 +138,14 @@ First review
        port with a TLP count. Five announced cells per port let one-unit cells cross the boundary at
        nearly one a cycle. The lane arbiter grants a port's one-unit cells on successive cycles from
        the cell behind the request (``wr_next``), and the in-order stage takes a one-cell TLP into its
-       list in one cycle with one descriptor write (Latency budget in the specification).
+       list in one cycle, with a link write beside its descriptor write when needed. A verdict's
+       lists for different egress ports are spliced in the same cycle (Latency budget in the
+       specification).
      - latency run with a flit that ends 14 short TLPs, flits of every port that end TLPs for
        14 queues, followed at once by a flit with a fixed cell, and two flits in a row from every
        downstream port whose third list holds five TLPs, so under either flit tag
-     - passes: 23 cycles in the latency run (35 before run 033, 42 before run 029)
+     - passes: 22 cycles in the latency run (23 before the lists were spliced per egress port, 35
+       before run 033, 42 before run 029)
    * - R13
      - 20-byte TLPs take two units each, 1.48 units a cycle at the full link against one lane, so the
        FIFO fills in about 17 cycles and drop and replay repeat.

@@ -1329,8 +1329,8 @@ cycle before the last beat, and the longest path of a lone TLP is that of a four
 there. Its verdict follows its units through the FIFO and is driven after them.
 
 The table gives the planned cycle of each step for that cell and what the ``latency`` run of the
-top's testbench measures (run 033). Cycle 0 is the ``core_clk`` edge that follows the
-``pclk`` edge sampling the last beat, so ``pclk`` events are rounded up to the next core edge. The
+top's testbench measures. Cycle 0 is the ``core_clk`` edge that follows the ``pclk`` edge sampling
+the last beat, so ``pclk`` events are rounded up to the next core edge. The
 20-byte write (port 3) is a lone two-unit TLP whose cell is granted before the last beat, so only its
 verdict counts. The fourteenth read is the last TLP of the flit that ends fourteen 16-byte reads, the
 worst case of the run.
@@ -1399,20 +1399,20 @@ worst case of the run.
      - 17
      - 9
      - 16
-   * - splice (descriptor writes, tail links, queue update)
-     - 3 to 5
-     - 20 to 22
-     - 13
-     - 22
+   * - splice (descriptor writes, release of the lists, queue update)
+     - 4 to 6
+     - 21 to 23
+     - 12
+     - 21
    * - ``sb_enq_*`` output register
      - 1
-     - 21 to 23
-     - 14
-     - 23
+     - 22 to 24
+     - 13
+     - 22
 
-A lone TLP meets the bound with ten cycles to spare. Its verdict is in the unit store two cycles
+A lone TLP meets the bound with eleven cycles to spare. Its verdict is in the unit store two cycles
 after the last beat, reaches the top's input register at cycle 9, is handed to the commit engine at
-10, and the splice is offered at 11 and takes effect at 13.
+10, which releases the lists at 11, and the splice takes effect at 12.
 
 A flit that ends many short TLPs is the hard case, because its fourteen one-cell reads arrive at one
 a cycle and all wait for one verdict. The top takes them at that rate:
@@ -1423,11 +1423,12 @@ a cycle and all wait for one verdict. The top takes them at that rate:
   offers ``wr_next`` only for the first cell of a TLP, which every cell behind a one-unit cell is. It
   keeps that request raised even when a hold comes up in the meantime, because the arbiter may already
   have granted it.
-* The in-order stage appends a one-cell TLP to its per-flit list in the cycle that takes the cell,
-  when the TLP opens a list or joins the list whose tail is the one-cell TLP taken just before it.
-  Its descriptor is then the only write, since each such descriptor is written with its next field
-  already pointing at the cell behind it in the cell queue. Other TLPs still take a second cycle for
-  their link write.
+* The in-order stage appends every one-cell TLP to its per-flit list in the cycle that takes the
+  cell. Its descriptor is written with its next field already pointing at the cell behind it in the
+  cell queue, so a TLP that joins the list whose tail was taken just before it needs no other write.
+  A TLP that joins any other list sends the link to that list's tail through a second write queue,
+  which the descriptor store serves beside the first. A link waits while the write that gave its
+  cell a guessed next field is still queued. Longer TLPs take a second cycle for their link write.
 * When no route is queued, the router's output register serves a first cell directly, so the cell is
   taken six cycles after its grant instead of seven.
 * The cell queue holds ten cells. At one cell a cycle five or six of them wait for their routes, and
@@ -1437,10 +1438,12 @@ a cycle and all wait for one verdict. The top takes them at that rate:
 The partition pauses twice in the fourteen reads, because a cell slot is busy for six cycles, from
 the completion of its cell to the drive that the top's grant starts, and there are five slots
 (Assembly buffer). The last read is announced at 8, granted at 11 and taken at 17, and its verdict is
-handed over at 18. The commit engine waits a cycle for the last descriptor write, offers the splice at
-20, and the queue control applies it at 22, which ``sb_enq_*`` shows at 23. A sixth slot would remove
-both pauses, and a private build with six slots and six announced cells in the top shows the read at
-21 (run 033).
+handed over at 18. The commit engine waits a cycle for the last descriptor write and releases the
+lists at 20. Every egress port takes its first list at once, its scheduler applies it at 21 and
+``sb_enq_*`` shows it at 22. The lists are per queue, so the fourteen TLPs make at most three lists
+for one egress port, which follow at 23 and 24 (Posted, Non-Posted, Completion), whatever mix of the
+queues they go to. A sixth slot would remove both pauses, and a private build with six slots and six
+announced cells in the top shows the read at 21 (run 033).
 
 FIFO pointer loops
 ------------------

@@ -141,6 +141,10 @@ module gw_cell_engine
   logic [7:0][5:0]  write_groups;
   logic [7:0][63:0] write_data;
   logic [7:0]       write_ack;
+  logic [7:0]       ingress_link_valid;
+  logic [7:0][9:0]  ingress_link_cell;
+  logic [7:0][9:0]  ingress_link_next;
+  logic [7:0]       ingress_link_ack;
   logic [15:0]      read_valid;
   logic [15:0][9:0] read_cell;
   logic [15:0]      read_ack;
@@ -156,6 +160,10 @@ module gw_cell_engine
     .ingress_write_groups (write_groups),
     .ingress_write_data   (write_data),
     .ingress_write_ack    (write_ack),
+    .ingress_link_valid   (ingress_link_valid),
+    .ingress_link_cell    (ingress_link_cell),
+    .ingress_link_next    (ingress_link_next),
+    .ingress_link_ack     (ingress_link_ack),
     .link_valid           (link_valid),
     .link_cell            (link_cell),
     .link_next            (link_next),
@@ -249,6 +257,10 @@ module gw_cell_engine
       .desc_write_groups   (write_groups[p]),
       .desc_write_data     (write_data[p]),
       .desc_write_ack      (write_ack[p]),
+      .desc_link_valid     (ingress_link_valid[p]),
+      .desc_link_cell      (ingress_link_cell[p]),
+      .desc_link_next      (ingress_link_next[p]),
+      .desc_link_ack       (ingress_link_ack[p]),
       .desc_read_valid     (read_valid[8+p]),
       .desc_read_cell      (read_cell[8+p]),
       .desc_read_ack       (read_ack[8+p]),

@@ -2,10 +2,10 @@
 // Each file takes one write and one read per cycle, and a granted write reaches the file from a
 // register one cycle later. Link and count writes from the queue control go first, and reads of
 // a file wait while any such write to it is queued or in that register, so a read issued two
-// cycles after the write sees it. Ingress writes and all reads are shared round robin, egress
-// reads ahead of ingress reads, and read data comes back the cycle after the grant. An egress
-// read is acknowledged in the cycle of its grant, an ingress read from a register together with
-// its data, so no ingress acknowledge waits on an egress request.
+// cycles after the write sees it. Ingress writes, the ingress link writes and all reads are
+// shared round robin, egress reads ahead of ingress reads, and read data comes back the cycle
+// after the grant. An egress read is acknowledged in the cycle of its grant, an ingress read from
+// a register together with its data, so no ingress acknowledge waits on an egress request.
 module gw_desc_store (
   input  logic             clk,
   input  logic             rst_n,
@@ -17,6 +17,12 @@ module gw_desc_store (
   input  logic [7:0][5:0]  ingress_write_groups,
   input  logic [7:0][63:0] ingress_write_data,
   output logic [7:0]       ingress_write_ack,
+
+  // ingress engine link writes, next field only
+  input  logic [7:0]       ingress_link_valid,
+  input  logic [7:0][9:0]  ingress_link_cell,
+  input  logic [7:0][9:0]  ingress_link_next,
+  output logic [7:0]       ingress_link_ack,
 
   // queue control writes
   input  logic [7:0]       link_valid,
@@ -113,6 +119,7 @@ module gw_desc_store (
   // per file arbitration
   logic [7:0][15:0] control_grant;
   logic [7:0][7:0]  ingress_grant;
+  logic [7:0][7:0]  ingress_link_grant;
   logic [7:0][15:0] read_grant;
   logic [15:0]      read_ack_d;
   logic [15:8]      read_granted_q;
@@ -122,6 +129,8 @@ module gw_desc_store (
   for (genvar k = 0; k < 8; k++) begin : g_file
     logic [15:0] control_request;
     logic [7:0]  ingress_request;
+    logic [7:0]  ingress_link_request;
+    logic [15:0] ingress_any_grant;
     logic [7:0]  egress_read_request;
     logic [7:0]  ingress_read_request;
     logic [7:0]  egress_read_grant;
@@ -137,6 +146,7 @@ module gw_desc_store (
     // passed over.
     for (genvar p = 0; p < 8; p++) begin : g_request
       assign ingress_request[p] = ingress_write_valid[p] && ingress_write_cell[p][2:0] == 3'(k);
+      assign ingress_link_request[p] = ingress_link_valid[p] && ingress_link_cell[p][2:0] == 3'(k);
       assign egress_read_request[p] = read_valid[p] && read_cell[p][2:0] == 3'(k);
       assign ingress_read_request[p] = read_valid[8+p] && !read_granted_q[8+p] && read_cell[8+p][2:0] == 3'(k);
     end
@@ -146,14 +156,17 @@ module gw_desc_store (
     assign read_blocked = control_here || any_deep || control_staged_q[k];
 
     gw_engine_arbiter #(
-      .N (8)
+      .N (16)
     ) u_write_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (control_here ? 8'd0 : ingress_request),
+      .request (control_here ? 16'd0 : {ingress_link_request, ingress_request}),
       .take    (1'b1),
-      .grant   (ingress_grant[k])
+      .grant   (ingress_any_grant)
     );
+
+    assign ingress_grant[k] = ingress_any_grant[7:0];
+    assign ingress_link_grant[k] = ingress_any_grant[15:8];
 
     gw_engine_arbiter #(
       .N (8)
@@ -194,7 +207,7 @@ module gw_desc_store (
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      file_wen[k] = control_grant[k] != '0 || ingress_grant[k] != '0;
+      file_wen[k] = control_grant[k] != '0 || ingress_grant[k] != '0 || ingress_link_grant[k] != '0;
       file_waddr[k] = '0;
       file_wdata[k] = '0;
       file_groups[k] = '0;
@@ -213,6 +226,11 @@ module gw_desc_store (
           file_waddr[k] = file_waddr[k] | ingress_write_cell[s][9:3];
           file_wdata[k] = file_wdata[k] | ingress_write_data[s];
           file_groups[k] = file_groups[k] | ingress_write_groups[s];
+        end
+        if (ingress_link_grant[k][s]) begin
+          file_waddr[k] = file_waddr[k] | ingress_link_cell[s][9:3];
+          file_wdata[k][9:0] = file_wdata[k][9:0] | ingress_link_next[s];
+          file_groups[k] = file_groups[k] | 6'b000001;
         end
       end
     end
@@ -257,10 +275,12 @@ module gw_desc_store (
   always_comb begin
     control_ack = '0;
     ingress_write_ack = '0;
+    ingress_link_ack = '0;
     read_ack_d = '0;
     for (int k = 0; k < 8; k++) begin
       control_ack = control_ack | control_grant[k];
       ingress_write_ack = ingress_write_ack | ingress_grant[k];
+      ingress_link_ack = ingress_link_ack | ingress_link_grant[k];
       read_ack_d = read_ack_d | read_grant[k];
     end
   end

@@ -57,6 +57,10 @@ module gw_ingress_engine
   output logic [5:0]       desc_write_groups,
   output logic [63:0]      desc_write_data,
   input  logic             desc_write_ack,
+  output logic             desc_link_valid,
+  output logic [9:0]       desc_link_cell,
+  output logic [9:0]       desc_link_next,
+  input  logic             desc_link_ack,
   output logic             desc_read_valid,
   output logic [9:0]       desc_read_cell,
   input  logic             desc_read_ack,
@@ -764,6 +768,7 @@ module gw_ingress_engine
   logic        write_empty;
   logic [1:0]  write_count;
   logic [79:0] write_head;
+  logic [79:0] write_second;
   logic [2:0]  write_push_count_q;
   logic [2:0]  write_pop_count_q;
   logic [2:0]  write_target;
@@ -779,6 +784,7 @@ module gw_ingress_engine
     .push_data ({write_cell, write_groups, write_data}),
     .pop       (desc_write_ack),
     .head      (write_head),
+    .second    (write_second),
     .count     (write_count)
   );
 
@@ -790,18 +796,50 @@ module gw_ingress_engine
   assign desc_write_groups = write_head[69:64];
   assign desc_write_data = write_head[63:0];
 
+  // Link writes of one-cell TLPs go to the store beside the descriptor writes, so that a TLP
+  // that joins a list whose tail was not taken just before it costs one cycle, not two. A link
+  // waits while the write that gave its cell a guessed next field is still queued.
+  logic        link_push;
+  logic [9:0]  link_cell;
+  logic        link_full;
+  logic [1:0]  link_count;
+  logic [19:0] link_head;
+  logic        link_behind;
+
+  gw_engine_fifo #(
+    .WIDTH (20),
+    .DEPTH (2)
+  ) u_link_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .checks_enable (checks_enable),
+    .push      (link_push),
+    .push_data ({link_cell, cell_head.address}),
+    .pop       (desc_link_ack),
+    .head      (link_head),
+    .count     (link_count)
+  );
+
+  assign link_full = link_count == 2'd2;
+  assign link_behind = (write_count != 2'd0 && write_head[79:70] == link_head[19:10])
+                    || (write_count == 2'd2 && write_second[79:70] == link_head[19:10]);
+
+  assign desc_link_valid = link_count != 2'd0 && !link_behind;
+  assign desc_link_cell = link_head[19:10];
+  assign desc_link_next = link_head[9:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_push_count_q <= '0;
       write_pop_count_q <= '0;
     end else begin
-      write_push_count_q <= write_push_count_q + 3'(write_push);
-      write_pop_count_q <= write_pop_count_q + 3'(desc_write_ack);
+      write_push_count_q <= write_push_count_q + 3'(write_push) + 3'(link_push);
+      write_pop_count_q <= write_pop_count_q + 3'(desc_write_ack) + 3'(desc_link_ack);
     end
   end
 
   // A walk or commit waits until every write queued so far has been made.
-  assign write_target = write_push_count_q + 3'(write_push);
+  assign write_target = write_push_count_q + 3'(write_push) + 3'(link_push);
 
   // event decode
   logic        verdict_ready;
@@ -884,6 +922,7 @@ module gw_ingress_engine
   logic        single_append;
   logic        behind_known;
   logic [9:0]  behind_cell;
+  logic        link_needed;
   logic        linked_q;
   logic        linked_tag_q;
   logic [4:0]  linked_target_q;
@@ -921,13 +960,13 @@ module gw_ingress_engine
 
   assign end_ur = tlp_q.tlp_class == CLASS_NP;
 
-  // One-cell TLPs at one a cycle. A one-cell TLP that opens a list, or that joins the list whose
-  // tail is the one-cell TLP taken just before it, is appended in the cycle it is taken, with
-  // its descriptor as the only write. That works because every such descriptor is written with
-  // its next field already pointing at the cell behind it in the cell queue. The field is only
-  // read once a later TLP of the same list has been linked in, so a guess that turns out wrong
-  // (the cell behind goes to another list) is never followed. Every other TLP still takes the
-  // append step with its link write.
+  // One-cell TLPs at one a cycle. A one-cell TLP is appended in the cycle it is taken. Its
+  // descriptor is written with its next field already pointing at the cell behind it in the
+  // cell queue, so a TLP that joins the list whose tail was taken just before it needs no link
+  // write. The field is only read once a later TLP of the same list has been linked in, so a
+  // guess that turns out wrong (the cell behind goes to another list) is never followed. A TLP
+  // that joins any other list sends its link on the link queue in the same cycle. Longer TLPs
+  // take the append step with its link write.
   assign behind_known = cell_count >= 4'd2 || g1_valid_q;
   assign behind_cell = (cell_count >= 4'd2) ? cell_second.address : g1_cell_q.address;
   assign single_append = event_cell
@@ -935,9 +974,10 @@ module gw_ingress_engine
                       && cell_head.info.first
                       && cell_head.info.last
                       && !route_head.drop
-                      && !owned_q[cell_head.info.flit]
-                      && (!search_hit
-                          || (linked_q && linked_tag_q == cell_head.info.flit && linked_target_q == search_target));
+                      && !owned_q[cell_head.info.flit];
+  assign link_needed = search_hit
+                    && !(linked_q && linked_tag_q == cell_head.info.flit && linked_target_q == search_target);
+  assign link_cell = list_tail_q[cell_head.info.flit][route_head.egress][route_head.tlp_class];
 
   assign append_now = step_q == APPEND ? advance : single_append && advance;
   assign append_tag = step_q == APPEND ? end_tag_q : cell_head.info.flit;
@@ -990,6 +1030,7 @@ module gw_ingress_engine
     write_cell = '0;
     write_groups = '0;
     write_data = '0;
+    link_push = 1'b0;
     take_cell = 1'b0;
     take_route = 1'b0;
     take_verdict = 1'b0;
@@ -1019,7 +1060,8 @@ module gw_ingress_engine
           if (cell_head.info.first && !cell_head.info.last && !route_head.drop) begin
             advance = 1'b1;
           end else if (cell_head.info.first) begin
-            write_push = !write_full;
+            write_push = !write_full && !link_full;
+            link_push = single_append && link_needed && !write_full && !link_full;
             write_cell = cell_head.address;
             write_groups = GROUP_CELL | GROUP_FIX | GROUP_FIRST | GROUP_COUNTS | GROUP_SPARE
                          | (single_append && behind_known ? GROUP_NEXT : 6'd0);
@@ -1028,7 +1070,7 @@ module gw_ingress_engine
                                     route_head.drop ? route_head.requester : 16'd0,
                                     spare_bits(route_head.drop, route_head.egress, cell_head.address,
                                                route_head.tlp_class == CLASS_NP, route_head.tag));
-            advance = !write_full;
+            advance = !write_full && !link_full;
           end else if (tlp_q.drop) begin
             advance = early_free && free_load && !commit_free_valid;
           end else if (pend_valid_q) begin
@@ -1349,7 +1391,7 @@ module gw_ingress_engine
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
       assert (!(append_now && !append_chain && append_egress == OWN_PORT));
-      assert (!(single_append && search_hit && linked_next_q != cell_head.address));
+      assert (!(single_append && search_hit && !link_needed && linked_next_q != cell_head.address));
       assert (!(event_cell && advance && cell_head.info.first && tlp_q.open));
       assert (!(event_cell && advance && !cell_head.info.first && !tlp_q.open));
       assert (!(event_cell && advance && cell_head.info.ckpt && ckpt_valid_q[cell_head.info.flit]));
