@@ -892,7 +892,10 @@ and Completion TLP of the flit is counted behind the flit's last Posted TLP for 
 extracted after it. For example, with the extraction order P1, N1, P2, N2, C1 for one port, the
 splices are P1 P2, then N1 N2, then C1, and N1, N2 and C1 all wait for the grant of P2. N1 waits
 longer than the rules ask, but no TLP passes an older Posted TLP, and a Posted TLP never waits for a
-Non-Posted or Completion TLP.
+Non-Posted or Completion TLP. The counts of the newest Posted TLP have 8 bits, so a Non-Posted
+(Completion) list waits while behind_np (behind_c) is 196 or more, which leaves room for three lists
+of 20 TLPs on their way to the scheduler. A Completion list may then go ahead of a waiting
+Non-Posted list.
 
 Scheduler
 ---------
