@@ -235,21 +235,21 @@ module gw_control
   // comes from beside the register files. One more cycle of splices then passes after a write
   // first waits, and the store's write queues are sized for it.
   for (genvar e = 0; e < 8; e++) begin : g_accept
-    logic [7:0][1:0][2:0][9:0] list_head;
-    logic [7:0][1:0][2:0][9:0] list_tail;
-    logic [7:0][1:0][9:0]      list_tail_tlp;
-    logic [7:0][1:0][2:0][4:0] list_count;
-    logic [7:0][1:0][2:0][8:0] list_head_credits;
-    logic [7:0][2:0]           pick;
-    logic [7:0]                request;
-    logic [7:0]                win;
-    logic [7:0]                released;
-    logic [1:0]                class_taken;
-    logic [9:0]                head_taken;
-    logic [9:0]                tail_taken;
-    logic [9:0]                tail_tlp_taken;
-    logic [4:0]                count_taken;
-    logic [8:0]                head_credits_taken;
+    logic [7:0]      request;
+    logic [7:0]      win;
+    logic [7:0]      released;
+    logic [7:0][1:0] class_of;
+    logic [7:0][9:0] head_of;
+    logic [7:0][9:0] tail_of;
+    logic [7:0][9:0] tail_tlp_of;
+    logic [7:0][4:0] count_of;
+    logic [7:0][8:0] head_credits_of;
+    logic [1:0]      class_taken;
+    logic [9:0]      head_taken;
+    logic [9:0]      tail_taken;
+    logic [9:0]      tail_tlp_taken;
+    logic [4:0]      count_taken;
+    logic [8:0]      head_credits_taken;
 
     always_ff @(posedge core_clk) begin
       if (!port_rst_n[e]) begin
@@ -266,15 +266,15 @@ module gw_control
     for (genvar p = 0; p < 8; p++) begin : g_ingress
       if (p == e) begin : g_own
         // a TLP is never routed back to its own port
-        assign list_head[p] = '0;
-        assign list_tail[p] = '0;
-        assign list_tail_tlp[p] = '0;
-        assign list_count[p] = '0;
-        assign list_head_credits[p] = '0;
-        assign pick[p] = '0;
         assign request[p] = 1'b0;
         assign released[p] = 1'b0;
         assign pending_q[e][p] = 1'b0;
+        assign class_of[p] = '0;
+        assign head_of[p] = '0;
+        assign tail_of[p] = '0;
+        assign tail_tlp_of[p] = '0;
+        assign count_of[p] = '0;
+        assign head_credits_of[p] = '0;
       end else begin : g_lists
         logic [1:0][2:0]      valid_q;
         logic [1:0][2:0][9:0] head_q;
@@ -284,23 +284,20 @@ module gw_control
         logic [1:0][2:0][8:0] head_credits_q;
         logic                 tag;
         logic [2:0]           ready;
+        logic [2:0]           pick;
+        logic [2:0]           taken;
         logic                 pending;
-
-        assign list_head[p] = head_q;
-        assign list_tail[p] = tail_q;
-        assign list_tail_tlp[p] = tail_tlp_q;
-        assign list_count[p] = count_q;
-        assign list_head_credits[p] = head_credits_q;
 
         // lists of the released tag, Posted first
         assign tag = list_commit_tag[p];
-        assign ready = list_commit[p] ? valid_q[tag] : 3'b000;
-        assign pick[p][CLASS_P] = ready[CLASS_P];
-        assign pick[p][CLASS_NP] = !ready[CLASS_P] && ready[CLASS_NP] && !hold_np_q[e];
-        assign pick[p][CLASS_C] = !ready[CLASS_P] && !(ready[CLASS_NP] && !hold_np_q[e]) && ready[CLASS_C]
-                               && !hold_c_q[e];
-        assign request[p] = pick[p] != '0 && !backlog_q[e] && !long_splice_q[e];
+        assign ready = !list_commit[p] ? 3'b000 : tag ? valid_q[1] : valid_q[0];
+        assign pick[CLASS_P] = ready[CLASS_P];
+        assign pick[CLASS_NP] = !ready[CLASS_P] && ready[CLASS_NP] && !hold_np_q[e];
+        assign pick[CLASS_C] = !ready[CLASS_P] && !(ready[CLASS_NP] && !hold_np_q[e]) && ready[CLASS_C]
+                            && !hold_c_q[e];
+        assign request[p] = pick != '0 && !backlog_q[e] && !long_splice_q[e];
         assign released[p] = ready != '0;
+        assign taken = win[p] ? pick : 3'b000;
 
         always_ff @(posedge core_clk) begin
           if (!port_rst_n[e]) begin
@@ -311,6 +308,38 @@ module gw_control
         end
 
         assign pending_q[e][p] = pending;
+
+        // fields of the list taken, zero unless this port wins
+        logic [1:0] class_sel;
+        logic [9:0] head_sel;
+        logic [9:0] tail_sel;
+        logic [4:0] count_sel;
+        logic [8:0] head_credits_sel;
+
+        always_comb begin
+          class_sel = '0;
+          head_sel = '0;
+          tail_sel = '0;
+          count_sel = '0;
+          head_credits_sel = '0;
+          for (int c = 0; c < 3; c++) begin
+            if (taken[c]) begin
+              class_sel = class_sel | 2'(c);
+              head_sel = head_sel | (tag ? head_q[1][c] : head_q[0][c]);
+              tail_sel = tail_sel | (tag ? tail_q[1][c] : tail_q[0][c]);
+              count_sel = count_sel | (tag ? count_q[1][c] : count_q[0][c]);
+              head_credits_sel = head_credits_sel | (tag ? head_credits_q[1][c] : head_credits_q[0][c]);
+            end
+          end
+        end
+
+        assign class_of[p] = class_sel;
+        assign head_of[p] = head_sel;
+        assign tail_of[p] = tail_sel;
+        assign count_of[p] = count_sel;
+        assign head_credits_of[p] = head_credits_sel;
+
+        assign tail_tlp_of[p] = !win[p] ? 10'd0 : tag ? tail_tlp_q[1] : tail_tlp_q[0];
 
         for (genvar t = 0; t < 2; t++) begin : g_tag
           logic [2:0] append_here;
@@ -326,7 +355,7 @@ module gw_control
                 valid_q[t][c] <= 1'b0;
               end else if (append_here[c]) begin
                 valid_q[t][c] <= 1'b1;
-              end else if (win[p] && pick[p][c] && tag == 1'(t)) begin
+              end else if (taken[c] && tag == 1'(t)) begin
                 valid_q[t][c] <= 1'b0;
               end
             end
@@ -365,29 +394,19 @@ module gw_control
     assign win = request & ~(request - 8'd1);
     assign splice_pending[e] = released != '0 || accept_valid_q[e];
 
-    // the winner and its class are one-hot, so their fields are taken with an AND-OR
-    always_comb begin
-      class_taken = '0;
-      head_taken = '0;
-      tail_taken = '0;
-      tail_tlp_taken = '0;
-      count_taken = '0;
-      head_credits_taken = '0;
-      for (int p = 0; p < 8; p++) begin
-        for (int c = 0; c < 3; c++) begin
-          if (win[p] && pick[p][c]) begin
-            class_taken |= 2'(c);
-            head_taken |= list_head[p][list_commit_tag[p]][c];
-            tail_taken |= list_tail[p][list_commit_tag[p]][c];
-            count_taken |= list_count[p][list_commit_tag[p]][c];
-            head_credits_taken |= list_head_credits[p][list_commit_tag[p]][c];
-          end
-        end
-        if (win[p]) begin
-          tail_tlp_taken |= list_tail_tlp[p][list_commit_tag[p]];
-        end
-      end
-    end
+    // the winner and its class are one-hot, so their fields are taken with an OR
+    assign class_taken = class_of[0] | class_of[1] | class_of[2] | class_of[3]
+                       | class_of[4] | class_of[5] | class_of[6] | class_of[7];
+    assign head_taken = head_of[0] | head_of[1] | head_of[2] | head_of[3]
+                      | head_of[4] | head_of[5] | head_of[6] | head_of[7];
+    assign tail_taken = tail_of[0] | tail_of[1] | tail_of[2] | tail_of[3]
+                      | tail_of[4] | tail_of[5] | tail_of[6] | tail_of[7];
+    assign tail_tlp_taken = tail_tlp_of[0] | tail_tlp_of[1] | tail_tlp_of[2] | tail_tlp_of[3]
+                          | tail_tlp_of[4] | tail_tlp_of[5] | tail_tlp_of[6] | tail_tlp_of[7];
+    assign count_taken = count_of[0] | count_of[1] | count_of[2] | count_of[3]
+                       | count_of[4] | count_of[5] | count_of[6] | count_of[7];
+    assign head_credits_taken = head_credits_of[0] | head_credits_of[1] | head_credits_of[2] | head_credits_of[3]
+                              | head_credits_of[4] | head_credits_of[5] | head_credits_of[6] | head_credits_of[7];
 
     always_ff @(posedge core_clk) begin
       if (!port_rst_n[e]) begin
@@ -432,8 +451,12 @@ module gw_control
     logic                  commit_rise;
     logic [1:0][2:0][4:0]  sum_count_q;
     logic [1:0][2:0][12:0] sum_credits_q;
+    logic [2:0][4:0]       released_count;
+    logic [2:0][12:0]      released_credits;
 
     assign commit_rise = list_commit[p] && !commit_seen_q;
+    assign released_count = list_commit_tag[p] ? sum_count_q[1] : sum_count_q[0];
+    assign released_credits = list_commit_tag[p] ? sum_credits_q[1] : sum_credits_q[0];
 
     always_ff @(posedge core_clk) begin
       if (!port_rst_n[p]) begin
@@ -441,15 +464,15 @@ module gw_control
         taken_q[p] <= '0;
       end else begin
         commit_seen_q <= list_commit[p];
-        for (int c = 0; c < 3; c++) begin
-          taken_q[p][c] <= commit_rise && sum_count_q[list_commit_tag[p]][c] != '0;
-        end
+        taken_q[p][0] <= commit_rise && released_count[0] != '0;
+        taken_q[p][1] <= commit_rise && released_count[1] != '0;
+        taken_q[p][2] <= commit_rise && released_count[2] != '0;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      copy_count_q[p] <= sum_count_q[list_commit_tag[p]];
-      copy_credits_q[p] <= sum_credits_q[list_commit_tag[p]];
+      copy_count_q[p] <= released_count;
+      copy_credits_q[p] <= released_credits;
     end
 
     for (genvar t = 0; t < 2; t++) begin : g_tag
