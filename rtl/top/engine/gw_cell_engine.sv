@@ -69,15 +69,16 @@ module gw_cell_engine
   input  logic [15:0]          free_ready,
 
   // queue control, per ingress port
-  output logic [7:0]           splice_valid,
-  output logic [7:0][4:0]      splice_queue,
-  output logic [7:0][9:0]      splice_head,
-  output logic [7:0][9:0]      splice_tail,
-  output logic [7:0][9:0]      splice_tail_tlp,
-  output logic [7:0][4:0]      splice_count,
-  output logic [7:0][12:0]     splice_credits,
-  output logic [7:0][8:0]      splice_head_credits,
-  input  logic [7:0]           splice_ready,
+  output logic [7:0]           list_append_valid,
+  output logic [7:0]           list_append_tag,
+  output logic [7:0][4:0]      list_append_target,
+  output logic [7:0][9:0]      list_append_head,
+  output logic [7:0][9:0]      list_append_tail,
+  output logic [7:0][8:0]      list_append_credits,
+  output logic [7:0][1:0]      list_clear,
+  output logic [7:0]           list_commit,
+  output logic [7:0]           list_commit_tag,
+  input  logic [7:0]           list_pending,
   output logic [7:0]           drop_valid,
   output logic [7:0][1:0]      drop_class,
   output logic [7:0][8:0]      drop_credits,
@@ -140,6 +141,10 @@ module gw_cell_engine
   logic [7:0][5:0]  write_groups;
   logic [7:0][63:0] write_data;
   logic [7:0]       write_ack;
+  logic [7:0]       ingress_link_valid;
+  logic [7:0][9:0]  ingress_link_cell;
+  logic [7:0][9:0]  ingress_link_next;
+  logic [7:0]       ingress_link_ack;
   logic [15:0]      read_valid;
   logic [15:0][9:0] read_cell;
   logic [15:0]      read_ack;
@@ -155,6 +160,10 @@ module gw_cell_engine
     .ingress_write_groups (write_groups),
     .ingress_write_data   (write_data),
     .ingress_write_ack    (write_ack),
+    .ingress_link_valid   (ingress_link_valid),
+    .ingress_link_cell    (ingress_link_cell),
+    .ingress_link_next    (ingress_link_next),
+    .ingress_link_ack     (ingress_link_ack),
     .link_valid           (link_valid),
     .link_cell            (link_cell),
     .link_next            (link_next),
@@ -248,6 +257,10 @@ module gw_cell_engine
       .desc_write_groups   (write_groups[p]),
       .desc_write_data     (write_data[p]),
       .desc_write_ack      (write_ack[p]),
+      .desc_link_valid     (ingress_link_valid[p]),
+      .desc_link_cell      (ingress_link_cell[p]),
+      .desc_link_next      (ingress_link_next[p]),
+      .desc_link_ack       (ingress_link_ack[p]),
       .desc_read_valid     (read_valid[8+p]),
       .desc_read_cell      (read_cell[8+p]),
       .desc_read_ack       (read_ack[8+p]),
@@ -255,15 +268,16 @@ module gw_cell_engine
       .desc_read_next      (read_data[8+p][9:0]),
       .desc_read_last      (read_data[8+p][14]),
       .desc_read_first     (read_data[8+p][63:23]),
-      .splice_valid        (splice_valid[p]),
-      .splice_queue        (splice_queue[p]),
-      .splice_head         (splice_head[p]),
-      .splice_tail         (splice_tail[p]),
-      .splice_tail_tlp     (splice_tail_tlp[p]),
-      .splice_count        (splice_count[p]),
-      .splice_credits      (splice_credits[p]),
-      .splice_head_credits (splice_head_credits[p]),
-      .splice_ready        (splice_ready[p]),
+      .list_append_valid   (list_append_valid[p]),
+      .list_append_tag     (list_append_tag[p]),
+      .list_append_target  (list_append_target[p]),
+      .list_append_head    (list_append_head[p]),
+      .list_append_tail    (list_append_tail[p]),
+      .list_append_credits (list_append_credits[p]),
+      .list_clear          (list_clear[p]),
+      .list_commit         (list_commit[p]),
+      .list_commit_tag     (list_commit_tag[p]),
+      .list_pending        (list_pending[p]),
       .drop_valid          (drop_valid[p]),
       .drop_class          (drop_class[p]),
       .drop_credits        (drop_credits[p]),
