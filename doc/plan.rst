@@ -24,8 +24,10 @@ control updates from the data link payload, and extracts the TLPs into units of 
 arrive. Units pass through the unit store and the ingress crossing FIFO into the core clock, where an
 assembly buffer collects each cell of a TLP. A complete cell is announced to the top, which grants it
 a lane into one quad of the shared buffer. At the end of the flit the partition sends its verdict
-behind the units. A good verdict commits every TLP that ended in the flit into its egress queue in one
-splice. A bad verdict makes the partition Nak the flit, and both sides rewind to the last good flit
+behind the units. A good verdict commits the TLPs that ended in the flit as one list per egress queue.
+Each list is one splice, and each egress port takes its lists Posted first, then Non-Posted, then
+Completion, so the flit's Non-Posted and Completion TLPs for a port count behind its last Posted TLP
+for that port. A bad verdict makes the partition Nak the flit, and both sides rewind to the last good flit
 boundary.
 
 On the egress side the scheduler of each port checks the head TLP of each class against the link
