@@ -332,7 +332,8 @@ Entries 2p and 2p+1 are owned by port p. A good verdict names up to two fixed ce
 entry it uses and its fixes, and the top writes them into the table and the entry index into the
 cell's descriptor. When the cell is read out, the fixes travel with its first unit on ``egr_*`` and
 the partition XORs them in before the egress FIFO. The entry is returned with ``cfg_fix_release`` when
-the cell is freed.
+the cell is freed, but never before a good verdict covers the cell. A cell of a dropped TLP is freed as
+it is taken, so its entry goes back with that verdict.
 
 The receive path marks an entry in use when a good verdict names it and frees it on the release. When
 one cell spans two flits and both carry corrections in it, the later verdict names the same entry again

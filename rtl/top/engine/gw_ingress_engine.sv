@@ -861,6 +861,7 @@ module gw_ingress_engine
   logic [4:0] hold_seq_q;
   logic       hold_bit_q;
   logic [9:0] hold_cell_q;
+  logic       hold_dropped_q;
   logic       hold_match;
   logic [4:0] hold_word;
 
@@ -1426,9 +1427,11 @@ module gw_ingress_engine
   logic       hold_gone;
   logic       hold_commit;
 
-  // A fix for a cell of a dropped TLP that is already freed gives its entry straight back.
+  // A fix for a cell of a dropped TLP that is already freed gives its entry straight back. A held
+  // fix whose cell was freed that way keeps its entry until a good verdict covers the cell, since
+  // the partition names the entry again for its open cell until then.
   assign fix_gone = fix_record && fix_dead;
-  assign hold_gone = event_cell && advance && hold_match && early_free;
+  assign hold_gone = hold_commit && hold_dropped_q;
 
   // A port reset returns the entry of a held fix whose cell no good verdict has covered.
   always_comb begin
@@ -1459,7 +1462,7 @@ module gw_ingress_engine
           fix_owned_q[i] <= 1'b0;
         end
       end
-      if (hold_commit) begin
+      if (hold_commit && !hold_dropped_q) begin
         fix_owned_q[hold_bit_q] <= 1'b1;
         fix_owner_q[hold_bit_q] <= hold_cell_q;
       end
@@ -1477,7 +1480,7 @@ module gw_ingress_engine
       hold_valid_q <= 1'b0;
       hold_placed_q <= 1'b0;
     end else begin
-      if (hold_commit || hold_gone) begin
+      if (hold_commit) begin
         hold_valid_q <= 1'b0;
         hold_placed_q <= 1'b0;
       end else if (rewind) begin
@@ -1485,6 +1488,7 @@ module gw_ingress_engine
       end else if (event_cell && advance && hold_match) begin
         hold_placed_q <= 1'b1;
         hold_cell_q <= cell_head.address;
+        hold_dropped_q <= early_free;
       end
       if (fix_record && fix_next) begin
         hold_valid_q <= 1'b1;
