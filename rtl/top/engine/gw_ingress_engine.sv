@@ -571,6 +571,7 @@ module gw_ingress_engine
   logic            verdict_cells;
   logic [4:0]      head_ahead;
   logic            head_in_order;
+  logic            cell_stray;
 
   assign push_tag[0] = g1_valid_q && !g1_cell_q.info.flit;
   assign push_tag[1] = g1_valid_q && g1_cell_q.info.flit;
@@ -619,6 +620,11 @@ module gw_ingress_engine
   assign head_ahead = mark_base_q - cell_pop_count_q;
   assign head_in_order = (head_ahead != 5'd0 && !head_ahead[4]) || cell_head.info.flit == lead_tag_q
                       || cleanup_q != NORMAL;
+
+  // In a port reset a cell that no verdict already received covers is freed as it is taken and
+  // changes nothing else. It can be a cell resent behind a bad verdict that the reset lost, which
+  // would otherwise meet a TLP that the lost verdict never rewound.
+  assign cell_stray = cleanup_q != NORMAL && !(head_ahead != 5'd0 && !head_ahead[4]);
 
   // A verdict of a flit without cells or fixes changes nothing here: a good one has no lists
   // and no checkpoint, and a bad one has nothing after its checkpoint. Such verdicts are not
@@ -869,7 +875,7 @@ module gw_ingress_engine
 
   assign fix_next = (fix_second ? verdict_head.fix_seq1 : verdict_head.fix_seq0) == last_seq_q + 5'd1;
   assign fix_dead = !fix_next && map_freed_q[fix_second ? verdict_head.fix_seq1 : verdict_head.fix_seq0];
-  assign hold_match = hold_valid_q && !hold_placed_q && cell_head.info.seq == hold_seq_q;
+  assign hold_match = hold_valid_q && !hold_placed_q && !cell_stray && cell_head.info.seq == hold_seq_q;
   assign hold_word = hold_match ? {1'b1, OWN_PORT, hold_bit_q} : 5'd0;
 
   // List search for the TLP that ends. It runs a cycle ahead of the append, on the route of a
@@ -967,6 +973,7 @@ module gw_ingress_engine
   assign behind_cell = (cell_count >= 4'd2) ? cell_second.address : g1_cell_q.address;
   assign single_append = event_cell
                       && !event_stale
+                      && !cell_stray
                       && cell_head.info.first
                       && cell_head.info.last
                       && !route_head.drop
@@ -1008,7 +1015,7 @@ module gw_ingress_engine
 
   // A TLP that starts while one is open means that the data link restarted in the middle of
   // the open TLP, whose rest will never come. Its cells are freed before the new one is taken.
-  assign event_stale = event_cell && cell_head.info.first && tlp_q.open;
+  assign event_stale = event_cell && !cell_stray && cell_head.info.first && tlp_q.open;
 
   // The cells after the first of a dropped TLP are freed as they are taken, and its first cell,
   // written as the TLP's only cell, carries the drop report to the commit. A dropped 4 KB write
@@ -1016,7 +1023,7 @@ module gw_ingress_engine
   // marked, so that a rewind does not free them again. A cell is taken two or more cycles after
   // its grant and its last unit lands at most eight cycles after the grant, while a new owner's
   // first unit lands eight or more cycles after the cell is taken, so the two never meet.
-  assign early_free = event_cell && !cell_head.info.first && tlp_q.drop;
+  assign early_free = event_cell && (cell_stray || !cell_head.info.first && tlp_q.drop);
   assign stale_start = step_q == STALE_FREE && commit_free && !parked_q && !walk_busy_q;
 
   // A verdict whose lists find the commit engine busy parks them, owned and frozen, and the
@@ -1060,7 +1067,9 @@ module gw_ingress_engine
         end else if (event_stale) begin
           advance = 1'b0;
         end else if (event_cell) begin
-          if (cell_head.info.first && !cell_head.info.last && !route_head.drop) begin
+          if (cell_stray) begin
+            advance = free_load && !commit_free_valid;
+          end else if (cell_head.info.first && !cell_head.info.last && !route_head.drop) begin
             advance = 1'b1;
           end else if (cell_head.info.first) begin
             write_push = !write_full;
@@ -1194,7 +1203,7 @@ module gw_ingress_engine
             end
           end else if (event_stale) begin
             step_q <= STALE_FREE;
-          end else if (event_cell && advance) begin
+          end else if (event_cell && advance && !cell_stray) begin
             map_q[cell_head.info.seq] <= cell_head.address;
             map_freed_q[cell_head.info.seq] <= early_free;
             last_seq_q <= cell_head.info.seq;
@@ -1403,9 +1412,9 @@ module gw_ingress_engine
     if (rst_n && checks_enable) begin
       assert (!(step_q == EVENT && (slot_hit & (slot_hit - 4'd1)) != '0));
       assert (!(single_append && search_hit && linked_next_q != cell_head.address));
-      assert (!(event_cell && advance && cell_head.info.first && tlp_q.open));
-      assert (!(event_cell && advance && !cell_head.info.first && !tlp_q.open));
-      assert (!(event_cell && advance && cell_head.info.ckpt && ckpt_valid_q[cell_head.info.flit]));
+      assert (!(event_cell && advance && !cell_stray && cell_head.info.first && tlp_q.open));
+      assert (!(event_cell && advance && !cell_stray && !cell_head.info.first && !tlp_q.open));
+      assert (!(event_cell && advance && !cell_stray && cell_head.info.ckpt && ckpt_valid_q[cell_head.info.flit]));
     end
   end
 
