@@ -105,9 +105,14 @@ module gw_ingress_commit
   assign data_ur_tag = read_spare[7:0];
   assign data_requester = read_counts;
 
-  logic waited;
+  // Both write queues of the port can be acknowledged in one cycle, so the count may step over
+  // the target. At most four writes are outstanding, so a count up to three past the target has
+  // reached it.
+  logic [2:0] past_target;
+  logic       waited;
 
-  assign waited = write_count == target_q;
+  assign past_target = write_count - target_q;
+  assign waited = !past_target[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

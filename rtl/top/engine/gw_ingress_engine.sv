@@ -841,6 +841,13 @@ module gw_ingress_engine
   // A walk or commit waits until every write queued so far has been made.
   assign write_target = write_push_count_q + 3'(write_push) + 3'(link_push);
 
+  // the two queues hold every write not yet made, four at most
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_enable) begin
+      assert (3'(write_push_count_q - write_pop_count_q) == 3'(write_count) + 3'(link_count));
+    end
+  end
+
   // event decode
   logic        verdict_ready;
   logic        cell_ready;
@@ -1514,7 +1521,11 @@ module gw_ingress_engine
     end
   end
 
-  assign walk_ready = walk_busy_q && write_pop_count_q == walk_target_q;
+  // the count may step over the target, as in the commit engine
+  logic [2:0] walk_past_target;
+
+  assign walk_past_target = write_pop_count_q - walk_target_q;
+  assign walk_ready = walk_busy_q && !walk_past_target[2];
 
   // cell frees, commit engine first
   assign walk_skip = map_freed_q[walk_seq_q];
