@@ -169,6 +169,9 @@
     "files": [
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeregfile_128x64.sv",
+      "tb/partition/partition_tb.sv",
+      "tb/partition/tb_core_side.sv",
+      "tb/partition/tb_flit_monitor.sv",
       "tb/selftest/partner_loopback_tb.sv",
       "tb/bench_pkg.sv",
       "tb/grasswren_tb.sv",
