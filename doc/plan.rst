@@ -1111,10 +1111,12 @@ and from the data credits for long ones.
      - 45%
 
 The design does not hold the 61% of the credit limit for 36-byte TLPs at every clock phase. One
-source writing to one destination carries 553 to 630 per mille of its link over eight ``pclk`` phases
-(mean about 601), and the bench's ``credits_full_rate`` run reads 553 at its seed. Their credits come
-back in bursts and the partner spends them at 1.23 units a cycle, more than the one unit a cycle that
-the core side takes, but the low phase shows no refused flit, and its cause is not yet found.
+source writing to one destination carries 548 to 630 per mille of its link over the ``pclk`` phases
+and seeds measured (mean about 600), while the bench's ``credits_full_rate`` run reads 611 to 620 on
+every port at its seed, with one Nak on most ports. Their credits come back in bursts and the partner
+spends them at 1.23 units a cycle, more than the one unit a cycle that the core side takes, so the
+unit store now and then refuses a flit, which costs a replay. The low phases show no refused flit,
+and their cause is not yet found.
 
 The short TLPs run at one TLP every four cycles (27% of the link for 16 bytes). 64-byte TLPs fill the
 link when their loop stays within 87 cycles (Header credits and the credit loop), which the typical
