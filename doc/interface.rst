@@ -503,11 +503,22 @@ adds one for every ``egr_unit_done`` pulse in its input register. The partition 
 
 The partition starts a TLP on its link only when the rest of the TLP, or the two units after its
 header, wait in its egress FIFO, and it fills the flit with NOPs until then. A unit on ``egr_*``
-reaches its beat about six cycles later, and the link takes up to one unit a cycle. So that
-``pipe_tx_valid`` never falls inside a TLP, the top must send unit u of every TLP no later than
-cycle f + u + 1, where f is the cycle of the TLP's first unit on ``egr_valid``. The cycles in which
-its count of free places does not cover the next cell are not counted, since the landing buffer
-then holds more than the link needs for them.
+reaches its beat about six cycles later, and the link takes up to one unit a cycle. ``pipe_tx_valid``
+stays high inside a TLP when the top sends unit u of every TLP no later than cycle f + u + 1, where f
+is the cycle of the TLP's first unit on ``egr_valid``. The cycles in which the top's count of free
+places does not cover the next cell are not counted, since the landing buffer then holds more than
+the link needs for them.
+
+The top reads the later cells of a TLP ahead of the other readers and the writers of their quad, and
+it keeps the bound while each of those cells finds a lane of its quad that ends by the end of the
+cell before it. It does not guarantee the bound in general. A quad grants one reader a cycle and has
+four lanes, so ports whose TLPs read cells of one quad at once can lose slots, and while n of them do
+(n above 4), each is read at no more than 4/n of the link rate, half of it for all eight. A reader
+that waits for landing places can also find the quad's lanes taken when it asks. The read engine
+looks up one byte fix at a time, so a TLP whose successive cells carry fixes is read at about one cell
+in 10 to 18 cycles, and a cell whose descriptor comes back late is asked for late. Every slot lost
+beyond the bound can stop ``pipe_tx_valid`` for a cycle inside a TLP. Pace inside a TLP in the
+specification gives the figures of the workload run.
 
 Unsupported Request completions are requested on ``egr_ur_*`` from the ingress port of the dropped
 request. The top keeps a count that starts at 4, sends a request only when the count is above zero,
@@ -740,13 +751,16 @@ Requests that meet
      - Outcome
    * - Readers and writers want lanes of one quad in one cycle
      - At most one reader and one writer a cycle are granted per quad, the writer because its pool
-       allocates one cell a cycle. The writer's lane is kept from the readers, except that a quad
-       takes no writer in the cycle after one of its readers waited, nor in a cycle in which a
+       allocates one cell a cycle. A reader of a later cell of a TLP with no more than 16 of its
+       landing places taken is urgent. The writer's lane is kept from the readers, except that a
+       quad takes no writer in the cycle after one of its readers waited, nor in a cycle in which a
        reader that goes on to its next cell, with no more than 14 of its landing places taken,
-       needs the quad's only lane that ends with its stream. Readers take the other lanes. Among
-       readers, and among writers, a round robin per quad decides, starting after the port served
-       last. A writer that is not granted keeps its request and is served within eight of its
-       quad's writer grants.
+       needs the quad's only lane that ends with its stream or is urgent. Readers take the other
+       lanes. In the cycle after an urgent reader waited, and in the cycle in which an urgent reader
+       goes on to the quad as above, the quad takes no reader that is not urgent. Among readers,
+       and among writers, a round robin per quad decides, starting after the port served last. A
+       writer that is not granted keeps its request and is served within eight of its quad's writer
+       grants.
    * - A writer's preferred quad has no free cell
      - The cell goes to the quad with the most free cells, the lowest index on a tie (Quad striping in
        the specification).

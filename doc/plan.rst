@@ -644,11 +644,45 @@ lanes of quad 2 ending seven, eight, five and six slots ahead and reader 6 going
 2, lane 2 is the only one that ends with its stream. Without the rule the writer keeps it, and reader
 6 starts a slot or two late or waits, which its egress link sees as a gap.
 
+A reader whose request holds a later cell of a TLP is urgent while no more than 16 of its landing
+places are taken, because its partition cannot pause the link inside the TLP. An urgent reader that
+goes on to its next cell (under the rule for naming that quad above), or one that has waited, holds
+its quad for the next cycle. A held quad takes no writer, whatever its lanes, and no reader that is
+not urgent. Both flags are registered, so the reader round robin gains one AND term per request and
+the allocate loop none. A reader that asks late takes a lane that ends no later than its own stream
+when there is one, so that it still starts in time.
+
 On the way back, each egress port selects its word from the 16 bank output registers into an arrival
 register, which the placer can put between the bank columns and the port. A unit whose turn has come
 leaves from there, and any other waits in one of the port's three reorder entries, which are filled
 from the arrival register. ``rd_data`` is driven from these registers through one AND-OR level, so
 the arrival register costs no cycle of read latency.
+
+Pace inside a TLP
+-----------------
+
+A port reads at most one unit a cycle, so a TLP keeps up with its link only if each of its cells
+starts in the slot after the one before it ends. A reader asks for its next cell one cycle after
+its grant and can be decided in that cycle or in the two after it without losing a slot, provided
+its quad has a lane that ends by then. The urgent rule leaves it only two ways to lose a slot, and
+no arbitration of the lane scheme avoids either.
+
+* A quad grants one reader a cycle. When k urgent readers ask in one quad in one cycle, the last is
+  decided k - 1 cycles late and loses slots from k = 4 on.
+* A quad has four lanes, so it carries at most four units a cycle. While n ports with TLPs in progress
+  read cells of one quad, each gets at most 4/n of the link rate, half of it when all eight do.
+  Striping moves every TLP on to the next quad with each cell, so this lasts only as long as their
+  cells line up quad by quad.
+
+A reader also asks late when its landing count does not cover the cell, and at 92% lane load the
+only lane left may then end one or two slots after its stream. In the workload run of the
+testbench, each egress port loses 40 to 65 slots inside TLPs to waits for landing places, 65 to 100
+to such late lanes, up to 14 to the round robin and up to 7 to writers, in about 5,400 cycles. A
+lost slot puts the top a cycle further behind the bound of the egress protocol (Egress in the
+interface specification), and the link pauses when the partition's units in hand run out. Outside
+the lanes, the read engine holds one byte fix at a time and looks up the next only when the held one
+has been used, so successive fixed cells of one TLP are about 10 to 18 cycles apart, as in the
+``errors`` run.
 
 Quad striping
 -------------

@@ -711,6 +711,8 @@ module grasswren (
   logic [7:0][1:0]      rd_req_units;
   logic [7:0]           rd_next_valid;
   logic [7:0][1:0]      rd_next_quad;
+  logic [7:0]           rd_urgent;
+  logic [7:0]           rd_next_urgent;
   logic [7:0]           rd_grant;
   logic [7:0][127:0]    rd_data;
   logic [7:0]           rd_data_valid;
@@ -740,6 +742,8 @@ module grasswren (
     .rd_req_units  (rd_req_units),
     .rd_next_valid (rd_next_valid),
     .rd_next_quad  (rd_next_quad),
+    .rd_urgent     (rd_urgent),
+    .rd_next_urgent (rd_next_urgent),
     .rd_grant      (rd_grant),
     .rd_data       (rd_data),
     .rd_data_valid (rd_data_valid),
@@ -845,6 +849,8 @@ module grasswren (
     .rd_req_units        (rd_req_units),
     .rd_next_valid       (rd_next_valid),
     .rd_next_quad        (rd_next_quad),
+    .rd_urgent           (rd_urgent),
+    .rd_next_urgent      (rd_next_urgent),
     .rd_grant            (rd_grant),
     .rd_data             (rd_data),
     .rd_data_valid       (rd_data_valid),

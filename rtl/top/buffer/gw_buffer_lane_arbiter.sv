@@ -5,7 +5,9 @@
 // cycle ahead. One reader a quad takes any lane whose booking ends by slot
 // a+5 and starts right behind it, and each read grant is held back until three cycles before
 // its first slot, so the read latency seen from rd_grant stays fixed. A reader that goes on to
-// its next cell keeps the one lane of that quad that ends with its stream from the writers.
+// its next cell keeps the one lane of that quad that ends with its stream from the writers, and
+// a reader inside a TLP whose link is running low holds its quad against writers and other
+// readers.
 module gw_buffer_lane_arbiter (
   input  logic            clk,
   input  logic            rst_n,
@@ -28,6 +30,8 @@ module gw_buffer_lane_arbiter (
   input  logic [7:0][1:0] rd_req_units,
   input  logic [7:0]      rd_next_valid,
   input  logic [7:0][1:0] rd_next_quad,
+  input  logic [7:0]      rd_urgent,
+  input  logic [7:0]      rd_next_urgent,
   output logic [7:0]      rd_grant,
   output logic [7:0][9:0] rd_grant_cell,
   output logic [7:0][1:0] rd_grant_rot,
@@ -48,6 +52,10 @@ module gw_buffer_lane_arbiter (
   logic [3:0][3:0]             lane_near;
   logic [3:0]                  read_coming_next;
   logic [7:0][3:0]             read_coming_port;
+  logic [3:0]                  urgent_coming_next;
+  logic [7:0][3:0]             urgent_coming_port;
+  logic [3:0]                  urgent_held;
+  logic [3:0]                  urgent_held_next;
   logic [3:0]                  single_join_next;
   logic [3:0]                  writer_closed;
   logic [3:0]                  writer_closed_next;
@@ -242,10 +250,10 @@ module gw_buffer_lane_arbiter (
   end
 
   // Readers. Each port chooses its lane before the round robin picks one port a quad: a lane
-  // whose booking ends with the port's stream, else the lowest free one. A reader never decides
-  // while its last grant is still on the way, because rd_req only drops after it. To keep the
-  // request off the long paths, the choice is made for all four quads and the booking for all
-  // three starts, and the request only selects.
+  // whose booking ends with the port's stream, or by then when the port asks late, else the
+  // lowest free one. A reader never decides while its last grant is still on the way, because
+  // rd_req only drops after it. To keep the request off the long paths, the choice is made for
+  // all four quads and the booking for all three starts, and the request only selects.
   for (genvar port = 0; port < 8; port++) begin : g_read_port
     logic [3:0][3:0]      quad_best;
     logic [3:0][2:0]      start_pick;
@@ -267,7 +275,8 @@ module gw_buffer_lane_arbiter (
       logic [3:0] choice;
 
       for (genvar lane = 0; lane < 4; lane++) begin : g_fit
-        assign fit[lane] = read_free[quad][lane] & (lane_busy[quad][lane][1:0] == port_busy[port][1:0]);
+        assign fit[lane] = read_free[quad][lane] & ((port_busy[port][1:0] == 2'd2) ? (lane_busy[quad][lane][1:0] == 2'd2)
+                                                                                    : (lane_busy[quad][lane][1:0] <= port_busy[port][1:0]));
       end
 
       assign choice = (|fit) ? fit : read_free[quad];
@@ -330,10 +339,10 @@ module gw_buffer_lane_arbiter (
     assert property (@(posedge clk) disable iff (!rst_n || !checks_enable) (grant_line[port] != 3'd0) || (port_busy[port] <= 3'd2));
   end
 
-  // one reader per quad, round robin
+  // one reader per quad, round robin, and only urgent readers while the quad is held for them
   for (genvar quad = 0; quad < 4; quad++) begin : g_read_quad
     for (genvar port = 0; port < 8; port++) begin : g_read_claim
-      assign read_claim[quad][port] = read_want[port] & (read_quad[port] == 2'(quad));
+      assign read_claim[quad][port] = read_want[port] & (read_quad[port] == 2'(quad)) & (rd_urgent[port] | ~urgent_held[quad]);
     end
 
     gw_buffer_round_robin #(
@@ -400,6 +409,20 @@ module gw_buffer_lane_arbiter (
     end
   end
 
+  // Urgent readers. One that goes on, or one that has waited, holds its quad for the next
+  // cycle: the quad takes no writer whatever its lanes, and no reader that is not urgent. The
+  // hold is registered, so the round robin gains one AND term and the allocate none.
+  for (genvar port = 0; port < 8; port++) begin : g_urgent_coming
+    assign urgent_coming_port[port] = {4{grant_line[port][0] & rd_next_urgent[port]}} & 4'(4'd1 << rd_next_quad[port]);
+  end
+
+  always_comb begin
+    urgent_coming_next = '0;
+    for (int port = 0; port < 8; port++) begin
+      urgent_coming_next = urgent_coming_next | urgent_coming_port[port];
+    end
+  end
+
   for (genvar quad = 0; quad < 4; quad++) begin : g_single_join
     logic [3:0] joins_next;
 
@@ -414,15 +437,19 @@ module gw_buffer_lane_arbiter (
   // its readers has waited. The flag is registered, so neither decision gains logic, and the
   // quad-open AND has a single term for it.
   for (genvar quad = 0; quad < 4; quad++) begin : g_closed
+    assign urgent_held_next[quad] = urgent_coming_next[quad] | (|(read_wait & read_claim[quad] & rd_urgent));
     assign writer_closed_next[quad] = (read_coming_next[quad] & single_join_next[quad])
+                                    | urgent_coming_next[quad]
                                     | (|(read_wait & read_claim[quad]));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       writer_closed <= '0;
+      urgent_held <= '0;
     end else begin
       writer_closed <= writer_closed_next;
+      urgent_held <= urgent_held_next;
     end
   end
 

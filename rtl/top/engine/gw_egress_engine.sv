@@ -43,6 +43,8 @@ module gw_egress_engine (
   output logic [1:0]       rd_req_units,
   output logic             rd_next_valid,
   output logic [1:0]       rd_next_quad,
+  output logic             rd_urgent,
+  output logic             rd_next_urgent,
   input  logic             rd_grant,
   input  logic [127:0]     rd_data,
   input  logic             rd_data_valid,
@@ -785,6 +787,24 @@ module gw_egress_engine (
       rd_next_quad <= desc_head.address[9:8];
     end
   end
+
+  // Urgent reads. A later cell of a TLP is urgent while no more than 16 landing places are
+  // taken, because the partition cannot pause its link inside a TLP and the lane arbiter puts
+  // such a reader first. The hint for the next cell is urgent under the rule of rd_next_valid.
+  logic urgent_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      urgent_q <= 1'b0;
+      rd_next_urgent <= 1'b0;
+    end else begin
+      urgent_q <= raise ? !desc_head.first && landing_free_next >= 5'd4
+                        : rd_req_q && !rd_grant && !req_first_q && landing_free_next >= 5'd4;
+      rd_next_urgent <= !desc_empty && !head_discard && !desc_head.first && landing_free_q >= 5'd6;
+    end
+  end
+
+  assign rd_urgent = urgent_q;
 
   // A head that is discarded after its answer leaves the fix unused, so the fix register is
   // given up with it.
