@@ -514,11 +514,11 @@ it keeps the bound while each of those cells finds a lane of its quad that ends 
 cell before it. It does not guarantee the bound in general. A quad grants one reader a cycle and has
 four lanes, so ports whose TLPs read cells of one quad at once can lose slots, and while n of them do
 (n above 4), each is read at no more than 4/n of the link rate, half of it for all eight. A reader
-that waits for landing places can also find the quad's lanes taken when it asks. The read engine
-looks up one byte fix at a time, so a TLP whose successive cells carry fixes is read at about one cell
-in 10 to 18 cycles, and a cell whose descriptor comes back late is asked for late. Every slot lost
-beyond the bound can stop ``pipe_tx_valid`` for a cycle inside a TLP. Pace inside a TLP in the
-specification gives the figures of the workload run.
+that waits for landing places can also find the quad's lanes taken when it asks, and a cell whose
+descriptor comes back late is asked for late. Byte fixes are looked up ahead of their cells, so a
+TLP with fixed cells keeps the same pace as one without. Every slot lost beyond the bound can stop
+``pipe_tx_valid`` for a cycle inside a TLP. Pace inside a TLP in the specification gives the figures
+of the workload run.
 
 Unsupported Request completions are requested on ``egr_ur_*`` from the ingress port of the dropped
 request. The top keeps a count that starts at 4, sends a request only when the count is above zero,

@@ -687,9 +687,15 @@ testbench, each egress port loses 40 to 65 slots inside TLPs to waits for landin
 to such late lanes, up to 14 to the round robin and up to 7 to writers, in about 5,400 cycles. A
 lost slot puts the top a cycle further behind the bound of the egress protocol (Egress in the
 interface specification), and the link pauses when the partition's units in hand run out. Outside
-the lanes, the read engine holds one byte fix at a time and looks up the next only when the held one
-has been used, so successive fixed cells of one TLP are about 10 to 18 cycles apart, as in the
-``errors`` run.
+the lanes, a cell whose descriptor comes back late is asked for late.
+
+Byte fixes cost no slot. The read engine starts the lookup of a fixed cell as soon as its
+descriptor is queued and holds up to two fixes, counting those still being looked up. Each value
+leaves with unit 0 of its cell. A lookup takes about six cycles, so the fix of a TLP's second cell
+could come back after the first cell has been read. The first cell of a longer TLP is therefore
+asked for only once the descriptor of the second has come back and every lookup behind it has been
+answered. This wait applies only while the TLP's ingress port holds a byte-fix entry, since a TLP
+whose port holds none has no fixed cell.
 
 Quad striping
 -------------

@@ -186,6 +186,7 @@ module gw_cell_engine
   logic [15:0][44:0]     fix_table;
   logic [7:0][15:0]      egress_release;
   logic [15:0]           fix_release;
+  logic [7:0]            fix_busy;
 
   assign fix_table = fix_entry;
 
@@ -294,6 +295,7 @@ module gw_cell_engine
       .cfg_bus_sub         (cfg_bus_sub),
       .link_up             (link_up),
       .fix_entry           (fix_entry[p]),
+      .fix_busy            (fix_busy[p]),
       .fix_release         (fix_release[2*p +: 2])
     );
   end
@@ -349,6 +351,7 @@ module gw_cell_engine
       .fix_lookup_entry     (lookup_entry[e]),
       .fix_lookup_ack       (lookup_grant[e]),
       .fix_lookup_value     (lookup_value),
+      .fix_busy             (fix_busy),
       .fix_release          (egress_release[e]),
       .egr_valid            (egr_valid[e]),
       .egr_data             (egr_data[e]),

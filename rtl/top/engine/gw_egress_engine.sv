@@ -64,6 +64,7 @@ module gw_egress_engine (
   output logic [3:0]       fix_lookup_entry,
   input  logic             fix_lookup_ack,
   input  logic [44:0]      fix_lookup_value,
+  input  logic [7:0]       fix_busy,
   output logic [15:0]      fix_release,
 
   // partition
@@ -104,6 +105,7 @@ module gw_egress_engine (
     logic       first;
     logic       last;
     logic [4:0] fix;
+    logic       fixable;
     logic       discard;
   } cell_desc_t;
 
@@ -299,6 +301,19 @@ module gw_egress_engine (
     end
   end
 
+  // Ingress ports that hold a byte-fix entry, registered beside the engine. A TLP whose ingress
+  // port holds none has no fixed cell, since every entry of its cells is taken before it is queued
+  // and kept until the cell is read.
+  logic [7:0] fix_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fix_busy_q <= '0;
+    end else begin
+      fix_busy_q <= fix_busy;
+    end
+  end
+
   // cells ready to read
   cell_desc_t desc_in;
   cell_desc_t desc_head;
@@ -311,6 +326,7 @@ module gw_egress_engine (
   assign desc_in.first = known_hit || fetch_first_q;
   assign desc_in.last = known_hit ? known_last_q : word_last;
   assign desc_in.fix = known_hit ? known_fix_q : word_fix;
+  assign desc_in.fixable = fix_busy_q[known_hit ? known_ingress_q : word_ingress];
   assign desc_in.discard = known_hit ? rd_discard : fetch_discard_q;
 
   gw_engine_fifo #(
@@ -644,16 +660,47 @@ module gw_egress_engine (
     end
   end
 
-  // Byte fixes of the cell about to be read, one fixed cell in flight at a time. The table
-  // answers a few cycles after the request, and the head waits for the answer: it is neither
-  // read nor discarded while its lookup is out.
-  logic        fix_held_q;
-  logic [44:0] fix_value_q;
-  logic        fix_for_head_q;
-  logic        fix_asked_q;
-  logic        fix_needed;
-  logic        fix_used;
-  logic        head_discard;
+  // Byte fixes. Every fixed cell that enters the cell queue leaves its entry in the ask queue,
+  // and the lookup goes out from there while fewer than two values are held or on their way, so
+  // the value is usually back before the cell reaches the head. Values come back in cell order
+  // into two slots and leave in that order with unit 0 of their cell, or when a fixed cell is
+  // discarded or withdrawn. A fixed head waits for its value.
+  logic             ask_push;
+  logic [3:0]       ask_head;
+  logic [1:0]       ask_count;
+  logic [1:0]       lookups_out_q;
+  logic [1:0]       values_q;
+  logic [1:0]       values_raised_q;
+  logic [1:0][44:0] value_q;
+  logic             value_write_q;
+  logic             value_read_q;
+  logic [44:0]      value_used;
+  logic             value_ready;
+  logic             value_drop;
+  logic             fix_used;
+  logic             head_discard;
+
+  assign ask_push = (fetch_return || known_hit) && desc_in.fix[4];
+
+  gw_engine_fifo #(
+    .WIDTH         (4),
+    .DEPTH         (DESC_DEPTH),
+    .HEAD_REGISTER (1'b1)
+  ) u_ask_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .checks_enable (checks_enable),
+    .push          (ask_push),
+    .push_data     (desc_in.fix[3:0]),
+    .pop           (fix_lookup_valid),
+    .head          (ask_head),
+    .count         (ask_count)
+  );
+
+  assign fix_lookup_valid = ask_count != '0 && 3'(lookups_out_q) + 3'(values_q) < 3'd2;
+  assign fix_lookup_entry = ask_head;
+  assign value_ready = values_q > values_raised_q;
+  assign value_used = value_q[value_read_q];
 
   // A TLP whose first cell reaches the head while the link is down is discarded whole, like a
   // drained head, since none of it can go out. A TLP that has started is read to its end,
@@ -673,10 +720,6 @@ module gw_egress_engine (
       skip_tlp_q <= head_skip && !desc_head.last;
     end
   end
-
-  assign fix_needed = !desc_empty && !head_discard && desc_head.fix[4] && !fix_for_head_q;
-  assign fix_lookup_valid = fix_needed && !fix_held_q && !fix_asked_q;
-  assign fix_lookup_entry = desc_head.fix[3:0];
 
   // landing buffer and free queue
   logic [4:0]  landing_free_q;
@@ -702,6 +745,7 @@ module gw_egress_engine (
   logic       unit_last;
   logic       rd_req_q;
   logic       req_first_q;
+  logic       req_fixable_q;
   logic       req_last_q;
   logic [4:0] req_fix_q;
   logic       req_open;
@@ -714,8 +758,13 @@ module gw_egress_engine (
               && !desc_empty
               && !head_discard
               && room
-              && (!desc_head.fix[4] || fix_for_head_q);
-  assign discard_free = !desc_empty && head_discard && room && !rd_req_q && !flight_pop && !fix_asked_q;
+              && (!desc_head.fix[4] || value_ready);
+  assign discard_free = !desc_empty
+                     && head_discard
+                     && room
+                     && !rd_req_q
+                     && !flight_pop
+                     && (!desc_head.fix[4] || (value_ready && values_raised_q == '0));
   assign desc_pop = raise || discard_free;
 
   // Port reset. The request is hidden from the lane arbiter in the first cycle of port_reset,
@@ -751,6 +800,7 @@ module gw_egress_engine (
       rd_req_rot <= desc_head.rot;
       rd_req_units <= desc_head.units;
       req_first_q <= desc_head.first;
+      req_fixable_q <= desc_head.fixable;
       req_last_q <= desc_head.last;
       req_fix_q <= desc_head.fix;
     end
@@ -772,7 +822,36 @@ module gw_egress_engine (
     end
   end
 
-  assign rd_req = rd_req_q && places_q && !port_reset;
+  // The first cell of a longer TLP whose ingress port holds a byte-fix entry is not shown until
+  // the descriptor of the second has come back and every lookup of a fixed cell behind it is
+  // answered. A fixed second cell would otherwise start its lookup about when the first cell is
+  // granted and fall some six cycles behind it, which the link sees as a gap inside the TLP. A
+  // lookup that cannot go out for want of a slot is not waited for.
+  logic req_first_next;
+  logic req_last_next;
+  logic req_fixable_next;
+  logic second_known;
+  logic lookups_open;
+  logic first_wait_q;
+
+  assign req_first_next = raise ? desc_head.first : req_first_q;
+  assign req_last_next = raise ? desc_head.last : req_last_q;
+  assign req_fixable_next = raise ? desc_head.fixable : req_fixable_q;
+  assign second_known = 3'(desc_count) - 3'(desc_pop) + 3'(fetch_return || known_hit) != 3'd0;
+  assign lookups_open = ask_push || fix_lookup_valid || lookups_out_q != '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_wait_q <= 1'b0;
+    end else begin
+      first_wait_q <= req_first_next
+                   && !req_last_next
+                   && req_fixable_next
+                   && (!second_known || lookups_open);
+    end
+  end
+
+  assign rd_req = rd_req_q && places_q && !port_reset && !first_wait_q;
 
   // Quad of the cell that the request register takes at the next grant, a hint for the lane
   // arbiter. It is registered here and read in the cycle of the grant, when it still names the
@@ -806,42 +885,50 @@ module gw_egress_engine (
 
   assign rd_urgent = urgent_q;
 
-  // A head that is discarded after its answer leaves the fix unused, so the fix register is
-  // given up with it.
+  // Fix slots. A discarded head gives up its value only when no raised cell holds one, so the
+  // value that leaves is always the oldest.
+  logic raise_fixed;
+  logic withdraw_fixed;
+  logic value_pop;
+
+  assign raise_fixed = raise && desc_head.fix[4];
+  assign withdraw_fixed = withdraw && req_fix_q[4];
+  assign value_drop = (discard_free && desc_head.fix[4]) || withdraw_fixed;
+  assign value_pop = fix_used || value_drop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fix_asked_q <= 1'b0;
-      fix_held_q <= 1'b0;
-      fix_for_head_q <= 1'b0;
+      lookups_out_q <= '0;
+      values_q <= '0;
+      values_raised_q <= '0;
+      value_write_q <= 1'b0;
+      value_read_q <= 1'b0;
     end else begin
+      lookups_out_q <= lookups_out_q + 2'(fix_lookup_valid) - 2'(fix_lookup_ack);
+      values_q <= values_q + 2'(fix_lookup_ack) - 2'(value_pop);
+      values_raised_q <= values_raised_q + 2'(raise_fixed) - 2'(fix_used) - 2'(withdraw_fixed);
       if (fix_lookup_ack) begin
-        fix_asked_q <= 1'b0;
-      end else if (fix_lookup_valid) begin
-        fix_asked_q <= 1'b1;
+        value_write_q <= !value_write_q;
       end
-
-      if (fix_lookup_ack) begin
-        fix_held_q <= 1'b1;
-        fix_for_head_q <= 1'b1;
-      end else if (fix_used || (discard_free && fix_for_head_q) || (withdraw && req_fix_q[4])) begin
-        fix_held_q <= 1'b0;
-      end
-      if (raise || discard_free) begin
-        fix_for_head_q <= 1'b0;
+      if (value_pop) begin
+        value_read_q <= !value_read_q;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (fix_lookup_ack) begin
-      fix_value_q <= fix_lookup_value;
+      value_q[value_write_q] <= fix_lookup_value;
     end
   end
 
-  // an answer only comes for the lookup that is out
+  // answers only for lookups out, one value leaves at a time, and a used value is held
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
-      assert (!fix_lookup_ack || fix_asked_q);
+      assert (!fix_lookup_ack || lookups_out_q != '0);
+      assert (!(fix_used && value_drop));
+      assert (!fix_used || values_raised_q != '0);
+      assert (3'(values_q) + 3'(lookups_out_q) <= 3'd2);
     end
   end
 
@@ -921,7 +1008,7 @@ module gw_egress_engine (
       egr_valid <= send;
       egr_last <= send && flight_head.last && unit_last;
       egr_cell_start <= send && unit_q == '0;
-      egr_fix_valid <= (fix_used && !head_lost) ? fix_value_q[2:0] : 3'd0;
+      egr_fix_valid <= (fix_used && !head_lost) ? value_used[2:0] : 3'd0;
     end
   end
 
@@ -932,8 +1019,8 @@ module gw_egress_engine (
       if (flight_head.last && unit_last) begin
         egr_dwords <= (flight_head.first && unit_q == '0) ? 2'd3 : last_dwords_q;
       end
-      egr_fix_offset <= fix_value_q[20:3];
-      egr_fix_value <= fix_value_q[44:21];
+      egr_fix_offset <= value_used[20:3];
+      egr_fix_value <= value_used[44:21];
     end
     if (rd_data_valid && flight_head.first && unit_q == '0) begin
       last_dwords_q <= header_dwords;

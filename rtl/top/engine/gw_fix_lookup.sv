@@ -1,8 +1,9 @@
-// Shared read port of the byte-fix table for the eight egress engines. A request is a one-cycle
-// pulse that is held here until the round robin takes it, and its answer comes back as a pulse
-// with the entry's value four cycles after the grant. The requesters, the table and this block
-// lie far apart, so each step gets a cycle of its own: request, grant, the index sent to each
-// ingress port's pair of entries, the pick of one entry there, and the merge of the eight picks.
+// Shared read port of the byte-fix table for the eight egress engines. A requester can have two
+// requests waiting, each a one-cycle pulse, and the round robin takes one a cycle. Its answer comes
+// back as a pulse with the entry's value four cycles after the grant, in request order. The
+// requesters, the table and this block lie far apart, so each step gets a cycle of its own: request,
+// grant, the index sent to each ingress port's pair of entries, the pick of one entry there, and the
+// merge of the eight picks.
 module gw_fix_lookup (
   input  logic              clk,
   input  logic              rst_n,
@@ -17,8 +18,11 @@ module gw_fix_lookup (
   output logic [44:0]       answer_value
 );
 
-  logic [7:0]       pending_q;
-  logic [7:0][3:0]  entry_q;
+  logic [7:0][1:0]  pending_q;
+  logic [7:0][1:0][3:0] entry_q;
+  logic [7:0]       write_slot_q;
+  logic [7:0]       read_slot_q;
+  logic [7:0]       waiting;
   logic [7:0]       grant;
   logic [7:0]       grant_q;
   logic [7:0]       indexed_q;
@@ -27,19 +31,30 @@ module gw_fix_lookup (
   logic [7:0][44:0] pick_q;
   logic [44:0]      merged;
 
-  // held requests
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending_q <= '0;
-    end else begin
-      pending_q <= (pending_q & ~grant) | request;
-    end
-  end
-
+  // Held requests, two slots per requester. A slot is given up when its grant is registered, the
+  // cycle in which its entry is read for the index.
   for (genvar e = 0; e < 8; e++) begin : g_entry
+    assign waiting[e] = pending_q[e] != '0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pending_q[e] <= '0;
+        write_slot_q[e] <= 1'b0;
+        read_slot_q[e] <= 1'b0;
+      end else begin
+        pending_q[e] <= pending_q[e] - 2'(grant[e]) + 2'(request[e]);
+        if (request[e]) begin
+          write_slot_q[e] <= !write_slot_q[e];
+        end
+        if (grant_q[e]) begin
+          read_slot_q[e] <= !read_slot_q[e];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (request[e]) begin
-        entry_q[e] <= request_entry[e];
+        entry_q[e][write_slot_q[e]] <= request_entry[e];
       end
     end
   end
@@ -49,7 +64,7 @@ module gw_fix_lookup (
   ) u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .request (pending_q),
+    .request (waiting),
     .take    (1'b1),
     .grant   (grant)
   );
@@ -58,7 +73,7 @@ module gw_fix_lookup (
   always_comb begin
     index = '0;
     for (int e = 0; e < 8; e++) begin
-      index = index | ({4{grant_q[e]}} & entry_q[e]);
+      index = index | ({4{grant_q[e]}} & entry_q[e][read_slot_q[e]]);
     end
   end
 
@@ -102,10 +117,12 @@ module gw_fix_lookup (
     answer_value <= merged;
   end
 
-  // a requester waits for its answer before it asks again
+  // a requester never asks with two requests waiting for their grant
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
-      assert ((request & (pending_q | grant_q | indexed_q | picked_q | answer)) == '0);
+      for (int e = 0; e < 8; e++) begin
+        assert (!(request[e] && pending_q[e] == 2'd2));
+      end
     end
   end
 

@@ -96,6 +96,7 @@ module gw_ingress_engine
 
   // byte-fix entries 2*PORT and 2*PORT+1
   output logic [1:0][44:0] fix_entry,
+  output logic             fix_busy,
   input  logic [1:0]       fix_release
 );
 
@@ -696,6 +697,7 @@ module gw_ingress_engine
   end
 
   assign fix_entry = fix_value_q;
+  assign fix_busy = fix_in_use_q != '0;
 
   // in-order stage state
   typedef enum logic [2:0] {
