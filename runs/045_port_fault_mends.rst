@@ -29,7 +29,7 @@ The same bench and partition bench were run on the RTL of ``045bf2d`` and on the
 
    * - check
      - RTL of ``045bf2d``
-     - mended RTL (``dcbe986``)
+     - mended RTL (``75c1abd``)
    * - byte fix of a dropped write's open cell (``errors``)
      - assertion at ``gw_ingress_engine.sv:1502``
      - Y arrives intact
@@ -44,7 +44,7 @@ The same bench and partition bench were run on the RTL of ``045bf2d`` and on the
      - pass
    * - ``pipe_tx_valid`` inside flits (every run)
      - falls in 8 of 12 runs, 68 times in ``workload``
-     - falls in 3 runs: ``workload`` 3, ``errors`` 29, ``reset_all`` 2
+     - falls in 2 runs: ``workload`` 3, ``reset_all`` 2 (``errors`` 29 before the fix lookups ran ahead)
    * - 14 reads to seven ports in one flit (``latency``)
      - 28 to 52 cycles, figure 52
      - 22 cycles
@@ -68,7 +68,7 @@ The same bench and partition bench were run on the RTL of ``045bf2d`` and on the
      - pass
    * - bench items passed
      - 14 of 24
-     - 20 of 24
+     - 21 of 24
    * - ``credits_full_rate`` 64-byte writes
      - 904 per mille
      - 937 per mille
@@ -90,7 +90,9 @@ Mends
   the port's own reset.
 * Transmit stream: the packer starts a TLP only with the rest of it, or two units after its header,
   in the egress FIFO; the top reads the later cells of a TLP ahead of other reads and writes in their
-  quad; a data link reset between flits starts an init flit at once.
+  quad; the byte-fix lookups of a TLP's later cells run ahead of the cells, and while the ingress
+  port holds a fix entry the first cell of a multi-cell TLP waits until the next descriptor and its
+  lookups are back; a data link reset between flits starts an init flit at once.
 * Latency: one list per egress queue per flit, kept beside the egress port and spliced at every port
   at once, Posted first. A write count that stepped over its target once hung a commit engine in the
   first merge (port 0's writes never delivered in ``credits_full_rate``); it now counts as reached.
@@ -101,10 +103,16 @@ Mends
 What stays open
 ---------------
 
-* ``pipe_tx_valid`` still falls inside TLPs: the read engine looks up one byte fix at a time, so
-  successive fixed cells leave 10 to 18 cycles apart (``errors``), and under load a later cell can
-  find no lane of its quad in time (``workload``, ``reset_all``). The top does not guarantee the pace
-  when more than four ports read cells of one quad (Pace inside a TLP in the specification).
+* ``pipe_tx_valid`` still falls inside TLPs. In ``workload`` (3 falls) four or five readers ask for
+  one quad at once and a later cell waits 4 to 6 cycles for its lane; the top does not guarantee the
+  pace while more than four ports read cells of one quad (Pace inside a TLP in the specification). In
+  ``reset_all`` (2 falls) the descriptor of a TLP's second cell came back late. Holding the first cell
+  of every multi-cell TLP until the second descriptor is back passed ``reset_all`` in a scratch build
+  but lowered the workload figure from 797 to 792 and kept its falls, so it was left out.
+* With the fix lookups ahead, the ``errors`` run passes at the sign-off seed and at seeds 2 to 18 has
+  no fall, but at seeds 2, 13 and 18 one stuck-bit case takes 8 Naks for one bad flit against the
+  check's 6 (4 on the RTL before it). The top grants the port's cells on time there, and the extra
+  rejections are bad verdicts of the partition's receive path, whose cause is not traced.
 * The check for the reset during an FC crossing (``fc_reset`` in the partition bench, and 96 resets
   in ``reset_each``) never failed on ``045bf2d``, at 100 and at 1,000 resets, so the mend of the
   handshake resets has no test that was seen to fail before it.
