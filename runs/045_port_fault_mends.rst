@@ -123,4 +123,5 @@ What stays open
 * 36-byte writes from one source to one destination carry 548 to 630 per mille over clock phases and
   seeds, below the credit limit's 61% at some phases.
 * The per-queue lists add about 13,200 flops to the top's queue control (its cells from about 16,000
-  to 33,600 in a generic count), and the bench's runs take 65 s against 40 s.
+  to 33,600 in a generic count). The top maps to 355,772 cells at synthesis in CI on a fresh clone of
+  ``3bc74cc``, against 315,020 before these mends. The bench's runs take 66 s against 40 s.

@@ -539,3 +539,27 @@ in this folder.
      - 315,020 (synthesis)
      - 280,613 (design area with partitions and SRAMs, 71%)
      - ``044_top_clock_tree.rst``
+   * - 045
+     - 75c1abd
+     - both (RTL)
+     - bench (21 of 24 items)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 355,772 top at synthesis (``3bc74cc``)
+     - \-
+     - ``045_port_fault_mends.rst``
+   * - 046
+     - 0e801d7 (judged at d51d964)
+     - port_partition
+     - sign-off
+     - +4.5 (flow), +4.5 (sign-off)
+     - 0
+     - +7.1 (flow), +7.1 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 58,631 (synthesis), 66,877 (final)
+     - 14,577 (design area, 60%)
+     - ``046_partition_rebuild.rst``
