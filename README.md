@@ -67,7 +67,8 @@ partner.
 
 Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
 - `pipe_tx_valid` still falls inside TLPs in two bench runs (`workload` 3 times, `reset_all`
-  twice; 68 times in `workload` before run 045). The partition starts a TLP only with the rest of it,
+  twice; 68 times in `workload` before run 045), and with the partition's netlists in `workload`
+  from every start and in `ordering`, `routing` and `reset_each` from some starts (run 046). The partition starts a TLP only with the rest of it,
   or two units after its header, in its egress FIFO, and the top reads a TLP's later cells ahead of
   other reads and writes and looks up their byte fixes ahead, but it cannot guarantee the pace while
   more than four ports read cells of one quad, and a late descriptor can also leave a gap (Pace
