@@ -109,7 +109,7 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   -2,230 ps before repair, with the enable and `scan_mode` nets of 3,428 gate copies unbuffered.
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`;
   the scan shift script renames them, the flow does not yet.
-- CI takes about 34 minutes against an aim of 20 (2,434 s on a fresh clone of `3bc74cc`, exit status 0), most of it the top's synthesis and its
+- CI takes 33 to 41 minutes against an aim of 20 (1,960 s on a fresh clone of `1077231` and 2,434 s at `3bc74cc`, exit status 0), most of it the top's synthesis and its
   early sign-off run.
 
 ## Building
