@@ -501,24 +501,21 @@ starts reading a cell only when the count covers the cell's units, subtracts the
 adds one for every ``egr_unit_done`` pulse in its input register. The partition pulses
 ``egr_unit_done`` once for every unit that it moves into the egress FIFO.
 
-The partition starts a TLP on its link only when the rest of the TLP, or the two units after its
-header, wait in its egress FIFO, and it fills the flit with NOPs until then. A unit on ``egr_*``
-reaches its beat about six cycles later, and the link takes up to one unit a cycle. ``pipe_tx_valid``
-stays high inside a TLP when the top sends unit u of every TLP no later than cycle f + u + 1, where f
-is the cycle of the TLP's first unit on ``egr_valid``. The cycles in which the top's count of free
-places does not cover the next cell are not counted, since the landing buffer then holds more than
-the link needs for them.
+The partition starts a TLP on its link only when the rest of the TLP, or the four units after its
+header, wait in its egress FIFO, and it fills the flit with NOPs until then. It counts the rest from
+the header's type and Length. A unit on ``egr_*`` reaches its beat about six cycles later, and the
+link takes up to one unit a cycle. ``pipe_tx_valid`` stays high inside a TLP when the top sends unit u
+of every TLP no later than cycle f + u + 3, where f is the cycle of the TLP's first unit on
+``egr_valid``. The cycles in which the top's count of free places does not cover the next cell are
+not counted, since the landing buffer then holds more than the link needs for them.
 
-The top reads the later cells of a TLP ahead of the other readers and the writers of their quad, and
-it keeps the bound while each of those cells finds a lane of its quad that ends by the end of the
-cell before it. It does not guarantee the bound in general. A quad grants one reader a cycle and has
-four lanes, so ports whose TLPs read cells of one quad at once can lose slots, and while n of them do
-(n above 4), each is read at no more than 4/n of the link rate, half of it for all eight. A reader
-that waits for landing places can also find the quad's lanes taken when it asks, and a cell whose
-descriptor comes back late is asked for late. Byte fixes are looked up ahead of their cells, so a
-TLP with fixed cells keeps the same pace as one without. Every slot lost beyond the bound can stop
-``pipe_tx_valid`` for a cycle inside a TLP. Pace inside a TLP in the specification gives the figures
-of the workload run.
+The top reads the later cells of a TLP ahead of the other readers and the writers of their quad, but
+it does not guarantee the bound in general. A quad grants one reader a cycle and has four lanes, so
+ports whose TLPs read cells of one quad at once can lose slots, and while n of them do (n above 4),
+each is read at no more than 4/n of the link rate. A cell whose descriptor comes back late is also
+asked for late. Byte fixes are looked up ahead of their cells, so a TLP with fixed cells keeps the
+same pace as one without. Pace inside a TLP in the specification gives the lateness measured in the
+testbench.
 
 Unsupported Request completions are requested on ``egr_ur_*`` from the ingress port of the dropped
 request. The top keeps a count that starts at 4, sends a request only when the count is above zero,

@@ -1017,12 +1017,15 @@ read is granted. The flit builder packs TLPs into the TLP bytes, adds the DLP, t
 bytes, and sends a beat on each cycle that ``pipe_tx_ready`` is high. A Nak replays from the named
 sequence before any new flit.
 
-A flit cannot pause inside a TLP, so the packer starts a TLP only when the rest of it, or the two
-units after its header, wait in the egress FIFO, and pads the flit with NOPs until then. The units in
-hand cover a short pause of the top at the start of the TLP, and the top must keep every later unit
-ahead of the link (Egress in the interface specification). A larger threshold would cover longer
-pauses, but the link would then wait at TLP starts, and the landing loop has no spare places to make
-that time up.
+A flit cannot pause inside a TLP, so the packer starts a TLP only when the rest of it, or the four
+units after its header, wait in the egress FIFO, and pads the flit with NOPs until then. It counts
+the rest from the header's type and Length, so a TLP of up to five units starts only when whole. The
+units in hand cover three slots that the top loses before the TLP ends (Egress in the interface
+specification). A larger threshold would cover more, but where the top reads a port no faster than
+its link, as in a drain of 512-byte writes, each TLP start then waits and the link loses that time.
+In that drain, five units gave 980 to 986 per mille and eight gave 885 to 912, against 996 to 1,000
+with four. A TLP that starts whole costs 64-byte writes at full rate 10 per mille, since they wait
+for their second cell.
 
 The landing buffer must hold every unit that is on its way while the egress FIFO is full, so its size
 is the rate times the loop of a place. A place is taken in the cycle g in which the read is granted

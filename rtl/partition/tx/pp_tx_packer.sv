@@ -1,7 +1,7 @@
 // The packer realigns egress FIFO units into the dwords of flit beats. Up to seven dwords
 // wait in the held buffer, and the unit register in front of it is merged in the cycle it
 // is taken, so a beat can use a unit that has just arrived. A TLP starts only when the rest
-// of it, or the next two of its units, wait in the egress FIFO, and beats are padded with
+// of it, or the next four of its units, wait in the egress FIFO, and beats are padded with
 // NOP dwords until then, as at a TLP end. Inside a TLP a beat that lacks data is not ready,
 // and the flit builder waits for the rest of the TLP. A data link reset empties the packer,
 // and every unit is then dropped until the link is up and the TLP being dropped has ended.
@@ -27,6 +27,7 @@ module pp_tx_packer (
 );
 
   localparam int HELD_DWORDS = 7;
+  localparam int START_UNITS = 4;
 
   // egress FIFO entry fields
   logic [127:0] fifo_data;
@@ -49,6 +50,7 @@ module pp_tx_packer (
   logic         drop_inside;
   logic         after_end;
   logic         unit_first;
+  logic [3:0]   unit_start_need;
   logic         start_ready;
 
   // merge of held dwords and the unit
@@ -133,11 +135,31 @@ module pp_tx_packer (
     end
   end
 
-  // TLP start gate. The units in hand let the link ride out a short pause of the top between
-  // cells. The level seen at a pop still counts the popped unit, and the FIFO head is the
-  // unit after the waiting header, so a two-unit TLP is whole when that head is its last.
-  // The gate is registered to keep it off the merge, which is safe because nothing leaves
-  // the FIFO while a start waits.
+  // TLP start gate. The units in hand let the link ride out late cells from the top. A
+  // header needs the rest of its TLP, up to START_UNITS units, behind it in the FIFO; the
+  // count comes from its type and Length (16-byte header, data in whole units). The level
+  // seen at a pop still counts the popped unit, and a FIFO head that ends the TLP also lets
+  // it start. The gate is registered to keep it off the merge, which is safe because
+  // nothing leaves the FIFO while a start waits.
+  logic [7:0]  head_type;
+  logic [9:0]  head_length;
+  logic [10:0] head_data_dwords;
+  logic [3:0]  head_start_need;
+
+  assign head_type = fifo_data[7:0];
+  assign head_length = {fifo_data[25:24], fifo_data[23:16]};
+
+  always_comb begin
+    case (head_type)
+      gw_pkg::TYPE_MWR, gw_pkg::TYPE_CPLD: head_data_dwords = (head_length == 10'd0) ? 11'd1024 : {1'b0, head_length};
+      gw_pkg::TYPE_CFGWR: head_data_dwords = 11'd1;
+      default: head_data_dwords = 11'd0;
+    endcase
+  end
+
+  assign head_start_need = (head_data_dwords > 11'(4 * (START_UNITS - 1))) ? 4'(START_UNITS)
+                         : 4'((head_data_dwords + 11'd3) >> 2);
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       after_end <= 1'b1;
@@ -147,12 +169,19 @@ module pp_tx_packer (
   end
 
   always_ff @(posedge clk) begin
+    if (fifo_pop && !dropping) begin
+      unit_start_need <= head_start_need;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_ready <= 1'b0;
     end else if (fifo_pop && !dropping) begin
-      start_ready <= !after_end || fifo_last || fifo_level > 5'd2;
+      start_ready <= !after_end || fifo_last || fifo_level > 5'(head_start_need);
     end else begin
-      start_ready <= !unit_first || unit_last || fifo_level >= 5'd2 || (!fifo_empty && fifo_last);
+      start_ready <= !unit_first || unit_last || fifo_level >= 5'(unit_start_need)
+                   || (!fifo_empty && fifo_last);
     end
   end
 
