@@ -383,6 +383,12 @@ it ends, the replay of 20 starts from the checkpoint and is accepted, and flit 2
 instead the bad flit 20 was itself corrected, the flit after it is tainted and judged bad when it
 ends, so the flit after that starts clean.
 
+The verdict entry of a corrected flit goes into the unit store as the flit ends, and its late verdict
+takes its place as it leaves the store. A backlog in the store can keep that entry there past the end
+of the next flit, so the partition holds the late verdicts of two flits. A corrected flit that ends
+while two are held is judged bad at once and Naked, like a flit that the store refuses. That needs a
+verdict entry held in the store for more than two flit times (32 cycles).
+
 The unit store rewinds as well. It keeps the place of each flit's first unit, and a flit that closes
 bad whatever its CRC says (dropped, misframed, tainted, or out of sequence) loses the units that are
 still in the store. Its verdict entry takes their place. After a late bad verdict the units that the

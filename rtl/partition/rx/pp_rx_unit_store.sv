@@ -124,8 +124,8 @@ module pp_rx_unit_store
   // read, with a one-hot select over entry 3*row + bank
   logic [ENTRY_BITS-1:0] head;
   logic out_valid_q;
-  logic placeholder_valid_q;
-  logic [4:0] placeholder_ahead_q;
+  logic [1:0] placeholder_valid_q;
+  logic [4:0] placeholder_ahead_q [2];
   logic placeholder_at_head_q;
 
   always_comb begin
@@ -138,32 +138,45 @@ module pp_rx_unit_store
   assign load = count_q != 5'd0 && (!out_valid_q || !fifo_full) && !(placeholder_at_head_q && !late_valid);
   assign late_taken = load && placeholder_at_head_q;
 
-  // At most one placeholder is in the store. We count the entries ahead of it rather than
-  // decode the head, so that the read does not wait on the wide head multiplexer.
+  // At most two placeholders are in the store, the older one in place 0. We count the entries
+  // ahead of each rather than decode the head, so that the read does not wait on the wide head
+  // multiplexer.
   logic placeholder_write;
-  logic placeholder_valid_next;
-  logic [4:0] placeholder_ahead_next;
+  logic [1:0] placeholder_valid_next;
+  logic [4:0] placeholder_ahead_next [2];
 
   assign placeholder_write = write_c && entry_c[ENTRY_BITS-1] && entry_c[0];
 
   always_comb begin
-    placeholder_valid_next = placeholder_valid_q && !late_taken;
-    placeholder_ahead_next = placeholder_ahead_q - 5'(load && !placeholder_at_head_q);
+    placeholder_valid_next = placeholder_valid_q;
+    placeholder_ahead_next[0] = placeholder_ahead_q[0] - 5'(load && !placeholder_at_head_q);
+    placeholder_ahead_next[1] = placeholder_ahead_q[1] - 5'(load);
+    if (late_taken) begin
+      placeholder_valid_next = {1'b0, placeholder_valid_q[1]};
+      placeholder_ahead_next[0] = placeholder_ahead_next[1];
+    end
     if (placeholder_write) begin
-      placeholder_valid_next = 1'b1;
-      placeholder_ahead_next = base_count + 5'(rank_c);
+      if (placeholder_valid_next[0]) begin
+        placeholder_valid_next[1] = 1'b1;
+        placeholder_ahead_next[1] = base_count + 5'(rank_c);
+      end else begin
+        placeholder_valid_next[0] = 1'b1;
+        placeholder_ahead_next[0] = base_count + 5'(rank_c);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      placeholder_valid_q <= 1'b0;
-      placeholder_ahead_q <= 5'd0;
+      placeholder_valid_q <= 2'b00;
+      placeholder_ahead_q[0] <= 5'd0;
+      placeholder_ahead_q[1] <= 5'd0;
       placeholder_at_head_q <= 1'b0;
     end else begin
       placeholder_valid_q <= placeholder_valid_next;
-      placeholder_ahead_q <= placeholder_ahead_next;
-      placeholder_at_head_q <= placeholder_valid_next && placeholder_ahead_next == 5'd0;
+      placeholder_ahead_q[0] <= placeholder_ahead_next[0];
+      placeholder_ahead_q[1] <= placeholder_ahead_next[1];
+      placeholder_at_head_q <= placeholder_valid_next[0] && placeholder_ahead_next[0] == 5'd0;
     end
   end
 

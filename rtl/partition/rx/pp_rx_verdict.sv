@@ -2,8 +2,8 @@
 // beat, from the CRC difference, and its verdict entry goes into the unit store at once. Any
 // other flit leaves a placeholder entry there, to keep its place after its units, and is judged
 // when the decoder is done; its word is held here until it replaces the placeholder on the way
-// out. Only one such word can be outstanding, so a second corrected flit that closes before the
-// first has left is judged bad at once. So is a corrected flit that is bad whatever the decoder
+// out. Two such words can be held, so a third corrected flit that closes before the oldest has
+// left is judged bad at once. So is a corrected flit that is bad whatever the decoder
 // finds (a payload flit out of sequence, or a dropped, misframed or tainted flit), because the
 // flit behind it would otherwise run from its snapshot and be discarded with it. A flit cut
 // short by an early start is judged bad once any decode ahead of it is finished. Corrected payload bytes become byte fixes, grouped by cell
@@ -135,6 +135,7 @@ module pp_rx_verdict
 
   // which flit is judged now
   logic late_busy_q;
+  logic late_full_q;
   logic placeholder_written_q;
   logic late_tag_q;
   logic abort_pending_q;
@@ -151,7 +152,7 @@ module pp_rx_verdict
                     || flit_framing[close_tag] || flit_tainted[close_tag];
   assign order_bad = close_valid && !fec_clean
                      && (out_of_order && !close_init && link_state == UP || unusable);
-  assign late_start = close_valid && !fec_clean && !order_bad && !late_busy_q && !late_valid;
+  assign late_start = close_valid && !fec_clean && !order_bad && !late_busy_q && !late_full_q;
   assign judge_clean = close_valid && !late_start;
   assign judge_late = decode_done && late_busy_q;
   assign judge_abort = abort_pending_q && !late_busy_q && !close_valid;
@@ -458,26 +459,52 @@ module pp_rx_verdict
   assign verdict_entry = late_start ? {1'b1, 128'h0, 12'h001}
                                     : {1'b1, 22'h0, 104'h0, judge_tag, judge_good, 12'h000};
 
+  // late words, read in the order judged
+  logic [VERDICT_BITS-1:0] held_word_q [2];
+  logic held_write_q;
+  logic held_read_q;
+  logic [1:0] held_count_q;
+  logic held_push;
+  logic [1:0] held_count_next;
+
+  assign held_push = judge_late && placeholder_written_q;
+  assign held_count_next = held_count_q + 2'(held_push) - 2'(late_taken);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      held_write_q <= 1'b0;
+      held_read_q <= 1'b0;
+      held_count_q <= 2'd0;
       late_valid <= 1'b0;
+      late_full_q <= 1'b0;
       resend_request <= 1'b0;
       link_valid <= 1'b0;
     end else begin
-      if (judge_late && placeholder_written_q) begin
-        late_valid <= 1'b1;
-      end else if (late_taken) begin
-        late_valid <= 1'b0;
+      if (held_push) begin
+        held_write_q <= !held_write_q;
       end
+      if (late_taken) begin
+        held_read_q <= !held_read_q;
+      end
+      held_count_q <= held_count_next;
+      late_valid <= held_count_next != 2'd0;
+      late_full_q <= held_count_next == 2'd2;
       resend_request <= judge_valid && !judge_good && (judge_late ? placeholder_written_q : write_now);
       link_valid <= judge_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (judge_late) begin
-      late_word <= word;
+  for (genvar n = 0; n < 2; n++) begin : g_held
+    always_ff @(posedge clk) begin
+      if (judge_late && held_write_q == 1'(n)) begin
+        held_word_q[n] <= word;
+      end
     end
+  end
+
+  assign late_word = held_read_q ? held_word_q[1] : held_word_q[0];
+
+  always_ff @(posedge clk) begin
     link_intact <= intact;
     link_accepted <= accepted;
     link_nak_cause <= nak_cause;
