@@ -394,14 +394,16 @@ The top orders cells and verdicts by flit tag. The cells of the next flit may be
 verdict of this flit arrives, so the top counts the cells granted since the last verdict for each tag.
 A verdict is taken after the cells of its own tag, and cells of the other tag wait until it has
 arrived. The partition holds one verdict at a time, so at most two flits are mixed. A verdict whose
-flit has no cells and no fixes changes nothing on the top. It is counted in ``BAD_FLIT_COUNT`` when bad
-but not queued, which bounds the verdict queue: every queued verdict but the oldest waits for cells
-that the top granted, and the top grants no cell while two verdicts wait.
+flit has no cells, no fixes and no restart mark changes nothing on the top. It is counted in
+``BAD_FLIT_COUNT`` when bad but not queued, which bounds the verdict queue: every queued verdict but
+the oldest waits for cells that the top granted, and the top grants no cell while two verdicts wait.
 
 A verdict can name a fixed cell that was still open at the end of its flit and has not been granted.
 The top holds that fix and writes it with the descriptor of the cell of that number when it is taken.
 The entry belongs to the cell only once a good verdict covers the cell. A bad one frees the cell, and
-the rebuilt cell takes the same fix.
+the rebuilt cell takes the same fix. A restart ends the open cell for good, and the first cell of the
+next TLP takes its number. The verdict of the init flit that restarts the link therefore carries the
+restart mark, and when the top takes that verdict it drops the held fix and returns its entry.
 
 Unit store
 ----------
@@ -504,7 +506,8 @@ Verdict word (106 bits, also carried on ``ing_verdict_word``):
    * - [13:9]
      - cell_seq of fixed cell 1
    * - [14]
-     - byte-fix entry (0 or 1 of this port) used by fixed cell 0
+     - byte-fix entry (0 or 1 of this port) used by fixed cell 0, or without fixed cell 0 the
+       restart mark: the flit restarted the link
    * - [15]
      - byte-fix entry used by fixed cell 1
    * - [105:16]

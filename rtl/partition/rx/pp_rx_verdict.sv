@@ -428,6 +428,10 @@ module pp_rx_verdict
         end
       end
     end
+    // A restart has no fixed cell, and its mark takes the entry bit of fixed cell 0.
+    if (judge_restart) begin
+      word[14] = 1'b1;
+    end
   end
 
   // A flit that is bad whatever its CRC says (dropped, misframed, tainted, or out of sequence)
@@ -456,7 +460,7 @@ module pp_rx_verdict
   assign write_now = (close_valid || judge_abort) && store_free_any;
   assign write_verdict = write_now;
   assign verdict_entry = late_start ? {1'b1, 128'h0, 12'h001}
-                                    : {1'b1, 22'h0, 104'h0, judge_tag, judge_good, 12'h000};
+                                    : {1'b1, 22'h0, 91'h0, judge_restart, 12'h0, judge_tag, judge_good, 12'h000};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -144,6 +144,7 @@ module gw_ingress_engine
     logic [4:0] fix_seq1;
     logic       fix_entry0;
     logic       fix_entry1;
+    logic       restart;
     logic [4:0] mark;
   } verdict_event_t;
 
@@ -590,6 +591,7 @@ module gw_ingress_engine
   assign verdict_in.fix_seq1 = verdict_word_q[13:9];
   assign verdict_in.fix_entry0 = verdict_word_q[14];
   assign verdict_in.fix_entry1 = verdict_word_q[15];
+  assign verdict_in.restart = verdict_word_q[14] && !verdict_in.fix_valid[0];
   assign verdict_in.mark = mark_base_q + tag_cells_q[verdict_in.tag] + 5'(push_tag[verdict_in.tag]);
 
   always_comb begin
@@ -636,8 +638,9 @@ module gw_ingress_engine
   // A verdict of a flit without cells or fixes changes nothing here: a good one has no lists
   // and no checkpoint, and a bad one has nothing after its checkpoint. Such verdicts are not
   // queued, which bounds the queue. Idle flits would otherwise fill it whenever a commit waits.
+  // The verdict of a restart is queued, because it ends the fix held for the cell left open.
   assign verdict_cells = verdict_in.mark != mark_base_q;
-  assign verdict_push = verdict_valid_q && (verdict_cells || verdict_in.fix_valid != 2'b00);
+  assign verdict_push = verdict_valid_q && (verdict_cells || verdict_in.fix_valid != 2'b00 || verdict_in.restart);
   assign verdict_push_bad = verdict_push && !verdict_in.good;
 
   gw_engine_fifo #(
@@ -1434,6 +1437,7 @@ module gw_ingress_engine
   logic       fix_gone;
   logic       hold_gone;
   logic       hold_commit;
+  logic       restart_taken;
 
   // A fix for a cell of a dropped TLP that is already freed gives its entry straight back. A held
   // fix whose cell was freed that way keeps its entry until a good verdict covers the cell, since
@@ -1441,13 +1445,14 @@ module gw_ingress_engine
   assign fix_gone = fix_record && fix_dead;
   assign hold_gone = hold_commit && hold_dropped_q;
 
-  // A port reset returns the entry of a held fix whose cell no good verdict has covered.
+  // A port reset, a restart and a stale TLP start return the entry of a held fix whose cell no
+  // good verdict has covered. The partition names such an entry again only up to the restart.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       release_now[i] = fix_release[i]
                     || (free_valid_q && free_ready && fix_in_use_q[i] && fix_owned_q[i]
                         && fix_owner_q[i] == free_cell_q)
-                    || ((cleanup_q == CLEAR || stale_start) && fix_in_use_q[i] && !fix_owned_q[i])
+                    || ((cleanup_q == CLEAR || stale_start || restart_taken) && fix_in_use_q[i] && !fix_owned_q[i])
                     || (fix_gone && fix_bit == 1'(i))
                     || (hold_gone && hold_bit_q == 1'(i));
     end
@@ -1456,6 +1461,7 @@ module gw_ingress_engine
   assign fix_record = (event_verdict && verdict_head.good && advance && verdict_head.fix_valid[0])
                    || (step_q == FIX_SECOND && advance);
   assign hold_commit = event_verdict && verdict_head.good && advance && hold_placed_q;
+  assign restart_taken = take_verdict && verdict_head.restart;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1484,7 +1490,7 @@ module gw_ingress_engine
 
   // held fix
   always_ff @(posedge clk) begin
-    if (!rst_n || cleanup_q == CLEAR || stale_start) begin
+    if (!rst_n || cleanup_q == CLEAR || stale_start || restart_taken) begin
       hold_valid_q <= 1'b0;
       hold_placed_q <= 1'b0;
     end else begin
