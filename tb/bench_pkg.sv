@@ -717,6 +717,7 @@ package bench_pkg;
 
       static function bit target_for(int src, int dst, output logic [15:0] target);
       byte unsigned bus;
+      byte unsigned buses [$];
       target = 0;
       if (dst == src) return 0;
       for (int attempt = 0; attempt < 8; attempt++) begin
@@ -729,7 +730,14 @@ package bench_pkg;
         target = {bus, 8'($urandom)};
         if (route_of(src, TYPE_CPL, 0, bus) == dst) return 1;
       end
-      return 0;
+
+      // Every draw can miss (an upstream target falls in the downstream ranges 44% of the time at
+      // the ranges that config_bus_ranges sets), so pick from every bus that routes to dst
+      for (int candidate = 0; candidate < 256; candidate++)
+        if (route_of(src, TYPE_CPL, 0, 8'(candidate)) == dst) buses.push_back(8'(candidate));
+      if (buses.size() == 0) return 0;
+      target = {buses[$urandom_range(buses.size() - 1)], 8'($urandom)};
+      return 1;
     endfunction
 
       static function tb_tlp make_routed(int src, int dst, byte unsigned kind, int data_bytes);
