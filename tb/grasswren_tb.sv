@@ -1225,6 +1225,7 @@ module grasswren_tb;
     stuck_bit_replay(236, 40, 0, expected_fail);
     stuck_bit_replay(237, 40, 0, expected_fail);
     fix_of_dropped_write(expected_fail);
+    fix_held_at_restart();
 
     // Every injected error was Naked, and counted
     for (int p = 0; p < PORTS; p++) begin
@@ -1418,6 +1419,87 @@ module grasswren_tb;
     expected_fail[2] += 2;
     wait_delivered(kept, 3000, "write behind a fixed cell of a dropped write");
     wait_quiet(3000, "fixed cell of a dropped write");
+  endtask
+
+  // Every partner sends a TLP X whose cell k is open at the end of flit F with a corrected data
+  // byte in its received part, and restarts its link once F is out, or on some ports only once F
+  // is acknowledged. The restart ends X, so the fix held for cell k must die with it, and the next
+  // two TLPs from the port must arrive intact. Together they have 34 cells, so every cell number
+  // modulo 32 comes up whatever number the cells take after the restart. Lead NOPs, the flit and
+  // the byte place the fix at cell 3 offset 41, 7/20, 0/40, 2/50, 0/20, 3/43, 5/25 and 6/17 on
+  // ports 0 to 7, each offset on data in any cell.
+  task automatic fix_held_at_restart();
+    int lead_nops [PORTS] = '{0, 0, 45, 14, 50, 0, 30, 12};
+    int fix_flit [PORTS] = '{0, 1, 0, 0, 0, 0, 1, 1};
+    int fix_byte [PORTS] = '{233, 232, 220, 234, 220, 235, 229, 213};
+    bit wait_ack [PORTS] = '{1, 0, 0, 1, 1, 0, 1, 0};
+    tb_tlp cut [PORTS];
+    tb_tlp next [$];
+    longint flit_f [PORTS];
+    longint passed [PORTS];
+    longint restarts [PORTS];
+    int stage [PORTS];
+    int waited;
+    bit busy;
+    wait_quiet(3000, "before fixed cells open at a restart");
+
+    for (int p = 0; p < PORTS; p++) begin
+      lp_lead_nops[p] = lead_nops[p];
+      flit_f[p] = lp_new_flits[p] + fix_flit[p];
+      passed[p] = inject_passed_ok[p];
+      inject(p, fix_flit[p], INJECT_FIX, '{fix_byte[p]}, 0, 1);
+      cut[p] = (p == 0) ? make_routed(0, 1, TYPE_CPLD, 512) : make_routed(p, 0, TYPE_MWR, 512);
+      send(p, cut[p]);
+      stage[p] = 0;
+    end
+
+    // Restart once F is out, or pause then and restart once F is acknowledged
+    restarts = lp_link_resets;
+    waited = 0;
+    do begin
+      core_cycles(1);
+      waited++;
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        case (stage[p])
+          0: if (lp_new_flits[p] > flit_f[p]) stage[p] = 1;
+          1: if (lp_out_beat[p] == 0) begin
+            if (wait_ack[p]) begin
+              lp_idle_cycles[p] = 100000;
+              stage[p] = 2;
+            end else begin
+              lp_restart[p] = 1;
+              stage[p] = 3;
+            end
+          end
+          2: if (inject_passed_ok[p] != passed[p]) begin
+            lp_restart[p] = 1;
+            lp_idle_cycles[p] = 0;
+            stage[p] = 3;
+          end
+          default: ;
+        endcase
+        if (stage[p] != 3) busy = 1;
+      end
+    end while (busy && waited < 2000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (stage[p] != 3) begin
+        fail($sformatf("fixed cell open at a restart: port %0d stuck at step %0d", p, stage[p]));
+        lp_idle_cycles[p] = 0;
+        finish_run();
+      end
+    end
+    wait_relinked('1, restarts);
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (cut[p].delivered) fail($sformatf("fixed cell open at a restart: %s delivered, though its link restarted", cut[p].describe()));
+      repeat (2) begin
+        next.push_back((p == 0) ? make_routed(0, 1, TYPE_CPLD, 1024) : make_routed(p, 0, TYPE_MWR, 1024));
+        send(p, next[$]);
+      end
+    end
+    foreach (next[i]) wait_delivered(next[i], 3000, "TLP after a fixed cell open at a restart");
+    wait_quiet(3000, "fixed cells open at a restart");
   endtask
 
   // Ordering between classes and the return of every credit to its source
