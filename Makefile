@@ -136,6 +136,27 @@ bench-partition:
 	if [ $$status = 0 ]; then echo "PARTITION BENCH PASS"; else echo "PARTITION BENCH FAIL"; fi; \
 	exit $$status
 
+# ---------------------------------------------------------------- egress pace
+# The top-level bench under a wrapper that watches egr_* at every partition and prints how late the
+# top sends the units of each TLP. The sign-off bench may not look inside dut, so this is a build
+# of its own, with every run of design.json at the sign-off's seed.
+PACE_DIR ?= build/bench/pace
+PACE_TESTS ?= $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+PACE_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
+  tb/pace/egress_pace_pkg.sv tb/pace/tb_egress_monitor.sv tb/pace/egress_pace_tb.sv
+
+.PHONY: bench-egress-pace
+bench-egress-pace:
+	mkdir -p $(PACE_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	  --threads 1 --build-jobs 3 --top-module egress_pace_tb --Mdir $(PACE_DIR) -o egress_pace_tb $(PACE_FILES) \
+	  > $(PACE_DIR)/build.log 2>&1 || { tail -20 $(PACE_DIR)/build.log; exit 1; }
+	@for test in $(PACE_TESTS); do \
+	  $(PACE_DIR)/egress_pace_tb +verilator+seed+1 +test=$$test +period_ns=1 > $(PACE_DIR)/$$test.log 2>&1; \
+	  echo "$$test: $$(grep -h '^BENCH' $(PACE_DIR)/$$test.log), $$(grep -h '^EGRESS LATENESS' $(PACE_DIR)/$$test.log)"; \
+	  grep -h "^EGRESS LATE \|EGRESS MODEL" $(PACE_DIR)/$$test.log | head -4; \
+	done
+
 # ---------------------------------------------------------------- continuous integration
 # What every landing runs: the lock, the design files and the bench at both levels, the
 # reference model's own tests, the partition through placement with its flow and

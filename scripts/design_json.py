@@ -23,7 +23,8 @@ COMMON = sources("rtl/common/gw_pkg.sv", "rtl/common/*.sv")
 PARTITION = sources("rtl/partition/*/*_pkg.sv", "rtl/partition/*/*.sv", "rtl/partition/*.sv")
 TOP = sources("rtl/top/*/*_pkg.sv", "rtl/top/*/*.sv", "rtl/top/*.sv")
 BENCH = sources("tb/*/*.sv", "tb/*.sv")
-BENCH = [name for name in BENCH if not name.startswith("tb/models/")]
+# The egress pace harness looks inside dut, which the sign-off bench may not, so it builds apart
+BENCH = [name for name in BENCH if not name.startswith(("tb/models/", "tb/pace/"))]
 MODELS = sources("tb/models/*.sv")
 
 # One run per entry; the first clock's period is appended by the sign-off tool
