@@ -1500,6 +1500,13 @@ module grasswren_tb;
     end
     foreach (next[i]) wait_delivered(next[i], 3000, "TLP after a fixed cell open at a restart");
     wait_quiet(3000, "fixed cells open at a restart");
+
+    // The restart gave the held entry back, so a flit with two fixed cells finds both entries
+    for (int p = 0; p < PORTS; p++) begin
+      inject(p, 0, INJECT_FIX, '{100, 150}, 0, 1);
+      send(p, (p == 0) ? make_routed(0, 1, TYPE_CPLD, 240) : make_routed(p, 0, TYPE_MWR, 240));
+    end
+    wait_quiet(3000, "two fixed cells after a restart");
   endtask
 
   // Ordering between classes and the return of every credit to its source
