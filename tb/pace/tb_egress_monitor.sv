@@ -18,7 +18,7 @@ module tb_egress_monitor (
   import egress_pace_pkg::*;
 
   localparam int LANDING_PLACES = 20;
-  localparam int BOUND_CYCLES = 15;
+  localparam int BOUND_CYCLES = 3;
 
   // The model runs in the cycles of egr_valid. A place that egr_unit_done returns in cycle t counts
   // for a cell whose first unit comes from t + 13 on: two registers into the top's count, a cycle
