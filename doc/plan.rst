@@ -490,8 +490,9 @@ The ingress FIFO entry is 141 bits wide.
      - resent: a kept unit sent again after a rewind
      - 0
 
-Cells are numbered by cell_seq in the order in which the receive path starts them, modulo 32, and the
-numbering restarts from the checkpoint after a rewind. A cell ends at its fourth unit or at tlp_last.
+Cells are numbered by cell_seq in the order in which the receive path starts them, modulo 32. The
+first cell after a reset of the port or of the core is cell 0, and the numbering restarts from the
+checkpoint after a rewind. A cell ends at its fourth unit or at tlp_last.
 
 Verdict word (106 bits, also carried on ``ing_verdict_word``):
 

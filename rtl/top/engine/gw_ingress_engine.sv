@@ -1189,7 +1189,7 @@ module gw_ingress_engine
       commit_tag_q <= 1'b0;
       parked_q <= 1'b0;
       map_freed_q <= '0;
-      last_seq_q <= '0;
+      last_seq_q <= 5'd31;
       linked_q <= 1'b0;
     end else begin
       case (step_q)
@@ -1376,6 +1376,8 @@ module gw_ingress_engine
         end
       end
 
+      // The partition numbers its first cell after a port or core reset 0, so the numbering
+      // restarts here as if cell 31 had just been taken.
       if (cleanup_q == CLEAR) begin
         tlp_q.open <= 1'b0;
         pend_valid_q <= 1'b0;
@@ -1383,6 +1385,7 @@ module gw_ingress_engine
         list_open_q <= '0;
         chain_count_q <= '0;
         owned_q <= '0;
+        last_seq_q <= 5'd31;
       end
     end
   end
