@@ -1007,6 +1007,9 @@ module grasswren_tb;
   task automatic test_errors();
     tb_tlp tlp;
     tb_tlp first;
+    tb_tlp first_writes [$];
+    longint first_passed [PORTS];
+    longint restarts [PORTS];
     tb_tlp resumed [$];
     int expected_fail [PORTS];
     logic [31:0] value;
@@ -1018,9 +1021,16 @@ module grasswren_tb;
 
     // A smaller Completion buffer at every partner, so that its credits are used up with fewer fillers
     for (int p = 0; p < PORTS; p++) lp_buffer_hdr[p][CLASS_C] = 16;
+
+    // After the power-on reset, the first TLP from ports 1, 4 and 7 is a write with a fixed byte in
+    // its cell 0, which is open at the end of the first payload flit
+    restarts = lp_link_resets;
     start_links('1);
+    fixed_first_cells(8'h92, restarts, first_writes, first_passed);
     config_bus_ranges();
     wait_links('1, 4000);
+    check_fixed_first_cells(first_writes, first_passed, "fixed first cell after the power-on reset");
+    wait_quiet(3000, "fixed first cells after the power-on reset");
     warm_up();
     for (int p = 0; p < PORTS; p++) expected_fail[p] = 0;
 
@@ -1958,6 +1968,69 @@ module grasswren_tb;
     pclk_rst_n[port] = 1;
   endtask
 
+  // The first TLP of each new link in the mask is a 512-byte write to the upstream port behind 50
+  // NOPs, so its header fills flit bytes 200 to 215 and its cell 0 is still open when the first
+  // payload flit ends. One data byte of that cell in the flit (byte 216 to 231, one codeword) is
+  // corrected by the FEC. The setup waits until the partner has restarted its link, so that no
+  // flit of the old link takes it.
+  task automatic fixed_first_cells(logic [7:0] mask, longint restarts [PORTS], ref tb_tlp writes [$],
+                                   ref longint passed [PORTS]);
+    tb_tlp tlp;
+    int waited;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!mask[p]) continue;
+      waited = 0;
+      while (lp_link_resets[p] == restarts[p]) begin
+        core_cycles(1);
+        waited++;
+        if (waited > 4000) begin
+          fail($sformatf("port %0d: link not restarted before a fixed first cell", p));
+          finish_run();
+        end
+      end
+      if (lp_state[p] == 3) fail($sformatf("bench: port %0d link up before its fixed first cell was queued", p));
+      tlp = make_routed(p, cfg_upstream, TYPE_MWR, 512);
+      if (tlp == null) begin
+        fail($sformatf("bench: no route for a write from port %0d to the upstream port", p));
+        continue;
+      end
+      passed[p] = inject_passed_ok[p];
+      lp_lead_nops[p] = 50;
+      inject(p, 0, INJECT_FIX, '{216 + 5 * (p % 4)}, 0, 1);
+      lp_queue[p].push_front(tlp);
+      writes.push_back(tlp);
+    end
+  endtask
+
+  // Every write must arrive intact, and its first flit must have been taken at its first copy, or
+  // a clean replay carried the byte and no fix was made
+  task automatic check_fixed_first_cells(tb_tlp writes [$], longint passed [PORTS], string what);
+    foreach (writes[i]) begin
+      wait_delivered(writes[i], 3000, what);
+      wait_acked(writes[i], 1000, what);
+      if (inject_passed_ok[writes[i].src] == passed[writes[i].src])
+        fail($sformatf("%s: port %0d did not take the flit with the fixed byte at its first copy", what, writes[i].src));
+    end
+  endtask
+
+  // Ports 1, 3 and 6 reset one at a time in mixed traffic, and the first TLP of every new link is a
+  // write whose cell 0 is open at the end of the first payload flit with a fixed byte in it
+  task automatic fixed_first_cell_after_port_reset();
+    tb_tlp writes [$];
+    longint passed [PORTS];
+    longint restarts [PORTS];
+    int ports [3] = '{1, 3, 6};
+    foreach (ports[i]) begin
+      core_cycles(100 + $urandom_range(100));
+      writes.delete();
+      restarts = lp_link_resets;
+      reset_port_minimum(ports[i]);
+      fixed_first_cells(8'(1 << ports[i]), restarts, writes, passed);
+      wait_relinked(8'(1 << ports[i]), restarts);
+      check_fixed_first_cells(writes, passed, $sformatf("fixed first cell after a port %0d reset", ports[i]));
+    end
+  endtask
+
   // Five port 2 resets, each in the middle of a 512-byte write from its partner, with a Posted
   // allocation of 40 cells (8 headers and 128 data credits). Two of the writes hold a byte-fix entry
   // when they are cut.
@@ -2359,6 +2432,8 @@ module grasswren_tb;
 
   task automatic test_reset_each();
     tb_tlp long_tlp;
+    tb_tlp first_writes [$];
+    longint first_passed [PORTS];
     longint restarts [PORTS];
     logic [31:0] data;
     bit slverr;
@@ -2393,13 +2468,18 @@ module grasswren_tb;
       lp_ready_gap_permille[p] = 0;
       wait_relinked(8'(1 << p), restarts);
     end
+    fixed_first_cell_after_port_reset();
 
-    // Core reset alone
+    // Core reset alone, and on ports 2, 5 and 7 the first TLP of the new link a write with a fixed
+    // byte in its open cell 0
     core_cycles(100 + $urandom_range(100));
     stop_generators();
     reset_core();
     first_access_refused("the core reset");
-    after_core_reset('1);
+    for (int p = 0; p < PORTS; p++) lp_queue[p].delete();
+    fixed_first_cells(8'hA4, restarts_at_reset, first_writes, first_passed);
+    wait_relinked('1, restarts_at_reset);
+    check_fixed_first_cells(first_writes, first_passed, "fixed first cell after a core reset");
     u_apb.expect_value(port_reg(4, OFS_BUS_RANGE), 32'h0000_00FF);
     config_bus_ranges();
     run_generators(GEN_MIXED, '1, -1);
