@@ -699,6 +699,13 @@ lost slot puts the top a cycle further behind the bound of the egress protocol (
 interface specification), and the link pauses when the partition's units in hand run out. Outside
 the lanes, a cell whose descriptor comes back late is asked for late.
 
+The egress pace monitor (``make bench-egress-pace``) measures how late the top is against that
+bound. With the packer's start gate of four units, the top is up to 9 slots late in ``workload``, 8
+in ``reset_all`` and 7 in ``egress_burst``, above the 3 that the bound allows, yet no run sees the link
+pause inside a TLP. The bound is only sufficient: the link spends one beat in sixteen on the DLP, CRC
+and FEC bytes, and a TLP rarely starts at the first dword of a beat, so the units in hand last longer
+than the bound assumes.
+
 Byte fixes cost no slot. The read engine starts the lookup of a fixed cell as soon as its
 descriptor is queued and holds up to two fixes, counting those still being looked up. Each value
 leaves with unit 0 of its cell. A lookup takes about six cycles, so the fix of a TLP's second cell
