@@ -1225,6 +1225,7 @@ module grasswren_tb;
     stuck_bit_replay(236, 40, 0, expected_fail);
     stuck_bit_replay(237, 40, 0, expected_fail);
     fix_of_dropped_write(expected_fail);
+    late_verdicts_behind_backlog(expected_fail);
 
     // Every injected error was Naked, and counted
     for (int p = 0; p < PORTS; p++) begin
@@ -1288,6 +1289,60 @@ module grasswren_tb;
 
     lp_stuck_byte[1] = -1;
     wait_quiet(4000, what);
+  endtask
+
+  // Late verdicts behind a backlog, on ports 1, 3, 5 and 7 in turn. The partner flips bit 0 of
+  // byte 236 in every flit, so each flit is corrected and judged a few cycles after it ends, and the
+  // third flit of 40 back-to-back 80-byte writes is uncorrectable. The flits dropped until its replay leave their verdict entries
+  // in the unit store, the replay adds its kept units, and the writes that follow need 0.92 units a
+  // cycle, so the store keeps a backlog behind a full ingress FIFO for several flits. The verdict of
+  // each corrected flit then comes after the next flit has ended, and a good flit must still be
+  // taken unless the store refuses one of its units. The bench cannot see a refusal, so each case
+  // allows one Nak beyond the bad flit's own, for a replay that meets the store still full. A
+  // second refusal would need the backlog to grow again, and with one port writing it only
+  // shrinks, since the core side takes a unit every cycle against the 0.92 that arrive.
+  task automatic late_verdicts_behind_backlog(ref int expected_fail [PORTS]);
+    tb_tlp burst [$];
+    longint naks;
+    longint replays;
+    int waited;
+    int missing;
+    string what;
+    wait_quiet(3000, "before late verdicts behind a backlog");
+    config_windows();
+
+    for (int port = 1; port < PORTS; port += 2) begin
+      what = $sformatf("late verdicts behind a backlog on port %0d", port);
+      lp_stuck_byte[port] = 236;
+      lp_stuck_mask[port] = 8'h01;
+      core_cycles(64);
+      naks = lp_naks[port];
+      replays = lp_replayed_flits[port];
+      inject(port, 2, INJECT_FIX, '{30, 33}, 1, 0);
+      expected_fail[port]++;
+      burst.delete();
+      for (int i = 0; i < 40; i++) begin
+        burst.push_back(make_routed(port, (port + 1) % PORTS, TYPE_MWR, 64));
+        send(port, burst[$]);
+      end
+
+      waited = 0;
+      do begin
+        core_cycles(1);
+        waited++;
+        missing = 0;
+        foreach (burst[i]) if (!burst[i].delivered) missing++;
+      end while (missing != 0 && waited < 3000);
+      if (missing != 0)
+        fail($sformatf("%s: %0d of 40 writes not delivered after 3000 cycles, %0d Naks", what, missing,
+                       lp_naks[port] - naks));
+      else if (lp_naks[port] - naks > 2)
+        fail($sformatf("%s: %0d Naks for one bad flit, so good flits were rejected", what, lp_naks[port] - naks));
+      note($sformatf("%s: %0d Naks, %0d replayed flits", what, lp_naks[port] - naks, lp_replayed_flits[port] - replays));
+
+      lp_stuck_byte[port] = -1;
+      wait_quiet(4000, what);
+    end
   endtask
 
   // Lowered allocations are not taken back from a running link, so every link restarts after the
