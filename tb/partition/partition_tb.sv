@@ -194,6 +194,7 @@ module partition_tb;
 
   string test;
   int phases;
+  int pace_margin;
   int fc_resets;
   int fc_misses;
   int fc_stale;
@@ -398,14 +399,133 @@ module partition_tb;
              u_core.tlps_started, u_core.units_sent, u_core.units_done, u_core.urs_sent, lp_rx_tlps[0]);
   endtask
 
+  // Long TLPs of every size around the landing threshold up to 4 KB, each with every pause plan,
+  // and short TLPs between them. Some units come exactly margin + w cycles late and none later.
+  task automatic run_egress_pace();
+    int long_data [9] = '{4096, 2048, 1024, 512, 260, 256, 244, 240, 224};
+    int shorts;
+    int kind_pick;
+    int waited;
+    int expected;
+    int tlp_index;
+    int ur_index;
+    int intact;
+    int damaged;
+    tb_tlp item;
+    byte unsigned header [16];
+    bit same;
+
+    lp_reset_expected[0] = 0;
+    u_core.pace_margin = pace_margin;
+    u_core.ur_sent.delete();
+    u_core.pace_sent.delete();
+    for (int round = 0; round < 2; round++) begin
+      foreach (long_data[i]) begin
+        for (int plan = 0; plan < 5; plan++) begin
+          if ((i + plan + round) % 2 == 0) item = make_tlp(TYPE_MWR, long_data[i], 64'h0000_0010_8000_0000);
+          else item = make_tlp(TYPE_CPLD, long_data[i], 64'h0000_0000_0000_0100);
+          u_core.queue_paced(item, ($urandom_range(2) == 0) ? $urandom_range(1, 40) : 0, plan);
+          shorts = $urandom_range(0, 2);
+          for (int k = 0; k < shorts; k++) begin
+            kind_pick = $urandom_range(2);
+            if (kind_pick == 0) item = make_tlp(TYPE_MRD, 0, 64'h0000_0010_8000_0040);
+            else if (kind_pick == 1) item = make_tlp(TYPE_MWR, 4 * $urandom_range(1, 16), 64'h0000_0010_8000_0000);
+            else item = make_tlp(TYPE_CPLD, 4 * $urandom_range(1, 32), 64'h0000_0000_0000_0100);
+            u_core.queue_paced(item, ($urandom_range(1) == 0) ? $urandom_range(1, 6) : 0, u_core.PLAN_SPREAD);
+          end
+        end
+      end
+    end
+
+    sb_events.delete();
+    u_core.ur_permille = 10;
+    u_core.pace_on = 1;
+    waited = 0;
+    while ((u_core.pace_queue.size() != 0 || u_core.reading) && waited < 60000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    u_core.ur_permille = 0;
+    if (u_core.pace_queue.size() != 0) fail($sformatf("egress pace: %0d TLPs still queued after %0d cycles", u_core.pace_queue.size(), waited));
+
+    // Every TLP and UR completion must reach the partner intact and in order
+    wait_core(4);
+    expected = u_core.pace_sent.size() + u_core.ur_sent.size();
+    waited = 0;
+    while (lp_rx_tlps[0] < expected && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    tlp_index = 0;
+    ur_index = 0;
+    intact = 0;
+    damaged = 0;
+    foreach (sb_events[i]) begin
+      if (sb_events[i].kind != EV_RECEIVED || sb_events[i].port != 0) continue;
+      if (sb_events[i].bytes.size() == 16 && sb_events[i].bytes[0] == TYPE_CPL && sb_events[i].bytes[7] == 8'h01) begin
+        if (ur_index >= u_core.ur_sent.size()) begin
+          damaged++;
+          fail("egress pace: UR completion that was never requested");
+          continue;
+        end
+        for (int b = 0; b < 16; b++) header[b] = 0;
+        header[0] = TYPE_CPL;
+        header[4] = u_core.ur_sent[ur_index][7:0];
+        header[5] = u_core.ur_sent[ur_index][15:8];
+        header[6] = u_core.ur_sent[ur_index][23:16];
+        header[7] = 8'h01;
+        header[8] = u_core.ur_sent[ur_index][7:0];
+        header[9] = u_core.ur_sent[ur_index][15:8];
+        same = 1;
+        for (int b = 0; b < 16; b++) if (sb_events[i].bytes[b] != header[b]) same = 0;
+        if (same) intact++;
+        else begin
+          damaged++;
+          fail($sformatf("egress pace: UR completion %0d does not match its request", ur_index));
+        end
+        ur_index++;
+        continue;
+      end
+      if (tlp_index >= u_core.pace_sent.size()) begin
+        damaged++;
+        fail($sformatf("egress pace: TLP of %0d bytes that was never sent", sb_events[i].bytes.size()));
+        continue;
+      end
+      same = sb_events[i].bytes.size() == u_core.pace_sent[tlp_index].bytes.size();
+      if (same) foreach (sb_events[i].bytes[b]) if (sb_events[i].bytes[b] != u_core.pace_sent[tlp_index].bytes[b]) same = 0;
+      if (same) intact++;
+      else begin
+        damaged++;
+        fail($sformatf("egress pace: TLP %0d (%0d bytes sent) arrived as %0d bytes or with other data",
+                       tlp_index, u_core.pace_sent[tlp_index].bytes.size(), sb_events[i].bytes.size()));
+      end
+      tlp_index++;
+    end
+    if (tlp_index != u_core.pace_sent.size() || ur_index != u_core.ur_sent.size())
+      fail($sformatf("egress pace: %0d of %0d TLPs and %0d of %0d UR completions arrived",
+                     tlp_index, u_core.pace_sent.size(), ur_index, u_core.ur_sent.size()));
+
+    // The run must have reached the bound, with and without blocked cycles, and filled the landing buffer
+    if (u_core.pace_over != 0) fail($sformatf("egress pace: %0d units later than margin + w", u_core.pace_over));
+    if (u_core.pace_at_bound == 0 || u_core.pace_at_bound_blocked == 0 || u_core.full_cycles == 0)
+      fail("egress pace: the lateness never reached margin + w, or never with w above 0, or the landing buffer never filled");
+    $display("CHECK egress_pace: %0d TLPs and %0d UR completions sent, %0d arrived intact, %0d damaged or missing; %0d units, lateness at most %0d + w cycles (margin %0d), reached by %0d TLPs (%0d with w above 0), %0d blocked cycles, %0d cycles without a free landing place; pipe_tx_valid fell %0d times",
+             u_core.pace_sent.size(), u_core.ur_sent.size(), intact,
+             damaged + (u_core.pace_sent.size() + u_core.ur_sent.size() - tlp_index - ur_index),
+             u_core.pace_units, u_core.pace_worst_excess, pace_margin, u_core.pace_at_bound, u_core.pace_at_bound_blocked,
+             u_core.blocked_cycles, u_core.full_cycles, lp_tx_gaps[0]);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "fc_reset";
     if (!$value$plusargs("phases=%d", phases)) phases = 5;
+    if (!$value$plusargs("pace_margin=%d", pace_margin)) pace_margin = 15;
     bring_up();
     case (test)
       "fc_reset": run_fc_reset();
       "egress_reset": run_egress_reset(0);
       "egress_mixed_reset": run_egress_reset(1);
+      "egress_pace": run_egress_pace();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (error_count == 0) $display("BENCH PASS");

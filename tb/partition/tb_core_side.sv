@@ -52,6 +52,25 @@ module tb_core_side (
   realtime limits_time;
   realtime withdrawn_time;
 
+  // Paced egress: TLPs queued by the test, each with the idle cycles before it and its pause plan
+  localparam int PLAN_FULL = 0;
+  localparam int PLAN_EARLY = 1;
+  localparam int PLAN_LATE = 2;
+  localparam int PLAN_SPREAD = 3;
+  localparam int PLAN_AFTER_FULL = 4;
+
+  typedef struct {
+    tb_tlp item;
+    int gap;
+    int plan;
+  } paced_t;
+
+  bit pace_on;
+  int pace_margin;
+  paced_t pace_queue [$];
+  tb_tlp pace_sent [$];
+  logic [23:0] ur_sent [$];
+
   // Input registers
   logic in_ing_cell_valid;
   logic [1:0] in_ing_cell_units;
@@ -76,6 +95,13 @@ module tb_core_side (
   longint places_over;
   longint ur_over;
   int worst_places;
+  longint full_cycles;
+  longint blocked_cycles;
+  longint pace_units;
+  longint pace_at_bound;
+  longint pace_at_bound_blocked;
+  int pace_worst_excess;
+  int pace_over;
 
   // Ingress: announced cells waiting for a grant
   int cells_waiting [$];
@@ -91,6 +117,19 @@ module tb_core_side (
   int clean_delay;
   logic [127:0] unit_data;
   int unit_bytes;
+  int plan;
+  int gap_left;
+  longint first_cycle;
+  int blocked;
+  int pause_left;
+  int lateness;
+  int slack;
+  int need;
+  bit was_blocked;
+  bit reached;
+  bit reached_blocked;
+  logic [15:0] ur_requester;
+  logic [7:0] ur_tag;
 
   function automatic int units_of(tb_tlp item);
     return (item.length() + 15) / 16;
@@ -107,6 +146,14 @@ module tb_core_side (
     if (((limit_hdr - consumed_hdr[c] - 1) & 255) >= 128) return 0;
     if (((limit_data - consumed_data[c] - data_credits_of(item.data_bytes)) & 4095) >= 2048) return 0;
     return 1;
+  endfunction
+
+  function automatic void queue_paced(tb_tlp item, int gap, int plan);
+    paced_t entry;
+    entry.item = item;
+    entry.gap = gap;
+    entry.plan = plan;
+    pace_queue.push_back(entry);
   endfunction
 
   function automatic tb_tlp next_tlp();
@@ -141,6 +188,23 @@ module tb_core_side (
     places_over = 0;
     ur_over = 0;
     worst_places = LANDING_PLACES;
+    pace_on = 0;
+    pace_margin = 15;
+    full_cycles = 0;
+    blocked_cycles = 0;
+    pace_units = 0;
+    pace_at_bound = 0;
+    pace_at_bound_blocked = 0;
+    pace_worst_excess = 0;
+    pace_over = 0;
+    plan = PLAN_FULL;
+    gap_left = 0;
+    first_cycle = 0;
+    blocked = 0;
+    pause_left = 0;
+    was_blocked = 0;
+    reached = 0;
+    reached_blocked = 0;
     grant_gap = 0;
     reading = 0;
     unit = 0;
@@ -261,7 +325,8 @@ module tb_core_side (
       end
 
       // Egress reads against the count of free places
-      if (!reading && egress_on) begin
+      if (free_places == 0) full_cycles++;
+      if (!reading && egress_on && !pace_on) begin
         tlp = next_tlp();
         if (partner_has_credit(tlp)) begin
           consumed_hdr[tlp.cls] += 1;
@@ -272,13 +337,64 @@ module tb_core_side (
           tlps_started++;
         end
       end
+      if (!reading && pace_on && pace_queue.size() != 0) begin
+        if (gap_left == 0) gap_left = pace_queue[0].gap + 1;
+        gap_left--;
+        if (gap_left == 0 && partner_has_credit(pace_queue[0].item)) begin
+          tlp = pace_queue[0].item;
+          plan = pace_queue[0].plan;
+          void'(pace_queue.pop_front());
+          pace_sent.push_back(tlp);
+          consumed_hdr[tlp.cls] += 1;
+          consumed_data[tlp.cls] += data_credits_of(tlp.data_bytes);
+          reading = 1;
+          unit = 0;
+          cell_left = 0;
+          blocked = 0;
+          pause_left = 0;
+          was_blocked = 0;
+          reached = 0;
+          reached_blocked = 0;
+          tlps_started++;
+        end else if (gap_left == 0) begin
+          gap_left = 1;
+        end
+      end
+
+      // A cell starts only when the count covers it. Pauses of the pace plan are taken only in
+      // cycles in which the cell could start, so a blocked cycle adds to both the lateness and w.
       if (reading && cell_left == 0) begin
-        cell_left = units_of(tlp) - unit;
-        if (cell_left > 4) cell_left = 4;
-        if (free_places >= cell_left) free_places -= cell_left;
-        else cell_left = 0;
+        need = units_of(tlp) - unit;
+        if (need > 4) need = 4;
+        if (free_places < need) begin
+          if (unit != 0) begin
+            blocked++;
+            blocked_cycles++;
+            was_blocked = 1;
+          end
+        end else if (pace_on && pause_left > 0) begin
+          pause_left--;
+        end else begin
+          free_places -= need;
+          cell_left = need;
+        end
       end
       if (reading && cell_left > 0) begin
+        if (pace_on) begin
+          if (unit == 0) first_cycle = cycle;
+          lateness = int'(cycle - first_cycle) - unit;
+          if (lateness - blocked > pace_worst_excess) pace_worst_excess = lateness - blocked;
+          if (unit != 0 && lateness == pace_margin + blocked) begin
+            reached = 1;
+            if (blocked != 0) reached_blocked = 1;
+          end
+          if (lateness > pace_margin + blocked) pace_over++;
+          pace_units++;
+          if (unit == units_of(tlp) - 1) begin
+            pace_at_bound += reached;
+            pace_at_bound_blocked += reached_blocked;
+          end
+        end
         unit_data = '0;
         unit_bytes = tlp.length() - 16 * unit;
         if (unit_bytes > 16) unit_bytes = 16;
@@ -292,13 +408,32 @@ module tb_core_side (
         unit++;
         cell_left--;
         if (unit == units_of(tlp)) reading = 0;
+
+        // Pause before the next cell, planned as this cell ends. The slack is what is left of
+        // margin + w for the next unit if it went out in the next cycle.
+        if (pace_on && reading && cell_left == 0) begin
+          slack = pace_margin + blocked - (int'(cycle + 1 - first_cycle) - unit);
+          case (plan)
+            PLAN_EARLY: if (unit == 4) pause_left = slack;
+            PLAN_LATE: if (units_of(tlp) - unit <= 4) pause_left = slack;
+            PLAN_SPREAD: if (slack > 0 && $urandom_range(3) == 0) pause_left = $urandom_range(1, slack);
+            PLAN_AFTER_FULL: if (was_blocked) begin
+              pause_left = slack;
+              was_blocked = 0;
+            end
+            default: pause_left = 0;
+          endcase
+        end
       end
 
       // Unsupported Request completions
       if (ur_permille != 0 && ur_credits > 0 && $urandom_range(999) < ur_permille) begin
+        ur_requester = 16'($urandom);
+        ur_tag = 8'($urandom);
+        ur_sent.push_back({ur_tag, ur_requester});
         egr_ur_valid <= 1;
-        egr_ur_requester <= 16'($urandom);
-        egr_ur_tag <= 8'($urandom);
+        egr_ur_requester <= ur_requester;
+        egr_ur_tag <= ur_tag;
         ur_credits--;
         urs_sent++;
       end
