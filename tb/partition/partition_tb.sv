@@ -8,6 +8,7 @@ module partition_tb;
   localparam int OFFSETS = 20;
   localparam int EGRESS_RESETS = 100;
   localparam realtime PCLK_RESET_NS = 4.0;
+  localparam realtime PCLK_LONG_RESET_NS = 16.0;
   localparam realtime CORE_RESET_NS = 30.0;
 
   // A change is due at the pclk side 12 cycles after the partition's input register takes it. We
@@ -16,6 +17,11 @@ module partition_tb;
   localparam realtime FC_CROSSING_NS = 12.0;
   localparam realtime FC_FLIT_UNDER_WAY_NS = 16.0;
   localparam int FC_TURN_FLITS = 9;
+
+  // pclk_rst_n puts the link in DOWN at its first pclk edge and clears both ends of the status
+  // crossing, so however long the reset, sts_link_up and sts_fc_valid are low in our input
+  // register within 1 + 12 cycles and the two boundary registers, 16 ns at any pclk phase.
+  localparam realtime STATUS_FALL_NS = 16.0;
 
   logic core_clk;
   logic core_rst_n;
@@ -200,7 +206,9 @@ module partition_tb;
   int fc_stale;
   int fc_absent;
   int fc_early;
+  int fc_status_late;
   realtime fc_worst_ns;
+  realtime fc_worst_status_ns;
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
@@ -217,10 +225,10 @@ module partition_tb;
     if (!u_core.in_sts_link_up) fail($sformatf("%s: link not up after %0d core cycles", what, waited));
   endtask
 
-  task automatic pulse_pclk_reset(realtime delay_ns);
+  task automatic pulse_pclk_reset(realtime delay_ns, realtime length_ns = PCLK_RESET_NS);
     #(delay_ns);
     pclk_rst_n = 0;
-    #(PCLK_RESET_NS);
+    #(length_ns);
     pclk_rst_n = 1;
   endtask
 
@@ -249,7 +257,9 @@ module partition_tb;
   // One FC reset case: limits change, pclk_rst_n `offset` core cycles later, then new limits
   // once the link is up. Every class must carry the new limits in its first update that starts
   // after the crossing and the flit under way, and that update must come within its turn.
-  task automatic fc_case(int phase, int offset);
+  task automatic fc_case(int phase, int offset, realtime length_ns);
+    realtime asserted;
+    realtime status_fall;
     realtime seen;
     realtime bound;
     realtime latency;
@@ -260,6 +270,9 @@ module partition_tb;
     int c;
     bit found;
     bit missed;
+    bit late;
+    bit held;
+    bit released;
 
     u_monitor.flits.delete();
     move_limits();
@@ -268,8 +281,33 @@ module partition_tb;
     u_core.limits_moved = 1;
     @(posedge core_clk);
     wait_core(offset);
-    pulse_pclk_reset(0.1);
-    while (!u_core.in_sts_port_reset) @(posedge core_clk);
+    // The old link's status must be gone soon after the reset asserts, before we look for the
+    // new link, also when the reset is long
+    asserted = $realtime + 0.1;
+    fork
+      pulse_pclk_reset(0.1, length_ns);
+    join_none
+    #0.1;
+    held = 0;
+    released = 0;
+    status_fall = -1.0;
+    while ((status_fall < 0.0 || !held) && $realtime - asserted < 200.0) begin
+      @(posedge core_clk);
+      if (u_core.in_sts_port_reset) held = 1;
+      if (status_fall < 0.0 && !u_core.in_sts_link_up && u_core.in_sts_fc_valid == 0) begin
+        status_fall = $realtime - asserted;
+        released = held && !u_core.in_sts_port_reset;
+      end
+    end
+    if (status_fall < 0.0) status_fall = $realtime - asserted;
+    while (!pclk_rst_n) @(posedge core_clk);
+    if (status_fall > fc_worst_status_ns) fc_worst_status_ns = status_fall;
+    late = status_fall > STATUS_FALL_NS;
+    if (late) begin
+      fc_status_late++;
+      fail($sformatf("phase %0d offset %0d: the old link's sts_link_up or sts_fc_valid stays in the input register for %0.1f ns after a %0.0f ns pclk_rst_n%s",
+                     phase, offset, status_fall, length_ns, released ? ", after sts_port_reset has fallen" : ""));
+    end
     wait_link_up($sformatf("phase %0d offset %0d", phase, offset));
 
     move_limits();
@@ -340,7 +378,7 @@ module partition_tb;
         end
       end
     end
-    if (missed) fc_misses++;
+    if (missed || late) fc_misses++;
   endtask
 
   task automatic run_fc_reset();
@@ -350,21 +388,28 @@ module partition_tb;
     fc_stale = 0;
     fc_absent = 0;
     fc_early = 0;
+    fc_status_late = 0;
     fc_worst_ns = 0;
-    for (int phase = 0; phase < phases; phase++) begin
-      @(negedge pclk);
-      pclk_stretch = 1.0 / phases;
-      for (int offset = 0; offset < OFFSETS; offset++) begin
-        fc_case(phase, offset);
-        sb_events.delete();
-        if (!u_core.in_sts_link_up) begin
-          fail($sformatf("phase %0d offset %0d: the link went down and stayed down", phase, offset));
-          return;
+    fc_worst_status_ns = 0;
+
+    // Minimum-length resets first, then long ones, which the old link's status must not outlive
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int phase = 0; phase < phases; phase++) begin
+        @(negedge pclk);
+        pclk_stretch = 1.0 / phases;
+        for (int offset = 0; offset < OFFSETS; offset++) begin
+          fc_case(phase, offset, pass == 0 ? PCLK_RESET_NS : PCLK_LONG_RESET_NS);
+          sb_events.delete();
+          if (!u_core.in_sts_link_up) begin
+            fail($sformatf("phase %0d offset %0d: the link went down and stayed down", phase, offset));
+            return;
+          end
         end
       end
     end
-    $display("CHECK fc_reset: %0d of %0d resets missed (%0d with a limit advertised while cfg_fc_valid was low, %0d stale updates, %0d classes absent for %0d flits), latest first update ends %0.1f ns after the input register",
-             fc_misses, fc_resets, fc_early, fc_stale, fc_absent, FC_TURN_FLITS, fc_worst_ns);
+    $display("CHECK fc_reset: %0d of %0d resets missed (%0d with a limit advertised while cfg_fc_valid was low, %0d stale updates, %0d classes absent for %0d flits, %0d with the old link's status later than %0.0f ns), latest first update ends %0.1f ns after the input register, latest status fall %0.1f ns after pclk_rst_n",
+             fc_misses, fc_resets, fc_early, fc_stale, fc_absent, FC_TURN_FLITS, fc_status_late, STATUS_FALL_NS, fc_worst_ns,
+             fc_worst_status_ns);
   endtask
 
   // About a hundred pclk resets at random times while the egress stream runs
