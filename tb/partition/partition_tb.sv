@@ -482,7 +482,15 @@ module partition_tb;
       end
     end
 
+    // pclk moves 0.3 ns against core_clk every 1,500 cycles of the run
     sb_events.delete();
+    fork
+      repeat (5) begin
+        wait_core(1500);
+        @(negedge pclk);
+        pclk_stretch = 0.3;
+      end
+    join_none
     u_core.ur_permille = 10;
     u_core.pace_on = 1;
     waited = 0;
