@@ -300,6 +300,7 @@ module partition_tb;
       end
     end
     if (status_fall < 0.0) status_fall = $realtime - asserted;
+    if (!held) fail($sformatf("phase %0d offset %0d: sts_port_reset not seen high after pclk_rst_n", phase, offset));
     while (!pclk_rst_n) @(posedge core_clk);
     if (status_fall > fc_worst_status_ns) fc_worst_status_ns = status_fall;
     late = status_fall > STATUS_FALL_NS;
