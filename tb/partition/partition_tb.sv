@@ -8,6 +8,7 @@ module partition_tb;
   localparam int OFFSETS = 20;
   localparam int EGRESS_RESETS = 100;
   localparam realtime PCLK_RESET_NS = 4.0;
+  localparam realtime PCLK_LONG_RESET_NS = 16.0;
   localparam realtime CORE_RESET_NS = 30.0;
 
   // A change is due at the pclk side 12 cycles after the partition's input register takes it. We
@@ -16,6 +17,11 @@ module partition_tb;
   localparam realtime FC_CROSSING_NS = 12.0;
   localparam realtime FC_FLIT_UNDER_WAY_NS = 16.0;
   localparam int FC_TURN_FLITS = 9;
+
+  // pclk_rst_n puts the link in DOWN at its first pclk edge and clears both ends of the status
+  // crossing, so however long the reset, sts_link_up and sts_fc_valid are low in our input
+  // register within 1 + 12 cycles and the two boundary registers, 16 ns at any pclk phase.
+  localparam realtime STATUS_FALL_NS = 16.0;
 
   logic core_clk;
   logic core_rst_n;
@@ -194,12 +200,15 @@ module partition_tb;
 
   string test;
   int phases;
+  int pace_margin;
   int fc_resets;
   int fc_misses;
   int fc_stale;
   int fc_absent;
   int fc_early;
+  int fc_status_late;
   realtime fc_worst_ns;
+  realtime fc_worst_status_ns;
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
@@ -216,10 +225,10 @@ module partition_tb;
     if (!u_core.in_sts_link_up) fail($sformatf("%s: link not up after %0d core cycles", what, waited));
   endtask
 
-  task automatic pulse_pclk_reset(realtime delay_ns);
+  task automatic pulse_pclk_reset(realtime delay_ns, realtime length_ns = PCLK_RESET_NS);
     #(delay_ns);
     pclk_rst_n = 0;
-    #(PCLK_RESET_NS);
+    #(length_ns);
     pclk_rst_n = 1;
   endtask
 
@@ -248,7 +257,9 @@ module partition_tb;
   // One FC reset case: limits change, pclk_rst_n `offset` core cycles later, then new limits
   // once the link is up. Every class must carry the new limits in its first update that starts
   // after the crossing and the flit under way, and that update must come within its turn.
-  task automatic fc_case(int phase, int offset);
+  task automatic fc_case(int phase, int offset, realtime length_ns);
+    realtime asserted;
+    realtime status_fall;
     realtime seen;
     realtime bound;
     realtime latency;
@@ -259,6 +270,9 @@ module partition_tb;
     int c;
     bit found;
     bit missed;
+    bit late;
+    bit held;
+    bit released;
 
     u_monitor.flits.delete();
     move_limits();
@@ -267,8 +281,34 @@ module partition_tb;
     u_core.limits_moved = 1;
     @(posedge core_clk);
     wait_core(offset);
-    pulse_pclk_reset(0.1);
-    while (!u_core.in_sts_port_reset) @(posedge core_clk);
+    // The old link's status must be gone soon after the reset asserts, before we look for the
+    // new link, also when the reset is long
+    asserted = $realtime + 0.1;
+    fork
+      pulse_pclk_reset(0.1, length_ns);
+    join_none
+    #0.1;
+    held = 0;
+    released = 0;
+    status_fall = -1.0;
+    while ((status_fall < 0.0 || !held) && $realtime - asserted < 200.0) begin
+      @(posedge core_clk);
+      if (u_core.in_sts_port_reset) held = 1;
+      if (status_fall < 0.0 && !u_core.in_sts_link_up && u_core.in_sts_fc_valid == 0) begin
+        status_fall = $realtime - asserted;
+        released = held && !u_core.in_sts_port_reset;
+      end
+    end
+    if (status_fall < 0.0) status_fall = $realtime - asserted;
+    if (!held) fail($sformatf("phase %0d offset %0d: sts_port_reset not seen high after pclk_rst_n", phase, offset));
+    while (!pclk_rst_n) @(posedge core_clk);
+    if (status_fall > fc_worst_status_ns) fc_worst_status_ns = status_fall;
+    late = status_fall > STATUS_FALL_NS;
+    if (late) begin
+      fc_status_late++;
+      fail($sformatf("phase %0d offset %0d: the old link's sts_link_up or sts_fc_valid stays in the input register for %0.1f ns after a %0.0f ns pclk_rst_n%s",
+                     phase, offset, status_fall, length_ns, released ? ", after sts_port_reset has fallen" : ""));
+    end
     wait_link_up($sformatf("phase %0d offset %0d", phase, offset));
 
     move_limits();
@@ -339,7 +379,7 @@ module partition_tb;
         end
       end
     end
-    if (missed) fc_misses++;
+    if (missed || late) fc_misses++;
   endtask
 
   task automatic run_fc_reset();
@@ -349,21 +389,28 @@ module partition_tb;
     fc_stale = 0;
     fc_absent = 0;
     fc_early = 0;
+    fc_status_late = 0;
     fc_worst_ns = 0;
-    for (int phase = 0; phase < phases; phase++) begin
-      @(negedge pclk);
-      pclk_stretch = 1.0 / phases;
-      for (int offset = 0; offset < OFFSETS; offset++) begin
-        fc_case(phase, offset);
-        sb_events.delete();
-        if (!u_core.in_sts_link_up) begin
-          fail($sformatf("phase %0d offset %0d: the link went down and stayed down", phase, offset));
-          return;
+    fc_worst_status_ns = 0;
+
+    // Minimum-length resets first, then long ones, which the old link's status must not outlive
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int phase = 0; phase < phases; phase++) begin
+        @(negedge pclk);
+        pclk_stretch = 1.0 / phases;
+        for (int offset = 0; offset < OFFSETS; offset++) begin
+          fc_case(phase, offset, pass == 0 ? PCLK_RESET_NS : PCLK_LONG_RESET_NS);
+          sb_events.delete();
+          if (!u_core.in_sts_link_up) begin
+            fail($sformatf("phase %0d offset %0d: the link went down and stayed down", phase, offset));
+            return;
+          end
         end
       end
     end
-    $display("CHECK fc_reset: %0d of %0d resets missed (%0d with a limit advertised while cfg_fc_valid was low, %0d stale updates, %0d classes absent for %0d flits), latest first update ends %0.1f ns after the input register",
-             fc_misses, fc_resets, fc_early, fc_stale, fc_absent, FC_TURN_FLITS, fc_worst_ns);
+    $display("CHECK fc_reset: %0d of %0d resets missed (%0d with a limit advertised while cfg_fc_valid was low, %0d stale updates, %0d classes absent for %0d flits, %0d with the old link's status later than %0.0f ns), latest first update ends %0.1f ns after the input register, latest status fall %0.1f ns after pclk_rst_n",
+             fc_misses, fc_resets, fc_early, fc_stale, fc_absent, FC_TURN_FLITS, fc_status_late, STATUS_FALL_NS, fc_worst_ns,
+             fc_worst_status_ns);
   endtask
 
   // About a hundred pclk resets at random times while the egress stream runs
@@ -398,14 +445,141 @@ module partition_tb;
              u_core.tlps_started, u_core.units_sent, u_core.units_done, u_core.urs_sent, lp_rx_tlps[0]);
   endtask
 
+  // Long TLPs of every size around the landing threshold up to 4 KB, each with every pause plan,
+  // and short TLPs between them. Some units come exactly margin + w cycles late and none later.
+  task automatic run_egress_pace();
+    int long_data [9] = '{4096, 2048, 1024, 512, 260, 256, 244, 240, 224};
+    int shorts;
+    int kind_pick;
+    int waited;
+    int expected;
+    int tlp_index;
+    int ur_index;
+    int intact;
+    int damaged;
+    tb_tlp item;
+    byte unsigned header [16];
+    bit same;
+
+    lp_reset_expected[0] = 0;
+    u_core.pace_margin = pace_margin;
+    u_core.ur_sent.delete();
+    u_core.pace_sent.delete();
+    for (int round = 0; round < 2; round++) begin
+      foreach (long_data[i]) begin
+        for (int plan = 0; plan < 5; plan++) begin
+          if ((i + plan + round) % 2 == 0) item = make_tlp(TYPE_MWR, long_data[i], 64'h0000_0010_8000_0000);
+          else item = make_tlp(TYPE_CPLD, long_data[i], 64'h0000_0000_0000_0100);
+          u_core.queue_paced(item, ($urandom_range(2) == 0) ? $urandom_range(1, 40) : 0, plan);
+          shorts = $urandom_range(0, 2);
+          for (int k = 0; k < shorts; k++) begin
+            kind_pick = $urandom_range(2);
+            if (kind_pick == 0) item = make_tlp(TYPE_MRD, 0, 64'h0000_0010_8000_0040);
+            else if (kind_pick == 1) item = make_tlp(TYPE_MWR, 4 * $urandom_range(1, 16), 64'h0000_0010_8000_0000);
+            else item = make_tlp(TYPE_CPLD, 4 * $urandom_range(1, 32), 64'h0000_0000_0000_0100);
+            u_core.queue_paced(item, ($urandom_range(1) == 0) ? $urandom_range(1, 6) : 0, u_core.PLAN_SPREAD);
+          end
+        end
+      end
+    end
+
+    // pclk moves 0.3 ns against core_clk every 1,500 cycles of the run
+    sb_events.delete();
+    fork
+      repeat (5) begin
+        wait_core(1500);
+        @(negedge pclk);
+        pclk_stretch = 0.3;
+      end
+    join_none
+    u_core.ur_permille = 10;
+    u_core.pace_on = 1;
+    waited = 0;
+    while ((u_core.pace_queue.size() != 0 || u_core.reading) && waited < 60000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    u_core.ur_permille = 0;
+    if (u_core.pace_queue.size() != 0) fail($sformatf("egress pace: %0d TLPs still queued after %0d cycles", u_core.pace_queue.size(), waited));
+
+    // Every TLP and UR completion must reach the partner intact and in order
+    wait_core(4);
+    expected = u_core.pace_sent.size() + u_core.ur_sent.size();
+    waited = 0;
+    while (lp_rx_tlps[0] < expected && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    tlp_index = 0;
+    ur_index = 0;
+    intact = 0;
+    damaged = 0;
+    foreach (sb_events[i]) begin
+      if (sb_events[i].kind != EV_RECEIVED || sb_events[i].port != 0) continue;
+      if (sb_events[i].bytes.size() == 16 && sb_events[i].bytes[0] == TYPE_CPL && sb_events[i].bytes[7] == 8'h01) begin
+        if (ur_index >= u_core.ur_sent.size()) begin
+          damaged++;
+          fail("egress pace: UR completion that was never requested");
+          continue;
+        end
+        for (int b = 0; b < 16; b++) header[b] = 0;
+        header[0] = TYPE_CPL;
+        header[4] = u_core.ur_sent[ur_index][7:0];
+        header[5] = u_core.ur_sent[ur_index][15:8];
+        header[6] = u_core.ur_sent[ur_index][23:16];
+        header[7] = 8'h01;
+        header[8] = u_core.ur_sent[ur_index][7:0];
+        header[9] = u_core.ur_sent[ur_index][15:8];
+        same = 1;
+        for (int b = 0; b < 16; b++) if (sb_events[i].bytes[b] != header[b]) same = 0;
+        if (same) intact++;
+        else begin
+          damaged++;
+          fail($sformatf("egress pace: UR completion %0d does not match its request", ur_index));
+        end
+        ur_index++;
+        continue;
+      end
+      if (tlp_index >= u_core.pace_sent.size()) begin
+        damaged++;
+        fail($sformatf("egress pace: TLP of %0d bytes that was never sent", sb_events[i].bytes.size()));
+        continue;
+      end
+      same = sb_events[i].bytes.size() == u_core.pace_sent[tlp_index].bytes.size();
+      if (same) foreach (sb_events[i].bytes[b]) if (sb_events[i].bytes[b] != u_core.pace_sent[tlp_index].bytes[b]) same = 0;
+      if (same) intact++;
+      else begin
+        damaged++;
+        fail($sformatf("egress pace: TLP %0d (%0d bytes sent) arrived as %0d bytes or with other data",
+                       tlp_index, u_core.pace_sent[tlp_index].bytes.size(), sb_events[i].bytes.size()));
+      end
+      tlp_index++;
+    end
+    if (tlp_index != u_core.pace_sent.size() || ur_index != u_core.ur_sent.size())
+      fail($sformatf("egress pace: %0d of %0d TLPs and %0d of %0d UR completions arrived",
+                     tlp_index, u_core.pace_sent.size(), ur_index, u_core.ur_sent.size()));
+
+    // The run must have reached the bound, with and without blocked cycles, and filled the landing buffer
+    if (u_core.pace_over != 0) fail($sformatf("egress pace: %0d units later than margin + w", u_core.pace_over));
+    if (u_core.pace_at_bound == 0 || u_core.pace_at_bound_blocked == 0 || u_core.full_cycles == 0)
+      fail("egress pace: the lateness never reached margin + w, or never with w above 0, or the landing buffer never filled");
+    $display("CHECK egress_pace: %0d TLPs and %0d UR completions sent, %0d arrived intact, %0d damaged or missing; %0d units, lateness at most %0d + w cycles (margin %0d), reached by %0d TLPs (%0d with w above 0), %0d blocked cycles, %0d cycles without a free landing place; pipe_tx_valid fell %0d times",
+             u_core.pace_sent.size(), u_core.ur_sent.size(), intact,
+             damaged + (u_core.pace_sent.size() + u_core.ur_sent.size() - tlp_index - ur_index),
+             u_core.pace_units, u_core.pace_worst_excess, pace_margin, u_core.pace_at_bound, u_core.pace_at_bound_blocked,
+             u_core.blocked_cycles, u_core.full_cycles, lp_tx_gaps[0]);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "fc_reset";
     if (!$value$plusargs("phases=%d", phases)) phases = 5;
+    if (!$value$plusargs("pace_margin=%d", pace_margin)) pace_margin = 15;
     bring_up();
     case (test)
       "fc_reset": run_fc_reset();
       "egress_reset": run_egress_reset(0);
       "egress_mixed_reset": run_egress_reset(1);
+      "egress_pace": run_egress_pace();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (error_count == 0) $display("BENCH PASS");
