@@ -573,7 +573,7 @@ module partition_tb;
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "fc_reset";
     if (!$value$plusargs("phases=%d", phases)) phases = 5;
-    if (!$value$plusargs("pace_margin=%d", pace_margin)) pace_margin = 15;
+    if (!$value$plusargs("pace_margin=%d", pace_margin)) pace_margin = 3;
     bring_up();
     case (test)
       "fc_reset": run_fc_reset();
