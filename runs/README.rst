@@ -563,3 +563,27 @@ in this folder.
      - 58,631 (synthesis), 66,877 (final)
      - 14,577 (design area, 60%)
      - ``046_partition_rebuild.rst``
+   * - 047
+     - 0a66c0a (ECO settings of 6dbaeb5, judged at e6613ff)
+     - port_partition
+     - sign-off
+     - +10.5 (flow), +10.5 (sign-off)
+     - 0
+     - +5.2 (flow), +5.2 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 59,989 (synthesis), 55,098 logic (final)
+     - 14,701 (design area, 60%)
+     - ``047_partition_rebuild.rst``
+   * - 048
+     - ce0d96f
+     - grasswren
+     - placement
+     - -2,913.8
+     - -7,519
+     - \-
+     - \-
+     - \-
+     - 355,974 top at synthesis, 421,151 placed
+     - 292,028 (design area with partitions and SRAMs, 73%)
+     - ``048_top_place.rst``

@@ -8,9 +8,9 @@ holds the shared buffer of 1,024 cells in 16 SRAMs, the buffer manager with 8 de
 SRAMs, 24 egress queues and the credit scheduler. The specification is `doc/plan.rst`, the
 ports and registers are in `doc/interface.rst`.
 
-![Port partition after routing, cells coloured by unit (run 046)](runs/pictures/port_partition_route_run46.png)
+![Port partition after routing, cells coloured by unit (run 047)](runs/pictures/port_partition_route_run47.png)
 
-The routed port partition of run 046 (127 x 197 um): the receive path in the west half, the
+The routed port partition of run 047 (128 x 198 um): the receive path in the west half, the
 transmit path and the two replay SRAMs in the east half, the crossing FIFOs and landing buffer
 along the north edge; grey cells are hold buffers and fill. The top after placement is in
 `runs/pictures/grasswren_place_run11.png`, and its congestion maps in
@@ -18,29 +18,29 @@ along the north edge; grey cells are hold buffers and fill. The top after placem
 
 ## Targets and results
 
-The design is not signed off. Testbench figures come from commit `205c673`. The partition's
-figures come from run 046, its eighth full sign-off run: the partition built from synthesis to its
-views from a checkout of `0e801d7`, whose partition inputs are those of `205c673`, and judged
-at `d51d964`. The top's placement, clock tree and timing figures come from runs 041 and 044, on the
-top's RTL before the mends of run 045; the top has not been placed again since, and three attempts at
+The design is not signed off. Testbench figures come from commit `e6613ff`. The partition's
+figures come from run 047, its ninth full sign-off run: the partition built from synthesis to its
+views from a checkout of `0a66c0a`, with the ECO settings of `6dbaeb5`, and judged at `e6613ff`,
+whose partition inputs are the same. The top's placement figures come from run 048 (RTL of
+`ce0d96f`, on run 047's partition views) and its clock tree figures from run 044; three attempts at
 its global route (runs 018, 023 and 039) overflow. `runs/README.rst` has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +4.5 ps at SS, hold +7.1 ps at FF, every mode and corner met at sign-off; top placed: -1,586 ps | 046, 041 |
+| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +10.5 ps at SS, hold +5.2 ps at FF, every mode and corner met at sign-off; top placed: -2,914 ps | 047, 048 |
 | apb_clk | 100 MHz | top placed, no miss in the apb_clk group | 011 |
-| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 58,631 at synthesis, 66,877 final | 046 |
-| top cells | about 20,000 (limit 40,000, size bar 60,000) | 355,772 at synthesis (315,020 before the mends of run 045) | CI on a fresh clone of `3bc74cc`, 045 |
-| partition utilisation | 54% to start | 54% placed, 59.9% final | 046 |
-| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 127 x 197 um | 016, 046 |
-| link utilisation | at least 990 per mille | 797 (workload run); 937 in `credits_full_rate` | bench at `205c673` |
-| queue latency | at most 24 core cycles | 22 (latency run: 14 short reads in one flit to one queue, and two to each of seven ports) | bench at `205c673` |
-| core_clk insertion and skew | 600 ps, 100 ps | partition: 237.8 ps inside against its 120 ps share, skew 48.0 ps; top tree on placement estimates: 342 ps to the partition pins, 590.6 ps to the latest register or macro pin, skew 121.5 ps at SS and 90.6 ps at FF | 046, 044 |
-| pclk insertion and skew | 350 ps, 80 ps | 295.7 ps, skew 53.1 ps at SS (57.6 ps at FF) | 046 |
-| clock offsets | within 150 ps of balanced arrival | replay SRAMs -43, PIPE transmit -58, PIPE receive -125 ps at SS (`doc/clock_offsets.rst`) | 046 |
-| hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 6.12% of cell area, no SLVT cell | 046 |
-| static IR drop | 1.0% partition, 2.0% top | partition not measured on run 046, since the `workload` run that gives the activity fails its stream check on the final netlist; 0.72% (VSS) and 0.74% (VDD) on run 043's layout | 046 |
-| routing layers | partition M6, top M7 | partition routed on M2 to M6, routing, DRC and LVS clean at sign-off with no routing ECO; top has no route (957,330 overflow at its first pass on a taller band, 2.4 million on the plan's) | 046, 039, 018 |
+| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 59,989 at synthesis, 55,098 logic cells final (67,814 placed with taps and hold buffers) | 047 |
+| top cells | about 20,000 (limit 40,000, size bar 60,000) | 355,974 at synthesis (315,020 before the mends of run 045) | 048 |
+| partition utilisation | 54% to start | 54% placed, 59.7% final | 047 |
+| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 128 x 198 um | 016, 047 |
+| link utilisation | at least 990 per mille | 802 (workload run); 927 in `credits_full_rate` | bench at `e6613ff` |
+| queue latency | at most 24 core cycles | 22 (latency run: 14 short reads in one flit to one queue, and two to each of seven ports) | bench at `e6613ff` |
+| core_clk insertion and skew | 600 ps, 100 ps | partition: 233.4 ps inside against its 120 ps share, skew 44.2 ps; top tree on placement estimates: 342 ps to the partition pins, 590.6 ps to the latest register or macro pin, skew 121.5 ps at SS and 90.6 ps at FF | 047, 044 |
+| pclk insertion and skew | 350 ps, 80 ps | 317.1 ps, skew 74.6 ps at SS (66.5 ps at FF) | 047 |
+| clock offsets | within 150 ps of balanced arrival | replay SRAMs -85, PIPE transmit -49, PIPE receive -135 ps at SS (`doc/clock_offsets.rst`) | 047 |
+| hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 5.90% of cell area, no SLVT cell | 047 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.91% (VDD) and 0.89% (VSS), 42.8 mW with the workload's activity; top not measured | 047 |
+| routing layers | partition M6, top M7 | partition routed on M2 to M6, routing, DRC and LVS clean at sign-off with no routing ECO; top has no route (957,330 overflow at its first pass on a taller band, 2.4 million on the plan's) | 047, 039, 018 |
 
 ## Status
 
@@ -52,44 +52,49 @@ floorplan and scan check, which also runs on a copy with planted faults; the fou
 of the top (`make four-state`); the crossing FIFO depth, kept at 8 (run 009); the queue latency
 bound, 22 cycles against 24 for every TLP of a flit whatever mix of queues it goes to (run 045).
 The port partition goes to GDS with its views (`make views-port_partition`, each corner's Liberty
-written in a session of its own). Its eighth full sign-off run (run 046) ends SIGNOFF OPEN with 21 checks passed (lock, size, structure, placement, grid, design,
-crossings, equivalence, macros, parasitics, electrical, corners, slack, LVS, routing, DRC,
-exceptions, clocks, constrained, SDC and the comparison of the netlist with the RTL), setup and hold
-met in every mode and corner. Bench, coverage, mutants and the gate-level runs stay open on the
-transmit stream's falls and `credits_full_rate`, and power and IR drop are not measured, because
-their activity comes from the `workload` run, which fails its stream check on the final netlist. So
-the partition is not signed off. Its figures
-are in `runs/signoff.csv`. Both of its scan chains pass the scan shift on run 046's placement (10,080 and 5,737 flops). The partition's clock and cell measurements
-(`make measure-port_partition`) pass on run 046 except the `core_clk` share below, and failed with
-their own verdicts on a faulty copy of run 043's layout. The partition's own bench (`make bench-partition`, in CI) checks the
-done pulses at a port reset, the FC limits across a `pclk` reset and old limits from a restarting
-partner.
+written in a session of its own). Its ninth full sign-off run (run 047) passes every check of the
+layout, the netlist and the constraints (lock, size, structure, placement, grid, design, crossings,
+equivalence, macros, parasitics, electrical, corners, slack, LVS, routing, DRC, exceptions, clocks,
+constrained, SDC and the comparison of the netlist with the RTL), with setup and hold met in every
+mode and corner, and every gate-level run but `credits_full_rate`, power (42.8 mW) and IR drop
+(0.91%) now pass too: SIGNOFF OPEN with 23 checks passed. It stays open on that one run,
+`credits_full_rate`, on the RTL and both netlists, and so on coverage and mutants, which need every
+run to pass; the partition is not signed off. Its figures are in `runs/signoff.csv`. Both of its scan
+chains pass the scan shift on run 047's placement (10,204 and 5,737 flops). The
+partition's clock and cell measurements (`make measure-port_partition`) pass on run 047 except the
+`core_clk` share below, and fail with their own verdicts on a faulty copy of the layout. The
+partition's own bench (`make bench-partition`, in CI) checks the done pulses at a port reset, the FC
+limits and the old link's status across `pclk` resets of 4 and 16 ns, and the transmit stream when
+the top is as late as the interface allows. Every run of the top-level bench but
+`credits_full_rate` passes, also at bench seeds 2 to 5, and
+`make bench-egress-pace` measures how late the top is on `egr_*`.
 
 Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
-- `pipe_tx_valid` still falls inside TLPs in two bench runs (`workload` 3 times, `reset_all`
-  twice; 68 times in `workload` before run 045), and with the partition's netlists in `workload`
-  from every start and in `ordering`, `routing` and `reset_each` from some starts (run 046). The partition starts a TLP only with the rest of it,
-  or two units after its header, in its egress FIFO, and the top reads a TLP's later cells ahead of
-  other reads and writes and looks up their byte fixes ahead, but it cannot guarantee the pace while
-  more than four ports read cells of one quad, and a late descriptor can also leave a gap (Pace
-  inside a TLP in the specification).
-- `credits_full_rate` carries 937 per mille against 990 with 64-byte writes (904 before run 045),
-  and the workload gives 797. Four attempts have missed that bar (runs 017, 020, 026 and 032): the
-  lanes alone carry 888 per mille at full load when no port waits for credits (R26). 36-byte writes
-  from one source to one destination carry 548 to 630 per mille over clock phases and seeds against
-  the credit limit's 610; the bench's run reads 611 to 620 at its seed.
-- Coverage, mutants and the gate-level runs wait for a passing bench, so RTL freeze is not declared.
-  The bench's runs take 66 s against 40 s.
-- A byte fix held for a cell that was open when the partner restarted its link is applied to the
-  first cell of the next TLP (run 045). The top gets no sign of the restart in order with the cells,
-  so the mend needs a change at the partition's boundary, which run 046's layout does not have.
-- The mend of the partition's handshake resets (fault found against What each reset does) has no
-  test that was seen to fail before it: the reset during an FC crossing never left a link without
-  limits on the old RTL, at 100 and at 1,000 resets.
-- At seeds 2, 13 and 18 one stuck-bit case of the `errors` run takes 8 Naks for one bad flit against
-  the check's 6 (the sign-off seed passes); the extra rejections come from the partition's receive
-  path and are not traced.
-- The partition's `core_clk` takes 237.8 ps inside it against the plan's 120 ps share of the 600 ps
+- The partition starts a TLP on its link only when the rest of it, or the four units after its
+  header, wait in its egress FIFO, and `pipe_tx_valid` no longer falls inside a TLP in any run, on
+  the RTL or the netlists. But the interface's bound on the top (unit u no later than f + u + 3) is
+  sufficient only, and the top does not keep it: the egress pace monitor reads it up to 9 slots late
+  in `workload`, 8 in `reset_all` and 7 in `egress_burst` (Pace inside a TLP in the specification).
+  While more than four ports read cells of one quad, or a descriptor comes back late, the top can
+  fall further behind, and the stream then rests on the link's own slack, not on a guarantee.
+- `credits_full_rate` carries 927 per mille against 990 with 64-byte writes (937 before the start
+  gate, which starts a TLP of up to five units only when whole; 904 before run 045), and the workload
+  gives 802. Four attempts have missed that bar (runs 017, 020, 026 and 032): the lanes alone carry
+  888 per mille at full load when no port waits for credits (R26). 36-byte writes from one source to
+  one destination carry 548 to 630 per mille over clock phases and seeds against the credit limit's
+  610; the bench's run reads 611 to 620 at its seed.
+- Coverage and mutants need every bench run to pass, so they wait for `credits_full_rate`, and RTL
+  freeze is not declared. The bench's runs take 67 s against 40 s.
+- The partition holds the late verdicts of two corrected flits; a third corrected flit that ends
+  while both wait is Naked although the unit store has room (Checkpoint and rewind in the
+  specification). It needs a verdict held in the store for more than 32 cycles, and no bench run
+  reaches it.
+- The test for the partition's handshake resets fails on the RTL before that mend through the
+  status crossing (16 ns resets, 27 of 200 cases); the loss of FC limits reported against it was
+  never reproduced, at 9,000 resets.
+- Hold at FF is +5.2 ps in the partition, under the 4 to 6 ps by which flat timing of a top has read
+  a block's hold worse than the block alone.
+- The partition's `core_clk` takes 233.4 ps inside it against the plan's 120 ps share of the 600 ps
   limit. Run 037 found four cells behind every gate copy and no tree setting that reaches 120 ps.
   The top's tree of run 044 brings the clock to the partition pins in 342 ps at SS on the placement
   estimate, so the latest pin of either level comes at about 590 ps, within 600 ps, but its skew of
@@ -101,16 +106,20 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   a taller band (run 039) brought every cut within its tracks and the first-pass overflow from 2.4
   million to 957,330, local to the SRAM row and the band above it. These are three attempts, so the
   top has no route, GDS, full sign-off run or flat timing on final netlists.
-- The top is 355,772 cells at synthesis, six times its size bar; run 045's per-queue lists added
+- The top is 355,974 cells at synthesis, six times its size bar; run 045's per-queue lists added
   about 13,200 flops to the queue control. Run 030 puts 59% of the top in the per-port blocks, so the
   size bar cannot be met without a change to what the specification asks of the top.
-- Top timing at placement (run 041, RTL before run 045): -1,586 ps at SS; the allocate and credit
-  loops stay single-cycle and miss by 417 ps and 487 ps. After the tree of run 044, setup reads
-  -2,230 ps before repair, with the enable and `scan_mode` nets of 3,428 gate copies unbuffered.
+- Top timing at placement (run 048, RTL after the mends): -2,914 ps at SS, against -1,586 ps in run
+  041 before them. The worst path is new: the commit tag of one port's per-queue lists, which now
+  reaches every egress port's splice, crosses the die through 37 repeaters into the control block's
+  credit copies. The allocate and credit loops stay single-cycle and miss by 437 ps and 541 ps. Each
+  `pipeN_tx_ready` misses by 52.7 ps against the partition's view with ideal clocks at the top,
+  where the partition alone meets the same budget. After the tree of run 044, setup read -2,230 ps
+  before repair, with the enable and `scan_mode` nets of 3,428 gate copies unbuffered.
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`;
   the scan shift script renames them, the flow does not yet.
-- CI takes 33 to 41 minutes against an aim of 20 (1,960 s on a fresh clone of `1077231` and 2,434 s at `3bc74cc`, exit status 0), most of it the top's synthesis and its
-  early sign-off run.
+- CI takes 33 to 41 minutes against an aim of 20 (2,253 s on a fresh clone of `e6613ff`, exit status
+  0), most of it the top's synthesis (21 minutes) and its early sign-off run.
 
 ## Building
 
@@ -121,7 +130,8 @@ its SIGNOFF PASS counts as signed off. `make model` also needs the Debian packag
 | command | what it does |
 |---|---|
 | `make ci` | the test command: design files, reference model tests, the testbench at both levels through `signoff`, the partition's own bench, the partition through placement with the flow and floorplan checks, and the early sign-off of both levels |
-| `make bench-partition` | the partition alone with the bench's link partner and a model of the top side: resets against the FC crossing and the egress done pulses |
+| `make bench-partition` | the partition alone with the bench's link partner and a model of the top side: resets against the FC and status crossings, the egress done pulses, and the transmit stream at the interface's pace bound |
+| `make bench-egress-pace` | every run of the top-level bench with a monitor of how late the top sends each TLP's units into the partitions (outside sign-off and CI) |
 | `make place` | synthesis (ORFS), floorplan, power grid, scan swap and stitch, placement of the partition |
 | `make place-grasswren` | the routed partition's views, then floorplan, grid, scan swap, stitching, scan enable trees and placement of the top |
 | `make route-port_partition`, `final-port_partition`, `views-port_partition` | clock trees, global and detailed route, ECO stages, fill, GDS, netlist and SPEF, then the LEF and a Liberty per corner of the partition |
