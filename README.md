@@ -136,8 +136,8 @@ its SIGNOFF PASS counts as signed off. `make model` also needs the Debian packag
 | `make place-grasswren` | the routed partition's views, then floorplan, grid, scan swap, stitching, scan enable trees and placement of the top |
 | `make route-port_partition`, `final-port_partition`, `views-port_partition` | clock trees, global and detailed route, ECO stages, fill, GDS, netlist and SPEF, then the LEF and a Liberty per corner of the partition |
 | `make cts-grasswren`, `groute-grasswren`, `picture-congestion-grasswren` | the top's clock trees and global route; the route stops where the nets across the SRAM row exceed its tracks and leaves the congestion map and the unrepaired database |
-| `make eco-route-port_partition` | routing ECO on the routed partition: the nets named in `flow/scripts/eco_settings_port_partition.tcl` routed again around the supply shapes they touched (none for run 046; run 043's list is kept in `flow/eco_run043/` and runs at `045bf2d`) |
-| `make eco-port_partition` | timing ECO after it: the named clock branches' offset buffers to RVT, then threshold swaps on setup and hold misses, on parasitics extracted in a session of their own |
+| `make eco-route-port_partition` | routing ECO on the routed partition: the nets named in `flow/scripts/eco_settings_port_partition.tcl` routed again around the supply shapes they touched (none for runs 046 and 047; run 043's list is kept in `flow/eco_run043/` and runs at `045bf2d`) |
+| `make eco-port_partition` | timing ECO after it: the named clock buffers to RVT (the receive branch's offset buffers, and for run 047 one leaf), then threshold swaps on setup and hold misses, on parasitics extracted in a session of their own |
 | `make signoff` (with `-k`) | every level to GDS, the sign-off command on each level, and the project's own scripts: measurements, scan shift, four-state and flat timing |
 | `make flat-timing`, `flat-timing-fault` | flat timing of the top with the eight partition copies and their parasitics, one session per corner and mode |
 | `make scan-shift-grasswren`, `scan-shift-fault-grasswren` | flushes the top's 20 chains through both placed netlists in Verilator |
