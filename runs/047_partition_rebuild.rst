@@ -39,7 +39,7 @@ Three ways to give the link more units in hand were tried on ``workload``, ``egr
    * - the same at 12 units of landing buffer and egress FIFO together
      - 0, 0
      - 744
-     - 727
+     - 727 (port 0, the only port read)
      - 878
    * - packer: rest of the TLP, or 3 units after the header
      - 3, 0
@@ -69,7 +69,7 @@ bench and RTL of ``e6613ff``, with the later mends and tests below).
 
 A monitor of the top's pace on ``egr_*`` (``tb/pace``, ``make bench-egress-pace``, outside
 sign-off because sign-off's bench may not reach inside the design) measures how late the top sends
-each unit against that bound::
+each unit against that bound (at ``5b8f309``)::
 
     workload: BENCH PASS, EGRESS LATENESS max 9 port 0
     reset_all: BENCH PASS, EGRESS LATENESS max 8 port 0
