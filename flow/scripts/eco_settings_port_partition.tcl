@@ -4,11 +4,7 @@
 # The PIPE receive branch is built to its own target before routing, and on run 042's layout the
 # balanced pclk arrival rose after it, so the receive registers came out 154 ps ahead of it at SS
 # against the scheduled 120 ps and the 150 ps limit. Its offset buffers go to RVT.
-# On run 047's layout the last setup miss (-0.1 ps at SS) is the enable of a receive clock gate,
-# whose data cells are all LVT already. The leaf buffer of that gate and 19 others drives only
-# gate clock pins, and its RVT twin moves those gates and their registers about 10 ps later. A trial
-# on that database read setup +10.5 ps at SS and the same hold at FF (+5.2 ps, on core_clk).
-set eco_slower_branches {clkoffset_pipe_receive_* clkbuf_leaf_31_pclk}
+set eco_slower_branches {clkoffset_pipe_receive_*}
 
 # Nets routed again
 # Each entry is {net layer x y}, with the point in um where sign-off's routing and LVS checks found the
