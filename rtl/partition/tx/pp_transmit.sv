@@ -231,8 +231,11 @@ module pp_transmit (
 
   // PIPE output and skid registers. Only the hold of these registers uses pipe_tx_ready
   // directly, because a beat must stay on the outputs in the cycle after the PHY refuses it.
-  // The skid never overflows: a beat arrives while the outputs hold only if ready was high
-  // two edges earlier, which empties the skid first.
+  // The outputs change only at an edge with pipe_tx_ready high, even while pipe_tx_valid is
+  // low. A beat that arrives as ready falls therefore always waits in the skid, and it moves
+  // to the outputs at the first edge with ready high, a cycle before the registered ready lets
+  // the next beat through. The skid never overflows: a beat arrives while the outputs hold
+  // only if ready was high at the edge before, which emptied the skid.
   logic         push;
   logic         out_free;
   logic         skid_valid;
@@ -240,7 +243,7 @@ module pp_transmit (
   logic [127:0] skid_data;
 
   assign push = advance && fec_valid;
-  assign out_free = !pipe_tx_valid || pipe_tx_ready;
+  assign out_free = pipe_tx_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
