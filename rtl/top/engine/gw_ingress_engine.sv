@@ -865,6 +865,8 @@ module gw_ingress_engine
   logic        fix_second;
   logic [9:0]  fix_cell;
   logic        fix_bit;
+  logic        fix_next;
+  logic        fix_dead;
   logic        fix_merge;
   logic [4:0]  fix_word;
 
@@ -899,14 +901,19 @@ module gw_ingress_engine
   assign fix_second = step_q == FIX_SECOND;
   assign fix_cell = fix_second ? fix_cell1_q : fix_cell0_q;
   assign fix_bit = fix_second ? verdict_head.fix_entry1 : verdict_head.fix_entry0;
-  assign fix_merge = tlp_q.open && pend_valid_q && tlp_q.tail == fix_cell;
+
+  // A fixed cell of a dropped TLP that was freed as it was taken is dead. Its number still maps
+  // to its old address, which the pool may already have given to another cell, even to the open
+  // TLP's pending tail, so a dead cell's fix is neither written nor merged.
+  assign fix_next = (fix_second ? verdict_head.fix_seq1 : verdict_head.fix_seq0) == last_seq_q + 5'd1;
+  assign fix_dead = !fix_next && map_freed_q[fix_second ? verdict_head.fix_seq1 : verdict_head.fix_seq0];
+  assign fix_merge = tlp_q.open && pend_valid_q && tlp_q.tail == fix_cell && !fix_dead;
   assign fix_word = {1'b1, OWN_PORT, fix_bit};
 
   // A fixed cell that was still open at the end of the flit has not been taken yet. Its fix is
   // held for the cell of that number and given to its descriptor when the cell is taken. The
   // entry's owner is set only once a good verdict covers the cell, because a bad one frees the
   // cell and the rebuilt cell takes the same fix.
-  logic       fix_next;
   logic       hold_valid_q;
   logic       hold_placed_q;
   logic [4:0] hold_seq_q;
@@ -916,10 +923,6 @@ module gw_ingress_engine
   logic       hold_match;
   logic [4:0] hold_word;
 
-  logic       fix_dead;
-
-  assign fix_next = (fix_second ? verdict_head.fix_seq1 : verdict_head.fix_seq0) == last_seq_q + 5'd1;
-  assign fix_dead = !fix_next && map_freed_q[fix_second ? verdict_head.fix_seq1 : verdict_head.fix_seq0];
   assign hold_match = hold_valid_q && !hold_placed_q && !cell_stray && cell_head.info.seq == hold_seq_q;
   assign hold_word = hold_match ? {1'b1, OWN_PORT, hold_bit_q} : 5'd0;
 
