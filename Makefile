@@ -117,7 +117,7 @@ PARTITION_BENCH_FILES := tb/bench_pkg.sv $(PARTITION_BENCH_PACKAGES) \
     $(PARTITION_BENCH_RTL)/partition/*.sv $(PARTITION_BENCH_RTL)/partition/*/*.sv)) \
   tb/models/fakeram_256x128.sv tb/tb_link_partner.sv tb/partition/tb_core_side.sv \
   tb/partition/tb_flit_monitor.sv tb/partition/partition_tb.sv
-PARTITION_BENCH_TESTS ?= fc_reset egress_reset egress_mixed_reset egress_pace
+PARTITION_BENCH_TESTS ?= fc_reset egress_reset egress_mixed_reset egress_pace reset_ready_stall
 
 .PHONY: bench-partition
 bench-partition:

@@ -570,6 +570,106 @@ module partition_tb;
              u_core.blocked_cycles, u_core.full_cycles, lp_tx_gaps[0]);
   endtask
 
+  // Transmit stream after a reset: no gap between the first and the 16th beat that the PHY takes
+  bit stream_check_on;
+  int stream_beats;
+  int stream_gaps;
+  int stream_offset;
+  int stream_length;
+
+  always @(posedge pclk) begin
+    if (!stream_check_on) begin
+      stream_beats = 0;
+    end else begin
+      if (stream_beats != 0 && !pipe_tx_valid) begin
+        stream_gaps++;
+        fail($sformatf("pipe_tx_ready low from cycle %0d for %0d cycles after pclk_rst_n: pipe_tx_valid low after beat %0d of the flit was taken",
+                       stream_offset, stream_length, stream_beats - 1));
+        stream_beats = 0;
+      end
+      if (pipe_tx_valid && pipe_tx_ready) begin
+        if (pipe_tx_start) begin
+          if (stream_beats != 0)
+            fail($sformatf("pipe_tx_ready low from cycle %0d for %0d cycles after pclk_rst_n: flit start after %0d beats",
+                           stream_offset, stream_length, stream_beats));
+          stream_beats = 1;
+        end else if (stream_beats != 0) begin
+          stream_beats = (stream_beats + 1) % BEATS;
+        end
+      end
+    end
+  end
+
+  // pclk_rst_n of the minimum length, then pipe_tx_ready low for length cycles from offset cycles
+  // after its end. Gives the cycle in which pipe_tx_valid first rises, and whether that was in the stall.
+  task automatic ready_stall_case(int offset, int length, output int first_beat, output bit caught);
+    int cycles;
+    stream_offset = offset;
+    stream_length = length;
+    @(negedge pclk);
+    stream_check_on = 0;
+    pclk_rst_n = 0;
+    #(PCLK_RESET_NS);
+    pclk_rst_n = 1;
+    stream_check_on = 1;
+    first_beat = -1;
+    caught = 0;
+    cycles = 0;
+    while ((cycles < offset + length || first_beat < 0) && cycles < 400) begin
+      if (cycles == offset && length != 0) lp_ready_gap_permille[0] = 1000;
+      if (cycles == offset + length) lp_ready_gap_permille[0] = 0;
+      @(negedge pclk);
+      cycles++;
+      if (first_beat < 0 && pipe_tx_valid) begin
+        first_beat = cycles;
+        caught = !pipe_tx_ready;
+      end
+    end
+    lp_ready_gap_permille[0] = 0;
+    wait_core(20);
+    wait_link_up($sformatf("pipe_tx_ready low from cycle %0d for %0d cycles after pclk_rst_n", offset, length));
+    wait_core(40);
+  endtask
+
+  // Stalls from every cycle of the first 40 after a reset, at four pclk phases
+  task automatic run_reset_ready_stall();
+    int lengths [3] = '{12, 18, 25};
+    int first_beat;
+    int earliest;
+    int latest;
+    int last_offset;
+    int resets;
+    int caught_count;
+    bit caught;
+    stream_gaps = 0;
+    resets = 0;
+    caught_count = 0;
+    earliest = 1000;
+    latest = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      @(negedge pclk);
+      pclk_stretch = 0.13 + 0.25 * phase;
+      ready_stall_case(0, 0, first_beat, caught);
+      resets++;
+      if (first_beat < 0) begin
+        fail("pipe_tx_valid did not rise within 400 cycles of pclk_rst_n");
+        return;
+      end
+      if (first_beat < earliest) earliest = first_beat;
+      if (first_beat > latest) latest = first_beat;
+      last_offset = (first_beat + 16 > 40) ? first_beat + 16 : 40;
+      for (int offset = 0; offset <= last_offset; offset++) begin
+        foreach (lengths[i]) begin
+          ready_stall_case(offset, lengths[i], first_beat, caught);
+          resets++;
+          if (caught) caught_count++;
+        end
+      end
+    end
+    $display("CHECK reset_ready_stall: %0d resets, pipe_tx_ready low for 12, 18 or 25 cycles from each cycle up to 40 after the reset, first beat %0d to %0d cycles after the reset without a stall and %0d times inside a stall; pipe_tx_valid fell %0d times inside a flit",
+             resets, earliest, latest, caught_count, stream_gaps);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "fc_reset";
     if (!$value$plusargs("phases=%d", phases)) phases = 5;
@@ -580,6 +680,7 @@ module partition_tb;
       "egress_reset": run_egress_reset(0);
       "egress_mixed_reset": run_egress_reset(1);
       "egress_pace": run_egress_pace();
+      "reset_ready_stall": run_reset_ready_stall();
       default: fail($sformatf("unknown test %s", test));
     endcase
     if (error_count == 0) $display("BENCH PASS");

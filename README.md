@@ -64,8 +64,9 @@ chains pass the scan shift on run 047's placement (10,204 and 5,737 flops). The
 partition's clock and cell measurements (`make measure-port_partition`) pass on run 047 except the
 `core_clk` share below, and fail with their own verdicts on a faulty copy of the layout. The
 partition's own bench (`make bench-partition`, in CI) checks the done pulses at a port reset, the FC
-limits and the old link's status across `pclk` resets of 4 and 16 ns, and the transmit stream when
-the top is as late as the interface allows. Every run of the top-level bench but
+limits and the old link's status across `pclk` resets of 4 and 16 ns, the transmit stream when
+the top is as late as the interface allows, and the first flit after a reset when `pipe_tx_ready`
+stalls its first beats. Every run of the top-level bench but
 `credits_full_rate` passes, also at bench seeds 2 to 5, and
 `make bench-egress-pace` measures how late the top is on `egr_*`.
 
@@ -130,7 +131,7 @@ its SIGNOFF PASS counts as signed off. `make model` also needs the Debian packag
 | command | what it does |
 |---|---|
 | `make ci` | the test command: design files, reference model tests, the testbench at both levels through `signoff`, the partition's own bench, the partition through placement with the flow and floorplan checks, and the early sign-off of both levels |
-| `make bench-partition` | the partition alone with the bench's link partner and a model of the top side: resets against the FC and status crossings, the egress done pulses, and the transmit stream at the interface's pace bound |
+| `make bench-partition` | the partition alone with the bench's link partner and a model of the top side: resets against the FC and status crossings, the egress done pulses, the transmit stream at the interface's pace bound, and `pipe_tx_ready` stalls at the first flit after a reset |
 | `make bench-egress-pace` | every run of the top-level bench with a monitor of how late the top sends each TLP's units into the partitions (outside sign-off and CI) |
 | `make place` | synthesis (ORFS), floorplan, power grid, scan swap and stitch, placement of the partition |
 | `make place-grasswren` | the routed partition's views, then floorplan, grid, scan swap, stitching, scan enable trees and placement of the top |
