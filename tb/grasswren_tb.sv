@@ -1237,6 +1237,7 @@ module grasswren_tb;
     fix_of_dropped_write(expected_fail);
     fix_held_at_restart();
     late_verdicts_behind_backlog(expected_fail);
+    fixes_of_freed_cells();
 
     // Every injected error was Naked, and counted
     for (int p = 0; p < PORTS; p++) begin
@@ -1354,6 +1355,76 @@ module grasswren_tb;
       lp_stuck_byte[port] = -1;
       wait_quiet(4000, what);
     end
+  endtask
+
+  // Port p sends write X (260 bytes, five cells), which the switch drops, and right behind it
+  // completion Y (156 bytes, three cells) to another port. Flit A ends with X's first bytes, and flit
+  // B carries the rest of X, with corrected bytes 150 to 152 of X (cell 2, offsets 22 to 24, one in
+  // each codeword), and then the first y_in_b bytes of Y, so that Y's cell 0 is complete in B and Y
+  // is still open at B's verdict. The top frees X's later cells as it takes them, so Y's cell 0 can
+  // take the number of X's cell 2 before the verdict names that cell with its fix. The fix then
+  // belongs to no cell, and Y must arrive intact.
+  //
+  // Which number Y's cell 0 takes depends on the free counts of the quads and on when the cells are
+  // taken. Before X, one-cell completions are held for credits at two other ports in the order of
+  // the plan, and those marked r are let go again, so each case meets its own free-pool order.
+  task automatic fix_of_freed_cell(int port, int egress, int keep_port, int free_port, string plan, int y_in_b);
+    tb_tlp dropped;
+    tb_tlp kept;
+    tb_tlp held [$];
+    tb_tlp freed [$];
+    tb_tlp tlp;
+    logic [63:0] address;
+    int start;
+    int position;
+    string what;
+    what = $sformatf("fix of a freed cell on port %0d", port);
+    wait_quiet(3000, $sformatf("before the %s", what));
+
+    // Free counts of the quads
+    exhaust_credits(keep_port, CLASS_C, port, $sformatf("%s: Completion credits of port %0d held", what, keep_port));
+    exhaust_credits(free_port, CLASS_C, port, $sformatf("%s: Completion credits of port %0d held", what, free_port));
+    foreach (plan[i]) begin
+      tlp = make_routed(port, (plan[i] == "k") ? keep_port : free_port, TYPE_CPLD, 4);
+      if (plan[i] == "k") held.push_back(tlp);
+      else freed.push_back(tlp);
+      send(port, tlp);
+      wait_acked(tlp, 1000, $sformatf("%s: held completion", what));
+      core_cycles(30);
+    end
+    lp_hold[free_port][CLASS_C] = 0;
+    foreach (freed[i]) wait_delivered(freed[i], 1000, $sformatf("%s: released completion", what));
+    core_cycles(50);
+
+    // X and Y across flits A, B and C
+    address = (port == cfg_upstream) ? 64'h0000_00F0_0000_1000 : cfg_base[port] + 64'h1000;
+    dropped = make_tlp(TYPE_MWR, 244, address);
+    dropped.src = port;
+    if (route_tlp(dropped) >= 0 && route_tlp(dropped) != port) fail($sformatf("bench: %s is routed", dropped.describe()));
+    kept = make_routed(port, egress, TYPE_CPLD, 140);
+    start = 2 * FLIT_TLP_BYTES - dropped.length() - y_in_b;
+    position = 150 - (FLIT_TLP_BYTES - start);
+    lp_lead_nops[port] = start / 4;
+    inject(port, 1, INJECT_FIX, '{position, position + 1, position + 2}, 0, 1);
+    send(port, dropped);
+    send(port, kept);
+    wait_delivered(kept, 3000, what);
+    if (dropped.last_flit != dropped.first_flit + 1 || kept.first_flit != dropped.last_flit || kept.last_flit != kept.first_flit + 1)
+      fail($sformatf("bench: %s: X in flits %0d to %0d and Y in %0d to %0d", what, dropped.first_flit, dropped.last_flit,
+                     kept.first_flit, kept.last_flit));
+
+    lp_hold[keep_port][CLASS_C] = 0;
+    foreach (held[i]) wait_delivered(held[i], 1000, $sformatf("%s: held completion", what));
+    wait_quiet(3000, what);
+  endtask
+
+  task automatic fixes_of_freed_cells();
+    fix_of_freed_cell(0, 1, 3, 5, "k", 68);
+    fix_of_freed_cell(2, 6, 4, 7, "krk", 120);
+    fix_of_freed_cell(5, 2, 1, 6, "rk", 64);
+    fix_of_freed_cell(7, 4, 3, 2, "kkk", 100);
+    fix_of_freed_cell(3, 0, 6, 1, "rrk", 100);
+    fix_of_freed_cell(1, 7, 5, 4, "kkkrk", 100);
   endtask
 
   // Lowered allocations are not taken back from a running link, so every link restarts after the
