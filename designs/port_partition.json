@@ -22,6 +22,7 @@
     "rtl/partition/rx/pp_rx_fec_decode.sv",
     "rtl/partition/rx/pp_rx_fec_syndrome.sv",
     "rtl/partition/rx/pp_rx_fix_map.sv",
+    "rtl/partition/rx/pp_rx_header_cap.sv",
     "rtl/partition/rx/pp_rx_unit_store.sv",
     "rtl/partition/rx/pp_rx_verdict.sv",
     "rtl/partition/tx/pp_transmit.sv",

@@ -150,8 +150,9 @@ First review
      - 20-byte TLPs take two units each, 1.48 units a cycle at the full link against one lane, so the
        FIFO fills in about 17 cycles and drop and replay repeat.
      - serious
-     - Per-class header allocations (case S5), the unit store (case S3) and drop with rewind as the
-       fallback. The sustained rate of every TLP length is in the specification.
+     - Per-class header allocations (case S5), a unit store of 30 entries with a receive header cap
+       of 24 less its entries (case S3), and drop with rewind as the fallback when the core side falls
+       below its rate. The sustained rate of every TLP length is in the specification.
      - overload runs with 16-byte and 20-byte TLPs in which no FIFO overflow assertion fires
      - overload passes; credits_full_rate fails (904 per mille)
    * - R14
@@ -274,8 +275,9 @@ Second review
      - The plan caps the receive header credits in flight at 12. Over a 96-cycle credit loop that lets a
        port take one TLP every 8 cycles, and a stream of 64-byte writes reaches only 54% of the link.
      - serious
-     - No separate cap. Each class has its own allocation, and the Posted default of 24 covers the loop
-       at one TLP every four cycles.
+     - Each class has its own allocation, and the Posted default of 24 covers the loop at one TLP every
+       four cycles. The cap counts only the header credits ahead of the partition's unit store, 24
+       less the entries in the store, whose loop of about 55 cycles does not bind the rate.
      - workload runs with 16-byte and 64-byte writes
      - fails: credits_full_rate 904 per mille against 990
    * - S6

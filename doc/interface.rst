@@ -565,7 +565,10 @@ Configuration and status (cfg_*, sts_*)
 ---------------------------------------
 
 The partition carries ``cfg_fc_*`` into ``pclk`` as one bundle through a request and acknowledge
-handshake, so the flit builder always sees a consistent set of limits. A
+handshake, so the flit builder always sees a consistent set of limits. The header limit that it
+sends for a class is the lower of ``cfg_fc_hdr_limit`` and its receive header cap (Receive header cap
+in the specification), so a class whose allocation is above 24 headers shows the partner at most 24
+free headers. A
 change reaches the ``pclk`` side within 12 cycles (one handshake round trip of at most 8 cycles that
 may already be running, then its own delivery). After a data link reset the partition advertises no
 limit until ``cfg_fc_valid`` has reached the ``pclk`` side low, so the first limits sent on the new

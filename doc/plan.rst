@@ -299,7 +299,7 @@ returning credits is therefore updated in seven flits of nine (at least every 32
 class is sent at least once every nine flits (144 cycles), which also repeats an update that the
 partner lost with a bad flit. For example, with only Posted credits moving, every nine flits carry
 NP, P, P, P, C, P, P, P, P. A replayed flit takes its turn like a new one. The fields carry our
-receive limits from ``cfg_fc_*``. FC update valid is 0 in every flit built while ``cfg_fc_valid`` is
+receive limits from ``cfg_fc_*``, the header limit within the receive header cap (Receive credits). FC update valid is 0 in every flit built while ``cfg_fc_valid`` is
 low, also after it has been high. After a data link reset it is also 0 until the ``pclk`` side has
 seen ``cfg_fc_valid`` low, because the limits that it holds until then belong to the old link, whose
 consumed counts the partner has just cleared. The top lowers ``cfg_fc_valid`` while ``sts_link_up``
@@ -414,8 +414,8 @@ restart mark, and when the top takes that verdict it drops the held fix and retu
 Unit store
 ----------
 
-The unit store sits in front of the ingress FIFO on ``pclk``. It holds 24 entries in the ingress FIFO
-entry format, in three banks of eight chosen by entry address modulo 3, so that the up to three
+The unit store sits in front of the ingress FIFO on ``pclk``. It holds 30 entries in the ingress FIFO
+entry format, in three banks of ten chosen by entry address modulo 3, so that the up to three
 entries written in one cycle (two units and a verdict, or the kept units of a rewind) always land in
 different banks. It is read into the crossing FIFO at one entry a cycle, in order, through an output
 register.
@@ -442,10 +442,12 @@ One accepted flit can add up to 30 entries before the next flit is checked:
 
 The store holds fewer than that because the crossing FIFO drains it while the flit arrives. A flit
 that finds the store and the FIFO empty fills the FIFO's eight entries first, so with the core side
-taking a unit at least every other cycle it never meets a full store. When the core side is slower
-than that for a whole flit (for example one-unit cells of a port whose quad is busy with the writes of
-three other ports), a flit is refused part way through, and so can a replay that arrives soon after.
-The partner replays it again at the next Nak, and no TLP is lost.
+taking a unit at least every other cycle it never meets a full store. Over many flits, short TLPs
+can arrive faster than the one unit a cycle that the core side takes, and the receive header cap
+(Receive credits) keeps the partner from sending more of them than the store can hold. When the core
+side is slower than its own rate for a whole flit (for example one-unit cells of a port whose quad is
+busy with the writes of three other ports), a flit can still be refused part way through, and so can
+a replay that arrives soon after. The partner replays it again at the next Nak, and no TLP is lost.
 
 Every flit that closes writes its verdict entry, a dropped flit and the flits that follow a bad
 verdict until the replay arrives included.
@@ -830,8 +832,9 @@ Receive credits
 
 Each (port, class) has an allocation of header and data credits (``ALLOC_P``, ``ALLOC_NP`` and
 ``ALLOC_C``). The top keeps, per (port, class), the credits in use (TLPs received good and not yet
-gone) and the credits granted (advertised and not yet used). When the link comes up, the advertised
-limits start at allocation minus in use. Each TLP that leaves the switch, with its last cell read or
+gone) and the credits granted (advertised and not yet used). When the link comes up, the limits
+start at allocation minus in use, and the partition advertises them within its receive header cap
+(below). Each TLP that leaves the switch, with its last cell read or
 on a drop, returns its credits to its ingress port and class. Whenever in use plus granted is below
 the allocation, the limit is raised by the difference, so a raised allocation is advertised at once
 and returned credits beyond the allocation are absorbed. A lowered allocation therefore takes effect
@@ -845,6 +848,42 @@ allocation at most 2,047 (half the counter range). It must also keep the sum ove
 Non-Posted header allocations, and that of the Completion header allocations, at most 255, so that the
 ordering counts below cannot overflow. A lowered allocation counts at its old value in these two sums
 until the port's credits of that class in use and granted have fallen to the new value.
+
+Receive header cap
+------------------
+
+The core side of a partition takes at most one unit a cycle, while short TLPs at the full link bring
+more (1.48 units a cycle for 20-byte TLPs, 1.23 for 36-byte ones, see Sustained rates). An allocation
+alone does not stop a partner from spending all its credits at the line rate, so each partition also
+limits the header credits that it advertises ahead of the TLPs that have left its unit store. For
+each class the header limit that goes out in the DLP is the lower of the top's limit
+(``cfg_fc_hdr_limit``) and the cap limit. The cap limit is the count of the class's TLPs gone from the
+store plus 24 minus the entries now in the store. It only moves forward, since an advertised limit
+cannot be taken back, and it starts from zero at each data link reset, as the partner's count does.
+Data credits are not capped, because TLPs longer than about 140 bytes never need more than one unit a
+cycle.
+
+A TLP counts as gone once its header unit and the good verdict of the flit that holds that unit have
+entered the ingress FIFO. The partition counts header units per flit tag as they leave the store and
+adds a flit's counts to the class totals when its good verdict leaves. A bad verdict drops the
+counts, so a flit that is replayed is counted once, and verdicts that leave before the link is up
+again after a reset are not counted.
+
+A short TLP that arrives at the line rate adds at most one entry to the store beyond what the core
+side takes in the meantime (a 52-byte TLP brings four units in 3.5 cycles, of which the core side
+takes three). A cap limit set while the store holds s entries lets at most 24 - s more TLPs arrive,
+so the store never holds more than 24 entries and the verdicts, within its 30. For example, a port
+with 48 free Posted headers and an empty store lets its partner have 24 writes of 36 bytes on their
+way. Once the store holds ten entries, the partner gets no limit more than 14 ahead of the writes
+that have left.
+
+At the default allocations the cap equals the Posted allocation, so the partner sees the same
+limits when the port is idle. A class whose allocation is above 24 headers shows the partner 24 free
+headers at idle. The loop of the cap runs from the partner's flit to the store's output and back in
+the DLP, about 55 cycles, much shorter than the loop of the allocation, so the cap does not lower the
+sustained rates. It applies to each class on its own. A partner that sends short TLPs of two classes
+at the line rate, with both allocations above the default, can have up to 48 on their way, which the
+store holds only while the core side keeps its rate.
 
 Header credits and the credit loop
 ----------------------------------
@@ -913,6 +952,53 @@ a reader loses about two tries in five to other streams and a writer one in five
 cell every 4.6 cycles on average against the 4.34 that a full link needs. The queue-to-departure and
 receive steps grow with those losses, and the egress links pad 4% to 7% of their TLP bytes with
 NOPs while they wait.
+
+36-byte writes are the tightest case for the default credits. They need one TLP every four cycles
+for their 61%, so 24 credits cover a loop of at most 96 cycles. We measured the loop of every credit
+for one source writing to one destination, over 3,000 cycles, with the partner's flits starting one
+and twelve cycles after it has our update. That alignment is set when the link comes up, and the
+two cases are the fastest and one of the slowest that we measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step (mean, core cycles)
+     - Partner's flit 1 cycle later
+     - Partner's flit 12 cycles later
+   * - partner builds the flit until the TLP departs
+     - 64.7
+     - 61.2
+   * - departure to the limit at the top
+     - 1
+     - 1
+   * - top to ``pclk`` (boundary registers and handshake)
+     - 6.0
+     - 6.0
+   * - wait for beat 14 of a flit that updates the class
+     - 10.9
+     - 11.5
+   * - update placed in a flit until the partner has it
+     - 9
+     - 9
+   * - wait for the partner's next flit
+     - 1.7
+     - 12.9
+   * - total
+     - 93.3
+     - 101.6
+   * - share of the link (per mille)
+     - 628
+     - 576
+
+At the slow alignment a credit comes back every 101.6 / 24 = 4.2 cycles, so a cell takes more than
+four cycles on average. The partner's alignment is not ours to choose, so the switch's own part of
+the loop would have to stay within about 81 cycles, against 89 measured. The largest step runs from
+the partner's flit to the departure. The TLPs of one flit reach their queue together 33 to 45 cycles
+after the flit starts, because the verdict follows the flit's units through the unit store and the
+assembly buffer. The queued one-cell TLPs then leave one every 3.8 cycles on average (three cycles
+in 37% of cases, four in 50%, five or more in 13%), where the read engine's lookahead allows three
+(Scheduler).
 
 A flit's TLPs reach their queue together, because one verdict splices them. A one-cell 64-byte TLP
 holds its read stream for four cycles, so the TLPs of a flit depart one every four cycles, and the
@@ -1133,7 +1219,7 @@ and from the data credits for long ones.
      - 1.23
      - 81%
      - 61%
-     - 55% to 63% measured (below)
+     - 57% to 63% measured (below)
    * - 64
      - 4
      - 1
@@ -1170,13 +1256,13 @@ and from the data credits for long ones.
      - 45%
      - 45%
 
-The design does not hold the 61% of the credit limit for 36-byte TLPs at every clock phase. One
-source writing to one destination carries 548 to 630 per mille of its link over the ``pclk`` phases
-and seeds measured (mean about 600), while the bench's ``credits_full_rate`` run reads 611 to 620 on
-every port at its seed, with one Nak on most ports. Their credits come back in bursts and the partner
-spends them at 1.23 units a cycle, more than the one unit a cycle that the core side takes, so the
-unit store now and then refuses a flit, which costs a replay. The low phases show no refused flit,
-and their cause is not yet found.
+The design does not hold the 61% of the credit limit for 36-byte TLPs at every alignment of the
+partner's flits against ours. One source writing to one destination at the default allocations
+carries 566 to 628 per mille of its link over five alignments, and the bench's ``credits_full_rate``
+run reads 612 to 620 on every port at its seed, with no Nak. The 24 Posted credits bind there, since
+their loop measures 93 to 102 cycles against the 96 that one cell every four cycles allows (Header
+credits and the credit loop). With 48 Posted credits the same writes carry 604 to 674 per mille with
+no Nak, held by the loop of the receive header cap and by the egress port's pace.
 
 The short TLPs run at one TLP every four cycles (27% of the link for 16 bytes). 64-byte TLPs fill the
 link when their loop stays within 87 cycles (Header credits and the credit loop), which the typical
@@ -1195,11 +1281,12 @@ in time for every cell. Its read engine moves the next cell into its request reg
 the read grant, so the lane arbiter sees the next request one cycle later, and a one-cell TLP handed
 back by the lookahead is requested without a second descriptor read.
 
-Above the sustained rate two things happen. Where the credits bind, the partner simply waits, and
-nothing is lost. Where the unit rate binds (for example 20-byte TLPs under allocations larger than the
-defaults, or a burst of spent credits), the unit store fills, the flit whose unit it refuses is dropped
-and Naked, and the partner replays it. Each drop costs a replay round trip, so
-the link then carries less than the unit limit, but no TLP is lost and no FIFO ever overflows.
+Above the sustained rate the partner waits for credits, and nothing is lost. Where the unit rate
+binds (for example 20-byte TLPs under allocations larger than the defaults, or a burst of spent
+credits), the receive header cap holds the partner back before the unit store fills (Receive
+credits). Only when the core side falls below its own rate, because other ports take the lanes of a
+quad, can the store refuse a unit. Its flit is then dropped and Naked and the partner replays it, at
+the cost of a replay round trip, but no TLP is lost and no FIFO ever overflows.
 
 Resets
 ======
@@ -1733,9 +1820,11 @@ A second reading of the plan found six more faults. Each is closed by a rule sta
        (Checkpoint and rewind).
    * - S5
      - header credits
-     - There is no separate cap on header credits in flight. Each class has its own allocation, and the
-       Posted default of 24 covers the loop of about 85 cycles at one TLP every four cycles (Header
-       credits and the credit loop).
+     - Each class has its own allocation, and the Posted default of 24 covers the loop of about 85
+       cycles at one TLP every four cycles (Header credits and the credit loop). The partition caps
+       the header credits ahead of its unit store's output instead of those in flight through the
+       switch, which keeps a burst within the store over a loop of about 55 cycles (Receive
+       credits).
    * - S6
      - port reset cleanup
      - The top frees the port's uncommitted cells and byte-fix entries, clears its write position and

@@ -169,6 +169,7 @@ module port_partition #(
   logic         ingress_push;
   logic [140:0] ingress_wdata;
   logic         ingress_full;
+  logic [4:0]   store_level;
   logic [1:0]   link_state;
   logic         dl_reset;
   logic         tx_ack_valid;
@@ -189,6 +190,7 @@ module port_partition #(
     .fifo_push         (ingress_push),
     .fifo_wdata        (ingress_wdata),
     .fifo_full         (ingress_full),
+    .store_level       (store_level),
     .link_state        (link_state),
     .dl_reset          (dl_reset),
     .tx_ack_valid      (tx_ack_valid),
@@ -298,6 +300,21 @@ module port_partition #(
     .level  (egress_level)
   );
 
+  // receive header cap
+  logic [23:0] advertised_hdr;
+
+  pp_rx_header_cap u_header_cap (
+    .clk            (pclk),
+    .rst_n          (pclk_rst_n_sync),
+    .dl_reset       (dl_reset),
+    .link_up        (link_up),
+    .fifo_push      (ingress_push),
+    .fifo_wdata     (ingress_wdata),
+    .store_level    (store_level),
+    .limit_hdr      (our_fc_bundle[23:0]),
+    .advertised_hdr (advertised_hdr)
+  );
+
   // transmit path
   pp_transmit u_transmit (
     .clk               (pclk),
@@ -310,7 +327,7 @@ module port_partition #(
     .partner_ack_valid (partner_ack_valid),
     .partner_ack_seq   (partner_ack_seq),
     .partner_nak       (partner_nak),
-    .our_fc_hdr        (our_fc_bundle[23:0]),
+    .our_fc_hdr        (advertised_hdr),
     .our_fc_data       (our_fc_bundle[59:24]),
     .our_fc_valid      (our_fc_bundle[60]),
     .fifo_empty        (egress_empty),

@@ -18,6 +18,7 @@ module pp_receive
   output logic         fifo_push,
   output logic [140:0] fifo_wdata,
   input  logic         fifo_full,
+  output logic [4:0]   store_level,
 
   output logic [1:0]   link_state,
   output logic         dl_reset,
@@ -463,6 +464,7 @@ module pp_receive
     .late_taken (late_taken),
     .free_any   (store_free_any),
     .room       (store_room),
+    .level      (store_level),
     .fifo_push  (fifo_push),
     .fifo_wdata (fifo_wdata),
     .fifo_full  (fifo_full)

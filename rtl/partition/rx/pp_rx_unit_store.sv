@@ -8,7 +8,7 @@
 module pp_rx_unit_store
   import pp_rx_pkg::*;
 #(
-  parameter int DEPTH = 24
+  parameter int DEPTH = 30
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -27,6 +27,7 @@ module pp_rx_unit_store
 
   output logic         free_any,
   output logic [3:0]   room,
+  output logic [4:0]   level,
 
   output logic         fifo_push,
   output logic [ENTRY_BITS-1:0] fifo_wdata,
@@ -258,11 +259,12 @@ module pp_rx_unit_store
       room <= 4'b1111;
     end else begin
       for (int n = 0; n < 4; n++) begin
-        room[n] <= count_q + 5'd3 <= 5'(DEPTH - 3 - n);
+        room[n] <= 6'(count_q) + 6'd3 <= 6'(DEPTH - 3 - n);
       end
     end
   end
 
   assign free_any = count_q != 5'(DEPTH);
+  assign level = count_q;
 
 endmodule

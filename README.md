@@ -65,8 +65,10 @@ partition's clock and cell measurements (`make measure-port_partition`) pass on 
 `core_clk` share below, and fail with their own verdicts on a faulty copy of the layout. The
 partition's own bench (`make bench-partition`, in CI) checks the done pulses at a port reset, the FC
 limits and the old link's status across `pclk` resets of 4 and 16 ns, and the transmit stream when
-the top is as late as the interface allows. Every run of the top-level bench but
-`credits_full_rate` passes, also at bench seeds 2 to 5, and
+the top is as late as the interface allows. Every run of the top-level bench passes but
+`credits_full_rate`, `ordering`, `overload` and `reset_each`. The last three, and `fc_reset` of the
+partition's bench, fail only where they expect the partner to see the top's header limits unchanged,
+which the receive header cap no longer gives for a class allocated more than 24 headers.
 `make bench-egress-pace` measures how late the top is on `egr_*`.
 
 Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
@@ -81,8 +83,10 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   gate, which starts a TLP of up to five units only when whole; 904 before run 045), and the workload
   gives 802. Four attempts have missed that bar (runs 017, 020, 026 and 032): the lanes alone carry
   888 per mille at full load when no port waits for credits (R26). 36-byte writes from one source to
-  one destination carry 548 to 630 per mille over clock phases and seeds against the credit limit's
-  610; the bench's run reads 611 to 620 at its seed.
+  one destination carry 566 to 628 per mille over the alignments of the partner's flits against the
+  credit limit's 610, because the 24 Posted credits cover a loop of 96 cycles and the loop measures
+  93 to 102 (Header credits and the credit loop in the specification); the bench's run reads 612 to
+  620 at its seed.
 - Coverage and mutants need every bench run to pass, so they wait for `credits_full_rate`, and RTL
   freeze is not declared. The bench's runs take 67 s against 40 s.
 - The partition holds the late verdicts of two corrected flits; a third corrected flit that ends
