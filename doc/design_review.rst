@@ -255,7 +255,7 @@ Second review
        few cycles, the 8-entry FIFO fills in mid-flit after the first TLPs have been pushed and routed,
        so the flit can be neither taken whole nor dropped cleanly.
      - serious
-     - A unit store of 24 entries before the FIFO admits units as they come and keeps three entries
+     - A unit store of 30 entries before the FIFO admits units as they come and keeps three entries
        for verdicts. The first refused unit drops the whole flit: its units still in the store are
        cut back, and the top rewinds those that left at the bad verdict. (A first form took or
        dropped each flit whole at its first beat, against 30 free entries of 32.)
