@@ -877,13 +877,13 @@ with 48 free Posted headers and an empty store lets its partner have 24 writes o
 way. Once the store holds ten entries, the partner gets no limit more than 14 ahead of the writes
 that have left.
 
-At the default allocations the cap equals the Posted allocation, so the partner sees the same
-limits when the port is idle. A class whose allocation is above 24 headers shows the partner 24 free
-headers at idle. The loop of the cap runs from the partner's flit to the store's output and back in
-the DLP, about 55 cycles, much shorter than the loop of the allocation, so the cap does not lower the
-sustained rates. It applies to each class on its own. A partner that sends short TLPs of two classes
-at the line rate, with both allocations above the default, can have up to 48 on their way, which the
-store holds only while the core side keeps its rate.
+When a port is idle, its partner sees min(header allocation, 24) free headers in each class and the
+whole data allocation, which at the default allocations is the allocation itself. The loop of the
+cap runs from the partner's flit to the store's output and back in the DLP, about 55 cycles, much
+shorter than the loop of the allocation, so the cap does not lower the sustained rates. It applies to
+each class on its own. When short TLPs of all three classes arrive at the line rate at once (at most
+24 Posted, 8 Non-Posted and 8 Completion at the default allocations), the store holds the burst only
+while the core side keeps its rate, and otherwise a flit can be refused, Naked and replayed.
 
 Header credits and the credit loop
 ----------------------------------
