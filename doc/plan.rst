@@ -299,10 +299,11 @@ returning credits is therefore updated in seven flits of nine (at least every 32
 class is sent at least once every nine flits (144 cycles), which also repeats an update that the
 partner lost with a bad flit. For example, with only Posted credits moving, every nine flits carry
 NP, P, P, P, C, P, P, P, P. A replayed flit takes its turn like a new one. The fields carry our
-receive limits from ``cfg_fc_*``, the header limit within the receive header cap (Receive credits). FC update valid is 0 in every flit built while ``cfg_fc_valid`` is
-low, also after it has been high. After a data link reset it is also 0 until the ``pclk`` side has
-seen ``cfg_fc_valid`` low, because the limits that it holds until then belong to the old link, whose
-consumed counts the partner has just cleared. The top lowers ``cfg_fc_valid`` while ``sts_link_up``
+receive limits from ``cfg_fc_*``, the header limit within the receive header cap (Receive credits).
+FC update valid is 0 in every flit built while ``cfg_fc_valid`` is low, also after it has been high.
+After a data link reset it is also 0 until the ``pclk`` side has seen ``cfg_fc_valid`` low, because
+the limits that it holds until then belong to the old link, whose consumed counts the partner has
+just cleared. The top lowers ``cfg_fc_valid`` while ``sts_link_up``
 is low and raises it with the new link's limits (Receive credits).
 The partner's limits from good flits are passed to the top on ``sts_fc_*``. The partner
 may send a TLP of class c that needs h header and d data credits when (limit - consumed - needed)
@@ -871,7 +872,7 @@ again after a reset are not counted.
 
 A short TLP that arrives at the line rate adds at most one entry to the store beyond what the core
 side takes in the meantime (a 52-byte TLP brings four units in 3.5 cycles, of which the core side
-takes three). A cap limit set while the store holds s entries lets at most 24 - s more TLPs arrive,
+takes more than three). A cap limit set while the store holds s entries lets at most 24 - s more TLPs arrive,
 so the store never holds more than 24 entries and the verdicts, within its 30. For example, a port
 with 48 free Posted headers and an empty store lets its partner have 24 writes of 36 bytes on their
 way. Once the store holds ten entries, the partner gets no limit more than 14 ahead of the writes
@@ -1260,7 +1261,7 @@ The design does not hold the 61% of the credit limit for 36-byte TLPs at every a
 partner's flits against ours. One source writing to one destination at the default allocations
 carries 566 to 628 per mille of its link over five alignments, and the bench's ``credits_full_rate``
 run reads 612 to 620 on every port at its seed, with no Nak. The 24 Posted credits bind there, since
-their loop measures 93 to 102 cycles against the 96 that one cell every four cycles allows (Header
+their loop measures 93 to 104 cycles against the 96 that one cell every four cycles allows (Header
 credits and the credit loop). With 48 Posted credits the same writes carry 604 to 674 per mille with
 no Nak, held by the loop of the receive header cap and by the egress port's pace.
 

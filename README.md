@@ -85,7 +85,7 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   888 per mille at full load when no port waits for credits (R26). 36-byte writes from one source to
   one destination carry 566 to 628 per mille over the alignments of the partner's flits against the
   credit limit's 610, because the 24 Posted credits cover a loop of 96 cycles and the loop measures
-  93 to 102 (Header credits and the credit loop in the specification); the bench's run reads 612 to
+  93 to 104 (Header credits and the credit loop in the specification); the bench's run reads 612 to
   620 at its seed.
 - Coverage and mutants need every bench run to pass, so they wait for `credits_full_rate`, and RTL
   freeze is not declared. The bench's runs take 67 s against 40 s.
