@@ -275,8 +275,8 @@ Second review
      - The plan caps the receive header credits in flight at 12. Over a 96-cycle credit loop that lets a
        port take one TLP every 8 cycles, and a stream of 64-byte writes reaches only 54% of the link.
      - serious
-     - Each class has its own allocation, and the Posted default of 24 covers the loop at one TLP every
-       four cycles. The cap counts only the header credits ahead of the partition's unit store, 24
+     - Each class has its own allocation, and the Posted default of 28 covers the measured loop of up
+       to 104 cycles at one TLP every four cycles. The cap counts only the header credits ahead of the partition's unit store, 24
        less the entries in the store, whose loop of about 55 cycles does not bind the rate.
      - workload runs with 16-byte and 64-byte writes
      - fails: credits_full_rate 904 per mille against 990

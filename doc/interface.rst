@@ -677,8 +677,8 @@ bits and wrap.
    * - 0x114 + 0x40p
      - ``ALLOC_P``
      - RW
-     - 0x0001_0018
-     - [7:0] header credits (24), [19:8] data credits (256)
+     - 0x0001_001C
+     - [7:0] header credits (28), [19:8] data credits (256)
    * - 0x118 + 0x40p
      - ``ALLOC_NP``
      - RW

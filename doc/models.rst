@@ -307,7 +307,7 @@ Commit pipeline and ordering:
 
 Registers:
 
-- ALLOC_P resets to 0x0001_0018 (24 header credits, 256 data credits with data at [19:8]).
+- ALLOC_P resets to 0x0001_001C (28 header credits, 256 data credits with data at [19:8]).
 - A returned credit raises the advertised limit only as far as the credits the partner still holds
   plus the credits in use stay within the allocation. The rest is absorbed.
 - A UR completion has Length 0, status 1 in byte 7, the request's requester ID in bytes 4 and 5

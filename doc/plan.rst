@@ -842,8 +842,8 @@ and returned credits beyond the allocation are absorbed. A lowered allocation th
 as cells are freed, and nothing advertised is taken back.
 
 Every TLP takes at most one cell for its header plus one cell for every four data credits, so an
-allocation costs at most h + d/4 cells. The defaults (Posted 24 and 256, Non-Posted 8 and 8,
-Completion 8 and 64) cost 88 + 10 + 24 = 122 cells a port and 976 for eight ports, within the 1,024
+allocation costs at most h + d/4 cells. The defaults (Posted 28 and 256, Non-Posted 8 and 8,
+Completion 8 and 64) cost 92 + 10 + 24 = 126 cells a port and 1,008 for eight ports, within the 1,024
 cells. Software must keep the sum within 1,024, each header allocation at most 127 and each data
 allocation at most 2,047 (half the counter range). It must also keep the sum over ports of the
 Non-Posted header allocations, and that of the Completion header allocations, at most 255, so that the
@@ -879,8 +879,9 @@ way. Once the store holds ten entries, the partner gets no limit more than 14 ah
 that have left.
 
 When a port is idle, its partner sees min(header allocation, 24) free headers in each class and the
-whole data allocation, which at the default allocations is the allocation itself. The loop of the
-cap runs from the partner's flit to the store's output and back in the DLP, about 55 cycles, much
+whole data allocation, so 24 of the 28 Posted headers at the default allocations. The other four
+Posted credits cover TLPs that are past the store, in the shared buffer or on their way out. The loop
+of the cap runs from the partner's flit to the store's output and back in the DLP, about 55 cycles, much
 shorter than the loop of the allocation, so the cap does not lower the sustained rates. It applies to
 each class on its own. When short TLPs of all three classes arrive at the line rate at once (at most
 24 Posted, 8 Non-Posted and 8 Completion at the default allocations), the store holds the burst only
@@ -955,10 +956,11 @@ receive steps grow with those losses, and the egress links pad 4% to 7% of their
 NOPs while they wait.
 
 36-byte writes are the tightest case for the default credits. They need one TLP every four cycles
-for their 61%, so 24 credits cover a loop of at most 96 cycles. We measured the loop of every credit
-for one source writing to one destination, over 3,000 cycles, with the partner's flits starting one
-and twelve cycles after it has our update. That alignment is set when the link comes up, and the
-two cases are the fastest and one of the slowest that we measured.
+for their 61%, so 24 credits cover a loop of at most 96 cycles and 28 one of 112. We measured the loop
+of every credit with 24 Posted credits, for one source writing to one destination, over 3,000 cycles,
+with the partner's flits starting one and twelve cycles after it has our update. That alignment is
+set when the link comes up, and the two cases are the fastest and one of the slowest that we
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -992,8 +994,9 @@ two cases are the fastest and one of the slowest that we measured.
      - 628
      - 576
 
-At the slow alignment a credit comes back every 101.6 / 24 = 4.2 cycles, so a cell takes more than
-four cycles on average. The partner's alignment is not ours to choose, so the switch's own part of
+At the slow alignment 24 credits come back one every 101.6 / 24 = 4.2 cycles, so a cell takes more
+than four cycles on average, and the slowest alignment measured makes the loop 104 cycles. The
+Posted default is therefore 28 headers. The partner's alignment is not ours to choose, so the switch's own part of
 the loop would have to stay within about 81 cycles, against 89 measured. The largest step runs from
 the partner's flit to the departure. The TLPs of one flit reach their queue together 33 to 45 cycles
 after the flit starts, because the verdict follows the flit's units through the unit store and the
@@ -1004,11 +1007,11 @@ in 37% of cases, four in 50%, five or more in 13%), where the read engine's look
 A flit's TLPs reach their queue together, because one verdict splices them. A one-cell 64-byte TLP
 holds its read stream for four cycles, so the TLPs of a flit depart one every four cycles, and the
 n-th comes back 4(n - 1) cycles after the first. At the line rate 64-byte TLPs need 3.69 credits every
-16 cycles, 0.23 a cycle. With 24 Posted credits and four of them needed at each flit start, 20 may be
-in the loop, so 64-byte TLPs fill the link while the loop stays within 20 / 0.23 = 87 cycles. The
-typical terms give 79 and leave 8 cycles to spare, and the worst terms do not fit. The measured loop
-of 104 cycles and 8 more for the partner's flit let the 24 credits carry 24 / 112 = 0.21 TLP a
-cycle, 93% of the link, close to the 920 per mille that the run shows. Non-Posted and
+16 cycles, 0.23 a cycle. With 28 Posted credits and four of them needed at each flit start, 24 may be
+in the loop, so 64-byte TLPs fill the link while the loop stays within 24 / 0.23 = 104 cycles. The
+typical terms give 79 cycles, and the worst terms do not fit. The measured loop of 104 cycles and 8
+more for the partner's flit let the 28 credits carry 28 / 112 = 0.25 TLP a cycle, above the 0.23 that
+the link needs, so the 920 per mille that the run shows is held by the lanes (R26). Non-Posted and
 Completion at 8 credits carry one TLP every 11 to 14 cycles each when they stream alone, so a port
 carries any mix at one TLP every four cycles as long as Non-Posted and Completion each stay below one
 TLP in 14 cycles.
@@ -1220,7 +1223,7 @@ and from the data credits for long ones.
      - 1.23
      - 81%
      - 61%
-     - 57% to 63% measured (below)
+     - 61% to 68% measured (below)
    * - 64
      - 4
      - 1
@@ -1257,18 +1260,18 @@ and from the data credits for long ones.
      - 45%
      - 45%
 
-The design does not hold the 61% of the credit limit for 36-byte TLPs at every alignment of the
-partner's flits against ours. One source writing to one destination at the default allocations
-carries 566 to 628 per mille of its link over five alignments, and the bench's ``credits_full_rate``
-run reads 612 to 620 on every port at its seed, with no Nak. The 24 Posted credits bind there, since
-their loop measures 93 to 104 cycles against the 96 that one cell every four cycles allows (Header
-credits and the credit loop). With 48 Posted credits the same writes carry 604 to 674 per mille with
-no Nak, held by the loop of the receive header cap and by the egress port's pace.
+36-byte TLPs need the whole loop of the Posted credits, 93 to 104 cycles depending on how the
+partner's flits line up with ours, which 28 credits cover at one cell every four cycles (Header
+credits and the credit loop). One source writing to one destination at the default allocations
+carries 622 to 684 per mille of its link over the alignments measured, and the bench's
+``credits_full_rate`` run reads 646 to 648 on every port at its seed, with no Nak. With 48 Posted
+credits the same writes carry 610 to 674 per mille with no Nak, held by the loop of the receive
+header cap and by the egress port's pace.
 
 The short TLPs run at one TLP every four cycles (27% of the link for 16 bytes). 64-byte TLPs fill the
-link when their loop stays within 87 cycles (Header credits and the credit loop), which the typical
+link when their loop stays within 104 cycles (Header credits and the credit loop), which the typical
 terms give. With every term at its worst the loop is 113 cycles and the rate falls to about
-20 / (113 x 0.23) = 77%. A 4,096-byte TLP needs 255 data credits, so only one fits the Posted default of 256. Its
+24 / (113 x 0.23) = 92%. A 4,096-byte TLP needs 255 data credits, so only one fits the Posted default of 256. Its
 loop is about 620 cycles (278 to arrive, 24 to its queue, 256 to read it out at the egress link rate
 behind the 448 bytes of landing buffer and egress FIFO, and about 60 to return the credits), and the
 port carries one every 620 cycles. Such traffic needs larger allocations on fewer ports, because two 4
@@ -1821,8 +1824,8 @@ A second reading of the plan found six more faults. Each is closed by a rule sta
        (Checkpoint and rewind).
    * - S5
      - header credits
-     - Each class has its own allocation, and the Posted default of 24 covers the loop of about 85
-       cycles at one TLP every four cycles (Header credits and the credit loop). The partition caps
+     - Each class has its own allocation, and the Posted default of 28 covers the measured loop of up
+       to 104 cycles at one TLP every four cycles (Header credits and the credit loop). The partition caps
        the header credits ahead of its unit store's output instead of those in flight through the
        switch, which keeps a burst within the store over a loop of about 55 cycles (Receive
        credits).

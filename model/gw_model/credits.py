@@ -70,7 +70,7 @@ class CreditPool:
         self.alloc_data = data
 
 
-DEFAULT_ALLOC = {0: (24, 256), 1: (8, 8), 2: (8, 64)}
+DEFAULT_ALLOC = {0: (28, 256), 1: (8, 8), 2: (8, 64)}
 
 
 def alloc_register(hdr, data):

@@ -100,7 +100,7 @@ class OrderingTest(unittest.TestCase):
 class CreditTest(unittest.TestCase):
     def test_default_allocation_fits(self):
         per_port = sum(credits.cells_of_alloc(*credits.DEFAULT_ALLOC[c]) for c in range(3))
-        self.assertEqual(8 * per_port, 976)
+        self.assertEqual(8 * per_port, 1008)
         self.assertEqual(credits.alloc_register(24, 256), 0x0001_0018)
         self.assertEqual(credits.alloc_register(8, 64), 0x0000_4008)
 

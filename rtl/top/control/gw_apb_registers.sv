@@ -93,7 +93,7 @@ module gw_apb_registers (
       4'd0:    port_default = 32'hFFF0_0000;
       4'd1:    port_default = 32'hFFFF_FFFF;
       4'd4:    port_default = 32'h0000_00FF;
-      4'd5:    port_default = 32'h0001_0018;
+      4'd5:    port_default = 32'h0001_001C;
       4'd6:    port_default = 32'h0000_0808;
       4'd7:    port_default = 32'h0000_4008;
       default: port_default = '0;

@@ -166,7 +166,7 @@ module gw_core_registers (
     end
 
     for (genvar c = 0; c < 3; c++) begin : g_alloc
-      localparam logic [7:0] HDR_DEFAULT = (c == 0) ? 8'd24 : 8'd8;
+      localparam logic [7:0] HDR_DEFAULT = (c == 0) ? 8'd28 : 8'd8;
       localparam logic [11:0] DATA_DEFAULT = (c == 0) ? 12'd256 : (c == 1) ? 12'd8 : 12'd64;
 
       always_ff @(posedge clk) begin

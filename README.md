@@ -82,10 +82,10 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   gate, which starts a TLP of up to five units only when whole; 904 before run 045), and the workload
   gives 802. Four attempts have missed that bar (runs 017, 020, 026 and 032): the lanes alone carry
   888 per mille at full load when no port waits for credits (R26). 36-byte writes from one source to
-  one destination carry 566 to 628 per mille over the alignments of the partner's flits against the
-  credit limit's 610, because the 24 Posted credits cover a loop of 96 cycles and the loop measures
-  93 to 104 (Header credits and the credit loop in the specification); the bench's run reads 612 to
-  620 at its seed.
+  one destination carry 622 to 684 per mille over the alignments of the partner's flits with the
+  Posted default of 28 headers, which covers the loop of 93 to 104 cycles (Header credits and the
+  credit loop in the specification), at a cost of 10 per mille to the 64-byte writes of
+  `credits_full_rate` (920).
 - Coverage and mutants need every bench run to pass, so they wait for `credits_full_rate`, and RTL
   freeze is not declared. The bench's runs take 67 s against 40 s.
 - The partition holds the late verdicts of two corrected flits; a third corrected flit that ends
