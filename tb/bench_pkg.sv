@@ -387,6 +387,7 @@ package bench_pkg;
   localparam int GEN_WORKLOAD = 1;
   localparam int GEN_MIXED = 2;
   localparam int GEN_FIXED = 3;
+  localparam int GEN_RANDOM = 4;
 
   int gen_mode [PORTS];
   int gen_remaining [PORTS];
@@ -396,6 +397,8 @@ package bench_pkg;
   int gen_dst [PORTS];
   int gen_dst_mask [PORTS];
   longint gen_count [PORTS];
+  // Share of GEN_RANDOM TLPs with 65 to 1,024 DW of data, the others having 1 to 64
+  int gen_long_permille;
 
   // Throughput window
   bit meas_on;

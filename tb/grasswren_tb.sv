@@ -635,6 +635,32 @@ module grasswren_tb;
     end
   endtask
 
+  // Random TLPs of every type from every port to random destinations, as fast as the credits allow,
+  // with up to 64 DW of data and one in 200 up to 4 KB. The partners fail the run at the first fall
+  // of pipe_tx_valid out of DOWN, and the falls of this phase alone are reported per port.
+  task automatic random_stream();
+    longint gaps [PORTS];
+    longint falls;
+    config_bus_ranges();
+    gaps = lp_tx_gaps;
+    gen_long_permille = 5;
+    for (int p = 0; p < PORTS; p++) gen_depth[p] = 32;
+    run_generators(GEN_RANDOM, '1, -1);
+    core_cycles(5000);
+    stop_generators();
+    wait_quiet(20000, "random TLPs");
+
+    falls = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("random TLPs: port %0d: pipe_tx_valid fell %0d times out of DOWN", p, lp_tx_gaps[p] - gaps[p]));
+      falls += lp_tx_gaps[p] - gaps[p];
+    end
+    if (falls != 0) fail($sformatf("random TLPs: pipe_tx_valid fell %0d times out of DOWN", falls));
+    else note("random TLPs: pipe_tx_valid stayed high on every port");
+    u_scoreboard.check_splice_totals();
+    check_credits('1, "random TLPs");
+  endtask
+
   // Sustained load on every port in both directions
   task automatic test_workload();
     int figure;
@@ -652,6 +678,7 @@ module grasswren_tb;
     wait_quiet(8000, "workload drain");
     u_scoreboard.check_splice_totals();
     check_credits('1, "workload");
+    random_stream();
   endtask
 
   // One uncontended transfer, from the core edge at or after the pclk edge that samples the last beat

@@ -17,7 +17,9 @@ module tb_tlp_generator (
     int size;
     int limit;
     pick = $urandom_range(99);
-    if (pick < 55) size = 4 * $urandom_range(1, 16);
+    if (gen_mode[port_id] == GEN_RANDOM)
+      size = ($urandom_range(999) < gen_long_permille) ? 4 * $urandom_range(65, 1024) : 4 * $urandom_range(1, 64);
+    else if (pick < 55) size = 4 * $urandom_range(1, 16);
     else if (pick < 85) size = 4 * $urandom_range(17, 128);
     else size = 4 * $urandom_range(129, 1024);
     limit = 16 * alloc_data[port_id][class_of(kind)];
