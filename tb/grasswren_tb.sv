@@ -2813,6 +2813,68 @@ module grasswren_tb;
     check_credits(8'h0F, "overload");
   endtask
 
+  // Delay a partner's flits so that they start offset cycles after the switch's flits on the same
+  // link. The phase at which a link trains sets this alignment, and with it how long a credit
+  // returned in the switch's flit waits for the partner's next flit.
+  task automatic align_partner_flits(int port, int offset);
+    int cycles;
+    do @(negedge pclk[port]); while (!(tx_valid[port] && tx_start[port]));
+    cycles = 0;
+    while (lp_out_beat[port] != 0) begin
+      @(negedge pclk[port]);
+      cycles++;
+    end
+    lp_idle_cycles[port] = (offset - cycles + BEATS) % BEATS;
+  endtask
+
+  // Writes of one size from each source to its own destination as fast as the credits allow, each
+  // pair at its own alignment of the partners' flits against the switch's. A pair carries the lower
+  // of its source's share into the switch and its destination's share out of it. A pair below the
+  // target fails the run, which goes on to the next pair.
+  task automatic pairs_at_alignments(string what, int sources [$], int destinations [$], int offsets [$],
+                                     int data_bytes, int target);
+    longint naks [PORTS];
+    longint share_in;
+    longint share_out;
+    longint share;
+    int source;
+    int destination;
+    string pair;
+    foreach (sources[i]) begin
+      align_partner_flits(sources[i], offsets[i]);
+      align_partner_flits(destinations[i], offsets[i]);
+    end
+    core_cycles(2 * BEATS);
+
+    foreach (sources[i]) begin
+      source = sources[i];
+      gen_mode[source] = GEN_FIXED;
+      gen_kind[source] = TYPE_MWR;
+      gen_data_bytes[source] = data_bytes;
+      gen_dst[source] = destinations[i];
+      gen_depth[source] = 32;
+      gen_remaining[source] = -1;
+      naks[source] = lp_naks[source];
+    end
+    core_cycles(2000);
+    measure_window(8000);
+    stop_generators();
+
+    foreach (sources[i]) begin
+      source = sources[i];
+      destination = destinations[i];
+      share_in = meas_in_bytes[source] * 16 * 1000 / (meas_cycles[source] * FLIT_TLP_BYTES);
+      share_out = meas_out_bytes[destination] * 16 * 1000 / (meas_cycles[destination] * FLIT_TLP_BYTES);
+      share = (share_in < share_out) ? share_in : share_out;
+      pair = $sformatf("%s: port %0d to port %0d, flits %0d cycles after the switch's", what, source, destination, offsets[i]);
+      note($sformatf("%s, carry %0d per mille (%0d in, %0d out), %0d Naks", pair, share, share_in, share_out,
+                     lp_naks[source] - naks[source]));
+      if (share < target) fail($sformatf("%s, carry %0d per mille, below %0d", pair, share, target));
+      else note($sformatf("%s, reach %0d per mille", pair, target));
+    end
+    wait_quiet(6000, what);
+  endtask
+
   // 64-byte writes on every port at full rate, then 16-byte messages, with the default credits
   task automatic test_credits_full_rate();
     int lowest;
@@ -2880,6 +2942,10 @@ module grasswren_tb;
     end
     if (lowest < SHORT_WRITE_SHARE_PERMILLE)
       fail($sformatf("36-byte writes carry %0d per mille, below %0d", lowest, SHORT_WRITE_SHARE_PERMILLE));
+
+    // One source to one destination at four flit alignments, four pairs at a time
+    pairs_at_alignments("128-byte writes", '{0, 2, 4, 6}, '{1, 3, 5, 7}, '{0, 4, 8, 12}, 112, UTILIZATION_TARGET_PERMILLE);
+
     u_scoreboard.check_splice_totals();
     check_credits('1, "credits_full_rate");
   endtask
@@ -3191,6 +3257,7 @@ module grasswren_tb;
       "routing", "apb": watchdog_ns = 60000;
       "reset_each": watchdog_ns = 200000;
       "reset_all": watchdog_ns = 80000;
+      "credits_full_rate": watchdog_ns = 100000;
       default: watchdog_ns = 40000;
     endcase
     fork
