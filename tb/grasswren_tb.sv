@@ -2875,6 +2875,31 @@ module grasswren_tb;
     wait_quiet(6000, what);
   endtask
 
+  // Posted allocations of 48 headers and 512 data credits at the raised ports, paid for by 8 and 64
+  // at the lowered ones, whose links restart because a running link keeps what it has advertised
+  task automatic move_posted_allocations(int raised [$], int lowered [$]);
+    longint restarts [PORTS];
+    logic [7:0] mask;
+    int waited;
+    alloc_check = 0;
+    mask = '0;
+    foreach (lowered[i]) begin
+      cfg_write(port_reg(lowered[i], OFS_ALLOC_P), {12'h0, 12'd64, 8'd8});
+      mask[lowered[i]] = 1;
+    end
+    restarts = lp_link_resets;
+    foreach (lowered[i]) lp_restart[lowered[i]] = 1;
+    wait_relinked(mask, restarts);
+    foreach (raised[i]) cfg_write(port_reg(raised[i], OFS_ALLOC_P), {12'h0, 12'd512, 8'd48});
+    waited = 0;
+    while (!sources_credits_back('1) && waited < 300) begin
+      core_cycles(1);
+      waited++;
+    end
+    check_credits('1, "Posted allocations moved");
+    alloc_check = 1;
+  endtask
+
   // 64-byte writes on every port at full rate, then 16-byte messages, with the default credits
   task automatic test_credits_full_rate();
     int lowest;
@@ -2945,6 +2970,13 @@ module grasswren_tb;
 
     // One source to one destination at four flit alignments, four pairs at a time
     pairs_at_alignments("128-byte writes", '{0, 2, 4, 6}, '{1, 3, 5, 7}, '{0, 4, 8, 12}, 112, UTILIZATION_TARGET_PERMILLE);
+    pairs_at_alignments("36-byte writes", '{0, 2, 4, 6}, '{1, 3, 5, 7}, '{0, 4, 8, 12}, 20, SHORT_WRITE_SHARE_PERMILLE);
+
+    // Raised Posted allocations need an idle port each to pay for them, so two rounds of two pairs
+    move_posted_allocations('{0, 2}, '{4, 6});
+    pairs_at_alignments("36-byte writes at 48 Posted headers", '{0, 2}, '{1, 3}, '{0, 4}, 20, SHORT_WRITE_SHARE_PERMILLE);
+    move_posted_allocations('{4, 6}, '{0, 2});
+    pairs_at_alignments("36-byte writes at 48 Posted headers", '{4, 6}, '{5, 7}, '{8, 12}, 20, SHORT_WRITE_SHARE_PERMILLE);
 
     u_scoreboard.check_splice_totals();
     check_credits('1, "credits_full_rate");
