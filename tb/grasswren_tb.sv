@@ -635,6 +635,32 @@ module grasswren_tb;
     end
   endtask
 
+  // Random TLPs of every type from every port to random destinations, as fast as the credits allow,
+  // with up to 64 DW of data and one in 200 up to 4 KB. The partners fail the run at the first fall
+  // of pipe_tx_valid out of DOWN, and the falls of this phase alone are reported per port.
+  task automatic random_stream();
+    longint gaps [PORTS];
+    longint falls;
+    config_bus_ranges();
+    gaps = lp_tx_gaps;
+    gen_long_permille = 5;
+    for (int p = 0; p < PORTS; p++) gen_depth[p] = 32;
+    run_generators(GEN_RANDOM, '1, -1);
+    core_cycles(5000);
+    stop_generators();
+    wait_quiet(20000, "random TLPs");
+
+    falls = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("random TLPs: port %0d: pipe_tx_valid fell %0d times out of DOWN", p, lp_tx_gaps[p] - gaps[p]));
+      falls += lp_tx_gaps[p] - gaps[p];
+    end
+    if (falls != 0) fail($sformatf("random TLPs: pipe_tx_valid fell %0d times out of DOWN", falls));
+    else note("random TLPs: pipe_tx_valid stayed high on every port");
+    u_scoreboard.check_splice_totals();
+    check_credits('1, "random TLPs");
+  endtask
+
   // Sustained load on every port in both directions
   task automatic test_workload();
     int figure;
@@ -652,6 +678,7 @@ module grasswren_tb;
     wait_quiet(8000, "workload drain");
     u_scoreboard.check_splice_totals();
     check_credits('1, "workload");
+    random_stream();
   endtask
 
   // One uncontended transfer, from the core edge at or after the pclk edge that samples the last beat
@@ -2857,6 +2884,93 @@ module grasswren_tb;
     check_credits(8'h0F, "overload");
   endtask
 
+  // Delay a partner's flits so that they start offset cycles after the switch's flits on the same
+  // link. The phase at which a link trains sets this alignment, and with it how long a credit
+  // returned in the switch's flit waits for the partner's next flit.
+  task automatic align_partner_flits(int port, int offset);
+    int cycles;
+    do @(negedge pclk[port]); while (!(tx_valid[port] && tx_start[port]));
+    cycles = 0;
+    while (lp_out_beat[port] != 0) begin
+      @(negedge pclk[port]);
+      cycles++;
+    end
+    lp_idle_cycles[port] = (offset - cycles + BEATS) % BEATS;
+  endtask
+
+  // Writes of one size from each source to its own destination as fast as the credits allow, each
+  // pair at its own alignment of the partners' flits against the switch's. A pair carries the lower
+  // of its source's share into the switch and its destination's share out of it. A pair below the
+  // target fails the run, which goes on to the next pair.
+  task automatic pairs_at_alignments(string what, int sources [$], int destinations [$], int offsets [$],
+                                     int data_bytes, int target);
+    longint naks [PORTS];
+    longint share_in;
+    longint share_out;
+    longint share;
+    int source;
+    int destination;
+    string pair;
+    foreach (sources[i]) begin
+      align_partner_flits(sources[i], offsets[i]);
+      align_partner_flits(destinations[i], offsets[i]);
+    end
+    core_cycles(2 * BEATS);
+
+    foreach (sources[i]) begin
+      source = sources[i];
+      gen_mode[source] = GEN_FIXED;
+      gen_kind[source] = TYPE_MWR;
+      gen_data_bytes[source] = data_bytes;
+      gen_dst[source] = destinations[i];
+      gen_depth[source] = 32;
+      gen_remaining[source] = -1;
+      naks[source] = lp_naks[source];
+    end
+    core_cycles(2000);
+    measure_window(8000);
+    stop_generators();
+
+    foreach (sources[i]) begin
+      source = sources[i];
+      destination = destinations[i];
+      share_in = meas_in_bytes[source] * 16 * 1000 / (meas_cycles[source] * FLIT_TLP_BYTES);
+      share_out = meas_out_bytes[destination] * 16 * 1000 / (meas_cycles[destination] * FLIT_TLP_BYTES);
+      share = (share_in < share_out) ? share_in : share_out;
+      pair = $sformatf("%s: port %0d to port %0d, flits %0d cycles after the switch's", what, source, destination, offsets[i]);
+      note($sformatf("%s, carry %0d per mille (%0d in, %0d out), %0d Naks", pair, share, share_in, share_out,
+                     lp_naks[source] - naks[source]));
+      if (share < target) fail($sformatf("%s, carry %0d per mille, below %0d", pair, share, target));
+      else note($sformatf("%s, reach %0d per mille", pair, target));
+    end
+    wait_quiet(6000, what);
+  endtask
+
+  // Posted allocations of 48 headers and 512 data credits at the raised ports, paid for by 8 and 64
+  // at the lowered ones, whose links restart because a running link keeps what it has advertised
+  task automatic move_posted_allocations(int raised [$], int lowered [$]);
+    longint restarts [PORTS];
+    logic [7:0] mask;
+    int waited;
+    alloc_check = 0;
+    mask = '0;
+    foreach (lowered[i]) begin
+      cfg_write(port_reg(lowered[i], OFS_ALLOC_P), {12'h0, 12'd64, 8'd8});
+      mask[lowered[i]] = 1;
+    end
+    restarts = lp_link_resets;
+    foreach (lowered[i]) lp_restart[lowered[i]] = 1;
+    wait_relinked(mask, restarts);
+    foreach (raised[i]) cfg_write(port_reg(raised[i], OFS_ALLOC_P), {12'h0, 12'd512, 8'd48});
+    waited = 0;
+    while (!sources_credits_back('1) && waited < 300) begin
+      core_cycles(1);
+      waited++;
+    end
+    check_credits('1, "Posted allocations moved");
+    alloc_check = 1;
+  endtask
+
   // 64-byte writes on every port at full rate, then 16-byte messages, with the default credits
   task automatic test_credits_full_rate();
     int lowest;
@@ -2924,6 +3038,17 @@ module grasswren_tb;
     end
     if (lowest < SHORT_WRITE_SHARE_PERMILLE)
       fail($sformatf("36-byte writes carry %0d per mille, below %0d", lowest, SHORT_WRITE_SHARE_PERMILLE));
+
+    // One source to one destination at four flit alignments, four pairs at a time
+    pairs_at_alignments("128-byte writes", '{0, 2, 4, 6}, '{1, 3, 5, 7}, '{0, 4, 8, 12}, 112, UTILIZATION_TARGET_PERMILLE);
+    pairs_at_alignments("36-byte writes", '{0, 2, 4, 6}, '{1, 3, 5, 7}, '{0, 4, 8, 12}, 20, SHORT_WRITE_SHARE_PERMILLE);
+
+    // Raised Posted allocations need an idle port each to pay for them, so two rounds of two pairs
+    move_posted_allocations('{0, 2}, '{4, 6});
+    pairs_at_alignments("36-byte writes at 48 Posted headers", '{0, 2}, '{1, 3}, '{0, 4}, 20, SHORT_WRITE_SHARE_PERMILLE);
+    move_posted_allocations('{4, 6}, '{0, 2});
+    pairs_at_alignments("36-byte writes at 48 Posted headers", '{4, 6}, '{5, 7}, '{8, 12}, 20, SHORT_WRITE_SHARE_PERMILLE);
+
     u_scoreboard.check_splice_totals();
     check_credits('1, "credits_full_rate");
   endtask
@@ -3235,6 +3360,7 @@ module grasswren_tb;
       "routing", "apb": watchdog_ns = 60000;
       "reset_each": watchdog_ns = 200000;
       "reset_all": watchdog_ns = 80000;
+      "credits_full_rate": watchdog_ns = 100000;
       default: watchdog_ns = 40000;
     endcase
     fork
