@@ -55,9 +55,12 @@ package bench_pkg;
   localparam logic [31:0] ID_VALUE = 32'h4757_5357;
 
   // Default receive allocations (header credits, data credits) per class, and their register values
-  localparam int DEFAULT_ALLOC_HDR [3] = '{24, 8, 8};
+  localparam int DEFAULT_ALLOC_HDR [3] = '{28, 8, 8};
   localparam int DEFAULT_ALLOC_DATA [3] = '{256, 8, 64};
-  localparam logic [31:0] DEFAULT_ALLOC_REG [3] = '{32'h0001_0018, 32'h0000_0808, 32'h0000_4008};
+  localparam logic [31:0] DEFAULT_ALLOC_REG [3] = '{32'h0001_001C, 32'h0000_0808, 32'h0000_4008};
+
+  // An idle port shows its partner at most this many free headers in each class
+  localparam int RECEIVE_HEADER_CAP = 24;
 
   typedef byte unsigned flit_t [FLIT_BYTES];
   typedef class bench_lib;
@@ -470,7 +473,13 @@ package bench_pkg;
 
   real core_period_ns = 1.0;
 
-  // Each partner's view of the switch credits equals the allocation once everything has left
+  // Free header credits that a partner sees once everything has left
+  function automatic int idle_hdr_credits(int port, int cls);
+    return (alloc_hdr[port][cls] < RECEIVE_HEADER_CAP) ? alloc_hdr[port][cls] : RECEIVE_HEADER_CAP;
+  endfunction
+
+  // Each partner's view of the switch credits once everything has left: the whole data allocation
+  // and the header allocation up to the receive header cap
   function automatic void check_credits(logic [7:0] mask, string what);
     bench_lib::check_credits(mask, what);
   endfunction
@@ -489,10 +498,11 @@ package bench_pkg;
       for (int p = 0; p < PORTS; p++) begin
         if (!mask[p]) continue;
         for (int c = 0; c < 3; c++) begin
-          if (!lp_switch_fc_valid[p][c] || lp_switch_avail_hdr[p][c] != alloc_hdr[p][c] ||
+          if (!lp_switch_fc_valid[p][c] || lp_switch_avail_hdr[p][c] != idle_hdr_credits(p, c) ||
               lp_switch_avail_data[p][c] != alloc_data[p][c])
-            fail($sformatf("%s: port %0d class %0d has %0d/%0d credits after traffic, allocation %0d/%0d", what, p, c,
-                           lp_switch_avail_hdr[p][c], lp_switch_avail_data[p][c], alloc_hdr[p][c], alloc_data[p][c]));
+            fail($sformatf("%s: port %0d class %0d has %0d/%0d credits after traffic, expected %0d/%0d (allocation %0d/%0d)",
+                           what, p, c, lp_switch_avail_hdr[p][c], lp_switch_avail_data[p][c], idle_hdr_credits(p, c),
+                           alloc_data[p][c], alloc_hdr[p][c], alloc_data[p][c]));
         end
       end
     endfunction

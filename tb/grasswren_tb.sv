@@ -727,7 +727,7 @@ module grasswren_tb;
     foreach (tlps[i]) wait_delivered(tlps[i], 2000, "flits for many queues");
 
     // With everything gone no credit is in use, so every link that restarts advertises its whole
-    // allocation again
+    // allocation again, within the receive header cap
     wait_quiet(3000, "flits for many queues");
     restarts = lp_link_resets;
     for (int p = 0; p < PORTS; p++) lp_restart[p] = 1;
@@ -1428,7 +1428,7 @@ module grasswren_tb;
   endtask
 
   // Lowered allocations are not taken back from a running link, so every link restarts after the
-  // writes and then advertises exactly the new allocations
+  // writes and then advertises exactly the new allocations, within the receive header cap
   task automatic set_allocations_relinked(logic [31:0] allocations [PORTS][3]);
     longint restarts [PORTS];
     int waited;
@@ -2314,7 +2314,7 @@ module grasswren_tb;
 
   function automatic bit credits_back(int port);
     for (int c = 0; c < 3; c++)
-      if (!lp_switch_fc_valid[port][c] || lp_switch_avail_hdr[port][c] != alloc_hdr[port][c] ||
+      if (!lp_switch_fc_valid[port][c] || lp_switch_avail_hdr[port][c] != idle_hdr_credits(port, c) ||
           lp_switch_avail_data[port][c] != alloc_data[port][c])
         return 0;
     return 1;
