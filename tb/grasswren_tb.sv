@@ -2391,26 +2391,31 @@ module grasswren_tb;
 
   // One-cell writes to a port whose partner holds pipe_tx_ready low, so that the egress FIFO and the
   // landing buffer fill and the rest wait in the queue. The writes that were read are counted from
-  // the Posted credits that come back to the source.
+  // the Posted data credits that come back to the source. The header credits cannot count them,
+  // because the receive header cap holds them at 24 while more than 24 of the allocation are free.
   task automatic stalled_reads(int port, int source, int count, ref tb_tlp writes [$], output int taken);
     int start;
     int last;
     int stable;
     int waited;
+    int credits;
 
     // Credits of earlier writes first, so that every return counts
     waited = 0;
-    while (lp_switch_avail_hdr[source][CLASS_P] != alloc_hdr[source][CLASS_P] && waited < 2000) begin
+    while ((lp_switch_avail_hdr[source][CLASS_P] != idle_hdr_credits(source, CLASS_P) ||
+            lp_switch_avail_data[source][CLASS_P] != alloc_data[source][CLASS_P]) && waited < 2000) begin
       core_cycles(1);
       waited++;
     end
     if (waited >= 2000)
-      fail($sformatf("port %0d: %0d of %0d Posted credits back before writes to stalled port %0d", source,
-                     lp_switch_avail_hdr[source][CLASS_P], alloc_hdr[source][CLASS_P], port));
+      fail($sformatf("port %0d: %0d/%0d of %0d/%0d Posted credits back before writes to stalled port %0d", source,
+                     lp_switch_avail_hdr[source][CLASS_P], lp_switch_avail_data[source][CLASS_P],
+                     idle_hdr_credits(source, CLASS_P), alloc_data[source][CLASS_P], port));
 
     lp_ready_gap_permille[port] = 1000;
     core_cycles(4);
-    start = lp_switch_avail_hdr[source][CLASS_P];
+    credits = data_credits_of(48);
+    start = lp_switch_avail_data[source][CLASS_P];
     writes.delete();
     for (int i = 0; i < count; i++) begin
       writes.push_back(make_routed(source, port, TYPE_MWR, 48));
@@ -2420,17 +2425,17 @@ module grasswren_tb;
 
     // A class that alone returns credits is updated at least every 32 cycles, so 100 cycles
     // without a change is final
-    last = lp_switch_avail_hdr[source][CLASS_P];
+    last = lp_switch_avail_data[source][CLASS_P];
     stable = 0;
     waited = 0;
     while (stable < 100 && waited < 3000) begin
       core_cycles(1);
       waited++;
       stable++;
-      if (lp_switch_avail_hdr[source][CLASS_P] != last) stable = 0;
-      last = lp_switch_avail_hdr[source][CLASS_P];
+      if (lp_switch_avail_data[source][CLASS_P] != last) stable = 0;
+      last = lp_switch_avail_data[source][CLASS_P];
     end
-    taken = (last - start + count) & 255;
+    taken = ((last - start + count * credits) & 4095) / credits;
   endtask
 
   // Port 6 resets while the read of the last write queued for it waits for landing places, or just
