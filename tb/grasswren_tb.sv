@@ -698,14 +698,15 @@ module grasswren_tb;
   // Every port ends a flit with seven reads and seven completions for fourteen different queues,
   // and at once a flit with seven more for seven queues, one of them a completion with a corrected
   // data byte, so that a verdict with a fix meets the commit of the flit before while it is still
-  // splicing. The Non-Posted allocations rise to 13 headers for this (16 at port 3), 1,019 cells
-  // in all.
+  // splicing. The Non-Posted allocations rise to 13 headers for this (16 at port 3) and the Posted
+  // ones fall to 24, 1,019 cells in all.
   task automatic many_queues();
     tb_tlp tlps [$];
     longint restarts [PORTS];
     int waited;
     bit ready;
     wait_quiet(3000, "before flits for many queues");
+    for (int p = 0; p < PORTS; p++) cfg_write(port_reg(p, OFS_ALLOC_P), {12'h0, 12'd256, 8'd24});
     for (int p = 0; p < PORTS; p++) if (p != 3) cfg_write(port_reg(p, OFS_ALLOC_NP), {12'h0, 12'd8, 8'd13});
     waited = 0;
     ready = 0;
@@ -1865,9 +1866,9 @@ module grasswren_tb;
   task automatic test_routing();
     power_on();
 
-    // Every port trades 8 Posted header credits for 8 Non-Posted ones before its link comes up, which
-    // keeps the allocations at 976 cells. With this mix the drain check at port 3 fails on a read
-    // engine that stops while the link is down, and with the defaults it does not.
+    // Every port takes 16 Posted and 16 Non-Posted header credits before its link comes up, 976
+    // cells in all. With this mix the drain check at port 3 fails on a read engine that stops while
+    // the link is down, and with the defaults it does not.
     for (int p = 0; p < PORTS; p++) begin
       cfg_write(port_reg(p, OFS_ALLOC_P), {12'h0, 12'd256, 8'd16});
       cfg_write(port_reg(p, OFS_ALLOC_NP), {12'h0, 12'd8, 8'd16});
