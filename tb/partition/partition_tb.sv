@@ -245,14 +245,27 @@ module partition_tb;
     wait_link_up("bring-up");
   endtask
 
-  // Limits that differ from the last ones in every class
-  task automatic move_limits();
+  // Limits that differ from the last ones in every class. No TLP arrives here, so the partner's
+  // count stays at zero, and a top never gives a header limit more than 127 ahead of it. The first
+  // header limits of a new link therefore start again below 88, and the move before the next reset
+  // adds at most 40.
+  task automatic move_limits(bit new_link);
     @(negedge core_clk);
     for (int c = 0; c < 3; c++) begin
-      u_core.hdr_limit[8 * c +: 8] += 8'($urandom_range(1, 40));
+      if (new_link)
+        u_core.hdr_limit[8 * c +: 8] = 8'((int'(u_core.hdr_limit[8 * c +: 8]) + $urandom_range(1, 40)) % 88);
+      else
+        u_core.hdr_limit[8 * c +: 8] += 8'($urandom_range(1, 40));
       u_core.data_limit[12 * c +: 12] += 12'($urandom_range(1, 400));
     end
   endtask
+
+  // Header limit that the partner sees on an idle link: the top's, up to the receive header cap
+  function automatic int idle_hdr_limit(int c);
+    int limit;
+    limit = int'(u_core.hdr_limit[8 * c +: 8]);
+    return (limit < RECEIVE_HEADER_CAP) ? limit : RECEIVE_HEADER_CAP;
+  endfunction
 
   // One FC reset case: limits change, pclk_rst_n `offset` core cycles later, then new limits
   // once the link is up. Every class must carry the new limits in its first update that starts
@@ -275,7 +288,7 @@ module partition_tb;
     bit released;
 
     u_monitor.flits.delete();
-    move_limits();
+    move_limits(0);
     old_hdr = u_core.hdr_limit;
     old_data = u_core.data_limit;
     u_core.limits_moved = 1;
@@ -311,7 +324,7 @@ module partition_tb;
     end
     wait_link_up($sformatf("phase %0d offset %0d", phase, offset));
 
-    move_limits();
+    move_limits(1);
     u_core.limits_armed = 1;
     @(posedge core_clk);
     while (!u_core.limits_valid) @(posedge core_clk);
@@ -335,13 +348,13 @@ module partition_tb;
                        old_hdr[8 * c +: 8], old_data[12 * c +: 12]));
         break;
       end
-      if (u_monitor.flits[i].fc_hdr != int'(u_core.hdr_limit[8 * c +: 8]) ||
+      if (u_monitor.flits[i].fc_hdr != idle_hdr_limit(c) ||
           u_monitor.flits[i].fc_data != int'(u_core.data_limit[12 * c +: 12])) begin
         fc_stale++;
         missed = 1;
         fail($sformatf("phase %0d offset %0d: flit at %0t advertises class %0d as %0d/%0d, not the new limits %0d/%0d (limits before the reset %0d/%0d)",
                        phase, offset, u_monitor.flits[i].t_start, c, u_monitor.flits[i].fc_hdr, u_monitor.flits[i].fc_data,
-                       u_core.hdr_limit[8 * c +: 8], u_core.data_limit[12 * c +: 12], old_hdr[8 * c +: 8], old_data[12 * c +: 12]));
+                       idle_hdr_limit(c), u_core.data_limit[12 * c +: 12], old_hdr[8 * c +: 8], old_data[12 * c +: 12]));
         break;
       end
     end
@@ -352,7 +365,7 @@ module partition_tb;
       foreach (u_monitor.flits[i]) begin
         if (u_monitor.flits[i].init || u_monitor.flits[i].t_end < seen) continue;
         if (u_monitor.flits[i].fc_valid && u_monitor.flits[i].fc_class == c &&
-            u_monitor.flits[i].fc_hdr == int'(u_core.hdr_limit[8 * c +: 8]) &&
+            u_monitor.flits[i].fc_hdr == idle_hdr_limit(c) &&
             u_monitor.flits[i].fc_data == int'(u_core.data_limit[12 * c +: 12])) begin
           found = 1;
           latency = u_monitor.flits[i].t_end - seen;
@@ -364,7 +377,7 @@ module partition_tb;
           fc_stale++;
           fail($sformatf("phase %0d offset %0d: class %0d update at %0t carries %0d/%0d, not the new limits %0d/%0d (valid %0d)",
                          phase, offset, c, u_monitor.flits[i].t_start, u_monitor.flits[i].fc_hdr, u_monitor.flits[i].fc_data,
-                         u_core.hdr_limit[8 * c +: 8], u_core.data_limit[12 * c +: 12], u_monitor.flits[i].fc_valid));
+                         idle_hdr_limit(c), u_core.data_limit[12 * c +: 12], u_monitor.flits[i].fc_valid));
           break;
         end
         turn++;
