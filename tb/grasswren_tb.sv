@@ -725,14 +725,15 @@ module grasswren_tb;
   // Every port ends a flit with seven reads and seven completions for fourteen different queues,
   // and at once a flit with seven more for seven queues, one of them a completion with a corrected
   // data byte, so that a verdict with a fix meets the commit of the flit before while it is still
-  // splicing. The Non-Posted allocations rise to 13 headers for this (16 at port 3), 1,019 cells
-  // in all.
+  // splicing. The Non-Posted allocations rise to 13 headers for this (16 at port 3) and the Posted
+  // ones fall to 24, 1,019 cells in all.
   task automatic many_queues();
     tb_tlp tlps [$];
     longint restarts [PORTS];
     int waited;
     bit ready;
     wait_quiet(3000, "before flits for many queues");
+    for (int p = 0; p < PORTS; p++) cfg_write(port_reg(p, OFS_ALLOC_P), {12'h0, 12'd256, 8'd24});
     for (int p = 0; p < PORTS; p++) if (p != 3) cfg_write(port_reg(p, OFS_ALLOC_NP), {12'h0, 12'd8, 8'd13});
     waited = 0;
     ready = 0;
@@ -754,7 +755,7 @@ module grasswren_tb;
     foreach (tlps[i]) wait_delivered(tlps[i], 2000, "flits for many queues");
 
     // With everything gone no credit is in use, so every link that restarts advertises its whole
-    // allocation again
+    // allocation again, within the receive header cap
     wait_quiet(3000, "flits for many queues");
     restarts = lp_link_resets;
     for (int p = 0; p < PORTS; p++) lp_restart[p] = 1;
@@ -1455,7 +1456,7 @@ module grasswren_tb;
   endtask
 
   // Lowered allocations are not taken back from a running link, so every link restarts after the
-  // writes and then advertises exactly the new allocations
+  // writes and then advertises exactly the new allocations, within the receive header cap
   task automatic set_allocations_relinked(logic [31:0] allocations [PORTS][3]);
     longint restarts [PORTS];
     int waited;
@@ -1892,9 +1893,9 @@ module grasswren_tb;
   task automatic test_routing();
     power_on();
 
-    // Every port trades 8 Posted header credits for 8 Non-Posted ones before its link comes up, which
-    // keeps the allocations at 976 cells. With this mix the drain check at port 3 fails on a read
-    // engine that stops while the link is down, and with the defaults it does not.
+    // Every port takes 16 Posted and 16 Non-Posted header credits before its link comes up, 976
+    // cells in all. With this mix the drain check at port 3 fails on a read engine that stops while
+    // the link is down, and with the defaults it does not.
     for (int p = 0; p < PORTS; p++) begin
       cfg_write(port_reg(p, OFS_ALLOC_P), {12'h0, 12'd256, 8'd16});
       cfg_write(port_reg(p, OFS_ALLOC_NP), {12'h0, 12'd8, 8'd16});
@@ -2341,7 +2342,7 @@ module grasswren_tb;
 
   function automatic bit credits_back(int port);
     for (int c = 0; c < 3; c++)
-      if (!lp_switch_fc_valid[port][c] || lp_switch_avail_hdr[port][c] != alloc_hdr[port][c] ||
+      if (!lp_switch_fc_valid[port][c] || lp_switch_avail_hdr[port][c] != idle_hdr_credits(port, c) ||
           lp_switch_avail_data[port][c] != alloc_data[port][c])
         return 0;
     return 1;
@@ -2418,26 +2419,31 @@ module grasswren_tb;
 
   // One-cell writes to a port whose partner holds pipe_tx_ready low, so that the egress FIFO and the
   // landing buffer fill and the rest wait in the queue. The writes that were read are counted from
-  // the Posted credits that come back to the source.
+  // the Posted data credits that come back to the source. The header credits cannot count them,
+  // because the receive header cap holds them at 24 while more than 24 of the allocation are free.
   task automatic stalled_reads(int port, int source, int count, ref tb_tlp writes [$], output int taken);
     int start;
     int last;
     int stable;
     int waited;
+    int credits;
 
     // Credits of earlier writes first, so that every return counts
     waited = 0;
-    while (lp_switch_avail_hdr[source][CLASS_P] != alloc_hdr[source][CLASS_P] && waited < 2000) begin
+    while ((lp_switch_avail_hdr[source][CLASS_P] != idle_hdr_credits(source, CLASS_P) ||
+            lp_switch_avail_data[source][CLASS_P] != alloc_data[source][CLASS_P]) && waited < 2000) begin
       core_cycles(1);
       waited++;
     end
     if (waited >= 2000)
-      fail($sformatf("port %0d: %0d of %0d Posted credits back before writes to stalled port %0d", source,
-                     lp_switch_avail_hdr[source][CLASS_P], alloc_hdr[source][CLASS_P], port));
+      fail($sformatf("port %0d: %0d/%0d of %0d/%0d Posted credits back before writes to stalled port %0d", source,
+                     lp_switch_avail_hdr[source][CLASS_P], lp_switch_avail_data[source][CLASS_P],
+                     idle_hdr_credits(source, CLASS_P), alloc_data[source][CLASS_P], port));
 
     lp_ready_gap_permille[port] = 1000;
     core_cycles(4);
-    start = lp_switch_avail_hdr[source][CLASS_P];
+    credits = data_credits_of(48);
+    start = lp_switch_avail_data[source][CLASS_P];
     writes.delete();
     for (int i = 0; i < count; i++) begin
       writes.push_back(make_routed(source, port, TYPE_MWR, 48));
@@ -2447,17 +2453,17 @@ module grasswren_tb;
 
     // A class that alone returns credits is updated at least every 32 cycles, so 100 cycles
     // without a change is final
-    last = lp_switch_avail_hdr[source][CLASS_P];
+    last = lp_switch_avail_data[source][CLASS_P];
     stable = 0;
     waited = 0;
     while (stable < 100 && waited < 3000) begin
       core_cycles(1);
       waited++;
       stable++;
-      if (lp_switch_avail_hdr[source][CLASS_P] != last) stable = 0;
-      last = lp_switch_avail_hdr[source][CLASS_P];
+      if (lp_switch_avail_data[source][CLASS_P] != last) stable = 0;
+      last = lp_switch_avail_data[source][CLASS_P];
     end
-    taken = (last - start + count) & 255;
+    taken = ((last - start + count * credits) & 4095) / credits;
   endtask
 
   // Port 6 resets while the read of the last write queued for it waits for landing places, or just
