@@ -502,8 +502,9 @@ adds one for every ``egr_unit_done`` pulse in its input register. The partition 
 ``egr_unit_done`` once for every unit that it moves into the egress FIFO.
 
 The partition starts a TLP on its link only when the rest of the TLP, or the four units after its
-header, wait in its egress FIFO, and it fills the flit with NOPs until then. It counts the rest from
-the header's type and Length. A unit on ``egr_*`` reaches its beat about six cycles later, and the
+header, are in hand, and it fills the flit with NOPs until then. Units in hand are those in its egress
+FIFO and those in its landing buffer beyond the first three. It counts the rest from the header's
+type and Length. A unit on ``egr_*`` reaches its beat about six cycles later, and the
 link takes up to one unit a cycle. ``pipe_tx_valid`` stays high inside a TLP when the top sends unit u
 of every TLP no later than cycle f + u + 3, where f is the cycle of the TLP's first unit on
 ``egr_valid``. The cycles in which the top's count of free places does not cover the next cell are

@@ -1035,14 +1035,23 @@ bytes, and sends a beat on each cycle that ``pipe_tx_ready`` is high. A Nak repl
 sequence before any new flit.
 
 A flit cannot pause inside a TLP, so the packer starts a TLP only when the rest of it, or the four
-units after its header, wait in the egress FIFO, and pads the flit with NOPs until then. It counts
-the rest from the header's type and Length, so a TLP of up to five units starts only when whole. The
-units in hand cover three slots that the top loses before the TLP ends (Egress in the interface
-specification). A larger threshold would cover more, but where the top reads a port no faster than
-its link, as in a drain of 512-byte writes, each TLP start then waits and the link loses that time.
-In that drain, five units gave 980 to 986 per mille and eight gave 885 to 912, against 996 to 1,000
-with four. A TLP that starts whole costs 64-byte writes at full rate 10 per mille, since they wait
-for their second cell.
+units after its header, are in hand, and pads the flit with NOPs until then. It counts the rest from
+the header's type and Length, so a TLP of up to five units starts only when whole. The units in hand
+are those that ``pclk`` sees in the egress FIFO, plus those in the landing buffer beyond the first
+three. The landing count crosses as a Gray code beside the FIFO's pointers, and its first three
+units are left out because a unit there reaches the packer about three cycles after one in the FIFO.
+The landing buffer has to be counted because the FIFO's pointer crossing hides the units of the
+last two or three cycles. While the top streams a port at its link rate, the packer sees about five
+of the eight entries, so a gate on the FIFO alone waits at every TLP start even while a cell waits in
+the landing buffer. For 128-byte writes from one port to one port that wait cost 3% of the link
+(964 per mille), and counting the landing buffer gives 999 to 1,000 at four clock phases. The units in
+hand cover three slots that the top loses before the TLP ends (Egress in the interface specification).
+A larger threshold would cover more, but it holds units in the landing buffer, whose places the top
+needs to keep up with the link (the loop of a place below). Where the top reads a port no faster than
+its link, as in ``egress_burst``, each TLP start then waits and the link loses that time. There the
+slowest port carried 980 per mille with five units and 904 with eight, against 1,000 with four. A
+TLP that starts whole costs 64-byte writes at full rate 10 per mille, since they wait for their
+second cell.
 
 The landing buffer must hold every unit that is on its way while the egress FIFO is full, so its size
 is the rate times the loop of a place. A place is taken in the cycle g in which the read is granted

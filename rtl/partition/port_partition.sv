@@ -256,6 +256,7 @@ module port_partition #(
   logic [130:0] egress_rdata;
   logic         egress_empty;
   logic [$clog2(2*FIFO_DEPTH)-1:0] egress_level;
+  logic [4:0]   landing_gray;
 
   pp_core_egress u_core_egress (
     .clk              (core_clk),
@@ -278,7 +279,8 @@ module port_partition #(
     .port_id          (port_id),
     .fifo_full        (egress_full),
     .fifo_push        (egress_push),
-    .fifo_wdata       (egress_wdata)
+    .fifo_wdata       (egress_wdata),
+    .landing_gray     (landing_gray)
   );
 
   gw_async_fifo #(
@@ -298,6 +300,41 @@ module port_partition #(
     .level  (egress_level)
   );
 
+  // Units in hand for the packer's start gate: those in the egress FIFO and those in the
+  // landing buffer, as pclk sees them. The landing count is a Gray code that moves by one, so
+  // it crosses like a FIFO pointer. A unit in the landing buffer reaches the packer about three
+  // cycles after one in the FIFO (its move, then the pointer synchronisers), so the first three
+  // are not counted. The count is registered to keep it off the packer's level path.
+  localparam logic [4:0] LANDING_UNCOUNTED = 5'd3;
+
+  logic [4:0] landing_gray_synced;
+  logic [4:0] landing_seen;
+  logic [4:0] landing_counted_q;
+  logic [4:0] units_in_hand;
+
+  gw_sync #(.WIDTH(5)) u_landing_sync (
+    .clk (pclk),
+    .d   (landing_gray),
+    .q   (landing_gray_synced)
+  );
+
+  always_comb begin
+    landing_seen[4] = landing_gray_synced[4];
+    for (int bit_index = 3; bit_index >= 0; bit_index--) begin
+      landing_seen[bit_index] = landing_seen[bit_index+1] ^ landing_gray_synced[bit_index];
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n_sync) begin
+      landing_counted_q <= '0;
+    end else begin
+      landing_counted_q <= (landing_seen > LANDING_UNCOUNTED) ? landing_seen - LANDING_UNCOUNTED : 5'd0;
+    end
+  end
+
+  assign units_in_hand = 5'(egress_level) + landing_counted_q;
+
   // transmit path
   pp_transmit u_transmit (
     .clk               (pclk),
@@ -316,7 +353,7 @@ module port_partition #(
     .fifo_empty        (egress_empty),
     .fifo_rdata        (egress_rdata),
     .fifo_pop          (egress_pop),
-    .fifo_level        (5'(egress_level)),
+    .fifo_level        (units_in_hand),
     .pipe_tx_ready     (pipe_tx_ready),
     .pipe_tx_data      (pipe_tx_data),
     .pipe_tx_valid     (pipe_tx_valid),

@@ -28,7 +28,8 @@ module pp_core_egress (
 
   input  logic         fifo_full,
   output logic         fifo_push,
-  output logic [130:0] fifo_wdata
+  output logic [130:0] fifo_wdata,
+  output logic [4:0]   landing_gray
 );
 
   localparam int LANDING_UNITS = 20;
@@ -130,6 +131,7 @@ module pp_core_egress (
   logic [LANDING_UNITS-1:0] landing_write;
   logic [LANDING_UNITS-1:0] landing_read;
   logic [4:0] landing_count;
+  logic [4:0] landing_next;
   logic [130:0] arriving;
   logic         pass_unit;
 
@@ -231,7 +233,7 @@ module pp_core_egress (
       if (send_unit) begin
         landing_read <= {landing_read[LANDING_UNITS-2:0], landing_read[LANDING_UNITS-1]};
       end
-      landing_count <= landing_count + {4'd0, unit_accept && !pass_unit} - {4'd0, send_unit};
+      landing_count <= landing_next;
       if (ur_accept) begin
         ur_write <= ur_write + 2'd1;
       end
@@ -239,6 +241,19 @@ module pp_core_egress (
         ur_read <= ur_read + 2'd1;
       end
       ur_count <= ur_count + {2'd0, ur_accept} - {2'd0, send_ur};
+    end
+  end
+
+  assign landing_next = landing_count + {4'd0, unit_accept && !pass_unit} - {4'd0, send_unit};
+
+  // Gray copy of the landing count for the start gate on pclk. It is loaded from the next
+  // count, so it moves on the same edge as the egress FIFO's write pointer, and a unit that
+  // moves into the FIFO is never counted in both places for long.
+  always_ff @(posedge clk) begin
+    if (!rst_n || port_held) begin
+      landing_gray <= '0;
+    end else begin
+      landing_gray <= landing_next ^ (landing_next >> 1);
     end
   end
 

@@ -1,8 +1,8 @@
 // The packer realigns egress FIFO units into the dwords of flit beats. Up to seven dwords
 // wait in the held buffer, and the unit register in front of it is merged in the cycle it
 // is taken, so a beat can use a unit that has just arrived. A TLP starts only when the rest
-// of it, or the next four of its units, wait in the egress FIFO, and beats are padded with
-// NOP dwords until then, as at a TLP end. Inside a TLP a beat that lacks data is not ready,
+// of it, or the next four of its units, are in hand in the egress FIFO or the landing buffer,
+// and beats are padded with NOP dwords until then, as at a TLP end. Inside a TLP a beat that lacks data is not ready,
 // and the flit builder waits for the rest of the TLP. A data link reset empties the packer,
 // and every unit is then dropped until the link is up and the TLP being dropped has ended.
 // The partner expects a TLP start after the restart, and the egress FIFO keeps moving while
@@ -136,11 +136,13 @@ module pp_tx_packer (
   end
 
   // TLP start gate. The units in hand let the link ride out late cells from the top. A
-  // header needs the rest of its TLP, up to START_UNITS units, behind it in the FIFO; the
-  // count comes from its type and Length (16-byte header, data in whole units). The level
-  // seen at a pop still counts the popped unit, and a FIFO head that ends the TLP also lets
-  // it start. The gate is registered to keep it off the merge, which is safe because
-  // nothing leaves the FIFO while a start waits.
+  // header needs the rest of its TLP, up to START_UNITS units, behind it; the count comes
+  // from its type and Length (16-byte header, data in whole units). fifo_level counts the
+  // units in the egress FIFO and the landing buffer, so a start does not wait for units
+  // that the FIFO's pointer crossing still hides. The level seen at a pop still counts the
+  // popped unit, and a FIFO head that ends the TLP also lets it start. The gate is
+  // registered to keep it off the merge, which is safe because nothing leaves the FIFO
+  // while a start waits.
   logic [7:0]  head_type;
   logic [9:0]  head_length;
   logic [10:0] head_data_dwords;

@@ -71,8 +71,8 @@ the top is as late as the interface allows. Every run of the top-level bench but
 
 Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
 - The partition starts a TLP on its link only when the rest of it, or the four units after its
-  header, wait in its egress FIFO, and `pipe_tx_valid` no longer falls inside a TLP in any run, on
-  the RTL or the netlists. But the interface's bound on the top (unit u no later than f + u + 3) is
+  header, are in hand in its egress FIFO and landing buffer, and `pipe_tx_valid` no longer falls
+  inside a TLP in any run of the bench, on the RTL or the netlists. But the interface's bound on the top (unit u no later than f + u + 3) is
   sufficient only, and the top does not keep it: the egress pace monitor reads it up to 9 slots late
   in `workload`, 8 in `reset_all` and 7 in `egress_burst` (Pace inside a TLP in the specification).
   While more than four ports read cells of one quad, or a descriptor comes back late, the top can
