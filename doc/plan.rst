@@ -696,15 +696,24 @@ only lane left may then end one or two slots after its stream. In the workload r
 testbench, each egress port loses 40 to 65 slots inside TLPs to waits for landing places, 65 to 100
 to such late lanes, up to 14 to the round robin and up to 7 to writers, in about 5,400 cycles. A
 lost slot puts the top a cycle further behind the bound of the egress protocol (Egress in the
-interface specification), and the link pauses when the partition's units in hand run out. Outside
-the lanes, a cell whose descriptor comes back late is asked for late.
+interface specification), and the link pauses when the partition's units in hand run out.
+
+Outside the lanes, a cell whose descriptor comes back late is asked for late. The read engine's cell
+fetch and its lookahead share one descriptor read register, and the lookahead's reads for the next
+head go first while the scheduler waits for that head. Just after a grant the fetch of the new TLP
+is only a cell or two ahead of its reads, so these reads can leave its third or fourth cell 5 to 9
+slots late. Putting the cell fetch first would remove that loss, but the next head would then come
+later, and the workload run carries about 10 per mille less.
 
 The egress pace monitor (``make bench-egress-pace``) measures how late the top is against that
-bound. With the packer's start gate of four units, the top is up to 9 slots late in ``workload``, 8
-in ``reset_all`` and 7 in ``egress_burst``, above the 3 that the bound allows, yet no run sees the link
-pause inside a TLP. The bound is only sufficient: the link spends one beat in sixteen on the DLP, CRC
-and FEC bytes, and a TLP rarely starts at the first dword of a beat, so the units in hand last longer
-than the bound assumes.
+bound. With the start gate of four units in hand, the top is up to 9 slots late in ``workload``, 6
+in ``reset_all`` and 5 in ``egress_burst``, above the 3 that the bound allows, yet no run of the
+testbench sees the link pause inside a TLP. The bound is only sufficient: the link spends one beat in
+sixteen on the DLP, CRC and FEC bytes, and a TLP rarely starts at the first dword of a beat, so the
+units in hand last longer than the bound assumes. Random TLPs of every type from all eight ports at
+the credit limit are harder. There the top is up to 11 slots late, and in one run of 19 (30 us each,
+every ``pclk`` 300 ppm fast or slow) a descriptor that came back late left a link without a unit for
+one cycle inside a TLP.
 
 Byte fixes cost no slot. The read engine starts the lookup of a fixed cell as soon as its
 descriptor is queued and holds up to two fixes, counting those still being looked up. Each value
