@@ -699,15 +699,24 @@ only lane left may then end one or two slots after its stream. In the workload r
 testbench, each egress port loses 40 to 65 slots inside TLPs to waits for landing places, 65 to 100
 to such late lanes, up to 14 to the round robin and up to 7 to writers, in about 5,400 cycles. A
 lost slot puts the top a cycle further behind the bound of the egress protocol (Egress in the
-interface specification), and the link pauses when the partition's units in hand run out. Outside
-the lanes, a cell whose descriptor comes back late is asked for late.
+interface specification), and the link pauses when the partition's units in hand run out.
+
+Outside the lanes, a cell whose descriptor comes back late is asked for late. The read engine's cell
+fetch and its lookahead share one descriptor read register, and the lookahead's reads for the next
+head go first while the scheduler waits for that head. Just after a grant the fetch of the new TLP
+is only a cell or two ahead of its reads, so these reads can leave its third or fourth cell 5 to 9
+slots late. Putting the cell fetch first would remove that loss, but the next head would then come
+later, and the workload run carries about 10 per mille less.
 
 The egress pace monitor (``make bench-egress-pace``) measures how late the top is against that
-bound. With the packer's start gate of four units, the top is up to 9 slots late in ``workload``, 8
-in ``reset_all`` and 7 in ``egress_burst``, above the 3 that the bound allows, yet no run sees the link
-pause inside a TLP. The bound is only sufficient: the link spends one beat in sixteen on the DLP, CRC
-and FEC bytes, and a TLP rarely starts at the first dword of a beat, so the units in hand last longer
-than the bound assumes.
+bound. With the start gate of four units in hand, the top is up to 9 slots late in ``workload``, 6
+in ``reset_all`` and 5 in ``egress_burst``, above the 3 that the bound allows, yet no run of the
+testbench sees the link pause inside a TLP. The bound is only sufficient: the link spends one beat in
+sixteen on the DLP, CRC and FEC bytes, and a TLP rarely starts at the first dword of a beat, so the
+units in hand last longer than the bound assumes. Random TLPs of every type from all eight ports at
+the credit limit are harder. There the top is up to 11 slots late, and in one run of 19 (30 us each,
+every ``pclk`` 300 ppm fast or slow) a descriptor that came back late left a link without a unit for
+one cycle inside a TLP.
 
 Byte fixes cost no slot. The read engine starts the lookup of a fixed cell as soon as its
 descriptor is queued and holds up to two fixes, counting those still being looked up. Each value
@@ -1125,14 +1134,23 @@ bytes, and sends a beat on each cycle that ``pipe_tx_ready`` is high. A Nak repl
 sequence before any new flit.
 
 A flit cannot pause inside a TLP, so the packer starts a TLP only when the rest of it, or the four
-units after its header, wait in the egress FIFO, and pads the flit with NOPs until then. It counts
-the rest from the header's type and Length, so a TLP of up to five units starts only when whole. The
-units in hand cover three slots that the top loses before the TLP ends (Egress in the interface
-specification). A larger threshold would cover more, but where the top reads a port no faster than
-its link, as in a drain of 512-byte writes, each TLP start then waits and the link loses that time.
-In that drain, five units gave 980 to 986 per mille and eight gave 885 to 912, against 996 to 1,000
-with four. A TLP that starts whole costs 64-byte writes at full rate 10 per mille, since they wait
-for their second cell.
+units after its header, are in hand, and pads the flit with NOPs until then. It counts the rest from
+the header's type and Length, so a TLP of up to five units starts only when whole. The units in hand
+are those that ``pclk`` sees in the egress FIFO, plus those in the landing buffer beyond the first
+three. The landing count crosses as a Gray code beside the FIFO's pointers, and its first three
+units are left out because a unit there reaches the packer about three cycles after one in the FIFO.
+The landing buffer has to be counted because the FIFO's pointer crossing hides the units of the
+last two or three cycles. While the top streams a port at its link rate, the packer sees about five
+of the eight entries, so a gate on the FIFO alone waits at every TLP start even while a cell waits in
+the landing buffer. For 128-byte writes from one port to one port that wait cost 3% of the link
+(964 per mille), and counting the landing buffer gives 999 to 1,000 at four clock phases. The units in
+hand cover three slots that the top loses before the TLP ends (Egress in the interface specification).
+A larger threshold would cover more, but it holds units in the landing buffer, whose places the top
+needs to keep up with the link (the loop of a place below). Where the top reads a port no faster than
+its link, as in ``egress_burst``, each TLP start then waits and the link loses that time. There the
+slowest port carried 980 per mille with five units and 904 with eight, against 1,000 with four. A
+TLP that starts whole costs 64-byte writes at full rate 10 per mille, since they wait for their
+second cell.
 
 The landing buffer must hold every unit that is on its way while the egress FIFO is full, so its size
 is the rate times the loop of a place. A place is taken in the cycle g in which the read is granted

@@ -85,6 +85,11 @@ reason = "Gray-coded pointers of the two crossing FIFOs, two flip-flops in the r
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core_egress.landing_gray"]
+reason = "Gray copy of the landing buffer's unit count, which moves by at most one a cycle, read on pclk by the packer's start gate"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["g_fix_release[*].u_fix_release_sync.toggle", "u_our_fc_sync.request_toggle", "u_our_fc_sync.acknowledge_toggle",
         "u_status_sync.request_toggle", "u_status_sync.acknowledge_toggle"]
 reason = "toggle handshakes of the byte-fix release, the flow-control update and the status bundle"
