@@ -2972,10 +2972,10 @@ module grasswren_tb;
     pairs_at_alignments("128-byte writes", '{0, 2, 4, 6}, '{1, 3, 5, 7}, '{0, 4, 8, 12}, 112, UTILIZATION_TARGET_PERMILLE);
     pairs_at_alignments("36-byte writes", '{0, 2, 4, 6}, '{1, 3, 5, 7}, '{0, 4, 8, 12}, 20, SHORT_WRITE_SHARE_PERMILLE);
 
-    // Raised Posted allocations need an idle port each to pay for them, so two rounds of two pairs
-    move_posted_allocations('{0, 2}, '{4, 6});
+    // The raised Posted allocations are paid for by the idle ports, so two rounds of two pairs
+    move_posted_allocations('{0, 2}, '{4, 5, 6, 7});
     pairs_at_alignments("36-byte writes at 48 Posted headers", '{0, 2}, '{1, 3}, '{0, 4}, 20, SHORT_WRITE_SHARE_PERMILLE);
-    move_posted_allocations('{4, 6}, '{0, 2});
+    move_posted_allocations('{4, 6}, '{0, 1, 2, 3});
     pairs_at_alignments("36-byte writes at 48 Posted headers", '{4, 6}, '{5, 7}, '{8, 12}, 20, SHORT_WRITE_SHARE_PERMILLE);
 
     u_scoreboard.check_splice_totals();
