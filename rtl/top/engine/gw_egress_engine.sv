@@ -293,7 +293,7 @@ module gw_egress_engine (
         fetch_cell_q <= word_next;
       end
 
-      if (read_free && take_fetch) begin
+      if ((read_free && take_fetch) || ahead_yield) begin
         fetch_busy_q <= 1'b1;
       end else if (fetch_return) begin
         fetch_busy_q <= 1'b0;
@@ -496,6 +496,17 @@ module gw_egress_engine (
   assign take_ahead = ahead_now || (ahead_request && !direct_fetch && (next_owed_q || !fetch_now));
   assign take_fetch = !take_ahead && fetch_now;
 
+  // A slot read that waits for its file, behind queued control writes, gives the register to
+  // the fetch of a later cell while fewer than two cells wait, because that cell's link cannot
+  // pause inside its TLP. The slot keeps the cell in its state and reads it again.
+  logic fetch_later;
+  logic ahead_yield;
+
+  assign fetch_later = fetch_now
+                    && desc_count < 2'd2
+                    && (fetch_continues || (fetch_active_q && !fetch_busy_q && !fetch_first_q));
+  assign ahead_yield = read_valid_q && !desc_read_ack && read_kind_q != KIND_FETCH && fetch_later;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
@@ -505,6 +516,9 @@ module gw_egress_engine (
       read_valid_q <= take_ahead || take_fetch;
       read_cell_q <= take_ahead ? ahead_read_cell : fetch_cell;
       read_kind_q <= take_ahead ? ahead_read_kind : KIND_FETCH;
+    end else if (ahead_yield) begin
+      read_cell_q <= fetch_cell;
+      read_kind_q <= KIND_FETCH;
     end
   end
 
@@ -523,11 +537,11 @@ module gw_egress_engine (
     end else begin
       if (ahead_issue) begin
         ahead_busy_q <= 1'b1;
-      end else if (ahead_return) begin
+      end else if (ahead_return || ahead_yield) begin
         ahead_busy_q <= 1'b0;
       end
 
-      if (ahead_return) begin
+      if (ahead_return || ahead_yield) begin
         ahead_stale_q <= 1'b0;
       end else if (ahead_changed && (ahead_busy_q || ahead_issue)) begin
         ahead_stale_q <= 1'b1;
