@@ -148,6 +148,7 @@ module gw_cell_engine
   logic [7:0][9:0]  ingress_link_next;
   logic [7:0]       ingress_link_ack;
   logic [15:0]      read_valid;
+  logic [7:0]       read_settled;
   logic [15:0][9:0] read_cell;
   logic [15:0]      read_ack;
   logic [15:0]      read_data_valid;
@@ -175,6 +176,7 @@ module gw_cell_engine
     .count_c              (count_c),
     .control_backlog      (control_backlog),
     .read_valid           (read_valid),
+    .read_settled         (read_settled),
     .read_cell            (read_cell),
     .read_ack             (read_ack),
     .read_data_valid      (read_data_valid),
@@ -343,6 +345,7 @@ module gw_cell_engine
       .free_cell            (free_cell[e]),
       .free_ready           (free_ready[e]),
       .desc_read_valid      (read_valid[e]),
+      .desc_read_settled    (read_settled[e]),
       .desc_read_cell       (read_cell[e]),
       .desc_read_ack        (read_ack[e]),
       .desc_read_data_valid (read_data_valid[e]),

@@ -2,7 +2,8 @@
 // Each file takes one write and one read per cycle, and a granted write reaches the file from a
 // register one cycle later. Link and count writes from the queue control go first, and reads of
 // a file wait while any such write to it is queued or in that register, so a read issued two
-// cycles after the write sees it. Ingress writes, the ingress link writes and all reads are
+// cycles after the write sees it. A read engine's fetch of a later cell is marked settled and does
+// not wait, since no such write changes what it reads. Ingress writes, the ingress link writes and all reads are
 // shared round robin, egress reads ahead of ingress reads, and read data comes back the cycle
 // after the grant. An egress read is acknowledged in the cycle of its grant, an ingress read from
 // a register together with its data, so no ingress acknowledge waits on an egress request.
@@ -36,6 +37,7 @@ module gw_desc_store (
 
   // reads: 0..7 egress engines, 8..15 ingress engines
   input  logic [15:0]      read_valid,
+  input  logic [7:0]       read_settled,
   input  logic [15:0][9:0] read_cell,
   output logic [15:0]      read_ack,
   output logic [15:0]      read_data_valid,
@@ -173,7 +175,7 @@ module gw_desc_store (
     ) u_egress_read_arbiter (
       .clk     (clk),
       .rst_n   (rst_n),
-      .request (read_blocked ? 8'd0 : egress_read_request),
+      .request (read_blocked ? egress_read_request & read_settled : egress_read_request),
       .take    (1'b1),
       .grant   (egress_read_grant)
     );

@@ -54,6 +54,7 @@ module gw_egress_engine (
 
   // descriptor store
   output logic             desc_read_valid,
+  output logic             desc_read_settled,
   output logic [9:0]       desc_read_cell,
   input  logic             desc_read_ack,
   input  logic             desc_read_data_valid,
@@ -524,6 +525,11 @@ module gw_egress_engine (
 
   assign desc_read_valid = read_valid_q;
   assign desc_read_cell = read_cell_q;
+
+  // A fetch of a later cell reads only fields that no link or count write changes: the next
+  // field of a cell that is not the TLP's last, and the cell's own rotation, units and fixes.
+  // The store therefore need not hold it behind the control writes.
+  assign desc_read_settled = read_kind_q == KIND_FETCH && !fetch_first_q;
 
   // lookahead reads in flight
   logic ahead_issue;
