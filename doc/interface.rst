@@ -510,14 +510,13 @@ of every TLP no later than cycle f + u + 3, where f is the cycle of the TLP's fi
 ``egr_valid``. The cycles in which the top's count of free places does not cover the next cell are
 not counted, since the landing buffer then holds more than the link needs for them.
 
-The top reads the later cells of a TLP ahead of the other readers and the writers of their quad, but
-it keeps no bound on how late a unit can be. A quad grants one reader a cycle and has four lanes, so
-ports whose TLPs read cells of one quad at once can lose slots, and while n of them do (n above 4),
-each is read at no more than 4/n of the link rate. A cell whose descriptor comes back late is also
-asked for late, by up to 9 slots where the read engine's lookahead reads come first. Byte fixes are
-looked up ahead of their cells, so a TLP with fixed cells keeps the same pace as one without. Pace
-inside a TLP in the specification gives the lateness measured in the testbench and in random
-traffic, where the link can pause inside a TLP.
+The top reads the later cells of a TLP ahead of the other readers and the writers of their quad, and
+their descriptors ahead of its other descriptor reads, but it keeps no bound on how late a unit can
+be. A quad grants one reader a cycle and has four lanes, so ports whose TLPs read cells of one quad at
+once can lose slots, and while n of them do (n above 4), each is read at no more than 4/n of the link
+rate. Byte fixes are looked up ahead of their cells, so a TLP with fixed cells keeps the same pace as
+one without. Pace inside a TLP in the specification gives the lateness measured in the testbench and
+in random traffic, up to 12 slots, which the link has so far ridden on its own slack.
 
 Unsupported Request completions are requested on ``egr_ur_*`` from the ingress port of the dropped
 request. The top keeps a count that starts at 4, sends a request only when the count is above zero,

@@ -698,22 +698,25 @@ to such late lanes, up to 14 to the round robin and up to 7 to writers, in about
 lost slot puts the top a cycle further behind the bound of the egress protocol (Egress in the
 interface specification), and the link pauses when the partition's units in hand run out.
 
-Outside the lanes, a cell whose descriptor comes back late is asked for late. The read engine's cell
-fetch and its lookahead share one descriptor read register, and the lookahead's reads for the next
-head go first while the scheduler waits for that head. Just after a grant the fetch of the new TLP
-is only a cell or two ahead of its reads, so these reads can leave its third or fourth cell 5 to 9
-slots late. Putting the cell fetch first would remove that loss, but the next head would then come
-later, and the workload run carries about 10 per mille less.
+Outside the lanes, a cell whose descriptor comes back late is asked for late. Just after a grant the
+fetch of the new TLP is only a cell or two ahead of its reads, so any wait of the fetch reaches the
+link. The read engine avoids two such waits. The descriptor store holds reads of a file behind queued
+link and count writes (Buffer manager and descriptors), but a fetch of a later cell reads nothing that
+those writes change and passes them. The cell fetch and the lookahead share one read register, and the
+lookahead's reads for the next head go first while the scheduler waits for that head, so a lookahead
+read that waits for its file gives the register to the fetch of a later cell while fewer than two
+cells are queued. Putting the fetch ahead of the lookahead in every case would make the scheduler
+wait for its next head, and the workload run would carry about 10 per mille less.
 
 The egress pace monitor (``make bench-egress-pace``) measures how late the top is against that
-bound. With the start gate of four units in hand, the top is up to 9 slots late in ``workload``, 6
+bound. With the start gate of four units in hand, the top is up to 9 slots late in ``workload``, 3
 in ``reset_all`` and 5 in ``egress_burst``, above the 3 that the bound allows, yet no run of the
 testbench sees the link pause inside a TLP. The bound is only sufficient: the link spends one beat in
 sixteen on the DLP, CRC and FEC bytes, and a TLP rarely starts at the first dword of a beat, so the
 units in hand last longer than the bound assumes. Random TLPs of every type from all eight ports at
-the credit limit are harder. There the top is up to 11 slots late, and in one run of 19 (30 us each,
-every ``pclk`` 300 ppm fast or slow) a descriptor that came back late left a link without a unit for
-one cycle inside a TLP.
+the credit limit are harder. There the top is up to 12 slots late, and no link paused inside a TLP in
+40 runs of 30 us with every ``pclk`` 300 ppm fast or slow. That rests on the same slack, not on a
+bound that the top keeps.
 
 Byte fixes cost no slot. The read engine starts the lookup of a fixed cell as soon as its
 descriptor is queued and holds up to two fixes, counting those still being looked up. Each value
@@ -755,6 +758,14 @@ write two cycles late. A splice taken in cycle t sends its writes in cycle t + 2
 is made in its cycle, a queue holds at most one. A write that first waits in cycle s can then be
 followed by the writes of the splices taken in cycles s - 2 to s + 1, which arrive in cycles s to
 s + 3, so each queue holds five writes. A push into a full queue fires an assertion.
+
+Reads of a file wait while a link or count write to it is queued or staged, and reads of every file
+wait while any queue holds two writes, so that a read sees every such write sent two cycles before
+it. A read engine's fetch of a TLP's later cells does not wait. It follows only the next field of a
+cell that is not the TLP's last, which no link write touches, and takes the rotation, units, last flag
+and byte-fix index, which are never written again. A row read in the cycle that it is written returns
+its old word, so a fetch of a last cell that is being linked only sees an old next field, which it
+does not use.
 
 .. list-table::
    :header-rows: 1

@@ -71,15 +71,13 @@ the top is as late as the interface allows. Every run of the top-level bench but
 
 Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
 - The partition starts a TLP on its link only when the rest of it, or the four units after its
-  header, are in hand in its egress FIFO and landing buffer, and `pipe_tx_valid` no longer falls
-  inside a TLP in any run of the bench at the sign-off seed on the RTL (run 047's netlists have the
-  gate on the FIFO alone). The top keeps
-  no bound on its pace, though: the egress pace monitor reads it up to 9 slots late in `workload`
-  against the interface's 3, and in random TLPs of every type from all eight ports at the credit
-  limit it is up to 11 slots late, where the link paused inside a TLP in one run of 19 (a descriptor
-  that came back late behind the read engine's lookahead reads). Putting the cell fetch ahead of the
-  lookahead removed those pauses in 31 runs but cost the workload 11 per mille (Pace inside a TLP in
-  the specification).
+  header, are in hand in its egress FIFO and landing buffer, and the read engines fetch a TLP's later
+  cells past the descriptor store's control writes and ahead of a lookahead read that waits.
+  `pipe_tx_valid` no longer falls inside a TLP in any run of the bench on the RTL, at seeds 1 to 5
+  (run 047's netlists still have the gate on the FIFO alone). The top keeps no bound on its pace,
+  though: the egress pace monitor reads it up to 9 slots late in `workload` against the interface's
+  3, and up to 12 in random traffic, so the stream rests on the link's own slack (Pace inside a TLP
+  in the specification).
 - `credits_full_rate` carries 927 per mille against 990 with 64-byte writes (937 before the start
   gate, which starts a TLP of up to five units only when whole; 904 before run 045), and the workload
   gives 802. Four attempts have missed that bar (runs 017, 020, 026 and 032): the lanes alone carry
