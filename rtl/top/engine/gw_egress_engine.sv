@@ -216,6 +216,8 @@ module gw_egress_engine (
   logic        fetch_busy_q;
   logic        fetch_now;
   logic        take_fetch;
+  logic        fetch_later;
+  logic        ahead_yield;
   logic [1:0]  desc_count;
   logic        desc_room;
 
@@ -500,9 +502,6 @@ module gw_egress_engine (
   // A slot read that waits for its file, behind queued control writes, gives the register to
   // the fetch of a later cell while fewer than two cells wait, because that cell's link cannot
   // pause inside its TLP. The slot keeps the cell in its state and reads it again.
-  logic fetch_later;
-  logic ahead_yield;
-
   assign fetch_later = fetch_now
                     && desc_count < 2'd2
                     && (fetch_continues || (fetch_active_q && !fetch_busy_q && !fetch_first_q));
