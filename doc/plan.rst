@@ -716,7 +716,11 @@ sixteen on the DLP, CRC and FEC bytes, and a TLP rarely starts at the first dwor
 units in hand last longer than the bound assumes. Random TLPs of every type from all eight ports at
 the credit limit are harder. There the top is up to 12 slots late, and no link paused inside a TLP in
 40 runs of 30 us with every ``pclk`` 300 ppm fast or slow. That rests on the same slack, not on a
-bound that the top keeps.
+bound that the top keeps. A quad that many ports read at once still breaks it. In one workload of
+256 to 1,024-byte writes, seven other ports read cells of quad 0 in the same few cycles, the quad had
+one lane free a cycle, and port 3 waited six decisions for its cell, so its link went a cycle without
+a unit. Putting readers that have waited ahead of new ones in the round robin made such pauses more
+frequent and cost ``egress_burst`` 22 per mille, so it is not used.
 
 Byte fixes cost no slot. The read engine starts the lookup of a fixed cell as soon as its
 descriptor is queued and holds up to two fixes, counting those still being looked up. Each value

@@ -76,8 +76,9 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   `pipe_tx_valid` no longer falls inside a TLP in any run of the bench on the RTL, at seeds 1 to 5
   (run 047's netlists still have the gate on the FIFO alone). The top keeps no bound on its pace,
   though: the egress pace monitor reads it up to 9 slots late in `workload` against the interface's
-  3, and up to 12 in random traffic, so the stream rests on the link's own slack (Pace inside a TLP
-  in the specification).
+  3, and up to 12 in random traffic, so the stream rests on the link's own slack. While more than
+  four ports read cells of one quad, a reader can fall further behind than its units in hand cover,
+  and the link then pauses inside a TLP (Pace inside a TLP in the specification).
 - `credits_full_rate` carries 927 per mille against 990 with 64-byte writes (937 before the start
   gate, which starts a TLP of up to five units only when whole; 904 before run 045), and the workload
   gives 802. Four attempts have missed that bar (runs 017, 020, 026 and 032): the lanes alone carry
