@@ -516,7 +516,9 @@ be. A quad grants one reader a cycle and has four lanes, so ports whose TLPs rea
 once can lose slots, and while n of them do (n above 4), each is read at no more than 4/n of the link
 rate. Byte fixes are looked up ahead of their cells, so a TLP with fixed cells keeps the same pace as
 one without. Pace inside a TLP in the specification gives the lateness measured in the testbench and
-in random traffic, up to 12 slots, which the link has so far ridden on its own slack.
+in random traffic, up to 12 slots. When eight ports read cells of one quad in the same few cycles,
+the last one served can fall further behind than its units in hand cover, and its link then pauses
+inside a TLP (the workload run of the testbench, port 3).
 
 Unsupported Request completions are requested on ``egr_ur_*`` from the ingress port of the dropped
 request. The top keeps a count that starts at 4, sends a request only when the count is above zero,

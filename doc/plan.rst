@@ -713,14 +713,15 @@ wait for its next head, and the workload run would carry about 10 per mille less
 
 The egress pace monitor (``make bench-egress-pace``) measures how late the top is against that
 bound. With the start gate of four units in hand, the top is up to 9 slots late in ``workload``, 3
-in ``reset_all`` and 5 in ``egress_burst``, above the 3 that the bound allows, yet no run of the
-testbench sees the link pause inside a TLP. The bound is only sufficient: the link spends one beat in
+in ``reset_all`` and 5 in ``egress_burst``, above the 3 that the bound allows. The bound is only
+sufficient: the link spends one beat in
 sixteen on the DLP, CRC and FEC bytes, and a TLP rarely starts at the first dword of a beat, so the
 units in hand last longer than the bound assumes. Random TLPs of every type from all eight ports at
 the credit limit are harder. There the top is up to 12 slots late, and no link paused inside a TLP in
 40 runs of 30 us with every ``pclk`` 300 ppm fast or slow. That rests on the same slack, not on a
-bound that the top keeps. A quad that many ports read at once still breaks it. In one workload of
-256 to 1,024-byte writes, seven other ports read cells of quad 0 in the same few cycles, the quad had
+bound that the top keeps. A quad that many ports read at once still breaks it. In the workload run of the testbench
+(256 to 1,024-byte writes, at the sign-off seed and bench seeds 4 and 5), seven other ports read
+cells of quad 0 in the same few cycles, the quad had
 one lane free a cycle, and port 3 waited six decisions for its cell, so its link went a cycle without
 a unit. Putting readers that have waited ahead of new ones in the round robin made such pauses more
 frequent and cost ``egress_burst`` 22 per mille, so it is not used.
