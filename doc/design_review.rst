@@ -401,3 +401,42 @@ design as it stands.
      - placed timing at SS at the top, with a group for the read booking loop
      - open, from synthesis only: 15 cells and 1,270 ps against 9 cells and 1,003 ps at
        ``b63af59`` (run 032)
+
+Transmit pace and receive credits at the ports
+==============================================
+
+These rows come from the port faults mended in run 049.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R28
+     - Eight ports whose TLPs read cells of quad 0 in the same few cycles, all urgent, with one lane of
+       the quad free a cycle. Port 3 is served last, six slots late, while the start gate leaves it
+       units in hand for three, so its link goes a cycle without a unit inside a TLP.
+     - serious
+     - None yet. The top reads later cells ahead of other readers and writers, and their descriptors
+       ahead of its other descriptor reads, but a shared quad gives n readers 4/n of the link. Larger
+       start gates, a deeper egress FIFO and waited-first arbitration each cost ``egress_burst`` or
+       the workload more than they gave.
+     - ``workload`` (window and random TLPs after it), the egress pace monitor
+     - open: the window falls at 4.007 us (port 3) at the sign-off seed and seeds 4 and 5; random
+       TLPs after it do not fall at seeds 1 to 5 (run 049)
+   * - R29
+     - 36-byte writes from one port to one port with 48 Posted headers allocated. The partner spends
+       its credits at 1.23 units a cycle against the one unit that the core side takes, and the unit
+       store refuses flits that arrive within the credits advertised: 104 to 126 Naks in 8 us and
+       497 to 599 per mille.
+     - serious
+     - A receive header cap for each class (24 less the entries in the unit store, counted ahead of
+       the TLPs gone from it) and a unit store of 30 entries. Three classes that burst at once can
+       still be refused, Naked and replayed, with nothing lost.
+     - ``credits_full_rate`` at 48 Posted headers, ``overload``
+     - passes: 610 to 658 per mille with no Nak, ``overload`` with no Nak (run 049)
