@@ -47,11 +47,12 @@ module pp_rx_header_cap #(
   end
 
   // headers gone, per flit tag until its verdict and then per class
-  logic [1:0][2:0][4:0] pending_q;
+  logic [29:0]          pending_q;
   logic [2:0][7:0]      gone_q;
 
   // Verdicts of the old link can still leave the store after a reset. Those that leave before
-  // the link is up again are not counted.
+  // the link is up again are not counted. The counts of a tag sit at 15 * tag, one class every 5
+  // bits, in one flat vector, since Icarus takes no variable index into a packed array of arrays.
   always_ff @(posedge clk) begin
     if (!rst_n || dl_reset) begin
       pending_q <= '0;
@@ -59,12 +60,12 @@ module pp_rx_header_cap #(
     end else if (verdict) begin
       for (int c = 0; c < 3; c++) begin
         if (verdict_good && link_up) begin
-          gone_q[c] <= gone_q[c] + 8'(pending_q[verdict_tag][c]);
+          gone_q[c] <= gone_q[c] + 8'(pending_q[5 * (3 * verdict_tag + c) +: 5]);
         end
       end
-      pending_q[verdict_tag] <= '0;
+      pending_q[15 * verdict_tag +: 15] <= '0;
     end else if (header) begin
-      pending_q[unit_tag][header_class] <= pending_q[unit_tag][header_class] + 5'd1;
+      pending_q[5 * (3 * unit_tag + header_class) +: 5] <= pending_q[5 * (3 * unit_tag + header_class) +: 5] + 5'd1;
     end
   end
 
