@@ -21,29 +21,29 @@ scale with the balanced arrival at FF.
    * - replay SRAMs ``u_transmit.u_replay0.u_sram``, ``u_transmit.u_replay1.u_sram``
      - hold at the SRAM inputs, read path
      - -60 ps
-     - 219 ps
-     - 194 ps (-85)
-     - 138 ps (-50, scheduled -40)
+     - 238 ps
+     - 203 ps (-95)
+     - 141 ps (-54, scheduled -39)
    * - PIPE transmit output registers (130, the fan-in of ``pipe_tx_*``)
      - ``pipe_tx_*`` due 400 ps before the edge at the pin
      - -40 ps
-     - 239 ps
-     - 230 ps (-49)
-     - 156 ps (-32, scheduled -27)
+     - 258 ps
+     - 259 ps (-40)
+     - 173 ps (-22, scheduled -26)
    * - PIPE receive input registers (130, the fan-out of ``pipe_rx_*``)
      - hold of ``pipe_rx_*`` with 0 ps minimum delay at the pin
      - -120 ps
-     - 159 ps
-     - 145 ps (-135)
-     - 81 ps (-106, scheduled -81)
+     - 178 ps
+     - 189 ps (-109)
+     - 111 ps (-84, scheduled -78)
 
 Each arrival is the mean over the group, with its offset from the balanced arrival in parentheses.
-The balanced arrival of ``pclk`` is 279.3 ps at SS and 187.7 ps at FF.
+The balanced arrival of ``pclk`` is 298.3 ps at SS and 194.6 ps at FF.
 
 The scheduled arrivals are the balanced arrival plus the offset, which scales with the balanced
 arrival at FF. The achieved arrivals come from ``make measure-port_partition``
-(``flow/scripts/measure_clocks.tcl``) on the final layout of run 047 with extracted parasitics
-(RTL and flow of commit ``6dbaeb5``, after the ECO stages). The
+(``flow/scripts/measure_clocks.tcl``) on the final layout of run 049 with extracted parasitics
+(partition RTL of commit ``8370ddf``, ECO settings of ``a27e81e``, after the ECO stages). The
 SRAM models have a typical view only, so the SRAM rows are estimates.
 
 The transmit registers were scheduled at -100 ps until run 015. They met their budget there with
@@ -63,6 +63,10 @@ specification. In run 042 the balanced arrival rose to 278.5 ps while the receiv
 and 63.4 ps at FF. Its branch needs about 30 ps more delay, which an ECO on the routed layout has
 to add. The ECO stages of run 043 take the receive branch's nine offset buffers to their RVT
 twins, which keep footprint and pins, and the group now lands at -135 ps at SS and -107 ps at FF,
-with the skew at 73.2 ps and 61.4 ps. The rebuilt layout of run 047 keeps that ECO step: the
-receive group lands at -135 ps at SS and -106 ps at FF, the replay SRAMs at -85 ps and the transmit
-registers at -49 ps, and the skew is 74.6 ps at SS and 66.5 ps at FF.
+with the skew at 73.2 ps and 61.4 ps. The rebuilt layout of run 047 kept that step, with a skew of
+74.6 ps at SS. In the rebuilt layout of run 049 the ungated registers came 48 to 62 ps ahead of the
+balanced arrival and those behind clock gates up to 37 ps after it, a skew of 99 ps at SS. Its ECO
+step therefore also takes the root and the eight branch buffers of the ungated tree and the replay
+SRAMs' offset buffer to RVT. The receive group then lands at -109 ps at SS and -84 ps at FF, the
+replay SRAMs at -95 ps and the transmit registers at -40 ps, and the skew is 74.3 ps at SS and
+67.7 ps at FF.

@@ -587,3 +587,27 @@ in this folder.
      - 355,974 top at synthesis, 421,151 placed
      - 292,028 (design area with partitions and SRAMs, 73%)
      - ``048_top_place.rst``
+   * - 049
+     - 8370ddf (ECO settings of a27e81e, judged at a5a8d0d)
+     - port_partition
+     - sign-off
+     - +0.3 (flow), +0.3 (sign-off)
+     - 0
+     - +5.2 (flow), +5.2 (sign-off)
+     - 0
+     - 0 (router), 0 (sign-off)
+     - 61,337 (synthesis), 56,259 logic (final)
+     - 15,359 (design area, 60%)
+     - ``049_port_mends_rebuild.rst``
+   * - 050
+     - d9c30a5
+     - grasswren
+     - placement
+     - -4,261.3
+     - -18,298
+     - \-
+     - \-
+     - \-
+     - 355,214 top at synthesis, 500,946 placed
+     - 309,695 (design area with partitions and SRAMs, 76%)
+     - ``050_top_place.rst``
