@@ -154,7 +154,7 @@ First review
        of 24 less its entries (case S3), and drop with rewind as the fallback when the core side falls
        below its rate. The sustained rate of every TLP length is in the specification.
      - overload runs with 16-byte and 20-byte TLPs in which no FIFO overflow assertion fires
-     - overload passes; credits_full_rate fails (904 per mille)
+     - overload passes with no Nak; credits_full_rate fails (920 per mille, run 049)
    * - R14
      - The top's named parts alone count about 34,000 cells, the lane multiplexers about 24,000, so the
        top is near 45,000 cells rather than 20,000.
@@ -279,7 +279,7 @@ Second review
        to 104 cycles at one TLP every four cycles. The cap counts only the header credits ahead of the partition's unit store, 24
        less the entries in the store, whose loop of about 55 cycles does not bind the rate.
      - workload runs with 16-byte and 64-byte writes
-     - fails: credits_full_rate 904 per mille against 990
+     - fails: credits_full_rate 920 per mille against 990 (run 049)
    * - S6
      - A reset of port 3's PIPE clock domain arrives in the middle of a 4 KB write with 40 cells
        allocated and no verdict to come. Nothing frees those cells, the write position or the port's

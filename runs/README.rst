@@ -596,7 +596,7 @@ in this folder.
      - +5.2 (flow), +5.2 (sign-off)
      - 0
      - 0 (router), 0 (sign-off)
-     - 61,337 (synthesis), 56,259 logic (final)
+     - 61,335 (synthesis), 56,259 logic (final)
      - 15,359 (design area, 60%)
      - ``049_port_mends_rebuild.rst``
    * - 050

@@ -8,9 +8,9 @@ holds the shared buffer of 1,024 cells in 16 SRAMs, the buffer manager with 8 de
 SRAMs, 24 egress queues and the credit scheduler. The specification is `doc/plan.rst`, the
 ports and registers are in `doc/interface.rst`.
 
-![Port partition after routing, cells coloured by unit (run 047)](runs/pictures/port_partition_route_run47.png)
+![Port partition after routing, cells coloured by unit (run 049)](runs/pictures/port_partition_route_run49.png)
 
-The routed port partition of run 047 (128 x 198 um): the receive path in the west half, the
+The routed port partition of run 049 (128 x 198 um): the receive path in the west half, the
 transmit path and the two replay SRAMs in the east half, the crossing FIFOs and landing buffer
 along the north edge; grey cells are hold buffers and fill. The top after placement is in
 `runs/pictures/grasswren_place_run11.png`, and its congestion maps in
@@ -18,29 +18,32 @@ along the north edge; grey cells are hold buffers and fill. The top after placem
 
 ## Targets and results
 
-The design is not signed off. Testbench figures come from commit `e6613ff`. The partition's
-figures come from run 047, its ninth full sign-off run: the partition built from synthesis to its
-views from a checkout of `0a66c0a`, with the ECO settings of `6dbaeb5`, and judged at `e6613ff`,
-whose partition inputs are the same. The top's placement figures come from run 048 (RTL of
-`ce0d96f`, on run 047's partition views) and its clock tree figures from run 044; three attempts at
-its global route (runs 018, 023 and 039) overflow. `runs/README.rst` has the table of runs.
+The design is not signed off. Testbench figures come from commit `6be9242`. The partition's
+figures come from run 049, its tenth full sign-off run: the partition built from synthesis to its
+views from a checkout of `8370ddf`, with the ECO settings of `a27e81e`, and judged at `a5a8d0d`,
+whose only other partition change is a rewrite of the receive header cap's counts that sign-off's
+`rtl` check proves equal to the layout. Power and IR drop come from a run of those two checks at
+`6be9242`. The top's placement figures come from run 050 (RTL of `d9c30a5`, on run 049's partition
+views) and its clock tree figures from run 044; three attempts at its global route (runs 018, 023
+and 039) overflow. `runs/README.rst` has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +10.5 ps at SS, hold +5.2 ps at FF, every mode and corner met at sign-off; top placed: -2,914 ps | 047, 048 |
-| apb_clk | 100 MHz | top placed, no miss in the apb_clk group | 011 |
-| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 59,989 at synthesis, 55,098 logic cells final (67,814 placed with taps and hold buffers) | 047 |
-| top cells | about 20,000 (limit 40,000, size bar 60,000) | 355,974 at synthesis (315,020 before the mends of run 045) | 048 |
-| partition utilisation | 54% to start | 54% placed, 59.7% final | 047 |
-| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 128 x 198 um | 016, 047 |
-| link utilisation | at least 990 per mille | 802 (workload run); 927 in `credits_full_rate` | bench at `e6613ff` |
-| queue latency | at most 24 core cycles | 22 (latency run: 14 short reads in one flit to one queue, and two to each of seven ports) | bench at `e6613ff` |
-| core_clk insertion and skew | 600 ps, 100 ps | partition: 233.4 ps inside against its 120 ps share, skew 44.2 ps; top tree on placement estimates: 342 ps to the partition pins, 590.6 ps to the latest register or macro pin, skew 121.5 ps at SS and 90.6 ps at FF | 047, 044 |
-| pclk insertion and skew | 350 ps, 80 ps | 317.1 ps, skew 74.6 ps at SS (66.5 ps at FF) | 047 |
-| clock offsets | within 150 ps of balanced arrival | replay SRAMs -85, PIPE transmit -49, PIPE receive -135 ps at SS (`doc/clock_offsets.rst`) | 047 |
-| hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 5.90% of cell area, no SLVT cell | 047 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.91% (VDD) and 0.89% (VSS), 42.8 mW with the workload's activity; top not measured | 047 |
-| routing layers | partition M6, top M7 | partition routed on M2 to M6, routing, DRC and LVS clean at sign-off with no routing ECO; top has no route (957,330 overflow at its first pass on a taller band, 2.4 million on the plan's) | 047, 039, 018 |
+| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +0.3 ps at SS, hold +5.2 ps at FF, every mode and corner met at sign-off; top placed: -4,261 ps | 049, 050 |
+| apb_clk | 100 MHz | top placed, no miss in the apb_clk group | 050 |
+| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 61,335 at synthesis, 56,259 logic cells final (70,615 placed with taps and hold buffers) | 049 |
+| top cells | about 20,000 (limit 40,000, size bar 60,000) | 355,214 at synthesis | 050 |
+| partition utilisation | 54% to start | 54% placed, 60.4% final | 049 |
+| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 128 x 198 um | 016, 049 |
+| link utilisation | at least 990 per mille | 849 printed by the workload run, which fails (a link pauses inside a TLP); 920 in `credits_full_rate` with 64-byte writes; 994 with 128-byte writes from one port to one port | bench at `6be9242` |
+| one cell every four core cycles | 610 per mille with 36-byte writes | 622 to 648 at the default allocations, 610 to 658 at 48 Posted headers, over four flit alignments | bench at `6be9242` |
+| queue latency | at most 24 core cycles | 22 (latency run: 14 short reads in one flit to one queue, and two to each of seven ports) | bench at `6be9242` |
+| core_clk insertion and skew | 600 ps, 100 ps | partition: 242.8 ps inside against its 120 ps share, skew 47.8 ps; top tree on placement estimates: 342 ps to the partition pins, 590.6 ps to the latest register or macro pin, skew 121.5 ps at SS and 90.6 ps at FF | 049, 044 |
+| pclk insertion and skew | 350 ps, 80 ps | 331.4 ps, skew 74.3 ps at SS (67.7 ps at FF) | 049 |
+| clock offsets | within 150 ps of balanced arrival | replay SRAMs -95, PIPE transmit -40, PIPE receive -109 ps at SS (`doc/clock_offsets.rst`) | 049 |
+| hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 6.29% of cell area, no SLVT cell | 049 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.99% (VDD) and 1.02% (VSS, over), 41.4 mW with the workload's activity at bench seed 2; top not measured | 049 |
+| routing layers | partition M6, top M7 | partition routed on M2 to M6, routing, DRC and LVS clean at sign-off with no routing ECO; top has no route (957,330 overflow at its first pass on a taller band, 2.4 million on the plan's) | 049, 039, 018 |
 
 ## Status
 
@@ -49,57 +52,64 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) and the review t
 models of the replay protocol and the commit pipeline (`make model`); the full RTL of both levels at
 full size with all 40 macros; the constraints of both levels in the `func` and `shift` modes; the
 floorplan and scan check, which also runs on a copy with planted faults; the four-state reset check
-of the top (`make four-state`); the crossing FIFO depth, kept at 8 (run 009); the queue latency
-bound, 22 cycles against 24 for every TLP of a flit whatever mix of queues it goes to (run 045).
-The port partition goes to GDS with its views (`make views-port_partition`, each corner's Liberty
-written in a session of its own). Its ninth full sign-off run (run 047) passes every check of the
-layout, the netlist and the constraints (lock, size, structure, placement, grid, design, crossings,
-equivalence, macros, parasitics, electrical, corners, slack, LVS, routing, DRC, exceptions, clocks,
-constrained, SDC and the comparison of the netlist with the RTL), with setup and hold met in every
-mode and corner, and every gate-level run but `credits_full_rate`, power (42.8 mW) and IR drop
-(0.91%) now pass too: SIGNOFF OPEN with 23 checks passed. It stays open on that one run,
-`credits_full_rate`, on the RTL and both netlists, and so on coverage and mutants, which need every
-run to pass; the partition is not signed off. Its figures are in `runs/signoff.csv`. Both of its scan
-chains pass the scan shift on run 047's placement (10,204 and 5,737 flops). The
-partition's clock and cell measurements (`make measure-port_partition`) pass on run 047 except the
-`core_clk` share below, and fail with their own verdicts on a faulty copy of the layout. The
-partition's own bench (`make bench-partition`, in CI) checks the done pulses at a port reset, the FC
-limits and the old link's status across `pclk` resets of 4 and 16 ns, the transmit stream when
-the top is as late as the interface allows, and the first flit after a reset when `pipe_tx_ready`
-stalls its first beats. Every run of the top-level bench but
-`credits_full_rate` passes, also at bench seeds 2 to 5, and
+of the top (`make four-state`, passes at `a5a8d0d`); the crossing FIFO depth, kept at 8 (run 009);
+the queue latency bound, 22 cycles against 24 for every TLP of a flit whatever mix of queues it goes
+to (run 045). The port partition goes to GDS with its views (`make views-port_partition`, each
+corner's Liberty written in a session of its own). Its tenth full sign-off run (run 049) passes every
+check of the layout, the netlist and the constraints (lock, size, structure, placement, grid,
+design, crossings, equivalence, macros, parasitics, electrical, corners, slack, LVS, routing, DRC,
+exceptions, clocks, constrained, SDC and the comparison of the netlist with the RTL), with setup and
+hold met in every mode and corner. Every gate-level run but `workload` and `credits_full_rate` passes
+on both netlists from every start (`workload` fails from two of three random starts and from all
+ones). Power and IR drop failed in that run because the
+workload run fails at the sign-off seed and gives no activity. They now take the workload's activity
+at bench seed 2, and a run of the two at `6be9242` passes power (41.4 mW) but reads 1.02% of drop on
+VSS against the partition's 1.0% share (0.99% on VDD). The partition stays open on `workload`,
+`credits_full_rate` and the VSS drop, and so on coverage and mutants, which need every run to pass;
+it is not signed off. Its figures are in `runs/signoff.csv`. Both of its scan chains pass the scan shift
+on run 049's placement (11,139 and 5,742 flops). The partition's clock and cell measurements (`make
+measure-port_partition`) pass on run 049 except the `core_clk` share below, and fail with their own
+verdicts on a faulty copy of the layout. The partition's own bench (`make bench-partition`, in CI)
+checks the done pulses at a port reset, the FC limits within the receive header cap and the old
+link's status across `pclk` resets of 4 and 16 ns, the transmit stream when the top is as late as
+the interface allows, and the first flit after a reset when `pipe_tx_ready` stalls its first beats.
+Every run of the top-level bench but `workload` and `credits_full_rate` passes, and
 `make bench-egress-pace` measures how late the top is on `egr_*`.
 
 Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
-- The partition starts a TLP on its link only when the rest of it, or the four units after its
-  header, are in hand in its egress FIFO and landing buffer, and the read engines fetch a TLP's later
-  cells past the descriptor store's control writes and ahead of a lookahead read that waits.
-  `pipe_tx_valid` no longer falls inside a TLP in any run of the bench on the RTL, at seeds 1 to 5
-  (run 047's netlists still have the gate on the FIFO alone). The top keeps no bound on its pace,
-  though: the egress pace monitor reads it up to 9 slots late in `workload` against the interface's
-  3, and up to 12 in random traffic, so the stream rests on the link's own slack. While more than
-  four ports read cells of one quad, a reader can fall further behind than its units in hand cover,
-  and the link then pauses inside a TLP (Pace inside a TLP in the specification).
-- `credits_full_rate` carries 927 per mille against 990 with 64-byte writes (937 before the start
-  gate, which starts a TLP of up to five units only when whole; 904 before run 045), and the workload
-  gives 802. Four attempts have missed that bar (runs 017, 020, 026 and 032): the lanes alone carry
-  888 per mille at full load when no port waits for credits (R26). 36-byte writes from one source to
-  one destination carry 622 to 684 per mille over the alignments of the partner's flits with the
-  Posted default of 28 headers, which covers the loop of 93 to 104 cycles (Header credits and the
-  credit loop in the specification), at a cost of 10 per mille to the 64-byte writes of
-  `credits_full_rate` (920).
-- Coverage and mutants need every bench run to pass, so they wait for `credits_full_rate`, and RTL
-  freeze is not declared. The bench's runs take 67 s against 40 s.
+- A link can still pause inside a TLP (R28). The partition starts a TLP only when the rest of it, or
+  the four units after its header, are in hand in its egress FIFO and landing buffer, and the read
+  engines fetch a TLP's later cells past the descriptor store's control writes and ahead of a
+  lookahead read that waits. Random TLPs of every type on all eight ports no longer pause a link at
+  bench seeds 1 to 5. But the top keeps no bound on its pace: when eight ports read cells of one quad
+  in the same few cycles, the last one served falls further behind than its units in hand cover, and
+  in the workload run (sign-off seed, and seeds 4 and 5) port 3's link goes a cycle without a unit at
+  4.007 us. Larger start gates, a deeper egress FIFO and waited-first arbitration each cost
+  `egress_burst` or the workload more than they gave (run 049).
+- `credits_full_rate` carries 920 per mille against 990 with 64-byte writes (927 at the Posted default
+  of 24 headers, 937 before the start gate, 904 before run 045). Four attempts have missed that bar
+  (runs 017, 020, 026 and 032): the lanes alone carry 888 per mille at full load when no port waits
+  for credits (R26).
+- Coverage and mutants need every bench run to pass, so they wait, and RTL freeze is not declared.
+  With no mutant on, the RTL as the mutants check reads it fails ten runs with credit errors (class 2
+  limits that go back, Posted credits that do not return) that neither the RTL in the bench nor
+  either netlist at gate level shows; the cause is not traced. The bench's runs take 63 to 73 s
+  against 40 s.
+- Static IR drop on VSS is 1.024% against the partition's 1.0% share, 7.17 mV at the `core_clk` leaf
+  buffer `clkbuf_leaf_21_core_clk`; run 047 read 0.89% on the same grid with its own placement. The
+  hot spot was found in the last run of the session and its cause is not traced.
+- The receive header cap is counted for each class on its own, so three classes that burst short
+  TLPs at the line rate at once can still overfill the unit store; the flit is then Naked and
+  replayed, and nothing is lost. The Python reference model does not model the cap.
 - The partition holds the late verdicts of two corrected flits; a third corrected flit that ends
   while both wait is Naked although the unit store has room (Checkpoint and rewind in the
   specification). It needs a verdict held in the store for more than 32 cycles, and no bench run
   reaches it.
-- The test for the partition's handshake resets fails on the RTL before that mend through the
-  status crossing (16 ns resets, 27 of 200 cases); the loss of FC limits reported against it was
-  never reproduced, at 9,000 resets.
-- Hold at FF is +5.2 ps in the partition, under the 4 to 6 ps by which flat timing of a top has read
-  a block's hold worse than the block alone.
-- The partition's `core_clk` takes 233.4 ps inside it against the plan's 120 ps share of the 600 ps
+- The loss of FC limits at a handshake reset was never reproduced (9,000 resets); the test of that
+  mend fails before it only through the status crossing.
+- The partition's margins are thin: setup +0.3 ps at SS, and hold +5.2 ps at FF, within the 4 to 6
+  ps by which flat timing of a top has read a block's hold worse than the block alone.
+- The partition's `core_clk` takes 242.8 ps inside it against the plan's 120 ps share of the 600 ps
   limit. Run 037 found four cells behind every gate copy and no tree setting that reaches 120 ps.
   The top's tree of run 044 brings the clock to the partition pins in 342 ps at SS on the placement
   estimate, so the latest pin of either level comes at about 590 ps, within 600 ps, but its skew of
@@ -111,20 +121,19 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   a taller band (run 039) brought every cut within its tracks and the first-pass overflow from 2.4
   million to 957,330, local to the SRAM row and the band above it. These are three attempts, so the
   top has no route, GDS, full sign-off run or flat timing on final netlists.
-- The top is 355,974 cells at synthesis, six times its size bar; run 045's per-queue lists added
+- The top is 355,214 cells at synthesis, six times its size bar; run 045's per-queue lists added
   about 13,200 flops to the queue control. Run 030 puts 59% of the top in the per-port blocks, so the
   size bar cannot be met without a change to what the specification asks of the top.
-- Top timing at placement (run 048, RTL after the mends): -2,914 ps at SS, against -1,586 ps in run
-  041 before them. The worst path is new: the commit tag of one port's per-queue lists, which now
-  reaches every egress port's splice, crosses the die through 37 repeaters into the control block's
-  credit copies. The allocate and credit loops stay single-cycle and miss by 437 ps and 541 ps. Each
-  `pipeN_tx_ready` misses by 52.7 ps against the partition's view with ideal clocks at the top,
-  where the partition alone meets the same budget. After the tree of run 044, setup read -2,230 ps
-  before repair, with the enable and `scan_mode` nets of 3,428 gate copies unbuffered.
+- Top timing at placement (run 050): -4,261 ps at SS, against -2,914 ps in run 048. Placement repair
+  inserted 143,584 buffers against 63,141, and the allocate loop now misses by 3,332 ps through 56
+  repeaters on a span of 25 um, although no buffer pool changed; the cause is not traced. The credit
+  loop misses by 1,033 ps. Each `pipeN_tx_ready` misses by 105.8 ps against the partition's view
+  with ideal clocks at the top (the view asks 583 ps of setup, since the PIPE output register now
+  loads only while the PHY takes a beat), where the partition alone meets the same budget.
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`;
   the scan shift script renames them, the flow does not yet.
-- CI takes 33 to 41 minutes against an aim of 20 (2,253 s on a fresh clone of `e6613ff`, exit status
-  0), most of it the top's synthesis (21 minutes) and its early sign-off run.
+- CI took 1,167 s on a fresh clone of `d9c30a5` (exit status 0), within the aim of 20 minutes;
+  earlier landings took 33 to 41 minutes.
 
 ## Building
 
@@ -141,8 +150,8 @@ its SIGNOFF PASS counts as signed off. `make model` also needs the Debian packag
 | `make place-grasswren` | the routed partition's views, then floorplan, grid, scan swap, stitching, scan enable trees and placement of the top |
 | `make route-port_partition`, `final-port_partition`, `views-port_partition` | clock trees, global and detailed route, ECO stages, fill, GDS, netlist and SPEF, then the LEF and a Liberty per corner of the partition |
 | `make cts-grasswren`, `groute-grasswren`, `picture-congestion-grasswren` | the top's clock trees and global route; the route stops where the nets across the SRAM row exceed its tracks and leaves the congestion map and the unrepaired database |
-| `make eco-route-port_partition` | routing ECO on the routed partition: the nets named in `flow/scripts/eco_settings_port_partition.tcl` routed again around the supply shapes they touched (none for runs 046 and 047; run 043's list is kept in `flow/eco_run043/` and runs at `045bf2d`) |
-| `make eco-port_partition` | timing ECO after it: the named clock buffers to RVT (the receive branch's offset buffers, and for run 047 one leaf), then threshold swaps on setup and hold misses, on parasitics extracted in a session of their own |
+| `make eco-route-port_partition` | routing ECO on the routed partition: the nets named in `flow/scripts/eco_settings_port_partition.tcl` routed again around the supply shapes they touched (none for runs 046 to 049; run 043's list is kept in `flow/eco_run043/` and runs at `045bf2d`) |
+| `make eco-port_partition` | timing ECO after it: the named clock buffers to RVT (for run 049 the receive branch's and the replay SRAMs' offset buffers and the ungated tree's root and branch buffers; run 047's settings, with one clock leaf, are kept in `flow/eco_run047/` and run at `04fc1b2`), then threshold swaps on setup and hold misses, on parasitics extracted in a session of their own |
 | `make signoff` (with `-k`) | every level to GDS, the sign-off command on each level, and the project's own scripts: measurements, scan shift, four-state and flat timing |
 | `make flat-timing`, `flat-timing-fault` | flat timing of the top with the eight partition copies and their parasitics, one session per corner and mode |
 | `make scan-shift-grasswren`, `scan-shift-fault-grasswren` | flushes the top's 20 chains through both placed netlists in Verilator |
