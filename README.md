@@ -132,8 +132,8 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   loads only while the PHY takes a beat), where the partition alone meets the same budget.
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`;
   the scan shift script renames them, the flow does not yet.
-- CI took 1,167 s on a fresh clone of `d9c30a5` and 1,238 s on one of `2c79869` (exit status 0), about the aim of 20 minutes;
-  earlier landings took 33 to 41 minutes.
+- CI took 1,167 s on a fresh clone of `d9c30a5` and 1,238 s on one of `2c79869` (exit status 0),
+  about the aim of 20 minutes; earlier landings took 33 to 41 minutes.
 
 ## Building
 
