@@ -611,3 +611,15 @@ in this folder.
      - 355,214 top at synthesis, 500,946 placed
      - 309,695 (design area with partitions and SRAMs, 76%)
      - ``050_top_place.rst``
+   * - 051
+     - d9c30a5 (settings of this record)
+     - grasswren
+     - placement
+     - -3,312.2
+     - -8,017
+     - \-
+     - \-
+     - \-
+     - 355,214 top at synthesis, 417,788 placed
+     - 298,279 (design area with partitions and SRAMs, 73%)
+     - ``051_top_place_overflow.rst``

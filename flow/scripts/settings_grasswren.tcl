@@ -21,7 +21,11 @@ set block_corner_liberty [list \
 # Wirelength-driven only. The timing-driven mode runs a full repair_design over all 300,000
 # nets at each of its overflow points while the cells are still spread, which took most of
 # an hour at this size, so the top repairs once after placement instead.
-set global_placement_args {-density 0.66 -pad_left 1 -pad_right 1}
+# Placement stops at 20% overflow. Between 19% and the default 10% the wirelength grows from
+# 6.6 to 15.7 million um, as the cells are pushed out of the full bank columns over the die,
+# and placement repair then inserts more than twice the buffers. Legalisation takes the rest
+# of the overlap at 1% of wirelength.
+set global_placement_args {-density 0.66 -overflow 0.2 -pad_left 1 -pad_right 1}
 
 # Scan enable trees, after the chains are stitched
 set scan_enable_ports {scan_en scan_mode}
