@@ -340,6 +340,9 @@ package bench_pkg;
   // XOR applied to one byte of every flit after sealing, as a stuck lane bit would (-1: none)
   int lp_stuck_byte [PORTS];
   byte unsigned lp_stuck_mask [PORTS];
+  // Share of new payload flits, per mille, with one TLP data byte flipped after sealing, which the
+  // FEC corrects; the switch may take the flit or Nak it when its byte-fix entries are in use
+  int lp_fix_permille [PORTS];
 
   // Link partner status
   int lp_state [PORTS];
@@ -360,7 +363,7 @@ package bench_pkg;
   bit lp_switch_fc_valid [PORTS][3];
   longint lp_held_tlps [PORTS][3];
   longint lp_tx_gaps [PORTS];
-
+  longint lp_fixed_flits [PORTS];
 
   // Error injection on the first transmission of a new payload flit
   localparam int INJECT_CRC = 0;
@@ -402,6 +405,9 @@ package bench_pkg;
   longint gen_count [PORTS];
   // Share of GEN_RANDOM TLPs with 65 to 1,024 DW of data, the others having 1 to 64
   int gen_long_permille;
+  // Share of GEN_RANDOM TLPs, per mille, that are MWr or MRd the switch drops: from the upstream
+  // port to an address that no window holds, from a downstream port to its own window
+  int gen_drop_permille;
 
   // Throughput window
   bit meas_on;
@@ -919,7 +925,9 @@ package bench_pkg;
         lp_restarts_ignored[p] = 0;
         lp_stuck_byte[p] = -1;
         lp_stuck_mask[p] = 0;
+        lp_fix_permille[p] = 0;
         lp_tx_gaps[p] = 0;
+        lp_fixed_flits[p] = 0;
         lp_state[p] = 0;
         lp_out_beat[p] = 0;
         lp_sent_tlps[p] = 0;

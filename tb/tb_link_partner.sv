@@ -42,6 +42,7 @@ module tb_link_partner (
   bit nak_replayed;
   tb_tlp cur_tlp;
   int cur_offset;
+  int data_positions [$];
   inject_t on_replay [$];
 
   // Credits that the switch advertises to us
@@ -200,6 +201,7 @@ module tb_link_partner (
       for (int j = 0; j < count; j++) begin
         flit[pos + j] = cur_tlp.bytes[cur_offset + j];
         out_beat_bytes[(pos + j) / 16]++;
+        if (cur_offset + j >= 16) data_positions.push_back(pos + j);
       end
       if (entry.tlps.size() == 0 || entry.tlps[$] != cur_tlp) entry.tlps.push_back(cur_tlp);
       pos += count;
@@ -282,6 +284,7 @@ module tb_link_partner (
     is_replay = 0;
     entry = null;
     out_truncate = BEATS;
+    data_positions.delete();
     for (int b = 0; b < BEATS; b++) out_beat_bytes[b] = 0;
     if (state == ST_INIT1 || state == ST_INIT2) begin
       for (int j = 0; j < FLIT_TLP_BYTES; j++) out_flit[j] = 0;
@@ -334,6 +337,14 @@ module tb_link_partner (
       apply_injections(out_flit, entry);
       entry.clean_sent = !(entry.must_fail || entry.must_pass);
       lp_new_flits[port_id]++;
+
+      // Random corrected data byte. Replays and flits with their own expectation stay as they are,
+      // since a replay that a busy fix entry gets Naked can come too late for the store check.
+      if (lp_fix_permille[port_id] != 0 && entry.clean_sent && data_positions.size() != 0 &&
+          $urandom_range(999) < lp_fix_permille[port_id]) begin
+        out_flit[data_positions[$urandom_range(data_positions.size() - 1)]] ^= 8'(1 << $urandom_range(7));
+        lp_fixed_flits[port_id]++;
+      end
     end else begin
       for (int b = 0; b < BEATS; b++) out_beat_bytes[b] = 0;
       if (is_replay) apply_replay_injections(out_flit, entry);

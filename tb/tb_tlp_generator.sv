@@ -36,6 +36,19 @@ module tb_tlp_generator (
     return candidates[index % candidates.size()];
   endfunction
 
+  function automatic tb_tlp dropped_tlp();
+    byte unsigned kind;
+    logic [63:0] address;
+    tb_tlp tlp;
+    kind = $urandom_range(1) ? TYPE_MWR : TYPE_MRD;
+    if (port_id == cfg_upstream) address = 64'h0000_00F0_0000_0000 | 64'($urandom_range(20'hFFFFF) & ~3);
+    else if (cfg_base[port_id][63:20] <= cfg_limit[port_id][63:20]) address = cfg_base[port_id] + 64'($urandom_range(16'hFFFF) & ~3);
+    else return null;
+    tlp = make_tlp(kind, random_data_bytes(kind), address);
+    tlp.src = port_id;
+    return tlp;
+  endfunction
+
   function automatic tb_tlp next_tlp();
     tb_tlp tlp;
     int dst;
@@ -53,6 +66,7 @@ module tb_tlp_generator (
       end
       default: begin
         tlp = null;
+        if (gen_drop_permille != 0 && $urandom_range(999) < gen_drop_permille) tlp = dropped_tlp();
         for (int attempt = 0; attempt < 16 && tlp == null; attempt++) begin
           kind = kinds[$urandom_range(6)];
           dst = pick_destination(-1);
