@@ -20,10 +20,16 @@ module grasswren_tb;
   // Queue latency bound, checked per TLP for a flit whose TLPs go to several ports
   localparam int LATENCY_BOUND_CYCLES = 24;
 
+  // Traffic seeds of the random phases that watch pipe_tx_valid (reset_each, drain, errors)
+  localparam int PACE_RESETS_SEED = 1;
+  localparam int PACE_RESTARTS_SEED = 12;
+  localparam int PACE_DROPS_SEED = 7;
+
   real period_ns;
   real pclk_period_ns [PORTS];
   longint restarts_at_reset [PORTS];
   string test_name;
+  int bench_seed;
 
   // Clocks and resets
   logic core_clk;
@@ -635,12 +641,63 @@ module grasswren_tb;
     end
   endtask
 
+  // Falls of pipe_tx_valid out of DOWN since the counts in earlier, per port. The partner has
+  // already failed the run at the first fall of each port.
+  function automatic void check_falls(longint earlier [PORTS], string what);
+    longint falls;
+    falls = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      note($sformatf("%s: port %0d: pipe_tx_valid fell %0d times out of DOWN", what, p, lp_tx_gaps[p] - earlier[p]));
+      falls += lp_tx_gaps[p] - earlier[p];
+    end
+    if (falls != 0) fail($sformatf("%s: pipe_tx_valid fell %0d times out of DOWN", what, falls));
+    else note($sformatf("%s: pipe_tx_valid stayed high on every port", what));
+  endfunction
+
+  // The random-traffic phases restart the bench's random numbers from a seed of their own, offset
+  // by +seed, so that the phase sees the traffic that its seed was chosen for. +phase_seed=N
+  // replaces the stated seed, to search for another.
+  function automatic void reseed(int seed, string what);
+    int chosen;
+    if ($value$plusargs("phase_seed=%d", chosen)) seed = chosen;
+    void'($urandom(seed + bench_seed));
+    note($sformatf("%s: traffic seed %0d", what, seed + bench_seed));
+  endfunction
+
+  // Random TLPs of every type on all eight ports, each partner with one corrected data byte in the
+  // share fix_permille of its new payload flits, and gen_drop_permille of the TLPs dropped
+  task automatic start_random_traffic(int fix_permille, int long_permille, int drop_permille);
+    config_windows();
+    config_bus_ranges();
+    gen_long_permille = long_permille;
+    gen_drop_permille = drop_permille;
+    for (int p = 0; p < PORTS; p++) begin
+      gen_depth[p] = 32;
+      gen_dst_mask[p] = 8'hFF;
+      lp_fix_permille[p] = fix_permille;
+    end
+    run_generators(GEN_RANDOM, '1, -1);
+  endtask
+
+  task automatic stop_random_traffic(string what);
+    longint fixed;
+    stop_generators();
+    wait_quiet(20000, what);
+    fixed = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      fixed += lp_fixed_flits[p];
+      lp_fix_permille[p] = 0;
+    end
+    gen_drop_permille = 0;
+    gen_long_permille = 0;
+    note($sformatf("%s: %0d flits with a corrected data byte in the run", what, fixed));
+  endtask
+
   // Random TLPs of every type from every port to random destinations, as fast as the credits allow,
   // with up to 64 DW of data and one in 200 up to 4 KB. The partners fail the run at the first fall
   // of pipe_tx_valid out of DOWN, and the falls of this phase alone are reported per port.
   task automatic random_stream();
     longint gaps [PORTS];
-    longint falls;
     config_bus_ranges();
     gaps = lp_tx_gaps;
     gen_long_permille = 5;
@@ -650,13 +707,7 @@ module grasswren_tb;
     stop_generators();
     wait_quiet(20000, "random TLPs");
 
-    falls = 0;
-    for (int p = 0; p < PORTS; p++) begin
-      note($sformatf("random TLPs: port %0d: pipe_tx_valid fell %0d times out of DOWN", p, lp_tx_gaps[p] - gaps[p]));
-      falls += lp_tx_gaps[p] - gaps[p];
-    end
-    if (falls != 0) fail($sformatf("random TLPs: pipe_tx_valid fell %0d times out of DOWN", falls));
-    else note("random TLPs: pipe_tx_valid stayed high on every port");
+    check_falls(gaps, "random TLPs");
     u_scoreboard.check_splice_totals();
     check_credits('1, "random TLPs");
   endtask
@@ -1280,6 +1331,26 @@ module grasswren_tb;
     u_apb.expect_value(port_reg(5, OFS_BAD_FLIT_COUNT), 32'h0);
     u_scoreboard.check_splice_totals();
     check_credits('1, "errors");
+
+    // After the counter checks, since a corrected flit that finds no free byte-fix entry is Naked
+    fixes_and_drops_in_random_traffic(PACE_DROPS_SEED, 10000);
+  endtask
+
+  // Random TLPs with a corrected data byte in 40% of the partners' new payload flits and 15% of the
+  // TLPs dropped, writes and reads alike. Every link stays up, so pipe_tx_valid must never fall.
+  task automatic fixes_and_drops_in_random_traffic(int seed, int cycles);
+    longint gaps [PORTS];
+    string what;
+    what = "corrected bytes and drops in random TLPs";
+    wait_quiet(3000, $sformatf("before %s", what));
+    reseed(seed, what);
+    gaps = lp_tx_gaps;
+    start_random_traffic(400, 5, 150);
+    core_cycles(cycles);
+    stop_random_traffic(what);
+    check_falls(gaps, what);
+    u_scoreboard.check_splice_totals();
+    check_credits('1, what);
   endtask
 
   // Port 1's partner flips bit 0 of one byte in every flit it sends, which the FEC corrects each
@@ -2119,6 +2190,32 @@ module grasswren_tb;
     wait_quiet(3000, "drain");
     restarts_after_moved_limits();
     check_credits('1, "drain");
+    restarts_in_random_traffic(PACE_RESTARTS_SEED, 4, 6000);
+  endtask
+
+  // Random TLPs with corrected data bytes and one TLP in eight of 65 to 1,024 DW, in which every
+  // partner restarts its link at once, rounds times. A partner restart takes the link through
+  // INIT, not DOWN, so pipe_tx_valid must stay high throughout.
+  task automatic restarts_in_random_traffic(int seed, int rounds, int interval);
+    longint gaps [PORTS];
+    longint restarts [PORTS];
+    string what;
+    what = "restarts of every link in random TLPs";
+    wait_quiet(3000, $sformatf("before %s", what));
+    reseed(seed, what);
+    gaps = lp_tx_gaps;
+    start_random_traffic(200, 125, 0);
+    for (int round = 0; round < rounds; round++) begin
+      core_cycles(interval);
+      restarts = lp_link_resets;
+      for (int p = 0; p < PORTS; p++) lp_restart[p] = 1;
+      wait_relinked('1, restarts);
+      note($sformatf("%s: round %0d, every link up again", what, round + 1));
+    end
+    core_cycles(interval);
+    stop_random_traffic(what);
+    check_falls(gaps, what);
+    check_credits('1, what);
   endtask
 
   // Port 3's writes move the switch's cumulative Posted limits past the allocation, and then its
@@ -2678,6 +2775,35 @@ module grasswren_tb;
     wait_quiet(4000, "resets in a flow-control crossing");
   endtask
 
+  // Random TLPs with corrected data bytes while each pclkN_rst_n in turn, at the minimum length,
+  // cuts its own link. The check of pipe_tx_valid is off only for the port in reset until its link
+  // is back, so every other port must keep its stream.
+  task automatic resets_in_random_traffic(int seed, int rounds);
+    longint gaps [PORTS];
+    longint restarts [PORTS];
+    int port;
+    string what;
+    what = "port resets in random TLPs";
+    wait_quiet(3000, $sformatf("before %s", what));
+    reseed(seed, what);
+    gaps = lp_tx_gaps;
+    start_random_traffic(200, 5, 0);
+    core_cycles(1000);
+    for (int round = 0; round < rounds; round++) begin
+      port = round % PORTS;
+      #($urandom_range(999) / 1000.0);
+      restarts = lp_link_resets;
+      note($sformatf("%s: pclk%0d_rst_n", what, port));
+      reset_port_minimum(port);
+      wait_relinked(8'(1 << port), restarts);
+      note($sformatf("%s: port %0d up again", what, port));
+      core_cycles(200 + $urandom_range(400));
+    end
+    stop_random_traffic(what);
+    check_falls(gaps, what);
+    check_credits('1, what);
+  endtask
+
   task automatic test_reset_each();
     tb_tlp long_tlp;
     tb_tlp first_writes [$];
@@ -2744,6 +2870,7 @@ module grasswren_tb;
     stop_generators();
     wait_quiet(8000, "resets alone");
     check_credits('1, "resets alone");
+    resets_in_random_traffic(PACE_RESETS_SEED, 16);
     fill_buffer();
   endtask
 
@@ -3354,7 +3481,11 @@ module grasswren_tb;
     core_rst_n = 0;
     apb_rst_n = 0;
     pclk_rst_n = '0;
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    bench_seed = 0;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+      bench_seed = seed;
+    end
     if ($value$plusargs("trace=%d", trace_port) && trace_port >= 0 && trace_port < PORTS) lp_trace[trace_port] = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!(test_name inside {"workload", "latency", "errors", "ordering", "routing", "reset_each", "reset_all", "overload",
@@ -3363,7 +3494,7 @@ module grasswren_tb;
       finish_run();
     end
     case (test_name)
-      "routing", "apb": watchdog_ns = 60000;
+      "routing", "apb", "errors", "drain": watchdog_ns = 60000;
       "reset_each": watchdog_ns = 200000;
       "reset_all": watchdog_ns = 80000;
       "credits_full_rate": watchdog_ns = 100000;
