@@ -73,7 +73,8 @@ verdicts on a faulty copy of the layout. The partition's own bench (`make bench-
 checks the done pulses at a port reset, the FC limits within the receive header cap and the old
 link's status across `pclk` resets of 4 and 16 ns, the transmit stream when the top is as late as
 the interface allows, and the first flit after a reset when `pipe_tx_ready` stalls its first beats.
-Every run of the top-level bench but `workload` and `credits_full_rate` passes, and
+Every run of the top-level bench but `workload`, `credits_full_rate`, `reset_each`, `drain` and
+`errors` passes, and
 `make bench-egress-pace` measures how late the top is on `egr_*`.
 
 Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs/`:
@@ -84,8 +85,11 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   bench seeds 1 to 5. But the top keeps no bound on its pace: when eight ports read cells of one quad
   in the same few cycles, the last one served falls further behind than its units in hand cover, and
   in the workload run (sign-off seed, and seeds 4 and 5) port 3's link goes a cycle without a unit at
-  4.007 us. Larger start gates, a deeper egress FIFO and waited-first arbitration each cost
-  `egress_burst` or the workload more than they gave (run 049).
+  4.007 us. Random TLPs with corrected data bytes still pause a link when ports reset one after
+  another, when every link restarts at once, and when 15% of the TLPs are dropped, in the last
+  phases of `reset_each`, `drain` and `errors` at their traffic seeds. Larger start gates, a deeper
+  egress FIFO and waited-first arbitration each cost `egress_burst` or the workload more than they
+  gave (run 049).
 - `credits_full_rate` carries 920 per mille against 990 with 64-byte writes (927 at the Posted default
   of 24 headers, 937 before the start gate, 904 before run 045). Four attempts have missed that bar
   (runs 017, 020, 026 and 032): the lanes alone carry 888 per mille at full load when no port waits
@@ -93,7 +97,7 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
 - Coverage and mutants need every bench run to pass, so they wait, and RTL freeze is not declared.
   With no mutant on, the RTL as the mutants check reads it fails ten runs with credit errors (class 2
   limits that go back, Posted credits that do not return) that neither the RTL in the bench nor
-  either netlist at gate level shows; the cause is not traced. The bench's runs take 63 to 73 s
+  either netlist at gate level shows; the cause is not traced. The bench's runs take about 93 s
   against 40 s.
 - Static IR drop on VSS is 1.024% against the partition's 1.0% share, 7.17 mV at the `core_clk` leaf
   buffer `clkbuf_leaf_21_core_clk`; run 047 read 0.89% on the same grid with its own placement. The
