@@ -97,7 +97,7 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
 - Coverage and mutants need every bench run to pass, so they wait, and RTL freeze is not declared.
   With no mutant on, the RTL as the mutants check reads it fails ten runs with credit errors (class 2
   limits that go back, Posted credits that do not return) that neither the RTL in the bench nor
-  either netlist at gate level shows; the cause is not traced. The bench's runs take about 93 s
+  either netlist at gate level shows; the cause is not traced. The bench's runs take 93 to 113 s
   against 40 s.
 - Static IR drop on VSS is 1.024% against the partition's 1.0% share, 7.17 mV at the `core_clk` leaf
   buffer `clkbuf_leaf_21_core_clk`; run 047 read 0.89% on the same grid with its own placement. The
