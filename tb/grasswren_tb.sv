@@ -654,9 +654,8 @@ module grasswren_tb;
     else note($sformatf("%s: pipe_tx_valid stayed high on every port", what));
   endfunction
 
-  // The random-traffic phases restart the bench's random numbers from a seed of their own, offset
-  // by +seed, so that the phase sees the traffic that its seed was chosen for. +phase_seed=N
-  // replaces the stated seed, to search for another.
+  // Each random-traffic phase restarts the bench's random numbers from its own seed, offset by
+  // +seed. +phase_seed=N replaces the stated seed, to search for another.
   function automatic void reseed(int seed, string what);
     int chosen;
     if ($value$plusargs("phase_seed=%d", chosen)) seed = chosen;
