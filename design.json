@@ -52,6 +52,7 @@
     "rtl/top/engine/gw_cell_engine.sv",
     "rtl/top/engine/gw_desc_store.sv",
     "rtl/top/engine/gw_egress_engine.sv",
+    "rtl/top/engine/gw_egress_lookahead.sv",
     "rtl/top/engine/gw_engine_arbiter.sv",
     "rtl/top/engine/gw_engine_fifo.sv",
     "rtl/top/engine/gw_fix_lookup.sv",

@@ -705,11 +705,11 @@ Outside the lanes, a cell whose descriptor comes back late is asked for late. Ju
 fetch of the new TLP is only a cell or two ahead of its reads, so any wait of the fetch reaches the
 link. The read engine avoids two such waits. The descriptor store holds reads of a file behind queued
 link and count writes (Buffer manager and descriptors), but a fetch of a later cell reads nothing that
-those writes change and passes them. The cell fetch and the lookahead share one read register, and the
-lookahead's reads for the next head go first while the scheduler waits for that head, so a lookahead
-read that waits for its file gives the register to the fetch of a later cell while fewer than two
-cells are queued. Putting the fetch ahead of the lookahead in every case would make the scheduler
-wait for its next head, and the workload run would carry about 10 per mille less.
+those writes change and passes them. The cell fetch and the three lookaheads share one read register,
+and a lookahead's reads for a next head go first while the scheduler waits for that head, so a
+lookahead read that waits for its file gives the register to the fetch of a later cell while fewer
+than two cells are queued. Putting the fetch ahead of the lookaheads in every case would make the
+scheduler wait for its next head, and the workload run would carry about 10 per mille less.
 
 The egress pace monitor (``make bench-egress-pace``) measures how late the top is against that
 bound. With the start gate of four units in hand, the top is up to 9 slots late in ``workload``, 3
@@ -1121,21 +1121,25 @@ landing buffer and FIFO, so its read, and every TLP behind it, would wait until 
 (run 034).
 
 A grant needs the next head of its class, whose cell and credits come from that TLP's first
-descriptor, so a queue is a chain of descriptor reads. The read engine therefore keeps one lookahead:
-the first descriptor of the TLP behind the head of the class granted last. It hands that TLP back as
-the new head in the cycle after the grant and at once reads the descriptor of the TLP behind it. A
-port can thus grant a one-cell TLP every three cycles from one class. The engine keeps the first
-descriptor of the head it handed back, and when that TLP is granted with no other TLP waiting for its
-cells, its first cell is taken from there without a second read. A one-cell TLP from the lookahead
-therefore costs one descriptor read, not two. Up to six TLPs may be granted and not yet have their
-credits back. The engine passes the ingress port, class and credits of each granted TLP from its
-first descriptor to the scheduler, which keeps them in one queue of six until the credits are
-returned. A departure marks the oldest entry as gone, since TLPs depart in grant order, and gone
-entries return their credits, one per ingress port a cycle. The lookahead may read a
+descriptor, so a queue is a chain of descriptor reads. The read engine therefore keeps a lookahead
+for each class, the first descriptor of the TLP behind that class's head. When the head is granted,
+the engine hands that TLP back, with its class, as the class's new head in the cycle after the grant
+and at once reads the descriptor of the TLP behind it. One class can thus be granted a one-cell TLP
+every three cycles. The other classes are granted while one class waits for its next head, so a port
+grants a one-cell TLP every two cycles in any mix of classes. The engine hands back one head a cycle,
+and a head that is ready in the same cycle as another follows one cycle later. For each class the
+engine keeps the first descriptor of the head it handed back, and when that TLP is granted with no
+other TLP waiting for its cells, its first cell is taken from there without a second read. A one-cell
+TLP from a lookahead therefore costs one descriptor read, not two. Up to six TLPs may be granted and
+not yet have their credits back. The engine passes the ingress port, class and credits of each
+granted TLP from its first descriptor to the scheduler, which keeps them in one queue of six until
+the credits are returned. A departure marks the oldest entry as gone, since TLPs depart in grant
+order, and gone entries return their credits, one per ingress port a cycle. A lookahead may read a
 descriptor before the link or count write that the queue control sends for it, so the engine snoops
 those writes of its own port: a link write to the head's last cell replaces the TLP behind it, and a
-count write to that TLP replaces its counts. A grant of another class reads its chain afresh, and its
-next head comes back about six cycles after the grant.
+count write to that TLP replaces its counts. A head that came with a splice has no lookahead behind
+it, so its grant reads the chain afresh, and the next head of that class comes back about six cycles
+after the grant.
 
 Egress buffer and transmit
 --------------------------
@@ -1314,10 +1318,10 @@ KB TLPs in flight on each of eight ports would take the whole buffer (8 x 2 x 64
 These rates hold only if the core keeps up. The top must be able to grant a port's next cell at
 g + units (four-unit cells back to back give 1.0 unit a cycle against 0.92 needed, while a spacing of
 units + 1 would give 0.8), and each egress port must start a one-cell TLP every four cycles, which the
-lookahead of its read engine allows (Scheduler). A reader keeps that spacing only if it gets a lane
-in time for every cell. Its read engine moves the next cell into its request register in the cycle of
-the read grant, so the lane arbiter sees the next request one cycle later, and a one-cell TLP handed
-back by the lookahead is requested without a second descriptor read.
+lookaheads of its read engine allow in any mix of classes (Scheduler). A reader keeps that spacing
+only if it gets a lane in time for every cell. Its read engine moves the next cell into its request
+register in the cycle of the read grant, so the lane arbiter sees the next request one cycle later,
+and a one-cell TLP handed back by a lookahead is requested without a second descriptor read.
 
 Above the sustained rate the partner waits for credits, and nothing is lost. Where the unit rate
 binds (for example 20-byte TLPs under allocations larger than the defaults, or a burst of spent

@@ -779,6 +779,7 @@ module grasswren (
   logic [7:0][8:0]      record_credits;
   logic [7:0]           depart_valid;
   logic [7:0]           next_valid;
+  logic [7:0][1:0]      next_class;
   logic [7:0][9:0]      next_cell;
   logic [7:0][8:0]      next_credits;
   logic [7:0][7:0]      next_behind_np;
@@ -792,6 +793,7 @@ module grasswren (
   logic [7:0][7:0]      count_c;
   logic [7:0]           rd_start;
   logic [7:0][9:0]      rd_cell;
+  logic [7:0][1:0]      rd_class;
   logic [7:0]           rd_discard;
   logic [7:0]           rd_want_next;
   logic [2:0]           cfg_upstream;
@@ -882,6 +884,7 @@ module grasswren (
     .record_credits      (record_credits),
     .depart_valid        (depart_valid),
     .next_valid          (next_valid),
+    .next_class          (next_class),
     .next_cell           (next_cell),
     .next_credits        (next_credits),
     .next_behind_np      (next_behind_np),
@@ -895,6 +898,7 @@ module grasswren (
     .count_c             (count_c),
     .rd_start            (rd_start),
     .rd_cell             (rd_cell),
+    .rd_class            (rd_class),
     .rd_discard          (rd_discard),
     .rd_want_next        (rd_want_next),
     .cfg_upstream        (cfg_upstream),
@@ -959,6 +963,7 @@ module grasswren (
     .record_credits      (record_credits),
     .depart_valid        (depart_valid),
     .next_valid          (next_valid),
+    .next_class          (next_class),
     .next_cell           (next_cell),
     .next_credits        (next_credits),
     .next_behind_np      (next_behind_np),
@@ -972,6 +977,7 @@ module grasswren (
     .count_c             (count_c),
     .rd_start            (rd_start),
     .rd_cell             (rd_cell),
+    .rd_class            (rd_class),
     .rd_discard          (rd_discard),
     .rd_want_next        (rd_want_next),
     .cfg_upstream        (cfg_upstream),

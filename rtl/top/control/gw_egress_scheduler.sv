@@ -32,9 +32,11 @@ module gw_egress_scheduler
   // read engine
   output logic             rd_start,
   output logic [9:0]       rd_cell,
+  output logic [1:0]       rd_class,
   output logic             rd_discard,
   output logic             rd_want_next,
   input  logic             next_valid,
+  input  logic [1:0]       next_class,
   input  logic [9:0]       next_cell,
   input  logic [8:0]       next_credits,
   input  logic [7:0]       next_behind_np,
@@ -95,8 +97,7 @@ module gw_egress_scheduler
 
   logic [2:0]       in_flight_q;
   logic [2:0]       return_count;
-  logic             fetch_pending_q;
-  logic [1:0]       fetch_class_q;
+  logic [2:0]       fetch_pending_q;
   logic [1:0]       last_class_q;
   logic             leftover_q;
   logic [1:0]       leftover_class_q;
@@ -116,17 +117,17 @@ module gw_egress_scheduler
 
   assign drain = !link_up;
 
-  // The next pointer answer does not name its class, so the port waits for it before another
-  // grant. A grant is also kept out of the cycle after a link write, so the descriptor read of
-  // the granted TLP sees that link. Every TLP granted and not yet gone has a place kept in the
-  // return queue. The grant and link write of the last cycle are read from copies of their
-  // output registers, because those registers sit at the read engine and the descriptor store.
+  // A class whose next head is still on its way from the read engine has no valid head, and the
+  // other classes go on meanwhile. A grant is kept out of the cycle after a link write, so the
+  // descriptor read of the granted TLP sees that link. Every TLP granted and not yet gone has a
+  // place kept in the return queue. The grant and link write of the last cycle are read from
+  // copies of their output registers, because those registers sit at the read engine and the
+  // descriptor store.
   (* keep *) logic started_q;
   (* keep *) logic linked_q;
   logic room_q;
 
   assign port_ready = !started_q
-                   && !fetch_pending_q
                    && !linked_q
                    && room_q;
 
@@ -204,15 +205,15 @@ module gw_egress_scheduler
   end
 
   // heads and tails
-  logic next_here;
-
-  assign next_here = next_valid && fetch_pending_q;
+  logic [2:0] next_here;
 
   for (genvar c = 0; c < 3; c++) begin : g_head
+    assign next_here[c] = next_valid && next_class == 2'(c) && fetch_pending_q[c];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         head_valid_q[c] <= 1'b0;
-      end else if ((splice_to[c] && count_zero[c]) || (next_here && fetch_class_q == 2'(c))) begin
+      end else if ((splice_to[c] && count_zero[c]) || next_here[c]) begin
         head_valid_q[c] <= 1'b1;
       end else if (grant[c]) begin
         head_valid_q[c] <= 1'b0;
@@ -224,7 +225,7 @@ module gw_egress_scheduler
       if (splice_to[c] && count_zero[c]) begin
         head_cell_q[c] <= splice_head;
         head_credits_q[c] <= splice_head_credits;
-      end else if (next_here && fetch_class_q == 2'(c)) begin
+      end else if (next_here[c]) begin
         head_cell_q[c] <= next_cell;
         head_credits_q[c] <= next_credits;
       end
@@ -291,7 +292,7 @@ module gw_egress_scheduler
       head_np_q <= '0;
       head_c_q <= '0;
       head_counts_held_q <= 1'b1;
-    end else if (next_here && fetch_class_q == CLASS_P && !head_counts_held_q) begin
+    end else if (next_here[P] && !head_counts_held_q) begin
       head_np_q <= next_behind_np;
       head_c_q <= next_behind_c;
     end else if (grant[P]) begin
@@ -373,7 +374,7 @@ module gw_egress_scheduler
     logic        data_fits_next;
 
     assign head_credits_next = (splice_to[c] && count_zero[c]) ? splice_head_credits
-                             : (next_here && fetch_class_q == 2'(c)) ? next_credits
+                             : next_here[c] ? next_credits
                              : head_credits_q[c];
 
     // The credits available are data_left modulo 4,096. When the limit has wrapped past the gap,
@@ -486,25 +487,37 @@ module gw_egress_scheduler
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_cell <= '0;
+      rd_class <= '0;
       rd_discard <= 1'b0;
       rd_want_next <= 1'b0;
       in_flight_q <= '0;
-      fetch_pending_q <= 1'b0;
-      fetch_class_q <= '0;
+      fetch_pending_q <= '0;
       last_class_q <= 2'd2;
     end else begin
       rd_cell <= head_cell_q[grant_class];
+      rd_class <= grant_class;
       rd_discard <= drain;
       rd_want_next <= !count_one[grant_class];
       if (granted) begin
-        fetch_pending_q <= !count_one[grant_class];
-        fetch_class_q <= grant_class;
         last_class_q <= grant_class;
-      end else if (next_valid) begin
-        fetch_pending_q <= 1'b0;
+      end
+
+      for (int c = 0; c < 3; c++) begin
+        if (grant[c]) begin
+          fetch_pending_q[c] <= !count_one[c];
+        end else if (next_here[c]) begin
+          fetch_pending_q[c] <= 1'b0;
+        end
       end
 
       in_flight_q <= in_flight_q + 3'(granted) - 3'(depart_valid);
+    end
+  end
+
+  // every next head answers a grant of its class
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_enable) begin
+      assert (!next_valid || (next_class != 2'd3 && fetch_pending_q[next_class]));
     end
   end
 

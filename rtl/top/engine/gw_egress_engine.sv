@@ -1,10 +1,9 @@
 // Read engine of one egress port. Granted TLPs queue here, their cells are fetched through the
 // descriptors in grant order and read once the landing buffer has room, so a TLP can be granted
 // while earlier ones are still being read, and each departs when the read of its last cell is
-// granted or that cell is discarded. A lookahead slot holds the first descriptor of the TLP behind
-// the head of the class granted last, which goes back as the next head in the cycle after the
-// grant. The slot snoops this port's link and count writes, since it may read a descriptor before
-// they reach it.
+// granted or that cell is discarded. Each class has a lookahead slot with the first descriptor of
+// the TLP behind its head, which goes back as the next head in the cycle after the head's grant,
+// so the classes of one port can be granted in any order.
 module gw_egress_engine (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,6 +13,7 @@ module gw_egress_engine (
   // queue control
   input  logic             rd_start,
   input  logic [9:0]       rd_cell,
+  input  logic [1:0]       rd_class,
   input  logic             rd_discard,
   input  logic             rd_want_next,
   output logic             record_valid,
@@ -22,6 +22,7 @@ module gw_egress_engine (
   output logic [8:0]       record_credits,
   output logic             depart_valid,
   output logic             next_valid,
+  output logic [1:0]       next_class,
   output logic [9:0]       next_cell,
   output logic [8:0]       next_credits,
   output logic [7:0]       next_behind_np,
@@ -91,14 +92,6 @@ module gw_egress_engine (
     KIND_WORD
   } read_kind_t;
 
-  typedef enum logic [2:0] {
-    AHEAD_IDLE,
-    AHEAD_FIRST,
-    AHEAD_LINK,
-    AHEAD_WORD,
-    AHEAD_FULL
-  } ahead_state_t;
-
   typedef struct packed {
     logic [9:0] address;
     logic [1:0] rot;
@@ -149,9 +142,6 @@ module gw_egress_engine (
   logic [2:0]  word_ingress;
   logic [8:0]  word_credits;
   logic [1:0]  word_class;
-  logic [7:0]  word_behind_np;
-  logic [7:0]  word_behind_c;
-  logic [9:0]  word_last_cell;
 
   assign word_next = desc_read_data[9:0];
   assign word_rot = desc_read_data[11:10];
@@ -161,16 +151,15 @@ module gw_egress_engine (
   assign word_ingress = desc_read_data[22:20];
   assign word_credits = desc_read_data[31:23];
   assign word_class = desc_read_data[33:32];
-  assign word_behind_np = desc_read_data[41:34];
-  assign word_behind_c = desc_read_data[49:42];
-  assign word_last_cell = desc_read_data[59:50];
 
-  // descriptor reads, one request register shared by the cell fetch and the lookahead
+  // descriptor reads, one request register shared by the cell fetch and the lookahead slots
   logic        read_valid_q;
   logic [9:0]  read_cell_q;
   read_kind_t  read_kind_q;
+  logic [1:0]  read_slot_q;
   logic        read_free;
   read_kind_t  return_kind_q;
+  logic [1:0]  return_slot_q;
   logic [9:0]  return_cell_q;
   logic        fetch_return;
   logic        ahead_return;
@@ -182,23 +171,24 @@ module gw_egress_engine (
   always_ff @(posedge clk) begin
     if (desc_read_ack) begin
       return_kind_q <= read_kind_q;
+      return_slot_q <= read_slot_q;
       return_cell_q <= read_cell_q;
     end
   end
 
-  // First descriptor of the TLP that the lookahead handed back as the next head. When that TLP
-  // is granted with nothing ahead of it in the fetch, its first cell is taken from here and
-  // the descriptor is not read again.
-  logic       known_valid_q;
-  logic [9:0] known_cell_q;
-  logic [1:0] known_rot_q;
-  logic [1:0] known_units_q;
-  logic       known_last_q;
-  logic [4:0] known_fix_q;
-  logic [9:0] known_next_q;
-  logic [2:0] known_ingress_q;
-  logic [1:0] known_class_q;
-  logic [8:0] known_credits_q;
+  // First descriptor of the TLP that the granted class's slot handed back as the next head.
+  // When that TLP is granted with nothing ahead of it in the fetch, its first cell is taken from
+  // here and the descriptor is not read again.
+  logic       known_valid;
+  logic [9:0] known_cell;
+  logic [1:0] known_rot;
+  logic [1:0] known_units;
+  logic       known_last;
+  logic [4:0] known_fix;
+  logic [9:0] known_next;
+  logic [2:0] known_ingress;
+  logic [1:0] known_class;
+  logic [8:0] known_credits;
   logic       known_hit;
 
   // granted TLPs, in grant order
@@ -229,8 +219,8 @@ module gw_egress_engine (
   assign fetch_ends = fetch_return && word_last;
   assign fetch_free = !fetch_active_q || fetch_ends;
   assign known_hit = rd_start
-                  && known_valid_q
-                  && known_cell_q == rd_cell
+                  && known_valid
+                  && known_cell == rd_cell
                   && granted_count == '0
                   && !fetch_active_q
                   && desc_count != 2'(DESC_DEPTH);
@@ -276,10 +266,10 @@ module gw_egress_engine (
       fetch_cell_q <= '0;
     end else begin
       if (known_hit) begin
-        fetch_active_q <= !known_last_q;
+        fetch_active_q <= !known_last;
         fetch_first_q <= 1'b0;
         fetch_discard_q <= rd_discard;
-        fetch_cell_q <= known_next_q;
+        fetch_cell_q <= known_next;
       end else if (start_direct) begin
         fetch_active_q <= 1'b1;
         fetch_first_q <= 1'b1;
@@ -323,13 +313,13 @@ module gw_egress_engine (
   logic       desc_pop;
   logic       desc_empty;
 
-  assign desc_in.address = known_hit ? known_cell_q : return_cell_q;
-  assign desc_in.rot = known_hit ? known_rot_q : word_rot;
-  assign desc_in.units = known_hit ? known_units_q : word_units;
+  assign desc_in.address = known_hit ? known_cell : return_cell_q;
+  assign desc_in.rot = known_hit ? known_rot : word_rot;
+  assign desc_in.units = known_hit ? known_units : word_units;
   assign desc_in.first = known_hit || fetch_first_q;
-  assign desc_in.last = known_hit ? known_last_q : word_last;
-  assign desc_in.fix = known_hit ? known_fix_q : word_fix;
-  assign desc_in.fixable = fix_busy_q[known_hit ? known_ingress_q : word_ingress];
+  assign desc_in.last = known_hit ? known_last : word_last;
+  assign desc_in.fix = known_hit ? known_fix : word_fix;
+  assign desc_in.fixable = fix_busy_q[known_hit ? known_ingress : word_ingress];
   assign desc_in.discard = known_hit ? rd_discard : fetch_discard_q;
 
   gw_engine_fifo #(
@@ -353,9 +343,9 @@ module gw_egress_engine (
   logic       record_push;
   logic       depart_now;
 
-  assign departure_in.ingress = known_hit ? known_ingress_q : word_ingress;
-  assign departure_in.tlp_class = known_hit ? known_class_q : word_class;
-  assign departure_in.credits = known_hit ? known_credits_q : word_credits;
+  assign departure_in.ingress = known_hit ? known_ingress : word_ingress;
+  assign departure_in.tlp_class = known_hit ? known_class : word_class;
+  assign departure_in.credits = known_hit ? known_credits : word_credits;
   assign record_push = (fetch_return && fetch_first_q) || known_hit;
 
   always_ff @(posedge clk) begin
@@ -374,130 +364,145 @@ module gw_egress_engine (
     end
   end
 
-  // Lookahead of the TLP behind the head of one class. "after" is that head, its link cell is
-  // its last cell, and "target" is the TLP behind it. The target is taken from the link as
-  // read, which is stale while the head is the tail of its queue, so a link write to the
-  // head's link cell retargets the slot. A count write to the target updates its counts. After
-  // a grant that misses the slot, the head's own first descriptor comes from the cell fetch.
-  ahead_state_t ahead_state_q;
-  logic [9:0]   after_q;
-  logic [9:0]   after_link_q;
-  logic         after_link_known_q;
-  logic [9:0]   first_link_q;
-  logic         first_link_seen_q;
-  logic [9:0]   target_q;
-  logic [8:0]   ahead_credits_q;
-  logic [1:0]   ahead_rot_q;
-  logic [1:0]   ahead_units_q;
-  logic [4:0]   ahead_fix_q;
-  logic [2:0]   ahead_ingress_q;
-  logic [1:0]   ahead_class_q;
-  logic [7:0]   ahead_np_q;
-  logic [7:0]   ahead_c_q;
-  logic         ahead_one_cell_q;
-  logic [9:0]   ahead_next_q;
-  logic [9:0]   ahead_last_cell_q;
-  logic         ahead_busy_q;
-  logic         ahead_stale_q;
-  logic         next_owed_q;
+  // Lookahead slots, one per class
+  logic [2:0]       slot_grant;
+  logic [2:0]       slot_return;
+  logic [2:0]       slot_now;
+  logic [2:0]       slot_request;
+  logic [2:0]       slot_owed;
+  logic [2:0][9:0]  slot_read_cell;
+  logic [2:0]       slot_read_link;
+  logic [2:0]       slot_issue;
+  logic [2:0]       slot_yield;
+  logic [2:0]       slot_full;
+  logic [2:0]       slot_word;
+  logic [2:0]       slot_allow;
+  logic [2:0][9:0]  slot_next_cell;
+  logic [2:0][8:0]  slot_next_credits;
+  logic [2:0][7:0]  slot_next_np;
+  logic [2:0][7:0]  slot_next_c;
+  logic [2:0]       slot_known_valid;
+  logic [2:0][9:0]  slot_known_cell;
+  logic [2:0][1:0]  slot_known_rot;
+  logic [2:0][1:0]  slot_known_units;
+  logic [2:0]       slot_known_last;
+  logic [2:0][4:0]  slot_known_fix;
+  logic [2:0][9:0]  slot_known_next;
+  logic [2:0][2:0]  slot_known_ingress;
+  logic [2:0][1:0]  slot_known_class;
+  logic [2:0][8:0]  slot_known_credits;
+  logic [1:0]       read_pick;
+  logic             ahead_issue;
 
-  logic         grant_hit;
-  logic         owed;
-  logic         retarget;
-  logic         drop_chain;
-  logic         after_link_hit;
-  logic         first_link_hit;
-  logic         target_link_hit;
-  logic         target_count_hit;
-  logic         ahead_changed;
-  logic         ahead_use;
-  logic         first_seen;
-  logic [9:0]   first_target;
-  logic [9:0]   target_next;
+  for (genvar s = 0; s < 3; s++) begin : g_lookahead
+    assign slot_grant[s] = rd_start && rd_class == 2'(s);
+    assign slot_return[s] = ahead_return && return_slot_q == 2'(s);
+    assign slot_issue[s] = ahead_issue && read_pick == 2'(s);
+    assign slot_yield[s] = ahead_yield && read_slot_q == 2'(s);
 
-  assign grant_hit = rd_start && ahead_state_q != AHEAD_IDLE && after_q == rd_cell;
-  assign owed = next_owed_q || (rd_start && rd_want_next);
-  assign retarget = rd_start && rd_want_next && !grant_hit;
-  assign drop_chain = rd_start && !rd_want_next && grant_hit;
+    gw_egress_lookahead u_lookahead (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .checks_enable  (checks_enable),
+      .grant          (slot_grant[s]),
+      .grant_cell     (rd_cell),
+      .want_next      (rd_want_next),
+      .link_valid     (link_valid),
+      .link_cell      (link_cell),
+      .link_next      (link_next),
+      .count_valid    (count_valid),
+      .count_cell     (count_cell),
+      .count_np       (count_np),
+      .count_c        (count_c),
+      .first_return   (fetch_return && fetch_first_q),
+      .own_return     (slot_return[s]),
+      .return_cell    (return_cell_q),
+      .word           (desc_read_data),
+      .read_now       (slot_now[s]),
+      .read_request   (slot_request[s]),
+      .read_owed      (slot_owed[s]),
+      .read_cell      (slot_read_cell[s]),
+      .read_link      (slot_read_link[s]),
+      .read_issue     (slot_issue[s]),
+      .read_yield     (slot_yield[s]),
+      .deliver_full   (slot_full[s]),
+      .deliver_word   (slot_word[s]),
+      .deliver_allow  (slot_allow[s]),
+      .next_cell      (slot_next_cell[s]),
+      .next_credits   (slot_next_credits[s]),
+      .next_behind_np (slot_next_np[s]),
+      .next_behind_c  (slot_next_c[s]),
+      .known_valid    (slot_known_valid[s]),
+      .known_cell     (slot_known_cell[s]),
+      .known_rot      (slot_known_rot[s]),
+      .known_units    (slot_known_units[s]),
+      .known_last     (slot_known_last[s]),
+      .known_fix      (slot_known_fix[s]),
+      .known_next     (slot_known_next[s]),
+      .known_ingress  (slot_known_ingress[s]),
+      .known_class    (slot_known_class[s]),
+      .known_credits  (slot_known_credits[s])
+    );
 
-  // While a next head is owed, the head was granted with its successor already linked, so a
-  // link write that names its last cell can only come from a new TLP in that cell after it was
-  // freed. Such writes are ignored.
-  assign after_link_hit = link_valid && after_link_known_q && link_cell == after_link_q
-                       && (ahead_state_q == AHEAD_LINK || ahead_state_q == AHEAD_WORD || ahead_state_q == AHEAD_FULL)
-                       && !owed;
-  assign first_link_hit = link_valid && link_cell == after_q && ahead_state_q == AHEAD_FIRST;
-  assign target_link_hit = link_valid && link_cell == target_q;
-  assign target_count_hit = count_valid && count_cell == target_q;
-  assign target_next = target_link_hit ? link_next : ahead_next_q;
+    // A slot that delivers from its full state goes first, the lowest class first. A slot whose
+    // descriptor comes back in the same cycle keeps it and delivers in the next.
+    assign slot_allow[s] = slot_word[s] ? slot_full == '0 : (slot_full & 3'((1 << s) - 1)) == '0;
+  end
 
-  // a read of the slot that is in flight, or issued now, no longer matches the slot
-  assign ahead_changed = retarget
-                      || drop_chain
-                      || after_link_hit
-                      || (ahead_state_q == AHEAD_WORD && (target_link_hit || target_count_hit));
-
-  assign ahead_use = ahead_return && !ahead_stale_q && !ahead_changed;
-  assign first_seen = ahead_state_q == AHEAD_FIRST
-                   && fetch_return
-                   && fetch_first_q
-                   && return_cell_q == after_q
-                   && !retarget;
-  assign first_target = first_link_hit ? link_next : first_link_seen_q ? first_link_q : word_next;
-
-  // Delivery of the target as the next head, from the slot or straight from its descriptor
-  // when that arrives while the answer is owed. The new head's fields select the next read.
-  logic       deliver_full;
-  logic       deliver_word;
-  logic       deliver;
-  logic       new_one_cell;
-  logic [9:0] new_next;
-  logic [9:0] new_last_cell;
-
-  assign deliver_full = (next_owed_q || (grant_hit && rd_want_next))
-                     && ahead_state_q == AHEAD_FULL
-                     && !after_link_hit;
-  assign deliver_word = next_owed_q && ahead_state_q == AHEAD_WORD && ahead_use;
-  assign deliver = deliver_full || deliver_word;
-  assign new_one_cell = deliver_word ? word_last : ahead_one_cell_q;
-  assign new_next = deliver_word ? word_next : target_next;
-  assign new_last_cell = deliver_word ? word_last_cell : ahead_last_cell_q;
-
-  // Reads of the slot. A delivery or a resolved head issues its read in the same cycle, since
-  // the cell to read is known then.
-  logic       ahead_now;
-  logic       ahead_request;
-  logic [9:0] ahead_read_cell;
-  read_kind_t ahead_read_kind;
-
-  assign ahead_now = deliver || first_seen;
-
+  // kept descriptor of the granted class
   always_comb begin
-    ahead_read_cell = target_q;
-    ahead_read_kind = KIND_WORD;
-    if (deliver) begin
-      ahead_read_cell = new_one_cell ? new_next : new_last_cell;
-      ahead_read_kind = new_one_cell ? KIND_WORD : KIND_LINK;
-    end else if (first_seen) begin
-      ahead_read_cell = word_last ? first_target : word_last_cell;
-      ahead_read_kind = word_last ? KIND_WORD : KIND_LINK;
-    end else if (ahead_state_q == AHEAD_LINK) begin
-      ahead_read_cell = after_link_q;
-      ahead_read_kind = KIND_LINK;
+    known_valid = 1'b0;
+    known_cell = slot_known_cell[0];
+    known_rot = slot_known_rot[0];
+    known_units = slot_known_units[0];
+    known_last = slot_known_last[0];
+    known_fix = slot_known_fix[0];
+    known_next = slot_known_next[0];
+    known_ingress = slot_known_ingress[0];
+    known_class = slot_known_class[0];
+    known_credits = slot_known_credits[0];
+    for (int s = 0; s < 3; s++) begin
+      if (slot_grant[s]) begin
+        known_valid = slot_known_valid[s];
+        known_cell = slot_known_cell[s];
+        known_rot = slot_known_rot[s];
+        known_units = slot_known_units[s];
+        known_last = slot_known_last[s];
+        known_fix = slot_known_fix[s];
+        known_next = slot_known_next[s];
+        known_ingress = slot_known_ingress[s];
+        known_class = slot_known_class[s];
+        known_credits = slot_known_credits[s];
+      end
     end
   end
 
-  assign ahead_request = ahead_now
-                      || (!ahead_busy_q && (ahead_state_q == AHEAD_LINK || ahead_state_q == AHEAD_WORD));
+  // Order of the shared read register: a read that a slot issues at once, a fetch that starts
+  // with its grant, a slot whose answer is owed, the cell fetch, then a slot that reads ahead.
+  logic [2:0] slot_owed_request;
+  logic       pick_owed;
+  logic       direct_fetch;
+  logic       take_ahead;
 
-  // Order of the shared read register: a read the slot issues at once, a fetch that starts with
-  // its grant, the slot while its answer is owed, then the cell fetch.
-  logic direct_fetch;
-  logic take_ahead;
+  assign slot_owed_request = slot_request & slot_owed;
 
-  assign direct_fetch = start_direct && !ahead_now && desc_room;
-  assign take_ahead = ahead_now || (ahead_request && !direct_fetch && (next_owed_q || !fetch_now));
+  always_comb begin
+    read_pick = 2'd0;
+    pick_owed = 1'b0;
+    if (slot_now != '0) begin
+      read_pick = slot_now[0] ? 2'd0 : slot_now[1] ? 2'd1 : 2'd2;
+    end else if (slot_owed_request != '0) begin
+      read_pick = slot_owed_request[0] ? 2'd0 : slot_owed_request[1] ? 2'd1 : 2'd2;
+      pick_owed = 1'b1;
+    end else begin
+      read_pick = slot_request[0] ? 2'd0 : slot_request[1] ? 2'd1 : 2'd2;
+    end
+  end
+
+  assign direct_fetch = start_direct && slot_now == '0 && desc_room;
+  assign take_ahead = slot_now != '0 || (slot_request != '0 && !direct_fetch && (pick_owed || !fetch_now));
   assign take_fetch = !take_ahead && fetch_now;
+  assign ahead_issue = read_free && take_ahead;
 
   // A slot read that waits for its file, behind queued control writes, gives the register to
   // the fetch of a later cell while fewer than two cells wait, because that cell's link cannot
@@ -512,10 +517,12 @@ module gw_egress_engine (
       read_valid_q <= 1'b0;
       read_cell_q <= '0;
       read_kind_q <= KIND_FETCH;
+      read_slot_q <= '0;
     end else if (read_free) begin
       read_valid_q <= take_ahead || take_fetch;
-      read_cell_q <= take_ahead ? ahead_read_cell : fetch_cell;
-      read_kind_q <= take_ahead ? ahead_read_kind : KIND_FETCH;
+      read_cell_q <= take_ahead ? slot_read_cell[read_pick] : fetch_cell;
+      read_kind_q <= !take_ahead ? KIND_FETCH : slot_read_link[read_pick] ? KIND_LINK : KIND_WORD;
+      read_slot_q <= read_pick;
     end else if (ahead_yield) begin
       read_cell_q <= fetch_cell;
       read_kind_q <= KIND_FETCH;
@@ -530,152 +537,35 @@ module gw_egress_engine (
   // The store therefore need not hold it behind the control writes.
   assign desc_read_settled = read_kind_q == KIND_FETCH && !fetch_first_q;
 
-  // lookahead reads in flight
-  logic ahead_issue;
+  // next head for the queue control, one a cycle
+  logic [2:0] slot_deliver;
+  logic [1:0] deliver_pick;
 
-  assign ahead_issue = read_free && take_ahead;
+  assign slot_deliver = (slot_full | slot_word) & slot_allow;
+  assign deliver_pick = slot_deliver[0] ? 2'd0 : slot_deliver[1] ? 2'd1 : 2'd2;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ahead_busy_q <= 1'b0;
-      ahead_stale_q <= 1'b0;
-    end else begin
-      if (ahead_issue) begin
-        ahead_busy_q <= 1'b1;
-      end else if (ahead_return || ahead_yield) begin
-        ahead_busy_q <= 1'b0;
-      end
-
-      if (ahead_return || ahead_yield) begin
-        ahead_stale_q <= 1'b0;
-      end else if (ahead_changed && (ahead_busy_q || ahead_issue)) begin
-        ahead_stale_q <= 1'b1;
-      end
-    end
-  end
-
-  // lookahead state
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ahead_state_q <= AHEAD_IDLE;
-      after_link_known_q <= 1'b0;
-      first_link_seen_q <= 1'b0;
-      next_owed_q <= 1'b0;
-    end else begin
-      next_owed_q <= owed && !deliver;
-
-      if (first_link_hit) begin
-        first_link_q <= link_next;
-        first_link_seen_q <= 1'b1;
-      end
-
-      if (retarget) begin
-        ahead_state_q <= AHEAD_FIRST;
-        after_q <= rd_cell;
-        after_link_known_q <= 1'b0;
-        first_link_seen_q <= 1'b0;
-      end else if (drop_chain) begin
-        ahead_state_q <= AHEAD_IDLE;
-        after_link_known_q <= 1'b0;
-      end else if (deliver) begin
-        after_q <= target_q;
-        after_link_known_q <= 1'b1;
-        if (new_one_cell) begin
-          after_link_q <= target_q;
-          target_q <= new_next;
-          ahead_state_q <= AHEAD_WORD;
-        end else begin
-          after_link_q <= new_last_cell;
-          ahead_state_q <= AHEAD_LINK;
-        end
-      end else if (after_link_hit) begin
-        target_q <= link_next;
-        ahead_state_q <= AHEAD_WORD;
-      end else if (first_seen) begin
-        if (word_last) begin
-          after_link_q <= after_q;
-          target_q <= first_target;
-          ahead_state_q <= AHEAD_WORD;
-        end else begin
-          after_link_q <= word_last_cell;
-          ahead_state_q <= AHEAD_LINK;
-        end
-        after_link_known_q <= 1'b1;
-      end else if (ahead_use && ahead_state_q == AHEAD_LINK) begin
-        target_q <= word_next;
-        ahead_state_q <= AHEAD_WORD;
-      end else if (ahead_use && ahead_state_q == AHEAD_WORD) begin
-        ahead_state_q <= AHEAD_FULL;
-      end
-    end
-  end
-
-  // The target's fields are taken from its first descriptor and kept current by the snoops.
-  // A snoop that lands while that descriptor is being read makes the read stale instead.
-  always_ff @(posedge clk) begin
-    if (ahead_use && ahead_state_q == AHEAD_WORD) begin
-      ahead_credits_q <= word_credits;
-      ahead_rot_q <= word_rot;
-      ahead_units_q <= word_units;
-      ahead_fix_q <= word_fix;
-      ahead_ingress_q <= word_ingress;
-      ahead_class_q <= word_class;
-      ahead_np_q <= word_behind_np;
-      ahead_c_q <= word_behind_c;
-      ahead_one_cell_q <= word_last;
-      ahead_next_q <= word_next;
-      ahead_last_cell_q <= word_last_cell;
-    end else if (ahead_state_q == AHEAD_FULL) begin
-      if (target_link_hit) begin
-        ahead_next_q <= link_next;
-      end
-      if (target_count_hit) begin
-        ahead_np_q <= count_np;
-        ahead_c_q <= count_c;
-      end
-    end
-  end
-
-  // the first descriptor of the head handed back, kept for its grant
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      known_valid_q <= 1'b0;
-    end else if (deliver) begin
-      known_valid_q <= 1'b1;
-    end else if (rd_start && rd_cell == known_cell_q) begin
-      known_valid_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (deliver) begin
-      known_cell_q <= target_q;
-      known_rot_q <= deliver_word ? word_rot : ahead_rot_q;
-      known_units_q <= deliver_word ? word_units : ahead_units_q;
-      known_last_q <= new_one_cell;
-      known_fix_q <= deliver_word ? word_fix : ahead_fix_q;
-      known_next_q <= new_next;
-      known_ingress_q <= deliver_word ? word_ingress : ahead_ingress_q;
-      known_class_q <= deliver_word ? word_class : ahead_class_q;
-      known_credits_q <= deliver_word ? word_credits : ahead_credits_q;
-    end
-  end
-
-  // next head for the queue control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
     end else begin
-      next_valid <= deliver;
+      next_valid <= slot_deliver != '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (deliver) begin
-      next_cell <= target_q;
-      next_credits <= deliver_word ? word_credits : ahead_credits_q;
-      next_behind_np <= deliver_word ? word_behind_np : target_count_hit ? count_np : ahead_np_q;
-      next_behind_c <= deliver_word ? word_behind_c : target_count_hit ? count_c : ahead_c_q;
+    if (slot_deliver != '0) begin
+      next_class <= deliver_pick;
+      next_cell <= slot_next_cell[deliver_pick];
+      next_credits <= slot_next_credits[deliver_pick];
+      next_behind_np <= slot_next_np[deliver_pick];
+      next_behind_c <= slot_next_c[deliver_pick];
+    end
+  end
+
+  // one answer a cycle
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_enable) begin
+      assert ($countones(slot_deliver) <= 1);
     end
   end
 
@@ -1118,13 +1008,10 @@ module gw_egress_engine (
     end
   end
 
-  // The grant queue never overflows. A grant that
-  // retargets the lookahead never names the kept descriptor, because a delivery follows every
-  // such grant before the next one, so the slot always learns its head's link from a fetch.
+  // The grant queue never overflows
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
       assert (!(rd_start && granted_count == 3'(TLP_DEPTH)));
-      assert (!(retarget && known_valid_q && known_cell_q == rd_cell));
     end
   end
 
