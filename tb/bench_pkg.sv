@@ -223,6 +223,8 @@ package bench_pkg;
     longint first_flit;
     longint last_flit;
     realtime t_sent;
+    // Beat of its first flit in which the TLP starts
+    int first_beat;
     realtime t_acked;
     realtime t_last_beat;
     realtime t_delivered;

@@ -20,6 +20,14 @@ module grasswren_tb;
   // Queue latency bound, checked per TLP for a flit whose TLPs go to several ports
   localparam int LATENCY_BOUND_CYCLES = 24;
 
+  // Class mix from port 4 to port 5. Four one-cell TLPs a flit is one cell every four cycles, the
+  // rate of a port, and a mix of classes must keep 95% of it.
+  localparam int MIX_SOURCE = 4;
+  localparam int MIX_DESTINATION = 5;
+  localparam real MIX_TARGET_TLPS_PER_FLIT = 0.95 * 4.0;
+  localparam int MIX_WARM_UP_CYCLES = 1000;
+  localparam int MIX_WINDOW_CYCLES = 4000;
+
   real period_ns;
   real pclk_period_ns [PORTS];
   longint restarts_at_reset [PORTS];
@@ -3059,6 +3067,121 @@ module grasswren_tb;
     check_credits('1, "credits_full_rate");
   endtask
 
+  // One-cell TLPs in random order, kept 32 ahead of the source's partner: 36-byte writes to the
+  // destination's window, 16-byte reads of it and 36-byte completions to a bus of its range
+  bit mix_on;
+  tb_tlp mix_sent [$];
+
+  task automatic feed_class_mix(int write_percent, int read_percent);
+    int pick;
+    tb_tlp tlp;
+    while (mix_on) begin
+      @(posedge pclk[MIX_SOURCE]);
+      if (!mix_on || lp_queue[MIX_SOURCE].size() >= 32) continue;
+      pick = $urandom_range(99);
+      if (pick < write_percent) tlp = make_routed(MIX_SOURCE, MIX_DESTINATION, TYPE_MWR, 20);
+      else if (pick < write_percent + read_percent) tlp = make_routed(MIX_SOURCE, MIX_DESTINATION, TYPE_MRD, 0);
+      else tlp = make_routed(MIX_SOURCE, MIX_DESTINATION, TYPE_CPLD, 20);
+      send(MIX_SOURCE, tlp);
+      mix_sent.push_back(tlp);
+    end
+  endtask
+
+  // TLPs a flit on the source's link, counted as they start in new payload flits, and the mean time
+  // from a TLP's first beat there to the end of the flit that brings its last byte to the destination
+  task automatic class_mix_case(string what, int write_percent, int read_percent, bit judged);
+    longint started;
+    longint naks;
+    realtime window_start;
+    realtime window_end;
+    realtime first_beat;
+    real tlps_per_flit;
+    real latency_ns;
+    int counted;
+
+    mix_sent.delete();
+    mix_on = 1;
+    fork
+      feed_class_mix(write_percent, read_percent);
+    join_none
+    core_cycles(MIX_WARM_UP_CYCLES);
+
+    started = lp_sent_tlps[MIX_SOURCE];
+    naks = lp_naks[MIX_SOURCE];
+    meas_cycles[MIX_SOURCE] = 0;
+    window_start = $realtime;
+    meas_on = 1;
+    core_cycles(MIX_WINDOW_CYCLES);
+    meas_on = 0;
+    window_end = $realtime;
+    started = lp_sent_tlps[MIX_SOURCE] - started;
+    naks = lp_naks[MIX_SOURCE] - naks;
+    mix_on = 0;
+    wait_quiet(6000, what);
+
+    tlps_per_flit = 16.0 * started / meas_cycles[MIX_SOURCE];
+    latency_ns = 0.0;
+    counted = 0;
+    foreach (mix_sent[i]) begin
+      first_beat = mix_sent[i].t_sent + mix_sent[i].first_beat * pclk_period_ns[MIX_SOURCE];
+      if (first_beat < window_start || first_beat >= window_end || !mix_sent[i].delivered) continue;
+      latency_ns += mix_sent[i].t_delivered - first_beat;
+      counted++;
+    end
+    if (counted != 0) latency_ns /= counted;
+
+    note($sformatf("%s: %0d TLPs in %0d cycles of port %0d, %0d Naks", what, started, meas_cycles[MIX_SOURCE],
+                   MIX_SOURCE, naks));
+    $display("FIGURE %s_tlps_per_flit %.2f", what, tlps_per_flit);
+    $display("FIGURE %s_latency_ns %.1f", what, latency_ns);
+    if (judged && tlps_per_flit < MIX_TARGET_TLPS_PER_FLIT)
+      fail($sformatf("%s: port %0d carries %.2f TLPs a flit, below %.2f", what, MIX_SOURCE, tlps_per_flit,
+                     MIX_TARGET_TLPS_PER_FLIT));
+  endtask
+
+  // One-cell TLPs of two or three classes from one port to one other, at the default allocations and
+  // at raised ones, against one class alone at the raised allocations. Every link starts at the
+  // default allocations with nothing in flight.
+  task automatic class_mix_cases();
+    int waited;
+    for (int c = 0; c < 3; c++) begin
+      lp_buffer_hdr[MIX_DESTINATION][c] = 100;
+      lp_buffer_data[MIX_DESTINATION][c] = 2000;
+    end
+    start_links('1);
+    config_windows();
+    config_bus_ranges();
+    wait_links('1, 4000);
+
+    // Reads and completions each about once in 27 cycles at the port's rate
+    class_mix_case("class_mix_a", 70, 15, 1);
+
+    // Port 4 raised to 48/512, 24/8 and 24/128, paid for by Posted 8/64 on ports 1 and 2 (1,004 cells)
+    move_posted_allocations('{MIX_SOURCE}, '{1, 2});
+    cfg_write(port_reg(MIX_SOURCE, OFS_ALLOC_NP), {12'h0, 12'd8, 8'd24});
+    cfg_write(port_reg(MIX_SOURCE, OFS_ALLOC_C), {12'h0, 12'd128, 8'd24});
+    waited = 0;
+    while (!credits_back(MIX_SOURCE) && waited < 300) begin
+      core_cycles(1);
+      waited++;
+    end
+    check_credits('1, "class_mix allocations raised");
+
+    class_mix_case("class_mix_reads_alone", 0, 100, 0);
+    class_mix_case("class_mix_completions_alone", 0, 0, 0);
+    class_mix_case("class_mix_b", 0, 50, 1);
+    class_mix_case("class_mix_c", 50, 25, 1);
+
+    u_scoreboard.check_splice_totals();
+    check_credits('1, "class_mix");
+  endtask
+
+  task automatic test_class_mix();
+    power_on();
+    sb_enq_order_check = 1;
+    class_mix_cases();
+  endtask
+
   // Every egress port held without Posted credits while one write for each of ports 1 to 7 and then
   // a burst from every port queue up, then all credits return at once
   task automatic test_egress_burst();
@@ -3358,12 +3481,12 @@ module grasswren_tb;
     if ($value$plusargs("trace=%d", trace_port) && trace_port >= 0 && trace_port < PORTS) lp_trace[trace_port] = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!(test_name inside {"workload", "latency", "errors", "ordering", "routing", "reset_each", "reset_all", "overload",
-                            "credits_full_rate", "egress_burst", "apb", "drain"})) begin
+                            "credits_full_rate", "egress_burst", "apb", "drain", "class_mix"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
     case (test_name)
-      "routing", "apb": watchdog_ns = 60000;
+      "routing", "apb", "class_mix": watchdog_ns = 60000;
       "reset_each": watchdog_ns = 200000;
       "reset_all": watchdog_ns = 80000;
       "credits_full_rate": watchdog_ns = 100000;
@@ -3476,6 +3599,14 @@ module grasswren_tb;
     #0.002;
     if (test_name == "drain") begin
       test_drain();
+      conclude();
+    end
+  end
+
+  initial begin
+    #0.002;
+    if (test_name == "class_mix") begin
+      test_class_mix();
       conclude();
     end
   end

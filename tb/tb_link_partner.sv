@@ -190,6 +190,7 @@ module tb_link_partner (
         head.sent = 1;
         head.first_flit = entry.index;
         head.t_sent = $realtime;
+        head.first_beat = pos / 16;
         cur_tlp = head;
         cur_offset = 0;
         lp_sent_tlps[port_id]++;
