@@ -126,7 +126,7 @@
       "+test=reset_all",
       "+test=overload",
       "+test=credits_full_rate",
-      "+test=egress_burst",
+      "+test=egress_burst +class_mix",
       "+test=apb"
     ],
     "timescale": "1ns/1ps"

@@ -27,7 +27,8 @@ BENCH = sources("tb/*/*.sv", "tb/*.sv")
 BENCH = [name for name in BENCH if not name.startswith(("tb/models/", "tb/pace/"))]
 MODELS = sources("tb/models/*.sv")
 
-# One run per entry; the first clock's period is appended by the sign-off tool
+# One run per entry; the first clock's period is appended by the sign-off tool. Sign-off takes at
+# most twelve entries, so the class-mix cases follow the egress burst in one simulation.
 RUNS = [
     "+test=workload",
     "+test=latency",
@@ -39,7 +40,7 @@ RUNS = [
     "+test=reset_all",
     "+test=overload",
     "+test=credits_full_rate",
-    "+test=egress_burst",
+    "+test=egress_burst +class_mix",
     "+test=apb",
 ]
 

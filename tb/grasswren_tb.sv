@@ -32,6 +32,7 @@ module grasswren_tb;
   real pclk_period_ns [PORTS];
   longint restarts_at_reset [PORTS];
   string test_name;
+  bit class_mix_after;
 
   // Clocks and resets
   logic core_clk;
@@ -3182,6 +3183,16 @@ module grasswren_tb;
     class_mix_cases();
   endtask
 
+  // The class-mix cases at the end of another run, on links restarted with the default allocations
+  task automatic class_mix_after_run();
+    logic [31:0] allocations [PORTS][3];
+    for (int p = 0; p < PORTS; p++) for (int c = 0; c < 3; c++) allocations[p][c] = DEFAULT_ALLOC_REG[c];
+    start_links('1);
+    wait_links('1, 4000);
+    set_allocations_relinked(allocations);
+    class_mix_cases();
+  endtask
+
   // Every egress port held without Posted credits while one write for each of ports 1 to 7 and then
   // a burst from every port queue up, then all credits return at once
   task automatic test_egress_burst();
@@ -3492,6 +3503,8 @@ module grasswren_tb;
       "credits_full_rate": watchdog_ns = 100000;
       default: watchdog_ns = 40000;
     endcase
+    class_mix_after = $test$plusargs("class_mix");
+    if (class_mix_after) watchdog_ns += 40000;
     fork
       begin
         #(watchdog_ns * 1.0);
@@ -3503,6 +3516,7 @@ module grasswren_tb;
 
   // One process per run, so that each compiles on its own
   task automatic conclude();
+    if (class_mix_after) class_mix_after_run();
     void'(u_scoreboard.report_pending(10));
     finish_run();
   endtask
