@@ -132,9 +132,11 @@ a run of five TLPs already fills. Any eligible head may be granted in any cycle,
 every pattern of partner credits. The engine keeps the queue of granted TLPs, the cell fetch (which
 issues the next read in the cycle that the last one returns), the three fetched cells waiting for
 their buffer read, the read request register that the oldest of them enters as soon as it is free,
-the departure records, the descriptor read register that the fetch and the lookahead share, the
-lookahead slot with its snoops of this port's link and count writes, and the kept first descriptor
-of the last next head handed back, which a grant of that head uses instead of a fetch. A descriptor
+the departure records, the descriptor read register that the fetch and the two lookaheads share,
+and for each class a lookahead slot with its snoops of this port's link and count writes and the
+kept first descriptor of the last next head it handed back, which a grant of that head uses instead
+of a fetch. The engine hands back one next head a cycle, with its class, and the scheduler grants
+one class while the other waits for its next head. A descriptor
 read is answered in the cycle it is presented or held for up to three cycles, and it returns every
 write presented in an earlier cycle. The buffer read grant and the credit return may come in any
 cycle. A TLP departs with its read grant, and its cell is freed in the next cycle and may be
@@ -144,29 +146,33 @@ case for reuse.
 The model checks the following:
 
 - every cell goes through extraction, commit, grant and free in that order, no cell is linked twice,
-  and no register names a free cell except the lookahead's head;
-- each next head that the engine hands back is the TLP behind the granted one, and its counts have
-  been written;
+  and no register names a free cell except the lookaheads' heads;
+- each next head that the engine hands back is the TLP behind the granted one of its class, and its
+  counts have been written;
 - TLPs leave their queues and depart in order, and an NP TLP never passes an older Posted TLP;
-- the lookahead is never stale, that is a full slot holds exactly what a descriptor read would give
-  now;
-- a grant that retargets the lookahead never names the kept descriptor, so the slot always learns
-  its new head's link from a fetch (the RTL asserts the same);
+- no lookahead is ever stale, that is a full slot holds exactly what a descriptor read would give
+  now, or, while its delivery waits a cycle behind the other class's and its granted head has
+  already been freed, the queued head of its class;
+- only a head that came with a splice misses its class's lookahead, which is then idle, and such a
+  grant never names the kept descriptor, so the slot always learns its new head's link from a fetch
+  (the RTL asserts both);
 - the model never deadlocks.
 
 Cells are a scalarset, so rumur merges states that differ only in the names of cells. That is sound
-only while free cells are interchangeable, which the check on register names covers, and the one
-free cell that may still be named (the lookahead's head) is the first to be extracted again. For
+only while free cells are interchangeable, which the check on register names covers, and the free
+cells that may still be named (the lookaheads' heads) are the first to be extracted again. For
 deadlock we rely on rumur's own check. A TLP that can never leave ends in a state where no rule
 changes anything, because extraction, grants and the environment each run out, and rumur reports
 that state. The liveness property of the earlier model is no longer used, because rumur's final
 liveness pass would run for hours at this size.
 
-Ten cover points must each be reached, or the run fails. They are a link write that retargets the
-slot, a count write to a full slot, a snoop that makes a lookahead read stale, a next head from the
-full slot and one from a fresh read, a grant of another class, a lookahead read that waits for the
-shared read register, a grant held back by the in-flight limit, the reuse of the cell that the slot
-still names, and a grant that takes the kept descriptor. Five TLPs a run is the
+Thirteen cover points must each be reached, or the run fails. They are a link write that retargets
+a slot, a count write to the full Posted slot, a snoop that makes a lookahead read stale, a next
+head from a full slot and one from a fresh read, two next heads ready in one cycle, a grant of one
+class while the other waits for its next head, a grant of a head that came with a splice, both
+lookaheads asking for the shared read register in one cycle, a lookahead read that waits for it, a
+grant held back by the in-flight limit, the reuse of a cell that a slot still names, and a grant
+that takes the kept descriptor. Five TLPs a run is the
 smallest size at which a count write that matters meets the slot: the slot must hold a Posted TLP
 with an NP TLP behind it when a later Posted commit freezes its count. With four TLPs the frozen
 count is always 0, the value written at extraction, and the model passes with the count snoop
@@ -187,12 +193,12 @@ is owed (``OWED_HEAD_SNOOP`` true) hands back a wrong next head, as below.
      - Time
      - Result
    * - as the RTL, head link ignored while a next head is owed (``OWED_HEAD_SNOOP`` false)
-     - 406,898
-     - 114 s
+     - 517,533
+     - 117 s
      - no error
    * - head link taken while a next head is owed (``OWED_HEAD_SNOOP`` true)
-     - about 190,000
-     - 44 s
+     - about 275,000
+     - 55 s
      - next head is not the TLP behind the granted one
 
 The second run stops at its first counterexample, so its count depends on the order in which the
@@ -200,7 +206,7 @@ two threads explore. A counterexample runs like this, with A granted at cycle 0 
 vary from run to run):
 
 1. One ingress port has spliced two Posted TLPs A and B as one list. A is granted with B behind
-   it, so the lookahead takes A as its head, reads A's first descriptor through the fetch and
+   it, so the Posted lookahead takes A as its head, reads A's first descriptor through the fetch and
    starts to read B's. The store holds that read for two cycles.
 2. A's buffer read is granted at cycle 5 and A departs. Its cell is freed at cycle 6 and a new
    TLP D is extracted into it at once.
@@ -239,7 +245,7 @@ Running the Murphi models
 ``make model`` builds both verifiers with rumur (``apt-get install rumur``) and gcc ``-O2
 -mcx16`` into ``build/murphi`` and runs each with a limit of five minutes. It fails on any model
 error, cover point not reached or time-out. With two threads the replay model takes about 120
-seconds and the commit model about 115. It is not part of CI.
+seconds and the commit model about 120. It is not part of CI.
 
 Rules the models fixed
 ----------------------
@@ -293,14 +299,15 @@ Commit pipeline and ordering:
   counts in a register if a later Posted commit freezes them before ``next_valid``, and uses the
   register in place of ``next_behind_np`` and ``next_behind_c``. Without it the engine can read the
   counts before they are written, and the NP TLPs behind that Posted TLP wait forever.
-- The lookahead must take this port's link writes to its head and to the TLP behind it, and count
+- Each lookahead must take this port's link writes to its head and to the TLP behind it, and count
   writes to the TLP behind it. A snoop that lands while a read of the slot is on its way, or in the
   cycle it returns, must make that read stale.
-- A link write to the lookahead's head must be ignored while a next head is owed, because the head
-  may by then be a freed and reused cell (Commit model above).
-- A grant of the next head that the lookahead handed back may take that head's first descriptor from
-  the engine's copy and skip the fetch. A grant that retargets the lookahead never names that copy,
-  so the slot always learns its new head's link from a fetch.
+- A link write to a lookahead's head must be ignored while its next head is owed, because the head
+  may by then be a freed and reused cell (Commit model above). That holds also for a full slot whose
+  delivery waits a cycle behind the other class's.
+- A grant of the next head that a lookahead handed back may take that head's first descriptor from
+  the copy that the lookahead keeps and skip the fetch. A grant that retargets a lookahead never
+  names that copy, so the slot always learns its new head's link from a fetch.
 - The count fields and release counters must hold the largest number of NP (or C) TLPs that can
   wait for one egress port. With 8-bit fields the NP and C header allocations, summed over the
   ports, must stay at or below 255. A count field one smaller than the model's cell pool wraps.

@@ -61,10 +61,10 @@ type
     -- read start and returns
     rd_start: boolean;
     rd_cell: cell_t;
+    rd_class: class_t;
     rd_want_next: boolean;
     in_flight: flight_t;
-    fetch_pending: boolean;
-    fetch_class: class_t;
+    fetch_pending: array [class_t] of boolean;
     returns: flight_t;
 
     -- descriptor writes
@@ -76,14 +76,32 @@ type
     count_np: count_t;
   end;
 
+  -- lookahead of one class, with the first descriptor of the head it handed back
+  slot_t: record
+    ahead_state: ahead_t;
+    after: cell_t;
+    target: cell_t;
+    ahead_behind: count_t;
+    ahead_next: cell_t;
+    first_link: cell_t;
+    first_link_seen: boolean;
+    ahead_busy: boolean;
+    ahead_stale: boolean;
+    next_owed: boolean;
+    known_valid: boolean;
+    known_cell: cell_t;
+  end;
+
   engine_t: record
-    -- descriptor read register, shared by the fetch and the lookahead
+    -- descriptor read register, shared by the fetch and the lookaheads
     read_valid: boolean;
     read_cell: cell_t;
     read_kind: kind_t;
+    read_slot: class_t;
     read_wait: 0..READ_WAIT_LIMIT;
     data_valid: boolean;
     return_kind: kind_t;
+    return_slot: class_t;
     return_cell: cell_t;
     data_next: cell_t;
     data_behind: count_t;
@@ -100,23 +118,13 @@ type
     departures: flight_t;
     rd_req: boolean;
     req_cell: cell_t;
-    known_valid: boolean;  -- first descriptor of the next head handed back, kept for its grant
-    known_cell: cell_t;
     depart_valid: boolean;
     depart_cell: cell_t;
 
-    -- lookahead slot
-    ahead_state: ahead_t;
-    after: cell_t;
-    target: cell_t;
-    ahead_behind: count_t;
-    ahead_next: cell_t;
-    first_link: cell_t;
-    first_link_seen: boolean;
-    ahead_busy: boolean;
-    ahead_stale: boolean;
-    next_owed: boolean;
+    -- lookahead slots and the next head, one a cycle
+    slot: array [class_t] of slot_t;
     next_valid: boolean;
+    next_class: class_t;
     next_cell: cell_t;
     next_behind: count_t;
   end;
@@ -182,13 +190,15 @@ begin
   return n;
 end;
 
--- The lookahead can still name a granted cell after it is freed, while its next head waits for
--- a read. That cell is taken first, the worst case, and every other free cell is unnamed.
+-- A lookahead can still name a granted cell after it is freed, while its next head waits for a
+-- read. Such a cell is taken first, the worst case, and every other free cell is unnamed.
 function free_cell(): cell_t;
 begin
-  if engine.ahead_state != AHEAD_IDLE then
-    if shadow[engine.after].life = FREE then return engine.after; endif;
-  endif;
+  for k: class_t do
+    if engine.slot[k].ahead_state != AHEAD_IDLE then
+      if shadow[engine.slot[k].after].life = FREE then return engine.slot[k].after; endif;
+    endif;
+  endfor;
   for c: cell_t do
     if shadow[c].life = FREE then return c; endif;
   endfor;
@@ -208,8 +218,8 @@ procedure extract(p: port_t; k: class_t);
 var c: cell_t;
 begin
   c := free_cell();
-  cover "a cell that the lookahead still names is used again"
-    engine.ahead_state != AHEAD_IDLE & engine.after = c;
+  cover "a cell that a lookahead still names is used again"
+    exists k: class_t do engine.slot[k].ahead_state != AHEAD_IDLE & engine.slot[k].after = c endexists;
   set_life(c, FREE, OPEN);
   shadow[c].class := k;
   if k = NP then shadow[c].flit_posted := ingress[p].open[P].count; endif;
@@ -316,7 +326,6 @@ end;
 function port_ready(): boolean;
 begin
   return !scheduler.rd_start
-       & !scheduler.fetch_pending
        & !scheduler.link_valid
        & !in_flight_full();
 end;
@@ -420,7 +429,9 @@ begin
   endif;
 
   cover "the in-flight limit holds back a grant"
-    in_flight_full() & (s.head_valid[P] | s.head_valid[NP]) & !s.rd_start & !s.fetch_pending;
+    in_flight_full() & (s.head_valid[P] | s.head_valid[NP]) & !s.rd_start;
+  cover "a class is granted while the other waits for its next head"
+    g != 0 & s.fetch_pending[g = 1 ? NP : P];
 
   -- grant, decided before the splice is applied
   granted := g != 0;
@@ -432,11 +443,11 @@ begin
   if splicing then commit_records(sp, sk); endif;
 
   -- counts and heads
-  next_here := e.next_valid & s.fetch_pending;
+  next_here := e.next_valid & s.fetch_pending[e.next_class];
   if e.next_valid then
-    assert s.fetch_pending "next head that nobody waits for";
+    assert s.fetch_pending[e.next_class] "next head that nobody waits for";
     assert !isundefined(e.next_cell) "next head read before its link is visible";
-    assert shadow[e.next_cell].life = QUEUED & shadow[e.next_cell].class = s.fetch_class
+    assert shadow[e.next_cell].life = QUEUED & shadow[e.next_cell].class = e.next_class
            & shadow[e.next_cell].position = 0 "next head is not the TLP behind the granted one";
   endif;
 
@@ -447,7 +458,7 @@ begin
     if (splicing & sk = k & s.count[k] = 0) then
       n.head_valid[k] := true;
       n.head[k] := splice_head;
-    elsif next_here & s.fetch_class = k then
+    elsif next_here & e.next_class = k then
       n.head_valid[k] := true;
       n.head[k] := e.next_cell;
     elsif granted & gk = k then
@@ -483,7 +494,7 @@ begin
   elsif list_head then
     n.head_np := 0;
     n.head_counts_held := true;
-  elsif next_here & s.fetch_class = P & !(FREEZE_BYPASS & s.head_counts_held) then
+  elsif next_here & e.next_class = P & !(FREEZE_BYPASS & s.head_counts_held) then
     assert !isundefined(e.next_behind) "ordering count read before it is visible";
     n.head_np := e.next_behind;
   elsif granted & gk = P then
@@ -517,15 +528,15 @@ begin
   n.rd_start := granted;
   if granted then
     n.rd_cell := s.head[gk];
+    n.rd_class := gk;
     n.rd_want_next := s.count[gk] != 1;
-    n.fetch_pending := s.count[gk] != 1;
-    n.fetch_class := gk;
+    n.fetch_pending[gk] := s.count[gk] != 1;
   else
     undefine n.rd_cell;
+    undefine n.rd_class;
     n.rd_want_next := false;
-    if e.next_valid then n.fetch_pending := false; endif;
   endif;
-  if !n.fetch_pending then undefine n.fetch_class; endif;
+  if next_here then n.fetch_pending[e.next_class] := false; endif;
 
   assert s.in_flight + (granted ? 1 : 0) >= (e.depart_valid ? 1 : 0) "departure of a TLP never granted";
   n.in_flight := s.in_flight + (granted ? 1 : 0) - (e.depart_valid ? 1 : 0);
@@ -559,80 +570,68 @@ end;
 -- One cycle of gw_egress_engine with one-cell TLPs, from its registers and the scheduler's
 -- outputs at the start of the cycle. The descriptor store answers a read in the cycle it is
 -- presented unless it stalls, and the data comes back the cycle after with every descriptor
--- write made before that cycle.
+-- write made before that cycle. Each class has its own lookahead slot (gw_egress_lookahead).
 procedure engine_cycle(var e: engine_t; var s: scheduler_t; stall: boolean; rd_grant: boolean);
 var n: engine_t;
 var ack: boolean;
 var read_free: boolean;
 var fetch_return: boolean;
-var ahead_return: boolean;
 var start_direct: boolean;
 var granted_pop: boolean;
 var fetch_now: boolean;
-var state: ahead_t;
-var grant_hit: boolean;
-var owed: boolean;
-var retarget: boolean;
-var drop_chain: boolean;
-var after_link_hit: boolean;
-var first_link_hit: boolean;
-var target_link_hit: boolean;
-var target_count_hit: boolean;
-var target_next: cell_t;
-var ahead_changed: boolean;
-var ahead_use: boolean;
-var first_seen: boolean;
-var first_target: cell_t;
-var deliver_full: boolean;
-var deliver_word: boolean;
-var deliver: boolean;
-var new_next: cell_t;
-var ahead_now: boolean;
-var ahead_request: boolean;
-var ahead_read_cell: cell_t;
-var direct_fetch: boolean;
-var take_ahead: boolean;
-var take_fetch: boolean;
-var ahead_issue: boolean;
 var fetch_free: boolean;
 var known_hit: boolean;
 var desc_room: boolean;
 var fetch_cell: cell_t;
 var raise: boolean;
+var state: array [class_t] of ahead_t;
+var grant: array [class_t] of boolean;
+var own_return: array [class_t] of boolean;
+var grant_hit: array [class_t] of boolean;
+var owed: array [class_t] of boolean;
+var retarget: array [class_t] of boolean;
+var drop_chain: array [class_t] of boolean;
+var after_link_hit: array [class_t] of boolean;
+var first_link_hit: array [class_t] of boolean;
+var target_link_hit: array [class_t] of boolean;
+var target_count_hit: array [class_t] of boolean;
+var target_next: array [class_t] of cell_t;
+var ahead_changed: array [class_t] of boolean;
+var ahead_use: array [class_t] of boolean;
+var first_seen: array [class_t] of boolean;
+var first_target: array [class_t] of cell_t;
+var deliver_full: array [class_t] of boolean;
+var deliver_word: array [class_t] of boolean;
+var deliver: array [class_t] of boolean;
+var new_next: array [class_t] of cell_t;
+var ahead_now: array [class_t] of boolean;
+var ahead_request: array [class_t] of boolean;
+var ahead_read_cell: array [class_t] of cell_t;
+var ahead_issue: array [class_t] of boolean;
+var any_full: boolean;
+var any_now: boolean;
+var any_request: boolean;
+var pick: class_t;
+var pick_owed: boolean;
+var direct_fetch: boolean;
+var take_ahead: boolean;
+var take_fetch: boolean;
+var delivered: boolean;
+var dk: class_t;
 begin
   n := e;
-  state := e.ahead_state;
 
   -- descriptor read register
   ack := e.read_valid & !stall;
   read_free := !e.read_valid | ack;
   fetch_return := e.data_valid & e.return_kind = KIND_FETCH;
-  ahead_return := e.data_valid & e.return_kind = KIND_WORD;
-
-  -- lookahead snoops
-  grant_hit := s.rd_start & state != AHEAD_IDLE & same(e.after, s.rd_cell);
-  owed := e.next_owed | (s.rd_start & s.rd_want_next);
-  retarget := s.rd_start & s.rd_want_next & !grant_hit;
-  drop_chain := s.rd_start & !s.rd_want_next & grant_hit;
-  after_link_hit := s.link_valid & same(s.link_cell, e.after) & (state = AHEAD_WORD | state = AHEAD_FULL)
-                  & (OWED_HEAD_SNOOP | !owed);
-  first_link_hit := s.link_valid & same(s.link_cell, e.after) & state = AHEAD_FIRST;
-  target_link_hit := s.link_valid & same(s.link_cell, e.target);
-  target_count_hit := COUNT_SNOOP & s.count_valid & same(s.count_cell, e.target);
-  if target_link_hit then target_next := s.link_next; else copy_cell(target_next, e.ahead_next); endif;
-
-  -- The kept descriptor is that of the last next head handed back, and every grant that retargets
-  -- the lookahead is followed by a delivery before the next grant, so a retargeting grant never
-  -- names it. The slot then always learns its head's link from a fetch.
-  assert !(retarget & e.known_valid & same(e.known_cell, s.rd_cell))
-    "a grant that retargets the lookahead takes the kept descriptor";
 
   -- Cell fetch. With one-cell TLPs every fetch ends at its return, and the next one is issued in
-  -- that cycle. A grant of the head that the lookahead handed back takes its kept first
+  -- that cycle. A grant of the head that its class's lookahead handed back takes the kept first
   -- descriptor and reads nothing.
   fetch_free := !e.fetch_active | fetch_return;
-  known_hit := s.rd_start & e.known_valid & same(e.known_cell, s.rd_cell) & e.granted_count = 0
-             & !e.fetch_active & e.ready_count != READY_DEPTH;
+  known_hit := s.rd_start & e.slot[s.rd_class].known_valid & same(e.slot[s.rd_class].known_cell, s.rd_cell)
+             & e.granted_count = 0 & !e.fetch_active & e.ready_count != READY_DEPTH;
   start_direct := s.rd_start & !known_hit & e.granted_count = 0 & fetch_free;
   granted_pop := fetch_free & e.granted_count != 0;
   desc_room := e.ready_count + (fetch_return ? 1 : 0) < READY_DEPTH;
@@ -645,50 +644,107 @@ begin
   endif;
   fetch_now := desc_room & ((e.fetch_active & !e.fetch_busy) | granted_pop | start_direct);
 
-  ahead_changed := retarget | drop_chain | after_link_hit
-                 | (state = AHEAD_WORD & (target_link_hit | target_count_hit));
-  ahead_use := ahead_return & !e.ahead_stale & !ahead_changed;
-  first_seen := state = AHEAD_FIRST & fetch_return & e.fetch_first
-              & same(e.return_cell, e.after) & !retarget;
-  if first_link_hit then
-    first_target := s.link_next;
-  elsif e.first_link_seen then
-    first_target := e.first_link;
-  else
-    copy_cell(first_target, e.data_next);
-  endif;
+  -- lookahead snoops, per slot
+  for k: class_t do
+    state[k] := e.slot[k].ahead_state;
+    grant[k] := s.rd_start & s.rd_class = k;
+    own_return[k] := e.data_valid & e.return_kind = KIND_WORD & e.return_slot = k;
+    grant_hit[k] := grant[k] & state[k] != AHEAD_IDLE & same(e.slot[k].after, s.rd_cell);
+    owed[k] := e.slot[k].next_owed | (grant[k] & s.rd_want_next);
+    retarget[k] := grant[k] & s.rd_want_next & !grant_hit[k];
+    drop_chain[k] := grant[k] & !s.rd_want_next & grant_hit[k];
+    after_link_hit[k] := s.link_valid & same(s.link_cell, e.slot[k].after)
+                       & (state[k] = AHEAD_WORD | state[k] = AHEAD_FULL) & (OWED_HEAD_SNOOP | !owed[k]);
+    first_link_hit[k] := s.link_valid & same(s.link_cell, e.slot[k].after) & state[k] = AHEAD_FIRST;
+    target_link_hit[k] := s.link_valid & same(s.link_cell, e.slot[k].target);
+    target_count_hit[k] := COUNT_SNOOP & s.count_valid & same(s.count_cell, e.slot[k].target);
+    if target_link_hit[k] then
+      target_next[k] := s.link_next;
+    else
+      copy_cell(target_next[k], e.slot[k].ahead_next);
+    endif;
 
-  -- delivery of the next head
-  deliver_full := (e.next_owed | (grant_hit & s.rd_want_next)) & state = AHEAD_FULL & !after_link_hit;
-  deliver_word := e.next_owed & state = AHEAD_WORD & ahead_use;
-  deliver := deliver_full | deliver_word;
-  if deliver_word then copy_cell(new_next, e.data_next); else copy_cell(new_next, target_next); endif;
+    -- The kept descriptor is that of the last next head that the slot handed back, and every
+    -- grant that retargets the slot is followed by a delivery before the next grant of its class,
+    -- so a retargeting grant never names it. The slot then always learns its head's link from a
+    -- fetch.
+    assert !(retarget[k] & e.slot[k].known_valid & same(e.slot[k].known_cell, s.rd_cell))
+      "a grant that retargets a lookahead takes the kept descriptor";
 
-  -- read arbitration
-  ahead_now := deliver | first_seen;
-  if deliver then
-    copy_cell(ahead_read_cell, new_next);
-  elsif first_seen then
-    copy_cell(ahead_read_cell, first_target);
+    -- Only a head that came with a splice misses its lookahead, and its slot is then idle.
+    assert !(retarget[k] & state[k] != AHEAD_IDLE) "a grant misses a lookahead in use";
+
+    ahead_changed[k] := retarget[k] | drop_chain[k] | after_link_hit[k]
+                      | (state[k] = AHEAD_WORD & (target_link_hit[k] | target_count_hit[k]));
+    ahead_use[k] := own_return[k] & !e.slot[k].ahead_stale & !ahead_changed[k];
+    first_seen[k] := state[k] = AHEAD_FIRST & fetch_return & e.fetch_first
+                   & same(e.return_cell, e.slot[k].after) & !retarget[k];
+    if first_link_hit[k] then
+      first_target[k] := s.link_next;
+    elsif e.slot[k].first_link_seen then
+      first_target[k] := e.slot[k].first_link;
+    else
+      copy_cell(first_target[k], e.data_next);
+    endif;
+
+    deliver_full[k] := (e.slot[k].next_owed | (grant_hit[k] & s.rd_want_next)) & state[k] = AHEAD_FULL
+                     & !after_link_hit[k];
+    deliver_word[k] := e.slot[k].next_owed & state[k] = AHEAD_WORD & ahead_use[k];
+  endfor;
+
+  -- One next head a cycle: a slot that delivers from its full state first, Posted first, and a
+  -- slot whose descriptor comes back in that cycle goes full and delivers in the next.
+  any_full := deliver_full[P] | deliver_full[NP];
+  deliver[P] := deliver_full[P] | (deliver_word[P] & !any_full);
+  deliver[NP] := (deliver_full[NP] & !deliver_full[P]) | (deliver_word[NP] & !any_full);
+  assert !(deliver[P] & deliver[NP]) "two next heads in one cycle";
+  cover "two next heads are ready in one cycle"
+    (deliver_full[P] | deliver_word[P]) & (deliver_full[NP] | deliver_word[NP]);
+
+  for k: class_t do
+    if deliver_word[k] then copy_cell(new_next[k], e.data_next); else copy_cell(new_next[k], target_next[k]); endif;
+    ahead_now[k] := deliver[k] | first_seen[k];
+    if deliver[k] then
+      copy_cell(ahead_read_cell[k], new_next[k]);
+    elsif first_seen[k] then
+      copy_cell(ahead_read_cell[k], first_target[k]);
+    else
+      copy_cell(ahead_read_cell[k], e.slot[k].target);
+    endif;
+    ahead_request[k] := ahead_now[k] | (!e.slot[k].ahead_busy & state[k] = AHEAD_WORD);
+  endfor;
+
+  -- read arbitration: a slot's read issued at once, a fetch that starts with its grant, a slot
+  -- whose answer is owed, the cell fetch, then a slot that reads ahead
+  any_now := ahead_now[P] | ahead_now[NP];
+  any_request := ahead_request[P] | ahead_request[NP];
+  pick_owed := false;
+  if any_now then
+    pick := (ahead_now[P] ? P : NP);
+  elsif (ahead_request[P] & e.slot[P].next_owed) | (ahead_request[NP] & e.slot[NP].next_owed) then
+    pick := ((ahead_request[P] & e.slot[P].next_owed) ? P : NP);
+    pick_owed := true;
   else
-    copy_cell(ahead_read_cell, e.target);
+    pick := (ahead_request[P] ? P : NP);
   endif;
-  ahead_request := ahead_now | (!e.ahead_busy & state = AHEAD_WORD);
-  direct_fetch := start_direct & !ahead_now & desc_room;
-  take_ahead := ahead_now | (ahead_request & !direct_fetch & (e.next_owed | !fetch_now));
+  direct_fetch := start_direct & !any_now & desc_room;
+  take_ahead := any_now | (any_request & !direct_fetch & (pick_owed | !fetch_now));
   take_fetch := !take_ahead & fetch_now;
+  cover "the two lookaheads want the read register in one cycle" ahead_request[P] & ahead_request[NP];
 
   if read_free then
     n.read_valid := take_ahead | take_fetch;
     n.read_wait := 0;
     if take_ahead then
-      copy_cell(n.read_cell, ahead_read_cell);
+      copy_cell(n.read_cell, ahead_read_cell[pick]);
       n.read_kind := KIND_WORD;
+      n.read_slot := pick;
     elsif take_fetch then
       copy_cell(n.read_cell, fetch_cell);
       n.read_kind := KIND_FETCH;
+      undefine n.read_slot;
     endif;
-    if !n.read_valid then undefine n.read_cell; undefine n.read_kind; endif;
+    if !n.read_valid then undefine n.read_cell; undefine n.read_kind; undefine n.read_slot; endif;
   else
     n.read_wait := e.read_wait + 1;
   endif;
@@ -696,6 +752,7 @@ begin
   n.data_valid := ack;
   if ack then
     n.return_kind := e.read_kind;
+    if e.read_kind = KIND_WORD then n.return_slot := e.read_slot; else undefine n.return_slot; endif;
     copy_cell(n.return_cell, e.read_cell);
     if isundefined(e.read_cell) then
       undefine n.data_next;
@@ -709,6 +766,7 @@ begin
     if e.read_kind = KIND_FETCH then undefine n.data_behind; else undefine n.return_cell; endif;
   else
     undefine n.return_kind;
+    undefine n.return_slot;
     undefine n.return_cell;
     undefine n.data_next;
     undefine n.data_behind;
@@ -785,99 +843,115 @@ begin
   n.depart_valid := rd_grant;
   if rd_grant then n.depart_cell := e.req_cell; else undefine n.depart_cell; endif;
 
-  -- kept first descriptor of the next head
-  if deliver then
-    n.known_valid := true;
-    n.known_cell := e.target;
-  elsif s.rd_start & e.known_valid & same(e.known_cell, s.rd_cell) then
-    n.known_valid := false;
-    undefine n.known_cell;
-  endif;
+  -- slots
+  for k: class_t do
+    -- kept first descriptor of the next head
+    if deliver[k] then
+      n.slot[k].known_valid := true;
+      n.slot[k].known_cell := e.slot[k].target;
+    elsif grant[k] & e.slot[k].known_valid & same(e.slot[k].known_cell, s.rd_cell) then
+      n.slot[k].known_valid := false;
+      undefine n.slot[k].known_cell;
+    endif;
 
-  -- lookahead reads in flight
-  ahead_issue := read_free & take_ahead;
-  if ahead_issue then
-    n.ahead_busy := true;
-  elsif ahead_return then
-    n.ahead_busy := false;
-  endif;
-  if ahead_return then
-    n.ahead_stale := false;
-  elsif ahead_changed & (e.ahead_busy | ahead_issue) then
-    n.ahead_stale := true;
-  endif;
+    -- reads in flight
+    ahead_issue[k] := read_free & take_ahead & pick = k;
+    if ahead_issue[k] then
+      n.slot[k].ahead_busy := true;
+    elsif own_return[k] then
+      n.slot[k].ahead_busy := false;
+    endif;
+    if own_return[k] then
+      n.slot[k].ahead_stale := false;
+    elsif ahead_changed[k] & (e.slot[k].ahead_busy | ahead_issue[k]) then
+      n.slot[k].ahead_stale := true;
+    endif;
 
-  -- lookahead state
-  n.next_owed := owed & !deliver;
-  if first_link_hit then
-    n.first_link := s.link_next;
-    n.first_link_seen := true;
-  endif;
-  if retarget then
-    n.ahead_state := AHEAD_FIRST;
-    n.after := s.rd_cell;
-    n.first_link_seen := false;
-  elsif drop_chain then
-    n.ahead_state := AHEAD_IDLE;
-  elsif deliver then
-    assert !isundefined(e.target) "next head delivered before its link is visible";
-    n.after := e.target;
-    copy_cell(n.target, new_next);
-    n.ahead_state := AHEAD_WORD;
-  elsif after_link_hit then
-    n.target := s.link_next;
-    n.ahead_state := AHEAD_WORD;
-  elsif first_seen then
-    copy_cell(n.target, first_target);
-    n.ahead_state := AHEAD_WORD;
-  elsif ahead_use & state = AHEAD_WORD then
-    n.ahead_state := AHEAD_FULL;
-  endif;
+    -- slot state
+    n.slot[k].next_owed := owed[k] & !deliver[k];
+    if first_link_hit[k] then
+      n.slot[k].first_link := s.link_next;
+      n.slot[k].first_link_seen := true;
+    endif;
+    if retarget[k] then
+      n.slot[k].ahead_state := AHEAD_FIRST;
+      n.slot[k].after := s.rd_cell;
+      n.slot[k].first_link_seen := false;
+    elsif drop_chain[k] then
+      n.slot[k].ahead_state := AHEAD_IDLE;
+    elsif deliver[k] then
+      assert !isundefined(e.slot[k].target) "next head delivered before its link is visible";
+      n.slot[k].after := e.slot[k].target;
+      copy_cell(n.slot[k].target, new_next[k]);
+      n.slot[k].ahead_state := AHEAD_WORD;
+    elsif after_link_hit[k] then
+      n.slot[k].target := s.link_next;
+      n.slot[k].ahead_state := AHEAD_WORD;
+    elsif first_seen[k] then
+      copy_cell(n.slot[k].target, first_target[k]);
+      n.slot[k].ahead_state := AHEAD_WORD;
+    elsif ahead_use[k] & state[k] = AHEAD_WORD then
+      n.slot[k].ahead_state := AHEAD_FULL;
+    endif;
 
-  -- fields of the TLP behind, kept current by the snoops
-  if ahead_use & state = AHEAD_WORD then
-    copy_count(n.ahead_behind, e.data_behind);
-    copy_cell(n.ahead_next, e.data_next);
-  elsif state = AHEAD_FULL then
-    if target_link_hit then n.ahead_next := s.link_next; endif;
-    if target_count_hit then n.ahead_behind := s.count_np; endif;
-  endif;
+    -- fields of the TLP behind, kept current by the snoops
+    if ahead_use[k] & state[k] = AHEAD_WORD then
+      copy_count(n.slot[k].ahead_behind, e.data_behind);
+      copy_cell(n.slot[k].ahead_next, e.data_next);
+    elsif state[k] = AHEAD_FULL then
+      if target_link_hit[k] then n.slot[k].ahead_next := s.link_next; endif;
+      if target_count_hit[k] then n.slot[k].ahead_behind := s.count_np; endif;
+    endif;
 
-  n.next_valid := deliver;
-  if deliver then
-    n.next_cell := e.target;
-    if deliver_word then
+    -- fields that the new state does not use
+    if n.slot[k].ahead_state = AHEAD_IDLE then undefine n.slot[k].after; endif;
+    if n.slot[k].ahead_state = AHEAD_IDLE | n.slot[k].ahead_state = AHEAD_FIRST then
+      undefine n.slot[k].target;
+    endif;
+    if n.slot[k].ahead_state != AHEAD_FULL then
+      undefine n.slot[k].ahead_behind;
+      undefine n.slot[k].ahead_next;
+    endif;
+    if n.slot[k].ahead_state != AHEAD_FIRST | !n.slot[k].first_link_seen then
+      undefine n.slot[k].first_link;
+      n.slot[k].first_link_seen := false;
+    endif;
+  endfor;
+
+  -- next head
+  delivered := deliver[P] | deliver[NP];
+  dk := (deliver[P] ? P : NP);
+  n.next_valid := delivered;
+  if delivered then
+    n.next_class := dk;
+    n.next_cell := e.slot[dk].target;
+    if deliver_word[dk] then
       copy_count(n.next_behind, e.data_behind);
-    elsif target_count_hit then
+    elsif target_count_hit[dk] then
       n.next_behind := s.count_np;
     else
-      copy_count(n.next_behind, e.ahead_behind);
+      copy_count(n.next_behind, e.slot[dk].ahead_behind);
     endif;
   else
+    undefine n.next_class;
     undefine n.next_cell;
     undefine n.next_behind;
   endif;
 
-  -- fields that the new state does not use
-  if n.ahead_state = AHEAD_IDLE then undefine n.after; endif;
-  if n.ahead_state = AHEAD_IDLE | n.ahead_state = AHEAD_FIRST then undefine n.target; endif;
-  if n.ahead_state != AHEAD_FULL then undefine n.ahead_behind; undefine n.ahead_next; endif;
-  if n.ahead_state != AHEAD_FIRST | !n.first_link_seen then
-    undefine n.first_link;
-    n.first_link_seen := false;
-  endif;
-
   -- collisions that the run must reach
-  cover "a link write retargets the lookahead" after_link_hit;
-  cover "a count write reaches the full lookahead" state = AHEAD_FULL & target_count_hit;
-  cover "a snoop makes a lookahead read stale" (after_link_hit | target_link_hit | target_count_hit)
-        & ahead_changed & (e.ahead_busy | ahead_issue);
-  cover "the next head comes from the full lookahead" deliver_full & grant_hit;
-  cover "the next head comes from a fresh read" deliver_word;
-  cover "a grant of another class retargets the lookahead" retarget & e.ahead_state != AHEAD_IDLE;
-  cover "the lookahead waits for the read register" ahead_request & !ahead_issue;
+  cover "a link write retargets a lookahead" after_link_hit[P] | after_link_hit[NP];
+  cover "a count write reaches the full Posted lookahead" state[P] = AHEAD_FULL & target_count_hit[P];
+  cover "a snoop makes a lookahead read stale"
+    exists k: class_t do
+      (after_link_hit[k] | target_link_hit[k] | target_count_hit[k]) & ahead_changed[k]
+      & (e.slot[k].ahead_busy | ahead_issue[k])
+    endexists;
+  cover "the next head comes from a full lookahead" (deliver_full[P] & grant_hit[P]) | (deliver_full[NP] & grant_hit[NP]);
+  cover "the next head comes from a fresh read" deliver_word[P] | deliver_word[NP];
+  cover "a grant of a head that came with a splice walks its chain" retarget[P] | retarget[NP];
+  cover "a lookahead waits for the read register"
+    (ahead_request[P] & !ahead_issue[P]) | (ahead_request[NP] & !ahead_issue[NP]);
   cover "a grant takes the kept first descriptor" known_hit;
-
 
   engine := n;
 end;
@@ -989,7 +1063,7 @@ begin
   scheduler.rd_start := false;
   scheduler.rd_want_next := false;
   scheduler.in_flight := 0;
-  scheduler.fetch_pending := false;
+  for k: class_t do scheduler.fetch_pending[k] := false; endfor;
   scheduler.returns := 0;
   scheduler.link_valid := false;
   scheduler.count_valid := false;
@@ -1005,13 +1079,15 @@ begin
   engine.ready_count := 0;
   engine.departures := 0;
   engine.rd_req := false;
-  engine.known_valid := false;
   engine.depart_valid := false;
-  engine.ahead_state := AHEAD_IDLE;
-  engine.first_link_seen := false;
-  engine.ahead_busy := false;
-  engine.ahead_stale := false;
-  engine.next_owed := false;
+  for k: class_t do
+    engine.slot[k].ahead_state := AHEAD_IDLE;
+    engine.slot[k].first_link_seen := false;
+    engine.slot[k].ahead_busy := false;
+    engine.slot[k].ahead_stale := false;
+    engine.slot[k].next_owed := false;
+    engine.slot[k].known_valid := false;
+  endfor;
   engine.next_valid := false;
 
   extracted := 0;
@@ -1021,7 +1097,7 @@ invariant "queued TLPs match the queue counts"
   forall k: class_t do scheduler.count[k] = queued(k) endforall;
 
 -- Free cells are interchangeable only while no register names one, which the symmetry
--- reduction over cells relies on. The lookahead's head is the exception handled in free_cell.
+-- reduction over cells relies on. The lookaheads' heads are the exception handled in free_cell.
 function names_free(var c: cell_t): boolean;
 begin
   return !isundefined(c) & shadow[c].life = FREE;
@@ -1035,9 +1111,12 @@ invariant "no register names a free cell"
     | exists i: 0..READY_DEPTH-1 do names_free(engine.ready[i]) endexists
     | names_free(engine.read_cell) | names_free(engine.return_cell) | names_free(engine.data_next)
     | names_free(engine.fetch_cell) | names_free(engine.depart_cell) | names_free(engine.req_cell)
-    | (engine.known_valid & names_free(engine.known_cell))
-    | names_free(engine.target) | names_free(engine.ahead_next)
-    | names_free(engine.first_link) | names_free(engine.next_cell)
+    | exists k: class_t do
+        (engine.slot[k].known_valid & names_free(engine.slot[k].known_cell))
+        | names_free(engine.slot[k].target) | names_free(engine.slot[k].ahead_next)
+        | names_free(engine.slot[k].first_link)
+      endexists
+    | names_free(engine.next_cell)
     | exists c: cell_t do shadow[c].life != FREE & names_free(desc[c].next) endexists);
 
 invariant "granted TLPs match the in-flight count"
@@ -1045,17 +1124,30 @@ invariant "granted TLPs match the in-flight count"
 
 -- A full slot must hold what a read of the descriptors would give now: the TLP linked behind its
 -- head, with that TLP's counts and link. A head that is still the tail of its queue has no
--- successor yet, and neither has the slot.
-invariant "the lookahead is never stale"
-  engine.ahead_state = AHEAD_FULL ->
-    (shadow[engine.after].life = QUEUED
-     | (shadow[engine.after].life = GRANTED
-        & (engine.next_owed | (scheduler.rd_start & scheduler.rd_cell = engine.after))))
-    & (isundefined(desc[engine.after].next)
-       ? isundefined(engine.target)
-       : (same(engine.target, desc[engine.after].next)
-          & engine.ahead_behind = desc[engine.target].behind
-          & (isundefined(desc[engine.target].next)
-             ? isundefined(engine.ahead_next)
-             : same(engine.ahead_next, desc[engine.target].next))));
+-- successor yet, and neither has the slot. A slot whose delivery waits a cycle for another
+-- class's may find its head already freed, and then holds the queued head of its class.
+function target_fields_ok(k: class_t): boolean;
+begin
+  return engine.slot[k].ahead_behind = desc[engine.slot[k].target].behind
+       & (isundefined(desc[engine.slot[k].target].next)
+          ? isundefined(engine.slot[k].ahead_next)
+          : same(engine.slot[k].ahead_next, desc[engine.slot[k].target].next));
+end;
 
+invariant "no lookahead is ever stale"
+  forall k: class_t do
+    engine.slot[k].ahead_state = AHEAD_FULL ->
+      (shadow[engine.slot[k].after].life = FREE
+       ? (engine.slot[k].next_owed
+          & !isundefined(engine.slot[k].target)
+          & shadow[engine.slot[k].target].life = QUEUED
+          & shadow[engine.slot[k].target].class = k
+          & shadow[engine.slot[k].target].position = 0
+          & target_fields_ok(k))
+       : ((shadow[engine.slot[k].after].life = QUEUED
+           | (shadow[engine.slot[k].after].life = GRANTED
+              & (engine.slot[k].next_owed | (scheduler.rd_start & scheduler.rd_cell = engine.slot[k].after))))
+          & (isundefined(desc[engine.slot[k].after].next)
+             ? isundefined(engine.slot[k].target)
+             : (same(engine.slot[k].target, desc[engine.slot[k].after].next) & target_fields_ok(k)))))
+  endforall;

@@ -333,11 +333,13 @@ module gw_egress_lookahead (
     end
   end
 
-  // A grant that retargets the slot never names the kept descriptor, because a delivery follows
-  // every such grant before the next one of the class, so the slot always learns its head's link
-  // from a fetch.
+  // Only a head that came with a splice misses the slot, which is then idle. A grant that
+  // retargets the slot never names the kept descriptor, because a delivery follows every such
+  // grant before the next one of the class, so the slot always learns its head's link from a
+  // fetch.
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
+      assert (!(retarget && state_q != AHEAD_IDLE));
       assert (!(retarget && known_valid && known_cell == grant_cell));
     end
   end
