@@ -1121,19 +1121,19 @@ landing buffer and FIFO, so its read, and every TLP behind it, would wait until 
 (run 034).
 
 A grant needs the next head of its class, whose cell and credits come from that TLP's first
-descriptor, so a queue is a chain of descriptor reads. The read engine therefore keeps a lookahead
-for each class, the first descriptor of the TLP behind that class's head. When the head is granted,
-the engine hands that TLP back, with its class, as the class's new head in the cycle after the grant
-and at once reads the descriptor of the TLP behind it. One class can thus be granted a one-cell TLP
-every three cycles. The other classes are granted while one class waits for its next head, so a port
-grants a one-cell TLP every two cycles in any mix of classes. The engine hands back one head a cycle,
-and a head that is ready in the same cycle as another follows one cycle later. For each class the
-engine keeps the first descriptor of the head it handed back, and when that TLP is granted with no
-other TLP waiting for its cells, its first cell is taken from there without a second read. A one-cell
-TLP from a lookahead therefore costs one descriptor read, not two. Up to six TLPs may be granted and
-not yet have their credits back. The engine passes the ingress port, class and credits of each
-granted TLP from its first descriptor to the scheduler, which keeps them in one queue of six until
-the credits are returned. A departure marks the oldest entry as gone, since TLPs depart in grant
+descriptor, so a queue is a chain of descriptor reads. The read engine therefore keeps a lookahead for
+each class, the first descriptor of the TLP behind that class's head. When the head is granted, the
+engine hands that TLP back, with its class, as the class's new head in the cycle after the grant and
+at once reads the descriptor of the TLP behind it. One class can thus be granted a one-cell TLP every
+three cycles. The other classes are granted while one class waits for its next head, so a port whose
+queues hold two or three classes can grant a one-cell TLP every two cycles. The engine hands back one
+head a cycle, and a head that is ready in the same cycle as another follows one cycle later. For each
+class the engine keeps the first descriptor of the head it handed back, and when that TLP is granted
+with no other TLP waiting for its cells, its first cell is taken from there without a second read. A
+one-cell TLP from a lookahead therefore costs one descriptor read, not two. Up to six TLPs may be
+granted and not yet have their credits back. The engine passes the ingress port, class and credits of
+each granted TLP from its first descriptor to the scheduler, which keeps them in one queue of six
+until the credits are returned. A departure marks the oldest entry as gone, since TLPs depart in grant
 order, and gone entries return their credits, one per ingress port a cycle. A lookahead may read a
 descriptor before the link or count write that the queue control sends for it, so the engine snoops
 those writes of its own port: a link write to the head's last cell replaces the TLP behind it, and a
