@@ -141,7 +141,8 @@ bench-partition:
 # top sends the units of each TLP. The sign-off bench may not look inside dut, so this is a build
 # of its own, with every run of design.json at the sign-off's seed.
 PACE_DIR ?= build/bench/pace
-PACE_TESTS ?= $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+# A run with more plusargs than its test name keeps them, joined to the name by @.
+PACE_TESTS ?= $(shell python3 -c "import json; print(' '.join(a.replace('+test=', '').replace(' ', '@') for a in json.load(open('design.json'))['bench']['plusargs']))")
 PACE_FILES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))") \
   tb/pace/egress_pace_pkg.sv tb/pace/tb_egress_monitor.sv tb/pace/egress_pace_tb.sv
 
@@ -151,8 +152,9 @@ bench-egress-pace:
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
 	  --threads 1 --build-jobs 3 --top-module egress_pace_tb --Mdir $(PACE_DIR) -o egress_pace_tb $(PACE_FILES) \
 	  > $(PACE_DIR)/build.log 2>&1 || { tail -20 $(PACE_DIR)/build.log; exit 1; }
-	@for test in $(PACE_TESTS); do \
-	  $(PACE_DIR)/egress_pace_tb +verilator+seed+1 +test=$$test +period_ns=1 > $(PACE_DIR)/$$test.log 2>&1; \
+	@for run in $(PACE_TESTS); do \
+	  test=$${run%%@*}; \
+	  $(PACE_DIR)/egress_pace_tb +verilator+seed+1 +test=$$test $$(echo "$${run#$$test}" | tr '@' ' ') +period_ns=1 > $(PACE_DIR)/$$test.log 2>&1; \
 	  echo "$$test: $$(grep -h '^BENCH' $(PACE_DIR)/$$test.log), $$(grep -h '^EGRESS LATENESS' $(PACE_DIR)/$$test.log)"; \
 	  grep -h "^EGRESS LATE \|EGRESS MODEL" $(PACE_DIR)/$$test.log | head -4; \
 	done

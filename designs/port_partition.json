@@ -89,6 +89,7 @@
       "rtl/top/engine/gw_cell_engine.sv",
       "rtl/top/engine/gw_desc_store.sv",
       "rtl/top/engine/gw_egress_engine.sv",
+      "rtl/top/engine/gw_egress_lookahead.sv",
       "rtl/top/engine/gw_engine_arbiter.sv",
       "rtl/top/engine/gw_engine_fifo.sv",
       "rtl/top/engine/gw_fix_lookup.sv",
@@ -126,7 +127,7 @@
       "+test=reset_all",
       "+test=overload",
       "+test=credits_full_rate",
-      "+test=egress_burst",
+      "+test=egress_burst +class_mix",
       "+test=apb"
     ],
     "timescale": "1ns/1ps"
