@@ -7,6 +7,11 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 foreach port {0 1 2 3 4 5 6 7} {
   create_clock -name pclk$port -period 10000 [get_ports pclk$port]
 }
+# No top stage builds a pclk tree. Each pclk pin sits under its partition's pin and its net stays a
+# bare wire, so its propagated latency is final from the floorplan on. With an ideal pclk the timer
+# counts the partition's registers as clocked at its pin, which took 140 ps off the PIPE inputs'
+# setup at SS and gave their hold 287 ps that they do not have.
+set_propagated_clock [get_clocks pclk*]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
