@@ -60,4 +60,8 @@ without a driving cell on the clock ports. The checks at the ``core_rst_n`` and 
 reach only the reset synchronisers' asynchronous inputs, so the models give them as recovery
 checks. The top's floorplan and every later top stage read these
 views. The replay SRAMs have a typical timing view only, so the models' arcs through them are
-estimates. The GDS, the final netlist and the SPEF of each corner are in ``build/port_partition``.
+estimates. The models are written from delays without the 5% derates, so a path through a
+partition pin reads better at the top than in the partition's own sign-off, by the derate on its
+data and clock delays inside the partition (44 ps of setup at SS on the enable path of
+``pipe_tx_ready``). Only flat timing shows such a path's true slack. The GDS, the final netlist
+and the SPEF of each corner are in ``build/port_partition``.
