@@ -14,11 +14,6 @@ foreach port {0 1 2 3 4 5 6 7} {
 set_propagated_clock [get_clocks pclk*]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-# Each pclk pin drives its partition's clock pin alone, so the top builds no pclk tree and
-# the clocks are propagated from the floorplan on. With an ideal pclk the timer moves the
-# capture of every PIPE input to the partition view's earliest register (its whole
-# min_clock_tree_path) on top of a setup arc that already holds the capture clock.
-set_propagated_clock [get_clocks {pclk0 pclk1 pclk2 pclk3 pclk4 pclk5 pclk6 pclk7}]
 
 # On-chip variation
 set_timing_derate -early 0.95
