@@ -83,7 +83,9 @@ module gw_egress_engine (
   localparam int LANDING_UNITS = 20;
   localparam int FREE_DEPTH = 6;
   localparam int TLP_DEPTH = 6;
-  localparam int DESC_DEPTH = 3;
+  localparam int DESC_DEPTH = 5;
+  localparam int PLAIN_DEPTH = 3;
+  localparam int FIX_LEAD = 3;
 
   typedef enum logic [1:0] {
     KIND_FETCH,
@@ -218,8 +220,9 @@ module gw_egress_engine (
   logic        take_fetch;
   logic        fetch_later;
   logic        ahead_yield;
-  logic [1:0]  desc_count;
+  logic [2:0]  desc_count;
   logic        desc_room;
+  logic        fetch_fixable_q;
 
   // The fetch moves on to the next granted TLP in the cycle that the last descriptor of the
   // current one returns.
@@ -233,7 +236,7 @@ module gw_egress_engine (
                   && known_cell_q == rd_cell
                   && granted_count == '0
                   && !fetch_active_q
-                  && desc_count != 2'(DESC_DEPTH);
+                  && desc_count < 3'(PLAIN_DEPTH);
   assign granted_in.address = rd_cell;
   assign granted_in.discard = rd_discard;
   assign start_direct = rd_start && !known_hit && granted_count == '0 && fetch_free;
@@ -254,11 +257,13 @@ module gw_egress_engine (
   );
 
   // The next fetch is issued in the cycle that the last one returns: the next cell of the same
-  // TLP, the first cell of the next granted TLP, or a cell that waited for room.
+  // TLP, the first cell of the next granted TLP, or a cell that waited for room. The fetch runs
+  // five cells ahead for a TLP whose ingress port holds a byte-fix entry, so that each fixed
+  // cell's lookup is answered before the cell is due, and three ahead for any other.
   logic       fetch_continues;
   logic [9:0] fetch_cell;
 
-  assign desc_room = 3'(desc_count) + 3'(fetch_return) < 3'(DESC_DEPTH);
+  assign desc_room = 4'(desc_count) + 4'(fetch_return) < (fetch_fixable_q ? 4'(DESC_DEPTH) : 4'(PLAIN_DEPTH));
   assign fetch_continues = fetch_return && !word_last;
   assign fetch_cell = fetch_continues ? word_next
                     : granted_pop ? granted_head.address
@@ -314,6 +319,17 @@ module gw_egress_engine (
       fix_busy_q <= '0;
     end else begin
       fix_busy_q <= fix_busy;
+    end
+  end
+
+  // fetch depth, from the ingress port of the TLP being fetched
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_fixable_q <= 1'b0;
+    end else if (fetch_return && fetch_first_q) begin
+      fetch_fixable_q <= fix_busy_q[word_ingress];
+    end else if (known_hit) begin
+      fetch_fixable_q <= fix_busy_q[known_ingress_q];
     end
   end
 
@@ -491,19 +507,22 @@ module gw_egress_engine (
                       || (!ahead_busy_q && (ahead_state_q == AHEAD_LINK || ahead_state_q == AHEAD_WORD));
 
   // Order of the shared read register: a read the slot issues at once, a fetch that starts with
-  // its grant, the slot while its answer is owed, then the cell fetch.
+  // its grant, the slot while its answer is owed, then the cell fetch. A fetch with three or more
+  // cells already queued only runs ahead for the fix lookups, so it yields to the slot.
   logic direct_fetch;
+  logic fetch_deep;
   logic take_ahead;
 
   assign direct_fetch = start_direct && !ahead_now && desc_room;
-  assign take_ahead = ahead_now || (ahead_request && !direct_fetch && (next_owed_q || !fetch_now));
+  assign fetch_deep = desc_count >= 3'd3;
+  assign take_ahead = ahead_now || (ahead_request && !direct_fetch && (next_owed_q || !fetch_now || fetch_deep));
   assign take_fetch = !take_ahead && fetch_now;
 
   // A slot read that waits for its file, behind queued control writes, gives the register to
   // the fetch of a later cell while fewer than two cells wait, because that cell's link cannot
   // pause inside its TLP. The slot keeps the cell in its state and reads it again.
   assign fetch_later = fetch_now
-                    && desc_count < 2'd2
+                    && desc_count < 3'd2
                     && (fetch_continues || (fetch_active_q && !fetch_busy_q && !fetch_first_q));
   assign ahead_yield = read_valid_q && !desc_read_ack && read_kind_q != KIND_FETCH && fetch_later;
 
@@ -686,7 +705,7 @@ module gw_egress_engine (
   // discarded or withdrawn. A fixed head waits for its value.
   logic             ask_push;
   logic [3:0]       ask_head;
-  logic [1:0]       ask_count;
+  logic [2:0]       ask_count;
   logic [1:0]       lookups_out_q;
   logic [1:0]       values_q;
   logic [1:0]       values_raised_q;
@@ -842,22 +861,41 @@ module gw_egress_engine (
   end
 
   // The first cell of a longer TLP whose ingress port holds a byte-fix entry is not shown until
-  // the descriptor of the second has come back and every lookup of a fixed cell behind it is
-  // answered. A fixed second cell would otherwise start its lookup about when the first cell is
-  // granted and fall some six cycles behind it, which the link sees as a gap inside the TLP. A
-  // lookup that cannot go out for want of a slot is not waited for.
-  logic req_first_next;
-  logic req_last_next;
-  logic req_fixable_next;
-  logic second_known;
-  logic lookups_open;
-  logic first_wait_q;
+  // the descriptors of the next FIX_LEAD cells, or of the rest of the TLP, have come back and
+  // every lookup of a fixed cell among them is answered. A lookup takes at least seven cycles,
+  // and a later cell's descriptor comes back only a few cycles before the cell is due, so a fixed
+  // cell would otherwise be asked for late, and the link would see a gap inside the TLP. Behind
+  // those cells the fetch keeps each descriptor at least ten cycles ahead of its cell's request.
+  // A lookup that waits for a slot is waited for only while a value is held for a cell that has
+  // been granted, since that value frees its slot on its own.
+  logic       req_first_next;
+  logic       req_last_next;
+  logic       req_fixable_next;
+  logic [2:0] lasts_q;
+  logic [3:0] queued_next;
+  logic       lead_known;
+  logic       lookups_open;
+  logic       first_wait_q;
+
+  // last cells among the queued descriptors
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lasts_q <= '0;
+    end else begin
+      lasts_q <= lasts_q + 3'((fetch_return || known_hit) && desc_in.last) - 3'(desc_pop && desc_head.last);
+    end
+  end
 
   assign req_first_next = raise ? desc_head.first : req_first_q;
   assign req_last_next = raise ? desc_head.last : req_last_q;
   assign req_fixable_next = raise ? desc_head.fixable : req_fixable_q;
-  assign second_known = 3'(desc_count) - 3'(desc_pop) + 3'(fetch_return || known_hit) != 3'd0;
-  assign lookups_open = ask_push || fix_lookup_valid || lookups_out_q != '0;
+  assign queued_next = 4'(desc_count) - 4'(desc_pop) + 4'(fetch_return || known_hit);
+  assign lead_known = queued_next >= 4'(FIX_LEAD)
+                   || lasts_q - 3'(desc_pop && desc_head.last) + 3'((fetch_return || known_hit) && desc_in.last) != '0;
+  assign lookups_open = ask_push
+                     || fix_lookup_valid
+                     || lookups_out_q != '0
+                     || (ask_count != '0 && 3'(values_raised_q) > 3'(rd_req_q && !rd_grant && req_fix_q[4]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -866,7 +904,7 @@ module gw_egress_engine (
       first_wait_q <= req_first_next
                    && !req_last_next
                    && req_fixable_next
-                   && (!second_known || lookups_open);
+                   && (!lead_known || lookups_open);
     end
   end
 
