@@ -510,15 +510,23 @@ of every TLP no later than cycle f + u + 3, where f is the cycle of the TLP's fi
 ``egr_valid``. The cycles in which the top's count of free places does not cover the next cell are
 not counted, since the landing buffer then holds more than the link needs for them.
 
-The top reads the later cells of a TLP ahead of the other readers and the writers of their quad, and
-their descriptors ahead of its other descriptor reads, but it keeps no bound on how late a unit can
-be. A quad grants one reader a cycle and has four lanes, so ports whose TLPs read cells of one quad at
-once can lose slots, and while n of them do (n above 4), each is read at no more than 4/n of the link
-rate. Byte fixes are looked up ahead of their cells, so a TLP with fixed cells keeps the same pace as
-one without. Pace inside a TLP in the specification gives the lateness measured in the testbench and
-in random traffic, up to 12 slots. When eight ports read cells of one quad in the same few cycles,
-the last one served can fall further behind than its units in hand cover, and its link then pauses
-inside a TLP (the workload run of the testbench, port 3).
+The top fetches the descriptors of a TLP's later cells about ten cycles ahead of them and looks up
+their byte fixes before they are due, so it asks for each later cell in the cycle after the grant of
+the cell before it, or as soon as its count of free places covers the cell. A TLP with fixed cells
+thus keeps the same pace as one without, although a TLP whose ingress port holds a byte-fix entry
+can start a few cycles later (Pace inside a TLP in the specification). What remains of the top's
+lateness comes from the lanes, which it grants to later cells ahead of the other readers and the
+writers of their quad. A quad grants one reader a cycle and has four lanes, so the last of k urgent
+readers is decided k - 1 cycles late, a reader can find every lane of its quad booked one or two
+slots past its stream, and while n ports read cells of one quad (n above 4) each is read at no more
+than 4/n of the link rate. Over a long TLP the single slots add up, and the link's own slack covers
+them, since it carries no TLP bytes in the last 20 bytes of every flit. In the testbench, and in
+random traffic with port resets, link restarts, corrected bytes in up to every flit and dropped
+TLPs, no unit came later than f + u + 3 + floor(u/16) except where three or more ports read cells of
+one quad in the same cycles, by at most three cycles in ``workload`` and ``egress_burst`` and one
+elsewhere, and no link paused except in the workload window of the testbench. There eight ports read
+cells of quad 0 in the same few cycles, the last one served falls further behind than its units in
+hand cover, and its link pauses inside a TLP (port 3).
 
 Unsupported Request completions are requested on ``egr_ur_*`` from the ingress port of the dropped
 request. The top keeps a count that starts at 4, sends a request only when the count is above zero,

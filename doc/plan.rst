@@ -718,21 +718,33 @@ sufficient: the link spends one beat in
 sixteen on the DLP, CRC and FEC bytes, and a TLP rarely starts at the first dword of a beat, so the
 units in hand last longer than the bound assumes. Random TLPs of every type from all eight ports at
 the credit limit are harder. There the top is up to 12 slots late, and no link paused inside a TLP in
-40 runs of 30 us with every ``pclk`` 300 ppm fast or slow. That rests on the same slack, not on a
-bound that the top keeps. A quad that many ports read at once still breaks it. In the workload run of the testbench
+40 runs of 30 us with every ``pclk`` 300 ppm fast or slow. With port resets one after another, link
+restarts of every port at once, corrected data bytes in 40% to all of the partners' flits and 15% of
+the TLPs dropped, the top is up to 13 slots late at the end of long TLPs and at most 4 within the
+first 16 units of a TLP, and no link pauses. That rests on the same slack, not on a bound that the
+top keeps. A quad that many ports read at once still breaks it. In the workload run of the testbench
 (256 to 1,024-byte writes, at the sign-off seed and bench seeds 4 and 5), seven other ports read
 cells of quad 0 in the same few cycles, the quad had
 one lane free a cycle, and port 3 waited six decisions for its cell, so its link went a cycle without
 a unit. Putting readers that have waited ahead of new ones in the round robin made such pauses more
 frequent and cost ``egress_burst`` 22 per mille, so it is not used.
 
-Byte fixes cost no slot. The read engine starts the lookup of a fixed cell as soon as its
-descriptor is queued and holds up to two fixes, counting those still being looked up. Each value
-leaves with unit 0 of its cell. A lookup takes about six cycles, so the fix of a TLP's second cell
-could come back after the first cell has been read. The first cell of a longer TLP is therefore
-asked for only once the descriptor of the second has come back and every lookup behind it has been
-answered. This wait applies only while the TLP's ingress port holds a byte-fix entry, since a TLP
-whose port holds none has no fixed cell.
+Byte fixes cost no slot. The read engine starts the lookup of a fixed cell as soon as its descriptor
+is queued and holds up to two fixes, counting those still being looked up. Each value leaves with
+unit 0 of its cell. A lookup takes seven cycles from the descriptor's return when the shared lookup
+port is free, and up to 14 when all eight engines use it, while a later cell's descriptor comes back
+only two to six cycles before the cell is asked for when the engine fetches three cells ahead. A
+fixed third cell would then be asked for late, and the lanes turn a late request into more lost
+slots, because its quad is no longer held for it and every lane that it can take is booked past its
+stream. So while a TLP's ingress port holds a byte-fix entry, the engine fetches five cells ahead
+instead of three, and it asks for the TLP's first cell only once the descriptors of the next three
+cells (or of the rest of the TLP) have come back and every lookup among them has been answered, also
+one that waits for a slot still held by a value of a granted cell. Each later descriptor then comes
+back at least ten cycles before its cell is asked for, and 18 once the fetch is five cells ahead.
+The two values always fit, because a TLP has at most two fixed cells: its ingress port owns two
+entries, and every cell keeps its entry until it is read. The wait costs such a TLP about six cycles
+at its start, which the link fills with NOPs. A TLP whose port holds no entry has no fixed cell, and
+its read runs three cells ahead with no wait.
 
 Quad striping
 -------------
