@@ -522,11 +522,11 @@ slots past its stream, and while n ports read cells of one quad (n above 4) each
 than 4/n of the link rate. Over a long TLP the single slots add up, and the link's own slack covers
 them, since it carries no TLP bytes in the last 20 bytes of every flit. In the testbench, and in
 random traffic with port resets, link restarts, corrected bytes in up to every flit and dropped
-TLPs, no unit came later than f + u + 3 + floor(u/16) except where three or more ports read cells of
-one quad in the same cycles, by at most three cycles in ``workload`` and ``egress_burst`` and one
-elsewhere, and no link paused except in the workload window of the testbench. There eight ports read
-cells of quad 0 in the same few cycles, the last one served falls further behind than its units in
-hand cover, and its link pauses inside a TLP (port 3).
+TLPs, units came at most three cycles past f + u + 3 + floor(u/16), and only where three or more
+ports read cells of one quad in the same cycles. Such contention can put unit 8 of a TLP five or six
+cycles late, more than the units in hand cover, so the link can pause inside the TLP. It does so in
+the workload window of the testbench, where eight ports read cells of quad 0 in the same few cycles
+and port 3 is served last.
 
 Unsupported Request completions are requested on ``egr_ur_*`` from the ingress port of the dropped
 request. The top keeps a count that starts at 4, sends a request only when the count is above zero,
