@@ -319,7 +319,7 @@ module gw_egress_engine (
     end else if (fetch_return && fetch_first_q) begin
       fetch_fixable_q <= fix_busy_q[word_ingress];
     end else if (known_hit) begin
-      fetch_fixable_q <= fix_busy_q[known_ingress_q];
+      fetch_fixable_q <= fix_busy_q[known_ingress];
     end
   end
 
