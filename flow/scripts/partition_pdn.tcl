@@ -7,8 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M5 strap phase
-# One strap pair lies in the middle of the channel between the replay SRAMs. At a fixed phase
-# the rails there ended up to 4 um from a strap, and the clock buffers at their ends took the
+# Two strap pairs lie in the channel between the replay SRAMs, half a pitch either side of its
+# middle. The SRAM grid's halo takes the pairs at the channel's edges, so with one pair in the
+# middle the rails there ended 4 um from a strap, and the clock leaf buffer at one end took the
 # partition's worst ground drop.
 set sram_boxes [lmap cell [get_cells -filter "ref_name == fakeram_256x128"] {[$block findInst [get_full_name $cell]] getBBox}]
 set channel_west [tcl::mathfunc::min {*}[lmap box $sram_boxes {$box xMax}]]
@@ -17,7 +18,7 @@ set core_x [[$block getCoreArea] xMin]
 set pair_width 0.312
 set strap_pitch 5.4
 set channel_middle [expr {double($channel_west + $channel_east) / 2 / $dbu}]
-set strap_offset [expr {fmod($channel_middle - double($core_x) / $dbu - $pair_width / 2, $strap_pitch)}]
+set strap_offset [expr {fmod($channel_middle - $strap_pitch / 2 - double($core_x) / $dbu - $pair_width / 2, $strap_pitch)}]
 set strap_offset [format %.3f [expr {$strap_offset < 0 ? $strap_offset + $strap_pitch : $strap_offset}]]
 puts "power grid: M5 strap offset $strap_offset um, channel middle [format %.3f $channel_middle] um"
 
