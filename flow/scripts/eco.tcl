@@ -91,6 +91,53 @@ if {$branch_swaps} {
   report_corner_timing branches
 }
 
+# Input hold chains to speed up
+# Each port in eco_faster_inputs reaches its loads through a chain of hold buffers. Walking from
+# the port along the chain's buffers, each RVT cell goes to LVT while the port's worst hold slack
+# at the fast corner stays at eco_input_hold_margin or more. A hold buffer's LVT twin gains several
+# times more delay at the slow corner than it loses at the fast one.
+proc port_hold_slack {port} {
+  set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -scenes fast] 0]
+  get_property $path slack
+}
+
+proc net_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}
+}
+
+set input_swaps 0
+foreach port [expr {[info exists eco_faster_inputs] ? $eco_faster_inputs : {}}] {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $port"
+  }
+  set net [$bterm getNet]
+  set found {}
+  while {[llength [net_loads $net]] == 1} {
+    set inst [[lindex [net_loads $net] 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    set faster [twin $inst L]
+    if {$faster ne "NULL" && [$inst getMaster] ne $faster} {
+      set slower [$inst getMaster]
+      $inst swapMaster $faster
+      if {[port_hold_slack $port] < $eco_input_hold_margin} {
+        $inst swapMaster $slower
+        break
+      }
+      lappend found [$inst getName]
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  puts [format "eco: %d cells of the %s chain to LVT (%s), hold at the fast corner %.1f ps" \
+    [llength $found] $port [join $found] [port_hold_slack $port]]
+  incr input_swaps [llength $found]
+}
+if {$input_swaps} {
+  report_corner_timing inputs
+}
+
 # Setup at the slow corner
 # Every RVT logic cell on a failing path becomes LVT, until no path fails or none is left to swap.
 set swapped_setup 0
