@@ -4,12 +4,15 @@
 # The PIPE receive branch is built to its own target before routing, and on run 042's layout the
 # balanced pclk arrival rose after it, so the receive registers came out 154 ps ahead of it at SS
 # against the scheduled 120 ps and the 150 ps limit. Its offset buffers go to RVT.
-# On run 049's layout the ungated pclk registers came 48 to 62 ps before the balanced mean and the
-# registers behind clock gates up to 37 ps after it, a skew of 99 ps against 80. The root and the
-# eight branch buffers of the ungated tree, and the replay SRAMs' offset buffer, go to RVT. A trial
-# on that database read 74.3 ps of skew at SS, setup +0.3 ps at SS and hold +5.2 ps at FF. Taking
-# the tree's leaves to RVT as well moved the ungated registers 35 ps and left setup at -11.9 ps.
-set eco_slower_branches {clkoffset_pipe_receive_* clkbuf_0_pclk_regs clkbuf_3_*_pclk_regs clkoffset_replay_sram_*}
+# On run 052's layout the ungated pclk registers came up to 36 ps before the balanced mean, the
+# registers behind clock gates up to 45 ps after it, and the PIPE transmit registers 46 ps ahead
+# of their scheduled -40 ps, a skew of 91.7 ps against 80. The root and the eight branch buffers
+# of the ungated tree, the replay SRAMs' offset buffer and the transmit offset buffers go to RVT.
+# A trial on that database read 73.1 ps of skew at SS (70.8 at FF), setup +11.5 ps at SS and hold
+# +2.5 ps at FF. Taking the tree's leaves to RVT as well left the skew at 73.1 ps and setup at
+# +0.1 ps.
+set eco_slower_branches {clkoffset_pipe_receive_* clkbuf_0_pclk_regs clkbuf_3_*_pclk_regs clkoffset_replay_sram_* \
+  clkoffset_pipe_transmit_*}
 
 # Input chains to speed up
 # pipe_tx_ready drives the load enable of the PIPE output register, whose 130 flops are clocked
