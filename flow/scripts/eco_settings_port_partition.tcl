@@ -25,17 +25,6 @@ set eco_slower_branches {clkoffset_pipe_receive_* clkbuf_0_pclk_regs clkbuf_3_*_
 set eco_faster_inputs {pipe_tx_ready}
 set eco_input_hold_margin 10.0
 
-# Input chains to speed up
-# pipe_tx_ready drives the load enable of the PIPE output register, whose 130 flops are clocked
-# 40 ps early, and hold repair put three RVT HB4xp67 cells ahead of its input buffer. On run 049's
-# layout they took 307 ps of the path at SS, which left +4.7 ps of setup at SS against +33.7 ps
-# of hold at FF. The partition's Liberty view is written without derates, so the top reads that
-# path 48 ps shorter than sign-off does. In LVT each of the three gains 28 ps at SS for 6 ps at FF,
-# and all three gave +89.8 ps and +17.1 ps. The margin leaves room for flat timing at the top,
-# where hold inside a block reads a few ps worse than alone.
-set eco_faster_inputs {pipe_tx_ready}
-set eco_input_hold_margin 10.0
-
 # Nets routed again
 # Each entry is {net layer x y}, with the point in um where sign-off's routing and LVS checks found the
 # net touching a supply shape. The list is made from the sign-off run of the layout that it mends.
