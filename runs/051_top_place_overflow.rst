@@ -70,3 +70,10 @@ worst paths of the design now run from each ingress engine's ``list_commit_tag``
 credit copies in ``u_control`` (``copy_credits_q``), through about 45 repeaters across the die: a
 control register with loads all over the top, which wants a register stage or copies, not repair.
 Nothing beyond placement was run.
+
+The ``pclk0`` to ``pclk7`` groups read -105.8 ps here because the top's clocks are ideal at
+placement, and with an ideal ``pclk`` the timer subtracted the partition view's earliest register
+clock (its ``min_clock_tree_path``, 140.1 ps) from a setup arc that already holds the capture clock.
+Each ``pclk`` pin drives its partition's clock pin alone, so the top's constraints now propagate
+those clocks from the floorplan on. On this run's placement, timed again with them, each
+``pipeN_tx_ready`` meets its budget by +50.2 ps at SS.
