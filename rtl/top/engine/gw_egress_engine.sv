@@ -417,7 +417,9 @@ module gw_egress_engine (
     assign slot_issue[s] = ahead_issue && read_pick == 2'(s);
     assign slot_yield[s] = ahead_yield && read_slot_q == 2'(s);
 
-    gw_egress_lookahead u_lookahead (
+    gw_egress_lookahead #(
+      .KEEP_COUNTS (s == 0)
+    ) u_lookahead (
       .clk            (clk),
       .rst_n          (rst_n),
       .checks_enable  (checks_enable),

@@ -3,7 +3,9 @@
 // then reads on to the TLP behind it. A grant that misses the slot walks the chain from the
 // granted head instead. The slot snoops the port's link and count writes, because it may read a
 // descriptor before they reach it, and keeps the first descriptor of the head it handed back.
-module gw_egress_lookahead (
+module gw_egress_lookahead #(
+  parameter bit KEEP_COUNTS = 1'b1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        checks_enable,
@@ -99,8 +101,6 @@ module gw_egress_lookahead (
   logic [9:0]   after_q;
   logic [9:0]   after_link_q;
   logic         after_link_known_q;
-  logic [9:0]   first_link_q;
-  logic         first_link_seen_q;
   logic [9:0]   target_q;
   logic [8:0]   credits_q;
   logic [1:0]   rot_q;
@@ -108,8 +108,6 @@ module gw_egress_lookahead (
   logic [4:0]   fix_q;
   logic [2:0]   ingress_q;
   logic [1:0]   class_q;
-  logic [7:0]   np_q;
-  logic [7:0]   c_q;
   logic         one_cell_q;
   logic [9:0]   next_q;
   logic [9:0]   last_cell_q;
@@ -122,13 +120,11 @@ module gw_egress_lookahead (
   logic         retarget;
   logic         drop_chain;
   logic         after_link_hit;
-  logic         first_link_hit;
   logic         target_link_hit;
   logic         target_count_hit;
   logic         changed;
   logic         use_word;
   logic         first_seen;
-  logic [9:0]   first_target;
   logic [9:0]   target_next;
 
   assign grant_hit = grant && state_q != AHEAD_IDLE && after_q == grant_cell;
@@ -142,7 +138,6 @@ module gw_egress_lookahead (
   assign after_link_hit = link_valid && after_link_known_q && link_cell == after_link_q
                        && (state_q == AHEAD_LINK || state_q == AHEAD_WORD || state_q == AHEAD_FULL)
                        && !owed;
-  assign first_link_hit = link_valid && link_cell == after_q && state_q == AHEAD_FIRST;
   assign target_link_hit = link_valid && link_cell == target_q;
   assign target_count_hit = count_valid && count_cell == target_q;
   assign target_next = target_link_hit ? link_next : next_q;
@@ -158,7 +153,6 @@ module gw_egress_lookahead (
                    && first_return
                    && return_cell == after_q
                    && !retarget;
-  assign first_target = first_link_hit ? link_next : first_link_seen_q ? first_link_q : word_next;
 
   // Delivery of the target as the next head, from the slot or straight from its descriptor when
   // that arrives while the answer is owed. The port takes one answer a cycle, so a delivery that
@@ -181,8 +175,6 @@ module gw_egress_lookahead (
 
   assign next_cell = target_q;
   assign next_credits = from_word ? word_credits : credits_q;
-  assign next_behind_np = from_word ? word_behind_np : target_count_hit ? count_np : np_q;
-  assign next_behind_c = from_word ? word_behind_c : target_count_hit ? count_c : c_q;
 
   // Reads. A delivery or a resolved head asks to issue its read in the same cycle, since the
   // cell to read is known then. A read that is not taken at once is asked for again from the
@@ -198,7 +190,7 @@ module gw_egress_lookahead (
       read_cell = new_one_cell ? new_next : new_last_cell;
       read_link = !new_one_cell;
     end else if (first_seen) begin
-      read_cell = word_last ? first_target : word_last_cell;
+      read_cell = word_last ? word_next : word_last_cell;
       read_link = !word_last;
     end else if (state_q == AHEAD_LINK) begin
       read_cell = after_link_q;
@@ -231,21 +223,14 @@ module gw_egress_lookahead (
     if (!rst_n) begin
       state_q <= AHEAD_IDLE;
       after_link_known_q <= 1'b0;
-      first_link_seen_q <= 1'b0;
       owed_q <= 1'b0;
     end else begin
       owed_q <= owed && !deliver;
-
-      if (first_link_hit) begin
-        first_link_q <= link_next;
-        first_link_seen_q <= 1'b1;
-      end
 
       if (retarget) begin
         state_q <= AHEAD_FIRST;
         after_q <= grant_cell;
         after_link_known_q <= 1'b0;
-        first_link_seen_q <= 1'b0;
       end else if (drop_chain) begin
         state_q <= AHEAD_IDLE;
         after_link_known_q <= 1'b0;
@@ -266,7 +251,7 @@ module gw_egress_lookahead (
       end else if (first_seen) begin
         if (word_last) begin
           after_link_q <= after_q;
-          target_q <= first_target;
+          target_q <= word_next;
           state_q <= AHEAD_WORD;
         end else begin
           after_link_q <= word_last_cell;
@@ -292,20 +277,35 @@ module gw_egress_lookahead (
       fix_q <= word_fix;
       ingress_q <= word_ingress;
       class_q <= word_class;
-      np_q <= word_behind_np;
-      c_q <= word_behind_c;
       one_cell_q <= word_last;
       next_q <= word_next;
       last_cell_q <= word_last_cell;
-    end else if (state_q == AHEAD_FULL) begin
-      if (target_link_hit) begin
-        next_q <= link_next;
-      end
-      if (target_count_hit) begin
+    end else if (state_q == AHEAD_FULL && target_link_hit) begin
+      next_q <= link_next;
+    end
+  end
+
+  // Only the Posted slot keeps the ordering counts, since the scheduler reads them for Posted
+  // heads alone.
+  if (KEEP_COUNTS) begin : g_counts
+    logic [7:0] np_q;
+    logic [7:0] c_q;
+
+    always_ff @(posedge clk) begin
+      if (use_word && state_q == AHEAD_WORD) begin
+        np_q <= word_behind_np;
+        c_q <= word_behind_c;
+      end else if (state_q == AHEAD_FULL && target_count_hit) begin
         np_q <= count_np;
         c_q <= count_c;
       end
     end
+
+    assign next_behind_np = from_word ? word_behind_np : target_count_hit ? count_np : np_q;
+    assign next_behind_c = from_word ? word_behind_c : target_count_hit ? count_c : c_q;
+  end else begin : g_no_counts
+    assign next_behind_np = '0;
+    assign next_behind_c = '0;
   end
 
   // first descriptor of the head handed back, kept for its grant
@@ -336,11 +336,13 @@ module gw_egress_lookahead (
   // Only a head that came with a splice misses the slot, which is then idle. A grant that
   // retargets the slot never names the kept descriptor, because a delivery follows every such
   // grant before the next one of the class, so the slot always learns its head's link from a
-  // fetch.
+  // fetch. No link write reaches the head while the slot waits for that fetch: its successor
+  // was linked before the grant, and later link writes name the tail of a queue.
   always_ff @(posedge clk) begin
     if (rst_n && checks_enable) begin
       assert (!(retarget && state_q != AHEAD_IDLE));
       assert (!(retarget && known_valid && known_cell == grant_cell));
+      assert (!(link_valid && link_cell == after_q && state_q == AHEAD_FIRST));
     end
   end
 
