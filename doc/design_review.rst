@@ -440,3 +440,39 @@ These rows come from the port faults mended in run 049.
        still be refused, Naked and replayed, with nothing lost.
      - ``credits_full_rate`` at 48 Posted headers, ``overload``
      - passes: 610 to 658 per mille with no Nak, ``overload`` with no Nak (run 049)
+
+Egress read engine
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R30
+     - One-cell TLPs of several classes from one port to another, such as reads and completions from
+       port 4 to port 5. The read engine had one lookahead, which followed the class granted last, so
+       a grant of another class read its chain afresh and the port granted one TLP every seven
+       cycles, 2.35 TLPs a flit against the four that one cell every four cycles gives.
+     - serious
+     - A lookahead for each class. The scheduler grants the other classes while one class waits for
+       its next head, and the engine hands back one head a cycle with its class.
+     - ``egress_burst +class_mix``
+     - passes: 4.48, 4.94 and 4.69 TLPs a flit in cases a, b and c
+   * - R31
+     - Random TLPs with corrected data bytes, port resets or link restarts. A fixed later cell's
+       lookup started when its descriptor came back, two to six cycles before the cell was due, and
+       takes at least seven, so the cell was asked for up to five cycles late. The lanes turned that
+       into four to seven lost slots, more than the start gate covers, and the link paused inside a
+       TLP.
+     - serious
+     - While a TLP's ingress port holds a byte-fix entry, the read engine fetches five cells ahead
+       instead of three and asks for the TLP's first cell only once the next three descriptors are
+       back and their lookups answered.
+     - the last random phases of ``reset_each``, ``drain`` and ``errors``
+     - passes at traffic seeds 1, 12 and 7

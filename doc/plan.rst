@@ -1042,7 +1042,7 @@ the loop would have to stay within about 81 cycles, against 89 measured. The lar
 the partner's flit to the departure. The TLPs of one flit reach their queue together 33 to 45 cycles
 after the flit starts, because the verdict follows the flit's units through the unit store and the
 assembly buffer. The queued one-cell TLPs then leave one every 3.8 cycles on average (three cycles
-in 37% of cases, four in 50%, five or more in 13%), where the read engine's lookahead allows three
+in 37% of cases, four in 50%, five or more in 13%), where the read engine's lookaheads allow three
 (Scheduler).
 
 A flit's TLPs reach their queue together, because one verdict splices them. A one-cell 64-byte TLP
@@ -1155,7 +1155,7 @@ descriptor before the link or count write that the queue control sends for it, s
 those writes of its own port: a link write to the head's last cell replaces the TLP behind it, and a
 count write to that TLP replaces its counts. A head that came with a splice has no lookahead behind
 it, so its grant reads the chain afresh, and the next head of that class comes back about six cycles
-after the grant.
+after the grant when the fetch is idle, otherwise once the fetch reaches that head.
 
 Egress buffer and transmit
 --------------------------
