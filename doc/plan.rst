@@ -709,10 +709,9 @@ those writes change and passes them. The cell fetch and the three lookaheads sha
 A read that a lookahead issues in the cycle it learns the cell, as it hands back a head or finds the
 first descriptor of a head that missed it, goes first. The fetch of a TLP's first cell at its grant
 comes next, then a lookahead read that the scheduler waits for, then the fetch of later cells, and
-last a lookahead reading ahead, which still goes before a fetch with three cells queued. While fewer
-than two cells are queued, the fetch of a later cell takes the register from a read issued as a
-lookahead hands back a head, because no grant waits for that read yet, and from a lookahead read that
-waits for its file. Putting the fetch ahead of the lookaheads in every case would make the scheduler
+last a lookahead reading ahead, which still goes before a fetch with three cells queued. A lookahead
+read that waits for its file gives the register to the fetch of a later cell while fewer than two
+cells are queued. Putting the fetch ahead of the lookaheads in every case would make the scheduler
 wait for its next head, and the workload run would carry about 10 per mille less.
 
 The egress pace monitor (``make bench-egress-pace``) measures how late the top is against that
@@ -1140,7 +1139,7 @@ A grant needs the next head of its class, whose cell and credits come from that 
 descriptor, so a queue is a chain of descriptor reads. The read engine therefore keeps a lookahead for
 each class, the first descriptor of the TLP behind that class's head. When the head is granted, the
 engine hands that TLP back, with its class, as the class's new head in the cycle after the grant and
-then reads the descriptor of the TLP behind it. One class can thus be granted a one-cell TLP every
+at once reads the descriptor of the TLP behind it. One class can thus be granted a one-cell TLP every
 three cycles. The other classes are granted while one class waits for its next head, so a port whose
 queues hold two or three classes can grant a one-cell TLP every two cycles. The engine hands back one
 head a cycle, and a head that is ready in the same cycle as another follows one cycle later. For each

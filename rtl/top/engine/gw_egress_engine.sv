@@ -393,7 +393,6 @@ module gw_egress_engine (
   logic [2:0]       slot_full;
   logic [2:0]       slot_word;
   logic [2:0]       slot_allow;
-  logic [2:0]       slot_deliver;
   logic [2:0][9:0]  slot_next_cell;
   logic [2:0][8:0]  slot_next_credits;
   logic [2:0][7:0]  slot_next_np;
@@ -500,44 +499,39 @@ module gw_egress_engine (
   // with its grant, a slot whose answer is owed, the cell fetch, then a slot that reads ahead. A
   // fetch with three or more cells already queued only runs ahead for the fix lookups, so it
   // yields to the slots.
-  //
-  // A slot read that waits for its file, behind queued control writes, or that a delivery
-  // issues for a head no grant waits for yet, gives the register to the fetch of a later cell
-  // while fewer than two cells wait, because that cell's link cannot pause inside its TLP. The
-  // slot keeps the cell in its state and reads it again.
-  logic [2:0] slot_urgent;
-  logic [2:0] slot_asking;
   logic [2:0] slot_owed_request;
   logic       pick_owed;
   logic       direct_fetch;
   logic       fetch_deep;
   logic       take_ahead;
 
-  assign fetch_later = fetch_now
-                    && desc_count < 3'd2
-                    && (fetch_continues || (fetch_active_q && !fetch_busy_q && !fetch_first_q));
-  assign slot_urgent = fetch_later ? slot_now & ~slot_deliver : slot_now;
-  assign slot_asking = fetch_later ? slot_request & ~slot_deliver : slot_request;
-  assign slot_owed_request = slot_asking & slot_owed;
+  assign slot_owed_request = slot_request & slot_owed;
 
   always_comb begin
     read_pick = 2'd0;
     pick_owed = 1'b0;
-    if (slot_urgent != '0) begin
-      read_pick = slot_urgent[0] ? 2'd0 : slot_urgent[1] ? 2'd1 : 2'd2;
+    if (slot_now != '0) begin
+      read_pick = slot_now[0] ? 2'd0 : slot_now[1] ? 2'd1 : 2'd2;
     end else if (slot_owed_request != '0) begin
       read_pick = slot_owed_request[0] ? 2'd0 : slot_owed_request[1] ? 2'd1 : 2'd2;
       pick_owed = 1'b1;
     end else begin
-      read_pick = slot_asking[0] ? 2'd0 : slot_asking[1] ? 2'd1 : 2'd2;
+      read_pick = slot_request[0] ? 2'd0 : slot_request[1] ? 2'd1 : 2'd2;
     end
   end
 
-  assign direct_fetch = start_direct && slot_urgent == '0 && desc_room;
+  assign direct_fetch = start_direct && slot_now == '0 && desc_room;
   assign fetch_deep = desc_count >= 3'd3;
-  assign take_ahead = slot_urgent != '0 || (slot_asking != '0 && !direct_fetch && (pick_owed || !fetch_now || fetch_deep));
+  assign take_ahead = slot_now != '0 || (slot_request != '0 && !direct_fetch && (pick_owed || !fetch_now || fetch_deep));
   assign take_fetch = !take_ahead && fetch_now;
   assign ahead_issue = read_free && take_ahead;
+
+  // A slot read that waits for its file, behind queued control writes, gives the register to
+  // the fetch of a later cell while fewer than two cells wait, because that cell's link cannot
+  // pause inside its TLP. The slot keeps the cell in its state and reads it again.
+  assign fetch_later = fetch_now
+                    && desc_count < 3'd2
+                    && (fetch_continues || (fetch_active_q && !fetch_busy_q && !fetch_first_q));
   assign ahead_yield = read_valid_q && !desc_read_ack && read_kind_q != KIND_FETCH && fetch_later;
 
   always_ff @(posedge clk) begin
@@ -566,6 +560,7 @@ module gw_egress_engine (
   assign desc_read_settled = read_kind_q == KIND_FETCH && !fetch_first_q;
 
   // next head for the queue control, one a cycle
+  logic [2:0] slot_deliver;
   logic [1:0] deliver_pick;
 
   assign slot_deliver = (slot_full | slot_word) & slot_allow;
