@@ -705,11 +705,14 @@ Outside the lanes, a cell whose descriptor comes back late is asked for late. Ju
 fetch of the new TLP is only a cell or two ahead of its reads, so any wait of the fetch reaches the
 link. The read engine avoids two such waits. The descriptor store holds reads of a file behind queued
 link and count writes (Buffer manager and descriptors), but a fetch of a later cell reads nothing that
-those writes change and passes them. The cell fetch and the three lookaheads share one read register,
-and a lookahead's reads for a next head go first while the scheduler waits for that head, so a
-lookahead read that waits for its file gives the register to the fetch of a later cell while fewer
-than two cells are queued. Putting the fetch ahead of the lookaheads in every case would make the
-scheduler wait for its next head, and the workload run would carry about 10 per mille less.
+those writes change and passes them. The cell fetch and the three lookaheads share one read register.
+A read that a lookahead issues in the cycle it learns the cell, as it hands back a head or finds the
+first descriptor of a head that missed it, goes first. The fetch of a TLP's first cell at its grant
+comes next, then a lookahead read that the scheduler waits for, then the fetch of later cells, and
+last a lookahead reading ahead, which still goes before a fetch with three cells queued. A lookahead
+read that waits for its file gives the register to the fetch of a later cell while fewer than two
+cells are queued. Putting the fetch ahead of the lookaheads in every case would make the scheduler
+wait for its next head, and the workload run would carry about 10 per mille less.
 
 The egress pace monitor (``make bench-egress-pace``) measures how late the top is against that
 bound. With the start gate of four units in hand, the top is up to 9 slots late in ``workload``, 3
@@ -1038,7 +1041,7 @@ the loop would have to stay within about 81 cycles, against 89 measured. The lar
 the partner's flit to the departure. The TLPs of one flit reach their queue together 33 to 45 cycles
 after the flit starts, because the verdict follows the flit's units through the unit store and the
 assembly buffer. The queued one-cell TLPs then leave one every 3.8 cycles on average (three cycles
-in 37% of cases, four in 50%, five or more in 13%), where the read engine's lookahead allows three
+in 37% of cases, four in 50%, five or more in 13%), where the read engine's lookaheads allow three
 (Scheduler).
 
 A flit's TLPs reach their queue together, because one verdict splices them. A one-cell 64-byte TLP
@@ -1151,7 +1154,7 @@ descriptor before the link or count write that the queue control sends for it, s
 those writes of its own port: a link write to the head's last cell replaces the TLP behind it, and a
 count write to that TLP replaces its counts. A head that came with a splice has no lookahead behind
 it, so its grant reads the chain afresh, and the next head of that class comes back about six cycles
-after the grant.
+after the grant when the fetch is idle, otherwise once the fetch reaches that head.
 
 Egress buffer and transmit
 --------------------------
