@@ -715,11 +715,10 @@ cells are queued. Putting the fetch ahead of the lookaheads in every case would 
 wait for its next head, and the workload run would carry about 10 per mille less.
 
 The egress pace monitor (``make bench-egress-pace``) measures how late the top is against that
-bound. With the start gate of four units in hand, the top is up to 9 slots late in ``workload``, 3
-in ``reset_all`` and 5 in ``egress_burst``, above the 3 that the bound allows. The bound is only
-sufficient: the link spends one beat in
-sixteen on the DLP, CRC and FEC bytes, and a TLP rarely starts at the first dword of a beat, so the
-units in hand last longer than the bound assumes. Random TLPs of every type from all eight ports at
+bound. With the start gate of four units in hand, the top is up to 12 slots late in ``workload``, 6
+in ``reset_all`` and 7 in ``egress_burst``, above the 3 that the bound allows. The bound is only
+sufficient: the link spends one beat in sixteen on the DLP, CRC and FEC bytes, and a TLP rarely
+starts at the first dword of a beat, so the units in hand last longer than the bound assumes. Random TLPs of every type from all eight ports at
 the credit limit are harder. There the top is up to 12 slots late, and no link paused inside a TLP in
 40 runs of 30 us with every ``pclk`` 300 ppm fast or slow. With port resets one after another, link
 restarts of every port at once, corrected data bytes in 40% to all of the partners' flits and 15% of
