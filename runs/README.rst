@@ -623,3 +623,27 @@ in this folder.
      - 355,214 top at synthesis, 417,788 placed
      - 298,279 (design area with partitions and SRAMs, 73%)
      - ``051_top_place_overflow.rst``
+   * - 052
+     - 1fede4a (layout), judged at the landing commit
+     - port_partition
+     - sign-off
+     - +11.5 (flow)
+     - 0
+     - +2.5 (flow)
+     - 0
+     - 0 (router)
+     - 62,081 (synthesis), 71,201 placed
+     - 15,429 (design area, 60%)
+     - ``052_partition_grid_rebuild.rst``
+   * - 053
+     - c3d05dd
+     - grasswren
+     - placement
+     - -2,729.8
+     - -7,648
+     - \-
+     - \-
+     - \-
+     - 374,989 top at synthesis, 434,911 placed
+     - 301,509 (design area with partitions and SRAMs, 74%)
+     - ``053_top_place.rst``
