@@ -8,9 +8,9 @@ holds the shared buffer of 1,024 cells in 16 SRAMs, the buffer manager with 8 de
 SRAMs, 24 egress queues and the credit scheduler. The specification is `doc/plan.rst`, the
 ports and registers are in `doc/interface.rst`.
 
-![Port partition after routing, cells coloured by unit (run 049)](runs/pictures/port_partition_route_run49.png)
+![Port partition after routing, cells coloured by unit (run 052)](runs/pictures/port_partition_route_run52.png)
 
-The routed port partition of run 049 (128 x 198 um): the receive path in the west half, the
+The routed port partition of run 052 (130 x 202 um): the receive path in the west half, the
 transmit path and the two replay SRAMs in the east half, the crossing FIFOs and landing buffer
 along the north edge; grey cells are hold buffers and fill. The top after placement is in
 `runs/pictures/grasswren_place_run11.png`, and its congestion maps in
@@ -18,32 +18,31 @@ along the north edge; grey cells are hold buffers and fill. The top after placem
 
 ## Targets and results
 
-The design is not signed off. Testbench figures come from commit `6be9242`. The partition's
-figures come from run 049, its tenth full sign-off run: the partition built from synthesis to its
-views from a checkout of `8370ddf`, with the ECO settings of `a27e81e`, and judged at `a5a8d0d`,
-whose only other partition change is a rewrite of the receive header cap's counts that sign-off's
-`rtl` check proves equal to the layout. Power and IR drop come from a run of those two checks at
-`6be9242`. The top's placement figures come from run 050 (RTL of `d9c30a5`, on run 049's partition
+The design is not signed off. Testbench figures come from commit `LANDING`. The partition's
+figures come from run 052, its eleventh full sign-off run: the partition built from synthesis to its
+views from a checkout of `1fede4a`, whose partition inputs are those of `LANDING`, and judged at
+`LANDING`. The top's placement figures come from run 053 (RTL of `c3d05dd`, on run 052's partition
 views) and its clock tree figures from run 044; three attempts at its global route (runs 018, 023
 and 039) overflow. `runs/README.rst` has the table of runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup +0.3 ps at SS, hold +5.2 ps at FF, every mode and corner met at sign-off; top placed: -4,261 ps | 049, 050 |
-| apb_clk | 100 MHz | top placed, no miss in the apb_clk group | 050 |
-| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 61,335 at synthesis, 56,259 logic cells final (70,615 placed with taps and hold buffers) | 049 |
-| top cells | about 20,000 (limit 40,000, size bar 60,000) | 355,214 at synthesis | 050 |
-| partition utilisation | 54% to start | 54% placed, 60.4% final | 049 |
-| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 128 x 198 um | 016, 049 |
-| link utilisation | at least 990 per mille | 849 printed by the workload run, which fails (a link pauses inside a TLP); 920 in `credits_full_rate` with 64-byte writes; 994 with 128-byte writes from one port to one port | bench at `6be9242` |
-| one cell every four core cycles | 610 per mille with 36-byte writes | 622 to 648 at the default allocations, 610 to 658 at 48 Posted headers, over four flit alignments | bench at `6be9242` |
-| queue latency | at most 24 core cycles | 22 (latency run: 14 short reads in one flit to one queue, and two to each of seven ports) | bench at `6be9242` |
-| core_clk insertion and skew | 600 ps, 100 ps | partition: 242.8 ps inside against its 120 ps share, skew 47.8 ps; top tree on placement estimates: 342 ps to the partition pins, 590.6 ps to the latest register or macro pin, skew 121.5 ps at SS and 90.6 ps at FF | 049, 044 |
-| pclk insertion and skew | 350 ps, 80 ps | 331.4 ps, skew 74.3 ps at SS (67.7 ps at FF) | 049 |
-| clock offsets | within 150 ps of balanced arrival | replay SRAMs -95, PIPE transmit -40, PIPE receive -109 ps at SS (`doc/clock_offsets.rst`) | 049 |
-| hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 6.29% of cell area, no SLVT cell | 049 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.99% (VDD) and 1.02% (VSS, over), 41.4 mW with the workload's activity at bench seed 2; top not measured | 049 |
-| routing layers | partition M6, top M7 | partition routed on M2 to M6, routing, DRC and LVS clean at sign-off with no routing ECO; top has no route (957,330 overflow at its first pass on a taller band, 2.4 million on the plan's) | 049, 039, 018 |
+| core_clk, pclk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | partition, extracted: setup SETUP at SS, hold HOLD at FF, every mode and corner met at sign-off; top placed: -2,730 ps | 052, 053 |
+| PIPE budgets | receive valid 350 ps after `pclk`, transmit due 400 ps before the edge, at the pin | met at sign-off in the partition; `pipeN_tx_ready` +111.5 ps at the top's placement, read through the partition view, which carries no derate | 052, 053 |
+| apb_clk | 100 MHz | top placed, no miss in the apb_clk group | 053 |
+| partition cells | about 27,000 (limit 54,000, size bar 81,000) | 62,081 at synthesis, LOGIC logic cells final (71,201 placed with taps and hold buffers) | 052 |
+| top cells | about 20,000 (limit 40,000, size bar 60,000) | 374,989 at synthesis | 053 |
+| partition utilisation | 54% to start | 54% placed, 60.4% final | 052 |
+| outline | about 3:1 | top 1,096 x 362 um (3.0:1), partition 130 x 202 um | 016, 052 |
+| link utilisation | at least 990 per mille | 849 printed by the workload run, which fails (a link pauses inside a TLP); 920 in `credits_full_rate` with 64-byte writes; 994 with 128-byte writes from one port to one port | bench at `LANDING` |
+| one cell every four core cycles | 610 per mille with 36-byte writes; four one-cell TLPs a flit for any mix of classes | 622 to 648 per mille at the default allocations, 610 to 658 at 48 Posted headers, over four flit alignments; one-cell writes, reads and completions from one port to one port 4.48, 4.94 and 4.69 TLPs a flit (`egress_burst +class_mix`, limit 3.8) | bench at `LANDING` |
+| queue latency | at most 24 core cycles | 22 (latency run: 14 short reads in one flit to one queue, and two to each of seven ports) | bench at `LANDING` |
+| core_clk insertion and skew | 600 ps, 100 ps | partition: 250.4 ps inside against its 120 ps share, skew 46.8 ps; top tree on placement estimates: 342 ps to the partition pins, 590.6 ps to the latest register or macro pin, skew 121.5 ps at SS and 90.6 ps at FF | 052, 044 |
+| pclk insertion and skew | 350 ps, 80 ps | 340.1 ps, skew 73.1 ps at SS (70.8 ps at FF) | 052 |
+| clock offsets | within 150 ps of balanced arrival | replay SRAMs -59, PIPE transmit -58, PIPE receive -113 ps at SS (`doc/clock_offsets.rst`) | 052 |
+| hold buffers, SLVT share | under 8% / 10%, at most 35% | partition 6.28% of cell area, no SLVT cell | 052 |
+| static IR drop | 1.0% partition, 2.0% top | partition VDDDROP (VDD, over) and VSS within its share, POWER with the workload's activity at bench seed 2; top not measured | 052 |
+| routing layers | partition M6, top M7 | partition routed on M2 to M6, routing, DRC and LVS clean at sign-off with no routing ECO; top has no route (957,330 overflow at its first pass on a taller band, 2.4 million on the plan's) | 052, 039, 018 |
 
 ## Status
 
