@@ -422,13 +422,15 @@ These rows come from the port faults mended in run 049.
        the quad free a cycle. Port 3 is served last, six slots late, while the start gate leaves it
        units in hand for three, so its link goes a cycle without a unit inside a TLP.
      - serious
-     - None yet. The top reads later cells ahead of other readers and writers, and their descriptors
-       ahead of its other descriptor reads, but a shared quad gives n readers 4/n of the link. Larger
-       start gates, a deeper egress FIFO and waited-first arbitration each cost ``egress_burst`` or
-       the workload more than they gave.
+     - None yet. The top reads later cells ahead of other readers and writers, their descriptors
+       ahead of its other descriptor reads and their byte fixes ahead of them (R31), but a shared
+       quad gives n readers 4/n of the link. Larger start gates, a deeper egress FIFO, waited-first
+       arbitration and lookahead reads that yield to a later cell's fetch each cost ``egress_burst``
+       or other runs more than they gave. A bound needs the lane arbiter to admit a new TLP to a
+       quad only while the TLPs in progress there leave it lanes.
      - ``workload`` (window and random TLPs after it), the egress pace monitor
-     - open: the window falls at 4.007 us (port 3) at the sign-off seed and seeds 4 and 5; random
-       TLPs after it do not fall at seeds 1 to 5 (run 049)
+     - open: the window falls at 4.007 us (port 3) at the sign-off seed and bench seeds 4 and 5;
+       random TLPs after it do not fall at seeds 1 to 5; the monitor reads up to 12 slots late
    * - R29
      - 36-byte writes from one port to one port with 48 Posted headers allocated. The partner spends
        its credits at 1.23 units a cycle against the one unit that the core side takes, and the unit
@@ -475,4 +477,4 @@ Egress read engine
        instead of three and asks for the TLP's first cell only once the next three descriptors are
        back and their lookups answered.
      - the last random phases of ``reset_each``, ``drain`` and ``errors``
-     - passes at traffic seeds 1, 12 and 7
+     - passes at every phase seed from 1 to 12 in each of the three runs (2 to 5 of 12 fell before)

@@ -624,15 +624,15 @@ in this folder.
      - 298,279 (design area with partitions and SRAMs, 73%)
      - ``051_top_place_overflow.rst``
    * - 052
-     - 1fede4a (layout), judged at the landing commit
+     - 1fede4a (layout), judged at 52e3df0
      - port_partition
      - sign-off
-     - +11.5 (flow)
+     - +11.5 (flow), +11.5 (sign-off)
      - 0
-     - +2.5 (flow)
+     - +2.5 (flow), +2.5 (sign-off)
      - 0
-     - 0 (router)
-     - 62,081 (synthesis), 71,201 placed
+     - 0 (router), 0 (sign-off)
+     - 62,079 (synthesis), 71,201 placed
      - 15,429 (design area, 60%)
      - ``052_partition_grid_rebuild.rst``
    * - 053
