@@ -647,3 +647,15 @@ in this folder.
      - 374,989 top at synthesis, 434,911 placed
      - 301,509 (design area with partitions and SRAMs, 74%)
      - ``053_top_place.rst``
+   * - 054
+     - 52e3df0
+     - grasswren (RTL)
+     - bench (22 of 24 items)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 374,989 top at synthesis (``c3d05dd``)
+     - \-
+     - ``054_egress_read_mends.rst``
