@@ -149,8 +149,8 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   (+111.5 ps), now that the top propagates `pclk` from the floorplan on.
 - The top's written netlist names eight internal nets after the ports `scan_out[8]` to `scan_out[15]`;
   the scan shift script renames them, the flow does not yet.
-- CI took 1,709 s on a fresh clone of `b3d0156` (exit status 0) while a partition sign-off ran beside
-  it on ten cores; on a quiet machine the landings before took 1,167 to 1,289 s.
+- CI took 1,488 s on a fresh clone of `21abc53` (exit status 0), and 1,709 s on one of `b3d0156`
+  while a partition sign-off ran beside it, against the aim of 20 minutes.
 
 ## Building
 
