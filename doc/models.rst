@@ -178,6 +178,11 @@ with an NP TLP behind it when a later Posted commit freezes its count. With four
 count is always 0, the value written at extraction, and the model passes with the count snoop
 removed.
 
+A slot that waits for its head's first descriptor takes no link write, as in the RTL, and an
+assertion checks that no link write names that head meanwhile. It held in every run above; unlike
+the other checks it has not yet been seen to fail on a model with a fault, since letting a grant
+follow a link write at once trips the check of a link to a cell that is not queued first.
+
 We made sure that each check can fail. Removing the count snoop, the snoop of the head's link or the
 stale flag fails the stale check. Taking the engine's counts over the frozen ones
 (``FREEZE_BYPASS`` false) ends in a deadlock, letting a grant follow a link write at once gives a

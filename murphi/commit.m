@@ -83,8 +83,6 @@ type
     target: cell_t;
     ahead_behind: count_t;
     ahead_next: cell_t;
-    first_link: cell_t;
-    first_link_seen: boolean;
     ahead_busy: boolean;
     ahead_stale: boolean;
     next_owed: boolean;
@@ -656,6 +654,11 @@ begin
     after_link_hit[k] := s.link_valid & same(s.link_cell, e.slot[k].after)
                        & (state[k] = AHEAD_WORD | state[k] = AHEAD_FULL) & (OWED_HEAD_SNOOP | !owed[k]);
     first_link_hit[k] := s.link_valid & same(s.link_cell, e.slot[k].after) & state[k] = AHEAD_FIRST;
+
+    -- A slot waits for its head's first descriptor only after a grant that wants the next head,
+    -- and the link to that head's successor went out before the grant, so no link write names the
+    -- head meanwhile and the slot takes the successor from the fetch.
+    assert !first_link_hit[k] "a link write names the head of a lookahead that waits for its first descriptor";
     target_link_hit[k] := s.link_valid & same(s.link_cell, e.slot[k].target);
     target_count_hit[k] := COUNT_SNOOP & s.count_valid & same(s.count_cell, e.slot[k].target);
     if target_link_hit[k] then
@@ -679,13 +682,7 @@ begin
     ahead_use[k] := own_return[k] & !e.slot[k].ahead_stale & !ahead_changed[k];
     first_seen[k] := state[k] = AHEAD_FIRST & fetch_return & e.fetch_first
                    & same(e.return_cell, e.slot[k].after) & !retarget[k];
-    if first_link_hit[k] then
-      first_target[k] := s.link_next;
-    elsif e.slot[k].first_link_seen then
-      first_target[k] := e.slot[k].first_link;
-    else
-      copy_cell(first_target[k], e.data_next);
-    endif;
+    copy_cell(first_target[k], e.data_next);
 
     deliver_full[k] := (e.slot[k].next_owed | (grant_hit[k] & s.rd_want_next)) & state[k] = AHEAD_FULL
                      & !after_link_hit[k];
@@ -869,14 +866,9 @@ begin
 
     -- slot state
     n.slot[k].next_owed := owed[k] & !deliver[k];
-    if first_link_hit[k] then
-      n.slot[k].first_link := s.link_next;
-      n.slot[k].first_link_seen := true;
-    endif;
     if retarget[k] then
       n.slot[k].ahead_state := AHEAD_FIRST;
       n.slot[k].after := s.rd_cell;
-      n.slot[k].first_link_seen := false;
     elsif drop_chain[k] then
       n.slot[k].ahead_state := AHEAD_IDLE;
     elsif deliver[k] then
@@ -911,10 +903,6 @@ begin
     if n.slot[k].ahead_state != AHEAD_FULL then
       undefine n.slot[k].ahead_behind;
       undefine n.slot[k].ahead_next;
-    endif;
-    if n.slot[k].ahead_state != AHEAD_FIRST | !n.slot[k].first_link_seen then
-      undefine n.slot[k].first_link;
-      n.slot[k].first_link_seen := false;
     endif;
   endfor;
 
@@ -1082,7 +1070,6 @@ begin
   engine.depart_valid := false;
   for k: class_t do
     engine.slot[k].ahead_state := AHEAD_IDLE;
-    engine.slot[k].first_link_seen := false;
     engine.slot[k].ahead_busy := false;
     engine.slot[k].ahead_stale := false;
     engine.slot[k].next_owed := false;
@@ -1114,7 +1101,6 @@ invariant "no register names a free cell"
     | exists k: class_t do
         (engine.slot[k].known_valid & names_free(engine.slot[k].known_cell))
         | names_free(engine.slot[k].target) | names_free(engine.slot[k].ahead_next)
-        | names_free(engine.slot[k].first_link)
       endexists
     | names_free(engine.next_cell)
     | exists c: cell_t do shadow[c].life != FREE & names_free(desc[c].next) endexists);
