@@ -113,8 +113,9 @@ Open, with their figures in `signoff/pending`, `doc/design_review.rst` and `runs
   header cap, which is counted for each class on its own. The flit is replayed and nothing is lost.
   The Python reference model does not model the cap.
 - The lookaheads add about 20,000 cells to the top (374,989 at synthesis in run 053), and their new
-  read pick has not been timed beyond the top's placement. The Murphi commit model still has a
-  first-fetch link snoop that the RTL no longer has (an assertion checks that it could never fire).
+  read pick has not been timed beyond the top's placement. The first-fetch link snoop that could
+  never fire is gone from the RTL and the commit model, and assertions in both check that no link
+  write meets it; they hold in every run but have not yet been seen to fail on a faulty input.
 - The partition holds the late verdicts of two corrected flits; a third corrected flit that ends
   while both wait is Naked although the unit store has room (Checkpoint and rewind in the
   specification). It needs a verdict held in the store for more than 32 cycles, and no bench run
